@@ -1,0 +1,36 @@
+{
+  "top": "orb_top",
+  "files": [
+    "rtl/orb_pkg.sv",
+    "rtl/orb_icg.sv",
+    "rtl/orb_sync.sv",
+    "rtl/orb_rst_sync.sv",
+    "rtl/orb_sram_256x128.sv",
+    "rtl/orb_sram_2048x39.sv",
+    "rtl/orb_sram_256x64.sv",
+    "rtl/orb_sram_64x256.sv",
+    "rtl/orb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "orb_tb",
+    "files": ["tb/orb_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/orb_model/__init__.py",
+  "macros": ["fakeram_256x128", "fakeram7_2048x39", "fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/orb_func.sdc"]},
+  "goal": {"figure": "throughput_gpix_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

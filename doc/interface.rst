@@ -1,0 +1,215 @@
+=========================================
+ORB keypoint extractor: interface
+=========================================
+
+This page gives what you see at the ports and in the registers of ``orb_top``:
+enough to drive the block and to check it. The functions behind the records
+are given bit by bit in the specification (doc/plan.rst).
+
+Ports
+=====
+
+====================  =====  =====  ==========  ===========================================
+Port                  Dir    Width  Clock       Function
+====================  =====  =====  ==========  ===========================================
+``clk``               in     1      -           core clock, 941 ps
+``rst_n``             in     1      async       core reset, active low, at least 8 cycles
+``ring_clk``          in     1      -           register ring clock, 10 ns
+``ring_rst_n``        in     1      async       ring reset, active low
+``ring_in_data``      in     8      ring_clk    ring bytes from the previous node
+``ring_in_valid``     in     1      ring_clk    ``ring_in_data`` holds a byte
+``ring_out_data``     out    8      ring_clk    ring bytes to the next node
+``ring_out_valid``    out    1      ring_clk    ``ring_out_data`` holds a byte
+``m_axi_aw*``         -      -      clk         AXI4 write address (ID 4, address 40 bits)
+``m_axi_w*``          -      -      clk         AXI4 write data (128 bits, strobes 16)
+``m_axi_b*``          -      -      clk         AXI4 write response
+``m_axi_ar*``         -      -      clk         AXI4 read address
+``m_axi_r*``          -      -      clk         AXI4 read data (128 bits)
+``m_axis_tdata``      out    64     clk         record beats
+``m_axis_tvalid``     out    1      clk         AXI4-Stream valid
+``m_axis_tready``     in     1      clk         AXI4-Stream ready
+``m_axis_tlast``      out    1      clk         last beat of a record
+``scan_en``           in     1      -           scan shift enable (0 in use)
+``test_mode``         in     1      -           test mode (0 in use)
+``scan_in``           in     8      -           scan chain inputs
+``scan_out``          out    8      -           scan chain outputs (0 until stitched)
+====================  =====  =====  ==========  ===========================================
+
+The AXI4 master has the full signal set: ``id``, ``addr``, ``len``, ``size``,
+``burst``, ``lock``, ``cache``, ``prot``, ``qos``, ``valid``, ``ready`` on AW and
+AR; ``data``, ``strb``, ``last``, ``valid``, ``ready`` on W; ``id``, ``resp``,
+``valid``, ``ready`` on B; ``id``, ``data``, ``resp``, ``last``, ``valid``,
+``ready`` on R. Every output of the AXI4 and AXI4-Stream ports comes straight
+from a register.
+
+AXI4 master
+===========
+
+* Bursts are INCR, size 16 bytes (``size`` = 4), at most 16 beats, and never
+  cross a 256-byte boundary (so never a 4 KB one). ``lock``, ``cache``,
+  ``prot`` and ``qos`` are 0, 0011, 000 and 0.
+* Reads use ID 0 for the level reader and ID 1 for the tile fetch. Read data of
+  the two IDs may be interleaved. Space for every beat is reserved when the AR
+  is issued, so ``m_axi_rready`` is high whenever the core is out of reset.
+* Writes use ID 0. AW is issued with or before the first W beat of its burst.
+  ``m_axi_bready`` is high whenever the core is out of reset. A response other
+  than OKAY is counted in ``STATUS`` and otherwise ignored, as is a read
+  response other than OKAY (its data is used as given).
+* A level is read only after every write response of that level has returned,
+  since AXI4 does not order a read after a write to the same address. Reads of
+  the frame and writes of the scratch area never overlap if the two areas do
+  not overlap; that is the user's part.
+* While ``rst_n`` is low, every valid and ready output is low.
+
+Register ring
+=============
+
+The ring carries 6-byte packets, one byte per ``ring_clk`` cycle in which
+``*_valid`` is high (a sender may leave gaps). Only one request may be on the
+ring at a time: the ring master waits for the response to a request before it
+sends the next.
+
+Request: ``header, address, data[7:0], data[15:8], data[23:16], data[31:24]``.
+Header bit 7 is 1, bit 6 is 1 for a write and 0 for a read, bits 5:0 are the
+hop count. A node that receives a request with hop count 0 executes it and
+sends a response in its place; otherwise it forwards the request with the hop
+count decremented. Responses (header bit 7 = 0) are forwarded unchanged. A
+forwarded byte leaves one ``ring_clk`` cycle after it arrives.
+
+Response: ``header, address, data[7:0] .. data[31:24]``. Header bit 7 is 0,
+bit 6 echoes the write bit, bits 5:0 give the status. A read returns the data;
+a write returns zero data.
+
+======  ==============  ===================================================
+Status  Name            Meaning
+======  ==============  ===================================================
+0       OK
+1       BAD_ADDRESS     unmapped address, or a write to a read-only register
+2       BAD_DESCRIPTOR  ``PUSH`` with a field out of range (see below)
+3       QUEUE_FULL      ``PUSH`` with four frames waiting
+4       CORE_RESET      the core was in reset, or was reset before it answered
+======  ==============  ===================================================
+
+Registers
+---------
+
+========  ===================  ======  ============  ===========================================
+Address   Name                 Access  Reset         Fields
+========  ===================  ======  ============  ===========================================
+0x00      ``ID``               RO      0x4F524201    block identifier
+0x01      ``THRESH``           RW      0x00000714    [7:0] ``thr_high``, [15:8] ``thr_low``
+0x02      ``FRAME_BASE_LO``    RW      0             frame base address bits 31:0
+0x03      ``FRAME_BASE_HI``    RW      0             [7:0] frame base address bits 39:32
+0x04      ``SCRATCH_BASE_LO``  RW      0             scratch base address bits 31:0
+0x05      ``SCRATCH_BASE_HI``  RW      0             [7:0] scratch base address bits 39:32
+0x06      ``SIZE``             RW      0             [11:0] width, [27:16] height
+0x07      ``STRIDE``           RW      0             [15:0] frame stride in bytes
+0x08      ``TAG``              RW      0             [15:0] frame tag
+0x09      ``BUDGET01``         RW      0x01000100    [8:0] level 0, [24:16] level 1
+0x0A      ``BUDGET23``         RW      0x01000100    [8:0] level 2, [24:16] level 3
+0x0B      ``BUDGET45``         RW      0x01000100    [8:0] level 4, [24:16] level 5
+0x0C      ``BUDGET67``         RW      0x01000100    [8:0] level 6, [24:16] level 7
+0x10      ``PUSH``             WO      -             any write queues a frame (see below)
+0x11      ``STATUS``           RO      -             [2:0] frames waiting, [3] frame in
+                                                     progress, [7:4] AXI error responses
+                                                     (saturating), [15:8] frames completed
+                                                     (modulo 256), [31:16] dropped candidates
+                                                     (saturating)
+========  ===================  ======  ============  ===========================================
+
+Unused bits read as 0 and ignore writes. The RW registers (0x01 to 0x0C) are
+in the ring domain and are answered without the core. ``PUSH`` and ``STATUS``
+cross to the core and are answered when the core has acted.
+
+``PUSH`` takes a copy of registers 0x01 to 0x0C as the frame's descriptor and
+queues it. It is answered BAD_DESCRIPTOR, and nothing is queued, unless:
+width and height are 16 to 2048; the frame base, scratch base and stride are
+multiples of 16; the stride is at least the width; every budget is at most
+256; ``1 <= thr_low <= thr_high``. It is answered QUEUE_FULL when four frames
+are waiting, and CORE_RESET when the core is in reset. ``STATUS`` counts
+since the core's reset; its counters reset with ``rst_n``.
+
+Records
+=======
+
+Records leave on the AXI4-Stream port in the order of the frames, levels 0 to 7
+within a frame, and raster order (y, then x) within a level. A keypoint record
+is five beats, ``m_axis_tlast`` on the fifth; a frame-end record is one beat
+with ``m_axis_tlast``.
+
+Keypoint record, beat 0:
+
+=========  ===========================================
+Bits       Field
+=========  ===========================================
+63:62      type, 01
+61:59      level
+58:54      angle bin (0 to 31, 11.25 degrees each)
+53:43      y in level coordinates
+42:32      x in level coordinates
+31:16      Harris response (signed)
+15:0       frame tag
+=========  ===========================================
+
+Beats 1 to 4 hold descriptor bits 0 to 63, 64 to 127, 128 to 191 and 192 to
+255, bit i of the descriptor at bit ``i mod 64`` of its beat.
+
+Frame-end record:
+
+=========  ===========================================
+Bits       Field
+=========  ===========================================
+63:62      type, 10
+61:60      zero
+59:48      keypoints sent for the frame
+47:32      candidates dropped in the frame (saturating)
+31:16      zero
+15:0       frame tag
+=========  ===========================================
+
+``m_axis_tvalid`` stays high and the beat stays unchanged until
+``m_axis_tready``; a record is never cut, except by ``rst_n``.
+
+Resets
+======
+
+``rst_n`` alone
+   The core returns to idle within one cycle of the synchronised reset. The
+   frame in progress and the queued frames are dropped, and no record of them
+   follows. While the core is in reset every AXI4 and AXI4-Stream valid and
+   ready output is low, so no port accepts a transfer. The NoC port and the
+   record sink must be reset with ``rst_n``, since AXI4 and AXI4-Stream share
+   the reset with their peer; a record cut by the reset is not finished. A
+   ``PUSH`` or ``STATUS`` request pending in the core is answered CORE_RESET.
+   The ring registers keep their values.
+
+``ring_rst_n`` alone
+   The ring node and its registers return to their reset values, and
+   ``ring_out_valid`` is low while the ring is in reset. A request being
+   received or answered is dropped without a response. The core keeps its
+   queue and finishes every queued frame with the thresholds and budgets
+   that were pushed with it. A ``PUSH`` that the core had already taken stays
+   queued.
+
+After either reset the first request on the ring, or the first AXI transfer,
+may come in the first cycle after the reset ends.
+
+Conflicts
+=========
+
+============================================  ===================================================
+Case                                          Outcome
+============================================  ===================================================
+``PUSH`` with four frames waiting             QUEUE_FULL; the queue is unchanged
+``PUSH`` while a frame is in progress         the frame is queued behind it
+``STATUS`` during a frame                     the counts at the cycle the core takes the request
+Register write during a frame                 affects only frames pushed afterwards
+AXI read and write to one address             the write of level L+1 is complete (all B) before
+                                              level L+1 is read; other orders are free
+Level reader and tile fetch on one cycle      AR arbitration alternates between the two IDs
+Candidate writer and distribution, one list   never: a list is either filling or distributing
+Distribution and back end, node RAM           the next distribution waits until the back end has
+                                              taken the last survivor
+Gaussian write and BRIEF read, patch copies   the write goes first, BRIEF waits a cycle
+Two candidates in one cycle                   both enter the FIFO, slot 0 first
+============================================  ===================================================

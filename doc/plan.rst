@@ -1,0 +1,613 @@
+======================================
+ORB keypoint extractor: specification
+======================================
+
+The block ``orb`` (top module ``orb_top``) turns camera frames in memory into
+ORB keypoint records. It serves the four 1280x800 tracking cameras of the
+headset at 60 frame/s, builds an eight-level image pyramid for each frame,
+detects FAST corners on every level, ranks them by Harris response, keeps an
+evenly spread set of up to 256 per level, and streams out each keypoint with
+its level, position, orientation and 256-bit descriptor.
+
+This document is the plan of the block: the functions down to the bit, the
+units and memories, the clocks and resets, the floorplan and the timing
+budgets. What is seen at the ports and registers is given in the interface
+description (doc/interface.rst). The fault list of the plan and the tests
+that cover each fault are in the design review (doc/design_review.rst).
+
+.. contents::
+   :local:
+   :depth: 1
+
+Targets
+=======
+
+==============================  ==========================================
+Item                            Target
+==============================  ==========================================
+Core clock ``clk``              1.0625 GHz (941 ps), SS corner, 0.63 V, 100 C
+Ring clock ``ring_clk``         100 MHz, asynchronous to ``clk``
+Setup uncertainty               30 ps (``clk``), 200 ps (``ring_clk``)
+Hold uncertainty                8 ps
+Modes                           ``func``; ``shift`` (scan shift, 100 MHz)
+AXI4 budget outside             470 ps in and out
+AXI4-Stream budget outside      330 ps in and out
+Ring budget outside             4 ns in and out
+Clock insertion delay           at most 350 ps at the slow corner
+Idle standard-cell power        at most 15% of full load
+SLVT share                      at most 28% of cells
+Outline                         3:2, 54% starting utilization
+Layers                          signals M1 to M7, power M8 and M9
+Static IR drop                  at most 3% per rail
+Detector throughput             at least 0.76 Gpixel/s sustained
+==============================  ==========================================
+
+Data flow
+=========
+
+A frame is queued through the register ring as a descriptor (frame base
+address, scratch base address, size, stride, tag, thresholds and one budget
+for each level). The sequencer (``orb_seq``) then runs levels 0 to 7 of the
+frame in order. Each run of a level is a *pass*:
+
+1. The level reader (``orb_lvl_reader``) reads the level from memory row by
+   row over the AXI4 master and hands ``NUM_LANES`` pixels a cycle to the
+   detector.
+2. The line buffer (``orb_linebuf``) keeps the last eight rows and gives every
+   lane a nine-row column each cycle.
+3. Each detector lane (``orb_lane``) computes the FAST score and the Harris
+   response of one pixel a cycle. Non-maximum suppression (``orb_nms``) turns
+   scores into candidates.
+4. The candidate writer (``orb_cand_wr``) applies the cell rule and writes the
+   candidates into one of two candidate lists.
+5. The resampler (``orb_resample``) builds level L+1 from the same pixel
+   stream and writes it to the scratch area through ``orb_axi_wr``.
+
+When a pass ends, its list goes to the distribution unit (``orb_distrib``),
+which keeps at most the level's budget of candidates, spread over the level
+by a quadtree. The back end fetches the 37x37 tile around each survivor
+(``orb_tile_fetch``), computes its orientation (``orb_orient``), smooths it
+(``orb_gauss``) into a patch memory (``orb_patch``), computes the descriptor
+(``orb_brief``) and sends the record (``orb_kp_out``). While the back end
+works on level L, the front end fills the other list with level L+1.
+
+Units
+=====
+
+================  ===========================================  ====================  ============================
+Module            Function                                     Memory                Rate
+================  ===========================================  ====================  ============================
+``orb_seq``       frame queue (4), level loop, level sizes     flops                 one pass at a time
+                  and addresses, root clock gate enables,
+                  core side of the ring handshake
+``orb_axi_rd``    AXI4 read master, two clients (level         flop buffers          1 beat/cycle
+                  reader, tile fetch); read space reserved
+                  at AR issue, ``m_axi_rready`` always high
+``orb_axi_wr``    AXI4 write master for the resampler          flop FIFO             1 beat/cycle
+``orb_lvl_reader``row bursts of one level, 16 pixels a beat    in ``orb_axi_rd``     ``NUM_LANES`` px/cycle
+                  to ``NUM_LANES`` pixels a cycle
+``orb_linebuf``   8 pixel lines, 2 score lines, 2,048 wide     5 x fakeram_256x128   one word per line per
+                                                                                     16/``NUM_LANES`` cycles
+``orb_lane``      FAST score, Sobel, 7x7 sums, Harris          window flops          1 px/cycle each
+``orb_nms``       3x3 non-maximum suppression                  score lines           ``NUM_LANES`` px/cycle
+``orb_cand_wr``   cell rule, band compaction, quota, FIFO      2 x fakeram7_2048x39  1 write/cycle
+``orb_resample``  level L+1 by bilinear resampling             flops                 ``NUM_LANES`` px/cycle in
+``orb_distrib``   quadtree distribution, survivor stream       1 x fakeram_256x64    see `Distribution`_
+``orb_tile_fetch``37x37 tile of each survivor                  flops                 one burst per tile row
+``orb_orient``    intensity centroid, angle bin                flops                 per tile
+``orb_gauss``     7x7 Gaussian, 31x31 smoothed patch           flops                 per tile
+``orb_patch``     double-buffered patch, two copies            2 x fakeram7_64x256   287 cycles/keypoint
+``orb_brief``     rotated learned pattern, 256 bits            pattern in logic      1 pair/cycle
+``orb_kp_out``    keypoint and frame-end records               flop FIFO             1 beat/cycle
+``orb_ring_node`` register ring node and registers             flops                 ``ring_clk``
+================  ===========================================  ====================  ============================
+
+SRAMs, clock gates, synchronisers and reset synchronisers are used only
+through the wrappers ``orb_sram_256x128``, ``orb_sram_2048x39``,
+``orb_sram_256x64``, ``orb_sram_64x256``, ``orb_icg``, ``orb_sync`` and
+``orb_rst_sync``.
+
+``NUM_LANES`` sets the size of the block. Two lanes are planned and give
+2.125 Gpixel/s of detector input against the 0.76 Gpixel/s that four cameras
+need over all levels (4 x 1280 x 800 x 60 frame/s x 1/(1 - 1/1.44)). The RTL
+accepts 1, 2 and 4 lanes. Three lanes are rejected at elaboration, since a
+16-pixel word does not split into groups of three.
+
+Pyramid levels
+==============
+
+Level 0 is the frame in memory. Level L+1 has
+
+* width ``W[L+1] = floor(W[L] * 256 / 307)`` and height
+  ``H[L+1] = floor(H[L] * 256 / 307)``,
+* stride ``S[L+1] = 16 * ceil(W[L+1] / 16)`` bytes,
+* base ``B[1]`` = scratch base, ``B[L+1] = B[L] + S[L] * H[L]`` for L >= 1.
+
+A level is processed when it is level 0, or when the level below it was
+processed and its width and height are both at least 16. The last processed
+level is the frame's last level. The scratch area must hold
+``sum(S[L] * H[L])`` bytes over the processed levels from 1 upwards (about
+1.32 times the frame at 1280x800).
+
+Resampling
+----------
+
+Output pixel (x', y') of level L+1 is taken from level L at the source
+position ``x' * 307 / 256``, ``y' * 307 / 256`` in units of 1/256 pixel:
+
+.. code-block:: text
+
+   sx = x' * 307      ix = sx >> 8     fx = sx & 255
+   sy = y' * 307      iy = sy >> 8     fy = sy & 255
+   h0 = p(ix, iy)   * (256 - fx) + p(ix+1, iy)   * fx
+   h1 = p(ix, iy+1) * (256 - fx) + p(ix+1, iy+1) * fx
+   out = (h0 * (256 - fy) + h1 * fy + 32768) >> 16
+
+The weights are 8-bit fractions of 256 and the result is rounded half up.
+``ix + 1 <= W - 1`` and ``iy + 1 <= H - 1`` hold for every output pixel, so no
+clamp is needed. Output row y' is written when source row ``iy + 1`` streams
+through the detector. Level 7 is not resampled.
+
+FAST score
+==========
+
+The 16 circle offsets (dx, dy), x to the right and y down, in this order:
+
+.. code-block:: text
+
+   ( 0,-3) ( 1,-3) ( 2,-2) ( 3,-1) ( 3, 0) ( 3, 1) ( 2, 2) ( 1, 3)
+   ( 0, 3) (-1, 3) (-2, 2) (-3, 1) (-3, 0) (-3,-1) (-2,-2) (-1,-3)
+
+With ``d[i] = p(x+dx[i], y+dy[i]) - p(x, y)`` (signed) and arcs of 9
+consecutive offsets (indices taken modulo 16):
+
+.. code-block:: text
+
+   bright = max over s of ( min over j = 0..8 of  d[s+j] )
+   dark   = max over s of ( min over j = 0..8 of -d[s+j] )
+   score  = max(0, max(bright, dark) - 1)
+
+The score (0 to 254) is the largest threshold t at which 9 contiguous circle
+pixels are all brighter than ``p + t`` or all darker than ``p - t``. A pixel
+is a corner at threshold t when ``score >= t``. The thresholds are ``thr_high``
+(20 at reset) and ``thr_low`` (7 at reset), with ``1 <= thr_low <= thr_high``.
+
+Non-maximum suppression
+=======================
+
+Pixel (x, y) is a *candidate* when all of these hold:
+
+* ``18 <= x <= W - 19`` and ``18 <= y <= H - 19`` (its 37x37 tile lies inside
+  the level),
+* ``score(x, y) >= thr_low``,
+* its score is greater than the scores at (x-1, y-1), (x, y-1), (x+1, y-1) and
+  (x-1, y), which come before it in raster order,
+* its score is greater than or equal to the scores at (x+1, y), (x-1, y+1),
+  (x, y+1) and (x+1, y+1).
+
+Because of the last two rules, no two candidates are neighbours (8-connected).
+A candidate is *high* when ``score >= thr_high``. Every pixel of the 3x3
+neighbourhood lies inside the level, so no border rule is needed.
+
+Harris response
+===============
+
+For a candidate at (x, y), with p the level's pixels:
+
+.. code-block:: text
+
+   gx(u,v) = p(u+1,v-1) + 2 p(u+1,v) + p(u+1,v+1) - p(u-1,v-1) - 2 p(u-1,v) - p(u-1,v+1)
+   gy(u,v) = p(u-1,v+1) + 2 p(u,v+1) + p(u+1,v+1) - p(u-1,v-1) - 2 p(u,v-1) - p(u+1,v-1)
+   ix = gx >>> 3        iy = gy >>> 3            (arithmetic, -128..127)
+   Sxx = sum ix*ix      Syy = sum iy*iy      Sxy = sum ix*iy
+         over the 7x7 window u = x-3..x+3, v = y-3..y+3
+   a = Sxx >> 4         c = Syy >> 4         b = Sxy >>> 4
+   det = a*c - b*b
+   tr  = a + c
+   r   = det - ((5 * tr * tr) >> 7)              (k = 5/128)
+   response = saturate(r >>> 14) to -32768..32767
+
+``>>>`` is an arithmetic shift (floor). All intermediate values are exact
+integers: Sxx and Syy fit 20 bits, Sxy 21 bits signed, ``a*c`` and ``b*b`` 32
+bits, ``tr*tr`` 34 bits.
+
+Candidate lists
+===============
+
+Each of the two lists is a fakeram7_2048x39 that holds one level's candidates
+in raster order. An entry is ``{high, response[15:0], y[10:0], x[10:0]}``
+(bit 38 down to bit 0).
+
+Cell rule
+---------
+
+The level is divided into cells of 32x32 pixels, and into bands of 32 rows
+(band ``b`` holds rows ``32b`` to ``32b + 31``; there are ``nb = ceil(H / 32)``
+bands). A cell keeps its low candidates only when it has no high candidate.
+The candidate writer applies the rule band by band:
+
+1. Each candidate of band b sets the cell flag ``F[x >> 5]`` if it is high.
+   It is appended to the list if the list holds fewer than 2,048 entries, and
+   dropped otherwise.
+2. When band b ends (before any candidate of a later band is appended, and at
+   the end of the level), the band's entries that are low and lie in a cell
+   whose flag is set are removed from the list. The order of the rest is kept.
+   Then, if the list holds more than ``Q[b] = floor(2048 * (b + 1) / nb)``
+   entries, the last entries are removed until it holds ``Q[b]``. The flags are
+   cleared.
+
+Entries dropped in step 1 or removed by the quota in step 2 count as dropped
+candidates. They appear in the frame-end record and in the ``STATUS``
+register. Entries removed by the cell rule are not counted. The quota keeps
+room for the lower bands of a busy level, so a level with more than 2,048
+candidates loses the tail of each band, not the bottom of the level.
+
+Two candidates a cycle (three or four lanes) enter an 8-entry FIFO; its
+almost-full flag is part of the stall.
+
+Distribution
+============
+
+Given the N entries of a list (in raster order) and the level's budget B (0 to
+256), the distribution unit selects the survivors as follows.
+
+* B = 0: there are no survivors.
+* N <= B: every entry survives.
+* Otherwise, let k be the least integer with ``2**k >= max(W, H)``. At depth
+  d (0 to k), the quadtree divides the square of side ``2**k`` into cells of
+  side ``2**(k-d)``; entry e lies in cell ``(x >> (k-d), y >> (k-d))``. Let
+  ``n[d]`` be the number of cells that hold at least one entry. The quadtree is
+  split until the budget is met: d is the least depth with ``n[d] >= B``.
+  Splitting a cell that holds one entry leaves it unchanged, so the cells at
+  depth d are exactly the leaves of a quadtree whose every leaf with two or
+  more entries has been split d times.
+* In each cell at depth d the entry with the largest response is the cell's
+  best, ties going to the first in raster order.
+* When ``n[d] = B`` every cell's best survives. When ``n[d] > B`` the last
+  split has produced more leaves than the budget allows: the bests are ranked
+  by response, largest first, ties by raster order, and the first B survive.
+
+Survivors leave the unit in raster order. Since no two candidates are
+neighbours, each cell at depth k-1 holds at most one entry, so ``n[k-1] = N``
+and d is at most k-1.
+
+Implementation
+--------------
+
+The distribution unit owns the list that it works on. It uses the node RAM
+(fakeram_256x64) in three ways, one after another:
+
+1. *Depth search.* For d = ceil(log4(B)), d+1, ... it makes one counting pass
+   over the list. The node RAM holds a bitmap of the cell columns of the current
+   cell row (row format ``{tag[10:0], bits[31:0]}``, 32 columns a row, the tag
+   being the cell row, so no clearing is needed). A read-modify-write takes two
+   cycles an entry. The search stops at the first d with ``n[d] >= B``.
+2. *Marking.* For each cell row, a first pass over its entries stores the
+   largest response of each cell (row format ``{tag[10:0], 3 x {taken,
+   max[15:0]}}``, 3 cells a row); a second pass marks the first entry of each
+   cell whose response equals the maximum, by writing the list entry back with
+   bit 38 set (bit 38, the high flag, is no longer needed once the cell rule has
+   been applied). At depth k-1 every entry is marked without these passes.
+3. *Ranking.* When ``n[d] > B``, a binary search over the 16-bit response finds
+   the largest threshold T with at least B marked entries of response ``>= T``,
+   one read pass (one cycle an entry) per step. A last pass writes the
+   survivors, in raster order, into node RAM rows 0 to B-1 (row format
+   ``{response[15:0], y[10:0], x[10:0]}``): every marked entry with response
+   greater than T, and marked entries with response equal to T in raster order
+   until B are written.
+
+The list is then free for the front end, and the back end reads the survivors
+from the node RAM. The next distribution starts only when the back end has
+taken the last survivor. For N entries the unit needs at most
+``2N * (k + 1 - ceil(log4 B)) + 4N + 17N + 64 * (k + 1)`` cycles, about 96,000
+cycles for N = 2,048 at k = 11.
+
+Orientation
+===========
+
+Each survivor's tile is the 37x37 block of level L centred on it (rows
+``y - 18`` to ``y + 18``). Over the disc ``u*u + v*v <= 225`` (radius 15):
+
+.. code-block:: text
+
+   m10 = sum u * p(x+u, y+v)        m01 = sum v * p(x+u, y+v)
+
+The angle bin b (0 to 31, bins of 11.25 degrees, bin 0 centred on the +x axis,
+angles growing from +x towards +y) is found with the boundary table
+
+.. code-block:: text
+
+   CB[j] = round(4096 * cos((j + 0.5) * 11.25 deg))
+   SB[j] = round(4096 * sin((j + 0.5) * 11.25 deg))      j = 0..31
+   cross[j] = m01 * CB[j] - m10 * SB[j]
+
+b is the index with ``cross[b-1] >= 0`` and ``cross[b] < 0`` (indices modulo
+32). When m10 = m01 = 0, b = 0.
+
+Smoothing
+=========
+
+The 31x31 smoothed patch is, for u, v = -15..15,
+
+.. code-block:: text
+
+   g = [1, 2, 3, 4, 3, 2, 1]            (taps g[i]*g[j] sum to 256, each at most 16)
+   P(u, v) = (sum over i, j = -3..3 of g[i+3] * g[j+3] * p(x+u+j, y+v+i) + 128) >> 8
+
+The tap set approximates the 7x7 Gaussian of sigma 2 that the published ORB
+uses. Patch row ``v + 15`` is one word of the patch memory, pixel ``u + 15`` in
+bits ``8(u+15)+7 .. 8(u+15)``; bits 255..248 are zero.
+
+Descriptor
+==========
+
+The pattern is the learned 256-pair ORB pattern (Rublee, Rabaud, Konolige and
+Bradski, "ORB: an efficient alternative to SIFT or SURF", ICCV 2011, section
+4.3, as published with the OpenCV ORB implementation). Pair i has points
+(x1, y1) and (x2, y2), each coordinate in -13..12. For angle bin b:
+
+.. code-block:: text
+
+   C[b] = round(4096 * cos(b * 11.25 deg))     S[b] = round(4096 * sin(b * 11.25 deg))
+   rx = (x * C[b] - y * S[b] + 2048) >>> 12
+   ry = (x * S[b] + y * C[b] + 2048) >>> 12
+   rx, ry clamped to -15..15
+   bit i = 1 when P(rx1, ry1) < P(rx2, ry2)
+
+Twelve fractional bits give, for every bin and pattern point, the exact
+rotation rounded to the nearest integer; eight bits would differ in 220 of the
+16,384 coordinates. The rotated pattern reaches radius 18 in 584 coordinates,
+which the clamp pulls onto the patch.
+
+Records
+=======
+
+Records go out on the AXI4-Stream port, level by level, survivors in raster
+order within a level, and a frame-end record after the frame's last level. The
+formats are in the interface description.
+
+Pipeline control
+================
+
+The front end (line buffer, lanes, NMS, resampler, and the reader's and
+candidate writer's pipeline registers) runs in lock step. One global stall
+holds every one of its registers in the cycle it rises. The stall is the OR of
+three registered flags:
+
+* read data not available (the level reader's buffer cannot give the next
+  group of pixels),
+* write buffer full (``orb_axi_wr`` cannot take another beat of level L+1),
+* list full (the candidate FIFO is almost full, or a band compaction is under
+  way).
+
+The stall is not a timing exception: it is a single-cycle path from the flag
+registers to the enables of the bank clock gates. The flags may be
+replicated, each copy a register with the same next-state logic.
+
+The stall drives the enables of explicit clock gates (``orb_icg``), one per
+bank of registers, so the net reaches a few hundred gate enables and not
+thousands of flops. It also gates the clocks of the five line-buffer macros:
+a single-port macro's ``rd_out`` changes at every clock with chip enable and
+is undefined after a clock without, so a macro that kept its clock would lose
+the word in flight. The patch copies are gated in the same way by the back
+end's hold.
+
+Every gate enable includes the synchronised reset (root gates: busy or reset;
+bank gates: not stall, or reset), so a register behind a closed gate still
+sees reset. ``rst_n`` must be held low for at least 8 ``clk`` cycles.
+
+Line-buffer read words go from the macro's ``rd_out`` to the window registers
+of every lane in the same cycle, without an intermediate register and without
+exception.
+
+A pass reads a level only once every write response of that level has
+returned, since AXI4 does not order reads after writes. The sequencer also
+waits for a free candidate list before it starts a pass.
+
+Clocks, resets and crossings
+============================
+
+=============  ===========  ==============================================
+Clock          Period       Registers
+=============  ===========  ==============================================
+``clk``        941 ps       everything but the ring node
+``ring_clk``   10 ns        ring node, ring side of the handshake
+=============  ===========  ==============================================
+
+Root clock gates, one ``orb_icg`` for each unit group, sit next to the clock
+root:
+
+* front end (reader, line buffer, lanes, NMS, resampler, candidate writer):
+  open while a pass runs,
+* back end and lists (lists, distribution, tile fetch, orientation, Gaussian,
+  patch, BRIEF, records): open while a frame is in progress,
+* AXI master: open while a frame is in progress.
+
+Idle (clock running, no frame queued) leaves only the clock root, the gates,
+``orb_seq``, the core side of the handshake and the ring domain toggling.
+Clock gates pass the clock when ``scan_en`` is high.
+
+Clock insertion is at most 350 ps at the slow corner, counted from the ``clk``
+port to register, gate and SRAM clock pins. The SRAMs hang on the register
+tree, not on a macro tree of their own.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through a two-flop reset synchroniser (``orb_rst_sync``) in their own
+domain. Only the reset synchronisers use asynchronous flops. All other
+registers reset synchronously, since the ASAP7 scan flops have no
+asynchronous reset.
+
+* ``rst_n`` alone returns the whole core to idle. The frame in progress and the
+  queue are dropped, and the AXI and AXI4-Stream valid and ready outputs are
+  held low while the core is in reset. The NoC port and the stream sink must
+  be reset with it.
+* ``ring_rst_n`` alone resets the ring node and its registers. The core keeps
+  the frames already queued, each with its own copy of the thresholds and
+  budgets, and finishes them.
+* A ring request that needs the core while the core is in reset is answered
+  with an error status.
+
+Crossings
+---------
+
+Descriptors and status cross between the domains by a four-phase level
+handshake (request, acknowledge, both low at reset and at idle) with data
+holding registers that are not reset. The request and acknowledge go through
+``orb_sync`` (two flops); the holding registers are loaded only while their
+request or acknowledge is low and read only after the synchronised edge. Each
+side takes a synchronised copy of the other domain's reset. A request pending
+when either side is reset is dropped and answered with an error status, and
+the core ignores a request until it has seen it low after its own reset.
+
+Scan
+----
+
+Every flop but the synchronisers' first stages is scanned, in separate chains
+per clock domain, stitched by location after placement: seven chains on
+``clk`` and one on ``ring_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``). The
+ports are declared in the RTL, with the outputs tied low until the chains are
+stitched.
+
+Memories
+========
+
+=====================  =====  ===========================================  ============
+Macro                  Count  Use                                          Size (um)
+=====================  =====  ===========================================  ============
+fakeram_256x128        5      pixel lines 0-7 (two a macro), score lines   16.72 x 84.0
+fakeram7_2048x39       2      candidate lists A and B                      20.33 x 166.6
+fakeram_256x64         1      distribution node RAM                        16.72 x 42.0
+fakeram7_64x256        2      smoothed patch, two copies, double-buffered  33.25 x 46.8
+=====================  =====  ===========================================  ============
+
+The macros cover 17,610 um2. A line-buffer macro holds two lines of 2,048
+pixels, 16 pixels a word (word address = line x 128 + column / 16). A row is
+stored in line ``y mod 8``. In every 16 columns each pixel macro is read once
+for each of its two lines and written once for the line that takes the
+incoming row; the score macro is read twice and written once. With two lanes
+that is three accesses in eight cycles.
+
+Each patch copy holds two patches of 32 rows (address = patch x 32 + row). The
+Gaussian writes its 31 rows into both copies; BRIEF reads point 1 of a pair
+from copy 0 and point 2 from copy 1 in the same cycle. Writes take the port
+first and BRIEF waits, so a keypoint takes 31 + 256 = 287 patch cycles.
+
+Internal interfaces
+===================
+
+All internal signals are in the ``clk`` domain, reset by the synchronised,
+active-high ``rst``. The types are in ``orb_pkg``.
+
+Sequencer to the front end and lists
+------------------------------------
+
+``orb_seq`` starts a pass with a one-cycle ``pass_start`` and the level's
+``level_ctx_t``. It raises the front end's root gate enable one cycle before.
+The front end answers ``pass_done`` (one cycle) when its last pixel has been
+processed, its last candidate has been handed to the candidate writer and its
+last resampled beat to ``orb_axi_wr``. ``list_free`` (from ``orb_cand_wr``)
+tells the sequencer that a list can take the next pass. ``wr_idle`` (from
+``orb_axi_wr``) tells it that no write burst is buffered or awaits its
+response.
+
+Reader to the front end
+-----------------------
+
+Each row of the level is given as ``ceil(W / 16) * 16 / NUM_LANES`` groups of
+``NUM_LANES`` pixels (``pix_data``, lane 0 in the low byte, pixels past W
+undefined). The front end takes one group in every cycle in which the stall is
+low, until the level's last group; the reader's stall flag guarantees that a
+group is there.
+
+Front end to the candidate writer
+---------------------------------
+
+Up to two candidates a cycle, ``cand_valid[1:0]`` with ``cand[1:0]``
+(``cand_t``), slot 0 first in raster order, taken in every cycle in which the
+stall is low. ``cand_level_end`` (one cycle, stall low) follows the level's
+last candidate.
+
+Front end to the write master
+-----------------------------
+
+Beats of level L+1 (``rs_valid``, ``rs_data[127:0]``, ``rs_strb[15:0]``,
+``rs_first`` with ``rs_addr[39:0]`` and ``rs_len[3:0]``, ``rs_last``), taken
+in every cycle in which the stall is low. A burst never crosses a 256-byte
+boundary or a row end; the byte strobes cover the row's pixels only.
+
+Distribution to the back end
+----------------------------
+
+A valid/ready stream of items: a keypoint (``x``, ``y``, ``response``) or the
+end of a level (``level_end``), each with the level's ``level_ctx_t`` and the
+level's dropped-candidate count. The back end sends the frame-end record after
+the level end of a level whose ``frame_last`` is set.
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle (width to height) sized at 54% utilization
+(cells, taps and macros over the core) from the first synthesis, with scan
+flops counted. The 2048x39 macros are 166.6 um tall, stand upright and need a
+core at least 172 um tall. All macros are placed in R0 or MY, since their pins
+are M4 squares on one edge.
+
+.. code-block:: text
+
+               north: AXI4 (AR/R west of centre, AW/W/B east of centre)
+     +----+------+----+------------------------------+-------------------+
+     |CL0 | dist.|CL1 | LB0 LB1 | LB2 LB3 | LBS       | tile fetch,       |
+     |MY  | unit |R0  |  (pins face the channels)    | orientation,      |
+   W |pins| node |pins|------------------------------| Gaussian          | E
+     |east| RAM  |west| lanes, windows, NMS, Harris  | PT0  BRIEF  PT1   | AXI4-Stream
+     |    | ring |    | candidate writer, resampler  | record FIFO       |
+     |    | node |    | clock root and root gates    |                   |
+     +----+------+----+------------------------------+-------------------+
+     west: clk, ring_clk, resets, ring_*, scan_* on M6, over CL0
+
+* The two candidate lists stand at the west edge with their pins facing one
+  channel of about 25 um, which holds the distribution unit, the node RAM and
+  both list port multiplexers, so the distribution loop stays inside it.
+* The line buffers stand in a row under the AXI read-data pins, paired pin to
+  pin, with the lanes directly south of them, within one cycle of every
+  ``rd_out``.
+* The patch copies stand beside BRIEF near the east edge, the record FIFO at
+  the AXI4-Stream pins.
+* North pins are on M5 and M7, east and west pins on M4 and M6, grouped and
+  ordered by interface and placed by script from the port names.
+* Power: M8/M9 mesh, M1/M2 rails, M5 straps over each macro to its M4 supply
+  pins.
+
+Timing budgets
+==============
+
+Slow corner, 5% OCV, 30 ps setup uncertainty.
+
+===================================  ===========================================
+Path                                 Budget
+===================================  ===========================================
+stall flags to gate enables          flag clock-to-Q, OR3, buffer tree to about
+                                     300 gate enables and 5 macro gates, under
+                                     450 ps
+line-buffer ``rd_out`` to windows    218 ps macro (+10% derate), under 600 ps
+                                     after the macro clock
+distribution loop                    list read to node RAM write, one stage a
+                                     cycle
+AXI4 ports (470 ps outside)          registered at the port
+AXI4-Stream (330 ps outside)         registered at the port, ``m_axis_tready``
+                                     into a skid buffer
+ring (4 ns at 10 ns)                 not critical
+hold, fast corner                    SRAM inputs need about 50 ps
+===================================  ===========================================
+
+Verification
+============
+
+The Python model (``model/``) is bit-exact for every unit and for the whole
+frame; it gives the records in output order. Test inputs are made by a
+committed generator in ``tests/cases/`` together with the model's expected
+records. The self-checking testbench (``tb/``) runs the RTL against them; its
+runs are listed in the design review and in ``tb/README.rst``.
