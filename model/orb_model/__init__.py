@@ -1,0 +1,1 @@
+"""ORB extractor reference model"""
