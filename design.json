@@ -9,6 +9,13 @@
     "rtl/orb_sram_2048x39.sv",
     "rtl/orb_sram_256x64.sv",
     "rtl/orb_sram_64x256.sv",
+    "rtl/orb_read_buffer.sv",
+    "rtl/orb_axi_rd.sv",
+    "rtl/orb_axi_wr.sv",
+    "rtl/orb_lvl_reader.sv",
+    "rtl/orb_ring_port.sv",
+    "rtl/orb_seq.sv",
+    "rtl/orb_ring_node.sv",
     "rtl/orb_top.sv"
   ],
   "inc": [],

@@ -1,0 +1,239 @@
+// AXI4 read master, two clients
+
+// Client 0 (level reader, ARID 0) has 32 beats of buffer, client 1 (tile
+// fetch, ARID 1) 16. An AR is granted only when the client's buffer has room
+// for all its beats beyond those reserved, so m_axi_rready stays high. Round
+// robin between the clients, one AR every two cycles. A beat reaches its
+// client two cycles after it is on the R channel.
+module orb_axi_rd
+  import orb_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  // client 0, level reader
+  input  logic              lvl_ar_valid,
+  output logic              lvl_ar_ready,
+  input  logic [ADDR_W-1:0] lvl_ar_addr,
+  input  logic [3:0]        lvl_ar_len,
+  output logic              lvl_r_valid,
+  input  logic              lvl_r_ready,
+  output logic [BEAT_W-1:0] lvl_r_data,
+  output logic              lvl_r_last,
+
+  // client 1, tile fetch
+  input  logic              tile_ar_valid,
+  output logic              tile_ar_ready,
+  input  logic [ADDR_W-1:0] tile_ar_addr,
+  input  logic [3:0]        tile_ar_len,
+  output logic              tile_r_valid,
+  input  logic              tile_r_ready,
+  output logic [BEAT_W-1:0] tile_r_data,
+  output logic              tile_r_last,
+
+  // status
+  output logic              rd_idle,
+  output logic              rd_error,
+
+  // AXI4 read address
+  output logic [3:0]        m_axi_arid,
+  output logic [ADDR_W-1:0] m_axi_araddr,
+  output logic [7:0]        m_axi_arlen,
+  output logic [2:0]        m_axi_arsize,
+  output logic [1:0]        m_axi_arburst,
+  output logic              m_axi_arlock,
+  output logic [3:0]        m_axi_arcache,
+  output logic [2:0]        m_axi_arprot,
+  output logic [3:0]        m_axi_arqos,
+  output logic              m_axi_arvalid,
+  input  logic              m_axi_arready,
+
+  // AXI4 read data
+  input  logic [3:0]        m_axi_rid,
+  input  logic [BEAT_W-1:0] m_axi_rdata,
+  input  logic [1:0]        m_axi_rresp,
+  input  logic              m_axi_rlast,
+  input  logic              m_axi_rvalid,
+  output logic              m_axi_rready
+);
+
+  localparam int LVL_DEPTH = 32;
+  localparam int TILE_DEPTH = 16;
+
+  // only IDs 0 and 1 are issued, so bit 0 names the client
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:1] rid_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign rid_unused = m_axi_rid[3:1];
+
+  // address register
+  logic arvalid_q;
+  logic [ADDR_W-1:0] araddr_q;
+  logic [3:0] arlen_q;
+  logic arid_q;
+
+  // arbitration and reservation
+  logic lvl_room;
+  logic tile_room;
+  logic lvl_request;
+  logic tile_request;
+  logic lvl_grant;
+  logic tile_grant;
+  logic prefer_tile_q;
+  logic [5:0] lvl_reserved_q;
+  logic [4:0] tile_reserved_q;
+  logic lvl_pop;
+  logic tile_pop;
+
+  // read data input register
+  logic rready_q;
+  logic rvalid_q;
+  logic rid_q;
+  logic [BEAT_W-1:0] rdata_q;
+  logic rlast_q;
+  logic rerror_q;
+  logic lvl_error_seen_q;
+  logic tile_error_seen_q;
+  logic error_q;
+
+  // room for the whole burst beyond the reserved beats
+  assign lvl_room = (7'(lvl_reserved_q) + 7'(lvl_ar_len) + 7'd1) <= 7'(LVL_DEPTH);
+  assign tile_room = (6'(tile_reserved_q) + 6'(tile_ar_len) + 6'd1) <= 6'(TILE_DEPTH);
+  assign lvl_request = lvl_ar_valid && lvl_room && !arvalid_q;
+  assign tile_request = tile_ar_valid && tile_room && !arvalid_q;
+
+  // round robin between the clients
+  assign lvl_grant = lvl_request && (!tile_request || !prefer_tile_q);
+  assign tile_grant = tile_request && (!lvl_request || prefer_tile_q);
+  assign lvl_ar_ready = lvl_grant;
+  assign tile_ar_ready = tile_grant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arvalid_q <= 1'b0;
+      prefer_tile_q <= 1'b0;
+    end else begin
+      if (lvl_grant || tile_grant) begin
+        arvalid_q <= 1'b1;
+        prefer_tile_q <= lvl_grant;
+      end else if (m_axi_arready) begin
+        arvalid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lvl_grant) begin
+      araddr_q <= lvl_ar_addr;
+      arlen_q <= lvl_ar_len;
+      arid_q <= 1'b0;
+    end else if (tile_grant) begin
+      araddr_q <= tile_ar_addr;
+      arlen_q <= tile_ar_len;
+      arid_q <= 1'b1;
+    end
+  end
+
+  // reserve at grant, release at the client's pop
+  assign lvl_pop = lvl_r_valid && lvl_r_ready;
+  assign tile_pop = tile_r_valid && tile_r_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lvl_reserved_q <= '0;
+      tile_reserved_q <= '0;
+    end else begin
+      lvl_reserved_q <= lvl_reserved_q
+                      + (lvl_grant ? 6'(lvl_ar_len) + 6'd1 : 6'd0)
+                      - 6'(lvl_pop);
+      tile_reserved_q <= tile_reserved_q
+                       + (tile_grant ? 5'(tile_ar_len) + 5'd1 : 5'd0)
+                       - 5'(tile_pop);
+    end
+  end
+
+  // register the read data at the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rready_q <= 1'b0;
+      rvalid_q <= 1'b0;
+    end else begin
+      rready_q <= 1'b1;
+      rvalid_q <= m_axi_rvalid && rready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_axi_rvalid) begin
+      rid_q <= m_axi_rid[0];
+      rdata_q <= m_axi_rdata;
+      rlast_q <= m_axi_rlast;
+      rerror_q <= (m_axi_rresp != 2'b00);
+    end
+  end
+
+  // client buffers
+  orb_read_buffer #(
+    .DEPTH(LVL_DEPTH)
+  ) u_lvl_buffer (
+    .clk(clk),
+    .rst(rst),
+    .wr_valid(rvalid_q && !rid_q),
+    .wr_data(rdata_q),
+    .wr_last(rlast_q),
+    .rd_valid(lvl_r_valid),
+    .rd_ready(lvl_r_ready),
+    .rd_data(lvl_r_data),
+    .rd_last(lvl_r_last)
+  );
+
+  orb_read_buffer #(
+    .DEPTH(TILE_DEPTH)
+  ) u_tile_buffer (
+    .clk(clk),
+    .rst(rst),
+    .wr_valid(rvalid_q && rid_q),
+    .wr_data(rdata_q),
+    .wr_last(rlast_q),
+    .rd_valid(tile_r_valid),
+    .rd_ready(tile_r_ready),
+    .rd_data(tile_r_data),
+    .rd_last(tile_r_last)
+  );
+
+  // count a burst once when any of its beats is not OKAY
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lvl_error_seen_q <= 1'b0;
+      tile_error_seen_q <= 1'b0;
+      error_q <= 1'b0;
+    end else begin
+      error_q <= 1'b0;
+      if (rvalid_q && !rid_q) begin
+        lvl_error_seen_q <= !rlast_q && (lvl_error_seen_q || rerror_q);
+        error_q <= rlast_q && (lvl_error_seen_q || rerror_q);
+      end
+      if (rvalid_q && rid_q) begin
+        tile_error_seen_q <= !rlast_q && (tile_error_seen_q || rerror_q);
+        error_q <= rlast_q && (tile_error_seen_q || rerror_q);
+      end
+    end
+  end
+
+  assign rd_idle = (lvl_reserved_q == 6'd0) && (tile_reserved_q == 5'd0);
+  assign rd_error = error_q;
+
+  // address channel from registers
+  assign m_axi_arid = {3'd0, arid_q};
+  assign m_axi_araddr = araddr_q;
+  assign m_axi_arlen = {4'd0, arlen_q};
+  assign m_axi_arsize = 3'd4;
+  assign m_axi_arburst = 2'b01;
+  assign m_axi_arlock = 1'b0;
+  assign m_axi_arcache = 4'b0011;
+  assign m_axi_arprot = 3'b000;
+  assign m_axi_arqos = 4'd0;
+  assign m_axi_arvalid = arvalid_q;
+  assign m_axi_rready = rready_q;
+
+endmodule

@@ -1,0 +1,248 @@
+// AXI4 write master
+
+// Takes a resampled beat in every cycle in which the stall is low and sends
+// it on W three cycles later at the earliest, one beat every two cycles. AW
+// rises with the first W beat of its burst. wr_stall is a registered flag
+// that leaves room for the two beats that can arrive before it acts.
+module orb_axi_wr
+  import orb_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              stall,
+
+  // resampled beats
+  input  logic              rs_valid,
+  input  logic              rs_first,
+  input  logic              rs_last,
+  input  logic [BEAT_W-1:0] rs_data,
+  input  logic [15:0]       rs_strb,
+  input  logic [ADDR_W-1:0] rs_addr,
+  input  logic [3:0]        rs_len,
+
+  // status
+  output logic              wr_stall,
+  output logic              wr_idle,
+  output logic              wr_error,
+
+  // AXI4 write address
+  output logic [3:0]        m_axi_awid,
+  output logic [ADDR_W-1:0] m_axi_awaddr,
+  output logic [7:0]        m_axi_awlen,
+  output logic [2:0]        m_axi_awsize,
+  output logic [1:0]        m_axi_awburst,
+  output logic              m_axi_awlock,
+  output logic [3:0]        m_axi_awcache,
+  output logic [2:0]        m_axi_awprot,
+  output logic [3:0]        m_axi_awqos,
+  output logic              m_axi_awvalid,
+  input  logic              m_axi_awready,
+
+  // AXI4 write data
+  output logic [BEAT_W-1:0] m_axi_wdata,
+  output logic [15:0]       m_axi_wstrb,
+  output logic              m_axi_wlast,
+  output logic              m_axi_wvalid,
+  input  logic              m_axi_wready,
+
+  // AXI4 write response
+  input  logic [3:0]        m_axi_bid,
+  input  logic [1:0]        m_axi_bresp,
+  input  logic              m_axi_bvalid,
+  output logic              m_axi_bready
+);
+
+  localparam int DEPTH = 8;
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int OPEN_MAX = 32;
+
+  typedef struct packed {
+    logic first;
+    logic last;
+    logic [15:0] strb;
+    logic [BEAT_W-1:0] data;
+    logic [ADDR_W-1:0] addr;
+    logic [3:0] len;
+  } beat_t;
+
+  // write IDs are all 0, so B needs no ID check
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] bid_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign bid_unused = m_axi_bid;
+
+  // input stage
+  logic input_clk;
+  logic in_valid_q;
+  beat_t in_q;
+
+  // beat FIFO
+  beat_t fifo_q [DEPTH];
+  logic [PTR_W:0] wr_ptr_q;
+  logic [PTR_W:0] rd_ptr_q;
+  logic [PTR_W:0] count;
+  logic fifo_valid;
+  beat_t head;
+  logic load_w;
+
+  // output registers
+  logic awvalid_q;
+  logic [ADDR_W-1:0] awaddr_q;
+  logic [3:0] awlen_q;
+  logic wvalid_q;
+  logic [BEAT_W-1:0] wdata_q;
+  logic [15:0] wstrb_q;
+  logic wlast_q;
+
+  // responses
+  logic bready_q;
+  logic bvalid_q;
+  logic berror_q;
+  logic error_q;
+  logic [5:0] open_q;
+  logic stall_q;
+
+  // hold the input stage with the stall
+  orb_icg u_gate_input (
+    .clk_i(clk),
+    .en_i(!stall || rst),
+    .test_en_i(scan_en),
+    .gclk_o(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_q.first <= rs_first;
+    in_q.last <= rs_last;
+    in_q.strb <= rs_strb;
+    in_q.data <= rs_data;
+    in_q.addr <= rs_addr;
+    in_q.len <= rs_len;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= rs_valid && !stall;
+    end
+  end
+
+  // beat FIFO
+  always_ff @(posedge clk) begin
+    if (in_valid_q) begin
+      fifo_q[wr_ptr_q[PTR_W-1:0]] <= in_q;
+    end
+  end
+
+  assign count = wr_ptr_q - rd_ptr_q;
+  assign fifo_valid = (count != '0);
+  assign head = fifo_q[rd_ptr_q[PTR_W-1:0]];
+
+  // the first beat of a burst waits for a free AW register
+  assign load_w = fifo_valid && !wvalid_q && (!head.first || !awvalid_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_ptr_q <= '0;
+      rd_ptr_q <= '0;
+    end else begin
+      wr_ptr_q <= wr_ptr_q + (PTR_W + 1)'(in_valid_q);
+      rd_ptr_q <= rd_ptr_q + (PTR_W + 1)'(load_w);
+    end
+  end
+
+  // address and data registers at the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      awvalid_q <= 1'b0;
+      wvalid_q <= 1'b0;
+    end else begin
+      if (load_w && head.first) begin
+        awvalid_q <= 1'b1;
+      end else if (m_axi_awready) begin
+        awvalid_q <= 1'b0;
+      end
+      if (load_w) begin
+        wvalid_q <= 1'b1;
+      end else if (m_axi_wready) begin
+        wvalid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_w && head.first) begin
+      awaddr_q <= head.addr;
+      awlen_q <= head.len;
+    end
+    if (load_w) begin
+      wdata_q <= head.data;
+      wstrb_q <= head.strb;
+      wlast_q <= head.last;
+    end
+  end
+
+  // write responses
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      error_q <= 1'b0;
+    end else begin
+      bready_q <= 1'b1;
+      bvalid_q <= m_axi_bvalid && bready_q;
+      error_q <= bvalid_q && berror_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_axi_bvalid) begin
+      berror_q <= (m_axi_bresp != 2'b00);
+    end
+  end
+
+  // bursts from the FIFO entry to the response
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_q <= '0;
+    end else begin
+      open_q <= open_q + 6'(in_valid_q && in_q.first) - 6'(bvalid_q);
+    end
+  end
+
+  // The flag acts two cycles after the count it sees, and a beat can be
+  // taken in each of those cycles, so it rises two entries short of full.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_q <= 1'b0;
+    end else begin
+      stall_q <= (count + (PTR_W + 1)'(in_valid_q) >= (PTR_W + 1)'(DEPTH - 1))
+              || (open_q + 6'(in_valid_q) >= 6'(OPEN_MAX - 1));
+    end
+  end
+
+  assign wr_stall = stall_q;
+  assign wr_idle = (open_q == 6'd0) && !in_valid_q;
+  assign wr_error = error_q;
+
+  // address channel from registers
+  assign m_axi_awid = 4'd0;
+  assign m_axi_awaddr = awaddr_q;
+  assign m_axi_awlen = {4'd0, awlen_q};
+  assign m_axi_awsize = 3'd4;
+  assign m_axi_awburst = 2'b01;
+  assign m_axi_awlock = 1'b0;
+  assign m_axi_awcache = 4'b0011;
+  assign m_axi_awprot = 3'b000;
+  assign m_axi_awqos = 4'd0;
+  assign m_axi_awvalid = awvalid_q;
+
+  // data and response channels from registers
+  assign m_axi_wdata = wdata_q;
+  assign m_axi_wstrb = wstrb_q;
+  assign m_axi_wlast = wlast_q;
+  assign m_axi_wvalid = wvalid_q;
+  assign m_axi_bready = bready_q;
+
+endmodule

@@ -1,0 +1,399 @@
+// Frame sequencer
+
+// Frame queue of four descriptors, level loop and status. The geometry of the
+// next level takes 15 cycles after a pass ends; a pass then starts once a
+// list is free and every write response has returned.
+module orb_seq
+  import orb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // ring handshake, ring side (ring_clk domain)
+  input  logic        ring_req,
+  input  logic        ring_reset,
+  input  logic        ring_push,
+  input  frame_desc_t ring_desc,
+  output logic        core_ack,
+  output logic        core_ready,
+  output logic [2:0]  core_code,
+  output logic [31:0] core_data,
+
+  // pass control
+  output logic        pass_start,
+  output level_ctx_t  ctx,
+  input  logic        pass_done,
+  input  logic        list_free,
+  input  logic        wr_idle,
+  input  logic        rd_idle,
+
+  // frame end from the back end
+  input  logic        frame_done,
+  input  logic [15:0] frame_dropped,
+
+  // AXI error responses
+  input  logic        rd_error,
+  input  logic        wr_error,
+
+  // root clock gate enables
+  output logic        front_en,
+  output logic        back_en,
+  output logic        axi_en
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int GEOM_STEPS = 12;
+  localparam int MIN_SIZE = 16;
+
+  // answer codes, as the ring status field
+  localparam logic [2:0] CODE_OK = 3'd0;
+  localparam logic [2:0] CODE_QUEUE_FULL = 3'd3;
+
+  // level step 307/256, divisor placed at the top quotient bit
+  localparam logic [19:0] DIVISOR_TOP = 20'(307 << (GEOM_STEPS - 1));
+
+  typedef enum logic [3:0] {
+    ST_IDLE,
+    ST_INIT,
+    ST_GEOM,
+    ST_FINISH,
+    ST_CONTEXT,
+    ST_WAIT,
+    ST_START,
+    ST_RUN,
+    ST_END
+  } state_t;
+
+  state_t state_q;
+  state_t state_d;
+
+  // ring handshake
+  logic cmd_valid;
+  logic [2:0] answer_code;
+  logic [31:0] answer_data;
+
+  // frame queue
+  frame_desc_t queue_q [QUEUE_DEPTH];
+  logic [1:0] wr_ptr_q;
+  logic [1:0] rd_ptr_q;
+  logic [2:0] count_q;
+  logic [2:0] count_d;
+  logic push;
+  logic pop;
+  frame_desc_t head;
+
+  // frame in progress
+  logic frame_active_q;
+  logic frame_active_d;
+  logic frame_seen_q;
+  logic [ADDR_W-1:0] scratch_q;
+  logic [TAG_W-1:0] tag_q;
+  logic [NUM_LEVELS-1:0][BUDGET_W-1:0] budget_q;
+  logic [7:0] thr_high_q;
+  logic [7:0] thr_low_q;
+
+  // level geometry
+  logic [2:0] level_q;
+  logic [SIZE_W-1:0] width_q;
+  logic [SIZE_W-1:0] height_q;
+  logic [STRIDE_W-1:0] stride_q;
+  logic [ADDR_W-1:0] base_q;
+  logic [SIZE_W-1:0] next_width_q;
+  logic [SIZE_W-1:0] next_height_q;
+  logic [STRIDE_W-1:0] next_stride_q;
+  logic [ADDR_W-1:0] next_base_q;
+  logic next_processed;
+
+  // geometry engine
+  logic [3:0] step_q;
+  logic [19:0] divisor_q;
+  logic [19:0] rem_width_q;
+  logic [19:0] rem_height_q;
+  logic [SIZE_W-1:0] quo_width_q;
+  logic [SIZE_W-1:0] quo_height_q;
+  logic [27:0] mul_stride_q;
+  logic [SIZE_W-1:0] mul_height_q;
+  logic [27:0] product_q;
+  logic [8:0] width_beats;
+  logic width_fits;
+  logic height_fits;
+
+  // pass control
+  logic pass_start_q;
+  logic front_en_q;
+  logic axi_en_q;
+  level_ctx_t ctx_q;
+
+  // status
+  logic [3:0] error_q;
+  logic [3:0] error_d;
+  logic [7:0] completed_q;
+  logic [15:0] dropped_q;
+  logic [16:0] dropped_sum;
+  logic [4:0] error_sum;
+
+  // core side of the ring handshake
+  orb_ring_port u_port (
+    .clk(clk),
+    .rst(rst),
+    .ring_req(ring_req),
+    .ring_reset(ring_reset),
+    .core_ack(core_ack),
+    .core_ready(core_ready),
+    .core_code(core_code),
+    .core_data(core_data),
+    .cmd_valid(cmd_valid),
+    .answer_code(answer_code),
+    .answer_data(answer_data)
+  );
+
+  // answer a command from the current counts
+  always_comb begin
+    answer_code = CODE_OK;
+    answer_data = '0;
+    if (ring_push) begin
+      if (count_q == 3'(QUEUE_DEPTH)) begin
+        answer_code = CODE_QUEUE_FULL;
+      end
+    end else begin
+      answer_data = {dropped_q, completed_q, error_q, frame_active_q, count_q};
+    end
+  end
+
+  // queue a pushed descriptor
+  assign push = cmd_valid && ring_push && (count_q != 3'(QUEUE_DEPTH));
+  assign pop = (state_q == ST_IDLE) && (count_q != 3'd0);
+  assign head = queue_q[rd_ptr_q];
+  assign count_d = count_q + 3'(push) - 3'(pop);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_q[wr_ptr_q] <= ring_desc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_ptr_q <= '0;
+      rd_ptr_q <= '0;
+      count_q <= '0;
+    end else begin
+      wr_ptr_q <= wr_ptr_q + 2'(push);
+      rd_ptr_q <= rd_ptr_q + 2'(pop);
+      count_q <= count_d;
+    end
+  end
+
+  // divide and multiply one bit a step
+  assign width_fits = rem_width_q >= divisor_q;
+  assign height_fits = rem_height_q >= divisor_q;
+
+  always_ff @(posedge clk) begin
+    if (state_q == ST_INIT) begin
+      step_q <= '0;
+      divisor_q <= DIVISOR_TOP;
+      rem_width_q <= {width_q, 8'd0};
+      rem_height_q <= {height_q, 8'd0};
+      quo_width_q <= '0;
+      quo_height_q <= '0;
+      mul_stride_q <= 28'(stride_q);
+      mul_height_q <= height_q;
+      product_q <= '0;
+    end else if (state_q == ST_GEOM) begin
+      step_q <= step_q + 4'd1;
+      divisor_q <= divisor_q >> 1;
+      rem_width_q <= width_fits ? rem_width_q - divisor_q : rem_width_q;
+      rem_height_q <= height_fits ? rem_height_q - divisor_q : rem_height_q;
+      quo_width_q <= {quo_width_q[SIZE_W-2:0], width_fits};
+      quo_height_q <= {quo_height_q[SIZE_W-2:0], height_fits};
+      mul_stride_q <= mul_stride_q << 1;
+      mul_height_q <= mul_height_q >> 1;
+      if (mul_height_q[0]) begin
+        product_q <= product_q + mul_stride_q;
+      end
+    end
+  end
+
+  // next level size, stride and base
+  assign width_beats = 9'((13'(quo_width_q) + 13'd15) >> 4);
+
+  always_ff @(posedge clk) begin
+    if (state_q == ST_FINISH) begin
+      next_width_q <= quo_width_q;
+      next_height_q <= quo_height_q;
+      next_stride_q <= STRIDE_W'({width_beats, 4'd0});
+      if (level_q == 3'd0) begin
+        next_base_q <= scratch_q;
+      end else begin
+        next_base_q <= base_q + ADDR_W'(product_q);
+      end
+    end
+  end
+
+  assign next_processed = (level_q != 3'(NUM_LEVELS - 1))
+                       && (next_width_q >= 12'(MIN_SIZE))
+                       && (next_height_q >= 12'(MIN_SIZE));
+
+  // frame fields and level geometry
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      scratch_q <= head.scratch_base;
+      tag_q <= head.tag;
+      budget_q <= head.budget;
+      thr_high_q <= head.thr_high;
+      thr_low_q <= head.thr_low;
+      width_q <= head.width;
+      height_q <= head.height;
+      stride_q <= head.stride;
+      base_q <= head.frame_base;
+    end else if (state_q == ST_RUN && pass_done) begin
+      width_q <= next_width_q;
+      height_q <= next_height_q;
+      stride_q <= next_stride_q;
+      base_q <= next_base_q;
+    end
+  end
+
+  // level context, held for the whole pass
+  always_ff @(posedge clk) begin
+    if (state_q == ST_CONTEXT) begin
+      ctx_q.level <= level_q;
+      ctx_q.width <= width_q;
+      ctx_q.height <= height_q;
+      ctx_q.base <= base_q;
+      ctx_q.stride <= stride_q;
+      ctx_q.budget <= budget_q[level_q];
+      ctx_q.tag <= tag_q;
+      ctx_q.thr_high <= thr_high_q;
+      ctx_q.thr_low <= thr_low_q;
+      ctx_q.frame_last <= !next_processed;
+      ctx_q.next_write <= next_processed;
+      ctx_q.next_width <= next_width_q;
+      ctx_q.next_height <= next_height_q;
+      ctx_q.next_base <= next_base_q;
+      ctx_q.next_stride <= next_stride_q;
+    end
+  end
+
+  // level loop
+  always_comb begin
+    state_d = state_q;
+    case (state_q)
+      ST_IDLE: begin
+        if (pop) begin
+          state_d = ST_INIT;
+        end
+      end
+      ST_INIT: begin
+        state_d = ST_GEOM;
+      end
+      ST_GEOM: begin
+        if (step_q == 4'(GEOM_STEPS - 1)) begin
+          state_d = ST_FINISH;
+        end
+      end
+      ST_FINISH: begin
+        state_d = ST_CONTEXT;
+      end
+      ST_CONTEXT: begin
+        state_d = ST_WAIT;
+      end
+      ST_WAIT: begin
+        if (list_free && wr_idle) begin
+          state_d = ST_START;
+        end
+      end
+      ST_START: begin
+        state_d = ST_RUN;
+      end
+      ST_RUN: begin
+        if (pass_done) begin
+          state_d = ctx_q.frame_last ? ST_END : ST_INIT;
+        end
+      end
+      ST_END: begin
+        if (frame_seen_q) begin
+          state_d = ST_IDLE;
+        end
+      end
+      default: begin
+        state_d = ST_IDLE;
+      end
+    endcase
+  end
+
+  // The frame stays in progress after its last pass until the back end has
+  // sent the frame-end record, so the next frame waits in ST_END.
+  always_comb begin
+    frame_active_d = frame_active_q;
+    if (pop) begin
+      frame_active_d = 1'b1;
+    end else if (state_q == ST_END && frame_seen_q) begin
+      frame_active_d = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q <= ST_IDLE;
+      level_q <= '0;
+      frame_active_q <= 1'b0;
+      frame_seen_q <= 1'b0;
+      pass_start_q <= 1'b0;
+      front_en_q <= 1'b0;
+      axi_en_q <= 1'b0;
+    end else begin
+      state_q <= state_d;
+      frame_active_q <= frame_active_d;
+      pass_start_q <= (state_q == ST_START);
+      axi_en_q <= frame_active_d || !wr_idle || !rd_idle;
+
+      // next level
+      if (pop) begin
+        level_q <= '0;
+      end else if (state_q == ST_RUN && pass_done) begin
+        level_q <= level_q + 3'd1;
+      end
+
+      // frame-end record seen
+      if (pop) begin
+        frame_seen_q <= 1'b0;
+      end else if (frame_done) begin
+        frame_seen_q <= 1'b1;
+      end
+
+      // front end open from the cycle before pass_start to pass_done
+      if (state_q == ST_WAIT && state_d == ST_START) begin
+        front_en_q <= 1'b1;
+      end else if (state_q == ST_RUN && pass_done) begin
+        front_en_q <= 1'b0;
+      end
+    end
+  end
+
+  // status counters
+  assign error_sum = 5'(error_q) + 5'(rd_error) + 5'(wr_error);
+  assign error_d = (error_sum > 5'd15) ? 4'd15 : error_sum[3:0];
+  assign dropped_sum = 17'(dropped_q) + 17'(frame_done ? frame_dropped : 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_q <= '0;
+      completed_q <= '0;
+      dropped_q <= '0;
+    end else begin
+      error_q <= error_d;
+      if (frame_done) begin
+        completed_q <= completed_q + 8'd1;
+      end
+      dropped_q <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
+    end
+  end
+
+  assign pass_start = pass_start_q;
+  assign ctx = ctx_q;
+  assign front_en = front_en_q;
+  assign back_en = frame_active_q;
+  assign axi_en = axi_en_q;
+
+endmodule
