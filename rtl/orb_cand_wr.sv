@@ -1,0 +1,385 @@
+// Candidate writer
+
+// Cell rule, band compaction and band quota of one level at a time, one list
+// write a cycle. A candidate reaches the list 2 cycles after it is taken. A
+// band end stalls the front end for 4 cycles, plus the band's entries when a
+// low entry lies in a flagged cell (2 cycles an entry after the first removal).
+module orb_cand_wr
+  import orb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // front end
+  input  logic stall,
+  input  logic [1:0] cand_valid,
+  input  cand_t cand0,
+  input  cand_t cand1,
+  input  logic cand_level_end,
+  output logic list_stall,
+
+  // level of the list being filled
+  input  logic [SIZE_W-1:0] level_height,
+  output logic level_done,
+  output logic [11:0] level_count,
+  output logic [15:0] level_dropped,
+
+  // list port
+  output logic mem_ce,
+  output logic mem_we,
+  output logic [10:0] mem_addr,
+  output logic [38:0] mem_wdata,
+  input  logic [38:0] mem_rdata
+);
+
+  typedef enum logic [2:0] {
+    RUN,
+    CHECK,
+    COMPACT,
+    QUOTA,
+    DROP,
+    FINAL
+  } state_t;
+
+  // FIFO entry {is_cand, level_end, cand}
+  localparam int ENTRY_W = 41;
+  localparam int ALMOST_FULL = 5;
+
+  // input stage
+  logic take_q;
+  logic [1:0] in_valid_q;
+  logic in_end_q;
+  cand_t in_cand0_q;
+  cand_t in_cand1_q;
+  logic [1:0] taken;
+  logic taken_end;
+  logic [1:0] push_count;
+  logic [ENTRY_W-1:0] push_data0;
+  logic [ENTRY_W-1:0] push_data1;
+
+  // FIFO head
+  logic head_valid;
+  logic [ENTRY_W-1:0] head_data;
+  logic head_is_cand;
+  logic head_end;
+  cand_t head_cand;
+  logic [5:0] head_band;
+  logic [5:0] head_cell;
+  logic pop;
+  logic [3:0] fifo_count;
+  logic [4:0] occupancy;
+
+  // level and band state
+  state_t state_q;
+  state_t state_d;
+  logic band_valid_q;
+  logic band_valid_d;
+  logic [5:0] band_q;
+  logic [5:0] band_d;
+  logic [11:0] band_start_q;
+  logic [11:0] band_start_d;
+  logic [11:0] wr_ptr_q;
+  logic [11:0] wr_ptr_d;
+  logic [15:0] dropped_q;
+  logic [15:0] dropped_d;
+  logic [63:0] flag_high_q;
+  logic [63:0] flag_high_d;
+  logic [63:0] flag_low_q;
+  logic [63:0] flag_low_d;
+  logic level_end_q;
+  logic level_end_d;
+  logic [11:0] excess_q;
+  logic [11:0] excess_d;
+  logic list_stall_q;
+  logic div_start;
+  logic div_done;
+  logic [11:0] quota;
+  logic append;
+
+  // compaction
+  logic [11:0] read_idx_q;
+  logic [11:0] read_idx_d;
+  logic [11:0] decide_idx_q;
+  logic [11:0] decide_idx_d;
+  logic [11:0] keep_idx_q;
+  logic [11:0] keep_idx_d;
+  logic shifted_q;
+  logic shifted_d;
+  logic read_pending_q;
+  logic data_valid_q;
+  cand_t data_q;
+  logic keep;
+  logic write_now;
+  logic read_now;
+
+  function automatic logic [15:0] add_saturated(input logic [15:0] a, input logic [11:0] b);
+    logic [16:0] sum;
+    sum = {1'b0, a} + 17'(b);
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  // register the inputs every cycle so the stall reaches one flop only
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_q <= 1'b0;
+      in_valid_q <= '0;
+      in_end_q <= 1'b0;
+    end else begin
+      take_q <= ~stall;
+      in_valid_q <= cand_valid;
+      in_end_q <= cand_level_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_cand0_q <= cand0;
+    in_cand1_q <= cand1;
+  end
+
+  // form FIFO entries, level end on the last candidate or alone
+  assign taken = in_valid_q & {2{take_q}};
+  assign taken_end = in_end_q & take_q;
+
+  always_comb begin
+    push_count = 2'd0;
+    push_data0 = '0;
+    push_data1 = '0;
+    unique case (taken)
+      2'b01: begin
+        push_count = 2'd1;
+        push_data0 = {1'b1, taken_end, in_cand0_q};
+      end
+      2'b10: begin
+        push_count = 2'd1;
+        push_data0 = {1'b1, taken_end, in_cand1_q};
+      end
+      2'b11: begin
+        push_count = 2'd2;
+        push_data0 = {1'b1, 1'b0, in_cand0_q};
+        push_data1 = {1'b1, taken_end, in_cand1_q};
+      end
+      default: begin
+        if (taken_end) begin
+          push_count = 2'd1;
+          push_data0 = {1'b0, 1'b1, 39'd0};
+        end
+      end
+    endcase
+  end
+
+  orb_cand_fifo #(
+    .WIDTH(ENTRY_W)
+  ) u_fifo (
+    .clk(clk),
+    .rst(rst),
+    .push_count(push_count),
+    .push_data0(push_data0),
+    .push_data1(push_data1),
+    .head_valid(head_valid),
+    .head_data(head_data),
+    .pop(pop),
+    .count(fifo_count)
+  );
+
+  assign head_is_cand = head_data[40];
+  assign head_end = head_data[39];
+  assign head_cand = head_data[38:0];
+  assign head_band = head_cand.y[10:5];
+  assign head_cell = head_cand.x[10:5];
+
+  // quota of the current band
+  orb_quota_div u_quota (
+    .clk(clk),
+    .rst(rst),
+    .start(div_start),
+    .band(band_d),
+    .height(level_height),
+    .done(div_done),
+    .quota(quota)
+  );
+
+  // compaction decision on the registered read word
+  assign keep = data_q.high | ~flag_high_q[data_q.x[10:5]];
+  assign write_now = (state_q == COMPACT) & data_valid_q & keep & shifted_q;
+  assign read_now = (state_q == COMPACT) & ~write_now & (read_idx_q != wr_ptr_q);
+  assign append = (state_q == RUN) & head_valid & head_is_cand & ~wr_ptr_q[11]
+                  & ~(band_valid_q & (head_band != band_q));
+
+  // writer control
+  always_comb begin
+    state_d = state_q;
+    band_valid_d = band_valid_q;
+    band_d = band_q;
+    band_start_d = band_start_q;
+    wr_ptr_d = wr_ptr_q;
+    dropped_d = dropped_q;
+    flag_high_d = flag_high_q;
+    flag_low_d = flag_low_q;
+    level_end_d = level_end_q;
+    excess_d = excess_q;
+    read_idx_d = read_idx_q;
+    decide_idx_d = decide_idx_q;
+    keep_idx_d = keep_idx_q;
+    shifted_d = shifted_q;
+    div_start = 1'b0;
+    pop = 1'b0;
+
+    unique case (state_q)
+      RUN: begin
+        if (head_valid) begin
+          if (head_is_cand & band_valid_q & (head_band != band_q)) begin
+            // band end before a candidate of a later band
+            state_d = CHECK;
+            level_end_d = 1'b0;
+          end else begin
+            pop = 1'b1;
+            if (head_is_cand) begin
+              if (!band_valid_q) begin
+                band_valid_d = 1'b1;
+                band_d = head_band;
+                band_start_d = wr_ptr_q;
+                div_start = 1'b1;
+              end
+              if (head_cand.high) begin
+                flag_high_d[head_cell] = 1'b1;
+              end
+              if (append) begin
+                wr_ptr_d = wr_ptr_q + 12'd1;
+                if (!head_cand.high) begin
+                  flag_low_d[head_cell] = 1'b1;
+                end
+              end else begin
+                dropped_d = add_saturated(dropped_q, 12'd1);
+              end
+            end
+            if (head_end) begin
+              level_end_d = 1'b1;
+              state_d = (head_is_cand | band_valid_q) ? CHECK : FINAL;
+            end
+          end
+        end
+      end
+
+      CHECK: begin
+        read_idx_d = band_start_q;
+        decide_idx_d = band_start_q;
+        keep_idx_d = band_start_q;
+        shifted_d = 1'b0;
+        state_d = |(flag_high_q & flag_low_q) ? COMPACT : QUOTA;
+      end
+
+      COMPACT: begin
+        if (decide_idx_q == wr_ptr_q) begin
+          wr_ptr_d = keep_idx_q;
+          state_d = QUOTA;
+        end
+        if (data_valid_q) begin
+          decide_idx_d = decide_idx_q + 12'd1;
+          if (keep) begin
+            keep_idx_d = keep_idx_q + 12'd1;
+          end else begin
+            shifted_d = 1'b1;
+          end
+        end
+        if (read_now) begin
+          read_idx_d = read_idx_q + 12'd1;
+        end
+      end
+
+      QUOTA: begin
+        if (div_done) begin
+          if (wr_ptr_q > quota) begin
+            excess_d = wr_ptr_q - quota;
+            wr_ptr_d = quota;
+          end else begin
+            excess_d = '0;
+          end
+          state_d = DROP;
+        end
+      end
+
+      DROP: begin
+        dropped_d = add_saturated(dropped_q, excess_q);
+        flag_high_d = '0;
+        flag_low_d = '0;
+        band_valid_d = 1'b0;
+        state_d = level_end_q ? FINAL : RUN;
+      end
+
+      FINAL: begin
+        wr_ptr_d = '0;
+        dropped_d = '0;
+        level_end_d = 1'b0;
+        state_d = RUN;
+      end
+
+      default: begin
+        state_d = RUN;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q <= RUN;
+      band_valid_q <= 1'b0;
+      wr_ptr_q <= '0;
+      dropped_q <= '0;
+      flag_high_q <= '0;
+      flag_low_q <= '0;
+      level_end_q <= 1'b0;
+      read_pending_q <= 1'b0;
+      data_valid_q <= 1'b0;
+      list_stall_q <= 1'b0;
+    end else begin
+      state_q <= state_d;
+      band_valid_q <= band_valid_d;
+      wr_ptr_q <= wr_ptr_d;
+      dropped_q <= dropped_d;
+      flag_high_q <= flag_high_d;
+      flag_low_q <= flag_low_d;
+      level_end_q <= level_end_d;
+      read_pending_q <= read_now;
+      data_valid_q <= read_pending_q;
+      list_stall_q <= (occupancy >= 5'(ALMOST_FULL)) | (state_d != RUN);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_q <= band_d;
+    band_start_q <= band_start_d;
+    excess_q <= excess_d;
+    read_idx_q <= read_idx_d;
+    decide_idx_q <= decide_idx_d;
+    keep_idx_q <= keep_idx_d;
+    shifted_q <= shifted_d;
+    if (read_pending_q) begin
+      data_q <= mem_rdata;
+    end
+  end
+
+  // FIFO and input stage together, so the flag holds the front end before
+  // the two candidates of each of the next two cycles can overflow the FIFO
+  assign occupancy = {1'b0, fifo_count} + 5'(push_count);
+  assign list_stall = list_stall_q;
+
+  // list port
+  always_comb begin
+    mem_ce = append | write_now | read_now;
+    mem_we = append | write_now;
+    mem_addr = wr_ptr_q[10:0];
+    mem_wdata = head_cand;
+    if (write_now) begin
+      mem_addr = keep_idx_q[10:0];
+      mem_wdata = data_q;
+    end else if (read_now) begin
+      mem_addr = read_idx_q[10:0];
+    end
+  end
+
+  // level result
+  assign level_done = state_q == FINAL;
+  assign level_count = wr_ptr_q;
+  assign level_dropped = dropped_q;
+
+endmodule

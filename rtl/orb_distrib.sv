@@ -1,0 +1,845 @@
+// Quadtree distribution
+
+// Selects at most the level's budget of entries of one list and streams them
+// out in raster order, then one level end item. The list is released when
+// the survivors are in the node RAM, at most
+//   (2N + 12) s + 4N + 4 min(N, 512) + 17 (N + 6) + 220
+// cycles after the list is taken, for N entries and s counting passes of the
+// depth search. The stream gives one item every 2 cycles at most.
+module orb_distrib
+  import orb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // list hand-over
+  input  logic dist_avail,
+  input  level_ctx_t avail_ctx,
+  input  logic [11:0] avail_count,
+  input  logic [15:0] avail_dropped,
+  output logic dist_take,
+  output logic dist_release,
+
+  // list port
+  output logic list_ce,
+  output logic list_we,
+  output logic [10:0] list_addr,
+  output logic [38:0] list_wdata,
+  input  logic [38:0] list_rdata,
+
+  // survivors to the back end
+  output logic kp_valid,
+  input  logic kp_ready,
+  output logic kp_level_end,
+  output logic [COORD_W-1:0] kp_x,
+  output logic [COORD_W-1:0] kp_y,
+  output logic [RESP_W-1:0] kp_resp,
+  output level_ctx_t kp_ctx,
+  output logic [15:0] kp_dropped
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SETUP,
+    PLAN,
+    BCLEAR,
+    BPASS,
+    BCHECK,
+    MCLEAR,
+    MARK,
+    MCHECK,
+    RANK,
+    RCHECK,
+    SELECT,
+    RELEASE,
+    STREAM
+  } state_t;
+
+  typedef enum logic [2:0] {
+    BITMAP,
+    MAX,
+    MARK2,
+    COUNT,
+    PICK
+  } mode_t;
+
+  // node row fields
+  localparam int TAG_BITMAP = 32;
+  localparam int TAG_MARK = 51;
+  localparam int SLOT_W = 17;
+  localparam logic [RESP_W-1:0] RESP_MIN = 16'h8000;
+
+  // control
+  state_t state_q;
+  state_t state_d;
+  level_ctx_t ctx_q;
+  logic [15:0] dropped_q;
+  logic [11:0] count_q;
+  logic [8:0] budget_q;
+  logic [3:0] size_log_q;
+  logic [3:0] size_log_d;
+  logic [3:0] start_depth_q;
+  logic [3:0] start_depth_d;
+  logic [3:0] depth_q;
+  logic [3:0] depth_d;
+  logic [3:0] shift_q;
+  logic all_marked_q;
+  logic all_marked_d;
+  logic [11:0] cells_q;
+  logic [11:0] cells_d;
+  logic [7:0] clear_idx_q;
+  logic [7:0] clear_idx_d;
+  logic [7:0] clear_last_q;
+  logic [7:0] clear_last_d;
+  logic slot_q;
+
+  // issue
+  logic [11:0] issue_idx_q;
+  logic [11:0] issue_idx_d;
+  logic issue;
+  mode_t issue_mode;
+  logic [10:0] issue_addr;
+
+  // marking segments
+  logic phase_max_q;
+  logic phase_max_d;
+  logic [11:0] seg_start_q;
+  logic [11:0] seg_start_d;
+  logic [11:0] seg_end_q;
+  logic [11:0] seg_end_d;
+  logic seg_first_q;
+  logic seg_first_d;
+  logic seg_closed_q;
+  logic seg_closed_d;
+  logic [8:0] seg_row_q;
+  logic [8:0] seg_row_d;
+  logic max_in_flight;
+
+  // ranking and selection
+  logic [3:0] bit_q;
+  logic [3:0] bit_d;
+  logic [15:0] low_q;
+  logic [15:0] low_d;
+  logic [11:0] above_q;
+  logic [11:0] above_d;
+  logic [11:0] ranked_q;
+  logic [11:0] ranked_d;
+  logic [15:0] mid;
+  logic [8:0] equal_left_q;
+  logic [8:0] equal_left_d;
+  logic [8:0] write_row_q;
+  logic [8:0] write_row_d;
+
+  // stream
+  logic [8:0] out_row_q;
+  logic [8:0] out_row_d;
+  logic out_pending_q;
+  logic out_read;
+  logic end_shown_q;
+  logic end_shown_d;
+  logic kp_valid_q;
+  logic kp_valid_d;
+  logic kp_level_end_q;
+  logic kp_level_end_d;
+  logic [37:0] kp_data_q;
+  logic kp_take;
+
+  // pipeline stage 1, list read
+  logic p1_valid_q;
+  mode_t p1_mode_q;
+  logic [10:0] p1_idx_q;
+
+  // stage 2, entry registered
+  logic e1_valid_q;
+  mode_t e1_mode_q;
+  logic [10:0] e1_idx_q;
+  cand_t e1_entry_q;
+  logic [8:0] e1_cell_x;
+  logic [8:0] e1_cell_y;
+  logic e1_marked;
+  logic [15:0] e1_order;
+  logic e1_kill;
+  logic e1_pick;
+  logic e1_pick_equal;
+
+  // stage 3, cell registered
+  logic e2_valid_q;
+  mode_t e2_mode_q;
+  logic [10:0] e2_idx_q;
+  cand_t e2_entry_q;
+  logic [8:0] e2_cell_x_q;
+  logic [8:0] e2_cell_y_q;
+  logic e2_pick_q;
+  logic [7:0] e2_row_q;
+  logic [7:0] e2_node_addr;
+  logic [4:0] e2_node_sel;
+  logic [7:0] e2_third;
+
+  // stages 4 to 6, node read-modify-write
+  logic e3_valid_q;
+  mode_t e3_mode_q;
+  logic [10:0] e3_idx_q;
+  cand_t e3_entry_q;
+  logic [8:0] e3_cell_y_q;
+  logic [7:0] e3_node_addr_q;
+  logic [4:0] e3_node_sel_q;
+  logic e4_valid_q;
+  mode_t e4_mode_q;
+  logic [10:0] e4_idx_q;
+  cand_t e4_entry_q;
+  logic [8:0] e4_cell_y_q;
+  logic [7:0] e4_node_addr_q;
+  logic [4:0] e4_node_sel_q;
+  logic e5_valid_q;
+  mode_t e5_mode_q;
+  logic [10:0] e5_idx_q;
+  cand_t e5_entry_q;
+  logic [8:0] e5_cell_y_q;
+  logic [7:0] e5_node_addr_q;
+  logic [4:0] e5_node_sel_q;
+  logic e5_bypass_q;
+  logic [61:0] node_q;
+  logic [61:0] row;
+  logic [61:0] row_new;
+  logic [31:0] bits;
+  logic row_tag_ok;
+  logic [SLOT_W-1:0] slot;
+  logic [SLOT_W-1:0] slot_new;
+  logic [1:0] slot_sel;
+  logic bit_new;
+  logic mark;
+
+  // stage 7, write back
+  logic e6_valid_q;
+  logic [61:0] write_row_data_q;
+  logic [7:0] write_addr_q;
+  logic bypass_valid_q;
+  logic list_write_q;
+  logic list_write_d;
+  logic [10:0] list_write_addr_q;
+  logic [38:0] list_write_data_q;
+  logic pipe_busy;
+
+  // node RAM port
+  logic node_ce;
+  logic node_we;
+  logic [7:0] node_addr;
+  logic [63:0] node_wdata;
+  logic [63:0] node_rdata;
+
+  function automatic logic [3:0] bit_length(input logic [11:0] value);
+    logic [3:0] length;
+    length = '0;
+    for (int i = 0; i < 12; i++) begin
+      if (value[i]) begin
+        length = 4'(i + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  function automatic logic [7:0] bitmap_last_row(input logic [3:0] depth);
+    return (depth <= 4'd5) ? 8'd0 : 8'((1 << (depth - 4'd5)) - 1);
+  endfunction
+
+  // rows of three cells, ceil(2**depth / 3) - 1
+  function automatic logic [7:0] mark_last_row(input logic [3:0] depth);
+    logic [7:0] last;
+    unique case (depth)
+      4'd0: last = 8'd0;
+      4'd1: last = 8'd0;
+      4'd2: last = 8'd1;
+      4'd3: last = 8'd2;
+      4'd4: last = 8'd5;
+      4'd5: last = 8'd10;
+      4'd6: last = 8'd21;
+      4'd7: last = 8'd42;
+      4'd8: last = 8'd85;
+      default: last = 8'd170;
+    endcase
+    return last;
+  endfunction
+
+  // control
+  assign mid = low_q | (16'd1 << bit_q);
+  assign pipe_busy = p1_valid_q | e1_valid_q | e2_valid_q | e3_valid_q | e4_valid_q
+                     | e5_valid_q | e6_valid_q;
+  assign max_in_flight = (p1_valid_q & (p1_mode_q == MAX)) | (e1_valid_q & (e1_mode_q == MAX));
+  assign kp_take = kp_valid_q & kp_ready;
+
+  always_comb begin
+    state_d = state_q;
+    size_log_d = size_log_q;
+    start_depth_d = start_depth_q;
+    depth_d = depth_q;
+    all_marked_d = all_marked_q;
+    cells_d = cells_q;
+    clear_idx_d = clear_idx_q;
+    clear_last_d = clear_last_q;
+    issue_idx_d = issue_idx_q;
+    phase_max_d = phase_max_q;
+    seg_start_d = seg_start_q;
+    seg_end_d = seg_end_q;
+    seg_first_d = seg_first_q;
+    seg_closed_d = seg_closed_q;
+    seg_row_d = seg_row_q;
+    bit_d = bit_q;
+    low_d = low_q;
+    above_d = above_q;
+    ranked_d = ranked_q;
+    equal_left_d = equal_left_q;
+    write_row_d = write_row_q;
+    out_row_d = out_row_q;
+    end_shown_d = end_shown_q;
+    kp_valid_d = kp_valid_q & ~kp_take;
+    kp_level_end_d = kp_level_end_q;
+    dist_take = 1'b0;
+    dist_release = 1'b0;
+    issue = 1'b0;
+    issue_mode = BITMAP;
+    issue_addr = issue_idx_q[10:0];
+    out_read = 1'b0;
+    e1_kill = 1'b0;
+    e1_pick = 1'b0;
+    e1_pick_equal = 1'b0;
+
+    // stage 2, segment boundary of the marking passes
+    if (e1_valid_q & (e1_mode_q == MAX)) begin
+      if (seg_closed_q) begin
+        e1_kill = 1'b1;
+      end else if (seg_first_q) begin
+        seg_row_d = e1_cell_y;
+        seg_first_d = 1'b0;
+      end else if (e1_cell_y != seg_row_q) begin
+        seg_closed_d = 1'b1;
+        seg_end_d = {1'b0, e1_idx_q};
+        e1_kill = 1'b1;
+      end
+    end
+
+    // stage 2, count for the ranking search
+    if (e1_valid_q & (e1_mode_q == COUNT) & e1_marked & (e1_order >= mid)) begin
+      ranked_d = ranked_q + 12'd1;
+    end
+
+    // stage 2, survivor selection
+    if (e1_valid_q & (e1_mode_q == PICK) & e1_marked) begin
+      if (e1_order > low_q) begin
+        e1_pick = 1'b1;
+      end else if ((e1_order == low_q) & (equal_left_q != 9'd0)) begin
+        e1_pick = 1'b1;
+        e1_pick_equal = 1'b1;
+      end
+    end
+    if (e1_pick) begin
+      write_row_d = write_row_q + 9'd1;
+    end
+    if (e1_pick_equal) begin
+      equal_left_d = equal_left_q - 9'd1;
+    end
+
+    // stage 6, occupied cells of the depth search
+    if (e5_valid_q & (e5_mode_q == BITMAP) & bit_new) begin
+      cells_d = cells_q + 12'd1;
+    end
+
+    unique case (state_q)
+      IDLE: begin
+        if (dist_avail) begin
+          dist_take = 1'b1;
+          state_d = SETUP;
+        end
+      end
+
+      SETUP: begin
+        if (ctx_q.width > ctx_q.height) begin
+          size_log_d = bit_length(ctx_q.width - 12'd1);
+        end else begin
+          size_log_d = bit_length(ctx_q.height - 12'd1);
+        end
+        start_depth_d = (bit_length({3'd0, budget_q} - 12'd1) + 4'd1) >> 1;
+        state_d = PLAN;
+      end
+
+      PLAN: begin
+        all_marked_d = 1'b0;
+        depth_d = (start_depth_q < size_log_q - 4'd1) ? start_depth_q : size_log_q - 4'd1;
+        clear_idx_d = '0;
+        clear_last_d = bitmap_last_row(depth_d);
+        write_row_d = '0;
+        low_d = '0;
+        above_d = '0;
+        ranked_d = '0;
+        bit_d = 4'd15;
+        issue_idx_d = '0;
+        equal_left_d = budget_q;
+        if (budget_q == 9'd0) begin
+          state_d = RELEASE;
+        end else if (count_q <= {3'd0, budget_q}) begin
+          all_marked_d = 1'b1;
+          state_d = SELECT;
+        end else if (depth_d == size_log_q - 4'd1) begin
+          all_marked_d = 1'b1;
+          state_d = RANK;
+        end else begin
+          state_d = BCLEAR;
+        end
+      end
+
+      BCLEAR: begin
+        clear_idx_d = clear_idx_q + 8'd1;
+        if (clear_idx_q == clear_last_q) begin
+          cells_d = '0;
+          issue_idx_d = '0;
+          state_d = BPASS;
+        end
+      end
+
+      BPASS: begin
+        if (issue_idx_q != count_q) begin
+          if (!slot_q) begin
+            issue = 1'b1;
+            issue_mode = BITMAP;
+            issue_idx_d = issue_idx_q + 12'd1;
+          end
+        end else if (!pipe_busy) begin
+          state_d = BCHECK;
+        end
+      end
+
+      BCHECK: begin
+        clear_idx_d = '0;
+        issue_idx_d = '0;
+        if (cells_q >= {3'd0, budget_q}) begin
+          clear_last_d = mark_last_row(depth_q);
+          state_d = MCLEAR;
+        end else begin
+          depth_d = depth_q + 4'd1;
+          clear_last_d = bitmap_last_row(depth_d);
+          if (depth_d == size_log_q - 4'd1) begin
+            all_marked_d = 1'b1;
+            state_d = RANK;
+          end else begin
+            state_d = BCLEAR;
+          end
+        end
+      end
+
+      MCLEAR: begin
+        clear_idx_d = clear_idx_q + 8'd1;
+        if (clear_idx_q == clear_last_q) begin
+          issue_idx_d = '0;
+          phase_max_d = 1'b1;
+          seg_start_d = '0;
+          seg_first_d = 1'b1;
+          seg_closed_d = 1'b0;
+          state_d = MARK;
+        end
+      end
+
+      MARK: begin
+        if (!slot_q) begin
+          if (phase_max_q) begin
+            if (seg_closed_q | ((issue_idx_q == count_q) & ~max_in_flight)) begin
+              // segment found, second pass over it
+              seg_end_d = seg_closed_q ? seg_end_q : count_q;
+              phase_max_d = 1'b0;
+              issue = 1'b1;
+              issue_mode = MARK2;
+              issue_addr = seg_start_q[10:0];
+              issue_idx_d = seg_start_q + 12'd1;
+            end else if (issue_idx_q != count_q) begin
+              issue = 1'b1;
+              issue_mode = MAX;
+              issue_idx_d = issue_idx_q + 12'd1;
+            end
+          end else if (issue_idx_q != seg_end_q) begin
+            issue = 1'b1;
+            issue_mode = MARK2;
+            issue_idx_d = issue_idx_q + 12'd1;
+          end else if (seg_end_q != count_q) begin
+            // next cell row, first pass
+            phase_max_d = 1'b1;
+            seg_start_d = seg_end_q;
+            seg_first_d = 1'b1;
+            seg_closed_d = 1'b0;
+            issue = 1'b1;
+            issue_mode = MAX;
+            issue_addr = seg_end_q[10:0];
+            issue_idx_d = seg_end_q + 12'd1;
+          end else if (!pipe_busy) begin
+            state_d = MCHECK;
+          end
+        end
+      end
+
+      MCHECK: begin
+        issue_idx_d = '0;
+        state_d = (cells_q == {3'd0, budget_q}) ? SELECT : RANK;
+      end
+
+      RANK: begin
+        if (issue_idx_q != count_q) begin
+          issue = 1'b1;
+          issue_mode = COUNT;
+          issue_idx_d = issue_idx_q + 12'd1;
+        end else if (!pipe_busy) begin
+          state_d = RCHECK;
+        end
+      end
+
+      RCHECK: begin
+        // largest threshold with at least the budget at or above it
+        if (ranked_q >= {3'd0, budget_q}) begin
+          low_d = mid;
+        end else begin
+          above_d = ranked_q;
+        end
+        ranked_d = '0;
+        issue_idx_d = '0;
+        bit_d = bit_q - 4'd1;
+        if (bit_q == 4'd0) begin
+          equal_left_d = budget_q - above_d[8:0];
+          state_d = SELECT;
+        end else begin
+          state_d = RANK;
+        end
+      end
+
+      SELECT: begin
+        if (issue_idx_q != count_q) begin
+          issue = 1'b1;
+          issue_mode = PICK;
+          issue_idx_d = issue_idx_q + 12'd1;
+        end else if (!pipe_busy) begin
+          state_d = RELEASE;
+        end
+      end
+
+      RELEASE: begin
+        dist_release = 1'b1;
+        out_row_d = '0;
+        end_shown_d = 1'b0;
+        state_d = STREAM;
+      end
+
+      STREAM: begin
+        if (out_pending_q) begin
+          kp_valid_d = 1'b1;
+          kp_level_end_d = 1'b0;
+        end else if (!kp_valid_q || kp_take) begin
+          if (out_row_q != write_row_q) begin
+            out_read = 1'b1;
+            out_row_d = out_row_q + 9'd1;
+          end else if (!end_shown_q) begin
+            kp_valid_d = 1'b1;
+            kp_level_end_d = 1'b1;
+            end_shown_d = 1'b1;
+          end else begin
+            state_d = IDLE;
+          end
+        end
+      end
+
+      default: begin
+        state_d = IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q <= IDLE;
+      slot_q <= 1'b0;
+      kp_valid_q <= 1'b0;
+      out_pending_q <= 1'b0;
+    end else begin
+      state_q <= state_d;
+      slot_q <= ~slot_q;
+      kp_valid_q <= kp_valid_d;
+      out_pending_q <= out_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dist_take) begin
+      ctx_q <= avail_ctx;
+      dropped_q <= avail_dropped;
+      count_q <= avail_count;
+      budget_q <= avail_ctx.budget;
+    end
+    size_log_q <= size_log_d;
+    start_depth_q <= start_depth_d;
+    depth_q <= depth_d;
+    shift_q <= size_log_q - depth_d;
+    all_marked_q <= all_marked_d;
+    cells_q <= cells_d;
+    clear_idx_q <= clear_idx_d;
+    clear_last_q <= clear_last_d;
+    issue_idx_q <= issue_idx_d;
+    phase_max_q <= phase_max_d;
+    seg_start_q <= seg_start_d;
+    seg_end_q <= seg_end_d;
+    seg_first_q <= seg_first_d;
+    seg_closed_q <= seg_closed_d;
+    seg_row_q <= seg_row_d;
+    bit_q <= bit_d;
+    low_q <= low_d;
+    above_q <= above_d;
+    ranked_q <= ranked_d;
+    equal_left_q <= equal_left_d;
+    write_row_q <= write_row_d;
+    out_row_q <= out_row_d;
+    end_shown_q <= end_shown_d;
+    kp_level_end_q <= kp_level_end_d;
+    if (out_pending_q) begin
+      kp_data_q <= node_rdata[37:0];
+    end
+  end
+
+  // stage 1, list read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p1_valid_q <= 1'b0;
+    end else begin
+      p1_valid_q <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p1_mode_q <= issue_mode;
+    p1_idx_q <= issue_addr;
+  end
+
+  // stage 2, entry from the list
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e1_valid_q <= 1'b0;
+    end else begin
+      e1_valid_q <= p1_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e1_mode_q <= p1_mode_q;
+    e1_idx_q <= p1_idx_q;
+    if (p1_valid_q) begin
+      e1_entry_q <= list_rdata;
+    end
+  end
+
+  assign e1_cell_x = 9'(e1_entry_q.x >> shift_q);
+  assign e1_cell_y = 9'(e1_entry_q.y >> shift_q);
+  assign e1_marked = all_marked_q | e1_entry_q.high;
+  assign e1_order = {~e1_entry_q.resp[15], e1_entry_q.resp[14:0]};
+
+  // stage 3, node address of the cell
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e2_valid_q <= 1'b0;
+    end else begin
+      e2_valid_q <= e1_valid_q & ~e1_kill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e2_mode_q <= e1_mode_q;
+    e2_idx_q <= e1_idx_q;
+    e2_entry_q <= e1_entry_q;
+    e2_cell_x_q <= e1_cell_x;
+    e2_cell_y_q <= e1_cell_y;
+    e2_pick_q <= e1_pick;
+    e2_row_q <= write_row_q[7:0];
+  end
+
+  // cell x / 3 as (x * 171) >> 9, exact for x < 512
+  assign e2_third = 8'(({9'd0, e2_cell_x_q} * 18'd171) >> 9);
+
+  always_comb begin
+    if (e2_mode_q == BITMAP) begin
+      e2_node_addr = {4'd0, e2_cell_x_q[8:5]};
+      e2_node_sel = e2_cell_x_q[4:0];
+    end else begin
+      e2_node_addr = e2_third;
+      e2_node_sel = 5'(e2_cell_x_q - 9'(e2_third * 2'd3));
+    end
+  end
+
+  // stage 4, node read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e3_valid_q <= 1'b0;
+      e4_valid_q <= 1'b0;
+      e5_valid_q <= 1'b0;
+      e6_valid_q <= 1'b0;
+    end else begin
+      e3_valid_q <= e2_valid_q & (e2_mode_q != COUNT) & (e2_mode_q != PICK);
+      e4_valid_q <= e3_valid_q;
+      e5_valid_q <= e4_valid_q;
+      e6_valid_q <= e5_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e3_mode_q <= e2_mode_q;
+    e3_idx_q <= e2_idx_q;
+    e3_entry_q <= e2_entry_q;
+    e3_cell_y_q <= e2_cell_y_q;
+    e3_node_addr_q <= e2_node_addr;
+    e3_node_sel_q <= e2_node_sel;
+    e4_mode_q <= e3_mode_q;
+    e4_idx_q <= e3_idx_q;
+    e4_entry_q <= e3_entry_q;
+    e4_cell_y_q <= e3_cell_y_q;
+    e4_node_addr_q <= e3_node_addr_q;
+    e4_node_sel_q <= e3_node_sel_q;
+    e5_mode_q <= e4_mode_q;
+    e5_idx_q <= e4_idx_q;
+    e5_entry_q <= e4_entry_q;
+    e5_cell_y_q <= e4_cell_y_q;
+    e5_node_addr_q <= e4_node_addr_q;
+    e5_node_sel_q <= e4_node_sel_q;
+  end
+
+  // stage 5, node word registered; the previous entry's row is written one
+  // cycle after this entry's read, so its row is taken from the write register
+  always_ff @(posedge clk) begin
+    if (e4_valid_q) begin
+      node_q <= node_rdata[61:0];
+    end
+    e5_bypass_q <= bypass_valid_q & (write_addr_q == e4_node_addr_q);
+  end
+
+  // stage 6, row update
+  assign row = e5_bypass_q ? write_row_data_q : node_q;
+  assign slot_sel = e5_node_sel_q[1:0];
+
+  always_comb begin
+    row_new = '0;
+    row_tag_ok = 1'b0;
+    bits = '0;
+    bit_new = 1'b0;
+    mark = 1'b0;
+    slot = '0;
+    slot_new = '0;
+    if (e5_mode_q == BITMAP) begin
+      row_tag_ok = row[TAG_BITMAP +: 11] == {2'd0, e5_cell_y_q};
+      row_new[TAG_BITMAP +: 11] = {2'd0, e5_cell_y_q};
+      if (row_tag_ok) begin
+        bits = row[31:0];
+      end
+      bit_new = ~bits[e5_node_sel_q];
+      bits[e5_node_sel_q] = 1'b1;
+      row_new[31:0] = bits;
+    end else begin
+      row_tag_ok = row[TAG_MARK +: 11] == {2'd0, e5_cell_y_q};
+      row_new[TAG_MARK +: 11] = {2'd0, e5_cell_y_q};
+      if (row_tag_ok) begin
+        row_new[50:0] = row[50:0];
+      end else begin
+        row_new[50:0] = {3{1'b0, RESP_MIN}};
+      end
+      unique case (slot_sel)
+        2'd1: slot = row_new[SLOT_W +: SLOT_W];
+        2'd2: slot = row_new[2 * SLOT_W +: SLOT_W];
+        default: slot = row_new[0 +: SLOT_W];
+      endcase
+      slot_new = slot;
+      if (e5_mode_q == MAX) begin
+        if ($signed(e5_entry_q.resp) > $signed(slot[15:0])) begin
+          slot_new[15:0] = e5_entry_q.resp;
+        end
+      end else begin
+        mark = row_tag_ok & ~slot[16] & (slot[15:0] == e5_entry_q.resp);
+        slot_new[16] = slot[16] | mark;
+      end
+      unique case (slot_sel)
+        2'd1: row_new[SLOT_W +: SLOT_W] = slot_new;
+        2'd2: row_new[2 * SLOT_W +: SLOT_W] = slot_new;
+        default: row_new[0 +: SLOT_W] = slot_new;
+      endcase
+    end
+  end
+
+  assign list_write_d = e5_valid_q & (e5_mode_q == MARK2) & (mark != e5_entry_q.high);
+
+  // stage 7, write back
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bypass_valid_q <= 1'b0;
+      list_write_q <= 1'b0;
+    end else begin
+      if (e5_valid_q) begin
+        bypass_valid_q <= 1'b1;
+      end else if ((state_q == BCLEAR) || (state_q == MCLEAR)) begin
+        bypass_valid_q <= 1'b0;
+      end
+      list_write_q <= list_write_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e5_valid_q) begin
+      write_row_data_q <= row_new;
+      write_addr_q <= e5_node_addr_q;
+    end
+    if (list_write_d) begin
+      list_write_addr_q <= e5_idx_q;
+      list_write_data_q <= {mark, e5_entry_q[37:0]};
+    end
+  end
+
+  // list port, writes on odd slots and reads on even ones in the marking passes
+  assign list_ce = issue | list_write_q;
+  assign list_we = list_write_q;
+  assign list_addr = list_write_q ? list_write_addr_q : issue_addr;
+  assign list_wdata = list_write_data_q;
+
+  // node RAM port
+  always_comb begin
+    node_ce = 1'b0;
+    node_we = 1'b0;
+    node_addr = e3_node_addr_q;
+    node_wdata = {2'd0, write_row_data_q};
+    if ((state_q == BCLEAR) || (state_q == MCLEAR)) begin
+      // a cleared row has tag 2047, above every cell row
+      node_ce = 1'b1;
+      node_we = 1'b1;
+      node_addr = clear_idx_q;
+      node_wdata = '1;
+    end else if (e2_valid_q & e2_pick_q) begin
+      node_ce = 1'b1;
+      node_we = 1'b1;
+      node_addr = e2_row_q;
+      node_wdata = {26'd0, e2_entry_q.resp, e2_entry_q.y, e2_entry_q.x};
+    end else if (e6_valid_q) begin
+      node_ce = 1'b1;
+      node_we = 1'b1;
+      node_addr = write_addr_q;
+    end else if (e3_valid_q) begin
+      node_ce = 1'b1;
+    end else if (out_read) begin
+      node_ce = 1'b1;
+      node_addr = out_row_q[7:0];
+    end
+  end
+
+  orb_sram_256x64 u_node (
+    .clk_i(clk),
+    .ce_i(node_ce),
+    .we_i(node_we),
+    .addr_i(node_addr),
+    .wdata_i(node_wdata),
+    .rdata_o(node_rdata)
+  );
+
+  // survivor stream
+  assign kp_valid = kp_valid_q;
+  assign kp_level_end = kp_level_end_q;
+  assign kp_x = kp_data_q[10:0];
+  assign kp_y = kp_data_q[21:11];
+  assign kp_resp = kp_data_q[37:22];
+  assign kp_ctx = ctx_q;
+  assign kp_dropped = dropped_q;
+
+endmodule

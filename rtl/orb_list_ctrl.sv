@@ -1,0 +1,111 @@
+// Candidate list control
+
+// State, level context, length and dropped count of lists A and B. Passes
+// fill the lists in turn and distribution takes them in the same order.
+module orb_list_ctrl
+  import orb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // sequencer
+  input  logic pass_start,
+  input  level_ctx_t ctx,
+  output logic list_free,
+
+  // candidate writer
+  input  logic wr_done,
+  input  logic [11:0] wr_count,
+  input  logic [15:0] wr_dropped,
+  output logic wr_list,
+  output logic [SIZE_W-1:0] wr_height,
+
+  // distribution
+  output logic dist_avail,
+  output logic dist_list,
+  output level_ctx_t dist_ctx,
+  output logic [11:0] dist_count,
+  output logic [15:0] dist_dropped,
+  input  logic dist_take,
+  input  logic dist_release,
+  output logic [1:0] list_owned
+);
+
+  typedef enum logic [1:0] {
+    FREE,
+    FILLING,
+    FULL,
+    DISTRIBUTING
+  } list_state_t;
+
+  list_state_t state_q [2];
+  list_state_t state_d [2];
+  level_ctx_t ctx_q [2];
+  logic [11:0] count_q [2];
+  logic [15:0] dropped_q [2];
+  logic fill_sel_q;
+  logic fill_sel_d;
+  logic wr_sel_q;
+  logic dist_sel_q;
+  logic list_free_q;
+
+  // list states
+  always_comb begin
+    state_d = state_q;
+    if (pass_start) begin
+      state_d[fill_sel_q] = FILLING;
+    end
+    if (wr_done) begin
+      state_d[wr_sel_q] = FULL;
+    end
+    if (dist_take) begin
+      state_d[dist_sel_q] = DISTRIBUTING;
+    end
+    if (dist_release) begin
+      state_d[dist_sel_q] = FREE;
+    end
+    fill_sel_d = fill_sel_q ^ pass_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q[0] <= FREE;
+      state_q[1] <= FREE;
+      fill_sel_q <= 1'b0;
+      wr_sel_q <= 1'b0;
+      dist_sel_q <= 1'b0;
+      list_free_q <= 1'b0;
+    end else begin
+      state_q <= state_d;
+      fill_sel_q <= fill_sel_d;
+      wr_sel_q <= wr_sel_q ^ wr_done;
+      dist_sel_q <= dist_sel_q ^ dist_release;
+      list_free_q <= state_d[fill_sel_d] == FREE;
+    end
+  end
+
+  // level of each list
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      ctx_q[fill_sel_q] <= ctx;
+    end
+    if (wr_done) begin
+      count_q[wr_sel_q] <= wr_count;
+      dropped_q[wr_sel_q] <= wr_dropped;
+    end
+  end
+
+  assign list_free = list_free_q;
+  assign wr_list = wr_sel_q;
+  assign wr_height = ctx_q[wr_sel_q].height;
+  assign dist_avail = state_q[dist_sel_q] == FULL;
+  assign dist_list = dist_sel_q;
+  assign dist_ctx = ctx_q[dist_sel_q];
+  assign dist_count = count_q[dist_sel_q];
+  assign dist_dropped = dropped_q[dist_sel_q];
+
+  // list ports
+  assign list_owned[0] = state_q[0] == DISTRIBUTING;
+  assign list_owned[1] = state_q[1] == DISTRIBUTING;
+
+endmodule
