@@ -4,7 +4,7 @@ ORB keypoint extractor: interface
 
 This page gives what you see at the ports and in the registers of ``orb_top``:
 enough to drive the block and to check it. The functions behind the records
-are given bit by bit in the specification (doc/plan.rst).
+are given bit by bit in the specification.
 
 Ports
 =====
@@ -58,7 +58,8 @@ AXI4 master
 * A level is read only after every write response of that level has returned,
   since AXI4 does not order a read after a write to the same address. Reads of
   the frame and writes of the scratch area never overlap if the two areas do
-  not overlap; that is the user's part.
+  not overlap; that is the user's part. The scratch area must hold about 2.12
+  times the frame (specification, section "Pyramid levels").
 * While ``rst_n`` is low, every valid and ready output is low.
 
 Register ring
@@ -184,7 +185,10 @@ Resets
    The ring registers keep their values.
 
 ``ring_rst_n`` alone
-   The ring node and its registers return to their reset values, and
+   ``ring_rst_n`` must reset every node of the ring and the ring master
+   together, since packets carry no delimiter and a node reset alone in the
+   middle of a packet would lose the framing. The ring node and its registers
+   return to their reset values, and
    ``ring_out_valid`` is low while the ring is in reset. A request being
    received or answered is dropped without a response. The core keeps its
    queue and finishes every queued frame with the thresholds and budgets
@@ -206,6 +210,9 @@ Case                                          Outcome
 Register write during a frame                 affects only frames pushed afterwards
 AXI read and write to one address             the write of level L+1 is complete (all B) before
                                               level L+1 is read; other orders are free
+Two frames sharing a scratch area             the first pass of a frame waits for the previous
+                                              frame-end record, unless both frames have the
+                                              same width, height and scratch base
 Level reader and tile fetch on one cycle      AR arbitration alternates between the two IDs
 Candidate writer and distribution, one list   never: a list is either filling or distributing
 Distribution and back end, node RAM           the next distribution waits until the back end has

@@ -12,8 +12,8 @@ its level, position, orientation and 256-bit descriptor.
 This document is the plan of the block: the functions down to the bit, the
 units and memories, the clocks and resets, the floorplan and the timing
 budgets. What is seen at the ports and registers is given in the interface
-description (doc/interface.rst). The fault list of the plan and the tests
-that cover each fault are in the design review (doc/design_review.rst).
+description. The fault list of the plan and the tests
+that cover each fault are in the design review.
 
 .. contents::
    :local:
@@ -109,9 +109,10 @@ through the wrappers ``orb_sram_256x128``, ``orb_sram_2048x39``,
 
 ``NUM_LANES`` sets the size of the block. Two lanes are planned and give
 2.125 Gpixel/s of detector input against the 0.76 Gpixel/s that four cameras
-need over all levels (4 x 1280 x 800 x 60 frame/s x 1/(1 - 1/1.44)). The RTL
-accepts 1, 2 and 4 lanes. Three lanes are rejected at elaboration, since a
-16-pixel word does not split into groups of three.
+need over all eight levels (4 x 1280 x 800 x 60 frame/s x 3.095, the sum of
+``(256/307)**(2L)`` for L = 0 to 7). The RTL accepts 1 to 4 lanes. Each row is
+processed as ``Wp`` columns, W rounded up to a multiple of 16, or of 48 with
+three lanes, so that a row is a whole number of 16-pixel words and of groups.
 
 Pyramid levels
 ==============
@@ -126,8 +127,16 @@ Level 0 is the frame in memory. Level L+1 has
 A level is processed when it is level 0, or when the level below it was
 processed and its width and height are both at least 16. The last processed
 level is the frame's last level. The scratch area must hold
-``sum(S[L] * H[L])`` bytes over the processed levels from 1 upwards (about
-1.32 times the frame at 1280x800).
+``sum(S[L] * H[L])`` bytes over the processed levels from 1 upwards, about
+2.12 times ``W * H`` (2,168,768 bytes at 1280x800, 8,838,208 bytes at
+2048x2048).
+
+Two frames in a row may share a scratch area. Since the back end of a frame
+still reads its upper levels while the next frame's first passes write their
+lower levels, the sequencer holds the first pass of a frame until the frame
+before it has sent its frame-end record, unless both frames have the same
+width, height and scratch base (their levels then lie at the same offsets,
+and the levels written are always below the levels read).
 
 Resampling
 ----------
@@ -277,30 +286,38 @@ Implementation
 The distribution unit owns the list that it works on. It uses the node RAM
 (fakeram_256x64) in three ways, one after another:
 
+Every pass first clears the node RAM rows that it uses (at most 32 for a
+bitmap, 171 for the cell maxima), because a row left by an earlier pass can
+carry a matching tag.
+
 1. *Depth search.* For d = ceil(log4(B)), d+1, ... it makes one counting pass
    over the list. The node RAM holds a bitmap of the cell columns of the current
    cell row (row format ``{tag[10:0], bits[31:0]}``, 32 columns a row, the tag
-   being the cell row, so no clearing is needed). A read-modify-write takes two
-   cycles an entry. The search stops at the first d with ``n[d] >= B``.
+   being the cell row, so rows need no clearing between cell rows). A
+   read-modify-write takes two cycles an entry. The search stops at the first d
+   with ``n[d] >= B``.
 2. *Marking.* For each cell row, a first pass over its entries stores the
    largest response of each cell (row format ``{tag[10:0], 3 x {taken,
-   max[15:0]}}``, 3 cells a row); a second pass marks the first entry of each
-   cell whose response equals the maximum, by writing the list entry back with
-   bit 38 set (bit 38, the high flag, is no longer needed once the cell rule has
-   been applied). At depth k-1 every entry is marked without these passes.
-3. *Ranking.* When ``n[d] > B``, a binary search over the 16-bit response finds
-   the largest threshold T with at least B marked entries of response ``>= T``,
-   one read pass (one cycle an entry) per step. A last pass writes the
-   survivors, in raster order, into node RAM rows 0 to B-1 (row format
-   ``{response[15:0], y[10:0], x[10:0]}``): every marked entry with response
-   greater than T, and marked entries with response equal to T in raster order
-   until B are written.
+   max[15:0]}}``, 3 cells a row). A second pass writes every entry back with
+   bit 38 equal to its mark: 1 for the first entry of each cell whose response
+   equals the maximum, 0 for the rest. Bit 38, the high flag, is no longer
+   needed once the cell rule has been applied. At depth k-1 every entry is a
+   cell best, and the second pass writes bit 38 = 1 throughout without the
+   first.
+3. *Ranking.* When ``n[d] > B``, a binary search over the signed 16-bit
+   response finds the largest threshold T with at least B marked entries of
+   response ``>= T``, one read pass (one cycle an entry) per step.
+4. *Selection.* A last pass writes the survivors, in raster order, into node
+   RAM rows 0 to B-1 (row format ``{response[15:0], y[10:0], x[10:0]}``):
+   every entry when ``N <= B``; every marked entry when ``n[d] = B``; otherwise
+   every marked entry with response greater than T, and marked entries with
+   response equal to T in raster order until B are written.
 
 The list is then free for the front end, and the back end reads the survivors
 from the node RAM. The next distribution starts only when the back end has
-taken the last survivor. For N entries the unit needs at most
-``2N * (k + 1 - ceil(log4 B)) + 4N + 17N + 64 * (k + 1)`` cycles, about 96,000
-cycles for N = 2,048 at k = 11.
+taken the last survivor. With P depth passes (at most ``k + 1 - ceil(log4 B)``)
+the unit needs at most ``(2N + 32) * P + 21N + 256`` cycles for N entries,
+under 92,000 cycles for N = 2,048 at k = 11.
 
 Orientation
 ===========
@@ -369,8 +386,9 @@ formats are in the interface description.
 Pipeline control
 ================
 
-The front end (line buffer, lanes, NMS, resampler, and the reader's and
-candidate writer's pipeline registers) runs in lock step. One global stall
+The front end (line buffer, lanes, NMS and resampler) runs in lock step. The
+level reader, the candidate writer and the write master are not held: they
+take the front end's output in every cycle in which the stall is low. One global stall
 holds every one of its registers in the cycle it rises. The stall is the OR of
 three registered flags:
 
@@ -417,10 +435,11 @@ Clock          Period       Registers
 Root clock gates, one ``orb_icg`` for each unit group, sit next to the clock
 root:
 
-* front end (reader, line buffer, lanes, NMS, resampler, candidate writer):
-  open while a pass runs,
-* back end and lists (lists, distribution, tile fetch, orientation, Gaussian,
-  patch, BRIEF, records): open while a frame is in progress,
+* front end (reader, line buffer, lanes, NMS, resampler): open while a pass
+  runs,
+* back end and lists (candidate writer, lists, distribution, tile fetch,
+  orientation, Gaussian, patch, BRIEF, records): open while a frame is in
+  progress,
 * AXI master: open while a frame is in progress.
 
 Idle (clock running, no frame queued) leaves only the clock root, the gates,
@@ -458,9 +477,12 @@ handshake (request, acknowledge, both low at reset and at idle) with data
 holding registers that are not reset. The request and acknowledge go through
 ``orb_sync`` (two flops); the holding registers are loaded only while their
 request or acknowledge is low and read only after the synchronised edge. Each
-side takes a synchronised copy of the other domain's reset. A request pending
-when either side is reset is dropped and answered with an error status, and
-the core ignores a request until it has seen it low after its own reset.
+side takes the other domain's reset through an ``orb_rst_sync`` of its own,
+which asserts asynchronously, so a core reset of 8 ``clk`` cycles (7.5 ns),
+shorter than one ``ring_clk`` period, is still seen. A request pending in the
+core when the core is reset is answered with CORE_RESET, and the core ignores a
+request until it has seen it low after its own reset. A request held in the
+ring node when the ring is reset is dropped with it.
 
 Scan
 ----
@@ -494,6 +516,23 @@ Each patch copy holds two patches of 32 rows (address = patch x 32 + row). The
 Gaussian writes its 31 rows into both copies; BRIEF reads point 1 of a pair
 from copy 0 and point 2 from copy 1 in the same cycle. Writes take the port
 first and BRIEF waits, so a keypoint takes 31 + 256 = 287 patch cycles.
+
+Back-end rate
+-------------
+
+A tile row spans 3 beats when its first byte lies at offset 0 to 10 of a beat
+and 4 beats otherwise, 111 to 148 beats a tile. The tile fetch issues the ARs of
+a keypoint only when the Gaussian can take the whole tile without waiting (its
+patch slot is free), and then accepts every beat as it arrives. The read master
+therefore needs no buffer for the tile fetch, and all 37 bursts of a tile can be
+in flight. A keypoint then takes about 290 cycles (the patch) at 150 cycles of
+read latency, against about 1,150 cycles had the tile reads been limited to a
+16-beat buffer.
+
+At 1280x800 with budgets of 256 and two lanes, detection takes 512k cycles at
+level 0 and 40k at level 7, and the back end 74k a level. The front end
+waits on a free list at levels 6 and 7 only, and a frame takes about 1.8M of
+the 4.43M cycles that 240 frame/s allow.
 
 Internal interfaces
 ===================
@@ -589,6 +628,10 @@ Slow corner, 5% OCV, 30 ps setup uncertainty.
 ===================================  ===========================================
 Path                                 Budget
 ===================================  ===========================================
+clock insertion, 350 ps              trunk from the west pin 60 ps, root gate
+                                     40 ps, buffer tree to the bank gates 150 ps,
+                                     bank gate and its flops 100 ps (banks of 16
+                                     to 32 flops, gates upsized by load)
 stall flags to gate enables          flag clock-to-Q, OR3, buffer tree to about
                                      300 gate enables and 5 macro gates, under
                                      450 ps
@@ -610,4 +653,4 @@ The Python model (``model/``) is bit-exact for every unit and for the whole
 frame; it gives the records in output order. Test inputs are made by a
 committed generator in ``tests/cases/`` together with the model's expected
 records. The self-checking testbench (``tb/``) runs the RTL against them; its
-runs are listed in the design review and in ``tb/README.rst``.
+runs are listed in the design review and in the testbench guide.
