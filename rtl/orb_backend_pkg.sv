@@ -1,0 +1,37 @@
+// Back-end shared types
+
+package orb_backend_pkg;
+
+  import orb_pkg::*;
+
+  // tile and patch sizes
+  localparam int TILE_SIZE = 37;
+  localparam int TILE_HALF = 18;
+  localparam int PATCH_SIZE = 31;
+  localparam int PATCH_HALF = 15;
+  localparam int PATCH_WORD_W = 256;
+  localparam int DESC_BITS = 256;
+  localparam int DROPPED_W = 16;
+  localparam int ROW_INDEX_W = 6;
+
+  // one survivor item as it passes from the tile fetch to the records
+  typedef struct packed {
+    logic level_end;
+    logic slot;
+    logic [2:0] level;
+    logic frame_last;
+    logic [COORD_W-1:0] y;
+    logic [COORD_W-1:0] x;
+    logic [RESP_W-1:0] resp;
+    logic [TAG_W-1:0] tag;
+    logic [DROPPED_W-1:0] dropped;
+  } job_t;
+
+  // one record request from BRIEF to the record unit
+  typedef struct packed {
+    job_t job;
+    logic [4:0] bin;
+    logic [DESC_BITS-1:0] desc;
+  } record_t;
+
+endpackage

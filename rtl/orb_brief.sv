@@ -1,0 +1,418 @@
+// Rotated BRIEF descriptor, one pair a cycle, record 5 cycles after the last pair read
+
+module orb_brief
+  import orb_backend_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // job queue
+  input  logic job_valid,
+  output logic job_ready,
+  input  job_t job_data,
+
+  // patch slots
+  input  logic [1:0] slot_filled,
+  output logic release_valid,
+  output logic release_slot,
+
+  // angle bins
+  input  logic bin_valid,
+  input  logic bin_slot,
+  input  logic [4:0] bin,
+
+  // patch pair reads
+  input  logic read_hold,
+  output logic read_valid,
+  output logic [5:0] read_addr_first,
+  output logic [5:0] read_addr_second,
+  input  logic [PATCH_WORD_W-1:0] read_data_first,
+  input  logic [PATCH_WORD_W-1:0] read_data_second,
+
+  // record requests
+  output logic record_valid,
+  input  logic record_ready,
+  output record_t record_data
+);
+
+  typedef struct packed {
+    logic signed [4:0] x1;
+    logic signed [4:0] y1;
+    logic signed [4:0] x2;
+    logic signed [4:0] y2;
+  } pair_t;
+
+  // learned pattern: Rublee, Rabaud, Konolige and Bradski, "ORB: an efficient
+  // alternative to SIFT or SURF", ICCV 2011, section 4.3, as published with the
+  // OpenCV ORB implementation; {x1, y1, x2, y2}, bit 0 first
+  localparam pair_t PATTERN [256] = '{
+    '{  8,  -3,   9,   5}, '{  4,   2,   7, -12}, '{-11,   9,  -8,   2}, '{  7, -12,  12, -13},
+    '{  2, -13,   2,  12}, '{  1,  -7,   1,   6}, '{ -2, -10,  -2,  -4}, '{-13, -13, -11,  -8},
+    '{-13,  -3, -12,  -9}, '{ 10,   4,  11,   9}, '{-13,  -8,  -8,  -9}, '{-11,   7,  -9,  12},
+    '{  7,   7,  12,   6}, '{ -4,  -5,  -3,   0}, '{-13,   2, -12,  -3}, '{ -9,   0,  -7,   5},
+    '{ 12,  -6,  12,  -1}, '{ -3,   6,  -2,  12}, '{ -6, -13,  -4,  -8}, '{ 11, -13,  12,  -8},
+    '{  4,   7,   5,   1}, '{  5,  -3,  10,  -3}, '{  3,  -7,   6,  12}, '{ -8,  -7,  -6,  -2},
+    '{ -2,  11,  -1, -10}, '{-13,  12,  -8,  10}, '{ -7,   3,  -5,  -3}, '{ -4,   2,  -3,   7},
+    '{-10, -12,  -6,  11}, '{  5, -12,   6,  -7}, '{  5,  -6,   7,  -1}, '{  1,   0,   4,  -5},
+    '{  9,  11,  11, -13}, '{  4,   7,   4,  12}, '{  2,  -1,   4,   4}, '{ -4, -12,  -2,   7},
+    '{ -8,  -5,  -7, -10}, '{  4,  11,   9,  12}, '{  0,  -8,   1, -13}, '{-13,  -2,  -8,   2},
+    '{ -3,  -2,  -2,   3}, '{ -6,   9,  -4,  -9}, '{  8,  12,  10,   7}, '{  0,   9,   1,   3},
+    '{  7,  -5,  11, -10}, '{-13,  -6, -11,   0}, '{ 10,   7,  12,   1}, '{ -6,  -3,  -6,  12},
+    '{ 10,  -9,  12,  -4}, '{-13,   8,  -8, -12}, '{-13,   0,  -8,  -4}, '{  3,   3,   7,   8},
+    '{  5,   7,  10,  -7}, '{ -1,   7,   1, -12}, '{  3, -10,   5,   6}, '{  2,  -4,   3, -10},
+    '{-13,   0, -13,   5}, '{-13,  -7, -12,  12}, '{-13,   3, -11,   8}, '{ -7,  12,  -4,   7},
+    '{  6, -10,  12,   8}, '{ -9,  -1,  -7,  -6}, '{ -2,  -5,   0,  12}, '{-12,   5,  -7,   5},
+    '{  3, -10,   8, -13}, '{ -7,  -7,  -4,   5}, '{ -3,  -2,  -1,  -7}, '{  2,   9,   5, -11},
+    '{-11, -13,  -5, -13}, '{ -1,   6,   0,  -1}, '{  5,  -3,   5,   2}, '{ -4, -13,  -4,  12},
+    '{ -9,  -6,  -9,   6}, '{-12, -10,  -8,  -4}, '{ 10,   2,  12,  -3}, '{  7,  12,  12,  12},
+    '{ -7, -13,  -6,   5}, '{ -4,   9,  -3,   4}, '{  7,  -1,  12,   2}, '{ -7,   6,  -5,   1},
+    '{-13,  11, -12,   5}, '{ -3,   7,  -2,  -6}, '{  7,  -8,  12,  -7}, '{-13,  -7, -11, -12},
+    '{  1,  -3,  12,  12}, '{  2,  -6,   3,   0}, '{ -4,   3,  -2, -13}, '{ -1, -13,   1,   9},
+    '{  7,   1,   8,  -6}, '{  1,  -1,   3,  12}, '{  9,   1,  12,   6}, '{ -1,  -9,  -1,   3},
+    '{-13, -13, -10,   5}, '{  7,   7,  10,  12}, '{ 12,  -5,  12,   9}, '{  6,   3,   7,  11},
+    '{  5, -13,   6,  10}, '{  2, -12,   2,   3}, '{  3,   8,   4,  -6}, '{  2,   6,  12, -13},
+    '{  9, -12,  10,   3}, '{ -8,   4,  -7,   9}, '{-11,  12,  -4,  -6}, '{  1,  12,   2,  -8},
+    '{  6,  -9,   7,  -4}, '{  2,   3,   3,  -2}, '{  6,   3,  11,   0}, '{  3,  -3,   8,  -8},
+    '{  7,   8,   9,   3}, '{-11,  -5,  -6,  -4}, '{-10,  11,  -5,  10}, '{ -5,  -8,  -3,  12},
+    '{-10,   5,  -9,   0}, '{  8,  -1,  12,  -6}, '{  4,  -6,   6, -11}, '{-10,  12,  -8,   7},
+    '{  4,  -2,   6,   7}, '{ -2,   0,  -2,  12}, '{ -5,  -8,  -5,   2}, '{  7,  -6,  10,  12},
+    '{ -9, -13,  -8,  -8}, '{ -5, -13,  -5,  -2}, '{  8,  -8,   9, -13}, '{ -9, -11,  -9,   0},
+    '{  1,  -8,   1,  -2}, '{  7,  -4,   9,   1}, '{ -2,   1,  -1,  -4}, '{ 11,  -6,  12, -11},
+    '{-12,  -9,  -6,   4}, '{  3,   7,   7,  12}, '{  5,   5,  10,   8}, '{  0,  -4,   2,   8},
+    '{ -9,  12,  -5, -13}, '{  0,   7,   2,  12}, '{ -1,   2,   1,   7}, '{  5,  11,   7,  -9},
+    '{  3,   5,   6,  -8}, '{-13,  -4,  -8,   9}, '{ -5,   9,  -3,  -3}, '{ -4,  -7,  -3, -12},
+    '{  6,   5,   8,   0}, '{ -7,   6,  -6,  12}, '{-13,   6,  -5,  -2}, '{  1, -10,   3,  10},
+    '{  4,   1,   8,  -4}, '{ -2,  -2,   2, -13}, '{  2, -12,  12,  12}, '{ -2, -13,   0,  -6},
+    '{  4,   1,   9,   3}, '{ -6, -10,  -3,  -5}, '{ -3, -13,  -1,   1}, '{  7,   5,  12, -11},
+    '{  4,  -2,   5,  -7}, '{-13,   9,  -9,  -5}, '{  7,   1,   8,   6}, '{  7,  -8,   7,   6},
+    '{ -7,  -4,  -7,   1}, '{ -8,  11,  -7,  -8}, '{-13,   6, -12,  -8}, '{  2,   4,   3,   9},
+    '{ 10,  -5,  12,   3}, '{ -6,  -5,  -6,   7}, '{  8,  -3,   9,  -8}, '{  2, -12,   2,   8},
+    '{-11,  -2, -10,   3}, '{-12, -13,  -7,  -9}, '{-11,   0, -10,  -5}, '{  5,  -3,  11,   8},
+    '{ -2, -13,  -1,  12}, '{ -1,  -8,   0,   9}, '{-13, -11, -12,  -5}, '{-10,  -2, -10,  11},
+    '{ -3,   9,  -2, -13}, '{  2,  -3,   3,   2}, '{ -9, -13,  -4,   0}, '{ -4,   6,  -3, -10},
+    '{ -4,  12,  -2,  -7}, '{ -6, -11,  -4,   9}, '{  6,  -3,   6,  11}, '{-13,  11,  -5,   5},
+    '{ 11,  11,  12,   6}, '{  7,  -5,  12,  -2}, '{ -1,  12,   0,   7}, '{ -4,  -8,  -3,  -2},
+    '{ -7,   1,  -6,   7}, '{-13, -12,  -8, -13}, '{ -7,  -2,  -6,  -8}, '{ -8,   5,  -6,  -9},
+    '{ -5,  -1,  -4,   5}, '{-13,   7,  -8,  10}, '{  1,   5,   5, -13}, '{  1,   0,  10, -13},
+    '{  9,  12,  10,  -1}, '{  5,  -8,  10,  -9}, '{ -1,  11,   1, -13}, '{ -9,  -3,  -6,   2},
+    '{ -1, -10,   1,  12}, '{-13,   1,  -8, -10}, '{  8, -11,  10,  -6}, '{  2, -13,   3,  -6},
+    '{  7, -13,  12,  -9}, '{-10, -10,  -5,  -7}, '{-10,  -8,  -8, -13}, '{  4,  -6,   8,   5},
+    '{  3,  12,   8, -13}, '{ -4,   2,  -3,  -3}, '{  5, -13,  10, -12}, '{  4, -13,   5,  -1},
+    '{ -9,   9,  -4,   3}, '{  0,   3,   3,  -9}, '{-12,   1,  -6,   1}, '{  3,   2,   4,  -8},
+    '{-10, -10, -10,   9}, '{  8, -13,  12,  12}, '{ -8, -12,  -6,  -5}, '{  2,   2,   3,   7},
+    '{ 10,   6,  11,  -8}, '{  6,   8,   8, -12}, '{ -7,  10,  -6,   5}, '{ -3,  -9,  -3,   9},
+    '{ -1, -13,  -1,   5}, '{ -3,  -7,  -3,   4}, '{ -8,  -2,  -8,   3}, '{  4,   2,  12,  12},
+    '{  2,  -5,   3,  11}, '{  6,  -9,  11, -13}, '{  3,  -1,   7,  12}, '{ 11,  -1,  12,   4},
+    '{ -3,   0,  -3,   6}, '{  4, -11,   4,  12}, '{  2,  -4,   2,   1}, '{-10,  -6,  -8,   1},
+    '{-13,   7, -11,   1}, '{-13,  12, -11, -13}, '{  6,   0,  11, -13}, '{  0,  -1,   1,   4},
+    '{-13,   3,  -9,  -2}, '{ -9,   8,  -6,  -3}, '{-13,  -6,  -8,  -2}, '{  5,  -9,   8,  10},
+    '{  2,   7,   3,  -9}, '{ -1,  -6,  -1,  -1}, '{  9,   5,  11,  -2}, '{ 11,  -3,  12,  -8},
+    '{  3,   0,   3,   5}, '{ -1,   4,   0,  10}, '{  3,  -6,   4,   5}, '{-13,   0, -10,   5},
+    '{  5,   8,  12,  11}, '{  8,   9,   9,  -6}, '{  7,  -4,   8, -12}, '{-10,   4, -10,   9},
+    '{  7,   3,  12,   4}, '{  9,  -7,  10,  -2}, '{  7,   0,  12,  -2}, '{ -1,  -6,   0, -11}
+  };
+
+  // rotation by bin b: round(4096 * cos(b * 11.25 deg)), round(4096 * sin(b * 11.25 deg))
+  localparam logic signed [13:0] ROTATION_COS [32] = '{
+    14'sd4096, 14'sd4017, 14'sd3784, 14'sd3406, 14'sd2896, 14'sd2276, 14'sd1567, 14'sd799,
+    14'sd0, -14'sd799, -14'sd1567, -14'sd2276, -14'sd2896, -14'sd3406, -14'sd3784, -14'sd4017,
+    -14'sd4096, -14'sd4017, -14'sd3784, -14'sd3406, -14'sd2896, -14'sd2276, -14'sd1567, -14'sd799,
+    14'sd0, 14'sd799, 14'sd1567, 14'sd2276, 14'sd2896, 14'sd3406, 14'sd3784, 14'sd4017
+  };
+  localparam logic signed [13:0] ROTATION_SIN [32] = '{
+    14'sd0, 14'sd799, 14'sd1567, 14'sd2276, 14'sd2896, 14'sd3406, 14'sd3784, 14'sd4017,
+    14'sd4096, 14'sd4017, 14'sd3784, 14'sd3406, 14'sd2896, 14'sd2276, 14'sd1567, 14'sd799,
+    14'sd0, -14'sd799, -14'sd1567, -14'sd2276, -14'sd2896, -14'sd3406, -14'sd3784, -14'sd4017,
+    -14'sd4096, -14'sd4017, -14'sd3784, -14'sd3406, -14'sd2896, -14'sd2276, -14'sd1567, -14'sd799
+  };
+
+  typedef struct packed {
+    job_t job;
+    logic [4:0] bin;
+  } info_t;
+
+  logic [1:0] bin_held_q;
+  logic [4:0] bin_q [2];
+
+  logic start;
+  logic forward_end;
+  logic issue_free;
+  logic pipeline_empty;
+  logic advance;
+
+  logic running_q;
+  logic [7:0] index_q;
+  logic slot_q;
+  logic signed [13:0] cos_q;
+  logic signed [13:0] sin_q;
+  info_t info_issue_q;
+  info_t info_done_q;
+
+  logic s1_valid_q;
+  logic s1_last_q;
+  logic s1_slot_q;
+  pair_t s1_pair_q;
+  logic signed [13:0] s1_cos_q;
+  logic signed [13:0] s1_sin_q;
+
+  logic s2_valid_q;
+  logic s2_last_q;
+  logic s2_slot_q;
+  logic signed [17:0] s2_x1_cos_q;
+  logic signed [17:0] s2_y1_sin_q;
+  logic signed [17:0] s2_x1_sin_q;
+  logic signed [17:0] s2_y1_cos_q;
+  logic signed [17:0] s2_x2_cos_q;
+  logic signed [17:0] s2_y2_sin_q;
+  logic signed [17:0] s2_x2_sin_q;
+  logic signed [17:0] s2_y2_cos_q;
+  logic [4:0] column_first;
+  logic [4:0] row_first;
+  logic [4:0] column_second;
+  logic [4:0] row_second;
+
+  logic s3_valid_q;
+  logic s3_last_q;
+  logic s3_slot_q;
+  logic [4:0] s3_column_first_q;
+  logic [4:0] s3_row_first_q;
+  logic [4:0] s3_column_second_q;
+  logic [4:0] s3_row_second_q;
+
+  logic s4_valid_q;
+  logic s4_last_q;
+  logic [4:0] s4_column_first_q;
+  logic [4:0] s4_column_second_q;
+
+  logic s5_valid_q;
+  logic s5_last_q;
+  logic [7:0] s5_pixel_first_q;
+  logic [7:0] s5_pixel_second_q;
+  logic pair_bit;
+
+  logic [DESC_BITS-2:0] desc_q;
+  logic record_valid_q;
+  record_t record_q;
+
+  // round (v + 2048) >>> 12 and clamp to the patch, as a patch index 0 to 30
+  function automatic logic [4:0] patch_index(input logic signed [18:0] sum);
+    logic signed [6:0] rounded;
+    rounded = 7'((sum + 19'sd2048) >>> 12);
+    if (rounded < -7'sd15) begin
+      return 5'd0;
+    end else if (rounded > 7'sd15) begin
+      return 5'd30;
+    end else begin
+      return 5'(rounded + 7'sd15);
+    end
+  endfunction
+
+  // angle bins by slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bin_held_q <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (bin_valid && bin_slot == 1'(s)) begin
+          bin_held_q[s] <= 1'b1;
+        end else if (start && job_data.slot == 1'(s)) begin
+          bin_held_q[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bin_valid) begin
+      bin_q[bin_slot] <= bin;
+    end
+  end
+
+  // start a keypoint when its patch and bin are ready and the pair counter is free
+  assign advance = ~read_hold & ~(s3_valid_q & s3_last_q & record_valid_q);
+  assign issue_free = ~running_q | (advance & (index_q == 8'd255));
+  assign start = job_valid & ~job_data.level_end & slot_filled[job_data.slot] & bin_held_q[job_data.slot] & issue_free;
+
+  // pass a level end once every earlier record has left
+  assign pipeline_empty = ~running_q & ~s1_valid_q & ~s2_valid_q & ~s3_valid_q & ~s4_valid_q & ~s5_valid_q;
+  assign forward_end = job_valid & job_data.level_end & pipeline_empty & ~record_valid_q;
+  assign job_ready = start | forward_end;
+
+  // pair counter
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running_q <= 1'b0;
+      index_q <= '0;
+    end else if (start) begin
+      running_q <= 1'b1;
+      index_q <= '0;
+    end else if (running_q && advance) begin
+      index_q <= index_q + 8'd1;
+      if (index_q == 8'd255) begin
+        running_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      slot_q <= job_data.slot;
+      cos_q <= ROTATION_COS[bin_q[job_data.slot]];
+      sin_q <= ROTATION_SIN[bin_q[job_data.slot]];
+      info_issue_q.job <= job_data;
+      info_issue_q.bin <= bin_q[job_data.slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running_q && advance && index_q == 8'd255) begin
+      info_done_q <= info_issue_q;
+    end
+  end
+
+  // stage 1: pattern pair
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid_q <= 1'b0;
+    end else if (advance) begin
+      s1_valid_q <= running_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s1_last_q <= (index_q == 8'd255);
+      s1_slot_q <= slot_q;
+      s1_pair_q <= PATTERN[index_q];
+      s1_cos_q <= cos_q;
+      s1_sin_q <= sin_q;
+    end
+  end
+
+  // stage 2: rotation products
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid_q <= 1'b0;
+    end else if (advance) begin
+      s2_valid_q <= s1_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s2_last_q <= s1_last_q;
+      s2_slot_q <= s1_slot_q;
+      s2_x1_cos_q <= s1_pair_q.x1 * s1_cos_q;
+      s2_y1_sin_q <= s1_pair_q.y1 * s1_sin_q;
+      s2_x1_sin_q <= s1_pair_q.x1 * s1_sin_q;
+      s2_y1_cos_q <= s1_pair_q.y1 * s1_cos_q;
+      s2_x2_cos_q <= s1_pair_q.x2 * s1_cos_q;
+      s2_y2_sin_q <= s1_pair_q.y2 * s1_sin_q;
+      s2_x2_sin_q <= s1_pair_q.x2 * s1_sin_q;
+      s2_y2_cos_q <= s1_pair_q.y2 * s1_cos_q;
+    end
+  end
+
+  // stage 3: rotated points on the patch
+  assign column_first = patch_index(19'(s2_x1_cos_q) - 19'(s2_y1_sin_q));
+  assign row_first = patch_index(19'(s2_x1_sin_q) + 19'(s2_y1_cos_q));
+  assign column_second = patch_index(19'(s2_x2_cos_q) - 19'(s2_y2_sin_q));
+  assign row_second = patch_index(19'(s2_x2_sin_q) + 19'(s2_y2_cos_q));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid_q <= 1'b0;
+    end else if (advance) begin
+      s3_valid_q <= s2_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s3_last_q <= s2_last_q;
+      s3_slot_q <= s2_slot_q;
+      s3_column_first_q <= column_first;
+      s3_row_first_q <= row_first;
+      s3_column_second_q <= column_second;
+      s3_row_second_q <= row_second;
+    end
+  end
+
+  // read the pair rows, unless a patch write or a full record holds the pipeline
+  assign read_valid = s3_valid_q & advance;
+  assign read_addr_first = {s3_slot_q, s3_row_first_q};
+  assign read_addr_second = {s3_slot_q, s3_row_second_q};
+  assign release_valid = s3_valid_q & s3_last_q & advance;
+  assign release_slot = s3_slot_q;
+
+  // stage 4: read data arrives
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_valid_q <= 1'b0;
+    end else begin
+      s4_valid_q <= s3_valid_q & advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid_q && advance) begin
+      s4_last_q <= s3_last_q;
+      s4_column_first_q <= s3_column_first_q;
+      s4_column_second_q <= s3_column_second_q;
+    end
+  end
+
+  // stage 5: pick the two pixels
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_valid_q <= 1'b0;
+    end else begin
+      s5_valid_q <= s4_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_valid_q) begin
+      s5_last_q <= s4_last_q;
+      s5_pixel_first_q <= read_data_first[8*s4_column_first_q +: 8];
+      s5_pixel_second_q <= read_data_second[8*s4_column_second_q +: 8];
+    end
+  end
+
+  // compare and shift in the first 255 bits, bit 0 lowest
+  assign pair_bit = (s5_pixel_first_q < s5_pixel_second_q);
+
+  always_ff @(posedge clk) begin
+    if (s5_valid_q) begin
+      desc_q <= {pair_bit, desc_q[DESC_BITS-2:1]};
+    end
+  end
+
+  // record request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid_q <= 1'b0;
+    end else if (s5_valid_q && s5_last_q) begin
+      record_valid_q <= 1'b1;
+    end else if (forward_end) begin
+      record_valid_q <= 1'b1;
+    end else if (record_ready) begin
+      record_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s5_valid_q && s5_last_q) begin
+      record_q.job <= info_done_q.job;
+      record_q.bin <= info_done_q.bin;
+      record_q.desc <= {pair_bit, desc_q};
+    end else if (forward_end) begin
+      record_q.job <= job_data;
+      record_q.bin <= '0;
+    end
+  end
+
+  assign record_valid = record_valid_q;
+  assign record_data = record_q;
+
+endmodule

@@ -1,0 +1,198 @@
+// Keypoint and frame-end records, first beat 2 cycles after the request, one beat per cycle
+
+module orb_kp_out
+  import orb_pkg::*;
+  import orb_backend_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // record requests
+  input  logic record_valid,
+  output logic record_ready,
+  input  record_t record_data,
+
+  // AXI4-Stream, every output from a register
+  output logic [63:0] axis_tdata,
+  output logic axis_tvalid,
+  input  logic axis_tready,
+  output logic axis_tlast,
+
+  // frame end accepted
+  output logic frame_done,
+  output logic [DROPPED_W-1:0] frame_dropped
+);
+
+  localparam int BEAT_COUNT_W = 3;
+  localparam int KP_COUNT_W = 12;
+
+  logic [5*64-1:0] beats_q;
+  logic [BEAT_COUNT_W-1:0] beats_left_q;
+  logic frame_end_q;
+  logic [KP_COUNT_W-1:0] kp_count_q;
+  logic [DROPPED_W-1:0] dropped_q;
+  logic [DROPPED_W:0] dropped_total;
+  logic [DROPPED_W-1:0] dropped_sum;
+  logic take;
+  logic [63:0] header;
+  logic [63:0] frame_beat;
+
+  logic beat_valid;
+  logic beat_ready;
+  logic beat_last;
+  logic beat_frame_end;
+
+  logic out_valid_q;
+  logic [63:0] out_data_q;
+  logic out_last_q;
+  logic out_frame_end_q;
+  logic skid_valid_q;
+  logic [63:0] skid_data_q;
+  logic skid_last_q;
+  logic skid_frame_end_q;
+  logic out_free;
+
+  logic frame_done_q;
+  logic [DROPPED_W-1:0] frame_dropped_q;
+
+  // take a request once the previous record has left the serialiser
+  assign record_ready = (beats_left_q == '0);
+  assign take = record_valid & record_ready;
+
+  // keypoint header beat
+  assign header = {
+    2'b01,
+    record_data.job.level,
+    record_data.bin,
+    record_data.job.y,
+    record_data.job.x,
+    record_data.job.resp,
+    record_data.job.tag
+  };
+
+  // frame dropped count, saturating
+  assign dropped_total = {1'b0, dropped_q} + {1'b0, record_data.job.dropped};
+  assign dropped_sum = dropped_total[DROPPED_W] ? '1 : dropped_total[DROPPED_W-1:0];
+
+  // frame-end beat
+  assign frame_beat = {
+    2'b10,
+    2'b00,
+    kp_count_q,
+    dropped_sum,
+    16'd0,
+    record_data.job.tag
+  };
+
+  // frame counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kp_count_q <= '0;
+      dropped_q <= '0;
+    end else if (take) begin
+      if (!record_data.job.level_end) begin
+        kp_count_q <= kp_count_q + 12'd1;
+      end else if (record_data.job.frame_last) begin
+        kp_count_q <= '0;
+        dropped_q <= '0;
+      end else begin
+        dropped_q <= dropped_sum;
+      end
+    end
+  end
+
+  // serialiser
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beats_left_q <= '0;
+    end else if (take) begin
+      if (!record_data.job.level_end) begin
+        beats_left_q <= 3'd5;
+      end else if (record_data.job.frame_last) begin
+        beats_left_q <= 3'd1;
+      end
+    end else if (beat_valid && beat_ready) begin
+      beats_left_q <= beats_left_q - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      frame_end_q <= record_data.job.level_end;
+      if (record_data.job.level_end) begin
+        beats_q[63:0] <= frame_beat;
+      end else begin
+        beats_q <= {record_data.desc, header};
+      end
+    end else if (beat_valid && beat_ready) begin
+      beats_q <= {64'd0, beats_q[5*64-1:64]};
+    end
+  end
+
+  assign beat_valid = (beats_left_q != '0);
+  assign beat_last = (beats_left_q == 3'd1);
+  assign beat_frame_end = frame_end_q;
+
+  // output register with a skid register, so tready drives no logic upstream
+  assign beat_ready = ~skid_valid_q;
+  assign out_free = ~out_valid_q | axis_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid_q <= skid_valid_q | beat_valid;
+        skid_valid_q <= 1'b0;
+      end else if (beat_valid && beat_ready) begin
+        skid_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      if (skid_valid_q) begin
+        out_data_q <= skid_data_q;
+        out_last_q <= skid_last_q;
+        out_frame_end_q <= skid_frame_end_q;
+      end else begin
+        out_data_q <= beats_q[63:0];
+        out_last_q <= beat_last;
+        out_frame_end_q <= beat_frame_end;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_free && beat_valid && beat_ready) begin
+      skid_data_q <= beats_q[63:0];
+      skid_last_q <= beat_last;
+      skid_frame_end_q <= beat_frame_end;
+    end
+  end
+
+  assign axis_tdata = out_data_q;
+  assign axis_tvalid = out_valid_q;
+  assign axis_tlast = out_last_q;
+
+  // frame end accepted, registered to keep tready off the sequencer's paths
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_done_q <= 1'b0;
+    end else begin
+      frame_done_q <= out_valid_q & axis_tready & out_frame_end_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_valid_q && axis_tready && out_frame_end_q) begin
+      frame_dropped_q <= out_data_q[47:32];
+    end
+  end
+
+  assign frame_done = frame_done_q;
+  assign frame_dropped = frame_dropped_q;
+
+endmodule

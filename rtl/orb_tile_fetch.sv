@@ -1,0 +1,342 @@
+// Keypoint tile fetch, one beat per cycle, each row out one cycle after its last beat
+
+module orb_tile_fetch
+  import orb_pkg::*;
+  import orb_backend_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // survivor stream
+  input  logic kp_valid,
+  output logic kp_ready,
+  input  logic kp_level_end,
+  input  logic [COORD_W-1:0] kp_x,
+  input  logic [COORD_W-1:0] kp_y,
+  input  logic [RESP_W-1:0] kp_resp,
+  input  level_ctx_t kp_ctx,
+  input  logic [DROPPED_W-1:0] kp_dropped,
+
+  // job queue
+  output logic job_valid,
+  input  logic job_ready,
+  output job_t job_data,
+
+  // patch slots
+  input  logic [1:0] slot_free,
+  output logic claim_valid,
+  output logic claim_slot,
+
+  // tile read client
+  output logic tile_ar_valid,
+  input  logic tile_ar_ready,
+  output logic [ADDR_W-1:0] tile_ar_addr,
+  output logic [3:0] tile_ar_len,
+  input  logic tile_r_valid,
+  output logic tile_r_ready,
+  input  logic [BEAT_W-1:0] tile_r_data,
+  input  logic tile_r_last,
+
+  // tile rows
+  output logic row_valid,
+  output logic [ROW_INDEX_W-1:0] row_index,
+  output logic row_slot,
+  output logic [TILE_SIZE*8-1:0] row_data
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    MULTIPLY,
+    ROWS
+  } fetch_state_t;
+
+  // receive plan of one tile: byte offset, beats per row, slot
+  typedef struct packed {
+    logic [3:0] offset;
+    logic four_beats;
+    logic slot;
+  } plan_t;
+
+  localparam int STEP_W = 27;
+  localparam logic [5:0] LAST_ROW = 6'(TILE_SIZE - 1);
+
+  fetch_state_t state_q;
+  fetch_state_t state_d;
+  logic parity_q;
+  logic [3:0] step_q;
+  logic [COORD_W-1:0] multiplier_q;
+  logic [STEP_W-1:0] multiplicand_q;
+  logic [COORD_W-1:0] column_q;
+  logic [STRIDE_W-1:0] stride_q;
+  logic [ADDR_W-1:0] row_addr_q;
+  logic [ADDR_W-1:0] row_addr_d;
+  logic [5:0] issue_row_q;
+  logic split_q;
+
+  logic ar_valid_q;
+  logic [ADDR_W-1:0] ar_addr_q;
+  logic [3:0] ar_len_q;
+
+  logic accept;
+  logic plan_push;
+  logic plan_push_ready;
+  plan_t plan_push_data;
+  logic plan_valid;
+  logic plan_pop;
+  plan_t plan;
+
+  logic ar_free;
+  logic [3:0] row_offset;
+  logic [2:0] row_beats;
+  logic [4:0] page_beats;
+  logic [2:0] first_beats;
+  logic row_splits;
+  logic row_issue;
+  logic row_done;
+
+  logic [1:0] beat_q;
+  logic [5:0] recv_row_q;
+  logic [TILE_SIZE*8-1:0] row_q;
+  logic row_valid_q;
+  logic [5:0] row_index_q;
+  logic row_slot_q;
+  logic beat;
+  logic beat_last;
+  logic [BEAT_W-1:0] rotated;
+
+  // accept an item when the next slot is free, so ready does not depend on the item
+  assign kp_ready = (state_q == IDLE) & job_ready & slot_free[parity_q] & plan_push_ready;
+  assign accept = kp_valid & kp_ready;
+
+  // queue the item for BRIEF and the records
+  assign job_valid = kp_valid & (state_q == IDLE) & slot_free[parity_q] & plan_push_ready;
+  assign job_data.level_end = kp_level_end;
+  assign job_data.slot = parity_q;
+  assign job_data.level = kp_ctx.level;
+  assign job_data.frame_last = kp_ctx.frame_last;
+  assign job_data.y = kp_y;
+  assign job_data.x = kp_x;
+  assign job_data.resp = kp_resp;
+  assign job_data.tag = kp_ctx.tag;
+  assign job_data.dropped = kp_dropped;
+
+  // claim the patch slot
+  assign claim_valid = accept & ~kp_level_end;
+  assign claim_slot = parity_q;
+
+  // slot parity
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parity_q <= 1'b0;
+    end else if (claim_valid) begin
+      parity_q <= ~parity_q;
+    end
+  end
+
+  // split the row into bursts at 256-byte boundaries
+  assign ar_free = ~ar_valid_q | tile_ar_ready;
+  assign row_offset = row_addr_q[3:0];
+  assign row_beats = (row_offset > 4'd11) ? 3'd4 : 3'd3;
+  assign page_beats = 5'd16 - {1'b0, row_addr_q[7:4]};
+  assign row_splits = page_beats < {2'b0, row_beats};
+  assign first_beats = row_splits ? page_beats[2:0] : row_beats;
+  assign row_issue = (state_q == ROWS) & ar_free;
+  assign row_done = row_issue & (split_q | ~row_splits);
+
+  // next state
+  always_comb begin
+    state_d = state_q;
+    case (state_q)
+      IDLE: begin
+        if (accept & ~kp_level_end) begin
+          state_d = MULTIPLY;
+        end
+      end
+      MULTIPLY: begin
+        if (step_q == 4'd0) begin
+          state_d = ROWS;
+        end
+      end
+      ROWS: begin
+        if (row_done && issue_row_q == LAST_ROW) begin
+          state_d = IDLE;
+        end
+      end
+      default: begin
+        state_d = IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q <= IDLE;
+    end else begin
+      state_q <= state_d;
+    end
+  end
+
+  // first row address: base + (y - 18) * stride + x - 18, one multiplier bit a cycle
+  always_comb begin
+    row_addr_d = row_addr_q;
+    if (state_q == MULTIPLY) begin
+      if (step_q == 4'd12) begin
+        row_addr_d = row_addr_q + ADDR_W'(column_q);
+      end else if (multiplier_q[0]) begin
+        row_addr_d = row_addr_q + ADDR_W'(multiplicand_q);
+      end
+    end else if (row_done) begin
+      row_addr_d = row_addr_q + ADDR_W'(stride_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & ~kp_level_end) begin
+      step_q <= 4'd12;
+      multiplier_q <= kp_y - COORD_W'(TILE_HALF);
+      multiplicand_q <= STEP_W'(kp_ctx.stride);
+      column_q <= kp_x - COORD_W'(TILE_HALF);
+      stride_q <= kp_ctx.stride;
+      row_addr_q <= kp_ctx.base;
+    end else begin
+      row_addr_q <= row_addr_d;
+      if (state_q == MULTIPLY) begin
+        step_q <= step_q - 4'd1;
+        if (step_q != 4'd12) begin
+          multiplier_q <= multiplier_q >> 1;
+          multiplicand_q <= multiplicand_q << 1;
+        end
+      end
+    end
+  end
+
+  // row and burst counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_row_q <= '0;
+      split_q <= 1'b0;
+    end else if (state_q == MULTIPLY) begin
+      issue_row_q <= '0;
+      split_q <= 1'b0;
+    end else if (row_issue) begin
+      if (row_done) begin
+        issue_row_q <= issue_row_q + 6'd1;
+        split_q <= 1'b0;
+      end else begin
+        split_q <= 1'b1;
+      end
+    end
+  end
+
+  // read address register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_valid_q <= 1'b0;
+    end else if (ar_free) begin
+      ar_valid_q <= row_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_issue) begin
+      if (split_q) begin
+        ar_addr_q <= {row_addr_q[ADDR_W-1:8] + 32'd1, 8'd0};
+        ar_len_q <= 4'(row_beats - first_beats - 3'd1);
+      end else begin
+        ar_addr_q <= {row_addr_q[ADDR_W-1:4], 4'd0};
+        ar_len_q <= 4'(first_beats - 3'd1);
+      end
+    end
+  end
+
+  assign tile_ar_valid = ar_valid_q;
+  assign tile_ar_addr = ar_addr_q;
+  assign tile_ar_len = ar_len_q;
+
+  // receive plans, one per tile in flight
+  assign plan_push = (state_q == MULTIPLY) & (step_q == 4'd0);
+  assign plan_push_data.offset = row_addr_q[3:0];
+  assign plan_push_data.four_beats = row_addr_q[3:0] > 4'd11;
+  assign plan_push_data.slot = ~parity_q;
+
+  orb_reg_fifo #(
+    .WIDTH($bits(plan_t)),
+    .DEPTH(2)
+  ) u_plan_fifo (
+    .clk(clk),
+    .rst(rst),
+    .push_valid(plan_push),
+    .push_ready(plan_push_ready),
+    .push_data(plan_push_data),
+    .pop_valid(plan_valid),
+    .pop_ready(plan_pop),
+    .pop_data(plan)
+  );
+
+  // take beats of planned tiles only
+  assign tile_r_ready = plan_valid;
+  assign beat = tile_r_valid & plan_valid;
+  assign beat_last = (beat_q == (plan.four_beats ? 2'd3 : 2'd2));
+  assign plan_pop = beat & beat_last & (recv_row_q == LAST_ROW);
+
+  // beat and row counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_q <= '0;
+      recv_row_q <= '0;
+    end else if (beat) begin
+      if (beat_last) begin
+        beat_q <= '0;
+        recv_row_q <= (recv_row_q == LAST_ROW) ? 6'd0 : recv_row_q + 6'd1;
+      end else begin
+        beat_q <= beat_q + 2'd1;
+      end
+    end
+  end
+
+  // rotate the beat so that tile byte j lands on byte j mod 16
+  assign rotated = BEAT_W'({tile_r_data, tile_r_data} >> {plan.offset, 3'b000});
+
+  // write each tile byte from the beat that holds it
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < TILE_SIZE; j++) begin
+      if (beat) begin
+        if ((j % 16) + int'(plan.offset) >= 16) begin
+          if (int'(beat_q) == j / 16 + 1) begin
+            row_q[8*j +: 8] <= rotated[8*(j%16) +: 8];
+          end
+        end else begin
+          if (int'(beat_q) == j / 16) begin
+            row_q[8*j +: 8] <= rotated[8*(j%16) +: 8];
+          end
+        end
+      end
+    end
+  end
+
+  // row strobe
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_valid_q <= 1'b0;
+    end else begin
+      row_valid_q <= beat & beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat & beat_last) begin
+      row_index_q <= recv_row_q;
+      row_slot_q <= plan.slot;
+    end
+  end
+
+  assign row_valid = row_valid_q;
+  assign row_index = row_index_q;
+  assign row_slot = row_slot_q;
+  assign row_data = row_q;
+
+  // beats are counted per row, so the burst ends carry nothing new
+  logic unused_last;
+  assign unused_last = tile_r_last;
+
+endmodule
