@@ -1,0 +1,65 @@
+# Candidate lists unit tests: candidate writer, list control, distribution
+
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/lists
+THREADS ?= 3
+PYTHON ?= python3
+VERILATOR ?= verilator
+YOSYS ?= yosys
+SEED ?= 1
+PLUSARGS ?=
+
+RUNS := writer_overflow writer_cells budgets ties small random
+
+PKG := $(ROOT)/rtl/orb_pkg.sv
+MODELS := $(ROOT)/tb/models/fakeram7_2048x39.v $(ROOT)/tb/models/fakeram_256x64.v
+SRC := $(ROOT)/rtl/orb_sram_2048x39.sv $(ROOT)/rtl/orb_sram_256x64.sv \
+       $(ROOT)/rtl/orb_cand_fifo.sv $(ROOT)/rtl/orb_quota_div.sv $(ROOT)/rtl/orb_cand_wr.sv \
+       $(ROOT)/rtl/orb_list_ctrl.sv $(ROOT)/rtl/orb_distrib.sv $(ROOT)/rtl/orb_lists.sv
+MODEL_SRC := $(wildcard $(ROOT)/model/orb_model/*.py)
+
+VFLAGS := --binary --timing -j $(THREADS) -O2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED
+
+.PHONY: all vectors bench lint synth $(RUNS)
+
+all: lint bench
+
+# vectors from the model, one file per run
+vectors: $(BUILD)/vectors/.done
+
+$(BUILD)/vectors/.done: make_vectors.py $(MODEL_SRC)
+	@mkdir -p $(BUILD)/vectors
+	@echo "vectors from the model"
+	@$(PYTHON) make_vectors.py --out $(BUILD)/vectors --seed $(SEED)
+	@touch $@
+
+# bench
+$(BUILD)/bench/Vtb_lists: tb_lists.sv $(PKG) $(SRC) $(MODELS)
+	@mkdir -p $(BUILD)/bench
+	@echo "build tb_lists"
+	@$(VERILATOR) $(VFLAGS) --top-module tb_lists -Mdir $(BUILD)/bench -o Vtb_lists \
+	  $(PKG) $(MODELS) $(SRC) tb_lists.sv > $(BUILD)/bench/build.log 2>&1 \
+	  || (tail -30 $(BUILD)/bench/build.log; exit 1)
+
+bench: $(RUNS)
+
+# one run per vector file; the bench exits non-zero on failure
+$(RUNS): $(BUILD)/bench/Vtb_lists vectors
+	@echo "run $@"
+	@$(BUILD)/bench/Vtb_lists +run=$@ +vectors=$(BUILD)/vectors +seed=$(SEED) $(PLUSARGS) \
+	  > $(BUILD)/$@.log 2>&1; status=$$?; \
+	  grep -E "^(list|dist|stream|run|ERROR|BENCH)" $(BUILD)/$@.log; exit $$status
+
+# lint with every warning on
+lint:
+	@echo "lint orb_lists"
+	@$(VERILATOR) --lint-only -Wall lint.vlt $(PKG) $(MODELS) $(SRC) --top-module orb_lists
+	@echo "  orb_lists clean"
+
+# elaboration and generic synthesis, with the macros as black boxes
+synth:
+	@mkdir -p $(BUILD)/synth
+	@echo "synthesis of orb_lists"
+	@$(YOSYS) -q -l $(BUILD)/synth/yosys.log -p "read_verilog -lib $(MODELS); \
+	  read_slang $(PKG) $(SRC) --top orb_lists; synth -top orb_lists; stat" > /dev/null
+	@grep -E "^ +[0-9]+ +(cells|.*fakeram)" $(BUILD)/synth/yosys.log | tail -4
