@@ -1,0 +1,55 @@
+// Stall-held register bank
+
+module orb_bank_reg #(
+  parameter int WIDTH = 1,
+  parameter bit RESET = 1'b0
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic stall,
+  input  logic [WIDTH-1:0] d_i,
+  output logic [WIDTH-1:0] q_o
+);
+
+  // one clock gate for every 64 bits, so the stall reaches gate enables only
+  localparam int BANK_BITS = 64;
+  localparam int NUM_BANKS = (WIDTH + BANK_BITS - 1) / BANK_BITS;
+
+  logic bank_en;
+
+  // reset passes a closed gate
+  assign bank_en = ~stall | rst;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    localparam int LOW = b * BANK_BITS;
+    localparam int HIGH = (LOW + BANK_BITS > WIDTH) ? WIDTH - 1 : LOW + BANK_BITS - 1;
+
+    logic bank_clk;
+    logic [HIGH-LOW:0] bank_q;
+
+    orb_icg u_gate (
+      .clk_i(clk),
+      .en_i(bank_en),
+      .test_en_i(scan_en),
+      .gclk_o(bank_clk)
+    );
+
+    if (RESET) begin : g_reset
+      always_ff @(posedge bank_clk) begin
+        if (rst) begin
+          bank_q <= '0;
+        end else begin
+          bank_q <= d_i[HIGH:LOW];
+        end
+      end
+    end else begin : g_plain
+      always_ff @(posedge bank_clk) begin
+        bank_q <= d_i[HIGH:LOW];
+      end
+    end
+
+    assign q_o[HIGH:LOW] = bank_q;
+  end
+
+endmodule

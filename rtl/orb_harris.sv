@@ -1,0 +1,220 @@
+// Harris response of one candidate a cycle
+
+module orb_harris
+  import orb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic stall,
+
+  // candidate with its terms a = Sxx >> 4, b = Sxy >>> 4, c = Syy >> 4
+  input  logic valid_i,
+  input  logic [10:0] x_i,
+  input  logic [10:0] y_i,
+  input  logic high_i,
+  input  logic [15:0] a_i,
+  input  logic [16:0] b_i,
+  input  logic [15:0] c_i,
+
+  // candidate with its response, five cycles later
+  output logic valid_o,
+  output cand_t cand_o
+);
+
+  localparam int STAGES = 5;
+
+  // r = a*c - b*b - ((5*tr*tr) >> 7), response = saturate(r >>> 14)
+  localparam int RESPONSE_SHIFT = 14;
+  localparam int K_SHIFT = 7;
+
+  typedef struct packed {
+    logic [10:0] x;
+    logic [10:0] y;
+    logic high;
+  } place_t;
+
+  typedef struct packed {
+    logic [15:0] a;
+    logic [15:0] c;
+    logic [15:0] cross_mag;
+    logic [16:0] trace;
+  } term_t;
+
+  typedef struct packed {
+    logic [23:0] ac_high;
+    logic [23:0] ac_low;
+    logic [15:0] bb_high;
+    logic [15:0] bb_mid;
+    logic [15:0] bb_low;
+    logic [15:0] tt_high;
+    logic [16:0] tt_mid;
+    logic [17:0] tt_low;
+  } partial_t;
+
+  typedef struct packed {
+    logic [31:0] ac;
+    logic [31:0] bb;
+    logic [33:0] tt;
+  } product_t;
+
+  typedef struct packed {
+    logic [32:0] det;
+    logic [28:0] penalty;
+  } difference_t;
+
+  logic [STAGES-1:0] valid_d;
+  logic [STAGES-1:0] valid_q;
+  place_t [STAGES-1:0] place_d;
+  place_t [STAGES-1:0] place_q;
+  term_t term_d;
+  term_t term_q;
+  partial_t partial_d;
+  partial_t partial_q;
+  product_t product_d;
+  product_t product_q;
+  difference_t difference_d;
+  difference_t difference_q;
+  logic signed [15:0] response_d;
+  logic signed [15:0] response_q;
+
+  // position and valid travel with the terms
+  assign valid_d = {valid_q[STAGES-2:0], valid_i};
+  assign place_d = {place_q[STAGES-2:0], {x_i, y_i, high_i}};
+
+  orb_bank_reg #(
+    .WIDTH(STAGES),
+    .RESET(1'b1)
+  ) u_valid (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(valid_d),
+    .q_o(valid_q)
+  );
+
+  orb_bank_reg #(
+    .WIDTH($bits(place_d))
+  ) u_place (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(place_d),
+    .q_o(place_q)
+  );
+
+  // trace and magnitude of b; |b| <= 50176 fits 16 bits
+  always_comb begin
+    term_d.a = a_i;
+    term_d.c = c_i;
+    term_d.cross_mag = b_i[16] ? 16'(-b_i) : b_i[15:0];
+    term_d.trace = 17'(a_i) + 17'(c_i);
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(term_t))
+  ) u_term (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(term_d),
+    .q_o(term_q)
+  );
+
+  // partial products on 8-bit and 9-bit slices
+  always_comb begin
+    partial_d.ac_high = term_q.a[15:8] * term_q.c;
+    partial_d.ac_low = term_q.a[7:0] * term_q.c;
+    partial_d.bb_high = term_q.cross_mag[15:8] * term_q.cross_mag[15:8];
+    partial_d.bb_mid = term_q.cross_mag[15:8] * term_q.cross_mag[7:0];
+    partial_d.bb_low = term_q.cross_mag[7:0] * term_q.cross_mag[7:0];
+    partial_d.tt_high = term_q.trace[16:9] * term_q.trace[16:9];
+    partial_d.tt_mid = term_q.trace[16:9] * term_q.trace[8:0];
+    partial_d.tt_low = term_q.trace[8:0] * term_q.trace[8:0];
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(partial_t))
+  ) u_partial (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(partial_d),
+    .q_o(partial_q)
+  );
+
+  // full products a*c, b*b and tr*tr
+  always_comb begin
+    product_d.ac = (32'(partial_q.ac_high) << 8) + 32'(partial_q.ac_low);
+    product_d.bb = (32'(partial_q.bb_high) << 16) + (32'(partial_q.bb_mid) << 9) + 32'(partial_q.bb_low);
+    product_d.tt = (34'(partial_q.tt_high) << 18) + (34'(partial_q.tt_mid) << 10) + 34'(partial_q.tt_low);
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(product_t))
+  ) u_product (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(product_d),
+    .q_o(product_q)
+  );
+
+  // determinant and the k*tr*tr term
+  always_comb begin
+    logic [35:0] five_tt;
+    five_tt = (36'(product_q.tt) << 2) + 36'(product_q.tt);
+    difference_d.det = 33'(product_q.ac) - 33'(product_q.bb);
+    difference_d.penalty = 29'(five_tt >> K_SHIFT);
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(difference_t))
+  ) u_difference (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(difference_d),
+    .q_o(difference_q)
+  );
+
+  // response, saturated to 16 bits
+  always_comb begin
+    logic signed [33:0] r;
+    logic signed [19:0] scaled;
+    r = 34'($signed(difference_q.det)) - $signed({5'd0, difference_q.penalty});
+    scaled = 20'(r >>> RESPONSE_SHIFT);
+    if (scaled > 20'sd32767) begin
+      response_d = 16'sh7fff;
+    end else if (scaled < -20'sd32768) begin
+      response_d = 16'sh8000;
+    end else begin
+      response_d = 16'(scaled);
+    end
+  end
+
+  orb_bank_reg #(
+    .WIDTH(16)
+  ) u_response (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(response_d),
+    .q_o(response_q)
+  );
+
+  // outputs
+  assign valid_o = valid_q[STAGES-1];
+  assign cand_o.high = place_q[STAGES-1].high;
+  assign cand_o.resp = response_q;
+  assign cand_o.y = place_q[STAGES-1].y;
+  assign cand_o.x = place_q[STAGES-1].x;
+
+endmodule

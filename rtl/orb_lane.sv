@@ -1,0 +1,367 @@
+// Detector lane, FAST score and Harris sums of one pixel a cycle
+
+module orb_lane (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic stall,
+
+  // window, stage 1: circle and centre of the FAST pixel, and the newest column
+  // (rows y-8 to y) for the gradients
+  input  logic [15:0][7:0] circle_i,
+  input  logic [7:0] centre_i,
+  input  logic [8:0][7:0] column_i,
+
+  // smoothed and differenced column, stage 2: this lane's column, the
+  // smoothed column two before it and the differenced columns one and two before
+  output logic [6:0][9:0] smooth_o,
+  output logic [6:0][8:0] diff_o,
+  input  logic [6:0][9:0] smooth_left_i,
+  input  logic [1:0][6:0][8:0] diff_left_i,
+
+  // column sums, stage 5: this lane's, and the seven of its window
+  output logic [16:0] column_xx_o,
+  output logic [16:0] column_yy_o,
+  output logic [18:0] column_pp_o,
+  input  logic [6:0][16:0] window_xx_i,
+  input  logic [6:0][16:0] window_yy_i,
+  input  logic [6:0][18:0] window_pp_i,
+
+  // FAST score, stage 4
+  output logic [7:0] score_o,
+
+  // Harris terms a, b and c, stage 7
+  output logic [15:0] harris_a_o,
+  output logic signed [16:0] harris_b_o,
+  output logic [15:0] harris_c_o
+);
+
+  typedef struct packed {
+    logic [15:0][7:0] arc_min;
+    logic [15:0][7:0] arc_max;
+    logic [7:0] centre;
+  } fast_arc_t;
+
+  typedef struct packed {
+    logic [7:0] bright;
+    logic [7:0] dark;
+    logic [7:0] centre;
+  } fast_best_t;
+
+  typedef struct packed {
+    logic [6:0][9:0] smooth;
+    logic [6:0][8:0] diff;
+  } sobel_t;
+
+  typedef struct packed {
+    logic [6:0][7:0] ix;
+    logic [6:0][7:0] iy;
+  } gradient_t;
+
+  typedef struct packed {
+    logic [6:0][14:0] xx;
+    logic [6:0][14:0] yy;
+    logic [6:0][16:0] pp;
+  } square_t;
+
+  typedef struct packed {
+    logic [16:0] xx;
+    logic [16:0] yy;
+    logic [18:0] pp;
+  } column_t;
+
+  typedef struct packed {
+    logic [19:0] xx;
+    logic [19:0] yy;
+    logic [21:0] pp;
+  } window_t;
+
+  typedef struct packed {
+    logic [15:0] a;
+    logic [16:0] b;
+    logic [15:0] c;
+  } harris_t;
+
+  fast_arc_t fast_arc_d;
+  fast_arc_t fast_arc_q;
+  fast_best_t fast_best_d;
+  fast_best_t fast_best_q;
+  logic [7:0] score_d;
+  logic [7:0] score_q;
+  sobel_t sobel_d;
+  sobel_t sobel_q;
+  gradient_t gradient_d;
+  gradient_t gradient_q;
+  square_t square_d;
+  square_t square_q;
+  column_t column_d;
+  column_t column_q;
+  window_t window_d;
+  window_t window_q;
+  harris_t harris_d;
+  harris_t harris_q;
+
+  // square of a 9-bit signed value from the folded partial products of its
+  // magnitude: x*x = m*m + s*(2m+1) with m = x xor s
+  function automatic logic [16:0] square(input logic [8:0] value);
+    logic [7:0] magnitude;
+    logic [16:0] sum;
+    magnitude = value[7:0] ^ {8{value[8]}};
+    sum = value[8] ? {8'd0, magnitude, 1'b1} : 17'd0;
+    for (int i = 0; i < 8; i++) begin
+      sum = sum + (17'(magnitude[i]) << (2 * i));
+      for (int j = i + 1; j < 8; j++) begin
+        sum = sum + (17'(magnitude[i] & magnitude[j]) << (i + j + 1));
+      end
+    end
+    return sum;
+  endfunction
+
+  // FAST stage 1, minimum and maximum of every arc of nine
+  always_comb begin
+    logic [15:0][7:0] min2;
+    logic [15:0][7:0] max2;
+    logic [15:0][7:0] min4;
+    logic [15:0][7:0] max4;
+    logic [15:0][7:0] min8;
+    logic [15:0][7:0] max8;
+    for (int i = 0; i < 16; i++) begin
+      if (circle_i[i] < circle_i[(i + 1) % 16]) begin
+        min2[i] = circle_i[i];
+        max2[i] = circle_i[(i + 1) % 16];
+      end else begin
+        min2[i] = circle_i[(i + 1) % 16];
+        max2[i] = circle_i[i];
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      min4[i] = (min2[i] < min2[(i + 2) % 16]) ? min2[i] : min2[(i + 2) % 16];
+      max4[i] = (max2[i] > max2[(i + 2) % 16]) ? max2[i] : max2[(i + 2) % 16];
+    end
+    for (int i = 0; i < 16; i++) begin
+      min8[i] = (min4[i] < min4[(i + 4) % 16]) ? min4[i] : min4[(i + 4) % 16];
+      max8[i] = (max4[i] > max4[(i + 4) % 16]) ? max4[i] : max4[(i + 4) % 16];
+    end
+    for (int i = 0; i < 16; i++) begin
+      fast_arc_d.arc_min[i] = (min8[i] < min8[(i + 1) % 16]) ? min8[i] : min8[(i + 1) % 16];
+      fast_arc_d.arc_max[i] = (max8[i] > max8[(i + 1) % 16]) ? max8[i] : max8[(i + 1) % 16];
+    end
+    fast_arc_d.centre = centre_i;
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(fast_arc_t))
+  ) u_fast_arc (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(fast_arc_d),
+    .q_o(fast_arc_q)
+  );
+
+  // FAST stage 2, best arc in each direction
+  always_comb begin
+    logic [7:0] bright;
+    logic [7:0] dark;
+    bright = fast_arc_q.arc_min[0];
+    dark = fast_arc_q.arc_max[0];
+    for (int i = 1; i < 16; i++) begin
+      if (fast_arc_q.arc_min[i] > bright) begin
+        bright = fast_arc_q.arc_min[i];
+      end
+      if (fast_arc_q.arc_max[i] < dark) begin
+        dark = fast_arc_q.arc_max[i];
+      end
+    end
+    fast_best_d.bright = bright;
+    fast_best_d.dark = dark;
+    fast_best_d.centre = fast_arc_q.centre;
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(fast_best_t))
+  ) u_fast_best (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(fast_best_d),
+    .q_o(fast_best_q)
+  );
+
+  // FAST stage 3, score = max(0, bright - p - 1, p - dark - 1)
+  always_comb begin
+    logic signed [9:0] bright_margin;
+    logic signed [9:0] dark_margin;
+    bright_margin = $signed({2'b00, fast_best_q.bright}) + $signed({2'b11, ~fast_best_q.centre});
+    dark_margin = $signed({2'b00, fast_best_q.centre}) + $signed({2'b11, ~fast_best_q.dark});
+    score_d = 8'd0;
+    if (bright_margin > dark_margin) begin
+      if (!bright_margin[9]) begin
+        score_d = bright_margin[7:0];
+      end
+    end else begin
+      if (!dark_margin[9]) begin
+        score_d = dark_margin[7:0];
+      end
+    end
+  end
+
+  orb_bank_reg #(
+    .WIDTH(8)
+  ) u_score (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(score_d),
+    .q_o(score_q)
+  );
+
+  assign score_o = score_q;
+
+  // Sobel stage 1, vertical smoothing and difference of the newest column
+  always_comb begin
+    for (int v = 0; v < 7; v++) begin
+      sobel_d.smooth[v] = 10'(column_i[v]) + 10'({column_i[v + 1], 1'b0}) + 10'(column_i[v + 2]);
+      sobel_d.diff[v] = 9'({1'b0, column_i[v + 2]} - {1'b0, column_i[v]});
+    end
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(sobel_t))
+  ) u_sobel (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(sobel_d),
+    .q_o(sobel_q)
+  );
+
+  assign smooth_o = sobel_q.smooth;
+  assign diff_o = sobel_q.diff;
+
+  // Sobel stage 2, gradients of the column before this lane's, shifted by 3
+  always_comb begin
+    for (int v = 0; v < 7; v++) begin
+      logic signed [8:0] diff_far;
+      logic signed [8:0] diff_near;
+      logic signed [8:0] diff_own;
+      logic signed [10:0] gx;
+      logic signed [10:0] gy;
+      diff_far = diff_left_i[0][v];
+      diff_near = diff_left_i[1][v];
+      diff_own = sobel_q.diff[v];
+      gx = $signed({1'b0, sobel_q.smooth[v]}) - $signed({1'b0, smooth_left_i[v]});
+      gy = 11'(diff_far) + (11'(diff_near) <<< 1) + 11'(diff_own);
+      gradient_d.ix[v] = 8'(gx >>> 3);
+      gradient_d.iy[v] = 8'(gy >>> 3);
+    end
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(gradient_t))
+  ) u_gradient (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(gradient_d),
+    .q_o(gradient_q)
+  );
+
+  // products, with ix*iy taken from (ix+iy)^2 - ix^2 - iy^2 after the sums
+  always_comb begin
+    for (int v = 0; v < 7; v++) begin
+      logic [8:0] both;
+      both = 9'($signed(gradient_q.ix[v])) + 9'($signed(gradient_q.iy[v]));
+      square_d.xx[v] = 15'(square({gradient_q.ix[v][7], gradient_q.ix[v]}));
+      square_d.yy[v] = 15'(square({gradient_q.iy[v][7], gradient_q.iy[v]}));
+      square_d.pp[v] = square(both);
+    end
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(square_t))
+  ) u_square (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(square_d),
+    .q_o(square_q)
+  );
+
+  // column sums over rows y-7 to y-1
+  always_comb begin
+    column_d = '0;
+    for (int v = 0; v < 7; v++) begin
+      column_d.xx = column_d.xx + 17'(square_q.xx[v]);
+      column_d.yy = column_d.yy + 17'(square_q.yy[v]);
+      column_d.pp = column_d.pp + 19'(square_q.pp[v]);
+    end
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(column_t))
+  ) u_column (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(column_d),
+    .q_o(column_q)
+  );
+
+  assign column_xx_o = column_q.xx;
+  assign column_yy_o = column_q.yy;
+  assign column_pp_o = column_q.pp;
+
+  // 7x7 window sums
+  always_comb begin
+    window_d = '0;
+    for (int u = 0; u < 7; u++) begin
+      window_d.xx = window_d.xx + 20'(window_xx_i[u]);
+      window_d.yy = window_d.yy + 20'(window_yy_i[u]);
+      window_d.pp = window_d.pp + 22'(window_pp_i[u]);
+    end
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(window_t))
+  ) u_window (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(window_d),
+    .q_o(window_q)
+  );
+
+  // a = Sxx >> 4, c = Syy >> 4, b = Sxy >>> 4 with Sxy = (Spp - Sxx - Syy) / 2
+  always_comb begin
+    logic signed [22:0] cross_sum;
+    cross_sum = $signed({1'b0, window_q.pp}) - $signed({3'b000, window_q.xx}) - $signed({3'b000, window_q.yy});
+    harris_d.a = window_q.xx[19:4];
+    harris_d.c = window_q.yy[19:4];
+    harris_d.b = 17'(cross_sum >>> 5);
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(harris_t))
+  ) u_harris (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(harris_d),
+    .q_o(harris_q)
+  );
+
+  assign harris_a_o = harris_q.a;
+  assign harris_b_o = $signed(harris_q.b);
+  assign harris_c_o = harris_q.c;
+
+endmodule

@@ -1,0 +1,239 @@
+// Non-maximum suppression and candidate slots
+
+module orb_nms #(
+  parameter int NUM_LANES = 2,
+  parameter int SLOTS = 1
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic stall,
+
+  // level
+  input  logic [11:0] width_i,
+  input  logic [11:0] height_i,
+  input  logic [7:0] thr_low_i,
+  input  logic [7:0] thr_high_i,
+
+  // score stream, stage 4: rows r-2, r-1 and r at columns c to c+NUM_LANES-1
+  input  logic score_live_i,
+  input  logic [3:0] score_phase_i,
+  input  logic [6:0] score_word_i,
+  input  logic [11:0] score_row_i,
+  input  logic [NUM_LANES-1:0][7:0] score_top_i,
+  input  logic [NUM_LANES-1:0][7:0] score_mid_i,
+  input  logic [NUM_LANES-1:0][7:0] score_bottom_i,
+
+  // Harris terms of the same pixels, stage 7
+  input  logic [NUM_LANES-1:0][15:0] harris_a_i,
+  input  logic [NUM_LANES-1:0][16:0] harris_b_i,
+  input  logic [NUM_LANES-1:0][15:0] harris_c_i,
+
+  // candidate slots in raster order, stage 8
+  output logic [SLOTS-1:0] slot_valid_o,
+  output logic [SLOTS-1:0][10:0] slot_x_o,
+  output logic [SLOTS-1:0][10:0] slot_y_o,
+  output logic [SLOTS-1:0] slot_high_o,
+  output logic [SLOTS-1:0][15:0] slot_a_o,
+  output logic [SLOTS-1:0][16:0] slot_b_o,
+  output logic [SLOTS-1:0][15:0] slot_c_o
+);
+
+  // Tile rule: 18 <= x <= W-19 and 18 <= y <= H-19. The score row r is the
+  // pixel row that produced it, and the centre row is r-4.
+  localparam int TILE_HALF = 18;
+  localparam int CENTRE_LAG = 4;
+
+  typedef struct packed {
+    logic [2:0][NUM_LANES+1:0][7:0] score;
+    logic [NUM_LANES-1:0] in_tile;
+    logic [10:0] x;
+    logic [10:0] y;
+  } window_t;
+
+  typedef struct packed {
+    logic [NUM_LANES-1:0] cand;
+    logic [NUM_LANES-1:0] high;
+    logic [10:0] x;
+    logic [10:0] y;
+  } flag_t;
+
+  typedef struct packed {
+    logic [SLOTS-1:0][10:0] x;
+    logic [SLOTS-1:0][10:0] y;
+    logic [SLOTS-1:0] high;
+    logic [SLOTS-1:0][15:0] a;
+    logic [SLOTS-1:0][16:0] b;
+    logic [SLOTS-1:0][15:0] c;
+  } slot_t;
+
+  logic [2:0][1:0][7:0] history_d;
+  logic [2:0][1:0][7:0] history_q;
+  window_t window_d;
+  window_t window_q;
+  flag_t flag_d;
+  flag_t flag_q;
+  flag_t flag_late_q;
+  logic [SLOTS-1:0] slot_valid_d;
+  logic [SLOTS-1:0] slot_valid_q;
+  slot_t slot_d;
+  slot_t slot_q;
+
+  // window of three rows, two older columns kept from the last group
+  always_comb begin
+    logic [11:0] column;
+    logic row_inside;
+    column = {1'b0, score_word_i, 4'd0} + 12'(NUM_LANES * score_phase_i);
+    row_inside = (score_row_i >= 12'(TILE_HALF + CENTRE_LAG))
+               & (13'(score_row_i) + 13'(TILE_HALF + 1 - CENTRE_LAG) <= 13'(height_i));
+    for (int r = 0; r < 3; r++) begin
+      window_d.score[r][0] = history_q[r][0];
+      window_d.score[r][1] = history_q[r][1];
+    end
+    for (int k = 0; k < NUM_LANES; k++) begin
+      window_d.score[0][k + 2] = score_top_i[k];
+      window_d.score[1][k + 2] = score_mid_i[k];
+      window_d.score[2][k + 2] = score_bottom_i[k];
+    end
+    for (int r = 0; r < 3; r++) begin
+      history_d[r][0] = window_d.score[r][NUM_LANES];
+      history_d[r][1] = window_d.score[r][NUM_LANES + 1];
+    end
+
+    // lane k's centre is column c-1+k
+    for (int k = 0; k < NUM_LANES; k++) begin
+      window_d.in_tile[k] = score_live_i & row_inside
+                         & (column + 12'(k) >= 12'(TILE_HALF + 1))
+                         & (13'(column) + 13'(k + TILE_HALF) <= 13'(width_i));
+    end
+    window_d.x = 11'(column - 12'd1);
+    window_d.y = 11'(score_row_i - 12'(CENTRE_LAG));
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(history_d))
+  ) u_history (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(history_d),
+    .q_o(history_q)
+  );
+
+  orb_bank_reg #(
+    .WIDTH($bits(window_t))
+  ) u_window (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(window_d),
+    .q_o(window_q)
+  );
+
+  // earlier neighbours strictly smaller, later neighbours not greater
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      logic [7:0] centre;
+      logic earlier;
+      logic later;
+      centre = window_q.score[1][k + 1];
+      earlier = (centre > window_q.score[0][k]) & (centre > window_q.score[0][k + 1])
+              & (centre > window_q.score[0][k + 2]) & (centre > window_q.score[1][k]);
+      later = (centre >= window_q.score[1][k + 2]) & (centre >= window_q.score[2][k])
+            & (centre >= window_q.score[2][k + 1]) & (centre >= window_q.score[2][k + 2]);
+      flag_d.cand[k] = window_q.in_tile[k] & (centre >= thr_low_i) & earlier & later;
+      flag_d.high[k] = centre >= thr_high_i;
+    end
+    flag_d.x = window_q.x;
+    flag_d.y = window_q.y;
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(flag_t)),
+    .RESET(1'b1)
+  ) u_flag (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(flag_d),
+    .q_o(flag_q)
+  );
+
+  // wait for the Harris terms, one stage behind the flags
+  orb_bank_reg #(
+    .WIDTH($bits(flag_t)),
+    .RESET(1'b1)
+  ) u_flag_late (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(flag_q),
+    .q_o(flag_late_q)
+  );
+
+  // Candidates are never neighbours, so a group holds at most two, and one
+  // with two lanes or fewer. Slot 0 takes the first, slot 1 the last.
+  always_comb begin
+    int first;
+    int last;
+    first = 0;
+    last = 0;
+    for (int k = NUM_LANES - 1; k >= 0; k--) begin
+      if (flag_late_q.cand[k]) begin
+        first = k;
+      end
+    end
+    for (int k = 0; k < NUM_LANES; k++) begin
+      if (flag_late_q.cand[k]) begin
+        last = k;
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      int lane;
+      lane = (s == 0) ? first : last;
+      slot_valid_d[s] = (s == 0) ? (|flag_late_q.cand) : (|flag_late_q.cand) & (first != last);
+      slot_d.x[s] = flag_late_q.x + 11'(lane);
+      slot_d.y[s] = flag_late_q.y;
+      slot_d.high[s] = flag_late_q.high[lane];
+      slot_d.a[s] = harris_a_i[lane];
+      slot_d.b[s] = harris_b_i[lane];
+      slot_d.c[s] = harris_c_i[lane];
+    end
+  end
+
+  orb_bank_reg #(
+    .WIDTH(SLOTS),
+    .RESET(1'b1)
+  ) u_slot_valid (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(slot_valid_d),
+    .q_o(slot_valid_q)
+  );
+
+  orb_bank_reg #(
+    .WIDTH($bits(slot_t))
+  ) u_slot (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(slot_d),
+    .q_o(slot_q)
+  );
+
+  assign slot_valid_o = slot_valid_q;
+  assign slot_x_o = slot_q.x;
+  assign slot_y_o = slot_q.y;
+  assign slot_high_o = slot_q.high;
+  assign slot_a_o = slot_q.a;
+  assign slot_b_o = slot_q.b;
+  assign slot_c_o = slot_q.c;
+
+endmodule

@@ -1,0 +1,455 @@
+// Level L+1 resampler and write beats
+
+module orb_resample #(
+  parameter int NUM_LANES = 2
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic stall,
+
+  // pass and level L+1
+  input  logic pass_init_i,
+  input  logic next_write_i,
+  input  logic [11:0] next_width_i,
+  input  logic [11:0] next_height_i,
+  input  logic [39:0] next_base_i,
+  input  logic [15:0] next_stride_i,
+  input  logic [6:0] words_last_i,
+
+  // pixel stream position, stage 0
+  input  logic pix_live_i,
+  input  logic [3:0] pix_phase_i,
+  input  logic [6:0] pix_word_i,
+  input  logic [10:0] pix_row_i,
+
+  // rows y-1 and y of the pixel group, stage 1
+  input  logic [NUM_LANES-1:0][7:0] upper_i,
+  input  logic [NUM_LANES-1:0][7:0] lower_i,
+
+  // beats of level L+1 to the write master, stage 5
+  output logic rs_valid,
+  output logic rs_first,
+  output logic rs_last,
+  output logic [127:0] rs_data,
+  output logic [15:0] rs_strb,
+  output logic [39:0] rs_addr,
+  output logic [3:0] rs_len
+);
+
+  localparam int PHASES = 16 / NUM_LANES;
+
+  // a group ends at most one beat and the row, so the row's last beat then
+  // holds at most NUM_LANES-1 bytes
+  localparam int SPILL_BYTES = (NUM_LANES > 1) ? NUM_LANES - 1 : 1;
+
+  // source step 307/256 of a pixel
+  localparam logic [19:0] STEP = 20'd307;
+
+  typedef struct packed {
+    logic live;
+    logic row_end;
+    logic [10:0] row;
+    logic [10:0] column;
+  } position_t;
+
+  typedef struct packed {
+    logic [10:0] out_row;
+    logic [19:0] out_row_source;
+    logic [10:0] out_column;
+    logic [19:0] out_column_source;
+  } walk_t;
+
+  typedef struct packed {
+    logic [NUM_LANES-1:0] valid;
+    logic [NUM_LANES-1:0][2:0] select;
+    logic [NUM_LANES-1:0][7:0] fraction;
+    logic [NUM_LANES-1:0][10:0] column;
+  } pick_t;
+
+  typedef struct packed {
+    logic [NUM_LANES-1:0] valid;
+    logic [NUM_LANES-1:0][15:0] left;
+    logic [NUM_LANES-1:0][16:0] delta;
+    logic [NUM_LANES-1:0][7:0] fraction;
+    logic [NUM_LANES-1:0][10:0] column;
+  } pair_t;
+
+  typedef struct packed {
+    logic [NUM_LANES-1:0] valid;
+    logic [NUM_LANES-1:0][7:0] pixel;
+    logic [NUM_LANES-1:0][10:0] column;
+  } pixel_t;
+
+  typedef struct packed {
+    logic [39:0] row_addr;
+    logic [39:0] beat_addr;
+    logic [6:0] beat;
+    logic spill;
+  } beat_state_t;
+
+  typedef struct packed {
+    logic first;
+    logic last;
+    logic [127:0] data;
+    logic [15:0] strb;
+    logic [39:0] addr;
+    logic [3:0] len;
+  } beat_t;
+
+  position_t position_d;
+  position_t position_q;
+  walk_t walk_d;
+  walk_t walk_q;
+  pick_t pick_d;
+  pick_t pick_q;
+  logic [NUM_LANES-1:0][15:0] vertical_d;
+  logic [NUM_LANES-1:0][15:0] vertical_q;
+  logic [15:0] vertical_last_q;
+  pair_t pair_d;
+  pair_t pair_q;
+  pixel_t pixel_d;
+  pixel_t pixel_q;
+  logic [15:0][7:0] assembly_d;
+  logic [15:0][7:0] assembly_q;
+  logic [SPILL_BYTES-1:0][7:0] spill_d;
+  logic [SPILL_BYTES-1:0][7:0] spill_q;
+  beat_state_t beat_state_d;
+  beat_state_t beat_state_q;
+  logic rs_valid_d;
+  logic rs_valid_q;
+  beat_t beat_d;
+  beat_t beat_q;
+
+  logic [10:0] width_last;
+  logic [6:0] beat_last;
+
+  assign width_last = 11'(next_width_i - 12'd1);
+  assign beat_last = width_last[10:4];
+
+  // stage 1 position
+  always_comb begin
+    position_d.live = pix_live_i;
+    position_d.row_end = (pix_phase_i == 4'(PHASES - 1)) & (pix_word_i == words_last_i);
+    position_d.row = pix_row_i;
+    position_d.column = {pix_word_i, 4'd0} + 11'(NUM_LANES * pix_phase_i);
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(position_t)),
+    .RESET(1'b1)
+  ) u_position (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(position_d),
+    .q_o(position_q)
+  );
+
+  // Output (x', y') is made when source column ix+1 of source row iy+1 passes,
+  // ix = x'*307 >> 8 and iy = y'*307 >> 8. The walk holds the next x' and y'
+  // with their source positions.
+  always_comb begin
+    logic row_active;
+    logic [NUM_LANES:0][19:0] source;
+    logic [10:0] group_last;
+    int count;
+    walk_d = walk_q;
+    row_active = next_write_i & (12'(walk_q.out_row) < next_height_i)
+               & (12'(position_q.row) == walk_q.out_row_source[19:8] + 12'd1);
+    group_last = position_q.column | 11'(NUM_LANES - 1);
+    count = 0;
+    for (int k = 0; k <= NUM_LANES; k++) begin
+      source[k] = walk_q.out_column_source + STEP * 20'(k);
+    end
+    for (int k = 0; k < NUM_LANES; k++) begin
+      pick_d.valid[k] = position_q.live & row_active
+                      & (source[k][19:8] < 12'(group_last))
+                      & (12'(walk_q.out_column) + 12'(k) < next_width_i);
+      pick_d.select[k] = 3'(source[k][10:8] - position_q.column[2:0] + 3'd1);
+      pick_d.fraction[k] = source[k][7:0];
+      pick_d.column[k] = walk_q.out_column + 11'(k);
+      if (pick_d.valid[k]) begin
+        count = k + 1;
+      end
+    end
+    if (position_q.live) begin
+      walk_d.out_column = walk_q.out_column + 11'(count);
+      walk_d.out_column_source = source[count];
+      if (position_q.row_end) begin
+        walk_d.out_column = '0;
+        walk_d.out_column_source = '0;
+        if (row_active) begin
+          walk_d.out_row = walk_q.out_row + 11'd1;
+          walk_d.out_row_source = walk_q.out_row_source + STEP;
+        end
+      end
+    end
+    if (pass_init_i) begin
+      walk_d = '0;
+    end
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(walk_t)),
+    .RESET(1'b1)
+  ) u_walk (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(walk_d),
+    .q_o(walk_q)
+  );
+
+  orb_bank_reg #(
+    .WIDTH($bits(pick_t))
+  ) u_pick (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(pick_d),
+    .q_o(pick_q)
+  );
+
+  // vertical pass first, v = p(u,iy)*(256-fy) + p(u,iy+1)*fy, which gives the
+  // same integer as the horizontal pass first
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      logic signed [17:0] step;
+      logic signed [17:0] product;
+      step = 18'($signed({1'b0, lower_i[k]}) - $signed({1'b0, upper_i[k]}));
+      product = step * $signed({10'd0, walk_q.out_row_source[7:0]});
+      vertical_d[k] = 16'($signed({2'b00, upper_i[k], 8'd0}) + product);
+    end
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(vertical_d))
+  ) u_vertical (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(vertical_d),
+    .q_o(vertical_q)
+  );
+
+  // column c-1 for the first output of the next group
+  orb_bank_reg #(
+    .WIDTH(16)
+  ) u_vertical_last (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(vertical_q[NUM_LANES-1]),
+    .q_o(vertical_last_q)
+  );
+
+  // pick the two columns of each output
+  always_comb begin
+    logic [NUM_LANES:0][15:0] column_values;
+    column_values = {vertical_q, vertical_last_q};
+    for (int k = 0; k < NUM_LANES; k++) begin
+      logic [15:0] right;
+      pair_d.left[k] = column_values[pick_q.select[k]];
+      right = column_values[pick_q.select[k] + 3'd1];
+      pair_d.delta[k] = 17'(right) - 17'(pair_d.left[k]);
+    end
+    pair_d.valid = pick_q.valid;
+    pair_d.fraction = pick_q.fraction;
+    pair_d.column = pick_q.column;
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(pair_t)),
+    .RESET(1'b1)
+  ) u_pair (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(pair_d),
+    .q_o(pair_q)
+  );
+
+  // horizontal pass, round half up
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      logic signed [24:0] product;
+      logic signed [24:0] sum;
+      product = $signed(pair_q.delta[k]) * $signed({1'b0, pair_q.fraction[k]});
+      sum = $signed({1'b0, pair_q.left[k], 8'd0}) + product + 25'sd32768;
+      pixel_d.pixel[k] = 8'(sum >>> 16);
+    end
+    pixel_d.valid = pair_q.valid;
+    pixel_d.column = pair_q.column;
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(pixel_t)),
+    .RESET(1'b1)
+  ) u_pixel (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(pixel_d),
+    .q_o(pixel_q)
+  );
+
+  // Beat assembly. A beat leaves when its byte 15 or the row's last pixel is
+  // written. When a group ends one beat and the row in the next, the bytes of
+  // the row's last beat wait one cycle in the spill register.
+  always_comb begin
+    logic [NUM_LANES-1:0] complete;
+    logic [15:0][7:0] merged;
+    logic any_complete;
+    logic second_complete;
+    int first_complete;
+    logic emit;
+    logic emit_last;
+    logic [4:0] room;
+
+    for (int k = 0; k < NUM_LANES; k++) begin
+      complete[k] = pixel_q.valid[k] & ((pixel_q.column[k][3:0] == 4'hf) | (pixel_q.column[k] == width_last));
+    end
+    any_complete = |complete;
+    first_complete = NUM_LANES;
+    for (int k = NUM_LANES - 1; k >= 0; k--) begin
+      if (complete[k]) begin
+        first_complete = k;
+      end
+    end
+    second_complete = 1'b0;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      if (complete[k] & (k > first_complete)) begin
+        second_complete = 1'b1;
+      end
+    end
+
+    // bytes up to the first completing pixel belong to the current beat
+    merged = assembly_q;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      if (pixel_q.valid[k] & (k <= first_complete)) begin
+        merged[pixel_q.column[k][3:0]] = pixel_q.pixel[k];
+      end
+    end
+
+    // bytes after it start the next beat, or fill the spill
+    assembly_d = any_complete ? assembly_q : merged;
+    spill_d = spill_q;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      if (pixel_q.valid[k] & (k > first_complete)) begin
+        assembly_d[pixel_q.column[k][3:0]] = pixel_q.pixel[k];
+      end
+    end
+    for (int k = 1; k < NUM_LANES; k++) begin
+      for (int b = 0; b < SPILL_BYTES; b++) begin
+        if (pixel_q.valid[k] & (k > first_complete) & (pixel_q.column[k][3:0] == 4'(b))) begin
+          spill_d[b] = pixel_q.pixel[k];
+        end
+      end
+    end
+
+    emit = beat_state_q.spill | any_complete;
+    emit_last = beat_state_q.beat == beat_last;
+    room = 5'd15 - 5'(beat_state_q.beat_addr[7:4]);
+
+    beat_d.data = beat_state_q.spill ? 128'(spill_q) : merged;
+    beat_d.strb = emit_last ? 16'((17'd2 << width_last[3:0]) - 17'd1) : 16'hffff;
+    beat_d.addr = beat_state_q.beat_addr;
+    beat_d.first = (beat_state_q.beat == '0) | (beat_state_q.beat_addr[7:4] == 4'd0);
+    beat_d.last = emit_last | (beat_state_q.beat_addr[7:4] == 4'hf);
+    beat_d.len = ((7'(room) < beat_last - beat_state_q.beat)) ? 4'(room) : 4'(beat_last - beat_state_q.beat);
+    rs_valid_d = emit;
+
+    beat_state_d = beat_state_q;
+    beat_state_d.spill = second_complete;
+    if (emit) begin
+      beat_state_d.beat_addr = beat_state_q.beat_addr + 40'd16;
+      beat_state_d.beat = beat_state_q.beat + 7'd1;
+      if (emit_last) begin
+        beat_state_d.row_addr = beat_state_q.row_addr + 40'(next_stride_i);
+        beat_state_d.beat_addr = beat_state_q.row_addr + 40'(next_stride_i);
+        beat_state_d.beat = '0;
+      end
+    end
+    if (pass_init_i) begin
+      beat_state_d.row_addr = next_base_i;
+      beat_state_d.beat_addr = next_base_i;
+      beat_state_d.beat = '0;
+      beat_state_d.spill = 1'b0;
+    end
+  end
+
+  orb_bank_reg #(
+    .WIDTH(128)
+  ) u_assembly (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(assembly_d),
+    .q_o(assembly_q)
+  );
+
+  orb_bank_reg #(
+    .WIDTH($bits(spill_d))
+  ) u_spill (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(spill_d),
+    .q_o(spill_q)
+  );
+
+  orb_bank_reg #(
+    .WIDTH($bits(beat_state_t)),
+    .RESET(1'b1)
+  ) u_beat_state (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(beat_state_d),
+    .q_o(beat_state_q)
+  );
+
+  orb_bank_reg #(
+    .WIDTH(1),
+    .RESET(1'b1)
+  ) u_rs_valid (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(rs_valid_d),
+    .q_o(rs_valid_q)
+  );
+
+  orb_bank_reg #(
+    .WIDTH($bits(beat_t))
+  ) u_beat (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(beat_d),
+    .q_o(beat_q)
+  );
+
+  // outputs
+  assign rs_valid = rs_valid_q;
+  assign rs_first = beat_q.first;
+  assign rs_last = beat_q.last;
+  assign rs_data = beat_q.data;
+  assign rs_strb = beat_q.strb;
+  assign rs_addr = beat_q.addr;
+  assign rs_len = beat_q.len;
+
+endmodule
