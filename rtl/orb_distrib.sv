@@ -3,9 +3,10 @@
 // Selects at most the level's budget of entries of one list and streams them
 // out in raster order, then one level end item. The list is released when
 // the survivors are in the node RAM, at most
-//   (2N + 12) s + 4N + 4 min(N, 512) + 17 (N + 6) + 220
-// cycles after the list is taken, for N entries and s counting passes of the
-// depth search. The stream gives one item every 2 cycles at most.
+//   (2N + 25) s + 21N + 4R + 266
+// cycles after it is taken, for N entries, s counting passes of the depth
+// search and R cell rows holding entries at the marking depth (R <= N, 512).
+// The stream gives one item every 2 cycles at most.
 module orb_distrib
   import orb_pkg::*;
 (

@@ -25,12 +25,12 @@ VFLAGS := --binary --timing -j $(THREADS) -O2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED
 all: lint bench
 
 # vectors from the model, one file per run
-vectors: $(BUILD)/vectors/.done
+vectors: $(BUILD)/vectors/seed$(SEED)/.done
 
-$(BUILD)/vectors/.done: make_vectors.py $(MODEL_SRC)
-	@mkdir -p $(BUILD)/vectors
+$(BUILD)/vectors/seed$(SEED)/.done: make_vectors.py $(MODEL_SRC)
+	@mkdir -p $(BUILD)/vectors/seed$(SEED)
 	@echo "vectors from the model"
-	@$(PYTHON) make_vectors.py --out $(BUILD)/vectors --seed $(SEED)
+	@$(PYTHON) make_vectors.py --out $(BUILD)/vectors/seed$(SEED) --seed $(SEED)
 	@touch $@
 
 # bench
@@ -46,7 +46,7 @@ bench: $(RUNS)
 # one run per vector file; the bench exits non-zero on failure
 $(RUNS): $(BUILD)/bench/Vtb_lists vectors
 	@echo "run $@"
-	@$(BUILD)/bench/Vtb_lists +run=$@ +vectors=$(BUILD)/vectors +seed=$(SEED) $(PLUSARGS) \
+	@$(BUILD)/bench/Vtb_lists +run=$@ +vectors=$(BUILD)/vectors/seed$(SEED) +seed=$(SEED) $(PLUSARGS) \
 	  > $(BUILD)/$@.log 2>&1; status=$$?; \
 	  grep -E "^(list|dist|stream|run|ERROR|BENCH)" $(BUILD)/$@.log; exit $$status
 

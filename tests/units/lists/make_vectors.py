@@ -77,6 +77,14 @@ def all_high(points, response_of):
     return [(x, y, response_of(x, y), True) for x, y in points]
 
 
+def marked_rows(entries, width, height, depth):
+    """Cell rows holding entries at the depth of the marking passes, else 0."""
+    k = distrib.tree_depth(width, height)
+    if depth < 0 or depth >= k - 1:
+        return 0
+    return len({y >> (k - depth) for _, y, _ in entries})
+
+
 class Run:
     """Levels of one bench run, written as one vector file."""
 
@@ -94,7 +102,9 @@ class Run:
         self.levels.append(dict(
             width=width, height=height, budget=budget, level=level,
             tag=tag + len(self.levels), frame_last=int(frame_last),
-            cands=cands, listed=listed, survivors=survivors, stats=stats))
+            cands=cands, listed=listed, survivors=survivors, stats=stats,
+            rows=marked_rows(entries, width, height, stats.depth),
+            spec_bound=distrib.cycle_bound(len(entries), budget, width, height)))
         return self.levels[-1]
 
     def write(self, folder):
@@ -106,7 +116,7 @@ class Run:
                 stats = lv["stats"]
                 out.write("level {width} {height} {budget} {level} {tag} {frame_last} ".format(**lv))
                 out.write(f"{len(lv['cands'])} {len(listed.entries)} {listed.dropped} "
-                          f"{len(lv['survivors'])} {stats.depth}\n")
+                          f"{len(lv['survivors'])} {stats.depth} {lv['rows']} {lv['spec_bound']}\n")
                 for x, y, r, high in lv["cands"]:
                     out.write(f"c {x} {y} {r & 0xFFFF:x} {int(high)}\n")
                 for entry in listed.entries:
@@ -184,6 +194,11 @@ def run_ties(rng):
         assert stats.ranked
         cut += stats.at_threshold > budget - stats.above_threshold
     assert cut >= 4
+
+    # every 4x4 cell holds at most one entry of a grid of step 2, so the
+    # search ends at depth k - 1 and every entry is ranked
+    lv = run.add(90, 90, 256, all_high(grid_points(90, 90), lambda x, y: (x + y) % 3))
+    assert lv["stats"].depth == distrib.tree_depth(90, 90) - 1 and lv["stats"].ranked
     return run
 
 
@@ -196,6 +211,14 @@ def run_small(rng):
     cands = with_cells(rng, random_points(rng, 96, 80, 60), [4, 5], mixed=0.0, high_only=1.0)
     run.add(96, 80, len(cand_writer.write_list(cands, 80).entries), cands)
     run.add(16, 16, 256, [])
+
+    # as many occupied cells as the budget after the marking passes
+    quadrants = [(20, 20, 3, True), (24, 30, 3, True), (100, 22, 1, True), (30, 90, 8, True),
+                 (34, 92, 8, True), (40, 100, 2, True), (90, 100, 5, True)]
+    lv = run.add(128, 128, 4, quadrants)
+    assert lv["stats"].depth == 1 and not lv["stats"].ranked
+    lv = run.add(128, 128, 16, all_high(grid_points(128, 128, step=3), lambda x, y: (x * y) % 5))
+    assert lv["stats"].depth == 2 and not lv["stats"].ranked
     run.add(300, 200, 0, with_cells(rng, random_points(rng, 300, 200, 300), [1, 2]))
     run.add(37, 37, 10, [(18, 18, 5, False)], frame_last=True)
     return run

@@ -17,6 +17,8 @@ module tb_lists;
     int dropped;
     int nsurv;
     int depth;
+    int rows;
+    int spec_bound;
     int cand_start;
     int list_start;
     int surv_start;
@@ -70,6 +72,8 @@ module tb_lists;
   int passes = 0;
   int worst_cycles = 0;
   int worst_margin = 0;
+  int fifo_peak = 0;
+  longint list_stall_cycles = 0;
   bit all_done = 1'b0;
 
   always #0.5 clk = ~clk;
@@ -154,9 +158,9 @@ module tb_lists;
         $display("BENCH FAIL: level %0d of %s is malformed", i, path);
         $fatal(1);
       end
-      void'($fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d", lv.width, lv.height, lv.budget,
+      void'($fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d %d %d", lv.width, lv.height, lv.budget,
                     lv.level, lv.tag, lv.frame_last, lv.ncand, lv.nlist, lv.dropped,
-                    lv.nsurv, lv.depth));
+                    lv.nsurv, lv.depth, lv.rows, lv.spec_bound));
       lv.cand_start = cand_words.size();
       lv.list_start = list_words.size();
       lv.surv_start = surv_words.size();
@@ -182,10 +186,8 @@ module tb_lists;
   endtask
 
   // cycle bound of the distribution, see the unit's header
-  function automatic int cycle_bound(int n, int s);
-    int rows;
-    rows = (n < 512) ? n : 512;
-    return (2 * n + 27) * s + 4 * n + 4 * rows + 17 * n + 270;
+  function automatic int cycle_bound(int n, int s, int rows);
+    return (2 * n + 25) * s + 21 * n + 4 * rows + 266;
   endfunction
 
   // sequencer and front end: one pass per level, up to two candidates a cycle
@@ -265,6 +267,21 @@ module tb_lists;
     end
   end
 
+  // FIFO occupancy, which the almost-full flag must keep within 8
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (int'(u_dut.u_cand_wr.fifo_count) > fifo_peak) begin
+        fifo_peak = int'(u_dut.u_cand_wr.fifo_count);
+      end
+      if (u_dut.u_cand_wr.fifo_count > 4'd8) begin
+        fail($sformatf("candidate FIFO holds %0d entries", u_dut.u_cand_wr.fifo_count));
+      end
+      if (list_stall) begin
+        list_stall_cycles++;
+      end
+    end
+  end
+
   // back end
   always @(negedge clk) begin
     kp_ready = $urandom_range(99) < ready_pct;
@@ -315,11 +332,15 @@ module tb_lists;
       int bound;
       lv = levels[levels_out];
       cycles = int'(cycle - take_cycle) + 1;
-      bound = cycle_bound(lv.nlist, passes);
-      $display("dist   level %0d: N %0d budget %0d depth %0d passes %0d cycles %0d bound %0d",
-               levels_out, lv.nlist, lv.budget, lv.depth, passes, cycles, bound);
+      bound = cycle_bound(lv.nlist, passes, lv.rows);
+      $display("dist   level %0d: N %0d budget %0d depth %0d passes %0d rows %0d cycles %0d bound %0d specified %0d",
+               levels_out, lv.nlist, lv.budget, lv.depth, passes, lv.rows, cycles, bound, lv.spec_bound);
       if (cycles > bound) begin
         fail($sformatf("level %0d distribution took %0d cycles, bound %0d", levels_out, cycles, bound));
+      end
+      if (cycles > lv.spec_bound) begin
+        fail($sformatf("level %0d distribution took %0d cycles, specified %0d", levels_out, cycles,
+                       lv.spec_bound));
       end
       if (lv.depth >= 0 && int'(u_dut.u_distrib.depth_q) != lv.depth) begin
         fail($sformatf("level %0d depth %0d, model %0d", levels_out, u_dut.u_distrib.depth_q, lv.depth));
@@ -417,6 +438,8 @@ module tb_lists;
     end
     $display("run %s: %0d levels, %0d cycles, slowest distribution %0d cycles (%0d under its bound)",
              run_name, levels.size(), cycle, worst_cycles, worst_margin);
+    $display("run %s: FIFO peak %0d entries, list stall in %0d cycles", run_name, fifo_peak,
+             list_stall_cycles);
     if (errors != 0) begin
       $display("BENCH FAIL: run %s, %0d errors", run_name, errors);
       $fatal(1);
