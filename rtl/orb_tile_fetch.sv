@@ -47,6 +47,7 @@ module orb_tile_fetch
   typedef enum logic [1:0] {
     IDLE,
     MULTIPLY,
+    CLAIM,
     ROWS
   } fetch_state_t;
 
@@ -104,12 +105,12 @@ module orb_tile_fetch
   logic beat_last;
   logic [BEAT_W-1:0] rotated;
 
-  // accept an item when the next slot is free, so ready does not depend on the item
-  assign kp_ready = (state_q == IDLE) & job_ready & slot_free[parity_q] & plan_push_ready;
+  // accept an item and work out its first row address while the patch slot is still busy
+  assign kp_ready = ~rst & (state_q == IDLE) & job_ready & plan_push_ready;
   assign accept = kp_valid & kp_ready;
 
   // queue the item for BRIEF and the records
-  assign job_valid = kp_valid & (state_q == IDLE) & slot_free[parity_q] & plan_push_ready;
+  assign job_valid = kp_valid & ~rst & (state_q == IDLE) & plan_push_ready;
   assign job_data.level_end = kp_level_end;
   assign job_data.slot = parity_q;
   assign job_data.level = kp_ctx.level;
@@ -120,8 +121,8 @@ module orb_tile_fetch
   assign job_data.tag = kp_ctx.tag;
   assign job_data.dropped = kp_dropped;
 
-  // claim the patch slot
-  assign claim_valid = accept & ~kp_level_end;
+  // claim the patch slot before the first read, so every beat can be taken as it arrives
+  assign claim_valid = (state_q == CLAIM) & slot_free[parity_q];
   assign claim_slot = parity_q;
 
   // slot parity
@@ -154,6 +155,11 @@ module orb_tile_fetch
       end
       MULTIPLY: begin
         if (step_q == 4'd0) begin
+          state_d = CLAIM;
+        end
+      end
+      CLAIM: begin
+        if (slot_free[parity_q]) begin
           state_d = ROWS;
         end
       end
@@ -254,10 +260,10 @@ module orb_tile_fetch
   assign tile_ar_len = ar_len_q;
 
   // receive plans, one per tile in flight
-  assign plan_push = (state_q == MULTIPLY) & (step_q == 4'd0);
+  assign plan_push = claim_valid;
   assign plan_push_data.offset = row_addr_q[3:0];
   assign plan_push_data.four_beats = row_addr_q[3:0] > 4'd11;
-  assign plan_push_data.slot = ~parity_q;
+  assign plan_push_data.slot = parity_q;
 
   orb_reg_fifo #(
     .WIDTH($bits(plan_t)),
