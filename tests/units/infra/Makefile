@@ -1,0 +1,52 @@
+# Infrastructure unit tests: ring node, sequencer, AXI read and write masters
+
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/infra/units
+THREADS ?= 3
+VERILATOR ?= verilator
+VFLAGS := --binary --timing -Wno-fatal -Wno-WIDTH -Wno-UNUSED --assert -O2 -j $(THREADS)
+
+PKG := $(ROOT)/rtl/orb_pkg.sv
+WRAP := $(ROOT)/rtl/orb_sync.sv $(ROOT)/rtl/orb_rst_sync.sv $(ROOT)/rtl/orb_icg.sv \
+        $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.v
+
+RING_SRC := $(ROOT)/rtl/orb_ring_node.sv $(ROOT)/rtl/orb_ring_port.sv $(ROOT)/rtl/orb_seq.sv
+SEQ_SRC := $(ROOT)/rtl/orb_ring_port.sv $(ROOT)/rtl/orb_seq.sv
+RD_SRC := $(ROOT)/rtl/orb_read_buffer.sv $(ROOT)/rtl/orb_axi_rd.sv $(ROOT)/rtl/orb_lvl_reader.sv
+WR_SRC := $(ROOT)/rtl/orb_axi_wr.sv
+
+TESTS := tb_ring tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes4 tb_axi_wr
+
+.PHONY: all lint $(TESTS)
+
+all: $(TESTS)
+
+# build and run one bench (name, bench top, sources, extra flags);
+# the bench exits non-zero on failure
+define bench
+$(1): $$(BUILD)/$(1)/V$(1)
+	@echo "run $(1)"
+	@cd $$(BUILD)/$(1) && ./V$(1)
+
+$$(BUILD)/$(1)/V$(1): $(2).sv $(3) $$(PKG) $$(WRAP)
+	@mkdir -p $$(BUILD)/$(1)
+	@echo "build $(1)"
+	@$$(VERILATOR) $$(VFLAGS) $(4) --top-module $(2) -Mdir $$(BUILD)/$(1) -o V$(1) \
+	  $$(PKG) $$(WRAP) $(3) $(2).sv > $$(BUILD)/$(1)/build.log 2>&1 || (tail -30 $$(BUILD)/$(1)/build.log; exit 1)
+endef
+
+$(eval $(call bench,tb_ring,tb_ring,$(RING_SRC),))
+$(eval $(call bench,tb_seq,tb_seq,$(SEQ_SRC),))
+$(eval $(call bench,tb_axi_rd,tb_axi_rd,$(RD_SRC),))
+$(eval $(call bench,tb_axi_rd_lanes1,tb_axi_rd,$(RD_SRC),-GNUM_LANES=1))
+$(eval $(call bench,tb_axi_rd_lanes4,tb_axi_rd,$(RD_SRC),-GNUM_LANES=4))
+$(eval $(call bench,tb_axi_wr,tb_axi_wr,$(WR_SRC),))
+
+# lint of the infrastructure RTL with every warning on
+lint:
+	@echo "lint infrastructure units"
+	@for top in orb_seq orb_ring_node orb_axi_rd orb_axi_wr orb_lvl_reader; do \
+	  $(VERILATOR) --lint-only -Wall lint.vlt $(PKG) $(WRAP) $(RING_SRC) $(RD_SRC) $(WR_SRC) \
+	    --top-module $$top || exit 1; \
+	  echo "  $$top clean"; \
+	done

@@ -1,0 +1,648 @@
+// Ring node and sequencer handshake test
+
+`timescale 1ps / 1ps
+
+module tb_ring;
+  import orb_pkg::*;
+
+  localparam logic [5:0] ST_OK = 6'd0;
+  localparam logic [5:0] ST_BAD_ADDRESS = 6'd1;
+  localparam logic [5:0] ST_BAD_DESCRIPTOR = 6'd2;
+  localparam logic [5:0] ST_QUEUE_FULL = 6'd3;
+  localparam logic [5:0] ST_CORE_RESET = 6'd4;
+  localparam int RESPONSE_TIMEOUT = 400;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  always begin
+    #470 clk = 1'b1;
+    #471 clk = 1'b0;
+  end
+
+  initial begin
+    #1234;
+    forever begin
+      #5000 ring_clk = 1'b1;
+      #5000 ring_clk = 1'b0;
+    end
+  end
+
+  // DUT: reset synchronisers as in the top, ring node and sequencer
+  logic rst_sync_n;
+  logic ring_rst_sync_n;
+  logic rst;
+  logic ring_rst;
+  logic master_rst_n;
+
+  orb_rst_sync u_rst_sync (.clk_i(clk), .rst_ni(rst_n), .test_mode_i(1'b0), .rst_no(rst_sync_n));
+  orb_rst_sync u_ring_rst_sync (.clk_i(ring_clk), .rst_ni(ring_rst_n), .test_mode_i(1'b0), .rst_no(ring_rst_sync_n));
+  // the ring master is a peer on the same reset, behind its own synchroniser
+  orb_rst_sync u_master_rst_sync (.clk_i(ring_clk), .rst_ni(ring_rst_n), .test_mode_i(1'b0), .rst_no(master_rst_n));
+  assign rst = !rst_sync_n;
+  assign ring_rst = !ring_rst_sync_n;
+
+  logic [7:0] in_data = '0;
+  logic in_valid = 1'b0;
+  logic [7:0] out_data;
+  logic out_valid;
+  logic ring_req;
+  logic ring_reset;
+  logic ring_push;
+  frame_desc_t ring_desc;
+  logic core_ack;
+  logic core_ready;
+  logic [2:0] core_code;
+  logic [31:0] core_data;
+
+  logic pass_start;
+  level_ctx_t ctx;
+  logic pass_done = 1'b0;
+  logic list_free = 1'b1;
+  logic frame_done = 1'b0;
+  logic [15:0] frame_dropped = '0;
+  logic rd_error = 1'b0;
+  logic wr_error = 1'b0;
+  logic front_en;
+  logic back_en;
+  logic axi_en;
+
+  orb_ring_node u_node (
+    .clk(ring_clk), .rst(ring_rst),
+    .ring_in_data(in_data), .ring_in_valid(in_valid),
+    .ring_out_data(out_data), .ring_out_valid(out_valid),
+    .ring_req(ring_req), .ring_reset(ring_reset), .ring_push(ring_push), .ring_desc(ring_desc),
+    .core_ack(core_ack), .core_ready(core_ready), .core_code(core_code), .core_data(core_data)
+  );
+
+  orb_seq u_seq (
+    .clk(clk), .rst(rst),
+    .ring_req(ring_req), .ring_reset(ring_reset), .ring_push(ring_push), .ring_desc(ring_desc),
+    .core_ack(core_ack), .core_ready(core_ready), .core_code(core_code), .core_data(core_data),
+    .pass_start(pass_start), .ctx(ctx), .pass_done(pass_done), .list_free(list_free),
+    .wr_idle(1'b1), .rd_idle(1'b1),
+    .frame_done(frame_done), .frame_dropped(frame_dropped),
+    .rd_error(rd_error), .wr_error(wr_error),
+    .front_en(front_en), .back_en(back_en), .axi_en(axi_en)
+  );
+
+  // bookkeeping
+  int errors = 0;
+  int checks = 0;
+  int ring_cycle = 0;
+  frame_desc_t expected_frames [$];
+  int frames_started = 0;
+  int drop_total = 0;
+
+  task automatic check(input bit ok, input string what);
+    checks++;
+    if (!ok) begin
+      errors++;
+      $display("  FAIL %s", what);
+    end
+  endtask
+
+  // watchdog
+  initial begin
+    #200ms;
+    $display("BENCH FAIL tb_ring: watchdog");
+    $fatal(1);
+  end
+
+  // ring output monitor
+  typedef struct {
+    logic [7:0] data;
+    int cycle;
+  } ring_byte_t;
+
+  ring_byte_t out_bytes [$];
+  int in_cycles [$];
+  int valid_in_reset = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+    if (out_valid) begin
+      out_bytes.push_back('{data: out_data, cycle: ring_cycle});
+    end
+    if (in_valid) begin
+      in_cycles.push_back(ring_cycle);
+    end
+    if (ring_rst && !ring_rst_n && out_valid) begin
+      valid_in_reset++;
+    end
+  end
+
+  // ring master
+  int gap_percent = 30;
+  bit drive_now = 1'b0;
+
+  // drive_now sends the first byte at once, just after a ring_clk edge
+  task automatic send_byte(input logic [7:0] b);
+    if (drive_now) begin
+      drive_now = 1'b0;
+      in_data = b;
+      in_valid = 1'b1;
+      return;
+    end
+    while ($urandom_range(99) < gap_percent) begin
+      @(posedge ring_clk);
+      #1;
+      in_valid = 1'b0;
+    end
+    @(posedge ring_clk);
+    #1;
+    in_data = b;
+    in_valid = 1'b1;
+  endtask
+
+  task automatic idle_ring();
+    @(posedge ring_clk);
+    #1;
+    in_valid = 1'b0;
+  endtask
+
+  task automatic send_packet(input logic [7:0] bytes [6]);
+    for (int i = 0; i < 6; i++) begin
+      send_byte(bytes[i]);
+    end
+    idle_ring();
+  endtask
+
+  task automatic get_packet(output logic [7:0] bytes [6], output bit ok);
+    int waited = 0;
+    ok = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      while (out_bytes.size() == 0 && waited < RESPONSE_TIMEOUT) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      if (out_bytes.size() == 0) begin
+        ok = 1'b0;
+        return;
+      end
+      bytes[i] = out_bytes.pop_front().data;
+    end
+  endtask
+
+  task automatic transact(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                          output logic [5:0] status, output logic [31:0] rdata);
+    logic [7:0] req [6];
+    logic [7:0] resp [6];
+    bit ok;
+    req[0] = {1'b1, write, 6'd0};
+    req[1] = addr;
+    req[2] = data[7:0];
+    req[3] = data[15:8];
+    req[4] = data[23:16];
+    req[5] = data[31:24];
+    send_packet(req);
+    get_packet(resp, ok);
+    status = 6'h3f;
+    rdata = 'x;
+    if (!ok) begin
+      check(1'b0, $sformatf("no response to %s 0x%02x", write ? "write" : "read", addr));
+      return;
+    end
+    check(resp[0][7] == 1'b0 && resp[0][6] == write, $sformatf("response header 0x%02x", resp[0]));
+    check(resp[1] == addr, $sformatf("response address 0x%02x for 0x%02x", resp[1], addr));
+    status = resp[0][5:0];
+    rdata = {resp[5], resp[4], resp[3], resp[2]};
+    if (write || status != ST_OK) begin
+      check(rdata == 32'd0, $sformatf("response data 0x%08x not zero", rdata));
+    end
+  endtask
+
+  task automatic write_reg(input logic [7:0] addr, input logic [31:0] data, input logic [5:0] expect_status);
+    logic [5:0] status;
+    logic [31:0] rdata;
+    transact(1'b1, addr, data, status, rdata);
+    check(status == expect_status, $sformatf("write 0x%02x status %0d, expected %0d", addr, status, expect_status));
+  endtask
+
+  task automatic read_reg(input logic [7:0] addr, input logic [31:0] expect_data, input logic [5:0] expect_status);
+    logic [5:0] status;
+    logic [31:0] rdata;
+    transact(1'b0, addr, 32'd0, status, rdata);
+    check(status == expect_status, $sformatf("read 0x%02x status %0d, expected %0d", addr, status, expect_status));
+    if (expect_status == ST_OK) begin
+      check(rdata == expect_data, $sformatf("read 0x%02x data 0x%08x, expected 0x%08x", addr, rdata, expect_data));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] value, output logic [5:0] status);
+    transact(1'b0, 8'h11, 32'd0, status, value);
+  endtask
+
+  // descriptors
+  function automatic frame_desc_t good_desc(input int tag);
+    frame_desc_t d;
+    d.frame_base = 40'h12_3456_7890 + 40'(tag) * 40'h100000;
+    d.scratch_base = 40'h80_0000_0000 + 40'(tag) * 40'h200000;
+    d.width = 12'd640 + 12'(tag * 16);
+    d.height = 12'd480 - 12'(tag);
+    d.stride = 16'd1024;
+    d.tag = 16'h5a00 + 16'(tag);
+    for (int i = 0; i < NUM_LEVELS; i++) begin
+      d.budget[i] = 9'((tag * 37 + i * 29) % 257);
+    end
+    d.thr_high = 8'd20 + 8'(tag);
+    d.thr_low = 8'd5 + 8'(tag % 3);
+    return d;
+  endfunction
+
+  task automatic write_desc(input frame_desc_t d);
+    write_reg(8'h01, {16'd0, d.thr_low, d.thr_high}, ST_OK);
+    write_reg(8'h02, d.frame_base[31:0], ST_OK);
+    write_reg(8'h03, {24'd0, d.frame_base[39:32]}, ST_OK);
+    write_reg(8'h04, d.scratch_base[31:0], ST_OK);
+    write_reg(8'h05, {24'd0, d.scratch_base[39:32]}, ST_OK);
+    write_reg(8'h06, {4'd0, d.height, 4'd0, d.width}, ST_OK);
+    write_reg(8'h07, {16'd0, d.stride}, ST_OK);
+    write_reg(8'h08, {16'd0, d.tag}, ST_OK);
+    for (int i = 0; i < 4; i++) begin
+      write_reg(8'h09 + 8'(i), {7'd0, d.budget[2 * i + 1], 7'd0, d.budget[2 * i]}, ST_OK);
+    end
+  endtask
+
+  task automatic push(input frame_desc_t d, input logic [5:0] expect_status);
+    write_desc(d);
+    write_reg(8'h10, 32'hdead_beef, expect_status);
+    if (expect_status == ST_OK) begin
+      expected_frames.push_back(d);
+    end
+  endtask
+
+  // core side pass responder: a pass takes 30 cycles, the frame-end record 50 more
+  int pass_timer = 0;
+  int frame_timer = 0;
+
+  always @(posedge clk) begin
+    pass_done <= 1'b0;
+    frame_done <= 1'b0;
+    if (rst) begin
+      pass_timer <= 0;
+      frame_timer <= 0;
+    end else begin
+      if (pass_start) begin
+        pass_timer <= 30;
+        check(front_en, "front end enable high at pass_start");
+        check(back_en && axi_en, "back end and AXI enables high at pass_start");
+        if (ctx.level == 3'd0) begin
+          frame_desc_t d;
+          frames_started++;
+          if (expected_frames.size() == 0) begin
+            check(1'b0, "frame started that was not pushed");
+          end else begin
+            d = expected_frames.pop_front();
+            check(ctx.tag == d.tag && ctx.width == d.width && ctx.height == d.height
+                  && ctx.base == d.frame_base && ctx.stride == d.stride
+                  && ctx.thr_high == d.thr_high && ctx.thr_low == d.thr_low
+                  && ctx.budget == d.budget[0],
+                  $sformatf("level 0 context of frame tag 0x%04x", d.tag));
+          end
+        end
+      end
+      if (pass_timer == 1) begin
+        pass_done <= 1'b1;
+        if (ctx.frame_last) begin
+          frame_timer <= 50;
+        end
+      end
+      if (pass_timer > 0) begin
+        pass_timer <= pass_timer - 1;
+      end
+      if (frame_timer == 1) begin
+        frame_done <= 1'b1;
+        frame_dropped <= 16'(ctx.tag[3:0]) * 16'd1000;
+      end
+      if (frame_timer > 0) begin
+        frame_timer <= frame_timer - 1;
+      end
+    end
+  end
+
+  // ring cycles
+  task automatic ring_wait(input int n);
+    repeat (n) @(posedge ring_clk);
+  endtask
+
+  // the first cycle in which the master may drive a byte
+  int first_cycle = 0;
+
+  task automatic wait_master_out_of_reset();
+    do begin
+      @(posedge ring_clk);
+      #1;
+    end while (!master_rst_n);
+    first_cycle = ring_cycle;
+  endtask
+
+  // tests
+  logic [31:0] status_word;
+  logic [5:0] st;
+  logic [7:0] pkt [6];
+  logic [7:0] resp [6];
+  bit ok;
+  frame_desc_t d;
+  int waiting_before;
+  int n;
+  logic [7:0] unmapped [7] = '{8'h0D, 8'h0E, 8'h0F, 8'h12, 8'h20, 8'h7F, 8'hFF};
+
+  initial begin
+    $display("tb_ring: reset both domains");
+    #50ns;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_master_out_of_reset();
+
+    // identifier and reset values
+    $display("tb_ring: ID and reset values, first request in the first ring cycle after reset");
+    gap_percent = 0;
+    drive_now = 1'b1;
+    in_cycles.delete();
+    read_reg(8'h00, 32'h4F52_4201, ST_OK);
+    gap_percent = 30;
+    check(in_cycles.size() > 0 && in_cycles[0] == first_cycle, "first byte in the first cycle after the ring reset");
+    read_reg(8'h01, 32'h0000_0714, ST_OK);
+    for (int a = 2; a <= 8; a++) begin
+      read_reg(8'(a), 32'd0, ST_OK);
+    end
+    for (int a = 9; a <= 12; a++) begin
+      read_reg(8'(a), 32'h0100_0100, ST_OK);
+    end
+
+    // read-write registers keep their defined bits only
+    $display("tb_ring: write and read back every RW register");
+    write_reg(8'h01, 32'hffff_a1b2, ST_OK);
+    read_reg(8'h01, 32'h0000_a1b2, ST_OK);
+    write_reg(8'h02, 32'hdead_beef, ST_OK);
+    read_reg(8'h02, 32'hdead_beef, ST_OK);
+    write_reg(8'h03, 32'hffff_ff5c, ST_OK);
+    read_reg(8'h03, 32'h0000_005c, ST_OK);
+    write_reg(8'h04, 32'h1234_5678, ST_OK);
+    read_reg(8'h04, 32'h1234_5678, ST_OK);
+    write_reg(8'h05, 32'hffff_ffa7, ST_OK);
+    read_reg(8'h05, 32'h0000_00a7, ST_OK);
+    write_reg(8'h06, 32'hffff_ffff, ST_OK);
+    read_reg(8'h06, 32'h0fff_0fff, ST_OK);
+    write_reg(8'h07, 32'hffff_1230, ST_OK);
+    read_reg(8'h07, 32'h0000_1230, ST_OK);
+    write_reg(8'h08, 32'hffff_beef, ST_OK);
+    read_reg(8'h08, 32'h0000_beef, ST_OK);
+    for (int a = 9; a <= 12; a++) begin
+      write_reg(8'(a), 32'hffff_ffff, ST_OK);
+      read_reg(8'(a), 32'h01ff_01ff, ST_OK);
+    end
+
+    // errors of address
+    $display("tb_ring: BAD_ADDRESS for unmapped and read-only addresses");
+    write_reg(8'h00, 32'h1, ST_BAD_ADDRESS);
+    read_reg(8'h00, 32'h4F52_4201, ST_OK);
+    write_reg(8'h11, 32'h1, ST_BAD_ADDRESS);
+    read_reg(8'h10, 32'h0, ST_BAD_ADDRESS);
+    for (int i = 0; i < 7; i++) begin
+      read_reg(unmapped[i], 32'h0, ST_BAD_ADDRESS);
+      write_reg(unmapped[i], 32'h0, ST_BAD_ADDRESS);
+    end
+
+    // rejected descriptors
+    $display("tb_ring: BAD_DESCRIPTOR for each field out of range");
+    for (int c = 0; c < 13; c++) begin
+      d = good_desc(9);
+      case (c)
+        0: d.width = 12'd15;
+        1: d.width = 12'd2049;
+        2: d.height = 12'd15;
+        3: d.height = 12'd2049;
+        4: d.frame_base[3:0] = 4'h8;
+        5: d.scratch_base[3:0] = 4'h1;
+        6: d.stride[3:0] = 4'h4;
+        7: begin
+          d.width = 12'd1040;
+          d.stride = 16'd1024;
+        end
+        8: d.budget[5] = 9'd257;
+        9: d.thr_low = 8'd0;
+        10: d.thr_low = d.thr_high + 8'd1;
+        11: d.budget[0] = 9'd511;
+        12: d.height = 12'd4095;
+        default: ;
+      endcase
+      push(d, ST_BAD_DESCRIPTOR);
+    end
+    read_status(status_word, st);
+    check(st == ST_OK && status_word == 32'd0, $sformatf("STATUS 0x%08x after rejected pushes", status_word));
+
+    // limits accepted
+    $display("tb_ring: limits 16 and 2048 accepted, queue full with four waiting");
+    list_free = 1'b0;
+    d = good_desc(1);
+    d.width = 12'd16;
+    d.height = 12'd2048;
+    d.stride = 16'd16;
+    d.thr_low = d.thr_high;
+    d.budget[3] = 9'd256;
+    push(d, ST_OK);
+    for (int t = 2; t <= 5; t++) begin
+      d = good_desc(t);
+      if (t == 2) begin
+        d.width = 12'd2048;
+        d.height = 12'd16;
+        d.stride = 16'd2048;
+        d.budget[7] = 9'd0;
+      end
+      push(d, ST_OK);
+    end
+    read_status(status_word, st);
+    check(st == ST_OK && status_word[3:0] == 4'b1100, $sformatf("STATUS 0x%08x with one running and four waiting", status_word));
+    push(good_desc(6), ST_QUEUE_FULL);
+    read_status(status_word, st);
+    check(st == ST_OK && status_word[2:0] == 3'd4, $sformatf("STATUS 0x%08x after QUEUE_FULL", status_word));
+
+    // ring reset alone, mid-packet, with frames queued in the core
+    $display("tb_ring: ring reset in mid-packet keeps the core queue");
+    send_byte(8'hC0);
+    send_byte(8'h01);
+    send_byte(8'h33);
+    ring_rst_n = 1'b0;
+    in_valid = 1'b0;
+    ring_wait(4);
+    ring_rst_n = 1'b1;
+    wait_master_out_of_reset();
+    check(valid_in_reset == 0, "ring_out_valid low during ring reset");
+    check(out_bytes.size() == 0, "no response after ring reset");
+    out_bytes.delete();
+    gap_percent = 0;
+    drive_now = 1'b1;
+    in_cycles.delete();
+    read_reg(8'h01, 32'h0000_0714, ST_OK);
+    gap_percent = 30;
+    check(in_cycles.size() > 0 && in_cycles[0] == first_cycle, "first byte in the first cycle after the ring reset");
+    read_reg(8'h09, 32'h0100_0100, ST_OK);
+    read_status(status_word, st);
+    check(st == ST_OK && status_word[3:0] == 4'b1100, $sformatf("STATUS 0x%08x after ring reset", status_word));
+
+    // run the queued frames
+    $display("tb_ring: run the queued frames, error and drop counts");
+    list_free = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      @(posedge clk);
+      wr_error <= 1'b1;
+      rd_error <= (i % 2 == 0);
+    end
+    @(posedge clk);
+    wr_error <= 1'b0;
+    rd_error <= 1'b0;
+    n = 0;
+    do begin
+      ring_wait(50);
+      read_status(status_word, st);
+      n++;
+    end while (status_word[15:8] != 8'd5 && n < 200);
+    drop_total = 0;
+    for (int t = 1; t <= 5; t++) begin
+      drop_total += ((16'h5a00 + t) & 15) * 1000;
+    end
+    check(status_word == {16'(drop_total), 8'd5, 4'd15, 1'b0, 3'd0},
+          $sformatf("STATUS 0x%08x after five frames, expected 0x%08x", status_word,
+                    {16'(drop_total), 8'd5, 4'd15, 1'b0, 3'd0}));
+    check(frames_started == 5 && expected_frames.size() == 0, $sformatf("%0d frames started", frames_started));
+    check(!front_en && !back_en, "root gate enables low when idle");
+
+    // hop count forwarding
+    $display("tb_ring: forwarding with one cycle of latency");
+    out_bytes.delete();
+    in_cycles.delete();
+    pkt = '{8'hC3, 8'h01, 8'h11, 8'h22, 8'h33, 8'h44};
+    send_packet(pkt);
+    ring_wait(3);
+    check(out_bytes.size() == 6 && in_cycles.size() == 6, "six bytes forwarded");
+    for (int i = 0; i < 6 && i < out_bytes.size() && i < in_cycles.size(); i++) begin
+      logic [7:0] expect_byte;
+      expect_byte = (i == 0) ? 8'hC2 : pkt[i];
+      check(out_bytes[i].data == expect_byte, $sformatf("forwarded byte %0d 0x%02x", i, out_bytes[i].data));
+      check(out_bytes[i].cycle == in_cycles[i] + 1, $sformatf("forwarded byte %0d latency %0d", i, out_bytes[i].cycle - in_cycles[i]));
+    end
+    out_bytes.delete();
+    in_cycles.delete();
+    pkt = '{8'h00, 8'h11, 8'h12, 8'h34, 8'h56, 8'h78};
+    send_packet(pkt);
+    pkt = '{8'h43, 8'h06, 8'h00, 8'h00, 8'h00, 8'h00};
+    send_packet(pkt);
+    pkt = '{8'hBF, 8'h06, 8'h9a, 8'hbc, 8'hde, 8'hf0};
+    send_packet(pkt);
+    ring_wait(3);
+    check(out_bytes.size() == 18, $sformatf("%0d bytes of three packets forwarded", out_bytes.size()));
+    for (int i = 0; i < out_bytes.size() && i < in_cycles.size(); i++) begin
+      check(out_bytes[i].cycle == in_cycles[i] + 1, "forwarded latency one cycle");
+    end
+    check(out_bytes.size() == 18 && out_bytes[0].data == 8'h00 && out_bytes[6].data == 8'h43 && out_bytes[12].data == 8'hBE,
+          "responses unchanged, request hop decremented");
+    out_bytes.delete();
+    read_reg(8'h06, 32'h0, ST_OK);
+
+    // core reset before it answers a PUSH
+    $display("tb_ring: core reset during a pending PUSH");
+    d = good_desc(7);
+    write_desc(d);
+    fork
+      begin
+        @(posedge ring_req);
+        rst_n = 1'b0;
+        #30ns;
+        rst_n = 1'b1;
+      end
+      begin
+        write_reg(8'h10, 32'h0, ST_CORE_RESET);
+      end
+    join
+    read_status(status_word, st);
+    check(st == ST_OK && status_word == 32'd0, $sformatf("STATUS 0x%08x after core reset", status_word));
+    read_reg(8'h08, {16'd0, d.tag}, ST_OK);
+
+    // requests while the core is held in reset
+    $display("tb_ring: PUSH and STATUS while the core is in reset");
+    rst_n = 1'b0;
+    ring_wait(3);
+    write_reg(8'h10, 32'h0, ST_CORE_RESET);
+    read_status(status_word, st);
+    check(st == ST_CORE_RESET, $sformatf("STATUS status %0d in core reset", st));
+    read_reg(8'h08, {16'd0, d.tag}, ST_OK);
+    d.width = 12'd8;
+    write_desc(d);
+    write_reg(8'h10, 32'h0, ST_BAD_DESCRIPTOR);
+
+    // a PUSH just after the core reset ends
+    $display("tb_ring: PUSH in the first ring cycle after the core reset ends");
+    d = good_desc(8);
+    write_desc(d);
+    list_free = 1'b0;
+    @(posedge ring_clk);
+    rst_n = 1'b1;
+    write_reg(8'h10, 32'h0, ST_OK);
+    expected_frames.push_back(d);
+    read_status(status_word, st);
+    check(st == ST_OK && status_word[3:0] == 4'b1000, $sformatf("STATUS 0x%08x after push", status_word));
+
+    // ring reset while a PUSH is in the handshake
+    $display("tb_ring: ring reset during a pending PUSH");
+    d = good_desc(10);
+    write_desc(d);
+    fork
+      begin
+        @(posedge ring_req);
+        @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b0;
+        ring_wait(3);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        logic [7:0] req [6];
+        req = '{8'hC0, 8'h10, 8'h00, 8'h00, 8'h00, 8'h00};
+        for (int i = 0; i < 6; i++) begin
+          send_byte(req[i]);
+        end
+        idle_ring();
+      end
+    join
+    wait_master_out_of_reset();
+    ring_wait(5);
+    check(out_bytes.size() == 0, "no response after ring reset in the handshake");
+    out_bytes.delete();
+    read_status(status_word, st);
+    waiting_before = int'(status_word[2:0]);
+    check(st == ST_OK && status_word[3] && (waiting_before == 1 || waiting_before == 0),
+          $sformatf("STATUS 0x%08x after ring reset in the handshake", status_word));
+    if (waiting_before == 1) begin
+      expected_frames.push_back(d);
+    end
+    $display("  pushed frame %0s kept", waiting_before == 1 ? "was" : "was not");
+
+    // everything still works
+    $display("tb_ring: recovery");
+    d = good_desc(11);
+    push(d, ST_OK);
+    list_free = 1'b1;
+    n = 0;
+    do begin
+      ring_wait(50);
+      read_status(status_word, st);
+      n++;
+    end while (status_word[3:0] != 4'd0 && n < 200);
+    check(expected_frames.size() == 0, "every accepted frame started");
+    check(status_word[15:8] == 8'(2 + waiting_before), $sformatf("STATUS 0x%08x at the end", status_word));
+
+    if (errors == 0) begin
+      $display("BENCH PASS tb_ring: %0d checks", checks);
+      $finish;
+    end else begin
+      $display("BENCH FAIL tb_ring: %0d of %0d checks failed", errors, checks);
+      $fatal(1);
+    end
+  end
+
+endmodule
