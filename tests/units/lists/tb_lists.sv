@@ -342,6 +342,9 @@ module tb_lists;
         fail($sformatf("level %0d distribution took %0d cycles, specified %0d", levels_out, cycles,
                        lv.spec_bound));
       end
+      if (lv.budget == 0 && cycles > 4) begin
+        fail($sformatf("level %0d of budget 0 held its list for %0d cycles", levels_out, cycles));
+      end
       if (lv.depth >= 0 && int'(u_dut.u_distrib.depth_q) != lv.depth) begin
         fail($sformatf("level %0d depth %0d, model %0d", levels_out, u_dut.u_distrib.depth_q, lv.depth));
       end
