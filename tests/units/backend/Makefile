@@ -61,5 +61,6 @@ synth:
 	@mkdir -p $(BUILD)/synth
 	@echo "synthesis of orb_backend"
 	@$(YOSYS) -q -l $(BUILD)/synth/yosys.log -p "read_verilog -lib $(MODELS); \
-	  read_slang $(PKG) $(SRC) --top orb_backend; synth -top orb_backend; stat" > /dev/null
-	@grep -E "^ +[0-9]+ +(cells|.*_DFF.*|.*fakeram.*|.*ICG.*)$$" $(BUILD)/synth/yosys.log | tail -12
+	  read_slang $(PKG) $(SRC) --top orb_backend; synth -top orb_backend; tee -o $(BUILD)/synth/stat.txt stat" > /dev/null
+	@awk '/ cells$$/ {print "  cells", $$1} /DFF/ {flops += $$1} /fakeram|ICG/ {print "  " $$2, $$1} \
+	  END {if (flops == 0) exit 1; print "  flip-flops", flops}' $(BUILD)/synth/stat.txt
