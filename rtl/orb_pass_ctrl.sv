@@ -186,7 +186,7 @@ module orb_pass_ctrl #(
 
   // outputs
   assign pass_done = pass_done_q;
-  assign pix_take = run & ~stall;
+  assign pix_take = run & ~stall & ~rst;
   assign cand_level_end = ctrl_q.level_end;
   assign pass_init_o = start;
   assign words_last_o = ctrl_q.words_last;

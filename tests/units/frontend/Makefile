@@ -1,0 +1,90 @@
+# Detector front-end unit tests: line buffer, lanes, NMS, Harris, resampler
+
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/frontend
+THREADS ?= 3
+PYTHON ?= python3
+VERILATOR ?= verilator
+YOSYS ?= yosys
+SEED ?= 1
+LANES ?= 1 2 4
+PLUSARGS ?=
+
+RUNS := textured odd_width phases dense no_stall back_to_back no_write reset
+
+PKG := $(ROOT)/rtl/orb_pkg.sv
+MODELS := $(ROOT)/tb/models/fakeram_256x128.v $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.v
+SRC := $(ROOT)/rtl/orb_icg.sv $(ROOT)/rtl/orb_sram_256x128.sv $(ROOT)/rtl/orb_bank_reg.sv \
+       $(ROOT)/rtl/orb_pass_ctrl.sv $(ROOT)/rtl/orb_linebuf.sv $(ROOT)/rtl/orb_lane.sv \
+       $(ROOT)/rtl/orb_nms.sv $(ROOT)/rtl/orb_harris.sv $(ROOT)/rtl/orb_resample.sv \
+       $(ROOT)/rtl/orb_frontend.sv
+MODEL_SRC := $(wildcard $(ROOT)/model/orb_model/*.py)
+
+VFLAGS := --binary --timing -j $(THREADS) -O2 -Wno-fatal
+
+BENCHES := $(foreach n,$(LANES),$(BUILD)/bench$(n)/Vtb_frontend)
+RUN_TARGETS := $(foreach n,$(LANES),$(addsuffix -$(n),$(RUNS)))
+
+.PHONY: all vectors bench lint synth reject $(RUN_TARGETS)
+
+all: lint reject bench
+
+# vectors from the model, one folder per run
+vectors: $(BUILD)/vectors/seed$(SEED)/.done
+
+$(BUILD)/vectors/seed$(SEED)/.done: make_vectors.py $(MODEL_SRC)
+	@mkdir -p $(BUILD)/vectors/seed$(SEED)
+	@$(PYTHON) make_vectors.py --out $(BUILD)/vectors/seed$(SEED) --seed $(SEED)
+	@touch $@
+
+# one bench per lane count
+$(BUILD)/bench%/Vtb_frontend: tb_frontend.sv $(PKG) $(SRC) $(MODELS)
+	@mkdir -p $(BUILD)/bench$*
+	@echo "build tb_frontend, $* lanes"
+	@$(VERILATOR) $(VFLAGS) -GNUM_LANES=$* --top-module tb_frontend -Mdir $(BUILD)/bench$* -o Vtb_frontend \
+	  $(PKG) $(MODELS) $(SRC) tb_frontend.sv > $(BUILD)/bench$*/build.log 2>&1 \
+	  || (tail -30 $(BUILD)/bench$*/build.log; exit 1)
+
+bench: $(RUN_TARGETS)
+
+# run NAME-LANES; the bench exits non-zero on a mismatch
+$(RUN_TARGETS): vectors $(BENCHES)
+	@run=$$(echo $@ | sed 's/-[0-9]*$$//'); lanes=$$(echo $@ | sed 's/.*-//'); \
+	  echo "run $$run, $$lanes lanes"; \
+	  $(BUILD)/bench$$lanes/Vtb_frontend +run=$$run +vectors=$(BUILD)/vectors/seed$(SEED) $(PLUSARGS) \
+	  > $(BUILD)/$@.log 2>&1; status=$$?; \
+	  grep -E "^(pass|ERROR|BENCH)" $(BUILD)/$@.log; \
+	  grep -q "^BENCH PASS" $(BUILD)/$@.log && exit $$status || exit 1
+
+# lint with every warning on, at each accepted lane count
+lint:
+	@for n in $(LANES); do \
+	  echo "lint orb_frontend, $$n lanes"; \
+	  $(VERILATOR) --lint-only -Wall -GNUM_LANES=$$n lint.vlt $(PKG) $(MODELS) $(SRC) --top-module orb_frontend \
+	    || exit 1; \
+	  echo "  clean"; \
+	done
+
+# three lanes must fail elaboration in both tools
+reject:
+	@mkdir -p $(BUILD)/reject
+	@echo "three lanes rejected at elaboration"
+	@if $(VERILATOR) --lint-only -GNUM_LANES=3 lint.vlt $(PKG) $(MODELS) $(SRC) --top-module orb_frontend \
+	    > $(BUILD)/reject/verilator.log 2>&1; then echo "  verilator accepted 3 lanes"; exit 1; fi
+	@grep -q "NUM_LANES must be 1, 2 or 4" $(BUILD)/reject/verilator.log || (cat $(BUILD)/reject/verilator.log; exit 1)
+	@echo "  verilator: $$(grep -o 'NUM_LANES must be 1, 2 or 4, not 3' $(BUILD)/reject/verilator.log | head -1)"
+	@if $(YOSYS) -q -p "read_verilog -lib $(MODELS); read_slang -G NUM_LANES=3 $(PKG) $(SRC) --top orb_frontend" \
+	    > $(BUILD)/reject/yosys.log 2>&1; then echo "  yosys accepted 3 lanes"; exit 1; fi
+	@grep -q "NUM_LANES must be 1, 2 or 4" $(BUILD)/reject/yosys.log || (cat $(BUILD)/reject/yosys.log; exit 1)
+	@echo "  yosys: $$(grep -o 'NUM_LANES must be 1, 2 or 4, not 3' $(BUILD)/reject/yosys.log | head -1)"
+
+# elaboration and generic synthesis, with the macros and the clock gate as black boxes
+synth:
+	@mkdir -p $(BUILD)/synth
+	@for n in $(LANES); do \
+	  echo "synthesis of orb_frontend, $$n lanes"; \
+	  $(YOSYS) -q -l $(BUILD)/synth/yosys$$n.log -p "read_verilog -lib $(MODELS); \
+	    read_slang -G NUM_LANES=$$n $(PKG) $(SRC) --top orb_frontend; synth -top orb_frontend; stat" > /dev/null \
+	    || exit 1; \
+	  $(PYTHON) synth_cells.py $(BUILD)/synth/yosys$$n.log || exit 1; \
+	done
