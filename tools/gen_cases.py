@@ -22,6 +22,7 @@ MEMORY_BASE = 0x80000000
 MEMORY_SIZE = 4 << 20
 WORD_BYTES = 16
 ALIGN = 4096
+SCRATCH_BASE = MEMORY_BASE + (2 << 20)
 CASES_DIR = ROOT / "tests" / "cases"
 SIZE_LIMIT = 6_000_000
 
@@ -124,7 +125,7 @@ def workload_budgets(width, height):
 
 
 class Allocator:
-    """Frame and scratch areas one after another in the bench memory."""
+    """Frame areas from the bottom of the bench memory, one scratch area shared by a case's frames."""
 
     def __init__(self):
         self.next = MEMORY_BASE
@@ -132,7 +133,7 @@ class Allocator:
     def take(self, size):
         address = self.next
         self.next = address + (size + ALIGN - 1) // ALIGN * ALIGN
-        require(self.next <= MEMORY_BASE + MEMORY_SIZE, "memory of the bench exceeded")
+        require(self.next <= SCRATCH_BASE, "frame areas reach the scratch area")
         return address
 
     def frame(self, rng, image, tag, budgets=None, stride_pad=0, **fields):
@@ -140,9 +141,10 @@ class Allocator:
         stride = 16 * ((width + 15) // 16) + stride_pad
         frame_base = self.take(stride * height)
         plan = pyramid.level_plan(0, 0, width, height, stride, [0] * 8)
-        scratch_base = self.take(max(pyramid.scratch_bytes(plan), WORD_BYTES))
+        require(SCRATCH_BASE + pyramid.scratch_bytes(plan) <= MEMORY_BASE + MEMORY_SIZE,
+                "scratch area leaves the bench memory")
         desc = FrameDescriptor(width=width, height=height, stride=stride, frame_base=frame_base,
-                               scratch_base=scratch_base, tag=tag,
+                               scratch_base=SCRATCH_BASE, tag=tag,
                                budgets=budgets or workload_budgets(width, height), **fields)
 
         # pad bytes of each row hold noise that the block must not read
@@ -392,6 +394,8 @@ def run_case(build, out_dir):
                      "only level above 0 whose records depend on data read back from the scratch area")
     if case.name == "core_reset":
         notes.append("expect.hex holds the three frames' records in order, each ending with its frame-end record")
+    if len(case.frames) > 1:
+        notes.append("every frame uses the scratch area at 0x%010x" % SCRATCH_BASE)
     for name, lines in (("memory.hex", memory_lines(case.frames)), ("frames.hex", frames_lines(case.frames)),
                         ("expect.hex", expect_lines(case.frames)), ("notes.txt", notes)):
         (folder / name).write_text("\n".join(lines) + "\n")
@@ -402,15 +406,24 @@ def generate(out_dir):
     out_dir.mkdir(parents=True, exist_ok=True)
     for build in CASES:
         run_case(build, out_dir)
-    total = sum(p.stat().st_size for p in out_dir.rglob("*") if p.is_file())
+    total = sum((out_dir / p).stat().st_size for p in case_files(out_dir))
     print("total size %d bytes" % total)
     require(total < SIZE_LIMIT, "cases take %d bytes, limit %d" % (total, SIZE_LIMIT))
 
 
+def case_files(root):
+    """Files of the generated case folders under root."""
+    return {p.relative_to(root) for build in CASES for p in (root / case_name(build)).rglob("*") if p.is_file()}
+
+
+def case_name(build):
+    return build.__name__[len("case_"):]
+
+
 def compare_trees(fresh, committed):
     """Names of files that differ, are missing or are extra."""
-    fresh_files = {p.relative_to(fresh) for p in fresh.rglob("*") if p.is_file()}
-    committed_files = {p.relative_to(committed) for p in committed.rglob("*") if p.is_file()}
+    fresh_files = case_files(fresh)
+    committed_files = case_files(committed)
     differ = sorted(str(p) for p in fresh_files ^ committed_files)
     for path in sorted(fresh_files & committed_files):
         if not filecmp.cmp(fresh / path, committed / path, shallow=False):

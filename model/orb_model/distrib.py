@@ -64,6 +64,7 @@ def distribute(entries, budget, width, height):
 @dataclass
 class DistribStats:
     depth: int = -1
+    passes: int = 0
     cells: int = 0
     ranked: bool = False
     threshold: int = 0
@@ -199,11 +200,13 @@ def distribute_hw(entries, budget, width, height, ram=None):
             break
         depth += 1
     stats.depth = depth
+    stats.passes = depth - start_depth(budget) + 1
     stats.cells = cells
 
     # marking
     if depth == k - 1:
         words = [w | (1 << 38) for w in words]
+        stats.cycles += 2 * n
         assert cells == n
     else:
         _mark_bests(words, shift, columns, ram, stats)
@@ -250,7 +253,11 @@ def _read_survivors(ram, count):
     return [_fields(ram.read(row))[:3] for row in range(count)]
 
 
-def cycle_bound(n, budget, width, height):
-    """Cycle bound of the specification for one level."""
-    k = tree_depth(width, height)
-    return 2 * n * (k + 1 - start_depth(budget)) + 4 * n + 17 * n + 64 * (k + 1)
+def cycle_bound(n, passes):
+    """Cycle bound of the specification for one level with the given depth passes."""
+    return (2 * n + 32) * passes + 21 * n + 256
+
+
+def max_passes(budget, width, height):
+    """Depth passes allowed by the specification, k + 1 - ceil(log4 B)."""
+    return tree_depth(width, height) + 1 - start_depth(budget)

@@ -83,7 +83,9 @@ def test_budget_limits_dense(budget):
         hardware, stats = distrib.distribute_hw(entries, budget, width, height)
         assert hardware == plain
         check_survivors(entries, budget, width, height, plain)
-        assert stats.cycles <= distrib.cycle_bound(len(entries), budget, width, height)
+        if budget:
+            assert stats.passes <= distrib.max_passes(budget, width, height) - 1
+            assert stats.cycles <= distrib.cycle_bound(len(entries), stats.passes)
 
 
 def test_both_implementations_agree_on_random_lists():
@@ -102,6 +104,8 @@ def test_both_implementations_agree_on_random_lists():
         hardware, stats = distrib.distribute_hw(entries, budget, width, height, ram)
         assert hardware == plain, (trial, width, height, budget)
         check_survivors(entries, budget, width, height, plain)
+        if budget and len(entries) > budget:
+            assert stats.cycles <= distrib.cycle_bound(len(entries), stats.passes)
         ranked += stats.ranked
         cut_ties += stats.ranked and stats.at_threshold > budget - stats.above_threshold
     assert ranked > 50 and cut_ties > 20
@@ -130,5 +134,17 @@ def test_back_to_back_levels_share_one_node_ram():
 
 
 def test_cycle_bound_figure():
-    assert distrib.cycle_bound(2048, 256, 2048, 2048) == 76544
-    assert distrib.cycle_bound(2048, 1, 2048, 2048) == 92928
+    # the depth can reach k - 1 only, so B = 1 at k = 11 takes 11 passes, not 12
+    assert distrib.max_passes(1, 2048, 2048) == 12
+    assert distrib.cycle_bound(2048, 12) == 92800
+    assert distrib.cycle_bound(2048, 11) == 88672
+    assert distrib.cycle_bound(2048, 8) == 76288
+
+
+def test_deepest_search():
+    # four entries in one 4x4 cell keep n[d] at 1 down to depth k - 2
+    entries = [(1000, 500, 3), (1002, 500, 1), (1000, 502, 2), (1002, 502, 3)]
+    survivors, stats = distrib.distribute_hw(entries, 3, 2048, 2048)
+    assert survivors == [(1000, 500, 3), (1000, 502, 2), (1002, 502, 3)]
+    assert stats.depth == 10 and stats.passes == 10
+    assert stats.cycles <= distrib.cycle_bound(4, stats.passes)
