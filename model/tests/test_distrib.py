@@ -51,7 +51,7 @@ def check_survivors(entries, budget, width, height, survivors):
     assert sorted(order) == sorted(i for _, i in bests[:budget])
 
 
-def test_depth_helpers():
+def test_depth_functions():
     assert distrib.tree_depth(2048, 48) == 11
     assert distrib.tree_depth(1280, 800) == 11
     assert distrib.tree_depth(64, 48) == 6
