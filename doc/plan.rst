@@ -310,14 +310,20 @@ carry a matching tag.
 4. *Selection.* A last pass writes the survivors, in raster order, into node
    RAM rows 0 to B-1 (row format ``{response[15:0], y[10:0], x[10:0]}``):
    every entry when ``N <= B``; every marked entry when ``n[d] = B``; otherwise
-   every marked entry with response greater than T, and marked entries with
-   response equal to T in raster order until B are written.
+   every marked entry with response greater than T, and the first ``B - G``
+   marked entries with response equal to T in raster order, G being the number
+   of marked entries with response greater than T.
 
 The list is then free for the front end, and the back end reads the survivors
 from the node RAM. The next distribution starts only when the back end has
-taken the last survivor. With P depth passes (at most ``k + 1 - ceil(log4 B)``)
-the unit needs at most ``(2N + 32) * P + 21N + 256`` cycles for N entries,
-under 92,000 cycles for N = 2,048 at k = 11.
+taken the last survivor. With P depth passes (at most ``k - ceil(log4 B)``,
+since the search never goes past depth k-1) the unit needs at most
+``(2N + 32) * P + 21N + 256`` cycles for N entries, 88,672 cycles for
+N = 2,048 at k = 11 and B = 1.
+
+A level is processed when its own width and height are at least 16, and level
+L+1 is written to the scratch area only when it will be processed. A candidate
+dropped at a full list still sets its cell flag.
 
 Orientation
 ===========
