@@ -2,10 +2,8 @@
 
 // Selects at most the level's budget of entries of one list and streams them
 // out in raster order, then one level end item. The list is released when
-// the survivors are in the node RAM, at most
-//   (2N + 25) s + 21N + 4R + 266
-// cycles after it is taken, for N entries, s counting passes of the depth
-// search and R cell rows holding entries at the marking depth (R <= N, 512).
+// the survivors are in the node RAM, at most (2N + 26) s + 21N + 206 cycles
+// after it is taken, for N entries and s counting passes of the depth search.
 // The stream gives one item every 2 cycles at most.
 module orb_distrib
   import orb_pkg::*;
@@ -50,8 +48,6 @@ module orb_distrib
     MARK,
     MCHECK,
     RANK,
-    RCHECK,
-    SELECT,
     RELEASE,
     STREAM
   } state_t;
@@ -69,6 +65,9 @@ module orb_distrib
   localparam int TAG_MARK = 51;
   localparam int SLOT_W = 17;
   localparam logic [RESP_W-1:0] RESP_MIN = 16'h8000;
+
+  // ranking steps, then the selection pass
+  localparam logic [4:0] PICK_STEP = 5'd16;
 
   // control
   state_t state_q;
@@ -100,8 +99,10 @@ module orb_distrib
   logic issue;
   mode_t issue_mode;
   logic [10:0] issue_addr;
+  logic [4:0] issue_step_q;
+  logic [4:0] issue_step_d;
 
-  // marking segments
+  // marking segments, one cell row each
   logic phase_max_q;
   logic phase_max_d;
   logic [11:0] seg_start_q;
@@ -110,11 +111,14 @@ module orb_distrib
   logic [11:0] seg_end_d;
   logic seg_first_q;
   logic seg_first_d;
-  logic seg_closed_q;
-  logic seg_closed_d;
   logic [8:0] seg_row_q;
   logic [8:0] seg_row_d;
-  logic max_in_flight;
+  logic boundary;
+  logic inject;
+  logic [10:0] first_idx_q;
+  cand_t first_entry_q;
+  logic [8:0] first_cell_x_q;
+  logic [8:0] first_cell_y_q;
 
   // ranking and selection
   logic [3:0] bit_q;
@@ -125,6 +129,8 @@ module orb_distrib
   logic [11:0] above_d;
   logic [11:0] ranked_q;
   logic [11:0] ranked_d;
+  logic decide_q;
+  logic decide_d;
   logic [15:0] mid;
   logic [8:0] equal_left_q;
   logic [8:0] equal_left_d;
@@ -145,25 +151,25 @@ module orb_distrib
   logic [37:0] kp_data_q;
   logic kp_take;
 
-  // pipeline stage 1, list read
+  // stage 1, list read
   logic p1_valid_q;
   mode_t p1_mode_q;
   logic [10:0] p1_idx_q;
 
-  // stage 2, entry registered
+  // stage 2, entry and cell registered
   logic e1_valid_q;
   mode_t e1_mode_q;
   logic [10:0] e1_idx_q;
   cand_t e1_entry_q;
-  logic [8:0] e1_cell_x;
-  logic [8:0] e1_cell_y;
+  logic [8:0] e1_cell_x_q;
+  logic [8:0] e1_cell_y_q;
+  logic e1_max;
   logic e1_marked;
   logic [15:0] e1_order;
-  logic e1_kill;
   logic e1_pick;
   logic e1_pick_equal;
 
-  // stage 3, cell registered
+  // stage 3, node address
   logic e2_valid_q;
   mode_t e2_mode_q;
   logic [10:0] e2_idx_q;
@@ -196,14 +202,16 @@ module orb_distrib
   logic [10:0] e5_idx_q;
   cand_t e5_entry_q;
   logic [8:0] e5_cell_y_q;
-  logic [7:0] e5_node_addr_q;
   logic [4:0] e5_node_sel_q;
-  logic e5_bypass_q;
-  logic [61:0] node_q;
-  logic [61:0] row;
+  logic [7:0] e5_node_addr_q;
+  logic e4_bypass;
+  logic [61:0] row_read;
+  logic [50:0] row_base;
+  logic row_tag_ok;
+  logic [50:0] row_base_q;
+  logic row_tag_ok_q;
   logic [61:0] row_new;
   logic [31:0] bits;
-  logic row_tag_ok;
   logic [SLOT_W-1:0] slot;
   logic [SLOT_W-1:0] slot_new;
   logic [1:0] slot_sel;
@@ -261,11 +269,15 @@ module orb_distrib
     return last;
   endfunction
 
-  // control
+  // stage 2 decodes
+  assign e1_max = e1_valid_q & (e1_mode_q == MAX);
+  assign boundary = e1_max & ~seg_first_q & (e1_cell_y_q != seg_row_q);
+  assign e1_marked = all_marked_q | e1_entry_q.high;
+  assign e1_order = {~e1_entry_q.resp[15], e1_entry_q.resp[14:0]};
+
   assign mid = low_q | (16'd1 << bit_q);
   assign pipe_busy = p1_valid_q | e1_valid_q | e2_valid_q | e3_valid_q | e4_valid_q
                      | e5_valid_q | e6_valid_q;
-  assign max_in_flight = (p1_valid_q & (p1_mode_q == MAX)) | (e1_valid_q & (e1_mode_q == MAX));
   assign kp_take = kp_valid_q & kp_ready;
 
   always_comb begin
@@ -278,16 +290,17 @@ module orb_distrib
     clear_idx_d = clear_idx_q;
     clear_last_d = clear_last_q;
     issue_idx_d = issue_idx_q;
+    issue_step_d = issue_step_q;
     phase_max_d = phase_max_q;
     seg_start_d = seg_start_q;
     seg_end_d = seg_end_q;
     seg_first_d = seg_first_q;
-    seg_closed_d = seg_closed_q;
     seg_row_d = seg_row_q;
     bit_d = bit_q;
     low_d = low_q;
     above_d = above_q;
     ranked_d = ranked_q;
+    decide_d = 1'b0;
     equal_left_d = equal_left_q;
     write_row_d = write_row_q;
     out_row_d = out_row_q;
@@ -299,28 +312,35 @@ module orb_distrib
     issue = 1'b0;
     issue_mode = BITMAP;
     issue_addr = issue_idx_q[10:0];
+    inject = 1'b0;
     out_read = 1'b0;
-    e1_kill = 1'b0;
     e1_pick = 1'b0;
     e1_pick_equal = 1'b0;
 
-    // stage 2, segment boundary of the marking passes
-    if (e1_valid_q & (e1_mode_q == MAX)) begin
-      if (seg_closed_q) begin
-        e1_kill = 1'b1;
-      end else if (seg_first_q) begin
-        seg_row_d = e1_cell_y;
-        seg_first_d = 1'b0;
-      end else if (e1_cell_y != seg_row_q) begin
-        seg_closed_d = 1'b1;
-        seg_end_d = {1'b0, e1_idx_q};
-        e1_kill = 1'b1;
-      end
+    // stage 2, cell row of the first entry of a marking segment
+    if (e1_max & seg_first_q) begin
+      seg_row_d = e1_cell_y_q;
+      seg_first_d = 1'b0;
     end
 
-    // stage 2, count for the ranking search
-    if (e1_valid_q & (e1_mode_q == COUNT) & e1_marked & (e1_order >= mid)) begin
-      ranked_d = ranked_q + 12'd1;
+    // stage 2, count for the ranking search; its last entry triggers the step
+    if (e1_valid_q & (e1_mode_q == COUNT)) begin
+      if (e1_marked & (e1_order >= mid)) begin
+        ranked_d = ranked_q + 12'd1;
+      end
+      decide_d = {1'b0, e1_idx_q} == count_q - 12'd1;
+    end
+
+    // ranking step, largest threshold with at least the budget at or above it
+    if (decide_q) begin
+      if (ranked_q >= {3'd0, budget_q}) begin
+        low_d = mid;
+      end else begin
+        above_d = ranked_q;
+      end
+      ranked_d = '0;
+      bit_d = bit_q - 4'd1;
+      equal_left_d = budget_q - above_d[8:0];
     end
 
     // stage 2, survivor selection
@@ -373,12 +393,14 @@ module orb_distrib
         ranked_d = '0;
         bit_d = 4'd15;
         issue_idx_d = '0;
+        issue_step_d = '0;
         equal_left_d = budget_q;
         if (budget_q == 9'd0) begin
           state_d = RELEASE;
         end else if (count_q <= {3'd0, budget_q}) begin
           all_marked_d = 1'b1;
-          state_d = SELECT;
+          issue_step_d = PICK_STEP;
+          state_d = RANK;
         end else if (depth_d == size_log_q - 4'd1) begin
           all_marked_d = 1'b1;
           state_d = RANK;
@@ -433,22 +455,36 @@ module orb_distrib
           phase_max_d = 1'b1;
           seg_start_d = '0;
           seg_first_d = 1'b1;
-          seg_closed_d = 1'b0;
           state_d = MARK;
         end
       end
 
       MARK: begin
+        // a segment ends at the first entry of the next cell row, or at the
+        // list end; that entry's node slot takes the second pass of the
+        // segment's first entry, so a boundary costs no slot
         if (!slot_q) begin
           if (phase_max_q) begin
-            if (seg_closed_q | ((issue_idx_q == count_q) & ~max_in_flight)) begin
-              // segment found, second pass over it
-              seg_end_d = seg_closed_q ? seg_end_q : count_q;
-              phase_max_d = 1'b0;
-              issue = 1'b1;
-              issue_mode = MARK2;
-              issue_addr = seg_start_q[10:0];
-              issue_idx_d = seg_start_q + 12'd1;
+            if (boundary || ((issue_idx_q == count_q) && !e1_max)) begin
+              inject = 1'b1;
+              seg_end_d = boundary ? {1'b0, e1_idx_q} : count_q;
+              if (seg_start_q + 12'd1 != seg_end_d) begin
+                phase_max_d = 1'b0;
+                issue = 1'b1;
+                issue_mode = MARK2;
+                issue_addr = 11'(seg_start_q + 12'd1);
+                issue_idx_d = seg_start_q + 12'd2;
+              end else if (seg_end_d != count_q) begin
+                seg_start_d = seg_end_d;
+                seg_first_d = 1'b1;
+                issue = 1'b1;
+                issue_mode = MAX;
+                issue_addr = seg_end_d[10:0];
+                issue_idx_d = seg_end_d + 12'd1;
+              end else begin
+                phase_max_d = 1'b0;
+                issue_idx_d = count_q;
+              end
             end else if (issue_idx_q != count_q) begin
               issue = 1'b1;
               issue_mode = MAX;
@@ -459,11 +495,9 @@ module orb_distrib
             issue_mode = MARK2;
             issue_idx_d = issue_idx_q + 12'd1;
           end else if (seg_end_q != count_q) begin
-            // next cell row, first pass
             phase_max_d = 1'b1;
             seg_start_d = seg_end_q;
             seg_first_d = 1'b1;
-            seg_closed_d = 1'b0;
             issue = 1'b1;
             issue_mode = MAX;
             issue_addr = seg_end_q[10:0];
@@ -476,42 +510,20 @@ module orb_distrib
 
       MCHECK: begin
         issue_idx_d = '0;
-        state_d = (cells_q == {3'd0, budget_q}) ? SELECT : RANK;
+        issue_step_d = (cells_q == {3'd0, budget_q}) ? PICK_STEP : 5'd0;
+        state_d = RANK;
       end
 
       RANK: begin
+        // sixteen counting passes and the selection pass, one bubble between
+        // passes while the step decision is made
         if (issue_idx_q != count_q) begin
           issue = 1'b1;
-          issue_mode = COUNT;
+          issue_mode = (issue_step_q == PICK_STEP) ? PICK : COUNT;
           issue_idx_d = issue_idx_q + 12'd1;
-        end else if (!pipe_busy) begin
-          state_d = RCHECK;
-        end
-      end
-
-      RCHECK: begin
-        // largest threshold with at least the budget at or above it
-        if (ranked_q >= {3'd0, budget_q}) begin
-          low_d = mid;
-        end else begin
-          above_d = ranked_q;
-        end
-        ranked_d = '0;
-        issue_idx_d = '0;
-        bit_d = bit_q - 4'd1;
-        if (bit_q == 4'd0) begin
-          equal_left_d = budget_q - above_d[8:0];
-          state_d = SELECT;
-        end else begin
-          state_d = RANK;
-        end
-      end
-
-      SELECT: begin
-        if (issue_idx_q != count_q) begin
-          issue = 1'b1;
-          issue_mode = PICK;
-          issue_idx_d = issue_idx_q + 12'd1;
+        end else if (issue_step_q != PICK_STEP) begin
+          issue_idx_d = '0;
+          issue_step_d = issue_step_q + 5'd1;
         end else if (!pipe_busy) begin
           state_d = RELEASE;
         end
@@ -552,11 +564,13 @@ module orb_distrib
     if (rst) begin
       state_q <= IDLE;
       slot_q <= 1'b0;
+      decide_q <= 1'b0;
       kp_valid_q <= 1'b0;
       out_pending_q <= 1'b0;
     end else begin
       state_q <= state_d;
       slot_q <= ~slot_q;
+      decide_q <= decide_d;
       kp_valid_q <= kp_valid_d;
       out_pending_q <= out_read;
     end
@@ -578,11 +592,11 @@ module orb_distrib
     clear_idx_q <= clear_idx_d;
     clear_last_q <= clear_last_d;
     issue_idx_q <= issue_idx_d;
+    issue_step_q <= issue_step_d;
     phase_max_q <= phase_max_d;
     seg_start_q <= seg_start_d;
     seg_end_q <= seg_end_d;
     seg_first_q <= seg_first_d;
-    seg_closed_q <= seg_closed_d;
     seg_row_q <= seg_row_d;
     bit_q <= bit_d;
     low_q <= low_d;
@@ -595,6 +609,16 @@ module orb_distrib
     kp_level_end_q <= kp_level_end_d;
     if (out_pending_q) begin
       kp_data_q <= node_rdata[37:0];
+    end
+  end
+
+  // first entry of the current marking segment
+  always_ff @(posedge clk) begin
+    if (e1_max & seg_first_q) begin
+      first_idx_q <= e1_idx_q;
+      first_entry_q <= e1_entry_q;
+      first_cell_x_q <= e1_cell_x_q;
+      first_cell_y_q <= e1_cell_y_q;
     end
   end
 
@@ -612,7 +636,7 @@ module orb_distrib
     p1_idx_q <= issue_addr;
   end
 
-  // stage 2, entry from the list
+  // stage 2, entry and its cell at the current depth
   always_ff @(posedge clk) begin
     if (rst) begin
       e1_valid_q <= 1'b0;
@@ -626,29 +650,35 @@ module orb_distrib
     e1_idx_q <= p1_idx_q;
     if (p1_valid_q) begin
       e1_entry_q <= list_rdata;
+      e1_cell_x_q <= 9'(list_rdata[10:0] >> shift_q);
+      e1_cell_y_q <= 9'(list_rdata[21:11] >> shift_q);
     end
   end
 
-  assign e1_cell_x = 9'(e1_entry_q.x >> shift_q);
-  assign e1_cell_y = 9'(e1_entry_q.y >> shift_q);
-  assign e1_marked = all_marked_q | e1_entry_q.high;
-  assign e1_order = {~e1_entry_q.resp[15], e1_entry_q.resp[14:0]};
-
-  // stage 3, node address of the cell
+  // stage 3, node address of the cell; a boundary entry gives way to the
+  // second pass of the segment's first entry
   always_ff @(posedge clk) begin
     if (rst) begin
       e2_valid_q <= 1'b0;
     end else begin
-      e2_valid_q <= e1_valid_q & ~e1_kill;
+      e2_valid_q <= (e1_valid_q & ~boundary) | inject;
     end
   end
 
   always_ff @(posedge clk) begin
-    e2_mode_q <= e1_mode_q;
-    e2_idx_q <= e1_idx_q;
-    e2_entry_q <= e1_entry_q;
-    e2_cell_x_q <= e1_cell_x;
-    e2_cell_y_q <= e1_cell_y;
+    if (inject) begin
+      e2_mode_q <= MARK2;
+      e2_idx_q <= first_idx_q;
+      e2_entry_q <= first_entry_q;
+      e2_cell_x_q <= first_cell_x_q;
+      e2_cell_y_q <= first_cell_y_q;
+    end else begin
+      e2_mode_q <= e1_mode_q;
+      e2_idx_q <= e1_idx_q;
+      e2_entry_q <= e1_entry_q;
+      e2_cell_x_q <= e1_cell_x_q;
+      e2_cell_y_q <= e1_cell_y_q;
+    end
     e2_pick_q <= e1_pick;
     e2_row_q <= write_row_q[7:0];
   end
@@ -702,48 +732,58 @@ module orb_distrib
     e5_node_sel_q <= e4_node_sel_q;
   end
 
-  // stage 5, node word registered; the previous entry's row is written one
-  // cycle after this entry's read, so its row is taken from the write register
+  // stage 5, node row with its tag checked; the previous entry's row is
+  // written one cycle after this entry's read, so it comes from the write register
+  assign e4_bypass = bypass_valid_q & (write_addr_q == e4_node_addr_q);
+  assign row_read = e4_bypass ? write_row_data_q : node_rdata[61:0];
+
+  always_comb begin
+    row_base = '0;
+    if (e4_mode_q == BITMAP) begin
+      row_tag_ok = row_read[TAG_BITMAP +: 11] == {2'd0, e4_cell_y_q};
+      if (row_tag_ok) begin
+        row_base[31:0] = row_read[31:0];
+      end
+    end else begin
+      row_tag_ok = row_read[TAG_MARK +: 11] == {2'd0, e4_cell_y_q};
+      if (row_tag_ok) begin
+        row_base = row_read[50:0];
+      end else begin
+        row_base = {3{1'b0, RESP_MIN}};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (e4_valid_q) begin
-      node_q <= node_rdata[61:0];
+      row_base_q <= row_base;
+      row_tag_ok_q <= row_tag_ok;
     end
-    e5_bypass_q <= bypass_valid_q & (write_addr_q == e4_node_addr_q);
   end
 
   // stage 6, row update
-  assign row = e5_bypass_q ? write_row_data_q : node_q;
   assign slot_sel = e5_node_sel_q[1:0];
 
   always_comb begin
     row_new = '0;
-    row_tag_ok = 1'b0;
     bits = '0;
     bit_new = 1'b0;
     mark = 1'b0;
     slot = '0;
     slot_new = '0;
     if (e5_mode_q == BITMAP) begin
-      row_tag_ok = row[TAG_BITMAP +: 11] == {2'd0, e5_cell_y_q};
       row_new[TAG_BITMAP +: 11] = {2'd0, e5_cell_y_q};
-      if (row_tag_ok) begin
-        bits = row[31:0];
-      end
+      bits = row_base_q[31:0];
       bit_new = ~bits[e5_node_sel_q];
       bits[e5_node_sel_q] = 1'b1;
       row_new[31:0] = bits;
     end else begin
-      row_tag_ok = row[TAG_MARK +: 11] == {2'd0, e5_cell_y_q};
       row_new[TAG_MARK +: 11] = {2'd0, e5_cell_y_q};
-      if (row_tag_ok) begin
-        row_new[50:0] = row[50:0];
-      end else begin
-        row_new[50:0] = {3{1'b0, RESP_MIN}};
-      end
+      row_new[50:0] = row_base_q;
       unique case (slot_sel)
-        2'd1: slot = row_new[SLOT_W +: SLOT_W];
-        2'd2: slot = row_new[2 * SLOT_W +: SLOT_W];
-        default: slot = row_new[0 +: SLOT_W];
+        2'd1: slot = row_base_q[SLOT_W +: SLOT_W];
+        2'd2: slot = row_base_q[2 * SLOT_W +: SLOT_W];
+        default: slot = row_base_q[0 +: SLOT_W];
       endcase
       slot_new = slot;
       if (e5_mode_q == MAX) begin
@@ -751,7 +791,7 @@ module orb_distrib
           slot_new[15:0] = e5_entry_q.resp;
         end
       end else begin
-        mark = row_tag_ok & ~slot[16] & (slot[15:0] == e5_entry_q.resp);
+        mark = row_tag_ok_q & ~slot[16] & (slot[15:0] == e5_entry_q.resp);
         slot_new[16] = slot[16] | mark;
       end
       unique case (slot_sel)
@@ -790,7 +830,7 @@ module orb_distrib
     end
   end
 
-  // list port, writes on odd slots and reads on even ones in the marking passes
+  // list port, reads on even slots and writes on odd ones in the marking passes
   assign list_ce = issue | list_write_q;
   assign list_we = list_write_q;
   assign list_addr = list_write_q ? list_write_addr_q : issue_addr;

@@ -77,14 +77,6 @@ def all_high(points, response_of):
     return [(x, y, response_of(x, y), True) for x, y in points]
 
 
-def marked_rows(entries, width, height, depth):
-    """Cell rows holding entries at the depth of the marking passes, else 0."""
-    k = distrib.tree_depth(width, height)
-    if depth < 0 or depth >= k - 1:
-        return 0
-    return len({y >> (k - depth) for _, y, _ in entries})
-
-
 class Run:
     """Levels of one bench run, written as one vector file."""
 
@@ -103,8 +95,7 @@ class Run:
             width=width, height=height, budget=budget, level=level,
             tag=tag + len(self.levels), frame_last=int(frame_last),
             cands=cands, listed=listed, survivors=survivors, stats=stats,
-            rows=marked_rows(entries, width, height, stats.depth),
-            spec_bound=distrib.cycle_bound(len(entries), budget, width, height)))
+            spec_bound=distrib.cycle_bound(len(entries), stats.passes)))
         return self.levels[-1]
 
     def write(self, folder):
@@ -116,7 +107,7 @@ class Run:
                 stats = lv["stats"]
                 out.write("level {width} {height} {budget} {level} {tag} {frame_last} ".format(**lv))
                 out.write(f"{len(lv['cands'])} {len(listed.entries)} {listed.dropped} "
-                          f"{len(lv['survivors'])} {stats.depth} {lv['rows']} {lv['spec_bound']}\n")
+                          f"{len(lv['survivors'])} {stats.depth} {lv['spec_bound']}\n")
                 for x, y, r, high in lv["cands"]:
                     out.write(f"c {x} {y} {r & 0xFFFF:x} {int(high)}\n")
                 for entry in listed.entries:

@@ -17,7 +17,6 @@ module tb_lists;
     int dropped;
     int nsurv;
     int depth;
-    int rows;
     int spec_bound;
     int cand_start;
     int list_start;
@@ -158,9 +157,9 @@ module tb_lists;
         $display("BENCH FAIL: level %0d of %s is malformed", i, path);
         $fatal(1);
       end
-      void'($fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d %d %d", lv.width, lv.height, lv.budget,
+      void'($fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d %d", lv.width, lv.height, lv.budget,
                     lv.level, lv.tag, lv.frame_last, lv.ncand, lv.nlist, lv.dropped,
-                    lv.nsurv, lv.depth, lv.rows, lv.spec_bound));
+                    lv.nsurv, lv.depth, lv.spec_bound));
       lv.cand_start = cand_words.size();
       lv.list_start = list_words.size();
       lv.surv_start = surv_words.size();
@@ -186,8 +185,8 @@ module tb_lists;
   endtask
 
   // cycle bound of the distribution, see the unit's header
-  function automatic int cycle_bound(int n, int s, int rows);
-    return (2 * n + 25) * s + 21 * n + 4 * rows + 266;
+  function automatic int cycle_bound(int n, int s);
+    return (2 * n + 26) * s + 21 * n + 206;
   endfunction
 
   // sequencer and front end: one pass per level, up to two candidates a cycle
@@ -332,9 +331,9 @@ module tb_lists;
       int bound;
       lv = levels[levels_out];
       cycles = int'(cycle - take_cycle) + 1;
-      bound = cycle_bound(lv.nlist, passes, lv.rows);
-      $display("dist   level %0d: N %0d budget %0d depth %0d passes %0d rows %0d cycles %0d bound %0d specified %0d",
-               levels_out, lv.nlist, lv.budget, lv.depth, passes, lv.rows, cycles, bound, lv.spec_bound);
+      bound = cycle_bound(lv.nlist, passes);
+      $display("dist   level %0d: N %0d budget %0d depth %0d passes %0d cycles %0d bound %0d specified %0d",
+               levels_out, lv.nlist, lv.budget, lv.depth, passes, cycles, bound, lv.spec_bound);
       if (cycles > bound) begin
         fail($sformatf("level %0d distribution took %0d cycles, bound %0d", levels_out, cycles, bound));
       end
