@@ -27,11 +27,29 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "orb_tb",
-    "files": ["tb/orb_tb.sv"],
+    "files": [
+      "tb/orb_tb_axi_mem.sv",
+      "tb/orb_tb_ring_master.sv",
+      "tb/orb_tb_axis_sink.sv",
+      "tb/orb_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=backpressure",
+      "+test=overflow",
+      "+test=slow_writes",
+      "+test=limits_wide",
+      "+test=limits_small",
+      "+test=budgets",
+      "+test=descriptors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/orb_model/__init__.py",
