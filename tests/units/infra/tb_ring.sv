@@ -324,6 +324,38 @@ module tb_ring;
     end
   end
 
+  // reset one domain when the ring node raises its request
+  typedef enum {RESET_NONE, RESET_CORE_LONG, RESET_CORE_SHORT, RESET_RING} reset_kind_t;
+  reset_kind_t reset_on_request = RESET_NONE;
+
+  initial begin
+    forever begin
+      @(posedge ring_req);
+      case (reset_on_request)
+        RESET_CORE_LONG: begin
+          rst_n = 1'b0;
+          #30ns;
+          rst_n = 1'b1;
+        end
+        RESET_CORE_SHORT: begin
+          // the shortest core reset, 8 clk cycles
+          rst_n = 1'b0;
+          repeat (8) @(posedge clk);
+          rst_n = 1'b1;
+        end
+        RESET_RING: begin
+          @(posedge ring_clk);
+          #1;
+          ring_rst_n = 1'b0;
+          repeat (3) @(posedge ring_clk);
+          ring_rst_n = 1'b1;
+        end
+        default: ;
+      endcase
+      reset_on_request = RESET_NONE;
+    end
+  end
+
   // ring cycles
   task automatic ring_wait(input int n);
     repeat (n) @(posedge ring_clk);
@@ -548,20 +580,18 @@ module tb_ring;
     $display("tb_ring: core reset during a pending PUSH");
     d = good_desc(7);
     write_desc(d);
-    fork
-      begin
-        @(posedge ring_req);
-        rst_n = 1'b0;
-        #30ns;
-        rst_n = 1'b1;
-      end
-      begin
-        write_reg(8'h10, 32'h0, ST_CORE_RESET);
-      end
-    join
+    reset_on_request = RESET_CORE_LONG;
+    write_reg(8'h10, 32'h0, ST_CORE_RESET);
     read_status(status_word, st);
     check(st == ST_OK && status_word == 32'd0, $sformatf("STATUS 0x%08x after core reset", status_word));
     read_reg(8'h08, {16'd0, d.tag}, ST_OK);
+
+    // the shortest core reset ends while the request is still high
+    $display("tb_ring: core reset of 8 cycles during a pending PUSH");
+    reset_on_request = RESET_CORE_SHORT;
+    write_reg(8'h10, 32'h0, ST_CORE_RESET);
+    read_status(status_word, st);
+    check(st == ST_OK && status_word == 32'd0, $sformatf("STATUS 0x%08x after the short core reset", status_word));
 
     // requests while the core is held in reset
     $display("tb_ring: PUSH and STATUS while the core is in reset");
@@ -591,24 +621,10 @@ module tb_ring;
     $display("tb_ring: ring reset during a pending PUSH");
     d = good_desc(10);
     write_desc(d);
-    fork
-      begin
-        @(posedge ring_req);
-        @(posedge ring_clk);
-        #1;
-        ring_rst_n = 1'b0;
-        ring_wait(3);
-        ring_rst_n = 1'b1;
-      end
-      begin
-        logic [7:0] req [6];
-        req = '{8'hC0, 8'h10, 8'h00, 8'h00, 8'h00, 8'h00};
-        for (int i = 0; i < 6; i++) begin
-          send_byte(req[i]);
-        end
-        idle_ring();
-      end
-    join
+    reset_on_request = RESET_RING;
+    pkt = '{8'hC0, 8'h10, 8'h00, 8'h00, 8'h00, 8'h00};
+    send_packet(pkt);
+    while (reset_on_request != RESET_NONE) @(posedge ring_clk);
     wait_master_out_of_reset();
     ring_wait(5);
     check(out_bytes.size() == 0, "no response after ring reset in the handshake");
