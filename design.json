@@ -2,6 +2,7 @@
   "top": "orb_top",
   "files": [
     "rtl/orb_pkg.sv",
+    "rtl/orb_backend_pkg.sv",
     "rtl/orb_icg.sv",
     "rtl/orb_sync.sv",
     "rtl/orb_rst_sync.sv",
@@ -9,6 +10,28 @@
     "rtl/orb_sram_2048x39.sv",
     "rtl/orb_sram_256x64.sv",
     "rtl/orb_sram_64x256.sv",
+    "rtl/orb_bank_reg.sv",
+    "rtl/orb_reg_fifo.sv",
+    "rtl/orb_linebuf.sv",
+    "rtl/orb_lane.sv",
+    "rtl/orb_harris.sv",
+    "rtl/orb_nms.sv",
+    "rtl/orb_resample.sv",
+    "rtl/orb_pass_ctrl.sv",
+    "rtl/orb_frontend.sv",
+    "rtl/orb_cand_fifo.sv",
+    "rtl/orb_quota_div.sv",
+    "rtl/orb_cand_wr.sv",
+    "rtl/orb_list_ctrl.sv",
+    "rtl/orb_distrib.sv",
+    "rtl/orb_lists.sv",
+    "rtl/orb_tile_fetch.sv",
+    "rtl/orb_orient.sv",
+    "rtl/orb_gauss.sv",
+    "rtl/orb_patch.sv",
+    "rtl/orb_brief.sv",
+    "rtl/orb_kp_out.sv",
+    "rtl/orb_backend.sv",
     "rtl/orb_read_buffer.sv",
     "rtl/orb_axi_rd.sv",
     "rtl/orb_axi_wr.sv",
