@@ -2,8 +2,10 @@
 
 // Cell rule, band compaction and band quota of one level at a time, one list
 // write a cycle. A candidate reaches the list 2 cycles after it is taken. A
-// band end stalls the front end for 4 cycles, plus the band's entries when a
-// low entry lies in a flagged cell (2 cycles an entry after the first removal).
+// band end holds the front end for 5 cycles, plus about one cycle an entry of
+// the band when a low entry lies in a flagged cell (two after the first
+// removal), plus the wait for the band's quota (18 cycles from the band's
+// first candidate).
 module orb_cand_wr
   import orb_pkg::*;
 (
@@ -37,7 +39,9 @@ module orb_cand_wr
     CHECK,
     COMPACT,
     QUOTA,
+    TRIM,
     DROP,
+    SETTLE,
     FINAL
   } state_t;
 
@@ -88,8 +92,14 @@ module orb_cand_wr
   logic [63:0] flag_low_d;
   logic level_end_q;
   logic level_end_d;
+  logic [12:0] over_q;
+  logic [12:0] over_d;
+  logic [11:0] quota_q;
   logic [11:0] excess_q;
   logic [11:0] excess_d;
+  logic [16:0] drop_sum_q;
+  logic [16:0] drop_sum_d;
+  logic [15:0] dropped_inc;
   logic list_stall_q;
   logic div_start;
   logic div_done;
@@ -111,12 +121,6 @@ module orb_cand_wr
   logic keep;
   logic write_now;
   logic read_now;
-
-  function automatic logic [15:0] add_saturated(input logic [15:0] a, input logic [11:0] b);
-    logic [16:0] sum;
-    sum = {1'b0, a} + 17'(b);
-    return sum[16] ? 16'hFFFF : sum[15:0];
-  endfunction
 
   // register the inputs every cycle so the stall reaches one flop only
   always_ff @(posedge clk) begin
@@ -187,6 +191,9 @@ module orb_cand_wr
   assign head_band = head_cand.y[10:5];
   assign head_cell = head_cand.x[10:5];
 
+  // dropped count plus one, saturating
+  assign dropped_inc = (&dropped_q) ? dropped_q : dropped_q + 16'd1;
+
   // quota of the current band
   orb_quota_div u_quota (
     .clk(clk),
@@ -216,7 +223,9 @@ module orb_cand_wr
     flag_high_d = flag_high_q;
     flag_low_d = flag_low_q;
     level_end_d = level_end_q;
+    over_d = over_q;
     excess_d = excess_q;
+    drop_sum_d = drop_sum_q;
     read_idx_d = read_idx_q;
     decide_idx_d = decide_idx_q;
     keep_idx_d = keep_idx_q;
@@ -249,7 +258,7 @@ module orb_cand_wr
                   flag_low_d[head_cell] = 1'b1;
                 end
               end else begin
-                dropped_d = add_saturated(dropped_q, 12'd1);
+                dropped_d = dropped_inc;
               end
             end
             if (head_end) begin
@@ -287,19 +296,29 @@ module orb_cand_wr
       end
 
       QUOTA: begin
+        over_d = {1'b0, wr_ptr_q} - {1'b0, quota};
         if (div_done) begin
-          if (wr_ptr_q > quota) begin
-            excess_d = wr_ptr_q - quota;
-            wr_ptr_d = quota;
-          end else begin
-            excess_d = '0;
-          end
-          state_d = DROP;
+          state_d = TRIM;
         end
       end
 
+      // entries beyond the quota are cut and counted
+      TRIM: begin
+        excess_d = '0;
+        if (!over_q[12] && (over_q != 13'd0)) begin
+          excess_d = over_q[11:0];
+          wr_ptr_d = quota_q;
+        end
+        state_d = DROP;
+      end
+
       DROP: begin
-        dropped_d = add_saturated(dropped_q, excess_q);
+        drop_sum_d = {1'b0, dropped_q} + {5'd0, excess_q};
+        state_d = SETTLE;
+      end
+
+      SETTLE: begin
+        dropped_d = drop_sum_q[16] ? 16'hFFFF : drop_sum_q[15:0];
         flag_high_d = '0;
         flag_low_d = '0;
         band_valid_d = 1'b0;
@@ -348,7 +367,10 @@ module orb_cand_wr
   always_ff @(posedge clk) begin
     band_q <= band_d;
     band_start_q <= band_start_d;
+    over_q <= over_d;
+    quota_q <= quota;
     excess_q <= excess_d;
+    drop_sum_q <= drop_sum_d;
     read_idx_q <= read_idx_d;
     decide_idx_q <= decide_idx_d;
     keep_idx_q <= keep_idx_d;

@@ -2,7 +2,7 @@
 
 // Selects at most the level's budget of entries of one list and streams them
 // out in raster order, then one level end item. The list is released when
-// the survivors are in the node RAM, at most (2N + 26) s + 21N + 206 cycles
+// the survivors are in the node RAM, at most (2N + 26) s + 21N + 222 cycles
 // after it is taken, for N entries and s counting passes of the depth search.
 // The stream gives one item every 2 cycles at most.
 module orb_distrib
@@ -102,11 +102,11 @@ module orb_distrib
   logic [4:0] issue_step_q;
   logic [4:0] issue_step_d;
 
-  // marking segments, one cell row each
+  // marking segments, one cell row each; a segment starts one entry before seg_second
   logic phase_max_q;
   logic phase_max_d;
-  logic [11:0] seg_start_q;
-  logic [11:0] seg_start_d;
+  logic [11:0] seg_second_q;
+  logic [11:0] seg_second_d;
   logic [11:0] seg_end_q;
   logic [11:0] seg_end_d;
   logic seg_first_q;
@@ -119,6 +119,8 @@ module orb_distrib
   cand_t first_entry_q;
   logic [8:0] first_cell_x_q;
   logic [8:0] first_cell_y_q;
+  logic [7:0] first_third_q;
+  logic [1:0] first_rest_q;
 
   // ranking and selection
   logic [3:0] bit_q;
@@ -129,6 +131,8 @@ module orb_distrib
   logic [11:0] above_d;
   logic [11:0] ranked_q;
   logic [11:0] ranked_d;
+  logic gap_q;
+  logic gap_d;
   logic decide_q;
   logic decide_d;
   logic [15:0] mid;
@@ -163,9 +167,14 @@ module orb_distrib
   cand_t e1_entry_q;
   logic [8:0] e1_cell_x_q;
   logic [8:0] e1_cell_y_q;
+  logic e1_above_q;
+  logic e1_equal_q;
+  logic e1_at_mid_q;
+  logic [15:0] read_order;
   logic e1_max;
   logic e1_marked;
-  logic [15:0] e1_order;
+  logic [7:0] e1_third;
+  logic [1:0] e1_rest;
   logic e1_pick;
   logic e1_pick_equal;
 
@@ -176,11 +185,12 @@ module orb_distrib
   cand_t e2_entry_q;
   logic [8:0] e2_cell_x_q;
   logic [8:0] e2_cell_y_q;
+  logic [7:0] e2_third_q;
+  logic [1:0] e2_rest_q;
   logic e2_pick_q;
   logic [7:0] e2_row_q;
   logic [7:0] e2_node_addr;
   logic [4:0] e2_node_sel;
-  logic [7:0] e2_third;
 
   // stages 4 to 6, node read-modify-write
   logic e3_valid_q;
@@ -210,6 +220,10 @@ module orb_distrib
   logic row_tag_ok;
   logic [50:0] row_base_q;
   logic row_tag_ok_q;
+  logic [SLOT_W-1:0] slot_read;
+  logic read_above_q;
+  logic read_equal_q;
+  logic read_taken_q;
   logic [61:0] row_new;
   logic [31:0] bits;
   logic [SLOT_W-1:0] slot;
@@ -217,6 +231,7 @@ module orb_distrib
   logic [1:0] slot_sel;
   logic bit_new;
   logic mark;
+  logic cell_new_q;
 
   // stage 7, write back
   logic e6_valid_q;
@@ -269,11 +284,21 @@ module orb_distrib
     return last;
   endfunction
 
+  // x mod 3, from the sum of its base-4 digits since 4 mod 3 = 1
+  function automatic logic [1:0] mod3(input logic [8:0] x);
+    logic [3:0] sum;
+    sum = {2'd0, x[1:0]} + {2'd0, x[3:2]} + {2'd0, x[5:4]} + {2'd0, x[7:6]} + {3'd0, x[8]};
+    return 2'(sum % 4'd3);
+  endfunction
+
   // stage 2 decodes
   assign e1_max = e1_valid_q & (e1_mode_q == MAX);
   assign boundary = e1_max & ~seg_first_q & (e1_cell_y_q != seg_row_q);
   assign e1_marked = all_marked_q | e1_entry_q.high;
-  assign e1_order = {~e1_entry_q.resp[15], e1_entry_q.resp[14:0]};
+
+  // cell x / 3 as (x * 171) >> 9, exact for x < 512
+  assign e1_third = 8'(({9'd0, e1_cell_x_q} * 18'd171) >> 9);
+  assign e1_rest = mod3(e1_cell_x_q);
 
   assign mid = low_q | (16'd1 << bit_q);
   assign pipe_busy = p1_valid_q | e1_valid_q | e2_valid_q | e3_valid_q | e4_valid_q
@@ -292,7 +317,7 @@ module orb_distrib
     issue_idx_d = issue_idx_q;
     issue_step_d = issue_step_q;
     phase_max_d = phase_max_q;
-    seg_start_d = seg_start_q;
+    seg_second_d = seg_second_q;
     seg_end_d = seg_end_q;
     seg_first_d = seg_first_q;
     seg_row_d = seg_row_q;
@@ -301,6 +326,7 @@ module orb_distrib
     above_d = above_q;
     ranked_d = ranked_q;
     decide_d = 1'b0;
+    gap_d = gap_q;
     equal_left_d = equal_left_q;
     write_row_d = write_row_q;
     out_row_d = out_row_q;
@@ -325,7 +351,7 @@ module orb_distrib
 
     // stage 2, count for the ranking search; its last entry triggers the step
     if (e1_valid_q & (e1_mode_q == COUNT)) begin
-      if (e1_marked & (e1_order >= mid)) begin
+      if (e1_marked & e1_at_mid_q) begin
         ranked_d = ranked_q + 12'd1;
       end
       decide_d = {1'b0, e1_idx_q} == count_q - 12'd1;
@@ -340,14 +366,18 @@ module orb_distrib
       end
       ranked_d = '0;
       bit_d = bit_q - 4'd1;
-      equal_left_d = budget_q - above_d[8:0];
+      if (ranked_q >= {3'd0, budget_q}) begin
+        equal_left_d = budget_q - above_q[8:0];
+      end else begin
+        equal_left_d = budget_q - ranked_q[8:0];
+      end
     end
 
     // stage 2, survivor selection
     if (e1_valid_q & (e1_mode_q == PICK) & e1_marked) begin
-      if (e1_order > low_q) begin
+      if (e1_above_q) begin
         e1_pick = 1'b1;
-      end else if ((e1_order == low_q) & (equal_left_q != 9'd0)) begin
+      end else if (e1_equal_q & (equal_left_q != 9'd0)) begin
         e1_pick = 1'b1;
         e1_pick_equal = 1'b1;
       end
@@ -360,7 +390,7 @@ module orb_distrib
     end
 
     // stage 6, occupied cells of the depth search
-    if (e5_valid_q & (e5_mode_q == BITMAP) & bit_new) begin
+    if (e6_valid_q & cell_new_q) begin
       cells_d = cells_q + 12'd1;
     end
 
@@ -392,6 +422,7 @@ module orb_distrib
         above_d = '0;
         ranked_d = '0;
         bit_d = 4'd15;
+        gap_d = 1'b0;
         issue_idx_d = '0;
         issue_step_d = '0;
         equal_left_d = budget_q;
@@ -453,7 +484,7 @@ module orb_distrib
         if (clear_idx_q == clear_last_q) begin
           issue_idx_d = '0;
           phase_max_d = 1'b1;
-          seg_start_d = '0;
+          seg_second_d = 12'd1;
           seg_first_d = 1'b1;
           state_d = MARK;
         end
@@ -465,30 +496,37 @@ module orb_distrib
         // segment's first entry, so a boundary costs no slot
         if (!slot_q) begin
           if (phase_max_q) begin
-            if (boundary || ((issue_idx_q == count_q) && !e1_max)) begin
+            if (boundary) begin
               inject = 1'b1;
-              seg_end_d = boundary ? {1'b0, e1_idx_q} : count_q;
-              if (seg_start_q + 12'd1 != seg_end_d) begin
+              seg_end_d = {1'b0, e1_idx_q};
+              if (seg_second_q != {1'b0, e1_idx_q}) begin
                 phase_max_d = 1'b0;
                 issue = 1'b1;
                 issue_mode = MARK2;
-                issue_addr = 11'(seg_start_q + 12'd1);
-                issue_idx_d = seg_start_q + 12'd2;
-              end else if (seg_end_d != count_q) begin
-                seg_start_d = seg_end_d;
+                issue_addr = seg_second_q[10:0];
+                issue_idx_d = seg_second_q + 12'd1;
+              end else begin
+                seg_second_d = {1'b0, e1_idx_q} + 12'd1;
                 seg_first_d = 1'b1;
                 issue = 1'b1;
                 issue_mode = MAX;
-                issue_addr = seg_end_d[10:0];
-                issue_idx_d = seg_end_d + 12'd1;
-              end else begin
-                phase_max_d = 1'b0;
-                issue_idx_d = count_q;
+                issue_addr = e1_idx_q;
+                issue_idx_d = {1'b0, e1_idx_q} + 12'd1;
               end
             end else if (issue_idx_q != count_q) begin
               issue = 1'b1;
               issue_mode = MAX;
               issue_idx_d = issue_idx_q + 12'd1;
+            end else if (!e1_max) begin
+              inject = 1'b1;
+              seg_end_d = count_q;
+              phase_max_d = 1'b0;
+              if (seg_second_q != count_q) begin
+                issue = 1'b1;
+                issue_mode = MARK2;
+                issue_addr = seg_second_q[10:0];
+                issue_idx_d = seg_second_q + 12'd1;
+              end
             end
           end else if (issue_idx_q != seg_end_q) begin
             issue = 1'b1;
@@ -496,7 +534,7 @@ module orb_distrib
             issue_idx_d = issue_idx_q + 12'd1;
           end else if (seg_end_q != count_q) begin
             phase_max_d = 1'b1;
-            seg_start_d = seg_end_q;
+            seg_second_d = seg_end_q + 12'd1;
             seg_first_d = 1'b1;
             issue = 1'b1;
             issue_mode = MAX;
@@ -515,15 +553,19 @@ module orb_distrib
       end
 
       RANK: begin
-        // sixteen counting passes and the selection pass, one bubble between
-        // passes while the step decision is made
+        // sixteen counting passes and the selection pass, two bubbles between
+        // passes, so that the step decision is made before the next pass's
+        // entries are compared at the list output
         if (issue_idx_q != count_q) begin
           issue = 1'b1;
           issue_mode = (issue_step_q == PICK_STEP) ? PICK : COUNT;
           issue_idx_d = issue_idx_q + 12'd1;
         end else if (issue_step_q != PICK_STEP) begin
-          issue_idx_d = '0;
-          issue_step_d = issue_step_q + 5'd1;
+          gap_d = ~gap_q;
+          if (gap_q) begin
+            issue_idx_d = '0;
+            issue_step_d = issue_step_q + 5'd1;
+          end
         end else if (!pipe_busy) begin
           state_d = RELEASE;
         end
@@ -565,12 +607,14 @@ module orb_distrib
       state_q <= IDLE;
       slot_q <= 1'b0;
       decide_q <= 1'b0;
+      gap_q <= 1'b0;
       kp_valid_q <= 1'b0;
       out_pending_q <= 1'b0;
     end else begin
       state_q <= state_d;
       slot_q <= ~slot_q;
       decide_q <= decide_d;
+      gap_q <= gap_d;
       kp_valid_q <= kp_valid_d;
       out_pending_q <= out_read;
     end
@@ -594,7 +638,7 @@ module orb_distrib
     issue_idx_q <= issue_idx_d;
     issue_step_q <= issue_step_d;
     phase_max_q <= phase_max_d;
-    seg_start_q <= seg_start_d;
+    seg_second_q <= seg_second_d;
     seg_end_q <= seg_end_d;
     seg_first_q <= seg_first_d;
     seg_row_q <= seg_row_d;
@@ -619,6 +663,8 @@ module orb_distrib
       first_entry_q <= e1_entry_q;
       first_cell_x_q <= e1_cell_x_q;
       first_cell_y_q <= e1_cell_y_q;
+      first_third_q <= e1_third;
+      first_rest_q <= e1_rest;
     end
   end
 
@@ -636,7 +682,10 @@ module orb_distrib
     p1_idx_q <= issue_addr;
   end
 
-  // stage 2, entry and its cell at the current depth
+  // stage 2, entry, its cell at the current depth and its response against
+  // the ranking thresholds
+  assign read_order = {~list_rdata[37], list_rdata[36:22]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       e1_valid_q <= 1'b0;
@@ -652,6 +701,9 @@ module orb_distrib
       e1_entry_q <= list_rdata;
       e1_cell_x_q <= 9'(list_rdata[10:0] >> shift_q);
       e1_cell_y_q <= 9'(list_rdata[21:11] >> shift_q);
+      e1_above_q <= read_order > low_q;
+      e1_equal_q <= read_order == low_q;
+      e1_at_mid_q <= read_order >= mid;
     end
   end
 
@@ -672,27 +724,28 @@ module orb_distrib
       e2_entry_q <= first_entry_q;
       e2_cell_x_q <= first_cell_x_q;
       e2_cell_y_q <= first_cell_y_q;
+      e2_third_q <= first_third_q;
+      e2_rest_q <= first_rest_q;
     end else begin
       e2_mode_q <= e1_mode_q;
       e2_idx_q <= e1_idx_q;
       e2_entry_q <= e1_entry_q;
       e2_cell_x_q <= e1_cell_x_q;
       e2_cell_y_q <= e1_cell_y_q;
+      e2_third_q <= e1_third;
+      e2_rest_q <= e1_rest;
     end
     e2_pick_q <= e1_pick;
     e2_row_q <= write_row_q[7:0];
   end
-
-  // cell x / 3 as (x * 171) >> 9, exact for x < 512
-  assign e2_third = 8'(({9'd0, e2_cell_x_q} * 18'd171) >> 9);
 
   always_comb begin
     if (e2_mode_q == BITMAP) begin
       e2_node_addr = {4'd0, e2_cell_x_q[8:5]};
       e2_node_sel = e2_cell_x_q[4:0];
     end else begin
-      e2_node_addr = e2_third;
-      e2_node_sel = 5'(e2_cell_x_q - 9'(e2_third * 2'd3));
+      e2_node_addr = e2_third_q;
+      e2_node_sel = {3'd0, e2_rest_q};
     end
   end
 
@@ -754,10 +807,22 @@ module orb_distrib
     end
   end
 
+  // the cell's slot compared with the entry before the update
+  always_comb begin
+    unique case (e4_node_sel_q[1:0])
+      2'd1: slot_read = row_read[SLOT_W +: SLOT_W];
+      2'd2: slot_read = row_read[2 * SLOT_W +: SLOT_W];
+      default: slot_read = row_read[0 +: SLOT_W];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (e4_valid_q) begin
       row_base_q <= row_base;
       row_tag_ok_q <= row_tag_ok;
+      read_above_q <= $signed(e4_entry_q.resp) > $signed(slot_read[15:0]);
+      read_equal_q <= e4_entry_q.resp == slot_read[15:0];
+      read_taken_q <= slot_read[16];
     end
   end
 
@@ -787,11 +852,12 @@ module orb_distrib
       endcase
       slot_new = slot;
       if (e5_mode_q == MAX) begin
-        if ($signed(e5_entry_q.resp) > $signed(slot[15:0])) begin
+        // a new tag starts the slot at the least response
+        if (!row_tag_ok_q || read_above_q) begin
           slot_new[15:0] = e5_entry_q.resp;
         end
       end else begin
-        mark = row_tag_ok_q & ~slot[16] & (slot[15:0] == e5_entry_q.resp);
+        mark = row_tag_ok_q & ~read_taken_q & read_equal_q;
         slot_new[16] = slot[16] | mark;
       end
       unique case (slot_sel)
@@ -823,6 +889,7 @@ module orb_distrib
     if (e5_valid_q) begin
       write_row_data_q <= row_new;
       write_addr_q <= e5_node_addr_q;
+      cell_new_q <= (e5_mode_q == BITMAP) & bit_new;
     end
     if (list_write_d) begin
       list_write_addr_q <= e5_idx_q;

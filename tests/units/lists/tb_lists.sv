@@ -186,7 +186,7 @@ module tb_lists;
 
   // cycle bound of the distribution, see the unit's header
   function automatic int cycle_bound(int n, int s);
-    return (2 * n + 26) * s + 21 * n + 206;
+    return (2 * n + 26) * s + 21 * n + 222;
   endfunction
 
   // sequencer and front end: one pass per level, up to two candidates a cycle
