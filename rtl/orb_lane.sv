@@ -160,22 +160,20 @@ module orb_lane (
     .q_o(fast_arc_q)
   );
 
-  // FAST stage 2, best arc in each direction
+  // FAST stage 2, best arc in each direction, as balanced trees
   always_comb begin
-    logic [7:0] bright;
-    logic [7:0] dark;
-    bright = fast_arc_q.arc_min[0];
-    dark = fast_arc_q.arc_max[0];
-    for (int i = 1; i < 16; i++) begin
-      if (fast_arc_q.arc_min[i] > bright) begin
-        bright = fast_arc_q.arc_min[i];
-      end
-      if (fast_arc_q.arc_max[i] < dark) begin
-        dark = fast_arc_q.arc_max[i];
+    logic [15:0][7:0] bright;
+    logic [15:0][7:0] dark;
+    bright = fast_arc_q.arc_min;
+    dark = fast_arc_q.arc_max;
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        bright[i] = (bright[i] > bright[i + width]) ? bright[i] : bright[i + width];
+        dark[i] = (dark[i] < dark[i + width]) ? dark[i] : dark[i + width];
       end
     end
-    fast_best_d.bright = bright;
-    fast_best_d.dark = dark;
+    fast_best_d.bright = bright[0];
+    fast_best_d.dark = dark[0];
     fast_best_d.centre = fast_arc_q.centre;
   end
 
