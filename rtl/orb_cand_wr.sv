@@ -97,8 +97,9 @@ module orb_cand_wr
   logic [11:0] quota_q;
   logic [11:0] excess_q;
   logic [11:0] excess_d;
-  logic [16:0] drop_sum_q;
-  logic [16:0] drop_sum_d;
+  logic [8:0] drop_low_q;
+  logic [8:0] drop_low_d;
+  logic [8:0] drop_high;
   logic [15:0] dropped_inc;
   logic list_stall_q;
   logic div_start;
@@ -191,6 +192,9 @@ module orb_cand_wr
   assign head_band = head_cand.y[10:5];
   assign head_cell = head_cand.x[10:5];
 
+  // high byte of the dropped count plus the excess
+  assign drop_high = {1'b0, dropped_q[15:8]} + {5'd0, excess_q[11:8]} + {8'd0, drop_low_q[8]};
+
   // dropped count plus one, saturating
   assign dropped_inc = (&dropped_q) ? dropped_q : dropped_q + 16'd1;
 
@@ -225,7 +229,7 @@ module orb_cand_wr
     level_end_d = level_end_q;
     over_d = over_q;
     excess_d = excess_q;
-    drop_sum_d = drop_sum_q;
+    drop_low_d = drop_low_q;
     read_idx_d = read_idx_q;
     decide_idx_d = decide_idx_q;
     keep_idx_d = keep_idx_q;
@@ -312,13 +316,14 @@ module orb_cand_wr
         state_d = DROP;
       end
 
+      // add the excess a byte at a time, saturating
       DROP: begin
-        drop_sum_d = {1'b0, dropped_q} + {5'd0, excess_q};
+        drop_low_d = {1'b0, dropped_q[7:0]} + {1'b0, excess_q[7:0]};
         state_d = SETTLE;
       end
 
       SETTLE: begin
-        dropped_d = drop_sum_q[16] ? 16'hFFFF : drop_sum_q[15:0];
+        dropped_d = drop_high[8] ? 16'hFFFF : {drop_high[7:0], drop_low_q[7:0]};
         flag_high_d = '0;
         flag_low_d = '0;
         band_valid_d = 1'b0;
@@ -370,7 +375,7 @@ module orb_cand_wr
     over_q <= over_d;
     quota_q <= quota;
     excess_q <= excess_d;
-    drop_sum_q <= drop_sum_d;
+    drop_low_q <= drop_low_d;
     read_idx_q <= read_idx_d;
     decide_idx_q <= decide_idx_d;
     keep_idx_q <= keep_idx_d;

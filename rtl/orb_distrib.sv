@@ -125,6 +125,7 @@ module orb_distrib
   // ranking and selection
   logic [3:0] bit_q;
   logic [3:0] bit_d;
+  // bit_q counts the steps; step_bit_q is the bit tried, prefix_mask_q the bits above it
   logic [15:0] low_q;
   logic [15:0] low_d;
   logic [11:0] above_q;
@@ -135,7 +136,11 @@ module orb_distrib
   logic gap_d;
   logic decide_q;
   logic decide_d;
-  logic [15:0] mid;
+  logic settle_q;
+  logic [15:0] step_bit_q;
+  logic [15:0] step_bit_d;
+  logic [15:0] prefix_mask_q;
+  logic [15:0] prefix_mask_d;
   logic [8:0] equal_left_q;
   logic [8:0] equal_left_d;
   logic [8:0] write_row_q;
@@ -167,10 +172,15 @@ module orb_distrib
   cand_t e1_entry_q;
   logic [8:0] e1_cell_x_q;
   logic [8:0] e1_cell_y_q;
-  logic e1_above_q;
-  logic e1_equal_q;
-  logic e1_at_mid_q;
+  logic [3:0] e1_above_q;
+  logic [3:0] e1_equal_q;
+  logic e1_hit_q;
+  logic e1_differs_q;
+  logic e1_above;
+  logic e1_equal;
   logic [15:0] read_order;
+  logic [15:0] read_match;
+  logic [8:0] read_cell_y;
   logic e1_max;
   logic e1_marked;
   logic [7:0] e1_third;
@@ -293,14 +303,20 @@ module orb_distrib
 
   // stage 2 decodes
   assign e1_max = e1_valid_q & (e1_mode_q == MAX);
-  assign boundary = e1_max & ~seg_first_q & (e1_cell_y_q != seg_row_q);
+  assign boundary = e1_max & ~seg_first_q & e1_differs_q;
   assign e1_marked = all_marked_q | e1_entry_q.high;
+
+  // response against the threshold, from the comparisons of its nibbles
+  assign e1_above = e1_above_q[3]
+                    | (e1_equal_q[3] & e1_above_q[2])
+                    | (e1_equal_q[3] & e1_equal_q[2] & e1_above_q[1])
+                    | (e1_equal_q[3] & e1_equal_q[2] & e1_equal_q[1] & e1_above_q[0]);
+  assign e1_equal = &e1_equal_q;
 
   // cell x / 3 as (x * 171) >> 9, exact for x < 512
   assign e1_third = 8'(({9'd0, e1_cell_x_q} * 18'd171) >> 9);
   assign e1_rest = mod3(e1_cell_x_q);
 
-  assign mid = low_q | (16'd1 << bit_q);
   assign pipe_busy = p1_valid_q | e1_valid_q | e2_valid_q | e3_valid_q | e4_valid_q
                      | e5_valid_q | e6_valid_q;
   assign kp_take = kp_valid_q & kp_ready;
@@ -322,6 +338,8 @@ module orb_distrib
     seg_first_d = seg_first_q;
     seg_row_d = seg_row_q;
     bit_d = bit_q;
+    step_bit_d = step_bit_q;
+    prefix_mask_d = prefix_mask_q;
     low_d = low_q;
     above_d = above_q;
     ranked_d = ranked_q;
@@ -349,9 +367,11 @@ module orb_distrib
       seg_first_d = 1'b0;
     end
 
-    // stage 2, count for the ranking search; its last entry triggers the step
+    // stage 2, count for the ranking search; an entry at or above the trial
+    // threshold is either above the current prefix, counted in above_q, or
+    // matches the prefix with the step bit set
     if (e1_valid_q & (e1_mode_q == COUNT)) begin
-      if (e1_marked & e1_at_mid_q) begin
+      if (e1_marked & e1_hit_q) begin
         ranked_d = ranked_q + 12'd1;
       end
       decide_d = {1'b0, e1_idx_q} == count_q - 12'd1;
@@ -360,24 +380,24 @@ module orb_distrib
     // ranking step, largest threshold with at least the budget at or above it
     if (decide_q) begin
       if (ranked_q >= {3'd0, budget_q}) begin
-        low_d = mid;
+        low_d = low_q | step_bit_q;
+        ranked_d = above_q;
       end else begin
         above_d = ranked_q;
       end
-      ranked_d = '0;
       bit_d = bit_q - 4'd1;
-      if (ranked_q >= {3'd0, budget_q}) begin
-        equal_left_d = budget_q - above_q[8:0];
-      end else begin
-        equal_left_d = budget_q - ranked_q[8:0];
-      end
+      step_bit_d = step_bit_q >> 1;
+      prefix_mask_d = {1'b1, prefix_mask_q[15:1]};
+    end
+    if (settle_q) begin
+      equal_left_d = budget_q - above_q[8:0];
     end
 
     // stage 2, survivor selection
     if (e1_valid_q & (e1_mode_q == PICK) & e1_marked) begin
-      if (e1_above_q) begin
+      if (e1_above) begin
         e1_pick = 1'b1;
-      end else if (e1_equal_q & (equal_left_q != 9'd0)) begin
+      end else if (e1_equal & (equal_left_q != 9'd0)) begin
         e1_pick = 1'b1;
         e1_pick_equal = 1'b1;
       end
@@ -422,6 +442,8 @@ module orb_distrib
         above_d = '0;
         ranked_d = '0;
         bit_d = 4'd15;
+        step_bit_d = 16'h8000;
+        prefix_mask_d = '0;
         gap_d = 1'b0;
         issue_idx_d = '0;
         issue_step_d = '0;
@@ -607,6 +629,7 @@ module orb_distrib
       state_q <= IDLE;
       slot_q <= 1'b0;
       decide_q <= 1'b0;
+      settle_q <= 1'b0;
       gap_q <= 1'b0;
       kp_valid_q <= 1'b0;
       out_pending_q <= 1'b0;
@@ -614,6 +637,7 @@ module orb_distrib
       state_q <= state_d;
       slot_q <= ~slot_q;
       decide_q <= decide_d;
+      settle_q <= decide_q;
       gap_q <= gap_d;
       kp_valid_q <= kp_valid_d;
       out_pending_q <= out_read;
@@ -643,6 +667,8 @@ module orb_distrib
     seg_first_q <= seg_first_d;
     seg_row_q <= seg_row_d;
     bit_q <= bit_d;
+    step_bit_q <= step_bit_d;
+    prefix_mask_q <= prefix_mask_d;
     low_q <= low_d;
     above_q <= above_d;
     ranked_q <= ranked_d;
@@ -685,6 +711,8 @@ module orb_distrib
   // stage 2, entry, its cell at the current depth and its response against
   // the ranking thresholds
   assign read_order = {~list_rdata[37], list_rdata[36:22]};
+  assign read_match = (read_order ^ low_q) & prefix_mask_q;
+  assign read_cell_y = 9'(list_rdata[21:11] >> shift_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -700,10 +728,13 @@ module orb_distrib
     if (p1_valid_q) begin
       e1_entry_q <= list_rdata;
       e1_cell_x_q <= 9'(list_rdata[10:0] >> shift_q);
-      e1_cell_y_q <= 9'(list_rdata[21:11] >> shift_q);
-      e1_above_q <= read_order > low_q;
-      e1_equal_q <= read_order == low_q;
-      e1_at_mid_q <= read_order >= mid;
+      e1_cell_y_q <= read_cell_y;
+      e1_differs_q <= read_cell_y != seg_row_q;
+      e1_hit_q <= (read_match == 16'd0) & ((read_order & step_bit_q) != 16'd0);
+      for (int i = 0; i < 4; i++) begin
+        e1_above_q[i] <= read_order[4 * i +: 4] > low_q[4 * i +: 4];
+        e1_equal_q[i] <= read_order[4 * i +: 4] == low_q[4 * i +: 4];
+      end
     end
   end
 

@@ -9,7 +9,7 @@ YOSYS ?= yosys
 SEED ?= 1
 PLUSARGS ?=
 
-RUNS := writer_overflow writer_cells budgets ties small random
+RUNS := writer_overflow writer_cells budgets ties small random saturate
 
 PKG := $(ROOT)/rtl/orb_pkg.sv
 MODELS := $(ROOT)/tb/models/fakeram7_2048x39.v $(ROOT)/tb/models/fakeram_256x64.v

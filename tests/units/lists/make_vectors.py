@@ -234,6 +234,16 @@ def run_random(rng):
     return run
 
 
+def run_saturate(rng):
+    """More than 65,535 dropped candidates in one level: the count saturates."""
+    run = Run("saturate")
+    lv = run.add(600, 600, 256, with_cells(rng, grid_points(600, 600), list(range(-9, 9)), mixed=0.2))
+    listed = lv["listed"]
+    assert listed.dropped_full + listed.dropped_quota > 65535 and listed.dropped == 65535
+    run.add(200, 100, 30, with_cells(rng, grid_points(200, 100), [1, 2, 3]), frame_last=True)
+    return run
+
+
 RUNS = {
     "writer_overflow": run_writer_overflow,
     "writer_cells": run_writer_cells,
@@ -241,6 +251,7 @@ RUNS = {
     "ties": run_ties,
     "small": run_small,
     "random": run_random,
+    "saturate": run_saturate,
 }
 
 
