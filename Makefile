@@ -1,0 +1,106 @@
+# ORB keypoint extractor build
+
+# Every stage writes build/orb/<stage>/ and is redone when the content of its
+# inputs changes. A stage's key is a hash of its input files and settings,
+# chained from the stage before, and its stamp file is named after the key.
+# The checkout is laid anew for each session, so file dates would rebuild all.
+
+SHELL := /bin/bash
+
+THREADS ?= 8
+BUILD ?= build/orb
+DESIGN_JSON ?= design.json
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF ?= signoff
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn place early floorplan-check floorplan-check-faults clean
+
+all: place
+
+# content keys
+key = $(shell (sha256sum $(1); echo '$(2)') | sha256sum | cut -c1-16)
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+
+# Flops map to DFFHQN, whose scan twin SDFH replaces them later; DFFHQx4 has
+# none. The platform assigns DONT_USE_CELLS itself, so it is set on the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+SYNTH_KEY := $(call key,$(DESIGN_JSON) $(design_files) flow/config.mk flow/orb_func.sdc,$(DONT_USE))
+FLOORPLAN_KEY := $(call key,flow/setup.tcl flow/floorplan.tcl,$(SYNTH_KEY))
+PDN_KEY := $(call key,flow/setup.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
+PLACE_KEY := $(call key,flow/setup.tcl flow/place.tcl,$(PDN_KEY))
+
+# synthesis by OpenROAD-flow-scripts
+ORFS_WORK = $(abspath $(BUILD))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/orb/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  ORB_DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+  WORK_HOME=$(ORFS_WORK) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+synth: $(BUILD)/synth/key-$(SYNTH_KEY)
+
+$(BUILD)/synth/key-$(SYNTH_KEY):
+	rm -rf $(ORFS_WORK) $(BUILD)/synth
+	mkdir -p $(BUILD)/synth
+	$(ORFS) synth vars
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth/orb_top.v
+	cp $(ORFS_WORK)/objects/asap7/orb/base/vars.tcl $(BUILD)/synth/orfs_vars.tcl
+	cp $(ORFS_WORK)/reports/asap7/orb/base/synth_stat.txt $(BUILD)/synth/synth_stat.txt
+	touch $@
+
+# own stages, each reading the database of the stage before
+OPENROAD_STAGE = ORB_BUILD=$(BUILD) ORB_THREADS=$(THREADS) \
+  openroad -no_init -no_splash -exit
+
+floorplan: $(BUILD)/floorplan/key-$(FLOORPLAN_KEY)
+
+$(BUILD)/floorplan/key-$(FLOORPLAN_KEY): $(BUILD)/synth/key-$(SYNTH_KEY)
+	rm -rf $(BUILD)/floorplan
+	mkdir -p $(BUILD)/floorplan
+	$(OPENROAD_STAGE) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+pdn: $(BUILD)/pdn/key-$(PDN_KEY)
+
+$(BUILD)/pdn/key-$(PDN_KEY): $(BUILD)/floorplan/key-$(FLOORPLAN_KEY)
+	rm -rf $(BUILD)/pdn
+	mkdir -p $(BUILD)/pdn
+	$(OPENROAD_STAGE) flow/pdn.tcl 2>&1 | tee $(BUILD)/pdn/pdn.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+place: $(BUILD)/place/key-$(PLACE_KEY)
+
+$(BUILD)/place/key-$(PLACE_KEY): $(BUILD)/pdn/key-$(PDN_KEY)
+	rm -rf $(BUILD)/place
+	mkdir -p $(BUILD)/place
+	$(OPENROAD_STAGE) flow/place.tcl 2>&1 | tee $(BUILD)/place/place.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+# constraints and taps of the placed database, before routing
+early: place
+	$(SIGNOFF) run signoff/orb.toml -j $(THREADS) --early $(BUILD)/place/orb_top.odb --out $(BUILD)/signoff/early
+
+# floorplan targets of the placed database and the flow's settings
+CHECK_FLOORPLAN = openroad -python -exit tools/check_floorplan.py \
+  $(BUILD)/floorplan/orb_top.odb
+
+floorplan-check: place
+	$(CHECK_FLOORPLAN) $(BUILD)/place/orb_top.odb flow/setup.tcl
+
+# The check must fail on a database with known faults, and name each one.
+floorplan-check-faults: place
+	mkdir -p $(BUILD)/check
+	ORB_BUILD=$(BUILD) openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl \
+	  | grep '^fault:' | cut -d' ' -f2 > $(BUILD)/check/faults.txt
+	! $(CHECK_FLOORPLAN) $(BUILD)/check/faults.odb flow/setup.tcl > $(BUILD)/check/faults.log
+	grep '^check_floorplan: FAIL' $(BUILD)/check/faults.log
+	while read item; do grep -q "FAIL $$item" $(BUILD)/check/faults.log \
+	  || { echo "floorplan-check-faults: $$item not found"; exit 1; }; done < $(BUILD)/check/faults.txt
+	echo "floorplan-check-faults: every fault found"
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,34 @@
+# Floorplan faults for the floorplan check
+
+# The check must fail on this database with each fault named below.
+read_db $::env(ORB_BUILD)/place/orb_top.odb
+set block [ord::get_db_block]
+
+# turn the first macro to R90
+set macro [lindex [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""] 0]
+$macro setPlacementStatus PLACED
+$macro setOrient R90
+puts "fault: macros/orientation/[$macro getName]"
+
+# move the first AXI4 read data pin to the south edge on M3
+set term [$block findBTerm {m_axi_rdata[0]}]
+set die [$block getDieArea]
+set pin [lindex [$term getBPins] 0]
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create $term]
+odb::dbBox_create $pin [[ord::get_db_tech] findLayer M3] 100000 [$die yMin] 100018 [expr {[$die yMin] + 240}]
+$pin setPlacementStatus PLACED
+puts "fault: pins/sides_and_layers"
+
+# move a standard cell into the halo of the last macro
+set last [lindex [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""] end]
+set box [$last getBBox]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setLocation [expr {[$box xMax] + 500}] [$box yMin]
+    puts "fault: keepout/[$last getName]"
+    break
+  }
+}
+
+write_db $::env(ORB_BUILD)/check/faults.odb
