@@ -294,13 +294,6 @@ module orb_distrib
     return last;
   endfunction
 
-  // x mod 3, from the sum of its base-4 digits since 4 mod 3 = 1
-  function automatic logic [1:0] mod3(input logic [8:0] x);
-    logic [3:0] sum;
-    sum = {2'd0, x[1:0]} + {2'd0, x[3:2]} + {2'd0, x[5:4]} + {2'd0, x[7:6]} + {3'd0, x[8]};
-    return 2'(sum % 4'd3);
-  endfunction
-
   // stage 2 decodes
   assign e1_max = e1_valid_q & (e1_mode_q == MAX);
   assign boundary = e1_max & ~seg_first_q & e1_differs_q;
@@ -313,9 +306,9 @@ module orb_distrib
                     | (e1_equal_q[3] & e1_equal_q[2] & e1_equal_q[1] & e1_above_q[0]);
   assign e1_equal = &e1_equal_q;
 
-  // cell x / 3 as (x * 171) >> 9, exact for x < 512
-  assign e1_third = 8'(({9'd0, e1_cell_x_q} * 18'd171) >> 9);
-  assign e1_rest = mod3(e1_cell_x_q);
+  // node row and slot of the cell, three cells a row
+  assign e1_third = 8'(e1_cell_x_q / 9'd3);
+  assign e1_rest = 2'(e1_cell_x_q % 9'd3);
 
   assign pipe_busy = p1_valid_q | e1_valid_q | e2_valid_q | e3_valid_q | e4_valid_q
                      | e5_valid_q | e6_valid_q;
