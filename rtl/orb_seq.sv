@@ -341,7 +341,9 @@ module orb_seq
       frame_seen_q <= 1'b0;
       pass_start_q <= 1'b0;
       front_en_q <= 1'b0;
-      axi_en_q <= 1'b0;
+      // The AXI master gets one clock after reset so that rready and bready
+      // rise, and they then hold high behind the closed gate.
+      axi_en_q <= 1'b1;
     end else begin
       state_q <= state_d;
       frame_active_q <= frame_active_d;

@@ -254,6 +254,12 @@ module tb_seq;
     repeat (10) @(posedge clk);
     #1;
     rst = 1'b0;
+
+    // the AXI master gets one clock after reset, then its gate closes
+    check(axi_en && !front_en && !back_en, "only the AXI enable high in the first cycle after reset");
+    @(posedge clk);
+    #1;
+    check(!axi_en && !front_en && !back_en, "every enable low when idle");
     repeat (5) @(posedge clk);
 
     $display("tb_seq: level tables of the specification's sizes");
