@@ -9,7 +9,7 @@ YOSYS ?= yosys
 SEED ?= 1
 PLUSARGS ?=
 
-RUNS := writer_overflow writer_cells budgets ties small random saturate
+RUNS := writer_overflow writer_cells budgets ties small random saturate reset
 
 PKG := $(ROOT)/rtl/orb_pkg.sv
 MODELS := $(ROOT)/tb/models/fakeram7_2048x39.v $(ROOT)/tb/models/fakeram_256x64.v
@@ -43,12 +43,15 @@ $(BUILD)/bench/Vtb_lists: tb_lists.sv $(PKG) $(SRC) $(MODELS)
 
 bench: $(RUNS)
 
+# the reset run cuts the traffic with the core reset while lists fill and distribute
+reset: PLUSARGS += +reset_at=30000
+
 # one run per vector file; the bench exits non-zero on failure
 $(RUNS): $(BUILD)/bench/Vtb_lists vectors
 	@echo "run $@"
 	@$(BUILD)/bench/Vtb_lists +run=$@ +vectors=$(BUILD)/vectors/seed$(SEED) +seed=$(SEED) $(PLUSARGS) \
 	  > $(BUILD)/$@.log 2>&1; status=$$?; \
-	  grep -E "^(list|dist|stream|run|ERROR|BENCH)" $(BUILD)/$@.log; exit $$status
+	  grep -E "^(list|dist|stream|run|reset|ERROR|BENCH)" $(BUILD)/$@.log; exit $$status
 
 # lint with every warning on
 lint:
@@ -62,4 +65,4 @@ synth:
 	@echo "synthesis of orb_lists"
 	@$(YOSYS) -q -l $(BUILD)/synth/yosys.log -p "read_verilog -lib $(MODELS); \
 	  read_slang $(PKG) $(SRC) --top orb_lists; synth -top orb_lists; stat" > /dev/null
-	@grep -E "^ +[0-9]+ +(cells|.*fakeram)" $(BUILD)/synth/yosys.log | tail -4
+	@sed -n '/=== orb_lists ===/,$$p' $(BUILD)/synth/yosys.log | grep -m3 -E "^ +[0-9]+ +(cells|fakeram)"

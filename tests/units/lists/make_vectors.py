@@ -244,6 +244,17 @@ def run_saturate(rng):
     return run
 
 
+def run_reset(rng):
+    """Levels for the run that resets the core in mid-traffic and sends them again."""
+    run = Run("reset")
+    for i in range(4):
+        width = int(rng.integers(200, 500))
+        height = int(rng.integers(100, 300))
+        cands = with_cells(rng, grid_points(width, height, step=3, keep=0.6, rng=rng), list(range(-30, 30)))
+        run.add(width, height, int(rng.integers(1, 257)), cands, frame_last=i == 3)
+    return run
+
+
 RUNS = {
     "writer_overflow": run_writer_overflow,
     "writer_cells": run_writer_cells,
@@ -252,6 +263,7 @@ RUNS = {
     "small": run_small,
     "random": run_random,
     "saturate": run_saturate,
+    "reset": run_reset,
 }
 
 

@@ -59,6 +59,7 @@ module tb_lists;
   int ready_pct = 60;
   int pair_pct = 60;
   int timeout = 4000000;
+  int reset_at = 0;
   int seed = 1;
 
   // progress
@@ -74,6 +75,8 @@ module tb_lists;
   int fifo_peak = 0;
   longint list_stall_cycles = 0;
   bit all_done = 1'b0;
+  bit abort = 1'b0;
+  int resets = 0;
 
   always #0.5 clk = ~clk;
 
@@ -201,7 +204,10 @@ module tb_lists;
     // start the pass on a free list
     do begin
       @(negedge clk);
-    end while (!list_free);
+    end while (!list_free && !abort);
+    if (abort) begin
+      return;
+    end
     pass_start = 1'b1;
     ctx = level_ctx(lv);
     @(negedge clk);
@@ -247,9 +253,9 @@ module tb_lists;
       do begin
         took = !stall;
         @(negedge clk);
-      end while (!took);
+      end while (!took && !abort);
       next += count;
-      ended = end_sent;
+      ended = end_sent || abort;
     end
     cand_valid = 2'b00;
     cand_level_end = 1'b0;
@@ -388,6 +394,13 @@ module tb_lists;
     end
   end
 
+  // mid-traffic reset
+  always @(posedge clk) begin
+    if (reset_at > 0 && cycle == longint'(reset_at) && resets == 0) begin
+      abort = 1'b1;
+    end
+  end
+
   // watchdog
   always @(posedge clk) begin
     if (cycle > longint'(timeout)) begin
@@ -412,6 +425,7 @@ module tb_lists;
     void'($value$plusargs("ready_pct=%d", ready_pct));
     void'($value$plusargs("pair_pct=%d", pair_pct));
     void'($value$plusargs("timeout=%d", timeout));
+    void'($value$plusargs("reset_at=%d", reset_at));
     void'($urandom(seed));
     path = {folder, "/", run_name, ".vec"};
     load_vectors(path);
@@ -429,6 +443,31 @@ module tb_lists;
     repeat (8) @(negedge clk);
     rst = 1'b0;
 
+    // with +reset_at, the core reset cuts the traffic at that cycle and every
+    // level is sent again from the start
+    if (reset_at > 0) begin
+      foreach (levels[i]) begin
+        if (!abort) begin
+          drive_level(levels[i]);
+        end
+      end
+      wait (abort);
+      pass_start = 1'b0;
+      cand_valid = 2'b00;
+      cand_level_end = 1'b0;
+      rst = 1'b1;
+      repeat (8) @(negedge clk);
+      if (list_free || kp_valid || list_stall) begin
+        fail("list_free, kp_valid or list_stall high in reset");
+      end
+      $display("reset at cycle %0d: %0d lists and %0d levels were out", cycle, lists_checked, levels_out);
+      lists_checked = 0;
+      levels_out = 0;
+      kp_index = 0;
+      resets++;
+      rst = 1'b0;
+      abort = 1'b0;
+    end
     foreach (levels[i]) begin
       drive_level(levels[i]);
     end
