@@ -17,7 +17,7 @@ WR_SRC := $(ROOT)/rtl/orb_axi_wr.sv
 
 TESTS := tb_ring tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes4 tb_axi_wr
 
-.PHONY: all lint $(TESTS)
+.PHONY: all lint elab $(TESTS)
 
 all: $(TESTS)
 
@@ -50,3 +50,21 @@ lint:
 	    --top-module $$top || exit 1; \
 	  echo "  $$top clean"; \
 	done
+
+# elaboration of the whole top in yosys (read_slang), files from design.json;
+# the cell and macro models are read as black boxes
+FILES = $(shell python3 -c "import json; print(' '.join('$(ROOT)/' + f for f in json.load(open('$(ROOT)/design.json'))['files']))")
+MODELS := $(wildcard $(ROOT)/tb/models/*.v)
+
+elab:
+	@mkdir -p $(BUILD)/elab
+	@echo "elaborate orb_top in yosys"
+	@echo "read_verilog -lib $(MODELS)" > $(BUILD)/elab/elab.ys
+	@echo "read_slang $(FILES) --top orb_top" >> $(BUILD)/elab/elab.ys
+	@echo "hierarchy -check -top orb_top" >> $(BUILD)/elab/elab.ys
+	@echo "proc" >> $(BUILD)/elab/elab.ys
+	@echo "check -assert" >> $(BUILD)/elab/elab.ys
+	@echo "stat" >> $(BUILD)/elab/elab.ys
+	@yosys -q -l $(BUILD)/elab/elab.log $(BUILD)/elab/elab.ys > /dev/null 2>&1 \
+	  && grep -E "^ +[0-9]+ +(ICGx1|fakeram)" $(BUILD)/elab/elab.log \
+	  && echo "PASS elab" || (grep -iE "error" $(BUILD)/elab/elab.log | head -20; echo "FAIL elab"; exit 1)
