@@ -1,7 +1,7 @@
 // Read data buffer
 
 // Flop FIFO of read beats. A beat written at one edge can be read in the
-// next cycle; one write and one read a cycle. Space is reserved by the
+// next cycle, with one write and one read a cycle. Space is reserved by the
 // caller, so the buffer has no full flag.
 module orb_read_buffer #(
   parameter int DEPTH = 32

@@ -1,7 +1,7 @@
 // Frame sequencer
 
 // Frame queue of four descriptors, level loop and status. The geometry of the
-// next level takes 15 cycles after a pass ends; a pass then starts once a
+// next level takes 15 cycles after a pass ends. A pass then starts once a
 // list is free and every write response has returned.
 module orb_seq
   import orb_pkg::*;

@@ -161,7 +161,7 @@ module orb_top
   level_ctx_t kp_ctx;
   logic [15:0] kp_dropped;
 
-  // level reader's buffer reads only the data
+  // last flag, unused by the level reader
   /* verilator lint_off UNUSEDSIGNAL */
   logic lvl_r_last;
   /* verilator lint_on UNUSEDSIGNAL */

@@ -269,7 +269,7 @@ module tb_axi_rd #(
     end
   end
 
-  // front end model: the stall is the reader's flag or'ed with a random one
+  // front end model, stalled by the reader's flag or a random one
   logic other_stall = 1'b0;
   logic stall;
   int other_stall_percent = 20;

@@ -98,7 +98,7 @@ module tb_axi_wr;
   int bursts_taken = 0;
   int beats_taken = 0;
 
-  // build the beats of one level: rows split at 256 bytes
+  // beats of one level, rows split at 256 bytes
   task automatic make_level(input logic [39:0] base, input int width, input int height, input int stride);
     for (int y = 0; y < height; y++) begin
       logic [39:0] row;
@@ -130,7 +130,7 @@ module tb_axi_wr;
     end
   endtask
 
-  // source: presents the head beat, keeps it while stalled
+  // source holds its beat while stalled
   int source_gap_percent = 20;
   int other_stall_percent = 20;
 
@@ -160,7 +160,7 @@ module tb_axi_wr;
     end
   end
 
-  // slave: AW queue, W checks against the taken beats, B after a random delay
+  // slave with W checks against the taken beats and delayed B
   typedef struct {
     logic [39:0] addr;
     int len;

@@ -31,7 +31,7 @@ module tb_ring;
     end
   end
 
-  // DUT: reset synchronisers as in the top, ring node and sequencer
+  // reset synchronisers as in the top, ring node and sequencer
   logic rst_sync_n;
   logic ring_rst_sync_n;
   logic rst;
@@ -275,7 +275,7 @@ module tb_ring;
     end
   endtask
 
-  // core side pass responder: a pass takes 30 cycles, the frame-end record 50 more
+  // pass responder, 30 cycles a pass and 50 more for the frame end
   int pass_timer = 0;
   int frame_timer = 0;
 
