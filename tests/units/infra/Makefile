@@ -17,9 +17,12 @@ WR_SRC := $(ROOT)/rtl/orb_axi_wr.sv
 
 TESTS := tb_ring tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes4 tb_axi_wr
 
-.PHONY: all lint elab $(TESTS)
+.PHONY: all check lint elab $(TESTS)
 
 all: $(TESTS)
+
+# every bench, the lint and the elaboration
+check: lint all elab
 
 # build and run one bench (name, bench top, sources, extra flags);
 # the bench exits non-zero on failure
