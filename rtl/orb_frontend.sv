@@ -46,10 +46,10 @@ module orb_frontend
   end
 
   // Pipeline stages, counted in steps after the pixel group is taken (stage 0):
-  // column group 1, FAST score 4, NMS window 5, Harris terms and delayed flags 7,
-  // candidate slots 8, candidates 13, resampled beats 5 and a spill beat 6.
+  // column group 1, FAST score 4, NMS window 5, flags and Harris terms 6,
+  // candidate slots 7, candidates 12, resampled beats 5 and a spill beat 6.
   localparam int SCORE_STAGE = 4;
-  localparam int CAND_STAGE = 13;
+  localparam int CAND_STAGE = 12;
   localparam int FLUSH_STEPS = CAND_STAGE + 2;
 
   // two candidates a cycle only when four lanes can hold two
@@ -89,13 +89,13 @@ module orb_frontend
 
   logic [NUM_LANES-1:0][16:0] column_xx;
   logic [NUM_LANES-1:0][16:0] column_yy;
-  logic [NUM_LANES-1:0][18:0] column_pp;
+  logic [NUM_LANES-1:0][17:0] column_xy;
   logic [NUM_LANES+6:0][16:0] column_xx_all;
   logic [NUM_LANES+6:0][16:0] column_yy_all;
-  logic [NUM_LANES+6:0][18:0] column_pp_all;
+  logic [NUM_LANES+6:0][17:0] column_xy_all;
   logic [6:0][16:0] column_xx_history_q;
   logic [6:0][16:0] column_yy_history_q;
-  logic [6:0][18:0] column_pp_history_q;
+  logic [6:0][17:0] column_xy_history_q;
 
   logic [NUM_LANES-1:0][15:0] harris_a;
   logic [NUM_LANES-1:0][16:0] harris_b;
@@ -215,17 +215,17 @@ module orb_frontend
   // column sums of columns c-8 to c+NUM_LANES-2, stage 5
   assign column_xx_all = {column_xx, column_xx_history_q};
   assign column_yy_all = {column_yy, column_yy_history_q};
-  assign column_pp_all = {column_pp, column_pp_history_q};
+  assign column_xy_all = {column_xy, column_xy_history_q};
 
   orb_bank_reg #(
-    .WIDTH($bits(column_xx_history_q) + $bits(column_yy_history_q) + $bits(column_pp_history_q))
+    .WIDTH($bits(column_xx_history_q) + $bits(column_yy_history_q) + $bits(column_xy_history_q))
   ) u_column_history (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .stall(stall),
-    .d_i({column_xx_all[NUM_LANES+6 -: 7], column_yy_all[NUM_LANES+6 -: 7], column_pp_all[NUM_LANES+6 -: 7]}),
-    .q_o({column_xx_history_q, column_yy_history_q, column_pp_history_q})
+    .d_i({column_xx_all[NUM_LANES+6 -: 7], column_yy_all[NUM_LANES+6 -: 7], column_xy_all[NUM_LANES+6 -: 7]}),
+    .q_o({column_xx_history_q, column_yy_history_q, column_xy_history_q})
   );
 
   // detector lanes; lane k scores pixel c-4+k of row y-3 and sums the
@@ -252,10 +252,10 @@ module orb_frontend
       .diff_left_i(diff_all[k+1 -: 2]),
       .column_xx_o(column_xx[k]),
       .column_yy_o(column_yy[k]),
-      .column_pp_o(column_pp[k]),
+      .column_xy_o(column_xy[k]),
       .window_xx_i(column_xx_all[k+6 -: 7]),
       .window_yy_i(column_yy_all[k+6 -: 7]),
-      .window_pp_i(column_pp_all[k+6 -: 7]),
+      .window_xy_i(column_xy_all[k+6 -: 7]),
       .score_o(score[k]),
       .harris_a_o(harris_a[k]),
       .harris_b_o(harris_b[k]),

@@ -22,17 +22,17 @@ module orb_lane (
   // column sums, stage 5: this lane's, and the seven of its window
   output logic [16:0] column_xx_o,
   output logic [16:0] column_yy_o,
-  output logic [18:0] column_pp_o,
+  output logic [17:0] column_xy_o,
   input  logic [6:0][16:0] window_xx_i,
   input  logic [6:0][16:0] window_yy_i,
-  input  logic [6:0][18:0] window_pp_i,
+  input  logic [6:0][17:0] window_xy_i,
 
   // FAST score, stage 4
   output logic [7:0] score_o,
 
-  // Harris terms a, b and c, stage 7
+  // Harris terms a = Sxx >> 4, b = Sxy >>> 4 and c = Syy >> 4, stage 6
   output logic [15:0] harris_a_o,
-  output logic signed [16:0] harris_b_o,
+  output logic [16:0] harris_b_o,
   output logic [15:0] harris_c_o
 );
 
@@ -43,10 +43,9 @@ module orb_lane (
   } fast_arc_t;
 
   typedef struct packed {
-    logic [7:0] bright;
-    logic [7:0] dark;
-    logic [7:0] centre;
-  } fast_best_t;
+    logic [3:0][9:0] bright;
+    logic [3:0][9:0] dark;
+  } fast_margin_t;
 
   typedef struct packed {
     logic [6:0][9:0] smooth;
@@ -59,59 +58,51 @@ module orb_lane (
   } gradient_t;
 
   typedef struct packed {
-    logic [6:0][14:0] xx;
-    logic [6:0][14:0] yy;
-    logic [6:0][16:0] pp;
-  } square_t;
+    logic [3:0][15:0] xx;
+    logic [3:0][15:0] yy;
+    logic [3:0][16:0] xy;
+  } product_t;
 
   typedef struct packed {
     logic [16:0] xx;
     logic [16:0] yy;
-    logic [18:0] pp;
+    logic [17:0] xy;
   } column_t;
 
   typedef struct packed {
     logic [19:0] xx;
     logic [19:0] yy;
-    logic [21:0] pp;
+    logic [20:0] xy;
   } window_t;
-
-  typedef struct packed {
-    logic [15:0] a;
-    logic [16:0] b;
-    logic [15:0] c;
-  } harris_t;
 
   fast_arc_t fast_arc_d;
   fast_arc_t fast_arc_q;
-  fast_best_t fast_best_d;
-  fast_best_t fast_best_q;
+  fast_margin_t fast_margin_d;
+  fast_margin_t fast_margin_q;
   logic [7:0] score_d;
   logic [7:0] score_q;
   sobel_t sobel_d;
   sobel_t sobel_q;
   gradient_t gradient_d;
   gradient_t gradient_q;
-  square_t square_d;
-  square_t square_q;
+  product_t product_d;
+  product_t product_q;
   column_t column_d;
   column_t column_q;
   window_t window_d;
   window_t window_q;
-  harris_t harris_d;
-  harris_t harris_q;
 
-  // square of a 9-bit signed value from the folded partial products of its
-  // magnitude: x*x = m*m + s*(2m+1) with m = x xor s
-  function automatic logic [16:0] square(input logic [8:0] value);
-    logic [7:0] magnitude;
-    logic [16:0] sum;
-    magnitude = value[7:0] ^ {8{value[8]}};
-    sum = value[8] ? {8'd0, magnitude, 1'b1} : 17'd0;
-    for (int i = 0; i < 8; i++) begin
-      sum = sum + (17'(magnitude[i]) << (2 * i));
-      for (int j = i + 1; j < 8; j++) begin
-        sum = sum + (17'(magnitude[i] & magnitude[j]) << (i + j + 1));
+  // square of an 8-bit signed value from the folded partial products of its
+  // magnitude: x*x = m*m + s*(2m+1) with m = x xor s, 7 bits
+  function automatic logic [14:0] square(input logic [7:0] value);
+    logic [6:0] magnitude;
+    logic [14:0] sum;
+    magnitude = value[6:0] ^ {7{value[7]}};
+    sum = value[7] ? {7'd0, magnitude, 1'b1} : 15'd0;
+    for (int i = 0; i < 7; i++) begin
+      sum = sum + (15'(magnitude[i]) << (2 * i));
+      for (int j = i + 1; j < 7; j++) begin
+        sum = sum + (15'(magnitude[i] & magnitude[j]) << (i + j + 1));
       end
     end
     return sum;
@@ -160,50 +151,48 @@ module orb_lane (
     .q_o(fast_arc_q)
   );
 
-  // FAST stage 2, best arc in each direction, as balanced trees
+  // FAST stage 2, best four arcs in each direction and their margins over
+  // the centre, bright - p - 1 and p - dark - 1
   always_comb begin
     logic [15:0][7:0] bright;
     logic [15:0][7:0] dark;
     bright = fast_arc_q.arc_min;
     dark = fast_arc_q.arc_max;
-    for (int width = 8; width >= 1; width = width / 2) begin
+    for (int width = 8; width >= 4; width = width / 2) begin
       for (int i = 0; i < width; i++) begin
         bright[i] = (bright[i] > bright[i + width]) ? bright[i] : bright[i + width];
         dark[i] = (dark[i] < dark[i + width]) ? dark[i] : dark[i + width];
       end
     end
-    fast_best_d.bright = bright[0];
-    fast_best_d.dark = dark[0];
-    fast_best_d.centre = fast_arc_q.centre;
+    for (int k = 0; k < 4; k++) begin
+      fast_margin_d.bright[k] = {2'b00, bright[k]} + {2'b11, ~fast_arc_q.centre};
+      fast_margin_d.dark[k] = {2'b00, fast_arc_q.centre} + {2'b11, ~dark[k]};
+    end
   end
 
   orb_bank_reg #(
-    .WIDTH($bits(fast_best_t))
-  ) u_fast_best (
+    .WIDTH($bits(fast_margin_t))
+  ) u_fast_margin (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .stall(stall),
-    .d_i(fast_best_d),
-    .q_o(fast_best_q)
+    .d_i(fast_margin_d),
+    .q_o(fast_margin_q)
   );
 
-  // FAST stage 3, score = max(0, bright - p - 1, p - dark - 1)
+  // FAST stage 3, score = max(0, largest margin)
   always_comb begin
-    logic signed [9:0] bright_margin;
-    logic signed [9:0] dark_margin;
-    bright_margin = $signed({2'b00, fast_best_q.bright}) + $signed({2'b11, ~fast_best_q.centre});
-    dark_margin = $signed({2'b00, fast_best_q.centre}) + $signed({2'b11, ~fast_best_q.dark});
-    score_d = 8'd0;
-    if (bright_margin > dark_margin) begin
-      if (!bright_margin[9]) begin
-        score_d = bright_margin[7:0];
-      end
-    end else begin
-      if (!dark_margin[9]) begin
-        score_d = dark_margin[7:0];
+    logic signed [7:0][9:0] margin;
+    margin = {fast_margin_q.bright, fast_margin_q.dark};
+    for (int width = 4; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        if ($signed(margin[i + width]) > $signed(margin[i])) begin
+          margin[i] = margin[i + width];
+        end
       end
     end
+    score_d = margin[0][9] ? 8'd0 : margin[0][7:0];
   end
 
   orb_bank_reg #(
@@ -270,35 +259,35 @@ module orb_lane (
     .q_o(gradient_q)
   );
 
-  // products, with ix*iy taken from (ix+iy)^2 - ix^2 - iy^2 after the sums
+  // products of rows 2k and 2k+1, summed in pairs; ix*iy of a pair reaches
+  // 2*128*128, so the cross pair has 17 bits
   always_comb begin
+    product_d = '0;
     for (int v = 0; v < 7; v++) begin
-      logic [8:0] both;
-      both = 9'($signed(gradient_q.ix[v])) + 9'($signed(gradient_q.iy[v]));
-      square_d.xx[v] = 15'(square({gradient_q.ix[v][7], gradient_q.ix[v]}));
-      square_d.yy[v] = 15'(square({gradient_q.iy[v][7], gradient_q.iy[v]}));
-      square_d.pp[v] = square(both);
+      product_d.xx[v / 2] = product_d.xx[v / 2] + 16'(square(gradient_q.ix[v]));
+      product_d.yy[v / 2] = product_d.yy[v / 2] + 16'(square(gradient_q.iy[v]));
+      product_d.xy[v / 2] = product_d.xy[v / 2] + 17'($signed(gradient_q.ix[v]) * $signed(gradient_q.iy[v]));
     end
   end
 
   orb_bank_reg #(
-    .WIDTH($bits(square_t))
-  ) u_square (
+    .WIDTH($bits(product_t))
+  ) u_product (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .stall(stall),
-    .d_i(square_d),
-    .q_o(square_q)
+    .d_i(product_d),
+    .q_o(product_q)
   );
 
   // column sums over rows y-7 to y-1
   always_comb begin
     column_d = '0;
-    for (int v = 0; v < 7; v++) begin
-      column_d.xx = column_d.xx + 17'(square_q.xx[v]);
-      column_d.yy = column_d.yy + 17'(square_q.yy[v]);
-      column_d.pp = column_d.pp + 19'(square_q.pp[v]);
+    for (int k = 0; k < 4; k++) begin
+      column_d.xx = column_d.xx + 17'(product_q.xx[k]);
+      column_d.yy = column_d.yy + 17'(product_q.yy[k]);
+      column_d.xy = column_d.xy + 18'($signed(product_q.xy[k]));
     end
   end
 
@@ -315,7 +304,7 @@ module orb_lane (
 
   assign column_xx_o = column_q.xx;
   assign column_yy_o = column_q.yy;
-  assign column_pp_o = column_q.pp;
+  assign column_xy_o = column_q.xy;
 
   // 7x7 window sums
   always_comb begin
@@ -323,7 +312,7 @@ module orb_lane (
     for (int u = 0; u < 7; u++) begin
       window_d.xx = window_d.xx + 20'(window_xx_i[u]);
       window_d.yy = window_d.yy + 20'(window_yy_i[u]);
-      window_d.pp = window_d.pp + 22'(window_pp_i[u]);
+      window_d.xy = window_d.xy + 21'($signed(window_xy_i[u]));
     end
   end
 
@@ -338,28 +327,8 @@ module orb_lane (
     .q_o(window_q)
   );
 
-  // a = Sxx >> 4, c = Syy >> 4, b = Sxy >>> 4 with Sxy = (Spp - Sxx - Syy) / 2
-  always_comb begin
-    logic signed [22:0] cross_sum;
-    cross_sum = $signed({1'b0, window_q.pp}) - $signed({3'b000, window_q.xx}) - $signed({3'b000, window_q.yy});
-    harris_d.a = window_q.xx[19:4];
-    harris_d.c = window_q.yy[19:4];
-    harris_d.b = 17'(cross_sum >>> 5);
-  end
-
-  orb_bank_reg #(
-    .WIDTH($bits(harris_t))
-  ) u_harris (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .stall(stall),
-    .d_i(harris_d),
-    .q_o(harris_q)
-  );
-
-  assign harris_a_o = harris_q.a;
-  assign harris_b_o = $signed(harris_q.b);
-  assign harris_c_o = harris_q.c;
+  assign harris_a_o = window_q.xx[19:4];
+  assign harris_b_o = window_q.xy[20:4];
+  assign harris_c_o = window_q.yy[19:4];
 
 endmodule

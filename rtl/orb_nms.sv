@@ -24,12 +24,12 @@ module orb_nms #(
   input  logic [NUM_LANES-1:0][7:0] score_mid_i,
   input  logic [NUM_LANES-1:0][7:0] score_bottom_i,
 
-  // Harris terms of the same pixels, stage 7
+  // Harris terms of the same pixels, stage 6
   input  logic [NUM_LANES-1:0][15:0] harris_a_i,
   input  logic [NUM_LANES-1:0][16:0] harris_b_i,
   input  logic [NUM_LANES-1:0][15:0] harris_c_i,
 
-  // candidate slots in raster order, stage 8
+  // candidate slots in raster order, stage 7
   output logic [SLOTS-1:0] slot_valid_o,
   output logic [SLOTS-1:0][10:0] slot_x_o,
   output logic [SLOTS-1:0][10:0] slot_y_o,
@@ -73,7 +73,6 @@ module orb_nms #(
   window_t window_q;
   flag_t flag_d;
   flag_t flag_q;
-  flag_t flag_late_q;
   logic [SLOTS-1:0] slot_valid_d;
   logic [SLOTS-1:0] slot_valid_q;
   slot_t slot_d;
@@ -162,19 +161,6 @@ module orb_nms #(
     .q_o(flag_q)
   );
 
-  // wait for the Harris terms, one stage behind the flags
-  orb_bank_reg #(
-    .WIDTH($bits(flag_t)),
-    .RESET(1'b1)
-  ) u_flag_late (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .stall(stall),
-    .d_i(flag_q),
-    .q_o(flag_late_q)
-  );
-
   // Candidates are never neighbours, so a group holds at most two, and one
   // with two lanes or fewer. Slot 0 takes the first, slot 1 the last.
   always_comb begin
@@ -183,22 +169,22 @@ module orb_nms #(
     first = 0;
     last = 0;
     for (int k = NUM_LANES - 1; k >= 0; k--) begin
-      if (flag_late_q.cand[k]) begin
+      if (flag_q.cand[k]) begin
         first = k;
       end
     end
     for (int k = 0; k < NUM_LANES; k++) begin
-      if (flag_late_q.cand[k]) begin
+      if (flag_q.cand[k]) begin
         last = k;
       end
     end
     for (int s = 0; s < SLOTS; s++) begin
       int lane;
       lane = (s == 0) ? first : last;
-      slot_valid_d[s] = (s == 0) ? (|flag_late_q.cand) : (|flag_late_q.cand) & (first != last);
-      slot_d.x[s] = flag_late_q.x + 11'(lane);
-      slot_d.y[s] = flag_late_q.y;
-      slot_d.high[s] = flag_late_q.high[lane];
+      slot_valid_d[s] = (s == 0) ? (|flag_q.cand) : (|flag_q.cand) & (first != last);
+      slot_d.x[s] = flag_q.x + 11'(lane);
+      slot_d.y[s] = flag_q.y;
+      slot_d.high[s] = flag_q.high[lane];
       slot_d.a[s] = harris_a_i[lane];
       slot_d.b[s] = harris_b_i[lane];
       slot_d.c[s] = harris_c_i[lane];
