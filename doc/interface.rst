@@ -195,8 +195,9 @@ Resets
    that were pushed with it. A ``PUSH`` that the core had already taken stays
    queued.
 
-After either reset the first request on the ring, or the first AXI transfer,
-may come in the first cycle after the reset ends.
+Each domain leaves reset two edges of its own clock after its reset input
+rises, when its reset synchroniser releases. The first ring byte, or the first
+AXI transfer, may come at the next edge.
 
 Conflicts
 =========
@@ -211,8 +212,7 @@ Register write during a frame                 affects only frames pushed afterwa
 AXI read and write to one address             the write of level L+1 is complete (all B) before
                                               level L+1 is read; other orders are free
 Two frames sharing a scratch area             the first pass of a frame waits for the previous
-                                              frame-end record, unless both frames have the
-                                              same width, height and scratch base
+                                              frame-end record
 Level reader and tile fetch on one cycle      AR arbitration alternates between the two IDs
 Candidate writer and distribution, one list   never: a list is either filling or distributing
 Distribution and back end, node RAM           the next distribution waits until the back end has

@@ -132,11 +132,10 @@ level is the frame's last level. The scratch area must hold
 2048x2048).
 
 Two frames in a row may share a scratch area. Since the back end of a frame
-still reads its upper levels while the next frame's first passes write their
-lower levels, the sequencer holds the first pass of a frame until the frame
-before it has sent its frame-end record, unless both frames have the same
-width, height and scratch base (their levels then lie at the same offsets,
-and the levels written are always below the levels read).
+still reads its upper levels while the next frame's first passes would write
+their lower levels, the sequencer holds the first pass of a frame until the
+frame before it has sent its frame-end record. It also waits for every write
+response of the previous pass, not only of the level it reads.
 
 Resampling
 ----------
