@@ -481,13 +481,17 @@ Descriptors and status cross between the domains by a four-phase level
 handshake (request, acknowledge, both low at reset and at idle) with data
 holding registers that are not reset. The request and acknowledge go through
 ``orb_sync`` (two flops); the holding registers are loaded only while their
-request or acknowledge is low and read only after the synchronised edge. Each
-side takes the other domain's reset through an ``orb_rst_sync`` of its own,
-which asserts asynchronously, so a core reset of 8 ``clk`` cycles (7.5 ns),
-shorter than one ``ring_clk`` period, is still seen. A request pending in the
-core when the core is reset is answered with CORE_RESET, and the core ignores a
-request until it has seen it low after its own reset. A request held in the
-ring node when the ring is reset is dropped with it.
+request or acknowledge is low and read only after the synchronised edge.
+
+A core reset of 8 ``clk`` cycles (7.5 ns) is shorter than one ``ring_clk``
+period, so the ring side does not watch the core reset itself. The core keeps
+an *armed* flag, cleared by its reset and set once it has seen the request low.
+The ring side watches the synchronised armed flag: a request pending while it
+is low is answered with CORE_RESET and withdrawn, and the core, which ignores a
+request until it has seen it low, then arms again. The core watches the
+ring side's synchronised reset and drops its acknowledge while the ring is in
+reset. A request held in the ring node when the ring is reset is dropped with
+it.
 
 Scan
 ----
