@@ -77,6 +77,8 @@ module tb_lists;
   bit all_done = 1'b0;
   bit abort = 1'b0;
   int resets = 0;
+  longint reset_cycle = 0;
+  int reset_queued = 0;
 
   always #0.5 clk = ~clk;
 
@@ -394,10 +396,13 @@ module tb_lists;
     end
   end
 
-  // mid-traffic reset
+  // mid-traffic reset, with candidates queued and a distribution under way
   always @(posedge clk) begin
-    if (reset_at > 0 && cycle == longint'(reset_at) && resets == 0) begin
+    if (reset_at > 0 && cycle >= longint'(reset_at) && resets == 0 && !abort
+        && u_dut.u_cand_wr.fifo_count >= 4'd2 && !u_dut.dist_avail && u_dut.list_owned != 2'b00) begin
       abort = 1'b1;
+      reset_cycle = cycle;
+      reset_queued = int'(u_dut.u_cand_wr.fifo_count);
     end
   end
 
@@ -460,7 +465,8 @@ module tb_lists;
       if (list_free || kp_valid || list_stall) begin
         fail("list_free, kp_valid or list_stall high in reset");
       end
-      $display("reset at cycle %0d: %0d lists and %0d levels were out", cycle, lists_checked, levels_out);
+      $display("reset at cycle %0d: %0d lists and %0d levels were out, %0d candidates queued", reset_cycle,
+               lists_checked, levels_out, reset_queued);
       lists_checked = 0;
       levels_out = 0;
       kp_index = 0;
