@@ -1,11 +1,10 @@
 // Candidate writer
 
-// Cell rule, band compaction and band quota of one level at a time, one list
-// write a cycle. A candidate reaches the list 2 cycles after it is taken. A
-// band end holds the front end for 5 cycles, plus about one cycle an entry of
-// the band when a low entry lies in a flagged cell (two after the first
-// removal), plus the wait for the band's quota (18 cycles from the band's
-// first candidate).
+// Cell rule, band compaction and quota for one level at a time, one list
+// write a cycle; a candidate is in the list 2 cycles after it is taken. A band
+// end holds the front end for at least 5 cycles, for one cycle an entry of the
+// band (two after the first removal) when a low entry lies in a flagged cell,
+// and until the band's quota is ready, 18 cycles after its first candidate.
 module orb_cand_wr
   import orb_pkg::*;
 (

@@ -117,15 +117,11 @@ module orb_distrib
   logic inject;
   logic [10:0] first_idx_q;
   cand_t first_entry_q;
-  logic [8:0] first_cell_x_q;
   logic [8:0] first_cell_y_q;
   logic [7:0] first_third_q;
   logic [1:0] first_rest_q;
 
   // ranking and selection
-  logic [3:0] bit_q;
-  logic [3:0] bit_d;
-  // bit_q counts the steps; step_bit_q is the bit tried, prefix_mask_q the bits above it
   logic [15:0] low_q;
   logic [15:0] low_d;
   logic [11:0] above_q;
@@ -137,6 +133,7 @@ module orb_distrib
   logic decide_q;
   logic decide_d;
   logic settle_q;
+  // bit tried by the ranking step, and the bits above it
   logic [15:0] step_bit_q;
   logic [15:0] step_bit_d;
   logic [15:0] prefix_mask_q;
@@ -330,7 +327,6 @@ module orb_distrib
     seg_end_d = seg_end_q;
     seg_first_d = seg_first_q;
     seg_row_d = seg_row_q;
-    bit_d = bit_q;
     step_bit_d = step_bit_q;
     prefix_mask_d = prefix_mask_q;
     low_d = low_q;
@@ -378,7 +374,6 @@ module orb_distrib
       end else begin
         above_d = ranked_q;
       end
-      bit_d = bit_q - 4'd1;
       step_bit_d = step_bit_q >> 1;
       prefix_mask_d = {1'b1, prefix_mask_q[15:1]};
     end
@@ -434,7 +429,6 @@ module orb_distrib
         low_d = '0;
         above_d = '0;
         ranked_d = '0;
-        bit_d = 4'd15;
         step_bit_d = 16'h8000;
         prefix_mask_d = '0;
         gap_d = 1'b0;
@@ -659,7 +653,6 @@ module orb_distrib
     seg_end_q <= seg_end_d;
     seg_first_q <= seg_first_d;
     seg_row_q <= seg_row_d;
-    bit_q <= bit_d;
     step_bit_q <= step_bit_d;
     prefix_mask_q <= prefix_mask_d;
     low_q <= low_d;
@@ -680,7 +673,6 @@ module orb_distrib
     if (e1_max & seg_first_q) begin
       first_idx_q <= e1_idx_q;
       first_entry_q <= e1_entry_q;
-      first_cell_x_q <= e1_cell_x_q;
       first_cell_y_q <= e1_cell_y_q;
       first_third_q <= e1_third;
       first_rest_q <= e1_rest;
@@ -746,7 +738,6 @@ module orb_distrib
       e2_mode_q <= MARK2;
       e2_idx_q <= first_idx_q;
       e2_entry_q <= first_entry_q;
-      e2_cell_x_q <= first_cell_x_q;
       e2_cell_y_q <= first_cell_y_q;
       e2_third_q <= first_third_q;
       e2_rest_q <= first_rest_q;
@@ -754,11 +745,11 @@ module orb_distrib
       e2_mode_q <= e1_mode_q;
       e2_idx_q <= e1_idx_q;
       e2_entry_q <= e1_entry_q;
-      e2_cell_x_q <= e1_cell_x_q;
       e2_cell_y_q <= e1_cell_y_q;
       e2_third_q <= e1_third;
       e2_rest_q <= e1_rest;
     end
+    e2_cell_x_q <= e1_cell_x_q;
     e2_pick_q <= e1_pick;
     e2_row_q <= write_row_q[7:0];
   end
