@@ -118,7 +118,7 @@ module orb_cand_wr
   logic read_pending_q;
   logic data_valid_q;
   cand_t data_q;
-  logic keep;
+  logic keep_q;
   logic write_now;
   logic read_now;
 
@@ -209,8 +209,7 @@ module orb_cand_wr
   );
 
   // compaction decision on the registered read word
-  assign keep = data_q.high | ~flag_high_q[data_q.x[10:5]];
-  assign write_now = (state_q == COMPACT) & data_valid_q & keep & shifted_q;
+  assign write_now = (state_q == COMPACT) & data_valid_q & keep_q & shifted_q;
   assign read_now = (state_q == COMPACT) & ~write_now & (read_idx_q != wr_ptr_q);
   assign append = (state_q == RUN) & head_valid & head_is_cand & ~wr_ptr_q[11]
                   & ~(band_valid_q & (head_band != band_q));
@@ -287,7 +286,7 @@ module orb_cand_wr
         end
         if (data_valid_q) begin
           decide_idx_d = decide_idx_q + 12'd1;
-          if (keep) begin
+          if (keep_q) begin
             keep_idx_d = keep_idx_q + 12'd1;
           end else begin
             shifted_d = 1'b1;
@@ -381,6 +380,7 @@ module orb_cand_wr
     shifted_q <= shifted_d;
     if (read_pending_q) begin
       data_q <= mem_rdata;
+      keep_q <= mem_rdata[38] | ~flag_high_q[mem_rdata[10:5]];
     end
   end
 

@@ -221,7 +221,7 @@ module orb_distrib
   logic [8:0] e5_cell_y_q;
   logic [4:0] e5_node_sel_q;
   logic [7:0] e5_node_addr_q;
-  logic e4_bypass;
+  logic e4_bypass_q;
   logic [61:0] row_read;
   logic [50:0] row_base;
   logic row_tag_ok;
@@ -244,7 +244,6 @@ module orb_distrib
   logic e6_valid_q;
   logic [61:0] write_row_data_q;
   logic [7:0] write_addr_q;
-  logic bypass_valid_q;
   logic list_write_q;
   logic list_write_d;
   logic [10:0] list_write_addr_q;
@@ -792,6 +791,7 @@ module orb_distrib
     e4_cell_y_q <= e3_cell_y_q;
     e4_node_addr_q <= e3_node_addr_q;
     e4_node_sel_q <= e3_node_sel_q;
+    e4_bypass_q <= e5_valid_q & (e5_node_addr_q == e3_node_addr_q);
     e5_mode_q <= e4_mode_q;
     e5_idx_q <= e4_idx_q;
     e5_entry_q <= e4_entry_q;
@@ -801,9 +801,9 @@ module orb_distrib
   end
 
   // stage 5, node row with its tag checked; the previous entry's row is
-  // written one cycle after this entry's read, so it comes from the write register
-  assign e4_bypass = bypass_valid_q & (write_addr_q == e4_node_addr_q);
-  assign row_read = e4_bypass ? write_row_data_q : node_rdata[61:0];
+  // written one cycle after this entry's read, so when that entry was two
+  // stages ahead on the same row, the row comes from the write register
+  assign row_read = e4_bypass_q ? write_row_data_q : node_rdata[61:0];
 
   always_comb begin
     row_base = '0;
@@ -888,14 +888,8 @@ module orb_distrib
   // stage 7, write back
   always_ff @(posedge clk) begin
     if (rst) begin
-      bypass_valid_q <= 1'b0;
       list_write_q <= 1'b0;
     end else begin
-      if (e5_valid_q) begin
-        bypass_valid_q <= 1'b1;
-      end else if ((state_q == BCLEAR) || (state_q == MCLEAR)) begin
-        bypass_valid_q <= 1'b0;
-      end
       list_write_q <= list_write_d;
     end
   end

@@ -45,6 +45,8 @@ module orb_list_ctrl
   logic [15:0] dropped_q [2];
   logic fill_sel_q;
   logic fill_sel_d;
+  logic claim_q;
+  logic claim_sel_q;
   logic wr_sel_q;
   logic dist_sel_q;
   logic list_free_q;
@@ -75,7 +77,9 @@ module orb_list_ctrl
       wr_sel_q <= 1'b0;
       dist_sel_q <= 1'b0;
       list_free_q <= 1'b0;
+      claim_q <= 1'b0;
     end else begin
+      claim_q <= pass_start;
       state_q <= state_d;
       fill_sel_q <= fill_sel_d;
       wr_sel_q <= wr_sel_q ^ wr_done;
@@ -84,10 +88,14 @@ module orb_list_ctrl
     end
   end
 
-  // level of each list
+  // level of each list; ctx holds until the pass ends, so it is taken a
+  // cycle after pass_start, behind a local register rather than the port
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      ctx_q[fill_sel_q] <= ctx;
+      claim_sel_q <= fill_sel_q;
+    end
+    if (claim_q) begin
+      ctx_q[claim_sel_q] <= ctx;
     end
     if (wr_done) begin
       count_q[wr_sel_q] <= wr_count;

@@ -214,7 +214,6 @@ module tb_lists;
     ctx = level_ctx(lv);
     @(negedge clk);
     pass_start = 1'b0;
-    ctx = '0;
 
     next = lv.cand_start;
     last = lv.cand_start + lv.ncand;
@@ -261,6 +260,9 @@ module tb_lists;
     end
     cand_valid = 2'b00;
     cand_level_end = 1'b0;
+
+    // the context is valid only until the pass ends
+    ctx = '1;
   endtask
 
   // other stall sources, in bursts
