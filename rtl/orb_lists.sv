@@ -1,5 +1,8 @@
 // Candidate lists and distribution
 
+// Lists A and B are filled in turn by the candidate writer and emptied in the
+// same order by the distribution unit; a list is free again once its
+// survivors are in the node RAM.
 module orb_lists
   import orb_pkg::*;
 (
