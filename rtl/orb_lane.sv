@@ -108,6 +108,28 @@ module orb_lane (
     return sum;
   endfunction
 
+  // product of two 8-bit signed values modulo 2^17 from Baugh-Wooley partial
+  // products: a*b = sum of the magnitude terms, with the terms of one sign bit
+  // inverted, plus 2^8 - 2^15
+  function automatic logic [16:0] product(input logic [7:0] a, input logic [7:0] b);
+    logic [16:0] sum;
+    logic term;
+    sum = 17'(2 ** 17 + 2 ** 8 - 2 ** 15);
+    term = a[7] & b[7];
+    sum = sum + (17'(term) << 14);
+    for (int i = 0; i < 7; i++) begin
+      for (int j = 0; j < 7; j++) begin
+        term = a[i] & b[j];
+        sum = sum + (17'(term) << (i + j));
+      end
+      term = ~(a[7] & b[i]);
+      sum = sum + (17'(term) << (7 + i));
+      term = ~(a[i] & b[7]);
+      sum = sum + (17'(term) << (7 + i));
+    end
+    return sum;
+  endfunction
+
   // FAST stage 1, minimum and maximum of every arc of nine
   always_comb begin
     logic [15:0][7:0] min2;
@@ -266,7 +288,7 @@ module orb_lane (
     for (int v = 0; v < 7; v++) begin
       product_d.xx[v / 2] = product_d.xx[v / 2] + 16'(square(gradient_q.ix[v]));
       product_d.yy[v / 2] = product_d.yy[v / 2] + 16'(square(gradient_q.iy[v]));
-      product_d.xy[v / 2] = product_d.xy[v / 2] + 17'($signed(gradient_q.ix[v]) * $signed(gradient_q.iy[v]));
+      product_d.xy[v / 2] = product_d.xy[v / 2] + product(gradient_q.ix[v], gradient_q.iy[v]);
     end
   end
 

@@ -10,14 +10,16 @@ SEED ?= 1
 LANES ?= 1 2 4
 PLUSARGS ?=
 
-RUNS := textured odd_width phases dense no_stall back_to_back no_write reset
+RUNS := textured odd_width phases dense no_stall back_to_back no_write reset smallest one_word one_tile
 
-PKG := $(ROOT)/rtl/orb_pkg.sv
+RTL ?= $(ROOT)/rtl
+
+PKG := $(RTL)/orb_pkg.sv
 MODELS := $(ROOT)/tb/models/fakeram_256x128.v $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.v
-SRC := $(ROOT)/rtl/orb_icg.sv $(ROOT)/rtl/orb_sram_256x128.sv $(ROOT)/rtl/orb_bank_reg.sv \
-       $(ROOT)/rtl/orb_pass_ctrl.sv $(ROOT)/rtl/orb_linebuf.sv $(ROOT)/rtl/orb_lane.sv \
-       $(ROOT)/rtl/orb_nms.sv $(ROOT)/rtl/orb_harris.sv $(ROOT)/rtl/orb_resample.sv \
-       $(ROOT)/rtl/orb_frontend.sv
+SRC := $(RTL)/orb_icg.sv $(RTL)/orb_sram_256x128.sv $(RTL)/orb_bank_reg.sv \
+       $(RTL)/orb_pass_ctrl.sv $(RTL)/orb_linebuf.sv $(RTL)/orb_lane.sv \
+       $(RTL)/orb_nms.sv $(RTL)/orb_harris.sv $(RTL)/orb_resample.sv \
+       $(RTL)/orb_frontend.sv
 MODEL_SRC := $(wildcard $(ROOT)/model/orb_model/*.py)
 
 VFLAGS := --binary --timing -j $(THREADS) -O2 -Wno-fatal
@@ -73,18 +75,22 @@ reject:
 	    > $(BUILD)/reject/verilator.log 2>&1; then echo "  verilator accepted 3 lanes"; exit 1; fi
 	@grep -q "NUM_LANES must be 1, 2 or 4" $(BUILD)/reject/verilator.log || (cat $(BUILD)/reject/verilator.log; exit 1)
 	@echo "  verilator: $$(grep -o 'NUM_LANES must be 1, 2 or 4, not 3' $(BUILD)/reject/verilator.log | head -1)"
-	@if $(YOSYS) -q -p "read_verilog -lib $(MODELS); read_slang -G NUM_LANES=3 $(PKG) $(SRC) --top orb_frontend" \
+	@if $(YOSYS) -p "read_verilog -lib $(MODELS); read_slang -G NUM_LANES=3 $(PKG) $(SRC) --top orb_frontend" \
 	    > $(BUILD)/reject/yosys.log 2>&1; then echo "  yosys accepted 3 lanes"; exit 1; fi
 	@grep -q "NUM_LANES must be 1, 2 or 4" $(BUILD)/reject/yosys.log || (cat $(BUILD)/reject/yosys.log; exit 1)
 	@echo "  yosys: $$(grep -o 'NUM_LANES must be 1, 2 or 4, not 3' $(BUILD)/reject/yosys.log | head -1)"
 
-# elaboration and generic synthesis, with the macros and the clock gate as black boxes
+# elaboration and generic synthesis, with the macros and the clock gate as
+# black boxes: the whole front end at each lane count, and one lane
 synth:
 	@mkdir -p $(BUILD)/synth
 	@for n in $(LANES); do \
-	  echo "synthesis of orb_frontend, $$n lanes"; \
-	  $(YOSYS) -q -l $(BUILD)/synth/yosys$$n.log -p "read_verilog -lib $(MODELS); \
+	  $(YOSYS) -q -l $(BUILD)/synth/frontend$$n.log -p "read_verilog -lib $(MODELS); \
 	    read_slang -G NUM_LANES=$$n $(PKG) $(SRC) --top orb_frontend; synth -top orb_frontend; stat" > /dev/null \
 	    || exit 1; \
-	  $(PYTHON) synth_cells.py $(BUILD)/synth/yosys$$n.log || exit 1; \
+	  echo "orb_frontend, $$n lanes: $$(grep -E '^ +[0-9]+ +cells$$' $(BUILD)/synth/frontend$$n.log | tail -1 | awk '{print $$1}') cells," \
+	    "$$(grep -E '^ +[0-9]+ +ICGx1_ASAP7_75t_R$$' $(BUILD)/synth/frontend$$n.log | tail -1 | awk '{print $$1}') clock gates"; \
 	done
+	@$(YOSYS) -q -l $(BUILD)/synth/lane.log -p "read_verilog -lib $(MODELS); \
+	  read_slang $(PKG) $(SRC) --top orb_lane; synth -top orb_lane; stat" > /dev/null
+	@echo "orb_lane: $$(grep -E '^ +[0-9]+ +cells$$' $(BUILD)/synth/lane.log | tail -1 | awk '{print $$1}') cells"

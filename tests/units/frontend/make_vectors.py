@@ -34,6 +34,9 @@ RUNS = (
     ("back_to_back", 61, 40, "shapes", (7, 20), True, STALL_RANDOM, 40, 2, 0),
     ("no_write", 64, 40, "shapes", (7, 20), False, STALL_RANDOM, 30, 1, 0),
     ("reset", 80, 48, "shapes", (7, 20), True, STALL_RANDOM, 30, 1, 1500),
+    ("smallest", 20, 20, "shapes", (7, 20), True, STALL_RANDOM, 30, 1, 0),
+    ("one_word", 16, 16, "shapes", (7, 20), False, STALL_RANDOM, 30, 1, 0),
+    ("one_tile", 40, 40, "noise", (1, 20), True, STALL_PHASES, 0, 1, 0),
 )
 
 
