@@ -1,4 +1,4 @@
-// Stall-held register bank
+// Register bank held by the stall, one cycle
 
 module orb_bank_reg #(
   parameter int WIDTH = 1,

@@ -1,4 +1,4 @@
-// Harris response of one candidate a cycle
+// Harris response, 5 cycles, one candidate a cycle
 
 module orb_harris
   import orb_pkg::*;

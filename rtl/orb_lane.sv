@@ -1,4 +1,4 @@
-// Detector lane, FAST score and Harris sums of one pixel a cycle
+// Detector lane, score in 3 cycles and Harris terms in 5, one pixel a cycle
 
 module orb_lane (
   input  logic clk,

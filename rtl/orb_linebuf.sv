@@ -1,4 +1,4 @@
-// Line buffer, eight pixel lines and two score lines
+// Line buffer, column group in one cycle, one group a cycle
 
 module orb_linebuf #(
   parameter int NUM_LANES = 2

@@ -1,4 +1,4 @@
-// Non-maximum suppression and candidate slots
+// Non-maximum suppression, slots in 3 cycles, one group a cycle
 
 module orb_nms #(
   parameter int NUM_LANES = 2,

@@ -1,4 +1,4 @@
-// Front-end pass control and stream positions
+// Front-end pass control, one pixel group a cycle
 
 module orb_pass_ctrl #(
   parameter int NUM_LANES = 2,

@@ -1,4 +1,4 @@
-// Level L+1 resampler and write beats
+// Level L+1 resampler, beats in 4 cycles, one group a cycle
 
 module orb_resample #(
   parameter int NUM_LANES = 2

@@ -98,6 +98,8 @@ module tb_frontend;
   int bursts;
   int pairs;
   int spills;
+  int pix_phase_stalls [PHASES];
+  int score_phase_stalls [PHASES];
   int burst_left;
   longint burst_addr;
   logic [7:0] written [longint];
@@ -162,6 +164,10 @@ module tb_frontend;
     bursts = 0;
     pairs = 0;
     spills = 0;
+    for (int k = 0; k < PHASES; k++) begin
+      pix_phase_stalls[k] = 0;
+      score_phase_stalls[k] = 0;
+    end
     burst_left = 0;
     written.delete();
   endfunction
@@ -283,6 +289,12 @@ module tb_frontend;
     if (pix_take && stall) begin
       fail("pix_take while stalled");
     end
+    if (stall && u_dut.pix_live) begin
+      pix_phase_stalls[u_dut.pix_phase]++;
+    end
+    if (stall && u_dut.score_live) begin
+      score_phase_stalls[u_dut.score_phase]++;
+    end
     if (!stall) begin
       if (pix_take) begin
         taken++;
@@ -388,6 +400,24 @@ module tb_frontend;
              pass, cycle - start_cycle, taken, cands_seen, cand_count, pairs, level_ends,
              (taken == groups && cands_seen == cand_count && level_ends == 1) ? "PASS" : "FAIL");
     check_level_next(pass);
+
+    // the phase pattern must stall every phase of both macro schedules
+    if (stall_mode == STALL_PHASES) begin
+      string counts;
+      int missed;
+      counts = "";
+      missed = 0;
+      for (int k = 0; k < PHASES; k++) begin
+        counts = {counts, $sformatf(" %0d/%0d", pix_phase_stalls[k], score_phase_stalls[k])};
+        if (pix_phase_stalls[k] == 0 || score_phase_stalls[k] == 0) begin
+          missed++;
+        end
+      end
+      if (missed != 0) begin
+        fail($sformatf("%0d schedule phases never stalled", missed));
+      end
+      $display("pass %0d: stalls by phase, pixel/score:%s: %s", pass, counts, missed == 0 ? "PASS" : "FAIL");
+    end
 
     // pass_done is one cycle wide
     step(1'b0, 1'b0);
