@@ -38,6 +38,11 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 
+# Arrays kept in flops or logic may reach 5,120 bits, the BRIEF pattern table
+# (256 pairs of 20 bits); ORFS stops at 4,096 by default to catch a memory left
+# out of an SRAM.
+export SYNTH_MEMORY_MAX_BITS = 5120
+
 # SRAM macros, the platform's own LEF and Liberty (typical view only)
 ORB_MACROS := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ORB_DESIGN_JSON)'))['macros']))")
 export ADDITIONAL_LEFS = $(foreach macro,$(ORB_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

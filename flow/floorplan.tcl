@@ -44,11 +44,15 @@ proc macros_of {master_name} {
 set cell_area 0.0
 set macro_area 0.0
 set flop_count 0
+set cell_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [master_area $master]}]
-  } elseif {[string match $scan_flop_masters [$master getName]]} {
+    continue
+  }
+  incr cell_count
+  if {[string match $scan_flop_masters [$master getName]]} {
     set cell_area [expr {$cell_area + $scan_flop_area}]
     incr flop_count
   } else {
@@ -56,7 +60,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "floorplan: %d cells, %.1f um2 with %d flops as scan flops, macros %.1f um2" \
-  [expr {[llength [$block getInsts]] - 10}] $cell_area $flop_count $macro_area]
+  $cell_count $cell_area $flop_count $macro_area]
 
 # macros by their function (specification memories)
 set lists [macros_of fakeram7_2048x39]

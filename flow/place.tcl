@@ -8,16 +8,28 @@ read_stage pdn
 remove_buffers
 buffer_ports -inputs -outputs
 
-# Ports under case analysis are skipped by buffer_ports, so they get theirs here.
-foreach port {scan_en test_mode} {
-  if {[llength [get_pins -quiet -of_objects [get_nets $port]]]} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name input_$port -net_name ${port}_buffered
-  }
+# one tie cell for each load, placed beside it
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
 }
 
 # global placement
 # 0.60 is the platform's placement density
 global_placement -timing_driven -routability_driven -density 0.60
+
+# Ports under case analysis are skipped by buffer_ports, so they get theirs
+# here, at the pin, once placement has spread their loads.
+foreach port {scan_en test_mode} {
+  if {[llength [get_pins -quiet -of_objects [get_nets $port]]]} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -location $location \
+      -buffer_name input_$port -net_name ${port}_buffered
+  }
+}
 
 # electrical repair and legal placement
 estimate_parasitics -placement
