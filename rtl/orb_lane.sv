@@ -43,9 +43,10 @@ module orb_lane (
   } fast_arc_t;
 
   typedef struct packed {
-    logic [3:0][9:0] bright;
-    logic [3:0][9:0] dark;
-  } fast_margin_t;
+    logic [3:0][7:0] bright;
+    logic [3:0][7:0] dark;
+    logic [7:0] centre;
+  } fast_best_t;
 
   typedef struct packed {
     logic [6:0][9:0] smooth;
@@ -77,8 +78,8 @@ module orb_lane (
 
   fast_arc_t fast_arc_d;
   fast_arc_t fast_arc_q;
-  fast_margin_t fast_margin_d;
-  fast_margin_t fast_margin_q;
+  fast_best_t fast_best_d;
+  fast_best_t fast_best_q;
   logic [7:0] score_d;
   logic [7:0] score_q;
   sobel_t sobel_d;
@@ -130,14 +131,12 @@ module orb_lane (
     return sum;
   endfunction
 
-  // FAST stage 1, minimum and maximum of every arc of nine
+  // FAST stage 1, minimum and maximum of every arc of eight
   always_comb begin
     logic [15:0][7:0] min2;
     logic [15:0][7:0] max2;
     logic [15:0][7:0] min4;
     logic [15:0][7:0] max4;
-    logic [15:0][7:0] min8;
-    logic [15:0][7:0] max8;
     for (int i = 0; i < 16; i++) begin
       if (circle_i[i] < circle_i[(i + 1) % 16]) begin
         min2[i] = circle_i[i];
@@ -152,12 +151,8 @@ module orb_lane (
       max4[i] = (max2[i] > max2[(i + 2) % 16]) ? max2[i] : max2[(i + 2) % 16];
     end
     for (int i = 0; i < 16; i++) begin
-      min8[i] = (min4[i] < min4[(i + 4) % 16]) ? min4[i] : min4[(i + 4) % 16];
-      max8[i] = (max4[i] > max4[(i + 4) % 16]) ? max4[i] : max4[(i + 4) % 16];
-    end
-    for (int i = 0; i < 16; i++) begin
-      fast_arc_d.arc_min[i] = (min8[i] < min8[(i + 1) % 16]) ? min8[i] : min8[(i + 1) % 16];
-      fast_arc_d.arc_max[i] = (max8[i] > max8[(i + 1) % 16]) ? max8[i] : max8[(i + 1) % 16];
+      fast_arc_d.arc_min[i] = (min4[i] < min4[(i + 4) % 16]) ? min4[i] : min4[(i + 4) % 16];
+      fast_arc_d.arc_max[i] = (max4[i] > max4[(i + 4) % 16]) ? max4[i] : max4[(i + 4) % 16];
     end
     fast_arc_d.centre = centre_i;
   end
@@ -173,40 +168,46 @@ module orb_lane (
     .q_o(fast_arc_q)
   );
 
-  // FAST stage 2, best four arcs in each direction and their margins over
-  // the centre, bright - p - 1 and p - dark - 1
+  // FAST stage 2, arcs of nine and the best four in each direction
   always_comb begin
     logic [15:0][7:0] bright;
     logic [15:0][7:0] dark;
-    bright = fast_arc_q.arc_min;
-    dark = fast_arc_q.arc_max;
+    for (int i = 0; i < 16; i++) begin
+      bright[i] = (fast_arc_q.arc_min[i] < fast_arc_q.arc_min[(i + 1) % 16])
+                ? fast_arc_q.arc_min[i] : fast_arc_q.arc_min[(i + 1) % 16];
+      dark[i] = (fast_arc_q.arc_max[i] > fast_arc_q.arc_max[(i + 1) % 16])
+              ? fast_arc_q.arc_max[i] : fast_arc_q.arc_max[(i + 1) % 16];
+    end
     for (int width = 8; width >= 4; width = width / 2) begin
       for (int i = 0; i < width; i++) begin
         bright[i] = (bright[i] > bright[i + width]) ? bright[i] : bright[i + width];
         dark[i] = (dark[i] < dark[i + width]) ? dark[i] : dark[i + width];
       end
     end
-    for (int k = 0; k < 4; k++) begin
-      fast_margin_d.bright[k] = {2'b00, bright[k]} + {2'b11, ~fast_arc_q.centre};
-      fast_margin_d.dark[k] = {2'b00, fast_arc_q.centre} + {2'b11, ~dark[k]};
-    end
+    fast_best_d.bright = bright[3:0];
+    fast_best_d.dark = dark[3:0];
+    fast_best_d.centre = fast_arc_q.centre;
   end
 
   orb_bank_reg #(
-    .WIDTH($bits(fast_margin_t))
-  ) u_fast_margin (
+    .WIDTH($bits(fast_best_t))
+  ) u_fast_best (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .stall(stall),
-    .d_i(fast_margin_d),
-    .q_o(fast_margin_q)
+    .d_i(fast_best_d),
+    .q_o(fast_best_q)
   );
 
-  // FAST stage 3, score = max(0, largest margin)
+  // FAST stage 3, score = max(0, bright - p - 1, p - dark - 1) over the four
+  // best arcs of each direction
   always_comb begin
-    logic signed [7:0][9:0] margin;
-    margin = {fast_margin_q.bright, fast_margin_q.dark};
+    logic [7:0][9:0] margin;
+    for (int k = 0; k < 4; k++) begin
+      margin[k] = {2'b00, fast_best_q.bright[k]} + {2'b11, ~fast_best_q.centre};
+      margin[k + 4] = {2'b00, fast_best_q.centre} + {2'b11, ~fast_best_q.dark[k]};
+    end
     for (int width = 4; width >= 1; width = width / 2) begin
       for (int i = 0; i < width; i++) begin
         if ($signed(margin[i + width]) > $signed(margin[i])) begin
