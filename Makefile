@@ -98,7 +98,7 @@ floorplan-check-faults: place
 	  | grep '^fault:' | cut -d' ' -f2 > $(BUILD)/check/faults.txt
 	! $(CHECK_FLOORPLAN) $(BUILD)/check/faults.odb flow/setup.tcl > $(BUILD)/check/faults.log
 	grep '^check_floorplan: FAIL' $(BUILD)/check/faults.log
-	while read item; do grep -q "FAIL $$item" $(BUILD)/check/faults.log \
+	while read -r item; do grep -qF "FAIL $$item" $(BUILD)/check/faults.log \
 	  || { echo "floorplan-check-faults: $$item not found"; exit 1; }; done < $(BUILD)/check/faults.txt
 	echo "floorplan-check-faults: every fault found"
 

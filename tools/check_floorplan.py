@@ -96,18 +96,23 @@ def check_macros(block, settings):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     report(len(macros) == 10, "macros/count", f"{len(macros)} macros")
     for inst in macros:
-        name = inst.getName()
         box = inst.getBBox()
-        report(inst.getOrient() in orientations, f"macros/orientation/{name}", inst.getOrient())
+        x = microns(block, box.xMin())
+        y = microns(block, box.yMin())
+        problems = []
+        if inst.getOrient() not in orientations:
+            problems.append(f"orientation {inst.getOrient()}")
         off_x = (box.xMin() - core.xMin()) % site.getWidth()
         off_y = (box.yMin() - core.yMin()) % site.getHeight()
-        report(off_x == 0 and off_y == 0, f"macros/grid/{name}",
-               f"({microns(block, box.xMin()):.3f}, {microns(block, box.yMin()):.3f}) off the grid by {off_x}, {off_y} dbu")
-        inside = (box.xMin() >= core.xMin() and box.yMin() >= core.yMin()
-                  and box.xMax() <= core.xMax() and box.yMax() <= core.yMax())
-        report(inside, f"macros/inside/{name}", "within the core" if inside else "outside the core")
-        report(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"macros/fixed/{name}",
-               inst.getPlacementStatus())
+        if off_x or off_y:
+            problems.append(f"off the site and row grid by {off_x}, {off_y} dbu")
+        if not (box.xMin() >= core.xMin() and box.yMin() >= core.yMin()
+                and box.xMax() <= core.xMax() and box.yMax() <= core.yMax()):
+            problems.append("outside the core")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            problems.append(f"status {inst.getPlacementStatus()}")
+        report(not problems, f"macros/{inst.getName()}",
+               f"{inst.getOrient()} at ({x:.3f}, {y:.3f})" + (", " + ", ".join(problems) if problems else ", on the grid, in the core, fixed"))
     check_keepouts(block, macros, halo)
 
 
@@ -150,6 +155,8 @@ def check_pins(block, settings):
     misplaced = {}
     count = 0
     for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
         name = term.getName()
         side = next(edge for pattern, edge in sides if fnmatch.fnmatch(name, pattern))
         layers = settings[f"{side}_layers"]

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set macro [lindex [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""] 0]
 $macro setPlacementStatus PLACED
 $macro setOrient R90
-puts "fault: macros/orientation/[$macro getName]"
+puts "fault: macros/[$macro getName]"
 
 # move the first AXI4 read data pin to the south edge on M3
 set term [$block findBTerm {m_axi_rdata[0]}]
