@@ -139,6 +139,8 @@ module orb_brief
   logic issue_free;
   logic pipeline_empty;
   logic advance;
+  logic step;
+  logic last_index;
 
   logic running_q;
   logic [7:0] index_q;
@@ -158,14 +160,14 @@ module orb_brief
   logic s2_valid_q;
   logic s2_last_q;
   logic s2_slot_q;
-  logic signed [17:0] s2_x1_cos_q;
-  logic signed [17:0] s2_y1_sin_q;
-  logic signed [17:0] s2_x1_sin_q;
-  logic signed [17:0] s2_y1_cos_q;
-  logic signed [17:0] s2_x2_cos_q;
-  logic signed [17:0] s2_y2_sin_q;
-  logic signed [17:0] s2_x2_sin_q;
-  logic signed [17:0] s2_y2_cos_q;
+  logic signed [4:0] point_x [2];
+  logic signed [4:0] point_y [2];
+  logic signed [6:0] cos_high;
+  logic signed [7:0] cos_low;
+  logic signed [6:0] sin_high;
+  logic signed [7:0] sin_low;
+  logic signed [11:0] s2_high_q [2][4];
+  logic signed [12:0] s2_low_q [2][4];
   logic [4:0] column_first;
   logic [4:0] row_first;
   logic [4:0] column_second;
@@ -228,9 +230,13 @@ module orb_brief
     end
   end
 
+  // a patch write holds the read pipeline; the last pair waits in stage 0 for a free record
+  assign advance = ~read_hold;
+  assign last_index = (index_q == 8'd255);
+  assign step = running_q & advance & ~(last_index & record_valid_q);
+
   // start a keypoint when its patch and bin are ready and the pair counter is free
-  assign advance = ~read_hold & ~(s3_valid_q & s3_last_q & record_valid_q);
-  assign issue_free = ~running_q | (advance & (index_q == 8'd255));
+  assign issue_free = ~running_q | (step & last_index);
   assign start = job_valid & ~job_data.level_end & slot_filled[job_data.slot] & bin_held_q[job_data.slot] & issue_free;
 
   // pass a level end once every earlier record has left
@@ -246,9 +252,9 @@ module orb_brief
     end else if (start) begin
       running_q <= 1'b1;
       index_q <= '0;
-    end else if (running_q && advance) begin
+    end else if (step) begin
       index_q <= index_q + 8'd1;
-      if (index_q == 8'd255) begin
+      if (last_index) begin
         running_q <= 1'b0;
       end
     end
@@ -265,7 +271,7 @@ module orb_brief
   end
 
   always_ff @(posedge clk) begin
-    if (running_q && advance && index_q == 8'd255) begin
+    if (step && last_index) begin
       info_done_q <= info_issue_q;
     end
   end
@@ -275,13 +281,13 @@ module orb_brief
     if (rst) begin
       s1_valid_q <= 1'b0;
     end else if (advance) begin
-      s1_valid_q <= running_q;
+      s1_valid_q <= step;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      s1_last_q <= (index_q == 8'd255);
+      s1_last_q <= last_index;
       s1_slot_q <= slot_q;
       s1_pair_q <= PATTERN[index_q];
       s1_cos_q <= cos_q;
@@ -289,7 +295,14 @@ module orb_brief
     end
   end
 
-  // stage 2: rotation products
+  // stage 2: rotation products, with C and S split into bits 13:7 (signed) and 6:0
+  assign point_x = '{s1_pair_q.x1, s1_pair_q.x2};
+  assign point_y = '{s1_pair_q.y1, s1_pair_q.y2};
+  assign cos_high = 7'(s1_cos_q >>> 7);
+  assign cos_low = $signed({1'b0, s1_cos_q[6:0]});
+  assign sin_high = 7'(s1_sin_q >>> 7);
+  assign sin_low = $signed({1'b0, s1_sin_q[6:0]});
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid_q <= 1'b0;
@@ -302,22 +315,24 @@ module orb_brief
     if (advance) begin
       s2_last_q <= s1_last_q;
       s2_slot_q <= s1_slot_q;
-      s2_x1_cos_q <= s1_pair_q.x1 * s1_cos_q;
-      s2_y1_sin_q <= s1_pair_q.y1 * s1_sin_q;
-      s2_x1_sin_q <= s1_pair_q.x1 * s1_sin_q;
-      s2_y1_cos_q <= s1_pair_q.y1 * s1_cos_q;
-      s2_x2_cos_q <= s1_pair_q.x2 * s1_cos_q;
-      s2_y2_sin_q <= s1_pair_q.y2 * s1_sin_q;
-      s2_x2_sin_q <= s1_pair_q.x2 * s1_sin_q;
-      s2_y2_cos_q <= s1_pair_q.y2 * s1_cos_q;
+      for (int p = 0; p < 2; p++) begin
+        s2_high_q[p][0] <= point_x[p] * cos_high;
+        s2_high_q[p][1] <= point_y[p] * sin_high;
+        s2_high_q[p][2] <= point_x[p] * sin_high;
+        s2_high_q[p][3] <= point_y[p] * cos_high;
+        s2_low_q[p][0] <= point_x[p] * cos_low;
+        s2_low_q[p][1] <= point_y[p] * sin_low;
+        s2_low_q[p][2] <= point_x[p] * sin_low;
+        s2_low_q[p][3] <= point_y[p] * cos_low;
+      end
     end
   end
 
-  // stage 3: rotated points on the patch
-  assign column_first = patch_index(19'(s2_x1_cos_q) - 19'(s2_y1_sin_q));
-  assign row_first = patch_index(19'(s2_x1_sin_q) + 19'(s2_y1_cos_q));
-  assign column_second = patch_index(19'(s2_x2_cos_q) - 19'(s2_y2_sin_q));
-  assign row_second = patch_index(19'(s2_x2_sin_q) + 19'(s2_y2_cos_q));
+  // stage 3: rotated points on the patch, x * C - y * S and x * S + y * C
+  assign column_first = patch_index((19'(s2_high_q[0][0] - s2_high_q[0][1]) <<< 7) + 19'(s2_low_q[0][0]) - 19'(s2_low_q[0][1]));
+  assign row_first = patch_index((19'(s2_high_q[0][2] + s2_high_q[0][3]) <<< 7) + 19'(s2_low_q[0][2]) + 19'(s2_low_q[0][3]));
+  assign column_second = patch_index((19'(s2_high_q[1][0] - s2_high_q[1][1]) <<< 7) + 19'(s2_low_q[1][0]) - 19'(s2_low_q[1][1]));
+  assign row_second = patch_index((19'(s2_high_q[1][2] + s2_high_q[1][3]) <<< 7) + 19'(s2_low_q[1][2]) + 19'(s2_low_q[1][3]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -338,7 +353,7 @@ module orb_brief
     end
   end
 
-  // read the pair rows, unless a patch write or a full record holds the pipeline
+  // read the pair rows unless a patch write holds the pipeline
   assign read_valid = s3_valid_q & advance;
   assign read_addr_first = {s3_slot_q, s3_row_first_q};
   assign read_addr_second = {s3_slot_q, s3_row_second_q};

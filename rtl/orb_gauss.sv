@@ -24,6 +24,8 @@ module orb_gauss
   localparam int CHUNK = 13;
   localparam int PHASES = 3;
   localparam int SPAN = CHUNK + TAPS - 1;
+  localparam int GROUP = 5;
+  localparam int GROUPS = (CHUNK + GROUP - 1) / GROUP;
   localparam int BOXES = SPAN - 3;
   localparam logic [5:0] FIRST_OUTPUT_ROW = 6'(TAPS - 1);
 
@@ -32,14 +34,19 @@ module orb_gauss
   logic phase_valid_q;
   logic [4:0] phase_row_q;
   logic phase_slot_q;
+  logic [PHASES-1:0] select_q [TAPS][GROUPS];
   logic [7:0] column [TAPS][CHUNK];
-  logic [11:0] vertical [CHUNK];
+  logic [10:0] outer [CHUNK];
+  logic [8:0] inner [CHUNK];
 
   logic v_valid_q;
   logic [1:0] v_phase_q;
   logic [4:0] v_row_q;
   logic v_slot_q;
-  logic [11:0] vertical_q [CHUNK];
+  logic [10:0] outer_q [CHUNK];
+  logic [8:0] inner_q [CHUNK];
+  logic [7:0] centre_q [CHUNK];
+  logic [11:0] vertical [CHUNK];
   logic [11:0] carry_q [TAPS-1];
   logic [11:0] span [SPAN];
   logic [12:0] pair [SPAN-1];
@@ -89,26 +96,37 @@ module orb_gauss
     end
   end
 
-  // columns of this phase; past column 36 the values are never used
-  always_comb begin
+  // one-hot phase, one copy per window row and group of five columns to keep the select fanout low;
+  // each copy rotates its own bits, so synthesis cannot merge the copies
+  always_ff @(posedge clk) begin
     for (int r = 0; r < TAPS; r++) begin
-      for (int k = 0; k < CHUNK; k++) begin
-        case (phase_q)
-          2'd0: column[r][k] = window_q[r][8*k +: 8];
-          2'd1: column[r][k] = window_q[r][8*(CHUNK+k) +: 8];
-          default: column[r][k] = window_q[r][8*((2*CHUNK+k) % TILE_SIZE) +: 8];
-        endcase
+      for (int g = 0; g < GROUPS; g++) begin
+        if (row_valid) begin
+          select_q[r][g] <= 3'b001;
+        end else if (phase_valid_q) begin
+          select_q[r][g] <= {select_q[r][g][1:0], select_q[r][g][2]};
+        end
       end
     end
   end
 
-  // vertical taps 1 2 3 4 3 2 1
+  // columns of this phase; past column 36 the values are never used
+  always_comb begin
+    for (int r = 0; r < TAPS; r++) begin
+      for (int k = 0; k < CHUNK; k++) begin
+        column[r][k] = ({8{select_q[r][k/GROUP][0]}} & window_q[r][8*k +: 8])
+                     | ({8{select_q[r][k/GROUP][1]}} & window_q[r][8*(CHUNK+k) +: 8])
+                     | ({8{select_q[r][k/GROUP][2]}} & window_q[r][8*((2*CHUNK+k) % TILE_SIZE) +: 8]);
+      end
+    end
+  end
+
+  // vertical taps 1 2 3 4 3 2 1: outer rows (1 2 . . . 2 1) and the inner pair (. . 1 . 1 . .) now,
+  // the weights 3 and 4 of the inner rows in the next stage
   always_comb begin
     for (int k = 0; k < CHUNK; k++) begin
-      vertical[k] = 12'(column[0][k]) + 12'(column[6][k])
-                  + ((12'(column[1][k]) + 12'(column[5][k])) << 1)
-                  + 12'(3) * (12'(column[2][k]) + 12'(column[4][k]))
-                  + (12'(column[3][k]) << 2);
+      outer[k] = 11'(column[0][k]) + 11'(column[6][k]) + ((11'(column[1][k]) + 11'(column[5][k])) << 1);
+      inner[k] = 9'(column[2][k]) + 9'(column[4][k]);
     end
   end
 
@@ -125,17 +143,24 @@ module orb_gauss
       v_phase_q <= phase_q;
       v_row_q <= phase_row_q;
       v_slot_q <= phase_slot_q;
-      vertical_q <= vertical;
+      outer_q <= outer;
+      inner_q <= inner;
+      for (int k = 0; k < CHUNK; k++) begin
+        centre_q[k] <= column[3][k];
+      end
     end
   end
 
   // horizontal taps as two 4-wide box sums over the last six columns and this phase
   always_comb begin
+    for (int k = 0; k < CHUNK; k++) begin
+      vertical[k] = 12'(outer_q[k]) + (12'(inner_q[k]) << 1) + 12'(inner_q[k]) + (12'(centre_q[k]) << 2);
+    end
     for (int k = 0; k < TAPS - 1; k++) begin
       span[k] = carry_q[k];
     end
     for (int k = 0; k < CHUNK; k++) begin
-      span[TAPS-1+k] = vertical_q[k];
+      span[TAPS-1+k] = vertical[k];
     end
     for (int k = 0; k < SPAN - 1; k++) begin
       pair[k] = 13'(span[k]) + 13'(span[k+1]);
@@ -160,7 +185,7 @@ module orb_gauss
       box_slot_q <= v_slot_q;
       box_q <= box;
       for (int k = 0; k < TAPS - 1; k++) begin
-        carry_q[k] <= vertical_q[CHUNK-TAPS+1+k];
+        carry_q[k] <= vertical[CHUNK-TAPS+1+k];
       end
     end
   end

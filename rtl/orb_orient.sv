@@ -1,4 +1,4 @@
-// Intensity-centroid angle bin, out 22 cycles after tile row 33, one tile per 37 rows
+// Intensity-centroid angle bin, out 25 cycles after tile row 33, one tile per 37 rows
 
 module orb_orient
   import orb_backend_pkg::*;
@@ -65,6 +65,12 @@ module orb_orient
 
   logic signed [15:0] row_m10;
   logic signed [18:0] row_m01;
+  logic s3_valid_q;
+  logic s3_first_q;
+  logic s3_last_q;
+  logic s3_slot_q;
+  logic signed [15:0] s3_m10_q;
+  logic signed [18:0] s3_m01_q;
   logic signed [MOMENT_W-1:0] m10_q;
   logic signed [MOMENT_W-1:0] m01_q;
   logic done_q;
@@ -75,19 +81,26 @@ module orb_orient
   logic search_slot_q;
   logic signed [MOMENT_W-1:0] search_m10_q;
   logic signed [MOMENT_W-1:0] search_m01_q;
-  logic signed [6:0] cos_high;
-  logic signed [6:0] cos_low;
-  logic signed [6:0] sin_high;
-  logic signed [6:0] sin_low;
+  logic table_valid_q;
+  logic table_last_q;
+  logic [3:0] table_step_q;
+  logic signed [4:0] cos_slice_q [3];
+  logic signed [4:0] sin_slice_q [3];
 
+  logic signed [10:0] m01_half [2];
+  logic signed [10:0] m10_half [2];
   logic product_valid_q;
   logic product_last_q;
   logic [3:0] product_step_q;
-  logic signed [MOMENT_W+6:0] m01_high_q;
-  logic signed [MOMENT_W+6:0] m01_low_q;
-  logic signed [MOMENT_W+6:0] m10_high_q;
-  logic signed [MOMENT_W+6:0] m10_low_q;
-  logic signed [CROSS_W-1:0] cross_value;
+  logic signed [15:0] m01_part_q [2][3];
+  logic signed [15:0] m10_part_q [2][3];
+  logic [CROSS_W-1:0] m01_term;
+  logic [CROSS_W-1:0] m10_term;
+  logic term_valid_q;
+  logic term_last_q;
+  logic [3:0] term_step_q;
+  logic signed [CROSS_W-1:0] m01_term_q;
+  logic signed [CROSS_W-1:0] m10_term_q;
 
   logic [31:0] sign_q;
   logic signs_done_q;
@@ -170,18 +183,37 @@ module orb_orient
     end
   end
 
-  // stage 3: accumulate m10 and m01
+  // stage 3: row moments
   assign row_m10 = 16'(s2_part_q[0]) + (16'(s2_part_q[1]) <<< 1) + (16'(s2_part_q[2]) <<< 2) + (16'(s2_part_q[3]) <<< 3);
   assign row_m01 = 19'(s2_v_q * $signed({1'b0, s2_sum_q}));
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid_q <= 1'b0;
+    end else begin
+      s3_valid_q <= s2_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (s2_valid_q) begin
-      if (s2_first_q) begin
-        m10_q <= MOMENT_W'(row_m10);
-        m01_q <= MOMENT_W'(row_m01);
+      s3_first_q <= s2_first_q;
+      s3_last_q <= s2_last_q;
+      s3_slot_q <= s2_slot_q;
+      s3_m10_q <= row_m10;
+      s3_m01_q <= row_m01;
+    end
+  end
+
+  // stage 4: accumulate m10 and m01
+  always_ff @(posedge clk) begin
+    if (s3_valid_q) begin
+      if (s3_first_q) begin
+        m10_q <= MOMENT_W'(s3_m10_q);
+        m01_q <= MOMENT_W'(s3_m01_q);
       end else begin
-        m10_q <= m10_q + MOMENT_W'(row_m10);
-        m01_q <= m01_q + MOMENT_W'(row_m01);
+        m10_q <= m10_q + MOMENT_W'(s3_m10_q);
+        m01_q <= m01_q + MOMENT_W'(s3_m01_q);
       end
     end
   end
@@ -190,13 +222,13 @@ module orb_orient
     if (rst) begin
       done_q <= 1'b0;
     end else begin
-      done_q <= s2_valid_q & s2_last_q;
+      done_q <= s3_valid_q & s3_last_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid_q) begin
-      done_slot_q <= s2_slot_q;
+    if (s3_valid_q) begin
+      done_slot_q <= s3_slot_q;
     end
   end
 
@@ -224,38 +256,87 @@ module orb_orient
     end
   end
 
-  // split each boundary constant into a signed high part and a 6-bit low part
-  assign cos_high = 7'(BOUNDARY_COS[step_q] >>> 6);
-  assign cos_low = $signed({1'b0, BOUNDARY_COS[step_q][5:0]});
-  assign sin_high = 7'(BOUNDARY_SIN[step_q] >>> 6);
-  assign sin_low = $signed({1'b0, BOUNDARY_SIN[step_q][5:0]});
-
+  // split each boundary constant into a signed high slice (bits 12:8) and two 4-bit slices
   always_ff @(posedge clk) begin
     if (rst) begin
-      product_valid_q <= 1'b0;
+      table_valid_q <= 1'b0;
     end else begin
-      product_valid_q <= search_q;
+      table_valid_q <= search_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (search_q) begin
-      product_last_q <= (step_q == 4'd15);
-      product_step_q <= step_q;
-      m01_high_q <= search_m01_q * cos_high;
-      m01_low_q <= search_m01_q * cos_low;
-      m10_high_q <= search_m10_q * sin_high;
-      m10_low_q <= search_m10_q * sin_low;
+      table_last_q <= (step_q == 4'd15);
+      table_step_q <= step_q;
+      cos_slice_q[2] <= 5'(BOUNDARY_COS[step_q] >>> 8);
+      cos_slice_q[1] <= $signed({1'b0, BOUNDARY_COS[step_q][7:4]});
+      cos_slice_q[0] <= $signed({1'b0, BOUNDARY_COS[step_q][3:0]});
+      sin_slice_q[2] <= 5'(BOUNDARY_SIN[step_q] >>> 8);
+      sin_slice_q[1] <= $signed({1'b0, BOUNDARY_SIN[step_q][7:4]});
+      sin_slice_q[0] <= $signed({1'b0, BOUNDARY_SIN[step_q][3:0]});
     end
   end
 
-  // cross[j] = m01 * CB[j] - m10 * SB[j], and cross[j + 16] = -cross[j]
-  assign cross_value = (CROSS_W'(m01_high_q) <<< 6) + CROSS_W'(m01_low_q) - (CROSS_W'(m10_high_q) <<< 6) - CROSS_W'(m10_low_q);
+  // products of the moment halves (bits 20:10 signed, 9:0) with the slices
+  assign m01_half = '{$signed({1'b0, search_m01_q[9:0]}), 11'(search_m01_q >>> 10)};
+  assign m10_half = '{$signed({1'b0, search_m10_q[9:0]}), 11'(search_m10_q >>> 10)};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid_q <= 1'b0;
+    end else begin
+      product_valid_q <= table_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_valid_q) begin
+      product_last_q <= table_last_q;
+      product_step_q <= table_step_q;
+      for (int h = 0; h < 2; h++) begin
+        for (int k = 0; k < 3; k++) begin
+          m01_part_q[h][k] <= m01_half[h] * cos_slice_q[k];
+          m10_part_q[h][k] <= m10_half[h] * sin_slice_q[k];
+        end
+      end
+    end
+  end
+
+  // m01 * CB[j] and m10 * SB[j] from their six parts
+  always_comb begin
+    m01_term = '0;
+    m10_term = '0;
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < 3; k++) begin
+        m01_term = m01_term + (CROSS_W'(m01_part_q[h][k]) << (10 * h + 4 * k));
+        m10_term = m10_term + (CROSS_W'(m10_part_q[h][k]) << (10 * h + 4 * k));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      term_valid_q <= 1'b0;
+    end else begin
+      term_valid_q <= product_valid_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (product_valid_q) begin
-      sign_q[{1'b0, product_step_q}] <= (cross_value >= 0);
-      sign_q[5'(product_step_q) + 5'd16] <= (cross_value <= 0);
+      term_last_q <= product_last_q;
+      term_step_q <= product_step_q;
+      m01_term_q <= m01_term;
+      m10_term_q <= m10_term;
+    end
+  end
+
+  // cross[j] = m01 * CB[j] - m10 * SB[j] >= 0, and cross[j + 16] = -cross[j]
+  always_ff @(posedge clk) begin
+    if (term_valid_q) begin
+      sign_q[{1'b0, term_step_q}] <= (m01_term_q >= m10_term_q);
+      sign_q[5'(term_step_q) + 5'd16] <= (m01_term_q <= m10_term_q);
     end
   end
 
@@ -263,7 +344,7 @@ module orb_orient
     if (rst) begin
       signs_done_q <= 1'b0;
     end else begin
-      signs_done_q <= product_valid_q & product_last_q;
+      signs_done_q <= term_valid_q & term_last_q;
     end
   end
 

@@ -58,7 +58,8 @@ module orb_tile_fetch
     logic slot;
   } plan_t;
 
-  localparam int STEP_W = 27;
+  // (y - 18 + 36) * stride + x - 18 is below 2**28
+  localparam int OFFSET_W = 28;
   localparam logic [5:0] LAST_ROW = 6'(TILE_SIZE - 1);
 
   fetch_state_t state_q;
@@ -66,17 +67,23 @@ module orb_tile_fetch
   logic parity_q;
   logic [3:0] step_q;
   logic [COORD_W-1:0] multiplier_q;
-  logic [STEP_W-1:0] multiplicand_q;
-  logic [COORD_W-1:0] column_q;
+  logic [OFFSET_W-1:0] multiplicand_q;
+  logic [OFFSET_W-1:0] offset_q;
+  logic [ADDR_W-1:0] base_q;
   logic [STRIDE_W-1:0] stride_q;
   logic [ADDR_W-1:0] row_addr_q;
-  logic [ADDR_W-1:0] row_addr_d;
   logic [5:0] issue_row_q;
   logic split_q;
 
+  logic burst_valid;
+  logic [ADDR_W-1:4] burst_addr;
+  logic [3:0] burst_len;
   logic ar_valid_q;
-  logic [ADDR_W-1:0] ar_addr_q;
+  logic [ADDR_W-1:4] ar_addr_q;
   logic [3:0] ar_len_q;
+  logic skid_valid_q;
+  logic [ADDR_W-1:4] skid_addr_q;
+  logic [3:0] skid_len_q;
 
   logic accept;
   logic plan_push;
@@ -135,7 +142,7 @@ module orb_tile_fetch
   end
 
   // split the row into bursts at 256-byte boundaries
-  assign ar_free = ~ar_valid_q | tile_ar_ready;
+  assign ar_free = ~skid_valid_q;
   assign row_offset = row_addr_q[3:0];
   assign row_beats = (row_offset > 4'd11) ? 3'd4 : 3'd3;
   assign page_beats = 5'd16 - {1'b0, row_addr_q[7:4]};
@@ -182,37 +189,31 @@ module orb_tile_fetch
     end
   end
 
-  // first row address: base + (y - 18) * stride + x - 18, one multiplier bit a cycle
-  always_comb begin
-    row_addr_d = row_addr_q;
-    if (state_q == MULTIPLY) begin
-      if (step_q == 4'd12) begin
-        row_addr_d = row_addr_q + ADDR_W'(column_q);
-      end else if (multiplier_q[0]) begin
-        row_addr_d = row_addr_q + ADDR_W'(multiplicand_q);
+  // offset of the first row, (y - 18) * stride + x - 18, one multiplier bit a cycle
+  always_ff @(posedge clk) begin
+    if (accept & ~kp_level_end) begin
+      step_q <= 4'd10;
+      multiplier_q <= kp_y - COORD_W'(TILE_HALF);
+      multiplicand_q <= OFFSET_W'(kp_ctx.stride);
+      offset_q <= OFFSET_W'(kp_x - COORD_W'(TILE_HALF));
+      stride_q <= kp_ctx.stride;
+      base_q <= kp_ctx.base;
+    end else if (state_q == MULTIPLY) begin
+      step_q <= step_q - 4'd1;
+      multiplier_q <= multiplier_q >> 1;
+      multiplicand_q <= multiplicand_q << 1;
+      if (multiplier_q[0]) begin
+        offset_q <= offset_q + multiplicand_q;
       end
-    end else if (row_done) begin
-      row_addr_d = row_addr_q + ADDR_W'(stride_q);
     end
   end
 
+  // row address, from the first row on while the slot is claimed
   always_ff @(posedge clk) begin
-    if (accept & ~kp_level_end) begin
-      step_q <= 4'd12;
-      multiplier_q <= kp_y - COORD_W'(TILE_HALF);
-      multiplicand_q <= STEP_W'(kp_ctx.stride);
-      column_q <= kp_x - COORD_W'(TILE_HALF);
-      stride_q <= kp_ctx.stride;
-      row_addr_q <= kp_ctx.base;
-    end else begin
-      row_addr_q <= row_addr_d;
-      if (state_q == MULTIPLY) begin
-        step_q <= step_q - 4'd1;
-        if (step_q != 4'd12) begin
-          multiplier_q <= multiplier_q >> 1;
-          multiplicand_q <= multiplicand_q << 1;
-        end
-      end
+    if (state_q == CLAIM) begin
+      row_addr_q <= base_q + ADDR_W'(offset_q);
+    end else if (row_done) begin
+      row_addr_q <= row_addr_q + ADDR_W'(stride_q);
     end
   end
 
@@ -234,35 +235,51 @@ module orb_tile_fetch
     end
   end
 
-  // read address register
+  // burst of this cycle
+  assign burst_valid = row_issue;
+  assign burst_addr = split_q ? {row_addr_q[ADDR_W-1:8] + 32'd1, 4'd0} : row_addr_q[ADDR_W-1:4];
+  assign burst_len = split_q ? 4'(row_beats - first_beats - 3'd1) : 4'(first_beats - 3'd1);
+
+  // read address register with a skid register, so tile_ar_ready drives no address logic
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_valid_q <= 1'b0;
-    end else if (ar_free) begin
-      ar_valid_q <= row_issue;
+      skid_valid_q <= 1'b0;
+    end else if (~ar_valid_q | tile_ar_ready) begin
+      ar_valid_q <= skid_valid_q | burst_valid;
+      skid_valid_q <= 1'b0;
+    end else if (burst_valid) begin
+      skid_valid_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_issue) begin
-      if (split_q) begin
-        ar_addr_q <= {row_addr_q[ADDR_W-1:8] + 32'd1, 8'd0};
-        ar_len_q <= 4'(row_beats - first_beats - 3'd1);
+    if (~ar_valid_q | tile_ar_ready) begin
+      if (skid_valid_q) begin
+        ar_addr_q <= skid_addr_q;
+        ar_len_q <= skid_len_q;
       end else begin
-        ar_addr_q <= {row_addr_q[ADDR_W-1:4], 4'd0};
-        ar_len_q <= 4'(first_beats - 3'd1);
+        ar_addr_q <= burst_addr;
+        ar_len_q <= burst_len;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (burst_valid && ar_valid_q && !tile_ar_ready) begin
+      skid_addr_q <= burst_addr;
+      skid_len_q <= burst_len;
+    end
+  end
+
   assign tile_ar_valid = ar_valid_q;
-  assign tile_ar_addr = ar_addr_q;
+  assign tile_ar_addr = {ar_addr_q, 4'd0};
   assign tile_ar_len = ar_len_q;
 
   // receive plans, one per tile in flight
   assign plan_push = claim_valid;
-  assign plan_push_data.offset = row_addr_q[3:0];
-  assign plan_push_data.four_beats = row_addr_q[3:0] > 4'd11;
+  assign plan_push_data.offset = base_q[3:0] + offset_q[3:0];
+  assign plan_push_data.four_beats = plan_push_data.offset > 4'd11;
   assign plan_push_data.slot = parity_q;
 
   orb_reg_fifo #(
