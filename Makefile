@@ -26,10 +26,10 @@ design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$
 # none. The platform assigns DONT_USE_CELLS itself, so it is set on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-SYNTH_KEY := $(call key,$(DESIGN_JSON) $(design_files) flow/config.mk flow/orb_func.sdc,$(DONT_USE))
+SYNTH_KEY := $(call key,$(DESIGN_JSON) $(design_files) flow/config.mk,$(DONT_USE))
 FLOORPLAN_KEY := $(call key,flow/setup.tcl flow/floorplan.tcl,$(SYNTH_KEY))
 PDN_KEY := $(call key,flow/setup.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
-PLACE_KEY := $(call key,flow/setup.tcl flow/place.tcl,$(PDN_KEY))
+PLACE_KEY := $(call key,flow/setup.tcl flow/place.tcl flow/orb_func.sdc,$(PDN_KEY))
 
 # synthesis by OpenROAD-flow-scripts
 ORFS_WORK = $(abspath $(BUILD))/orfs

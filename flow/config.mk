@@ -9,6 +9,10 @@ export DESIGN_NICKNAME = orb
 export PLATFORM = asap7
 export VERILOG_FILES := $(addprefix $(ORB_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ORB_DESIGN_JSON)'))['files']))"))
 export SDC_FILE = $(ORB_ROOT)/flow/orb_func.sdc
+
+# ABC maps for the core clock target of 941 ps; the placement stage reads the
+# constraints themselves.
+export ABC_CLOCK_PERIOD_IN_PS = 941
 export SYNTH_HDL_FRONTEND = slang
 
 # slow corner, SS 0.63 V 100 C, as the specification's targets

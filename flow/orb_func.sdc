@@ -94,7 +94,18 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # scan ports
-# Scan data moves only in shift mode. In this mode scan_en is 0, so scan_in
-# reaches no register through a selected input and scan_out carries no data.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The chains are stitched after placement. Until then the scan inputs reach no
+# register and the scan outputs are tied low, so there is no path to cut.
+set scan_loads [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]
+set scan_sources [get_fanin -to [get_ports scan_out*] -startpoints_only -flat]
+set scan_registers [get_pins -quiet -filter "direction == input" $scan_sources]
+
+if {[llength $scan_loads]} {
+  # Scan data is captured only in shift mode. Here scan_en holds every flop
+  # on its functional input, so what reaches a scan input is never used.
+  set_false_path -from [get_ports scan_in*]
+}
+if {[llength $scan_registers]} {
+  # The chains' last flops drive scan_out, which only the tester reads in shift mode.
+  set_false_path -to [get_ports scan_out*]
+}

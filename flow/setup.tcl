@@ -60,11 +60,25 @@ proc read_libraries {} {
   }
 }
 
+# Read an SDC and fail on any warning, such as a name that matches nothing.
+proc read_constraints {sdc} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  if {$failed} {
+    error $message
+  }
+  if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $output warning]} {
+    error "constraints: $sdc gives $warning"
+  }
+}
+
 # Read the database of a stage with its libraries, constraints and parasitics model.
 proc read_stage {stage} {
   read_db $::env(ORB_BUILD)/$stage/orb_top.odb
   read_libraries
-  read_sdc flow/orb_func.sdc
+  read_constraints flow/orb_func.sdc
   source $::env(SET_RC_TCL)
 
   # The platform gives M8 and M9 no resistance, which stops power grid analysis
