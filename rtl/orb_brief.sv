@@ -1,4 +1,4 @@
-// Rotated BRIEF descriptor, one pair a cycle, record 5 cycles after the last pair read
+// Rotated BRIEF descriptor, one pair a cycle, record 3 cycles after the last pair read
 
 module orb_brief
   import orb_backend_pkg::*;

@@ -1,4 +1,4 @@
-// Register FIFO, data out of a register, one push and one pop per cycle
+// Register FIFO, one push and one pop per cycle
 
 module orb_reg_fifo #(
   parameter int WIDTH = 8,

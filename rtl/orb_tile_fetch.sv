@@ -297,7 +297,7 @@ module orb_tile_fetch
   );
 
   // take beats of planned tiles only
-  assign tile_r_ready = plan_valid;
+  assign tile_r_ready = plan_valid & ~rst;
   assign beat = tile_r_valid & plan_valid;
   assign beat_last = (beat_q == (plan.four_beats ? 2'd3 : 2'd2));
   assign plan_pop = beat & beat_last & (recv_row_q == LAST_ROW);

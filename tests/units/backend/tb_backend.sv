@@ -89,6 +89,7 @@ module tb_backend;
   burst_t bursts [$];
   logic [15:0] frame_drops [$];
   longint header_cycles [$];
+  int bursts_by_beats [5];
   logic last_valid_q;
   logic last_ready_q;
   logic [64:0] last_beat_q;
@@ -341,6 +342,10 @@ module tb_backend;
       if (tile_ar_valid && tile_ar_ready) begin
         burst_t burst;
         check_burst(tile_ar_addr, tile_ar_len);
+        if (int'(tile_ar_len) < 4) begin
+          bursts_by_beats[int'(tile_ar_len) + 1]++;
+        end
+
         burst.addr = tile_ar_addr;
         burst.beats = int'(tile_ar_len) + 1;
         burst.due = cycle + longint'($urandom_range(latency_max, latency_min));
@@ -448,6 +453,8 @@ module tb_backend;
                run_name, keypoints,
                real'(header_cycles[keypoints-1] - header_cycles[0]) / real'(keypoints - 1));
     end
+    $display("run %s: tile bursts of 1, 2, 3 and 4 beats: %0d, %0d, %0d, %0d", run_name,
+             bursts_by_beats[1], bursts_by_beats[2], bursts_by_beats[3], bursts_by_beats[4]);
     $display("run %s: %0d beats, %0d frame ends, %0d errors", run_name, beat_index, frame_end_index, errors);
     if (errors == 0) begin
       $display("BENCH PASS %s", run_name);
