@@ -3,7 +3,7 @@
 module orb_top
   import orb_pkg::*;
 #(
-  parameter int NUM_LANES = 2
+  parameter int NUM_LANES = 1
 ) (
   // core clock and reset
   input  logic         clk,
