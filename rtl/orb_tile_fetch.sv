@@ -14,7 +14,10 @@ module orb_tile_fetch
   input  logic [COORD_W-1:0] kp_x,
   input  logic [COORD_W-1:0] kp_y,
   input  logic [RESP_W-1:0] kp_resp,
+  // only the level, base, stride, tag and last-level flag of the context are used here
+  /* verilator lint_off UNUSEDSIGNAL */
   input  level_ctx_t kp_ctx,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [DROPPED_W-1:0] kp_dropped,
 
   // job queue
