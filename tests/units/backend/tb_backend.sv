@@ -89,6 +89,7 @@ module tb_backend;
   burst_t bursts [$];
   logic [15:0] frame_drops [$];
   longint header_cycles [$];
+  longint first_item_cycle = 0;
   int bursts_by_beats [5];
   logic last_valid_q;
   logic last_ready_q;
@@ -328,6 +329,9 @@ module tb_backend;
 
       // survivor items
       if (kp_valid && kp_ready) begin
+        if (item_index == 0) begin
+          first_item_cycle = cycle;
+        end
         item_index++;
       end
       if (!kp_valid || kp_ready) begin
@@ -448,6 +452,10 @@ module tb_backend;
   task automatic report();
     int keypoints;
     keypoints = header_cycles.size();
+    if (keypoints > 0) begin
+      $display("run %s: first header %0d cycles after the first item was taken", run_name,
+               header_cycles[0] - first_item_cycle);
+    end
     if (keypoints > 1) begin
       $display("run %s: %0d keypoints, %0.1f cycles per keypoint between the first and last header",
                run_name, keypoints,
