@@ -1,9 +1,12 @@
 // Level reader
 
 // Reads the level row by row in bursts of at most 16 beats that never cross
-// 256 bytes, and hands NUM_LANES pixels a cycle to the front end. A beat in
-// the read buffer is given as groups from the next cycle. rd_stall is
-// registered and is low in a cycle only if a group is there.
+// 256 bytes, and hands NUM_LANES pixels a cycle to the front end. A row is
+// given as Wp / NUM_LANES groups, Wp being the width rounded up to 16 pixels,
+// or to 48 with three lanes; the beats past the row's last read beat are
+// padding and read nothing. A beat in the read buffer is given as groups from
+// the next cycle. rd_stall is registered and is low in a cycle only if a
+// group is there.
 module orb_lvl_reader
   import orb_pkg::*;
 #(
@@ -32,12 +35,13 @@ module orb_lvl_reader
 );
 
   localparam int GROUP_W = NUM_LANES * 8;
-  localparam int GROUPS = 16 / NUM_LANES;
-  localparam int GROUP_CNT_W = $clog2(GROUPS + 1);
 
-  if (NUM_LANES != 1 && NUM_LANES != 2 && NUM_LANES != 4) begin : g_lanes_check
-    $error("NUM_LANES must be 1, 2 or 4");
-  end
+  // A group of three can straddle two beats, so its first bytes wait in the
+  // buffer while the next beat joins them.
+  localparam int STRADDLE_BYTES = (16 % NUM_LANES == 0) ? 0 : NUM_LANES - 1;
+  localparam int BUFFER_BYTES = 16 + STRADDLE_BYTES;
+  localparam int BUFFER_W = BUFFER_BYTES * 8;
+  localparam int COUNT_W = $clog2(BUFFER_BYTES + 1);
 
   // ctx fields that this unit does not use
   /* verilator lint_off UNUSEDSIGNAL */
@@ -45,8 +49,10 @@ module orb_lvl_reader
   /* verilator lint_on UNUSEDSIGNAL */
   assign ctx_unused = ctx;
 
-  // beats a row
+  // beats a row, read and given
   logic [7:0] row_beats;
+  logic [7:0] row_blocks_beats;
+  logic [1:0] pad_beats;
 
   // address side
   logic ar_active_q;
@@ -64,16 +70,38 @@ module orb_lvl_reader
 
   // data side
   logic data_active_q;
-  logic [BEAT_W-1:0] beat_q;
-  logic [GROUP_CNT_W-1:0] groups_left_q;
+  logic [BUFFER_W-1:0] buffer_q;
+  logic [COUNT_W-1:0] bytes_left_q;
   logic last_beat_q;
   logic [7:0] data_beats_left_q;
   logic [SIZE_W-1:0] data_rows_left_q;
+  logic pad_beat;
+  logic beat_valid;
+  logic [COUNT_W-1:0] bytes_rest;
+  logic [BUFFER_W-1:0] buffer_rest;
+  logic [BUFFER_W-1:0] buffer_joined;
   logic load;
   logic group_next;
   logic stall_q;
 
   assign row_beats = 8'((13'(ctx.width) + 13'd15) >> 4);
+
+  // with three lanes, beats a row up to a whole number of three-beat blocks
+  if (NUM_LANES == 3) begin : g_block_beats
+    logic [6:0] beats_last;
+    logic [3:0] digit_sum;
+    logic [1:0] remainder;
+
+    // 4 = 1 mod 3, so the base-4 digits sum to the same remainder
+    assign beats_last = 7'((ctx.width - 12'd1) >> 4);
+    assign digit_sum = 4'(beats_last[1:0]) + 4'(beats_last[3:2]) + 4'(beats_last[5:4]) + 4'(beats_last[6]);
+    assign remainder = 2'(digit_sum % 4'd3);
+    assign pad_beats = 2'd2 - remainder;
+  end else begin : g_word_beats
+    assign pad_beats = 2'd0;
+  end
+
+  assign row_blocks_beats = row_beats + 8'(pad_beats);
 
   // form the next burst of the row
   assign boundary_room = 5'd16 - 5'(next_addr_q[7:4]);
@@ -119,25 +147,41 @@ module orb_lvl_reader
     end
   end
 
-  // load a beat when the current one is used up
-  assign load = data_active_q && r_valid
-             && ((groups_left_q == '0) || (groups_left_q == GROUP_CNT_W'(1) && pix_take));
+  // The last beats of a row beyond the read ones are padding. They need no
+  // read data, and their pixels are undefined.
+  assign pad_beat = data_beats_left_q <= 8'(pad_beats);
+  assign beat_valid = pad_beat || r_valid;
+
+  // load a beat when fewer than a group of bytes would be left
+  assign bytes_rest = pix_take ? bytes_left_q - COUNT_W'(NUM_LANES) : bytes_left_q;
+  assign buffer_rest = pix_take ? buffer_q >> GROUP_W : buffer_q;
+  assign load = data_active_q && beat_valid && (bytes_rest < COUNT_W'(NUM_LANES));
+
+  // the new beat goes above the bytes of a straddling group
+  always_comb begin
+    buffer_joined = BUFFER_W'(r_data);
+    for (int b = 1; b <= STRADDLE_BYTES; b++) begin
+      if (bytes_rest == COUNT_W'(b)) begin
+        buffer_joined = (BUFFER_W'(r_data) << (8 * b)) | (buffer_rest & BUFFER_W'((1 << (8 * b)) - 1));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      beat_q <= r_data;
+      buffer_q <= buffer_joined;
     end else if (pix_take) begin
-      beat_q <= beat_q >> GROUP_W;
+      buffer_q <= buffer_rest;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      data_beats_left_q <= row_beats;
+      data_beats_left_q <= row_blocks_beats;
       data_rows_left_q <= ctx.height;
     end else if (load) begin
       if (data_beats_left_q == 8'd1) begin
-        data_beats_left_q <= row_beats;
+        data_beats_left_q <= row_blocks_beats;
         data_rows_left_q <= data_rows_left_q - 12'd1;
       end else begin
         data_beats_left_q <= data_beats_left_q - 8'd1;
@@ -147,29 +191,29 @@ module orb_lvl_reader
 
   // A group is certain in the next cycle whether or not one is taken in this
   // cycle. The take is left out to keep the stall net off this flag.
-  assign group_next = (groups_left_q > GROUP_CNT_W'(1))
-                   || r_valid
-                   || ((groups_left_q != '0) && last_beat_q);
+  assign group_next = (bytes_left_q >= COUNT_W'(2 * NUM_LANES))
+                   || beat_valid
+                   || ((bytes_left_q >= COUNT_W'(NUM_LANES)) && last_beat_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       data_active_q <= 1'b0;
-      groups_left_q <= '0;
+      bytes_left_q <= '0;
       last_beat_q <= 1'b0;
       stall_q <= 1'b0;
     end else if (pass_start) begin
       data_active_q <= (ctx.height != '0);
-      groups_left_q <= '0;
+      bytes_left_q <= '0;
       last_beat_q <= 1'b0;
       stall_q <= (ctx.height != '0);
     end else begin
       stall_q <= data_active_q && !group_next;
       if (load) begin
-        groups_left_q <= GROUP_CNT_W'(GROUPS);
+        bytes_left_q <= bytes_rest + COUNT_W'(16);
         last_beat_q <= (data_rows_left_q == 12'd1) && (data_beats_left_q == 8'd1);
       end else if (pix_take) begin
-        groups_left_q <= groups_left_q - GROUP_CNT_W'(1);
-        if (last_beat_q && groups_left_q == GROUP_CNT_W'(1)) begin
+        bytes_left_q <= bytes_rest;
+        if (last_beat_q && bytes_rest < COUNT_W'(NUM_LANES)) begin
           data_active_q <= 1'b0;
         end
       end
@@ -179,8 +223,8 @@ module orb_lvl_reader
   assign ar_valid = ar_valid_q;
   assign ar_addr = ar_addr_q;
   assign ar_len = ar_len_q;
-  assign r_ready = load;
-  assign pix_data = beat_q[GROUP_W-1:0];
+  assign r_ready = load && !pad_beat;
+  assign pix_data = buffer_q[GROUP_W-1:0];
   assign rd_stall = stall_q;
 
 endmodule

@@ -15,7 +15,7 @@ SEQ_SRC := $(ROOT)/rtl/orb_ring_port.sv $(ROOT)/rtl/orb_seq.sv
 RD_SRC := $(ROOT)/rtl/orb_read_buffer.sv $(ROOT)/rtl/orb_axi_rd.sv $(ROOT)/rtl/orb_lvl_reader.sv
 WR_SRC := $(ROOT)/rtl/orb_axi_wr.sv
 
-TESTS := tb_ring tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes4 tb_axi_wr
+TESTS := tb_ring tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes3 tb_axi_rd_lanes4 tb_axi_wr
 
 .PHONY: all check lint elab $(TESTS)
 
@@ -42,6 +42,7 @@ $(eval $(call bench,tb_ring,tb_ring,$(RING_SRC),))
 $(eval $(call bench,tb_seq,tb_seq,$(SEQ_SRC),))
 $(eval $(call bench,tb_axi_rd,tb_axi_rd,$(RD_SRC),))
 $(eval $(call bench,tb_axi_rd_lanes1,tb_axi_rd,$(RD_SRC),-GNUM_LANES=1))
+$(eval $(call bench,tb_axi_rd_lanes3,tb_axi_rd,$(RD_SRC),-GNUM_LANES=3))
 $(eval $(call bench,tb_axi_rd_lanes4,tb_axi_rd,$(RD_SRC),-GNUM_LANES=4))
 $(eval $(call bench,tb_axi_wr,tb_axi_wr,$(WR_SRC),))
 

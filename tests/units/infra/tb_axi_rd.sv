@@ -7,7 +7,8 @@ module tb_axi_rd #(
 );
   import orb_pkg::*;
 
-  localparam int GROUPS = 16 / NUM_LANES;
+  // rows are given as whole 16-pixel words, or three-word blocks with three lanes
+  localparam int BLOCK_PIXELS = (NUM_LANES == 3) ? 48 : 16;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -328,7 +329,7 @@ module tb_axi_rd #(
     #1;
     ctx = c;
     pass_start = 1'b1;
-    row_groups = ((width + 15) / 16) * GROUPS;
+    row_groups = ((width + BLOCK_PIXELS - 1) / BLOCK_PIXELS) * BLOCK_PIXELS / NUM_LANES;
     groups_left = height * row_groups;
     group_x = 0;
     group_y = 0;
@@ -395,9 +396,9 @@ module tb_axi_rd #(
     run_pass(1280, 8, 40'h66_0000_0000, 1280);
     // A 16-beat AR waits for 16 free beats, so 32 beats hold 16 of lookahead
     // (128 cycles at two lanes) against 150 cycles of latency.
-    $display("  sustained group rate %0.3f of one a cycle", real'(1280 * 8 / NUM_LANES) / real'(last_pass_cycles));
+    $display("  sustained group rate %0.3f of one a cycle", real'(row_groups * 8) / real'(last_pass_cycles));
     if (NUM_LANES <= 2) begin
-      check(real'(1280 * 8 / NUM_LANES) / real'(last_pass_cycles) >= 0.85, $sformatf("sustained pass in %0d cycles", last_pass_cycles));
+      check(real'(row_groups * 8) / real'(last_pass_cycles) >= 0.85, $sformatf("sustained pass in %0d cycles", last_pass_cycles));
     end
 
     // drain the tile client
