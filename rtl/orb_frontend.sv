@@ -40,11 +40,6 @@ module orb_frontend
   output logic [3:0] rs_len
 );
 
-  // a 16-pixel word splits into groups of 1, 2 or 4 pixels only
-  if (NUM_LANES != 1 && NUM_LANES != 2 && NUM_LANES != 4) begin : g_lanes_check
-    $error("orb_frontend: NUM_LANES must be 1, 2 or 4, not %0d", NUM_LANES);
-  end
-
   // Pipeline stages, counted in steps after the pixel group is taken (stage 0):
   // column group 1, FAST score 4, NMS window 5, flags and Harris terms 6,
   // candidate slots 7, candidates 12, resampled beats 5 and a spill beat 6.
@@ -59,20 +54,32 @@ module orb_frontend
   localparam int CIRCLE_DX [16] = '{0, 1, 2, 3, 3, 3, 2, 1, 0, -1, -2, -3, -3, -3, -2, -1};
   localparam int CIRCLE_DY [16] = '{-3, -3, -2, -1, 0, 1, 2, 3, 3, 3, 2, 1, 0, -1, -2, -3};
 
+  // Lane k scores the pixel FAST_LAG columns before its own, a whole number
+  // of groups so that score groups line up with pixel groups. Three lanes
+  // need the newest column only, c+2 = (c-3+2)+3.
+  localparam int FAST_LAG = (NUM_LANES == 3) ? 3 : 4;
+
   // Older columns kept for the FAST window of each row (row 5 is the centre
-  // row y-3): the lane of the oldest centre c-4 reaches column c-4+dx.
-  localparam int FAST_DEPTH_MAX = 7;
-  localparam int FAST_DEPTH [9] = '{0, 0, 5, 6, 7, 7, 7, 6, 5};
+  // row y-3): the lane of the oldest centre c-FAST_LAG reaches column
+  // c-FAST_LAG+dx, and |dx| is at most 1, 2, 3, 3, 3, 2, 1 in rows 2 to 8.
+  localparam int FAST_DEPTH_MAX = FAST_LAG + 3;
+  localparam int FAST_DEPTH [9] = '{0, 0, FAST_LAG + 1, FAST_LAG + 2, FAST_LAG + 3, FAST_LAG + 3,
+                                    FAST_LAG + 3, FAST_LAG + 2, FAST_LAG + 1};
+
+  // Column sums kept for the Harris windows: lane k sums the seven columns
+  // that end FAST_LAG-3 columns before its own, so that the window is centred
+  // on the pixel whose score NMS compares, c-FAST_LAG-1+k.
+  localparam int COLUMN_HISTORY = FAST_LAG + 3;
 
   logic pass_init;
-  logic [6:0] words_last;
+  logic [7:0] words_last;
   logic pix_live;
   logic [3:0] pix_phase;
-  logic [6:0] pix_word;
+  logic [7:0] pix_word;
   logic [10:0] pix_row;
   logic score_live;
   logic [3:0] score_phase;
-  logic [6:0] score_word;
+  logic [7:0] score_word;
   logic [11:0] score_row;
 
   logic [8:0][NUM_LANES-1:0][7:0] column;
@@ -90,12 +97,12 @@ module orb_frontend
   logic [NUM_LANES-1:0][16:0] column_xx;
   logic [NUM_LANES-1:0][16:0] column_yy;
   logic [NUM_LANES-1:0][17:0] column_xy;
-  logic [NUM_LANES+6:0][16:0] column_xx_all;
-  logic [NUM_LANES+6:0][16:0] column_yy_all;
-  logic [NUM_LANES+6:0][17:0] column_xy_all;
-  logic [6:0][16:0] column_xx_history_q;
-  logic [6:0][16:0] column_yy_history_q;
-  logic [6:0][17:0] column_xy_history_q;
+  logic [NUM_LANES+COLUMN_HISTORY-1:0][16:0] column_xx_all;
+  logic [NUM_LANES+COLUMN_HISTORY-1:0][16:0] column_yy_all;
+  logic [NUM_LANES+COLUMN_HISTORY-1:0][17:0] column_xy_all;
+  logic [COLUMN_HISTORY-1:0][16:0] column_xx_history_q;
+  logic [COLUMN_HISTORY-1:0][16:0] column_yy_history_q;
+  logic [COLUMN_HISTORY-1:0][17:0] column_xy_history_q;
 
   logic [NUM_LANES-1:0][15:0] harris_a;
   logic [NUM_LANES-1:0][16:0] harris_b;
@@ -121,6 +128,7 @@ module orb_frontend
   orb_pass_ctrl #(
     .NUM_LANES(NUM_LANES),
     .SCORE_STAGE(SCORE_STAGE),
+    .SCORE_LAG(FAST_LAG / NUM_LANES),
     .FLUSH_STEPS(FLUSH_STEPS)
   ) u_ctrl (
     .clk(clk),
@@ -212,7 +220,7 @@ module orb_frontend
     .q_o({smooth_history_q, diff_history_q})
   );
 
-  // column sums of columns c-8 to c+NUM_LANES-2, stage 5
+  // column sums of the columns before the lanes' own, stage 5
   assign column_xx_all = {column_xx, column_xx_history_q};
   assign column_yy_all = {column_yy, column_yy_history_q};
   assign column_xy_all = {column_xy, column_xy_history_q};
@@ -224,17 +232,19 @@ module orb_frontend
     .rst(rst),
     .scan_en(scan_en),
     .stall(stall),
-    .d_i({column_xx_all[NUM_LANES+6 -: 7], column_yy_all[NUM_LANES+6 -: 7], column_xy_all[NUM_LANES+6 -: 7]}),
+    .d_i({column_xx_all[NUM_LANES+COLUMN_HISTORY-1 -: COLUMN_HISTORY],
+          column_yy_all[NUM_LANES+COLUMN_HISTORY-1 -: COLUMN_HISTORY],
+          column_xy_all[NUM_LANES+COLUMN_HISTORY-1 -: COLUMN_HISTORY]}),
     .q_o({column_xx_history_q, column_yy_history_q, column_xy_history_q})
   );
 
-  // detector lanes; lane k scores pixel c-4+k of row y-3 and sums the
-  // Harris window of pixel c-5+k of row y-4
+  // detector lanes; lane k scores pixel c-FAST_LAG+k of row y-3 and sums
+  // the Harris window of pixel c-FAST_LAG-1+k of row y-4
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
     logic [15:0][7:0] circle;
 
     for (genvar j = 0; j < 16; j++) begin : g_circle
-      assign circle[j] = fast_all[5 + CIRCLE_DY[j]][FAST_DEPTH_MAX + k - 4 + CIRCLE_DX[j]];
+      assign circle[j] = fast_all[5 + CIRCLE_DY[j]][FAST_DEPTH_MAX + k - FAST_LAG + CIRCLE_DX[j]];
     end
 
     orb_lane u_lane (
@@ -243,7 +253,7 @@ module orb_frontend
       .scan_en(scan_en),
       .stall(stall),
       .circle_i(circle),
-      .centre_i(fast_all[5][FAST_DEPTH_MAX + k - 4]),
+      .centre_i(fast_all[5][FAST_DEPTH_MAX + k - FAST_LAG]),
       .column_i({column[8][k], column[7][k], column[6][k], column[5][k], column[4][k],
                  column[3][k], column[2][k], column[1][k], column[0][k]}),
       .smooth_o(smooth[k]),

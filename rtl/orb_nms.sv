@@ -18,7 +18,7 @@ module orb_nms #(
   // score stream, stage 4: rows r-2, r-1 and r at columns c to c+NUM_LANES-1
   input  logic score_live_i,
   input  logic [3:0] score_phase_i,
-  input  logic [6:0] score_word_i,
+  input  logic [7:0] score_word_i,
   input  logic [11:0] score_row_i,
   input  logic [NUM_LANES-1:0][7:0] score_top_i,
   input  logic [NUM_LANES-1:0][7:0] score_mid_i,
@@ -82,7 +82,7 @@ module orb_nms #(
   always_comb begin
     logic [11:0] column;
     logic row_inside;
-    column = {1'b0, score_word_i, 4'd0} + 12'(NUM_LANES * score_phase_i);
+    column = {score_word_i, 4'(NUM_LANES * score_phase_i)};
     row_inside = (score_row_i >= 12'(TILE_HALF + CENTRE_LAG))
                & (13'(score_row_i) + 13'(TILE_HALF + 1 - CENTRE_LAG) <= 13'(height_i));
     for (int r = 0; r < 3; r++) begin

@@ -3,6 +3,7 @@
 module orb_pass_ctrl #(
   parameter int NUM_LANES = 2,
   parameter int SCORE_STAGE = 4,
+  parameter int SCORE_LAG = 2,
   parameter int FLUSH_STEPS = 16
 ) (
   input  logic clk,
@@ -24,27 +25,34 @@ module orb_pass_ctrl #(
 
   // pass start and level size, to the units
   output logic pass_init_o,
-  output logic [6:0] words_last_o,
+  output logic [7:0] words_last_o,
 
   // pixel stream position, stage 0
   output logic pix_live_o,
   output logic [3:0] pix_phase_o,
-  output logic [6:0] pix_word_o,
+  output logic [7:0] pix_word_o,
   output logic [10:0] pix_row_o,
 
   // score stream position, stage SCORE_STAGE
   output logic score_live_o,
   output logic [3:0] score_phase_o,
-  output logic [6:0] score_word_o,
+  output logic [7:0] score_word_o,
   output logic [11:0] score_row_o
 );
 
-  localparam int PHASES = 16 / NUM_LANES;
+  // Groups of three straddle words, so three lanes take a block of three
+  // words in 16 phases. The word of a position is that of its first pixel.
+  localparam int PHASES = (NUM_LANES == 3) ? 16 : 16 / NUM_LANES;
   localparam logic [3:0] PHASE_LAST = 4'(PHASES - 1);
 
-  // The score of column c leaves the lanes with the pixel group of column c + 4,
-  // so the score stream starts 4 / NUM_LANES groups before row 0.
-  localparam logic [3:0] SCORE_PHASE_INIT = 4'(PHASES - 4 / NUM_LANES);
+  // The score group of a column leaves the lanes SCORE_LAG groups after its
+  // pixel group, so the score stream starts SCORE_LAG groups before row 0.
+  localparam logic [3:0] SCORE_PHASE_INIT = 4'(PHASES - SCORE_LAG);
+
+  // a group at this phase reaches the last byte of its word
+  function automatic logic word_step(input logic [3:0] phase);
+    return 5'(4'(NUM_LANES * phase)) + 5'(NUM_LANES) >= 5'd16;
+  endfunction
 
   typedef enum logic [1:0] {
     IDLE  = 2'd0,
@@ -56,15 +64,15 @@ module orb_pass_ctrl #(
   typedef struct packed {
     state_t state;
     logic [3:0] phase;
-    logic [6:0] word;
+    logic [7:0] word;
     logic [10:0] row;
-    logic [6:0] words_last;
+    logic [7:0] words_last;
     logic [10:0] rows_last;
     logic [4:0] flush;
     logic level_end;
     logic [SCORE_STAGE:1] live;
     logic [3:0] score_phase;
-    logic [6:0] score_word;
+    logic [7:0] score_word;
     logic [11:0] score_row;
   } ctrl_t;
 
@@ -80,6 +88,10 @@ module orb_pass_ctrl #(
   logic pass_last;
   logic score_live;
   logic score_group_last;
+  logic [6:0] width_words_last;
+  logic [7:0] words_last;
+  logic word_end;
+  logic score_word_end;
 
   // start request, kept while the stall holds the pass state
   assign start = (ctrl_q.state == IDLE) & (pass_start | start_pending_q);
@@ -90,6 +102,26 @@ module orb_pass_ctrl #(
   assign pass_last = group_last & (ctrl_q.word == ctrl_q.words_last) & (ctrl_q.row == ctrl_q.rows_last);
   assign score_live = ctrl_q.live[SCORE_STAGE];
   assign score_group_last = ctrl_q.score_phase == PHASE_LAST;
+
+  // last word of a row, W-1 >> 4 rounded up to the last word of a block
+  assign width_words_last = 7'((width_i - 12'd1) >> 4);
+
+  if (NUM_LANES == 3) begin : g_block_words
+    logic [3:0] digit_sum;
+    logic [1:0] remainder;
+
+    // 4 = 1 mod 3, so the base-4 digits sum to the same remainder
+    assign digit_sum = 4'(width_words_last[1:0]) + 4'(width_words_last[3:2]) + 4'(width_words_last[5:4])
+                     + 4'(width_words_last[6]);
+    assign remainder = 2'(digit_sum % 4'd3);
+    assign words_last = 8'(width_words_last) + 8'(2'd2 - remainder);
+  end else begin : g_words
+    assign words_last = 8'(width_words_last);
+  end
+
+  // the next group starts a new word
+  assign word_end = word_step(ctrl_q.phase);
+  assign score_word_end = word_step(ctrl_q.score_phase);
 
   always_comb begin
     ctrl_d = ctrl_q;
@@ -106,10 +138,10 @@ module orb_pass_ctrl #(
           ctrl_d.phase = '0;
           ctrl_d.word = '0;
           ctrl_d.row = '0;
-          ctrl_d.words_last = 7'((width_i - 12'd1) >> 4);
+          ctrl_d.words_last = words_last;
           ctrl_d.rows_last = 11'(height_i - 12'd1);
           ctrl_d.score_phase = SCORE_PHASE_INIT;
-          ctrl_d.score_word = 7'((width_i - 12'd1) >> 4);
+          ctrl_d.score_word = words_last;
           ctrl_d.score_row = '1;
         end
       end
@@ -133,27 +165,25 @@ module orb_pass_ctrl #(
 
     // pixel position
     if (run) begin
-      ctrl_d.phase = ctrl_q.phase + 4'd1;
-      if (group_last) begin
-        ctrl_d.phase = '0;
-        ctrl_d.word = ctrl_q.word + 7'd1;
-        if (ctrl_q.word == ctrl_q.words_last) begin
-          ctrl_d.word = '0;
-          ctrl_d.row = ctrl_q.row + 11'd1;
-        end
+      ctrl_d.phase = group_last ? 4'd0 : ctrl_q.phase + 4'd1;
+      if (word_end) begin
+        ctrl_d.word = ctrl_q.word + 8'd1;
+      end
+      if (group_last & (ctrl_q.word == ctrl_q.words_last)) begin
+        ctrl_d.word = '0;
+        ctrl_d.row = ctrl_q.row + 11'd1;
       end
     end
 
     // score position
     if (score_live) begin
-      ctrl_d.score_phase = ctrl_q.score_phase + 4'd1;
-      if (score_group_last) begin
-        ctrl_d.score_phase = '0;
-        ctrl_d.score_word = ctrl_q.score_word + 7'd1;
-        if (ctrl_q.score_word == ctrl_q.words_last) begin
-          ctrl_d.score_word = '0;
-          ctrl_d.score_row = ctrl_q.score_row + 12'd1;
-        end
+      ctrl_d.score_phase = score_group_last ? 4'd0 : ctrl_q.score_phase + 4'd1;
+      if (score_word_end) begin
+        ctrl_d.score_word = ctrl_q.score_word + 8'd1;
+      end
+      if (score_group_last & (ctrl_q.score_word == ctrl_q.words_last)) begin
+        ctrl_d.score_word = '0;
+        ctrl_d.score_row = ctrl_q.score_row + 12'd1;
       end
     end
   end

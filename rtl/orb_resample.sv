@@ -15,12 +15,12 @@ module orb_resample #(
   input  logic [11:0] next_height_i,
   input  logic [39:0] next_base_i,
   input  logic [15:0] next_stride_i,
-  input  logic [6:0] words_last_i,
+  input  logic [7:0] words_last_i,
 
   // pixel stream position, stage 0
   input  logic pix_live_i,
   input  logic [3:0] pix_phase_i,
-  input  logic [6:0] pix_word_i,
+  input  logic [7:0] pix_word_i,
   input  logic [10:0] pix_row_i,
 
   // rows y-1 and y of the pixel group, stage 1
@@ -37,7 +37,7 @@ module orb_resample #(
   output logic [3:0] rs_len
 );
 
-  localparam int PHASES = 16 / NUM_LANES;
+  localparam int PHASES = (NUM_LANES == 3) ? 16 : 16 / NUM_LANES;
 
   // a group ends at most one beat and the row, so the row's last beat then
   // holds at most NUM_LANES-1 bytes
@@ -46,11 +46,13 @@ module orb_resample #(
   // source step 307/256 of a pixel
   localparam logic [19:0] STEP = 20'd307;
 
+  // columns run to 2,063 in the last block of a 2,048-pixel row with three lanes
   typedef struct packed {
     logic live;
     logic row_end;
     logic [10:0] row;
-    logic [10:0] column;
+    logic [2:0] column_low;
+    logic [11:0] group_last;
   } position_t;
 
   typedef struct packed {
@@ -129,10 +131,13 @@ module orb_resample #(
 
   // stage 1 position
   always_comb begin
+    logic [11:0] column;
+    column = {pix_word_i, 4'(NUM_LANES * pix_phase_i)};
     position_d.live = pix_live_i;
     position_d.row_end = (pix_phase_i == 4'(PHASES - 1)) & (pix_word_i == words_last_i);
     position_d.row = pix_row_i;
-    position_d.column = {pix_word_i, 4'd0} + 11'(NUM_LANES * pix_phase_i);
+    position_d.column_low = column[2:0];
+    position_d.group_last = column + 12'(NUM_LANES - 1);
   end
 
   orb_bank_reg #(
@@ -153,21 +158,19 @@ module orb_resample #(
   always_comb begin
     logic row_active;
     logic [NUM_LANES:0][19:0] source;
-    logic [10:0] group_last;
     int count;
     walk_d = walk_q;
     row_active = next_write_i & (12'(walk_q.out_row) < next_height_i)
                & (12'(position_q.row) == walk_q.out_row_source[19:8] + 12'd1);
-    group_last = position_q.column | 11'(NUM_LANES - 1);
     count = 0;
     for (int k = 0; k <= NUM_LANES; k++) begin
       source[k] = walk_q.out_column_source + STEP * 20'(k);
     end
     for (int k = 0; k < NUM_LANES; k++) begin
       pick_d.valid[k] = position_q.live & row_active
-                      & (source[k][19:8] < 12'(group_last))
+                      & (source[k][19:8] < position_q.group_last)
                       & (12'(walk_q.out_column) + 12'(k) < next_width_i);
-      pick_d.select[k] = 3'(source[k][10:8] - position_q.column[2:0] + 3'd1);
+      pick_d.select[k] = 3'(source[k][10:8] - position_q.column_low + 3'd1);
       pick_d.fraction[k] = source[k][7:0];
       pick_d.column[k] = walk_q.out_column + 11'(k);
       if (pick_d.valid[k]) begin

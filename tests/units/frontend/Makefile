@@ -7,10 +7,10 @@ PYTHON ?= python3
 VERILATOR ?= verilator
 YOSYS ?= yosys
 SEED ?= 1
-LANES ?= 1 2 4
+LANES ?= 1 2 3 4
 PLUSARGS ?=
 
-RUNS := textured odd_width phases dense no_stall back_to_back no_write reset smallest one_word one_tile
+RUNS := textured odd_width phases dense no_stall back_to_back no_write reset smallest one_word one_tile widest
 
 RTL ?= $(ROOT)/rtl
 
@@ -27,9 +27,9 @@ VFLAGS := --binary --timing -j $(THREADS) -O2 -Wno-fatal
 BENCHES := $(foreach n,$(LANES),$(BUILD)/bench$(n)/Vtb_frontend)
 RUN_TARGETS := $(foreach n,$(LANES),$(addsuffix -$(n),$(RUNS)))
 
-.PHONY: all vectors bench lint synth reject $(RUN_TARGETS)
+.PHONY: all vectors bench lint synth $(RUN_TARGETS)
 
-all: lint reject bench
+all: lint bench
 
 # vectors from the model, one folder per run
 vectors: $(BUILD)/vectors/seed$(SEED)/.done
@@ -66,19 +66,6 @@ lint:
 	    || exit 1; \
 	  echo "  clean"; \
 	done
-
-# three lanes must fail elaboration in both tools
-reject:
-	@mkdir -p $(BUILD)/reject
-	@echo "three lanes rejected at elaboration"
-	@if $(VERILATOR) --lint-only -GNUM_LANES=3 lint.vlt $(PKG) $(MODELS) $(SRC) --top-module orb_frontend \
-	    > $(BUILD)/reject/verilator.log 2>&1; then echo "  verilator accepted 3 lanes"; exit 1; fi
-	@grep -q "NUM_LANES must be 1, 2 or 4" $(BUILD)/reject/verilator.log || (cat $(BUILD)/reject/verilator.log; exit 1)
-	@echo "  verilator: $$(grep -o 'NUM_LANES must be 1, 2 or 4, not 3' $(BUILD)/reject/verilator.log | head -1)"
-	@if $(YOSYS) -p "read_verilog -lib $(MODELS); read_slang -G NUM_LANES=3 $(PKG) $(SRC) --top orb_frontend" \
-	    > $(BUILD)/reject/yosys.log 2>&1; then echo "  yosys accepted 3 lanes"; exit 1; fi
-	@grep -q "NUM_LANES must be 1, 2 or 4" $(BUILD)/reject/yosys.log || (cat $(BUILD)/reject/yosys.log; exit 1)
-	@echo "  yosys: $$(grep -o 'NUM_LANES must be 1, 2 or 4, not 3' $(BUILD)/reject/yosys.log | head -1)"
 
 # elaboration and generic synthesis, with the macros and the clock gate as
 # black boxes: the whole front end at each lane count, and one lane

@@ -2,7 +2,7 @@
 """Front-end vectors.
 
 Writes one folder per bench run: the level's pixels (rows padded to a
-multiple of 16 with random bytes that must not matter), the run's settings,
+multiple of 48 with random bytes that must not matter), the run's settings,
 the model's candidates in raster order and the model's level L+1. The files
 are generated, never committed.
 """
@@ -37,6 +37,7 @@ RUNS = (
     ("smallest", 20, 20, "shapes", (7, 20), True, STALL_RANDOM, 30, 1, 0),
     ("one_word", 16, 16, "shapes", (7, 20), False, STALL_RANDOM, 30, 1, 0),
     ("one_tile", 40, 40, "noise", (1, 20), True, STALL_PHASES, 0, 1, 0),
+    ("widest", 2048, 40, "shapes", (7, 20), True, STALL_RANDOM, 20, 1, 0),
 )
 
 
@@ -81,8 +82,9 @@ def write_run(folder, rng, run):
     folder.mkdir(parents=True, exist_ok=True)
     image = shapes_image(rng, width, height) if kind == "shapes" else noise_image(rng, width, height)
 
-    # rows padded to whole words with bytes the front end must ignore
-    padded_width = 16 * ((width + 15) // 16)
+    # Rows padded with bytes the front end must ignore, to a whole number of
+    # three-word blocks, which also holds every lane count's whole words
+    padded_width = 48 * ((width + 47) // 48)
     padded = rng.integers(0, 256, (height, padded_width), dtype=np.uint8)
     padded[:, :width] = image
 
@@ -97,7 +99,8 @@ def write_run(folder, rng, run):
     seed = int(rng.integers(1, 1 << 30))
 
     settings = [width, height, thr_low, thr_high, int(next_write), next_width, next_height,
-                next_base, next_stride, stall_mode, stall_percent, passes, reset_at, len(cands), seed]
+                next_base, next_stride, stall_mode, stall_percent, passes, reset_at, len(cands), seed,
+                padded_width]
     (folder / "settings.hex").write_text("".join(f"{value:x}\n" for value in settings))
     (folder / "pixels.hex").write_text("".join(f"{value:02x}\n" for value in padded.flatten()))
     (folder / "cands.hex").write_text("".join(f"{cand_word(*c):010x}\n" for c in cands) or "0\n")

@@ -5,10 +5,12 @@ module tb_frontend;
 
   parameter int NUM_LANES = 2;
 
-  localparam int PHASES = 16 / NUM_LANES;
-  localparam int MAX_PIXELS = 1 << 16;
+  // three lanes take a block of three words in 16 phases
+  localparam int PHASES = (NUM_LANES == 3) ? 16 : 16 / NUM_LANES;
+  localparam int BLOCK_PIXELS = (NUM_LANES == 3) ? 48 : 16;
+  localparam int MAX_PIXELS = 1 << 17;
   localparam int MAX_CANDS = 1 << 12;
-  localparam int SETTINGS = 15;
+  localparam int SETTINGS = 16;
 
   // stall modes, as in the vector generator
   localparam int STALL_NONE = 0;
@@ -86,6 +88,8 @@ module tb_frontend;
   int passes;
   int reset_at;
   int cand_count;
+  int padded_width;
+  int row_groups;
   int groups;
   int errors = 0;
 
@@ -332,13 +336,17 @@ module tb_frontend;
     last_beat = beat_word();
   endfunction
 
-  // group of pixels for the next take
+  // group of pixels for the next take, padding from the vector file
   function automatic logic [NUM_LANES*8-1:0] group(int index);
     logic [NUM_LANES*8-1:0] value;
     value = '0;
     if (index < groups) begin
+      int row;
+      int column;
+      row = index / row_groups;
+      column = (index % row_groups) * NUM_LANES;
       for (int k = 0; k < NUM_LANES; k++) begin
-        value[8 * k +: 8] = pixels[index * NUM_LANES + k];
+        value[8 * k +: 8] = pixels[row * padded_width + column + k];
       end
     end else begin
       for (int k = 0; k < NUM_LANES; k++) begin
@@ -455,8 +463,10 @@ module tb_frontend;
     reset_at = int'(settings[12]);
     cand_count = int'(settings[13]);
     seed = int'(settings[14]);
+    padded_width = int'(settings[15]);
     void'($urandom(seed));
-    groups = height * 16 * ((width + 15) / 16) / NUM_LANES;
+    row_groups = BLOCK_PIXELS * ((width + BLOCK_PIXELS - 1) / BLOCK_PIXELS) / NUM_LANES;
+    groups = height * row_groups;
     $display("run %s: %0d lanes, level %0dx%0d, %0d candidates, stall mode %0d at %0d%%",
              run_name, NUM_LANES, width, height, cand_count, stall_mode, stall_percent);
 
