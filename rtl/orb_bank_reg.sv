@@ -12,9 +12,11 @@ module orb_bank_reg #(
   output logic [WIDTH-1:0] q_o
 );
 
-  // one clock gate for every 64 bits, so the stall reaches gate enables only
-  localparam int BANK_BITS = 64;
-  localparam int NUM_BANKS = (WIDTH + BANK_BITS - 1) / BANK_BITS;
+  // One clock gate for at most 32 bits, so the stall reaches gate enables
+  // only and a gate with its flops fits the 100 ps of the insertion budget.
+  // The bits are shared evenly between the gates.
+  localparam int BANK_BITS_MAX = 32;
+  localparam int NUM_BANKS = (WIDTH + BANK_BITS_MAX - 1) / BANK_BITS_MAX;
 
   logic bank_en;
 
@@ -22,8 +24,8 @@ module orb_bank_reg #(
   assign bank_en = ~stall | rst;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-    localparam int LOW = b * BANK_BITS;
-    localparam int HIGH = (LOW + BANK_BITS > WIDTH) ? WIDTH - 1 : LOW + BANK_BITS - 1;
+    localparam int LOW = b * WIDTH / NUM_BANKS;
+    localparam int HIGH = (b + 1) * WIDTH / NUM_BANKS - 1;
 
     logic bank_clk;
     logic [HIGH-LOW:0] bank_q;
