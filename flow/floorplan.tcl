@@ -76,6 +76,7 @@ proc height_of {inst} {
   return [microns [[$inst getMaster] getHeight]]
 }
 
+# The millionth of a pitch absorbs floating-point error.
 proc on_grid {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
@@ -139,6 +140,7 @@ proc places_fit {places core_width core_height} {
     foreach other $boxes {
       lassign $box ax0 ay0 ax1 ay1
       lassign $other bx0 by0 bx1 by1
+      # boxes that only touch do not overlap
       if {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6} {
         return 0
       }
@@ -151,11 +153,13 @@ proc places_fit {places core_width core_height} {
 # Place a macro with its pins on the routing tracks and its origin on a row.
 # place_macro moves a macro onto the tracks of its pins, so the row is stepped
 # (towards the core's middle) until that move leaves it on the row grid.
+# The 0.27 um rows and the 0.048 um M4 tracks coincide every 2.16 um, eight rows.
 proc place_on_grid {inst x y orientation direction} {
   for {set step 0} {$step < 8} {incr step} {
     set row_y [expr {$y + $direction * $step * $::row_height}]
     $inst setPlacementStatus NONE
     place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation $orientation
+    # within half the 0.001 um manufacturing grid
     if {abs([microns [[$inst getBBox] yMin]] - $row_y) < 0.0005} {
       $inst setPlacementStatus FIRM
       return
@@ -196,6 +200,7 @@ proc tap_area {} {
   return $area
 }
 
+# Remove taps and rows, under the tapcell command's default name prefixes.
 proc remove_floorplan {} {
   tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_EDGE_
   foreach row [$::block getRows] {
@@ -203,24 +208,22 @@ proc remove_floorplan {} {
   }
 }
 
-# size the core, then again with the taps that the first outline takes
+# size the core, then size it again with the taps that the first outline takes
 set fixed_area [expr {$cell_area + $macro_area}]
 set taps 0.0
 foreach pass {first final} {
   set core_area [expr {($fixed_area + $taps) / $utilization}]
   lassign [core_size $core_area] core_width core_height
 
-  # grow the outline at 3:2 until the macros fit, and say so
+  # grow the outline at 3:2, in steps of 1%, until the macros fit
   while {![places_fit [macro_places $core_width $core_height] $core_width $core_height]} {
     lassign [core_size [expr {$core_width * $core_height * 1.01}]] core_width core_height
   }
-  if {$pass eq "final"} {
-    build_floorplan $core_width $core_height
-    break
-  }
   build_floorplan $core_width $core_height
-  set taps [tap_area]
-  remove_floorplan
+  if {$pass eq "first"} {
+    set taps [tap_area]
+    remove_floorplan
+  }
 }
 
 set core_area [expr {$core_width * $core_height}]
@@ -283,8 +286,6 @@ proc core_x {inst side} {
 # read data over the line-buffer row, read address west of it, write channels east
 set line_west [core_x [lindex $lines 0] west]
 set line_east [core_x [lindex $lines end] east]
-set list_east [core_x [lindex $lists 1] east]
-set patch_west [core_x [lindex $patches 0] west]
 place_edge_pins [ports_like m_axi_ar*] north [core_x [lindex $lists 0] east] $line_west $north_layers
 place_edge_pins [ports_like m_axi_r*] north $line_west $line_east $north_layers
 set write_ports [concat [ports_like m_axi_aw*] [ports_like m_axi_w*] [ports_like m_axi_b*]]
