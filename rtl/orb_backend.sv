@@ -57,6 +57,7 @@ module orb_backend
   logic [ROW_INDEX_W-1:0] row_index;
   logic row_slot;
   logic [TILE_SIZE*8-1:0] row_data;
+  logic [TILE_SIZE*8-1:0] held_row;
 
   logic bin_valid;
   logic bin_slot;
@@ -132,7 +133,7 @@ module orb_backend
     .row_valid(row_valid),
     .row_index(row_index),
     .row_slot(row_slot),
-    .row_data(row_data),
+    .held_row(held_row),
     .bin_valid(bin_valid),
     .bin_slot(bin_slot),
     .bin(bin)
@@ -146,6 +147,7 @@ module orb_backend
     .row_index(row_index),
     .row_slot(row_slot),
     .row_data(row_data),
+    .held_row(held_row),
     .write_valid(write_valid),
     .write_last(write_last),
     .write_addr(write_addr),

@@ -12,6 +12,9 @@ module orb_gauss
   input  logic row_slot,
   input  logic [TILE_SIZE*8-1:0] row_data,
 
+  // newest tile row, held from the cycle after its strobe until the next strobe
+  output logic [TILE_SIZE*8-1:0] held_row,
+
   // patch row write
   output logic write_valid,
   output logic write_last,
@@ -38,15 +41,13 @@ module orb_gauss
   logic [7:0] column [TAPS][CHUNK];
   logic [10:0] outer [CHUNK];
   logic [8:0] inner [CHUNK];
+  logic [11:0] vertical [CHUNK];
 
   logic v_valid_q;
   logic [1:0] v_phase_q;
   logic [4:0] v_row_q;
   logic v_slot_q;
-  logic [10:0] outer_q [CHUNK];
-  logic [8:0] inner_q [CHUNK];
-  logic [7:0] centre_q [CHUNK];
-  logic [11:0] vertical [CHUNK];
+  logic [11:0] vertical_q [CHUNK];
   logic [11:0] carry_q [TAPS-1];
   logic [11:0] span [SPAN];
   logic [12:0] pair [SPAN-1];
@@ -121,11 +122,12 @@ module orb_gauss
     end
   end
 
-  // vertical taps 1 2 3 4 3 2 1, the outer four rows summed here and the inner three in the next stage
+  // vertical taps 1 2 3 4 3 2 1
   always_comb begin
     for (int k = 0; k < CHUNK; k++) begin
       outer[k] = 11'(column[0][k]) + 11'(column[6][k]) + ((11'(column[1][k]) + 11'(column[5][k])) << 1);
       inner[k] = 9'(column[2][k]) + 9'(column[4][k]);
+      vertical[k] = 12'(outer[k]) + (12'(inner[k]) << 1) + 12'(inner[k]) + (12'(column[3][k]) << 2);
     end
   end
 
@@ -142,24 +144,17 @@ module orb_gauss
       v_phase_q <= phase_q;
       v_row_q <= phase_row_q;
       v_slot_q <= phase_slot_q;
-      outer_q <= outer;
-      inner_q <= inner;
-      for (int k = 0; k < CHUNK; k++) begin
-        centre_q[k] <= column[3][k];
-      end
+      vertical_q <= vertical;
     end
   end
 
-  // column sums, and sums of neighbouring columns over the last six columns and this phase
+  // sums of neighbouring columns over the last six columns and this phase
   always_comb begin
-    for (int k = 0; k < CHUNK; k++) begin
-      vertical[k] = 12'(outer_q[k]) + (12'(inner_q[k]) << 1) + 12'(inner_q[k]) + (12'(centre_q[k]) << 2);
-    end
     for (int k = 0; k < TAPS - 1; k++) begin
       span[k] = carry_q[k];
     end
     for (int k = 0; k < CHUNK; k++) begin
-      span[TAPS-1+k] = vertical[k];
+      span[TAPS-1+k] = vertical_q[k];
     end
     for (int k = 0; k < SPAN - 1; k++) begin
       pair[k] = 13'(span[k]) + 13'(span[k+1]);
@@ -181,7 +176,7 @@ module orb_gauss
       pair_slot_q <= v_slot_q;
       pair_q <= pair;
       for (int k = 0; k < TAPS - 1; k++) begin
-        carry_q[k] <= vertical[CHUNK-TAPS+1+k];
+        carry_q[k] <= vertical_q[CHUNK-TAPS+1+k];
       end
     end
   end
@@ -223,6 +218,7 @@ module orb_gauss
     end
   end
 
+  assign held_row = window_q[TAPS-1];
   assign write_valid = out_valid_q;
   assign write_last = out_last_q;
   assign write_addr = out_addr_q;

@@ -1,4 +1,4 @@
-// Intensity-centroid angle bin, out 25 cycles after tile row 33, one tile per 37 rows
+// Intensity-centroid angle bin, out 26 cycles after tile row 33, rows at least 3 cycles apart
 
 module orb_orient
   import orb_backend_pkg::*;
@@ -6,11 +6,11 @@ module orb_orient
   input  logic clk,
   input  logic rst,
 
-  // tile rows
+  // tile rows, each held on held_row for the three cycles after its strobe
   input  logic row_valid,
   input  logic [ROW_INDEX_W-1:0] row_index,
   input  logic row_slot,
-  input  logic [TILE_SIZE*8-1:0] row_data,
+  input  logic [TILE_SIZE*8-1:0] held_row,
 
   // angle bin
   output logic bin_valid,
@@ -18,8 +18,13 @@ module orb_orient
   output logic [4:0] bin
 );
 
+  // a disc row is taken in three phases of five mirrored pixel pairs
+  localparam int PAIRS = 5;
+  localparam int PHASES = 3;
   localparam int MOMENT_W = 21;
   localparam int CROSS_W = 35;
+  localparam int PROBES = 5;
+  localparam int SEARCH_STEPS = 4 * PROBES;
   localparam logic [5:0] FIRST_ROW = 6'(TILE_HALF - PATCH_HALF);
   localparam logic [5:0] LAST_ROW = 6'(TILE_HALF + PATCH_HALF);
 
@@ -39,73 +44,67 @@ module orb_orient
     13'sd4076, 13'sd3920, 13'sd3612, 13'sd3166, 13'sd2598, 13'sd1931, 13'sd1189, 13'sd401
   };
 
+  // binary search: probe k tests boundary count + STEP_SIZE[k] - 1 and adds STEP_SIZE[k] when cross >= 0
+  localparam logic [4:0] STEP_SIZE [PROBES] = '{5'd8, 5'd4, 5'd2, 5'd1, 5'd1};
+  localparam logic [4:0] NEXT_OFFSET [PROBES] = '{5'd3, 5'd1, 5'd0, 5'd0, 5'd0};
+
   logic in_disc;
   logic signed [6:0] row_v;
   logic [3:0] row_v_abs;
-  logic [3:0] half_width;
 
-  logic s1_valid_q;
-  logic s1_first_q;
-  logic s1_last_q;
-  logic s1_slot_q;
-  logic signed [4:0] s1_v_q;
-  logic [7:0] s1_centre_q;
-  logic signed [8:0] s1_diff_q [1:15];
-  logic [8:0] s1_pair_q [1:15];
+  logic phase_valid_q;
+  logic [1:0] phase_q;
+  logic row_first_q;
+  logic row_last_q;
+  logic row_slot_q;
+  logic signed [4:0] row_v_q;
+  logic [3:0] half_width_q;
 
-  logic s2_valid_q;
-  logic s2_first_q;
-  logic s2_last_q;
-  logic s2_slot_q;
-  logic signed [4:0] s2_v_q;
-  logic [12:0] s2_sum_q;
-  logic signed [11:0] s2_part_q [4];
-  logic [12:0] column_sum;
-  logic signed [11:0] weight_part [4];
+  logic [7:0] right [PAIRS];
+  logic [7:0] left [PAIRS];
+  logic signed [8:0] difference [PAIRS];
+  logic [8:0] pair_sum [PAIRS];
+  logic [11:0] phase_sum;
+  logic signed [11:0] phase_difference;
+  logic signed [12:0] phase_weighted;
 
-  logic signed [15:0] row_m10;
-  logic signed [18:0] row_m01;
-  logic s3_valid_q;
-  logic s3_first_q;
-  logic s3_last_q;
-  logic s3_slot_q;
-  logic signed [15:0] s3_m10_q;
-  logic signed [18:0] s3_m01_q;
+  logic part_valid_q;
+  logic part_first_q;
+  logic part_last_q;
+  logic part_slot_q;
+  logic [1:0] part_phase_q;
+  logic signed [4:0] part_v_q;
+  logic [11:0] part_sum_q;
+  logic signed [11:0] part_difference_q;
+  logic signed [12:0] part_weighted_q;
+
+  logic signed [MOMENT_W-1:0] offset_first;
+  logic signed [MOMENT_W-1:0] offset_second;
+  logic signed [MOMENT_W-1:0] m10_sum;
+  logic signed [MOMENT_W-1:0] m01_sum;
   logic signed [MOMENT_W-1:0] m10_q;
   logic signed [MOMENT_W-1:0] m01_q;
   logic done_q;
   logic done_slot_q;
 
+  logic lower;
   logic search_q;
-  logic [3:0] step_q;
+  logic [4:0] search_step_q;
+  logic [2:0] probe;
+  logic [1:0] digit;
   logic search_slot_q;
+  logic search_lower_q;
   logic signed [MOMENT_W-1:0] search_m10_q;
   logic signed [MOMENT_W-1:0] search_m01_q;
-  logic table_valid_q;
-  logic table_last_q;
-  logic [3:0] table_step_q;
-  logic signed [4:0] cos_slice_q [3];
-  logic signed [4:0] sin_slice_q [3];
-
-  logic signed [10:0] m01_half [2];
-  logic signed [10:0] m10_half [2];
-  logic product_valid_q;
-  logic product_last_q;
-  logic [3:0] product_step_q;
-  logic signed [15:0] m01_part_q [2][3];
-  logic signed [15:0] m10_part_q [2][3];
-  logic [CROSS_W-1:0] m01_term;
-  logic [CROSS_W-1:0] m10_term;
-  logic term_valid_q;
-  logic term_last_q;
-  logic [3:0] term_step_q;
-  logic signed [CROSS_W-1:0] m01_term_q;
-  logic signed [CROSS_W-1:0] m10_term_q;
-
-  logic [31:0] sign_q;
-  logic signs_done_q;
-  logic [31:0] falls;
-  logic [4:0] falling_bin;
+  logic signed [12:0] cos_q;
+  logic signed [12:0] sin_q;
+  logic signed [4:0] cos_digit;
+  logic signed [4:0] sin_digit;
+  logic signed [CROSS_W-1:0] cross_d;
+  logic signed [CROSS_W-1:0] cross_q;
+  logic [4:0] count_q;
+  logic [4:0] count_d;
+  logic [3:0] next_boundary;
 
   logic bin_valid_q;
   logic bin_slot_q;
@@ -115,105 +114,112 @@ module orb_orient
   assign in_disc = (row_index >= FIRST_ROW) && (row_index <= LAST_ROW);
   assign row_v = $signed({1'b0, row_index}) - 7'sd18;
   assign row_v_abs = 4'((row_v < 0) ? -row_v : row_v);
-  assign half_width = HALF_WIDTH[row_v_abs];
 
-  // stage 1: mirrored pixel pairs inside the disc
+  // phases 0, 1 and 2 in the three cycles after a disc row
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid_q <= 1'b0;
-    end else begin
-      s1_valid_q <= row_valid & in_disc;
+      phase_valid_q <= 1'b0;
+      phase_q <= '0;
+    end else if (row_valid && in_disc) begin
+      phase_valid_q <= 1'b1;
+      phase_q <= '0;
+    end else if (phase_valid_q) begin
+      phase_valid_q <= (phase_q != 2'(PHASES - 1));
+      phase_q <= phase_q + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (row_valid) begin
-      s1_first_q <= (row_index == FIRST_ROW);
-      s1_last_q <= (row_index == LAST_ROW);
-      s1_slot_q <= row_slot;
-      s1_v_q <= 5'(row_v);
-      s1_centre_q <= row_data[8*TILE_HALF +: 8];
-      for (int u = 1; u <= PATCH_HALF; u++) begin
-        if (4'(u) <= half_width) begin
-          s1_diff_q[u] <= $signed({1'b0, row_data[8*(TILE_HALF+u) +: 8]}) - $signed({1'b0, row_data[8*(TILE_HALF-u) +: 8]});
-          s1_pair_q[u] <= {1'b0, row_data[8*(TILE_HALF+u) +: 8]} + {1'b0, row_data[8*(TILE_HALF-u) +: 8]};
-        end else begin
-          s1_diff_q[u] <= '0;
-          s1_pair_q[u] <= '0;
-        end
-      end
+      row_first_q <= (row_index == FIRST_ROW);
+      row_last_q <= (row_index == LAST_ROW);
+      row_slot_q <= row_slot;
+      row_v_q <= 5'(row_v);
+      half_width_q <= HALF_WIDTH[row_v_abs];
     end
   end
 
-  // stage 2: row sum and the differences grouped by the bits of u
+  // pairs u = 5 * phase + 1 .. 5 * phase + 5 inside the disc
   always_comb begin
-    column_sum = 13'(s1_centre_q);
-    for (int u = 1; u <= PATCH_HALF; u++) begin
-      column_sum = column_sum + 13'(s1_pair_q[u]);
+    for (int k = 0; k < PAIRS; k++) begin
+      right[k] = '0;
+      left[k] = '0;
+      for (int p = 0; p < PHASES; p++) begin
+        if (phase_q == 2'(p)) begin
+          right[k] = held_row[8*(TILE_HALF+PAIRS*p+k+1) +: 8];
+          left[k] = held_row[8*(TILE_HALF-PAIRS*p-k-1) +: 8];
+        end
+      end
+      if (4'(PAIRS) * 4'(phase_q) + 4'(k + 1) > half_width_q) begin
+        right[k] = '0;
+        left[k] = '0;
+      end
+      difference[k] = $signed({1'b0, right[k]}) - $signed({1'b0, left[k]});
+      pair_sum[k] = {1'b0, right[k]} + {1'b0, left[k]};
     end
   end
 
+  // phase sums: pixels, differences, and differences weighted 1 to 5
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      weight_part[b] = '0;
-      for (int u = 1; u <= PATCH_HALF; u++) begin
-        if (((u >> b) & 1) == 1) begin
-          weight_part[b] = weight_part[b] + 12'(s1_diff_q[u]);
-        end
-      end
+    phase_sum = (phase_q == 2'd0) ? 12'(held_row[8*TILE_HALF +: 8]) : 12'd0;
+    phase_difference = '0;
+    phase_weighted = '0;
+    for (int k = 0; k < PAIRS; k++) begin
+      phase_sum = phase_sum + 12'(pair_sum[k]);
+      phase_difference = phase_difference + 12'(difference[k]);
+      phase_weighted = phase_weighted + 13'(difference[k]) * 13'(k + 1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s2_valid_q <= 1'b0;
+      part_valid_q <= 1'b0;
     end else begin
-      s2_valid_q <= s1_valid_q;
+      part_valid_q <= phase_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s1_valid_q) begin
-      s2_first_q <= s1_first_q;
-      s2_last_q <= s1_last_q;
-      s2_slot_q <= s1_slot_q;
-      s2_v_q <= s1_v_q;
-      s2_sum_q <= column_sum;
-      s2_part_q <= weight_part;
+    if (phase_valid_q) begin
+      part_first_q <= row_first_q & (phase_q == 2'd0);
+      part_last_q <= row_last_q & (phase_q == 2'(PHASES - 1));
+      part_slot_q <= row_slot_q;
+      part_phase_q <= phase_q;
+      part_v_q <= row_v_q;
+      part_sum_q <= phase_sum;
+      part_difference_q <= phase_difference;
+      part_weighted_q <= phase_weighted;
     end
   end
 
-  // stage 3: row moments
-  assign row_m10 = 16'(s2_part_q[0]) + (16'(s2_part_q[1]) <<< 1) + (16'(s2_part_q[2]) <<< 2) + (16'(s2_part_q[3]) <<< 3);
-  assign row_m01 = 19'(s2_v_q * $signed({1'b0, s2_sum_q}));
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s3_valid_q <= 1'b0;
-    end else begin
-      s3_valid_q <= s2_valid_q;
-    end
+  // m10 gains the weighted sum plus 5 * phase times the differences, m01 gains v times the pixels
+  always_comb begin
+    case (part_phase_q)
+      2'd1: begin
+        offset_first = MOMENT_W'(part_difference_q) <<< 2;
+        offset_second = MOMENT_W'(part_difference_q);
+      end
+      2'd2: begin
+        offset_first = MOMENT_W'(part_difference_q) <<< 3;
+        offset_second = MOMENT_W'(part_difference_q) <<< 1;
+      end
+      default: begin
+        offset_first = '0;
+        offset_second = '0;
+      end
+    endcase
   end
+  assign m10_sum = MOMENT_W'(part_weighted_q) + offset_first + offset_second;
+  assign m01_sum = MOMENT_W'(part_v_q * $signed({1'b0, part_sum_q}));
 
   always_ff @(posedge clk) begin
-    if (s2_valid_q) begin
-      s3_first_q <= s2_first_q;
-      s3_last_q <= s2_last_q;
-      s3_slot_q <= s2_slot_q;
-      s3_m10_q <= row_m10;
-      s3_m01_q <= row_m01;
-    end
-  end
-
-  // stage 4: accumulate m10 and m01
-  always_ff @(posedge clk) begin
-    if (s3_valid_q) begin
-      if (s3_first_q) begin
-        m10_q <= MOMENT_W'(s3_m10_q);
-        m01_q <= MOMENT_W'(s3_m01_q);
+    if (part_valid_q) begin
+      if (part_first_q) begin
+        m10_q <= m10_sum;
+        m01_q <= m01_sum;
       end else begin
-        m10_q <= m10_q + MOMENT_W'(s3_m10_q);
-        m01_q <= m01_q + MOMENT_W'(s3_m01_q);
+        m10_q <= m10_q + m10_sum;
+        m01_q <= m01_q + m01_sum;
       end
     end
   end
@@ -222,155 +228,104 @@ module orb_orient
     if (rst) begin
       done_q <= 1'b0;
     end else begin
-      done_q <= s3_valid_q & s3_last_q;
+      done_q <= part_valid_q & part_last_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s3_valid_q) begin
-      done_slot_q <= s3_slot_q;
+    if (part_valid_q) begin
+      done_slot_q <= part_slot_q;
     end
   end
 
-  // search the 16 boundaries, one a cycle
+  // Fold the lower half-plane (and m10 = m01 = 0) onto the upper one by negating the moments:
+  // the bin is then 16 plus the number of the boundaries 0 to 15 with cross >= 0, modulo 32.
+  // Those boundaries form a prefix, so five probes of a binary search find their number.
+  assign lower = (m01_q < 0) || (m01_q == 0 && m10_q <= 0);
+
+  // search steps: three digit cycles and one decision per probe
   always_ff @(posedge clk) begin
     if (rst) begin
       search_q <= 1'b0;
-      step_q <= '0;
+      search_step_q <= '0;
     end else if (done_q) begin
       search_q <= 1'b1;
-      step_q <= '0;
+      search_step_q <= '0;
     end else if (search_q) begin
-      step_q <= step_q + 4'd1;
-      if (step_q == 4'd15) begin
-        search_q <= 1'b0;
-      end
+      search_q <= (search_step_q != 5'(SEARCH_STEPS - 1));
+      search_step_q <= search_step_q + 5'd1;
     end
   end
+
+  assign probe = search_step_q[4:2];
+  assign digit = search_step_q[1:0];
 
   always_ff @(posedge clk) begin
     if (done_q) begin
-      search_m10_q <= m10_q;
-      search_m01_q <= m01_q;
       search_slot_q <= done_slot_q;
+      search_lower_q <= lower;
+      search_m10_q <= lower ? -m10_q : m10_q;
+      search_m01_q <= lower ? -m01_q : m01_q;
     end
   end
 
-  // split each boundary constant into a signed high slice (bits 12:8) and two 4-bit slices
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      table_valid_q <= 1'b0;
-    end else begin
-      table_valid_q <= search_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (search_q) begin
-      table_last_q <= (step_q == 4'd15);
-      table_step_q <= step_q;
-      cos_slice_q[2] <= 5'(BOUNDARY_COS[step_q] >>> 8);
-      cos_slice_q[1] <= $signed({1'b0, BOUNDARY_COS[step_q][7:4]});
-      cos_slice_q[0] <= $signed({1'b0, BOUNDARY_COS[step_q][3:0]});
-      sin_slice_q[2] <= 5'(BOUNDARY_SIN[step_q] >>> 8);
-      sin_slice_q[1] <= $signed({1'b0, BOUNDARY_SIN[step_q][7:4]});
-      sin_slice_q[0] <= $signed({1'b0, BOUNDARY_SIN[step_q][3:0]});
-    end
-  end
-
-  // products of the moment halves (bits 20:10 signed, 9:0) with the slices
-  assign m01_half = '{$signed({1'b0, search_m01_q[9:0]}), 11'(search_m01_q >>> 10)};
-  assign m10_half = '{$signed({1'b0, search_m10_q[9:0]}), 11'(search_m10_q >>> 10)};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      product_valid_q <= 1'b0;
-    end else begin
-      product_valid_q <= table_valid_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (table_valid_q) begin
-      product_last_q <= table_last_q;
-      product_step_q <= table_step_q;
-      for (int h = 0; h < 2; h++) begin
-        for (int k = 0; k < 3; k++) begin
-          m01_part_q[h][k] <= m01_half[h] * cos_slice_q[k];
-          m10_part_q[h][k] <= m10_half[h] * sin_slice_q[k];
-        end
-      end
-    end
-  end
-
-  // m01 * CB[j] and m10 * SB[j] from their six parts
+  // boundary digits: bits 12:8 signed, then 7:4 and 3:0
   always_comb begin
-    m01_term = '0;
-    m10_term = '0;
-    for (int h = 0; h < 2; h++) begin
-      for (int k = 0; k < 3; k++) begin
-        m01_term = m01_term + (CROSS_W'(m01_part_q[h][k]) << (10 * h + 4 * k));
-        m10_term = m10_term + (CROSS_W'(m10_part_q[h][k]) << (10 * h + 4 * k));
+    case (digit)
+      2'd0: begin
+        cos_digit = 5'(cos_q >>> 8);
+        sin_digit = 5'(sin_q >>> 8);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      term_valid_q <= 1'b0;
-    end else begin
-      term_valid_q <= product_valid_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (product_valid_q) begin
-      term_last_q <= product_last_q;
-      term_step_q <= product_step_q;
-      m01_term_q <= m01_term;
-      m10_term_q <= m10_term;
-    end
-  end
-
-  // cross[j] = m01 * CB[j] - m10 * SB[j] >= 0, and cross[j + 16] = -cross[j]
-  always_ff @(posedge clk) begin
-    if (term_valid_q) begin
-      sign_q[{1'b0, term_step_q}] <= (m01_term_q >= m10_term_q);
-      sign_q[5'(term_step_q) + 5'd16] <= (m01_term_q <= m10_term_q);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      signs_done_q <= 1'b0;
-    end else begin
-      signs_done_q <= term_valid_q & term_last_q;
-    end
-  end
-
-  // bin b has cross[b - 1] >= 0 and cross[b] < 0, else 0
-  assign falls = {sign_q[30:0], sign_q[31]} & ~sign_q;
-
-  always_comb begin
-    falling_bin = '0;
-    for (int b = 31; b >= 0; b--) begin
-      if (falls[b]) begin
-        falling_bin = 5'(b);
+      2'd1: begin
+        cos_digit = $signed({1'b0, cos_q[7:4]});
+        sin_digit = $signed({1'b0, sin_q[7:4]});
       end
+      default: begin
+        cos_digit = $signed({1'b0, cos_q[3:0]});
+        sin_digit = $signed({1'b0, sin_q[3:0]});
+      end
+    endcase
+  end
+
+  // cross = m01 * CB - m10 * SB, one boundary digit a cycle from the top
+  assign cross_d = ((digit == 2'd0) ? CROSS_W'(0) : (cross_q <<< 4))
+                 + CROSS_W'(search_m01_q * cos_digit)
+                 - CROSS_W'(search_m10_q * sin_digit);
+
+  always_ff @(posedge clk) begin
+    if (search_q && digit != 2'd3) begin
+      cross_q <= cross_d;
     end
   end
 
+  // decision, and the boundary of the next probe
+  assign count_d = count_q + ((cross_q >= 0) ? STEP_SIZE[probe] : 5'd0);
+  assign next_boundary = 4'(count_d + NEXT_OFFSET[probe]);
+
+  always_ff @(posedge clk) begin
+    if (done_q) begin
+      count_q <= '0;
+      cos_q <= BOUNDARY_COS[4'(STEP_SIZE[0] - 5'd1)];
+      sin_q <= BOUNDARY_SIN[4'(STEP_SIZE[0] - 5'd1)];
+    end else if (search_q && digit == 2'd3) begin
+      count_q <= count_d;
+      cos_q <= BOUNDARY_COS[next_boundary];
+      sin_q <= BOUNDARY_SIN[next_boundary];
+    end
+  end
+
+  // bin out after the last decision
   always_ff @(posedge clk) begin
     if (rst) begin
       bin_valid_q <= 1'b0;
     end else begin
-      bin_valid_q <= signs_done_q;
+      bin_valid_q <= search_q & (search_step_q == 5'(SEARCH_STEPS - 1));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (signs_done_q) begin
-      bin_q <= falling_bin;
+    if (search_q && search_step_q == 5'(SEARCH_STEPS - 1)) begin
+      bin_q <= count_d + (search_lower_q ? 5'd16 : 5'd0);
       bin_slot_q <= search_slot_q;
     end
   end

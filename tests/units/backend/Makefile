@@ -56,11 +56,17 @@ lint:
 	@$(VERILATOR) --lint-only -Wall waivers.vlt $(PKG) $(MODELS) $(SRC) --top-module orb_backend
 	@echo "  orb_backend clean"
 
-# elaboration and generic synthesis, with the macros and the clock gate as black boxes
+# elaboration and generic synthesis, with the macros and the clock gate as black boxes;
+# the hierarchy is kept so that each unit's cells are reported
 synth:
 	@mkdir -p $(BUILD)/synth
 	@echo "synthesis of orb_backend"
 	@$(YOSYS) -q -l $(BUILD)/synth/yosys.log -p "read_verilog -lib $(MODELS); \
-	  read_slang $(PKG) $(SRC) --top orb_backend; synth -top orb_backend; tee -o $(BUILD)/synth/stat.txt stat" > /dev/null
-	@awk '/ cells$$/ {print "  cells", $$1} /DFF/ {flops += $$1} /fakeram|ICG/ {print "  " $$2, $$1} \
-	  END {if (flops == 0) exit 1; print "  flip-flops", flops}' $(BUILD)/synth/stat.txt
+	  read_slang $(PKG) $(SRC) --top orb_backend --keep-hierarchy; synth -top orb_backend; \
+	  tee -o $(BUILD)/synth/stat.txt stat" > /dev/null
+	@awk '/^=== design hierarchy/ {done = 1} done {next} \
+	  /^=== / {unit = $$2; sub(/^.*\./, "", unit)} \
+	  / cells$$/ && unit != "" {print "  " unit, $$1; total += $$1; unit = ""} \
+	  /DFF/ {flops += $$1} /fakeram|ICG/ && $$1 ~ /^[0-9]+$$/ {macros[$$2] += $$1} \
+	  END {if (flops == 0 || total == 0) exit 1; print "  total cells", total; print "  flip-flops", flops; \
+	  for (m in macros) print "  " m, macros[m]}' $(BUILD)/synth/stat.txt

@@ -133,19 +133,46 @@ def ramp_tile(rng, angle_deg, slope=3.0, jitter=6):
     return np.clip(np.rint(values), 0, 255).astype(np.uint8)
 
 
+def tie_tile(rng, direction):
+    """Ramp tile whose moments (m10, m01) are an exact multiple of the given
+    direction, so that the cross product with it is zero: the pixels of the
+    row v = 0 set m10 and those of the column u = 0 set m01."""
+    angle = math.degrees(math.atan2(direction[1], direction[0]))
+    tile = ramp_tile(rng, angle).astype(np.int64)
+    m10, m01 = orient.moments(tile)
+    scale = max(1, round((m10 * direction[0] + m01 * direction[1])
+                         / (direction[0] ** 2 + direction[1] ** 2)))
+    error = [scale * direction[0] - m10, scale * direction[1] - m01]
+    for axis in range(2):
+        for magnitude in range(15, 0, -1):
+            for offset in (magnitude, -magnitude):
+                row, column = (TILE_HALF, TILE_HALF + offset) if axis == 0 else (TILE_HALF + offset, TILE_HALF)
+                step = int(np.clip(round(error[axis] / offset), -tile[row, column], 255 - tile[row, column]))
+                tile[row, column] += step
+                error[axis] -= step * offset
+    m10, m01 = orient.moments(tile)
+    assert error == [0, 0] and m10 * direction[1] == m01 * direction[0]
+    return tile.astype(np.uint8)
+
+
 def bins_set(rng):
-    """One level with a tile of every angle bin, a flat tile and edge tiles."""
+    """One level with a tile of every angle bin, a flat tile, tiles whose
+    moments lie exactly on a bin boundary or an axis, and textured tiles."""
     across, down = 8, 5
     width, height = TILE * across, TILE * down
     image = texture(rng, height, width)
     slots = [(TILE_HALF + TILE * i, TILE_HALF + TILE * j) for j in range(down) for i in range(across)]
     order = rng.permutation(len(slots))
-    kinds = list(range(BINS)) + ["flat"] + ["texture"] * (len(slots) - BINS - 1)
+    ties = [(orient.BOUNDARY_COS[j], orient.BOUNDARY_SIN[j]) for j in (3, 8, 20, 31)] + [(1, 0), (-1, 0)]
+    kinds = list(range(BINS)) + ["flat"] + ties
+    kinds += ["texture"] * (len(slots) - len(kinds))
     for slot_index, kind in zip(order, kinds):
         x, y = slots[slot_index]
         area = np.s_[y - TILE_HALF:y + TILE_HALF + 1, x - TILE_HALF:x + TILE_HALF + 1]
         if kind == "flat":
             image[area] = 97
+        elif isinstance(kind, tuple):
+            image[area] = tie_tile(rng, kind)
         elif kind != "texture":
             image[area] = ramp_tile(rng, kind * 360.0 / BINS)
     lvl = Level(image, base=0x0F_FFFF_7F30 & ~0xF, stride=level_stride(width, 3), level=0,
