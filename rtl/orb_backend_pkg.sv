@@ -22,9 +22,9 @@ package orb_backend_pkg;
     logic frame_last;
     logic [COORD_W-1:0] y;
     logic [COORD_W-1:0] x;
-    logic [RESP_W-1:0] resp;
+    // response of a keypoint, dropped-candidate count of a level end
+    logic [RESP_W-1:0] value;
     logic [TAG_W-1:0] tag;
-    logic [DROPPED_W-1:0] dropped;
   } job_t;
 
   // one record request from BRIEF to the record unit

@@ -147,31 +147,22 @@ module orb_brief
   logic slot_q;
   logic signed [13:0] cos_q;
   logic signed [13:0] sin_q;
-  info_t info_issue_q;
-  info_t info_done_q;
+  info_t info_q;
 
   logic s1_valid_q;
   logic s1_last_q;
   logic s1_slot_q;
   pair_t s1_pair_q;
-  logic signed [13:0] s1_cos_q;
-  logic signed [13:0] s1_sin_q;
 
   logic s2_valid_q;
   logic s2_last_q;
   logic s2_slot_q;
   logic signed [4:0] point_x [2];
   logic signed [4:0] point_y [2];
-  logic signed [6:0] cos_high;
-  logic signed [7:0] cos_low;
-  logic signed [6:0] sin_high;
-  logic signed [7:0] sin_low;
-  logic signed [11:0] s2_high_q [2][4];
-  logic signed [12:0] s2_low_q [2][4];
-  logic [4:0] column_first;
-  logic [4:0] row_first;
-  logic [4:0] column_second;
-  logic [4:0] row_second;
+  logic signed [18:0] rotated_x [2];
+  logic signed [18:0] rotated_y [2];
+  logic signed [6:0] s2_x_q [2];
+  logic signed [6:0] s2_y_q [2];
 
   logic s3_valid_q;
   logic s3_last_q;
@@ -196,10 +187,8 @@ module orb_brief
   logic record_valid_q;
   record_t record_q;
 
-  // round (v + 2048) >>> 12 and clamp to the patch, as a patch index 0 to 30
-  function automatic logic [4:0] patch_index(input logic signed [18:0] sum);
-    logic signed [6:0] rounded;
-    rounded = 7'((sum + 19'sd2048) >>> 12);
+  // clamp a rounded coordinate to the patch, as a patch index 0 to 30
+  function automatic logic [4:0] patch_index(input logic signed [6:0] rounded);
     if (rounded < -7'sd15) begin
       return 5'd0;
     end else if (rounded > 7'sd15) begin
@@ -230,7 +219,7 @@ module orb_brief
     end
   end
 
-  // a patch write holds the read pipeline; the last pair waits in stage 0 for a free record
+  // a patch write holds the read pipeline; the last pair waits in stage 0 until the record is free
   assign advance = ~read_hold;
   assign last_index = (index_q == 8'd255);
   assign step = running_q & advance & ~(last_index & record_valid_q);
@@ -263,16 +252,17 @@ module orb_brief
   always_ff @(posedge clk) begin
     if (start) begin
       slot_q <= job_data.slot;
-      cos_q <= ROTATION_COS[bin_q[job_data.slot]];
-      sin_q <= ROTATION_SIN[bin_q[job_data.slot]];
-      info_issue_q.job <= job_data;
-      info_issue_q.bin <= bin_q[job_data.slot];
+      info_q.job <= job_data;
+      info_q.bin <= bin_q[job_data.slot];
     end
   end
 
+  // The rotation changes as the first pair enters stage 1, so the previous keypoint's last pair,
+  // which is then in stage 1, still sees its own.
   always_ff @(posedge clk) begin
-    if (step && last_index) begin
-      info_done_q <= info_issue_q;
+    if (step && index_q == 8'd0) begin
+      cos_q <= ROTATION_COS[info_q.bin];
+      sin_q <= ROTATION_SIN[info_q.bin];
     end
   end
 
@@ -290,18 +280,19 @@ module orb_brief
       s1_last_q <= last_index;
       s1_slot_q <= slot_q;
       s1_pair_q <= PATTERN[index_q];
-      s1_cos_q <= cos_q;
-      s1_sin_q <= sin_q;
     end
   end
 
-  // stage 2: rotation products, with C and S split into bits 13:7 (signed) and 6:0
+  // stage 2: rotated points, x * C - y * S and x * S + y * C, rounded to whole pixels
   assign point_x = '{s1_pair_q.x1, s1_pair_q.x2};
   assign point_y = '{s1_pair_q.y1, s1_pair_q.y2};
-  assign cos_high = 7'(s1_cos_q >>> 7);
-  assign cos_low = $signed({1'b0, s1_cos_q[6:0]});
-  assign sin_high = 7'(s1_sin_q >>> 7);
-  assign sin_low = $signed({1'b0, s1_sin_q[6:0]});
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      rotated_x[p] = 19'(point_x[p] * cos_q) - 19'(point_y[p] * sin_q) + 19'sd2048;
+      rotated_y[p] = 19'(point_x[p] * sin_q) + 19'(point_y[p] * cos_q) + 19'sd2048;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -316,24 +307,13 @@ module orb_brief
       s2_last_q <= s1_last_q;
       s2_slot_q <= s1_slot_q;
       for (int p = 0; p < 2; p++) begin
-        s2_high_q[p][0] <= point_x[p] * cos_high;
-        s2_high_q[p][1] <= point_y[p] * sin_high;
-        s2_high_q[p][2] <= point_x[p] * sin_high;
-        s2_high_q[p][3] <= point_y[p] * cos_high;
-        s2_low_q[p][0] <= point_x[p] * cos_low;
-        s2_low_q[p][1] <= point_y[p] * sin_low;
-        s2_low_q[p][2] <= point_x[p] * sin_low;
-        s2_low_q[p][3] <= point_y[p] * cos_low;
+        s2_x_q[p] <= 7'(rotated_x[p] >>> 12);
+        s2_y_q[p] <= 7'(rotated_y[p] >>> 12);
       end
     end
   end
 
-  // stage 3: rotated points on the patch, x * C - y * S and x * S + y * C
-  assign column_first = patch_index((19'(s2_high_q[0][0] - s2_high_q[0][1]) <<< 7) + 19'(s2_low_q[0][0]) - 19'(s2_low_q[0][1]));
-  assign row_first = patch_index((19'(s2_high_q[0][2] + s2_high_q[0][3]) <<< 7) + 19'(s2_low_q[0][2]) + 19'(s2_low_q[0][3]));
-  assign column_second = patch_index((19'(s2_high_q[1][0] - s2_high_q[1][1]) <<< 7) + 19'(s2_low_q[1][0]) - 19'(s2_low_q[1][1]));
-  assign row_second = patch_index((19'(s2_high_q[1][2] + s2_high_q[1][3]) <<< 7) + 19'(s2_low_q[1][2]) + 19'(s2_low_q[1][3]));
-
+  // stage 3: points clamped to the patch
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid_q <= 1'b0;
@@ -346,10 +326,10 @@ module orb_brief
     if (advance) begin
       s3_last_q <= s2_last_q;
       s3_slot_q <= s2_slot_q;
-      s3_column_first_q <= column_first;
-      s3_row_first_q <= row_first;
-      s3_column_second_q <= column_second;
-      s3_row_second_q <= row_second;
+      s3_column_first_q <= patch_index(s2_x_q[0]);
+      s3_row_first_q <= patch_index(s2_y_q[0]);
+      s3_column_second_q <= patch_index(s2_x_q[1]);
+      s3_row_second_q <= patch_index(s2_y_q[1]);
     end
   end
 
@@ -403,7 +383,8 @@ module orb_brief
     end
   end
 
-  // record request
+  // record request, held until the record unit has sent it; the last pair steps only
+  // when the record is free, so the record takes the keypoint's item then
   always_ff @(posedge clk) begin
     if (rst) begin
       record_valid_q <= 1'b0;
@@ -417,13 +398,18 @@ module orb_brief
   end
 
   always_ff @(posedge clk) begin
-    if (s5_valid_q && s5_last_q) begin
-      record_q.job <= info_done_q.job;
-      record_q.bin <= info_done_q.bin;
-      record_q.desc <= {pair_bit, desc_q};
+    if (step && last_index) begin
+      record_q.job <= info_q.job;
+      record_q.bin <= info_q.bin;
     end else if (forward_end) begin
       record_q.job <= job_data;
       record_q.bin <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s5_valid_q && s5_last_q) begin
+      record_q.desc <= {pair_bit, desc_q};
     end
   end
 

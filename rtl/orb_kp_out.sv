@@ -1,4 +1,4 @@
-// Keypoint and frame-end records, first beat 2 cycles after the request, one beat per cycle
+// Keypoint and frame-end records, first beat 1 cycle after the request, one beat per cycle
 
 module orb_kp_out
   import orb_pkg::*;
@@ -23,16 +23,15 @@ module orb_kp_out
   output logic [DROPPED_W-1:0] frame_dropped
 );
 
-  localparam int BEAT_COUNT_W = 3;
   localparam int KP_COUNT_W = 12;
+  localparam logic [2:0] LAST_BEAT = 3'd4;
 
-  logic [5*64-1:0] beats_q;
-  logic [BEAT_COUNT_W-1:0] beats_left_q;
-  logic frame_end_q;
+  logic [2:0] beat_index_q;
   logic [KP_COUNT_W-1:0] kp_count_q;
   logic [DROPPED_W-1:0] dropped_q;
   logic [DROPPED_W:0] dropped_total;
   logic [DROPPED_W-1:0] dropped_sum;
+  logic silent_end;
   logic take;
   logic [63:0] header;
   logic [63:0] frame_beat;
@@ -41,6 +40,7 @@ module orb_kp_out
   logic beat_ready;
   logic beat_last;
   logic beat_frame_end;
+  logic [63:0] beat_data;
 
   logic out_valid_q;
   logic [63:0] out_data_q;
@@ -55,8 +55,10 @@ module orb_kp_out
   logic frame_done_q;
   logic [DROPPED_W-1:0] frame_dropped_q;
 
-  // take a request once the previous record has left the serialiser
-  assign record_ready = (beats_left_q == '0);
+  // The request is read in place and taken with its last beat; a level end that
+  // does not end the frame has no beat and is taken at once.
+  assign silent_end = record_data.job.level_end & ~record_data.job.frame_last;
+  assign record_ready = silent_end | (beat_ready & beat_last);
   assign take = record_valid & record_ready;
 
   // keypoint header beat
@@ -66,12 +68,12 @@ module orb_kp_out
     record_data.bin,
     record_data.job.y,
     record_data.job.x,
-    record_data.job.resp,
+    record_data.job.value,
     record_data.job.tag
   };
 
   // frame dropped count, saturating
-  assign dropped_total = {1'b0, dropped_q} + {1'b0, record_data.job.dropped};
+  assign dropped_total = {1'b0, dropped_q} + {1'b0, record_data.job.value};
   assign dropped_sum = dropped_total[DROPPED_W] ? '1 : dropped_total[DROPPED_W-1:0];
 
   // frame-end beat
@@ -101,37 +103,28 @@ module orb_kp_out
     end
   end
 
-  // serialiser
+  // beats of the request: header or frame end, then the descriptor from bit 0
+  assign beat_valid = record_valid & ~silent_end;
+  assign beat_last = record_data.job.level_end | (beat_index_q == LAST_BEAT);
+  assign beat_frame_end = record_data.job.level_end;
+
+  always_comb begin
+    case (beat_index_q)
+      3'd0: beat_data = record_data.job.level_end ? frame_beat : header;
+      3'd1: beat_data = record_data.desc[63:0];
+      3'd2: beat_data = record_data.desc[127:64];
+      3'd3: beat_data = record_data.desc[191:128];
+      default: beat_data = record_data.desc[255:192];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      beats_left_q <= '0;
-    end else if (take) begin
-      if (!record_data.job.level_end) begin
-        beats_left_q <= 3'd5;
-      end else if (record_data.job.frame_last) begin
-        beats_left_q <= 3'd1;
-      end
+      beat_index_q <= '0;
     end else if (beat_valid && beat_ready) begin
-      beats_left_q <= beats_left_q - 3'd1;
+      beat_index_q <= beat_last ? 3'd0 : beat_index_q + 3'd1;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      frame_end_q <= record_data.job.level_end;
-      if (record_data.job.level_end) begin
-        beats_q[63:0] <= frame_beat;
-      end else begin
-        beats_q <= {record_data.desc, header};
-      end
-    end else if (beat_valid && beat_ready) begin
-      beats_q <= {64'd0, beats_q[5*64-1:64]};
-    end
-  end
-
-  assign beat_valid = (beats_left_q != '0);
-  assign beat_last = (beats_left_q == 3'd1);
-  assign beat_frame_end = frame_end_q;
 
   // output register with a skid register, so tready drives no logic upstream
   assign beat_ready = ~skid_valid_q;
@@ -158,7 +151,7 @@ module orb_kp_out
         out_last_q <= skid_last_q;
         out_frame_end_q <= skid_frame_end_q;
       end else begin
-        out_data_q <= beats_q[63:0];
+        out_data_q <= beat_data;
         out_last_q <= beat_last;
         out_frame_end_q <= beat_frame_end;
       end
@@ -167,7 +160,7 @@ module orb_kp_out
 
   always_ff @(posedge clk) begin
     if (!out_free && beat_valid && beat_ready) begin
-      skid_data_q <= beats_q[63:0];
+      skid_data_q <= beat_data;
       skid_last_q <= beat_last;
       skid_frame_end_q <= beat_frame_end;
     end

@@ -61,7 +61,7 @@ module orb_tile_fetch
     logic slot;
   } plan_t;
 
-  // (y - 18 + 36) * stride + x - 18 is below 2**28
+  // (y - 18) * stride is below 2**28
   localparam int OFFSET_W = 28;
   localparam logic [5:0] LAST_ROW = 6'(TILE_SIZE - 1);
 
@@ -71,8 +71,6 @@ module orb_tile_fetch
   logic [3:0] step_q;
   logic [COORD_W-1:0] multiplier_q;
   logic [OFFSET_W-1:0] multiplicand_q;
-  logic [OFFSET_W-1:0] offset_q;
-  logic [ADDR_W-1:0] base_q;
   logic [STRIDE_W-1:0] stride_q;
   logic [ADDR_W-1:0] row_addr_q;
   logic [5:0] issue_row_q;
@@ -84,9 +82,6 @@ module orb_tile_fetch
   logic ar_valid_q;
   logic [ADDR_W-1:4] ar_addr_q;
   logic [3:0] ar_len_q;
-  logic skid_valid_q;
-  logic [ADDR_W-1:4] skid_addr_q;
-  logic [3:0] skid_len_q;
 
   logic accept;
   logic plan_push;
@@ -127,9 +122,8 @@ module orb_tile_fetch
   assign job_data.frame_last = kp_ctx.frame_last;
   assign job_data.y = kp_y;
   assign job_data.x = kp_x;
-  assign job_data.resp = kp_resp;
+  assign job_data.value = kp_level_end ? kp_dropped : kp_resp;
   assign job_data.tag = kp_ctx.tag;
-  assign job_data.dropped = kp_dropped;
 
   // claim the patch slot before the first read, so every beat can be taken as it arrives
   assign claim_valid = (state_q == CLAIM) & slot_free[parity_q];
@@ -144,8 +138,8 @@ module orb_tile_fetch
     end
   end
 
-  // split the row into bursts at 256-byte boundaries
-  assign ar_free = ~skid_valid_q;
+  // split the row into bursts at 256-byte boundaries, one burst each time the read address register is empty
+  assign ar_free = ~ar_valid_q;
   assign row_offset = row_addr_q[3:0];
   assign row_beats = (row_offset > 4'd11) ? 3'd4 : 3'd3;
   assign page_beats = 5'd16 - {1'b0, row_addr_q[7:4]};
@@ -192,29 +186,26 @@ module orb_tile_fetch
     end
   end
 
-  // offset of the first row, (y - 18) * stride + x - 18, one multiplier bit a cycle
+  // first row address, base + x - 18 at the accept, then (y - 18) * stride added one multiplier bit a cycle
   always_ff @(posedge clk) begin
     if (accept & ~kp_level_end) begin
       step_q <= 4'd10;
       multiplier_q <= kp_y - COORD_W'(TILE_HALF);
       multiplicand_q <= OFFSET_W'(kp_ctx.stride);
-      offset_q <= OFFSET_W'(kp_x - COORD_W'(TILE_HALF));
       stride_q <= kp_ctx.stride;
-      base_q <= kp_ctx.base;
     end else if (state_q == MULTIPLY) begin
       step_q <= step_q - 4'd1;
       multiplier_q <= multiplier_q >> 1;
       multiplicand_q <= multiplicand_q << 1;
-      if (multiplier_q[0]) begin
-        offset_q <= offset_q + multiplicand_q;
-      end
     end
   end
 
-  // row address, from the first row on while the slot is claimed
+  // row address, the next row's once a row is issued
   always_ff @(posedge clk) begin
-    if (state_q == CLAIM) begin
-      row_addr_q <= base_q + ADDR_W'(offset_q);
+    if (accept & ~kp_level_end) begin
+      row_addr_q <= kp_ctx.base + ADDR_W'(kp_x - COORD_W'(TILE_HALF));
+    end else if (state_q == MULTIPLY && multiplier_q[0]) begin
+      row_addr_q <= row_addr_q + ADDR_W'(multiplicand_q);
     end else if (row_done) begin
       row_addr_q <= row_addr_q + ADDR_W'(stride_q);
     end
@@ -243,35 +234,21 @@ module orb_tile_fetch
   assign burst_addr = split_q ? {row_addr_q[ADDR_W-1:8] + 32'd1, 4'd0} : row_addr_q[ADDR_W-1:4];
   assign burst_len = split_q ? 4'(row_beats - first_beats - 3'd1) : 4'(first_beats - 3'd1);
 
-  // read address register with a skid register, so tile_ar_ready drives no address logic
+  // read address register, so tile_ar_ready drives no address logic
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-    end else if (~ar_valid_q | tile_ar_ready) begin
-      ar_valid_q <= skid_valid_q | burst_valid;
-      skid_valid_q <= 1'b0;
     end else if (burst_valid) begin
-      skid_valid_q <= 1'b1;
+      ar_valid_q <= 1'b1;
+    end else if (tile_ar_ready) begin
+      ar_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~ar_valid_q | tile_ar_ready) begin
-      if (skid_valid_q) begin
-        ar_addr_q <= skid_addr_q;
-        ar_len_q <= skid_len_q;
-      end else begin
-        ar_addr_q <= burst_addr;
-        ar_len_q <= burst_len;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (burst_valid && ar_valid_q && !tile_ar_ready) begin
-      skid_addr_q <= burst_addr;
-      skid_len_q <= burst_len;
+    if (burst_valid) begin
+      ar_addr_q <= burst_addr;
+      ar_len_q <= burst_len;
     end
   end
 
@@ -281,7 +258,7 @@ module orb_tile_fetch
 
   // receive plans, one per tile in flight
   assign plan_push = claim_valid;
-  assign plan_push_data.offset = base_q[3:0] + offset_q[3:0];
+  assign plan_push_data.offset = row_addr_q[3:0];
   assign plan_push_data.four_beats = plan_push_data.offset > 4'd11;
   assign plan_push_data.slot = parity_q;
 
