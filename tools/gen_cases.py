@@ -184,7 +184,8 @@ def case_ring_reset():
 def case_backpressure():
     rng = np.random.default_rng(105)
     space = Allocator()
-    return Case("backpressure", [space.frame(rng, textured(rng, 96, 128), 0x0501)])
+    # height and width with bit 3 set, so a lost size bit changes the records
+    return Case("backpressure", [space.frame(rng, textured(rng, 104, 136), 0x0501)])
 
 
 def case_overflow():
