@@ -1,10 +1,12 @@
 // AXI4 read master, two clients
 
-// Client 0 (level reader, ARID 0) has 32 beats of buffer, client 1 (tile
-// fetch, ARID 1) 16. An AR is granted only when the client's buffer has room
-// for all its beats beyond those reserved, so m_axi_rready stays high. Round
-// robin between the clients, one AR every two cycles. A beat reaches its
-// client two cycles after it is on the R channel.
+// Client 0 (level reader, ARID 0) has 32 beats of buffer, and an AR of it is
+// granted only when the buffer has room for all its beats beyond those
+// reserved, so m_axi_rready stays high. Client 1 (tile fetch, ARID 1) takes
+// every beat as it arrives, so its beats go straight from the input register
+// and only their count is bounded. Round robin between the clients, one AR
+// every two cycles. A beat reaches its client two cycles after it is on the R
+// channel.
 module orb_axi_rd
   import orb_pkg::*;
 (
@@ -58,7 +60,7 @@ module orb_axi_rd
 );
 
   localparam int LVL_DEPTH = 32;
-  localparam int TILE_DEPTH = 16;
+  localparam int TILE_OUTSTANDING = 255;
 
   // only IDs 0 and 1 are issued, so bit 0 names the client
   /* verilator lint_off UNUSEDSIGNAL */
@@ -81,9 +83,9 @@ module orb_axi_rd
   logic tile_grant;
   logic prefer_tile_q;
   logic [5:0] lvl_reserved_q;
-  logic [4:0] tile_reserved_q;
+  logic [7:0] tile_reserved_q;
   logic lvl_pop;
-  logic tile_pop;
+  logic tile_beat;
 
   // read data input register
   logic rready_q;
@@ -98,7 +100,7 @@ module orb_axi_rd
 
   // room for the whole burst beyond the reserved beats
   assign lvl_room = (7'(lvl_reserved_q) + 7'(lvl_ar_len) + 7'd1) <= 7'(LVL_DEPTH);
-  assign tile_room = (6'(tile_reserved_q) + 6'(tile_ar_len) + 6'd1) <= 6'(TILE_DEPTH);
+  assign tile_room = (9'(tile_reserved_q) + 9'(tile_ar_len) + 9'd1) <= 9'(TILE_OUTSTANDING);
   assign lvl_request = lvl_ar_valid && lvl_room && !arvalid_q;
   assign tile_request = tile_ar_valid && tile_room && !arvalid_q;
 
@@ -134,9 +136,9 @@ module orb_axi_rd
     end
   end
 
-  // reserve at grant, release at the client's pop
+  // reserve at grant, release at the client's pop or the tile beat
   assign lvl_pop = lvl_r_valid && lvl_r_ready;
-  assign tile_pop = tile_r_valid && tile_r_ready;
+  assign tile_beat = rvalid_q && rid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,8 +149,8 @@ module orb_axi_rd
                       + (lvl_grant ? 6'(lvl_ar_len) + 6'd1 : 6'd0)
                       - 6'(lvl_pop);
       tile_reserved_q <= tile_reserved_q
-                       + (tile_grant ? 5'(tile_ar_len) + 5'd1 : 5'd0)
-                       - 5'(tile_pop);
+                       + (tile_grant ? 8'(tile_ar_len) + 8'd1 : 8'd0)
+                       - 8'(tile_beat);
     end
   end
 
@@ -187,19 +189,16 @@ module orb_axi_rd
     .rd_last(lvl_r_last)
   );
 
-  orb_read_buffer #(
-    .DEPTH(TILE_DEPTH)
-  ) u_tile_buffer (
-    .clk(clk),
-    .rst(rst),
-    .wr_valid(rvalid_q && rid_q),
-    .wr_data(rdata_q),
-    .wr_last(rlast_q),
-    .rd_valid(tile_r_valid),
-    .rd_ready(tile_r_ready),
-    .rd_data(tile_r_data),
-    .rd_last(tile_r_last)
-  );
+  // the tile fetch claims its patch slot before its first AR and then takes
+  // every beat, so a beat that finds tile_r_ready low would be lost
+  assign tile_r_valid = tile_beat;
+  assign tile_r_data = rdata_q;
+  assign tile_r_last = rlast_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst && tile_r_valid)
+      assert (tile_r_ready) else $error("orb_axi_rd: tile beat not taken");
+  end
 
   // count a burst once when any of its beats is not OKAY
   always_ff @(posedge clk) begin
@@ -220,7 +219,7 @@ module orb_axi_rd
     end
   end
 
-  assign rd_idle = (lvl_reserved_q == 6'd0) && (tile_reserved_q == 5'd0);
+  assign rd_idle = (lvl_reserved_q == 6'd0) && (tile_reserved_q == 8'd0);
   assign rd_error = error_q;
 
   // address channel from registers
