@@ -51,13 +51,13 @@ module orb_gauss
   logic [11:0] carry_q [TAPS-1];
   logic [11:0] span [SPAN];
   logic [12:0] pair [SPAN-1];
-
-  logic pair_valid_q;
-  logic [1:0] pair_phase_q;
-  logic [4:0] pair_row_q;
-  logic pair_slot_q;
-  logic [12:0] pair_q [SPAN-1];
   logic [13:0] box [BOXES];
+
+  logic box_valid_q;
+  logic [1:0] box_phase_q;
+  logic [4:0] box_row_q;
+  logic box_slot_q;
+  logic [13:0] box_q [BOXES];
   logic [14:0] double_box [BOXES-1];
   logic [7:0] smoothed [CHUNK];
 
@@ -148,7 +148,7 @@ module orb_gauss
     end
   end
 
-  // sums of neighbouring columns over the last six columns and this phase
+  // horizontal taps as two 4-wide box sums, the first over the last six columns and this phase
   always_comb begin
     for (int k = 0; k < TAPS - 1; k++) begin
       span[k] = carry_q[k];
@@ -159,35 +159,35 @@ module orb_gauss
     for (int k = 0; k < SPAN - 1; k++) begin
       pair[k] = 13'(span[k]) + 13'(span[k+1]);
     end
+    for (int k = 0; k < BOXES; k++) begin
+      box[k] = 14'(pair[k]) + 14'(pair[k+2]);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pair_valid_q <= 1'b0;
+      box_valid_q <= 1'b0;
     end else begin
-      pair_valid_q <= v_valid_q;
+      box_valid_q <= v_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (v_valid_q) begin
-      pair_phase_q <= v_phase_q;
-      pair_row_q <= v_row_q;
-      pair_slot_q <= v_slot_q;
-      pair_q <= pair;
+      box_phase_q <= v_phase_q;
+      box_row_q <= v_row_q;
+      box_slot_q <= v_slot_q;
+      box_q <= box;
       for (int k = 0; k < TAPS - 1; k++) begin
         carry_q[k] <= vertical_q[CHUNK-TAPS+1+k];
       end
     end
   end
 
-  // horizontal taps as two 4-wide box sums, and rounding: output u = 13 * phase - 6 + k
+  // second box sum and rounding: output u = 13 * phase - 6 + k
   always_comb begin
-    for (int k = 0; k < BOXES; k++) begin
-      box[k] = 14'(pair_q[k]) + 14'(pair_q[k+2]);
-    end
     for (int k = 0; k < BOXES - 1; k++) begin
-      double_box[k] = 15'(box[k]) + 15'(box[k+1]);
+      double_box[k] = 15'(box_q[k]) + 15'(box_q[k+1]);
     end
     for (int k = 0; k < CHUNK; k++) begin
       smoothed[k] = 8'((17'(double_box[k]) + 17'(double_box[k+2]) + 17'd128) >> 8);
@@ -195,17 +195,17 @@ module orb_gauss
   end
 
   always_ff @(posedge clk) begin
-    if (pair_valid_q) begin
+    if (box_valid_q) begin
       for (int k = 0; k < CHUNK; k++) begin
         for (int p = 0; p < PHASES; p++) begin
-          if (pair_phase_q == 2'(p) && CHUNK * p - TAPS + 1 + k >= 0 && CHUNK * p - TAPS + 1 + k < PATCH_SIZE) begin
+          if (box_phase_q == 2'(p) && CHUNK * p - TAPS + 1 + k >= 0 && CHUNK * p - TAPS + 1 + k < PATCH_SIZE) begin
             out_word_q[8*(CHUNK*p-TAPS+1+k) +: 8] <= smoothed[k];
           end
         end
       end
       out_word_q[PATCH_WORD_W-1 -: 8] <= '0;
-      out_last_q <= (pair_row_q == 5'(PATCH_SIZE - 1));
-      out_addr_q <= {pair_slot_q, pair_row_q};
+      out_last_q <= (box_row_q == 5'(PATCH_SIZE - 1));
+      out_addr_q <= {box_slot_q, box_row_q};
     end
   end
 
@@ -214,7 +214,7 @@ module orb_gauss
     if (rst) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= pair_valid_q & (pair_phase_q == 2'(PHASES - 1));
+      out_valid_q <= box_valid_q & (box_phase_q == 2'(PHASES - 1));
     end
   end
 

@@ -1,4 +1,4 @@
-// Intensity-centroid angle bin, out 26 cycles after tile row 33, rows at least 3 cycles apart
+// Intensity-centroid angle bin, out 31 cycles after tile row 33, rows at least 3 cycles apart
 
 module orb_orient
   import orb_backend_pkg::*;
@@ -24,7 +24,6 @@ module orb_orient
   localparam int MOMENT_W = 21;
   localparam int CROSS_W = 35;
   localparam int PROBES = 5;
-  localparam int SEARCH_STEPS = 4 * PROBES;
   localparam logic [5:0] FIRST_ROW = 6'(TILE_HALF - PATCH_HALF);
   localparam logic [5:0] LAST_ROW = 6'(TILE_HALF + PATCH_HALF);
 
@@ -89,21 +88,24 @@ module orb_orient
 
   logic lower;
   logic search_q;
-  logic [4:0] search_step_q;
-  logic [2:0] probe;
-  logic [1:0] digit;
+  logic [2:0] probe_q;
+  logic [2:0] cycle_q;
   logic search_slot_q;
   logic search_lower_q;
   logic signed [MOMENT_W-1:0] search_m10_q;
   logic signed [MOMENT_W-1:0] search_m01_q;
-  logic signed [12:0] cos_q;
-  logic signed [12:0] sin_q;
-  logic signed [4:0] cos_digit;
-  logic signed [4:0] sin_digit;
+  logic signed [4:0] cos_digit_q [3];
+  logic signed [4:0] sin_digit_q [3];
+  logic signed [MOMENT_W+4:0] cos_product_q;
+  logic signed [MOMENT_W+4:0] sin_product_q;
   logic signed [CROSS_W-1:0] cross_d;
   logic signed [CROSS_W-1:0] cross_q;
   logic [4:0] count_q;
   logic [4:0] count_d;
+  logic signed [12:0] first_cos;
+  logic signed [12:0] first_sin;
+  logic signed [12:0] next_cos;
+  logic signed [12:0] next_sin;
   logic [3:0] next_boundary;
 
   logic bin_valid_q;
@@ -243,22 +245,26 @@ module orb_orient
   // Those boundaries form a prefix, so five probes of a binary search find their number.
   assign lower = (m01_q < 0) || (m01_q == 0 && m10_q <= 0);
 
-  // search steps: three digit cycles and one decision per probe
+  // search steps: five a probe, products of the three boundary digits, accumulation a cycle later, and the decision
   always_ff @(posedge clk) begin
     if (rst) begin
       search_q <= 1'b0;
-      search_step_q <= '0;
+      probe_q <= '0;
+      cycle_q <= '0;
     end else if (done_q) begin
       search_q <= 1'b1;
-      search_step_q <= '0;
+      probe_q <= '0;
+      cycle_q <= '0;
     end else if (search_q) begin
-      search_q <= (search_step_q != 5'(SEARCH_STEPS - 1));
-      search_step_q <= search_step_q + 5'd1;
+      if (cycle_q == 3'd4) begin
+        search_q <= (probe_q != 3'(PROBES - 1));
+        probe_q <= probe_q + 3'd1;
+        cycle_q <= '0;
+      end else begin
+        cycle_q <= cycle_q + 3'd1;
+      end
     end
   end
-
-  assign probe = search_step_q[4:2];
-  assign digit = search_step_q[1:0];
 
   always_ff @(posedge clk) begin
     if (done_q) begin
@@ -269,48 +275,46 @@ module orb_orient
     end
   end
 
-  // boundary digits: bits 12:8 signed, then 7:4 and 3:0
-  always_comb begin
-    case (digit)
-      2'd0: begin
-        cos_digit = 5'(cos_q >>> 8);
-        sin_digit = 5'(sin_q >>> 8);
-      end
-      2'd1: begin
-        cos_digit = $signed({1'b0, cos_q[7:4]});
-        sin_digit = $signed({1'b0, sin_q[7:4]});
-      end
-      default: begin
-        cos_digit = $signed({1'b0, cos_q[3:0]});
-        sin_digit = $signed({1'b0, sin_q[3:0]});
-      end
-    endcase
+  // products with the digit in front, the digits of a boundary moving forward one a cycle
+  always_ff @(posedge clk) begin
+    if (search_q && cycle_q <= 3'd2) begin
+      cos_product_q <= search_m01_q * cos_digit_q[0];
+      sin_product_q <= search_m10_q * sin_digit_q[0];
+    end
   end
 
-  // cross = m01 * CB - m10 * SB, one boundary digit a cycle from the top
-  assign cross_d = ((digit == 2'd0) ? CROSS_W'(0) : (cross_q <<< 4))
-                 + CROSS_W'(search_m01_q * cos_digit)
-                 - CROSS_W'(search_m10_q * sin_digit);
+  // cross = m01 * CB - m10 * SB, from the top digit down
+  assign cross_d = ((cycle_q == 3'd1) ? CROSS_W'(0) : (cross_q <<< 4))
+                 + CROSS_W'(cos_product_q)
+                 - CROSS_W'(sin_product_q);
 
   always_ff @(posedge clk) begin
-    if (search_q && digit != 2'd3) begin
+    if (search_q && cycle_q >= 3'd1 && cycle_q <= 3'd3) begin
       cross_q <= cross_d;
     end
   end
 
   // decision, and the boundary of the next probe
-  assign count_d = count_q + ((cross_q >= 0) ? STEP_SIZE[probe] : 5'd0);
-  assign next_boundary = 4'(count_d + NEXT_OFFSET[probe]);
+  assign count_d = count_q + ((cross_q >= 0) ? STEP_SIZE[probe_q] : 5'd0);
+  assign next_boundary = 4'(count_d + NEXT_OFFSET[probe_q]);
+  assign first_cos = BOUNDARY_COS[4'(STEP_SIZE[0] - 5'd1)];
+  assign first_sin = BOUNDARY_SIN[4'(STEP_SIZE[0] - 5'd1)];
+  assign next_cos = BOUNDARY_COS[next_boundary];
+  assign next_sin = BOUNDARY_SIN[next_boundary];
 
+  // boundary digits: bits 12:8 signed, then 7:4 and 3:0
   always_ff @(posedge clk) begin
     if (done_q) begin
       count_q <= '0;
-      cos_q <= BOUNDARY_COS[4'(STEP_SIZE[0] - 5'd1)];
-      sin_q <= BOUNDARY_SIN[4'(STEP_SIZE[0] - 5'd1)];
-    end else if (search_q && digit == 2'd3) begin
+      cos_digit_q <= '{5'(first_cos >>> 8), 5'(first_cos[7:4]), 5'(first_cos[3:0])};
+      sin_digit_q <= '{5'(first_sin >>> 8), 5'(first_sin[7:4]), 5'(first_sin[3:0])};
+    end else if (search_q && cycle_q == 3'd4) begin
       count_q <= count_d;
-      cos_q <= BOUNDARY_COS[next_boundary];
-      sin_q <= BOUNDARY_SIN[next_boundary];
+      cos_digit_q <= '{5'(next_cos >>> 8), 5'(next_cos[7:4]), 5'(next_cos[3:0])};
+      sin_digit_q <= '{5'(next_sin >>> 8), 5'(next_sin[7:4]), 5'(next_sin[3:0])};
+    end else if (search_q && cycle_q <= 3'd2) begin
+      cos_digit_q <= '{cos_digit_q[1], cos_digit_q[2], 5'sd0};
+      sin_digit_q <= '{sin_digit_q[1], sin_digit_q[2], 5'sd0};
     end
   end
 
@@ -319,12 +323,12 @@ module orb_orient
     if (rst) begin
       bin_valid_q <= 1'b0;
     end else begin
-      bin_valid_q <= search_q & (search_step_q == 5'(SEARCH_STEPS - 1));
+      bin_valid_q <= search_q & (probe_q == 3'(PROBES - 1)) & (cycle_q == 3'd4);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (search_q && search_step_q == 5'(SEARCH_STEPS - 1)) begin
+    if (search_q && probe_q == 3'(PROBES - 1) && cycle_q == 3'd4) begin
       bin_q <= count_d + (search_lower_q ? 5'd16 : 5'd0);
       bin_slot_q <= search_slot_q;
     end
