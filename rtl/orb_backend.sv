@@ -78,6 +78,9 @@ module orb_backend
   logic record_valid;
   logic record_ready;
   record_t record_data;
+  logic desc_valid;
+  logic desc_ready;
+  logic [63:0] desc_data;
 
   // tile fetch
   orb_tile_fetch u_tile_fetch (
@@ -198,7 +201,10 @@ module orb_backend
     .read_data_second(read_data_second),
     .record_valid(record_valid),
     .record_ready(record_ready),
-    .record_data(record_data)
+    .record_data(record_data),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data)
   );
 
   // records
@@ -208,6 +214,9 @@ module orb_backend
     .record_valid(record_valid),
     .record_ready(record_ready),
     .record_data(record_data),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
     .axis_tdata(axis_tdata),
     .axis_tvalid(axis_tvalid),
     .axis_tready(axis_tready),

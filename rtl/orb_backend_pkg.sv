@@ -10,7 +10,6 @@ package orb_backend_pkg;
   localparam int PATCH_SIZE = 31;
   localparam int PATCH_HALF = 15;
   localparam int PATCH_WORD_W = 256;
-  localparam int DESC_BITS = 256;
   localparam int DROPPED_W = 16;
   localparam int ROW_INDEX_W = 6;
 
@@ -31,7 +30,6 @@ package orb_backend_pkg;
   typedef struct packed {
     job_t job;
     logic [4:0] bin;
-    logic [DESC_BITS-1:0] desc;
   } record_t;
 
 endpackage

@@ -1,4 +1,4 @@
-// Rotated BRIEF descriptor, one pair a cycle, record 3 cycles after the last pair read
+// Rotated BRIEF descriptor, one pair a cycle, each 64-bit beat 3 cycles after its last pair read
 
 module orb_brief
   import orb_backend_pkg::*;
@@ -29,10 +29,15 @@ module orb_brief
   input  logic [PATCH_WORD_W-1:0] read_data_first,
   input  logic [PATCH_WORD_W-1:0] read_data_second,
 
-  // record requests
+  // record requests, one at each keypoint start and level end
   output logic record_valid,
   input  logic record_ready,
-  output record_t record_data
+  output record_t record_data,
+
+  // descriptor beats, four a keypoint
+  output logic desc_valid,
+  input  logic desc_ready,
+  output logic [63:0] desc_data
 );
 
   typedef struct packed {
@@ -126,36 +131,32 @@ module orb_brief
     -14'sd4096, -14'sd4017, -14'sd3784, -14'sd3406, -14'sd2896, -14'sd2276, -14'sd1567, -14'sd799
   };
 
-  typedef struct packed {
-    job_t job;
-    logic [4:0] bin;
-  } info_t;
-
   logic [1:0] bin_held_q;
   logic [4:0] bin_q [2];
 
   logic start;
   logic forward_end;
   logic issue_free;
-  logic pipeline_empty;
   logic advance;
   logic step;
   logic last_index;
+  logic beat_end;
 
   logic running_q;
   logic [7:0] index_q;
   logic slot_q;
   logic signed [13:0] cos_q;
   logic signed [13:0] sin_q;
-  info_t info_q;
 
   logic s1_valid_q;
   logic s1_last_q;
+  logic s1_beat_end_q;
   logic s1_slot_q;
   pair_t s1_pair_q;
 
   logic s2_valid_q;
   logic s2_last_q;
+  logic s2_beat_end_q;
   logic s2_slot_q;
   logic signed [4:0] point_x [2];
   logic signed [4:0] point_y [2];
@@ -166,6 +167,7 @@ module orb_brief
 
   logic s3_valid_q;
   logic s3_last_q;
+  logic s3_beat_end_q;
   logic s3_slot_q;
   logic [4:0] s3_column_first_q;
   logic [4:0] s3_row_first_q;
@@ -173,17 +175,21 @@ module orb_brief
   logic [4:0] s3_row_second_q;
 
   logic s4_valid_q;
-  logic s4_last_q;
-  logic [4:0] s4_column_first_q;
-  logic [4:0] s4_column_second_q;
+  logic s4_beat_end_q;
+  logic [PATCH_SIZE-1:0] s4_column_first_q;
+  logic [PATCH_SIZE-1:0] s4_column_second_q;
+  logic [7:0] pixel_first;
+  logic [7:0] pixel_second;
 
   logic s5_valid_q;
-  logic s5_last_q;
+  logic s5_beat_end_q;
   logic [7:0] s5_pixel_first_q;
   logic [7:0] s5_pixel_second_q;
   logic pair_bit;
 
-  logic [DESC_BITS-2:0] desc_q;
+  logic [62:0] chunk_q;
+  logic desc_valid_q;
+  logic [63:0] desc_q;
   logic record_valid_q;
   record_t record_q;
 
@@ -219,18 +225,20 @@ module orb_brief
     end
   end
 
-  // a patch write holds the read pipeline; the last pair waits in stage 0 until the record is free
+  // A patch write holds the read pipeline. The last pair of a beat waits in stage 0
+  // until the previous beat has left, so that a finished beat always finds the beat register free.
   assign advance = ~read_hold;
   assign last_index = (index_q == 8'd255);
-  assign step = running_q & advance & ~(last_index & record_valid_q);
+  assign beat_end = (index_q[5:0] == 6'd63);
+  assign step = running_q & advance & ~(beat_end & desc_valid_q);
 
-  // start a keypoint when its patch and bin are ready and the pair counter is free
+  // start a keypoint when its patch and bin are ready, the pair counter and the record request are free
   assign issue_free = ~running_q | (step & last_index);
-  assign start = job_valid & ~job_data.level_end & slot_filled[job_data.slot] & bin_held_q[job_data.slot] & issue_free;
+  assign start = job_valid & ~job_data.level_end & slot_filled[job_data.slot] & bin_held_q[job_data.slot]
+               & issue_free & ~record_valid_q;
 
-  // pass a level end once every earlier record has left
-  assign pipeline_empty = ~running_q & ~s1_valid_q & ~s2_valid_q & ~s3_valid_q & ~s4_valid_q & ~s5_valid_q;
-  assign forward_end = job_valid & job_data.level_end & pipeline_empty & ~record_valid_q;
+  // the record unit keeps the records in order, so a level end passes once the request is free
+  assign forward_end = job_valid & job_data.level_end & ~record_valid_q;
   assign job_ready = start | forward_end;
 
   // pair counter
@@ -252,17 +260,15 @@ module orb_brief
   always_ff @(posedge clk) begin
     if (start) begin
       slot_q <= job_data.slot;
-      info_q.job <= job_data;
-      info_q.bin <= bin_q[job_data.slot];
     end
   end
 
   // The rotation changes as the first pair enters stage 1, so the previous keypoint's last pair,
-  // which is then in stage 1, still sees its own.
+  // which is then in stage 1, still sees its own. The request keeps the bin until the next start.
   always_ff @(posedge clk) begin
     if (step && index_q == 8'd0) begin
-      cos_q <= ROTATION_COS[info_q.bin];
-      sin_q <= ROTATION_SIN[info_q.bin];
+      cos_q <= ROTATION_COS[record_q.bin];
+      sin_q <= ROTATION_SIN[record_q.bin];
     end
   end
 
@@ -278,6 +284,7 @@ module orb_brief
   always_ff @(posedge clk) begin
     if (advance) begin
       s1_last_q <= last_index;
+      s1_beat_end_q <= beat_end;
       s1_slot_q <= slot_q;
       s1_pair_q <= PATTERN[index_q];
     end
@@ -305,6 +312,7 @@ module orb_brief
   always_ff @(posedge clk) begin
     if (advance) begin
       s2_last_q <= s1_last_q;
+      s2_beat_end_q <= s1_beat_end_q;
       s2_slot_q <= s1_slot_q;
       for (int p = 0; p < 2; p++) begin
         s2_x_q[p] <= 7'(rotated_x[p] >>> 12);
@@ -325,6 +333,7 @@ module orb_brief
   always_ff @(posedge clk) begin
     if (advance) begin
       s3_last_q <= s2_last_q;
+      s3_beat_end_q <= s2_beat_end_q;
       s3_slot_q <= s2_slot_q;
       s3_column_first_q <= patch_index(s2_x_q[0]);
       s3_row_first_q <= patch_index(s2_y_q[0]);
@@ -340,7 +349,7 @@ module orb_brief
   assign release_valid = s3_valid_q & s3_last_q & advance;
   assign release_slot = s3_slot_q;
 
-  // stage 4: read data arrives
+  // stage 4: read data arrives, with the columns one-hot so that each select drives one pixel
   always_ff @(posedge clk) begin
     if (rst) begin
       s4_valid_q <= 1'b0;
@@ -351,13 +360,22 @@ module orb_brief
 
   always_ff @(posedge clk) begin
     if (s3_valid_q && advance) begin
-      s4_last_q <= s3_last_q;
-      s4_column_first_q <= s3_column_first_q;
-      s4_column_second_q <= s3_column_second_q;
+      s4_beat_end_q <= s3_beat_end_q;
+      s4_column_first_q <= PATCH_SIZE'(1) << s3_column_first_q;
+      s4_column_second_q <= PATCH_SIZE'(1) << s3_column_second_q;
     end
   end
 
   // stage 5: pick the two pixels
+  always_comb begin
+    pixel_first = '0;
+    pixel_second = '0;
+    for (int u = 0; u < PATCH_SIZE; u++) begin
+      pixel_first = pixel_first | ({8{s4_column_first_q[u]}} & read_data_first[8*u +: 8]);
+      pixel_second = pixel_second | ({8{s4_column_second_q[u]}} & read_data_second[8*u +: 8]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s5_valid_q <= 1'b0;
@@ -368,29 +386,43 @@ module orb_brief
 
   always_ff @(posedge clk) begin
     if (s4_valid_q) begin
-      s5_last_q <= s4_last_q;
-      s5_pixel_first_q <= read_data_first[8*s4_column_first_q +: 8];
-      s5_pixel_second_q <= read_data_second[8*s4_column_second_q +: 8];
+      s5_beat_end_q <= s4_beat_end_q;
+      s5_pixel_first_q <= pixel_first;
+      s5_pixel_second_q <= pixel_second;
     end
   end
 
-  // compare and shift in the first 255 bits, bit 0 lowest
+  // compare, and shift each beat in from the top so that its first bit ends at bit 0
   assign pair_bit = (s5_pixel_first_q < s5_pixel_second_q);
 
   always_ff @(posedge clk) begin
     if (s5_valid_q) begin
-      desc_q <= {pair_bit, desc_q[DESC_BITS-2:1]};
+      chunk_q <= {pair_bit, chunk_q[62:1]};
     end
   end
 
-  // record request, held until the record unit has sent it; the last pair steps only
-  // when the record is free, so the record takes the keypoint's item then
+  // descriptor beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_valid_q <= 1'b0;
+    end else if (s5_valid_q && s5_beat_end_q) begin
+      desc_valid_q <= 1'b1;
+    end else if (desc_ready) begin
+      desc_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s5_valid_q && s5_beat_end_q) begin
+      desc_q <= {pair_bit, chunk_q};
+    end
+  end
+
+  // record request
   always_ff @(posedge clk) begin
     if (rst) begin
       record_valid_q <= 1'b0;
-    end else if (s5_valid_q && s5_last_q) begin
-      record_valid_q <= 1'b1;
-    end else if (forward_end) begin
+    end else if (start || forward_end) begin
       record_valid_q <= 1'b1;
     end else if (record_ready) begin
       record_valid_q <= 1'b0;
@@ -398,22 +430,15 @@ module orb_brief
   end
 
   always_ff @(posedge clk) begin
-    if (step && last_index) begin
-      record_q.job <= info_q.job;
-      record_q.bin <= info_q.bin;
-    end else if (forward_end) begin
+    if (start || forward_end) begin
       record_q.job <= job_data;
-      record_q.bin <= '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (s5_valid_q && s5_last_q) begin
-      record_q.desc <= {pair_bit, desc_q};
+      record_q.bin <= job_data.level_end ? 5'd0 : bin_q[job_data.slot];
     end
   end
 
   assign record_valid = record_valid_q;
   assign record_data = record_q;
+  assign desc_valid = desc_valid_q;
+  assign desc_data = desc_q;
 
 endmodule

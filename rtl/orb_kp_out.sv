@@ -1,4 +1,4 @@
-// Keypoint and frame-end records, first beat 1 cycle after the request, one beat per cycle
+// Keypoint and frame-end records, a beat 1 cycle after its request or descriptor beat, one beat per cycle
 
 module orb_kp_out
   import orb_pkg::*;
@@ -11,6 +11,11 @@ module orb_kp_out
   input  logic record_valid,
   output logic record_ready,
   input  record_t record_data,
+
+  // descriptor beats of the current keypoint
+  input  logic desc_valid,
+  output logic desc_ready,
+  input  logic [63:0] desc_data,
 
   // AXI4-Stream, every output from a register
   output logic [63:0] axis_tdata,
@@ -55,10 +60,11 @@ module orb_kp_out
   logic frame_done_q;
   logic [DROPPED_W-1:0] frame_dropped_q;
 
-  // The request is read in place and taken with its last beat; a level end that
-  // does not end the frame has no beat and is taken at once.
+  // A request is taken with its first beat, and a keypoint's four descriptor beats follow.
+  // A level end that does not end the frame has no beat and is taken at once.
   assign silent_end = record_data.job.level_end & ~record_data.job.frame_last;
-  assign record_ready = silent_end | (beat_ready & beat_last);
+  assign record_ready = (beat_index_q == 3'd0) & (silent_end | beat_ready);
+  assign desc_ready = (beat_index_q != 3'd0) & beat_ready;
   assign take = record_valid & record_ready;
 
   // keypoint header beat
@@ -103,20 +109,11 @@ module orb_kp_out
     end
   end
 
-  // beats of the request: header or frame end, then the descriptor from bit 0
-  assign beat_valid = record_valid & ~silent_end;
-  assign beat_last = record_data.job.level_end | (beat_index_q == LAST_BEAT);
-  assign beat_frame_end = record_data.job.level_end;
-
-  always_comb begin
-    case (beat_index_q)
-      3'd0: beat_data = record_data.job.level_end ? frame_beat : header;
-      3'd1: beat_data = record_data.desc[63:0];
-      3'd2: beat_data = record_data.desc[127:64];
-      3'd3: beat_data = record_data.desc[191:128];
-      default: beat_data = record_data.desc[255:192];
-    endcase
-  end
+  // beats: header or frame end, then the descriptor beats
+  assign beat_valid = (beat_index_q == 3'd0) ? (record_valid & ~silent_end) : desc_valid;
+  assign beat_last = (beat_index_q == 3'd0) ? record_data.job.level_end : (beat_index_q == LAST_BEAT);
+  assign beat_frame_end = (beat_index_q == 3'd0) & record_data.job.level_end;
+  assign beat_data = (beat_index_q != 3'd0) ? desc_data : (record_data.job.level_end ? frame_beat : header);
 
   always_ff @(posedge clk) begin
     if (rst) begin
