@@ -10,7 +10,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 BUILD ?= build/orb
 DESIGN_JSON ?= design.json
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 
 .DELETE_ON_ERROR:
