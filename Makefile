@@ -14,7 +14,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place early floorplan-check floorplan-check-faults clean
+.PHONY: all synth floorplan pdn place early floorplan-check floorplan-check-faults clean \
+  ci test model-test cases-check units function
 
 all: place
 
@@ -104,3 +105,26 @@ floorplan-check-faults: place
 
 clean:
 	rm -rf $(BUILD)
+
+# tests of the model, the cases, the units and the function checks
+model-test:
+	python3 -m pytest -q model/tests
+
+cases-check:
+	python3 tools/gen_cases.py --check
+
+units:
+	$(MAKE) -C tests/units/frontend all THREADS=$(THREADS)
+	$(MAKE) -C tests/units/lists all THREADS=$(THREADS)
+	$(MAKE) -C tests/units/backend all THREADS=$(THREADS)
+	$(MAKE) -C tests/units/infra check THREADS=$(THREADS)
+
+# a failing check ends the run with SIGNOFF FAIL and exit status 1
+function:
+	$(SIGNOFF) run signoff/orb.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/function
+
+test: model-test cases-check units function
+
+# what every landing runs: the tests, then the flow through placement
+ci: test floorplan-check floorplan-check-faults early
