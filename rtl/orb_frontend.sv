@@ -41,10 +41,11 @@ module orb_frontend
 );
 
   // Pipeline stages, counted in steps after the pixel group is taken (stage 0):
-  // column group 1, FAST score 4, NMS window 5, flags and Harris terms 6,
-  // candidate slots 7, candidates 12, resampled beats 5 and a spill beat 6.
-  localparam int SCORE_STAGE = 4;
-  localparam int CAND_STAGE = 12;
+  // column group 1, column sums 6, FAST score 5, NMS window 6, flags and
+  // Harris sums 7, candidate slots 8, candidates 13, resampled beats 7 and a
+  // spill beat 8.
+  localparam int SCORE_STAGE = 5;
+  localparam int CAND_STAGE = 13;
   localparam int FLUSH_STEPS = CAND_STAGE + 2;
 
   // two candidates a cycle only when four lanes can hold two
@@ -104,9 +105,9 @@ module orb_frontend
   logic [COLUMN_HISTORY-1:0][16:0] column_yy_history_q;
   logic [COLUMN_HISTORY-1:0][17:0] column_xy_history_q;
 
-  logic [NUM_LANES-1:0][15:0] harris_a;
-  logic [NUM_LANES-1:0][16:0] harris_b;
-  logic [NUM_LANES-1:0][15:0] harris_c;
+  logic [NUM_LANES-1:0][1:0][19:0] window_xx;
+  logic [NUM_LANES-1:0][1:0][20:0] window_xy;
+  logic [NUM_LANES-1:0][1:0][19:0] window_yy;
 
   logic [SLOTS-1:0] slot_valid;
   logic [SLOTS-1:0][10:0] slot_x;
@@ -220,7 +221,7 @@ module orb_frontend
     .q_o({smooth_history_q, diff_history_q})
   );
 
-  // column sums of the columns before the lanes' own, stage 5
+  // column sums of the columns before the lanes' own, stage 6
   assign column_xx_all = {column_xx, column_xx_history_q};
   assign column_yy_all = {column_yy, column_yy_history_q};
   assign column_xy_all = {column_xy, column_xy_history_q};
@@ -267,9 +268,9 @@ module orb_frontend
       .window_yy_i(column_yy_all[k+6 -: 7]),
       .window_xy_i(column_xy_all[k+6 -: 7]),
       .score_o(score[k]),
-      .harris_a_o(harris_a[k]),
-      .harris_b_o(harris_b[k]),
-      .harris_c_o(harris_c[k])
+      .window_xx_o(window_xx[k]),
+      .window_xy_o(window_xy[k]),
+      .window_yy_o(window_yy[k])
     );
   end
 
@@ -293,9 +294,9 @@ module orb_frontend
     .score_top_i(score_top),
     .score_mid_i(score_mid),
     .score_bottom_i(score),
-    .harris_a_i(harris_a),
-    .harris_b_i(harris_b),
-    .harris_c_i(harris_c),
+    .window_xx_i(window_xx),
+    .window_xy_i(window_xy),
+    .window_yy_i(window_yy),
     .slot_valid_o(slot_valid),
     .slot_x_o(slot_x),
     .slot_y_o(slot_y),

@@ -42,8 +42,10 @@ module orb_harris
   } term_t;
 
   typedef struct packed {
-    logic [23:0] ac_high;
-    logic [23:0] ac_low;
+    logic [15:0] ac_high;
+    logic [15:0] ac_cross_high;
+    logic [15:0] ac_cross_low;
+    logic [15:0] ac_low;
     logic [15:0] bb_high;
     logic [15:0] bb_mid;
     logic [15:0] bb_low;
@@ -77,6 +79,12 @@ module orb_harris
   difference_t difference_q;
   logic signed [15:0] response_d;
   logic signed [15:0] response_q;
+
+  // three words to two, sum and carry, modulo 2^34
+  function automatic logic [1:0][33:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   // position and valid travel with the terms
   assign valid_d = {valid_q[STAGES-2:0], valid_i};
@@ -126,8 +134,10 @@ module orb_harris
 
   // partial products on 8-bit and 9-bit slices
   always_comb begin
-    partial_d.ac_high = term_q.a[15:8] * term_q.c;
-    partial_d.ac_low = term_q.a[7:0] * term_q.c;
+    partial_d.ac_high = term_q.a[15:8] * term_q.c[15:8];
+    partial_d.ac_cross_high = term_q.a[15:8] * term_q.c[7:0];
+    partial_d.ac_cross_low = term_q.a[7:0] * term_q.c[15:8];
+    partial_d.ac_low = term_q.a[7:0] * term_q.c[7:0];
     partial_d.bb_high = term_q.cross_mag[15:8] * term_q.cross_mag[15:8];
     partial_d.bb_mid = term_q.cross_mag[15:8] * term_q.cross_mag[7:0];
     partial_d.bb_low = term_q.cross_mag[7:0] * term_q.cross_mag[7:0];
@@ -147,11 +157,19 @@ module orb_harris
     .q_o(partial_q)
   );
 
-  // full products a*c, b*b and tr*tr
+  // full products a*c, b*b and tr*tr, each from one level of 3:2
+  // compression and a carry-propagate add
   always_comb begin
-    product_d.ac = (32'(partial_q.ac_high) << 8) + 32'(partial_q.ac_low);
-    product_d.bb = (32'(partial_q.bb_high) << 16) + (32'(partial_q.bb_mid) << 9) + 32'(partial_q.bb_low);
-    product_d.tt = (34'(partial_q.tt_high) << 18) + (34'(partial_q.tt_mid) << 10) + 34'(partial_q.tt_low);
+    logic [1:0][33:0] ac;
+    logic [1:0][33:0] bb;
+    logic [1:0][33:0] tt;
+    ac = compress(34'(partial_q.ac_cross_high) << 8, 34'(partial_q.ac_cross_low) << 8,
+                  (34'(partial_q.ac_high) << 16) | 34'(partial_q.ac_low));
+    bb = compress(34'(partial_q.bb_high) << 16, 34'(partial_q.bb_mid) << 9, 34'(partial_q.bb_low));
+    tt = compress(34'(partial_q.tt_high) << 18, 34'(partial_q.tt_mid) << 10, 34'(partial_q.tt_low));
+    product_d.ac = 32'(ac[0] + ac[1]);
+    product_d.bb = 32'(bb[0] + bb[1]);
+    product_d.tt = tt[0] + tt[1];
   end
 
   orb_bank_reg #(

@@ -15,7 +15,7 @@ module orb_nms #(
   input  logic [7:0] thr_low_i,
   input  logic [7:0] thr_high_i,
 
-  // score stream, stage 4: rows r-2, r-1 and r at columns c to c+NUM_LANES-1
+  // score stream, stage 5: rows r-2, r-1 and r at columns c to c+NUM_LANES-1
   input  logic score_live_i,
   input  logic [3:0] score_phase_i,
   input  logic [7:0] score_word_i,
@@ -24,12 +24,13 @@ module orb_nms #(
   input  logic [NUM_LANES-1:0][7:0] score_mid_i,
   input  logic [NUM_LANES-1:0][7:0] score_bottom_i,
 
-  // Harris terms of the same pixels, stage 6
-  input  logic [NUM_LANES-1:0][15:0] harris_a_i,
-  input  logic [NUM_LANES-1:0][16:0] harris_b_i,
-  input  logic [NUM_LANES-1:0][15:0] harris_c_i,
+  // 7x7 sums Sxx, Sxy and Syy of the same pixels as sum and carry words, stage 7
+  input  logic [NUM_LANES-1:0][1:0][19:0] window_xx_i,
+  input  logic [NUM_LANES-1:0][1:0][20:0] window_xy_i,
+  input  logic [NUM_LANES-1:0][1:0][19:0] window_yy_i,
 
-  // candidate slots in raster order, stage 7
+  // candidate slots in raster order with a = Sxx >> 4, b = Sxy >>> 4 and
+  // c = Syy >> 4, stage 8
   output logic [SLOTS-1:0] slot_valid_o,
   output logic [SLOTS-1:0][10:0] slot_x_o,
   output logic [SLOTS-1:0][10:0] slot_y_o,
@@ -180,14 +181,20 @@ module orb_nms #(
     end
     for (int s = 0; s < SLOTS; s++) begin
       int lane;
+      logic [15:0] xx;
+      logic [16:0] xy;
+      logic [15:0] yy;
       lane = (s == 0) ? first : last;
+      xx = 16'((window_xx_i[lane][0] + window_xx_i[lane][1]) >> 4);
+      xy = 17'((window_xy_i[lane][0] + window_xy_i[lane][1]) >> 4);
+      yy = 16'((window_yy_i[lane][0] + window_yy_i[lane][1]) >> 4);
       slot_valid_d[s] = (s == 0) ? (|flag_q.cand) : (|flag_q.cand) & (first != last);
       slot_d.x[s] = flag_q.x + 11'(lane);
       slot_d.y[s] = flag_q.y;
       slot_d.high[s] = flag_q.high[lane];
-      slot_d.a[s] = harris_a_i[lane];
-      slot_d.b[s] = harris_b_i[lane];
-      slot_d.c[s] = harris_c_i[lane];
+      slot_d.a[s] = xx;
+      slot_d.b[s] = xy;
+      slot_d.c[s] = yy;
     end
   end
 

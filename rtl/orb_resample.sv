@@ -1,4 +1,4 @@
-// Level L+1 resampler, beats in 4 cycles, one group a cycle
+// Level L+1 resampler, beats in 6 cycles, one group a cycle
 
 module orb_resample #(
   parameter int NUM_LANES = 2
@@ -27,7 +27,7 @@ module orb_resample #(
   input  logic [NUM_LANES-1:0][7:0] upper_i,
   input  logic [NUM_LANES-1:0][7:0] lower_i,
 
-  // beats of level L+1 to the write master, stage 5
+  // beats of level L+1 to the write master, stage 7
   output logic rs_valid,
   output logic rs_first,
   output logic rs_last,
@@ -50,16 +50,19 @@ module orb_resample #(
   typedef struct packed {
     logic live;
     logic row_end;
-    logic [10:0] row;
+    logic [11:0] source_row;
     logic [2:0] column_low;
     logic [11:0] group_last;
   } position_t;
 
+  // next output column and row with their source positions; source[k] is
+  // the source position of output column out_column + k
   typedef struct packed {
     logic [10:0] out_row;
     logic [19:0] out_row_source;
     logic [10:0] out_column;
-    logic [19:0] out_column_source;
+    logic [11:0] columns_left;
+    logic [NUM_LANES:0][19:0] source;
   } walk_t;
 
   typedef struct packed {
@@ -68,6 +71,11 @@ module orb_resample #(
     logic [NUM_LANES-1:0][7:0] fraction;
     logic [NUM_LANES-1:0][10:0] column;
   } pick_t;
+
+  typedef struct packed {
+    logic [NUM_LANES-1:0][8:0] step;
+    logic [NUM_LANES-1:0][7:0] upper;
+  } rise_t;
 
   typedef struct packed {
     logic [NUM_LANES-1:0] valid;
@@ -79,13 +87,24 @@ module orb_resample #(
 
   typedef struct packed {
     logic [NUM_LANES-1:0] valid;
+    logic [NUM_LANES-1:0][15:0] left;
+    logic [NUM_LANES-1:0][20:0] high;
+    logic [NUM_LANES-1:0][20:0] low;
+    logic [NUM_LANES-1:0][10:0] column;
+  } partial_t;
+
+  typedef struct packed {
+    logic [NUM_LANES-1:0] valid;
     logic [NUM_LANES-1:0][7:0] pixel;
     logic [NUM_LANES-1:0][10:0] column;
   } pixel_t;
 
+  // The address of the next beat is row_addr + 16 * beat. row_next follows
+  // row_addr + stride a cycle late, which is in time because rows of level
+  // L+1 end at least four groups apart.
   typedef struct packed {
     logic [39:0] row_addr;
-    logic [39:0] beat_addr;
+    logic [39:0] row_next;
     logic [6:0] beat;
     logic spill;
   } beat_state_t;
@@ -101,15 +120,21 @@ module orb_resample #(
 
   position_t position_d;
   position_t position_q;
+  position_t position_late_q;
   walk_t walk_d;
   walk_t walk_q;
+  walk_t walk_init;
   pick_t pick_d;
   pick_t pick_q;
+  rise_t rise_d;
+  rise_t rise_q;
   logic [NUM_LANES-1:0][15:0] vertical_d;
   logic [NUM_LANES-1:0][15:0] vertical_q;
   logic [15:0] vertical_last_q;
   pair_t pair_d;
   pair_t pair_q;
+  partial_t partial_d;
+  partial_t partial_q;
   pixel_t pixel_d;
   pixel_t pixel_q;
   logic [15:0][7:0] assembly_d;
@@ -129,13 +154,13 @@ module orb_resample #(
   assign width_last = 11'(next_width_i - 12'd1);
   assign beat_last = width_last[10:4];
 
-  // stage 1 position
+  // stage 1 position; row y passes for output rows with iy = y - 1
   always_comb begin
     logic [11:0] column;
     column = {pix_word_i, 4'(NUM_LANES * pix_phase_i)};
     position_d.live = pix_live_i;
     position_d.row_end = (pix_phase_i == 4'(PHASES - 1)) & (pix_word_i == words_last_i);
-    position_d.row = pix_row_i;
+    position_d.source_row = 12'(pix_row_i) - 12'd1;
     position_d.column_low = column[2:0];
     position_d.group_last = column + 12'(NUM_LANES - 1);
   end
@@ -152,37 +177,66 @@ module orb_resample #(
     .q_o(position_q)
   );
 
+  // stage 2 position, beside the vertical steps
+  orb_bank_reg #(
+    .WIDTH($bits(position_t)),
+    .RESET(1'b1)
+  ) u_position_late (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(position_q),
+    .q_o(position_late_q)
+  );
+
+  // walk at the start of a row
+  always_comb begin
+    walk_init = walk_q;
+    walk_init.out_column = '0;
+    walk_init.columns_left = next_width_i;
+    for (int m = 0; m <= NUM_LANES; m++) begin
+      walk_init.source[m] = STEP * 20'(m);
+    end
+  end
+
   // Output (x', y') is made when source column ix+1 of source row iy+1 passes,
-  // ix = x'*307 >> 8 and iy = y'*307 >> 8. The walk holds the next x' and y'
-  // with their source positions.
+  // ix = x'*307 >> 8 and iy = y'*307 >> 8. The sources of the next walk are
+  // formed beside the comparisons and picked by the count of outputs.
   always_comb begin
     logic row_active;
-    logic [NUM_LANES:0][19:0] source;
+    logic [2*NUM_LANES:0][19:0] source;
     int count;
     walk_d = walk_q;
     row_active = next_write_i & (12'(walk_q.out_row) < next_height_i)
-               & (12'(position_q.row) == walk_q.out_row_source[19:8] + 12'd1);
-    count = 0;
-    for (int k = 0; k <= NUM_LANES; k++) begin
-      source[k] = walk_q.out_column_source + STEP * 20'(k);
+               & (position_late_q.source_row == walk_q.out_row_source[19:8]);
+    for (int m = 0; m <= 2 * NUM_LANES; m++) begin
+      source[m] = (m <= NUM_LANES) ? walk_q.source[m] : walk_q.source[m - NUM_LANES] + STEP * 20'(NUM_LANES);
     end
+    count = 0;
     for (int k = 0; k < NUM_LANES; k++) begin
-      pick_d.valid[k] = position_q.live & row_active
-                      & (source[k][19:8] < position_q.group_last)
-                      & (12'(walk_q.out_column) + 12'(k) < next_width_i);
-      pick_d.select[k] = 3'(source[k][10:8] - position_q.column_low + 3'd1);
-      pick_d.fraction[k] = source[k][7:0];
+      pick_d.valid[k] = position_late_q.live & row_active
+                      & (walk_q.source[k][19:8] < position_late_q.group_last)
+                      & (12'(k) < walk_q.columns_left);
+      pick_d.select[k] = 3'(walk_q.source[k][10:8] - position_late_q.column_low + 3'd1);
+      pick_d.fraction[k] = walk_q.source[k][7:0];
       pick_d.column[k] = walk_q.out_column + 11'(k);
       if (pick_d.valid[k]) begin
         count = k + 1;
       end
     end
-    if (position_q.live) begin
-      walk_d.out_column = walk_q.out_column + 11'(count);
-      walk_d.out_column_source = source[count];
-      if (position_q.row_end) begin
-        walk_d.out_column = '0;
-        walk_d.out_column_source = '0;
+    if (position_late_q.live) begin
+      for (int c = 0; c <= NUM_LANES; c++) begin
+        if (count == c) begin
+          walk_d.out_column = walk_q.out_column + 11'(c);
+          walk_d.columns_left = walk_q.columns_left - 12'(c);
+          for (int m = 0; m <= NUM_LANES; m++) begin
+            walk_d.source[m] = source[c + m];
+          end
+        end
+      end
+      if (position_late_q.row_end) begin
+        walk_d = walk_init;
         if (row_active) begin
           walk_d.out_row = walk_q.out_row + 11'd1;
           walk_d.out_row_source = walk_q.out_row_source + STEP;
@@ -190,7 +244,9 @@ module orb_resample #(
       end
     end
     if (pass_init_i) begin
-      walk_d = '0;
+      walk_d = walk_init;
+      walk_d.out_row = '0;
+      walk_d.out_row_source = '0;
     end
   end
 
@@ -218,14 +274,31 @@ module orb_resample #(
   );
 
   // vertical pass first, v = p(u,iy)*(256-fy) + p(u,iy+1)*fy, which gives the
-  // same integer as the horizontal pass first
+  // same integer as the horizontal pass first; the step p(u,iy+1) - p(u,iy)
+  // a stage ahead of its product
   always_comb begin
     for (int k = 0; k < NUM_LANES; k++) begin
-      logic signed [17:0] step;
+      rise_d.step[k] = 9'({1'b0, lower_i[k]} - {1'b0, upper_i[k]});
+      rise_d.upper[k] = upper_i[k];
+    end
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(rise_t))
+  ) u_rise (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(rise_d),
+    .q_o(rise_q)
+  );
+
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
       logic signed [17:0] product;
-      step = 18'($signed({1'b0, lower_i[k]}) - $signed({1'b0, upper_i[k]}));
-      product = step * $signed({10'd0, walk_q.out_row_source[7:0]});
-      vertical_d[k] = 16'($signed({2'b00, upper_i[k], 8'd0}) + product);
+      product = $signed(rise_q.step[k]) * $signed({1'b0, walk_q.out_row_source[7:0]});
+      vertical_d[k] = 16'($signed({2'b00, rise_q.upper[k], 8'd0}) + product);
     end
   end
 
@@ -279,17 +352,39 @@ module orb_resample #(
     .q_o(pair_q)
   );
 
-  // horizontal pass, round half up
+  // horizontal pass, the product on the two halves of the fraction
   always_comb begin
     for (int k = 0; k < NUM_LANES; k++) begin
-      logic signed [24:0] product;
+      partial_d.high[k] = 21'($signed(pair_q.delta[k]) * $signed({1'b0, pair_q.fraction[k][7:4]}));
+      partial_d.low[k] = 21'($signed(pair_q.delta[k]) * $signed({1'b0, pair_q.fraction[k][3:0]}));
+    end
+    partial_d.valid = pair_q.valid;
+    partial_d.left = pair_q.left;
+    partial_d.column = pair_q.column;
+  end
+
+  orb_bank_reg #(
+    .WIDTH($bits(partial_t)),
+    .RESET(1'b1)
+  ) u_partial (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(stall),
+    .d_i(partial_d),
+    .q_o(partial_q)
+  );
+
+  // horizontal sum, round half up
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
       logic signed [24:0] sum;
-      product = $signed(pair_q.delta[k]) * $signed({1'b0, pair_q.fraction[k]});
-      sum = $signed({1'b0, pair_q.left[k], 8'd0}) + product + 25'sd32768;
+      sum = $signed({1'b0, partial_q.left[k], 8'd0}) + (25'($signed(partial_q.high[k])) <<< 4)
+          + 25'($signed(partial_q.low[k])) + 25'sd32768;
       pixel_d.pixel[k] = 8'(sum >>> 16);
     end
-    pixel_d.valid = pair_q.valid;
-    pixel_d.column = pair_q.column;
+    pixel_d.valid = partial_q.valid;
+    pixel_d.column = partial_q.column;
   end
 
   orb_bank_reg #(
@@ -315,6 +410,7 @@ module orb_resample #(
     int first_complete;
     logic emit;
     logic emit_last;
+    logic [3:0] beat_slot;
     logic [4:0] room;
 
     for (int k = 0; k < NUM_LANES; k++) begin
@@ -360,30 +456,29 @@ module orb_resample #(
 
     emit = beat_state_q.spill | any_complete;
     emit_last = beat_state_q.beat == beat_last;
-    room = 5'd15 - 5'(beat_state_q.beat_addr[7:4]);
+    beat_slot = beat_state_q.row_addr[7:4] + beat_state_q.beat[3:0];
+    room = 5'd15 - 5'(beat_slot);
 
     beat_d.data = beat_state_q.spill ? 128'(spill_q) : merged;
     beat_d.strb = emit_last ? 16'((17'd2 << width_last[3:0]) - 17'd1) : 16'hffff;
-    beat_d.addr = beat_state_q.beat_addr;
-    beat_d.first = (beat_state_q.beat == '0) | (beat_state_q.beat_addr[7:4] == 4'd0);
-    beat_d.last = emit_last | (beat_state_q.beat_addr[7:4] == 4'hf);
+    beat_d.addr = beat_state_q.row_addr + {29'd0, beat_state_q.beat, 4'd0};
+    beat_d.first = (beat_state_q.beat == '0) | (beat_slot == 4'd0);
+    beat_d.last = emit_last | (beat_slot == 4'hf);
     beat_d.len = ((7'(room) < beat_last - beat_state_q.beat)) ? 4'(room) : 4'(beat_last - beat_state_q.beat);
     rs_valid_d = emit;
 
     beat_state_d = beat_state_q;
     beat_state_d.spill = second_complete;
+    beat_state_d.row_next = beat_state_q.row_addr + 40'(next_stride_i);
     if (emit) begin
-      beat_state_d.beat_addr = beat_state_q.beat_addr + 40'd16;
       beat_state_d.beat = beat_state_q.beat + 7'd1;
       if (emit_last) begin
-        beat_state_d.row_addr = beat_state_q.row_addr + 40'(next_stride_i);
-        beat_state_d.beat_addr = beat_state_q.row_addr + 40'(next_stride_i);
+        beat_state_d.row_addr = beat_state_q.row_next;
         beat_state_d.beat = '0;
       end
     end
     if (pass_init_i) begin
       beat_state_d.row_addr = next_base_i;
-      beat_state_d.beat_addr = next_base_i;
       beat_state_d.beat = '0;
       beat_state_d.spill = 1'b0;
     end
