@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place early floorplan-check floorplan-check-faults clean \
-  ci test model-test cases-check units function
+  ci test model-test cases-check units function paths
 
 all: place
 
@@ -128,3 +128,8 @@ test: model-test cases-check units function
 
 # what every landing runs: the tests, then the flow through placement
 ci: test floorplan-check floorplan-check-faults early
+
+# worst stall and line-buffer paths of a stage (ORB_STAGE=place by default)
+ORB_STAGE ?= place
+paths: $(ORB_STAGE)
+	ORB_STAGE=$(ORB_STAGE) $(OPENROAD_STAGE) flow/report_paths.tcl 2>&1 | tee $(BUILD)/$(ORB_STAGE)/paths.log; test $${PIPESTATUS[0]} -eq 0
