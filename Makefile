@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place early floorplan-check floorplan-check-faults clean \
-  ci test model-test cases-check units function paths
+  ci test model-test cases-check units function paths picture
 
 all: place
 
@@ -133,3 +133,8 @@ ci: test floorplan-check floorplan-check-faults early
 ORB_STAGE ?= place
 paths: $(ORB_STAGE)
 	ORB_STAGE=$(ORB_STAGE) $(OPENROAD_STAGE) flow/report_paths.tcl 2>&1 | tee $(BUILD)/$(ORB_STAGE)/paths.log; test $${PIPESTATUS[0]} -eq 0
+
+# layout picture of a stage for the README
+picture: $(ORB_STAGE)
+	ORB_BUILD=$(BUILD) ORB_STAGE=$(ORB_STAGE) ORB_PICTURE=doc/images/orb_$(ORB_STAGE).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/layout_picture.tcl
