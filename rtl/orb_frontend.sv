@@ -1,4 +1,4 @@
-// Detector front end, candidates in 12 cycles, one group a cycle
+// Detector front end, candidates in 13 cycles, one group a cycle
 
 module orb_frontend
   import orb_pkg::*;
