@@ -86,6 +86,7 @@ module orb_backend
   orb_tile_fetch u_tile_fetch (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .kp_valid(kp_valid),
     .kp_ready(kp_ready),
     .kp_level_end(kp_level_end),
@@ -121,6 +122,7 @@ module orb_backend
   ) u_job_fifo (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push_valid(job_push_valid),
     .push_ready(job_push_ready),
     .push_data(job_push_data),
@@ -133,6 +135,7 @@ module orb_backend
   orb_orient u_orient (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .row_valid(row_valid),
     .row_index(row_index),
     .row_slot(row_slot),
@@ -146,6 +149,7 @@ module orb_backend
   orb_gauss u_gauss (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .row_valid(row_valid),
     .row_index(row_index),
     .row_slot(row_slot),
@@ -184,6 +188,7 @@ module orb_backend
   orb_brief u_brief (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_data(job_data),
@@ -211,6 +216,7 @@ module orb_backend
   orb_kp_out u_kp_out (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .record_valid(record_valid),
     .record_ready(record_ready),
     .record_data(record_data),

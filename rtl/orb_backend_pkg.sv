@@ -32,4 +32,21 @@ package orb_backend_pkg;
     logic [4:0] bin;
   } record_t;
 
+  // 3:2 compressor: three addends to a sum word and a carry word with the same total,
+  // modulo 2**COMPRESS_W; multi-operand sums reduce with these to one carry-propagate add
+  localparam int COMPRESS_W = 20;
+
+  typedef struct packed {
+    logic [COMPRESS_W-1:0] sum;
+    logic [COMPRESS_W-1:0] carry;
+  } compressed_t;
+
+  function automatic compressed_t compress(input logic [COMPRESS_W-1:0] a, input logic [COMPRESS_W-1:0] b,
+                                           input logic [COMPRESS_W-1:0] c);
+    compressed_t result;
+    result.sum = a ^ b ^ c;
+    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
 endpackage

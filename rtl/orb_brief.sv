@@ -5,6 +5,7 @@ module orb_brief
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // job queue
   input  logic job_valid,
@@ -160,8 +161,8 @@ module orb_brief
   logic s2_slot_q;
   logic signed [4:0] point_x [2];
   logic signed [4:0] point_y [2];
-  logic signed [18:0] rotated_x [2];
-  logic signed [18:0] rotated_y [2];
+  logic signed [6:0] rotated_x [2];
+  logic signed [6:0] rotated_y [2];
   logic signed [6:0] s2_x_q [2];
   logic signed [6:0] s2_y_q [2];
 
@@ -192,6 +193,41 @@ module orb_brief
   logic [63:0] desc_q;
   logic record_valid_q;
   record_t record_q;
+
+  // x * c - y * s (subtract) or x * c + y * s, plus 2048, shifted down by 12. The products are
+  // ten rows of shifted constants, the sign-bit and subtracted rows inverted and the ones that
+  // complete their negation added to the constant row, compressed to two and added once.
+  function automatic logic signed [6:0] rotate(input logic signed [4:0] x, input logic signed [13:0] c,
+                                               input logic signed [4:0] y, input logic signed [13:0] s,
+                                               input logic subtract);
+    logic [COMPRESS_W-1:0] row [11];
+    logic [COMPRESS_W-1:0] part;
+    logic negative;
+    compressed_t level [9];
+    logic [18:0] total;
+    row[10] = COMPRESS_W'(2048);
+    for (int i = 0; i < 5; i++) begin
+      part = x[i] ? (COMPRESS_W'(c) << i) : '0;
+      negative = (i == 4);
+      row[i] = negative ? ~part : part;
+      row[10] = row[10] + COMPRESS_W'(negative);
+      part = y[i] ? (COMPRESS_W'(s) << i) : '0;
+      negative = (i == 4) ^ subtract;
+      row[5+i] = negative ? ~part : part;
+      row[10] = row[10] + COMPRESS_W'(negative);
+    end
+    level[0] = compress(row[0], row[1], row[2]);
+    level[1] = compress(row[3], row[4], row[5]);
+    level[2] = compress(row[6], row[7], row[8]);
+    level[3] = compress(row[9], row[10], level[0].sum);
+    level[4] = compress(level[0].carry, level[1].sum, level[1].carry);
+    level[5] = compress(level[2].sum, level[2].carry, level[3].sum);
+    level[6] = compress(level[3].carry, level[4].sum, level[4].carry);
+    level[7] = compress(level[5].sum, level[5].carry, level[6].sum);
+    level[8] = compress(level[7].sum, level[7].carry, level[6].carry);
+    total = 19'(level[8].sum + level[8].carry);
+    return 7'($signed(total) >>> 12);
+  endfunction
 
   // clamp a rounded coordinate to the patch, as a patch index 0 to 30
   function automatic logic [4:0] patch_index(input logic signed [6:0] rounded);
@@ -265,12 +301,17 @@ module orb_brief
 
   // The rotation changes as the first pair enters stage 1, so the previous keypoint's last pair,
   // which is then in stage 1, still sees its own. The request keeps the bin until the next start.
-  always_ff @(posedge clk) begin
-    if (step && index_q == 8'd0) begin
-      cos_q <= ROTATION_COS[record_q.bin];
-      sin_q <= ROTATION_SIN[record_q.bin];
-    end
-  end
+  // The wide pipeline registers below are held by clock gates.
+  orb_bank_reg #(
+    .WIDTH(28)
+  ) u_rotation (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(step & (index_q == 8'd0))),
+    .d_i({ROTATION_COS[record_q.bin], ROTATION_SIN[record_q.bin]}),
+    .q_o({cos_q, sin_q})
+  );
 
   // stage 1: pattern pair
   always_ff @(posedge clk) begin
@@ -281,25 +322,20 @@ module orb_brief
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s1_last_q <= last_index;
-      s1_beat_end_q <= beat_end;
-      s1_slot_q <= slot_q;
-      s1_pair_q <= PATTERN[index_q];
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(3 + $bits(pair_t))
+  ) u_stage_1 (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~advance),
+    .d_i({last_index, beat_end, slot_q, PATTERN[index_q]}),
+    .q_o({s1_last_q, s1_beat_end_q, s1_slot_q, s1_pair_q})
+  );
 
   // stage 2: rotated points, x * C - y * S and x * S + y * C, rounded to whole pixels
   assign point_x = '{s1_pair_q.x1, s1_pair_q.x2};
   assign point_y = '{s1_pair_q.y1, s1_pair_q.y2};
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      rotated_x[p] = 19'(point_x[p] * cos_q) - 19'(point_y[p] * sin_q) + 19'sd2048;
-      rotated_y[p] = 19'(point_x[p] * sin_q) + 19'(point_y[p] * cos_q) + 19'sd2048;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -309,17 +345,23 @@ module orb_brief
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s2_last_q <= s1_last_q;
-      s2_beat_end_q <= s1_beat_end_q;
-      s2_slot_q <= s1_slot_q;
-      for (int p = 0; p < 2; p++) begin
-        s2_x_q[p] <= 7'(rotated_x[p] >>> 12);
-        s2_y_q[p] <= 7'(rotated_y[p] >>> 12);
-      end
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      rotated_x[p] = rotate(point_x[p], cos_q, point_y[p], sin_q, 1'b1);
+      rotated_y[p] = rotate(point_x[p], sin_q, point_y[p], cos_q, 1'b0);
     end
   end
+
+  orb_bank_reg #(
+    .WIDTH(31)
+  ) u_stage_2 (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~advance),
+    .d_i({s1_last_q, s1_beat_end_q, s1_slot_q, rotated_x[1], rotated_x[0], rotated_y[1], rotated_y[0]}),
+    .q_o({s2_last_q, s2_beat_end_q, s2_slot_q, s2_x_q[1], s2_x_q[0], s2_y_q[1], s2_y_q[0]})
+  );
 
   // stage 3: points clamped to the patch
   always_ff @(posedge clk) begin
@@ -330,17 +372,17 @@ module orb_brief
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s3_last_q <= s2_last_q;
-      s3_beat_end_q <= s2_beat_end_q;
-      s3_slot_q <= s2_slot_q;
-      s3_column_first_q <= patch_index(s2_x_q[0]);
-      s3_row_first_q <= patch_index(s2_y_q[0]);
-      s3_column_second_q <= patch_index(s2_x_q[1]);
-      s3_row_second_q <= patch_index(s2_y_q[1]);
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(23)
+  ) u_stage_3 (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~advance),
+    .d_i({s2_last_q, s2_beat_end_q, s2_slot_q, patch_index(s2_x_q[0]), patch_index(s2_y_q[0]),
+      patch_index(s2_x_q[1]), patch_index(s2_y_q[1])}),
+    .q_o({s3_last_q, s3_beat_end_q, s3_slot_q, s3_column_first_q, s3_row_first_q, s3_column_second_q, s3_row_second_q})
+  );
 
   // read the pair rows unless a patch write holds the pipeline
   assign read_valid = s3_valid_q & advance;
@@ -358,13 +400,16 @@ module orb_brief
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid_q && advance) begin
-      s4_beat_end_q <= s3_beat_end_q;
-      s4_column_first_q <= PATCH_SIZE'(1) << s3_column_first_q;
-      s4_column_second_q <= PATCH_SIZE'(1) << s3_column_second_q;
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(1 + 2 * PATCH_SIZE)
+  ) u_stage_4 (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(s3_valid_q & advance)),
+    .d_i({s3_beat_end_q, PATCH_SIZE'(1) << s3_column_first_q, PATCH_SIZE'(1) << s3_column_second_q}),
+    .q_o({s4_beat_end_q, s4_column_first_q, s4_column_second_q})
+  );
 
   // stage 5: pick the two pixels
   always_comb begin
@@ -384,22 +429,30 @@ module orb_brief
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s4_valid_q) begin
-      s5_beat_end_q <= s4_beat_end_q;
-      s5_pixel_first_q <= pixel_first;
-      s5_pixel_second_q <= pixel_second;
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(17)
+  ) u_stage_5 (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~s4_valid_q),
+    .d_i({s4_beat_end_q, pixel_first, pixel_second}),
+    .q_o({s5_beat_end_q, s5_pixel_first_q, s5_pixel_second_q})
+  );
 
   // compare, and shift each beat in from the top so that its first bit ends at bit 0
   assign pair_bit = (s5_pixel_first_q < s5_pixel_second_q);
 
-  always_ff @(posedge clk) begin
-    if (s5_valid_q) begin
-      chunk_q <= {pair_bit, chunk_q[62:1]};
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(63)
+  ) u_chunk (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~s5_valid_q),
+    .d_i({pair_bit, chunk_q[62:1]}),
+    .q_o(chunk_q)
+  );
 
   // descriptor beat
   always_ff @(posedge clk) begin
@@ -412,11 +465,16 @@ module orb_brief
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s5_valid_q && s5_beat_end_q) begin
-      desc_q <= {pair_bit, chunk_q};
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(64)
+  ) u_beat (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(s5_valid_q & s5_beat_end_q)),
+    .d_i({pair_bit, chunk_q}),
+    .q_o(desc_q)
+  );
 
   // record request
   always_ff @(posedge clk) begin
@@ -429,12 +487,16 @@ module orb_brief
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start || forward_end) begin
-      record_q.job <= job_data;
-      record_q.bin <= job_data.level_end ? 5'd0 : bin_q[job_data.slot];
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH($bits(record_t))
+  ) u_record (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(start | forward_end)),
+    .d_i({job_data, job_data.level_end ? 5'd0 : bin_q[job_data.slot]}),
+    .q_o(record_q)
+  );
 
   assign record_valid = record_valid_q;
   assign record_data = record_q;

@@ -5,6 +5,7 @@ module orb_gauss
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // tile rows, at least 3 cycles apart
   input  logic row_valid,
@@ -30,50 +31,61 @@ module orb_gauss
   localparam int GROUP = 5;
   localparam int GROUPS = (CHUNK + GROUP - 1) / GROUP;
   localparam int BOXES = SPAN - 3;
+  localparam int ROW_W = TILE_SIZE * 8;
+  localparam int VERTICAL_W = 12;
+  localparam int BOX_W = 14;
+  localparam int FIRST_OUTPUT = CHUNK - TAPS + 1;
   localparam logic [5:0] FIRST_OUTPUT_ROW = 6'(TAPS - 1);
 
-  logic [TILE_SIZE*8-1:0] window_q [TAPS];
+  logic [ROW_W-1:0] window_q [TAPS];
   logic [1:0] phase_q;
   logic phase_valid_q;
   logic [4:0] phase_row_q;
   logic phase_slot_q;
   logic [PHASES-1:0] select_q [TAPS][GROUPS];
   logic [7:0] column [TAPS][CHUNK];
-  logic [10:0] outer [CHUNK];
-  logic [8:0] inner [CHUNK];
-  logic [11:0] vertical [CHUNK];
+  logic [COMPRESS_W-1:0] tap [9];
+  compressed_t level [7];
+  logic [CHUNK-1:0][VERTICAL_W-1:0] vertical;
 
   logic v_valid_q;
   logic [1:0] v_phase_q;
   logic [4:0] v_row_q;
   logic v_slot_q;
-  logic [11:0] vertical_q [CHUNK];
-  logic [11:0] carry_q [TAPS-1];
-  logic [11:0] span [SPAN];
+  logic [CHUNK-1:0][VERTICAL_W-1:0] vertical_q;
+  logic [TAPS-2:0][VERTICAL_W-1:0] carry_q;
+  logic [VERTICAL_W-1:0] span [SPAN];
   logic [12:0] pair [SPAN-1];
-  logic [13:0] box [BOXES];
+  logic [BOXES-1:0][BOX_W-1:0] box;
 
   logic box_valid_q;
   logic [1:0] box_phase_q;
   logic [4:0] box_row_q;
   logic box_slot_q;
-  logic [13:0] box_q [BOXES];
+  logic [BOXES-1:0][BOX_W-1:0] box_q;
   logic [14:0] double_box [BOXES-1];
-  logic [7:0] smoothed [CHUNK];
+  logic [CHUNK-1:0][7:0] smoothed;
 
   logic out_valid_q;
   logic out_last_q;
   logic [5:0] out_addr_q;
-  logic [PATCH_WORD_W-1:0] out_word_q;
+  logic [PATCH_SIZE-1:0][7:0] out_word_q;
 
-  // window of the last seven tile rows
-  always_ff @(posedge clk) begin
-    if (row_valid) begin
-      for (int r = 0; r < TAPS - 1; r++) begin
-        window_q[r] <= window_q[r+1];
-      end
-      window_q[TAPS-1] <= row_data;
-    end
+  // The wide registers are held by clock gates rather than enables: the window, the
+  // vertical sums, the box sums and each phase's part of the patch word.
+
+  // window of the last seven tile rows, shifted by each row strobe
+  for (genvar r = 0; r < TAPS; r++) begin : g_window
+    orb_bank_reg #(
+      .WIDTH(ROW_W)
+    ) u_window (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .stall(~row_valid),
+      .d_i((r == TAPS - 1) ? row_data : window_q[(r+1)%TAPS]),
+      .q_o(window_q[r])
+    );
   end
 
   // phases 0, 1 and 2 in the three cycles after a row from row 6 on
@@ -122,12 +134,26 @@ module orb_gauss
     end
   end
 
-  // vertical taps 1 2 3 4 3 2 1
+  // vertical taps 1 2 3 4 3 2 1 as nine shifted rows, compressed to two and added
   always_comb begin
     for (int k = 0; k < CHUNK; k++) begin
-      outer[k] = 11'(column[0][k]) + 11'(column[6][k]) + ((11'(column[1][k]) + 11'(column[5][k])) << 1);
-      inner[k] = 9'(column[2][k]) + 9'(column[4][k]);
-      vertical[k] = 12'(outer[k]) + (12'(inner[k]) << 1) + 12'(inner[k]) + (12'(column[3][k]) << 2);
+      tap[0] = COMPRESS_W'(column[0][k]);
+      tap[1] = COMPRESS_W'(column[6][k]);
+      tap[2] = COMPRESS_W'(column[1][k]) << 1;
+      tap[3] = COMPRESS_W'(column[5][k]) << 1;
+      tap[4] = COMPRESS_W'(column[2][k]);
+      tap[5] = COMPRESS_W'(column[2][k]) << 1;
+      tap[6] = COMPRESS_W'(column[4][k]);
+      tap[7] = COMPRESS_W'(column[4][k]) << 1;
+      tap[8] = COMPRESS_W'(column[3][k]) << 2;
+      level[0] = compress(tap[0], tap[1], tap[2]);
+      level[1] = compress(tap[3], tap[4], tap[5]);
+      level[2] = compress(tap[6], tap[7], tap[8]);
+      level[3] = compress(level[0].sum, level[0].carry, level[1].sum);
+      level[4] = compress(level[1].carry, level[2].sum, level[2].carry);
+      level[5] = compress(level[3].sum, level[3].carry, level[4].sum);
+      level[6] = compress(level[5].sum, level[5].carry, level[4].carry);
+      vertical[k] = 12'(level[6].sum + level[6].carry);
     end
   end
 
@@ -139,14 +165,16 @@ module orb_gauss
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_valid_q) begin
-      v_phase_q <= phase_q;
-      v_row_q <= phase_row_q;
-      v_slot_q <= phase_slot_q;
-      vertical_q <= vertical;
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(CHUNK * VERTICAL_W + 8)
+  ) u_vertical (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~phase_valid_q),
+    .d_i({phase_slot_q, phase_row_q, phase_q, vertical}),
+    .q_o({v_slot_q, v_row_q, v_phase_q, vertical_q})
+  );
 
   // horizontal taps as two 4-wide box sums, the first over the last six columns and this phase
   always_comb begin
@@ -172,17 +200,16 @@ module orb_gauss
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (v_valid_q) begin
-      box_phase_q <= v_phase_q;
-      box_row_q <= v_row_q;
-      box_slot_q <= v_slot_q;
-      box_q <= box;
-      for (int k = 0; k < TAPS - 1; k++) begin
-        carry_q[k] <= vertical_q[CHUNK-TAPS+1+k];
-      end
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(BOXES * BOX_W + (TAPS - 1) * VERTICAL_W + 8)
+  ) u_box (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~v_valid_q),
+    .d_i({v_slot_q, v_row_q, v_phase_q, vertical_q[CHUNK-1:FIRST_OUTPUT], box}),
+    .q_o({box_slot_q, box_row_q, box_phase_q, carry_q, box_q})
+  );
 
   // second box sum and rounding: output u = 13 * phase - 6 + k
   always_comb begin
@@ -194,20 +221,39 @@ module orb_gauss
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (box_valid_q) begin
-      for (int k = 0; k < CHUNK; k++) begin
-        for (int p = 0; p < PHASES; p++) begin
-          if (box_phase_q == 2'(p) && CHUNK * p - TAPS + 1 + k >= 0 && CHUNK * p - TAPS + 1 + k < PATCH_SIZE) begin
-            out_word_q[8*(CHUNK*p-TAPS+1+k) +: 8] <= smoothed[k];
-          end
-        end
-      end
-      out_word_q[PATCH_WORD_W-1 -: 8] <= '0;
-      out_last_q <= (box_row_q == 5'(PATCH_SIZE - 1));
-      out_addr_q <= {box_slot_q, box_row_q};
-    end
-  end
+  // phase 0 gives patch pixels 0 to 6, phase 1 pixels 7 to 19, phase 2 pixels 20 to 30
+  orb_bank_reg #(
+    .WIDTH(8 * (CHUNK - TAPS + 1))
+  ) u_out_first (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(box_valid_q & (box_phase_q == 2'd0))),
+    .d_i(smoothed[CHUNK-1:TAPS-1]),
+    .q_o(out_word_q[CHUNK-TAPS:0])
+  );
+
+  orb_bank_reg #(
+    .WIDTH(8 * CHUNK)
+  ) u_out_middle (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(box_valid_q & (box_phase_q == 2'd1))),
+    .d_i(smoothed),
+    .q_o(out_word_q[2*CHUNK-TAPS:CHUNK-TAPS+1])
+  );
+
+  orb_bank_reg #(
+    .WIDTH(8 * (PATCH_SIZE - 2 * CHUNK + TAPS - 1) + 6 + 1)
+  ) u_out_last (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(box_valid_q & (box_phase_q == 2'd2))),
+    .d_i({box_slot_q, box_row_q, box_row_q == 5'(PATCH_SIZE - 1), smoothed[PATCH_SIZE-2*CHUNK+TAPS-2:0]}),
+    .q_o({out_addr_q, out_last_q, out_word_q[PATCH_SIZE-1:2*CHUNK-TAPS+1]})
+  );
 
   // write once the third phase has filled the word
   always_ff @(posedge clk) begin
@@ -222,6 +268,6 @@ module orb_gauss
   assign write_valid = out_valid_q;
   assign write_last = out_last_q;
   assign write_addr = out_addr_q;
-  assign write_data = out_word_q;
+  assign write_data = {8'd0, out_word_q};
 
 endmodule

@@ -6,6 +6,7 @@ module orb_kp_out
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // record requests
   input  logic record_valid,
@@ -56,6 +57,7 @@ module orb_kp_out
   logic skid_last_q;
   logic skid_frame_end_q;
   logic out_free;
+  logic [65:0] out_d;
 
   logic frame_done_q;
   logic [DROPPED_W-1:0] frame_dropped_q;
@@ -141,27 +143,30 @@ module orb_kp_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (skid_valid_q) begin
-        out_data_q <= skid_data_q;
-        out_last_q <= skid_last_q;
-        out_frame_end_q <= skid_frame_end_q;
-      end else begin
-        out_data_q <= beat_data;
-        out_last_q <= beat_last;
-        out_frame_end_q <= beat_frame_end;
-      end
-    end
-  end
+  // data registers held by clock gates
+  assign out_d = skid_valid_q ? {skid_data_q, skid_last_q, skid_frame_end_q} : {beat_data, beat_last, beat_frame_end};
 
-  always_ff @(posedge clk) begin
-    if (!out_free && beat_valid && beat_ready) begin
-      skid_data_q <= beat_data;
-      skid_last_q <= beat_last;
-      skid_frame_end_q <= beat_frame_end;
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(66)
+  ) u_out (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~out_free),
+    .d_i(out_d),
+    .q_o({out_data_q, out_last_q, out_frame_end_q})
+  );
+
+  orb_bank_reg #(
+    .WIDTH(66)
+  ) u_skid (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(~out_free & beat_valid & beat_ready)),
+    .d_i({beat_data, beat_last, beat_frame_end}),
+    .q_o({skid_data_q, skid_last_q, skid_frame_end_q})
+  );
 
   assign axis_tdata = out_data_q;
   assign axis_tvalid = out_valid_q;

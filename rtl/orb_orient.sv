@@ -5,6 +5,7 @@ module orb_orient
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // tile rows, each held on held_row for the three cycles after its strobe
   input  logic row_valid,
@@ -81,6 +82,8 @@ module orb_orient
   logic signed [MOMENT_W-1:0] offset_second;
   logic signed [MOMENT_W-1:0] m10_sum;
   logic signed [MOMENT_W-1:0] m01_sum;
+  logic signed [MOMENT_W-1:0] m10_d;
+  logic signed [MOMENT_W-1:0] m01_d;
   logic signed [MOMENT_W-1:0] m10_q;
   logic signed [MOMENT_W-1:0] m01_q;
   logic done_q;
@@ -96,6 +99,8 @@ module orb_orient
   logic signed [MOMENT_W-1:0] search_m01_q;
   logic signed [4:0] cos_digit_q [3];
   logic signed [4:0] sin_digit_q [3];
+  logic signed [MOMENT_W+4:0] cos_product;
+  logic signed [MOMENT_W+4:0] sin_product;
   logic signed [MOMENT_W+4:0] cos_product_q;
   logic signed [MOMENT_W+4:0] sin_product_q;
   logic signed [CROSS_W-1:0] cross_d;
@@ -181,18 +186,19 @@ module orb_orient
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_valid_q) begin
-      part_first_q <= row_first_q & (phase_q == 2'd0);
-      part_last_q <= row_last_q & (phase_q == 2'(PHASES - 1));
-      part_slot_q <= row_slot_q;
-      part_phase_q <= phase_q;
-      part_v_q <= row_v_q;
-      part_sum_q <= phase_sum;
-      part_difference_q <= phase_difference;
-      part_weighted_q <= phase_weighted;
-    end
-  end
+  // the wide registers below are held by clock gates
+  orb_bank_reg #(
+    .WIDTH(47)
+  ) u_part (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~phase_valid_q),
+    .d_i({row_first_q & (phase_q == 2'd0), row_last_q & (phase_q == 2'(PHASES - 1)), row_slot_q, phase_q, row_v_q,
+      phase_sum, phase_difference, phase_weighted}),
+    .q_o({part_first_q, part_last_q, part_slot_q, part_phase_q, part_v_q, part_sum_q, part_difference_q,
+      part_weighted_q})
+  );
 
   // m10 gains the weighted sum plus 5 * phase times the differences, m01 gains v times the pixels
   always_comb begin
@@ -214,17 +220,19 @@ module orb_orient
   assign m10_sum = MOMENT_W'(part_weighted_q) + offset_first + offset_second;
   assign m01_sum = MOMENT_W'(part_v_q * $signed({1'b0, part_sum_q}));
 
-  always_ff @(posedge clk) begin
-    if (part_valid_q) begin
-      if (part_first_q) begin
-        m10_q <= m10_sum;
-        m01_q <= m01_sum;
-      end else begin
-        m10_q <= m10_q + m10_sum;
-        m01_q <= m01_q + m01_sum;
-      end
-    end
-  end
+  assign m10_d = part_first_q ? m10_sum : m10_q + m10_sum;
+  assign m01_d = part_first_q ? m01_sum : m01_q + m01_sum;
+
+  orb_bank_reg #(
+    .WIDTH(2 * MOMENT_W)
+  ) u_moments (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~part_valid_q),
+    .d_i({m10_d, m01_d}),
+    .q_o({m10_q, m01_q})
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -266,33 +274,47 @@ module orb_orient
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_q) begin
-      search_slot_q <= done_slot_q;
-      search_lower_q <= lower;
-      search_m10_q <= lower ? -m10_q : m10_q;
-      search_m01_q <= lower ? -m01_q : m01_q;
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(2 + 2 * MOMENT_W)
+  ) u_search (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~done_q),
+    .d_i({done_slot_q, lower, lower ? -m10_q : m10_q, lower ? -m01_q : m01_q}),
+    .q_o({search_slot_q, search_lower_q, search_m10_q, search_m01_q})
+  );
 
   // products with the digit in front, the digits of a boundary moving forward one a cycle
-  always_ff @(posedge clk) begin
-    if (search_q && cycle_q <= 3'd2) begin
-      cos_product_q <= search_m01_q * cos_digit_q[0];
-      sin_product_q <= search_m10_q * sin_digit_q[0];
-    end
-  end
+  assign cos_product = search_m01_q * cos_digit_q[0];
+  assign sin_product = search_m10_q * sin_digit_q[0];
+
+  orb_bank_reg #(
+    .WIDTH(2 * (MOMENT_W + 5))
+  ) u_products (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(search_q & (cycle_q <= 3'd2))),
+    .d_i({cos_product, sin_product}),
+    .q_o({cos_product_q, sin_product_q})
+  );
 
   // cross = m01 * CB - m10 * SB, from the top digit down
   assign cross_d = ((cycle_q == 3'd1) ? CROSS_W'(0) : (cross_q <<< 4))
                  + CROSS_W'(cos_product_q)
                  - CROSS_W'(sin_product_q);
 
-  always_ff @(posedge clk) begin
-    if (search_q && cycle_q >= 3'd1 && cycle_q <= 3'd3) begin
-      cross_q <= cross_d;
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(CROSS_W)
+  ) u_cross (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(search_q & (cycle_q >= 3'd1) & (cycle_q <= 3'd3))),
+    .d_i(cross_d),
+    .q_o(cross_q)
+  );
 
   // decision, and the boundary of the next probe
   assign count_d = count_q + ((cross_q >= 0) ? STEP_SIZE[probe_q] : 5'd0);

@@ -6,6 +6,7 @@ module orb_reg_fifo #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // write side
   input  logic push_valid,
@@ -60,11 +61,18 @@ module orb_reg_fifo #(
     end
   end
 
-  // entries
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_q[write_ptr_q] <= push_data;
-    end
+  // entries, each held by clock gates
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    orb_bank_reg #(
+      .WIDTH(WIDTH)
+    ) u_entry (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .stall(~(push & (write_ptr_q == PTR_W'(e)))),
+      .d_i(push_data),
+      .q_o(entry_q[e])
+    );
   end
 
 endmodule

@@ -6,6 +6,7 @@ module orb_tile_fetch
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // survivor stream
   input  logic kp_valid,
@@ -73,6 +74,9 @@ module orb_tile_fetch
   logic [OFFSET_W-1:0] multiplicand_q;
   logic [STRIDE_W-1:0] stride_q;
   logic [ADDR_W-1:0] row_addr_q;
+  logic [ADDR_W-1:0] row_addr_d;
+  logic start_item;
+  logic [3+COORD_W+OFFSET_W:0] multiply_d;
   logic [5:0] issue_row_q;
   logic split_q;
 
@@ -186,30 +190,55 @@ module orb_tile_fetch
     end
   end
 
-  // first row address, base + x - 18 at the accept, then (y - 18) * stride added one multiplier bit a cycle
-  always_ff @(posedge clk) begin
-    if (accept & ~kp_level_end) begin
-      step_q <= 4'd10;
-      multiplier_q <= kp_y - COORD_W'(TILE_HALF);
-      multiplicand_q <= OFFSET_W'(kp_ctx.stride);
-      stride_q <= kp_ctx.stride;
+  // first row address, base + x - 18 at the accept, then (y - 18) * stride added one multiplier bit a cycle;
+  // these registers and the read address are held by clock gates
+  assign start_item = accept & ~kp_level_end;
+  assign multiply_d = start_item ? {4'd10, kp_y - COORD_W'(TILE_HALF), OFFSET_W'(kp_ctx.stride)}
+                                 : {step_q - 4'd1, multiplier_q >> 1, multiplicand_q << 1};
+
+  orb_bank_reg #(
+    .WIDTH(4 + COORD_W + OFFSET_W)
+  ) u_multiply (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(start_item | (state_q == MULTIPLY))),
+    .d_i(multiply_d),
+    .q_o({step_q, multiplier_q, multiplicand_q})
+  );
+
+  orb_bank_reg #(
+    .WIDTH(STRIDE_W)
+  ) u_stride (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~start_item),
+    .d_i(kp_ctx.stride),
+    .q_o(stride_q)
+  );
+
+  // row address, the next row's once a row is issued
+  always_comb begin
+    if (start_item) begin
+      row_addr_d = kp_ctx.base + ADDR_W'(kp_x - COORD_W'(TILE_HALF));
     end else if (state_q == MULTIPLY) begin
-      step_q <= step_q - 4'd1;
-      multiplier_q <= multiplier_q >> 1;
-      multiplicand_q <= multiplicand_q << 1;
+      row_addr_d = row_addr_q + ADDR_W'(multiplicand_q);
+    end else begin
+      row_addr_d = row_addr_q + ADDR_W'(stride_q);
     end
   end
 
-  // row address, the next row's once a row is issued
-  always_ff @(posedge clk) begin
-    if (accept & ~kp_level_end) begin
-      row_addr_q <= kp_ctx.base + ADDR_W'(kp_x - COORD_W'(TILE_HALF));
-    end else if (state_q == MULTIPLY && multiplier_q[0]) begin
-      row_addr_q <= row_addr_q + ADDR_W'(multiplicand_q);
-    end else if (row_done) begin
-      row_addr_q <= row_addr_q + ADDR_W'(stride_q);
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(ADDR_W)
+  ) u_row_address (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(start_item | (state_q == MULTIPLY & multiplier_q[0]) | row_done)),
+    .d_i(row_addr_d),
+    .q_o(row_addr_q)
+  );
 
   // row and burst counters
   always_ff @(posedge clk) begin
@@ -245,12 +274,16 @@ module orb_tile_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (burst_valid) begin
-      ar_addr_q <= burst_addr;
-      ar_len_q <= burst_len;
-    end
-  end
+  orb_bank_reg #(
+    .WIDTH(ADDR_W)
+  ) u_read_address (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~burst_valid),
+    .d_i({burst_addr, burst_len}),
+    .q_o({ar_addr_q, ar_len_q})
+  );
 
   assign tile_ar_valid = ar_valid_q;
   assign tile_ar_addr = {ar_addr_q, 4'd0};
@@ -268,6 +301,7 @@ module orb_tile_fetch
   ) u_plan_fifo (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push_valid(plan_push),
     .push_ready(plan_push_ready),
     .push_data(plan_push_data),

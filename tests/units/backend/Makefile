@@ -13,7 +13,7 @@ RUNS := bins frames fast_memory latency_150 stream_stall mid_reset
 
 PKG := $(ROOT)/rtl/orb_pkg.sv $(ROOT)/rtl/orb_backend_pkg.sv
 MODELS := $(ROOT)/tb/models/fakeram7_64x256.v $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.v
-SRC := $(ROOT)/rtl/orb_icg.sv $(ROOT)/rtl/orb_sram_64x256.sv $(ROOT)/rtl/orb_reg_fifo.sv \
+SRC := $(ROOT)/rtl/orb_icg.sv $(ROOT)/rtl/orb_bank_reg.sv $(ROOT)/rtl/orb_sram_64x256.sv $(ROOT)/rtl/orb_reg_fifo.sv \
        $(ROOT)/rtl/orb_tile_fetch.sv $(ROOT)/rtl/orb_orient.sv $(ROOT)/rtl/orb_gauss.sv \
        $(ROOT)/rtl/orb_patch.sv $(ROOT)/rtl/orb_brief.sv $(ROOT)/rtl/orb_kp_out.sv \
        $(ROOT)/rtl/orb_backend.sv
@@ -65,8 +65,8 @@ synth:
 	  read_slang $(PKG) $(SRC) --top orb_backend --keep-hierarchy; synth -top orb_backend; \
 	  tee -o $(BUILD)/synth/stat.txt stat" > /dev/null
 	@awk '/^=== design hierarchy/ {done = 1} done {next} \
-	  /^=== / {unit = $$2; sub(/^.*\./, "", unit)} \
-	  / cells$$/ && unit != "" {print "  " unit, $$1; total += $$1; unit = ""} \
+	  /^=== / {unit = $$2; if (unit ~ /\./) {sub(/^[^.]*\./, "", unit); sub(/\..*$$/, "", unit)} else {unit = "top"}} \
+	  / cells$$/ && unit != "" {cells[unit] += $$1; total += $$1; unit = ""} \
 	  /DFF/ {flops += $$1} /fakeram|ICG/ && $$1 ~ /^[0-9]+$$/ {macros[$$2] += $$1} \
-	  END {if (flops == 0 || total == 0) exit 1; print "  total cells", total; print "  flip-flops", flops; \
-	  for (m in macros) print "  " m, macros[m]}' $(BUILD)/synth/stat.txt
+	  END {if (flops == 0 || total == 0) exit 1; for (u in cells) print "  " u, cells[u]; \
+	  print "  total cells", total; print "  flip-flops", flops; for (m in macros) print "  " m, macros[m]}' $(BUILD)/synth/stat.txt
