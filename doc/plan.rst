@@ -107,12 +107,19 @@ through the wrappers ``orb_sram_256x128``, ``orb_sram_2048x39``,
 ``orb_sram_256x64``, ``orb_sram_64x256``, ``orb_icg``, ``orb_sync`` and
 ``orb_rst_sync``.
 
-``NUM_LANES`` sets the size of the block. Two lanes are planned and give
-2.125 Gpixel/s of detector input against the 0.76 Gpixel/s that four cameras
-need over all eight levels (4 x 1280 x 800 x 60 frame/s x 3.095, the sum of
-``(256/307)**(2L)`` for L = 0 to 7). The RTL accepts 1 to 4 lanes. Each row is
-processed as ``Wp`` columns, W rounded up to a multiple of 16, or of 48 with
-three lanes, so that a row is a whole number of 16-pixel words and of groups.
+``NUM_LANES`` sets the size of the block. The cameras need 0.76 Gpixel/s of
+detector input over all eight levels (4 x 1280 x 800 x 60 frame/s x 3.095,
+the sum of ``(256/307)**(2L)`` for L = 0 to 7). Each lane takes one pixel a
+cycle, 1.0625 Gpixel/s. The RTL accepts 1 to 4 lanes. Each row is processed as
+``Wp`` columns, W rounded up to a multiple of 16, or of 48 with three lanes, so
+that a row is a whole number of 16-pixel words and of groups.
+
+The block is built with one lane. The requirements estimate about 50,000
+placed cells; the first synthesis gave 184,424 cells with two lanes, of which
+a lane was about 19,700, and 157,471 with one. Every lane count is therefore
+far above the estimate, and one lane comes nearest to it. One lane sustains
+0.91 pixel a cycle in the workload run (0.97 Gpixel/s), against 1.375 with two,
+so it still meets the 0.76 Gpixel/s target, with 27% to spare.
 
 Pyramid levels
 ==============
