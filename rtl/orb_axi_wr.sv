@@ -85,6 +85,7 @@ module orb_axi_wr
   logic fifo_valid;
   beat_t head;
   logic load_w;
+  logic load_aw;
 
   // output registers
   logic awvalid_q;
@@ -128,11 +129,22 @@ module orb_axi_wr
     end
   end
 
-  // beat FIFO
-  always_ff @(posedge clk) begin
-    if (in_valid_q) begin
-      fifo_q[wr_ptr_q[PTR_W-1:0]] <= in_q;
-    end
+  // beat FIFO, each entry loaded through its own clock gates
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_hold;
+
+    assign entry_hold = !(in_valid_q && (wr_ptr_q[PTR_W-1:0] == PTR_W'(i)));
+
+    orb_bank_reg #(
+      .WIDTH($bits(beat_t))
+    ) u_entry (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .stall(entry_hold),
+      .d_i(in_q),
+      .q_o(fifo_q[i])
+    );
   end
 
   assign count = wr_ptr_q - rd_ptr_q;
@@ -171,17 +183,30 @@ module orb_axi_wr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_w && head.first) begin
-      awaddr_q <= head.addr;
-      awlen_q <= head.len;
-    end
-    if (load_w) begin
-      wdata_q <= head.data;
-      wstrb_q <= head.strb;
-      wlast_q <= head.last;
-    end
-  end
+  // port registers loaded through clock gates
+  assign load_aw = load_w && head.first;
+
+  orb_bank_reg #(
+    .WIDTH(ADDR_W + 4)
+  ) u_aw_reg (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(!load_aw),
+    .d_i({head.addr, head.len}),
+    .q_o({awaddr_q, awlen_q})
+  );
+
+  orb_bank_reg #(
+    .WIDTH(BEAT_W + 17)
+  ) u_w_reg (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(!load_w),
+    .d_i({head.data, head.strb, head.last}),
+    .q_o({wdata_q, wstrb_q, wlast_q})
+  );
 
   // write responses
   always_ff @(posedge clk) begin
