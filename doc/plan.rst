@@ -571,7 +571,7 @@ response.
 Reader to the front end
 -----------------------
 
-Each row of the level is given as ``ceil(W / 16) * 16 / NUM_LANES`` groups of
+Each row of the level is given as ``Wp / NUM_LANES`` groups of
 ``NUM_LANES`` pixels (``pix_data``, lane 0 in the low byte, pixels past W
 undefined). The front end takes one group in every cycle in which the stall is
 low, until the level's last group; the reader's stall flag guarantees that a
