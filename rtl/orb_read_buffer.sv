@@ -27,6 +27,7 @@ module orb_read_buffer #(
   logic [DEPTH-1:0] last_q;
   logic [PTR_W:0] wr_ptr_q;
   logic [PTR_W:0] rd_ptr_q;
+  logic [DEPTH-1:0] rd_select_q;
   logic pop;
 
   // write a beat
@@ -51,7 +52,25 @@ module orb_read_buffer #(
   end
 
   assign rd_valid = (wr_ptr_q != rd_ptr_q);
-  assign rd_data = data_q[rd_ptr_q[PTR_W-1:0]];
-  assign rd_last = last_q[rd_ptr_q[PTR_W-1:0]];
+
+  // One-hot copy of the read index, so the output is an AND-OR of the
+  // entries one gate level from the select flops, which is smaller and
+  // faster than a 32-to-1 multiplexer tree on the pixel path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_select_q <= DEPTH'(1);
+    end else if (pop) begin
+      rd_select_q <= {rd_select_q[DEPTH-2:0], rd_select_q[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    rd_data = '0;
+    rd_last = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      rd_data = rd_data | (data_q[i] & {128{rd_select_q[i]}});
+      rd_last = rd_last | (last_q[i] & rd_select_q[i]);
+    end
+  end
 
 endmodule
