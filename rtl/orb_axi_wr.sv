@@ -81,6 +81,7 @@ module orb_axi_wr
   beat_t fifo_q [DEPTH];
   logic [PTR_W:0] wr_ptr_q;
   logic [PTR_W:0] rd_ptr_q;
+  logic [DEPTH-1:0] rd_select_q;
   logic [PTR_W:0] count;
   logic fifo_valid;
   beat_t head;
@@ -149,7 +150,14 @@ module orb_axi_wr
 
   assign count = wr_ptr_q - rd_ptr_q;
   assign fifo_valid = (count != '0);
-  assign head = fifo_q[rd_ptr_q[PTR_W-1:0]];
+
+  // head as an AND-OR of the entries under a one-hot read index
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | (fifo_q[i] & {$bits(beat_t){rd_select_q[i]}});
+    end
+  end
 
   // the first beat of a burst waits for a free AW register
   assign load_w = fifo_valid && !wvalid_q && (!head.first || !awvalid_q);
@@ -161,6 +169,14 @@ module orb_axi_wr
     end else begin
       wr_ptr_q <= wr_ptr_q + (PTR_W + 1)'(in_valid_q);
       rd_ptr_q <= rd_ptr_q + (PTR_W + 1)'(load_w);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_select_q <= DEPTH'(1);
+    end else if (load_w) begin
+      rd_select_q <= {rd_select_q[DEPTH-2:0], rd_select_q[DEPTH-1]};
     end
   end
 
