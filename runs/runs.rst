@@ -1,0 +1,55 @@
+====
+Runs
+====
+
+Each row is one run of the flow. Slack is setup slack at the slow corner in
+``func`` mode, with ideal clocks before the clock tree. Hold, overflow and DRC
+are given once the run reaches the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Lanes
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell and macro area (um2)
+     - Record
+   * - 1
+     - not recorded (23:25)
+     - 2
+     - place
+     - -113.7
+     - -41,116
+     - not run
+     - not run
+     - not run
+     - 40,452
+     - run01_two_lanes.rst
+   * - 2
+     - not recorded (00:30)
+     - 1
+     - place
+     - -35.4
+     - -306.5
+     - not run
+     - not run
+     - not run
+     - 37,458
+     - run02_one_lane.rst
+   * - 3
+     - 08aa9f2
+     - 1
+     - place
+     - +4.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 34,924
+     - run03_stage_splits.rst
