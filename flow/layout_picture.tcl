@@ -1,7 +1,7 @@
 # Layout picture of a stage
 
 # Shows macros, standard cells and pins without the power grid and wires, at
-# 0.4 um a pixel (about 830 x 560 pixels for the placed block).
+# 0.6 um a pixel (about 550 x 370 pixels for the placed block).
 proc save_layout_picture {} {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -13,10 +13,9 @@ proc save_layout_picture {} {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.4 $::env(ORB_PICTURE)
+  save_image -resolution 0.6 $::env(ORB_PICTURE)
 }
 
 # The GUI runs without a display with QT_QPA_PLATFORM=offscreen.
