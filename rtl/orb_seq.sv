@@ -49,8 +49,8 @@ module orb_seq
   localparam logic [2:0] CODE_OK = 3'd0;
   localparam logic [2:0] CODE_QUEUE_FULL = 3'd3;
 
-  // level step 307/256, divisor placed at the top quotient bit
-  localparam logic [19:0] DIVISOR_TOP = 20'(307 << (GEOM_STEPS - 1));
+  // level step 307/256
+  localparam logic [9:0] DIVISOR = 10'd307;
 
   typedef enum logic [3:0] {
     ST_IDLE,
@@ -75,7 +75,7 @@ module orb_seq
   // frame queue
   frame_desc_t queue_q [QUEUE_DEPTH];
   logic [1:0] wr_ptr_q;
-  logic [1:0] rd_ptr_q;
+  logic [QUEUE_DEPTH-1:0] rd_select_q;
   logic [2:0] count_q;
   logic [2:0] count_d;
   logic push;
@@ -106,14 +106,12 @@ module orb_seq
 
   // geometry engine
   logic [3:0] step_q;
-  logic [19:0] divisor_q;
-  logic [19:0] rem_width_q;
-  logic [19:0] rem_height_q;
+  logic [20:0] rem_width_q;
+  logic [20:0] rem_height_q;
   logic [SIZE_W-1:0] quo_width_q;
   logic [SIZE_W-1:0] quo_height_q;
-  logic [27:0] mul_stride_q;
-  logic [SIZE_W-1:0] mul_height_q;
   logic [27:0] product_q;
+  logic multiplier_bit;
   logic [8:0] width_beats;
   logic width_fits;
   logic height_fits;
@@ -163,7 +161,14 @@ module orb_seq
   // queue a pushed descriptor
   assign push = cmd_valid && ring_push && (count_q != 3'(QUEUE_DEPTH));
   assign pop = (state_q == ST_IDLE) && (count_q != 3'd0);
-  assign head = queue_q[rd_ptr_q];
+
+  // head as an AND-OR of the entries under a one-hot read index
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head = head | (queue_q[i] & {$bits(frame_desc_t){rd_select_q[i]}});
+    end
+  end
   assign count_d = count_q + 3'(push) - 3'(pop);
 
   always_ff @(posedge clk) begin
@@ -175,42 +180,48 @@ module orb_seq
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_ptr_q <= '0;
-      rd_ptr_q <= '0;
+      rd_select_q <= QUEUE_DEPTH'(1);
       count_q <= '0;
     end else begin
       wr_ptr_q <= wr_ptr_q + 2'(push);
-      rd_ptr_q <= rd_ptr_q + 2'(pop);
+      if (pop) begin
+        rd_select_q <= {rd_select_q[QUEUE_DEPTH-2:0], rd_select_q[QUEUE_DEPTH-1]};
+      end
       count_q <= count_d;
     end
   end
 
-  // divide and multiply one bit a step
-  assign width_fits = rem_width_q >= divisor_q;
-  assign height_fits = rem_height_q >= divisor_q;
+  // The remainders shift left against a fixed divisor at bits 20:11, so
+  // each step compares and subtracts 10 bits with a constant. The product
+  // takes the height from its top bit. Width, height and stride hold
+  // through the steps.
+  assign width_fits = rem_width_q[20:11] >= DIVISOR;
+  assign height_fits = rem_height_q[20:11] >= DIVISOR;
+  assign multiplier_bit = height_q[4'(SIZE_W - 1) - step_q];
 
   always_ff @(posedge clk) begin
     if (state_q == ST_INIT) begin
       step_q <= '0;
-      divisor_q <= DIVISOR_TOP;
-      rem_width_q <= {width_q, 8'd0};
-      rem_height_q <= {height_q, 8'd0};
+      rem_width_q <= {1'b0, width_q, 8'd0};
+      rem_height_q <= {1'b0, height_q, 8'd0};
       quo_width_q <= '0;
       quo_height_q <= '0;
-      mul_stride_q <= 28'(stride_q);
-      mul_height_q <= height_q;
       product_q <= '0;
     end else if (state_q == ST_GEOM) begin
       step_q <= step_q + 4'd1;
-      divisor_q <= divisor_q >> 1;
-      rem_width_q <= width_fits ? rem_width_q - divisor_q : rem_width_q;
-      rem_height_q <= height_fits ? rem_height_q - divisor_q : rem_height_q;
+      if (width_fits) begin
+        rem_width_q <= {rem_width_q[19:11] - DIVISOR[8:0], rem_width_q[10:0], 1'b0};
+      end else begin
+        rem_width_q <= {rem_width_q[19:0], 1'b0};
+      end
+      if (height_fits) begin
+        rem_height_q <= {rem_height_q[19:11] - DIVISOR[8:0], rem_height_q[10:0], 1'b0};
+      end else begin
+        rem_height_q <= {rem_height_q[19:0], 1'b0};
+      end
       quo_width_q <= {quo_width_q[SIZE_W-2:0], width_fits};
       quo_height_q <= {quo_height_q[SIZE_W-2:0], height_fits};
-      mul_stride_q <= mul_stride_q << 1;
-      mul_height_q <= mul_height_q >> 1;
-      if (mul_height_q[0]) begin
-        product_q <= product_q + mul_stride_q;
-      end
+      product_q <= {product_q[26:0], 1'b0} + (multiplier_bit ? 28'(stride_q) : 28'd0);
     end
   end
 
