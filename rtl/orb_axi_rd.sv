@@ -12,6 +12,7 @@ module orb_axi_rd
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // client 0, level reader
   input  logic              lvl_ar_valid,
@@ -180,6 +181,7 @@ module orb_axi_rd
   ) u_lvl_buffer (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .wr_valid(rvalid_q && !rid_q),
     .wr_data(rdata_q),
     .wr_last(rlast_q),

@@ -8,6 +8,7 @@ module orb_read_buffer #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // write side
   input  logic         wr_valid,
@@ -30,12 +31,22 @@ module orb_read_buffer #(
   logic [DEPTH-1:0] rd_select_q;
   logic pop;
 
-  // write a beat
-  always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      data_q[wr_ptr_q[PTR_W-1:0]] <= wr_data;
-      last_q[wr_ptr_q[PTR_W-1:0]] <= wr_last;
-    end
+  // write a beat, each entry loaded through its own clock gates
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_hold;
+
+    assign entry_hold = !(wr_valid && (wr_ptr_q[PTR_W-1:0] == PTR_W'(i)));
+
+    orb_bank_reg #(
+      .WIDTH(129)
+    ) u_entry (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .stall(entry_hold),
+      .d_i({wr_last, wr_data}),
+      .q_o({last_q[i], data_q[i]})
+    );
   end
 
   // pointers, one wrap bit above the index

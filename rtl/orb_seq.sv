@@ -8,6 +8,7 @@ module orb_seq
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // ring handshake, ring side (ring_clk domain)
   input  logic        ring_req,
@@ -121,6 +122,10 @@ module orb_seq
   logic front_en_q;
   logic axi_en_q;
   level_ctx_t ctx_q;
+  level_ctx_t ctx_d;
+  logic [ADDR_W-1:0] next_base;
+  logic level_advance;
+  logic [2*SIZE_W+STRIDE_W+ADDR_W-1:0] geometry_d;
 
   // status
   logic [3:0] error_q;
@@ -171,10 +176,18 @@ module orb_seq
   end
   assign count_d = count_q + 3'(push) - 3'(pop);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_q[wr_ptr_q] <= ring_desc;
-    end
+  // descriptor entries, each loaded through its own clock gates
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    orb_bank_reg #(
+      .WIDTH($bits(frame_desc_t))
+    ) u_entry (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .stall(!(push && (wr_ptr_q == 2'(i)))),
+      .d_i(ring_desc),
+      .q_o(queue_q[i])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -228,63 +241,86 @@ module orb_seq
   // next level size, stride and base
   assign width_beats = 9'((13'(quo_width_q) + 13'd15) >> 4);
 
-  always_ff @(posedge clk) begin
-    if (state_q == ST_FINISH) begin
-      next_width_q <= quo_width_q;
-      next_height_q <= quo_height_q;
-      next_stride_q <= STRIDE_W'({width_beats, 4'd0});
-      if (level_q == 3'd0) begin
-        next_base_q <= scratch_q;
-      end else begin
-        next_base_q <= base_q + ADDR_W'(product_q);
-      end
-    end
-  end
+  assign next_base = (level_q == 3'd0) ? scratch_q : base_q + ADDR_W'(product_q);
+
+  orb_bank_reg #(
+    .WIDTH(2 * SIZE_W + STRIDE_W + ADDR_W)
+  ) u_next_reg (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(state_q != ST_FINISH),
+    .d_i({quo_width_q, quo_height_q, STRIDE_W'({width_beats, 4'd0}), next_base}),
+    .q_o({next_width_q, next_height_q, next_stride_q, next_base_q})
+  );
 
   assign next_processed = (level_q != 3'(NUM_LEVELS - 1))
                        && (next_width_q >= 12'(MIN_SIZE))
                        && (next_height_q >= 12'(MIN_SIZE));
 
-  // frame fields and level geometry
-  always_ff @(posedge clk) begin
+  // frame fields, loaded at the pop
+  orb_bank_reg #(
+    .WIDTH(ADDR_W + TAG_W + NUM_LEVELS * BUDGET_W + 16)
+  ) u_frame_reg (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(!pop),
+    .d_i({head.scratch_base, head.tag, head.budget, head.thr_high, head.thr_low}),
+    .q_o({scratch_q, tag_q, budget_q, thr_high_q, thr_low_q})
+  );
+
+  // level geometry, from the queue or the next level
+  assign level_advance = state_q == ST_RUN && pass_done;
+
+  always_comb begin
     if (pop) begin
-      scratch_q <= head.scratch_base;
-      tag_q <= head.tag;
-      budget_q <= head.budget;
-      thr_high_q <= head.thr_high;
-      thr_low_q <= head.thr_low;
-      width_q <= head.width;
-      height_q <= head.height;
-      stride_q <= head.stride;
-      base_q <= head.frame_base;
-    end else if (state_q == ST_RUN && pass_done) begin
-      width_q <= next_width_q;
-      height_q <= next_height_q;
-      stride_q <= next_stride_q;
-      base_q <= next_base_q;
+      geometry_d = {head.width, head.height, head.stride, head.frame_base};
+    end else begin
+      geometry_d = {next_width_q, next_height_q, next_stride_q, next_base_q};
     end
   end
 
+  orb_bank_reg #(
+    .WIDTH(2 * SIZE_W + STRIDE_W + ADDR_W)
+  ) u_geometry_reg (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(!(pop || level_advance)),
+    .d_i(geometry_d),
+    .q_o({width_q, height_q, stride_q, base_q})
+  );
+
   // level context, held for the whole pass
-  always_ff @(posedge clk) begin
-    if (state_q == ST_CONTEXT) begin
-      ctx_q.level <= level_q;
-      ctx_q.width <= width_q;
-      ctx_q.height <= height_q;
-      ctx_q.base <= base_q;
-      ctx_q.stride <= stride_q;
-      ctx_q.budget <= budget_q[level_q];
-      ctx_q.tag <= tag_q;
-      ctx_q.thr_high <= thr_high_q;
-      ctx_q.thr_low <= thr_low_q;
-      ctx_q.frame_last <= !next_processed;
-      ctx_q.next_write <= next_processed;
-      ctx_q.next_width <= next_width_q;
-      ctx_q.next_height <= next_height_q;
-      ctx_q.next_base <= next_base_q;
-      ctx_q.next_stride <= next_stride_q;
-    end
+  always_comb begin
+    ctx_d.level = level_q;
+    ctx_d.width = width_q;
+    ctx_d.height = height_q;
+    ctx_d.base = base_q;
+    ctx_d.stride = stride_q;
+    ctx_d.budget = budget_q[level_q];
+    ctx_d.tag = tag_q;
+    ctx_d.thr_high = thr_high_q;
+    ctx_d.thr_low = thr_low_q;
+    ctx_d.frame_last = !next_processed;
+    ctx_d.next_write = next_processed;
+    ctx_d.next_width = next_width_q;
+    ctx_d.next_height = next_height_q;
+    ctx_d.next_base = next_base_q;
+    ctx_d.next_stride = next_stride_q;
   end
+
+  orb_bank_reg #(
+    .WIDTH($bits(level_ctx_t))
+  ) u_ctx_reg (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(state_q != ST_CONTEXT),
+    .d_i(ctx_d),
+    .q_o(ctx_q)
+  );
 
   // level loop
   always_comb begin

@@ -231,6 +231,7 @@ module orb_top
   orb_seq u_seq (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .ring_req(ring_req),
     .ring_reset(ring_reset),
     .ring_push(ring_push),
@@ -258,6 +259,7 @@ module orb_top
   orb_axi_rd u_axi_rd (
     .clk(axi_clk),
     .rst(rst),
+    .scan_en(scan_en),
     .lvl_ar_valid(lvl_ar_valid),
     .lvl_ar_ready(lvl_ar_ready),
     .lvl_ar_addr(lvl_ar_addr),

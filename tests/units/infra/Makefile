@@ -7,13 +7,13 @@ VERILATOR ?= verilator
 VFLAGS := --binary --timing -Wno-fatal -Wno-WIDTH -Wno-UNUSED --assert -O2 -j $(THREADS)
 
 PKG := $(ROOT)/rtl/orb_pkg.sv
-WRAP := $(ROOT)/rtl/orb_sync.sv $(ROOT)/rtl/orb_rst_sync.sv $(ROOT)/rtl/orb_icg.sv \
+WRAP := $(ROOT)/rtl/orb_bank_reg.sv $(ROOT)/rtl/orb_sync.sv $(ROOT)/rtl/orb_rst_sync.sv $(ROOT)/rtl/orb_icg.sv \
         $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.v
 
 RING_SRC := $(ROOT)/rtl/orb_ring_node.sv $(ROOT)/rtl/orb_ring_port.sv $(ROOT)/rtl/orb_seq.sv
 SEQ_SRC := $(ROOT)/rtl/orb_ring_port.sv $(ROOT)/rtl/orb_seq.sv
 RD_SRC := $(ROOT)/rtl/orb_read_buffer.sv $(ROOT)/rtl/orb_axi_rd.sv $(ROOT)/rtl/orb_lvl_reader.sv
-WR_SRC := $(ROOT)/rtl/orb_bank_reg.sv $(ROOT)/rtl/orb_axi_wr.sv
+WR_SRC := $(ROOT)/rtl/orb_axi_wr.sv
 
 TESTS := tb_ring tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes3 tb_axi_rd_lanes4 tb_axi_wr
 

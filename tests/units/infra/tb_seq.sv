@@ -36,7 +36,7 @@ module tb_seq;
   logic axi_en;
 
   orb_seq u_seq (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .scan_en(1'b0),
     .ring_req(ring_req), .ring_reset(ring_reset), .ring_push(ring_push), .ring_desc(ring_desc),
     .core_ack(core_ack), .core_ready(core_ready), .core_code(core_code), .core_data(core_data),
     .pass_start(pass_start), .ctx(ctx), .pass_done(pass_done), .list_free(list_free),
