@@ -49,4 +49,26 @@ package orb_backend_pkg;
     return result;
   endfunction
 
+  // two words with the total of up to 16 addends, by six levels of 3:2 compressors;
+  // rows past the used ones are zero and simplify away
+  function automatic compressed_t compress_rows(input logic [15:0][COMPRESS_W-1:0] rows);
+    compressed_t first [5];
+    compressed_t second [3];
+    compressed_t third [2];
+    compressed_t fourth [2];
+    compressed_t fifth;
+    for (int k = 0; k < 5; k++) begin
+      first[k] = compress(rows[3*k], rows[3*k+1], rows[3*k+2]);
+    end
+    second[0] = compress(first[0].sum, first[0].carry, first[1].sum);
+    second[1] = compress(first[1].carry, first[2].sum, first[2].carry);
+    second[2] = compress(first[3].sum, first[3].carry, first[4].sum);
+    third[0] = compress(second[0].sum, second[0].carry, second[1].sum);
+    third[1] = compress(second[1].carry, second[2].sum, second[2].carry);
+    fourth[0] = compress(third[0].sum, third[0].carry, third[1].sum);
+    fourth[1] = compress(third[1].carry, first[4].carry, rows[15]);
+    fifth = compress(fourth[0].sum, fourth[0].carry, fourth[1].sum);
+    return compress(fifth.sum, fifth.carry, fourth[1].carry);
+  endfunction
+
 endpackage

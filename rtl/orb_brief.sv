@@ -132,6 +132,12 @@ module orb_brief
     -14'sd4096, -14'sd4017, -14'sd3784, -14'sd3406, -14'sd2896, -14'sd2276, -14'sd1567, -14'sd799
   };
 
+  typedef struct packed {
+    logic [6:0] sum;
+    logic [6:0] carry;
+    logic low_carry;
+  } split_t;
+
   logic [1:0] bin_held_q;
   logic [4:0] bin_q [2];
 
@@ -161,10 +167,10 @@ module orb_brief
   logic s2_slot_q;
   logic signed [4:0] point_x [2];
   logic signed [4:0] point_y [2];
-  logic signed [6:0] rotated_x [2];
-  logic signed [6:0] rotated_y [2];
-  logic signed [6:0] s2_x_q [2];
-  logic signed [6:0] s2_y_q [2];
+  split_t rotated_x [2];
+  split_t rotated_y [2];
+  split_t s2_x_q [2];
+  split_t s2_y_q [2];
 
   logic s3_valid_q;
   logic s3_last_q;
@@ -196,15 +202,16 @@ module orb_brief
 
   // x * c - y * s (subtract) or x * c + y * s, plus 2048, shifted down by 12. The products are
   // ten rows of shifted constants, the sign-bit and subtracted rows inverted and the ones that
-  // complete their negation added to the constant row, compressed to two and added once.
-  function automatic logic signed [6:0] rotate(input logic signed [4:0] x, input logic signed [13:0] c,
+  // complete their negation added to the constant row, compressed to two words. Bits 18:12 of
+  // the two words and the carry out of bits 11:0 are added in the next stage.
+  function automatic split_t rotate(input logic signed [4:0] x, input logic signed [13:0] c,
                                                input logic signed [4:0] y, input logic signed [13:0] s,
                                                input logic subtract);
     logic [COMPRESS_W-1:0] row [11];
     logic [COMPRESS_W-1:0] part;
     logic negative;
     compressed_t level [9];
-    logic [18:0] total;
+    split_t result;
     row[10] = COMPRESS_W'(2048);
     for (int i = 0; i < 5; i++) begin
       part = x[i] ? (COMPRESS_W'(c) << i) : '0;
@@ -225,8 +232,15 @@ module orb_brief
     level[6] = compress(level[3].carry, level[4].sum, level[4].carry);
     level[7] = compress(level[5].sum, level[5].carry, level[6].sum);
     level[8] = compress(level[7].sum, level[7].carry, level[6].carry);
-    total = 19'(level[8].sum + level[8].carry);
-    return 7'($signed(total) >>> 12);
+    result.sum = level[8].sum[18:12];
+    result.carry = level[8].carry[18:12];
+    result.low_carry = 1'((13'(level[8].sum[11:0]) + 13'(level[8].carry[11:0])) >> 12);
+    return result;
+  endfunction
+
+  // rounded coordinate from its two parts
+  function automatic logic signed [6:0] round_parts(input split_t part);
+    return 7'(part.sum + part.carry + 7'(part.low_carry));
   endfunction
 
   // clamp a rounded coordinate to the patch, as a patch index 0 to 30
@@ -333,7 +347,7 @@ module orb_brief
     .q_o({s1_last_q, s1_beat_end_q, s1_slot_q, s1_pair_q})
   );
 
-  // stage 2: rotated points, x * C - y * S and x * S + y * C, rounded to whole pixels
+  // stage 2: rotated points, x * C - y * S and x * S + y * C, in two parts
   assign point_x = '{s1_pair_q.x1, s1_pair_q.x2};
   assign point_y = '{s1_pair_q.y1, s1_pair_q.y2};
 
@@ -353,7 +367,7 @@ module orb_brief
   end
 
   orb_bank_reg #(
-    .WIDTH(31)
+    .WIDTH(3 + 4 * $bits(split_t))
   ) u_stage_2 (
     .clk(clk),
     .rst(rst),
@@ -363,7 +377,7 @@ module orb_brief
     .q_o({s2_last_q, s2_beat_end_q, s2_slot_q, s2_x_q[1], s2_x_q[0], s2_y_q[1], s2_y_q[0]})
   );
 
-  // stage 3: points clamped to the patch
+  // stage 3: points rounded and clamped to the patch
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid_q <= 1'b0;
@@ -379,8 +393,8 @@ module orb_brief
     .rst(rst),
     .scan_en(scan_en),
     .stall(~advance),
-    .d_i({s2_last_q, s2_beat_end_q, s2_slot_q, patch_index(s2_x_q[0]), patch_index(s2_y_q[0]),
-      patch_index(s2_x_q[1]), patch_index(s2_y_q[1])}),
+    .d_i({s2_last_q, s2_beat_end_q, s2_slot_q, patch_index(round_parts(s2_x_q[0])), patch_index(round_parts(s2_y_q[0])),
+      patch_index(round_parts(s2_x_q[1])), patch_index(round_parts(s2_y_q[1]))}),
     .q_o({s3_last_q, s3_beat_end_q, s3_slot_q, s3_column_first_q, s3_row_first_q, s3_column_second_q, s3_row_second_q})
   );
 

@@ -28,7 +28,7 @@ module orb_gauss
   localparam int CHUNK = 13;
   localparam int PHASES = 3;
   localparam int SPAN = CHUNK + TAPS - 1;
-  localparam int GROUP = 5;
+  localparam int GROUP = 3;
   localparam int GROUPS = (CHUNK + GROUP - 1) / GROUP;
   localparam int BOXES = SPAN - 3;
   localparam int ROW_W = TILE_SIZE * 8;
@@ -42,7 +42,8 @@ module orb_gauss
   logic phase_valid_q;
   logic [4:0] phase_row_q;
   logic phase_slot_q;
-  logic [PHASES-1:0] select_q [TAPS][GROUPS];
+  logic [TAPS-1:0][GROUPS-1:0][PHASES-1:0] select_d;
+  logic [TAPS-1:0][GROUPS-1:0][PHASES-1:0] select_q;
   logic [7:0] column [TAPS][CHUNK];
   logic [COMPRESS_W-1:0] tap [9];
   compressed_t level [7];
@@ -109,19 +110,26 @@ module orb_gauss
     end
   end
 
-  // one-hot phase, one copy per window row and group of five columns to keep the select fanout low;
+  // one-hot phase, one copy per window row and group of three columns to keep the select fanout low;
   // each copy rotates its own bits, so synthesis cannot merge the copies
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int r = 0; r < TAPS; r++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (row_valid) begin
-          select_q[r][g] <= 3'b001;
-        end else if (phase_valid_q) begin
-          select_q[r][g] <= {select_q[r][g][1:0], select_q[r][g][2]};
-        end
+        select_d[r][g] = row_valid ? 3'b001 : {select_q[r][g][1:0], select_q[r][g][2]};
       end
     end
   end
+
+  orb_bank_reg #(
+    .WIDTH(TAPS * GROUPS * PHASES)
+  ) u_select (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stall(~(row_valid | phase_valid_q)),
+    .d_i(select_d),
+    .q_o(select_q)
+  );
 
   // columns of this phase; past column 36 the values are never used
   always_comb begin

@@ -1,4 +1,4 @@
-// Intensity-centroid angle bin, out 31 cycles after tile row 33, rows at least 3 cycles apart
+// Intensity-centroid angle bin, out 26 cycles after tile row 33, 31 for bins 0, 15, 16 and 31, rows at least 3 cycles apart
 
 module orb_orient
   import orb_backend_pkg::*;
@@ -59,11 +59,17 @@ module orb_orient
   logic row_slot_q;
   logic signed [4:0] row_v_q;
   logic [3:0] half_width_q;
+  logic [PHASES-1:0] take_q [PAIRS];
+  logic centre_take_q;
 
   logic [7:0] right [PAIRS];
   logic [7:0] left [PAIRS];
-  logic signed [8:0] difference [PAIRS];
-  logic [8:0] pair_sum [PAIRS];
+  logic [15:0][COMPRESS_W-1:0] sum_rows;
+  logic [15:0][COMPRESS_W-1:0] difference_rows;
+  logic [15:0][COMPRESS_W-1:0] weighted_rows;
+  compressed_t sum_words;
+  compressed_t difference_words;
+  compressed_t weighted_words;
   logic [11:0] phase_sum;
   logic signed [11:0] phase_difference;
   logic signed [12:0] phase_weighted;
@@ -107,6 +113,7 @@ module orb_orient
   logic signed [CROSS_W-1:0] cross_q;
   logic [4:0] count_q;
   logic [4:0] count_d;
+  logic search_done;
   logic signed [12:0] first_cos;
   logic signed [12:0] first_sin;
   logic signed [12:0] next_cos;
@@ -146,36 +153,79 @@ module orb_orient
     end
   end
 
-  // pairs u = 5 * phase + 1 .. 5 * phase + 5 inside the disc
+  // Pair k of phase p is u = 5 * p + k + 1. Its one-hot select, zero outside the disc,
+  // is registered the cycle before, so that no compare or phase decode precedes the sums;
+  // the centre pixel is taken in phase 0.
+  always_ff @(posedge clk) begin
+    if (row_valid && in_disc) begin
+      centre_take_q <= 1'b1;
+    end else if (phase_valid_q) begin
+      centre_take_q <= 1'b0;
+    end
+    for (int k = 0; k < PAIRS; k++) begin
+      if (row_valid && in_disc) begin
+        take_q[k] <= {2'b00, 4'(k + 1) <= HALF_WIDTH[row_v_abs]};
+      end else if (phase_valid_q) begin
+        take_q[k] <= '0;
+        for (int p = 1; p < PHASES; p++) begin
+          if (phase_q == 2'(p - 1)) begin
+            take_q[k][p] <= 4'(PAIRS * p + k + 1) <= half_width_q;
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < PAIRS; k++) begin
       right[k] = '0;
       left[k] = '0;
       for (int p = 0; p < PHASES; p++) begin
-        if (phase_q == 2'(p)) begin
-          right[k] = held_row[8*(TILE_HALF+PAIRS*p+k+1) +: 8];
-          left[k] = held_row[8*(TILE_HALF-PAIRS*p-k-1) +: 8];
-        end
+        right[k] = right[k] | ({8{take_q[k][p]}} & held_row[8*(TILE_HALF+PAIRS*p+k+1) +: 8]);
+        left[k] = left[k] | ({8{take_q[k][p]}} & held_row[8*(TILE_HALF-PAIRS*p-k-1) +: 8]);
       end
-      if (4'(PAIRS) * 4'(phase_q) + 4'(k + 1) > half_width_q) begin
-        right[k] = '0;
-        left[k] = '0;
-      end
-      difference[k] = $signed({1'b0, right[k]}) - $signed({1'b0, left[k]});
-      pair_sum[k] = {1'b0, right[k]} + {1'b0, left[k]};
     end
   end
 
-  // phase sums: pixels, differences, and differences weighted 1 to 5
+  // Phase sums of the pixels, of the differences, and of the differences weighted 1 to 5,
+  // each by a compressor tree. A left pixel enters inverted, and a constant row adds the
+  // ones that complete its negation.
   always_comb begin
-    phase_sum = (phase_q == 2'd0) ? 12'(held_row[8*TILE_HALF +: 8]) : 12'd0;
-    phase_difference = '0;
-    phase_weighted = '0;
+    sum_rows = '0;
+    difference_rows = '0;
+    weighted_rows = '0;
+    sum_rows[2*PAIRS] = {COMPRESS_W{centre_take_q}} & COMPRESS_W'(held_row[8*TILE_HALF +: 8]);
+    difference_rows[2*PAIRS] = COMPRESS_W'(PAIRS);
+    weighted_rows[15] = COMPRESS_W'(7);
     for (int k = 0; k < PAIRS; k++) begin
-      phase_sum = phase_sum + 12'(pair_sum[k]);
-      phase_difference = phase_difference + 12'(difference[k]);
-      phase_weighted = phase_weighted + 13'(difference[k]) * 13'(k + 1);
+      sum_rows[k] = COMPRESS_W'(right[k]);
+      sum_rows[PAIRS+k] = COMPRESS_W'(left[k]);
+      difference_rows[k] = COMPRESS_W'(right[k]);
+      difference_rows[PAIRS+k] = ~COMPRESS_W'(left[k]);
     end
+
+    // weights 1, 2, 2 + 1, 4 and 4 + 1 as seven shifted rows for each side
+    weighted_rows[0] = COMPRESS_W'(right[0]);
+    weighted_rows[1] = COMPRESS_W'(right[1]) << 1;
+    weighted_rows[2] = COMPRESS_W'(right[2]) << 1;
+    weighted_rows[3] = COMPRESS_W'(right[2]);
+    weighted_rows[4] = COMPRESS_W'(right[3]) << 2;
+    weighted_rows[5] = COMPRESS_W'(right[4]) << 2;
+    weighted_rows[6] = COMPRESS_W'(right[4]);
+    weighted_rows[7] = ~COMPRESS_W'(left[0]);
+    weighted_rows[8] = ~(COMPRESS_W'(left[1]) << 1);
+    weighted_rows[9] = ~(COMPRESS_W'(left[2]) << 1);
+    weighted_rows[10] = ~COMPRESS_W'(left[2]);
+    weighted_rows[11] = ~(COMPRESS_W'(left[3]) << 2);
+    weighted_rows[12] = ~(COMPRESS_W'(left[4]) << 2);
+    weighted_rows[13] = ~COMPRESS_W'(left[4]);
+
+    sum_words = compress_rows(sum_rows);
+    difference_words = compress_rows(difference_rows);
+    weighted_words = compress_rows(weighted_rows);
+    phase_sum = 12'(sum_words.sum + sum_words.carry);
+    phase_difference = 12'(difference_words.sum + difference_words.carry);
+    phase_weighted = 13'(weighted_words.sum + weighted_words.carry);
   end
 
   always_ff @(posedge clk) begin
@@ -265,7 +315,7 @@ module orb_orient
       cycle_q <= '0;
     end else if (search_q) begin
       if (cycle_q == 3'd4) begin
-        search_q <= (probe_q != 3'(PROBES - 1));
+        search_q <= ~search_done;
         probe_q <= probe_q + 3'd1;
         cycle_q <= '0;
       end else begin
@@ -316,8 +366,9 @@ module orb_orient
     .q_o(cross_q)
   );
 
-  // decision, and the boundary of the next probe
+  // decision, and the boundary of the next probe; the fifth probe only tells 15 from 16
   assign count_d = count_q + ((cross_q >= 0) ? STEP_SIZE[probe_q] : 5'd0);
+  assign search_done = (probe_q == 3'(PROBES - 1)) || (probe_q == 3'(PROBES - 2) && count_d != 5'd15);
   assign next_boundary = 4'(count_d + NEXT_OFFSET[probe_q]);
   assign first_cos = BOUNDARY_COS[4'(STEP_SIZE[0] - 5'd1)];
   assign first_sin = BOUNDARY_SIN[4'(STEP_SIZE[0] - 5'd1)];
@@ -345,12 +396,12 @@ module orb_orient
     if (rst) begin
       bin_valid_q <= 1'b0;
     end else begin
-      bin_valid_q <= search_q & (probe_q == 3'(PROBES - 1)) & (cycle_q == 3'd4);
+      bin_valid_q <= search_q & (cycle_q == 3'd4) & search_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (search_q && probe_q == 3'(PROBES - 1) && cycle_q == 3'd4) begin
+    if (search_q && cycle_q == 3'd4 && search_done) begin
       bin_q <= count_d + (search_lower_q ? 5'd16 : 5'd0);
       bin_slot_q <= search_slot_q;
     end
