@@ -33,7 +33,7 @@ tests and the unit benches. Layout figures name their run.
        end, a saturating pointer and a per-band cumulative quota shared with
        the model. Dropped candidates are counted.
      - bench run ``overflow``; model test of the quota rule
-     - pass: bench ``overflow`` (2,286 dropped, records equal), model quota test
+     - pass: bench ``overflow`` (2,105 dropped, records equal), model quota test
    * - R2
      - The stall rises with a line-buffer read in flight. The macro performs its
        next access and the window loads the wrong line's word.

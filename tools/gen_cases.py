@@ -191,7 +191,7 @@ def case_backpressure():
 def case_overflow():
     rng = np.random.default_rng(106)
     space = Allocator()
-    return Case("overflow", [space.frame(rng, textured(rng, 320, 384, density=1.0), 0x0601)])
+    return Case("overflow", [space.frame(rng, textured(rng, 256, 320, density=2.5), 0x0601)])
 
 
 def case_slow_writes():
@@ -215,7 +215,7 @@ def case_limits_small():
     space = Allocator()
     frames = [space.frame(rng, textured(rng, 16, 16), 0x0901, [256] * 8),
               space.frame(rng, textured(rng, 64, 64, density=2.0), 0x0902, [256] * 8),
-              space.frame(rng, wedges(rng, 8, 4), 0x0903, [256] * 8)]
+              space.frame(rng, wedges(rng, 8, 4), 0x0903, [256, 1, 1, 1, 1, 1, 1, 1])]
     frames[2].intent = "all 32 angle bins"
     return Case("limits_small", frames)
 
