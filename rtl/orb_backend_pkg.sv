@@ -34,7 +34,7 @@ package orb_backend_pkg;
 
   // 3:2 compressor: three addends to a sum word and a carry word with the same total,
   // modulo 2**COMPRESS_W; multi-operand sums reduce with these to one carry-propagate add
-  localparam int COMPRESS_W = 20;
+  localparam int COMPRESS_W = 21;
 
   typedef struct packed {
     logic [COMPRESS_W-1:0] sum;

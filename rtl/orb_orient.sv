@@ -86,8 +86,10 @@ module orb_orient
 
   logic signed [MOMENT_W-1:0] offset_first;
   logic signed [MOMENT_W-1:0] offset_second;
-  logic signed [MOMENT_W-1:0] m10_sum;
-  logic signed [MOMENT_W-1:0] m01_sum;
+  logic [15:0][COMPRESS_W-1:0] m10_rows;
+  logic [15:0][COMPRESS_W-1:0] m01_rows;
+  compressed_t m10_words;
+  compressed_t m01_words;
   logic signed [MOMENT_W-1:0] m10_d;
   logic signed [MOMENT_W-1:0] m01_d;
   logic signed [MOMENT_W-1:0] m10_q;
@@ -267,11 +269,27 @@ module orb_orient
       end
     endcase
   end
-  assign m10_sum = MOMENT_W'(part_weighted_q) + offset_first + offset_second;
-  assign m01_sum = MOMENT_W'(part_v_q * $signed({1'b0, part_sum_q}));
 
-  assign m10_d = part_first_q ? m10_sum : m10_q + m10_sum;
-  assign m01_d = part_first_q ? m01_sum : m01_q + m01_sum;
+  // Both accumulations are compressor trees. The product v * pixels is four rows for bits 3:0
+  // of v and an inverted row for its sign bit, whose negation is completed by a one.
+  always_comb begin
+    m10_rows = '0;
+    m10_rows[0] = part_first_q ? '0 : COMPRESS_W'(m10_q);
+    m10_rows[1] = COMPRESS_W'(part_weighted_q);
+    m10_rows[2] = COMPRESS_W'(offset_first);
+    m10_rows[3] = COMPRESS_W'(offset_second);
+    m01_rows = '0;
+    m01_rows[0] = part_first_q ? '0 : COMPRESS_W'(m01_q);
+    for (int i = 0; i < 4; i++) begin
+      m01_rows[1+i] = part_v_q[i] ? (COMPRESS_W'(part_sum_q) << i) : '0;
+    end
+    m01_rows[5] = ~(part_v_q[4] ? (COMPRESS_W'(part_sum_q) << 4) : '0);
+    m01_rows[6] = COMPRESS_W'(1);
+    m10_words = compress_rows(m10_rows);
+    m01_words = compress_rows(m01_rows);
+    m10_d = MOMENT_W'(m10_words.sum + m10_words.carry);
+    m01_d = MOMENT_W'(m01_words.sum + m01_words.carry);
+  end
 
   orb_bank_reg #(
     .WIDTH(2 * MOMENT_W)
