@@ -109,7 +109,7 @@ tests and the unit benches. Layout figures name their run.
      - medium
      - Outline from the first synthesis with scan flops counted.
      - floorplan stage prints core size, utilization and macro fit
-     - pass: run 3, core 320.76 x 213.84 um, 53.93%, all macros fit
+     - pass: run 4, core 308.61 x 205.74 um, 53.95%, all macros fit
    * - R11
      - With 8 fractional bits the rotation table rounds 220 coordinates
        differently from the exact rotation.

@@ -53,3 +53,14 @@ are given once the run reaches the stage that measures them.
      - not run
      - 34,924
      - run03_stage_splits.rst
+   * - 4
+     - bd8af42
+     - 1
+     - place
+     - +44.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 32,495
+     - run04_gated_banks.rst
