@@ -10,9 +10,10 @@ from the review of this specification, which changed the architecture in the
 distribution unit, the list hand-over, the ring protocol and the records.
 
 Each finding has its fix in the specification and a named test or run. The
-result column gives the outcome of that test or run on commit bd8af42: the
-top-level bench through the sign-off command's function checks, the model
-tests and the unit benches. Layout figures name their run.
+result column gives the outcome of that test or run on the RTL of commit
+8f102e4: the top-level bench through the sign-off command's function checks
+(design, bench, coverage and mutants all passed), the model tests and the unit
+benches (69 runs passed). Layout figures name their run.
 
 .. list-table::
    :header-rows: 1

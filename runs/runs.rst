@@ -30,7 +30,7 @@ are given once the run reaches the stage that measures them.
      - not run
      - not run
      - 40,452
-     - run01_two_lanes.rst
+     - Run 1: first synthesis and placement, two lanes
    * - 2
      - not recorded (00:30)
      - 1
@@ -41,7 +41,7 @@ are given once the run reaches the stage that measures them.
      - not run
      - not run
      - 37,458
-     - run02_one_lane.rst
+     - Run 2: one lane, placement
    * - 3
      - 08aa9f2
      - 1
@@ -52,7 +52,7 @@ are given once the run reaches the stage that measures them.
      - not run
      - not run
      - 34,924
-     - run03_stage_splits.rst
+     - Run 3: front-end stages split, tile buffer gone
    * - 4
      - bd8af42
      - 1
@@ -63,4 +63,4 @@ are given once the run reaches the stage that measures them.
      - not run
      - not run
      - 32,495
-     - run04_gated_banks.rst
+     - Run 4: gated register banks, trial netlist at 941 ps
