@@ -98,7 +98,7 @@ Module            Function                                     Memory           
 ``orb_gauss``     7x7 Gaussian, 31x31 smoothed patch           flops                 per tile
 ``orb_patch``     double-buffered patch, two copies            2 x fakeram7_64x256   287 cycles/keypoint
 ``orb_brief``     rotated learned pattern, 256 bits            pattern in logic      1 pair/cycle
-``orb_kp_out``    keypoint and frame-end records               flop FIFO             1 beat/cycle
+``orb_kp_out``    keypoint and frame-end records               beat register         1 beat/cycle
 ``orb_ring_node`` register ring node and registers             flops                 ``ring_clk``
 ================  ===========================================  ====================  ============================
 
@@ -536,12 +536,12 @@ first and BRIEF waits, so a keypoint takes 31 + 256 = 287 patch cycles.
 Back-end rate
 -------------
 
-A tile row spans 3 beats when its first byte lies at offset 0 to 10 of a beat
+A tile row spans 3 beats when its first byte lies at offset 0 to 11 of a beat
 and 4 beats otherwise, 111 to 148 beats a tile. The tile fetch issues the ARs of
 a keypoint only when the Gaussian can take the whole tile without waiting (its
 patch slot is free), and then accepts every beat as it arrives. The read master
 therefore needs no buffer for the tile fetch, and all 37 bursts of a tile can be
-in flight. A keypoint then takes about 290 cycles (the patch) at 150 cycles of
+in flight. A keypoint then takes about 296 cycles (the patch) at 150 cycles of
 read latency, against about 1,150 cycles had the tile reads been limited to a
 16-beat buffer.
 
@@ -620,7 +620,7 @@ are M4 squares on one edge.
      |MY  | unit |R0  |  (pins face the channels)    | orientation,      |
    W |pins| node |pins|------------------------------| Gaussian          | E
      |east| RAM  |west| lanes, windows, NMS, Harris  | PT0  BRIEF  PT1   | AXI4-Stream
-     |    | ring |    | candidate writer, resampler  | record FIFO       |
+     |    | ring |    | candidate writer, resampler  | records           |
      |    | node |    | clock root and root gates    |                   |
      +----+------+----+------------------------------+-------------------+
      west: clk, ring_clk, resets, ring_*, scan_* on M6, over CL0
@@ -631,7 +631,7 @@ are M4 squares on one edge.
 * The line buffers stand in a row under the AXI read-data pins, paired pin to
   pin, with the lanes directly south of them, within one cycle of every
   ``rd_out``.
-* The patch copies stand beside BRIEF near the east edge, the record FIFO at
+* The patch copies stand beside BRIEF near the east edge, the record unit at
   the AXI4-Stream pins.
 * North pins are on M5 and M7, east and west pins on M4 and M6, grouped and
   ordered by interface and placed by script from the port names.
