@@ -110,7 +110,7 @@ benches (69 runs passed). Layout figures name their run.
      - medium
      - Outline from the first synthesis with scan flops counted.
      - floorplan stage prints core size, utilization and macro fit
-     - pass: run 4, core 308.61 x 205.74 um, 53.95%, all macros fit
+     - pass: run 5, core 308.61 x 205.74 um, 53.94%, all macros fit
    * - R11
      - With 8 fractional bits the rotation table rounds 220 coordinates
        differently from the exact rotation.

@@ -64,3 +64,14 @@ are given once the run reaches the stage that measures them.
      - not run
      - 32,495
      - Run 4: gated register banks, trial netlist at 941 ps
+   * - 5
+     - 511051b
+     - 1
+     - place
+     - +51.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 32,500
+     - Run 5: the trial netlist as it lands
