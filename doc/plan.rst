@@ -609,7 +609,7 @@ The outline is a 3:2 rectangle (width to height) sized at 54% utilization
 counted at the SDFHx1 area (0.3645 um2). The floorplan stage computes it
 afresh at each run. The 2048x39 macros are 166.6 um tall, stand upright and
 need a core at least 172 um tall. Run 5 gave a core of 308.61 x 205.74 um at
-53.95%, so the landscape outline stands. All macros are placed in R0 or MY, since their pins
+53.94%, so the landscape outline stands. All macros are placed in R0 or MY, since their pins
 are M4 squares on one edge.
 
 .. code-block:: text
