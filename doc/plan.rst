@@ -74,33 +74,33 @@ works on level L, the front end fills the other list with level L+1.
 Units
 =====
 
-================  ===========================================  ====================  ============================
-Module            Function                                     Memory                Rate
-================  ===========================================  ====================  ============================
-``orb_seq``       frame queue (4), level loop, level sizes     flops                 one pass at a time
-                  and addresses, root clock gate enables,
-                  core side of the ring handshake
-``orb_axi_rd``    AXI4 read master, two clients (level         flop buffers          1 beat/cycle
-                  reader, tile fetch); read space reserved
-                  at AR issue, ``m_axi_rready`` always high
-``orb_axi_wr``    AXI4 write master for the resampler          flop FIFO             1 beat/cycle
-``orb_lvl_reader``row bursts of one level, 16 pixels a beat    in ``orb_axi_rd``     ``NUM_LANES`` px/cycle
-                  to ``NUM_LANES`` pixels a cycle
-``orb_linebuf``   8 pixel lines, 2 score lines, 2,048 wide     5 x fakeram_256x128   one word per line per
-                                                                                     16/``NUM_LANES`` cycles
-``orb_lane``      FAST score, Sobel, 7x7 sums, Harris          window flops          1 px/cycle each
-``orb_nms``       3x3 non-maximum suppression                  score lines           ``NUM_LANES`` px/cycle
-``orb_cand_wr``   cell rule, band compaction, quota, FIFO      2 x fakeram7_2048x39  1 write/cycle
-``orb_resample``  level L+1 by bilinear resampling             flops                 ``NUM_LANES`` px/cycle in
-``orb_distrib``   quadtree distribution, survivor stream       1 x fakeram_256x64    see `Distribution`_
-``orb_tile_fetch``37x37 tile of each survivor                  flops                 one burst per tile row
-``orb_orient``    intensity centroid, angle bin                flops                 per tile
-``orb_gauss``     7x7 Gaussian, 31x31 smoothed patch           flops                 per tile
-``orb_patch``     double-buffered patch, two copies            2 x fakeram7_64x256   287 cycles/keypoint
-``orb_brief``     rotated learned pattern, 256 bits            pattern in logic      1 pair/cycle
-``orb_kp_out``    keypoint and frame-end records               beat register         1 beat/cycle
-``orb_ring_node`` register ring node and registers             flops                 ``ring_clk``
-================  ===========================================  ====================  ============================
+====================  ===========================================  ====================  ============================
+Module                Function                                     Memory                Rate
+====================  ===========================================  ====================  ============================
+``orb_seq``           frame queue (4), level loop, level sizes     flops                 one pass at a time
+                      and addresses, root clock gate enables,
+                      core side of the ring handshake
+``orb_axi_rd``        AXI4 read master, two clients (level         flop buffers          1 beat/cycle
+                      reader, tile fetch); read space reserved
+                      at AR issue, ``m_axi_rready`` always high
+``orb_axi_wr``        AXI4 write master for the resampler          flop FIFO             1 beat/cycle
+``orb_lvl_reader``    row bursts of one level, 16 pixels a beat    in ``orb_axi_rd``     ``NUM_LANES`` px/cycle
+                      to ``NUM_LANES`` pixels a cycle
+``orb_linebuf``       8 pixel lines, 2 score lines, 2,048 wide     5 x fakeram_256x128   one word per line per
+                                                                                         16/``NUM_LANES`` cycles
+``orb_lane``          FAST score, Sobel, 7x7 sums, Harris          window flops          1 px/cycle each
+``orb_nms``           3x3 non-maximum suppression                  score lines           ``NUM_LANES`` px/cycle
+``orb_cand_wr``       cell rule, band compaction, quota, FIFO      2 x fakeram7_2048x39  1 write/cycle
+``orb_resample``      level L+1 by bilinear resampling             flops                 ``NUM_LANES`` px/cycle in
+``orb_distrib``       quadtree distribution, survivor stream       1 x fakeram_256x64    see `Distribution`_
+``orb_tile_fetch``    37x37 tile of each survivor                  flops                 one burst per tile row
+``orb_orient``        intensity centroid, angle bin                flops                 per tile
+``orb_gauss``         7x7 Gaussian, 31x31 smoothed patch           flops                 per tile
+``orb_patch``         double-buffered patch, two copies            2 x fakeram7_64x256   287 cycles/keypoint
+``orb_brief``         rotated learned pattern, 256 bits            pattern in logic      1 pair/cycle
+``orb_kp_out``        keypoint and frame-end records               beat register         1 beat/cycle
+``orb_ring_node``     register ring node and registers             flops                 ``ring_clk``
+====================  ===========================================  ====================  ============================
 
 SRAMs, clock gates, synchronisers and reset synchronisers are used only
 through the wrappers ``orb_sram_256x128``, ``orb_sram_2048x39``,
