@@ -1,0 +1,265 @@
+# Hand-off views of one corner
+
+# Each corner gets a session of its own. With several corners loaded,
+# write_timing_model gives every view the slow corner's clock-to-output.
+source flow/setup.tcl
+
+set stage final
+if {[info exists ::env(ORB_STAGE)]} {
+  set stage $::env(ORB_STAGE)
+}
+set database $::env(ORB_BUILD)/$stage/orb_top.odb
+set views $::env(ORB_BUILD)/views
+set corner $::env(ORB_CORNER)
+puts "views: corner $corner of $database"
+
+# kit Liberty of each corner, named as in the platform's configuration
+array set corner_libraries {
+  slow WC_NLDM_LIB_FILES
+  fast BC_NLDM_LIB_FILES
+  typ TC_NLDM_LIB_FILES
+}
+array set corner_voltages {
+  slow WC_VOLTAGE
+  fast BC_VOLTAGE
+  typ TC_VOLTAGE
+}
+if {![info exists corner_libraries($corner)]} {
+  error "views: no corner $corner; the platform has slow, fast and typ"
+}
+if {![file exists $database]} {
+  error "views: no database $database"
+}
+file mkdir $views
+
+# Read the corner's cell Liberty, then the macros' own. The first library read
+# gives the model its nominal voltage.
+read_db $database
+foreach lib [concat $::env($corner_libraries($corner)) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+
+# Check that the session holds this corner alone.
+set other_libraries [list]
+foreach other [array names corner_libraries] {
+  if {$other ne $corner} {
+    foreach lib $::env($corner_libraries($other)) {
+      lappend other_libraries [file tail $lib]
+    }
+  }
+}
+foreach library [get_libs *] {
+  if {[file tail [get_property $library filename]] in $other_libraries} {
+    error "views: [get_name $library] of another corner is loaded"
+  }
+}
+
+# routing and clock tree of the stage
+set block [ord::get_db_block]
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
+set ::clock_tree_built [expr {$stage ni {floorplan pdn place}}]
+puts "views: $routed_nets routed nets, clock tree built $::clock_tree_built"
+if {$stage eq "final" && $routed_nets == 0} {
+  error "views: the final database has no routing"
+}
+
+# Read the constraints without their input drivers. write_timing_model would
+# count the driving cell into every arc (25 ps on ASAP7); the commands are kept
+# to be applied again for the constraints that the views hand off.
+set ::skipped_drivers [list]
+rename set_driving_cell set_driving_cell_of_sdc
+proc set_driving_cell {args} {
+  lappend ::skipped_drivers $args
+}
+set failed [catch {read_constraints flow/orb_func.sdc} message]
+rename set_driving_cell {}
+rename set_driving_cell_of_sdc set_driving_cell
+if {$failed} {
+  error $message
+}
+if {[llength $::skipped_drivers] == 0} {
+  error "views: flow/orb_func.sdc sets no driving cell; the commands below expect one"
+}
+puts "views: [llength $::skipped_drivers] set_driving_cell commands left out of the timing model"
+
+# parasitics
+set spef $views/orb_top_$corner.spef
+source $::env(SET_RC_TCL)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+if {$routed_nets > 0} {
+  # The platform's extraction rules hold one process corner, so every corner
+  # gets the same RC and differs by its cells alone.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+} else {
+  puts "views: $stage is not routed; the SPEF is estimated from placement"
+  estimate_parasitics -placement -spef_file $spef
+}
+
+# Liberty timing model
+set liberty $views/orb_top_$corner.lib
+write_timing_model -library_name orb_top_$corner -cell_name orb_top $liberty
+
+# corner-independent views, from the slow corner's session
+if {$corner eq "slow"} {
+  write_verilog $views/orb_top.v
+  write_verilog -include_pwr_gnd $views/orb_top_pwr.v
+  write_abstract_lef -bloat_occupied_layers $views/orb_top.lef
+  foreach driver $::skipped_drivers {
+    set_driving_cell {*}$driver
+  }
+  write_sdc -no_timestamp $views/orb_top.sdc
+}
+
+# output checks
+proc read_view {path} {
+  if {![file exists $path] || [file size $path] == 0} {
+    error "views: $path is missing or empty"
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc fail {message} {
+  error "views: $message"
+}
+
+# signal ports of the block, bit by bit
+set ports [list]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+puts "views: [llength $ports] signal ports"
+
+# Check the Liberty model: one cell, every port, timing arcs, the corner's voltage.
+set text [read_view $liberty]
+set cells [regexp -all -inline {\n\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $text]
+if {[llength $cells] != 2 || [lindex $cells 1] ne "orb_top"} {
+  fail "$liberty has cells [dict values $cells], not orb_top alone"
+}
+set pins [dict create]
+foreach {match name} [regexp -all -inline {\n\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $text] {
+  dict set pins $name 1
+}
+set bus_ranges [dict create]
+foreach {match name from to} [regexp -all -inline {type\s*\(\s*"?([^")]+)"?\s*\)\s*\{[^\}]*bit_from\s*:\s*([0-9]+);\s*bit_to\s*:\s*([0-9]+);} $text] {
+  dict set bus_ranges $name [list [expr {min($from, $to)}] [expr {max($from, $to)}]]
+}
+set buses [dict create]
+foreach {match name} [regexp -all -inline {\n\s*bus\s*\(\s*"?([^")]+)"?\s*\)} $text] {
+  dict set buses $name 1
+}
+set missing [list]
+foreach port $ports {
+  if {[regexp {^(.+)\[([0-9]+)\]$} $port match base bit]} {
+    set found [expr {[dict exists $buses $base] && [dict exists $bus_ranges $base]}]
+    if {$found} {
+      lassign [dict get $bus_ranges $base] low high
+      set found [expr {$bit >= $low && $bit <= $high}]
+    }
+  } else {
+    set found [dict exists $pins $port]
+  }
+  if {!$found} {
+    lappend missing $port
+  }
+}
+if {[llength $missing]} {
+  fail "$liberty lacks [llength $missing] ports, such as [lrange $missing 0 4]"
+}
+foreach clock {clk ring_clk} {
+  set pattern [format {pin\("%s"\) \{\s*direction : input;\s*clock : true;} $clock]
+  if {![regexp $pattern $text]} {
+    fail "$liberty has no clock pin $clock"
+  }
+}
+set arcs [regexp -all {\n\s*timing\s*\(} $text]
+if {$arcs == 0} {
+  fail "$liberty has no timing arcs"
+}
+if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text match voltage]
+    || abs($voltage - $::env($corner_voltages($corner))) > 1e-3} {
+  fail "$liberty is not at the $corner corner's $::env($corner_voltages($corner)) V"
+}
+puts "views: $liberty has orb_top with [llength $ports] port bits and $arcs arcs at $voltage V"
+
+# Check the SPEF: the design and its nets.
+if {![file exists $spef] || [file size $spef] == 0} {
+  fail "$spef is missing or empty"
+}
+set channel [open $spef]
+set spef_design ""
+set spef_nets 0
+while {[gets $channel line] >= 0} {
+  if {[string match {\*D_NET *} $line]} {
+    incr spef_nets
+  } elseif {[regexp {^\*DESIGN\s+"([^"]+)"} $line match name]} {
+    set spef_design $name
+  }
+}
+close $channel
+if {$spef_design ne "orb_top" || $spef_nets == 0} {
+  fail "$spef has $spef_nets nets of design '$spef_design'"
+}
+puts "views: $spef has $spef_nets nets of [llength [$block getNets]]"
+
+if {$corner eq "slow"} {
+  # Check the netlists: the top module with every port, and supplies in the LVS variant.
+  foreach netlist [list $views/orb_top.v $views/orb_top_pwr.v] {
+    set text [read_view $netlist]
+    if {![regexp {module orb_top\s*\(([^;]*)\);} $text match header]} {
+      fail "$netlist has no module orb_top"
+    }
+    foreach port $ports {
+      regexp {^([^\[]+)} $port base
+      if {[string first $base $header] < 0} {
+        fail "$netlist lacks port $base"
+      }
+    }
+  }
+  if {![regexp {\.VDD\(VDD\)} $text] || ![regexp {\.VSS\(VSS\)} $text]} {
+    fail "$views/orb_top_pwr.v connects no VDD and VSS"
+  }
+  puts "views: netlists have module orb_top with every port"
+
+  # Check the LEF: the macro, every port, obstructions.
+  set text [read_view $views/orb_top.lef]
+  if {![regexp {MACRO orb_top\n} $text]} {
+    fail "$views/orb_top.lef has no MACRO orb_top"
+  }
+  set lef_pins [dict create]
+  foreach {match name} [regexp -all -inline {\n\s*PIN\s+(\S+)} $text] {
+    dict set lef_pins $name 1
+  }
+  foreach port $ports {
+    if {![dict exists $lef_pins $port]} {
+      fail "$views/orb_top.lef lacks pin $port"
+    }
+  }
+  if {![regexp {\n\s*OBS\s*\n} $text]} {
+    fail "$views/orb_top.lef has no obstructions"
+  }
+  puts "views: orb_top.lef has [dict size $lef_pins] pins and obstructions"
+
+  # Check the constraints: both clocks, the budgets and the drivers.
+  set text [read_view $views/orb_top.sdc]
+  foreach pattern {{create_clock -name clk } {create_clock -name ring_clk } set_input_delay set_output_delay set_driving_cell} {
+    if {[string first $pattern $text] < 0} {
+      fail "$views/orb_top.sdc has no $pattern"
+    }
+  }
+  puts "views: orb_top.sdc has both clocks, port budgets and drivers"
+}
+puts "views: $corner corner written to $views"
