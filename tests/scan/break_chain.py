@@ -46,41 +46,57 @@ def flop(chains, place):
     return flops, position
 
 
+def apply(text, chains, name, edit):
+    kind, places = edit[0], edit[1:]
+    if kind == "swap" and len(places) == 2:
+        (flops_a, a), (flops_b, b) = flop(chains, places[0]), flop(chains, places[1])
+        net_a = si_net(text, flops_a[a])
+        net_b = si_net(text, flops_b[b])
+        text = set_si(text, flops_a[a], net_b)
+        text = set_si(text, flops_b[b], net_a)
+        print(f"break_chain: {name}: SI of {verilog_name(flops_a[a])} and {verilog_name(flops_b[b])} exchanged")
+    elif kind == "remove" and len(places) == 1:
+        flops, position = flop(chains, places[0])
+        if position + 1 >= len(flops):
+            sys.exit("break_chain: the last flop of a chain can't be removed")
+        text = set_si(text, flops[position + 1], si_net(text, flops[position]))
+        print(f"break_chain: {name}: {verilog_name(flops[position])} taken out of its chain")
+    elif kind == "stuck" and len(places) == 1:
+        flops, position = flop(chains, places[0])
+        text = set_si(text, flops[position], "1'b0")
+        print(f"break_chain: {name}: SI of {verilog_name(flops[position])} tied to 0")
+    else:
+        sys.exit(f"break_chain: {name}: unknown edit {' '.join(edit)}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--swap", nargs=2, metavar="CHAIN:POSITION", help="exchange the SI nets of two flops")
-    parser.add_argument("--remove", metavar="CHAIN:POSITION", help="feed the next flop from this flop's SI net")
-    parser.add_argument("--stuck", metavar="CHAIN:POSITION", help="tie this flop's SI to 0")
+    parser.add_argument("--faults", required=True, help="fault list")
+    parser.add_argument("--out", required=True, help="broken netlist")
+    parser.add_argument("--expect", required=True, help="file for the chains that must fail")
     args = parser.parse_args()
 
     chains = {chain["index"]: chain for chain in json.loads(pathlib.Path(args.chains).read_text())["chains"]}
     text = pathlib.Path(args.netlist).read_text()
 
-    # apply the edit
-    if args.swap:
-        (flops_a, a), (flops_b, b) = flop(chains, args.swap[0]), flop(chains, args.swap[1])
-        net_a = si_net(text, flops_a[a])
-        net_b = si_net(text, flops_b[b])
-        text = set_si(text, flops_a[a], net_b)
-        text = set_si(text, flops_b[b], net_a)
-        print(f"break_chain: SI of {verilog_name(flops_a[a])} and {verilog_name(flops_b[b])} exchanged")
-    elif args.remove:
-        flops, position = flop(chains, args.remove)
-        if position + 1 >= len(flops):
-            sys.exit("break_chain: the last flop of a chain can't be removed")
-        text = set_si(text, flops[position + 1], si_net(text, flops[position]))
-        print(f"break_chain: {verilog_name(flops[position])} taken out of its chain")
-    elif args.stuck:
-        flops, position = flop(chains, args.stuck)
-        text = set_si(text, flops[position], "1'b0")
-        print(f"break_chain: SI of {verilog_name(flops[position])} tied to 0")
-    else:
-        sys.exit("break_chain: no edit given")
+    # Apply every fault. Their chains must not overlap, so that each
+    # chain's verdict shows one fault.
+    expected = set()
+    for line in pathlib.Path(args.faults).read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        name, failing, edit = fields[0], {int(chain) for chain in fields[1].split(",")}, fields[2:]
+        if failing & expected:
+            sys.exit(f"break_chain: {name}: chains {sorted(failing & expected)} already broken")
+        expected |= failing
+        text = apply(text, chains, name, edit)
 
     pathlib.Path(args.out).write_text(text)
+    pathlib.Path(args.expect).write_text(",".join(map(str, sorted(expected))) + "\n")
 
 
 if __name__ == "__main__":

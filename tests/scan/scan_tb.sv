@@ -62,8 +62,10 @@ module scan_tb;
       if (chain_clock(chain) == domain)
         shift_chain(chain, cycle[domain]);
     cycle[domain]++;
-    if (cycle[domain] % PROGRESS_CYCLES == 0)
+    if (cycle[domain] % PROGRESS_CYCLES == 0) begin
       $display("scan: %0s cycle %0d of %0d", domain ? "ring_clk" : "clk", cycle[domain], CYCLES);
+      $fflush;
+    end
     if (cycle[domain] == CYCLES)
       done[domain] = 1'b1;
   endtask
@@ -104,6 +106,7 @@ module scan_tb;
       first_mismatch[chain] = -1;
     end
     $display("scan: %0d chains, %0d cycles a clock", CHAINS, CYCLES);
+    $fflush;
   end
 
   // verdict
