@@ -15,7 +15,7 @@ VT_SUFFIXES = {"L": "_ASAP7_75t_L", "R": "_ASAP7_75t_R", "SL": "_ASAP7_75t_SL"}
 TAP_TYPES = ("CORE_WELLTAP", "ENDCAP")
 FILL_TYPES = ("CORE_SPACER",)
 
-# ASAP7 decap cells are class CORE in the LEF, so they are found by name
+# ASAP7 decap cells are class CORE SPACER like fill, so they are told apart by name
 DECAP_PREFIX = "DECAP"
 
 
@@ -60,9 +60,7 @@ def kind_of(master):
     if master.getType() in TAP_TYPES:
         return "tap"
     if master.getType() in FILL_TYPES:
-        return "fill"
-    if master.getName().startswith(DECAP_PREFIX):
-        return "decap"
+        return "decap" if master.getName().startswith(DECAP_PREFIX) else "fill"
     return "logic"
 
 

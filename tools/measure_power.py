@@ -15,6 +15,7 @@ window, in a separate openroad session running tools/measure_power.tcl.
 """
 
 import argparse
+import itertools
 import json
 import os
 import re
@@ -189,7 +190,9 @@ def window_saif(start_path, end_path, window_path):
     """Write the activity between two prefix dumps of one run as a SAIF file."""
     nets = 0
     with open(start_path) as start, open(end_path) as end, open(window_path, "w") as window:
-        for line_start, line_end in zip(start, end):
+        for line_start, line_end in itertools.zip_longest(start, end):
+            if line_start is None or line_end is None:
+                fail(f"dumps {start_path} and {end_path} differ in length")
             match_start = SAIF_NET.match(line_start)
             match_end = SAIF_NET.match(line_end)
             if match_start and match_end and match_start.group(1) == match_end.group(1):
