@@ -4,12 +4,29 @@
 # write_timing_model gives every view the slow corner's clock-to-output.
 source flow/setup.tcl
 
+proc fail {message} {
+  error "views: $message"
+}
+
+proc read_view {path} {
+  if {![file exists $path] || [file size $path] == 0} {
+    fail "$path is missing or empty"
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 set stage final
 if {[info exists ::env(ORB_STAGE)]} {
   set stage $::env(ORB_STAGE)
 }
 set database $::env(ORB_BUILD)/$stage/orb_top.odb
 set views $::env(ORB_BUILD)/views
+if {![info exists ::env(ORB_CORNER)]} {
+  fail "no ORB_CORNER; set it to slow, fast or typ"
+}
 set corner $::env(ORB_CORNER)
 puts "views: corner $corner of $database"
 
@@ -25,10 +42,10 @@ array set corner_voltages {
   typ TC_VOLTAGE
 }
 if {![info exists corner_libraries($corner)]} {
-  error "views: no corner $corner; the platform has slow, fast and typ"
+  fail "no corner $corner; the platform has slow, fast and typ"
 }
 if {![file exists $database]} {
-  error "views: no database $database"
+  fail "no database $database"
 }
 file mkdir $views
 
@@ -50,31 +67,34 @@ foreach other [array names corner_libraries] {
 }
 foreach library [get_libs *] {
   if {[file tail [get_property $library filename]] in $other_libraries} {
-    error "views: [get_name $library] of another corner is loaded"
+    fail "[get_name $library] of another corner is loaded"
   }
 }
 
-# routing and clock tree of the stage
+# Routing and clock tree of the stage. The tree is built from the stage after placement on.
 set block [ord::get_db_block]
 set routed_nets 0
+set open_nets 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     incr routed_nets
+  } elseif {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open_nets
   }
 }
 set ::clock_tree_built [expr {$stage ni {floorplan pdn place}}]
-puts "views: $routed_nets routed nets, clock tree built $::clock_tree_built"
-if {$stage eq "final" && $routed_nets == 0} {
-  error "views: the final database has no routing"
+puts "views: $routed_nets routed nets, $open_nets unrouted, clock tree built $::clock_tree_built"
+if {$stage eq "final" && ($routed_nets == 0 || $open_nets > 0)} {
+  fail "the final database has $routed_nets routed and $open_nets unrouted nets"
 }
 
 # Read the constraints without their input drivers. write_timing_model would
-# count the driving cell into every arc (25 ps on ASAP7); the commands are kept
-# to be applied again for the constraints that the views hand off.
-set ::skipped_drivers [list]
+# count the driving cell into every arc (25 ps on ASAP7). The commands are kept
+# and applied again for the constraints that the views hand off.
+set ::left_out [list]
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {
-  lappend ::skipped_drivers $args
+  lappend ::left_out [list set_driving_cell {*}$args]
 }
 set failed [catch {read_constraints flow/orb_func.sdc} message]
 rename set_driving_cell {}
@@ -82,16 +102,19 @@ rename set_driving_cell_of_sdc set_driving_cell
 if {$failed} {
   error $message
 }
-if {[llength $::skipped_drivers] == 0} {
-  error "views: flow/orb_func.sdc sets no driving cell; the commands below expect one"
+if {[llength $::left_out] == 0} {
+  fail "flow/orb_func.sdc sets no driving cell to leave out"
 }
-puts "views: [llength $::skipped_drivers] set_driving_cell commands left out of the timing model"
+puts "views: [llength $::left_out] set_driving_cell commands left out of the timing model"
 
 # parasitics
 set spef $views/orb_top_$corner.spef
 source $::env(SET_RC_TCL)
+
+# The platform gives M8 and M9 no resistance. These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
 if {$routed_nets > 0} {
   # The platform's extraction rules hold one process corner, so every corner
   # gets the same RC and differs by its cells alone.
@@ -113,27 +136,13 @@ if {$corner eq "slow"} {
   write_verilog $views/orb_top.v
   write_verilog -include_pwr_gnd $views/orb_top_pwr.v
   write_abstract_lef -bloat_occupied_layers $views/orb_top.lef
-  foreach driver $::skipped_drivers {
-    set_driving_cell {*}$driver
+  foreach command $::left_out {
+    {*}$command
   }
   write_sdc -no_timestamp $views/orb_top.sdc
 }
 
 # output checks
-proc read_view {path} {
-  if {![file exists $path] || [file size $path] == 0} {
-    error "views: $path is missing or empty"
-  }
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-proc fail {message} {
-  error "views: $message"
-}
-
 # signal ports of the block, bit by bit
 set ports [list]
 foreach bterm [$block getBTerms] {
@@ -210,7 +219,7 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
-if {$spef_design ne "orb_top" || $spef_nets == 0} {
+if {$spef_design ne "orb_top" || $spef_nets == 0 || $spef_nets < $routed_nets} {
   fail "$spef has $spef_nets nets of design '$spef_design'"
 }
 puts "views: $spef has $spef_nets nets of [llength [$block getNets]]"
@@ -255,11 +264,11 @@ if {$corner eq "slow"} {
 
   # Check the constraints: both clocks, the budgets and the drivers.
   set text [read_view $views/orb_top.sdc]
-  foreach pattern {{create_clock -name clk } {create_clock -name ring_clk } set_input_delay set_output_delay set_driving_cell} {
+  foreach pattern {{create_clock -name clk } {create_clock -name ring_clk } set_input_delay set_output_delay set_driving_cell set_timing_derate} {
     if {[string first $pattern $text] < 0} {
       fail "$views/orb_top.sdc has no $pattern"
     }
   }
-  puts "views: orb_top.sdc has both clocks, port budgets and drivers"
+  puts "views: orb_top.sdc has both clocks, port budgets, drivers and derates"
 }
 puts "views: $corner corner written to $views"
