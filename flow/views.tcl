@@ -204,6 +204,19 @@ if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text match voltage]
 }
 puts "views: $liberty has orb_top with [llength $ports] port bits and $arcs arcs at $voltage V"
 
+# Read the model back with OpenSTA's own parser.
+read_liberty $liberty
+set missing [list]
+foreach port $ports {
+  if {[llength [get_lib_pins -quiet orb_top_$corner/orb_top/$port]] == 0} {
+    lappend missing $port
+  }
+}
+if {[llength $missing]} {
+  fail "OpenSTA reads $liberty without [llength $missing] ports, such as [lrange $missing 0 4]"
+}
+puts "views: OpenSTA reads $liberty with every port"
+
 # Check the SPEF: the design and its nets.
 if {![file exists $spef] || [file size $spef] == 0} {
   fail "$spef is missing or empty"
