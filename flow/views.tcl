@@ -133,7 +133,23 @@ write_timing_model -library_name orb_top_$corner -cell_name orb_top $liberty
 
 # corner-independent views, from the slow corner's session
 if {$corner eq "slow"} {
-  write_verilog $views/orb_top.v
+  # The logic netlist leaves out taps, fill and decaps, whose every pin is a
+  # supply. The netlist with supplies keeps every cell for LVS.
+  set physical_only [list]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {$signals == 0} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $views/orb_top.v
   write_verilog -include_pwr_gnd $views/orb_top_pwr.v
   write_abstract_lef -bloat_occupied_layers $views/orb_top.lef
   foreach command $::left_out {
