@@ -74,11 +74,20 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # scan chains
-# 4 ns outside, 40% of the shift period each side
-set_input_delay {*}$clk_outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$clk_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$clk_outside -max 4000 [get_ports scan_out*]
-set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
+# 4 ns outside, 40% of the shift period each side. Chains 0 to 6 hold the
+# registers on clk and chain 7 those on ring_clk, so each chain's pins are
+# timed against the clock of its own registers.
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_outside -max 4000 $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max 4000 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
 # resets
 # In test mode rst_n reaches every register directly. The tester holds it

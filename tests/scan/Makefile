@@ -12,6 +12,9 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 FAULTS ?= $(ROOT)/tests/cases/scan_faults/faults.txt
 
+# wall-clock limit of one simulation in seconds, for a hang at one simulated time
+TIMEOUT ?= 7200
+
 # paths given from the repository root
 path = $(if $(filter /%,$(1)),$(1),$(ROOT)/$(1))
 netlist := $(call path,$(NETLIST))
@@ -40,7 +43,7 @@ define flush
 	@echo "scan: building $(2)/sim with Icarus"
 	@iverilog -g2012 -o $(2)/sim -s scan_tb -I $(2) scan_tb.sv $(1) $(cells) $(MACROS) \
 	  > $(2)/build.log 2>&1 || (tail -30 $(2)/build.log; exit 1)
-	@set -o pipefail; time vvp -n $(2)/sim | tee $(2)/sim.log
+	@set -o pipefail; time timeout $(TIMEOUT) vvp -n $(2)/sim | tee $(2)/sim.log
 endef
 else ifeq ($(SIM),verilator)
 define flush
@@ -50,7 +53,7 @@ define flush
 	@verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module scan_tb \
 	  -I$(2) --Mdir $(2)/obj scan_tb.sv $(1) $(cells) $(MACROS) \
 	  > $(2)/build.log 2>&1 || (tail -30 $(2)/build.log; exit 1)
-	@set -o pipefail; time $(2)/obj/Vscan_tb | tee $(2)/sim.log
+	@set -o pipefail; time timeout $(TIMEOUT) $(2)/obj/Vscan_tb | tee $(2)/sim.log
 endef
 else
 $(error SIM must be icarus or verilator)
