@@ -276,6 +276,7 @@ module tb_ring;
   endtask
 
   // pass responder, 30 cycles a pass and 50 more for the frame end
+  frame_desc_t running_frame;
   int pass_timer = 0;
   int frame_timer = 0;
 
@@ -290,6 +291,11 @@ module tb_ring;
         pass_timer <= 30;
         check(front_en, "front end enable high at pass_start");
         check(back_en && axi_en, "back end and AXI enables high at pass_start");
+        if (ctx.level != 3'd0) begin
+          check(ctx.thr_high == running_frame.thr_high && ctx.thr_low == running_frame.thr_low,
+                $sformatf("level %0d thresholds %0d/%0d of frame tag 0x%04x, pushed with %0d/%0d", ctx.level,
+                          ctx.thr_high, ctx.thr_low, ctx.tag, running_frame.thr_high, running_frame.thr_low));
+        end
         if (ctx.level == 3'd0) begin
           frame_desc_t d;
           frames_started++;
@@ -297,6 +303,11 @@ module tb_ring;
             check(1'b0, "frame started that was not pushed");
           end else begin
             d = expected_frames.pop_front();
+            running_frame = d;
+            if (ctx.thr_high != d.thr_high || ctx.thr_low != d.thr_low) begin
+              $display("  frame tag 0x%04x runs at thresholds %0d/%0d, pushed with %0d/%0d", ctx.tag,
+                       ctx.thr_high, ctx.thr_low, d.thr_high, d.thr_low);
+            end
             check(ctx.tag == d.tag && ctx.width == d.width && ctx.height == d.height
                   && ctx.base == d.frame_base && ctx.stride == d.stride
                   && ctx.thr_high == d.thr_high && ctx.thr_low == d.thr_low
@@ -325,8 +336,9 @@ module tb_ring;
   end
 
   // reset one domain when the ring node raises its request
-  typedef enum {RESET_NONE, RESET_CORE_LONG, RESET_CORE_SHORT, RESET_RING} reset_kind_t;
+  typedef enum {RESET_NONE, RESET_CORE_LONG, RESET_CORE_SHORT, RESET_CORE_PHASE, RESET_RING} reset_kind_t;
   reset_kind_t reset_on_request = RESET_NONE;
+  int reset_phase_ps = 0;
 
   initial begin
     forever begin
@@ -339,6 +351,14 @@ module tb_ring;
         end
         RESET_CORE_SHORT: begin
           // the shortest core reset, 8 clk cycles
+          rst_n = 1'b0;
+          repeat (8) @(posedge clk);
+          rst_n = 1'b1;
+        end
+        RESET_CORE_PHASE: begin
+          // the request rises on a ring_clk edge; the 8-cycle reset starts
+          // reset_phase_ps later, so most phases fall between two ring edges
+          #(reset_phase_ps * 1ps);
           rst_n = 1'b0;
           repeat (8) @(posedge clk);
           rst_n = 1'b1;
@@ -593,6 +613,24 @@ module tb_ring;
     read_status(status_word, st);
     check(st == ST_OK && status_word == 32'd0, $sformatf("STATUS 0x%08x after the short core reset", status_word));
 
+    // the shortest core reset at ten phases of one ring_clk period; the
+    // core may have taken the PUSH before its reset (OK) or not (CORE_RESET),
+    // and the reset drops it either way
+    $display("tb_ring: core reset of 8 cycles at ten phases of ring_clk during a pending PUSH");
+    list_free = 1'b0;
+    for (int phase = 0; phase < 10; phase++) begin
+      logic [31:0] unused_data;
+      reset_phase_ps = phase * 1000;
+      reset_on_request = RESET_CORE_PHASE;
+      transact(1'b1, 8'h10, 32'h0, st, unused_data);
+      check(st == ST_OK || st == ST_CORE_RESET,
+            $sformatf("PUSH with a core reset %0d ps after the request: status %0d", reset_phase_ps, st));
+      read_status(status_word, st);
+      check(st == ST_OK && status_word == 32'd0,
+            $sformatf("STATUS 0x%08x after the core reset at %0d ps", status_word, reset_phase_ps));
+      $display("  phase %0d ps: answered", reset_phase_ps);
+    end
+
     // requests while the core is held in reset
     $display("tb_ring: PUSH and STATUS while the core is in reset");
     rst_n = 1'b0;
@@ -638,6 +676,85 @@ module tb_ring;
     end
     $display("  pushed frame %0s kept", waiting_before == 1 ? "was" : "was not");
 
+    // each queued frame keeps the thresholds pushed with it across a ring
+    // reset alone, and a core reset alone leaves the registers as written
+    $display("tb_ring: thresholds of queued frames across a ring reset alone");
+    n = 0;
+    list_free = 1'b1;
+    do begin
+      ring_wait(50);
+      read_status(status_word, st);
+      n++;
+    end while (status_word[3:0] != 4'd0 && n < 200);
+    check(expected_frames.size() == 0, "queue empty before the threshold test");
+    list_free = 1'b0;
+    d = good_desc(12);
+    d.thr_high = 8'd40;
+    d.thr_low = 8'd9;
+    push(d, ST_OK);
+    ring_rst_n = 1'b0;
+    ring_wait(3);
+    ring_rst_n = 1'b1;
+    wait_master_out_of_reset();
+    read_reg(8'h01, 32'h0000_0714, ST_OK);
+    d = good_desc(13);
+    d.thr_high = 8'd20;
+    d.thr_low = 8'd7;
+    for (int a = 2; a <= 12; a++) begin
+      logic [31:0] value;
+      case (a)
+        2: value = d.frame_base[31:0];
+        3: value = {24'd0, d.frame_base[39:32]};
+        4: value = d.scratch_base[31:0];
+        5: value = {24'd0, d.scratch_base[39:32]};
+        6: value = {4'd0, d.height, 4'd0, d.width};
+        7: value = {16'd0, d.stride};
+        8: value = {16'd0, d.tag};
+        default: value = {7'd0, d.budget[2 * (a - 9) + 1], 7'd0, d.budget[2 * (a - 9)]};
+      endcase
+      write_reg(8'(a), value, ST_OK);
+    end
+    write_reg(8'h10, 32'h0, ST_OK);
+    expected_frames.push_back(d);
+    read_status(status_word, st);
+    check(st == ST_OK && status_word[3:0] == 4'b1001, $sformatf("STATUS 0x%08x with one frame running and one waiting", status_word));
+    list_free = 1'b1;
+    n = 0;
+    do begin
+      ring_wait(50);
+      read_status(status_word, st);
+      n++;
+    end while (status_word[3:0] != 4'd0 && n < 200);
+    check(expected_frames.size() == 0, "both frames of the ring reset test started");
+
+    $display("tb_ring: thresholds after a core reset alone");
+    list_free = 1'b0;
+    d = good_desc(14);
+    d.thr_high = 8'd40;
+    d.thr_low = 8'd9;
+    write_desc(d);
+    write_reg(8'h10, 32'h0, ST_OK);
+    rst_n = 1'b0;
+    ring_wait(2);
+    rst_n = 1'b1;
+    ring_wait(3);
+    read_status(status_word, st);
+    check(st == ST_OK && status_word == 32'd0, $sformatf("STATUS 0x%08x after the core reset", status_word));
+    read_reg(8'h01, 32'h0000_0928, ST_OK);
+    d.tag = d.tag + 16'd1;
+    write_reg(8'h08, {16'd0, d.tag}, ST_OK);
+    push(d, ST_OK);
+    list_free = 1'b1;
+    n = 0;
+    do begin
+      ring_wait(50);
+      read_status(status_word, st);
+      n++;
+    end while (status_word[3:0] != 4'd0 && n < 200);
+    check(expected_frames.size() == 0 && status_word[15:8] == 8'd1,
+          $sformatf("STATUS 0x%08x after the frame pushed after the core reset", status_word));
+    list_free = 1'b0;
+
     // everything still works
     $display("tb_ring: recovery");
     d = good_desc(11);
@@ -650,7 +767,7 @@ module tb_ring;
       n++;
     end while (status_word[3:0] != 4'd0 && n < 200);
     check(expected_frames.size() == 0, "every accepted frame started");
-    check(status_word[15:8] == 8'(2 + waiting_before), $sformatf("STATUS 0x%08x at the end", status_word));
+    check(status_word[15:8] == 8'd2, $sformatf("STATUS 0x%08x at the end", status_word));
 
     if (errors == 0) begin
       $display("BENCH PASS tb_ring: %0d checks", checks);
