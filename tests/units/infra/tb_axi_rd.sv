@@ -401,6 +401,58 @@ module tb_axi_rd #(
       check(real'(row_groups * 8) / real'(last_pass_cycles) >= 0.85, $sformatf("sustained pass in %0d cycles", last_pass_cycles));
     end
 
+    // The level reader's space is full and its next AR waits while the front
+    // end is held; a whole tile of 37 bursts must still be issued and return.
+    $display("tb_axi_rd: a tile of 37 bursts while the level buffer is full and the front end held");
+    tile_enable = 1'b0;
+    min_latency = 20;
+    max_latency = 150;
+    r_gap_percent = 10;
+    ar_ready_percent = 80;
+    other_stall_percent = 100;
+    fork
+      run_pass(1280, 4, 40'h77_0000_0000, 1280);
+      begin
+        int waited;
+        int full_cycles;
+        int bursts_before;
+        int groups_before;
+        logic [5:0] reserved_before;
+        wait (pass_running);
+        waited = 0;
+        full_cycles = 0;
+        while (full_cycles < 400 && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+          full_cycles = (lvl_ar_valid && !u_axi_rd.lvl_room && stall) ? full_cycles + 1 : 0;
+        end
+        check(full_cycles == 400, "level reader's AR held for want of buffer space");
+        reserved_before = u_axi_rd.lvl_reserved_q;
+        groups_before = groups_left;
+        bursts_before = tile_bursts;
+        tile_enable = 1'b1;
+        waited = 0;
+        while (tile_bursts - bursts_before < 37 && waited < 50000) begin
+          @(posedge clk);
+          waited++;
+        end
+        tile_enable = 1'b0;
+        waited = 0;
+        while ((tile_ar_valid || tile_expect.size() != 0) && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        check(tile_bursts - bursts_before >= 37 && !tile_ar_valid && tile_expect.size() == 0,
+              $sformatf("%0d tile bursts issued, %0d still open, with the level buffer full",
+                        tile_bursts - bursts_before, tile_expect.size()));
+        check(u_axi_rd.lvl_reserved_q == reserved_before && groups_left == groups_before && lvl_ar_valid,
+              "level reader held and its buffer full throughout");
+        $display("  %0d tile bursts returned with %0d level beats reserved and the front end held",
+                 tile_bursts - bursts_before, reserved_before);
+        other_stall_percent = 0;
+      end
+    join
+
     // drain the tile client
     repeat (2000) @(posedge clk);
     check(tile_expect.size() == 0, "every tile burst returned");
