@@ -9,7 +9,7 @@ YOSYS ?= yosys
 SEED ?= 1
 PLUSARGS ?=
 
-RUNS := writer_overflow writer_cells budgets ties small random saturate reset
+RUNS := writer_overflow writer_cells budgets ties small random saturate reset band_dense band_dense_single
 
 PKG := $(ROOT)/rtl/orb_pkg.sv
 MODELS := $(ROOT)/tb/models/fakeram7_2048x39.v $(ROOT)/tb/models/fakeram_256x64.v
@@ -45,6 +45,13 @@ bench: $(RUNS)
 
 # the reset run cuts the traffic with the core reset while lists fill and distribute
 reset: PLUSARGS += +reset_at=30000
+
+# a band-end compaction of about 60 entries with the next band's first rows
+# arriving at two candidates a cycle (three or four lanes), which fills the
+# FIFO to its almost-full level, and at one (one or two lanes); a hang ends at
+# the short timeout
+band_dense: PLUSARGS += +group_pct=100 +pair_pct=100 +stall_pct=0 +timeout=300000 +expect_compact=100 +expect_fifo=5
+band_dense_single: PLUSARGS += +group_pct=100 +pair_pct=0 +stall_pct=0 +timeout=300000 +expect_compact=100 +expect_fifo=2
 
 # one run per vector file; the bench exits non-zero on failure
 $(RUNS): $(BUILD)/bench/Vtb_lists vectors

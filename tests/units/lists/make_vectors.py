@@ -255,6 +255,34 @@ def run_reset(rng):
     return run
 
 
+def band_dense_level(rng, width):
+    """A band end that compacts about 60 entries, then a dense first row of the next band."""
+    cands = [(TILE_HALF, TILE_HALF, 3, False)]
+    for i in range(62):
+        x = 40 + 16 * i
+        y = TILE_HALF + 2 * (i % 4)
+        cands.append((x, y, int(rng.integers(-50, 50)), (i // 2) % 3 != 2))
+    cands.append((24, 28, 40, True))
+    cands.sort(key=lambda c: (c[1], c[0]))
+    for y in (32, 34):
+        cands += [(x, y, int(rng.integers(-50, 50)), True) for x in range(TILE_HALF, width - TILE_HALF, 2)]
+    return cands
+
+
+def run_band_dense(rng, name="band_dense"):
+    """Candidates arrive at full rate while a band-end compaction owns the list port."""
+    run = Run(name)
+    for i, width in enumerate((1280, 2048)):
+        lv = run.add(width, 80, 256, band_dense_level(rng, width), frame_last=i == 1)
+        listed = lv["listed"]
+        assert listed.removed_cell == 1 and len(listed.entries) > 1000 and listed.entries[0][:2] == (40, 18)
+    return run
+
+
+def run_band_dense_single(rng):
+    return run_band_dense(rng, "band_dense_single")
+
+
 RUNS = {
     "writer_overflow": run_writer_overflow,
     "writer_cells": run_writer_cells,
@@ -264,6 +292,8 @@ RUNS = {
     "random": run_random,
     "saturate": run_saturate,
     "reset": run_reset,
+    "band_dense": run_band_dense,
+    "band_dense_single": run_band_dense_single,
 }
 
 

@@ -25,6 +25,7 @@ module tb_lists;
 
   // the distribution's state encoding, for the cycle count
   localparam logic [3:0] DIST_BCHECK = 4'd5;
+  localparam logic [2:0] WR_COMPACT = 3'd2;
 
   logic clk = 1'b0;
   logic rst;
@@ -58,6 +59,9 @@ module tb_lists;
   int stall_pct = 20;
   int ready_pct = 60;
   int pair_pct = 60;
+  int group_pct = 70;
+  int expect_compact = 0;
+  int expect_fifo = 0;
   int timeout = 4000000;
   int reset_at = 0;
   int seed = 1;
@@ -74,6 +78,9 @@ module tb_lists;
   int worst_margin = 0;
   int fifo_peak = 0;
   longint list_stall_cycles = 0;
+  int compact_run = 0;
+  int compact_longest = 0;
+  int compact_fifo_peak = 0;
   bit all_done = 1'b0;
   bit abort = 1'b0;
   int resets = 0;
@@ -223,7 +230,7 @@ module tb_lists;
       cand_valid = 2'b00;
       cand_level_end = 1'b0;
       count = 0;
-      if ($urandom_range(99) < 70) begin
+      if ($urandom_range(99) < group_pct) begin
         count = ($urandom_range(99) < pair_pct) ? 2 : 1;
       end
       if (count > last - next) begin
@@ -287,6 +294,19 @@ module tb_lists;
       end
       if (list_stall) begin
         list_stall_cycles++;
+      end
+
+      // band compactions, and the FIFO while one owns the list port
+      if (u_dut.u_cand_wr.state_q == WR_COMPACT) begin
+        compact_run++;
+        if (compact_run > compact_longest) begin
+          compact_longest = compact_run;
+        end
+        if (int'(u_dut.u_cand_wr.fifo_count) > compact_fifo_peak) begin
+          compact_fifo_peak = int'(u_dut.u_cand_wr.fifo_count);
+        end
+      end else begin
+        compact_run = 0;
       end
     end
   end
@@ -431,6 +451,9 @@ module tb_lists;
     void'($value$plusargs("stall_pct=%d", stall_pct));
     void'($value$plusargs("ready_pct=%d", ready_pct));
     void'($value$plusargs("pair_pct=%d", pair_pct));
+    void'($value$plusargs("group_pct=%d", group_pct));
+    void'($value$plusargs("expect_compact=%d", expect_compact));
+    void'($value$plusargs("expect_fifo=%d", expect_fifo));
     void'($value$plusargs("timeout=%d", timeout));
     void'($value$plusargs("reset_at=%d", reset_at));
     void'($urandom(seed));
@@ -489,6 +512,14 @@ module tb_lists;
              run_name, levels.size(), cycle, worst_cycles, worst_margin);
     $display("run %s: FIFO peak %0d entries, list stall in %0d cycles", run_name, fifo_peak,
              list_stall_cycles);
+    $display("run %s: longest compaction %0d cycles, FIFO peak %0d entries during a compaction", run_name,
+             compact_longest, compact_fifo_peak);
+
+    // the directed runs must reach a long compaction with the FIFO filling behind it
+    if (expect_compact > 0 && (compact_longest < expect_compact || compact_fifo_peak < expect_fifo)) begin
+      fail($sformatf("longest compaction %0d cycles with a FIFO peak of %0d, run needs %0d cycles and %0d entries",
+                     compact_longest, compact_fifo_peak, expect_compact, expect_fifo));
+    end
     if (errors != 0) begin
       $display("BENCH FAIL: run %s, %0d errors", run_name, errors);
       $fatal(1);
