@@ -220,11 +220,21 @@ For a candidate at (x, y), with p the level's pixels:
    det = a*c - b*b
    tr  = a + c
    r   = det - ((5 * tr * tr) >> 7)              (k = 5/128)
-   response = saturate(r >>> 14) to -32768..32767
+   response = saturate(r >>> 12) to -32768..32767
 
 ``>>>`` is an arithmetic shift (floor). All intermediate values are exact
 integers: Sxx and Syy fit 20 bits, Sxy 21 bits signed, ``a*c`` and ``b*b`` 32
 bits, ``tr*tr`` 34 bits.
+
+The response grows with the fourth power of the contrast, so no fixed scale
+ranks every corner in 16 bits. The final shift of 12 is the smallest at which
+no corner of a single grey step saturates: a square of contrast 255 on a black
+ground gives 17,201 at its strongest corner and a quadrant corner 10,725. With
+it, a later square whose contrast is 25% higher than that of an earlier one in
+the same quadtree cell wins the cell, for contrasts from 21 (the weakest high
+candidate at the reset thresholds) to 255. Corners of contrast up to about 22
+give 0 and are ranked among themselves by raster order, and X-junctions of high
+contrast saturate.
 
 Candidate lists
 ===============

@@ -24,8 +24,8 @@ module orb_harris
 
   localparam int STAGES = 5;
 
-  // r = a*c - b*b - ((5*tr*tr) >> 7), response = saturate(r >>> 14)
-  localparam int RESPONSE_SHIFT = 14;
+  // r = a*c - b*b - ((5*tr*tr) >> 7), response = saturate(r >>> 12)
+  localparam int RESPONSE_SHIFT = 12;
   localparam int K_SHIFT = 7;
 
   typedef struct packed {
@@ -205,12 +205,12 @@ module orb_harris
   // response, saturated to 16 bits
   always_comb begin
     logic signed [33:0] r;
-    logic signed [19:0] scaled;
+    logic signed [21:0] scaled;
     r = 34'($signed(difference_q.det)) - $signed({5'd0, difference_q.penalty});
-    scaled = 20'(r >>> RESPONSE_SHIFT);
-    if (scaled > 20'sd32767) begin
+    scaled = 22'(r >>> RESPONSE_SHIFT);
+    if (scaled > 22'sd32767) begin
       response_d = 16'sh7fff;
-    end else if (scaled < -20'sd32768) begin
+    end else if (scaled < -22'sd32768) begin
       response_d = 16'sh8000;
     end else begin
       response_d = 16'(scaled);

@@ -5,6 +5,7 @@ import numpy as np
 WINDOW_HALF = 3
 K_NUM = 5
 K_SHIFT = 7
+RESPONSE_SHIFT = 12
 RESPONSE_MIN = -32768
 RESPONSE_MAX = 32767
 
@@ -43,7 +44,7 @@ def response_from_sums(sxx, syy, sxy):
     det = a * c - b * b
     trace = a + c
     r = det - ((K_NUM * trace * trace) >> K_SHIFT)
-    return np.clip(r >> 14, RESPONSE_MIN, RESPONSE_MAX)
+    return np.clip(r >> RESPONSE_SHIFT, RESPONSE_MIN, RESPONSE_MAX)
 
 
 def harris_responses(image):
@@ -78,4 +79,4 @@ def harris_at(image, x, y):
     c = syy >> 4
     b = sxy >> 4
     r = a * c - b * b - ((K_NUM * (a + c) ** 2) >> K_SHIFT)
-    return max(RESPONSE_MIN, min(RESPONSE_MAX, r >> 14))
+    return max(RESPONSE_MIN, min(RESPONSE_MAX, r >> RESPONSE_SHIFT))

@@ -10,7 +10,7 @@ SEED ?= 1
 LANES ?= 1 2 3 4
 PLUSARGS ?=
 
-RUNS := textured odd_width phases dense no_stall back_to_back no_write reset smallest one_word one_tile widest
+RUNS := textured odd_width phases dense no_stall back_to_back no_write reset smallest one_word one_tile widest corners
 
 RTL ?= $(ROOT)/rtl
 

@@ -38,6 +38,7 @@ RUNS = (
     ("one_word", 16, 16, "shapes", (7, 20), False, STALL_RANDOM, 30, 1, 0),
     ("one_tile", 40, 40, "noise", (1, 20), True, STALL_PHASES, 0, 1, 0),
     ("widest", 2048, 40, "shapes", (7, 20), True, STALL_RANDOM, 20, 1, 0),
+    ("corners", 240, 112, "corners", (7, 20), True, STALL_RANDOM, 20, 1, 0),
 )
 
 
@@ -63,6 +64,21 @@ def noise_image(rng, width, height):
     return rng.integers(0, 256, (height, width), dtype=np.uint8)
 
 
+def corners_image(rng, width, height):
+    """Squares of steps 8 to 255, bright on dark and dark on bright, for the response range."""
+    image = np.zeros((height, width), dtype=np.uint8)
+    image[height // 2:, :] = 255
+    columns = (width - 40) // 24
+    steps = np.linspace(8, 255, 2 * columns).round().astype(int)
+    rng.shuffle(steps)
+    for i, step in enumerate(steps):
+        x0 = 20 + 24 * (i % columns)
+        y0 = 20 + (height // 2) * (i // columns)
+        ground = int(image[y0, x0])
+        image[y0:y0 + 12, x0:x0 + 12] = step if ground == 0 else 255 - step
+    return image
+
+
 def candidates(image, thr_low, thr_high):
     """Model candidates (x, y, response, high) in raster order."""
     scores = fast.fast_scores(image)
@@ -80,7 +96,8 @@ def write_run(folder, rng, run):
     name, width, height, kind, (thr_low, thr_high), next_write, stall_mode, stall_percent, passes, reset_at = run
     folder = folder / name
     folder.mkdir(parents=True, exist_ok=True)
-    image = shapes_image(rng, width, height) if kind == "shapes" else noise_image(rng, width, height)
+    makers = {"shapes": shapes_image, "noise": noise_image, "corners": corners_image}
+    image = makers[kind](rng, width, height)
 
     # Rows padded with bytes the front end must ignore, to a whole number of
     # three-word blocks, which also holds every lane count's whole words
@@ -107,7 +124,9 @@ def write_run(folder, rng, run):
     (folder / "next.hex").write_text("".join(f"{value:02x}\n" for value in level_next.flatten()) or "0\n")
 
     two = sum(1 for a, b in zip(cands, cands[1:]) if a[1] == b[1] and b[0] - a[0] < 4)
+    responses = [c[2] for c in cands] or [0]
     print(f"  {name}: {width}x{height}, {len(cands)} candidates ({two} within 4 columns), "
+          f"responses {min(responses)} to {max(responses)}, "
           f"level L+1 {next_width}x{next_height}{'' if next_write else ' not written'}")
 
 
