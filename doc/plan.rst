@@ -252,8 +252,12 @@ bands). A cell keeps its low candidates only when it has no high candidate.
 The candidate writer applies the rule band by band:
 
 1. Each candidate of band b sets the cell flag ``F[x >> 5]`` if it is high.
-   It is appended to the list if the list holds fewer than 2,048 entries, and
-   dropped otherwise.
+   A low candidate whose cell flag is already set is removed at once by the
+   cell rule. Any other candidate is appended to the list if the list holds
+   fewer than 2,048 entries. If the list is full and the band's entries
+   include low ones in flagged cells (the candidate's own flag counts), these
+   are first removed, keeping the order of the rest, and the candidate is
+   appended. Otherwise it is dropped.
 2. When band b ends (before any candidate of a later band is appended, and at
    the end of the level), the band's entries that are low and lie in a cell
    whose flag is set are removed from the list. The order of the rest is kept.
@@ -266,6 +270,14 @@ candidates. They appear in the frame-end record and in the ``STATUS``
 register. Entries removed by the cell rule are not counted. The quota keeps
 room for the lower bands of a busy level, so a level with more than 2,048
 candidates loses the tail of each band, not the bottom of the level.
+
+Low entries that the cell rule will reject never keep a high candidate of the
+same band out of a full list: the removal in step 1 frees their places first.
+A high candidate is dropped only when the places are held by earlier bands,
+by high entries, or by low entries of cells that have no high candidate yet.
+Each removal in step 1 holds the front end as a band end does (one cycle an
+entry of the band, two after the first removal). It happens at most once for
+each cell of a band, since a flagged cell takes no further low entries.
 
 Two candidates a cycle (three or four lanes) enter an 8-entry FIFO; its
 almost-full flag is part of the stall.

@@ -4,7 +4,9 @@
 // write a cycle; a candidate is in the list 2 cycles after it is taken. A band
 // end holds the front end for at least 5 cycles, for one cycle an entry of the
 // band (two after the first removal) when a low entry lies in a flagged cell,
-// and until the band's quota is ready, 18 cycles after its first candidate.
+// and until the band's quota is ready, 18 cycles after its first candidate. A
+// full list compacts the band in the same way before it takes a candidate
+// while the band holds low entries in flagged cells.
 module orb_cand_wr
   import orb_pkg::*;
 (
@@ -68,6 +70,10 @@ module orb_cand_wr
   cand_t head_cand;
   logic [5:0] head_band;
   logic [5:0] head_cell;
+  logic head_rejected;
+  logic head_in_band;
+  logic make_room;
+  logic write_slot;
   logic pop;
   logic [3:0] fifo_count;
   logic [4:0] occupancy;
@@ -89,6 +95,9 @@ module orb_cand_wr
   logic [63:0] flag_high_d;
   logic [63:0] flag_low_q;
   logic [63:0] flag_low_d;
+  logic removable_q;
+  logic early_q;
+  logic early_d;
   logic level_end_q;
   logic level_end_d;
   logic [12:0] over_q;
@@ -211,8 +220,17 @@ module orb_cand_wr
   // compaction decision on the registered read word
   assign write_now = (state_q == COMPACT) & data_valid_q & keep_q & shifted_q;
   assign read_now = (state_q == COMPACT) & ~write_now & (read_idx_q != wr_ptr_q);
-  assign append = (state_q == RUN) & head_valid & head_is_cand & ~wr_ptr_q[11]
-                  & ~(band_valid_q & (head_band != band_q));
+
+  // a low candidate in a flagged cell never takes a place
+  assign head_rejected = ~head_cand.high & flag_high_q[head_cell];
+  assign head_in_band = ~(band_valid_q & (head_band != band_q));
+  assign write_slot = (state_q == RUN) & head_valid & head_is_cand & ~wr_ptr_q[11] & head_in_band;
+  assign append = write_slot & ~head_rejected;
+
+  // Before a full list drops a candidate, it gives up the band's low entries
+  // in flagged cells; the head's own flag counts, and at least one entry goes.
+  assign make_room = head_valid & head_is_cand & wr_ptr_q[11] & head_in_band & ~head_rejected
+                     & (removable_q | (head_cand.high & flag_low_q[head_cell]));
 
   // writer control
   always_comb begin
@@ -225,6 +243,7 @@ module orb_cand_wr
     flag_high_d = flag_high_q;
     flag_low_d = flag_low_q;
     level_end_d = level_end_q;
+    early_d = early_q;
     over_d = over_q;
     excess_d = excess_q;
     drop_low_d = drop_low_q;
@@ -242,6 +261,13 @@ module orb_cand_wr
             // band end before a candidate of a later band
             state_d = CHECK;
             level_end_d = 1'b0;
+          end else if (make_room) begin
+            // compact early, then take the same head again
+            state_d = CHECK;
+            early_d = 1'b1;
+            if (head_cand.high) begin
+              flag_high_d[head_cell] = 1'b1;
+            end
           end else begin
             pop = 1'b1;
             if (head_is_cand) begin
@@ -259,7 +285,7 @@ module orb_cand_wr
                 if (!head_cand.high) begin
                   flag_low_d[head_cell] = 1'b1;
                 end
-              end else begin
+              end else if (!head_rejected) begin
                 dropped_d = dropped_inc;
               end
             end
@@ -282,7 +308,9 @@ module orb_cand_wr
       COMPACT: begin
         if (decide_idx_q == wr_ptr_q) begin
           wr_ptr_d = keep_idx_q;
-          state_d = QUOTA;
+          flag_low_d = flag_low_q & ~flag_high_q;
+          early_d = 1'b0;
+          state_d = early_q ? RUN : QUOTA;
         end
         if (data_valid_q) begin
           decide_idx_d = decide_idx_q + 12'd1;
@@ -349,6 +377,8 @@ module orb_cand_wr
       dropped_q <= '0;
       flag_high_q <= '0;
       flag_low_q <= '0;
+      removable_q <= 1'b0;
+      early_q <= 1'b0;
       level_end_q <= 1'b0;
       read_pending_q <= 1'b0;
       data_valid_q <= 1'b0;
@@ -360,6 +390,8 @@ module orb_cand_wr
       dropped_q <= dropped_d;
       flag_high_q <= flag_high_d;
       flag_low_q <= flag_low_d;
+      removable_q <= |(flag_high_d & flag_low_d);
+      early_q <= early_d;
       level_end_q <= level_end_d;
       read_pending_q <= read_now;
       data_valid_q <= read_pending_q;
@@ -389,10 +421,11 @@ module orb_cand_wr
   assign occupancy = {1'b0, fifo_count} + 5'(push_count);
   assign list_stall = list_stall_q;
 
-  // list port
+  // A rejected candidate is still written to the first free place, where the
+  // next append overwrites it, to keep the flag lookup off the macro inputs.
   always_comb begin
-    mem_ce = append | write_now | read_now;
-    mem_we = append | write_now;
+    mem_ce = write_slot | write_now | read_now;
+    mem_we = write_slot | write_now;
     mem_addr = wr_ptr_q[10:0];
     mem_wdata = head_cand;
     if (write_now) begin

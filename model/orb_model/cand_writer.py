@@ -42,26 +42,45 @@ def write_list(cands, height):
     pending = iter(cands)
     cand = next(pending, None)
 
+    def compact(band_start, flags, low_cells):
+        """Remove the band's low entries in flagged cells, keeping the order."""
+        kept = [e for e in entries[band_start:] if e[3] or (e[0] >> CELL_SHIFT) not in flags]
+        result.removed_cell += len(entries) - band_start - len(kept)
+        del entries[band_start:]
+        entries.extend(kept)
+        low_cells -= flags
+
     for band in range(bands):
         flags = set()
+        low_cells = set()
         band_start = len(entries)
 
         # append the band's candidates
         while cand is not None and cand[1] // BAND_ROWS == band:
             x, y, response, high = cand
-            if high:
-                flags.add(x >> CELL_SHIFT)
-            if len(entries) < LIST_DEPTH:
-                entries.append(cand)
-            else:
-                result.dropped_full += 1
+            cell = x >> CELL_SHIFT
             cand = next(pending, None)
 
+            # a low candidate in a flagged cell is rejected at once
+            if not high and cell in flags:
+                result.removed_cell += 1
+                continue
+
+            # a full list first gives up the band's rejected low entries
+            if high:
+                flags.add(cell)
+            if len(entries) >= LIST_DEPTH and low_cells & flags:
+                compact(band_start, flags, low_cells)
+
+            if len(entries) < LIST_DEPTH:
+                entries.append((x, y, response, high))
+                if not high:
+                    low_cells.add(cell)
+            else:
+                result.dropped_full += 1
+
         # compact out the band's rejected low entries
-        kept = [e for e in entries[band_start:] if e[3] or (e[0] >> CELL_SHIFT) not in flags]
-        result.removed_cell += len(entries) - band_start - len(kept)
-        del entries[band_start:]
-        entries.extend(kept)
+        compact(band_start, flags, low_cells)
 
         # cut the list to the band's quota
         quota = band_quota(band, bands)

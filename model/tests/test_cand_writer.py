@@ -47,12 +47,23 @@ def test_cell_rule_per_band():
 
 
 def test_dropped_high_candidate_still_sets_its_flag():
+    # the list is full of entries that the cell rule keeps, so the high
+    # candidate is dropped, and its flag still rejects a later low one
     filler = [(2 * (i % 480), 2 * (i // 480), 50, True) for i in range(2046)]
-    late = [(1000, 31, 9, False), (1990, 31, 9, False), (2000, 31, 30, True)]
+    late = [(1000, 31, 9, False), (1990, 31, 9, False), (2040, 31, 30, True), (2044, 31, 9, False)]
     result = cand_writer.write_list(filler + late, 32)
     assert result.dropped_full == 1
     assert result.removed_cell == 1
-    assert result.entries == filler + [(1000, 31, 9, False)]
+    assert result.entries == filler + [(1000, 31, 9, False), (1990, 31, 9, False)]
+
+
+def test_high_candidate_at_a_full_list_displaces_its_cell_low_entries():
+    filler = [(2 * (i % 480), 2 * (i // 480), 50, True) for i in range(2046)]
+    late = [(1000, 31, 9, False), (1990, 31, 9, False), (2000, 31, 30, True)]
+    result = cand_writer.write_list(filler + late, 32)
+    assert result.dropped_full == 0
+    assert result.removed_cell == 1
+    assert result.entries == filler + [(1000, 31, 9, False), (2000, 31, 30, True)]
 
 
 def test_removed_low_entries_are_not_counted():
@@ -68,3 +79,35 @@ def test_entry_packing():
         assert word < 2 ** 39
         assert cand_writer.unpack_entry(word) == (x, y, r, h)
     assert cand_writer.pack_entry(1, 2, -2, True) == (1 << 38) | (0xFFFE << 22) | (2 << 11) | 1
+
+
+def test_full_list_keeps_a_high_corner_over_rejected_low_entries():
+    # band 0 fills its quota of 1,024 with high candidates; band 1 brings 1,050
+    # low candidates over cells 0 to 20, of which 1,024 fit, then one high
+    # corner in cell 3 and one in cell 30, a few rows lower
+    band0 = [(2 * (i % 512), 2 * (i // 512), 50, True) for i in range(1100)]
+    lows = [(32 * (i % 21) + 2 * (i // 21 % 16), 32 + 2 * (i // 336), 5, False) for i in range(1050)]
+    lows.sort(key=lambda c: (c[1], c[0]))
+    highs = [(100, 50, 90, True), (970, 52, 80, True)]
+    result = cand_writer.write_list(band0 + lows + highs, 64)
+
+    # both high corners are kept: the one in cell 3 displaces its own cell's
+    # low entries, which the cell rule rejects, and the one in cell 30 takes
+    # a place that they freed
+    assert (100, 50, 90, True) in result.entries
+    assert (970, 52, 80, True) in result.entries
+    cell3_lows = sum(1 for e in lows[:1024] if e[0] >> 5 == 3)
+    assert not any(e[0] >> 5 == 3 and not e[3] for e in result.entries)
+    assert len(result.entries) == 2048 - cell3_lows + 2
+    assert result.entries == sorted(result.entries, key=lambda c: (c[1], c[0]))
+    assert result.dropped_full == 1050 - 1024 and result.removed_cell == cell3_lows
+
+
+def test_low_candidate_in_a_flagged_cell_takes_no_place():
+    # once a cell has a high candidate, its later low candidates are rejected
+    # at once, so they neither fill the list nor count as dropped
+    filler = [(2 * (i % 480), 2 * (i // 480), 50, True) for i in range(2047)]
+    late = [(1000, 31, 30, True), (1004, 31, 9, False), (1990, 31, 9, False)]
+    result = cand_writer.write_list(filler + late, 32)
+    assert result.entries == filler + [(1000, 31, 30, True)]
+    assert result.dropped_full == 1 and result.removed_cell == 1

@@ -9,7 +9,7 @@ YOSYS ?= yosys
 SEED ?= 1
 PLUSARGS ?=
 
-RUNS := writer_overflow writer_cells budgets ties small random saturate reset band_dense band_dense_single
+RUNS := writer_overflow writer_cells writer_full_band budgets ties small random saturate reset band_dense band_dense_single
 
 PKG := $(ROOT)/rtl/orb_pkg.sv
 MODELS := $(ROOT)/tb/models/fakeram7_2048x39.v $(ROOT)/tb/models/fakeram_256x64.v

@@ -255,6 +255,23 @@ def run_reset(rng):
     return run
 
 
+def run_writer_full_band(rng):
+    """The last band of a full 1280x800 level: low entries fill its places before a high corner."""
+    run = Run("writer_full_band")
+    cands = []
+    for band in range(24):
+        y0 = max(TILE_HALF, 32 * band)
+        cands += [(TILE_HALF + 12 * i, y0 + 2 * (i // 100), int(rng.integers(-50, 50)), True) for i in range(100)]
+    lows = [(32 * (i % 28) + 4 * (i // 28) + 2, 768 + 2 * (i // 224), 3, False) for i in range(120)]
+    highs = [(100, 776, 70, True), (1130, 778, 60, True), (420, 780, 65, True)]
+    cands += sorted(lows, key=lambda c: (c[1], c[0])) + highs
+    lv = run.add(1280, 800, 256, cands, frame_last=True)
+    entries = lv["listed"].entries
+    assert all(h in entries for h in highs), "a high corner of the last band was dropped"
+    assert lv["listed"].dropped_full > 0 and lv["listed"].removed_cell > 0
+    return run
+
+
 def band_dense_level(rng, width):
     """A band end that compacts about 60 entries, then a dense first row of the next band."""
     cands = [(TILE_HALF, TILE_HALF, 3, False)]
@@ -292,6 +309,7 @@ RUNS = {
     "random": run_random,
     "saturate": run_saturate,
     "reset": run_reset,
+    "writer_full_band": run_writer_full_band,
     "band_dense": run_band_dense,
     "band_dense_single": run_band_dense_single,
 }

@@ -81,6 +81,8 @@ module tb_lists;
   int compact_run = 0;
   int compact_longest = 0;
   int compact_fifo_peak = 0;
+  int early_compactions = 0;
+  bit early_seen = 1'b0;
   bit all_done = 1'b0;
   bit abort = 1'b0;
   int resets = 0;
@@ -308,6 +310,10 @@ module tb_lists;
       end else begin
         compact_run = 0;
       end
+      if (u_dut.u_cand_wr.early_q && !early_seen) begin
+        early_compactions++;
+      end
+      early_seen = u_dut.u_cand_wr.early_q;
     end
   end
 
@@ -512,8 +518,8 @@ module tb_lists;
              run_name, levels.size(), cycle, worst_cycles, worst_margin);
     $display("run %s: FIFO peak %0d entries, list stall in %0d cycles", run_name, fifo_peak,
              list_stall_cycles);
-    $display("run %s: longest compaction %0d cycles, FIFO peak %0d entries during a compaction", run_name,
-             compact_longest, compact_fifo_peak);
+    $display("run %s: longest compaction %0d cycles, FIFO peak %0d entries during a compaction, %0d at a full list",
+             run_name, compact_longest, compact_fifo_peak, early_compactions);
 
     // the directed runs must reach a long compaction with the FIFO filling behind it
     if (expect_compact > 0 && (compact_longest < expect_compact || compact_fifo_peak < expect_fifo)) begin
