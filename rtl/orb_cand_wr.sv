@@ -96,6 +96,7 @@ module orb_cand_wr
   logic [63:0] flag_low_q;
   logic [63:0] flag_low_d;
   logic removable_q;
+  logic removable_d;
   logic early_q;
   logic early_d;
   logic level_end_q;
@@ -229,8 +230,25 @@ module orb_cand_wr
 
   // Before a full list drops a candidate, it gives up the band's low entries
   // in flagged cells; the head's own flag counts, and at least one entry goes.
-  assign make_room = head_valid & head_is_cand & wr_ptr_q[11] & head_in_band & ~head_rejected
+  assign make_room = head_valid & head_is_cand & band_valid_q & wr_ptr_q[11] & head_in_band & ~head_rejected
                      & (removable_q | (head_cand.high & flag_low_q[head_cell]));
+
+  // Whether the band holds low entries in flagged cells, kept up to date
+  // without a 64-bit reduction: only a high head can flag a cell that holds
+  // low entries, and every compaction and band end removes them all.
+  always_comb begin
+    removable_d = removable_q;
+    if ((state_q == RUN) & head_valid & head_is_cand & head_cand.high & band_valid_q & head_in_band
+        & flag_low_q[head_cell]) begin
+      removable_d = 1'b1;
+    end
+    if (state_q == SETTLE) begin
+      removable_d = 1'b0;
+    end
+    if ((state_q == COMPACT) & (decide_idx_q == wr_ptr_q)) begin
+      removable_d = 1'b0;
+    end
+  end
 
   // writer control
   always_comb begin
@@ -256,6 +274,15 @@ module orb_cand_wr
 
     unique case (state_q)
       RUN: begin
+        // the first candidate opens its band, which neither of the holds
+        // below can meet, so the divider start does not wait for them
+        if (head_valid & head_is_cand & !band_valid_q) begin
+          band_valid_d = 1'b1;
+          band_d = head_band;
+          band_start_d = wr_ptr_q;
+          div_start = 1'b1;
+        end
+
         if (head_valid) begin
           if (head_is_cand & band_valid_q & (head_band != band_q)) begin
             // band end before a candidate of a later band
@@ -271,12 +298,6 @@ module orb_cand_wr
           end else begin
             pop = 1'b1;
             if (head_is_cand) begin
-              if (!band_valid_q) begin
-                band_valid_d = 1'b1;
-                band_d = head_band;
-                band_start_d = wr_ptr_q;
-                div_start = 1'b1;
-              end
               if (head_cand.high) begin
                 flag_high_d[head_cell] = 1'b1;
               end
@@ -390,7 +411,7 @@ module orb_cand_wr
       dropped_q <= dropped_d;
       flag_high_q <= flag_high_d;
       flag_low_q <= flag_low_d;
-      removable_q <= |(flag_high_d & flag_low_d);
+      removable_q <= removable_d;
       early_q <= early_d;
       level_end_q <= level_end_d;
       read_pending_q <= read_now;

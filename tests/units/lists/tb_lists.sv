@@ -310,6 +310,9 @@ module tb_lists;
       end else begin
         compact_run = 0;
       end
+      if (u_dut.u_cand_wr.removable_q != |(u_dut.u_cand_wr.flag_high_q & u_dut.u_cand_wr.flag_low_q)) begin
+        fail("candidate writer's removable flag differs from its cell flags");
+      end
       if (u_dut.u_cand_wr.early_q && !early_seen) begin
         early_compactions++;
       end
