@@ -9,9 +9,13 @@ case. Findings R1 to R12 came from the review of the plan; findings S1 onwards
 from the review of this specification, which changed the architecture in the
 distribution unit, the list hand-over, the ring protocol and the records.
 
+Findings T1 and T2 came from a second review of the specification, which
+worked its cases against the requirements; their results are on the RTL of
+commit 57ba303.
+
 Each finding has its fix in the specification and a named test or run. The
-result column gives the outcome of that test or run on the RTL of commit
-8f102e4: the top-level bench through the sign-off command's function checks
+result column of R1 to S11 gives the outcome of that test or run on the RTL of
+commit 8f102e4: the top-level bench through the sign-off command's function checks
 (design, bench, coverage and mutants all passed), the model tests and the unit
 benches (69 runs passed). Layout figures name their run.
 
@@ -192,3 +196,33 @@ benches (69 runs passed). Layout figures name their run.
      - Text and figures corrected.
      - reading of the corrected specification
      - done: specification corrected
+   * - T1
+     - Two high corners in one quadtree cell, squares of contrast 24 and then
+       30 on a black ground: with the response scaled by ``r >>> 14`` both give
+       0 and raster order keeps the weaker one. Every corner up to a contrast
+       of about 30 gave 0, while the strongest single-step corner reached only
+       4,300 of the 32,767 that 16 bits hold.
+     - medium
+     - Final shift 12, the smallest at which no single-step corner saturates
+       (17,201 at contrast 255). From contrast 21 up, a corner of 25% more
+       contrast ranks higher. Model and RTL changed together.
+     - model tests of the response range (steps 8 to 255) and of the cell
+       winner (contrast pairs 21/26 to 204/255); front-end unit run
+       ``corners`` at 1 to 4 lanes
+     - pass; the range test and the pairs 21/26 and 24/30 failed at the old
+       shift
+   * - T2
+     - Last band of a 1280x800 level after 24 bands have filled their quotas
+       (1,966 entries): low candidates of its first rows fill the list to
+       2,048, a high corner a few rows lower is dropped, and at the band end
+       its flag removes the low entries of its cell. The cell gives no
+       keypoint although its places were freed.
+     - medium
+     - A full list first removes the band's low entries in flagged cells,
+       the new candidate's flag included, and then takes the candidate. A low
+       candidate in a flagged cell is rejected at once. At most one such
+       removal per cell and band. Same rule in the model.
+     - model tests of the candidate writer; lists unit run
+       ``writer_full_band``; bench run ``overflow``
+     - pass (``overflow`` 2,098 dropped, records equal); the model tests and
+       ``writer_full_band`` failed with the previous rule
