@@ -7,6 +7,7 @@ import math
 import pathlib
 import sys
 import tempfile
+import dataclasses
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -177,7 +178,10 @@ def case_core_reset():
 def case_ring_reset():
     rng = np.random.default_rng(104)
     space = Allocator()
-    frames = [space.frame(rng, textured(rng, 96, 128), 0x0401 + i) for i in range(2)]
+    # thresholds other than the ring's reset values, so a queued frame that
+    # ran at the values the ring reset leaves behind gives other records
+    frames = [space.frame(rng, textured(rng, 96, 128), 0x0401 + i, thr_high=thr_high, thr_low=thr_low)
+              for i, (thr_high, thr_low) in enumerate(((80, 30), (60, 20)))]
     return Case("ring_reset", frames)
 
 
@@ -381,6 +385,11 @@ def run_case(build, out_dir):
         print("  " + note[:150] + (" ..." if len(note) > 150 else ""), flush=True)
 
     check_case(case)
+    if case.name == "ring_reset":
+        for frame in case.frames:
+            at_reset = run_frame(memory, dataclasses.replace(frame.desc, thr_high=20, thr_low=7))
+            require(at_reset.beats != frame.result.beats,
+                    "frame tag %04x gives the same records at thresholds 20/7" % frame.desc.tag)
 
     folder = out_dir / case.name
     folder.mkdir(parents=True, exist_ok=True)
