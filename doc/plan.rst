@@ -220,11 +220,21 @@ For a candidate at (x, y), with p the level's pixels:
    det = a*c - b*b
    tr  = a + c
    r   = det - ((5 * tr * tr) >> 7)              (k = 5/128)
-   response = saturate(r >>> 14) to -32768..32767
+   response = saturate(r >>> 12) to -32768..32767
 
 ``>>>`` is an arithmetic shift (floor). All intermediate values are exact
 integers: Sxx and Syy fit 20 bits, Sxy 21 bits signed, ``a*c`` and ``b*b`` 32
 bits, ``tr*tr`` 34 bits.
+
+The response grows with the fourth power of the contrast, so no fixed scale
+ranks every corner in 16 bits. The final shift of 12 is the smallest at which
+no corner of a single grey step saturates: a square of contrast 255 on a black
+ground gives 17,201 at its strongest corner and a quadrant corner 10,725. With
+it, a later square whose contrast is 25% higher than that of an earlier one in
+the same quadtree cell wins the cell, for contrasts from 21 (the weakest high
+candidate at the reset thresholds) to 255. Corners of contrast up to about 22
+give 0 and are ranked among themselves by raster order, and X-junctions of high
+contrast saturate.
 
 Candidate lists
 ===============
@@ -242,8 +252,12 @@ bands). A cell keeps its low candidates only when it has no high candidate.
 The candidate writer applies the rule band by band:
 
 1. Each candidate of band b sets the cell flag ``F[x >> 5]`` if it is high.
-   It is appended to the list if the list holds fewer than 2,048 entries, and
-   dropped otherwise.
+   A low candidate whose cell flag is already set is removed at once by the
+   cell rule. Any other candidate is appended to the list if the list holds
+   fewer than 2,048 entries. If the list is full and the band's entries
+   include low ones in flagged cells (the candidate's own flag counts), these
+   are first removed, keeping the order of the rest, and the candidate is
+   appended. Otherwise it is dropped.
 2. When band b ends (before any candidate of a later band is appended, and at
    the end of the level), the band's entries that are low and lie in a cell
    whose flag is set are removed from the list. The order of the rest is kept.
@@ -256,6 +270,14 @@ candidates. They appear in the frame-end record and in the ``STATUS``
 register. Entries removed by the cell rule are not counted. The quota keeps
 room for the lower bands of a busy level, so a level with more than 2,048
 candidates loses the tail of each band, not the bottom of the level.
+
+Low entries that the cell rule will reject never keep a high candidate of the
+same band out of a full list: the removal in step 1 frees their places first.
+A high candidate is dropped only when the places are held by earlier bands,
+by high entries, or by low entries of cells that have no high candidate yet.
+Each removal in step 1 holds the front end as a band end does (one cycle an
+entry of the band, two after the first removal). It happens at most once for
+each cell of a band, since a flagged cell takes no further low entries.
 
 Two candidates a cycle (three or four lanes) enter an 8-entry FIFO; its
 almost-full flag is part of the stall.
