@@ -71,7 +71,8 @@ foreach library [get_libs *] {
   }
 }
 
-# Routing and clock tree of the stage. The tree is built from the stage after placement on.
+# Routing and clock tree of the stage. A routed database has its tree built, and
+# an unrouted one (placement, while the views are developed) is timed with ideal clocks.
 set block [ord::get_db_block]
 set routed_nets 0
 set open_nets 0
@@ -82,7 +83,7 @@ foreach net [$block getNets] {
     incr open_nets
   }
 }
-set ::clock_tree_built [expr {$stage ni {floorplan pdn place}}]
+set ::clock_tree_built [expr {$routed_nets > 0}]
 puts "views: $routed_nets routed nets, $open_nets unrouted, clock tree built $::clock_tree_built"
 if {$stage eq "final" && ($routed_nets == 0 || $open_nets > 0)} {
   fail "the final database has $routed_nets routed and $open_nets unrouted nets"
