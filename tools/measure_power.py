@@ -125,7 +125,11 @@ def write_cell_models(platform_dir, repository, path):
 
 
 def build_simulator(args, work):
-    """Compile the netlist, the models and the bench into one Verilator binary."""
+    """Compile the netlist, the models and the bench into one Verilator binary.
+
+    Synthesis names most cells with a leading underscore, which Verilator
+    leaves out of the dump unless told otherwise.
+    """
     models = os.path.join(work, "cells.v")
     write_cell_models(args.platform, args.repository, models)
     design = json.loads(read_file(os.path.join(args.repository, "design.json")))
@@ -135,7 +139,7 @@ def build_simulator(args, work):
     for path in [args.netlist, dump] + bench + macros:
         if not os.path.isfile(path):
             fail(f"missing file {path}")
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--trace-saif",
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--trace-saif", "--trace-underscore",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "--top-module", "orb_power_dump",
                "-j", str(args.threads), "-Mdir", os.path.join(work, "obj"), "-o", "orb_power_sim",
                models] + macros + [args.netlist] + bench + [dump]

@@ -8,7 +8,7 @@
 read_db $::env(MEASURE_ODB)
 set block [ord::get_db_block]
 
-# 24 buffers of about 20 ps each at the slow corner (BUFx2, ASAP7 SS Liberty)
+# 24 buffers, about 30 ps each at the slow corner (709 ps added on a tree of run 5)
 set chain_length 24
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 if {$master eq "NULL"} {
