@@ -14,10 +14,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place early floorplan-check floorplan-check-faults clean \
+.PHONY: all synth floorplan pdn place scan cts grt drt final gds views handoff signoff early floorplan-check floorplan-check-faults clean \
   ci test model-test cases-check units function paths picture
 
-all: place
+all: handoff
 
 # content keys
 key = $(shell (sha256sum $(1); echo '$(2)') | sha256sum | cut -c1-16)
@@ -31,6 +31,13 @@ SYNTH_KEY := $(call key,$(DESIGN_JSON) $(design_files) flow/config.mk,$(DONT_USE
 FLOORPLAN_KEY := $(call key,flow/setup.tcl flow/floorplan.tcl,$(SYNTH_KEY))
 PDN_KEY := $(call key,flow/setup.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call key,flow/setup.tcl flow/place.tcl flow/orb_func.sdc,$(PDN_KEY))
+SCAN_KEY := $(call key,flow/setup.tcl flow/scan.tcl,$(PLACE_KEY))
+CTS_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/orb_func.sdc,$(SCAN_KEY))
+GRT_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/grt.tcl flow/orb_func.sdc,$(CTS_KEY))
+DRT_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/drt.tcl,$(GRT_KEY))
+FINAL_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/final.tcl flow/orb_func.sdc,$(DRT_KEY))
+GDS_KEY := $(call key,tools/write_gds.py design.json,$(FINAL_KEY))
+VIEWS_KEY := $(call key,flow/setup.tcl flow/views.tcl flow/orb_func.sdc,$(FINAL_KEY))
 
 # synthesis by OpenROAD-flow-scripts
 ORFS_WORK = $(abspath $(BUILD))/orfs
@@ -80,6 +87,73 @@ $(BUILD)/place/key-$(PLACE_KEY): $(BUILD)/pdn/key-$(PDN_KEY)
 	mkdir -p $(BUILD)/place
 	$(OPENROAD_STAGE) flow/place.tcl 2>&1 | tee $(BUILD)/place/place.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
+
+scan: $(BUILD)/scan/key-$(SCAN_KEY)
+
+$(BUILD)/scan/key-$(SCAN_KEY): $(BUILD)/place/key-$(PLACE_KEY)
+	rm -rf $(BUILD)/scan
+	mkdir -p $(BUILD)/scan
+	$(OPENROAD_STAGE) flow/scan.tcl 2>&1 | tee $(BUILD)/scan/scan.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+cts: $(BUILD)/cts/key-$(CTS_KEY)
+
+$(BUILD)/cts/key-$(CTS_KEY): $(BUILD)/scan/key-$(SCAN_KEY)
+	rm -rf $(BUILD)/cts
+	mkdir -p $(BUILD)/cts
+	$(OPENROAD_STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+grt: $(BUILD)/grt/key-$(GRT_KEY)
+
+$(BUILD)/grt/key-$(GRT_KEY): $(BUILD)/cts/key-$(CTS_KEY)
+	rm -rf $(BUILD)/grt
+	mkdir -p $(BUILD)/grt
+	$(OPENROAD_STAGE) flow/grt.tcl 2>&1 | tee $(BUILD)/grt/grt.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+drt: $(BUILD)/drt/key-$(DRT_KEY)
+
+$(BUILD)/drt/key-$(DRT_KEY): $(BUILD)/grt/key-$(GRT_KEY)
+	rm -rf $(BUILD)/drt
+	mkdir -p $(BUILD)/drt
+	$(OPENROAD_STAGE) flow/drt.tcl 2>&1 | tee $(BUILD)/drt/drt.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+final: $(BUILD)/final/key-$(FINAL_KEY)
+
+$(BUILD)/final/key-$(FINAL_KEY): $(BUILD)/drt/key-$(DRT_KEY)
+	rm -rf $(BUILD)/final
+	mkdir -p $(BUILD)/final
+	$(OPENROAD_STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+# GDS of the final database, with the platform's cell layouts
+PYTHON_EXE ?= python3
+
+gds: $(BUILD)/final/gds-key-$(GDS_KEY)
+
+$(BUILD)/final/gds-key-$(GDS_KEY): $(BUILD)/final/key-$(FINAL_KEY)
+	rm -f $(BUILD)/final/gds-key-*
+	ORB_BUILD=$(BUILD) $(PYTHON_EXE) tools/write_gds.py $(BUILD)/final/orb_top.odb $(BUILD)/final/orb_top.gds 2>&1 | tee $(BUILD)/final/gds.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+# hand-off views, one openroad session for each corner
+VIEW_CORNERS = slow fast typ
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner)-key-$(VIEWS_KEY))
+
+$(BUILD)/views/%-key-$(VIEWS_KEY): $(BUILD)/final/key-$(FINAL_KEY)
+	mkdir -p $(BUILD)/views
+	rm -f $(BUILD)/views/$*-key-*
+	ORB_CORNER=$* $(OPENROAD_STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views/$*.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+handoff: gds views
+
+# the whole sign-off run on the routed design, both modes, every corner
+signoff: handoff
+	$(SIGNOFF) run signoff/orb.toml -j $(THREADS) --out $(BUILD)/signoff/whole
 
 # constraints and taps of the placed database, before routing
 early: place

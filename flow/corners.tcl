@@ -1,0 +1,65 @@
+# Two-corner stage setup
+
+# From the clock tree on, stages time the slow corner for setup and the fast
+# corner for hold, as the sign-off does, so that repair sees both. The macros
+# have one Liberty view, read at both corners.
+
+source flow/setup.tcl
+
+proc macro_libraries {} {
+  return $::env(ADDITIONAL_LIBS)
+}
+
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib $::env(WC_NLDM_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(BC_NLDM_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  foreach lib [macro_libraries] {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+  }
+}
+
+# Read the database of a stage with both corners, the functional constraints
+# as built after the clock tree, and the parasitics model.
+proc read_stage_corners {stage} {
+  read_db $::env(ORB_BUILD)/$stage/orb_top.odb
+  read_corner_libraries
+  read_constraints flow/orb_func.sdc
+  set_parasitics_model
+  set_dont_use $::dont_use_cells
+}
+
+proc set_parasitics_model {} {
+  source $::env(SET_RC_TCL)
+
+  # The platform gives M8 and M9 no resistance, which stops power grid analysis
+  # (PSM-0021). These are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+
+  # Clock nets run on M5 and above, whose resistance is 19 ohm/um against the
+  # platform's estimate of 51 (closing notes for ASAP7).
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Propagated clocks and port budgets from the mean arrival at the registers,
+# as the constraints give them once the tree is built.
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints flow/orb_func.sdc
+}
+
+proc report_corners {} {
+  foreach corner {slow fast} {
+    puts "corner $corner"
+    report_worst_slack -max -corner $corner -digits 1
+    report_worst_slack -min -corner $corner -digits 1
+    report_tns -digits 1
+  }
+}

@@ -1,0 +1,297 @@
+# Clock tree
+
+# Root gates stand next to the clock port, bank gates are upsized by load, the
+# SRAMs on the ungated register clock hang on that tree's leaves, and timing is
+# repaired at both corners against the constraints as built (specification,
+# section Clocking).
+
+source flow/corners.tcl
+read_stage_corners scan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock buffers are LVT, the flops' threshold voltage. BUFx12 stages on M5 gave
+# about 300 ps of insertion at 52,000 cells (closing notes for ASAP7).
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Bank gates by fan-out: ICGx1 up to 8 loads, ICGx2 up to 20, ICGx3 above,
+# in LVT (Liberty drive strengths of the ICG family).
+set gate_sizes {8 ICGx1_ASAP7_75t_L 20 ICGx2_ASAP7_75t_L 1000000 ICGx3_ASAP7_75t_L}
+
+# Root gates drive the top of a tree: ICGx4 in LVT.
+set root_gate_master ICGx4_ASAP7_75t_L
+
+# 10 ps of hold margin at the fast corner, for the flat timing of the SoC
+# (4 to 6 ps worse than the block's own, closing notes for ASAP7), and 10 ps of
+# setup margin against the gap between placement estimates and extraction.
+set hold_margin 10
+set setup_margin 10
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || $master eq ""} {
+    error "cts: no master $name"
+  }
+  return $master
+}
+
+proc output_net_of {inst pin} {
+  return [[$inst findITerm $pin] getNet]
+}
+
+proc clock_gates {} {
+  set gates {}
+  foreach inst [$::block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# The root gates are the top level's own (specification, section Clocking):
+# u_gate_front, u_gate_back and u_gate_axi. Bank gates of units on the free
+# clock also take it straight from the port, and stay beside their registers.
+set root_gate_pattern {u_gate_*.u_icg}
+
+proc is_root_gate {gate} {
+  if {![string match $::root_gate_pattern [$gate getName]]} {
+    return 0
+  }
+  if {![llength [[output_net_of $gate CLK] getBTerms]]} {
+    error "cts: root gate [$gate getName] is not on a clock port"
+  }
+  return 1
+}
+
+proc clock_port_centre {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# move the root gates beside the clock port, then upsize every gate
+proc place_and_size_gates {} {
+  set placed 0
+  set sized [dict create]
+  foreach gate [clock_gates] {
+    if {[is_root_gate $gate]} {
+      set port [[lindex [[output_net_of $gate CLK] getBTerms] 0] getName]
+      lassign [clock_port_centre $port] x y
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      $gate swapMaster [find_master $::root_gate_master]
+      incr placed
+      continue
+    }
+    set loads [llength [[output_net_of $gate GCLK] getITerms]]
+    foreach {limit master} $::gate_sizes {
+      if {$loads - 1 <= $limit} {
+        $gate swapMaster [find_master $master]
+        dict incr sized $master
+        break
+      }
+    }
+  }
+  puts "cts: $placed root gates beside their clock port, bank gates [dict get $sized]"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# SRAM clock pins on a root gate's net, beside the registers of that net.
+# An SRAM behind a gate of its own stays, the gate being a register-tree sink.
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "cts: macro [$inst getName] has no clk pin"
+    }
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver ne "" && [is_root_gate [$driver getInst]]} {
+      lappend pins [list $iterm $net]
+    }
+  }
+  return $pins
+}
+
+proc centre_of_iterm {iterm} {
+  set box [[$iterm getInst] getBBox]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set x [expr {[$box xMin] + ([$geometry xMin] + [$geometry xMax]) / 2}]
+      set y [expr {[$box yMin] + ([$geometry yMin] + [$geometry yMax]) / 2}]
+      return [list $x $y]
+    }
+  }
+  return [list [$box xMin] [$box yMin]]
+}
+
+# Nets below a clock net through clock buffers, whose loads include registers.
+proc leaf_nets_of {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match BUF* $master_name] || [string match clkbuf* [$inst getName]]} {
+      lappend leaves {*}[leaf_nets_of [output_net_of $inst Y]]
+    } elseif {[string match SDFH* $master_name] || [string match DFF* $master_name]} {
+      incr registers
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_centre {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    error "cts: net [$net getName] has no driver"
+  }
+  return [centre_of_iterm $driver]
+}
+
+# hang each SRAM clock pin on the nearest leaf of its register tree
+proc hang_macros_on_leaves {pins} {
+  foreach pair $pins {
+    lassign $pair iterm root_net
+    lassign [centre_of_iterm $iterm] px py
+    set best ""
+    set best_distance 0
+    foreach leaf [leaf_nets_of $root_net] {
+      lassign [driver_centre $leaf] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no leaf of [$root_net getName] for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts "cts: [[$iterm getInst] getName] clocked from [$best getName], driver [format %.1f [microns $best_distance]] um away"
+  }
+}
+
+# Root buffer of a clock port, beside the port: the root gates hang on its
+# net, and every other load of the port on a second buffer, whose net gets a
+# tree of its own. The root gates then see no tree above them, and the port
+# drives one short net.
+set clock_port_buffer BUFx16f_ASAP7_75t_L
+
+proc add_buffer_at_port {name port input_net} {
+  set buffer [odb::dbInst_create $::block [find_master $::clock_port_buffer] $name]
+  lassign [clock_port_centre $port] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $::block $name]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  return $output_net
+}
+
+proc split_clock_root {port} {
+  set port_net [[$::block findBTerm $port] getNet]
+  set loads [$port_net getITerms]
+  set root_net [add_buffer_at_port ${port}_root $port $port_net]
+  set free_net [add_buffer_at_port ${port}_free $port $root_net]
+  set gates 0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set root [expr {[string match ICG* [[$inst getMaster] getName]] && [is_root_gate $inst]}]
+    $iterm disconnect
+    if {$root} {
+      $iterm connect $root_net
+      incr gates
+    } else {
+      $iterm connect $free_net
+    }
+  }
+  puts "cts: $port drives $gates root gates and the free tree through buffers beside the port"
+}
+
+# gates and macro clocks
+place_and_size_gates
+set macro_pins [macro_clock_pins]
+foreach pair $macro_pins {
+  [lindex $pair 0] disconnect
+}
+puts "cts: [llength $macro_pins] SRAM clock pins taken off the tree builder"
+split_clock_root clk
+detailed_placement
+
+# tree
+unset_case_analysis [get_ports {scan_en test_mode}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load \
+  -delay_buffer_derate 0
+hang_macros_on_leaves $macro_pins
+detailed_placement
+write_db $::env(ORB_BUILD)/cts/tree.odb
+
+# arrivals at the registers, by 50 ps
+proc report_register_arrivals {} {
+  set counts [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match SDF* $master] && ![string match DFF* $master]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    dict incr counts [expr {int($arrival / 50) * 50}]
+  }
+  foreach bin [lsort -integer [dict keys $counts]] {
+    puts "cts: registers clocked at $bin to [expr {$bin + 50}] ps: [dict get $counts $bin]"
+  }
+}
+
+# repair against the constraints as built, scan controls free
+read_built_constraints
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_register_arrivals
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# report in functional mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -setup
+report_clock_skew -hold
+report_corners
+report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_stage cts

@@ -1,0 +1,48 @@
+# Detailed route
+
+# Detailed routing of the global routes, filler cells and supply connection.
+# The flow's check of routed nets and the router's own markers stop the stage.
+
+source flow/corners.tcl
+read_stage_corners grt
+read_built_constraints
+
+set drc_report $::env(ORB_BUILD)/drt/route_drc.rpt
+
+proc route_in_detail {report} {
+  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 \
+    -verbose 1 -drc_report_iter_step 5
+}
+
+proc router_markers {report} {
+  if {![file exists $report]} {
+    error "drt: no marker report $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  return [regexp -all {violation type} $text]
+}
+
+# route
+pin_access
+route_in_detail $drc_report
+if {![design_is_routed]} {
+  error "drt: some nets are not routed"
+}
+
+# filler cells and supplies
+# the platform's filler and decap cells (FILL_CELLS)
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+report_design_area
+write_stage drt
+write_def $::env(ORB_BUILD)/drt/orb_top.def
+
+set markers [router_markers $drc_report]
+puts "drt: $markers router markers"
+if {$markers} {
+  error "drt: the router left $markers markers, see $drc_report"
+}

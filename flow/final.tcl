@@ -1,0 +1,34 @@
+# Final database
+
+# The filled, routed database is the sign-off database. Its timing is reported
+# here with extracted parasitics at both corners; the hand-off views are
+# written from it in sessions of their own (flow/views.tcl).
+
+source flow/corners.tcl
+read_stage_corners drt
+read_built_constraints
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_stage final
+write_def $::env(ORB_BUILD)/final/orb_top.def
+write_verilog $::env(ORB_BUILD)/final/orb_top.v
+
+# extraction with the platform's rules, which hold one process corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ORB_BUILD)/final/orb_top.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ORB_BUILD)/final/orb_top.spef
+}
+
+# report in functional mode
+report_design_area
+report_clock_skew -setup
+report_clock_skew -hold
+report_corners
+report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,75 @@
+# Global route
+
+# Global routing with timing repair on its parasitics. Detailed routing starts
+# only from a database with no overflow, so an overflow fails the stage after
+# the database and the congestion report are written.
+
+source flow/corners.tcl
+read_stage_corners cts
+read_built_constraints
+
+set congestion_report $::env(ORB_BUILD)/grt/congestion.rpt
+
+# 0.25 of each layer's capacity held back, as the platform's global route settings
+set layer_adjustment 0.25
+
+# 10 ps margins, as in the clock tree stage
+set hold_margin 10
+set setup_margin 10
+
+proc route_globally {report} {
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+    -congestion_report_file $report -allow_congestion -verbose
+}
+
+# Each congested global-routing cell is one marker in the report.
+proc congestion_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  return [regexp -all {violation type} $text]
+}
+
+proc reroute_after_repair {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report -allow_congestion
+}
+
+# global route, scan controls free for repair
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_global_routing_layer_adjustment $::signal_layers $layer_adjustment
+pin_access
+route_globally $congestion_report
+
+# electrical and timing repair on the global routes
+estimate_parasitics -global_routing
+repair_design
+reroute_after_repair $congestion_report
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+reroute_after_repair $congestion_report
+check_placement -verbose
+global_connect
+
+# report in functional mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew -setup
+report_corners
+report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_stage grt
+
+set markers [congestion_markers $congestion_report]
+puts "grt: $markers congested global-routing cells"
+if {$markers} {
+  error "grt: global routing overflows in $markers cells, see $congestion_report"
+}

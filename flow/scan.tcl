@@ -1,0 +1,329 @@
+# Scan insertion
+
+# Every DFFHQN becomes the SDFH of the same drive and threshold voltage, and
+# the scan flops are stitched by location into chains, one set of chains per
+# clock domain: chains 0 to 6 on clk, chain 7 on ring_clk (specification,
+# section Scan). SDFH has QN only and its QN follows the selected input
+# inverted, as DFFHQN's follows D, so each link inverts.
+
+source flow/setup.tcl
+read_stage place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# chains per clock, from the eight scan ports
+set chain_plan {clk {0 1 2 3 4 5 6} ring_clk {7}}
+
+# Synchronisers (orb_sync) and reset synchronisers (orb_rst_sync) stay out of
+# every chain, so that no chain ends on a synchroniser's first stage.
+set excluded_patterns {*u_sync_* *u_rst_sync.* *u_ring_rst_sync.*}
+
+# buffer of each added scan port, as the flow's port buffers
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Band height for the serpentine order within a chain's strip: 8 rows of 0.27 um.
+set band_height 2.16
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || $master eq ""} {
+    error "scan: no master $name"
+  }
+  return $master
+}
+
+# scan twin of a DFFHQN master: DFFHQNx2_ASAP7_75t_L -> SDFHx2_ASAP7_75t_L
+proc scan_master_of {master_name} {
+  if {![regexp {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+    return ""
+  }
+  return [find_master SDFH${drive}_${suffix}]
+}
+
+proc is_excluded {name} {
+  foreach pattern $::excluded_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc output_iterm_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock port that reaches a clock net, through clock gates and buffers.
+proc clock_source_of {net} {
+  if {[info exists ::clock_source($net)]} {
+    return $::clock_source($net)
+  }
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    set source [[lindex $bterms 0] getName]
+  } else {
+    set driver [output_iterm_of $net]
+    if {$driver eq ""} {
+      error "scan: clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set upstream [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master_name]} {
+      set upstream [[$inst findITerm A] getNet]
+    } else {
+      error "scan: clock net [$net getName] is driven by [$inst getName] ($master_name)"
+    }
+    set source [clock_source_of $upstream]
+  }
+  set ::clock_source($net) $source
+  return $source
+}
+
+# Replace a flop by its scan twin under the same name, place and nets.
+proc swap_to_scan {inst scan_master} {
+  set name [$inst getName]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $::block $scan_master $name]
+  $scan_inst setOrient $orient
+  $scan_inst setLocation {*}$location
+  $scan_inst setPlacementStatus PLACED
+  foreach {pin net} $nets {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  return $scan_inst
+}
+
+# swap the flops, recording each one's clock domain
+proc swap_flops {} {
+  set domains [dict create]
+  set swapped 0
+  set kept 0
+  set flops {}
+  foreach inst [$::block getInsts] {
+    set scan_master [scan_master_of [[$inst getMaster] getName]]
+    if {$scan_master eq ""} {
+      continue
+    }
+    if {[is_excluded [$inst getName]]} {
+      incr kept
+      continue
+    }
+    lappend flops [list $inst $scan_master]
+  }
+  foreach pair $flops {
+    lassign $pair inst scan_master
+    set source [clock_source_of [[$inst findITerm CLK] getNet]]
+    set scan_inst [swap_to_scan $inst $scan_master]
+    dict lappend domains $source $scan_inst
+    incr swapped
+  }
+  puts "scan: $swapped flops replaced by scan flops, $kept synchroniser flops left out"
+  return $domains
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Serpentine key of a point: bands of rows, alternate bands run west.
+proc serpentine_key {x y} {
+  set band [expr {int(floor($y / $::band_height))}]
+  return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
+# Split flops into strips of equal count by x. Within a strip, the flops of
+# one clock net (one bank gate) follow each other, so that a link between
+# registers on different branches of the tree, where hold needs buffers, is
+# the exception. Groups and the flops within them run in a serpentine.
+proc order_chains {flops count} {
+  set located [lmap inst $flops {concat [list $inst] [centre_of $inst]}]
+  set located [lsort -real -index 1 $located]
+  set total [llength $located]
+  set chains {}
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    lappend chains [order_strip [lrange $located $first $last]]
+  }
+  return $chains
+}
+
+proc order_strip {strip} {
+  set groups [dict create]
+  foreach item $strip {
+    lassign $item inst x y
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups $net $item
+  }
+  set keyed {}
+  foreach net [dict keys $groups] {
+    set members [dict get $groups $net]
+    set sx 0.0
+    set sy 0.0
+    foreach item $members {
+      set sx [expr {$sx + [lindex $item 1]}]
+      set sy [expr {$sy + [lindex $item 2]}]
+    }
+    set count [llength $members]
+    lassign [serpentine_key [expr {$sx / $count}] [expr {$sy / $count}]] band key
+    lappend keyed [list $members $band $key]
+  }
+  set keyed [lsort -real -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set order {}
+  foreach group $keyed {
+    set members [lmap item [lindex $group 0] {
+      lassign $item inst x y
+      concat [list $inst] [serpentine_key $x $y]
+    }]
+    set members [lsort -real -index 2 $members]
+    set members [lsort -integer -index 1 $members]
+    lappend order {*}[lmap item $members {lindex $item 0}]
+  }
+  return $order
+}
+
+proc port_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Buffer placed at a port, on the port's net.
+proc add_port_buffer {bterm} {
+  set master [find_master $::port_buffer]
+  set name "scan_port_[string map {[ _ ] {}} [$bterm getName]]"
+  set buffer [odb::dbInst_create $::block $master $name]
+  lassign [port_centre $bterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The RTL ties each scan_out low: remove the tie cell from its net.
+proc free_output_port {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match TIELO* [[$inst getMaster] getName]]} {
+      error "scan: [$bterm getName] is driven by [$inst getName], not a tie cell"
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Stitch one chain from its input port to its output port.
+proc stitch_chain {index flops} {
+  set in_port [$::block findBTerm "scan_in\[$index\]"]
+  set out_port [$::block findBTerm "scan_out\[$index\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    error "scan: chain $index has no scan_in or scan_out port"
+  }
+  if {[llength [[$in_port getNet] getITerms]]} {
+    error "scan: scan_in\[$index\] already has loads"
+  }
+  set in_buffer [add_port_buffer $in_port]
+  [$in_buffer findITerm A] connect [$in_port getNet]
+  set previous [odb::dbNet_create $::block "[$in_buffer getName]_net"]
+  [$in_buffer findITerm Y] connect $previous
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    [$inst findITerm SE] connect $::scan_enable_net
+    set previous [[$inst findITerm QN] getNet]
+  }
+  free_output_port $out_port
+  set out_buffer [add_port_buffer $out_port]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm Y] connect [$out_port getNet]
+}
+
+# The scan enable net is the output of the port buffer of scan_en.
+proc scan_enable_net {} {
+  set port_net [[$::block findBTerm scan_en] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  error "scan: scan_en has no port buffer"
+}
+
+proc write_chains {chains_by_index path} {
+  set entries {}
+  foreach index [lsort -integer [dict keys $chains_by_index]] {
+    lassign [dict get $chains_by_index $index] clock flops
+    set names [lmap inst $flops {format "\"%s\"" [string map {\\ \\\\ \" \\\"} [$inst getName]]}]
+    lappend entries [format {{"index": %d, "clock": "%s", "scan_in": "scan_in[%d]", "scan_out": "scan_out[%d]", "length": %d, "flops": [%s]}} \
+      $index $clock $index $index [llength $flops] [join $names ", "]]
+  }
+  set file [open $path w]
+  puts $file "{\"chains\": \[\n[join $entries ",\n"]\n\]}"
+  close $file
+}
+
+# swap and stitch
+set scan_enable_net [scan_enable_net]
+set domains [swap_flops]
+set chains_by_index [dict create]
+foreach {clock indices} $chain_plan {
+  if {![dict exists $domains $clock]} {
+    error "scan: no flop is clocked from $clock"
+  }
+  set chains [order_chains [dict get $domains $clock] [llength $indices]]
+  foreach index $indices flops $chains {
+    stitch_chain $index $flops
+    dict set chains_by_index $index [list $clock $flops]
+    puts "scan: chain $index on $clock, [llength $flops] flops"
+  }
+}
+foreach clock [dict keys $domains] {
+  if {![dict exists $chain_plan $clock]} {
+    error "scan: flops clocked from $clock have no chain"
+  }
+}
+
+# legal placement of the larger flops and the port buffers
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Electrical repair of the scan enable and the scan data nets. The flow leaves
+# the test controls free, since repair skips a net held constant.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# report in functional mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_stage scan
+write_chains $chains_by_index $::env(ORB_BUILD)/scan/chains.json
+write_verilog $::env(ORB_BUILD)/scan/orb_top.v
