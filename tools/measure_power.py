@@ -153,8 +153,12 @@ def build_simulator(args, work):
     return os.path.join(work, "obj", "orb_power_sim")
 
 
-def run_bench(simulator, args, work, test, saif=None, stop_ns=None):
-    """Run one bench test and return its output lines."""
+def run_bench(simulator, args, work, test, saif=None, stop_ns=None, failing=False):
+    """Run one bench test and return its output lines.
+
+    A failing full run stops the measurement, unless it is expected to fail
+    (a diagnostic window given by hand).
+    """
     command = [simulator, f"+test={test}", f"+period_ns={PERIOD_NS}"]
     name = test
     if saif:
@@ -171,7 +175,10 @@ def run_bench(simulator, args, work, test, saif=None, stop_ns=None):
     progress(f"{name} took {time.time() - started:.0f} s")
     if stop_ns is None:
         if result.returncode != 0 or "BENCH PASS" not in lines:
-            fail(f"gate-level run {test} did not pass, see {log_path}")
+            errors = [line for line in lines if " ERROR " in line]
+            progress(f"gate-level run {test} did not pass, first error: {errors[0] if errors else 'none'}")
+            if not failing:
+                fail(f"gate-level run {test} did not pass, see {log_path}")
     elif not any(line.startswith("POWER prefix run stopped") for line in lines):
         fail(f"prefix run {name} did not reach its stop time, see {log_path}")
     if saif and not os.path.isfile(saif):
@@ -221,11 +228,16 @@ def window_saif(start_path, end_path, window_path):
 
 
 def window_activity(simulator, args, work, test):
-    """Simulate one run and return its window SAIF and window in ns."""
+    """Simulate one run and return its window SAIF."""
     start_name, end_name = RUNS[test]
-    lines = run_bench(simulator, args, work, test)
-    start_ns = figure(lines, start_name)
-    end_ns = figure(lines, end_name)
+    window = getattr(args, f"{test}_window")
+    lines = run_bench(simulator, args, work, test, failing=bool(window))
+    if window:
+        start_ns, end_ns = window
+        progress(f"{test} window given by hand, {start_ns} to {end_ns} ns")
+    else:
+        start_ns = figure(lines, start_name)
+        end_ns = figure(lines, end_name)
     if end_ns <= start_ns:
         fail(f"{test} window {start_ns} to {end_ns} ns is empty")
     print(f"MEASURE {test}_window_start {start_ns:.1f} ns")
@@ -287,6 +299,8 @@ def parse_arguments():
     for test in RUNS:
         parser.add_argument(f"--{test}-saif", default="",
                             help=f"window SAIF of {test} from an earlier run of this netlist, in place of simulation")
+        parser.add_argument(f"--{test}-window", type=float, nargs=2, metavar=("START_NS", "END_NS"),
+                            help=f"diagnostic window of {test} when its gate-level run cannot pass; the verdict is then FAIL")
     return parser.parse_args()
 
 
@@ -323,6 +337,11 @@ def main():
     print(f"MEASURE idle_to_load_limit {LIMIT_PCT:.2f} pct")
     if ratio > LIMIT_PCT:
         progress(f"idle power {ratio:.2f}% of full load is over the limit")
+        print("MEASURE FAIL")
+        sys.exit(1)
+    given = [test for test in RUNS if getattr(args, f"{test}_window") or getattr(args, f"{test}_saif")]
+    if given:
+        progress(f"activity of {', '.join(given)} given by hand, so the ratio is a diagnostic figure")
         print("MEASURE FAIL")
         sys.exit(1)
     print("MEASURE PASS")
