@@ -12,6 +12,16 @@ activity is the difference of the two dumps, so it holds exactly the toggles
 and high times between the two figures. OpenSTA report_power then gives the
 power of the standard cells alone (total less macros and pads) for each
 window, in a separate openroad session running tools/measure_power.tcl.
+
+Power is read at the typical corner by default, as the sign-off's power
+check does, or at the slow one (--corner slow). Without --spef, switching
+power counts pin loads only. The netlist takes about 27 minutes to compile
+with two jobs; dumping runs at about 150 cycles a second while the block is
+busy, so the workload window of about 270,000 cycles takes about half an hour.
+
+When the gate-level workload run does not pass, --workload-window START END
+measures over a window given by hand (such as the RTL run's start up to the
+gate-level run's first error), and the verdict stays FAIL.
 """
 
 import argparse
