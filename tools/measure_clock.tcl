@@ -204,6 +204,7 @@ proc measure_clock {clock macros} {
   }
   lassign [statistics [dict values $arrivals]] low mean high
   puts "measure_clock: $name reaches [llength $flops] register and [llength $macro_pins] macro clock pins"
+  puts "measure_clock: latest $name pin [lindex [lsort -real -stride 2 -index 1 $arrivals] end-1]"
   measure ${name}_insertion_min $low ps
   measure ${name}_insertion_mean $mean ps
   measure ${name}_insertion_max $high ps
