@@ -35,3 +35,62 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+# activity of the workload's sustained window gives the power figures
+[power]
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
+# AXI4 fields that the block holds constant (interface description, AXI4 use):
+# INCR bursts of 16 bytes a beat, at most 16 beats, read IDs 0 and 1, write ID 0,
+# and fixed lock, cache, protection and QoS values.
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arcache", "m_axi_arid[1]", "m_axi_arid[2]", "m_axi_arid[3]",
+  "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_arlock",
+  "m_axi_arprot", "m_axi_arqos", "m_axi_arsize", "m_axi_awburst", "m_axi_awcache", "m_axi_awid",
+  "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "m_axi_awlock",
+  "m_axi_awprot", "m_axi_awqos", "m_axi_awsize"]
+reason = "AXI4 fields held constant by the interface description: INCR bursts of 16-byte beats, at most 16 beats, read IDs 0 and 1 only, one write ID"
+
+# Response IDs that carry no information: one write ID, and read IDs 0 and 1.
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "m_axi_rid[1]", "m_axi_rid[2]", "m_axi_rid[3]"]
+reason = "the block issues one write ID and read IDs 0 and 1, so only rid[0] tells the responses apart (interface description, AXI4 use)"
+
+# clock domain crossings (specification, section Crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_req", "u_seq.u_port.core_ack", "u_seq.u_port.core_ready"]
+reason = "four-phase handshake: request, acknowledge and the core's armed flag, each through a two-flop orb_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.meta_q", "u_rst_sync.sync_q"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through orb_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.meta_q", "u_ring_rst_sync.sync_q"]
+modes = ["func"]
+reason = "ring reset, asserted asynchronously and released through orb_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.ring_reset"]
+reason = "the ring side's synchronised reset, which the core watches through a two-flop orb_sync to drop its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_desc", "u_ring_node.ring_push"]
+reason = "descriptor holding registers, loaded only while the request is low and read by the core only after the synchronised request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seq.u_port.core_code", "u_seq.u_port.core_data"]
+reason = "response holding registers, loaded only while the acknowledge is low and read by the ring node only after the synchronised acknowledge edge"
