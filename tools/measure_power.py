@@ -203,6 +203,46 @@ def figure(lines, name):
     return float(values[0])
 
 
+# OpenSTA's SAIF reader accepts no '/' inside a name, even escaped, and a
+# netlist written from the database names most cells and nets after their
+# module path (u_backend/u_patch...). The timer therefore reads copies of the
+# netlist and SPEF, and the window dumps, with that character replaced.
+DIVIDER_TOKEN = "__div__"
+
+SAIF_INSTANCE = re.compile(r"^(\s*\(INSTANCE )(\S+)(.*)$")
+SAIF_NAME = re.compile(r"^(\s*\()(\S+)( .*)$")
+
+
+def replace_divider(line):
+    """Replace '/' inside the name on a SAIF line."""
+    match = SAIF_INSTANCE.match(line) or SAIF_NAME.match(line)
+    if not match or "/" not in match.group(2):
+        return line
+    name = match.group(2).replace("\\/", DIVIDER_TOKEN).replace("/", DIVIDER_TOKEN)
+    return f"{match.group(1)}{name}{match.group(3)}\n"
+
+
+def timer_copy(path, work, pattern, replacement):
+    """Write a copy of a netlist or SPEF with '/' inside names replaced."""
+    text = read_file(path)
+    if DIVIDER_TOKEN in text:
+        fail(f"{path} already holds names with {DIVIDER_TOKEN}")
+    copy = os.path.join(work, "timer_" + os.path.basename(path))
+    with open(copy, "w") as handle:
+        handle.write(re.sub(pattern, replacement, text))
+    return copy
+
+
+def timer_netlist(path, work):
+    """Replace '/' in the netlist's escaped identifiers."""
+    return timer_copy(path, work, r"\\\S+", lambda match: match.group(0).replace("/", DIVIDER_TOKEN))
+
+
+def timer_spef(path, work):
+    """Replace the escaped '/' that SPEF names carry."""
+    return timer_copy(path, work, r"\\/", DIVIDER_TOKEN)
+
+
 SAIF_NET = re.compile(r"^(\s*\(\S+ )\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)(\).*)$")
 SAIF_DURATION = re.compile(r"^\(DURATION (\d+)\)$")
 
@@ -220,8 +260,8 @@ def window_saif(start_path, end_path, window_path):
                 counts = [int(match_end.group(i)) - int(match_start.group(i)) for i in range(2, 8)]
                 if min(counts) < 0:
                     fail(f"activity falls between the dumps at {line_end.strip()}")
-                window.write("{}(T0 {}) (T1 {}) (TZ {}) (TX {}) (TB {}) (TC {}){}\n".format(
-                    match_end.group(1), *counts, match_end.group(8)))
+                window.write(replace_divider("{}(T0 {}) (T1 {}) (TZ {}) (TX {}) (TB {}) (TC {}){}\n".format(
+                    match_end.group(1), *counts, match_end.group(8))))
                 nets += 1
                 continue
             duration_start = SAIF_DURATION.match(line_start.strip())
@@ -231,7 +271,7 @@ def window_saif(start_path, end_path, window_path):
                 continue
             if line_start != line_end:
                 fail(f"dumps {start_path} and {end_path} differ in structure: {line_end.strip()}")
-            window.write(line_end)
+            window.write(replace_divider(line_end) if "(INSTANCE " in line_end else line_end)
     if nets == 0:
         fail(f"no net activity in {end_path}")
     return nets
@@ -266,11 +306,11 @@ def window_activity(simulator, args, work, test):
 POWER_LINE = re.compile(r"^MEASURE (\S+) (\S+) (\S+)$")
 
 
-def cell_power(args, work, test, saif):
+def cell_power(args, work, test, saif, netlist, spef):
     """Return the standard-cell power of one window from report_power."""
-    environment = dict(os.environ, MEASURE_NETLIST=args.netlist, MEASURE_SAIF=saif,
+    environment = dict(os.environ, MEASURE_NETLIST=netlist, MEASURE_SAIF=saif,
                        MEASURE_SCOPE=SAIF_SCOPE, MEASURE_CORNER=args.corner,
-                       MEASURE_SPEF=args.spef or "", MEASURE_VARS=args.vars,
+                       MEASURE_SPEF=spef, MEASURE_VARS=args.vars,
                        MEASURE_SDC=args.sdc)
     log_path = os.path.join(work, f"{test}_power.log")
     progress(f"report_power of the {test} window at the {args.corner} corner")
@@ -334,11 +374,13 @@ def main():
         for test in RUNS:
             windows[test] = windows[test] or window_activity(simulator, args, work, test)
 
+    netlist = timer_netlist(args.netlist, work)
+    spef = timer_spef(args.spef, work) if args.spef else ""
     power = {}
     for test in RUNS:
         if not os.path.isfile(windows[test]):
             fail(f"missing file {windows[test]}")
-        power[test] = cell_power(args, work, test, os.path.abspath(windows[test]))
+        power[test] = cell_power(args, work, test, os.path.abspath(windows[test]), netlist, spef)
 
     if power["workload"] <= 0:
         fail(f"full-load power of {power['workload']} mW")
