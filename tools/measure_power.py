@@ -46,9 +46,10 @@ ANNOTATION_MIN_PCT = 95.0
 SAIF_SCOPE = "orb_power_dump/bench/dut"
 
 # the window figures that the bench prints for each run (tb/orb_tb.sv)
+# idle first, so that its figures stand even when the workload run fails
 RUNS = {
-    "workload": ("sustained_start_ns", "sustained_end_ns"),
     "idle": ("idle_start_ns", "idle_end_ns"),
+    "workload": ("sustained_start_ns", "sustained_end_ns"),
 }
 
 # platform cell model files (ASAP7 ships the RVT corner only)

@@ -15,6 +15,8 @@ SPEF ?=
 NETLIST ?= $(BUILD)/synth/orb_top.v
 POWER_SPEF ?=
 POWER_CORNER ?= typical
+# extra options of tools/measure_power.py, such as --workload-window START END
+POWER_ARGS ?=
 VARS ?= $(BUILD)/synth/orfs_vars.tcl
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -37,7 +39,7 @@ check-area:
 
 check-power:
 	mkdir -p $(WORK)/power
-	$(MEASURE_POWER) --netlist $(NETLIST) --spef "$(POWER_SPEF)" --work $(WORK)/power 2>&1 \
+	$(MEASURE_POWER) --netlist $(NETLIST) --spef "$(POWER_SPEF)" --work $(WORK)/power $(POWER_ARGS) 2>&1 \
 	  | tee $(WORK)/power.log; test $${PIPESTATUS[0]} -eq 0
 
 # A fault passes when the script exits non-zero, prints MEASURE FAIL and names the cause.
