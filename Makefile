@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place scan cts grt drt final gds views handoff signoff early floorplan-check floorplan-check-faults clean \
+.PHONY: all synth floorplan pdn place scan cts grt drt final gds views handoff signoff scan-test scan-test-faults measure measure-faults early floorplan-check floorplan-check-faults clean \
   ci test model-test cases-check units function paths picture
 
 all: handoff
@@ -150,6 +150,27 @@ $(BUILD)/views/%-key-$(VIEWS_KEY): $(BUILD)/final/key-$(FINAL_KEY)
 	touch $@
 
 handoff: gds views
+
+# Shift test of every scan chain on the final netlist, and the same test seen
+# to fail on a netlist with broken chains (Icarus, about 70 minutes each).
+scan-test: final
+	$(MAKE) -C tests/scan run NETLIST=$(BUILD)/final/orb_top.v CHAINS=$(BUILD)/scan/chains.json BUILD=$(BUILD)/scan-test
+
+scan-test-faults: final
+	$(MAKE) -C tests/scan faults NETLIST=$(BUILD)/final/orb_top.v CHAINS=$(BUILD)/scan/chains.json BUILD=$(BUILD)/scan-test
+
+# The project's measurements of the final database: clock insertion and skew,
+# utilization and threshold-voltage mix, idle-to-full-load power ratio; and
+# each script seen to fail on its bad input.
+MEASURE = $(MAKE) -f tests/measure/Makefile BUILD=$(BUILD) WORK=$(BUILD)/measure THREADS=$(THREADS) \
+  ODB=$(BUILD)/final/orb_top.odb SPEF=$(BUILD)/final/orb_top.spef \
+  NETLIST=$(BUILD)/final/orb_top.v POWER_SPEF=$(BUILD)/final/orb_top.spef
+
+measure: final
+	$(MEASURE) check
+
+measure-faults: final
+	$(MEASURE) faults
 
 # the whole sign-off run on the routed design, both modes, every corner
 signoff: handoff

@@ -55,11 +55,11 @@ proc read_built_constraints {} {
   read_constraints flow/orb_func.sdc
 }
 
+# worst setup slack at the slow corner and worst hold slack at the fast one
 proc report_corners {} {
-  foreach corner {slow fast} {
-    puts "corner $corner"
-    report_worst_slack -max -corner $corner -digits 1
-    report_worst_slack -min -corner $corner -digits 1
-    report_tns -digits 1
-  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -corner slow -group_path_count 1 -format end -digits 1
+  report_checks -path_delay min -corner fast -group_path_count 1 -format end -digits 1
 }

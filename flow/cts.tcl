@@ -14,11 +14,16 @@ set dbu [$block getDbUnitsPerMicron]
 # Clock buffers are LVT, the flops' threshold voltage. BUFx12 stages on M5 gave
 # about 300 ps of insertion at 52,000 cells (closing notes for ASAP7).
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# Bank gates by fan-out: ICGx1 up to 8 loads, ICGx2 up to 20, ICGx3 above,
+# Bank gates by fan-out: ICGx1 up to 8 loads, ICGx2 up to 16, ICGx4 above,
 # in LVT (Liberty drive strengths of the ICG family).
-set gate_sizes {8 ICGx1_ASAP7_75t_L 20 ICGx2_ASAP7_75t_L 1000000 ICGx3_ASAP7_75t_L}
+set gate_sizes {8 ICGx1_ASAP7_75t_L 16 ICGx2_ASAP7_75t_L 1000000 ICGx4_ASAP7_75t_L}
+
+# A gate with at most 32 loads, a bank of the specification's register banks,
+# drives them without a tree of its own: two buffer levels under each bank
+# gate added 50 ps of insertion in the first tree.
+set gate_direct_loads 32
 
 # Root gates drive the top of a tree: ICGx4 in LVT.
 set root_gate_master ICGx4_ASAP7_75t_L
@@ -75,6 +80,16 @@ proc clock_port_centre {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# An SRAM clock pin is a large load: its gate gets the root gates' size and a tree.
+proc drives_macro {gate} {
+  foreach iterm [[output_net_of $gate GCLK] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # move the root gates beside the clock port, then upsize every gate
 proc place_and_size_gates {} {
   set placed 0
@@ -90,6 +105,11 @@ proc place_and_size_gates {} {
       continue
     }
     set loads [llength [[output_net_of $gate GCLK] getITerms]]
+    if {[drives_macro $gate]} {
+      $gate swapMaster [find_master $::root_gate_master]
+      dict incr sized $::root_gate_master
+      continue
+    }
     foreach {limit master} $::gate_sizes {
       if {$loads - 1 <= $limit} {
         $gate swapMaster [find_master $master]
@@ -234,6 +254,22 @@ proc split_clock_root {port} {
   puts "cts: $port drives $gates root gates and the free tree through buffers beside the port"
 }
 
+# Nets that get a tree: the free clock nets and every gate's output. The
+# root nets beside the port get none. Listing them keeps the tree builder from
+# balancing gated branches with chains of delay buffers, which set the
+# insertion delay to the deepest branch plus its margin.
+proc tree_nets {} {
+  set nets [list [$::block findNet clk_free] [[$::block findBTerm ring_clk] getNet]]
+  foreach gate [clock_gates] {
+    set net [output_net_of $gate GCLK]
+    if {[llength [$net getITerms]] - 1 > $::gate_direct_loads || [drives_macro $gate]} {
+      lappend nets $net
+    }
+  }
+  # The tree builder splits the names at spaces, so they go unquoted.
+  return [join [lmap net $nets {$net getName}] " "]
+}
+
 # gates and macro clocks
 place_and_size_gates
 set macro_pins [macro_clock_pins]
@@ -247,8 +283,8 @@ detailed_placement
 # tree
 unset_case_analysis [get_ports {scan_en test_mode}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load \
-  -delay_buffer_derate 0
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -clk_nets [tree_nets]
 hang_macros_on_leaves $macro_pins
 detailed_placement
 write_db $::env(ORB_BUILD)/cts/tree.odb
@@ -283,6 +319,8 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+write_stage cts
+
 # report in functional mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
@@ -294,4 +332,3 @@ report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_co
 report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_stage cts

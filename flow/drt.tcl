@@ -9,9 +9,9 @@ read_built_constraints
 
 set drc_report $::env(ORB_BUILD)/drt/route_drc.rpt
 
+# Layers come from set_routing_layers (flow/setup.tcl), pin access from the router.
 proc route_in_detail {report} {
-  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 \
-    -verbose 1 -drc_report_iter_step 5
+  detailed_route -output_drc $report -verbose 1 -drc_report_iter_step 5
 }
 
 proc router_markers {report} {
@@ -25,7 +25,6 @@ proc router_markers {report} {
 }
 
 # route
-pin_access
 route_in_detail $drc_report
 if {![design_is_routed]} {
   error "drt: some nets are not routed"

@@ -56,6 +56,8 @@ reroute_after_repair $congestion_report
 check_placement -verbose
 global_connect
 
+write_stage grt
+
 # report in functional mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
@@ -66,7 +68,6 @@ report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_co
 report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_stage grt
 
 set markers [congestion_markers $congestion_report]
 puts "grt: $markers congested global-routing cells"
