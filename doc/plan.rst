@@ -484,6 +484,35 @@ Clock insertion is at most 350 ps at the slow corner, counted from the ``clk``
 port to register, gate and SRAM clock pins. The SRAMs hang on the register
 tree, not on a macro tree of their own.
 
+The flow's clock tree stage (``flow/cts.tcl``) builds the tree as follows:
+
+* A root buffer beside the ``clk`` port drives the three root gates and a
+  second buffer, whose net, the free clock, holds every other load of the
+  port. The root gates see no tree above them.
+* Trees are built on the free clock, on each root gate's net, on gates of
+  more than 32 loads and on gates that clock an SRAM. A bank gate of at most
+  32 flops drives them directly. Listing the nets keeps the tree builder from
+  balancing gated against free branches with chains of delay buffers, which
+  in the first trial set every register's arrival to that of the deepest
+  branch (550 to 800 ps).
+* Bank gates are ``ICGx1`` up to 8 loads, ``ICGx2`` up to 16, ``ICGx4``
+  above; root gates and gates of SRAMs are ``ICGx4``; all are LVT, as the
+  flops and clock buffers (``BUFx12f``, ``BUFx16f``) are.
+* The two candidate lists and the node RAM, whose clock is the back end's
+  root-gate net, are taken off before the tree is built and hung on the
+  nearest leaf of that net's register tree afterwards. The line buffers and
+  patch copies have gates of their own, which are sinks of the register tree.
+* Timing is repaired after the tree against the constraints as built, at the
+  slow corner for setup and the fast one for hold, with 10 ps of margin.
+
+The 350 ps target is not met by this tree (run 6 in ``runs/``). The deepest
+branch is the write master's input register, behind the AXI root gate and a
+second gate of 190 loads: about 53 ps from the port's driver, 95 ps across
+the root buffer and the 145 um from the west pin to the root gates, 105 ps in
+the root gate driving its tree's trunk, 137 ps of tree and 168 ps in the
+second gate and its own tree. The budget below assumed one tree level under
+the root gates and banks of at most 32 flops.
+
 Resets
 ------
 
@@ -525,11 +554,32 @@ it.
 Scan
 ----
 
-Every flop but the synchronisers' first stages is scanned, in separate chains
-per clock domain, stitched by location after placement: seven chains on
-``clk`` and one on ``ring_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``). The
-ports are declared in the RTL, with the outputs tied low until the chains are
-stitched.
+Every flop but the synchronisers' is scanned, in separate chains per clock
+domain, stitched by location after placement: seven chains on ``clk`` and one
+on ``ring_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``). The ports are declared
+in the RTL, with the outputs tied low until the chains are stitched.
+
+The flow's ``scan`` stage (``flow/scan.tcl``) does this on the placed
+database:
+
+* Each ``DFFHQN`` becomes the ``SDFH`` of the same drive and threshold
+  voltage, under the same name. ``SDFH`` has an inverting output only, as
+  ``DFFHQN``, so every link of a chain inverts.
+* The flops of ``orb_sync`` (both stages) and of ``orb_rst_sync`` stay out of
+  the chains, so no chain ends on a synchroniser's first stage and the
+  crossings keep their structure.
+* Each clock domain's flops are split into strips of equal count by x. Within
+  a strip the flops of one clock net (one bank gate) follow each other, in a
+  serpentine over bands of 8 rows, so that few links join registers on
+  different branches of the clock tree, where hold needs buffers.
+* ``scan_en`` drives every ``SE`` pin through the buffer tree that repair
+  builds, and each scan port gets a buffer.
+* The stage writes the chains in ``chains.json`` for the shift test
+  (``tests/scan``).
+
+On the RTL of commit 3f9f6ec this gave 20,984 scan flops: chains 0 to 6 of
+2,918 or 2,919 flops on ``clk`` and chain 7 of 553 flops on ``ring_clk``;
+8 synchroniser flops and the 4 reset synchroniser flops are not scanned.
 
 Memories
 ========

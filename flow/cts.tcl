@@ -223,7 +223,7 @@ proc hang_macros_on_leaves {pins} {
 set clock_port_buffer BUFx16f_ASAP7_75t_L
 
 proc add_buffer_at_port {name port input_net} {
-  set buffer [odb::dbInst_create $::block [find_master $::clock_port_buffer] $name]
+  set buffer [odb::dbInst_create $::block [find_master $::clock_port_buffer] ${name}_buffer]
   lassign [clock_port_centre $port] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

@@ -8,6 +8,23 @@ source flow/corners.tcl
 read_stage_corners drt
 read_built_constraints
 
+# An instance named as a net cannot be written as Verilog, where both share
+# one name space: such instances get a suffix.
+proc rename_instances_named_as_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+      $inst rename ${name}_cell
+      incr renamed
+    }
+  }
+  puts "final: $renamed instances renamed apart from nets"
+}
+
+rename_instances_named_as_nets
+
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
 write_stage final
