@@ -9,11 +9,29 @@ COUNT_MAX = 65535
 
 
 @dataclass
+class Compaction:
+    """One removal of a band's low entries in flagged cells."""
+    row: int
+    band: int
+    full: bool
+    entries: int
+    first_removed: int
+    removed: int
+    after_drop: bool
+
+    @property
+    def hold_cycles(self):
+        """Front-end hold of the removal: one cycle an entry of the band, two after the first removal."""
+        return self.first_removed + 2 * (self.entries - self.first_removed)
+
+
+@dataclass
 class ListResult:
     entries: list = field(default_factory=list)
     dropped_full: int = 0
     dropped_quota: int = 0
     removed_cell: int = 0
+    compactions: list = field(default_factory=list)
 
     @property
     def dropped(self):
@@ -42,8 +60,12 @@ def write_list(cands, height):
     pending = iter(cands)
     cand = next(pending, None)
 
-    def compact(band_start, flags, low_cells):
+    def compact(band_start, flags, low_cells, row, full, after_drop):
         """Remove the band's low entries in flagged cells, keeping the order."""
+        removed = [i for i, e in enumerate(entries[band_start:]) if not e[3] and (e[0] >> CELL_SHIFT) in flags]
+        if removed:
+            result.compactions.append(Compaction(row, band, full,
+                                                 len(entries) - band_start, removed[0], len(removed), after_drop))
         kept = [e for e in entries[band_start:] if e[3] or (e[0] >> CELL_SHIFT) not in flags]
         result.removed_cell += len(entries) - band_start - len(kept)
         del entries[band_start:]
@@ -54,6 +76,7 @@ def write_list(cands, height):
         flags = set()
         low_cells = set()
         band_start = len(entries)
+        dropped_in_band = False
 
         # append the band's candidates
         while cand is not None and cand[1] // BAND_ROWS == band:
@@ -70,7 +93,7 @@ def write_list(cands, height):
             if high:
                 flags.add(cell)
             if len(entries) >= LIST_DEPTH and low_cells & flags:
-                compact(band_start, flags, low_cells)
+                compact(band_start, flags, low_cells, y, True, dropped_in_band)
 
             if len(entries) < LIST_DEPTH:
                 entries.append((x, y, response, high))
@@ -78,9 +101,11 @@ def write_list(cands, height):
                     low_cells.add(cell)
             else:
                 result.dropped_full += 1
+                dropped_in_band = True
 
-        # compact out the band's rejected low entries
-        compact(band_start, flags, low_cells)
+        # compact out the band's rejected low entries, from the first row of a later band
+        end_row = cand[1] if cand is not None else height
+        compact(band_start, flags, low_cells, end_row, False, dropped_in_band)
 
         # cut the list to the band's quota
         quota = band_quota(band, bands)

@@ -48,6 +48,7 @@ class LevelResult:
     survivors: list = field(default_factory=list)
     bins: list = field(default_factory=list)
     distrib_stats: distrib.DistribStats = None
+    compactions: list = field(default_factory=list)
 
 
 @dataclass
@@ -96,6 +97,7 @@ def run_level(image, geometry, desc, check_hw):
     result.dropped_full = written.dropped_full
     result.dropped_quota = written.dropped_quota
     result.dropped = written.dropped
+    result.compactions = written.compactions
 
     # distribution
     entries = [(x, y, r) for x, y, r, _ in written.entries]

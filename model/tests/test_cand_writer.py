@@ -111,3 +111,22 @@ def test_low_candidate_in_a_flagged_cell_takes_no_place():
     result = cand_writer.write_list(filler + late, 32)
     assert result.entries == filler + [(1000, 31, 30, True)]
     assert result.dropped_full == 1 and result.removed_cell == 1
+
+
+def test_removals_with_their_holds():
+    # band 0 ends with one removal; band 1 fills the list, drops a high
+    # candidate, then removes its low entry at the full list
+    band0 = [(100, 3, 30, True), (140, 3, 9, False), (200, 3, 9, False), (150, 10, 25, True)]
+    filler = [(40 + 4 * (i % 400), 33 + 2 * (i // 400), 50, True) for i in range(2044)]
+    band1 = [(2, 32, 9, False)] + filler + [(1000, 61, 30, True), (12, 63, 30, True)]
+    result = cand_writer.write_list(band0 + band1, 64)
+    assert len(result.compactions) == 2
+    end, full = result.compactions
+
+    # 200 lies in a cell without a high candidate, so only the entry at 140 goes
+    assert (end.row, end.band, end.full, end.entries, end.first_removed, end.removed) == (32, 0, False, 4, 1, 1)
+    assert end.hold_cycles == 1 + 2 * 3
+    assert (full.row, full.band, full.full, full.entries, full.first_removed, full.after_drop) == (
+        63, 1, True, 2045, 0, True)
+    assert full.hold_cycles == 2 * 2045
+    assert result.dropped_full == 1
