@@ -86,6 +86,24 @@ endmodule
 """
 
 
+# Scan flops of the four drives. The platform's model is a UDP table, which
+# Verilator does not accept. QN follows the selected input inverted.
+SCAN_FLOP_MODEL = "\n".join(f"""
+module SDFHx{drive}_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  initial QN = 1'b1;
+
+  always @(posedge CLK)
+    QN <= ~(SE ? SI : D);
+endmodule
+""" for drive in (1, 2, 3, 4))
+
+# drive strengths of the clock gate that the clock tree stage uses besides ICGx1
+CLOCK_GATE_DRIVES = ["x2", "x3", "x4"]
+
+
 def fail(message):
     print(f"measure_power: {message}", flush=True)
     print("MEASURE FAIL", flush=True)
@@ -123,7 +141,11 @@ def write_cell_models(platform_dir, repository, path):
     stdcell = os.path.join(platform_dir, "verilog", "stdcell")
     base = [strip_model(read_file(os.path.join(stdcell, name))) for name in CELL_FILES + FLOP_FILES]
     base.append(RESET_FLOP_MODEL)
-    base.append(read_file(os.path.join(repository, "tb", "models", "ICGx1_ASAP7_75t_R.v")))
+    base.append(SCAN_FLOP_MODEL)
+    clock_gate = read_file(os.path.join(repository, "tb", "models", "ICGx1_ASAP7_75t_R.v"))
+    base.append(clock_gate)
+    for drive in CLOCK_GATE_DRIVES:
+        base.append(clock_gate.replace("ICGx1_ASAP7_75t_R", f"ICG{drive}_ASAP7_75t_R"))
     text = "\n".join(base)
     if "module DFFHQNx1_ASAP7_75t_R" not in text or "module ICGx1_ASAP7_75t_R" not in text:
         fail(f"cell models in {stdcell} lack the flop or clock-gate cells")
