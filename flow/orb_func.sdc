@@ -97,15 +97,16 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Chains 0 to 6 shift on clk and chain 7 on ring_clk. In functional mode
 # scan_en holds every flop on its functional input, so no scan input reaches
 # a register, and each scan output follows the last flop of its chain. The
-# ports keep a delay of 0 outside, from the mean clock arrival, so that the
-# flow, which leaves scan_en free, repairs them like any other path.
+# ports keep 40% of the period outside, as in shift mode, from the mean clock
+# arrival, so that the flow, which leaves scan_en free, repairs them like any
+# other path.
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$clk_outside -max 0 $clk_scan_inputs
+set_input_delay {*}$clk_outside -max 376 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
-set_output_delay {*}$clk_outside -max 0 $clk_scan_outputs
+set_output_delay {*}$clk_outside -max 376 $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
-set_input_delay {*}$ring_outside -max 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring_outside -max 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]

@@ -38,19 +38,19 @@ reason = "scan chains are stitched by location after placement"
 
 # Scan ports in functional mode: scan_en holds every flop on its functional
 # input, so a scan input reaches no register, and a scan output follows the
-# last flop of its chain, which only the tester reads. The functional
-# constraints give them 0 ps outside, from the mean clock arrival.
+# last flop of its chain, which only the tester reads. They keep 40% of the
+# period outside on each side, as the shift mode's scan ports do.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.376]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.376]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
