@@ -75,3 +75,14 @@ are given once the run reaches the stage that measures them.
      - not run
      - 32,500
      - Run 5: the trial netlist as it lands
+   * - 6
+     - 3f9f6ec
+     - 1
+     - detailed route
+     - +11.7 (global route, propagated clocks)
+     - 0
+     - +6.8 ps (global route, fast corner)
+     - 0
+     - 39,576 markers after iteration 0
+     - 34,886
+     - Run 6: first full pass, scan, clock tree and route

@@ -1,0 +1,57 @@
+==================================================
+Run 6: first full pass, scan, clock tree and route
+==================================================
+
+Run 6 took the frozen RTL (commit 3f9f6ec) through synthesis, floorplan,
+power grid and placement with ``make place THREADS=8 BUILD=build/orb6``,
+then through the stages ``scan``, ``cts`` and ``grt`` of commit 3bff765
+(``make scan|cts|grt``, 6 to 8 threads), and detailed routing by
+``flow/drt.tcl`` of the same commit, started by hand on 12 threads since the
+functional constraints had changed in the meantime (scan-port lines only).
+Place to global route read the functional constraints of commit 3f9f6ec,
+whose scan ports had false paths; later stages and sign-off read the
+committed ones.
+
+Figures
+=======
+
+==============================  ===================================================
+Synthesized cells               106,260, 32,257 um2
+Placed                          51% utilization, worst setup slack +60.8 ps
+                                (ideal clocks, no repair)
+Scan                            20,984 scan flops; chains 0 to 6 of 2,918 or
+                                2,919 flops on ``clk``, chain 7 of 553 on
+                                ``ring_clk``; 54% utilization, worst setup
+                                slack -44.4 ps (ideal clocks)
+Clock tree                      register clock arrivals 300 to 600 ps in the
+                                stage's histogram; ``tools/measure_clock.tcl``:
+                                insertion 377.7 / 567.5 / 737.2 ps (min, mean,
+                                max), register skew 359.6 ps, SRAM clock pins
+                                593.5 to 663.6 ps, ``ring_clk`` 215.3 to
+                                275.1 ps
+Repair after the tree           setup +14.9 ps, hold +1.9 ps (estimated
+                                parasitics); 5,972 hold buffers, 55% utilization
+Global route                    0 overflow, 15.9% of resources used (M2 29.4%,
+                                M3 25.9%, M4 18.6%), 904,197 um of wire
+Repair at global route          setup +11.7 ps, hold +6.8 ps, TNS 0
+Area, global route database     110,804 cells, core 309.04 x 206.01 um,
+                                54.80%; SLVT 16.36% of cells, 12.52% of area
+Detailed route, iteration 0     39,576 markers
+==============================  ===================================================
+
+What the run showed
+===================
+
+* With the tree builder's own latency balancing, chains of up to 20 delay
+  buffers set every register's clock to the deepest branch (550 to 800 ps).
+  Listing the nets that get a tree stopped it; insertion fell to 300 to
+  600 ps, still over the 350 ps target.
+* The deepest branch is the write master's input register behind the AXI
+  root gate and a second gate of 190 loads. The root gates stand about
+  145 um from the ``clk`` pin on the west edge.
+* The scan links ordered by bank gate kept hold repair at 5,972 buffers, and
+  the patch copies' gate, sized up and given a tree, removed the -212 ps
+  hold miss of the first trial at the patch memories' inputs.
+* The netlist of the global-route database could not be simulated: the two
+  clock root buffers shared their names with their nets. The final stage now
+  renames such instances.
