@@ -744,3 +744,13 @@ frame; it gives the records in output order. Test inputs are made by a
 committed generator in ``tests/cases/`` together with the model's expected
 records. The self-checking testbench (``tb/``) runs the RTL against them; its
 runs are listed in the design review and in the testbench guide.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 3f9f6ec: ``rtl/`` as of commit 57ba303, with the
+fixes of the second review of this specification (findings T1 and T2 of the
+design review). The first full pass of the flow (run 6) took this RTL. A
+later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, named in its commit message and entered in the design review where it
+comes from a review.
