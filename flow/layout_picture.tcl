@@ -1,7 +1,15 @@
 # Layout picture of a stage
 
-# Shows macros, standard cells and pins without the power grid and wires, at
-# 0.6 um a pixel (about 550 x 370 pixels for the placed block).
+# Shows macros, standard cells and pins without the power grid, at 0.6 um a
+# pixel (about 550 x 370 pixels for the block). A routed stage (drt, final)
+# shows its signal and clock wires on M2 to M7 as well.
+proc show_signal_wires {} {
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+}
+
 proc save_layout_picture {} {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -15,6 +23,9 @@ proc save_layout_picture {} {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {$::env(ORB_STAGE) in {drt final}} {
+    show_signal_wires
+  }
   save_image -resolution 0.6 $::env(ORB_PICTURE)
 }
 

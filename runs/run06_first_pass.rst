@@ -36,7 +36,12 @@ Global route                    0 overflow, 15.9% of resources used (M2 29.4%,
 Repair at global route          setup +11.7 ps, hold +6.8 ps, TNS 0
 Area, global route database     110,804 cells, core 309.04 x 206.01 um,
                                 54.80%; SLVT 16.36% of cells, 12.52% of area
-Detailed route, iteration 0     39,576 markers
+Detailed route                  39,576 markers after iteration 0, 5,267 after
+                                iteration 1
+Scan shift test                 every chain passes (``tests/scan`` in Icarus, 57
+                                minutes) on the netlist of the global-route
+                                database: chains 0 to 6 compared 2,983 or 2,984
+                                bits each, chain 7 5,349, no mismatch
 ==============================  ===================================================
 
 What the run showed
