@@ -505,8 +505,9 @@ The flow's clock tree stage (``flow/cts.tcl``) builds the tree as follows:
 * Timing is repaired after the tree against the constraints as built, at the
   slow corner for setup and the fast one for hold, with 10 ps of margin.
 
-The 350 ps target is not met by this tree (run 6 in ``runs/``). The deepest
-branch is the write master's input register, behind the AXI root gate and a
+The 350 ps target is not met by this tree: on the routed block of run 6
+(``runs/``), with extracted parasitics, insertion is 305.0 to 556.0 ps. At
+the clock tree stage the deepest branch was the write master's input register, behind the AXI root gate and a
 second gate of 190 loads: about 53 ps from the port's driver, 95 ps across
 the root buffer and the 145 um from the west pin to the root gates, 105 ps in
 the root gate driving its tree's trunk, 137 ps of tree and 168 ps in the

@@ -8,9 +8,10 @@ then through the stages ``scan``, ``cts`` and ``grt`` of commit 3bff765
 (``make scan|cts|grt``, 6 to 8 threads), and detailed routing by
 ``flow/drt.tcl`` of the same commit, started by hand on 12 threads since the
 functional constraints had changed in the meantime (scan-port lines only).
-Place to global route read the functional constraints of commit 3f9f6ec,
-whose scan ports had false paths; later stages and sign-off read the
-committed ones.
+The final stage (``flow/final.tcl`` of commit 7a36103, 14 threads) and the
+GDS (``tools/write_gds.py``) were run the same way. Place to global route
+read the functional constraints of commit 3f9f6ec, whose scan ports had false
+paths; later stages and sign-off read the committed ones.
 
 Figures
 =======
@@ -36,8 +37,24 @@ Global route                    0 overflow, 15.9% of resources used (M2 29.4%,
 Repair at global route          setup +11.7 ps, hold +6.8 ps, TNS 0
 Area, global route database     110,804 cells, core 309.04 x 206.01 um,
                                 54.80%; SLVT 16.36% of cells, 12.52% of area
-Detailed route                  39,576 markers after iteration 0, 5,267 after
-                                iteration 1
+Detailed route                  markers 39,576, 5,267, 3,450, 169, 11 and 0
+                                after iterations 0 to 5; 1 h 50 min on 12
+                                threads, 42.0 GB peak; 713,819 um of wire,
+                                1,225,691 vias; 163,956 filler cells
+Final, extracted (one RC set)   setup +16.1 ps at the slow corner, TNS 0; hold
+                                -3.5 ps at the fast corner, at the node RAM's
+                                ``wd_in[19]``
+Clock, final database          ``tools/measure_clock.tcl`` with the extracted
+                                parasitics: ``clk`` insertion 305.0 / 434.5 /
+                                556.0 ps, register skew 251.0 ps, SRAM clock
+                                pins 443.5 to 489.1 ps, worst skew within one
+                                gate's group 75.4 ps; ``ring_clk`` 163.2 to
+                                188.8 ps, skew 25.6 ps
+Final database                  110,804 cells, core 309.04 x 206.01 um, 54.80%;
+                                SLVT 16.36% of cells (``tools/measure_area.py``)
+GDS                             232 cells drawn (4 macro outlines, since the
+                                platform ships no fakeram layout), 282,325
+                                instances, 543 ports labelled
 Scan shift test                 every chain passes (``tests/scan`` in Icarus, 57
                                 minutes) on the netlist of the global-route
                                 database: chains 0 to 6 compared 2,983 or 2,984
@@ -60,3 +77,8 @@ What the run showed
 * The netlist of the global-route database could not be simulated: the two
   clock root buffers shared their names with their nets. The final stage now
   renames such instances.
+* Detailed routing converged in six iterations, but took 1 h 50 min, of
+  which pin access was about 15 minutes and iterations 0 to 2 about 30
+  minutes each.
+* One hold miss of 3.5 ps remains at the fast corner, at an input of the node
+  RAM, which needs about 50 ps of hold: an ECO on the routed database is due.
