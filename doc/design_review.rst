@@ -177,7 +177,7 @@ benches (69 runs passed). Layout figures name their run.
      - medium
      - Insertion budget per stage in the plan; banks of 16 to 32 flops and bank gates upsized by load.
      - clock tree stage and the insertion-delay script
-     - open: banks of at most 32 flops; insertion delay is measured after the clock tree, not run yet
+     - open: run 6 measures 305.0 to 556.0 ps on the routed block (``tools/measure_clock.tcl``), so the fault stands; see the specification, section Clocks, resets and crossings
    * - S9
      - The candidate writer behind the front-end gate and held by the stall can never clear its own list-full flag after the last pixel.
      - medium

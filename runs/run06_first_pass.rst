@@ -82,3 +82,28 @@ What the run showed
   minutes each.
 * One hold miss of 3.5 ps remains at the fast corner, at an input of the node
   RAM, which needs about 50 ps of hold: an ECO on the routed database is due.
+
+Sign-off
+========
+
+``signoff run signoff/orb.toml -j 14`` on commit bdd5077, started at the end
+of the final stage, with the run's database, GDS and synthesized netlist:
+
+* fail: ``clocks`` (clock-pin slew at the typical corner 219.5 ps against
+  60 ps, 11,128 of 20,996 register clock pins, both modes), ``electrical``
+  (619 to 995 scan-enable pins over the 320 ps slew limit, worst 408 ps,
+  both modes, every corner), ``slack`` (hold at the fast corner, both modes:
+  7 endpoints, -3.7 ps at most, 17 ps in all).
+* pass: lock, design, bench (runs 61 s in all), coverage, mutants (survivor
+  91), gatesim (22 of 22), size, equiv (with ``scan_en`` and ``test_mode``
+  at 0), structure, crossings, placement, macros, grid, routing, power
+  (80.4 mW at the typical corner), ir (VDD 1.23%, VSS 0.98%), drc (135 of 672
+  windows; SRAMs as black boxes), lvs, corners, parasitics, sdc, constrained,
+  exceptions.
+* not applicable: frozen, rebuilt, antenna (the kit has no antenna rules).
+* Worst setup slack in the sign-off's path reports: ``func`` +12.8 ps (SS),
+  +115.1 ps (TT), +166.4 ps (FF); ``shift`` +513.4 ps (SS), +645.6 ps (TT),
+  +719.3 ps (FF). Worst hold slack, both modes: +14.9 ps (SS), +9.0 ps (TT),
+  -3.7 ps (FF).
+
+The failing items are in ``signoff/pending``, each with its reason.

@@ -78,11 +78,11 @@ are given once the run reaches the stage that measures them.
    * - 6
      - 3f9f6ec
      - 1
-     - detailed route
-     - +11.7 (global route, propagated clocks)
+     - sign-off run
+     - +12.8 (sign-off, extracted)
      - 0
-     - +6.8 ps (global route, fast corner)
+     - -3.7 ps (sign-off, fast corner, 7 endpoints)
      - 0
-     - 39,576 markers after iteration 0
+     - 0 router markers; sign-off drc passes
      - 34,886
      - Run 6: first full pass, scan, clock tree and route
