@@ -101,6 +101,8 @@ of the final stage, with the run's database, GDS and synthesized netlist:
   windows; SRAMs as black boxes), lvs, corners, parasitics, sdc, constrained,
   exceptions.
 * not applicable: frozen, rebuilt, antenna (the kit has no antenna rules).
+* ``rtl`` (the final netlist against the RTL) was still proving an hour after
+  the run started, when these results were taken; it has no verdict here.
 * Worst setup slack in the sign-off's path reports: ``func`` +12.8 ps (SS),
   +115.1 ps (TT), +166.4 ps (FF); ``shift`` +513.4 ps (SS), +645.6 ps (TT),
   +719.3 ps (FF). Worst hold slack, both modes: +14.9 ps (SS), +9.0 ps (TT),
