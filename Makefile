@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place scan cts grt drt final gds views handoff signoff scan-test scan-test-faults measure measure-faults early floorplan-check floorplan-check-faults clean \
+.PHONY: all synth floorplan pdn place scan cts grt drt eco final gds views handoff signoff scan-test scan-test-faults measure measure-faults early floorplan-check floorplan-check-faults clean \
   ci test model-test cases-check units function paths picture
 
 all: handoff
@@ -35,7 +35,8 @@ SCAN_KEY := $(call key,flow/setup.tcl flow/scan.tcl,$(PLACE_KEY))
 CTS_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/orb_func.sdc,$(SCAN_KEY))
 GRT_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/grt.tcl flow/orb_func.sdc,$(CTS_KEY))
 DRT_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/drt.tcl,$(GRT_KEY))
-FINAL_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/final.tcl flow/orb_func.sdc,$(DRT_KEY))
+ECO_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/eco.tcl flow/orb_func.sdc,$(DRT_KEY))
+FINAL_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/final.tcl flow/orb_func.sdc,$(ECO_KEY))
 GDS_KEY := $(call key,tools/write_gds.py design.json,$(FINAL_KEY))
 VIEWS_KEY := $(call key,flow/setup.tcl flow/views.tcl flow/orb_func.sdc,$(FINAL_KEY))
 
@@ -120,9 +121,18 @@ $(BUILD)/drt/key-$(DRT_KEY): $(BUILD)/grt/key-$(GRT_KEY)
 	$(OPENROAD_STAGE) flow/drt.tcl 2>&1 | tee $(BUILD)/drt/drt.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
+# repair of the routed database on its extracted parasitics
+eco: $(BUILD)/eco/key-$(ECO_KEY)
+
+$(BUILD)/eco/key-$(ECO_KEY): $(BUILD)/drt/key-$(DRT_KEY)
+	rm -rf $(BUILD)/eco
+	mkdir -p $(BUILD)/eco
+	$(OPENROAD_STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
 final: $(BUILD)/final/key-$(FINAL_KEY)
 
-$(BUILD)/final/key-$(FINAL_KEY): $(BUILD)/drt/key-$(DRT_KEY)
+$(BUILD)/final/key-$(FINAL_KEY): $(BUILD)/eco/key-$(ECO_KEY)
 	rm -rf $(BUILD)/final
 	mkdir -p $(BUILD)/final
 	$(OPENROAD_STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log; test $${PIPESTATUS[0]} -eq 0

@@ -11,22 +11,38 @@ read_stage_corners scan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Clock buffers are LVT, the flops' threshold voltage. BUFx12 stages on M5 gave
-# about 300 ps of insertion at 52,000 cells (closing notes for ASAP7).
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Clock buffers and gates are SLVT: BUFx12 stages on M5 gave about 300 ps of
+# insertion in LVT and 260 ps in SLVT at 52,000 cells (closing notes for
+# ASAP7), and the tree-only trial of run 7 cut the latest register from 563 to
+# 504 ps with SLVT. They are about 2% of the cells, within the 28% SLVT limit.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
-# Bank gates by fan-out: ICGx1 up to 8 loads, ICGx2 up to 16, ICGx4 above,
-# in LVT (Liberty drive strengths of the ICG family).
-set gate_sizes {8 ICGx1_ASAP7_75t_L 16 ICGx2_ASAP7_75t_L 1000000 ICGx4_ASAP7_75t_L}
+# Bank gates are sized by the capacitance of their clock net, wires included:
+# the smallest gate whose rising output slew at the slow corner stays within
+# 60 ps at that load, read off the ICG rise_transition tables of the
+# slow-corner LVT Liberty at 20 ps of input slew (loads in fF; SLVT is
+# faster). Slow-corner slews are 1.5 times the typical ones in those tables,
+# so 60 ps leaves 20 ps under the specification's 60 ps clock-pin slew at the
+# typical corner for the wires' own resistance.
+set gate_sizes {
+  4.9 ICGx1_ASAP7_75t_SL
+  9.7 ICGx2_ASAP7_75t_SL
+  14.3 ICGx3_ASAP7_75t_SL
+  18.9 ICGx4_ASAP7_75t_SL
+  22.9 ICGx5_ASAP7_75t_SL
+}
 
-# A gate with at most 32 loads, a bank of the specification's register banks,
-# drives them without a tree of its own: two buffer levels under each bank
-# gate added 50 ps of insertion in the first tree.
-set gate_direct_loads 32
+# A heavier gate net gets a tree of its own; lighter ones drive their
+# registers directly, which keeps buffer levels out of the insertion delay
+# (two buffer levels under each bank gate added 50 ps in the first tree). In
+# the tree-only trial of run 7, a gate of 22 flops had 35 fF, of which 25 fF
+# wire, and its farthest flop saw 216 ps of slew for 154 ps at the gate: such
+# spread banks need leaf buffers beside their flops.
+set gate_direct_limit_ff 22.9
 
-# Root gates drive the top of a tree: ICGx4 in LVT.
-set root_gate_master ICGx4_ASAP7_75t_L
+# Root gates, and bank gates with a tree, drive the top of a tree: ICGx4.
+set root_gate_master ICGx4_ASAP7_75t_SL
 
 # 10 ps of hold margin at the fast corner, for the flat timing of the SoC
 # (4 to 6 ps worse than the block's own, closing notes for ASAP7), and 10 ps of
@@ -90,10 +106,31 @@ proc drives_macro {gate} {
   return 0
 }
 
-# move the root gates beside the clock port, then upsize every gate
+# load of a gate's clock net at the slow corner, in fF, from placement estimates
+proc gate_load_ff {gate} {
+  set net [get_nets -of_objects [get_pins [$gate getName]/GCLK]]
+  return [expr {[$net capacitance [sta::find_scene slow] max] * 1e15}]
+}
+
+proc gate_master_for_load {load} {
+  foreach {limit master} $::gate_sizes {
+    if {$load <= $limit} {
+      return $master
+    }
+  }
+  error "cts: no gate size for $load fF"
+}
+
+# Nets of the gates that drive their loads directly, by gate name.
+set direct_gates [dict create]
+
+# move the root gates beside the clock port, then size every gate by its load
 proc place_and_size_gates {} {
   set placed 0
   set sized [dict create]
+  # Wires of clock nets are estimated only where the clock is propagated.
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   foreach gate [clock_gates] {
     if {[is_root_gate $gate]} {
       set port [[lindex [[output_net_of $gate CLK] getBTerms] 0] getName]
@@ -104,21 +141,23 @@ proc place_and_size_gates {} {
       incr placed
       continue
     }
-    set loads [llength [[output_net_of $gate GCLK] getITerms]]
     if {[drives_macro $gate]} {
       $gate swapMaster [find_master $::root_gate_master]
       dict incr sized $::root_gate_master
       continue
     }
-    foreach {limit master} $::gate_sizes {
-      if {$loads - 1 <= $limit} {
-        $gate swapMaster [find_master $master]
-        dict incr sized $master
-        break
-      }
+    set load [gate_load_ff $gate]
+    if {$load <= $::gate_direct_limit_ff} {
+      set master [gate_master_for_load $load]
+      dict set ::direct_gates [$gate getName] $load
+    } else {
+      set master $::root_gate_master
     }
+    $gate swapMaster [find_master $master]
+    dict incr sized $master
   }
   puts "cts: $placed root gates beside their clock port, bank gates [dict get $sized]"
+  puts "cts: [dict size $::direct_gates] bank gates drive their registers directly"
 }
 
 proc driver_of {net} {
@@ -220,7 +259,7 @@ proc hang_macros_on_leaves {pins} {
 # net, and every other load of the port on a second buffer, whose net gets a
 # tree of its own. The root gates then see no tree above them, and the port
 # drives one short net.
-set clock_port_buffer BUFx16f_ASAP7_75t_L
+set clock_port_buffer BUFx16f_ASAP7_75t_SL
 
 proc add_buffer_at_port {name port input_net} {
   set buffer [odb::dbInst_create $::block [find_master $::clock_port_buffer] ${name}_buffer]
@@ -262,7 +301,7 @@ proc tree_nets {} {
   set nets [list [$::block findNet clk_free] [[$::block findBTerm ring_clk] getNet]]
   foreach gate [clock_gates] {
     set net [output_net_of $gate GCLK]
-    if {[llength [$net getITerms]] - 1 > $::gate_direct_loads || [drives_macro $gate]} {
+    if {![dict exists $::direct_gates [$gate getName]]} {
       lappend nets $net
     }
   }
@@ -289,20 +328,49 @@ hang_macros_on_leaves $macro_pins
 detailed_placement
 write_db $::env(ORB_BUILD)/cts/tree.odb
 
+# register clock pins
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # arrivals at the registers, by 50 ps
 proc report_register_arrivals {} {
   set counts [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match SDF* $master] && ![string match DFF* $master]} {
-      continue
-    }
+  foreach pin [register_clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     dict incr counts [expr {int($arrival / 50) * 50}]
   }
   foreach bin [lsort -integer [dict keys $counts]] {
     puts "cts: registers clocked at $bin to [expr {$bin + 50}] ps: [dict get $counts $bin]"
   }
+}
+
+# clock slew at the registers at the slow corner, against the gate sizing's
+# 60 ps target
+proc report_register_clock_slew {} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set pins [register_clock_pins]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > 60.0} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "cts: register clock slew at most %.1f ps (%s), %d of %d pins over 60 ps" \
+    $worst $worst_pin $over [llength $pins]]
 }
 
 # repair against the constraints as built, scan controls free
@@ -312,6 +380,7 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_register_arrivals
+report_register_clock_slew
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

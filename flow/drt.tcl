@@ -40,6 +40,12 @@ report_design_area
 write_stage drt
 write_def $::env(ORB_BUILD)/drt/orb_top.def
 
+# Parasitics for the engineering change, which reads them in a session of its
+# own: extraction drops the router's patches, so it follows the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ORB_BUILD)/drt/orb_top.spef
+
 set markers [router_markers $drc_report]
 puts "drt: $markers router markers"
 if {$markers} {

@@ -1,11 +1,12 @@
 # Final database
 
-# The filled, routed database is the sign-off database. Its timing is reported
-# here with extracted parasitics at both corners; the hand-off views are
-# written from it in sessions of their own (flow/views.tcl).
+# The filled, routed database after the engineering change is the sign-off
+# database. Its timing is reported here with extracted parasitics at both
+# corners; the hand-off views are written from it in sessions of their own
+# (flow/views.tcl).
 
 source flow/corners.tcl
-read_stage_corners drt
+read_stage_corners eco
 read_built_constraints
 
 # An instance named as a net cannot be written as Verilog, where both share

@@ -57,6 +57,10 @@ check_placement -verbose
 global_connect
 
 write_stage grt
+write_guides $::env(ORB_BUILD)/grt/route.guide
+
+# Slew on the scan-enable tree, which functional mode holds constant.
+report_check_types -max_slew -max_capacitance -max_fanout
 
 # report in functional mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]

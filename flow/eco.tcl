@@ -1,0 +1,176 @@
+# Engineering change on the routed block
+
+# Repairs what the extracted parasitics of the routed, filled database show:
+# slew and capacitance (repair_design) and hold at the fast corner
+# (repair_timing -hold), with the scan controls free so that the scan-enable
+# tree and the shift paths are repaired too. Only new and resized cells move;
+# the nets whose pins changed or moved lose their wires and are routed again
+# by an incremental global route and detailed route. Fillers are removed
+# before and placed again after. The final stage extracts and reports the
+# result.
+
+source flow/corners.tcl
+read_stage_corners drt
+read_built_constraints
+
+set block [ord::get_db_block]
+set drc_report $::env(ORB_BUILD)/eco/route_drc.rpt
+
+# 10 ps of hold margin at the fast corner, as in the clock tree and global
+# route stages (flat timing of the SoC reads 4 to 6 ps worse than the block's
+# own, closing notes for ASAP7).
+set hold_margin 10
+
+# 20% slew and capacitance margin: the flow's parasitics after the change are
+# estimates for the new wires (repair_design default margins are 0).
+set electrical_margin 20
+
+# The routed database's parasitics, extracted by the detailed route stage in
+# a session of its own: extraction in this session would drop the router's
+# patches from the wires that stay.
+proc read_routed_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ORB_BUILD)/drt/orb_top.spef
+  }
+}
+
+# location and connections of every instance and net, to find what changed
+proc instance_locations {} {
+  set locations [dict create]
+  foreach inst [$::block getInsts] {
+    dict set locations [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $locations
+}
+
+proc net_connections {} {
+  set connections [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
+# nets whose pin set changed, or that reach an instance that moved or changed master
+proc changed_nets {locations connections} {
+  set moved [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {![dict exists $locations $name] || [dict get $locations $name] ne $now} {
+      dict set moved $name 1
+    }
+  }
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set pins {}
+    set touched 0
+    foreach iterm [$net getITerms] {
+      set inst [[$iterm getInst] getName]
+      lappend pins "$inst/[[$iterm getMTerm] getName]"
+      if {[dict exists $moved $inst]} {
+        set touched 1
+      }
+    }
+    if {$touched || ![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
+      lappend nets $net
+    }
+  }
+  puts "eco: [dict size $moved] instances added, moved or resized, [llength $nets] nets to route again"
+  return $nets
+}
+
+# Unchanged cells are locked around legalisation, so that only new and
+# resized cells move.
+proc lock_unchanged_cells {locations} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $locations $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[lindex [dict get $locations $name] end] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc unlock_placement {} {
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+proc router_markers {report} {
+  if {![file exists $report]} {
+    error "eco: no marker report $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  return [regexp -all {violation type} $text]
+}
+
+proc report_repair_state {title} {
+  puts "eco: $title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# repair on the extracted routed database, scan controls free
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_routed_parasitics
+report_repair_state "before repair"
+
+set locations [instance_locations]
+set connections [net_connections]
+remove_fillers
+# the global routes of the global route stage, for the incremental router
+read_guides $::env(ORB_BUILD)/grt/route.guide
+global_route -start_incremental
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -hold -hold_margin $hold_margin
+lock_unchanged_cells $locations
+detailed_placement
+unlock_placement
+check_placement -verbose
+destroy_wires [changed_nets $locations $connections]
+global_route -end_incremental -allow_congestion
+
+# route the changed nets, then fill and connect supplies
+detailed_route -output_drc $drc_report -verbose 1
+if {![design_is_routed]} {
+  error "eco: some nets are not routed"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_stage eco
+
+set markers [router_markers $drc_report]
+puts "eco: $markers router markers"
+if {$markers} {
+  error "eco: the router left $markers markers, see $drc_report"
+}
