@@ -36,7 +36,11 @@ CTS_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/orb_func
 GRT_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/grt.tcl flow/orb_func.sdc,$(CTS_KEY))
 DRT_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/drt.tcl,$(GRT_KEY))
 ECO_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/eco.tcl flow/orb_func.sdc,$(DRT_KEY))
-FINAL_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/final.tcl flow/orb_func.sdc,$(ECO_KEY))
+# The final stage reads the ECO stage's database; FINAL_FROM=drt takes the
+# detailed route's instead, for a run whose ECO stage is left out.
+FINAL_FROM ?= eco
+FROM_KEY := $(if $(filter drt,$(FINAL_FROM)),$(DRT_KEY),$(ECO_KEY))
+FINAL_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/final.tcl flow/orb_func.sdc,$(FROM_KEY) $(FINAL_FROM))
 GDS_KEY := $(call key,tools/write_gds.py design.json,$(FINAL_KEY))
 VIEWS_KEY := $(call key,flow/setup.tcl flow/views.tcl flow/orb_func.sdc,$(FINAL_KEY))
 
@@ -132,10 +136,10 @@ $(BUILD)/eco/key-$(ECO_KEY): $(BUILD)/drt/key-$(DRT_KEY)
 
 final: $(BUILD)/final/key-$(FINAL_KEY)
 
-$(BUILD)/final/key-$(FINAL_KEY): $(BUILD)/eco/key-$(ECO_KEY)
+$(BUILD)/final/key-$(FINAL_KEY): $(BUILD)/$(FINAL_FROM)/key-$(FROM_KEY)
 	rm -rf $(BUILD)/final
 	mkdir -p $(BUILD)/final
-	$(OPENROAD_STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log; test $${PIPESTATUS[0]} -eq 0
+	ORB_FINAL_FROM=$(FINAL_FROM) $(OPENROAD_STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
 # GDS of the final database, with the platform's cell layouts
@@ -182,9 +186,12 @@ measure: final
 measure-faults: final
 	$(MEASURE) faults
 
-# the whole sign-off run on the routed design, both modes, every corner
+# the whole sign-off run on the routed design, both modes, every corner;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: handoff
-	$(SIGNOFF) run signoff/orb.toml -j $(THREADS) --out $(BUILD)/signoff/whole
+	$(SIGNOFF) run signoff/orb.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/whole
 
 # constraints and taps of the placed database, before routing
 early: place

@@ -489,15 +489,28 @@ The flow's clock tree stage (``flow/cts.tcl``) builds the tree as follows:
 * A root buffer beside the ``clk`` port drives the three root gates and a
   second buffer, whose net, the free clock, holds every other load of the
   port. The root gates see no tree above them.
-* Trees are built on the free clock, on each root gate's net, on gates of
-  more than 32 loads and on gates that clock an SRAM. A bank gate of at most
-  32 flops drives them directly. Listing the nets keeps the tree builder from
-  balancing gated against free branches with chains of delay buffers, which
-  in the first trial set every register's arrival to that of the deepest
-  branch (550 to 800 ps).
-* Bank gates are ``ICGx1`` up to 8 loads, ``ICGx2`` up to 16, ``ICGx4``
-  above; root gates and gates of SRAMs are ``ICGx4``; all are LVT, as the
-  flops and clock buffers (``BUFx12f``, ``BUFx16f``) are.
+* Trees are built on the free clock, on each root gate's net, on gates that
+  clock an SRAM and on every bank gate whose net, wires included, loads it
+  with more than 22.9 fF at the slow corner. Lighter bank gates drive their
+  flops directly. Listing the nets keeps the tree builder from balancing
+  gated against free branches with chains of delay buffers, which in the
+  first trial set every register's arrival to that of the deepest branch
+  (550 to 800 ps).
+* Bank gates that drive their flops directly are sized by that load: the
+  smallest of ``ICGx1`` to ``ICGx5`` whose rising output slew at the slow
+  corner stays within 60 ps (4.9, 9.7, 14.3, 18.9 and 22.9 fF, from the
+  slow-corner Liberty tables at 20 ps input slew). Slow-corner slews are
+  1.5 times the typical ones, so this leaves room under the 60 ps clock-pin
+  slew limit at the typical corner for the wires' own resistance. Run 6
+  sized gates by their number of loads and left banks of up to 32 flops
+  without buffers: 11,128 flops saw more than 60 ps at the typical corner in
+  its sign-off. In a tree-only trial of run 7 with that rule, a bank of 22
+  flops spread over its multiplier carried 25 fF of wire, and its farthest
+  flop saw 216 ps at the slow corner.
+* Root gates, gates with a tree of their own and gates of SRAMs are
+  ``ICGx4``. Clock buffers (``BUFx12f``, ``BUFx16f``) and gates are SLVT,
+  which moved the latest register from 563 to 504 ps in a tree-only trial of
+  run 7; they are about 2% of the cells.
 * The two candidate lists and the node RAM, whose clock is the back end's
   root-gate net, are taken off before the tree is built and hung on the
   nearest leaf of that net's register tree afterwards. The line buffers and

@@ -319,11 +319,14 @@ puts "cts: [llength $macro_pins] SRAM clock pins taken off the tree builder"
 split_clock_root clk
 detailed_placement
 
-# tree
+# Tree. No non-default rule: the tree builder makes one rule for each tree,
+# and the 410 trees of run 7 gave 820 root nets under 410 rules, with which
+# detailed routing ran twice as long as run 6's (78 minutes for its first
+# iteration against about 30) and was stopped.
 unset_case_analysis [get_ports {scan_en test_mode}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -clk_nets [tree_nets]
+  -apply_ndr none -clk_nets [tree_nets]
 hang_macros_on_leaves $macro_pins
 detailed_placement
 write_db $::env(ORB_BUILD)/cts/tree.odb

@@ -1,13 +1,13 @@
 # Engineering change on the routed block
 
 # Repairs what the extracted parasitics of the routed, filled database show:
-# slew and capacitance (repair_design) and hold at the fast corner
-# (repair_timing -hold), with the scan controls free so that the scan-enable
-# tree and the shift paths are repaired too. Only new and resized cells move;
-# the nets whose pins changed or moved lose their wires and are routed again
-# by an incremental global route and detailed route. Fillers are removed
-# before and placed again after. The final stage extracts and reports the
-# result.
+# slew and capacitance (repair_design), setup at the slow corner and hold at
+# the fast corner (repair_timing), with the scan controls free so that the
+# scan-enable tree and the shift paths are repaired too. Only new and resized
+# cells move; the nets whose pins changed or moved lose their wires and are
+# routed again by an incremental global route and detailed route. Fillers are
+# removed before and placed again after. The final stage extracts and reports
+# the result.
 
 source flow/corners.tcl
 read_stage_corners drt
@@ -20,6 +20,10 @@ set drc_report $::env(ORB_BUILD)/eco/route_drc.rpt
 # route stages (flat timing of the SoC reads 4 to 6 ps worse than the block's
 # own, closing notes for ASAP7).
 set hold_margin 10
+
+# No setup margin: the global route stage repaired with 10 ps, and what is
+# left on the extracted database is the gap to sign-off itself.
+set setup_margin 0
 
 # 20% slew and capacitance margin: the flow's parasitics after the change are
 # estimates for the new wires (repair_design default margins are 0).
@@ -151,6 +155,7 @@ remove_fillers
 read_guides $::env(ORB_BUILD)/grt/route.guide
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 lock_unchanged_cells $locations
 detailed_placement

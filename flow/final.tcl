@@ -1,12 +1,19 @@
 # Final database
 
-# The filled, routed database after the engineering change is the sign-off
-# database. Its timing is reported here with extracted parasitics at both
+# The filled, routed database after the engineering change (or, with
+# FINAL_FROM=drt, after detailed routing) is the sign-off database. Its timing is reported here with extracted parasitics at both
 # corners; the hand-off views are written from it in sessions of their own
 # (flow/views.tcl).
 
 source flow/corners.tcl
-read_stage_corners eco
+
+# the ECO stage's database, or the detailed route's where the Makefile's
+# FINAL_FROM leaves the ECO stage out
+set source_stage $::env(ORB_FINAL_FROM)
+if {$source_stage ni {eco drt}} {
+  error "final: no stage '$source_stage' to read"
+}
+read_stage_corners $source_stage
 read_built_constraints
 
 # An instance named as a net cannot be written as Verilog, where both share

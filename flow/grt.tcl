@@ -10,8 +10,14 @@ read_built_constraints
 
 set congestion_report $::env(ORB_BUILD)/grt/congestion.rpt
 
-# 0.25 of each layer's capacity held back, as the platform's global route settings
+# 0.25 of each layer's capacity held back, as the platform's global route
+# settings, but more on M2 and M3: in run 7, M2 carried 30% of the global
+# routes and most of the detailed router's 45,826 first-pass violations
+# (M2 eolKeepOut 11,754, recheck 8,759, short 3,711), while M5 to M7 were 0.5
+# to 12.5% used. Raising the adjustment on the lowest layers moved routing
+# up and halved detailed routing on the IHP and sky130 kits (closing notes).
 set layer_adjustment 0.25
+set low_layer_adjustments {M2 0.5 M3 0.4}
 
 # 10 ps margins, as in the clock tree stage
 set hold_margin 10
@@ -42,6 +48,9 @@ proc reroute_after_repair {report} {
 # global route, scan controls free for repair
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_global_routing_layer_adjustment $::signal_layers $layer_adjustment
+foreach {layer adjustment} $low_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 route_globally $congestion_report
 

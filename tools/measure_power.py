@@ -100,8 +100,9 @@ module SDFHx{drive}_ASAP7_75t_R (QN, D, SE, SI, CLK);
 endmodule
 """ for drive in (1, 2, 3, 4))
 
-# drive strengths of the clock gate that the clock tree stage uses besides ICGx1
-CLOCK_GATE_DRIVES = ["x2", "x3", "x4"]
+# drive strengths of the clock gate that the clock tree stage (flow/cts.tcl)
+# uses besides ICGx1
+CLOCK_GATE_DRIVES = ["x2", "x3", "x4", "x5"]
 
 
 def fail(message):
