@@ -19,6 +19,10 @@ set congestion_report $::env(ORB_BUILD)/grt/congestion.rpt
 set layer_adjustment 0.25
 set low_layer_adjustments {M2 0.5 M3 0.4}
 
+# 10% slew and capacitance margin for the last electrical repair, against the
+# change from global routes to extracted wires
+set electrical_margin 10
+
 # 10 ps margins, as in the clock tree stage
 set hold_margin 10
 set setup_margin 10
@@ -61,6 +65,10 @@ reroute_after_repair $congestion_report
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Timing repair and its reroute left slew over the 320 ps limit in run 7
+# (431.7 ps at a line-buffer gate, 401.3 ps at the level buffer's gate
+# enables, and 266 scan-enable pins): electrical repair runs again last.
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 reroute_after_repair $congestion_report
 check_placement -verbose
 global_connect
