@@ -511,6 +511,9 @@ The flow's clock tree stage (``flow/cts.tcl``) builds the tree as follows:
   ``ICGx4``. Clock buffers (``BUFx12f``, ``BUFx16f``) and gates are SLVT,
   which moved the latest register from 563 to 504 ps in a tree-only trial of
   run 7; they are about 2% of the cells.
+* The tree is built without non-default routing rules: the tree builder
+  makes one rule for each tree, and 410 rules on 820 nets slowed run 7's
+  detailed route to 2.5 times run 6's.
 * The two candidate lists and the node RAM, whose clock is the back end's
   root-gate net, are taken off before the tree is built and hung on the
   nearest leaf of that net's register tree afterwards. The line buffers and
@@ -525,7 +528,17 @@ second gate of 190 loads: about 53 ps from the port's driver, 95 ps across
 the root buffer and the 145 um from the west pin to the root gates, 105 ps in
 the root gate driving its tree's trunk, 137 ps of tree and 168 ps in the
 second gate and its own tree. The budget below assumed one tree level under
-the root gates and banks of at most 32 flops.
+the root gates and banks of at most 32 flops. Run 7's tree, with bank gates
+sized by load and SLVT clock cells, clocks registers at 150 to 550 ps in the
+clock tree stage (placement estimates, slow corner), the latest at 506 ps
+behind the front end's root gate, two buffers on long wires and a
+line-buffer bank gate with two buffer levels of its own (run 7 record).
+
+Registers on a root gate's own register subtree are clocked about 70 to
+120 ps before the mean arrival from which the port budgets count; the AXI
+read data registers are among them. Four buffers ahead of each such subtree
+brought them within 18 ps of the mean in a trial, without moving the latest
+register; the flow does not do this yet.
 
 Resets
 ------

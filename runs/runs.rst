@@ -86,3 +86,25 @@ are given once the run reaches the stage that measures them.
      - 0 router markers; sign-off drc passes
      - 34,886
      - Run 6: first full pass, scan, clock tree and route
+   * - 7
+     - d51dbb9
+     - 1
+     - detailed route, stopped
+     - -16.9 (global route, estimated)
+     - -109.7
+     - +2.8 ps (global route, fast corner)
+     - 0
+     - 45,826 after the first iteration; stopped
+     - 35,292
+     - Run 7: bank gates sized by load, SLVT clock cells, routed ECO
+   * - 8
+     - 083bb53
+     - 1
+     - global route
+     - -4.0 (global route, estimated)
+     - -15.0
+     - -7.7 ps (global route, fast corner)
+     - 0
+     - not run
+     - 35,289
+     - Run 7: bank gates sized by load, SLVT clock cells, routed ECO (section on run 8)
