@@ -142,8 +142,8 @@ Run 8: clock tree and global route of commit 083bb53
 ``make grt THREADS=14`` from run 7's scan database (same build folder), with
 the clock tree built without non-default rules, 0.5 of M2 and 0.4 of M3
 held back in global routing, and electrical repair run again after timing
-repair. The session ended its work at global route; detailed route, ECO,
-final and sign-off have not run.
+repair; then ``make drt THREADS=12``, and ``make final THREADS=12``, which
+runs the ECO stage first.
 
 ==============================  ===================================================
 Clock tree                      as run 7 (same gate sizes and arrivals, at most
@@ -168,6 +168,14 @@ Timing at global route          setup -4.0 ps (TNS -15.0 ps, the level
 Slew at global route            none over the limit in either report; worst
                                 287.96 ps at a scan-enable pin with the scan
                                 controls free
+Detailed route                  0 router markers after 7 iterations: 34,430,
+                                4,054, 2,886, 132, 9, 2 and 0 violations; 45
+                                minutes of routing and 57 minutes for the stage
+                                on 12 threads (run 6: 1 h 50 min; run 7's first
+                                iteration alone took 78 minutes); first
+                                iteration 14 minutes; peak 21.1 GB (run 7: 43
+                                GB); 733 mm of wire, 1,206,004 vias; 160,335
+                                filler cells
 ==============================  ===================================================
 
 The remaining setup and hold misses at global route are what the ECO stage

@@ -100,11 +100,11 @@ are given once the run reaches the stage that measures them.
    * - 8
      - 083bb53
      - 1
-     - global route
+     - detailed route
      - -4.0 (global route, estimated)
      - -15.0
      - -7.7 ps (global route, fast corner)
      - 0
-     - not run
+     - 0 router markers; sign-off not run
      - 35,289
      - Run 7: bank gates sized by load, SLVT clock cells, routed ECO (section on run 8)
