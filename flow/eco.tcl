@@ -14,6 +14,7 @@ read_stage_corners drt
 read_built_constraints
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set drc_report $::env(ORB_BUILD)/eco/route_drc.rpt
 
 # 10 ps of hold margin at the fast corner, as in the clock tree and global
@@ -62,8 +63,18 @@ proc net_connections {} {
   return $connections
 }
 
-# nets whose pin set changed, or that reach an instance that moved or changed master
-proc changed_nets {locations connections} {
+# A cell placed beside an unchanged one can take its pins' access points: in
+# run 8 the ECO's detailed route stopped with DRT-1231 at a flop's SE pin
+# beside new buffers, on a net whose wires were kept (the closing notes for
+# ASAP7 report the same). Instances within this distance of a new, moved or
+# resized cell have their nets routed again too: one row (0.27 um) and ten
+# placement sites (0.54 um) of the platform's 0.054 um site.
+set neighbour_margin_x 0.54
+set neighbour_margin_y 0.27
+# bins of the search for neighbours, in um
+set neighbour_bin 5.0
+
+proc changed_instances {locations} {
   set moved [dict create]
   foreach inst [$::block getInsts] {
     set name [$inst getName]
@@ -72,6 +83,75 @@ proc changed_nets {locations connections} {
       dict set moved $name 1
     }
   }
+  return $moved
+}
+
+proc bin_of {x y} {
+  return "[expr {int(floor($x / $::neighbour_bin))}],[expr {int(floor($y / $::neighbour_bin))}]"
+}
+
+# boxes of the changed instances, grown by the margins, by bin
+proc changed_boxes {moved} {
+  set bins [dict create]
+  dict for {name flag} $moved {
+    set box [[$::block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] / $::dbu - $::neighbour_margin_x}]
+    set y0 [expr {[$box yMin] / $::dbu - $::neighbour_margin_y}]
+    set x1 [expr {[$box xMax] / $::dbu + $::neighbour_margin_x}]
+    set y1 [expr {[$box yMax] / $::dbu + $::neighbour_margin_y}]
+    foreach x [list $x0 $x1] {
+      foreach y [list $y0 $y1] {
+        dict lappend bins [bin_of $x $y] [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $bins
+}
+
+proc touches_changed_box {inst bins} {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / $::dbu}]
+  set y0 [expr {[$box yMin] / $::dbu}]
+  set x1 [expr {[$box xMax] / $::dbu}]
+  set y1 [expr {[$box yMax] / $::dbu}]
+  foreach x [list $x0 $x1] {
+    foreach y [list $y0 $y1] {
+      set key [bin_of $x $y]
+      if {![dict exists $bins $key]} {
+        continue
+      }
+      foreach grown [dict get $bins $key] {
+        lassign $grown gx0 gy0 gx1 gy1
+        if {$x0 < $gx1 && $x1 > $gx0 && $y0 < $gy1 && $y1 > $gy0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# instances added, moved or resized, and their unchanged neighbours
+proc touched_instances {locations} {
+  set moved [changed_instances $locations]
+  set bins [changed_boxes $moved]
+  set touched $moved
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $touched $name] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    if {[touches_changed_box $inst $bins]} {
+      dict set touched $name 1
+    }
+  }
+  puts "eco: [dict size $moved] instances added, moved or resized, [expr {[dict size $touched] - [dict size $moved]}] neighbours beside them"
+  return $touched
+}
+
+# nets whose pin set changed, or that reach a touched instance
+proc changed_nets {locations connections} {
+  set touched_insts [touched_instances $locations]
   set nets {}
   foreach net [$::block getNets] {
     if {[$net isSpecial]} {
@@ -83,7 +163,7 @@ proc changed_nets {locations connections} {
     foreach iterm [$net getITerms] {
       set inst [[$iterm getInst] getName]
       lappend pins "$inst/[[$iterm getMTerm] getName]"
-      if {[dict exists $moved $inst]} {
+      if {[dict exists $touched_insts $inst]} {
         set touched 1
       }
     }
@@ -91,7 +171,7 @@ proc changed_nets {locations connections} {
       lappend nets $net
     }
   }
-  puts "eco: [dict size $moved] instances added, moved or resized, [llength $nets] nets to route again"
+  puts "eco: [llength $nets] nets to route again"
   return $nets
 }
 

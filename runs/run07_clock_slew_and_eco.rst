@@ -178,5 +178,24 @@ Detailed route                  0 router markers after 7 iterations: 34,430,
                                 filler cells
 ==============================  ===================================================
 
-The remaining setup and hold misses at global route are what the ECO stage
-is for, on extracted parasitics.
+ECO stage (commit 083bb53, ``make final``), on the routed database with
+the detailed route stage's extracted parasitics:
+
+* Before repair: setup +5.0 ps at the slow corner, hold -9.6 ps at the fast
+  corner, and slew up to 409.8 ps against 320 ps at a scan-enable pin of the
+  write master, with the scan controls free. At global route the same tree
+  had read 288 ps: only extraction shows it, as in run 6's sign-off.
+* Repair: 142 buffers and 12 resized cells for 146 slew violations, no setup
+  violation, 374 hold buffers; 528 instances added or changed, 1,045 nets to
+  route again.
+* The detailed route stopped in its first iteration, 28 minutes after the
+  stage started, with DRT-1231: an unchanged flop's ``SE`` pin, beside new
+  buffers, had no access point, and its net had kept its wires. The final
+  stage did not run.
+* After the session's last commit the stage also routes again the nets of
+  every cell within one row and ten sites of a new, moved or resized cell.
+  On the ``gcd`` design this added 38 neighbours and routed 82 nets clean;
+  it has not run on this block.
+* On ``gcd`` with large setup misses, setup repair stopped with RSZ-0074
+  (a net that the guides read back do not connect); on this block it found
+  nothing to repair and passed.
