@@ -4,10 +4,10 @@
 # slew and capacitance (repair_design), setup at the slow corner and hold at
 # the fast corner (repair_timing), with the scan controls free so that the
 # scan-enable tree and the shift paths are repaired too. Only new and resized
-# cells move; the nets whose pins changed or moved lose their wires and are
-# routed again by an incremental global route and detailed route. Fillers are
-# removed before and placed again after. The final stage extracts and reports
-# the result.
+# cells move. An incremental global route updates the guides of the changed
+# nets, and every signal net is then routed again by detailed route on its
+# guides. Fillers are removed before and placed again after. The final stage
+# extracts and reports the result.
 
 source flow/corners.tcl
 read_stage_corners drt
@@ -48,130 +48,31 @@ proc instance_locations {} {
   return $locations
 }
 
-proc net_connections {} {
-  set connections [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set connections [$net getName] [lsort $pins]
-  }
-  return $connections
-}
-
-# A cell placed beside an unchanged one can take its pins' access points: in
-# run 8 the ECO's detailed route stopped with DRT-1231 at a flop's SE pin
-# beside new buffers, on a net whose wires were kept (the closing notes for
-# ASAP7 report the same). Instances within this distance of a new, moved or
-# resized cell have their nets routed again too: one row (0.27 um) and ten
-# placement sites (0.54 um) of the platform's 0.054 um site.
-set neighbour_margin_x 0.54
-set neighbour_margin_y 0.27
-# bins of the search for neighbours, in um
-set neighbour_bin 5.0
-
-proc changed_instances {locations} {
-  set moved [dict create]
+# Detailed route stops when an unchanged cell's pin has lost its access point
+# (DRT-1231). On run 8 it stopped twice: at a flop's SE pin beside new
+# buffers when only the changed nets were routed again, and at another flop's
+# SE pin once the nets of every cell within ten sites and one row of a changed
+# cell were added. The closing notes for ASAP7 give the remedy used here:
+# destroy every signal net's wires and keep the guides.
+proc changed_instance_count {locations} {
+  set count 0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     if {![dict exists $locations $name] || [dict get $locations $name] ne $now} {
-      dict set moved $name 1
+      incr count
     }
   }
-  return $moved
+  return $count
 }
 
-proc bin_of {x y} {
-  return "[expr {int(floor($x / $::neighbour_bin))}],[expr {int(floor($y / $::neighbour_bin))}]"
-}
-
-# boxes of the changed instances, grown by the margins, by bin
-proc changed_boxes {moved} {
-  set bins [dict create]
-  dict for {name flag} $moved {
-    set box [[$::block findInst $name] getBBox]
-    set x0 [expr {[$box xMin] / $::dbu - $::neighbour_margin_x}]
-    set y0 [expr {[$box yMin] / $::dbu - $::neighbour_margin_y}]
-    set x1 [expr {[$box xMax] / $::dbu + $::neighbour_margin_x}]
-    set y1 [expr {[$box yMax] / $::dbu + $::neighbour_margin_y}]
-    foreach x [list $x0 $x1] {
-      foreach y [list $y0 $y1] {
-        dict lappend bins [bin_of $x $y] [list $x0 $y0 $x1 $y1]
-      }
-    }
-  }
-  return $bins
-}
-
-proc touches_changed_box {inst bins} {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] / $::dbu}]
-  set y0 [expr {[$box yMin] / $::dbu}]
-  set x1 [expr {[$box xMax] / $::dbu}]
-  set y1 [expr {[$box yMax] / $::dbu}]
-  foreach x [list $x0 $x1] {
-    foreach y [list $y0 $y1] {
-      set key [bin_of $x $y]
-      if {![dict exists $bins $key]} {
-        continue
-      }
-      foreach grown [dict get $bins $key] {
-        lassign $grown gx0 gy0 gx1 gy1
-        if {$x0 < $gx1 && $x1 > $gx0 && $y0 < $gy1 && $y1 > $gy0} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# instances added, moved or resized, and their unchanged neighbours
-proc touched_instances {locations} {
-  set moved [changed_instances $locations]
-  set bins [changed_boxes $moved]
-  set touched $moved
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $touched $name] || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    if {[touches_changed_box $inst $bins]} {
-      dict set touched $name 1
-    }
-  }
-  puts "eco: [dict size $moved] instances added, moved or resized, [expr {[dict size $touched] - [dict size $moved]}] neighbours beside them"
-  return $touched
-}
-
-# nets whose pin set changed, or that reach a touched instance
-proc changed_nets {locations connections} {
-  set touched_insts [touched_instances $locations]
+proc signal_nets {} {
   set nets {}
   foreach net [$::block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    set pins {}
-    set touched 0
-    foreach iterm [$net getITerms] {
-      set inst [[$iterm getInst] getName]
-      lappend pins "$inst/[[$iterm getMTerm] getName]"
-      if {[dict exists $touched_insts $inst]} {
-        set touched 1
-      }
-    }
-    if {$touched || ![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
+    if {![$net isSpecial]} {
       lappend nets $net
     }
   }
-  puts "eco: [llength $nets] nets to route again"
   return $nets
 }
 
@@ -229,7 +130,6 @@ read_routed_parasitics
 report_repair_state "before repair"
 
 set locations [instance_locations]
-set connections [net_connections]
 remove_fillers
 # the global routes of the global route stage, for the incremental router
 read_guides $::env(ORB_BUILD)/grt/route.guide
@@ -241,10 +141,13 @@ lock_unchanged_cells $locations
 detailed_placement
 unlock_placement
 check_placement -verbose
-destroy_wires [changed_nets $locations $connections]
+puts "eco: [changed_instance_count $locations] instances added, moved or resized"
 global_route -end_incremental -allow_congestion
+set nets [signal_nets]
+destroy_wires $nets
+puts "eco: [llength $nets] signal nets to route again"
 
-# route the changed nets, then fill and connect supplies
+# route every signal net on its guide, then fill and connect supplies
 detailed_route -output_drc $drc_report -verbose 1
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
