@@ -17,10 +17,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set drc_report $::env(ORB_BUILD)/eco/route_drc.rpt
 
-# 10 ps of hold margin at the fast corner, as in the clock tree and global
-# route stages (flat timing of the SoC reads 4 to 6 ps worse than the block's
-# own, closing notes for ASAP7).
-set hold_margin 10
+# 20 ps of hold margin at the fast corner. Flat timing of the SoC reads 4 to
+# 6 ps worse than the block's own (closing notes for ASAP7), and every net is
+# routed again after repair: in run 8, repair with 10 ps left -2.5 ps at an
+# SRAM data input once the block was routed again and extracted.
+set hold_margin 20
 
 # No setup margin: the global route stage repaired with 10 ps, and what is
 # left on the extracted database is the gap to sign-off itself.
@@ -32,8 +33,12 @@ set electrical_margin 20
 
 # The routed database's parasitics, extracted by the detailed route stage in
 # a session of its own: extraction in this session would drop the router's
-# patches from the wires that stay.
+# patches from the wires that stay. Placement estimates come first, so that
+# the nets that repair creates or changes are estimated from placement; with
+# the SPEF alone they had no wires (EST-0027, wire load models), and in run 8
+# a scan-enable net that repair split reached 410 ps of slew once routed.
 proc read_routed_parasitics {} {
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ORB_BUILD)/drt/orb_top.spef
   }
@@ -126,14 +131,15 @@ proc report_repair_state {title} {
 
 # repair on the extracted routed database, scan controls free
 unset_case_analysis [get_ports {scan_en test_mode}]
-read_routed_parasitics
-report_repair_state "before repair"
-
 set locations [instance_locations]
 remove_fillers
-# the global routes of the global route stage, for the incremental router
+# the global routes of the global route stage, for the incremental router;
+# the incremental router refuses parasitics estimated before it starts
+# (EST-0104)
 read_guides $::env(ORB_BUILD)/grt/route.guide
 global_route -start_incremental
+read_routed_parasitics
+report_repair_state "before repair"
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
