@@ -486,9 +486,20 @@ tree, not on a macro tree of their own.
 
 The flow's clock tree stage (``flow/cts.tcl``) builds the tree as follows:
 
-* A root buffer beside the ``clk`` port drives the three root gates and a
-  second buffer, whose net, the free clock, holds every other load of the
-  port. The root gates see no tree above them.
+* A root buffer drives the three root gates and a second buffer, whose net,
+  the free clock, holds every other load of the port. The root gates see no
+  tree above them.
+* The tree builder moves each root gate and the free clock's buffer to the
+  middle of its own tree, 90 to 150 um from the ``clk`` pin, and no cell
+  can stand beside the pin, which lies on the west edge over the first
+  candidate list. A trunk of ``BUFx16f`` buffers therefore runs from the pin
+  to the middle of those four loads: the root buffer at the first free place
+  east of the macros on the pin's row, then one buffer every 50 um at most,
+  the last at the end of the path. In run 8, without it, the root net ran
+  99 um to a repair buffer and on to the root gates, whose clock input saw
+  128 ps of slew; the root gates' clock arrived at 167 ps (routed, slow
+  corner). With the trunk, the clock tree stage of run 9 clocks registers
+  up to 50 ps earlier (estimates).
 * Trees are built on the free clock, on each root gate's net, on gates that
   clock an SRAM and on every bank gate whose net, wires included, loads it
   with more than 22.9 fF at the slow corner. Lighter bank gates drive their
@@ -533,12 +544,28 @@ sized by load and SLVT clock cells, clocks registers at 150 to 550 ps in the
 clock tree stage (placement estimates, slow corner), the latest at 506 ps
 behind the front end's root gate, two buffers on long wires and a
 line-buffer bank gate with two buffer levels of its own (run 7 record).
+Routed and extracted, run 8a's tree clocks registers at 298.9 to 520.4 ps
+(mean 386.6 ps). The latest register's clock path on run 8's routed
+database, read as a capture path (slow corner, 5% early derate), takes
+40 ps in the port's driver, 105 ps from the root buffer's input to the root
+gate's clock pin (the root buffer 66 um from the pin, a repair buffer 99 um
+further on, 128 ps of slew at the root gate), 36 ps in the root gate,
+193 ps in four tree levels, two buffers on long wires and a leaf buffer,
+26 ps in the bank gate and 48 ps in its two buffer levels: 448 ps early,
+519 ps late. The trunk above shortens the second figure; the tree's depth
+under the root gates and the bank trees remain, and 350 ps needs a
+shallower tree than the tree builder gives, which the flow does not build
+yet.
 
-Registers on a root gate's own register subtree are clocked about 70 to
-120 ps before the mean arrival from which the port budgets count; the AXI
-read data registers are among them. Four buffers ahead of each such subtree
-brought them within 18 ps of the mean in a trial, without moving the latest
-register; the flow does not do this yet.
+Registers on a root gate's own register tree are clocked ahead of those
+behind a bank gate: in run 8a's sign-off the AXI read data registers were
+clocked 73 ps before the mean arrival from which the port budgets count, at
+the slow corner, over the 47 ps port skew limit. The clock tree stage puts
+four ``BUFx4f`` buffers ahead of each root gate's register tree
+(``*_clk_regs``). In run 9b's clock tree stage (placement estimates, slow
+corner) that moved the earliest AXI read data register from 58.6 ps before
+the mean (run 9, trunk only) to 8.0 ps before it, and their mean to 12.7 ps
+after it; the latest register stayed under 500 ps.
 
 Resets
 ------

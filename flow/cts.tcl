@@ -1,9 +1,11 @@
 # Clock tree
 
-# Root gates stand next to the clock port, bank gates are upsized by load, the
-# SRAMs on the ungated register clock hang on that tree's leaves, and timing is
-# repaired at both corners against the constraints as built (specification,
-# section Clocking).
+# Bank gates are sized by load, the tree builder places the root gates in the
+# middle of their trees and a buffered trunk brings the clock there from the
+# port, the root gates' own register trees are delayed toward the mean
+# arrival, the SRAMs on the ungated register clock hang on that tree's
+# leaves, and timing is repaired at both corners against the constraints as
+# built (specification, section Clocking).
 
 source flow/corners.tcl
 read_stage_corners scan
@@ -293,6 +295,168 @@ proc split_clock_root {port} {
   puts "cts: $port drives $gates root gates and the free tree through buffers beside the port"
 }
 
+# Trunk from the clock port to the root net's loads. The tree builder moves
+# each root gate and the free clock's buffer to the middle of its own tree, up
+# to 150 um from the port, and the port's root buffer cannot stand beside the
+# port, which lies on the west edge over the first candidate list. In run 8
+# the root net then ran 99 um to one repair buffer and on to the root gates,
+# whose clock input saw 128 ps of slew and 121 ps from the root buffer's input
+# (routed, slow corner). The trunk puts buffers along the way from the port
+# to the middle of the root net's loads instead, at the first free place past
+# the macros and then one step apart.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+
+# 50 um between trunk buffers: a BUFx16f at the slow corner drives 50 um of
+# M4 or M5 (20 ohm/um and 0.19 fF/um, the platform's layer values) with about
+# 4 ps of wire delay, which keeps the slew at the next input near the
+# buffer's own.
+set trunk_step_um 50.0
+
+# macro outlines with their halos, in database units
+proc macro_keepouts {} {
+  set halo [expr {round($::macro_halo * $::dbu)}]
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+# 1 when a buffer at the point lies in the core and off every macro
+proc free_for_buffer {x y keepouts} {
+  set core [$::block getCoreArea]
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    return 0
+  }
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# middle of the loads of a net, in database units
+proc load_centre {net} {
+  set sx 0
+  set sy 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [centre_of_iterm $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr count
+  }
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# Points for trunk buffers on the path from the port east or west to the
+# loads' column, then north or south to their middle: the first free point,
+# then the first free point a step further on, and the last free point
+# before the end.
+proc trunk_points {from to} {
+  lassign $from px py
+  lassign $to tx ty
+  set keepouts [macro_keepouts]
+  set step [expr {round($::trunk_step_um * $::dbu)}]
+  set unit $::dbu
+  set path {}
+  set dx [expr {$tx > $px ? $unit : -$unit}]
+  for {set x $px} {abs($x - $tx) >= $unit} {incr x $dx} {
+    lappend path [list $x $py]
+  }
+  set dy [expr {$ty > $py ? $unit : -$unit}]
+  for {set y $py} {abs($y - $ty) >= $unit} {incr y $dy} {
+    lappend path [list $tx $y]
+  }
+  lappend path [list $tx $ty]
+  set points {}
+  set since 0
+  set last_free ""
+  foreach point $path {
+    incr since $unit
+    lassign $point x y
+    if {![free_for_buffer $x $y $keepouts]} {
+      continue
+    }
+    set last_free $point
+    if {[llength $points] == 0 || $since >= $step} {
+      lappend points $point
+      set since 0
+    }
+  }
+  if {$last_free eq ""} {
+    error "cts: no free place for a trunk buffer"
+  }
+  if {[lindex $points end] ne $last_free} {
+    lappend points $last_free
+  }
+  return $points
+}
+
+# Move the port's root buffer to the first trunk point and chain a buffer at
+# each further point; the last one drives the root net.
+proc build_trunk {port} {
+  set root_net [$::block findNet ${port}_root]
+  set previous [$::block findInst ${port}_root_buffer]
+  set points [trunk_points [clock_port_centre $port] [load_centre $root_net]]
+  lassign [lindex $points 0] x y
+  $previous setLocation $x $y
+  set index 0
+  foreach point [lrange $points 1 end] {
+    incr index
+    set net [odb::dbNet_create $::block ${port}_trunk_$index]
+    $net setSigType CLOCK
+    [$previous findITerm Y] disconnect
+    [$previous findITerm Y] connect $net
+    set buffer [odb::dbInst_create $::block [find_master $::trunk_buffer] ${port}_trunk_${index}_buffer]
+    lassign $point x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $root_net
+    set previous $buffer
+  }
+  set text [join [lmap point $points {format "(%.1f, %.1f)" [microns [lindex $point 0]] [microns [lindex $point 1]]}] " "]
+  puts "cts: $port trunk of [llength $points] buffers at $text"
+}
+
+# Registers on a root gate's own register tree are clocked ahead of those
+# behind a bank gate, which add the bank gate and often a tree of their own.
+# The AXI read data registers are such registers, and the port budgets count
+# from the mean arrival: in run 8's sign-off they were clocked 73 ps before
+# the mean at the slow corner, over the 47 ps port skew limit, at 199 of 467
+# port registers. Four BUFx4f buffers ahead of each root gate's register
+# tree moved them from 314 to 375 ps against a mean of 393 ps in a tree-only
+# trial of run 7, and the latest register did not move.
+set register_tree_delay_buffer BUFx4f_ASAP7_75t_SL
+set register_tree_delay_stages 4
+
+proc delay_register_trees {} {
+  foreach gate [clock_gates] {
+    if {![string match $::root_gate_pattern [$gate getName]]} {
+      continue
+    }
+    set name [[output_net_of $gate GCLK] getName]_regs
+    if {[$::block findNet $name] eq "NULL"} {
+      error "cts: no register tree $name under [$gate getName]"
+    }
+    for {set stage 1} {$stage <= $::register_tree_delay_stages} {incr stage} {
+      insert_buffer -buffer_cell $::register_tree_delay_buffer -net [get_nets $name] \
+        -buffer_name ${name}_delay_$stage -net_name ${name}_delay_${stage}
+    }
+    puts "cts: $::register_tree_delay_stages buffers ahead of $name"
+  }
+}
+
 # Nets that get a tree: the free clock nets and every gate's output. The
 # root nets beside the port get none. Listing them keeps the tree builder from
 # balancing gated branches with chains of delay buffers, which set the
@@ -325,8 +489,11 @@ detailed_placement
 # iteration against about 30) and was stopped.
 unset_case_analysis [get_ports {scan_en test_mode}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -sink_clustering_enable -dont_use_dummy_load \
   -apply_ndr none -clk_nets [tree_nets]
+build_trunk clk
+repair_clock_nets
+delay_register_trees
 hang_macros_on_leaves $macro_pins
 detailed_placement
 write_db $::env(ORB_BUILD)/cts/tree.odb
