@@ -177,7 +177,7 @@ benches (69 runs passed). Layout figures name their run.
      - medium
      - Insertion budget per stage in the plan; banks of 16 to 32 flops and bank gates upsized by load.
      - clock tree stage and the insertion-delay script
-     - open: run 6 measures 305.0 to 556.0 ps on the routed block (``tools/measure_clock.tcl``), so the fault stands; run 7's clock tree stage, with bank gates sized by load and SLVT clock cells, clocks registers at 150 to 550 ps (placement estimates), not yet routed; see the specification, section Clocks, resets and crossings
+     - open: run 6 measures 305.0 to 556.0 ps on the routed block (``tools/measure_clock.tcl``), and run 8a, with bank gates sized by load and SLVT clock cells, 298.9 to 520.4 ps (mean 386.6 ps), so the fault stands; a buffered trunk from the clock pin moved registers up to 50 ps earlier in the clock tree stage of run 9 (placement estimates), not yet routed; see the specification, section Clocks, resets and crossings
    * - S9
      - The candidate writer behind the front-end gate and held by the stall can never clear its own list-full flag after the last pixel.
      - medium

@@ -108,3 +108,47 @@ are given once the run reaches the stage that measures them.
      - 0 router markers; sign-off not run
      - 35,289
      - Run 7: bank gates sized by load, SLVT clock cells, routed ECO (section on run 8)
+   * - 8a
+     - 9bcefb1
+     - 1
+     - sign-off
+     - +11.3 (final stage's own extraction)
+     - 0
+     - -2.5 ps (sign-off, fast corner, 1 endpoint)
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 35,368
+     - Run 8: ECO on the routed block, final database and whole sign-off
+   * - 8b
+     - 9cc325b
+     - 1
+     - sign-off
+     - +4.0 (final stage's own extraction)
+     - 0
+     - +5.0 ps (final stage's own extraction, fast corner); sign-off passes hold
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 36,355
+     - Run 8: ECO on the routed block, final database and whole sign-off
+   * - 9
+     - trial (trunk only)
+     - 1
+     - global route
+     - -24.6 (global route, estimated)
+     - -298.3
+     - +1.1 ps (global route, fast corner)
+     - 0
+     - detailed route stopped after 10 minutes
+     - not measured
+     - Run 8: ECO on the routed block, final database and whole sign-off (run 9 trial)
+   * - 9b
+     - f3edd2f (trial)
+     - 1
+     - global route
+     - 0.0 (global route, estimated)
+     - 0
+     - -2.4 ps (global route, fast corner)
+     - 0
+     - not run
+     - not measured
+     - Run 8: ECO on the routed block, final database and whole sign-off (run 9 trial)
