@@ -146,9 +146,15 @@ GDS of run 8b, started at 22:10 (views first) on commit 9cc325b, whose
   ``equiv``, ``crossings``, ``lvs``, ``bench``, ``coverage``,
   ``parasitics``, ``corners``, ``exceptions``, ``constrained``, ``sdc``,
   ``macros``, ``power``, ``gatesim``, ``ir``, ``routing``, ``drc`` and
-  ``mutants`` pass. ``rtl`` was still proving at 23:45, 95 minutes
-  in (run 8a's took 2 h 9 min), when this record was written; the run has
-  no verdict line yet, and ``runs/signoff.csv`` holds run 8a's figures.
+  ``mutants`` pass. ``rtl`` passes after 6,188 s. Verdict ``SIGNOFF FAIL``:
+  25 pass; ``slack`` and ``clocks`` fail; ``electrical`` is open.
+* Slack: ``func`` setup +4.0 ps (SS), +117.0 ps (TT), +158.8 ps (FF); hold
+  +32.8 ps (SS), +22.2 ps (TT), +5.0 ps (FF); ``shift`` setup +535.7,
+  +657.7 and +725.8 ps, hold as ``func``. IR drop VDD 1.34%, VSS 1.14%;
+  power 86.98 mW at TT over the workload. ``runs/signoff.csv`` holds this
+  run's figures.
+* Scan shift test on the final netlist (``tests/scan``, Icarus, 63 min):
+  every chain flushed, 0 mismatches, BENCH PASS.
 
 Run 9 trial: a buffered trunk from the clock pin
 ================================================
