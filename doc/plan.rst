@@ -508,16 +508,20 @@ The flow's clock tree stage (``flow/cts.tcl``) builds the tree as follows:
   first trial set every register's arrival to that of the deepest branch
   (550 to 800 ps).
 * Bank gates that drive their flops directly are sized by that load: the
-  smallest of ``ICGx1`` to ``ICGx5`` whose rising output slew at the slow
-  corner stays within 60 ps (4.9, 9.7, 14.3, 18.9 and 22.9 fF, from the
-  slow-corner Liberty tables at 20 ps input slew). Slow-corner slews are
-  1.5 times the typical ones, so this leaves room under the 60 ps clock-pin
-  slew limit at the typical corner for the wires' own resistance. Run 6
-  sized gates by their number of loads and left banks of up to 32 flops
-  without buffers: 11,128 flops saw more than 60 ps at the typical corner in
-  its sign-off. In a tree-only trial of run 7 with that rule, a bank of 22
-  flops spread over its multiplier carried 25 fF of wire, and its farthest
-  flop saw 216 ps at the slow corner.
+  smallest of ``ICGx1`` to ``ICGx5``, ``ICGx5p33DC``, ``ICGx6p67DC`` and
+  ``ICGx8DC`` whose rising output slew at the typical corner stays within
+  25 ps (3.4, 6.7, 9.6, 12.6, 14.8, 17.8, 22.2 and 26.5 fF, from the
+  typical-corner SLVT Liberty tables at 20 ps input slew), which leaves
+  35 ps under the 60 ps clock-pin slew limit at the typical corner for the
+  wire. Run 8b sized them for 60 ps at the slow corner, assuming slow slews
+  1.5 times the typical ones: routed, a bank net 25 x 7 um across added
+  about 30 ps to the 36 ps of its ``ICGx5`` at 24.6 fF, and 103 flops saw up
+  to 67.5 ps at the typical corner in sign-off. Run 6 sized gates by their
+  number of loads and left banks of up to 32 flops without buffers: 11,128
+  flops saw more than 60 ps at the typical corner in its sign-off. In a
+  tree-only trial of run 7 with that rule, a bank of 22 flops spread over
+  its multiplier carried 25 fF of wire, and its farthest flop saw 216 ps at
+  the slow corner.
 * Root gates, gates with a tree of their own and gates of SRAMs are
   ``ICGx4``. Clock buffers (``BUFx12f``, ``BUFx16f``) and gates are SLVT,
   which moved the latest register from 563 to 504 ps in a tree-only trial of
@@ -626,8 +630,15 @@ database:
   a strip the flops of one clock net (one bank gate) follow each other, in a
   serpentine over bands of 8 rows, so that few links join registers on
   different branches of the clock tree, where hold needs buffers.
-* ``scan_en`` drives every ``SE`` pin through the buffer tree that repair
-  builds, and each scan port gets a buffer.
+* ``scan_en`` drives the ``SE`` pins through a buffer tree that the stage
+  builds by location: the pins are split across the longer side of their
+  bounding box into the fewest groups of at most 16, each driven by a
+  ``BUFx4f`` at its centre, and the buffers are grouped the same way level
+  by level (1,313, 83 and 6 buffers in run 10); repair then sizes them.
+  With the tree that repair alone built, each ``BUFx24`` drove about 100
+  ``SE`` pins over up to 34 x 19 um, and the routed nets read 410 to 441
+  ps of slew against the 320 ps limit (runs 8a and 8b). Each scan port
+  gets a buffer.
 * The stage writes the chains in ``chains.json`` for the shift test
   (``tests/scan``).
 

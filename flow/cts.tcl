@@ -21,18 +21,25 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # Bank gates are sized by the capacitance of their clock net, wires included:
-# the smallest gate whose rising output slew at the slow corner stays within
-# 60 ps at that load, read off the ICG rise_transition tables of the
-# slow-corner LVT Liberty at 20 ps of input slew (loads in fF; SLVT is
-# faster). Slow-corner slews are 1.5 times the typical ones in those tables,
-# so 60 ps leaves 20 ps under the specification's 60 ps clock-pin slew at the
-# typical corner for the wires' own resistance.
+# the smallest gate whose rising output slew at the typical corner stays
+# within 25 ps at that load, read off the ICG rise_transition tables of the
+# typical-corner SLVT Liberty at 20 ps of input slew (loads in fF). The
+# specification limits clock-pin slew to 60 ps at the typical corner. In run
+# 8b the gates had been sized for 60 ps at the slow corner, assuming slow
+# slews 1.5 times the typical ones; routed, the wire of a bank net 25 x 7 um
+# across added about 30 ps at the typical corner to the gate's 36 ps (ICGx5
+# at 24.6 fF), and 103 register clock pins reached up to 67.5 ps. 25 ps at
+# the gate leaves 35 ps for the wire. The DC gates are single-height, 2.592
+# um wide.
 set gate_sizes {
-  4.9 ICGx1_ASAP7_75t_SL
-  9.7 ICGx2_ASAP7_75t_SL
-  14.3 ICGx3_ASAP7_75t_SL
-  18.9 ICGx4_ASAP7_75t_SL
-  22.9 ICGx5_ASAP7_75t_SL
+  3.4 ICGx1_ASAP7_75t_SL
+  6.7 ICGx2_ASAP7_75t_SL
+  9.6 ICGx3_ASAP7_75t_SL
+  12.6 ICGx4_ASAP7_75t_SL
+  14.8 ICGx5_ASAP7_75t_SL
+  17.8 ICGx5p33DC_ASAP7_75t_SL
+  22.2 ICGx6p67DC_ASAP7_75t_SL
+  26.5 ICGx8DC_ASAP7_75t_SL
 }
 
 # A heavier gate net gets a tree of its own; lighter ones drive their

@@ -267,6 +267,90 @@ proc scan_enable_net {} {
   error "scan: scan_en has no port buffer"
 }
 
+# Scan-enable distribution. Repair alone gave each BUFx24 of the scan-enable
+# tree about 100 SE pins over up to 34 x 19 um, and once routed the worst of
+# them read 410 to 441 ps of slew against the 320 ps limit (runs 8a and 8b).
+# The loads are split here by location, cutting across the longer side,
+# into groups of at most 16, each driven by a buffer at its centre; the
+# buffers are grouped the same way, level by level, until 16 or fewer remain
+# on the port buffer's net. Repair then sizes the buffers. 16 SE pins of about
+# 1.05 fF (SDFHx2 LVT, slow corner) and their wires stay under 30 fF.
+set scan_enable_group 16
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+
+proc iterm_centre {iterm} {
+  return [centre_of [$iterm getInst]]
+}
+
+# Split located items {iterm x y} into the fewest groups of at most 'limit':
+# cut across the longer side of their bounding box, in proportion to the
+# number of groups each side will hold.
+proc split_by_location {items limit} {
+  set count [llength $items]
+  if {$count <= $limit} {
+    return [list $items]
+  }
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {$count * ($groups / 2) / $groups}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+proc centre_of_items {items} {
+  set sx 0.0
+  set sy 0.0
+  foreach item $items {
+    set sx [expr {$sx + [lindex $item 1]}]
+    set sy [expr {$sy + [lindex $item 2]}]
+  }
+  set count [llength $items]
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# One buffer on the scan-enable net driving a group, placed at its centre.
+proc add_scan_enable_buffer {name items root_net} {
+  set buffer [odb::dbInst_create $::block [find_master $::scan_enable_buffer] $name]
+  set net [odb::dbNet_create $::block "${name}_net"]
+  lassign [centre_of_items $items] x y
+  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  foreach item $items {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [list [$buffer findITerm A] $x $y]
+}
+
+proc build_scan_enable_tree {root_net} {
+  set items {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [concat [list $iterm] [iterm_centre $iterm]]
+    }
+  }
+  set level 0
+  while {[llength $items] > $::scan_enable_group} {
+    set groups [split_by_location $items $::scan_enable_group]
+    set items {}
+    set index 0
+    foreach group $groups {
+      lappend items [add_scan_enable_buffer "scan_en_l${level}_$index" $group $root_net]
+      incr index
+    }
+    puts "scan: scan-enable level $level, $index buffers"
+    incr level
+  }
+}
+
 proc write_chains {chains_by_index path} {
   set entries {}
   foreach index [lsort -integer [dict keys $chains_by_index]] {
@@ -301,7 +385,10 @@ foreach clock [dict keys $domains] {
   }
 }
 
-# legal placement of the larger flops and the port buffers
+build_scan_enable_tree $scan_enable_net
+
+# legal placement of the larger flops, the port buffers and the scan-enable
+# buffers
 global_connect
 detailed_placement
 check_placement -verbose
