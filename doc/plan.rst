@@ -571,6 +571,22 @@ corner) that moved the earliest AXI read data register from 58.6 ps before
 the mean (run 9, trunk only) to 8.0 ps before it, and their mean to 12.7 ps
 after it; the latest register stayed under 500 ps.
 
+The port budgets count from the mean arrival at all registers on ``clk``,
+and sign-off holds each register on a port path within 47.05 ps of it (5%
+of the period). In functional mode the first and last flops of the scan
+chains are such registers, since their scan inputs and outputs keep
+budgets: in run 8b's sign-off the first flop of chain 0, in a Harris term
+bank, was clocked 65.5 ps after the mean at the slow corner. After the tree,
+the stage finds the registers on port paths (functional mode) and, for a
+bank gate whose port registers lie more than 35 ps from the mean (late
+arrivals, slow corner, placement estimates), moves the gate's clock input
+one clock buffer up its tree when they are late, or puts a ``BUFx4f``
+ahead of it when they are early, at most three times. In the run 11 trial
+this moved 12 bank gates: three late ones (the Harris term bank from
+60.2 ps after the mean to 34.3 ps, a column history bank and an AXI write
+entry bank to 18.1 and 20.2 ps) and nine early ones, AXI write and
+keypoint output banks, which it brought to within 28.1 ps before the mean.
+
 Resets
 ------
 

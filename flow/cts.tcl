@@ -464,6 +464,189 @@ proc delay_register_trees {} {
   }
 }
 
+# Port budgets count from the mean clock arrival at the registers, and
+# sign-off holds every register on a port path within 5% of the period
+# of that mean at each corner (47.05 ps). In functional mode the first and
+# last flops of the scan chains are such registers: in run 8b's sign-off the
+# first flop of chain 0, in a Harris term bank, was clocked 65.5 ps after the
+# mean at the slow corner. A bank gate with a port register later than the
+# target takes its clock from one clock buffer further up its tree, and one
+# with a port register earlier than that gets a buffer ahead of its clock
+# input, one level at a time. Arrivals here are late ones at the slow corner,
+# with the constraints' 5% late derate; sign-off compares early ones, whose
+# differences read about 10% smaller (run 8b). 35 ps here leaves about 15 ps
+# of the limit to routing.
+set port_register_target 35.0
+set port_register_levels 3
+
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match SDF* $master] || [string match DFF* $master]}]
+}
+
+# registers on clk that a timed path joins to a data port
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk|ring_clk|scan_en|test_mode)$} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set cells {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend cells {*}[get_cells -quiet -of_objects [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend cells {*}[get_cells -quiet -of_objects [get_property $path startpoint]]
+  }
+  set registers [dict create]
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[is_register $inst] && [clock_source_of [[$inst findITerm CLK] getNet]] eq "clk"} {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  return [dict values $registers]
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+# mean arrival at the registers on clk (the ring domain has its own clock)
+proc clk_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {![is_register $inst]} {
+      continue
+    }
+    if {[clock_source_of [[$inst findITerm CLK] getNet]] ne "clk"} {
+      continue
+    }
+    set sum [expr {$sum + [clock_arrival $inst]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# clock port that a clock net comes from, through buffers and gates
+proc clock_source_of {net} {
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    return [[lindex $bterms 0] getName]
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  set iterm [$inst findITerm $input]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return ""
+  }
+  return [clock_source_of [$iterm getNet]]
+}
+
+# the clock gate above a register, through clock buffers
+proc gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set up [$driver getInst]
+    set master [[$up getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $up
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$up findITerm A] getNet]
+  }
+}
+
+# the input net of the clock buffer that drives a gate's clock, if any
+proc net_above {gate} {
+  set driver [driver_of [output_net_of $gate CLK]]
+  if {$driver eq ""} {
+    return ""
+  }
+  set up [$driver getInst]
+  if {![string match BUF* [[$up getMaster] getName]]} {
+    return ""
+  }
+  return [[$up findITerm A] getNet]
+}
+
+# one buffer ahead of a gate's clock input
+proc delay_gate_clock {gate} {
+  set name [$gate getName]
+  set count [incr ::port_delay_count]
+  insert_buffer -buffer_cell $::register_tree_delay_buffer -load_pins [get_pins $name/CLK] \
+    -buffer_name port_delay_$count -net_name port_delay_$count
+}
+
+# the gate's clock input one clock buffer further up its tree, if there is one
+proc advance_gate_clock {gate} {
+  set above [net_above $gate]
+  if {$above eq ""} {
+    return 0
+  }
+  set clock [$gate findITerm CLK]
+  $clock disconnect
+  $clock connect $above
+  return 1
+}
+
+proc port_register_offset {registers mean} {
+  set offsets [lmap inst $registers {expr {[clock_arrival $inst] - $mean}}]
+  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# Port registers are found in functional mode, with the constraints' case
+# analysis: with the scan controls free, every scan input would reach a chain.
+proc balance_port_banks {} {
+  estimate_parasitics -placement
+  set mean [clk_register_mean]
+  set banks [dict create]
+  foreach inst [port_registers] {
+    set gate [gate_above $inst]
+    if {$gate eq "" || [string match $::root_gate_pattern [$gate getName]]} {
+      continue
+    }
+    set offset [expr {[clock_arrival $inst] - $mean}]
+    if {abs($offset) > $::port_register_target} {
+      dict lappend banks [$gate getName] $inst
+    }
+  }
+  set ::port_delay_count 0
+  foreach name [dict keys $banks] {
+    set gate [$::block findInst $name]
+    set registers [dict get $banks $name]
+    for {set level 1} {$level <= $::port_register_levels} {incr level} {
+      lassign [port_register_offset $registers $mean] early late
+      if {$late > $::port_register_target} {
+        if {![advance_gate_clock $gate]} {
+          break
+        }
+      } elseif {$early < -$::port_register_target} {
+        delay_gate_clock $gate
+      } else {
+        break
+      }
+      estimate_parasitics -placement
+    }
+    lassign [port_register_offset $registers $mean] early late
+    puts [format "cts: %s port registers %+.1f to %+.1f ps from the mean" $name $early $late]
+  }
+  puts [format "cts: %d bank gates with port registers out of %.1f ps, mean arrival %.1f ps" \
+    [dict size $banks] $::port_register_target $mean]
+}
+
 # Nets that get a tree: the free clock nets and every gate's output. The
 # root nets beside the port get none. Listing them keeps the tree builder from
 # balancing gated branches with chains of delay buffers, which set the
@@ -503,6 +686,8 @@ repair_clock_nets
 delay_register_trees
 hang_macros_on_leaves $macro_pins
 detailed_placement
+read_built_constraints
+balance_port_banks
 write_db $::env(ORB_BUILD)/cts/tree.odb
 
 # register clock pins
