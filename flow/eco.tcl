@@ -23,9 +23,11 @@ set drc_report $::env(ORB_BUILD)/eco/route_drc.rpt
 # SRAM data input once the block was routed again and extracted.
 set hold_margin 20
 
-# No setup margin: the global route stage repaired with 10 ps, and what is
-# left on the extracted database is the gap to sign-off itself.
-set setup_margin 0
+# 10 ps of setup margin at the slow corner for the gap between the flow's
+# extraction and sign-off's: in run 10 the final stage read a worst setup
+# slack of +6.3 ps, and sign-off -0.2 ps from m_axi_rvalid to an AXI read
+# data register.
+set setup_margin 10
 
 # 20% slew and capacitance margin: the flow's parasitics after the change are
 # estimates for the new wires (repair_design default margins are 0).

@@ -152,3 +152,25 @@ are given once the run reaches the stage that measures them.
      - not run
      - not measured
      - Run 8: ECO on the routed block, final database and whole sign-off (run 9 trial)
+   * - 10
+     - 95250b8
+     - 1
+     - sign-off
+     - +6.3 (final stage's own extraction)
+     - 0
+     - +9.3 ps (final stage's own extraction, fast corner)
+     - 0
+     - 0 router markers
+     - 36,578
+     - Run 10: scan-enable tree by location, bank gates sized for the typical corner
+   * - 11
+     - c38a31e (trial)
+     - 1
+     - global route
+     - +4.8 (global route, estimated)
+     - 0
+     - -5.9 ps (global route, fast corner)
+     - 0
+     - not run
+     - not measured
+     - Run 10: scan-enable tree by location, bank gates sized for the typical corner (run 11 trial)

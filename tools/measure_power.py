@@ -102,7 +102,7 @@ endmodule
 
 # drive strengths of the clock gate that the clock tree stage (flow/cts.tcl)
 # uses besides ICGx1
-CLOCK_GATE_DRIVES = ["x2", "x3", "x4", "x5"]
+CLOCK_GATE_DRIVES = ["x2", "x3", "x4", "x5", "x5p33DC", "x6p67DC", "x8DC"]
 
 
 def fail(message):
