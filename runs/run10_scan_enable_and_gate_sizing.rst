@@ -101,6 +101,10 @@ Area                            die 311.20 x 208.17 um, core 309.04 x 206.01 um;
                                 61.70% (``tools/measure_area.py``: MEASURE PASS)
 ==============================  ===================================================
 
+Idle-to-full-load standard-cell power at the typical corner with the
+routed SPEF: 1.7278 mW idle, 36.1261 mW over the workload's sustained
+window, ratio 4.78% (``tools/measure_power.py``: MEASURE PASS, limit 15%).
+
 ``make measure`` stops at the clock script's MEASURE FAIL, so the area and
 power scripts were run on their own (``make -f tests/measure/Makefile
 check-area check-power``). The power script's first attempt stopped when
@@ -114,7 +118,11 @@ Sign-off of run 10
 
 ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` in the worktree of commit
 95250b8 (``signoff run signoff/orb.toml -j 10 --record``), started at 05:06
-after the views, beside the measurements and the scan shift test:
+after the views, beside the measurements and the scan shift test, ended at
+06:34: ``SIGNOFF FAIL``, 25 checks pass; ``slack`` and ``electrical``
+fail; ``clocks`` is open; ``frozen``, ``antenna``, ``rebuilt``,
+``levels``, ``faults`` and ``record`` have nothing to judge.
+``runs/signoff.csv`` holds its 22 figures.
 
 * ``slack``: fails on one item. ``func`` setup -0.2 ps at SS at one of
   43,919 endpoints, ``m_axi_rvalid`` to ``u_axi_rd.tile_r_data[44]``: the
@@ -129,16 +137,22 @@ after the views, beside the measurements and the scan shift test:
   check fails only because the pending row for scan-enable slew covers
   nothing any more ("remove the row").
 * ``clocks`` (open, under its pending rows): clock-pin slew at TT 64.2 ps
-  at 4 of 20,996 pins, at a line-buffer tail register (run 8b: 103 pins,
-  67.5 ps); port skew 51.7 ps at SS (keypoint output bank registers
+  at 4 of 20,996 pins (run 8b: 103 pins, 67.5 ps), the tail registers of
+  line buffer 0, whose ``ICGx4`` bank gate drives its 8 flops directly
+  over 38.8 x 5.1 um (read on the final database); port skew 51.7 ps at SS (keypoint output bank registers
   before the mean of 353.3 ps, 11 of 467 port registers over), 47.7 ps at
   TT and 47.8 ps at FF (the first flop of scan chain 0, in the Harris term
   bank, after the mean; 1 over at each).
 * ``lock``, ``size``, ``placement``, ``structure``, ``design``, ``grid``,
   ``bench``, ``coverage``, ``crossings``, ``equiv``, ``lvs``,
   ``parasitics``, ``corners``, ``macros``, ``gatesim``, ``power``,
-  ``exceptions``, ``constrained``, ``sdc``, ``ir``, ``mutants``, ``drc``
-  and ``routing`` pass. IR drop: VDD 1.35%, VSS 1.24% (at most 3%).
+  ``exceptions``, ``constrained``, ``sdc``, ``ir``, ``mutants``, ``drc``,
+  ``routing``, ``rtl`` (5,293 s) and ``goals`` (0.980 Gpixel/s) pass. IR
+  drop: VDD 1.35%, VSS 1.24% (at most 3%); power 87.77 mW at TT over the
+  workload.
+
+Scan shift test on run 10's final netlist (``make scan-test``, Icarus, 67
+min): every chain flushed, 0 mismatches, BENCH PASS.
 
 Idle-to-full-load power ratio of run 8b's routed netlist
 ========================================================

@@ -160,7 +160,8 @@ are given once the run reaches the stage that measures them.
      - 0
      - +9.3 ps (final stage's own extraction, fast corner)
      - 0
-     - 0 router markers
+     - 0 router markers; sign-off DRC and LVS pass; sign-off setup -0.2
+       ps (SS, one endpoint), hold +9.3 ps (FF)
      - 36,578
      - Run 10: scan-enable tree by location, bank gates sized for the typical corner
    * - 11
