@@ -81,13 +81,6 @@ proc on_grid {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
 
-# Return the core width and height for a core area, 3:2, on the site grid.
-proc core_size {area} {
-  set height [expr {ceil(sqrt($area / $::aspect_ratio) / $::row_height) * $::row_height}]
-  set width [expr {ceil($height * $::aspect_ratio / $::site_width) * $::site_width}]
-  return [list $width $height]
-}
-
 # Compute each macro's place, in core coordinates, from the floorplan of the specification.
 proc macro_places {core_width core_height} {
   global lists node_ram lines patches list_channel pin_channel record_strip macro_halo
@@ -208,31 +201,23 @@ proc remove_floorplan {} {
   }
 }
 
-# size the core, then size it again with the taps that the first outline takes
-set fixed_area [expr {$cell_area + $macro_area}]
-set taps 0.0
-foreach pass {first final} {
-  set core_area [expr {($fixed_area + $taps) / $utilization}]
-  lassign [core_size $core_area] core_width core_height
-
-  # grow the outline at 3:2, in steps of 1%, until the macros fit
-  while {![places_fit [macro_places $core_width $core_height] $core_width $core_height]} {
-    lassign [core_size [expr {$core_width * $core_height * 1.01}]] core_width core_height
-  }
-  build_floorplan $core_width $core_height
-  if {$pass eq "first"} {
-    set taps [tap_area]
-    remove_floorplan
-  }
+# The outline is fixed: the core of the frozen RTL's netlist at 54%
+# utilization, 3:2, on the site grid (die 311.202 x 208.170 um, 64,783 um2,
+# within the limits' 64,790 um2). Later netlists fit into it.
+set core_width 309.042
+set core_height 206.010
+if {![places_fit [macro_places $core_width $core_height] $core_width $core_height]} {
+  error "floorplan: the macros do not fit the fixed outline"
 }
+build_floorplan $core_width $core_height
 
 set core_area [expr {$core_width * $core_height}]
 set taps [tap_area]
-set achieved [expr {($fixed_area + $taps) / $core_area}]
+set achieved [expr {($cell_area + $macro_area + $taps) / $core_area}]
 puts [format "floorplan: core %.3f x %.3f um (%.1f um2), taps %.1f um2, utilization %.2f%% (target %.0f%%)" \
   $core_width $core_height $core_area $taps [expr {100 * $achieved}] [expr {100 * $utilization}]]
-if {$achieved < $utilization - 0.005} {
-  puts "floorplan: WARNING the macros need a larger outline than the target utilization gives"
+if {abs($achieved - $utilization) > 0.005} {
+  puts "floorplan: WARNING utilization is more than 0.5% from the target in the fixed outline"
 }
 
 # Place the pins of one edge, evenly over a span, alternating the layers.
