@@ -14,6 +14,10 @@ module orb_axi_rd
   input  logic              rst,
   input  logic              scan_en,
 
+  // core clock, group enable
+  input  logic              core_clk,
+  input  logic              group_en,
+
   // client 0, level reader
   input  logic              lvl_ar_valid,
   output logic              lvl_ar_ready,
@@ -182,6 +186,8 @@ module orb_axi_rd
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
+    .core_clk(core_clk),
+    .group_en(group_en),
     .wr_valid(rvalid_q && !rid_q),
     .wr_data(rdata_q),
     .wr_last(rlast_q),

@@ -12,6 +12,10 @@ module orb_axi_wr
   input  logic              scan_en,
   input  logic              stall,
 
+  // core clock, group enable
+  input  logic              core_clk,
+  input  logic              group_en,
+
   // resampled beats
   input  logic              rs_valid,
   input  logic              rs_first,
@@ -107,8 +111,8 @@ module orb_axi_wr
 
   // hold the input stage with the stall
   orb_icg u_gate_input (
-    .clk_i(clk),
-    .en_i(!stall || rst),
+    .clk_i(core_clk),
+    .en_i((group_en && !stall) || rst),
     .test_en_i(scan_en),
     .gclk_o(input_clk)
   );
@@ -139,9 +143,10 @@ module orb_axi_wr
     orb_bank_reg #(
       .WIDTH($bits(beat_t))
     ) u_entry (
-      .clk(clk),
+      .clk(core_clk),
       .rst(rst),
       .scan_en(scan_en),
+      .group_en(group_en),
       .stall(entry_hold),
       .d_i(in_q),
       .q_o(fifo_q[i])
@@ -205,24 +210,35 @@ module orb_axi_wr
   orb_bank_reg #(
     .WIDTH(ADDR_W + 4)
   ) u_aw_reg (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(!load_aw),
     .d_i({head.addr, head.len}),
     .q_o({awaddr_q, awlen_q})
   );
 
   orb_bank_reg #(
-    .WIDTH(BEAT_W + 17)
+    .WIDTH(BEAT_W + 16)
   ) u_w_reg (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(!load_w),
-    .d_i({head.data, head.strb, head.last}),
-    .q_o({wdata_q, wstrb_q, wlast_q})
+    .d_i({head.data, head.strb}),
+    .q_o({wdata_q, wstrb_q})
   );
+
+  // Reset the last flag, so that wlast is known before the first beat.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wlast_q <= 1'b0;
+    end else if (load_w) begin
+      wlast_q <= head.last;
+    end
+  end
 
   // write responses
   always_ff @(posedge clk) begin

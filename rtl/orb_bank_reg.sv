@@ -1,5 +1,7 @@
 // Register bank held by the stall, one cycle
 
+// Each bank's gate takes the free-running clock and opens when the group
+// enable is high and the stall low, or in reset.
 module orb_bank_reg #(
   parameter int WIDTH = 1,
   parameter bit RESET = 1'b0
@@ -7,6 +9,7 @@ module orb_bank_reg #(
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
+  input  logic group_en,
   input  logic stall,
   input  logic [WIDTH-1:0] d_i,
   output logic [WIDTH-1:0] q_o
@@ -21,7 +24,7 @@ module orb_bank_reg #(
   logic bank_en;
 
   // reset passes a closed gate
-  assign bank_en = ~stall | rst;
+  assign bank_en = (group_en & ~stall) | rst;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     localparam int LOW = b * WIDTH / NUM_BANKS;

@@ -7,6 +7,10 @@ module orb_brief
   input  logic rst,
   input  logic scan_en,
 
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
+
   // job queue
   input  logic job_valid,
   output logic job_ready,
@@ -319,9 +323,10 @@ module orb_brief
   orb_bank_reg #(
     .WIDTH(28)
   ) u_rotation (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(step & (index_q == 8'd0))),
     .d_i({ROTATION_COS[record_q.bin], ROTATION_SIN[record_q.bin]}),
     .q_o({cos_q, sin_q})
@@ -339,9 +344,10 @@ module orb_brief
   orb_bank_reg #(
     .WIDTH(3 + $bits(pair_t))
   ) u_stage_1 (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~advance),
     .d_i({last_index, beat_end, slot_q, PATTERN[index_q]}),
     .q_o({s1_last_q, s1_beat_end_q, s1_slot_q, s1_pair_q})
@@ -369,9 +375,10 @@ module orb_brief
   orb_bank_reg #(
     .WIDTH(3 + 4 * $bits(split_t))
   ) u_stage_2 (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~advance),
     .d_i({s1_last_q, s1_beat_end_q, s1_slot_q, rotated_x[1], rotated_x[0], rotated_y[1], rotated_y[0]}),
     .q_o({s2_last_q, s2_beat_end_q, s2_slot_q, s2_x_q[1], s2_x_q[0], s2_y_q[1], s2_y_q[0]})
@@ -389,9 +396,10 @@ module orb_brief
   orb_bank_reg #(
     .WIDTH(23)
   ) u_stage_3 (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~advance),
     .d_i({s2_last_q, s2_beat_end_q, s2_slot_q, patch_index(round_parts(s2_x_q[0])), patch_index(round_parts(s2_y_q[0])),
       patch_index(round_parts(s2_x_q[1])), patch_index(round_parts(s2_y_q[1]))}),
@@ -417,9 +425,10 @@ module orb_brief
   orb_bank_reg #(
     .WIDTH(1 + 2 * PATCH_SIZE)
   ) u_stage_4 (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(s3_valid_q & advance)),
     .d_i({s3_beat_end_q, PATCH_SIZE'(1) << s3_column_first_q, PATCH_SIZE'(1) << s3_column_second_q}),
     .q_o({s4_beat_end_q, s4_column_first_q, s4_column_second_q})
@@ -446,9 +455,10 @@ module orb_brief
   orb_bank_reg #(
     .WIDTH(17)
   ) u_stage_5 (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~s4_valid_q),
     .d_i({s4_beat_end_q, pixel_first, pixel_second}),
     .q_o({s5_beat_end_q, s5_pixel_first_q, s5_pixel_second_q})
@@ -460,9 +470,10 @@ module orb_brief
   orb_bank_reg #(
     .WIDTH(63)
   ) u_chunk (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~s5_valid_q),
     .d_i({pair_bit, chunk_q[62:1]}),
     .q_o(chunk_q)
@@ -482,9 +493,10 @@ module orb_brief
   orb_bank_reg #(
     .WIDTH(64)
   ) u_beat (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(s5_valid_q & s5_beat_end_q)),
     .d_i({pair_bit, chunk_q}),
     .q_o(desc_q)
@@ -504,9 +516,10 @@ module orb_brief
   orb_bank_reg #(
     .WIDTH($bits(record_t))
   ) u_record (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(start | forward_end)),
     .d_i({job_data, job_data.level_end ? 5'd0 : bin_q[job_data.slot]}),
     .q_o(record_q)

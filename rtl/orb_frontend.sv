@@ -9,6 +9,10 @@ module orb_frontend
   input  logic rst,
   input  logic scan_en,
 
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
+
   // global stall
   input  logic stall,
 
@@ -136,6 +140,8 @@ module orb_frontend
     .rst(rst),
     .scan_en(scan_en),
     .stall(stall),
+    .core_clk(core_clk),
+    .group_en(group_en),
     .pass_start(pass_start),
     .width_i(ctx.width),
     .height_i(ctx.height),
@@ -158,10 +164,11 @@ module orb_frontend
   orb_linebuf #(
     .NUM_LANES(NUM_LANES)
   ) u_linebuf (
-    .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .stall(stall),
+    .core_clk(core_clk),
+    .group_en(group_en),
     .words_last_i(words_last),
     .pix_live_i(pix_live),
     .pix_phase_i(pix_phase),
@@ -197,9 +204,10 @@ module orb_frontend
     orb_bank_reg #(
       .WIDTH(DEPTH * 8)
     ) u_history (
-      .clk(clk),
+      .clk(core_clk),
       .rst(rst),
       .scan_en(scan_en),
+      .group_en(group_en),
       .stall(stall),
       .d_i(fast_all[r][FAST_DEPTH_MAX+NUM_LANES-1 -: DEPTH]),
       .q_o(history_q)
@@ -213,9 +221,10 @@ module orb_frontend
   orb_bank_reg #(
     .WIDTH($bits(smooth_history_q) + $bits(diff_history_q))
   ) u_sobel_history (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i({smooth_all[NUM_LANES+1 -: 2], diff_all[NUM_LANES+1 -: 2]}),
     .q_o({smooth_history_q, diff_history_q})
@@ -229,9 +238,10 @@ module orb_frontend
   orb_bank_reg #(
     .WIDTH($bits(column_xx_history_q) + $bits(column_yy_history_q) + $bits(column_xy_history_q))
   ) u_column_history (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i({column_xx_all[NUM_LANES+COLUMN_HISTORY-1 -: COLUMN_HISTORY],
           column_yy_all[NUM_LANES+COLUMN_HISTORY-1 -: COLUMN_HISTORY],
@@ -249,10 +259,11 @@ module orb_frontend
     end
 
     orb_lane u_lane (
-      .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
       .stall(stall),
+      .core_clk(core_clk),
+      .group_en(group_en),
       .circle_i(circle),
       .centre_i(fast_all[5][FAST_DEPTH_MAX + k - FAST_LAG]),
       .column_i({column[8][k], column[7][k], column[6][k], column[5][k], column[4][k],
@@ -279,10 +290,11 @@ module orb_frontend
     .NUM_LANES(NUM_LANES),
     .SLOTS(SLOTS)
   ) u_nms (
-    .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .stall(stall),
+    .core_clk(core_clk),
+    .group_en(group_en),
     .width_i(ctx.width),
     .height_i(ctx.height),
     .thr_low_i(ctx.thr_low),
@@ -309,10 +321,11 @@ module orb_frontend
   // Harris response, one unit per slot
   for (genvar s = 0; s < SLOTS; s++) begin : g_harris
     orb_harris u_harris (
-      .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
       .stall(stall),
+      .core_clk(core_clk),
+      .group_en(group_en),
       .valid_i(slot_valid[s]),
       .x_i(slot_x[s]),
       .y_i(slot_y[s]),
@@ -340,10 +353,11 @@ module orb_frontend
   orb_resample #(
     .NUM_LANES(NUM_LANES)
   ) u_resample (
-    .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .stall(stall),
+    .core_clk(core_clk),
+    .group_en(group_en),
     .pass_init_i(pass_init),
     .next_write_i(ctx.next_write),
     .next_width_i(ctx.next_width),

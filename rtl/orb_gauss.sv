@@ -7,6 +7,10 @@ module orb_gauss
   input  logic rst,
   input  logic scan_en,
 
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
+
   // tile rows, at least 3 cycles apart
   input  logic row_valid,
   input  logic [ROW_INDEX_W-1:0] row_index,
@@ -80,9 +84,10 @@ module orb_gauss
     orb_bank_reg #(
       .WIDTH(ROW_W)
     ) u_window (
-      .clk(clk),
+      .clk(core_clk),
       .rst(rst),
       .scan_en(scan_en),
+      .group_en(group_en),
       .stall(~row_valid),
       .d_i((r == TAPS - 1) ? row_data : window_q[(r+1)%TAPS]),
       .q_o(window_q[r])
@@ -123,9 +128,10 @@ module orb_gauss
   orb_bank_reg #(
     .WIDTH(TAPS * GROUPS * PHASES)
   ) u_select (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(row_valid | phase_valid_q)),
     .d_i(select_d),
     .q_o(select_q)
@@ -176,9 +182,10 @@ module orb_gauss
   orb_bank_reg #(
     .WIDTH(CHUNK * VERTICAL_W + 8)
   ) u_vertical (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~phase_valid_q),
     .d_i({phase_slot_q, phase_row_q, phase_q, vertical}),
     .q_o({v_slot_q, v_row_q, v_phase_q, vertical_q})
@@ -211,9 +218,10 @@ module orb_gauss
   orb_bank_reg #(
     .WIDTH(BOXES * BOX_W + (TAPS - 1) * VERTICAL_W + 8)
   ) u_box (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~v_valid_q),
     .d_i({v_slot_q, v_row_q, v_phase_q, vertical_q[CHUNK-1:FIRST_OUTPUT], box}),
     .q_o({box_slot_q, box_row_q, box_phase_q, carry_q, box_q})
@@ -233,9 +241,10 @@ module orb_gauss
   orb_bank_reg #(
     .WIDTH(8 * (CHUNK - TAPS + 1))
   ) u_out_first (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(box_valid_q & (box_phase_q == 2'd0))),
     .d_i(smoothed[CHUNK-1:TAPS-1]),
     .q_o(out_word_q[CHUNK-TAPS:0])
@@ -244,9 +253,10 @@ module orb_gauss
   orb_bank_reg #(
     .WIDTH(8 * CHUNK)
   ) u_out_middle (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(box_valid_q & (box_phase_q == 2'd1))),
     .d_i(smoothed),
     .q_o(out_word_q[2*CHUNK-TAPS:CHUNK-TAPS+1])
@@ -255,9 +265,10 @@ module orb_gauss
   orb_bank_reg #(
     .WIDTH(8 * (PATCH_SIZE - 2 * CHUNK + TAPS - 1) + 6 + 1)
   ) u_out_last (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(box_valid_q & (box_phase_q == 2'd2))),
     .d_i({box_slot_q, box_row_q, box_row_q == 5'(PATCH_SIZE - 1), smoothed[PATCH_SIZE-2*CHUNK+TAPS-2:0]}),
     .q_o({out_addr_q, out_last_q, out_word_q[PATCH_SIZE-1:2*CHUNK-TAPS+1]})

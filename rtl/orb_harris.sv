@@ -3,10 +3,13 @@
 module orb_harris
   import orb_pkg::*;
 (
-  input  logic clk,
   input  logic rst,
   input  logic scan_en,
   input  logic stall,
+
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
 
   // candidate with its terms a = Sxx >> 4, b = Sxy >>> 4, c = Syy >> 4
   input  logic valid_i,
@@ -94,9 +97,10 @@ module orb_harris
     .WIDTH(STAGES),
     .RESET(1'b1)
   ) u_valid (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(valid_d),
     .q_o(valid_q)
@@ -105,9 +109,10 @@ module orb_harris
   orb_bank_reg #(
     .WIDTH($bits(place_d))
   ) u_place (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(place_d),
     .q_o(place_q)
@@ -124,9 +129,10 @@ module orb_harris
   orb_bank_reg #(
     .WIDTH($bits(term_t))
   ) u_term (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(term_d),
     .q_o(term_q)
@@ -149,9 +155,10 @@ module orb_harris
   orb_bank_reg #(
     .WIDTH($bits(partial_t))
   ) u_partial (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(partial_d),
     .q_o(partial_q)
@@ -175,9 +182,10 @@ module orb_harris
   orb_bank_reg #(
     .WIDTH($bits(product_t))
   ) u_product (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(product_d),
     .q_o(product_q)
@@ -194,9 +202,10 @@ module orb_harris
   orb_bank_reg #(
     .WIDTH($bits(difference_t))
   ) u_difference (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(difference_d),
     .q_o(difference_q)
@@ -220,9 +229,10 @@ module orb_harris
   orb_bank_reg #(
     .WIDTH(16)
   ) u_response (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(response_d),
     .q_o(response_q)

@@ -8,6 +8,10 @@ module orb_kp_out
   input  logic rst,
   input  logic scan_en,
 
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
+
   // record requests
   input  logic record_valid,
   output logic record_ready,
@@ -57,7 +61,7 @@ module orb_kp_out
   logic skid_last_q;
   logic skid_frame_end_q;
   logic out_free;
-  logic [65:0] out_d;
+  logic [64:0] out_d;
 
   logic frame_done_q;
   logic [DROPPED_W-1:0] frame_dropped_q;
@@ -144,25 +148,37 @@ module orb_kp_out
   end
 
   // data registers held by clock gates
-  assign out_d = skid_valid_q ? {skid_data_q, skid_last_q, skid_frame_end_q} : {beat_data, beat_last, beat_frame_end};
+  assign out_d = skid_valid_q ? {skid_data_q, skid_frame_end_q} : {beat_data, beat_frame_end};
 
   orb_bank_reg #(
-    .WIDTH(66)
+    .WIDTH(65)
   ) u_out (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~out_free),
     .d_i(out_d),
-    .q_o({out_data_q, out_last_q, out_frame_end_q})
+    .q_o({out_data_q, out_frame_end_q})
   );
+
+  // Reset the last flag and load it with a valid beat only, so that tlast is
+  // known whenever tvalid is low.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_last_q <= 1'b0;
+    end else if (out_free) begin
+      out_last_q <= skid_valid_q ? skid_last_q : (beat_valid & beat_last);
+    end
+  end
 
   orb_bank_reg #(
     .WIDTH(66)
   ) u_skid (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(~out_free & beat_valid & beat_ready)),
     .d_i({beat_data, beat_last, beat_frame_end}),
     .q_o({skid_data_q, skid_last_q, skid_frame_end_q})

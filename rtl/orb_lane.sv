@@ -1,10 +1,13 @@
 // Detector lane, score in 4 cycles and Harris sums in 6, one pixel a cycle
 
 module orb_lane (
-  input  logic clk,
   input  logic rst,
   input  logic scan_en,
   input  logic stall,
+
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
 
   // window, stage 1: circle and centre of the FAST pixel, and the newest column
   // (rows y-8 to y) for the gradients
@@ -230,9 +233,10 @@ module orb_lane (
   orb_bank_reg #(
     .WIDTH($bits(fast_run_t))
   ) u_fast_run (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(fast_run_d),
     .q_o(fast_run_q)
@@ -271,9 +275,10 @@ module orb_lane (
   orb_bank_reg #(
     .WIDTH($bits(fast_best_t))
   ) u_fast_best (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(fast_best_d),
     .q_o(fast_best_q)
@@ -310,9 +315,10 @@ module orb_lane (
   orb_bank_reg #(
     .WIDTH(8)
   ) u_score (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(score_d),
     .q_o(score_q)
@@ -322,9 +328,10 @@ module orb_lane (
   orb_bank_reg #(
     .WIDTH(8)
   ) u_score_late (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(score_q),
     .q_o(score_late_q)
@@ -343,9 +350,10 @@ module orb_lane (
   orb_bank_reg #(
     .WIDTH($bits(sobel_t))
   ) u_sobel (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(sobel_d),
     .q_o(sobel_q)
@@ -375,9 +383,10 @@ module orb_lane (
   orb_bank_reg #(
     .WIDTH($bits(gradient_t))
   ) u_gradient (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(gradient_d),
     .q_o(gradient_q)
@@ -395,9 +404,10 @@ module orb_lane (
   orb_bank_reg #(
     .WIDTH($bits(product_t))
   ) u_product (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(product_d),
     .q_o(product_q)
@@ -429,9 +439,10 @@ module orb_lane (
   orb_bank_reg #(
     .WIDTH($bits(column_pair_t))
   ) u_column_pair (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(column_pair_d),
     .q_o(column_pair_q)
@@ -446,9 +457,10 @@ module orb_lane (
   orb_bank_reg #(
     .WIDTH($bits(column_t))
   ) u_column (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(column_d),
     .q_o(column_q)
@@ -484,9 +496,10 @@ module orb_lane (
   orb_bank_reg #(
     .WIDTH($bits(window_t))
   ) u_window (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(window_d),
     .q_o(window_q)

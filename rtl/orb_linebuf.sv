@@ -3,10 +3,13 @@
 module orb_linebuf #(
   parameter int NUM_LANES = 2
 ) (
-  input  logic clk,
   input  logic rst,
   input  logic scan_en,
   input  logic stall,
+
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
 
   // level size
   input  logic [7:0] words_last_i,
@@ -152,11 +155,11 @@ module orb_linebuf #(
   logic [8:0][NUM_LANES-1:0][7:0] column_d;
 
   // macro clock gates, held with the stall so that rd_out keeps its word
-  assign macro_en = ~stall | rst;
+  assign macro_en = (group_en & ~stall) | rst;
 
   for (genvar m = 0; m < 5; m++) begin : g_macro
     orb_icg u_gate (
-      .clk_i(clk),
+      .clk_i(core_clk),
       .en_i(macro_en),
       .test_en_i(scan_en),
       .gclk_o(macro_clk[m])
@@ -223,9 +226,10 @@ module orb_linebuf #(
     orb_bank_reg #(
       .WIDTH(8 * ACC_BYTES)
     ) u_acc (
-      .clk(clk),
+      .clk(core_clk),
       .rst(rst),
       .scan_en(scan_en),
+      .group_en(group_en),
       .stall(stall),
       .d_i(acc_d),
       .q_o(acc_q)
@@ -235,9 +239,10 @@ module orb_linebuf #(
       .WIDTH($bits(write_t)),
       .RESET(1'b1)
     ) u_write (
-      .clk(clk),
+      .clk(core_clk),
       .rst(rst),
       .scan_en(scan_en),
+      .group_en(group_en),
       .stall(stall),
       .d_i(write_d),
       .q_o(write_q)
@@ -282,9 +287,10 @@ module orb_linebuf #(
     orb_bank_reg #(
       .WIDTH(128)
     ) u_word (
-      .clk(clk),
+      .clk(core_clk),
       .rst(rst),
       .scan_en(scan_en),
+      .group_en(group_en),
       .stall(stall),
       .d_i(word_d),
       .q_o(word_q)
@@ -299,9 +305,10 @@ module orb_linebuf #(
       orb_bank_reg #(
         .WIDTH(8 * TAIL)
       ) u_tail (
-        .clk(clk),
+        .clk(core_clk),
         .rst(rst),
         .scan_en(scan_en),
+        .group_en(group_en),
         .stall(stall),
         .d_i(tail_d),
         .q_o(tail_q)
@@ -334,9 +341,10 @@ module orb_linebuf #(
   orb_bank_reg #(
     .WIDTH(9 * GROUP_BITS)
   ) u_column (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(column_d),
     .q_o(column_o)

@@ -126,6 +126,17 @@ module orb_lvl_reader
     end
   end
 
+  // Reset the burst length: a netlist simulation reads the unknown length
+  // bits through the read master's reservation count, where they cancel in
+  // logic, as an unknown arvalid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_len_q <= '0;
+    end else if (form_burst && !pass_start) begin
+      ar_len_q <= 4'(burst_beats - 8'd1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pass_start) begin
       row_addr_q <= ctx.base;
@@ -134,7 +145,6 @@ module orb_lvl_reader
       ar_rows_left_q <= ctx.height;
     end else if (form_burst) begin
       ar_addr_q <= next_addr_q;
-      ar_len_q <= 4'(burst_beats - 8'd1);
       if (row_end) begin
         row_addr_q <= row_addr_q + ADDR_W'(ctx.stride);
         next_addr_q <= row_addr_q + ADDR_W'(ctx.stride);

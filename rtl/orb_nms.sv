@@ -4,10 +4,13 @@ module orb_nms #(
   parameter int NUM_LANES = 2,
   parameter int SLOTS = 1
 ) (
-  input  logic clk,
   input  logic rst,
   input  logic scan_en,
   input  logic stall,
+
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
 
   // level
   input  logic [11:0] width_i,
@@ -113,9 +116,10 @@ module orb_nms #(
   orb_bank_reg #(
     .WIDTH($bits(history_d))
   ) u_history (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(history_d),
     .q_o(history_q)
@@ -124,9 +128,10 @@ module orb_nms #(
   orb_bank_reg #(
     .WIDTH($bits(window_t))
   ) u_window (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(window_d),
     .q_o(window_q)
@@ -154,9 +159,10 @@ module orb_nms #(
     .WIDTH($bits(flag_t)),
     .RESET(1'b1)
   ) u_flag (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(flag_d),
     .q_o(flag_q)
@@ -202,9 +208,10 @@ module orb_nms #(
     .WIDTH(SLOTS),
     .RESET(1'b1)
   ) u_slot_valid (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(slot_valid_d),
     .q_o(slot_valid_q)
@@ -213,9 +220,10 @@ module orb_nms #(
   orb_bank_reg #(
     .WIDTH($bits(slot_t))
   ) u_slot (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(slot_d),
     .q_o(slot_q)

@@ -7,6 +7,10 @@ module orb_orient
   input  logic rst,
   input  logic scan_en,
 
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
+
   // tile rows, each held on held_row for the three cycles after its strobe
   input  logic row_valid,
   input  logic [ROW_INDEX_W-1:0] row_index,
@@ -242,9 +246,10 @@ module orb_orient
   orb_bank_reg #(
     .WIDTH(47)
   ) u_part (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~phase_valid_q),
     .d_i({row_first_q & (phase_q == 2'd0), row_last_q & (phase_q == 2'(PHASES - 1)), row_slot_q, phase_q, row_v_q,
       phase_sum, phase_difference, phase_weighted}),
@@ -294,9 +299,10 @@ module orb_orient
   orb_bank_reg #(
     .WIDTH(2 * MOMENT_W)
   ) u_moments (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~part_valid_q),
     .d_i({m10_d, m01_d}),
     .q_o({m10_q, m01_q})
@@ -345,9 +351,10 @@ module orb_orient
   orb_bank_reg #(
     .WIDTH(2 + 2 * MOMENT_W)
   ) u_search (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~done_q),
     .d_i({done_slot_q, lower, lower ? -m10_q : m10_q, lower ? -m01_q : m01_q}),
     .q_o({search_slot_q, search_lower_q, search_m10_q, search_m01_q})
@@ -360,9 +367,10 @@ module orb_orient
   orb_bank_reg #(
     .WIDTH(2 * (MOMENT_W + 5))
   ) u_products (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(search_q & (cycle_q <= 3'd2))),
     .d_i({cos_product, sin_product}),
     .q_o({cos_product_q, sin_product_q})
@@ -376,9 +384,10 @@ module orb_orient
   orb_bank_reg #(
     .WIDTH(CROSS_W)
   ) u_cross (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(search_q & (cycle_q >= 3'd1) & (cycle_q <= 3'd3))),
     .d_i(cross_d),
     .q_o(cross_q)

@@ -11,6 +11,10 @@ module orb_pass_ctrl #(
   input  logic scan_en,
   input  logic stall,
 
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
+
   // sequencer
   input  logic pass_start,
   input  logic [11:0] width_i,
@@ -192,9 +196,10 @@ module orb_pass_ctrl #(
     .WIDTH($bits(ctrl_t)),
     .RESET(1'b1)
   ) u_ctrl (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(ctrl_d),
     .q_o(ctrl_q)

@@ -7,6 +7,10 @@ module orb_patch
   input  logic rst,
   input  logic scan_en,
 
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
+
   // slot claim, fill and release
   input  logic claim_valid,
   input  logic claim_slot,
@@ -69,8 +73,8 @@ module orb_patch
 
   // clock the copies only in cycles with an access, so read data holds while BRIEF waits
   orb_icg u_gate_patch (
-    .clk_i(clk),
-    .en_i(access | rst),
+    .clk_i(core_clk),
+    .en_i((group_en & access) | rst),
     .test_en_i(scan_en),
     .gclk_o(patch_clk)
   );

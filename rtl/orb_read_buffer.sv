@@ -10,6 +10,10 @@ module orb_read_buffer #(
   input  logic         rst,
   input  logic         scan_en,
 
+  // core clock, group enable
+  input  logic         core_clk,
+  input  logic         group_en,
+
   // write side
   input  logic         wr_valid,
   input  logic [127:0] wr_data,
@@ -40,9 +44,10 @@ module orb_read_buffer #(
     orb_bank_reg #(
       .WIDTH(129)
     ) u_entry (
-      .clk(clk),
+      .clk(core_clk),
       .rst(rst),
       .scan_en(scan_en),
+      .group_en(group_en),
       .stall(entry_hold),
       .d_i({wr_last, wr_data}),
       .q_o({last_q[i], data_q[i]})

@@ -8,6 +8,10 @@ module orb_reg_fifo #(
   input  logic rst,
   input  logic scan_en,
 
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
+
   // write side
   input  logic push_valid,
   output logic push_ready,
@@ -66,9 +70,10 @@ module orb_reg_fifo #(
     orb_bank_reg #(
       .WIDTH(WIDTH)
     ) u_entry (
-      .clk(clk),
+      .clk(core_clk),
       .rst(rst),
       .scan_en(scan_en),
+      .group_en(group_en),
       .stall(~(push & (write_ptr_q == PTR_W'(e)))),
       .d_i(push_data),
       .q_o(entry_q[e])

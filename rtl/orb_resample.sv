@@ -3,10 +3,13 @@
 module orb_resample #(
   parameter int NUM_LANES = 2
 ) (
-  input  logic clk,
   input  logic rst,
   input  logic scan_en,
   input  logic stall,
+
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
 
   // pass and level L+1
   input  logic pass_init_i,
@@ -169,9 +172,10 @@ module orb_resample #(
     .WIDTH($bits(position_t)),
     .RESET(1'b1)
   ) u_position (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(position_d),
     .q_o(position_q)
@@ -182,9 +186,10 @@ module orb_resample #(
     .WIDTH($bits(position_t)),
     .RESET(1'b1)
   ) u_position_late (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(position_q),
     .q_o(position_late_q)
@@ -254,9 +259,10 @@ module orb_resample #(
     .WIDTH($bits(walk_t)),
     .RESET(1'b1)
   ) u_walk (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(walk_d),
     .q_o(walk_q)
@@ -265,9 +271,10 @@ module orb_resample #(
   orb_bank_reg #(
     .WIDTH($bits(pick_t))
   ) u_pick (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(pick_d),
     .q_o(pick_q)
@@ -286,9 +293,10 @@ module orb_resample #(
   orb_bank_reg #(
     .WIDTH($bits(rise_t))
   ) u_rise (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(rise_d),
     .q_o(rise_q)
@@ -305,9 +313,10 @@ module orb_resample #(
   orb_bank_reg #(
     .WIDTH($bits(vertical_d))
   ) u_vertical (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(vertical_d),
     .q_o(vertical_q)
@@ -317,9 +326,10 @@ module orb_resample #(
   orb_bank_reg #(
     .WIDTH(16)
   ) u_vertical_last (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(vertical_q[NUM_LANES-1]),
     .q_o(vertical_last_q)
@@ -344,9 +354,10 @@ module orb_resample #(
     .WIDTH($bits(pair_t)),
     .RESET(1'b1)
   ) u_pair (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(pair_d),
     .q_o(pair_q)
@@ -367,9 +378,10 @@ module orb_resample #(
     .WIDTH($bits(partial_t)),
     .RESET(1'b1)
   ) u_partial (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(partial_d),
     .q_o(partial_q)
@@ -391,9 +403,10 @@ module orb_resample #(
     .WIDTH($bits(pixel_t)),
     .RESET(1'b1)
   ) u_pixel (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(pixel_d),
     .q_o(pixel_q)
@@ -487,9 +500,10 @@ module orb_resample #(
   orb_bank_reg #(
     .WIDTH(128)
   ) u_assembly (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(assembly_d),
     .q_o(assembly_q)
@@ -498,9 +512,10 @@ module orb_resample #(
   orb_bank_reg #(
     .WIDTH($bits(spill_d))
   ) u_spill (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(spill_d),
     .q_o(spill_q)
@@ -510,9 +525,10 @@ module orb_resample #(
     .WIDTH($bits(beat_state_t)),
     .RESET(1'b1)
   ) u_beat_state (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(beat_state_d),
     .q_o(beat_state_q)
@@ -522,9 +538,10 @@ module orb_resample #(
     .WIDTH(1),
     .RESET(1'b1)
   ) u_rs_valid (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(rs_valid_d),
     .q_o(rs_valid_q)
@@ -533,9 +550,10 @@ module orb_resample #(
   orb_bank_reg #(
     .WIDTH($bits(beat_t))
   ) u_beat (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(stall),
     .d_i(beat_d),
     .q_o(beat_q)

@@ -68,6 +68,9 @@ module orb_seq
   state_t state_q;
   state_t state_d;
 
+  // bank gate group enable
+  logic group_en;
+
   // ring handshake
   logic cmd_valid;
   logic [2:0] answer_code;
@@ -176,6 +179,10 @@ module orb_seq
   end
   assign count_d = count_q + 3'(push) - 3'(pop);
 
+  // The sequencer runs on clk, which no root gate holds, so its bank gates
+  // have no group condition.
+  assign group_en = 1'b1;
+
   // descriptor entries, each loaded through its own clock gates
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     orb_bank_reg #(
@@ -184,6 +191,7 @@ module orb_seq
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
+      .group_en(group_en),
       .stall(!(push && (wr_ptr_q == 2'(i)))),
       .d_i(ring_desc),
       .q_o(queue_q[i])
@@ -249,6 +257,7 @@ module orb_seq
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(state_q != ST_FINISH),
     .d_i({quo_width_q, quo_height_q, STRIDE_W'({width_beats, 4'd0}), next_base}),
     .q_o({next_width_q, next_height_q, next_stride_q, next_base_q})
@@ -265,6 +274,7 @@ module orb_seq
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(!pop),
     .d_i({head.scratch_base, head.tag, head.budget, head.thr_high, head.thr_low}),
     .q_o({scratch_q, tag_q, budget_q, thr_high_q, thr_low_q})
@@ -287,6 +297,7 @@ module orb_seq
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(!(pop || level_advance)),
     .d_i(geometry_d),
     .q_o({width_q, height_q, stride_q, base_q})
@@ -317,6 +328,7 @@ module orb_seq
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(state_q != ST_CONTEXT),
     .d_i(ctx_d),
     .q_o(ctx_q)

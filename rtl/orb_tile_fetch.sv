@@ -8,6 +8,10 @@ module orb_tile_fetch
   input  logic rst,
   input  logic scan_en,
 
+  // core clock, group enable
+  input  logic core_clk,
+  input  logic group_en,
+
   // survivor stream
   input  logic kp_valid,
   output logic kp_ready,
@@ -199,9 +203,10 @@ module orb_tile_fetch
   orb_bank_reg #(
     .WIDTH(4 + COORD_W + OFFSET_W)
   ) u_multiply (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(start_item | (state_q == MULTIPLY))),
     .d_i(multiply_d),
     .q_o({step_q, multiplier_q, multiplicand_q})
@@ -210,9 +215,10 @@ module orb_tile_fetch
   orb_bank_reg #(
     .WIDTH(STRIDE_W)
   ) u_stride (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~start_item),
     .d_i(kp_ctx.stride),
     .q_o(stride_q)
@@ -232,9 +238,10 @@ module orb_tile_fetch
   orb_bank_reg #(
     .WIDTH(ADDR_W)
   ) u_row_address (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~(start_item | (state_q == MULTIPLY & multiplier_q[0]) | row_done)),
     .d_i(row_addr_d),
     .q_o(row_addr_q)
@@ -277,9 +284,10 @@ module orb_tile_fetch
   orb_bank_reg #(
     .WIDTH(ADDR_W)
   ) u_read_address (
-    .clk(clk),
+    .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .group_en(group_en),
     .stall(~burst_valid),
     .d_i({burst_addr, burst_len}),
     .q_o({ar_addr_q, ar_len_q})
@@ -302,6 +310,8 @@ module orb_tile_fetch
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
+    .core_clk(core_clk),
+    .group_en(group_en),
     .push_valid(plan_push),
     .push_ready(plan_push_ready),
     .push_data(plan_push_data),

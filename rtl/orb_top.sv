@@ -82,12 +82,16 @@ module orb_top
   logic rst;
   logic ring_rst_sync_n;
   logic ring_rst;
+  logic core_clk;
   logic front_clk;
   logic back_clk;
   logic axi_clk;
   logic front_en;
   logic back_en;
   logic axi_en;
+  logic front_group_en;
+  logic back_group_en;
+  logic axi_group_en;
 
   // pipeline control
   logic stall;
@@ -184,24 +188,41 @@ module orb_top
   assign rst = !rst_sync_n;
   assign ring_rst = !ring_rst_sync_n;
 
-  // root clock gates, open during reset so that gated registers see it
-  orb_icg u_gate_front (
+  // Group enables, open during reset so that gated registers see it. Each
+  // drives its root gate and, together with the core clock, the bank gates
+  // of its group.
+  assign front_group_en = front_en || rst;
+  assign back_group_en = back_en || rst;
+  assign axi_group_en = axi_en || rst;
+
+  // The core gate stops the clock of all three groups while none is
+  // enabled, so that the clock distribution does not toggle at idle. It is
+  // the only gate ahead of the bank and root gates.
+  orb_icg u_gate_core (
     .clk_i(clk),
-    .en_i(front_en || rst),
+    .en_i(front_group_en || back_group_en || axi_group_en),
+    .test_en_i(scan_en),
+    .gclk_o(core_clk)
+  );
+
+  // root clock gates
+  orb_icg u_gate_front (
+    .clk_i(core_clk),
+    .en_i(front_group_en),
     .test_en_i(scan_en),
     .gclk_o(front_clk)
   );
 
   orb_icg u_gate_back (
-    .clk_i(clk),
-    .en_i(back_en || rst),
+    .clk_i(core_clk),
+    .en_i(back_group_en),
     .test_en_i(scan_en),
     .gclk_o(back_clk)
   );
 
   orb_icg u_gate_axi (
-    .clk_i(clk),
-    .en_i(axi_en || rst),
+    .clk_i(core_clk),
+    .en_i(axi_group_en),
     .test_en_i(scan_en),
     .gclk_o(axi_clk)
   );
@@ -260,6 +281,8 @@ module orb_top
     .clk(axi_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .core_clk(core_clk),
+    .group_en(axi_group_en),
     .lvl_ar_valid(lvl_ar_valid),
     .lvl_ar_ready(lvl_ar_ready),
     .lvl_ar_addr(lvl_ar_addr),
@@ -303,6 +326,8 @@ module orb_top
     .rst(rst),
     .scan_en(scan_en),
     .stall(stall),
+    .core_clk(core_clk),
+    .group_en(axi_group_en),
     .rs_valid(rs_valid),
     .rs_first(rs_first),
     .rs_last(rs_last),
@@ -362,6 +387,8 @@ module orb_top
     .clk(front_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .core_clk(core_clk),
+    .group_en(front_group_en),
     .stall(stall),
     .pass_start(pass_start),
     .ctx(ctx),
@@ -409,6 +436,8 @@ module orb_top
     .clk(back_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .core_clk(core_clk),
+    .group_en(back_group_en),
     .kp_valid(kp_valid),
     .kp_ready(kp_ready),
     .kp_level_end(kp_level_end),

@@ -99,6 +99,8 @@ module tb_backend;
     .clk(clk),
     .rst(rst),
     .scan_en(1'b0),
+    .core_clk(clk),
+    .group_en(1'b1),
     .kp_valid(kp_valid),
     .kp_ready(kp_ready),
     .kp_level_end(kp_level_end),

@@ -49,6 +49,8 @@ module tb_frontend;
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
+    .core_clk(clk),
+    .group_en(1'b1),
     .stall(stall),
     .pass_start(pass_start),
     .ctx(ctx),

@@ -17,12 +17,12 @@ WR_SRC := $(ROOT)/rtl/orb_axi_wr.sv
 
 TESTS := tb_ring tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes3 tb_axi_rd_lanes4 tb_axi_wr
 
-.PHONY: all check lint elab $(TESTS)
+.PHONY: all check lint elab gate_depth $(TESTS)
 
 all: $(TESTS)
 
-# every bench, the lint and the elaboration
-check: lint all elab
+# every bench, the lint, the elaboration and the clock gate depth
+check: lint all elab gate_depth
 
 # build and run one bench (name, bench top, sources, extra flags);
 # the bench exits non-zero on failure
@@ -72,3 +72,7 @@ elab:
 	@yosys -q -l $(BUILD)/elab/elab.log $(BUILD)/elab/elab.ys > /dev/null 2>&1 \
 	  && grep -E "^ +[0-9]+ +(ICGx1|fakeram)" $(BUILD)/elab/elab.log \
 	  && echo "PASS elab" || (grep -iE "error" $(BUILD)/elab/elab.log | head -20; echo "FAIL elab"; exit 1)
+
+# no clock passes two clock gates, on the elaborated top
+gate_depth:
+	@python3 $(ROOT)/tools/check_gate_depth.py --root $(ROOT) --work $(BUILD)/gate_depth

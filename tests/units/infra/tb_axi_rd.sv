@@ -101,7 +101,7 @@ module tb_axi_rd #(
   logic rready;
 
   orb_axi_rd u_axi_rd (
-    .clk(clk), .rst(rst), .scan_en(1'b0),
+    .clk(clk), .rst(rst), .scan_en(1'b0), .core_clk(clk), .group_en(1'b1),
     .lvl_ar_valid(lvl_ar_valid), .lvl_ar_ready(lvl_ar_ready), .lvl_ar_addr(lvl_ar_addr), .lvl_ar_len(lvl_ar_len),
     .lvl_r_valid(lvl_r_valid), .lvl_r_ready(lvl_r_ready), .lvl_r_data(lvl_r_data), .lvl_r_last(lvl_r_last),
     .tile_ar_valid(tile_ar_valid), .tile_ar_ready(tile_ar_ready), .tile_ar_addr(tile_ar_addr), .tile_ar_len(tile_ar_len),

@@ -72,7 +72,7 @@ module tb_axi_wr;
   assign stall = wr_stall || other_stall;
 
   orb_axi_wr u_axi_wr (
-    .clk(clk), .rst(rst), .scan_en(1'b0), .stall(stall),
+    .clk(clk), .rst(rst), .scan_en(1'b0), .stall(stall), .core_clk(clk), .group_en(1'b1),
     .rs_valid(rs_valid), .rs_first(rs_first), .rs_last(rs_last), .rs_data(rs_data),
     .rs_strb(rs_strb), .rs_addr(rs_addr), .rs_len(rs_len),
     .wr_stall(wr_stall), .wr_idle(wr_idle), .wr_error(wr_error),
