@@ -1,11 +1,11 @@
 # Clock tree
 
-# Bank gates are sized by load, the tree builder places the root gates in the
-# middle of their trees and a buffered trunk brings the clock there from the
-# port, the root gates' own register trees are delayed toward the mean
-# arrival, the SRAMs on the ungated register clock hang on that tree's
-# leaves, and timing is repaired at both corners against the constraints as
-# built (specification, section Clocking).
+# Every register and SRAM clock pin on clk sits behind exactly one clock gate
+# or hangs on the distribution directly. The stage copies each root gate
+# beside its loads, sizes every gate by its load, brings the clock from the
+# port along a buffered trunk to an H-tree over the core, and lets the tree
+# builder build only the local level under each H-tree tap (specification,
+# section Clock distribution).
 
 source flow/corners.tcl
 read_stage_corners scan
@@ -20,17 +20,13 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
-# Bank gates are sized by the capacitance of their clock net, wires included:
-# the smallest gate whose rising output slew at the typical corner stays
-# within 25 ps at that load, read off the ICG rise_transition tables of the
-# typical-corner SLVT Liberty at 20 ps of input slew (loads in fF). The
-# specification limits clock-pin slew to 60 ps at the typical corner. In run
-# 8b the gates had been sized for 60 ps at the slow corner, assuming slow
-# slews 1.5 times the typical ones; routed, the wire of a bank net 25 x 7 um
-# across added about 30 ps at the typical corner to the gate's 36 ps (ICGx5
-# at 24.6 fF), and 103 register clock pins reached up to 67.5 ps. 25 ps at
-# the gate leaves 35 ps for the wire. The DC gates are single-height, 2.592
-# um wide.
+# Gates that drive their loads directly are sized by the capacitance of their
+# clock net, wires included: the smallest gate whose rising output slew at the
+# typical corner stays within 25 ps at that load, read off the ICG
+# rise_transition tables of the typical-corner SLVT Liberty at 20 ps of input
+# slew (loads in fF). The specification limits clock-pin slew to 60 ps at the
+# typical corner, and 25 ps at the gate leaves 35 ps for the wire (run 10:
+# sized so, 4 of 20,996 pins reached 64.2 ps, all on one spread bank).
 set gate_sizes {
   3.4 ICGx1_ASAP7_75t_SL
   6.7 ICGx2_ASAP7_75t_SL
@@ -42,16 +38,26 @@ set gate_sizes {
   26.5 ICGx8DC_ASAP7_75t_SL
 }
 
-# A heavier gate net gets a tree of its own; lighter ones drive their
-# registers directly, which keeps buffer levels out of the insertion delay
-# (two buffer levels under each bank gate added 50 ps in the first tree). In
-# the tree-only trial of run 7, a gate of 22 flops had 35 fF, of which 25 fF
-# wire, and its farthest flop saw 216 ps of slew for 154 ps at the gate: such
-# spread banks need leaf buffers beside their flops.
-set gate_direct_limit_ff 22.9
+# A heavier gate net, or one whose loads spread over more than 35 um of
+# half-perimeter, is split. In run 10 an ICGx4 gate drove 8 flops over
+# 38.8 x 5.1 um (44 um) directly: 12 fF, within its size, but the wire's
+# resistance gave its farthest flops 64.2 ps of slew at the typical corner.
+# That net's wire added about 39 ps to the gate's 25 ps; scaled with the
+# square of the span, 35 um adds about 25 ps, which keeps 10 ps under the
+# limit. A limit of 30 um split a third of all gates in a trial.
+set gate_direct_limit_ff 26.5
+set gate_direct_span_um 35.0
 
-# Root gates, and bank gates with a tree, drive the top of a tree: ICGx4.
-set root_gate_master ICGx4_ASAP7_75t_SL
+# A gate still too heavy after splitting gets a tree of its own under an
+# ICGx4. An SRAM's clock pin is 25 fF (macro Liberty): its gate is ICGx8DC,
+# sized for 26.5 fF.
+set tree_gate_master ICGx4_ASAP7_75t_SL
+set macro_gate_master ICGx8DC_ASAP7_75t_SL
+
+# Root gate copies: at most 24 registers each, so that a copy drives its
+# registers directly like a bank gate (specification,
+# section Clock distribution).
+set root_copy_registers 24
 
 # 10 ps of hold margin at the fast corner, for the flat timing of the SoC
 # (4 to 6 ps worse than the block's own, closing notes for ASAP7), and 10 ps of
@@ -75,98 +81,36 @@ proc output_net_of {inst pin} {
   return [[$inst findITerm $pin] getNet]
 }
 
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match SDF* $master] || [string match DFF* $master]}]
+}
+
+# The core gate (specification, section Clock gating) drives the H-tree; it
+# is placed and sized as the trunk's driver, not as a leaf gate. The port's
+# driving cell (BUFx4, RVT) gives about 2.4 ps for each fF on the port's net
+# (54.7 ps at 24.2 fF with one BUFx16f, 81.3 ps at 35.1 fF with an ICGx8DC
+# and a BUFx16f, run 13's clock tree stage), so the ungated registers' tree
+# starts at a BUFx4f (1.0 fF of input). An ICGx4 (2.2 fF of clock pin
+# against the ICGx8DC's 5.9 fF) took 42.5 ps against 26.4 ps to drive the
+# trunk, and the H-tree's root 7 ps more for its slower slew, for 12 ps less
+# at the port (trial 10).
+set core_gate_name u_gate_core.u_icg
+set core_gate_master ICGx8DC_ASAP7_75t_SL
+set free_buffer BUFx4f_ASAP7_75t_SL
+
 proc clock_gates {} {
   set gates {}
   foreach inst [$::block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[is_gate $inst] && [$inst getName] ne $::core_gate_name} {
       lappend gates $inst
     }
   }
   return $gates
-}
-
-# The root gates are the top level's own (specification, section Clocking):
-# u_gate_front, u_gate_back and u_gate_axi. Bank gates of units on the free
-# clock also take it straight from the port, and stay beside their registers.
-set root_gate_pattern {u_gate_*.u_icg}
-
-proc is_root_gate {gate} {
-  if {![string match $::root_gate_pattern [$gate getName]]} {
-    return 0
-  }
-  if {![llength [[output_net_of $gate CLK] getBTerms]]} {
-    error "cts: root gate [$gate getName] is not on a clock port"
-  }
-  return 1
-}
-
-proc clock_port_centre {name} {
-  set box [[$::block findBTerm $name] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# An SRAM clock pin is a large load: its gate gets the root gates' size and a tree.
-proc drives_macro {gate} {
-  foreach iterm [[output_net_of $gate GCLK] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# load of a gate's clock net at the slow corner, in fF, from placement estimates
-proc gate_load_ff {gate} {
-  set net [get_nets -of_objects [get_pins [$gate getName]/GCLK]]
-  return [expr {[$net capacitance [sta::find_scene slow] max] * 1e15}]
-}
-
-proc gate_master_for_load {load} {
-  foreach {limit master} $::gate_sizes {
-    if {$load <= $limit} {
-      return $master
-    }
-  }
-  error "cts: no gate size for $load fF"
-}
-
-# Nets of the gates that drive their loads directly, by gate name.
-set direct_gates [dict create]
-
-# move the root gates beside the clock port, then size every gate by its load
-proc place_and_size_gates {} {
-  set placed 0
-  set sized [dict create]
-  # Wires of clock nets are estimated only where the clock is propagated.
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  foreach gate [clock_gates] {
-    if {[is_root_gate $gate]} {
-      set port [[lindex [[output_net_of $gate CLK] getBTerms] 0] getName]
-      lassign [clock_port_centre $port] x y
-      $gate setLocation $x $y
-      $gate setPlacementStatus PLACED
-      $gate swapMaster [find_master $::root_gate_master]
-      incr placed
-      continue
-    }
-    if {[drives_macro $gate]} {
-      $gate swapMaster [find_master $::root_gate_master]
-      dict incr sized $::root_gate_master
-      continue
-    }
-    set load [gate_load_ff $gate]
-    if {$load <= $::gate_direct_limit_ff} {
-      set master [gate_master_for_load $load]
-      dict set ::direct_gates [$gate getName] $load
-    } else {
-      set master $::root_gate_master
-    }
-    $gate swapMaster [find_master $master]
-    dict incr sized $master
-  }
-  puts "cts: $placed root gates beside their clock port, bank gates [dict get $sized]"
-  puts "cts: [dict size $::direct_gates] bank gates drive their registers directly"
 }
 
 proc driver_of {net} {
@@ -178,25 +122,14 @@ proc driver_of {net} {
   return ""
 }
 
-# SRAM clock pins on a root gate's net, beside the registers of that net.
-# An SRAM behind a gate of its own stays, the gate being a register-tree sink.
-proc macro_clock_pins {} {
-  set pins {}
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set iterm [$inst findITerm clk]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      error "cts: macro [$inst getName] has no clk pin"
-    }
-    set net [$iterm getNet]
-    set driver [driver_of $net]
-    if {$driver ne "" && [is_root_gate [$driver getInst]]} {
-      lappend pins [list $iterm $net]
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
     }
   }
-  return $pins
+  return $loads
 }
 
 proc centre_of_iterm {iterm} {
@@ -211,113 +144,10 @@ proc centre_of_iterm {iterm} {
   return [list [$box xMin] [$box yMin]]
 }
 
-# Nets below a clock net through clock buffers, whose loads include registers.
-proc leaf_nets_of {net} {
-  set leaves {}
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[string match BUF* $master_name] || [string match clkbuf* [$inst getName]]} {
-      lappend leaves {*}[leaf_nets_of [output_net_of $inst Y]]
-    } elseif {[string match SDFH* $master_name] || [string match DFF* $master_name]} {
-      incr registers
-    }
-  }
-  if {$registers} {
-    lappend leaves $net
-  }
-  return $leaves
+proc clock_port_centre {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-
-proc driver_centre {net} {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    error "cts: net [$net getName] has no driver"
-  }
-  return [centre_of_iterm $driver]
-}
-
-# hang each SRAM clock pin on the nearest leaf of its register tree
-proc hang_macros_on_leaves {pins} {
-  foreach pair $pins {
-    lassign $pair iterm root_net
-    lassign [centre_of_iterm $iterm] px py
-    set best ""
-    set best_distance 0
-    foreach leaf [leaf_nets_of $root_net] {
-      lassign [driver_centre $leaf] x y
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "cts: no leaf of [$root_net getName] for [[$iterm getInst] getName]"
-    }
-    $iterm connect $best
-    puts "cts: [[$iterm getInst] getName] clocked from [$best getName], driver [format %.1f [microns $best_distance]] um away"
-  }
-}
-
-# Root buffer of a clock port, beside the port: the root gates hang on its
-# net, and every other load of the port on a second buffer, whose net gets a
-# tree of its own. The root gates then see no tree above them, and the port
-# drives one short net.
-set clock_port_buffer BUFx16f_ASAP7_75t_SL
-
-proc add_buffer_at_port {name port input_net} {
-  set buffer [odb::dbInst_create $::block [find_master $::clock_port_buffer] ${name}_buffer]
-  lassign [clock_port_centre $port] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $::block $name]
-  $output_net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $output_net
-  return $output_net
-}
-
-proc split_clock_root {port} {
-  set port_net [[$::block findBTerm $port] getNet]
-  set loads [$port_net getITerms]
-  set root_net [add_buffer_at_port ${port}_root $port $port_net]
-  set free_net [add_buffer_at_port ${port}_free $port $root_net]
-  set gates 0
-  foreach iterm $loads {
-    set inst [$iterm getInst]
-    set root [expr {[string match ICG* [[$inst getMaster] getName]] && [is_root_gate $inst]}]
-    $iterm disconnect
-    if {$root} {
-      $iterm connect $root_net
-      incr gates
-    } else {
-      $iterm connect $free_net
-    }
-  }
-  puts "cts: $port drives $gates root gates and the free tree through buffers beside the port"
-}
-
-# Trunk from the clock port to the root net's loads. The tree builder moves
-# each root gate and the free clock's buffer to the middle of its own tree, up
-# to 150 um from the port, and the port's root buffer cannot stand beside the
-# port, which lies on the west edge over the first candidate list. In run 8
-# the root net then ran 99 um to one repair buffer and on to the root gates,
-# whose clock input saw 128 ps of slew and 121 ps from the root buffer's input
-# (routed, slow corner). The trunk puts buffers along the way from the port
-# to the middle of the root net's loads instead, at the first free place past
-# the macros and then one step apart.
-set trunk_buffer BUFx16f_ASAP7_75t_SL
-
-# 50 um between trunk buffers: a BUFx16f at the slow corner drives 50 um of
-# M4 or M5 (20 ohm/um and 0.19 fF/um, the platform's layer values) with about
-# 4 ps of wire delay, which keeps the slew at the next input near the
-# buffer's own.
-set trunk_step_um 50.0
 
 # macro outlines with their halos, in database units
 proc macro_keepouts {} {
@@ -333,8 +163,8 @@ proc macro_keepouts {} {
   return $boxes
 }
 
-# 1 when a buffer at the point lies in the core and off every macro
-proc free_for_buffer {x y keepouts} {
+# 1 when a cell at the point lies in the core and off every macro
+proc free_for_cell {x y keepouts} {
   set core [$::block getCoreArea]
   if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
     return 0
@@ -348,31 +178,434 @@ proc free_for_buffer {x y keepouts} {
   return 1
 }
 
-# middle of the loads of a net, in database units
-proc load_centre {net} {
+# the free point nearest to a point, searched on rings 1 um apart
+proc nearest_free_point {x y keepouts} {
+  if {[free_for_cell $x $y $keepouts]} {
+    return [list $x $y]
+  }
+  set step $::dbu
+  for {set ring 1} {$ring <= 200} {incr ring} {
+    set best ""
+    set best_distance 0
+    for {set i -$ring} {$i <= $ring} {incr i} {
+      foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
+        set px [expr {$x + $dx * $step}]
+        set py [expr {$y + $dy * $step}]
+        if {[free_for_cell $px $py $keepouts]} {
+          set distance [expr {abs($dx) + abs($dy)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best [list $px $py]
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  error "cts: no free place near ([microns $x], [microns $y])"
+}
+
+proc place_at {inst point} {
+  lassign $point x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc centre_of_loads {iterms} {
   set sx 0
   set sy 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
+  foreach iterm $iterms {
     lassign [centre_of_iterm $iterm] x y
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
-    incr count
   }
+  set count [llength $iterms]
   return [list [expr {$sx / $count}] [expr {$sy / $count}]]
 }
 
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Root gates (specification, section Clock distribution): u_gate_front,
+# u_gate_back and u_gate_axi clock the registers that are not in a bank and
+# the two candidate lists and the node RAM. Bank gates take the free clock.
+set root_gate_pattern {u_gate_*.u_icg}
+
+proc root_gates {} {
+  set gates {}
+  foreach gate [clock_gates] {
+    if {[string match $::root_gate_pattern [$gate getName]]} {
+      lappend gates $gate
+    }
+  }
+  if {[llength $gates] != 3} {
+    error "cts: [llength $gates] root gates, the specification has 3"
+  }
+  return $gates
+}
+
+# Split clock pins into groups of at most a count, halving the larger
+# extent at the median position each time.
+proc split_by_location {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {list $iterm {*}[centre_of_iterm $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+# Split clock pins into groups of at most a count whose half-perimeter
+# stays within a span in um.
+proc split_compact {iterms limit span} {
+  set groups {}
+  foreach group [split_by_location $iterms $limit] {
+    if {[llength $group] > 1 && [load_span_um_of $group] > $span} {
+      set half [expr {([llength $group] + 1) / 2}]
+      lappend groups {*}[split_compact $group $half $span]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
+# A copy of a gate with the same clock, enable and test enable, which clocks
+# the given loads from beside them. Its test enable joins the scan-enable
+# net of one of its registers, a leaf of the scan-enable tree near them.
+proc copy_gate {gate name loads} {
+  set copy [odb::dbInst_create $::block [$gate getMaster] $name]
+  [$copy findITerm CLK] connect [output_net_of $gate CLK]
+  [$copy findITerm ENA] connect [output_net_of $gate ENA]
+  set test_net [output_net_of $gate SE]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      set test_net [output_net_of $inst SE]
+      break
+    }
+  }
+  [$copy findITerm SE] connect $test_net
+  set net [new_clock_net ${name}_clk]
+  [$copy findITerm GCLK] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  place_at $copy [nearest_free_point {*}[centre_of_loads $loads] $::keepouts]
+  return $copy
+}
+
+# Copy each root gate beside its loads: one copy for each SRAM and one for
+# each group of at most 24 registers. The root gate itself is left without
+# loads and removed.
+proc copy_root_gates {} {
+  foreach gate [root_gates] {
+    set name [$gate getName]
+    set macros {}
+    set registers {}
+    foreach iterm [loads_of [output_net_of $gate GCLK]] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macros $iterm
+      } elseif {[is_register [$iterm getInst]]} {
+        lappend registers $iterm
+      } else {
+        error "cts: [$name] clocks [[$iterm getInst] getName], neither a register nor an SRAM"
+      }
+    }
+    set index 0
+    foreach iterm $macros {
+      copy_gate $gate ${name}_copy_[incr index] [list $iterm]
+    }
+    foreach group [split_by_location $registers $::root_copy_registers] {
+      copy_gate $gate ${name}_copy_[incr index] $group
+    }
+    set net [output_net_of $gate GCLK]
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $net
+    puts "cts: $name copied $index times beside [llength $macros] SRAMs and [llength $registers] registers"
+  }
+}
+
+# load of a gate's clock net at the slow corner, in fF, from placement estimates
+proc gate_load_ff {gate} {
+  set net [get_nets -of_objects [get_pins [$gate getName]/GCLK]]
+  return [expr {[$net capacitance [sta::find_scene slow] max] * 1e15}]
+}
+
+# half-perimeter of the box around a net's loads, in um
+proc load_span_um {net} {
+  return [load_span_um_of [loads_of $net]]
+}
+
+proc load_span_um_of {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [centre_of_iterm $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc gate_master_for_load {load} {
+  foreach {limit master} $::gate_sizes {
+    if {$load <= $limit} {
+      return $master
+    }
+  }
+  error "cts: no gate size for $load fF"
+}
+
+proc drives_macro {gate} {
+  foreach iterm [loads_of [output_net_of $gate GCLK]] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Gate nets that get a local tree, by name.
+set tree_gates [dict create]
+
+# Split a gate whose net is too heavy or too spread to drive its loads
+# directly: copies of the gate, each beside a group of its loads, split by
+# location into as many groups as 18 fF of load, 4.5 fF under the largest
+# gate's 22.9 fF, gives, or halves by span.
+set gate_split_load_ff 18.0
+
+proc split_heavy_gates {round} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set split 0
+  set copies 0
+  foreach gate [clock_gates] {
+    if {[drives_macro $gate]} {
+      continue
+    }
+    set net [output_net_of $gate GCLK]
+    set load [gate_load_ff $gate]
+    set span [load_span_um $net]
+    if {$load <= $::gate_direct_limit_ff && $span <= $::gate_direct_span_um} {
+      continue
+    }
+    set loads [loads_of $net]
+    set groups [expr {max(2, int(ceil($load / $::gate_split_load_ff)))}]
+    set limit [expr {int(ceil(double([llength $loads]) / $groups))}]
+    set parts [split_by_location $loads $limit]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      copy_gate $gate [$gate getName]_split${round}_[incr index] $part
+    }
+    place_at $gate [nearest_free_point {*}[centre_of_loads [lindex $parts 0]] $::keepouts]
+    incr split
+    incr copies $index
+  }
+  puts "cts: round $round, $split gates split by $copies copies beside their loads"
+  return $split
+}
+
+# size every gate by its load; nets still too heavy get a tree
+proc size_gates {} {
+  set sized [dict create]
+  estimate_parasitics -placement
+  foreach gate [clock_gates] {
+    if {[drives_macro $gate]} {
+      set master $::macro_gate_master
+    } else {
+      set load [gate_load_ff $gate]
+      if {$load <= $::gate_direct_limit_ff} {
+        set master [gate_master_for_load $load]
+      } else {
+        set master $::tree_gate_master
+        dict set ::tree_gates [$gate getName] [output_net_of $gate GCLK]
+      }
+    }
+    $gate swapMaster [find_master $master]
+    dict incr sized $master
+  }
+  puts "cts: gates [dict get $sized]"
+  puts "cts: [dict size $::tree_gates] gates get a local tree"
+}
+
+# Trunk, H-tree, cluster and tap buffers: BUFx16f, SLVT. BUFx24 on the
+# trunk and the H-tree added 4 to 7 ps to each of those stages in a trial.
+set distribution_buffer BUFx16f_ASAP7_75t_SL
+
+# 100 um between trunk buffers: a BUFx16f at the slow corner drives 100 um
+# of M5 (19.3 ohm/um and 0.17 fF/um, the platform's layer values) and a
+# buffer input with about 15 ps of wire delay. In the first trial the trunk
+# had a buffer every 50 um, and each stage cost 25 to 30 ps.
+set trunk_step_um 100.0
+
+# The H-tree's levels, from its root at the middle of the core: two levels
+# that halve the core across x and then y, and one that quarters each
+# quadrant, which leaves 16 regions of 77 x 51 um. In the first trials, a
+# level that quartered the whole core took 90 ps over its 128 um branches of
+# M5, against 35 to 45 ps for a halving level.
+set htree_splits {x y xy}
+
+# The loads of a region are split by location into clusters of at most 96,
+# each under a cluster buffer of its own at its centre, and each cluster into
+# groups of at most 12 under tap buffers. Loads are ten times denser in some
+# regions than in others: a buffer at a fixed place in each quarter of a
+# region drove 1 to 34 tap buffers in a trial (116 fF, 61 ps and 100 ps of
+# slew at the most). Clusters keep the depth the same everywhere and give
+# each cluster buffer at most 8 taps.
+set cluster_loads 96
+
+# The loads of a tap region are split by location into groups of at most
+# 12, each driven by a tap buffer of its own at its centre. A gate's clock
+# pin is 2.2 fF (ICGx1 to ICGx5) or 5.9 fF (the DC gates), so 12 gates and
+# their wire load a tap buffer with about 40 fF. In the second trial, groups
+# of up to 32 loaded tap buffers with up to 118 fF, which took 135 ps and
+# gave 107 ps of slew at the gates. Every load sits the same number of
+# buffers below the port, and no tree builder level is added under the taps.
+set tap_loads 12
+
+proc add_buffer {name point input_net output_net {master ""}} {
+  if {$master eq ""} {
+    set master $::distribution_buffer
+  }
+  set buffer [odb::dbInst_create $::block [find_master $master] $name]
+  place_at $buffer $point
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  return $buffer
+}
+
+proc box_centre {box} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# parts of a box, split across x, y or both
+proc box_parts {box split} {
+  lassign $box x0 y0 x1 y1
+  set xm [expr {($x0 + $x1) / 2}]
+  set ym [expr {($y0 + $y1) / 2}]
+  switch $split {
+    x {
+      return [list [list $x0 $y0 $xm $y1] [list $xm $y0 $x1 $y1]]
+    }
+    y {
+      return [list [list $x0 $y0 $x1 $ym] [list $x0 $ym $x1 $y1]]
+    }
+    xy {
+      return [list [list $x0 $y0 $xm $ym] [list $xm $y0 $x1 $ym] [list $x0 $ym $xm $y1] [list $xm $ym $x1 $y1]]
+    }
+  }
+  error "cts: no split $split"
+}
+
+proc inside_box {point box} {
+  lassign $point x y
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+}
+
+# Build the H-tree node for a box: a buffer at its centre, driven by the
+# given net, that drives the nodes of the box's parts at the next level, or
+# at the last level the cluster buffers of the loads in each part. Parts without
+# loads get no node. Returns the tap nets.
+proc build_htree_node {name box level input_net loads} {
+  set net [new_clock_net $name]
+  add_buffer ${name}_buffer [nearest_free_point {*}[box_centre $box] $::keepouts] $input_net $net
+  set last [expr {$level == [llength $::htree_splits] - 1}]
+  set taps {}
+  set side 0
+  foreach part [box_parts $box [lindex $::htree_splits $level]] {
+    set inside [lmap iterm $loads {
+      if {[inside_box [centre_of_iterm $iterm] $part]} {set iterm} else continue
+    }]
+    if {[llength $inside] && $last} {
+      lappend taps {*}[build_clusters ${name}_$side $net $inside]
+    } elseif {[llength $inside]} {
+      lappend taps {*}[build_htree_node ${name}_$side $part [expr {$level + 1}] $net $inside]
+    }
+    incr side
+  }
+  return $taps
+}
+
+# SRAM gates hang on their cluster buffer, one level above the taps: an
+# SRAM's 25 fF clock pin makes its gate the slowest, and in trial 9 this
+# moved the SRAM clock pins from 316 to 380 ps to 301 to 349 ps.
+# Cluster buffers for groups of at most 96 loads, each halfway between its
+# driver and its group's centre, which splits the longest wires of the
+# distribution in two: in the sixth trial, with cluster buffers at their
+# groups' centres up to 90 um from the region's buffer, the stage took 78 ps.
+proc build_clusters {name input_net loads} {
+  lassign [centre_of_iterm [driver_of $input_net]] dx dy
+  set taps {}
+  set index 0
+  foreach group [split_by_location $loads $::cluster_loads] {
+    set net [new_clock_net ${name}_cluster_$index]
+    lassign [centre_of_loads $group] gx gy
+    set point [list [expr {($dx + $gx) / 2}] [expr {($dy + $gy) / 2}]]
+    add_buffer ${name}_cluster_${index}_buffer [nearest_free_point {*}$point $::keepouts] \
+      $input_net $net
+    set macro_gates {}
+    set others {}
+    foreach iterm $group {
+      set inst [$iterm getInst]
+      if {[is_gate $inst] && [drives_macro $inst]} {
+        lappend macro_gates $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    foreach iterm $macro_gates {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {[llength $others]} {
+      lappend taps {*}[build_taps ${name}_cluster_$index $net $others]
+    }
+    incr index
+  }
+  return $taps
+}
+
+# tap buffers for groups of at most 12 loads, each beside its group
+proc build_taps {name input_net loads} {
+  set taps {}
+  set index 0
+  foreach group [split_by_location $loads $::tap_loads] {
+    set net [new_clock_net ${name}_tap_$index]
+    add_buffer ${name}_tap_${index}_buffer [nearest_free_point {*}[centre_of_loads $group] $::keepouts] \
+      $input_net $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend taps $net
+    incr index
+  }
+  return $taps
+}
+
 # Points for trunk buffers on the path from the port east or west to the
-# loads' column, then north or south to their middle: the first free point,
-# then the first free point a step further on, and the last free point
-# before the end.
+# target's column, then north or south to it: the first free point, then the
+# first free point a step further on.
 proc trunk_points {from to} {
   lassign $from px py
   lassign $to tx ty
-  set keepouts [macro_keepouts]
   set step [expr {round($::trunk_step_um * $::dbu)}]
   set unit $::dbu
   set path {}
@@ -384,105 +617,117 @@ proc trunk_points {from to} {
   for {set y $py} {abs($y - $ty) >= $unit} {incr y $dy} {
     lappend path [list $tx $y]
   }
-  lappend path [list $tx $ty]
   set points {}
   set since 0
-  set last_free ""
   foreach point $path {
     incr since $unit
-    lassign $point x y
-    if {![free_for_buffer $x $y $keepouts]} {
+    if {![free_for_cell {*}$point $::keepouts]} {
       continue
     }
-    set last_free $point
     if {[llength $points] == 0 || $since >= $step} {
       lappend points $point
       set since 0
     }
   }
-  if {$last_free eq ""} {
-    error "cts: no free place for a trunk buffer"
-  }
-  if {[lindex $points end] ne $last_free} {
-    lappend points $last_free
-  }
   return $points
 }
 
-# Move the port's root buffer to the first trunk point and chain a buffer at
-# each further point; the last one drives the root net.
-proc build_trunk {port} {
-  set root_net [$::block findNet ${port}_root]
-  set previous [$::block findInst ${port}_root_buffer]
-  set points [trunk_points [clock_port_centre $port] [load_centre $root_net]]
-  lassign [lindex $points 0] x y
-  $previous setLocation $x $y
+# Registers of the units that are never gated (the sequencer, the core side
+# of the handshake, the reset synchroniser) would hang on tap buffers one
+# gate earlier than every other register, about 35 ps at the slow corner.
+# They get a BUFx12f beside each group of at most 24 within the gates' span
+# limit instead, a load of the taps like a gate. A BUFx4f gave 90 ps of slew
+# at 22 registers (32.6 fF) in a trial, and a BUFx12f over a group spread
+# across its unit gave the reset synchroniser 91.2 ps at the slow corner.
+set ungated_buffer BUFx12f_ASAP7_75t_SL
+set ungated_registers 24
+
+proc buffer_ungated_registers {port} {
+  set port_net [[$::block findBTerm $port] getNet]
+  set registers [lmap iterm [loads_of $port_net] {
+    if {[is_register [$iterm getInst]]} {set iterm} else continue
+  }]
   set index 0
-  foreach point [lrange $points 1 end] {
-    incr index
-    set net [odb::dbNet_create $::block ${port}_trunk_$index]
-    $net setSigType CLOCK
-    [$previous findITerm Y] disconnect
-    [$previous findITerm Y] connect $net
-    set buffer [odb::dbInst_create $::block [find_master $::trunk_buffer] ${port}_trunk_${index}_buffer]
-    lassign $point x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $root_net
-    set previous $buffer
+  foreach group [split_compact $registers $::ungated_registers $::gate_direct_span_um] {
+    set net [new_clock_net ${port}_ungated_[incr index]]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    add_buffer ${port}_ungated_${index}_buffer [nearest_free_point {*}[centre_of_loads $group] $::keepouts] \
+      $port_net $net $::ungated_buffer
   }
-  set text [join [lmap point $points {format "(%.1f, %.1f)" [microns [lindex $point 0]] [microns [lindex $point 1]]}] " "]
-  puts "cts: $port trunk of [llength $points] buffers at $text"
+  puts "cts: [llength $registers] ungated registers on $port behind $index buffers"
 }
 
-# Registers on a root gate's own register tree are clocked ahead of those
-# behind a bank gate, which add the bank gate and often a tree of their own.
-# The AXI read data registers are such registers, and the port budgets count
-# from the mean arrival: in run 8's sign-off they were clocked 73 ps before
-# the mean at the slow corner, over the 47 ps port skew limit, at 199 of 467
-# port registers. Four BUFx4f buffers ahead of each root gate's register
-# tree moved them from 314 to 375 ps against a mean of 393 ps in a tree-only
-# trial of run 7, and the latest register did not move.
-set register_tree_delay_buffer BUFx4f_ASAP7_75t_SL
-set register_tree_delay_stages 4
-
-proc delay_register_trees {} {
-  foreach gate [clock_gates] {
-    if {![string match $::root_gate_pattern [$gate getName]]} {
-      continue
-    }
-    set name [[output_net_of $gate GCLK] getName]_regs
-    if {[$::block findNet $name] eq "NULL"} {
-      error "cts: no register tree $name under [$gate getName]"
-    }
-    for {set stage 1} {$stage <= $::register_tree_delay_stages} {incr stage} {
-      insert_buffer -buffer_cell $::register_tree_delay_buffer -net [get_nets $name] \
-        -buffer_name ${name}_delay_$stage -net_name ${name}_delay_${stage}
-    }
-    puts "cts: $::register_tree_delay_stages buffers ahead of $name"
+# The port drives the core gate, placed at the first free point of the
+# trunk, and a buffer beside it for the ungated registers' buffers, whose
+# net gets a tree from the tree builder. The core gate drives the rest of the
+# trunk and the H-tree, whose loads are the gates behind it. Returns the tap
+# nets.
+proc build_distribution {port} {
+  set port_net [[$::block findBTerm $port] getNet]
+  set core_gate [$::block findInst $::core_gate_name]
+  if {$core_gate eq "NULL"} {
+    error "cts: no core gate $::core_gate_name"
   }
+  set core_net [output_net_of $core_gate GCLK]
+  set loads [loads_of $core_net]
+  set core [$::block getCoreArea]
+  set box [list [$core xMin] [$core yMin] [expr {[$core xMax] + 1}] [expr {[$core yMax] + 1}]]
+  set root [nearest_free_point {*}[box_centre $box] $::keepouts]
+  set points [trunk_points [clock_port_centre $port] $root]
+  place_at $core_gate [lindex $points 0]
+  $core_gate swapMaster [find_master $::core_gate_master]
+
+  # ungated registers' buffers on a net of their own
+  set free_net [new_clock_net ${port}_free]
+  foreach iterm [loads_of $port_net] {
+    if {[$iterm getInst] ne $core_gate} {
+      $iterm disconnect
+      $iterm connect $free_net
+    }
+  }
+  add_buffer ${port}_free_buffer [nearest_free_point {*}[lindex $points 0] $::keepouts] $port_net $free_net \
+    $::free_buffer
+
+  # trunk buffers after the core gate, then the H-tree
+  set net $core_net
+  set index 0
+  foreach point [lrange $points 1 end] {
+    set next [new_clock_net ${port}_trunk_[incr index]]
+    add_buffer ${port}_trunk_${index}_buffer $point $net $next
+    set net $next
+  }
+  set taps [build_htree_node ${port}_htree $box 0 $net $loads]
+  set counts [lmap tap $taps {llength [loads_of $tap]}]
+  puts "cts: $port trunk of the core gate and $index buffers, H-tree of [llength $::htree_splits] levels, [llength $taps] taps for [llength $loads] loads"
+  puts "cts: loads per tap [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts]"
+  return $taps
+}
+
+# Nets that get a tree from the tree builder: the ring clock, the ungated
+# registers' buffers and any gate still too heavy to drive its loads
+# directly. Listing them keeps the tree
+# builder off the trunk, the H-tree and the taps.
+proc tree_nets {} {
+  set nets [concat [list [[$::block findBTerm ring_clk] getNet] [$::block findNet clk_free]] [dict values $::tree_gates]]
+  # The tree builder splits the names at spaces, so they go unquoted.
+  return [join [lmap net $nets {$net getName}] " "]
 }
 
 # Port budgets count from the mean clock arrival at the registers, and
 # sign-off holds every register on a port path within 5% of the period
-# of that mean at each corner (47.05 ps). In functional mode the first and
-# last flops of the scan chains are such registers: in run 8b's sign-off the
-# first flop of chain 0, in a Harris term bank, was clocked 65.5 ps after the
-# mean at the slow corner. A bank gate with a port register later than the
-# target takes its clock from one clock buffer further up its tree, and one
-# with a port register earlier than that gets a buffer ahead of its clock
-# input, one level at a time. Arrivals here are late ones at the slow corner,
-# with the constraints' 5% late derate; sign-off compares early ones, whose
-# differences read about 10% smaller (run 8b). 35 ps here leaves about 15 ps
-# of the limit to routing.
+# of that mean at each corner (47.05 ps). A bank gate with a port register
+# later than the target takes its clock from one clock buffer further up its
+# tree, and one with a port register earlier than that gets a buffer ahead of
+# its clock input, one level at a time. Arrivals here are late ones at the
+# slow corner, with the constraints' 5% late derate; sign-off compares early
+# ones, whose differences read about 10% smaller (run 8b). 35 ps here leaves
+# about 15 ps of the limit to routing.
 set port_register_target 35.0
 set port_register_levels 3
-
-proc is_register {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match SDF* $master] || [string match DFF* $master]}]
-}
+set port_delay_buffer BUFx4f_ASAP7_75t_SL
 
 # registers on clk that a timed path joins to a data port
 proc port_registers {} {
@@ -541,7 +786,7 @@ proc clock_source_of {net} {
     return ""
   }
   set inst [$driver getInst]
-  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  set input [expr {[is_gate $inst] ? "CLK" : "A"}]
   set iterm [$inst findITerm $input]
   if {$iterm eq "NULL" || $iterm eq ""} {
     return ""
@@ -558,11 +803,10 @@ proc gate_above {inst} {
       return ""
     }
     set up [$driver getInst]
-    set master [[$up getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[is_gate $up]} {
       return $up
     }
-    if {![string match BUF* $master]} {
+    if {![string match BUF* [[$up getMaster] getName]]} {
       return ""
     }
     set net [[$up findITerm A] getNet]
@@ -586,7 +830,7 @@ proc net_above {gate} {
 proc delay_gate_clock {gate} {
   set name [$gate getName]
   set count [incr ::port_delay_count]
-  insert_buffer -buffer_cell $::register_tree_delay_buffer -load_pins [get_pins $name/CLK] \
+  insert_buffer -buffer_cell $::port_delay_buffer -load_pins [get_pins $name/CLK] \
     -buffer_name port_delay_$count -net_name port_delay_$count
 }
 
@@ -615,7 +859,7 @@ proc balance_port_banks {} {
   set banks [dict create]
   foreach inst [port_registers] {
     set gate [gate_above $inst]
-    if {$gate eq "" || [string match $::root_gate_pattern [$gate getName]]} {
+    if {$gate eq ""} {
       continue
     }
     set offset [expr {[clock_arrival $inst] - $mean}]
@@ -647,48 +891,47 @@ proc balance_port_banks {} {
     [dict size $banks] $::port_register_target $mean]
 }
 
-# Nets that get a tree: the free clock nets and every gate's output. The
-# root nets beside the port get none. Listing them keeps the tree builder from
-# balancing gated branches with chains of delay buffers, which set the
-# insertion delay to the deepest branch plus its margin.
-proc tree_nets {} {
-  set nets [list [$::block findNet clk_free] [[$::block findBTerm ring_clk] getNet]]
-  foreach gate [clock_gates] {
-    set net [output_net_of $gate GCLK]
-    if {![dict exists $::direct_gates [$gate getName]]} {
-      lappend nets $net
+# The ungated registers' tree is shallower than the H-tree, and its
+# registers would be clocked 80 to 145 ps before the mean arrival, against
+# the 47.05 ps port skew limit for chain ends among them and as hold on every
+# path into the gated registers. BUFx4f buffers at the root of their tree
+# bring their mean within 15 ps of the mean of all registers on clk, at most
+# eight.
+set ungated_delay_buffer BUFx4f_ASAP7_75t_SL
+set ungated_target 15.0
+set ungated_delay_stages 8
+
+proc ungated_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {![is_register $inst] || [gate_above $inst] ne ""} {
+      continue
     }
+    if {[clock_source_of [[$inst findITerm CLK] getNet]] ne "clk"} {
+      continue
+    }
+    set sum [expr {$sum + [clock_arrival $inst]}]
+    incr count
   }
-  # The tree builder splits the names at spaces, so they go unquoted.
-  return [join [lmap net $nets {$net getName}] " "]
+  return [expr {$sum / $count}]
 }
 
-# gates and macro clocks
-place_and_size_gates
-set macro_pins [macro_clock_pins]
-foreach pair $macro_pins {
-  [lindex $pair 0] disconnect
+proc pad_ungated_tree {} {
+  estimate_parasitics -placement
+  set mean [clk_register_mean]
+  for {set stage 1} {$stage <= $::ungated_delay_stages} {incr stage} {
+    set early [expr {$mean - [ungated_register_mean]}]
+    if {$early <= $::ungated_target} {
+      break
+    }
+    insert_buffer -buffer_cell $::ungated_delay_buffer -net [get_nets clk_free] \
+      -buffer_name clk_free_delay_buffer_$stage -net_name clk_free_delay_$stage
+    estimate_parasitics -placement
+  }
+  puts [format "cts: ungated registers %.1f ps before the mean arrival of %.1f ps after %d buffers" \
+    [expr {$mean - [ungated_register_mean]}] $mean [expr {$stage - 1}]]
 }
-puts "cts: [llength $macro_pins] SRAM clock pins taken off the tree builder"
-split_clock_root clk
-detailed_placement
-
-# Tree. No non-default rule: the tree builder makes one rule for each tree,
-# and the 410 trees of run 7 gave 820 root nets under 410 rules, with which
-# detailed routing ran twice as long as run 6's (78 minutes for its first
-# iteration against about 30) and was stopped.
-unset_case_analysis [get_ports {scan_en test_mode}]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -dont_use_dummy_load \
-  -apply_ndr none -clk_nets [tree_nets]
-build_trunk clk
-repair_clock_nets
-delay_register_trees
-hang_macros_on_leaves $macro_pins
-detailed_placement
-read_built_constraints
-balance_port_banks
-write_db $::env(ORB_BUILD)/cts/tree.odb
 
 # register clock pins
 proc register_clock_pins {} {
@@ -702,20 +945,31 @@ proc register_clock_pins {} {
   return $pins
 }
 
-# arrivals at the registers, by 50 ps
+# arrivals at the registers and SRAMs, by 50 ps
 proc report_register_arrivals {} {
   set counts [dict create]
-  foreach pin [register_clock_pins] {
+  set latest 0.0
+  set pins [register_clock_pins]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1.0e6} {
+      error "cts: no clock arrival at [get_full_name $pin]"
+    }
+    set latest [expr {max($latest, $arrival)}]
     dict incr counts [expr {int($arrival / 50) * 50}]
   }
   foreach bin [lsort -integer [dict keys $counts]] {
-    puts "cts: registers clocked at $bin to [expr {$bin + 50}] ps: [dict get $counts $bin]"
+    puts "cts: clock pins at $bin to [expr {$bin + 50}] ps: [dict get $counts $bin]"
   }
+  puts [format "cts: latest clock pin at %.1f ps" $latest]
 }
 
-# clock slew at the registers at the slow corner, against the gate sizing's
-# 60 ps target
+# clock slew at the registers at the slow corner
 proc report_register_clock_slew {} {
   set worst 0.0
   set worst_pin ""
@@ -735,6 +989,39 @@ proc report_register_clock_slew {} {
     $worst $worst_pin $over [llength $pins]]
 }
 
+# gates beside their loads, then sized
+set keepouts [macro_keepouts]
+copy_root_gates
+detailed_placement
+# Split in rounds, since a split gate's groups are estimated again with
+# their own wires.
+for {set round 1} {$round <= 3} {incr round} {
+  if {![split_heavy_gates $round]} {
+    break
+  }
+  detailed_placement
+}
+size_gates
+
+# Distribution. No non-default rule: the tree builder makes one rule for each
+# tree, and the 410 trees of run 7 gave 820 root nets under 410 rules, with
+# which detailed routing ran twice as long as run 6's.
+buffer_ungated_registers clk
+set taps [build_distribution clk]
+detailed_placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -dont_use_dummy_load \
+  -apply_ndr none -clk_nets [tree_nets]
+repair_clock_nets
+detailed_placement
+read_built_constraints
+estimate_parasitics -placement
+report_register_arrivals
+pad_ungated_tree
+balance_port_banks
+write_db $::env(ORB_BUILD)/cts/tree.odb
+
 # repair against the constraints as built, scan controls free
 read_built_constraints
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -743,6 +1030,7 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_register_arrivals
 report_register_clock_slew
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -4,9 +4,8 @@
 # slew and capacitance (repair_design), setup at the slow corner and hold at
 # the fast corner (repair_timing), with the scan controls free so that the
 # scan-enable tree and the shift paths are repaired too. Only new and resized
-# cells move. An incremental global route updates the guides of the changed
-# nets, and every signal net is then routed again by detailed route on its
-# guides. Fillers are removed before and placed again after. The final stage
+# cells move. Every signal net is then routed again, globally and in
+# detail. Fillers are removed before and placed again after. The final stage
 # extracts and reports the result.
 
 source flow/corners.tcl
@@ -131,15 +130,19 @@ proc report_repair_state {title} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
+# Global routing settings of the global route stage: 0.25 of each layer's
+# capacity held back, 0.5 on M2 and 0.4 on M3 (flow/grt.tcl).
+proc route_globally_again {} {
+  set_global_routing_layer_adjustment $::signal_layers 0.25
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+}
+
 # repair on the extracted routed database, scan controls free
 unset_case_analysis [get_ports {scan_en test_mode}]
 set locations [instance_locations]
 remove_fillers
-# the global routes of the global route stage, for the incremental router;
-# the incremental router refuses parasitics estimated before it starts
-# (EST-0104)
-read_guides $::env(ORB_BUILD)/grt/route.guide
-global_route -start_incremental
 read_routed_parasitics
 report_repair_state "before repair"
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
@@ -150,9 +153,14 @@ detailed_placement
 unlock_placement
 check_placement -verbose
 puts "eco: [changed_instance_count $locations] instances added, moved or resized"
-global_route -end_incremental -allow_congestion
+
+# Route globally anew. The incremental global route of run 11 stopped at a
+# changed net's old route, read from the global route stage's guides
+# (GRT-0265, a segment neither horizontal nor vertical), with the detailed
+# wires destroyed or not; every signal net is routed again anyway.
 set nets [signal_nets]
 destroy_wires $nets
+route_globally_again
 puts "eco: [llength $nets] signal nets to route again"
 
 # route every signal net on its guide, then fill and connect supplies
