@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place scan cts grt drt eco final gds views handoff signoff scan-test scan-test-faults measure measure-faults early floorplan-check floorplan-check-faults clean \
+.PHONY: all synth floorplan pdn place scan cts grt drt eco final gds views port-sdc handoff handoff-check handoff-faults pin-map signoff signoff-run scan-test scan-test-faults measure measure-faults early floorplan-check floorplan-check-faults clean \
   ci test model-test cases-check units function paths picture
 
 all: handoff
@@ -163,7 +163,155 @@ $(BUILD)/views/%-key-$(VIEWS_KEY): $(BUILD)/final/key-$(FINAL_KEY)
 	ORB_CORNER=$* $(OPENROAD_STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views/$*.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
-handoff: gds views
+# Integration constraints of each mode, naming ports only, with the mean
+# clock arrivals of every corner's views.
+PORT_SDC_KEY := $(call key,tools/write_port_sdc.py flow/integration_func.sdc flow/integration_shift.sdc,$(VIEWS_KEY))
+PORT_SDC_MODES = func shift
+
+port-sdc: $(BUILD)/views/sdc-key-$(PORT_SDC_KEY)
+
+$(BUILD)/views/sdc-key-$(PORT_SDC_KEY): $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner)-key-$(VIEWS_KEY))
+	rm -f $(BUILD)/views/sdc-key-*
+	# Remove the flow's SDC that earlier views carried: it names internal pins.
+	rm -f $(BUILD)/views/orb_top.sdc
+	for mode in $(PORT_SDC_MODES); do \
+	  python3 tools/write_port_sdc.py flow/integration_$$mode.sdc $(BUILD)/views $(BUILD)/views/orb_top_$$mode.sdc || exit 1; \
+	done
+	touch $@
+
+# Checks of the hand-off views against the database and the RTL, each
+# printing a PASS or FAIL line; the Liberty check's tables go to the views
+# folder. handoff-faults shows each check failing on bad copies.
+HANDOFF = $(BUILD)/handoff
+VIEW_STAMPS = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner)-key-$(VIEWS_KEY))
+MACRO_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram7_2048x39.v tb/models/fakeram_256x64.v tb/models/fakeram7_64x256.v
+INVENTORY_KEY := $(call key,tools/db_inventory.py tools/rtl_ports.py rtl/orb_top.sv rtl/orb_pkg.sv,$(FINAL_KEY))
+GDS_CHECK_KEY := $(call key,tools/check_gds.py,$(INVENTORY_KEY) $(GDS_KEY))
+LEF_CHECK_KEY := $(call key,tools/check_lef.py flow/setup.tcl,$(INVENTORY_KEY) $(VIEWS_KEY))
+NETLIST_CHECK_KEY := $(call key,tools/check_netlist.py tests/scan/cell_models.py $(MACRO_MODELS),$(INVENTORY_KEY) $(VIEWS_KEY))
+SPEF_CHECK_KEY := $(call key,tools/check_spef.tcl,$(INVENTORY_KEY) $(VIEWS_KEY))
+BLOCK_TIMING_KEY := $(call key,tools/block_timing.tcl tools/port_timing.tcl flow/setup.tcl flow/orb_func.sdc,$(VIEWS_KEY))
+LIBERTY_CHECK_KEY := $(call key,tools/check_liberty.tcl tools/port_timing.tcl,$(INVENTORY_KEY) $(BLOCK_TIMING_KEY))
+SDC_CHECK_KEY := $(call key,tools/check_sdc.tcl design.json,$(INVENTORY_KEY) $(PORT_SDC_KEY))
+HANDOFF_ENV = ORB_BUILD=$(BUILD) ORB_VIEWS=$(BUILD)/views ORB_WORK=$(HANDOFF)
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+STA = sta -no_init -no_splash -exit
+
+# Run a check (name, command) into its log; it passes on exit 0 with a PASS line and no FAIL line.
+define handoff_check
+	mkdir -p $(HANDOFF)
+	rm -f $(HANDOFF)/$(1)-key-*
+	set -o pipefail; $(2) 2>&1 | tee $(HANDOFF)/$(1).log
+	grep -q ': PASS' $(HANDOFF)/$(1).log && ! grep -q ': FAIL' $(HANDOFF)/$(1).log
+endef
+
+# database inventory, RTL port list and the wrapper for timing the model
+$(HANDOFF)/inventory-key-$(INVENTORY_KEY): $(BUILD)/final/key-$(FINAL_KEY)
+	mkdir -p $(HANDOFF)
+	rm -f $(HANDOFF)/inventory-key-*
+	openroad -python -exit tools/db_inventory.py $(BUILD)/final/orb_top.odb $(HANDOFF)/inventory.json
+	python3 tools/rtl_ports.py --list $(HANDOFF)/ports.txt --wrapper $(HANDOFF)/wrapper.v
+	touch $@
+
+$(HANDOFF)/gds-key-$(GDS_CHECK_KEY): $(HANDOFF)/inventory-key-$(INVENTORY_KEY) $(BUILD)/final/gds-key-$(GDS_KEY)
+	$(call handoff_check,gds,$(PYTHON_EXE) tools/check_gds.py $(BUILD)/final/orb_top.gds $(HANDOFF)/inventory.json $(KLAYOUT_TECH))
+	touch $@
+
+$(HANDOFF)/lef-key-$(LEF_CHECK_KEY): $(HANDOFF)/inventory-key-$(INVENTORY_KEY) $(VIEW_STAMPS)
+	$(call handoff_check,lef,python3 tools/check_lef.py $(BUILD)/views/orb_top.lef $(HANDOFF)/inventory.json)
+	touch $@
+
+$(HANDOFF)/cells.v: tests/scan/cell_models.py
+	mkdir -p $(HANDOFF)
+	python3 tests/scan/cell_models.py --platform $(FLOW_HOME)/platforms/asap7 --out $@
+
+$(HANDOFF)/netlist-key-$(NETLIST_CHECK_KEY): $(HANDOFF)/inventory-key-$(INVENTORY_KEY) $(HANDOFF)/cells.v $(VIEW_STAMPS)
+	$(call handoff_check,netlist,python3 tools/check_netlist.py --final $(BUILD)/views/orb_top.v \
+	  --logic $(BUILD)/views/orb_top_logic.v --inventory $(HANDOFF)/inventory.json --models $(HANDOFF)/cells.v --work $(HANDOFF)/netlist)
+	touch $@
+
+$(HANDOFF)/spef-%-key-$(SPEF_CHECK_KEY): $(HANDOFF)/inventory-key-$(INVENTORY_KEY) $(BUILD)/views/%-key-$(VIEWS_KEY)
+	$(call handoff_check,spef-$*,ORB_CORNER=$* $(HANDOFF_ENV) $(STA) tools/check_spef.tcl)
+	touch $@
+
+# the block's own port timing at each corner, for the Liberty check
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/block-$(corner)-key-$(BLOCK_TIMING_KEY))
+$(HANDOFF)/block-%-key-$(BLOCK_TIMING_KEY): $(BUILD)/views/%-key-$(VIEWS_KEY)
+	$(call handoff_check,block-$*,ORB_CORNER=$* $(HANDOFF_ENV) $(OPENROAD_STAGE) tools/block_timing.tcl)
+	touch $@
+
+$(HANDOFF)/liberty-%-key-$(LIBERTY_CHECK_KEY): $(HANDOFF)/inventory-key-$(INVENTORY_KEY) $(HANDOFF)/block-%-key-$(BLOCK_TIMING_KEY)
+	$(call handoff_check,liberty-$*,ORB_CORNER=$* $(HANDOFF_ENV) $(STA) tools/check_liberty.tcl)
+	touch $@
+
+$(HANDOFF)/sdc-%-key-$(SDC_CHECK_KEY): $(HANDOFF)/inventory-key-$(INVENTORY_KEY) $(BUILD)/views/sdc-key-$(PORT_SDC_KEY)
+	$(call handoff_check,sdc-$*,ORB_ODB=$(BUILD)/final/orb_top.odb ORB_SDC=$(BUILD)/views/orb_top_$*.sdc $(HANDOFF_ENV) \
+	  openroad -no_init -no_splash -exit tools/check_sdc.tcl)
+	touch $@
+
+HANDOFF_CHECKS = gds lef netlist $(foreach corner,$(VIEW_CORNERS),spef-$(corner) liberty-$(corner)) \
+  $(foreach mode,$(PORT_SDC_MODES),sdc-$(mode))
+
+handoff-check: $(HANDOFF)/gds-key-$(GDS_CHECK_KEY) $(HANDOFF)/lef-key-$(LEF_CHECK_KEY) \
+  $(HANDOFF)/netlist-key-$(NETLIST_CHECK_KEY) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/spef-$(corner)-key-$(SPEF_CHECK_KEY) $(HANDOFF)/liberty-$(corner)-key-$(LIBERTY_CHECK_KEY)) \
+  $(foreach mode,$(PORT_SDC_MODES),$(HANDOFF)/sdc-$(mode)-key-$(SDC_CHECK_KEY))
+	for check in $(HANDOFF_CHECKS); do grep -h ': PASS' $(HANDOFF)/$$check.log | tail -1; done
+	echo "handoff: every view check passed"
+
+handoff: gds views port-sdc handoff-check
+
+# Each check must fail on a bad copy of its view and name the fault.
+# expect_fault: name, cause (grep -E pattern), command
+FAULTS = $(HANDOFF)/faults
+BREAK = $(PYTHON_EXE) tests/cases/handoff/break_views.py
+
+define expect_fault
+	! $(3) > $(FAULTS)/$(1).log 2>&1
+	grep -qE '^check_[a-z]+: FAIL' $(FAULTS)/$(1).log
+	grep -qE '$(2)' $(FAULTS)/$(1).log
+	echo "fault seen: $(1): $$(grep -E '$(2)' $(FAULTS)/$(1).log | head -1)"
+endef
+
+handoff-faults: handoff-check
+	mkdir -p $(FAULTS)
+	$(BREAK) gds $(BUILD)/final/orb_top.gds $(FAULTS)/orb_top.gds
+	$(call expect_fault,gds,FAIL labels.* 1 ports without,$(PYTHON_EXE) tools/check_gds.py $(FAULTS)/orb_top.gds $(HANDOFF)/inventory.json $(KLAYOUT_TECH))
+	grep -q 'FAIL instances' $(FAULTS)/gds.log && grep -q 'FAIL vias' $(FAULTS)/gds.log
+	$(BREAK) lef $(BUILD)/views/orb_top.lef $(FAULTS)/orb_top.lef
+	$(call expect_fault,lef,FAIL ports.* 1 missing.* 1 with another direction,python3 tools/check_lef.py $(FAULTS)/orb_top.lef $(HANDOFF)/inventory.json)
+	grep -q 'FAIL sides' $(FAULTS)/lef.log
+	$(BREAK) netlist $(BUILD)/views/orb_top.v $(FAULTS)/orb_top.v
+	$(BREAK) logic $(BUILD)/views/orb_top_logic.v $(FAULTS)/orb_top_logic.v
+	$(call expect_fault,netlist,FAIL final/icarus,python3 tools/check_netlist.py --final $(FAULTS)/orb_top.v \
+	  --logic $(FAULTS)/orb_top_logic.v --inventory $(HANDOFF)/inventory.json --models $(HANDOFF)/cells.v --work $(FAULTS)/netlist)
+	grep -q 'FAIL final/cells' $(FAULTS)/netlist.log && grep -q 'FAIL logic/ports.* 1 missing' $(FAULTS)/netlist.log
+	mkdir -p $(FAULTS)/views
+	$(BREAK) spef $(BUILD)/views/orb_top_slow.spef $(FAULTS)/views/orb_top_slow.spef
+	ln -sf $(abspath $(BUILD)/views/orb_top_logic.v) $(FAULTS)/views/orb_top_logic.v
+	$(call expect_fault,spef,[1-9][0-9]* loaded nets unannotated,ORB_CORNER=slow ORB_BUILD=$(BUILD) ORB_VIEWS=$(FAULTS)/views ORB_WORK=$(FAULTS) $(STA) tools/check_spef.tcl)
+	cp $(HANDOFF)/ports.txt $(HANDOFF)/wrapper.v $(HANDOFF)/block_slow.txt $(FAULTS)/
+	$(BREAK) liberty_pins $(BUILD)/views/orb_top_slow.lib $(FAULTS)/views/orb_top_slow.lib
+	$(call expect_fault,liberty-pins,m_axis_tvalid input. RTL output,ORB_CORNER=slow ORB_VIEWS=$(FAULTS)/views ORB_WORK=$(FAULTS) $(STA) tools/check_liberty.tcl)
+	$(BREAK) liberty_arcs $(BUILD)/views/orb_top_slow.lib $(FAULTS)/views/orb_top_slow.lib
+	$(call expect_fault,liberty-arcs,differ from the block by more than,ORB_CORNER=slow ORB_VIEWS=$(FAULTS)/views ORB_WORK=$(FAULTS) $(STA) tools/check_liberty.tcl)
+	$(BREAK) sdc_budget $(BUILD)/views/orb_top_func.sdc $(FAULTS)/budget.sdc
+	$(call expect_fault,sdc-budget,m_axis_t.* without a budget|ports without a budget,ORB_ODB=$(BUILD)/final/orb_top.odb ORB_SDC=$(FAULTS)/budget.sdc ORB_BUILD=$(BUILD) ORB_WORK=$(FAULTS) \
+	  openroad -no_init -no_splash -exit tools/check_sdc.tcl)
+	$(BREAK) sdc_inside $(BUILD)/views/orb_top_func.sdc $(FAULTS)/inside.sdc
+	$(call expect_fault,sdc-inside,references inside the block,ORB_ODB=$(BUILD)/final/orb_top.odb ORB_SDC=$(FAULTS)/inside.sdc ORB_BUILD=$(BUILD) ORB_WORK=$(FAULTS) \
+	  openroad -no_init -no_splash -exit tools/check_sdc.tcl)
+	$(BREAK) sdc_warning $(BUILD)/views/orb_top_func.sdc $(FAULTS)/warning.sdc
+	$(call expect_fault,sdc-warning,warnings reading the SDC,ORB_ODB=$(BUILD)/final/orb_top.odb ORB_SDC=$(FAULTS)/warning.sdc ORB_BUILD=$(BUILD) ORB_WORK=$(FAULTS) \
+	  openroad -no_init -no_splash -exit tools/check_sdc.tcl)
+	echo "handoff-faults: every check failed on its bad copy"
+
+# Pin map of the views' LEF into the integration notes; PIN_MAP_SOURCE names
+# the run whose LEF it is.
+PIN_MAP_SOURCE ?= the views' LEF
+
+pin-map: views
+	python3 tools/pin_map.py $(BUILD)/views/orb_top.lef --update doc/integration.rst --source "$(PIN_MAP_SOURCE)"
 
 # Shift test of every scan chain on the final netlist, and the same test seen
 # to fail on a netlist with broken chains (Icarus, about 70 minutes each).
@@ -173,6 +321,22 @@ scan-test: final
 scan-test-faults: final
 	$(MAKE) -C tests/scan faults NETLIST=$(BUILD)/final/orb_top.v CHAINS=$(BUILD)/scan/chains.json BUILD=$(BUILD)/scan-test
 
+# Four-state reset test (Icarus) of the RTL and the final netlist: no control
+# output unknown after either reset; and the test seen to fail on copies of
+# both with the reset of the m_axis_tvalid register removed.
+.PHONY: four-state four-state-rtl four-state-faults
+FOUR_STATE_BUILD ?= $(BUILD)/four-state
+FOUR_STATE = $(MAKE) -C tests/fourstate NETLIST=$(BUILD)/final/orb_top.v BUILD=$(FOUR_STATE_BUILD)
+
+four-state-rtl:
+	$(FOUR_STATE) rtl
+
+four-state: final
+	$(FOUR_STATE) -k rtl netlist
+
+four-state-faults: final
+	$(FOUR_STATE) faults
+
 # The project's measurements of the final database: clock insertion and skew,
 # utilization and threshold-voltage mix, idle-to-full-load power ratio; and
 # each script seen to fail on its bad input.
@@ -181,17 +345,24 @@ MEASURE = $(MAKE) -f tests/measure/Makefile BUILD=$(BUILD) WORK=$(BUILD)/measure
   NETLIST=$(BUILD)/final/orb_top.v POWER_SPEF=$(BUILD)/final/orb_top.spef
 
 measure: final
-	$(MEASURE) check
+	$(MEASURE) -k check
 
 measure-faults: final
 	$(MEASURE) faults
 
-# the whole sign-off run on the routed design, both modes, every corner;
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
+# The whole sign-off run on the routed design, both modes, every corner,
+# and the project's own checks of the same database: the four-state test,
+# the measurements, the scan shift test and the floorplan check. With
+# make -j they run side by side; the sign-off run takes SIGNOFF_THREADS.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 
-signoff: handoff
-	$(SIGNOFF) run signoff/orb.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/whole
+signoff-run: handoff
+	$(SIGNOFF) run signoff/orb.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/whole
+
+signoff: signoff-run four-state measure scan-test floorplan-check
+	@echo "signoff: the sign-off run and the project's own checks passed"
 
 # constraints and taps of the placed database, before routing
 early: place
@@ -236,7 +407,7 @@ function:
 	$(SIGNOFF) run signoff/orb.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/function
 
-test: model-test cases-check units function
+test: model-test cases-check units four-state-rtl function
 
 # what every landing runs: the tests, then the flow through placement
 ci: test floorplan-check floorplan-check-faults early

@@ -18,6 +18,38 @@ proc read_view {path} {
   return $text
 }
 
+# Write one line for each clock: the mean arrival at its registers from which
+# the port budgets count (sign-off's mean_clock_arrival, midway between early
+# and late), and the earliest, mean and latest late arrival at register and
+# macro clock pins, in ps.
+proc write_clock_arrivals {path corner} {
+  set channel [open $path w]
+  puts $channel "# clock mean_arrival insertion_min insertion_mean insertion_max pins (ps, $corner corner)"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals {}
+    foreach edge {rise fall} {
+      foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+        lappend arrivals [get_property $pin arrival_max_$edge]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      fail "clock $name reaches no register"
+    }
+    set sorted [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set budget_mean [mean_clock_arrival $name]
+    if {$budget_mean <= 0} {
+      fail "clock $name has no propagated arrival at its registers"
+    }
+    puts $channel [format "%s %.1f %.1f %.1f %.1f %d" $name $budget_mean \
+      [lindex $sorted 0] $mean [lindex $sorted end] [llength $arrivals]]
+    puts [format "views: %s mean arrival %.1f ps, insertion %.1f to %.1f ps at %d pins" \
+      $name $budget_mean [lindex $sorted 0] [lindex $sorted end] [llength $arrivals]]
+  }
+  close $channel
+}
+
 set stage final
 if {[info exists ::env(ORB_STAGE)]} {
   set stage $::env(ORB_STAGE)
@@ -132,10 +164,25 @@ if {$routed_nets > 0} {
 set liberty $views/orb_top_$corner.lib
 write_timing_model -library_name orb_top_$corner -cell_name orb_top $liberty
 
+# Clock arrivals with the ports' drivers put back, as the integration
+# constraints assume them. The port budgets count from the mean arrival at the
+# registers; the insertion delay is the late arrival at every register and
+# macro clock pin. A driver set after the parasitics is timed as if absent
+# (the clock arrivals came out 24 to 27 ps early) until the SPEF is read again.
+foreach command $::left_out {
+  {*}$command
+}
+if {$routed_nets > 0} {
+  read_spef $spef
+}
+set clocks $views/orb_top_${corner}_clocks.txt
+write_clock_arrivals $clocks $corner
+
 # corner-independent views, from the slow corner's session
 if {$corner eq "slow"} {
-  # The logic netlist leaves out taps, fill and decaps, whose every pin is a
-  # supply. The netlist with supplies keeps every cell for LVS.
+  # The final netlist keeps every cell. The logic netlist leaves out taps,
+  # fill and decaps, whose every pin is a supply. The netlist with supplies
+  # is for LVS.
   set physical_only [list]
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -150,13 +197,10 @@ if {$corner eq "slow"} {
       }
     }
   }
-  write_verilog -remove_cells $physical_only $views/orb_top.v
+  write_verilog $views/orb_top.v
+  write_verilog -remove_cells $physical_only $views/orb_top_logic.v
   write_verilog -include_pwr_gnd $views/orb_top_pwr.v
   write_abstract_lef -bloat_occupied_layers $views/orb_top.lef
-  foreach command $::left_out {
-    {*}$command
-  }
-  write_sdc -no_timestamp $views/orb_top.sdc
 }
 
 # output checks
@@ -256,7 +300,7 @@ puts "views: $spef has $spef_nets nets of [llength [$block getNets]]"
 
 if {$corner eq "slow"} {
   # Check the netlists: the top module with every port, and supplies in the LVS variant.
-  foreach netlist [list $views/orb_top.v $views/orb_top_pwr.v] {
+  foreach netlist [list $views/orb_top.v $views/orb_top_logic.v $views/orb_top_pwr.v] {
     set text [read_view $netlist]
     if {![regexp {module orb_top\s*\(([^;]*)\);} $text match header]} {
       fail "$netlist has no module orb_top"
@@ -291,14 +335,5 @@ if {$corner eq "slow"} {
     fail "$views/orb_top.lef has no obstructions"
   }
   puts "views: orb_top.lef has [dict size $lef_pins] pins and obstructions"
-
-  # Check the constraints: both clocks, the budgets and the drivers.
-  set text [read_view $views/orb_top.sdc]
-  foreach pattern {{create_clock -name clk } {create_clock -name ring_clk } set_input_delay set_output_delay set_driving_cell set_timing_derate} {
-    if {[string first $pattern $text] < 0} {
-      fail "$views/orb_top.sdc has no $pattern"
-    }
-  }
-  puts "views: orb_top.sdc has both clocks, port budgets, drivers and derates"
 }
 puts "views: $corner corner written to $views"
