@@ -226,3 +226,207 @@ benches (69 runs passed). Layout figures name their run.
        ``writer_full_band``; bench run ``overflow``
      - pass (``overflow`` 2,098 dropped, records equal); the model tests and
        ``writer_full_band`` failed with the previous rule
+
+Clock structure
+===============
+
+The clock structure of the specification (sections Clock gating and Clock
+distribution) changed after run 10: no clock passes two gates, root gates are
+copied beside their registers, and a trunk and an H-tree placed by script
+feed cluster and tap buffers. The changed plan was reviewed by reading the
+requirements and the plan only, with cases worked through it: insertion at
+the farthest sink, idle power with the new gating, hold at the fast corner,
+scan shift through the new gates, a reset behind a closed gate and port
+skew. Findings C1 to C10 came from that review; each has its fix in the
+specification, and the result column gives what has run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - C1
+     - The plan's text made every bank gate's enable "group enabled and the
+       stall low": a band-end removal would then stop the candidate writer
+       (list full) and the compaction would never end, and read data not
+       available would stop the tile fetch's read beats, which are taken
+       with ``rready`` high and lost.
+     - high
+     - The text now gives each gate its own condition AND its group's
+       enable, OR reset; the own condition is the stall only for the front
+       end's lock-step banks, as in the RTL, where each ``orb_bank_reg``
+       instance takes its unit's own hold.
+     - bench runs (15) through the sign-off command's bench check on the
+       changed RTL; ``make units``
+     - pass (bench 15 of 15, coverage 98.29% of lines)
+   * - C2
+     - Insertion: the stage budget rests on wire estimates at M5 that were
+       not checked against routing, and on a 15 ps routing margin taken
+       from run 10's different tree; the trial column was empty.
+     - medium
+     - The trial column holds trial 8's figures; the margin and its basis
+       are stated; the structure is routed once and extracted before it is
+       adopted.
+     - run 12 routed, ``tools/measure_clock.tcl`` with its extracted
+       parasitics
+     - run 12 routed: 274.2 / 320.1 / 358.0 ps, 12.9 ps (mean) and 22.0 ps
+       (latest) earlier than its clock tree stage; 350 ps missed
+   * - C3
+     - Idle power: at idle the distribution and 1,000 to 1,400 gate clock
+       pins toggle, 4 to 6 pF, 2.1 to 3.2 mW; the 15% idle target holds only
+       if full load is at least 20 to 31 mW.
+     - medium
+     - Measured on run 12's clock tree stage: 21.57% (6.63 mW idle, 30.73 mW
+       sustained, typical corner, placement estimates), over the target.
+       A core gate, the OR of the three group enables, now stands at the
+       head of the trunk in place of its first buffer and stops the whole
+       distribution at idle; it is the only gate ahead of another
+       (specification, section Clock gating).
+     - ``tools/measure_power.py`` on the clock tree stage's netlist of runs
+       12 and 13
+     - run 12: 21.57%, fail; run 13 (core gate): 4.34%, pass (clock tree
+       stage, estimates)
+   * - C4
+     - Registers of the ungated units hung on tap buffers directly would be
+       clocked one gate (about 34 ps) earlier than the rest; a chain-end
+       flop among them leaves 13 ps for all other spread against the
+       47.05 ps port skew limit.
+     - medium
+     - A ``BUFx12f`` ahead of each group of at most 24 ungated registers,
+       a load of the taps like a gate.
+     - run 12 clock tree stage, sign-off ``clocks``
+     - open
+   * - C5
+     - The test enable of a root gate copy for an SRAM, which has no
+       register, and of a split copy was not defined; an open test enable
+       leaves the SRAM clock unknown in simulation.
+     - medium
+     - A copy's test enable joins a scan-enable leaf net of one of its
+       registers; a copy for an SRAM keeps the root gate's own test-enable
+       net; split copies follow the same rule.
+     - scan shift test and four-state test on run 12's netlist
+     - open
+   * - C6
+     - Gates in the AND form (line-buffer macro gates, patch gate, write
+       master's input gate) would not pass reset if their own condition is
+       low in reset.
+     - medium
+     - Every gate's enable is (own AND group) OR reset, in the text as in the
+       RTL.
+     - four-state test on the RTL (``make four-state-rtl``)
+     - pass
+   * - C7
+     - Gates sized for 25 ps at the typical corner leave about 20 ps, not 35,
+       for the wire at the slow corner, and a 40 um split threshold is only
+       9% under the run 10 net that reached 64.2 ps.
+     - medium
+     - Split threshold 35 um (about 25 ps of wire, scaled from the run 10
+       net); slew is judged by the sign-off's clock-pin slew at the typical
+       corner, the limit's own corner.
+     - run 12 sign-off ``clocks``
+     - open
+   * - C8
+     - Chains stitched before the tree run across gate copies and splits;
+       each such link needs a hold check in shift at the fast corner.
+     - low
+     - Hold repair after the tree and in the ECO stage covers shift mode
+       with the scan controls free.
+     - run 12 sign-off ``slack`` (shift, FF); scan shift test
+     - open
+   * - C9
+     - The stall budget counted about 300 gate enables; after the copies and
+       splits the stall and the group enables reach about 1,400.
+     - low
+     - The budget row counts the enables after the tree.
+     - run 12 setup at the slow corner
+     - open
+   * - C10
+     - The trial column held placeholders; the trunk also crosses the second
+       list; the idle list left out the reset synchroniser; the port's
+       driving cell was not named.
+     - low
+     - Corrected in the text.
+     - reading of the specification
+     - done
+
+The core gate that C3 led to was reviewed in the same way, by a second
+reviewer with the requirements and the changed plan only. Findings C11 to
+C16:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - C11
+     - The core gate's own delay and the port's two loads (the core gate
+       and the ungated tree's buffer) were not measured; trial 8's latest
+       gated register was 0.6 ps inside 350 ps with the routing margin, and
+       the stage steps that split and size gates read as if they applied to
+       the core gate.
+     - high
+     - The core gate is excluded from splitting and sizing (``ICGx8DC``); the
+       structure is measured at the clock tree stage and after routing.
+     - run 13 clock tree stage, ``tools/measure_clock.tcl``
+     - 307.5 / 355.5 / 388.9 ps (estimates): the port stage grew to 81.3 ps
+   * - C12
+     - If the back-end and AXI enables fell when the frame-end record was
+       handed to the output register, a sink holding ``tready`` low would
+       leave ``tvalid`` high behind a closed gate and take the record again
+       in every idle cycle.
+     - high (if so)
+     - The RTL keeps the frame in progress until the frame-end beat has been
+       taken at the port (``frame_done``), and the AXI enable until every
+       write response and read has returned; the specification now says so.
+     - bench run ``backpressure`` (random ``tready``, records compared with
+       the model, so a record taken twice fails); whether it holds back the
+       frame-end beat itself was not checked
+     - pass (bench 15 of 15 on the changed RTL)
+   * - C13
+     - ``pass_done`` held by the stall in the cycle after it rises would stay
+       high behind the front end's closed gate into the next pass, which
+       could end that pass at once. The behaviour is the frozen RTL's, not
+       new with the core gate.
+     - medium
+     - None yet: a bench case with the list full in the cycle after
+       ``pass_done`` and a slow first read of the next pass is to be written.
+     - none
+     - open
+   * - C14
+     - The ungated registers' tree has no latency target: about 80 to
+       145 ps early, against the port skew limit for chain ends among them
+       and as hold on paths into the gated registers.
+     - medium
+     - ``BUFx4f`` buffers at the root of that tree bring the ungated
+       registers' mean within 15 ps of the mean of all registers.
+     - run 13 clock tree stage
+     - pass at the stage: ungated registers 8.2 ps before the mean after 7
+       buffers
+   * - C15
+     - SRAM gates on the cluster buffer are not at the registers' depth, as
+       the text claimed; the SRAM clocks arrive up to a tap stage earlier.
+     - low
+     - The text states the offset and its reason; the SRAM clock pins lie
+       inside the registers' range in trial 9 (300.7 to 349.4 ps against
+       292.4 to 380.0 ps).
+     - run 13 clock tree stage
+     - SRAM clock pins 312.1 to 349.5 ps, registers 307.5 to 388.9 ps
+   * - C16
+     - Port outputs, ``m_axi_rready`` among them, follow ``rst_n`` one to two
+       cycles late, through the reset synchroniser; the plan's units table
+       calls ``rready`` always high.
+     - low
+     - None in this change: the behaviour is the frozen RTL's (``rready`` is
+       a register reset to 0 and raised after reset).
+     - four-state test
+     - pass

@@ -444,9 +444,10 @@ is undefined after a clock without, so a macro that kept its clock would lose
 the word in flight. The patch copies are gated in the same way by the back
 end's hold.
 
-Every gate enable includes the synchronised reset (root gates: busy or reset;
-bank gates: not stall, or reset), so a register behind a closed gate still
-sees reset. ``rst_n`` must be held low for at least 8 ``clk`` cycles.
+Every gate enable includes the synchronised reset, so a register behind a
+closed gate still sees reset: a bank gate opens when its group is enabled and
+the stall is low, or in reset. ``rst_n`` must be held low for at least 8
+``clk`` cycles.
 
 Line-buffer read words go from the macro's ``rd_out`` to the window registers
 of every lane in the same cycle, without an intermediate register and without
@@ -466,126 +467,169 @@ Clock          Period       Registers
 ``ring_clk``   10 ns        ring node, ring side of the handshake
 =============  ===========  ==============================================
 
-Root clock gates, one ``orb_icg`` for each unit group, sit next to the clock
-root:
+Clock gating
+------------
 
-* front end (reader, line buffer, lanes, NMS, resampler): open while a pass
-  runs,
+Each unit group has an enable, which includes the synchronised reset:
+
+* front end (reader, line buffer, lanes, NMS, resampler): a pass runs,
 * back end and lists (candidate writer, lists, distribution, tile fetch,
-  orientation, Gaussian, patch, BRIEF, records): open while a frame is in
-  progress,
-* AXI master: open while a frame is in progress.
+  orientation, Gaussian, patch, BRIEF, records): a frame is in progress,
+* AXI master: a frame is in progress.
 
-Idle (clock running, no frame queued) leaves only the clock root, the gates,
-``orb_seq``, the core side of the handshake and the ring domain toggling.
-Clock gates pass the clock when ``scan_en`` is high.
+A register passes at most one gate of its own. Every bank gate, the five
+line-buffer macro gates, the patch-copy gate and the AXI write master's input
+gate take the core clock, and each gate's enable is its own condition AND its
+group's enable, OR reset. The own condition is the global stall low for the
+lock-step banks of the front end, and the unit's own load or hold condition
+elsewhere (the reader, the candidate writer and the write master are not
+held by the stall, as above). The registers of a group that are not in a
+bank, and the two candidate lists and the node RAM, are clocked by the
+group's root gate (``u_gate_front``, ``u_gate_back``, ``u_gate_axi`` in
+``orb_top``), whose enable is the group enable; the clock tree stage copies
+each root gate beside its registers, so that those also pass one gate
+beside them (see below).
 
-Clock insertion is at most 350 ps at the slow corner, counted from the ``clk``
-port to register, gate and SRAM clock pins. The SRAMs hang on the register
-tree, not on a macro tree of their own.
+The core clock comes from the core gate (``u_gate_core``), whose enable is
+the OR of the three group enables: it stops the clock of every gated group
+while none is enabled, and it is the only gate ahead of another. It stands at
+the head of the clock trunk in place of the trunk's first buffer, so it
+costs no insertion delay of its own. Without it, the distribution down to
+the clock pins of about 1,400 gates toggles at idle: run 12's clock tree
+stage (placement estimates, typical corner) read 6.63 mW of standard-cell
+power at idle against 30.73 mW over the workload's sustained window, 21.57%
+against the 15% target (run 10, with root gates at the clock root: 4.78%).
+The sequencer, the core side of the handshake and the reset synchroniser
+take ``clk`` before the core gate. Clock gates pass the clock when
+``scan_en`` is high. ``tools/check_gate_depth.py`` fails on a gate clocked
+through a gate other than the core gate, and on a core gate that clocks
+anything but gates.
 
-The flow's clock tree stage (``flow/cts.tcl``) builds the tree as follows:
+Idle (clock running, no frame queued) leaves the clock trunk up to the core
+gate, the sequencer, the core side of the handshake, the reset synchroniser
+and the ring domain toggling. The back-end and AXI enables (a frame is in
+progress) fall only after the frame-end beat has been taken at the
+AXI4-Stream port (``tvalid`` and ``tready``), every write response has
+returned and no read is outstanding, so that no port valid is left high
+behind a closed gate.
 
-* A root buffer drives the three root gates and a second buffer, whose net,
-  the free clock, holds every other load of the port. The root gates see no
-  tree above them.
-* The tree builder moves each root gate and the free clock's buffer to the
-  middle of its own tree, 90 to 150 um from the ``clk`` pin, and no cell
-  can stand beside the pin, which lies on the west edge over the first
-  candidate list. A trunk of ``BUFx16f`` buffers therefore runs from the pin
-  to the middle of those four loads: the root buffer at the first free place
-  east of the macros on the pin's row, then one buffer every 50 um at most,
-  the last at the end of the path. In run 8, without it, the root net ran
-  99 um to a repair buffer and on to the root gates, whose clock input saw
-  128 ps of slew; the root gates' clock arrived at 167 ps (routed, slow
-  corner). With the trunk, the clock tree stage of run 9 clocks registers
-  up to 50 ps earlier (estimates).
-* Trees are built on the free clock, on each root gate's net, on gates that
-  clock an SRAM and on every bank gate whose net, wires included, loads it
-  with more than 22.9 fF at the slow corner. Lighter bank gates drive their
-  flops directly. Listing the nets keeps the tree builder from balancing
-  gated against free branches with chains of delay buffers, which in the
-  first trial set every register's arrival to that of the deepest branch
-  (550 to 800 ps).
-* Bank gates that drive their flops directly are sized by that load: the
-  smallest of ``ICGx1`` to ``ICGx5``, ``ICGx5p33DC``, ``ICGx6p67DC`` and
-  ``ICGx8DC`` whose rising output slew at the typical corner stays within
-  25 ps (3.4, 6.7, 9.6, 12.6, 14.8, 17.8, 22.2 and 26.5 fF, from the
-  typical-corner SLVT Liberty tables at 20 ps input slew), which leaves
-  35 ps under the 60 ps clock-pin slew limit at the typical corner for the
-  wire. Run 8b sized them for 60 ps at the slow corner, assuming slow slews
-  1.5 times the typical ones: routed, a bank net 25 x 7 um across added
-  about 30 ps to the 36 ps of its ``ICGx5`` at 24.6 fF, and 103 flops saw up
-  to 67.5 ps at the typical corner in sign-off. Run 6 sized gates by their
-  number of loads and left banks of up to 32 flops without buffers: 11,128
-  flops saw more than 60 ps at the typical corner in its sign-off. In a
-  tree-only trial of run 7 with that rule, a bank of 22 flops spread over
-  its multiplier carried 25 fF of wire, and its farthest flop saw 216 ps at
-  the slow corner.
-* Root gates, gates with a tree of their own and gates of SRAMs are
-  ``ICGx4``. Clock buffers (``BUFx12f``, ``BUFx16f``) and gates are SLVT,
-  which moved the latest register from 563 to 504 ps in a tree-only trial of
-  run 7; they are about 2% of the cells.
-* The tree is built without non-default routing rules: the tree builder
-  makes one rule for each tree, and 410 rules on 820 nets slowed run 7's
-  detailed route to 2.5 times run 6's.
-* The two candidate lists and the node RAM, whose clock is the back end's
-  root-gate net, are taken off before the tree is built and hung on the
-  nearest leaf of that net's register tree afterwards. The line buffers and
-  patch copies have gates of their own, which are sinks of the register tree.
-* Timing is repaired after the tree against the constraints as built, at the
-  slow corner for setup and the fast one for hold, with 10 ps of margin.
+Clock distribution
+------------------
 
-The 350 ps target is not met by this tree: on the routed block of run 6
-(``runs/``), with extracted parasitics, insertion is 305.0 to 556.0 ps. At
-the clock tree stage the deepest branch was the write master's input register, behind the AXI root gate and a
-second gate of 190 loads: about 53 ps from the port's driver, 95 ps across
-the root buffer and the 145 um from the west pin to the root gates, 105 ps in
-the root gate driving its tree's trunk, 137 ps of tree and 168 ps in the
-second gate and its own tree. The budget below assumed one tree level under
-the root gates and banks of at most 32 flops. Run 7's tree, with bank gates
-sized by load and SLVT clock cells, clocks registers at 150 to 550 ps in the
-clock tree stage (placement estimates, slow corner), the latest at 506 ps
-behind the front end's root gate, two buffers on long wires and a
-line-buffer bank gate with two buffer levels of its own (run 7 record).
-Routed and extracted, run 8a's tree clocks registers at 298.9 to 520.4 ps
-(mean 386.6 ps). The latest register's clock path on run 8's routed
-database, read as a capture path (slow corner, 5% early derate), takes
-40 ps in the port's driver, 105 ps from the root buffer's input to the root
-gate's clock pin (the root buffer 66 um from the pin, a repair buffer 99 um
-further on, 128 ps of slew at the root gate), 36 ps in the root gate,
-193 ps in four tree levels, two buffers on long wires and a leaf buffer,
-26 ps in the bank gate and 48 ps in its two buffer levels: 448 ps early,
-519 ps late. The trunk above shortens the second figure; the tree's depth
-under the root gates and the bank trees remain, and 350 ps needs a
-shallower tree than the tree builder gives, which the flow does not build
-yet.
+Clock insertion is at most 350 ps at the slow corner, counted from the
+``clk`` port, with the port's driving cell (``BUFx4_ASAP7_75t_R``, as for
+every input) and the 5% late derate, to every register, gate and SRAM clock
+pin. Every gated register sits at the same depth: the port, the core gate,
+three H-tree levels, a cluster buffer, a tap buffer, then a clock gate and
+its registers. SRAM gates hang one level higher, on the cluster buffer,
+which offsets their slower gate stage (an ``ICGx8DC`` into the macro's 25 fF
+clock pin). The registers of the units that are never gated hang on a
+``BUFx12f`` beside each group of at most 24 registers, under a tree of their
+own from a buffer beside the core gate, with ``BUFx4f`` buffers at its root
+that bring their mean arrival within 15 ps of the mean of all registers on
+``clk``.
 
-Registers on a root gate's own register tree are clocked ahead of those
-behind a bank gate: in run 8a's sign-off the AXI read data registers were
-clocked 73 ps before the mean arrival from which the port budgets count, at
-the slow corner, over the 47 ps port skew limit. The clock tree stage puts
-four ``BUFx4f`` buffers ahead of each root gate's register tree
-(``*_clk_regs``). In run 9b's clock tree stage (placement estimates, slow
-corner) that moved the earliest AXI read data register from 58.6 ps before
-the mean (run 9, trunk only) to 8.0 ps before it, and their mean to 12.7 ps
-after it; the latest register stayed under 500 ps.
+.. code-block:: text
+
+   clk (west pin, y = 105 um)
+    |  69 um over both candidate lists and the node RAM (M4 to M7)
+   core gate (ICGx8DC), first free row east of the second list
+    |                                     (beside it, a buffer for the ungated units)
+    |  86 um
+   H-tree root, middle of the core        halves the core across x
+   level 1, middle of each half           halves each half across y
+   level 2, middle of each quadrant       quarters the quadrant: 16 regions
+   cluster buffers                        <= 96 loads each, at their centre
+   tap buffers                            <= 12 loads each, at their centre
+   clock gates (sized by load), or BUFx12f for ungated registers
+   registers and SRAMs
+
+Trunk, H-tree, cluster and tap buffers are ``BUFx16f`` SLVT. The flow's
+clock tree stage (``flow/cts.tcl``) builds the structure from the placed
+database, finding every object by query:
+
+#. Copy each root gate beside its loads: one copy for each SRAM and one for
+   each group of at most 24 registers, split by location. The copies share
+   the root gate's enable. A copy's test enable joins the scan-enable net of
+   one of its registers, a leaf of the scan-enable tree beside it; a copy
+   for an SRAM keeps the root gate's own test-enable net.
+#. Split every gate but the core gate whose clock net, wires included, exceeds 26.5 fF at the
+   slow corner, or whose loads span more than 35 um of half-perimeter, into
+   copies beside groups of its loads (up to three rounds), with the same
+   enable and a test enable as above. Run 10 drove 8 flops over 38.8 x 5.1 um
+   (44 um) from one ``ICGx4``: within its load, but the wire added about
+   39 ps to the gate's 25 ps and gave the farthest flops 64.2 ps of slew at
+   the typical corner. Scaled with the square of the span, 35 um adds about
+   25 ps.
+#. Size each gate but the core gate by its load: the smallest of ``ICGx1`` to ``ICGx5``,
+   ``ICGx5p33DC``, ``ICGx6p67DC`` and ``ICGx8DC`` whose rising output slew at
+   the typical corner stays within 25 ps (3.4, 6.7, 9.6, 12.6, 14.8, 17.8,
+   22.2 and 26.5 fF, typical-corner SLVT Liberty at 20 ps input slew), which
+   leaves 35 ps for the wire under the 60 ps clock-pin limit. SRAM gates are
+   ``ICGx8DC``, for the macros' 25 fF clock pin.
+#. Put a ``BUFx12f`` ahead of each group of at most 24 ungated registers
+   within 35 um.
+#. Place the core gate (``ICGx8DC``) at the first free point east of the
+   macros on the pin's row, and a buffer beside it for the ungated
+   registers' buffers; place the H-tree buffers at the middle of their
+   regions (the nearest free point off the macros), and hang the gates on
+   cluster buffers, halfway between their region's buffer and their group's
+   centre, and on tap buffers at the centres of their groups; SRAM gates
+   hang on their cluster buffer.
+#. Build trees with the tree builder only for ``ring_clk``, for the
+   ungated registers' buffers and for a gate still too heavy after splitting
+   (none in the trials).
+
+Clock wires are estimated with the resistance of M5 (19.3 ohm/um, against the
+platform's 51 ohm/um for clock nets), the layer range of clock nets being M4
+to M7. The SRAMs are loads of gates like the registers, at the same depth.
+
+=====================================  ===========  ============  ============
+Stage (slow corner, 5% late derate)    Budget (ps)  Trial 8 (ps)  Run 13 (ps)
+=====================================  ===========  ============  ============
+port driving cell, 69 um of wire       55           54.7          81.3
+trunk head (buffer, then core gate)    30           31.6          26.4
+H-tree root, halves of 154 x 206 um    45           44.9          45.9
+level 1, quadrants of 154 x 103 um     43           42.9          43.1
+level 2, 16 regions of 77 x 51 um      40           37.1          40.3
+cluster buffer, up to 8 taps           40           35.5          39.6
+tap buffer, up to 12 gates             40           47.7          68.7
+clock gate and wire to its registers   40           32 to 45      40.1
+total                                  333          326 to 339    385.4
+=====================================  ===========  ============  ============
+
+Each figure is the delay of the stage's cell and of the wire into it, on the
+path to one register behind a tap, at the clock tree stage (placement
+estimates, before timing repair): trial 8 without the core gate, run 13 with
+it (``runs/``). The budget leaves 17 ps to routing. Run 13 misses it in two
+stages: the port, whose net now carries the core gate's 5.9 fF clock pin and
+the ungated tree's buffer beside the trunk's wire (35.1 fF against 24.2 fF),
+and the tap buffers fed from cluster buffers halfway to their groups, whose
+input wire is long. Both are open (section Open items of the README).
+
+In run 10 the latest register's arrival at the clock tree stage (placement
+estimates, 450 to 500 ps bin) equalled its routed, extracted arrival
+(488.7 ps), and the mean moved from about 370 to 380.0 ps; the budget leaves
+10 ps to routing, a figure that rests on that one run's tree.
+
+Scan chains are stitched before the tree, by clock net, and the copies and
+splits of the tree then put neighbouring chain flops behind different gates;
+the hold repair after the tree buffers those links in shift mode at the fast
+corner. The stall and the group enables reach every copy of a gate, about
+1,400 gate enables after the tree against about 615 in the RTL; the stall
+budget below counts them.
 
 The port budgets count from the mean arrival at all registers on ``clk``,
 and sign-off holds each register on a port path within 47.05 ps of it (5%
 of the period). In functional mode the first and last flops of the scan
 chains are such registers, since their scan inputs and outputs keep
-budgets: in run 8b's sign-off the first flop of chain 0, in a Harris term
-bank, was clocked 65.5 ps after the mean at the slow corner. After the tree,
-the stage finds the registers on port paths (functional mode) and, for a
-bank gate whose port registers lie more than 35 ps from the mean (late
-arrivals, slow corner, placement estimates), moves the gate's clock input
-one clock buffer up its tree when they are late, or puts a ``BUFx4f``
-ahead of it when they are early, at most three times. In the run 11 trial
-this moved 12 bank gates: three late ones (the Harris term bank from
-60.2 ps after the mean to 34.3 ps, a column history bank and an AXI write
-entry bank to 18.1 and 20.2 ps) and nine early ones, AXI write and
-keypoint output banks, which it brought to within 28.1 ps before the mean.
+budgets. With every sink at the same depth the arrivals lie within a few tens
+of picoseconds; after the tree, the stage moves the clock input of a gate
+whose port registers still lie more than 35 ps from the mean one buffer up
+(late) or puts a ``BUFx4f`` ahead of it (early), at most three times.
+
+Timing is repaired after the tree against the constraints as built, at the
+slow corner for setup and the fast one for hold, with 10 ps of margin.
 
 Resets
 ------
@@ -758,11 +802,13 @@ Floorplan
 =========
 
 The outline is a 3:2 rectangle (width to height) sized at 54% utilization
-(cells, taps and macros over the core) from the synthesis, with scan flops
-counted at the SDFHx1 area (0.3645 um2). The floorplan stage computes it
-afresh at each run. The 2048x39 macros are 166.6 um tall, stand upright and
-need a core at least 172 um tall. Run 5 gave a core of 308.61 x 205.74 um at
-53.94%, so the landscape outline stands. All macros are placed in R0 or MY, since their pins
+(cells, taps and macros over the core) from the frozen RTL's synthesis, with
+scan flops counted at the SDFHx1 area (0.3645 um2): a core of 309.042 x
+206.010 um, a die of 311.202 x 208.170 um (64,783 um2). The outline is fixed
+from then on, and later netlists fit into it (the RTL of the clock-gating
+change fills it to 53.8%). The 2048x39 macros are 166.6 um tall, stand
+upright and need a core at least 172 um tall, so the landscape outline
+stands. All macros are placed in R0 or MY, since their pins
 are M4 squares on one edge.
 
 .. code-block:: text
@@ -774,7 +820,7 @@ are M4 squares on one edge.
    W |pins| node |pins|------------------------------| Gaussian          | E
      |east| RAM  |west| lanes, windows, NMS, Harris  | PT0  BRIEF  PT1   | AXI4-Stream
      |    | ring |    | candidate writer, resampler  | records           |
-     |    | node |    | clock root and root gates    |                   |
+     |    | node |    | clock trunk, H-tree root     |                   |
      +----+------+----+------------------------------+-------------------+
      west: clk, ring_clk, resets, ring_*, scan_* on M6, over CL0
 
@@ -799,13 +845,14 @@ Slow corner, 5% OCV, 30 ps setup uncertainty.
 ===================================  ===========================================
 Path                                 Budget
 ===================================  ===========================================
-clock insertion, 350 ps              trunk from the west pin 60 ps, root gate
-                                     40 ps, buffer tree to the bank gates 150 ps,
-                                     bank gate and its flops 100 ps (banks of 16
-                                     to 32 flops, gates upsized by load)
-stall flags to gate enables          flag clock-to-Q, OR3, buffer tree to about
-                                     300 gate enables and 5 macro gates, under
-                                     450 ps
+clock insertion, 350 ps              port and trunk head 85 ps, three H-tree
+                                     levels 128 ps, cluster and tap buffers
+                                     80 ps, clock gate and its registers 40 ps
+                                     (section Clock distribution)
+stall flags to gate enables          flag clock-to-Q, OR3, AND with the group
+                                     enable, buffer tree to about 1,400 gate
+                                     enables after the clock tree's copies,
+                                     under 450 ps
 line-buffer ``rd_out`` to windows    218 ps macro (+10% derate), under 600 ps
                                      after the macro clock
 distribution loop                    list read to node RAM write, one stage a

@@ -165,13 +165,36 @@ are given once the run reaches the stage that measures them.
      - 36,578
      - Run 10: scan-enable tree by location, bank gates sized for the typical corner
    * - 11
-     - c38a31e (trial)
+     - c38a31e (flow 30d2d11)
      - 1
-     - global route
+     - detailed route; ECO stage stopped (GRT-0265)
      - +4.8 (global route, estimated)
      - 0
-     - -5.9 ps (global route, fast corner)
+     - -5.9 ps (global route, fast corner); -10.2 ps before ECO repair
      - 0
+     - 0 router markers
+     - not measured
+     - Run 12: clock distribution for 350 ps (section Run 11)
+   * - 12
+     - working state before 3a83a8a and 10000b6, not in the history
+       (RTL without the core gate)
+     - 1
+     - detailed route (ECO stage not run)
+     - +5.8 (global route, estimated)
+     - 0
+     - +6.9 ps (global route, fast corner)
+     - 0
+     - 0 router markers
+     - 35,130 at the clock tree stage (orb13)
+     - Run 12: clock distribution for 350 ps
+   * - 13
+     - RTL of 3a83a8a, clock tree stage of 10000b6
+     - 1
+     - clock tree
+     - +10.5 (clock tree stage, estimated)
+     - 0
+     - -1.4 ps (clock tree stage, fast corner)
+     - not run
      - not run
      - not measured
-     - Run 10: scan-enable tree by location, bank gates sized for the typical corner (run 11 trial)
+     - Run 12: clock distribution for 350 ps (section Run 13)
