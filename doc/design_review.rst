@@ -398,10 +398,29 @@ C16:
        could end that pass at once. The behaviour is the frozen RTL's, not
        new with the core gate.
      - medium
-     - None yet: a bench case with the list full in the cycle after
-       ``pass_done`` and a slow first read of the next pass is to be written.
-     - none
-     - open
+     - None needed. ``pass_done`` is a plain register on the front end's
+       root-gated clock, not a bank register held by the stall, and its
+       input is the level-end register AND the stall low. It rises only
+       after an edge at which the level-end register was cleared, so its
+       input is low in the cycle in which it is high, whatever the stall.
+       The sequencer lowers the front enable at the edge that ends that
+       cycle, and the gate still passes that edge, so the register is low
+       before the gate closes.
+     - front-end unit run ``pass_end`` at 1 to 4 lanes. The bench clocks the
+       front end through a core gate and a root gate as in the top, open from
+       the cycle before ``pass_start`` to the cycle of ``pass_done``, and
+       runs nine passes of one level. The passes take every combination of
+       the stall in the cycle of ``pass_done``, the stall through the 16
+       closed cycles up to the next ``pass_start``, and the level end held
+       by the stall for 3 cycles. Every ``pass_start`` is followed by 150 stalled cycles
+       (a slow first read), and the core gate also closes in four gaps.
+       Assertions check that ``pass_done`` comes once a pass, after the
+       whole level, and never while the gate is closed.
+     - pass on the RTL of commit c642723, with the other 13 front-end runs,
+       at 1 to 4 lanes. ``make -C tests/units/frontend faults`` fails the
+       run on two copies of the RTL. In one, ``pass_done`` is never cleared.
+       In the other, the stall holds it: pass 4 stalls the cycle of
+       ``pass_done`` and the gap, and pass 5 ends at once with no group taken.
    * - C14
      - The ungated registers' tree has no latency target: about 80 to
        145 ps early, against the port skew limit for chain ends among them

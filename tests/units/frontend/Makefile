@@ -10,7 +10,7 @@ SEED ?= 1
 LANES ?= 1 2 3 4
 PLUSARGS ?=
 
-RUNS := textured odd_width phases dense no_stall back_to_back no_write reset smallest one_word one_tile widest corners
+RUNS := textured odd_width phases dense no_stall back_to_back no_write reset smallest one_word one_tile widest corners pass_end
 
 RTL ?= $(ROOT)/rtl
 
@@ -22,12 +22,12 @@ SRC := $(RTL)/orb_icg.sv $(RTL)/orb_sram_256x128.sv $(RTL)/orb_bank_reg.sv \
        $(RTL)/orb_frontend.sv
 MODEL_SRC := $(wildcard $(ROOT)/model/orb_model/*.py)
 
-VFLAGS := --binary --timing -j $(THREADS) -O2 -Wno-fatal
+VFLAGS := --binary --timing --assert -j $(THREADS) -O2 -Wno-fatal
 
 BENCHES := $(foreach n,$(LANES),$(BUILD)/bench$(n)/Vtb_frontend)
 RUN_TARGETS := $(foreach n,$(LANES),$(addsuffix -$(n),$(RUNS)))
 
-.PHONY: all vectors bench lint synth $(RUN_TARGETS)
+.PHONY: all vectors bench lint synth faults $(RUN_TARGETS)
 
 all: lint bench
 
@@ -57,6 +57,25 @@ $(RUN_TARGETS): vectors $(BENCHES)
 	  > $(BUILD)/$@.log 2>&1; status=$$?; \
 	  grep -E "^(pass|ERROR|BENCH)" $(BUILD)/$@.log; \
 	  grep -q "^BENCH PASS" $(BUILD)/$@.log && exit $$status || exit 1
+
+# Copies of the RTL with pass_done never cleared (sticky) or held by the
+# stall (held), built at one lane; the pass_end run must fail on each with
+# pass_done high behind the front end's closed gate.
+FAULTS := sticky held
+
+faults: vectors
+	@for fault in $(FAULTS); do \
+	  copy=$(BUILD)/faults/$$fault; \
+	  $(PYTHON) break_pass_done.py --rtl $(ROOT)/rtl --fault $$fault --out $$copy/rtl || exit 1; \
+	  $(MAKE) --no-print-directory $$copy/bench1/Vtb_frontend RTL=$$copy/rtl BUILD=$$copy || exit 1; \
+	  echo "run pass_end, 1 lane, fault $$fault"; \
+	  $$copy/bench1/Vtb_frontend +run=pass_end +vectors=$(BUILD)/vectors/seed$(SEED) > $$copy/pass_end.log 2>&1; \
+	  grep -E "^(ERROR|BENCH)" $$copy/pass_end.log | head -6; \
+	  grep -q "^BENCH FAIL" $$copy/pass_end.log \
+	    && grep -q "pass_done high with the front end's gate closed" $$copy/pass_end.log \
+	    && echo "fault $$fault: pass_end failed" \
+	    || { echo "fault $$fault: pass_end did not fail"; exit 1; }; \
+	done
 
 # lint with every warning on, at each accepted lane count
 lint:

@@ -22,6 +22,7 @@ from orb_model import fast, harris, nms, pyramid  # noqa: E402
 STALL_NONE = 0
 STALL_RANDOM = 1
 STALL_PHASES = 2
+STALL_PASS_END = 3
 
 # runs: name, width, height, image kind, thresholds, next level written,
 # stall mode, stall percent, passes, reset cycle (0 for none)
@@ -39,6 +40,7 @@ RUNS = (
     ("one_tile", 40, 40, "noise", (1, 20), True, STALL_PHASES, 0, 1, 0),
     ("widest", 2048, 40, "shapes", (7, 20), True, STALL_RANDOM, 20, 1, 0),
     ("corners", 240, 112, "corners", (7, 20), True, STALL_RANDOM, 20, 1, 0),
+    ("pass_end", 48, 40, "shapes", (7, 20), True, STALL_PASS_END, 30, 9, 0),
 )
 
 

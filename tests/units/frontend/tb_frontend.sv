@@ -16,6 +16,12 @@ module tb_frontend;
   localparam int STALL_NONE = 0;
   localparam int STALL_RANDOM = 1;
   localparam int STALL_PHASES = 2;
+  localparam int STALL_PASS_END = 3;
+
+  // sequencer timing: closed cycles between two passes (ST_INIT to ST_WAIT)
+  // and the stalled cycles of a slow first read after pass_start
+  localparam int GAP_CYCLES = 16;
+  localparam int FIRST_READ = 150;
 
   // clock and inputs, driven at the falling edge
   logic clk = 1'b0;
@@ -41,16 +47,41 @@ module tb_frontend;
   logic [39:0] rs_addr;
   logic [3:0] rs_len;
 
+  // clock gates as in the top: the sequencer's front enable, open from the
+  // cycle before pass_start to the cycle of pass_done, and the core gate,
+  // which also closes when no other group is enabled
+  logic front_en = 1'b0;
+  logic others_en = 1'b1;
+  logic front_group_en;
+  logic core_clk;
+  logic front_clk;
+
   always #5 clk = ~clk;
+
+  assign front_group_en = front_en | rst;
+
+  orb_icg u_gate_core (
+    .clk_i(clk),
+    .en_i(front_group_en | others_en | rst),
+    .test_en_i(scan_en),
+    .gclk_o(core_clk)
+  );
+
+  orb_icg u_gate_front (
+    .clk_i(core_clk),
+    .en_i(front_group_en),
+    .test_en_i(scan_en),
+    .gclk_o(front_clk)
+  );
 
   orb_frontend #(
     .NUM_LANES(NUM_LANES)
   ) u_dut (
-    .clk(clk),
+    .clk(front_clk),
     .rst(rst),
     .scan_en(scan_en),
-    .core_clk(clk),
-    .group_en(1'b1),
+    .core_clk(core_clk),
+    .group_en(front_group_en),
     .stall(stall),
     .pass_start(pass_start),
     .ctx(ctx),
@@ -123,12 +154,40 @@ module tb_frontend;
   int run_left = 0;
   int run_length = 1;
 
+  // sequencer model: gate enables for the next cycle, and whether a pass runs
+  logic gate_open = 1'b0;
+  logic others_open = 1'b1;
+  logic pass_open = 1'b0;
+  int dones_seen = 0;
+  int level_advances = 0;
+  int full_advances = 0;
+
+  // pass-end pattern: stalled cycles of the level end, the stall in the cycle
+  // of pass_done, and the stall from the next cycle through the closed gap
+  // and the pass_start cycle; a slow first read follows every pass_start
+  int end_hold = 0;
+  int end_held = 0;
+  logic done_stall = 1'b0;
+  logic gap_stall = 1'b1;
+  logic in_gap = 1'b0;
+  logic others_gap = 1'b1;
+  int first_read_left = 0;
+  int done_cycle = 0;
+  logic done_stalled = 1'b0;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20) begin
       $display("ERROR cycle %0d: %s", cycle, message);
     end
   endfunction
+
+  // pass_done is one cycle wide and never high behind the front end's closed
+  // gate, where the sequencer would take it into the next pass
+  assert property (@(posedge clk) disable iff (rst) pass_done |-> front_en)
+    else fail("pass_done high with the front end's gate closed");
+  assert property (@(posedge clk) disable iff (rst) pass_done |=> !pass_done)
+    else fail("pass_done high in two cycles in a row");
 
   function automatic logic [187:0] beat_word();
     return {rs_valid, rs_first, rs_last, rs_data, rs_strb, rs_addr, rs_len};
@@ -141,11 +200,30 @@ module tb_frontend;
     if (stall_mode == STALL_NONE) begin
       return 1'b0;
     end
+    if (stall_mode == STALL_PASS_END) begin
+      if (first_read_left > 0) begin
+        first_read_left--;
+        return 1'b1;
+      end
+      if (in_gap) begin
+        return gap_stall;
+      end
+      if (pass_done) begin
+        return done_stall;
+      end
+      if (cand_level_end) begin
+        if (end_held < end_hold) begin
+          end_held++;
+          return 1'b1;
+        end
+        return 1'b0;
+      end
+    end
     if (stall_left > 0) begin
       stall_left--;
       return 1'b1;
     end
-    if (stall_mode == STALL_RANDOM) begin
+    if (stall_mode == STALL_RANDOM || stall_mode == STALL_PASS_END) begin
       if ($urandom_range(99) < stall_percent) begin
         stall_left = $urandom_range(3);
         return 1'b1;
@@ -286,6 +364,27 @@ module tb_frontend;
       last_stall = 1'b0;
       return;
     end
+
+    // The sequencer advances the level at every pass_done of a running pass,
+    // so pass_done must come once a pass, after the level's last group and
+    // level end.
+    if (pass_done) begin
+      assert (pass_open)
+        else fail("pass_done with no pass running: seen a second time");
+      assert (!pass_open || (taken == groups && level_ends == 1))
+        else fail($sformatf("pass_done after %0d of %0d groups and %0d level ends: the pass ends early",
+                            taken, groups, level_ends));
+      dones_seen++;
+      if (pass_open) begin
+        level_advances++;
+      end
+      if (pass_open && taken == groups && level_ends == 1) begin
+        full_advances++;
+      end
+      pass_open = 1'b0;
+      done_cycle = cycle;
+      done_stalled = stall;
+    end
     if (last_stall) begin
       if (cand_valid !== last_cand_valid || cand0 !== last_cand0 || cand1 !== last_cand1
           || cand_level_end !== last_level_end || beat_word() !== last_beat) begin
@@ -362,28 +461,62 @@ module tb_frontend;
   task automatic step(logic start, logic in_reset);
     @(negedge clk);
     cycle++;
+    front_en = gate_open;
+    others_en = others_open;
     pass_start = start;
+    if (start) begin
+      pass_open = 1'b1;
+    end
     stall = in_reset ? logic'($urandom_range(1)) : next_stall();
     pix_data = group(taken);
     #3;
     monitor(in_reset | rst);
   endtask
 
+  // pass-end pattern of a pass, from its pass_start to the next one; bit 0
+  // stalls the cycle of pass_done, bit 1 the gap, bit 2 the level end, and
+  // the core gate closes in the gap at an odd number of bits
+  function automatic void set_pattern(int pass);
+    logic [2:0] pattern;
+    pattern = 3'(pass - 1);
+    done_stall = pattern[0];
+    gap_stall = pattern[1];
+    end_hold = pattern[2] ? 3 : 0;
+    others_gap = ~^pattern;
+    $display("pass %0d: end pattern %0d: level end stalled %0d cycles, stall in the cycle of pass_done %0d, through the gap %0d, core gate %s in the gap",
+             pass, pattern, end_hold, done_stall, gap_stall, others_gap ? "open" : "closed");
+  endfunction
+
   // one pass: start while the stall may be high, run to pass_done
   task automatic run_pass(int pass, int reset_cycle, output logic was_reset);
     int start_cycle;
     int limit;
+    int advances;
     was_reset = 1'b0;
     start_pass_state();
-    start_cycle = cycle;
+    advances = level_advances;
     limit = 40 * groups + 2000;
     $display("pass %0d: start, %0d groups of %0d pixels", pass, groups, NUM_LANES);
+
+    // open the gates a cycle before pass_start, as the sequencer does
+    gate_open = 1'b1;
+    others_open = 1'b1;
+    step(1'b0, 1'b0);
+    start_cycle = cycle;
     step(1'b1, 1'b0);
+    in_gap = 1'b0;
+    end_held = 0;
+    if (stall_mode == STALL_PASS_END) begin
+      first_read_left = FIRST_READ;
+      set_pattern(pass);
+    end
     while (!pass_done) begin
       step(1'b0, 1'b0);
       if (reset_cycle != 0 && cycle - start_cycle == reset_cycle) begin
         $display("pass %0d: core reset at cycle %0d, %0d groups taken", pass, cycle, taken);
         rst = 1'b1;
+        gate_open = 1'b0;
+        pass_open = 1'b0;
         for (int i = 0; i < 10; i++) begin
           step(1'b0, 1'b1);
           if (i > 0 && (cand_valid != 0 || rs_valid || cand_level_end || pass_done || pix_take)) begin
@@ -399,6 +532,14 @@ module tb_frontend;
         $display("BENCH FAIL %s: watchdog", run_name);
         $finish;
       end
+    end
+
+    // the sequencer closes the front end's gate after the cycle of pass_done
+    gate_open = 1'b0;
+    others_open = others_gap;
+    in_gap = 1'b1;
+    if (level_advances - advances != 1) begin
+      fail($sformatf("%0d level advances in the pass", level_advances - advances));
     end
     if (taken != groups) begin
       fail($sformatf("%0d groups taken, level has %0d", taken, groups));
@@ -434,6 +575,22 @@ module tb_frontend;
     if (pass_done) begin
       fail("pass_done longer than one cycle");
     end
+  endtask
+
+  // closed cycles after a pass, while the sequencer computes the next level;
+  // no output of the front end may be valid behind the closed gate
+  task automatic gap(int pass, int cycles);
+    int valid = 0;
+    for (int i = 0; i < cycles; i++) begin
+      step(1'b0, 1'b0);
+      if (pass_done || cand_valid != 0 || rs_valid || cand_level_end || pix_take) begin
+        valid++;
+        fail($sformatf("pass_done %0d, cand_valid %b, rs_valid %0d, cand_level_end %0d, pix_take %0d with the front end's gate closed",
+                       pass_done, cand_valid, rs_valid, cand_level_end, pix_take));
+      end
+    end
+    $display("pass %0d: pass_done at cycle %0d with the stall %0d, then %0d cycles with the front end's gate closed, %0d with an output valid: %s",
+             pass, done_cycle, done_stalled, cycles + 1, valid, valid == 0 ? "PASS" : "FAIL");
   endtask
 
   initial begin
@@ -503,6 +660,13 @@ module tb_frontend;
     end
     for (int pass = 1; pass <= passes; pass++) begin
       run_pass(pass, 0, was_reset);
+      gap(pass, (pass == passes) ? GAP_CYCLES - 1 + FIRST_READ : GAP_CYCLES - 1);
+    end
+    $display("passes %0d: pass_done in %0d cycles, %0d level advances, %0d after the whole level: %s",
+             passes, dones_seen, level_advances, full_advances,
+             (dones_seen == passes && full_advances == passes) ? "PASS" : "FAIL");
+    if (dones_seen != passes || full_advances != passes) begin
+      fail("pass_done not once for each whole pass");
     end
 
     if (errors == 0) begin
