@@ -90,18 +90,18 @@ proc is_register {inst} {
   return [expr {[string match SDF* $master] || [string match DFF* $master]}]
 }
 
-# The core gate (specification, section Clock gating) drives the H-tree; it
-# is placed and sized as the trunk's driver, not as a leaf gate. The port's
-# driving cell (BUFx4, RVT) gives about 2.4 ps for each fF on the port's net
-# (54.7 ps at 24.2 fF with one BUFx16f, 81.3 ps at 35.1 fF with an ICGx8DC
-# and a BUFx16f, run 13's clock tree stage), so the ungated registers' tree
-# starts at a BUFx4f (1.0 fF of input). An ICGx4 (2.2 fF of clock pin
-# against the ICGx8DC's 5.9 fF) took 42.5 ps against 26.4 ps to drive the
-# trunk, and the H-tree's root 7 ps more for its slower slew, for 12 ps less
-# at the port (trial 10).
+# The core gate (specification, section Clock gating) is the H-tree's root,
+# at the middle of the core. The port's driving cell (BUFx4, RVT) gives about
+# 2.4 ps for each fF on the port's net (54.7 ps at 24.2 fF with one BUFx16f in
+# trial 8; 81.3 ps at 35.1 fF with the core gate's 5.9 fF clock pin and the
+# ungated tree's buffer on it in run 13's clock tree stage), so the port drives
+# only a BUFx16f at the trunk's head, which drives the trunk to the core gate
+# and the ungated registers' tree. An ICGx4 core gate (2.2 fF of clock pin)
+# took 42.5 ps against the ICGx8DC's 26.4 ps to drive the trunk (trial 10).
 set core_gate_name u_gate_core.u_icg
 set core_gate_master ICGx8DC_ASAP7_75t_SL
 set free_buffer BUFx4f_ASAP7_75t_SL
+set head_buffer BUFx16f_ASAP7_75t_SL
 
 proc clock_gates {} {
   set gates {}
@@ -522,10 +522,19 @@ proc inside_box {point box} {
 # Build the H-tree node for a box: a buffer at its centre, driven by the
 # given net, that drives the nodes of the box's parts at the next level, or
 # at the last level the cluster buffers of the loads in each part. Parts without
-# loads get no node. Returns the tap nets.
-proc build_htree_node {name box level input_net loads} {
-  set net [new_clock_net $name]
-  add_buffer ${name}_buffer [nearest_free_point {*}[box_centre $box] $::keepouts] $input_net $net
+# loads get no node. The root node can be given its driver instead, which is
+# then placed at the centre. Returns the tap nets.
+proc build_htree_node {name box level input_net loads {driver ""}} {
+  set point [nearest_free_point {*}[box_centre $box] $::keepouts]
+  if {$driver eq ""} {
+    set net [new_clock_net $name]
+    add_buffer ${name}_buffer $point $input_net $net
+  } else {
+    place_at $driver $point
+    set net [[lindex [lmap iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} {set iterm} else continue
+    }] 0] getNet]
+  }
   set last [expr {$level == [llength $::htree_splits] - 1}]
   set taps {}
   set side 0
@@ -660,11 +669,11 @@ proc buffer_ungated_registers {port} {
   puts "cts: [llength $registers] ungated registers on $port behind $index buffers"
 }
 
-# The port drives the core gate, placed at the first free point of the
-# trunk, and a buffer beside it for the ungated registers' buffers, whose
-# net gets a tree from the tree builder. The core gate drives the rest of the
-# trunk and the H-tree, whose loads are the gates behind it. Returns the tap
-# nets.
+# The port drives a buffer at the first free point of the trunk, which drives
+# the trunk to the middle of the core and a buffer beside it for the ungated
+# registers' buffers, whose net gets a tree from the tree builder. The core
+# gate stands at the end of the trunk as the H-tree's root; its loads, the
+# gates behind it, move to the taps. Returns the tap nets.
 proc build_distribution {port} {
   set port_net [[$::block findBTerm $port] getNet]
   set core_gate [$::block findInst $::core_gate_name]
@@ -677,31 +686,36 @@ proc build_distribution {port} {
   set box [list [$core xMin] [$core yMin] [expr {[$core xMax] + 1}] [expr {[$core yMax] + 1}]]
   set root [nearest_free_point {*}[box_centre $box] $::keepouts]
   set points [trunk_points [clock_port_centre $port] $root]
-  place_at $core_gate [lindex $points 0]
   $core_gate swapMaster [find_master $::core_gate_master]
+
+  # the trunk's head on the port's net
+  set head_net [new_clock_net ${port}_head]
+  set port_loads [loads_of $port_net]
+  add_buffer ${port}_head_buffer [lindex $points 0] $port_net $head_net $::head_buffer
 
   # ungated registers' buffers on a net of their own
   set free_net [new_clock_net ${port}_free]
-  foreach iterm [loads_of $port_net] {
+  foreach iterm $port_loads {
+    $iterm disconnect
     if {[$iterm getInst] ne $core_gate} {
-      $iterm disconnect
       $iterm connect $free_net
     }
   }
-  add_buffer ${port}_free_buffer [nearest_free_point {*}[lindex $points 0] $::keepouts] $port_net $free_net \
+  add_buffer ${port}_free_buffer [nearest_free_point {*}[lindex $points 0] $::keepouts] $head_net $free_net \
     $::free_buffer
 
-  # trunk buffers after the core gate, then the H-tree
-  set net $core_net
+  # trunk buffers after the head, then the core gate as the H-tree's root
+  set net $head_net
   set index 0
   foreach point [lrange $points 1 end] {
     set next [new_clock_net ${port}_trunk_[incr index]]
     add_buffer ${port}_trunk_${index}_buffer $point $net $next
     set net $next
   }
-  set taps [build_htree_node ${port}_htree $box 0 $net $loads]
+  [$core_gate findITerm CLK] connect $net
+  set taps [build_htree_node ${port}_htree $box 0 $net $loads $core_gate]
   set counts [lmap tap $taps {llength [loads_of $tap]}]
-  puts "cts: $port trunk of the core gate and $index buffers, H-tree of [llength $::htree_splits] levels, [llength $taps] taps for [llength $loads] loads"
+  puts "cts: $port trunk of the head and $index buffers to the core gate, H-tree of [llength $::htree_splits] levels, [llength $taps] taps for [llength $loads] loads"
   puts "cts: loads per tap [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts]"
   return $taps
 }
