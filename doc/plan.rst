@@ -493,8 +493,9 @@ beside them (see below).
 The core clock comes from the core gate (``u_gate_core``), whose enable is
 the OR of the three group enables: it stops the clock of every gated group
 while none is enabled, and it is the only gate ahead of another. It stands at
-the head of the clock trunk in place of the trunk's first buffer, so it
-costs no insertion delay of its own. Without it, the distribution down to
+the middle of the core as the H-tree's root, in place of the root buffer
+(about 6 ps slower than a ``BUFx16f`` there, trial 11), so that the port's
+net carries only the trunk's head buffer. Without it, the distribution down to
 the clock pins of about 1,400 gates toggles at idle: run 12's clock tree
 stage (placement estimates, typical corner) read 6.63 mW of standard-cell
 power at idle against 30.73 mW over the workload's sustained window, 21.57%
@@ -505,8 +506,8 @@ take ``clk`` before the core gate. Clock gates pass the clock when
 through a gate other than the core gate, and on a core gate that clocks
 anything but gates.
 
-Idle (clock running, no frame queued) leaves the clock trunk up to the core
-gate, the sequencer, the core side of the handshake, the reset synchroniser
+Idle (clock running, no frame queued) leaves the trunk's head buffer and its
+86 um of wire up to the core gate, the sequencer, the core side of the handshake, the reset synchroniser
 and the ring domain toggling. The back-end and AXI enables (a frame is in
 progress) fall only after the frame-end beat has been taken at the
 AXI4-Stream port (``tvalid`` and ``tready``), every write response has
@@ -519,32 +520,32 @@ Clock distribution
 Clock insertion is at most 350 ps at the slow corner, counted from the
 ``clk`` port, with the port's driving cell (``BUFx4_ASAP7_75t_R``, as for
 every input) and the 5% late derate, to every register, gate and SRAM clock
-pin. Every gated register sits at the same depth: the port, the core gate,
-three H-tree levels, a cluster buffer, a tap buffer, then a clock gate and
-its registers. SRAM gates hang one level higher, on the cluster buffer,
-which offsets their slower gate stage (an ``ICGx8DC`` into the macro's 25 fF
-clock pin). The registers of the units that are never gated hang on a
-``BUFx12f`` beside each group of at most 24 registers, under a tree of their
-own from a buffer beside the core gate, with ``BUFx4f`` buffers at its root
-that bring their mean arrival within 15 ps of the mean of all registers on
-``clk``.
+pin. Every gated register sits at the same depth: the port, the trunk's head
+buffer, the core gate at the H-tree's root, two H-tree levels, a cluster
+buffer, a tap buffer, then a clock gate and its registers. SRAM gates hang
+one level higher, on the cluster buffer, which offsets their slower gate
+stage (an ``ICGx8DC`` into the macro's 25 fF clock pin). The registers of
+the units that are never gated hang on a ``BUFx12f`` beside each group of at
+most 24 registers, under a tree of their own from a buffer beside the
+trunk's head, with ``BUFx4f`` buffers at its root that bring their mean
+arrival within 15 ps of the mean of all registers on ``clk``.
 
 .. code-block:: text
 
    clk (west pin, y = 105 um)
     |  69 um over both candidate lists and the node RAM (M4 to M7)
-   core gate (ICGx8DC), first free row east of the second list
+   head buffer (BUFx16f), first free row east of the second list
     |                                     (beside it, a buffer for the ungated units)
     |  86 um
-   H-tree root, middle of the core        halves the core across x
+   core gate (ICGx8DC), middle of the core: H-tree root, halves the core across x
    level 1, middle of each half           halves each half across y
    level 2, middle of each quadrant       quarters the quadrant: 16 regions
-   cluster buffers                        <= 96 loads each, at their centre
+   cluster buffers                        <= 96 loads each, halfway to their centre
    tap buffers                            <= 12 loads each, at their centre
    clock gates (sized by load), or BUFx12f for ungated registers
    registers and SRAMs
 
-Trunk, H-tree, cluster and tap buffers are ``BUFx16f`` SLVT. The flow's
+Head, trunk, H-tree, cluster and tap buffers are ``BUFx16f`` SLVT. The flow's
 clock tree stage (``flow/cts.tcl``) builds the structure from the placed
 database, finding every object by query:
 
@@ -569,13 +570,14 @@ database, finding every object by query:
    ``ICGx8DC``, for the macros' 25 fF clock pin.
 #. Put a ``BUFx12f`` ahead of each group of at most 24 ungated registers
    within 35 um.
-#. Place the core gate (``ICGx8DC``) at the first free point east of the
-   macros on the pin's row, and a buffer beside it for the ungated
-   registers' buffers; place the H-tree buffers at the middle of their
-   regions (the nearest free point off the macros), and hang the gates on
-   cluster buffers, halfway between their region's buffer and their group's
-   centre, and on tap buffers at the centres of their groups; SRAM gates
-   hang on their cluster buffer.
+#. Place the head buffer at the first free point east of the macros on the
+   pin's row, and a buffer beside it for the ungated registers' buffers;
+   place the core gate (``ICGx8DC``) at the middle of the core as the
+   H-tree's root and the H-tree buffers at the middle of their regions (the
+   nearest free point off the macros), and hang the gates on cluster
+   buffers, halfway between their region's buffer and their group's centre,
+   and on tap buffers at the centres of their groups; SRAM gates hang on
+   their cluster buffer.
 #. Build trees with the tree builder only for ``ring_clk``, for the
    ungated registers' buffers and for a gate still too heavy after splitting
    (none in the trials).
@@ -584,28 +586,36 @@ Clock wires are estimated with the resistance of M5 (19.3 ohm/um, against the
 platform's 51 ohm/um for clock nets), the layer range of clock nets being M4
 to M7. The SRAMs are loads of gates like the registers, at the same depth.
 
-=====================================  ===========  ============  ============
-Stage (slow corner, 5% late derate)    Budget (ps)  Trial 8 (ps)  Run 13 (ps)
-=====================================  ===========  ============  ============
-port driving cell, 69 um of wire       55           54.7          81.3
-trunk head (buffer, then core gate)    30           31.6          26.4
-H-tree root, halves of 154 x 206 um    45           44.9          45.9
-level 1, quadrants of 154 x 103 um     43           42.9          43.1
-level 2, 16 regions of 77 x 51 um      40           37.1          40.3
-cluster buffer, up to 8 taps           40           35.5          39.6
-tap buffer, up to 12 gates             40           47.7          68.7
-clock gate and wire to its registers   40           32 to 45      40.1
-total                                  333          326 to 339    385.4
-=====================================  ===========  ============  ============
+=====================================  ======  =======  ======  ========
+Stage (slow corner, 5% late derate)    Budget  Trial 8  Run 14  Trial 11
+=====================================  ======  =======  ======  ========
+port driving cell, 69 um of wire       55      54.7     78.4    54.7
+trunk head (core gate in run 14)       30      31.6     26.3    31.6
+H-tree root (core gate in trial 11)    45      44.9     45.8    51.5
+level 1, quadrants of 154 x 103 um     43      42.9     43.1    45.0
+level 2, 16 regions of 77 x 51 um      40      37.1     40.3    40.4
+cluster buffer, up to 8 taps           40      35.5     39.6    39.6
+tap buffer, up to 12 gates             40      47.7     67.6    67.6
+clock gate and wire to its registers   40      32 - 45  46.3    46.3
+total (ps)                             333     326-339  387.4   376.7
+=====================================  ======  =======  ======  ========
 
-Each figure is the delay of the stage's cell and of the wire into it, on the
-path to one register behind a tap, at the clock tree stage (placement
-estimates, before timing repair): trial 8 without the core gate, run 13 with
-it (``runs/``). The budget leaves 17 ps to routing. Run 13 misses it in two
-stages: the port, whose net now carries the core gate's 5.9 fF clock pin and
-the ungated tree's buffer beside the trunk's wire (35.1 fF against 24.2 fF),
-and the tap buffers fed from cluster buffers halfway to their groups, whose
-input wire is long. Both are open (section Open items of the README).
+Each figure is the delay of the stage's cell and of the wire into it, in
+ps, on the path to the latest register, at the clock tree stage (placement
+estimates, before timing repair; ``tools/clock_stages.tcl``): trial 8
+without the core gate; run 14 with the core gate at the trunk's head; trial
+11, on run 14's placement, with the core gate as the H-tree's root (records
+in ``runs/``). The budget leaves 17 ps to routing. In run 14 the port's net
+carried the core gate's 5.9 fF clock pin and the ungated tree's buffer
+besides its 69 um of wire; with a ``BUFx16f`` head buffer alone on it, the
+port stage is back within its budget and the core gate, as the root, costs
+6 ps more than a root buffer. The tap stage still misses its budget: 28.6 ps
+of its 67.6 ps is the wire from the cluster buffer to a tap 78 um away. Two
+other placements of the cluster buffers (three quarters of the way to their
+group, and groups of at most 48 loads) moved the latest register to 383.6
+and 378.6 ps (trials 12 and 13). Routing takes about 20 ps off the latest
+sink (run 12: 380.0 ps at the clock tree stage, 358.0 ps routed and
+extracted).
 
 In run 10 the latest register's arrival at the clock tree stage (placement
 estimates, 450 to 500 ps bin) equalled its routed, extracted arrival

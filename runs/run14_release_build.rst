@@ -1,0 +1,116 @@
+========================================================
+Run 14: whole build from a clean checkout; trials 11 to 14
+========================================================
+
+Run 14 is ``make -j4 signoff BUILD=build THREADS=10 SIGNOFF_THREADS=10
+SIGNOFF_ARGS=--record`` in a fresh clone of commit f9b1290 with an empty
+build folder: synthesis to the final database, the hand-off views and their
+checks, the whole sign-off run, the four-state test, the measurements, the
+scan shift test and the floorplan check, in one command. Its RTL is that of
+commit 3a83a8a (resets, fold, core gate) and its clock tree stage that of
+commit 10000b6, the structure of run 13. It is the build that release 1.0
+names.
+
+Trials 11 to 14 take run 14's scan-stage database (copied, so that only the
+clock tree stage and what follows are built again) and change the clock
+distribution.
+
+Run 14 to the clock tree stage
+==============================
+
+Synthesis to the scan stage took 26 minutes. Clock tree stage
+(``flow/cts.tcl``, slow corner, placement estimates):
+
+* root gates copied 16 (AXI), 131 (back end, 3 of them for SRAMs) and 16
+  (front end) times; 374, 138 and 64 gates split in three rounds; 1,318
+  loads under 158 taps (6 to 12 loads each); 182 ungated registers behind
+  12 buffers;
+* register clock slew at most 58.7 ps, 0 of 20,996 pins over 60 ps;
+* ungated registers 13.2 ps before the mean after 7 padding buffers;
+* after timing repair: setup +11.6 ps, hold -1.4 ps (fast corner), 2,433
+  hold buffers, design area 35,101 um2 (55% utilization);
+* ``tools/measure_clock.tcl`` on the stage's database: clk insertion
+  304.4 / 352.0 / 385.8 ps (min / mean / max), register skew 81.4 ps, SRAM
+  clock pins 309.1 to 346.4 ps.
+
+``tools/clock_stages.tcl`` on the tree before repair, path to the latest
+register (387.4 ps)::
+
+    port clk                                                 0.0
+    u_gate_core.u_icg               ICGx8DC   in  78.4  out 104.7  stage 104.7
+    clk_htree_buffer                BUFx16f   in 119.8  out 150.5  stage  45.8
+    clk_htree_1_buffer              BUFx16f   in 164.3  out 193.6  stage  43.1
+    clk_htree_1_0_buffer            BUFx16f   in 204.8  out 234.0  stage  40.3
+    clk_htree_1_0_2_cluster_0       BUFx16f   in 246.4  out 273.6  stage  39.6
+    ..._cluster_0_tap_3_buffer      BUFx16f   in 302.1  out 341.1  stage  67.6
+    u_record.g_bank[1].u_gate       ICGx5     in 346.8  out 383.2  stage  42.0
+    u_record.g_bank[1].bank_q[3]/CLK          in 387.4          stage   4.3
+
+The port stage (78.4 ps to the core gate's clock pin) is 23.4 ps over its
+55 ps budget: the port's driving cell (``BUFx4``, RVT) drives 69 um of wire,
+the core gate's 5.9 fF clock pin and the ungated tree's buffer. The tap stage
+(67.6 ps against 40 ps) is 28.5 ps of wire from the cluster buffer to a tap
+78 um away and 39.0 ps of the tap buffer driving its 12 gates.
+
+Trial 11: the core gate as the H-tree's root
+============================================
+
+The port drives only a ``BUFx16f`` head buffer at the first free point of the
+trunk; the head buffer drives the trunk to the middle of the core and the
+ungated tree's buffer; the core gate stands at the middle of the core in
+place of the H-tree's root buffer (commit c9b1b31). Clock tree stage, same
+figures as above:
+
+==========================================  ==========  ==========
+Figure                                      Run 14      Trial 11
+==========================================  ==========  ==========
+port stage (ps)                             78.4        54.7
+trunk head (ps)                             26.3        31.6
+H-tree root (ps)                            45.8        51.5
+latest register before repair (ps)          387.4       376.7
+insertion min / mean / max after repair     304.4 /     293.7 /
+(ps)                                        352.0 /     341.7 /
+                                            385.8       375.1
+register skew (ps)                          81.4        81.4
+SRAM clock pins (ps)                        309.1 to    298.8 to
+                                            346.4       335.7
+setup / hold after repair (ps)              +11.6 /     +11.5 /
+                                            -1.4        -1.4
+hold buffers                                2,433       4,042
+==========================================  ==========  ==========
+
+The core gate as the root costs 5.7 ps more than the root buffer, the head
+buffer 5.3 ps more than the core gate at the head, and the port stage gains
+23.7 ps: 10.7 ps off every gated sink. The stage found hold violations at
+about as many endpoints (3,280 against 3,335) but needed 1,609 more hold
+buffers; where they went was not read.
+
+Trials 12 and 13: cluster buffers placed otherwise
+==================================================
+
+Both on trial 11's structure, to shorten the wire from the cluster buffer to
+its farthest tap. In trial 11 the 24 cluster buffers reach their farthest tap
+over 50.4 um (median) to 80.4 um (Manhattan, placement).
+
+* Trial 12: the cluster buffer three quarters of the way from its region's
+  buffer to its group's centre, not halfway. Latest register 383.6 ps: the
+  wire into the farthest tap of another cluster grew to 42.4 ps (stage
+  80.0 ps). Hold buffers 3,901; setup +11.3, hold -3.1 ps.
+* Trial 13: clusters of at most 48 loads instead of 96. Latest register
+  378.6 ps: the tap stage fell to 50.2 ps, but the level-2 buffers, with
+  twice as many cluster buffers to drive, took 50.7 ps and the cluster
+  stage 49.5 ps. Hold buffers 3,960; setup +9.0, hold +5.2 ps.
+
+Neither is kept: the distance from the level-2 buffer to the farthest tap
+stays, and the stages share it out without removing it.
+
+Trial 14: wide wires on the clock distribution
+==============================================
+
+The wires into the core gate (86 um, 20.9 ps), the H-tree levels and the
+taps (78 um, 28.6 ps) are about 90 ps of the 376.7 ps of trial 11. The
+global route stage now puts the 32 nets from the trunk's head buffer to the
+cluster buffers on a non-default rule of twice the width and twice the
+spacing on M4 to M7, which halves their resistance (the tap nets and the
+gates' nets keep the default rule). Placement estimates do not see the
+width, so the trial is judged on the routed, extracted database.
