@@ -841,11 +841,13 @@ proc net_above {gate} {
 }
 
 # one buffer ahead of a gate's clock input
+# insert_buffer appends one number to both names: they differ in their
+# base, since Verilog keeps instances and nets in one namespace.
 proc delay_gate_clock {gate} {
   set name [$gate getName]
   set count [incr ::port_delay_count]
   insert_buffer -buffer_cell $::port_delay_buffer -load_pins [get_pins $name/CLK] \
-    -buffer_name port_delay_$count -net_name port_delay_$count
+    -buffer_name port_delay_buffer_$count -net_name port_delay_$count
 }
 
 # the gate's clock input one clock buffer further up its tree, if there is one
