@@ -82,8 +82,26 @@ hold buffers                                2,433       4,042
 The core gate as the root costs 5.7 ps more than the root buffer, the head
 buffer 5.3 ps more than the core gate at the head, and the port stage gains
 23.7 ps: 10.7 ps off every gated sink. The stage found hold violations at
-about as many endpoints (3,280 against 3,335) but needed 1,609 more hold
-buffers; where they went was not read.
+about as many endpoints (3,280 against 3,335) but reported 1,609 more hold
+buffers inserted.
+
+Idle-to-full-load ratio of trial 11's clock tree netlist (``make -f
+tests/measure/Makefile check-power``, typical corner, no wires, the
+workload's sustained window and the ``idle`` run): 1.336 mW idle against
+30.669 mW, 4.36% (run 13's clock tree stage, on its own placement:
+1.333 mW, 4.34%). The head buffer and its 86 um of wire now toggle at idle;
+the ratio stays far inside the 15% target.
+
+Where the hold buffers go. The buffers named ``hold*`` in the clock tree
+stage's database, followed to the pins they drive: in run 14, 2,258 such
+buffers, of which 1,802 drive scan inputs only, 147 scan inputs and logic,
+267 data inputs and 40 other logic; in trial 11, 2,200, of which 1,792 drive
+scan inputs only. Four in five are on scan-shift links at the fast corner:
+the chains are stitched before the tree, and a link between two registers
+behind different gates (1,571 such links in run 12) has no common clock
+path below the tap or cluster buffer, so the 5% derates apart, it needs a
+buffer. The gates number 1,397, so reordering the chains by gate would not
+make the links between gates much fewer.
 
 Trials 12 and 13: cluster buffers placed otherwise
 ==================================================
