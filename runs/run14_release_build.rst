@@ -52,6 +52,39 @@ the core gate's 5.9 fF clock pin and the ungated tree's buffer. The tap stage
 (67.6 ps against 40 ps) is 28.5 ps of wire from the cluster buffer to a tap
 78 um away and 39.0 ps of the tap buffer driving its 12 gates.
 
+Run 14 to detailed route
+========================
+
+Stage ends (stamps of the build folder, UTC): synthesis 13:51, scan 14:05,
+clock tree 14:25, global route 15:17, detailed route 16:42.
+
+* Global route: 0 congested cells; setup +9.1 ps, hold +9.6 ps (estimates
+  from the global routes), 457 more hold buffers.
+* Detailed route: 0 violations after the last iteration, 733.4 mm of wire,
+  59 minutes of routing on 10 threads, 20.6 GB at its peak.
+* ``tools/measure_clock.tcl`` on the detailed route's database with that
+  stage's extracted parasitics (slow corner): clk insertion
+  273.3 / 328.1 / 359.2 ps (min / mean / max), register skew 85.9 ps, SRAM
+  clock pins 286.0 to 314.1 ps. The clock tree stage's estimate of the
+  latest sink (385.8 ps) was 26.6 ps high.
+
+``tools/clock_stages.tcl`` on the same database, path to the latest register
+(359.2 ps)::
+
+    port clk                                                 0.0
+    u_gate_core.u_icg               ICGx8DC   in  69.5  out  94.9  stage  94.9
+    clk_htree_buffer                BUFx16f   in 105.8  out 134.8  stage  39.9
+    clk_htree_1_buffer              BUFx16f   in 145.6  out 172.3  stage  37.4
+    clk_htree_1_1_buffer            BUFx16f   in 178.7  out 210.6  stage  38.3
+    clk_htree_1_1_0_cluster_0       BUFx16f   in 221.3  out 250.5  stage  39.9
+    ..._cluster_0_tap_0_buffer      BUFx16f   in 277.4  out 315.5  stage  65.0
+    u_gate_back.u_icg_copy_104      ICGx5     in 319.8  out 354.8  stage  39.3
+    u_lists/u_ctrl.ctx_q[0][42]/CLK           in 359.2          stage   4.4
+
+The latest register is 9.2 ps over the 350 ps target. The port stage and the
+tap stage remain the two over their budgets (69.5 ps against 55 ps; 65.0 ps
+against 40 ps, of which 26.9 ps is the wire into the tap).
+
 Trial 11: the core gate as the H-tree's root
 ============================================
 
