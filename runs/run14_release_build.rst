@@ -8,8 +8,8 @@ build folder: synthesis to the final database, the hand-off views and their
 checks, the whole sign-off run, the four-state test, the measurements, the
 scan shift test and the floorplan check, in one command. Its RTL is that of
 commit 3a83a8a (resets, fold, core gate) and its clock tree stage that of
-commit 10000b6, the structure of run 13. It is the build that release 1.0
-names.
+commit 10000b6, the structure of run 13. It was meant as the build of release
+1.0; it was stopped before its sign-off run (section Run 14 stopped).
 
 Trials 11 to 14 take run 14's scan-stage database (copied, so that only the
 clock tree stage and what follows are built again) and change the clock
@@ -84,6 +84,64 @@ clock tree 14:25, global route 15:17, detailed route 16:42.
 The latest register is 9.2 ps over the 350 ps target. The port stage and the
 tap stage remain the two over their budgets (69.5 ps against 55 ps; 65.0 ps
 against 40 ps, of which 26.9 ps is the wire into the tap).
+
+Run 14: ECO and final stages
+============================
+
+ECO stage (``flow/eco.tcl``), ended 18:42: before repair, on the detailed
+route's extracted parasitics, setup +9.3 ps and hold -1.4 ps. Repair found
+15 slew violations (18 buffers), 1 setup endpoint within the 10 ps margin
+and 15,218 endpoints within the 20 ps hold margin, for which it inserted 114
+hold buffers; the stage reported 13,660 instances added, moved or resized by
+the repair and the detailed placement after it. It then removed the wires
+of all 125,413 signal nets, routed them globally anew and detailed-routed
+them: 0 router markers, 752.5 mm of wire (733.4 mm before), 66 minutes on 10
+threads, 24.2 GB at the peak.
+
+Final stage, ended 18:50, with its own extraction:
+
+* setup -43.6 ps at the slow corner, TNS -204.7 ps: the worst path runs
+  from a front-end control register (clock at 349.9 ps) through an
+  ``AND2x2`` driving 13 loads at 254 ps of slew and an ``AND4x1`` at 238 ps
+  to a line-buffer column register clocked at 271.5 ps (early);
+* hold +1.1 ps at the fast corner;
+* ``tools/measure_clock.tcl`` on the final database with the final SPEF:
+  clk insertion 275.0 / 331.2 / 366.0 ps (min / mean / max), register skew
+  91.0 ps, SRAM clock pins 292.7 to 325.1 ps; ``ring_clk`` 152.2 to 183.6
+  ps. The latest register is the same list context register behind the same
+  tap as before the ECO stage, 6.8 ps later;
+* ``tools/measure_area.py``: 123,949 cells, utilization 56.77%, SLVT 17.58%
+  of cells (limit 28%): MEASURE PASS.
+
+The ECO stage makes the block worse than its input: 9.3 ps of setup slack
+became -43.6 ps, and the latest clock sink moved 6.8 ps later. Its repair is
+judged on the detailed route's parasitics, but every signal net, the clock
+nets among them, is then routed again from scratch, so the parasitics that
+the repair saw are not those of the result, and the stage does not extract
+or time its own result. The stage routes anew because an incremental global
+route stopped with GRT-0265 in run 11. The fix is for the ECO stage to keep
+the routes of the nets that it did not change, or to extract its result and
+repair again; neither is written yet.
+
+Run 14 stopped
+==============
+
+After the final stage, ``make -j4 signoff`` wrote the GDS and the views of
+the three corners and ran the four-state test beside them. Before it was
+stopped:
+
+* GDS check (``tools/check_gds.py``): PASS, one top cell, 290,535 instances
+  of 212 masters and 1,381,458 vias as in the database, 543 ports with all
+  their labels;
+* four-state test (``make four-state``, Icarus): ``FOURSTATE PASS`` on the
+  RTL and on run 14's final netlist, the first netlist to pass it (run 10's
+  failed on ``m_axi_wlast``, ``m_axis_tlast`` and ``m_axi_arvalid``);
+* SPEF check of the fast corner: PASS (the other corners and views were still being checked).
+``make signoff`` was then stopped, to land within the session, before the
+other view checks, the sign-off run, the power measurement and the scan
+shift test had finished: run 14 has no verdict, and release 1.0 has not
+been made. The build folder keeps every stage through the views, so that a
+later ``make signoff`` in a checkout of f9b1290 continues from there.
 
 Trial 11: the core gate as the H-tree's root
 ============================================
@@ -164,4 +222,17 @@ global route stage now puts the 32 nets from the trunk's head buffer to the
 cluster buffers on a non-default rule of twice the width and twice the
 spacing on M4 to M7, which halves their resistance (the tap nets and the
 gates' nets keep the default rule). Placement estimates do not see the
-width, so the trial is judged on the routed, extracted database.
+width, so the trial is judged on the routed, extracted database. The change
+is a procedure in the global route stage that creates the rule
+(``create_ndr``) and sets it on the output nets of the head, trunk, core
+gate, H-tree and cluster buffers, found by name pattern; it is not in
+``main``.
+
+Trial 14 took trial 11's clock tree database through global route
+(``make grt THREADS=4``): 0 congested cells, setup +9.8 ps, hold +6.6 ps
+(estimates), 234 more hold buffers (run 14: 457). Detailed route on 4 threads,
+beside run 14's detailed route and ECO stage, reported 34,791 violations
+after its first iteration against run 14's 33,254, so the wide nets did not
+crowd the router. The trial was stopped in its second iteration, when the
+two routers held 43 of the machine's 47 GB, to leave run 14 room to finish
+its ECO stage and views within the session. It is not judged.

@@ -198,3 +198,37 @@ are given once the run reaches the stage that measures them.
      - not run
      - not measured
      - Run 12: clock distribution for 350 ps (section Run 13)
+   * - 14
+     - f9b1290, fresh clone, empty build folder
+     - 1
+     - final and views; ``make signoff`` stopped before the sign-off run
+     - +9.3 (detailed route, extracted); -43.6 (final stage's extraction,
+       after the ECO stage)
+     - -204.7 (final)
+     - +1.1 ps (final, fast corner)
+     - 0
+     - 0 router violations after the ECO stage
+     - 36,143 (final stage, 56.77% of the core)
+     - Run 14: whole build from a clean checkout
+   * - trial 11
+     - c9b1b31, on run 14's scan database
+     - 1
+     - clock tree
+     - +11.5 (clock tree stage, estimated)
+     - 0
+     - -1.4 ps (clock tree stage, fast corner)
+     - not run
+     - not run
+     - not measured
+     - Run 14, section Trial 11
+   * - trial 14
+     - trial 11 with wide distribution nets (not in main)
+     - 1
+     - detailed route, stopped in its second iteration
+     - +9.8 (global route, estimated)
+     - 0
+     - +6.6 ps (global route, fast corner)
+     - 0
+     - not reached
+     - not measured
+     - Run 14, section Trial 14
