@@ -136,11 +136,26 @@ stopped:
 * four-state test (``make four-state``, Icarus): ``FOURSTATE PASS`` on the
   RTL and on run 14's final netlist, the first netlist to pass it (run 10's
   failed on ``m_axi_wlast``, ``m_axis_tlast`` and ``m_axi_arvalid``);
-* SPEF check of the fast corner: PASS (the other corners and views were still being checked).
-``make signoff`` was then stopped, to land within the session, before the
-other view checks, the sign-off run, the power measurement and the scan
-shift test had finished: run 14 has no verdict, and release 1.0 has not
-been made. The build folder keeps every stage through the views, so that a
+* every view written by ``make handoff`` and checked (``make
+  handoff-check``), each PASS:
+
+  - GDS, above;
+  - LEF (``tools/check_lef.py``): ports, directions and pin sides;
+  - netlists ``orb_top.v`` and ``orb_top_logic.v``
+    (``tools/check_netlist.py``), both built in Icarus;
+  - SPEF of the slow, typical and fast corners (``tools/check_spef.tcl``):
+    every loaded net of the logic netlist annotated, 125,470 nets, 126
+    drivers without a load;
+  - Liberty of the three corners, each written in a session of its own
+    (``tools/check_liberty.tcl``): every RTL port, 12 arcs within 10 ps of
+    the block's own timing at that corner, largest difference 6.6 ps (slow
+    and typical) and 7.7 ps (fast);
+  - integrator SDC of ``func`` and ``shift`` (``tools/check_sdc.tcl``).
+
+The sign-off run had just started when ``make signoff`` was stopped, to
+land within the session; the power measurement and the scan shift test had
+not finished either. Run 14 has no verdict, and release 1.0 has not been
+made. The build folder keeps every stage through the views, so that a
 later ``make signoff`` in a checkout of f9b1290 continues from there.
 
 Trial 11: the core gate as the H-tree's root
