@@ -152,9 +152,14 @@ stopped:
     and typical) and 7.7 ps (fast);
   - integrator SDC of ``func`` and ``shift`` (``tools/check_sdc.tcl``).
 
-The sign-off run had just started when ``make signoff`` was stopped, to
-land within the session; the power measurement and the scan shift test had
-not finished either. Run 14 has no verdict, and release 1.0 has not been
+The sign-off run (``signoff run signoff/orb.toml -j 10 --record``) started
+at 19:04; by 19:22, when ``make signoff`` was stopped to land within the
+session, five checks had ended, each PASS: ``lock`` (2 of 2 items),
+``design`` (14 of 14), ``bench`` (15 of 15, 84 s; the runs took 88 s against
+the 40 s that the command asks for), ``coverage`` (3 of 3) and ``mutants``
+(2 of 2, 509 s). The other checks, the power measurement and the scan shift
+test had not finished. ``make measure`` had already failed its clock item on
+the 350 ps insertion limit (366.0 ps) and passed its area item. Run 14 has no verdict, and release 1.0 has not been
 made. The build folder keeps every stage through the views, so that a
 later ``make signoff`` in a checkout of f9b1290 continues from there.
 
