@@ -49,57 +49,6 @@ proc reroute_after_repair {report} {
   global_route -end_incremental -congestion_report_file $report -allow_congestion
 }
 
-# The clock distribution above the taps carries the block's long clock
-# wires: on the path to the latest register at the clock tree stage
-# (placement estimates, clock wires at M5), 20.9 ps of wire delay into the
-# core gate over 86 um and 28.6 ps into a tap buffer over 78 um, about 90 ps
-# of wire in all. Its nets (the trunk's head and trunk, the core gate, the
-# H-tree and the cluster buffers, about 35 nets) get twice the width on the
-# clock layers, which halves their resistance, and twice the spacing. The
-# tap nets and the gates' nets keep the default rule.
-set distribution_rule clock_distribution
-set distribution_drivers {clk_head_buffer clk_trunk_*_buffer u_gate_core.u_icg clk_htree*_buffer}
-
-proc distribution_nets {} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[string match *_tap_* $name]} {
-      continue
-    }
-    foreach pattern $::distribution_drivers {
-      if {[string match $pattern $name]} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-          }
-        }
-        break
-      }
-    }
-  }
-  return $nets
-}
-
-proc assign_distribution_rule {} {
-  set block [ord::get_db_block]
-  if {[$block findNonDefaultRule $::distribution_rule] eq "NULL"} {
-    set layers [string map {- :} $::clock_layers]
-    create_ndr -name $::distribution_rule -width "$layers *2" -spacing "$layers *2"
-  }
-  set rule [$block findNonDefaultRule $::distribution_rule]
-  set nets [distribution_nets]
-  if {[llength $nets] == 0} {
-    error "grt: no clock distribution nets found"
-  }
-  foreach net $nets {
-    $net setNonDefaultRule $rule
-  }
-  puts "grt: [llength $nets] clock distribution nets on rule $::distribution_rule"
-}
-
-assign_distribution_rule
-
 # global route, scan controls free for repair
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_global_routing_layer_adjustment $::signal_layers $layer_adjustment
