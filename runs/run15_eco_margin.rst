@@ -1,15 +1,45 @@
-=============================================================
-Run 15: wide clock distribution, ECO stage with 6 ps of margin
-=============================================================
+==================================================================
+Run 15: wide clock distribution stopped; ECO stage with 6 ps margin
+==================================================================
 
-Run 15 builds commit 75a8465: the clock tree stage of trial 11 (the core
-gate as the H-tree's root) and the wide rule on the 32 clock distribution
-nets of trial 14, both routed for the first time. Synthesis, floorplan,
-power grid, placement and scan are those of run 14: their content keys are
-unchanged, so their stage folders were copied from run 14's build folder
-and not built again. Trial 15 takes run 14's detailed route database through
-the ECO stage again, to find why that stage turned +9.3 ps of setup into
--43.6 ps.
+Run 15 builds commit 75a8465 (``make drt BUILD=build THREADS=8`` in a fresh
+clone, started 20:03 UTC): the clock tree stage of trial 11 (the core gate as
+the H-tree's root) and the wide rule on the 32 clock distribution nets of
+trial 14, both to be routed for the first time. Synthesis, floorplan, power
+grid, placement and scan are those of run 14: their content keys are
+unchanged, so their stage folders were copied from run 14's build folder and
+not built again. Run 15 was stopped in detailed route (section Run 15).
+Trials 15 and 16 take run 14's detailed route database through the ECO
+stage again, to find why that stage turned +9.3 ps of setup into -43.6 ps
+and to try the changed stage.
+
+Run 15
+======
+
+* Clock tree stage, ended 20:25: the figures of trial 11, the same
+  placement and script (latest register 376.7 ps before repair, clock-pin
+  slew at most 58.7 ps, 0 of 20,996 pins over 60 ps); setup +11.5 ps, hold
+  -1.4 ps; RSZ-0046 found 3,280 hold endpoints and RSZ-0032 reported 4,042
+  hold buffers.
+* Global route, ended 21:19: 32 nets on the wide rule, 0 congested cells,
+  933.2 mm of global routes, setup +9.8 ps, hold +6.6 ps (estimates), 234
+  more hold buffers; the figures of trial 14.
+* Detailed route on 8 threads, from 21:19: violations after each iteration
+  34,791, 5,018, 3,644, 503, 333, 284, 269, 241 and 229 (run 14 at the same
+  point: 33,254, 4,306, 2,697, 64, 5, 5, 0). The marker report after
+  iteration 5 held 284 markers, 276 of them Rect Only, on M4 (159) and M5
+  (117), every one on one of 28 of the 32 wide nets. The router does not
+  remove them.
+
+The cause is in the technology LEF of the kit: M4 and M5 allow only the
+widths of their LEF58_WIDTHTABLE (24, 120, 216, 312 and 408 nm on M4) and
+are RECTONLY; M6 allows 32, 160, 288 nm and wider. Twice the default width,
+48 nm on M4 and M5 and 64 nm on M6, is none of them, so each jog and via of
+a wide net leaves a shape that the router flags and cannot repair. Run 15
+was stopped at 23:15, in the ninth iteration, without a database; trial 14's
+judgement after one iteration had missed this. The wide rule is taken out of
+the global route stage again. A rule for the distribution would need widths
+of the table (120 nm on M4 and M5, five tracks' worth) or spacing alone.
 
 Why run 14's ECO stage failed
 =============================
