@@ -9,6 +9,15 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 BUILD ?= build/orb
+
+# The sign-off run reads the final database and the netlists from build/orb
+# (signoff/orb.toml), whatever BUILD is: run 14's make signoff with
+# BUILD=build failed 24 of its checks on missing files.
+ifneq ($(filter signoff signoff-run,$(MAKECMDGOALS)),)
+ifneq ($(BUILD),build/orb)
+$(error signoff: signoff/orb.toml reads build/orb, but BUILD is $(BUILD))
+endif
+endif
 DESIGN_JSON ?= design.json
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
