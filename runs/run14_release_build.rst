@@ -163,6 +163,58 @@ the 350 ps insertion limit (366.0 ps) and passed its area item. Run 14 has no ve
 made. The build folder keeps every stage through the views, so that a
 later ``make signoff`` in a checkout of f9b1290 continues from there.
 
+Run 14's sign-off run, resumed
+==============================
+
+Run 14's build folder survived into the next session, so its ``make -j4
+signoff`` was run again in the same clone of f9b1290, from 23:19 UTC: every
+stage through the views and their checks was kept by its content key, and
+the sign-off run, the measurements and the scan shift test ran anew. The
+sign-off run of that command failed 24 of its checks at once on missing
+files: run 14 was started with ``BUILD=build``, and ``signoff/orb.toml``
+reads the final database and the netlists from ``build/orb``. A link from
+``build/orb`` to the build folder itself was added by hand, and ``make
+signoff-run BUILD=build THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record``
+was run again from 23:36; the Makefile now refuses ``make signoff`` with any
+other ``BUILD`` than ``build/orb``.
+
+Results of the sign-off run (``signoff run signoff/orb.toml -j 8
+--record``):
+
+* pass: lock, size, structure, placement, design, grid, bench (15 of 15,
+  340 s), coverage, equiv (6 of 6), lvs (7 of 7), crossings, parasitics,
+  corners (11 of 11), constrained (19 of 19), exceptions, sdc (21 of 21),
+  macros (19 of 19), power (4 of 4), gatesim (22 of 22);
+* not applicable: frozen, rebuilt, antenna (the kit has no antenna rules);
+* slack, 41 of 42 items: setup in ``func`` at the slow corner -43.6 ps, 28
+  of 44,702 endpoints, -394.8 ps in all, worst from
+  ``u_frontend/u_ctrl/u_ctrl.g_bank[2].bank_q[24]`` to
+  ``u_frontend/u_linebuf/u_column.g_bank[1].bank_q[20]``, as the final
+  stage's own extraction read. Hold passes at the fast corner in both
+  modes, and setup in ``shift`` and at TT and FF;
+* electrical, 9 of 13 items: slew over the 320 ps limit at 25 pins at the
+  slow corner (343.4 ps at most, the scan input of
+  ``u_backend/u_tile_fetch/u_multiply.g_bank[1].bank_q[7]``) and at 15 at
+  the fast corner, in both modes. The ECO stage repaired slew with 20%
+  margin before it routed every net again;
+* clocks, 14 of 17 items: port skew passes at every corner, so its pending
+  row (run 10's 11 port registers) is removed; clock-pin slew at the
+  typical corner fails at 63 of 20,996 register clock pins, 71.8 ps at most
+  at ``u_frontend/u_column_history.g_bank[1].bank_q[23]`` (run 10: 4 pins,
+  64.2 ps). The clock tree stage estimated 58.7 ps at most at the slow
+  corner; the gates over the limit have not been read yet.
+
+Project checks of the same command (``make -j4 signoff``):
+
+* scan shift test (``tests/scan``, Icarus, 84 minutes): all eight
+  chains shift with 0 mismatches, ``BENCH PASS``;
+* ``make measure``: clock item fails on the 350 ps limit (366.0 ps);
+  area passes (56.77%, SLVT 17.58%); power passes: idle-to-full-load
+  ratio of the routed netlist 4.29% (1.3473 mW idle, 31.4399 mW over the
+  workload's sustained window, typical corner, every pin annotated);
+* floorplan check: PASS; four-state test: ``FOURSTATE PASS`` (run 14's
+  first session).
+
 Trial 11: the core gate as the H-tree's root
 ============================================
 

@@ -100,3 +100,23 @@ keeps the global route stage's guide, and then destroys every signal net's
 wires and routes all of them in detail on those guides, as the closing
 notes for ASAP7 advise against DRT-1231. Run 14's stage routed globally anew
 instead, so that every net had a new guide.
+
+Trial 16: the changed ECO stage on run 14's detailed route
+==========================================================
+
+``flow/eco.tcl`` of commit 4650811 on run 14's detailed route database and
+SPEF, 6 threads, started 23:19 UTC beside run 14's sign-off run:
+
+* repair as in trial 15: 57 buffers added, 38 of them hold buffers; after
+  repair setup +12.2 ps, hold +6.1 ps (estimates for the new nets);
+* 116 changed nets with new guides from the incremental global route; then
+  all 111,812 signal nets routed again in detail on their guides;
+* detailed route: pin access, then the first iteration at 80% with 15,604
+  violations at 00:52 UTC, about run 14's ECO stage's count at that point
+  (16,164).
+
+The trial had not ended when this record was written; its result, and the
+final stage on its database, are for the next record. Whether 6 ps of hold
+margin holds once every net is routed again, even on the same guides, is
+the open question: run 14's final stage read +1.1 ps of hold after a 20 ps
+repair, at a port input register.

@@ -232,3 +232,26 @@ are given once the run reaches the stage that measures them.
      - not reached
      - not measured
      - Run 14, section Trial 14
+   * - 15
+     - 75a8465 (trial 11 and the wide distribution nets of trial 14)
+     - 1
+     - detailed route, stopped after nine iterations
+     - +9.8 (global route, estimated)
+     - 0
+     - +6.6 ps (global route, fast corner)
+     - 0
+     - 229 violations after iteration 9, Rect Only on the wide nets
+     - not measured
+     - Run 15: wide clock distribution stopped
+   * - trial 15
+     - ECO stage with 6 ps of hold margin and only the changed nets'
+       wires destroyed, on run 14's detailed route
+     - 1
+     - ECO stage, stopped by DRT-1231 in its detailed route
+     - +12.2 (after repair, estimates for the new nets)
+     - 0
+     - +6.1 ps (after repair, fast corner)
+     - 0
+     - 310 violations at 90% of the second iteration when it stopped
+     - not measured
+     - Run 15, section Trial 15
