@@ -1,6 +1,6 @@
-========================================================
+==========================================================
 Run 14: whole build from a clean checkout; trials 11 to 14
-========================================================
+==========================================================
 
 Run 14 is ``make -j4 signoff BUILD=build THREADS=10 SIGNOFF_THREADS=10
 SIGNOFF_ARGS=--record`` in a fresh clone of commit f9b1290 with an empty
@@ -203,6 +203,22 @@ Results of the sign-off run (``signoff run signoff/orb.toml -j 8
   at ``u_frontend/u_column_history.g_bank[1].bank_q[23]`` (run 10: 4 pins,
   64.2 ps). The clock tree stage estimated 58.7 ps at most at the slow
   corner; the gates over the limit have not been read yet.
+
+* ir, routing, drc (3 of 3), mutants (2 of 2) and goals pass;
+* rtl, 5 of 6 items: 108 of 20,728 registers' next states differ from the
+  RTL. Every difference comes through registers that the check could not
+  pair: 21 of the RTL (``u_backend.u_orient.cross_q[33:31]``,
+  ``u_lists.u_distrib.seg_row_q[7:6]`` and 16 more) and 317 of the final
+  netlist (the level buffer's ``bank_q[25]`` of every entry, and others).
+  Synthesis merged or recoded them after the RTL change of commit 3a83a8a;
+  the check asks for their names to be kept or for them to be listed as
+  retimed (``signoff help logic``, not yet read for this).
+
+Verdict, at 01:24 UTC after 6,457 s (108 minutes): ``SIGNOFF FAIL orb (not
+signed off): 24 passed; failed: rtl, clocks, electrical; open: slack``.
+Figures recorded in ``runs/signoff.csv``: setup slack -43.6 ps, hold slack
++2.1 ps, power 82.50 mW at the typical corner, cell area 18,312.1 um2,
+105,742 synthesized cells, 752,462 um of wire.
 
 Project checks of the same command (``make -j4 signoff``):
 

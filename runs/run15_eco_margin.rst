@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 Run 15: wide clock distribution stopped; ECO stage with 6 ps margin
-==================================================================
+===================================================================
 
 Run 15 builds commit 75a8465 (``make drt BUILD=build THREADS=8`` in a fresh
 clone, started 20:03 UTC): the clock tree stage of trial 11 (the core gate as

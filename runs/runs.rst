@@ -201,13 +201,14 @@ are given once the run reaches the stage that measures them.
    * - 14
      - f9b1290, fresh clone, empty build folder
      - 1
-     - final and views; ``make signoff`` stopped before the sign-off run
+     - sign-off run, resumed from the build folder: ``SIGNOFF FAIL``, 24
+       checks passing (rtl, clocks, electrical fail; slack open)
      - +9.3 (detailed route, extracted); -43.6 (final stage's extraction,
        after the ECO stage)
      - -204.7 (final)
-     - +1.1 ps (final, fast corner)
+     - +1.1 ps (final, fast corner); +2.1 ps (sign-off, FF)
      - 0
-     - 0 router violations after the ECO stage
+     - 0 router violations after the ECO stage; sign-off DRC and LVS pass
      - 36,143 (final stage, 56.77% of the core)
      - Run 14: whole build from a clean checkout
    * - trial 11
