@@ -45,7 +45,12 @@ set gate_sizes {
 # That net's wire added about 39 ps to the gate's 25 ps; scaled with the
 # square of the span, 35 um adds about 25 ps, which keeps 10 ps under the
 # limit. A limit of 30 um split a third of all gates in a trial.
-set gate_direct_limit_ff 26.5
+# Gates heavier than the ICGx5p33DC's 17.8 fF are split too: in run 14's
+# final database at the typical corner, the 1,225 gates up to ICGx5p33DC gave
+# at most 50.9 ps at their registers' clock pins, while the 162 ICGx6p67DC and
+# ICGx8DC gates, with up to 32 registers over about 20 x 8 to 20 um and 7 to
+# 9 fF of routed wire, gave up to 71.8 ps, and four of them more than 60 ps.
+set gate_direct_limit_ff 17.8
 set gate_direct_span_um 35.0
 
 # A gate still too heavy after splitting gets a tree of its own under an
