@@ -115,8 +115,9 @@ SPEF, 6 threads, started 23:19 UTC beside run 14's sign-off run:
   violations at 00:52 UTC, about run 14's ECO stage's count at that point
   (16,164).
 
-The trial had not ended when this record was written; its result, and the
-final stage on its database, are for the next record. Whether 6 ps of hold
-margin holds once every net is routed again, even on the same guides, is
-the open question: run 14's final stage read +1.1 ps of hold after a 20 ps
-repair, at a port input register.
+The first iteration ended with 33,146 violations (run 14's ECO stage:
+33,332), and the second stood at 60% with 16,932 (run 14's: 17,371) when the
+session ended at 01:25 UTC and stopped every run. The final stage had not
+started. The trial is not judged: the question it was to answer, whether
+6 ps of hold margin holds once every net is routed again on the same guides,
+goes to run 16, whose ECO stage is the same script.

@@ -112,3 +112,20 @@ reason = "descriptor holding registers, loaded only while the request is low and
 scheme = "qualified"
 from = ["u_seq.u_port.core_code", "u_seq.u_port.core_data"]
 reason = "response holding registers, loaded only while the acknowledge is low and read by the ring node only after the synchronised acknowledge edge"
+
+# Register bits that synthesis removed, merged with others or recoded, so
+# that the final netlist has no flip-flop of their name (run 14's synthesised
+# netlist, commit f9b1290): core_code[1] always equals core_code[0] (answer
+# codes 0 and 3) and is merged with it; cross_q[33:31] leave the word at the
+# next 4-bit left shift and nothing else reads them; the low bits of the
+# resampler's group_last (position_q and position_late_q [2:0]), two bits of
+# its pick register and the distributor's segment row have no flip-flop of
+# their name, their logic rebuilt by Yosys and ABC. What they feed is
+# compared by the random runs from reset.
+[[retimed]]
+registers = ["core_code[1]", "u_backend.u_orient.cross_q[33]", "u_backend.u_orient.cross_q[32]",
+  "u_backend.u_orient.cross_q[31]", "u_frontend.u_resample.position_q[0]", "u_frontend.u_resample.position_q[1]",
+  "u_frontend.u_resample.position_q[2]", "u_frontend.u_resample.position_late_q[0]",
+  "u_frontend.u_resample.position_late_q[1]", "u_frontend.u_resample.position_late_q[2]",
+  "u_frontend.u_resample.pick_q[20]", "u_frontend.u_resample.pick_q[21]", "u_lists.u_distrib.seg_row_q"]
+reason = "synthesis removed these register bits, merged them with others or rebuilt their logic; the synthesised netlist has none of their names"
