@@ -554,14 +554,18 @@ database, finding every object by query:
    the root gate's enable. A copy's test enable joins the scan-enable net of
    one of its registers, a leaf of the scan-enable tree beside it; a copy
    for an SRAM keeps the root gate's own test-enable net.
-#. Split every gate but the core gate whose clock net, wires included, exceeds 26.5 fF at the
+#. Split every gate but the core gate whose clock net, wires included, exceeds 17.8 fF at the
    slow corner, or whose loads span more than 35 um of half-perimeter, into
    copies beside groups of its loads (up to three rounds), with the same
    enable and a test enable as above. Run 10 drove 8 flops over 38.8 x 5.1 um
    (44 um) from one ``ICGx4``: within its load, but the wire added about
    39 ps to the gate's 25 ps and gave the farthest flops 64.2 ps of slew at
    the typical corner. Scaled with the square of the span, 35 um adds about
-   25 ps.
+   25 ps. The load limit is the ``ICGx5p33DC``'s 17.8 fF: in run 14's final
+   database at the typical corner, gates up to that size gave at most
+   50.9 ps at their clock pins, and the 162 ``ICGx6p67DC`` and ``ICGx8DC``
+   gates, with up to 32 registers and 7 to 9 fF of routed wire, up to
+   71.8 ps.
 #. Size each gate but the core gate by its load: the smallest of ``ICGx1`` to ``ICGx5``,
    ``ICGx5p33DC``, ``ICGx6p67DC`` and ``ICGx8DC`` whose rising output slew at
    the typical corner stays within 25 ps (3.4, 6.7, 9.6, 12.6, 14.8, 17.8,
