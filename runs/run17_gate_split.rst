@@ -1,0 +1,118 @@
+=========================================================================
+Run 17: bank gates split above 17.8 fF; register pairing of the RTL check
+=========================================================================
+
+Run 17 builds commit 6f92fce in a fresh clone: ``make cts THREADS=4`` from
+02:24 to 02:45 UTC on the clone of 9d6b892 with the change that was then
+committed unaltered as 6f92fce (the same content key), ``make grt
+THREADS=8`` from 02:45 to 03:36 and ``make drt THREADS=12`` from 03:36. It
+is trial 11's clock structure (the core gate as the H-tree's root) with the
+bank gates split above 17.8 fF instead of 26.5 fF. Synthesis, floorplan,
+power grid, placement and scan are those of run 14: their content keys are
+unchanged, so their stage folders were copied from the build folder of run
+16 (which had them from run 14) and not built again.
+
+Run 16 (commit d238810, trial 11's clock tree without the split) had been
+started in the session before in global route on 2 threads; that session
+ended in its pin access and stopped it. It was started again on 8 threads
+and stopped in its repair at 02:49, once run 17's clock tree stage was
+judged better, so it has no figures.
+
+Clock-pin slew at the typical corner, read on run 14
+====================================================
+
+Run 14's sign-off run found 63 of 20,996 register clock pins over the 60 ps
+limit at the typical corner. Read again on run 14's final database with its
+typical-corner SPEF (an OpenSTA session with only the typical Liberty, the
+functional constraints and propagated clocks), grouped by the gate that
+drives them:
+
+* four gates drive every pin over 58 ps: ``ICGx8DC`` or ``ICGx6p67DC`` bank
+  gates with 27 to 32 registers, 7.0 to 9.0 fF of routed wire and 18.7 to
+  20.4 fF in all, over 19.5 to 20.3 um by 7.6 to 20.2 um;
+* their own output slew is 22.9 to 28.3 ps, as sized; the farthest
+  registers reach 63.7 to 71.8 ps, so the wire adds 35 to 49 ps;
+* by gate size, the 1,225 gates up to ``ICGx5p33DC`` (17.8 fF) give at most
+  50.9 ps at their registers, the 162 ``ICGx6p67DC`` and ``ICGx8DC`` gates
+  a median of 38.1 ps and at most 71.8 ps.
+
+The largest gates are not short of drive: their loads are spread so far
+that the wire's resistance, not the gate, sets the slew. The clock tree
+stage now splits every gate over 17.8 fF, so that no register gate is
+larger than ``ICGx5p33DC`` (commit 6f92fce).
+
+Trial 17 and run 17's clock tree stage
+======================================
+
+The clock tree stage of commit 6f92fce on run 14's scan database, figures
+of the stage log and of ``tools/measure_clock.tcl`` on placement estimates
+(slow corner):
+
+==========================================  ============  ============
+Figure                                      Trial 11      Run 17
+==========================================  ============  ============
+gates split (rounds 1 / 2 / 3)              not recorded  536 / 138 /
+                                                          64
+register gates larger than ``ICGx5p33DC``   162           0
+latest register before repair (ps)          376.7         374.4
+insertion min / mean / max (ps)             293.7 /       288.0 /
+                                            341.7 /       341.0 /
+                                            375.1         372.9
+register skew (ps)                          81.4          84.9
+SRAM clock pins (ps)                        298.8 to      299.2 to
+                                            335.7         343.3
+clock-pin slew, most (ps, slow corner)      58.7          55.1
+setup / hold after repair (ps)              +11.5 / -1.4  +14.3 / -1.4
+hold endpoints found (RSZ-0046)             3,280         3,324
+==========================================  ============  ============
+
+Global route, 02:45 to 03:36: 0 congested cells, setup +5.8 ps, hold +8.5 ps
+(estimates), 482 hold endpoints found; worst slew 282.5 ps against 320 ps.
+
+Register pairing of the RTL check
+=================================
+
+Run 14's sign-off run failed the rtl check: 108 of 20,728 registers' next
+states differed from the RTL, every difference through registers that the
+check could not pair (21 of the RTL, 317 of the final netlist). Each was
+read in run 14's synthesised netlist and, for the unnamed ones, in a Yosys
+run of the synthesis steps (``synth -run :fine``, ``keep_hierarchy``,
+``synth -flatten -run coarse:fine``, ``synth -run fine:``, ``rename -wire``,
+without ABC) on run 14's canonical RTLIL, with the source attribute of each
+flip-flop that kept no name:
+
+* removed or merged bits: ``core_code[1]`` always equals ``core_code[0]``
+  (answer codes 0 and 3); ``cross_q[33:31]`` of the orientation unit leave
+  the word at the next 4-bit left shift and nothing reads them; the low
+  bits of the resampler's ``group_last`` (``position_q`` and
+  ``position_late_q`` [2:0]), ``pick_q[21:20]`` and the distributor's
+  ``seg_row_q`` have no flip-flop of their name;
+* recoded state machines: Yosys recodes the candidate writer's and the
+  sequencer's ``state_q`` to one-hot registers and keeps a copy of the old
+  3-bit state without a name (``$fsm$oldstate``; ``orb_cand_wr.sv`` line
+  393, ``orb_seq.sv`` line 395), which ``list_stall`` and ``front_en``
+  read;
+* the distributor's ``clear_last_q``, loaded from a case table, becomes the
+  read register of a ROM without a name (``proc_rom``), 8 flip-flops.
+
+These registers are listed under ``[[retimed]]`` in the sign-off
+configuration, as its documentation prescribes for registers that synthesis
+moved or recoded. ``signoff run signoff/orb.toml --only rtl`` on run 14's
+final netlist (its build folder, 4 threads):
+
+* with the removed and merged bits listed (commit b232b01): FAIL, 10 of
+  20,823 registers differ (``clear_last_q[7:0]``, ``list_stall``,
+  ``front_en``), through the 14 unnamed flip-flops; 1,154 s;
+* with the state machines and the ROM register added (commit 5ff1139):
+  PASS, 7 of 7 items; 1,549 s. 1,589 of 63,686 compare points rest on the
+  20,000 random cycles, and 1,460 points behind the listed registers (the
+  second candidate list's address inputs among them) never changed in
+  those cycles, so nothing exercised them there. This is a weakness of the
+  pass: what the listed registers feed is compared only where the random
+  cycles move it.
+
+The synthesised netlist of run 17 is run 14's (same synthesis key), so the
+entry holds for it. A change to synthesis that kept these registers' names
+(no state machine recoding, no ROM extraction) would let the check prove
+them instead; it is not made, as it would change every stage after
+synthesis.
