@@ -69,6 +69,76 @@ hold endpoints found (RSZ-0046)             3,280         3,324
 Global route, 02:45 to 03:36: 0 congested cells, setup +5.8 ps, hold +8.5 ps
 (estimates), 482 hold endpoints found; worst slew 282.5 ps against 320 ps.
 
+Detailed route, ECO and final stages
+====================================
+
+* Detailed route on 12 threads, 03:36 to 04:33: violations after each
+  iteration 33,927, 4,515, 3,346, 161, 17, 2 and 0; 744.8 mm of
+  wire, 41 minutes of routing, 21.2 GB at its peak.
+* ``tools/measure_clock.tcl`` on the detailed route's database with its
+  extracted parasitics (slow corner): clk insertion 264.7 / 321.0 /
+  353.4 ps (min / mean / max), register skew 88.7 ps, SRAM clock pins 284.7
+  to 314.7 ps; ``ring_clk`` 150.3 to 183.7 ps. The clock tree stage's
+  estimate of the latest register (372.9 ps) was 19.5 ps high (run 14:
+  26.6 ps).
+* Registers over 350 ps: 52 of 20,437 (628 over 345 ps, 1,540 over
+  340 ps), all under taps of clusters ``clk_htree_1_1_0_cluster_0``,
+  ``clk_htree_1_1_2_cluster_2`` and the ungated registers' buffer
+  ``clkbuf_3_2_0_clk_free`` (349.7 ps).
+
+``tools/clock_stages.tcl`` on the same database, path to the latest
+register::
+
+    port clk                                                      0.0
+    clk_head_buffer                   BUFx16f  in  45.4  out  75.4  stage 75.4
+    u_gate_core.u_icg                 ICGx8DC  in  96.8  out 126.1  stage 50.7
+    clk_htree_1_buffer                BUFx16f  in 135.8  out 163.5  stage 37.4
+    clk_htree_1_1_buffer              BUFx16f  in 170.0  out 202.7  stage 39.2
+    clk_htree_1_1_2_cluster_2_buffer  BUFx16f  in 216.5  out 245.1  stage 42.4
+    ..._cluster_2_tap_1_buffer        BUFx16f  in 277.1  out 310.5  stage 65.4
+    u_axi_rd.u_lvl_buffer/g_entry[9]... ICGx5  in 313.0  out 347.7  stage 37.1
+    ...bank_q[24]/CLK                          in 353.4             stage  5.8
+
+Against run 14 routed, the port and core gate stages together take 126.1 ps
+to the core gate's output (run 14: the core gate at the head, 94.9 ps, then
+the H-tree root buffer to 134.8 ps), and the tap stage is unchanged (65.4
+against 65.0 ps). The cluster net that feeds the latest tap has 13.0 fF of
+wire (7.8 fF of it coupling) and 2,126 ohm in its 49 segments (drt SPEF).
+
+ECO stage (``flow/eco.tcl`` of commit 4650811, on 12 threads), 04:33 to
+05:43:
+
+* before repair, on the detailed route's parasitics: setup -31.9 ps and
+  hold -0.6 ps; 23 slew violations;
+* repair: 29 buffers on 21 nets and 2 resized cells for slew, no setup
+  endpoint within the 10 ps margin after it, 43 hold endpoints within 6 ps
+  and 34 hold buffers; 73 buffers added in all (counted in the database),
+  75 instances added, moved or resized; after repair setup +10.6 ps, hold
+  +6.0 ps (estimates for the new nets);
+* 144 changed nets with new guides; all 112,241 signal nets routed again
+  in detail: violations after each iteration 34,179, 4,558, 3,241, 131,
+  10, 10 and 0; 744.8 mm, 45 minutes, 24.4 GB at its peak.
+
+Final stage, ended 05:47, with its own extraction: setup +5.7 ps at the slow
+corner, hold +3.2 ps at the fast corner, TNS 0; no slew, capacitance or
+fanout violation reported; design area 35,163 um2.
+
+``make -k -j4 signoff THREADS=12 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--record``
+in the same clone (pulled to commit c648139, which changes no flow file;
+started 04:33 UTC, at the end of detailed route) ran the ECO and final
+stages, then:
+
+* ``make measure``: clk insertion 264.8 / 321.2 / 352.7 ps, register skew
+  87.9 ps, SRAM clock pins 285.4 to 314.9 ps (the clock item fails on the
+  350 ps limit); 110,777 logic cells, utilization 55.23%, SLVT 19.80% of
+  cells (17.53% of cell area): the area item passes;
+* ``make four-state``: ``FOURSTATE PASS`` on the final netlist;
+* ``make handoff``: every view check passes: GDS (1,320,331 vias, 543 ports
+  labelled), LEF, netlists (110,787 instances, Icarus builds it), SPEF at
+  three corners (126 drivers without a load, every loaded net annotated),
+  Liberty at three corners (12 arcs within 10 ps of the block, 5.4, 6.1
+  and 6.9 ps at most), integrator SDC per mode (535 ports with a budget).
+
 Register pairing of the RTL check
 =================================
 
