@@ -139,6 +139,28 @@ stages, then:
   Liberty at three corners (12 arcs within 10 ps of the block, 5.4, 6.1
   and 6.9 ps at most), integrator SDC per mode (535 ports with a budget).
 
+Trial 18: twice the spacing on the clock distribution
+=====================================================
+
+Run 17's clock tree database through the global route stage as in
+``main`` (unchanged since commit d238810), with the distribution-net rule of
+commit 75a8465 put back in one changed form: the rule on the distribution
+nets (the nets driven by ``clk_head_buffer``, ``clk_trunk_*_buffer``,
+``u_gate_core.u_icg`` and ``clk_htree*_buffer``, tap buffers aside) is made
+by ``create_ndr -name clock_distribution -spacing "M4:M7 *2"``, without a
+width, so each layer keeps its default width and only the spacing to
+neighbours doubles. The aim is the coupling part of the distribution wires'
+capacitance (7.8 of 13.0 fF on the cluster net to run 17's latest tap),
+which sets much of the 32.0 ps into the tap and the 21.4 ps into the core
+gate. Placement estimates do not see spacing, so the trial is judged on the
+detailed route's extracted parasitics (``tools/measure_clock.tcl``). It is
+not in ``main``.
+
+Global route on 3 threads, from 05:06 beside run 17's ECO stage and
+sign-off run: 33 nets on the rule. Detailed route on 6 threads is chained
+after run 17's sign-off run, with the clock measurements after it; neither
+had run at this writing.
+
 Register pairing of the RTL check
 =================================
 

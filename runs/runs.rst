@@ -256,3 +256,50 @@ are given once the run reaches the stage that measures them.
      - 310 violations at 90% of the second iteration when it stopped
      - not measured
      - Run 15, section Trial 15
+   * - trial 16
+     - ECO stage of commit 4650811 on run 14's detailed route
+     - 1
+     - ECO stage's detailed route, stopped with the session in its second
+       iteration
+     - +12.2 (after repair, estimates for the new nets)
+     - 0
+     - +6.1 ps (after repair, fast corner)
+     - 0
+     - 16,932 violations at 60% of the second iteration
+     - not measured
+     - Run 15, section Trial 16
+   * - 16
+     - d238810 (trial 11's clock tree, no wide rule)
+     - 1
+     - global route, stopped in its repair
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not measured
+     - Run 17, first section
+   * - 17
+     - 6f92fce (gates split above 17.8 fF); ECO stage onward on c648139,
+       the same flow files
+     - 1
+     - sign-off run
+     - +5.8 (global route, estimated); +5.7 (final stage's extraction)
+     - 0 (final)
+     - +3.2 ps (final, fast corner)
+     - 0
+     - 0 router violations after detailed route and after the ECO stage
+     - 35,163 (final stage, 55% of the core)
+     - Run 17: bank gates split above 17.8 fF
+   * - trial 18
+     - run 17's clock tree with twice the spacing on the 33 distribution
+       nets (not in main)
+     - 1
+     - global route at this writing; detailed route chained
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not measured
+     - Run 17, section Trial 18
