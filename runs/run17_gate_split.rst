@@ -139,6 +139,43 @@ stages, then:
   Liberty at three corners (12 arcs within 10 ps of the block, 5.4, 6.1
   and 6.9 ps at most), integrator SDC per mode (535 ports with a budget).
 
+Run 17's sign-off run
+=====================
+
+The ``signoff-run`` part of the same ``make signoff``: ``signoff run
+signoff/orb.toml -j 10 --record``, 06:00 to 07:21 UTC (81 minutes), beside
+the scan shift test and the power measurement. The whole ``make -k -j4
+signoff`` took 04:33 to 07:21, with the ECO and final stages.
+
+**Verdict: SIGNOFF FAIL orb (not signed off): 24 passed; failed: drc,
+slack, clocks, electrical.**
+
+* slack, clocks, electrical: every item passes; each group failed only on
+  its pending row (``orb:slack:setup/func/SS``, ``orb:clocks:slew/*``,
+  ``orb:electrical:slew/*``), under which nothing failed any more. The rows
+  are removed (commits 1cc8d06 and a61fbe5). Setup +5.7 ps at SS, hold
+  +3.2 ps at FF (the run's figures); port skew passes at every corner.
+* drc: 3 of 4 items; rule V1.S.2 (corner-to-corner spacing under 23 nm
+  between two V1 vias with 5 nm M2 end-caps), 1 marker on the polygon from
+  (277.506, 171.537) to (277.516, 171.561), in the 135 windows of 672 that
+  the command draws. The first via is the router's V1 on the clock tap net
+  ``clk_htree_1_1_3_cluster_2_tap_7`` at (277.497, 171.531), onto a bank
+  gate's clock pin; the second spans (277.516, 171.558) to (277.534,
+  171.576) and belongs to no routed net of the final DEF (pending row).
+* rtl: passes, 7 of 7 items, with the ``[[retimed]]`` entry; 2,178 points
+  behind the listed registers never changed in the random cycles.
+* Passing as well: lock, design, placement, size, structure, grid, bench,
+  coverage, equiv, crossings, parasitics, corners, lvs, macros,
+  exceptions, constrained, sdc, gatesim, routing, power (81.95 mW at TT,
+  an estimate), mutants, ir (VDD 0.94%, VSS 0.83%), goals.
+* Figures written to ``runs/signoff.csv``: setup 0.005679 ns, hold
+  0.003224 ns, power 81.953 mW, 744,840 um of wire, 17,332 um2 of cells.
+
+The project's checks in the same command: scan shift test PASS on all 8
+chains; ``make measure``: clock item fails (352.7 ps against 350 ps), area
+and power items pass (idle-to-full-load 4.26%, 1.323 / 31.037 mW); floorplan
+check PASS; four-state test PASS.
+
 Trial 18: twice the spacing on the clock distribution
 =====================================================
 
@@ -157,9 +194,11 @@ detailed route's extracted parasitics (``tools/measure_clock.tcl``). It is
 not in ``main``.
 
 Global route on 3 threads, from 05:06 beside run 17's ECO stage and
-sign-off run: 33 nets on the rule. Detailed route on 6 threads is chained
-after run 17's sign-off run, with the clock measurements after it; neither
-had run at this writing.
+sign-off run: 33 nets on the rule, 0 congested cells, setup -2.3 ps and
+hold +4.6 ps (estimates; run 17: +5.8 and +8.5 ps). Detailed route on 12
+threads started at 07:21, after run 17's sign-off run, with
+``tools/measure_clock.tcl`` and ``tools/clock_stages.tcl`` chained after
+it; it had not ended at this writing, and the trial is not judged.
 
 Register pairing of the RTL check
 =================================

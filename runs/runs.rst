@@ -283,19 +283,22 @@ are given once the run reaches the stage that measures them.
      - 6f92fce (gates split above 17.8 fF); ECO stage onward on c648139,
        the same flow files
      - 1
-     - sign-off run
-     - +5.8 (global route, estimated); +5.7 (final stage's extraction)
+     - sign-off run: ``SIGNOFF FAIL``, 24 checks passing (drc; slack,
+       clocks and electrical on stale pending rows)
+     - +5.8 (global route, estimated); +5.7 (final stage and sign-off)
      - 0 (final)
-     - +3.2 ps (final, fast corner)
+     - +3.2 ps (final and sign-off, fast corner)
      - 0
-     - 0 router violations after detailed route and after the ECO stage
+     - 0 router violations after detailed route and after the ECO stage;
+       sign-off DRC: 1 V1.S.2 marker; LVS passes
      - 35,163 (final stage, 55% of the core)
      - Run 17: bank gates split above 17.8 fF
    * - trial 18
      - run 17's clock tree with twice the spacing on the 33 distribution
        nets (not in main)
      - 1
-     - global route at this writing; detailed route chained
+     - global route (0 congested cells, setup -2.3 ps, hold +4.6 ps,
+       estimates); detailed route running at this writing
      - not reached
      - not reached
      - not reached
