@@ -161,7 +161,12 @@ slack, clocks, electrical.**
   the command draws. The first via is the router's V1 on the clock tap net
   ``clk_htree_1_1_3_cluster_2_tap_7`` at (277.497, 171.531), onto a bank
   gate's clock pin; the second spans (277.516, 171.558) to (277.534,
-  171.576) and belongs to no routed net of the final DEF (pending row).
+  171.576), belongs to no routed net of the final DEF and lies inside the
+  ``ICGx5p33DC`` bank gate
+  ``u_axi_rd.u_lvl_buffer/g_entry[11].u_entry.g_bank[4].u_gate.u_icg_split1_1``
+  (orientation MX), whose LEF has V1 shapes in its pins and obstructions.
+  The tech LEF states no corner-to-corner rule for V1, so the router
+  cannot see the spacing (pending row).
 * rtl: passes, 7 of 7 items, with the ``[[retimed]]`` entry; 2,178 points
   behind the listed registers never changed in the random cycles.
 * Passing as well: lock, design, placement, size, structure, grid, bench,
