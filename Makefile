@@ -23,7 +23,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place scan cts grt drt eco final gds views port-sdc handoff handoff-check handoff-faults pin-map signoff signoff-run scan-test scan-test-faults measure measure-faults early floorplan-check floorplan-check-faults clean \
+.PHONY: all synth floorplan pdn place scan cts grt drt eco via-repair final gds views port-sdc handoff handoff-check handoff-faults pin-map signoff signoff-run scan-test scan-test-faults measure measure-faults early floorplan-check floorplan-check-faults clean \
   ci test model-test cases-check units function paths picture
 
 all: handoff
@@ -45,10 +45,12 @@ CTS_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/orb_func
 GRT_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/grt.tcl flow/orb_func.sdc,$(CTS_KEY))
 DRT_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/drt.tcl,$(GRT_KEY))
 ECO_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/eco.tcl flow/orb_func.sdc,$(DRT_KEY))
-# The final stage reads the ECO stage's database; FINAL_FROM=drt takes the
-# detailed route's instead, for a run whose ECO stage is left out.
-FINAL_FROM ?= eco
-FROM_KEY := $(if $(filter drt,$(FINAL_FROM)),$(DRT_KEY),$(ECO_KEY))
+VIA_REPAIR_KEY := $(call key,flow/setup.tcl flow/via_repair.tcl tools/via_corner_pairs.py flow/orb_func.sdc,$(ECO_KEY))
+# The final stage reads the V1 repair's database, made from the ECO stage's;
+# FINAL_FROM=eco takes the ECO stage's (repair left out) and FINAL_FROM=drt
+# the detailed route's (ECO and repair left out).
+FINAL_FROM ?= via_repair
+FROM_KEY := $(if $(filter drt,$(FINAL_FROM)),$(DRT_KEY),$(if $(filter eco,$(FINAL_FROM)),$(ECO_KEY),$(VIA_REPAIR_KEY)))
 FINAL_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/final.tcl flow/orb_func.sdc,$(FROM_KEY) $(FINAL_FROM))
 GDS_KEY := $(call key,tools/write_gds.py design.json,$(FINAL_KEY))
 VIEWS_KEY := $(call key,flow/setup.tcl flow/views.tcl flow/orb_func.sdc,$(FINAL_KEY))
@@ -141,6 +143,20 @@ $(BUILD)/eco/key-$(ECO_KEY): $(BUILD)/drt/key-$(DRT_KEY)
 	rm -rf $(BUILD)/eco
 	mkdir -p $(BUILD)/eco
 	$(OPENROAD_STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+# V1 corner spacing that the router cannot see (flow/via_repair.tcl): the
+# pairs of the ECO stage's database, their repair, and no pair after it
+VIA_PAIRS = openroad -python -exit tools/via_corner_pairs.py
+
+via-repair: $(BUILD)/via_repair/key-$(VIA_REPAIR_KEY)
+
+$(BUILD)/via_repair/key-$(VIA_REPAIR_KEY): $(BUILD)/eco/key-$(ECO_KEY)
+	rm -rf $(BUILD)/via_repair
+	mkdir -p $(BUILD)/via_repair
+	$(VIA_PAIRS) $(BUILD)/eco/orb_top.odb $(BUILD)/via_repair/pairs_before.txt 2>&1 | tee $(BUILD)/via_repair/pairs_before.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD_STAGE) flow/via_repair.tcl 2>&1 | tee $(BUILD)/via_repair/via_repair.log; test $${PIPESTATUS[0]} -eq 0
+	$(VIA_PAIRS) $(BUILD)/via_repair/orb_top.odb $(BUILD)/via_repair/pairs_after.txt --expect-none 2>&1 | tee $(BUILD)/via_repair/pairs_after.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
 final: $(BUILD)/final/key-$(FINAL_KEY)

@@ -1,16 +1,18 @@
 # Final database
 
-# The filled, routed database after the engineering change (or, with
-# FINAL_FROM=drt, after detailed routing) is the sign-off database. Its timing is reported here with extracted parasitics at both
+# The filled, routed database after the engineering change and the V1
+# repair (or, with FINAL_FROM=eco, after the engineering change only, or,
+# with FINAL_FROM=drt, after detailed routing) is the sign-off
+# database. Its timing is reported here with extracted parasitics at both
 # corners; the hand-off views are written from it in sessions of their own
 # (flow/views.tcl).
 
 source flow/corners.tcl
 
-# the ECO stage's database, or the detailed route's where the Makefile's
-# FINAL_FROM leaves the ECO stage out
+# the V1 repair's database, or the ECO stage's or the detailed route's where
+# the Makefile's FINAL_FROM leaves stages out
 set source_stage $::env(ORB_FINAL_FROM)
-if {$source_stage ni {eco drt}} {
+if {$source_stage ni {via_repair eco drt}} {
   error "final: no stage '$source_stage' to read"
 }
 read_stage_corners $source_stage
