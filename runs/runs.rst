@@ -298,7 +298,8 @@ are given once the run reaches the stage that measures them.
        nets (not in main)
      - 1
      - global route (0 congested cells, setup -2.3 ps, hold +4.6 ps,
-       estimates); detailed route running at this writing
+       estimates); its detailed route was stopped twice by the end of a
+       session and never ended, so the trial is not judged
      - not reached
      - not reached
      - not reached
@@ -306,3 +307,18 @@ are given once the run reaches the stage that measures them.
      - not reached
      - not measured
      - Run 17, section Trial 18
+   * - 18
+     - ca88c8b (run 17's flow and the V1 repair stage), fresh clone, empty
+       build folder
+     - 1
+     - sign-off run: ``SIGNOFF FAIL``, 27 checks passing (drc, on its stale
+       pending row only)
+     - +5.8 (global route, estimated); +5.7 (final stage and sign-off)
+     - 0 (final)
+     - +3.2 ps (final and sign-off, fast corner)
+     - 0
+     - 0 router violations after detailed route, ECO and V1 repair; 0 V1
+       pairs under 23 nm after the repair (2 before); sign-off DRC: no
+       marker in a judged rule; LVS passes
+     - 35,163 (final stage, 55% of the core)
+     - Run 18: clean build with the V1 repair stage
