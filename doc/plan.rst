@@ -533,7 +533,7 @@ arrival within 15 ps of the mean of all registers on ``clk``.
 .. code-block:: text
 
    clk (west pin, y = 105 um)
-    |  69 um over both candidate lists and the node RAM (M4 to M7)
+    |  69 um over both candidate lists and the node RAM (M6 and M7)
    head buffer (BUFx16f), first free row east of the second list
     |                                     (beside it, a buffer for the ungated units)
     |  86 um
@@ -586,45 +586,35 @@ database, finding every object by query:
    ungated registers' buffers and for a gate still too heavy after splitting
    (none in the trials).
 
-Clock wires are estimated with the resistance of M5 (19.3 ohm/um, against the
-platform's 51 ohm/um for clock nets), the layer range of clock nets being M4
-to M7. The SRAMs are loads of gates like the registers, at the same depth.
+The trunk, H-tree, cluster and tap nets, which drive buffers and gates, are
+routed on M6 and M7 (11.9 and 12.5 ohm/um, against 20.3 and 19.3 on M4 and
+M5), and their wires are estimated with the resistance of M6, against the
+platform's 51 ohm/um for clock nets. The nets from gates and buffers into
+register and SRAM clock pins keep the signal layers, M2 to M7. The SRAMs
+are loads of gates like the registers, at the same depth.
 
-=====================================  ======  =======  ======  ========
-Stage (slow corner, 5% late derate)    Budget  Trial 8  Run 14  Trial 11
-=====================================  ======  =======  ======  ========
-port driving cell, 69 um of wire       55      54.7     78.4    54.7
-trunk head (core gate in run 14)       30      31.6     26.3    31.6
-H-tree root (core gate in trial 11)    45      44.9     45.8    51.5
-level 1, quadrants of 154 x 103 um     43      42.9     43.1    45.0
-level 2, 16 regions of 77 x 51 um      40      37.1     40.3    40.4
-cluster buffer, up to 8 taps           40      35.5     39.6    39.6
-tap buffer, up to 12 gates             40      47.7     67.6    67.6
-clock gate and wire to its registers   40      32 - 45  46.3    46.3
-total (ps)                             333     326-339  387.4   376.7
-=====================================  ======  =======  ======  ========
+=====================================  ======
+Stage (slow corner, 5% late derate)    Budget
+=====================================  ======
+port driving cell, 69 um of wire       55
+trunk head buffer                      30
+H-tree root, the core gate             45
+level 1, quadrants of 154 x 103 um     43
+level 2, 16 regions of 77 x 51 um      40
+cluster buffer, up to 8 taps           40
+tap buffer, up to 12 gates             40
+clock gate and wire to its registers   40
+total (ps)                             333
+=====================================  ======
 
 Each figure is the delay of the stage's cell and of the wire into it, in
-ps, on the path to the latest register, at the clock tree stage (placement
-estimates, before timing repair; ``tools/clock_stages.tcl``): trial 8
-without the core gate; run 14 with the core gate at the trunk's head; trial
-11, on run 14's placement, with the core gate as the H-tree's root (records
-in ``runs/``). The budget leaves 17 ps to routing. In run 14 the port's net
-carried the core gate's 5.9 fF clock pin and the ungated tree's buffer
-besides its 69 um of wire; with a ``BUFx16f`` head buffer alone on it, the
-port stage is back within its budget and the core gate, as the root, costs
-6 ps more than a root buffer. The tap stage still misses its budget: 28.6 ps
-of its 67.6 ps is the wire from the cluster buffer to a tap 78 um away. Two
-other placements of the cluster buffers (three quarters of the way to their
-group, and groups of at most 48 loads) moved the latest register to 383.6
-and 378.6 ps (trials 12 and 13). Routing takes about 20 ps off the latest
-sink (run 12: 380.0 ps at the clock tree stage, 358.0 ps routed and
-extracted).
-
-In run 10 the latest register's arrival at the clock tree stage (placement
-estimates, 450 to 500 ps bin) equalled its routed, extracted arrival
-(488.7 ps), and the mean moved from about 370 to 380.0 ps; the budget leaves
-10 ps to routing, a figure that rests on that one run's tree.
+ps, on the path to the latest register, as ``tools/clock_stages.tcl``
+measures it at the clock tree stage on placement estimates before timing
+repair. The budget leaves 17 ps for what routing adds over those
+estimates; in the routed runs so far routing took 20 ps off the latest
+sink instead. The stage figures of each trial and run, and the runs that
+the budget was set from, are kept in the run record *Clock budget: stage
+figures by trial and run*.
 
 Scan chains are stitched before the tree, by clock net, and the copies and
 splits of the tree then put neighbouring chain flops behind different gates;

@@ -42,9 +42,10 @@ proc set_parasitics_model {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 
-  # Clock nets run on M5 and above, whose resistance is 19 ohm/um against the
-  # platform's estimate of 51 (closing notes for ASAP7).
-  set_wire_rc -clock -layer M5
+  # Clock distribution nets run on M6 and M7 (clock_layers), whose
+  # resistance is 11.9 ohm/um against the platform's estimate of 51 for
+  # clock nets.
+  set_wire_rc -clock -layer M6
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 

@@ -47,8 +47,14 @@ set west_layers {M6}
 # signals on M1 to M7 (specification target); M1 stays with the cell pins
 set signal_layers M2-M7
 
-# clocks from M4, as the platform's minimum clock routing layer
-set clock_layers M4-M7
+# Clock nets that drive buffers and gates (trunk, H-tree, cluster and tap
+# nets) on M6 and M7, whose resistance is 11.9 and 12.5 ohm/um against 20.3
+# and 19.3 on M4 and M5 (platform's layer values). On M4 to M7, global
+# route put about 90% of these nets' guide length on M4 and M5 (run 19),
+# and the wire from a cluster buffer to its taps took 32.0 ps of the
+# latest register's 352.7 ps (run 17). Nets into register clock pins keep
+# the signal layers.
+set clock_layers M6-M7
 
 # cells the flow may not use, as in synthesis
 set dont_use_cells $::env(DONT_USE_CELLS)

@@ -2,6 +2,9 @@
 Runs
 ====
 
+The stage figures of the clock insertion budget by trial and run are in
+``clock_budget.rst``.
+
 Each row is one run of the flow. Slack is setup slack at the slow corner in
 ``func`` mode, with ideal clocks before the clock tree. Hold, overflow and DRC
 are given once the run reaches the stage that measures them.

@@ -31,7 +31,7 @@ proc read_design {odb spef sdc} {
     read_spef $spef
   } else {
     source $::env(SET_RC_TCL)
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M6
     estimate_parasitics -placement
   }
 }

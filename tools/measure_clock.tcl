@@ -42,10 +42,10 @@ proc read_design {odb spef sdc} {
     require_file $spef
     read_spef $spef
   } else {
-    # Estimate clock wires at M5, as the flow's stages do: the platform's
+    # Estimate clock wires at M6, as the flow's stages do: the platform's
     # 51 ohm/um for clock nets is the resistance of the lowest layers.
     source $::env(SET_RC_TCL)
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M6
     estimate_parasitics -placement
   }
 }
