@@ -2,7 +2,7 @@
 
 # Reads a database after clock tree synthesis (MEASURE_ODB) at the slow
 # corner, with the optional SPEF (MEASURE_SPEF) or else parasitics estimated
-# from placement with clock wires at M5, as tools/measure_clock.tcl does, and
+# from placement with clock wires at M6, as tools/measure_clock.tcl does, and
 # prints the clock path from the clk port to the latest register clock pin
 # and to the latest macro clock pin: each cell on the path with the late
 # arrival at its input and output, and the stage's delay (its cell and the
