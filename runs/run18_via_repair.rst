@@ -1,6 +1,6 @@
-===================================================================
-Run 18: clean build with the V1 repair stage; run 19, release build
-===================================================================
+============================================
+Run 18: clean build with the V1 repair stage
+============================================
 
 Run 18 builds commit ca88c8b from a fresh clone with an empty build folder
 in one command, ``make -k -j4 signoff THREADS=12 SIGNOFF_THREADS=10

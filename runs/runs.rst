@@ -325,3 +325,45 @@ are given once the run reaches the stage that measures them.
        marker in a judged rule; LVS passes
      - 35,163 (final stage, 55% of the core)
      - Run 18: clean build with the V1 repair stage
+   * - 19
+     - d03f871 (run 18's flow), fresh clone, empty build folder
+     - 1
+     - sign-off run: ``SIGNOFF PASS``, 28 checks passing; ``make signoff``
+       fails on the project's clock measurement (352.7 ps)
+     - +5.8 (global route, estimated); +5.7 (final stage and sign-off)
+     - 0 (final)
+     - +3.2 ps (final and sign-off, fast corner)
+     - 0
+     - 0 router violations after detailed route, ECO and V1 repair; 0 V1
+       pairs under 23 nm after the repair (2 before); sign-off DRC and LVS
+       pass
+     - 35,163 (final stage, 55% of the core)
+     - Run 19: release build; trial 20 and run 20: clock nets on M6 and M7
+   * - trial 20
+     - d03f871 with the clock layer range M6 to M7 and clock wires
+       estimated at M6 (uncommitted; committed as bcc771d with its comments)
+     - 1
+     - global route (0 congested cells; clk insertion 364.6 ps at the latest
+       register on global-routing parasitics, against 387.3 ps in run 19)
+     - +7.5 (global route, estimated)
+     - not read
+     - +7.5 ps (global route, estimated)
+     - 0
+     - not reached
+     - not read
+     - Run 19: release build; trial 20 and run 20: clock nets on M6 and M7
+   * - 20
+     - bcc771d (clock distribution nets on M6 and M7), fresh clone, empty
+       build folder; release 1.0
+     - 1
+     - sign-off run: ``SIGNOFF PASS``, 28 checks passing; ``make signoff``
+       passes with the project's own checks (clk insertion 339.8 ps)
+     - +7.5 (global route, estimated); +10.9 (final stage and sign-off)
+     - 0 (final)
+     - +3.5 ps (sign-off, fast corner; final stage +3.8 ps)
+     - 0
+     - 0 router violations after detailed route, ECO and V1 repair; 0 V1
+       pairs under 23 nm after the repair (3 before); sign-off DRC and LVS
+       pass
+     - 35,091 (final stage, 55% of the core)
+     - Run 19: release build; trial 20 and run 20: clock nets on M6 and M7
