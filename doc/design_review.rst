@@ -269,13 +269,16 @@ specification, and the result column gives what has run so far.
        not checked against routing, and on a 15 ps routing margin taken
        from run 10's different tree; the trial column was empty.
      - medium
-     - The trial column holds trial 8's figures; the margin and its basis
-       are stated; the structure is routed once and extracted before it is
-       adopted.
+     - Trial 8's stage figures were measured against the budget (now kept
+       in the run record Clock budget, with those of later runs); the
+       margin and its basis are stated; the structure is routed once and
+       extracted before it is adopted.
      - run 12 routed, ``tools/measure_clock.tcl`` with its extracted
        parasitics
      - run 12 routed: 274.2 / 320.1 / 358.0 ps, 12.9 ps (mean) and 22.0 ps
-       (latest) earlier than its clock tree stage; 350 ps missed
+       (latest) earlier than its clock tree stage; 350 ps missed. Run 20
+       (distribution nets on M6 and M7), final database: 254.3 / 305.5 /
+       339.8 ps; 350 ps met
    * - C3
      - Idle power: at idle the distribution and 1,000 to 1,400 gate clock
        pins toggle, 4 to 6 pF, 2.1 to 3.2 mW; the 15% idle target holds only
