@@ -339,7 +339,8 @@ pin-map: views
 	python3 tools/pin_map.py $(BUILD)/views/orb_top.lef --update doc/integration.rst --source "$(PIN_MAP_SOURCE)"
 
 # Shift test of every scan chain on the final netlist, and the same test seen
-# to fail on a netlist with broken chains (Icarus, about 70 minutes each).
+# to fail on a netlist with broken chains (Icarus, about 40 minutes each in
+# runs 19 and 20).
 scan-test: final
 	$(MAKE) -C tests/scan run NETLIST=$(BUILD)/final/orb_top.v CHAINS=$(BUILD)/scan/chains.json BUILD=$(BUILD)/scan-test
 
