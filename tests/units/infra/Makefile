@@ -15,14 +15,15 @@ SEQ_SRC := $(ROOT)/rtl/orb_ring_port.sv $(ROOT)/rtl/orb_seq.sv
 RD_SRC := $(ROOT)/rtl/orb_read_buffer.sv $(ROOT)/rtl/orb_axi_rd.sv $(ROOT)/rtl/orb_lvl_reader.sv
 WR_SRC := $(ROOT)/rtl/orb_axi_wr.sv
 
-TESTS := tb_ring tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes3 tb_axi_rd_lanes4 tb_axi_wr
+TESTS := tb_ring tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes3 tb_axi_rd_lanes4 tb_axi_wr tb_bank_reg
 
-.PHONY: all check lint elab gate_depth $(TESTS)
+.PHONY: all check lint elab gate_depth bank_fault $(TESTS)
 
 all: $(TESTS)
 
-# every bench, the lint, the elaboration and the clock gate depth
-check: lint all elab gate_depth
+# every bench, the lint, the elaboration, the clock gate depth and the bank
+# register bench's planted fault
+check: lint all elab gate_depth bank_fault
 
 # build and run one bench (name, bench top, sources, extra flags);
 # the bench exits non-zero on failure
@@ -45,6 +46,29 @@ $(eval $(call bench,tb_axi_rd_lanes1,tb_axi_rd,$(RD_SRC),-GNUM_LANES=1))
 $(eval $(call bench,tb_axi_rd_lanes3,tb_axi_rd,$(RD_SRC),-GNUM_LANES=3))
 $(eval $(call bench,tb_axi_rd_lanes4,tb_axi_rd,$(RD_SRC),-GNUM_LANES=4))
 $(eval $(call bench,tb_axi_wr,tb_axi_wr,$(WR_SRC),))
+$(eval $(call bench,tb_bank_reg,tb_bank_reg,,))
+
+# The bank register bench must fail on a copy whose gate enable has lost its
+# reset term, the change that no port of orb_top tells apart for a bank
+# without reset.
+BANK_FAULT_WRAP := $(filter-out $(ROOT)/rtl/orb_bank_reg.sv,$(WRAP)) $(BUILD)/bank_fault/orb_bank_reg.sv
+
+bank_fault:
+	@mkdir -p $(BUILD)/bank_fault
+	@echo "build tb_bank_reg on a bank register without the reset term"
+	@sed 's/assign bank_en = (group_en & ~stall) | rst;/assign bank_en = group_en \& ~stall;/' \
+	  $(ROOT)/rtl/orb_bank_reg.sv > $(BUILD)/bank_fault/orb_bank_reg.sv
+	@! cmp -s $(ROOT)/rtl/orb_bank_reg.sv $(BUILD)/bank_fault/orb_bank_reg.sv \
+	  || (echo "FAIL bank_fault: the reset term was not found"; exit 1)
+	@$(VERILATOR) $(VFLAGS) --top-module tb_bank_reg -Mdir $(BUILD)/bank_fault -o Vtb_bank_reg \
+	  $(BANK_FAULT_WRAP) tb_bank_reg.sv > $(BUILD)/bank_fault/build.log 2>&1 \
+	  || (tail -30 $(BUILD)/bank_fault/build.log; exit 1)
+	@cd $(BUILD)/bank_fault && ./Vtb_bank_reg > run.log 2>&1; \
+	  if grep -q "BENCH FAIL" run.log && ! grep -q "BENCH PASS" run.log; then \
+	    echo "PASS bank_fault: the bench fails on the planted fault"; \
+	  else \
+	    tail -5 run.log; echo "FAIL bank_fault: the bench passed a gate without reset"; exit 1; \
+	  fi
 
 # lint of the infrastructure RTL with every warning on
 lint:
