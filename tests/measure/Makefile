@@ -23,15 +23,21 @@ export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD = openroad -no_init -no_splash -exit
 MEASURE_CLOCK = ORB_BUILD=$(BUILD) ORB_THREADS=$(THREADS) MEASURE_SPEF=$(SPEF) $(OPENROAD) tools/measure_clock.tcl
 MEASURE_AREA = openroad -python -exit tools/measure_area.py
+CLOCK_BUDGET = ORB_BUILD=$(BUILD) ORB_THREADS=$(THREADS) MEASURE_SPEF=$(SPEF) $(OPENROAD) tools/clock_budget.tcl
 MEASURE_POWER = python3 tools/measure_power.py --vars $(VARS) --corner $(POWER_CORNER) --threads $(THREADS)
 
-.PHONY: check check-clock check-area check-power faults fault-clock fault-area fault-power
+.PHONY: check check-clock check-budget check-area check-power faults fault-clock fault-budget fault-area fault-power
 
-check: check-clock check-area check-power
+check: check-clock check-budget check-area check-power
 
 check-clock:
 	mkdir -p $(WORK)
 	MEASURE_ODB=$(ODB) $(MEASURE_CLOCK) 2>&1 | tee $(WORK)/clock.log; test $${PIPESTATUS[0]} -eq 0
+
+# every stage of the distribution against its line of the insertion budget
+check-budget:
+	mkdir -p $(WORK)
+	MEASURE_ODB=$(ODB) $(CLOCK_BUDGET) 2>&1 | tee $(WORK)/clock_budget.log; test $${PIPESTATUS[0]} -eq 0
 
 check-area:
 	mkdir -p $(WORK)
@@ -53,7 +59,7 @@ endef
 
 FAULTS = $(WORK)/faults
 
-faults: fault-clock fault-area fault-power
+faults: fault-clock fault-budget fault-area fault-power
 	echo "faults: every script failed on its bad inputs"
 
 fault-clock:
@@ -63,6 +69,11 @@ fault-clock:
 	  $(OPENROAD) tests/cases/measure/clock_late_root.tcl > $(FAULTS)/clock_late_root_build.log 2>&1
 	$(call expect_fail,$(FAULTS)/clock_late_root.log,clk insertion [0-9.]+ ps over the limit,MEASURE_ODB=$(FAULTS)/clock_late_root.odb $(MEASURE_CLOCK))
 	$(call expect_fail,$(FAULTS)/clock_missing.log,missing file,MEASURE_ODB=$(FAULTS)/missing.odb $(MEASURE_CLOCK))
+
+# the late core gate of fault-clock's database, and a missing database
+fault-budget: fault-clock
+	$(call expect_fail,$(FAULTS)/budget_late_root.log,clk insertion [0-9.]+ ps over the limit,MEASURE_ODB=$(FAULTS)/clock_late_root.odb $(CLOCK_BUDGET))
+	$(call expect_fail,$(FAULTS)/budget_missing.log,missing file,MEASURE_ODB=$(FAULTS)/missing.odb $(CLOCK_BUDGET))
 
 fault-area:
 	mkdir -p $(FAULTS)
