@@ -283,6 +283,7 @@ module orb_linebuf #(
   write_t [STREAMS-1:0] stream_write_q;
 
   logic [LINES-1:0][GROUP_BITS-1:0] line_group;
+  logic [3:0][7:0][GROUP_BITS-1:0] rotate;
   logic [8:0][NUM_LANES-1:0][7:0] column_d;
 
   // stream positions
@@ -455,13 +456,18 @@ module orb_linebuf #(
     assign line_group[n] = choice[phase];
   end
 
-  // column group, line L holds the rows y with y mod 8 = L
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      column_d[k] = line_group[3'(pix_line_i + 3'(k))];
-    end
-    column_d[8] = pix_data_i;
+  // Column group: line L holds the rows y with y mod 8 = L, so row y-8+k is
+  // in line (y+k) mod 8. Rotate the lines by y mod 8 in three steps.
+  assign rotate[0] = line_group[7:0];
+
+  for (genvar step = 0; step < 3; step++) begin : g_rotate
+    localparam int SHIFT = 1 << step;
+
+    assign rotate[step + 1] = pix_line_i[step] ? {rotate[step][SHIFT-1:0], rotate[step][7:SHIFT]}
+                                               : rotate[step];
   end
+
+  assign column_d = {pix_data_i, rotate[3]};
 
   orb_bank_reg #(
     .WIDTH(9 * GROUP_BITS)
