@@ -271,6 +271,7 @@ module orb_linebuf #(
 
   logic [STREAMS-1:0] stream_live;
   logic [STREAMS-1:0][3:0] stream_phase;
+  logic [STREAMS-1:0][PHASES-1:0] stream_phase_hot;
   logic [STREAMS-1:0][7:0] stream_word;
   logic [STREAMS-1:0][2:0] stream_line;
   logic [STREAMS-1:0][GROUP_BITS-1:0] stream_data;
@@ -283,7 +284,7 @@ module orb_linebuf #(
   write_t [STREAMS-1:0] stream_write_q;
 
   logic [LINES-1:0][GROUP_BITS-1:0] line_group;
-  logic [3:0][7:0][GROUP_BITS-1:0] rotate;
+  logic [7:0] line_hot;
   logic [8:0][NUM_LANES-1:0][7:0] column_d;
 
   // stream positions
@@ -304,6 +305,11 @@ module orb_linebuf #(
     write_t write_q;
 
     assign phase = stream_phase[s][PHASE_BITS-1:0];
+
+    for (genvar p = 0; p < PHASES; p++) begin : g_phase_hot
+      assign stream_phase_hot[s][p] = phase == PHASE_BITS'(p);
+    end
+
     assign stream_next_word[s] = (stream_word[s] == words_last_i) ? 8'd0 : stream_word[s] + 8'd1;
     assign stream_read_even[s] = stream_live[s] & READ_EVEN_AT[phase];
     assign stream_read_odd_next[s] = stream_live[s] & READ_ODD_NEXT_AT[phase];
@@ -414,6 +420,7 @@ module orb_linebuf #(
     logic [PHASE_BITS-1:0] phase;
     logic [15:0][7:0] capture;
     logic [PHASES-1:0][GROUP_BITS-1:0] choice;
+    logic [GROUP_BITS-1:0] group;
 
     assign phase = stream_phase[S][PHASE_BITS-1:0];
 
@@ -453,21 +460,34 @@ module orb_linebuf #(
       end
     end
 
-    assign line_group[n] = choice[phase];
+    // Select through the one-hot phase: the AND-OR maps to about half the
+    // cells of a multiplexer tree on the phase's binary code.
+    always_comb begin
+      group = '0;
+      for (int p = 0; p < PHASES; p++) begin
+        group |= {GROUP_BITS{stream_phase_hot[S][p]}} & choice[p];
+      end
+    end
+
+    assign line_group[n] = group;
   end
 
   // Column group: line L holds the rows y with y mod 8 = L, so row y-8+k is
-  // in line (y+k) mod 8. Rotate the lines by y mod 8 in three steps.
-  assign rotate[0] = line_group[7:0];
-
-  for (genvar step = 0; step < 3; step++) begin : g_rotate
-    localparam int SHIFT = 1 << step;
-
-    assign rotate[step + 1] = pix_line_i[step] ? {rotate[step][SHIFT-1:0], rotate[step][7:SHIFT]}
-                                               : rotate[step];
+  // in line (y+k) mod 8. Rotate the lines through the one-hot y mod 8, as
+  // an AND-OR for the same reason as the group select.
+  for (genvar n = 0; n < 8; n++) begin : g_line_hot
+    assign line_hot[n] = pix_line_i == 3'(n);
   end
 
-  assign column_d = {pix_data_i, rotate[3]};
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      column_d[k] = '0;
+      for (int n = 0; n < 8; n++) begin
+        column_d[k] |= {GROUP_BITS{line_hot[n]}} & line_group[(k + n) % 8];
+      end
+    end
+    column_d[8] = pix_data_i;
+  end
 
   orb_bank_reg #(
     .WIDTH(9 * GROUP_BITS)
