@@ -57,11 +57,13 @@ module orb_backend
   logic release_valid;
   logic release_slot;
 
-  logic row_valid;
+  logic row_end;
+  logic [ROW_INDEX_W-1:0] row_end_index;
+  logic row_end_slot;
   logic [ROW_INDEX_W-1:0] row_index;
   logic row_slot;
   logic [TILE_SIZE*8-1:0] row_data;
-  logic [TILE_SIZE*8-1:0] held_row;
+  logic [TILE_SIZE*8-1:0] window_row;
 
   logic bin_valid;
   logic bin_slot;
@@ -115,7 +117,9 @@ module orb_backend
     .tile_r_ready(tile_r_ready),
     .tile_r_data(tile_r_data),
     .tile_r_last(tile_r_last),
-    .row_valid(row_valid),
+    .row_end(row_end),
+    .row_end_index(row_end_index),
+    .row_end_slot(row_end_slot),
     .row_index(row_index),
     .row_slot(row_slot),
     .row_data(row_data)
@@ -146,10 +150,11 @@ module orb_backend
     .scan_en(scan_en),
     .core_clk(core_clk),
     .group_en(group_en),
-    .row_valid(row_valid),
-    .row_index(row_index),
-    .row_slot(row_slot),
-    .held_row(held_row),
+    .row_end(row_end),
+    .row_end_index(row_end_index),
+    .row_end_slot(row_end_slot),
+    .row_data(row_data),
+    .window_row(window_row),
     .bin_valid(bin_valid),
     .bin_slot(bin_slot),
     .bin(bin)
@@ -162,11 +167,12 @@ module orb_backend
     .scan_en(scan_en),
     .core_clk(core_clk),
     .group_en(group_en),
-    .row_valid(row_valid),
+    .row_end(row_end),
+    .row_end_index(row_end_index),
     .row_index(row_index),
     .row_slot(row_slot),
     .row_data(row_data),
-    .held_row(held_row),
+    .window_row(window_row),
     .write_valid(write_valid),
     .write_last(write_last),
     .write_addr(write_addr),

@@ -1,4 +1,4 @@
-// 7x7 Gaussian of the tile, patch row written 6 cycles after each tile row from row 6 on
+// 7x7 Gaussian of the tile, patch row written 5 cycles after each tile row from row 6 on
 
 module orb_gauss
   import orb_backend_pkg::*;
@@ -11,14 +11,15 @@ module orb_gauss
   input  logic core_clk,
   input  logic group_en,
 
-  // tile rows, at least 3 cycles apart
-  input  logic row_valid,
+  // tile rows, at least 3 cycles apart; the row register is read in place
+  input  logic row_end,
+  input  logic [ROW_INDEX_W-1:0] row_end_index,
   input  logic [ROW_INDEX_W-1:0] row_index,
   input  logic row_slot,
   input  logic [TILE_SIZE*8-1:0] row_data,
 
-  // newest tile row, held from the cycle after its strobe until the next strobe
-  output logic [TILE_SIZE*8-1:0] held_row,
+  // newest window row, each chunk from the end of its phase until the next row's phase
+  output logic [TILE_SIZE*8-1:0] window_row,
 
   // patch row write
   output logic write_valid,
@@ -40,12 +41,15 @@ module orb_gauss
   localparam int BOX_W = 14;
   localparam int FIRST_OUTPUT = CHUNK - TAPS + 1;
   localparam logic [5:0] FIRST_OUTPUT_ROW = 6'(TAPS - 1);
+  localparam int ROWS = TAPS - 1;
 
-  logic [ROW_W-1:0] window_q [TAPS];
-  logic [1:0] phase_q;
-  logic phase_valid_q;
-  logic [4:0] phase_row_q;
-  logic phase_slot_q;
+  logic [ROW_W-1:0] window_q [ROWS];
+  logic [ROW_W-1:0] source [TAPS];
+  logic [PHASES-1:1] late_q;
+  logic output_q;
+  logic [PHASES-1:0] shift;
+  logic [1:0] phase;
+  logic phase_valid;
   logic [TAPS-1:0][GROUPS-1:0][PHASES-1:0] select_d;
   logic [TAPS-1:0][GROUPS-1:0][PHASES-1:0] select_q;
   logic [7:0] column [TAPS][CHUNK];
@@ -79,48 +83,56 @@ module orb_gauss
   // The wide registers are held by clock gates rather than enables: the window, the
   // vertical sums, the box sums and each phase's part of the patch word.
 
-  // window of the last seven tile rows, shifted by each row strobe
-  for (genvar r = 0; r < TAPS; r++) begin : g_window
-    orb_bank_reg #(
-      .WIDTH(ROW_W)
-    ) u_window (
-      .clk(core_clk),
-      .rst(rst),
-      .scan_en(scan_en),
-      .group_en(group_en),
-      .stall(~row_valid),
-      .d_i((r == TAPS - 1) ? row_data : window_q[(r+1)%TAPS]),
-      .q_o(window_q[r])
-    );
-  end
-
-  // phases 0, 1 and 2 in the three cycles after a row from row 6 on
+  // Phase 0 runs in the cycle of the row's last beat, phases 1 and 2 in the two cycles after it.
+  // The newest row is read in the tile fetch's row register: a beat of the next row reaches
+  // columns 0 to 15 at the end of phase 1 at the earliest, and columns 16 to 31 at the end of
+  // phase 2, after the phases that read them.
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase_valid_q <= 1'b0;
-      phase_q <= '0;
-    end else if (row_valid && row_index >= FIRST_OUTPUT_ROW) begin
-      phase_valid_q <= 1'b1;
-      phase_q <= '0;
-    end else if (phase_valid_q) begin
-      phase_valid_q <= (phase_q != 2'(PHASES - 1));
-      phase_q <= phase_q + 2'd1;
+      late_q <= '0;
+    end else begin
+      late_q <= {late_q[1], row_end};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid) begin
-      phase_row_q <= 5'(row_index - FIRST_OUTPUT_ROW);
-      phase_slot_q <= row_slot;
+    if (row_end) begin
+      output_q <= (row_end_index >= FIRST_OUTPUT_ROW);
     end
   end
 
-  // one-hot phase, one copy per window row and group of three columns to keep the select fanout low;
-  // each copy rotates its own bits, so synthesis cannot merge the copies
+  assign shift = {late_q, row_end};
+  assign phase = late_q[2] ? 2'd2 : (late_q[1] ? 2'd1 : 2'd0);
+  assign phase_valid = (row_end & (row_end_index >= FIRST_OUTPUT_ROW)) | (|late_q & output_q);
+
+  // window of the six rows before the newest, each chunk shifted at the end of its phase
+  for (genvar r = 0; r < ROWS; r++) begin : g_window
+    for (genvar p = 0; p < PHASES; p++) begin : g_chunk
+      localparam int LOW = 8 * CHUNK * p;
+      localparam int HIGH = (p == PHASES - 1) ? ROW_W - 1 : 8 * CHUNK * (p + 1) - 1;
+
+      orb_bank_reg #(
+        .WIDTH(HIGH - LOW + 1)
+      ) u_window (
+        .clk(core_clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .group_en(group_en),
+        .stall(~shift[p]),
+        .d_i((r == ROWS - 1) ? row_data[HIGH:LOW] : window_q[(r+1)%ROWS][HIGH:LOW]),
+        .q_o(window_q[r][HIGH:LOW])
+      );
+    end
+  end
+
+  // One-hot phase, one copy per window row and group of three columns to keep the select fanout low;
+  // each copy rotates its own bits, so synthesis cannot merge the copies. It rests on phase 0 from
+  // the end of phase 2, so phase 0 needs no select change in the last beat's cycle. Every row sets
+  // phase 1, so the select needs no reset: rows 0 to 5 write no patch row.
   always_comb begin
     for (int r = 0; r < TAPS; r++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        select_d[r][g] = row_valid ? 3'b001 : {select_q[r][g][1:0], select_q[r][g][2]};
+        select_d[r][g] = row_end ? 3'b010 : {select_q[r][g][1:0], select_q[r][g][2]};
       end
     end
   end
@@ -132,18 +144,22 @@ module orb_gauss
     .rst(rst),
     .scan_en(scan_en),
     .group_en(group_en),
-    .stall(~(row_valid | phase_valid_q)),
+    .stall(~(|shift)),
     .d_i(select_d),
     .q_o(select_q)
   );
 
   // columns of this phase; past column 36 the values are never used
   always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      source[r] = window_q[r];
+    end
+    source[TAPS-1] = row_data;
     for (int r = 0; r < TAPS; r++) begin
       for (int k = 0; k < CHUNK; k++) begin
-        column[r][k] = ({8{select_q[r][k/GROUP][0]}} & window_q[r][8*k +: 8])
-                     | ({8{select_q[r][k/GROUP][1]}} & window_q[r][8*(CHUNK+k) +: 8])
-                     | ({8{select_q[r][k/GROUP][2]}} & window_q[r][8*((2*CHUNK+k) % TILE_SIZE) +: 8]);
+        column[r][k] = ({8{select_q[r][k/GROUP][0]}} & source[r][8*k +: 8])
+                     | ({8{select_q[r][k/GROUP][1]}} & source[r][8*(CHUNK+k) +: 8])
+                     | ({8{select_q[r][k/GROUP][2]}} & source[r][8*((2*CHUNK+k) % TILE_SIZE) +: 8]);
       end
     end
   end
@@ -175,7 +191,7 @@ module orb_gauss
     if (rst) begin
       v_valid_q <= 1'b0;
     end else begin
-      v_valid_q <= phase_valid_q;
+      v_valid_q <= phase_valid;
     end
   end
 
@@ -186,8 +202,8 @@ module orb_gauss
     .rst(rst),
     .scan_en(scan_en),
     .group_en(group_en),
-    .stall(~phase_valid_q),
-    .d_i({phase_slot_q, phase_row_q, phase_q, vertical}),
+    .stall(~phase_valid),
+    .d_i({row_slot, 5'(row_index - FIRST_OUTPUT_ROW), phase, vertical}),
     .q_o({v_slot_q, v_row_q, v_phase_q, vertical_q})
   );
 
@@ -283,7 +299,7 @@ module orb_gauss
     end
   end
 
-  assign held_row = window_q[TAPS-1];
+  assign window_row = window_q[ROWS-1];
   assign write_valid = out_valid_q;
   assign write_last = out_last_q;
   assign write_addr = out_addr_q;

@@ -1,4 +1,5 @@
-// Intensity-centroid angle bin, out 26 cycles after tile row 33, 31 for bins 0, 15, 16 and 31, rows at least 3 cycles apart
+// Intensity-centroid angle bin, out 26 cycles after the last beat of tile row 33, 31 for bins 0, 15, 16 and 31,
+// rows at least 3 cycles apart
 
 module orb_orient
   import orb_backend_pkg::*;
@@ -11,11 +12,12 @@ module orb_orient
   input  logic core_clk,
   input  logic group_en,
 
-  // tile rows, each held on held_row for the three cycles after its strobe
-  input  logic row_valid,
-  input  logic [ROW_INDEX_W-1:0] row_index,
-  input  logic row_slot,
-  input  logic [TILE_SIZE*8-1:0] held_row,
+  // tile rows: the last beat of a row, the tile fetch's row register, and the Gaussian's newest window row
+  input  logic row_end,
+  input  logic [ROW_INDEX_W-1:0] row_end_index,
+  input  logic row_end_slot,
+  input  logic [TILE_SIZE*8-1:0] row_data,
+  input  logic [TILE_SIZE*8-1:0] window_row,
 
   // angle bin
   output logic bin_valid,
@@ -66,6 +68,8 @@ module orb_orient
   logic [PHASES-1:0] take_q [PAIRS];
   logic centre_take_q;
 
+  logic [TILE_SIZE*8-1:0] right_source [PHASES];
+  logic [TILE_SIZE*8-1:0] left_source [PHASES];
   logic [7:0] right [PAIRS];
   logic [7:0] left [PAIRS];
   logic [15:0][COMPRESS_W-1:0] sum_rows;
@@ -131,16 +135,16 @@ module orb_orient
   logic [4:0] bin_q;
 
   // row of the disc
-  assign in_disc = (row_index >= FIRST_ROW) && (row_index <= LAST_ROW);
-  assign row_v = $signed({1'b0, row_index}) - 7'sd18;
+  assign in_disc = (row_end_index >= FIRST_ROW) && (row_end_index <= LAST_ROW);
+  assign row_v = $signed({1'b0, row_end_index}) - 7'sd18;
   assign row_v_abs = 4'((row_v < 0) ? -row_v : row_v);
 
-  // phases 0, 1 and 2 in the three cycles after a disc row
+  // phases 0, 1 and 2 in the three cycles after the last beat of a disc row
   always_ff @(posedge clk) begin
     if (rst) begin
       phase_valid_q <= 1'b0;
       phase_q <= '0;
-    end else if (row_valid && in_disc) begin
+    end else if (row_end && in_disc) begin
       phase_valid_q <= 1'b1;
       phase_q <= '0;
     end else if (phase_valid_q) begin
@@ -150,10 +154,10 @@ module orb_orient
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid) begin
-      row_first_q <= (row_index == FIRST_ROW);
-      row_last_q <= (row_index == LAST_ROW);
-      row_slot_q <= row_slot;
+    if (row_end) begin
+      row_first_q <= (row_end_index == FIRST_ROW);
+      row_last_q <= (row_end_index == LAST_ROW);
+      row_slot_q <= row_end_slot;
       row_v_q <= 5'(row_v);
       half_width_q <= HALF_WIDTH[row_v_abs];
     end
@@ -163,13 +167,13 @@ module orb_orient
   // is registered the cycle before, so that no compare or phase decode precedes the sums;
   // the centre pixel is taken in phase 0.
   always_ff @(posedge clk) begin
-    if (row_valid && in_disc) begin
+    if (row_end && in_disc) begin
       centre_take_q <= 1'b1;
     end else if (phase_valid_q) begin
       centre_take_q <= 1'b0;
     end
     for (int k = 0; k < PAIRS; k++) begin
-      if (row_valid && in_disc) begin
+      if (row_end && in_disc) begin
         take_q[k] <= {2'b00, 4'(k + 1) <= HALF_WIDTH[row_v_abs]};
       end else if (phase_valid_q) begin
         take_q[k] <= '0;
@@ -182,13 +186,19 @@ module orb_orient
     end
   end
 
+  // Each pixel is read where it holds the row in its phase: the row register until the next row's
+  // beats reach it (columns 0 to 15 one cycle after phase 0, columns 16 to 31 one cycle after
+  // phase 1), the Gaussian's window row from the end of the phase that shifts its chunk.
+  assign right_source = '{row_data, row_data, window_row};
+  assign left_source = '{row_data, window_row, window_row};
+
   always_comb begin
     for (int k = 0; k < PAIRS; k++) begin
       right[k] = '0;
       left[k] = '0;
       for (int p = 0; p < PHASES; p++) begin
-        right[k] = right[k] | ({8{take_q[k][p]}} & held_row[8*(TILE_HALF+PAIRS*p+k+1) +: 8]);
-        left[k] = left[k] | ({8{take_q[k][p]}} & held_row[8*(TILE_HALF-PAIRS*p-k-1) +: 8]);
+        right[k] = right[k] | ({8{take_q[k][p]}} & right_source[p][8*(TILE_HALF+PAIRS*p+k+1) +: 8]);
+        left[k] = left[k] | ({8{take_q[k][p]}} & left_source[p][8*(TILE_HALF-PAIRS*p-k-1) +: 8]);
       end
     end
   end
@@ -200,7 +210,7 @@ module orb_orient
     sum_rows = '0;
     difference_rows = '0;
     weighted_rows = '0;
-    sum_rows[2*PAIRS] = {COMPRESS_W{centre_take_q}} & COMPRESS_W'(held_row[8*TILE_HALF +: 8]);
+    sum_rows[2*PAIRS] = {COMPRESS_W{centre_take_q}} & COMPRESS_W'(row_data[8*TILE_HALF +: 8]);
     difference_rows[2*PAIRS] = COMPRESS_W'(PAIRS);
     weighted_rows[15] = COMPRESS_W'(7);
     for (int k = 0; k < PAIRS; k++) begin

@@ -1,4 +1,4 @@
-// Keypoint tile fetch, one beat per cycle, each row out one cycle after its last beat
+// Keypoint tile fetch, one beat per cycle, each row complete in the row register one cycle after its last beat
 
 module orb_tile_fetch
   import orb_pkg::*;
@@ -45,8 +45,10 @@ module orb_tile_fetch
   input  logic [BEAT_W-1:0] tile_r_data,
   input  logic tile_r_last,
 
-  // tile rows
-  output logic row_valid,
+  // tile rows: the last beat of a row, then the row's index and slot from the next cycle on
+  output logic row_end,
+  output logic [ROW_INDEX_W-1:0] row_end_index,
+  output logic row_end_slot,
   output logic [ROW_INDEX_W-1:0] row_index,
   output logic row_slot,
   output logic [TILE_SIZE*8-1:0] row_data
@@ -66,8 +68,8 @@ module orb_tile_fetch
     logic slot;
   } plan_t;
 
-  // (y - 18) * stride is below 2**28
-  localparam int OFFSET_W = 28;
+  // the multiplicand reaches stride << 10, below 2**26
+  localparam int OFFSET_W = STRIDE_W + COORD_W - 1;
   localparam logic [5:0] LAST_ROW = 6'(TILE_SIZE - 1);
 
   fetch_state_t state_q;
@@ -111,12 +113,12 @@ module orb_tile_fetch
   logic [1:0] beat_q;
   logic [5:0] recv_row_q;
   logic [TILE_SIZE*8-1:0] row_q;
-  logic row_valid_q;
   logic [5:0] row_index_q;
   logic row_slot_q;
   logic beat;
   logic beat_last;
   logic [BEAT_W-1:0] rotated;
+  logic [TILE_SIZE-1:0] byte_write;
 
   // accept an item and work out its first row address while the patch slot is still busy
   assign kp_ready = ~rst & (state_q == IDLE) & job_ready & plan_push_ready;
@@ -344,30 +346,27 @@ module orb_tile_fetch
   // rotate the beat so that tile byte j lands on byte j mod 16
   assign rotated = BEAT_W'({tile_r_data, tile_r_data} >> {plan.offset, 3'b000});
 
-  // write each tile byte from the beat that holds it
-  always_ff @(posedge clk) begin
+  // Write each tile byte from the beat that holds it, beat (j + offset) / 16. Each byte has its own
+  // clock gate. The Gaussian and the orientation read the row here in the cycles after its last beat,
+  // before the next row's beats reach the columns they read.
+  always_comb begin
     for (int j = 0; j < TILE_SIZE; j++) begin
-      if (beat) begin
-        if ((j % 16) + int'(plan.offset) >= 16) begin
-          if (int'(beat_q) == j / 16 + 1) begin
-            row_q[8*j +: 8] <= rotated[8*(j%16) +: 8];
-          end
-        end else begin
-          if (int'(beat_q) == j / 16) begin
-            row_q[8*j +: 8] <= rotated[8*(j%16) +: 8];
-          end
-        end
-      end
+      byte_write[j] = beat & (beat_q == 2'((6'(j) + 6'(plan.offset)) >> 4));
     end
   end
 
-  // row strobe
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      row_valid_q <= 1'b0;
-    end else begin
-      row_valid_q <= beat & beat_last;
-    end
+  for (genvar j = 0; j < TILE_SIZE; j++) begin : g_row_byte
+    orb_bank_reg #(
+      .WIDTH(8)
+    ) u_byte (
+      .clk(core_clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .group_en(group_en),
+      .stall(~byte_write[j]),
+      .d_i(rotated[8*(j%16) +: 8]),
+      .q_o(row_q[8*j +: 8])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -377,7 +376,9 @@ module orb_tile_fetch
     end
   end
 
-  assign row_valid = row_valid_q;
+  assign row_end = beat & beat_last;
+  assign row_end_index = recv_row_q;
+  assign row_end_slot = plan.slot;
   assign row_index = row_index_q;
   assign row_slot = row_slot_q;
   assign row_data = row_q;
