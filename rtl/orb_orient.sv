@@ -121,6 +121,7 @@ module orb_orient
   logic signed [MOMENT_W+4:0] sin_product_q;
   logic signed [CROSS_W-1:0] cross_d;
   logic signed [CROSS_W-1:0] cross_q;
+  logic crossed;
   logic [4:0] count_q;
   logic [4:0] count_d;
   logic search_done;
@@ -335,6 +336,8 @@ module orb_orient
   // Fold the lower half-plane (and m10 = m01 = 0) onto the upper one by negating the moments:
   // the bin is then 16 plus the number of the boundaries 0 to 15 with cross >= 0, modulo 32.
   // Those boundaries form a prefix, so five probes of a binary search find their number.
+  // Negated moments negate the cross product, so the moments are kept as they are and the
+  // lower half-plane tests cross <= 0 instead.
   assign lower = (m01_q < 0) || (m01_q == 0 && m10_q <= 0);
 
   // search steps: five a probe, products of the three boundary digits, accumulation a cycle later, and the decision
@@ -366,7 +369,7 @@ module orb_orient
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(~done_q),
-    .d_i({done_slot_q, lower, lower ? -m10_q : m10_q, lower ? -m01_q : m01_q}),
+    .d_i({done_slot_q, lower, m10_q, m01_q}),
     .q_o({search_slot_q, search_lower_q, search_m10_q, search_m01_q})
   );
 
@@ -404,7 +407,8 @@ module orb_orient
   );
 
   // decision, and the boundary of the next probe; the fifth probe only tells 15 from 16
-  assign count_d = count_q + ((cross_q >= 0) ? STEP_SIZE[probe_q] : 5'd0);
+  assign crossed = search_lower_q ? (cross_q <= 0) : (cross_q >= 0);
+  assign count_d = count_q + (crossed ? STEP_SIZE[probe_q] : 5'd0);
   assign search_done = (probe_q == 3'(PROBES - 1)) || (probe_q == 3'(PROBES - 2) && count_d != 5'd15);
   assign next_boundary = 4'(count_d + NEXT_OFFSET[probe_q]);
   assign first_cos = BOUNDARY_COS[4'(STEP_SIZE[0] - 5'd1)];

@@ -81,6 +81,8 @@ module orb_tile_fetch
   logic [STRIDE_W-1:0] stride_q;
   logic [ADDR_W-1:0] row_addr_q;
   logic [ADDR_W-1:0] row_addr_d;
+  logic [ADDR_W-1:0] row_addr_base;
+  logic [ADDR_W-1:0] row_addr_step;
   logic start_item;
   logic [3+COORD_W+OFFSET_W:0] multiply_d;
   logic [5:0] issue_row_q;
@@ -226,16 +228,21 @@ module orb_tile_fetch
     .q_o(stride_q)
   );
 
-  // row address, the next row's once a row is issued
+  // row address, the next row's once a row is issued; one adder for the three sums
   always_comb begin
     if (start_item) begin
-      row_addr_d = kp_ctx.base + ADDR_W'(kp_x - COORD_W'(TILE_HALF));
+      row_addr_base = kp_ctx.base;
+      row_addr_step = ADDR_W'(kp_x - COORD_W'(TILE_HALF));
     end else if (state_q == MULTIPLY) begin
-      row_addr_d = row_addr_q + ADDR_W'(multiplicand_q);
+      row_addr_base = row_addr_q;
+      row_addr_step = ADDR_W'(multiplicand_q);
     end else begin
-      row_addr_d = row_addr_q + ADDR_W'(stride_q);
+      row_addr_base = row_addr_q;
+      row_addr_step = ADDR_W'(stride_q);
     end
   end
+
+  assign row_addr_d = row_addr_base + row_addr_step;
 
   orb_bank_reg #(
     .WIDTH(ADDR_W)
