@@ -68,7 +68,7 @@ module orb_tile_fetch
     logic slot;
   } plan_t;
 
-  // the multiplicand reaches stride << 10, below 2**26
+  // the multiplicand starts at stride << 10, below 2**26
   localparam int OFFSET_W = STRIDE_W + COORD_W - 1;
   localparam logic [5:0] LAST_ROW = 6'(TILE_SIZE - 1);
 
@@ -78,7 +78,6 @@ module orb_tile_fetch
   logic [3:0] step_q;
   logic [COORD_W-1:0] multiplier_q;
   logic [OFFSET_W-1:0] multiplicand_q;
-  logic [STRIDE_W-1:0] stride_q;
   logic [ADDR_W-1:0] row_addr_q;
   logic [ADDR_W-1:0] row_addr_d;
   logic [ADDR_W-1:0] row_addr_base;
@@ -198,11 +197,13 @@ module orb_tile_fetch
     end
   end
 
-  // first row address, base + x - 18 at the accept, then (y - 18) * stride added one multiplier bit a cycle;
-  // these registers and the read address are held by clock gates
+  // First row address, base + x - 18 at the accept, then (y - 18) * stride added one multiplier bit
+  // a cycle from the top bit down. The multiplicand starts at stride << 10 and stops at stride, which
+  // the rows then add. These registers and the read address are held by clock gates.
   assign start_item = accept & ~kp_level_end;
-  assign multiply_d = start_item ? {4'd10, kp_y - COORD_W'(TILE_HALF), OFFSET_W'(kp_ctx.stride)}
-                                 : {step_q - 4'd1, multiplier_q >> 1, multiplicand_q << 1};
+  assign multiply_d = start_item ? {4'd10, kp_y - COORD_W'(TILE_HALF), OFFSET_W'(kp_ctx.stride) << 10}
+                                 : {step_q - 4'd1, multiplier_q << 1,
+                                    (step_q == 4'd0) ? multiplicand_q : multiplicand_q >> 1};
 
   orb_bank_reg #(
     .WIDTH(4 + COORD_W + OFFSET_W)
@@ -216,29 +217,14 @@ module orb_tile_fetch
     .q_o({step_q, multiplier_q, multiplicand_q})
   );
 
-  orb_bank_reg #(
-    .WIDTH(STRIDE_W)
-  ) u_stride (
-    .clk(core_clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .group_en(group_en),
-    .stall(~start_item),
-    .d_i(kp_ctx.stride),
-    .q_o(stride_q)
-  );
-
   // row address, the next row's once a row is issued; one adder for the three sums
   always_comb begin
     if (start_item) begin
       row_addr_base = kp_ctx.base;
       row_addr_step = ADDR_W'(kp_x - COORD_W'(TILE_HALF));
-    end else if (state_q == MULTIPLY) begin
-      row_addr_base = row_addr_q;
-      row_addr_step = ADDR_W'(multiplicand_q);
     end else begin
       row_addr_base = row_addr_q;
-      row_addr_step = ADDR_W'(stride_q);
+      row_addr_step = ADDR_W'(multiplicand_q);
     end
   end
 
@@ -251,7 +237,7 @@ module orb_tile_fetch
     .rst(rst),
     .scan_en(scan_en),
     .group_en(group_en),
-    .stall(~(start_item | (state_q == MULTIPLY & multiplier_q[0]) | row_done)),
+    .stall(~(start_item | (state_q == MULTIPLY & multiplier_q[COORD_W-1]) | row_done)),
     .d_i(row_addr_d),
     .q_o(row_addr_q)
   );
