@@ -1,4 +1,4 @@
-// 7x7 Gaussian of the tile, patch row written 5 cycles after each tile row from row 6 on
+// 7x7 Gaussian of the tile, patch row written 5 cycles after the last beat of each tile row from row 6 on
 
 module orb_gauss
   import orb_backend_pkg::*;
@@ -195,6 +195,7 @@ module orb_gauss
     end
   end
 
+  // the row tags are taken in phase 2 only, when they are the filtered row's
   orb_bank_reg #(
     .WIDTH(CHUNK * VERTICAL_W + 8)
   ) u_vertical (
