@@ -9,7 +9,7 @@ YOSYS ?= yosys
 SEED ?= 1
 PLUSARGS ?=
 
-RUNS := bins frames fast_memory latency_150 stream_stall mid_reset
+RUNS := bins frames frames_fast fast_memory latency_150 stream_stall mid_reset
 
 PKG := $(ROOT)/rtl/orb_pkg.sv $(ROOT)/rtl/orb_backend_pkg.sv
 MODELS := $(ROOT)/tb/models/fakeram7_64x256.v $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.v

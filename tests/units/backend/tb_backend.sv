@@ -148,6 +148,15 @@ module tb_backend;
         tready_percent = 100;
         item_gap_percent = 0;
       end
+      "frames_fast": begin
+        vector_set = "frames";
+        latency_min = 1;
+        latency_max = 1;
+        gap_percent = 0;
+        ar_ready_percent = 100;
+        tready_percent = 100;
+        item_gap_percent = 0;
+      end
       "latency_150": begin
         latency_min = 150;
         latency_max = 150;
