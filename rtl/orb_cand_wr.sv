@@ -22,7 +22,7 @@ module orb_cand_wr
   output logic list_stall,
 
   // level of the list being filled
-  input  logic [SIZE_W-1:0] level_height,
+  input  logic [6:0] level_bands,
   output logic level_done,
   output logic [11:0] level_count,
   output logic [15:0] level_dropped,
@@ -103,12 +103,7 @@ module orb_cand_wr
   logic level_end_d;
   logic [12:0] over_q;
   logic [12:0] over_d;
-  logic [11:0] quota_q;
-  logic [11:0] excess_q;
-  logic [11:0] excess_d;
-  logic [8:0] drop_low_q;
-  logic [8:0] drop_low_d;
-  logic [8:0] drop_high;
+  logic [16:0] dropped_sum;
   logic [15:0] dropped_inc;
   logic list_stall_q;
   logic div_start;
@@ -201,8 +196,8 @@ module orb_cand_wr
   assign head_band = head_cand.y[10:5];
   assign head_cell = head_cand.x[10:5];
 
-  // high byte of the dropped count plus the excess
-  assign drop_high = {1'b0, dropped_q[15:8]} + {5'd0, excess_q[11:8]} + {8'd0, drop_low_q[8]};
+  // dropped count plus the excess
+  assign dropped_sum = {1'b0, dropped_q} + {5'd0, over_q[11:0]};
 
   // dropped count plus one, saturating
   assign dropped_inc = (&dropped_q) ? dropped_q : dropped_q + 16'd1;
@@ -213,7 +208,7 @@ module orb_cand_wr
     .rst(rst),
     .start(div_start),
     .band(band_d),
-    .height(level_height),
+    .bands(level_bands),
     .done(div_done),
     .quota(quota)
   );
@@ -263,8 +258,6 @@ module orb_cand_wr
     level_end_d = level_end_q;
     early_d = early_q;
     over_d = over_q;
-    excess_d = excess_q;
-    drop_low_d = drop_low_q;
     read_idx_d = read_idx_q;
     decide_idx_d = decide_idx_q;
     keep_idx_d = keep_idx_q;
@@ -353,24 +346,24 @@ module orb_cand_wr
         end
       end
 
-      // entries beyond the quota are cut and counted
+      // entries beyond the quota are cut, and over_q keeps their number; the
+      // quotient holds until the next band opens
       TRIM: begin
-        excess_d = '0;
+        over_d = '0;
         if (!over_q[12] && (over_q != 13'd0)) begin
-          excess_d = over_q[11:0];
-          wr_ptr_d = quota_q;
+          over_d = over_q;
+          wr_ptr_d = quota;
         end
         state_d = DROP;
       end
 
-      // add the excess a byte at a time, saturating
+      // count them, saturating
       DROP: begin
-        drop_low_d = {1'b0, dropped_q[7:0]} + {1'b0, excess_q[7:0]};
+        dropped_d = dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
         state_d = SETTLE;
       end
 
       SETTLE: begin
-        dropped_d = drop_high[8] ? 16'hFFFF : {drop_high[7:0], drop_low_q[7:0]};
         flag_high_d = '0;
         flag_low_d = '0;
         band_valid_d = 1'b0;
@@ -424,9 +417,6 @@ module orb_cand_wr
     band_q <= band_d;
     band_start_q <= band_start_d;
     over_q <= over_d;
-    quota_q <= quota;
-    excess_q <= excess_d;
-    drop_low_q <= drop_low_d;
     read_idx_q <= read_idx_d;
     decide_idx_q <= decide_idx_d;
     keep_idx_q <= keep_idx_d;

@@ -14,6 +14,7 @@ module orb_distrib
   // list hand-over
   input  logic dist_avail,
   input  level_ctx_t avail_ctx,
+  input  logic [3:0] avail_size_log,
   input  logic [11:0] avail_count,
   input  logic [15:0] avail_dropped,
   output logic dist_take,
@@ -69,15 +70,23 @@ module orb_distrib
   // ranking steps, then the selection pass
   localparam logic [4:0] PICK_STEP = 5'd16;
 
+  // context fields that the back end reads
+  typedef struct packed {
+    logic [2:0] level;
+    logic frame_last;
+    logic [TAG_W-1:0] tag;
+    logic [ADDR_W-1:0] base;
+    logic [STRIDE_W-1:0] stride;
+  } stream_ctx_t;
+
   // control
   state_t state_q;
   state_t state_d;
-  level_ctx_t ctx_q;
+  stream_ctx_t ctx_q;
   logic [15:0] dropped_q;
-  logic [11:0] count_q;
-  logic [8:0] budget_q;
-  logic [3:0] size_log_q;
-  logic [3:0] size_log_d;
+  logic [11:0] count;
+  logic [8:0] budget;
+  logic [3:0] size_log;
   logic [3:0] start_depth_q;
   logic [3:0] start_depth_d;
   logic [3:0] depth_q;
@@ -133,11 +142,11 @@ module orb_distrib
   logic decide_q;
   logic decide_d;
   logic settle_q;
-  // bit tried by the ranking step, and the bits above it
-  logic [15:0] step_bit_q;
-  logic [15:0] step_bit_d;
-  logic [15:0] prefix_mask_q;
-  logic [15:0] prefix_mask_d;
+  // ranking step; the bit it tries, and the bits above it
+  logic [3:0] rank_step_q;
+  logic [3:0] rank_step_d;
+  logic [15:0] step_bit;
+  logic [15:0] prefix_mask;
   logic [8:0] equal_left_q;
   logic [8:0] equal_left_d;
   logic [8:0] write_row_q;
@@ -290,6 +299,17 @@ module orb_distrib
     return last;
   endfunction
 
+  // context fields that this unit does not keep
+  /* verilator lint_off UNUSEDSIGNAL */
+  level_ctx_t ctx_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign ctx_unused = avail_ctx;
+
+  // size, budget and length of the owned list, unchanged until the release
+  assign count = avail_count;
+  assign budget = avail_ctx.budget;
+  assign size_log = avail_size_log;
+
   // stage 2 decodes
   assign e1_max = e1_valid_q & (e1_mode_q == MAX);
   assign boundary = e1_max & ~seg_first_q & e1_differs_q;
@@ -312,7 +332,6 @@ module orb_distrib
 
   always_comb begin
     state_d = state_q;
-    size_log_d = size_log_q;
     start_depth_d = start_depth_q;
     depth_d = depth_q;
     all_marked_d = all_marked_q;
@@ -326,8 +345,7 @@ module orb_distrib
     seg_end_d = seg_end_q;
     seg_first_d = seg_first_q;
     seg_row_d = seg_row_q;
-    step_bit_d = step_bit_q;
-    prefix_mask_d = prefix_mask_q;
+    rank_step_d = rank_step_q;
     low_d = low_q;
     above_d = above_q;
     ranked_d = ranked_q;
@@ -362,22 +380,21 @@ module orb_distrib
       if (e1_marked & e1_hit_q) begin
         ranked_d = ranked_q + 12'd1;
       end
-      decide_d = {1'b0, e1_idx_q} == count_q - 12'd1;
+      decide_d = {1'b0, e1_idx_q} == count - 12'd1;
     end
 
     // ranking step, largest threshold with at least the budget at or above it
     if (decide_q) begin
-      if (ranked_q >= {3'd0, budget_q}) begin
-        low_d = low_q | step_bit_q;
+      if (ranked_q >= {3'd0, budget}) begin
+        low_d = low_q | step_bit;
         ranked_d = above_q;
       end else begin
         above_d = ranked_q;
       end
-      step_bit_d = step_bit_q >> 1;
-      prefix_mask_d = {1'b1, prefix_mask_q[15:1]};
+      rank_step_d = rank_step_q + 4'd1;
     end
     if (settle_q) begin
-      equal_left_d = budget_q - above_q[8:0];
+      equal_left_d = budget - above_q[8:0];
     end
 
     // stage 2, survivor selection
@@ -410,37 +427,31 @@ module orb_distrib
       end
 
       SETUP: begin
-        if (ctx_q.width > ctx_q.height) begin
-          size_log_d = bit_length(ctx_q.width - 12'd1);
-        end else begin
-          size_log_d = bit_length(ctx_q.height - 12'd1);
-        end
-        start_depth_d = (bit_length({3'd0, budget_q} - 12'd1) + 4'd1) >> 1;
+        start_depth_d = (bit_length({3'd0, budget} - 12'd1) + 4'd1) >> 1;
         state_d = PLAN;
       end
 
       PLAN: begin
         all_marked_d = 1'b0;
-        depth_d = (start_depth_q < size_log_q - 4'd1) ? start_depth_q : size_log_q - 4'd1;
+        depth_d = (start_depth_q < size_log - 4'd1) ? start_depth_q : size_log - 4'd1;
         clear_idx_d = '0;
         clear_last_d = bitmap_last_row(depth_d);
         write_row_d = '0;
         low_d = '0;
         above_d = '0;
         ranked_d = '0;
-        step_bit_d = 16'h8000;
-        prefix_mask_d = '0;
+        rank_step_d = '0;
         gap_d = 1'b0;
         issue_idx_d = '0;
         issue_step_d = '0;
-        equal_left_d = budget_q;
-        if (budget_q == 9'd0) begin
+        equal_left_d = budget;
+        if (budget == 9'd0) begin
           state_d = RELEASE;
-        end else if (count_q <= {3'd0, budget_q}) begin
+        end else if (count <= {3'd0, budget}) begin
           all_marked_d = 1'b1;
           issue_step_d = PICK_STEP;
           state_d = RANK;
-        end else if (depth_d == size_log_q - 4'd1) begin
+        end else if (depth_d == size_log - 4'd1) begin
           all_marked_d = 1'b1;
           state_d = RANK;
         end else begin
@@ -458,7 +469,7 @@ module orb_distrib
       end
 
       BPASS: begin
-        if (issue_idx_q != count_q) begin
+        if (issue_idx_q != count) begin
           if (!slot_q) begin
             issue = 1'b1;
             issue_mode = BITMAP;
@@ -472,13 +483,13 @@ module orb_distrib
       BCHECK: begin
         clear_idx_d = '0;
         issue_idx_d = '0;
-        if (cells_q >= {3'd0, budget_q}) begin
+        if (cells_q >= {3'd0, budget}) begin
           clear_last_d = mark_last_row(depth_q);
           state_d = MCLEAR;
         end else begin
           depth_d = depth_q + 4'd1;
           clear_last_d = bitmap_last_row(depth_d);
-          if (depth_d == size_log_q - 4'd1) begin
+          if (depth_d == size_log - 4'd1) begin
             all_marked_d = 1'b1;
             state_d = RANK;
           end else begin
@@ -521,15 +532,15 @@ module orb_distrib
                 issue_addr = e1_idx_q;
                 issue_idx_d = {1'b0, e1_idx_q} + 12'd1;
               end
-            end else if (issue_idx_q != count_q) begin
+            end else if (issue_idx_q != count) begin
               issue = 1'b1;
               issue_mode = MAX;
               issue_idx_d = issue_idx_q + 12'd1;
             end else if (!e1_max) begin
               inject = 1'b1;
-              seg_end_d = count_q;
+              seg_end_d = count;
               phase_max_d = 1'b0;
-              if (seg_second_q != count_q) begin
+              if (seg_second_q != count) begin
                 issue = 1'b1;
                 issue_mode = MARK2;
                 issue_addr = seg_second_q[10:0];
@@ -540,7 +551,7 @@ module orb_distrib
             issue = 1'b1;
             issue_mode = MARK2;
             issue_idx_d = issue_idx_q + 12'd1;
-          end else if (seg_end_q != count_q) begin
+          end else if (seg_end_q != count) begin
             phase_max_d = 1'b1;
             seg_second_d = seg_end_q + 12'd1;
             seg_first_d = 1'b1;
@@ -556,7 +567,7 @@ module orb_distrib
 
       MCHECK: begin
         issue_idx_d = '0;
-        issue_step_d = (cells_q == {3'd0, budget_q}) ? PICK_STEP : 5'd0;
+        issue_step_d = (cells_q == {3'd0, budget}) ? PICK_STEP : 5'd0;
         state_d = RANK;
       end
 
@@ -564,7 +575,7 @@ module orb_distrib
         // sixteen counting passes and the selection pass, two bubbles between
         // passes, so that the step decision is made before the next pass's
         // entries are compared at the list output
-        if (issue_idx_q != count_q) begin
+        if (issue_idx_q != count) begin
           issue = 1'b1;
           issue_mode = (issue_step_q == PICK_STEP) ? PICK : COUNT;
           issue_idx_d = issue_idx_q + 12'd1;
@@ -632,15 +643,16 @@ module orb_distrib
 
   always_ff @(posedge clk) begin
     if (dist_take) begin
-      ctx_q <= avail_ctx;
+      ctx_q.level <= avail_ctx.level;
+      ctx_q.frame_last <= avail_ctx.frame_last;
+      ctx_q.tag <= avail_ctx.tag;
+      ctx_q.base <= avail_ctx.base;
+      ctx_q.stride <= avail_ctx.stride;
       dropped_q <= avail_dropped;
-      count_q <= avail_count;
-      budget_q <= avail_ctx.budget;
     end
-    size_log_q <= size_log_d;
     start_depth_q <= start_depth_d;
     depth_q <= depth_d;
-    shift_q <= size_log_q - depth_d;
+    shift_q <= size_log - depth_d;
     all_marked_q <= all_marked_d;
     cells_q <= cells_d;
     clear_idx_q <= clear_idx_d;
@@ -652,8 +664,7 @@ module orb_distrib
     seg_end_q <= seg_end_d;
     seg_first_q <= seg_first_d;
     seg_row_q <= seg_row_d;
-    step_bit_q <= step_bit_d;
-    prefix_mask_q <= prefix_mask_d;
+    rank_step_q <= rank_step_d;
     low_q <= low_d;
     above_q <= above_d;
     ranked_q <= ranked_d;
@@ -695,7 +706,9 @@ module orb_distrib
   // stage 2, entry, its cell at the current depth and its response against
   // the ranking thresholds
   assign read_order = {~list_rdata[37], list_rdata[36:22]};
-  assign read_match = (read_order ^ low_q) & prefix_mask_q;
+  assign step_bit = 16'h8000 >> rank_step_q;
+  assign prefix_mask = ~(16'hFFFF >> rank_step_q);
+  assign read_match = (read_order ^ low_q) & prefix_mask;
   assign read_cell_y = 9'(list_rdata[21:11] >> shift_q);
 
   always_ff @(posedge clk) begin
@@ -714,7 +727,7 @@ module orb_distrib
       e1_cell_x_q <= 9'(list_rdata[10:0] >> shift_q);
       e1_cell_y_q <= read_cell_y;
       e1_differs_q <= read_cell_y != seg_row_q;
-      e1_hit_q <= (read_match == 16'd0) & ((read_order & step_bit_q) != 16'd0);
+      e1_hit_q <= (read_match == 16'd0) & ((read_order & step_bit) != 16'd0);
       for (int i = 0; i < 4; i++) begin
         e1_above_q[i] <= read_order[4 * i +: 4] > low_q[4 * i +: 4];
         e1_equal_q[i] <= read_order[4 * i +: 4] == low_q[4 * i +: 4];
@@ -956,7 +969,14 @@ module orb_distrib
   assign kp_x = kp_data_q[10:0];
   assign kp_y = kp_data_q[21:11];
   assign kp_resp = kp_data_q[37:22];
-  assign kp_ctx = ctx_q;
+  always_comb begin
+    kp_ctx = '0;
+    kp_ctx.level = ctx_q.level;
+    kp_ctx.frame_last = ctx_q.frame_last;
+    kp_ctx.tag = ctx_q.tag;
+    kp_ctx.base = ctx_q.base;
+    kp_ctx.stride = ctx_q.stride;
+  end
   assign kp_dropped = dropped_q;
 
 endmodule

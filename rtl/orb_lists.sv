@@ -40,7 +40,7 @@ module orb_lists
   logic [11:0] wr_count;
   logic [15:0] wr_dropped;
   logic wr_list;
-  logic [SIZE_W-1:0] wr_height;
+  logic [6:0] wr_bands;
   logic wr_ce;
   logic wr_we;
   logic [10:0] wr_addr;
@@ -51,6 +51,7 @@ module orb_lists
   logic dist_avail;
   logic dist_list;
   level_ctx_t dist_ctx;
+  logic [3:0] dist_size_log;
   logic [11:0] dist_count;
   logic [15:0] dist_dropped;
   logic dist_take;
@@ -78,7 +79,7 @@ module orb_lists
     .cand1(cand1),
     .cand_level_end(cand_level_end),
     .list_stall(list_stall),
-    .level_height(wr_height),
+    .level_bands(wr_bands),
     .level_done(wr_done),
     .level_count(wr_count),
     .level_dropped(wr_dropped),
@@ -99,10 +100,11 @@ module orb_lists
     .wr_count(wr_count),
     .wr_dropped(wr_dropped),
     .wr_list(wr_list),
-    .wr_height(wr_height),
+    .wr_bands(wr_bands),
     .dist_avail(dist_avail),
     .dist_list(dist_list),
     .dist_ctx(dist_ctx),
+    .dist_size_log(dist_size_log),
     .dist_count(dist_count),
     .dist_dropped(dist_dropped),
     .dist_take(dist_take),
@@ -115,6 +117,7 @@ module orb_lists
     .rst(rst),
     .dist_avail(dist_avail),
     .avail_ctx(dist_ctx),
+    .avail_size_log(dist_size_log),
     .avail_count(dist_count),
     .avail_dropped(dist_dropped),
     .dist_take(dist_take),

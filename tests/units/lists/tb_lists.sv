@@ -144,6 +144,12 @@ module tb_lists;
     return c;
   endfunction
 
+  // the context fields that the back end reads
+  function automatic bit back_end_ctx_equal(level_ctx_t seen, level_ctx_t expected);
+    return seen.level == expected.level && seen.frame_last == expected.frame_last
+           && seen.tag == expected.tag && seen.base == expected.base && seen.stride == expected.stride;
+  endfunction
+
   // read the vector file of the run
   task automatic load_vectors(string path);
     int fd;
@@ -399,7 +405,7 @@ module tb_lists;
     if (!rst && kp_valid && kp_ready) begin
       level_rec_t lv;
       lv = levels[levels_out];
-      if (kp_ctx != level_ctx(lv)) begin
+      if (!back_end_ctx_equal(kp_ctx, level_ctx(lv))) begin
         fail($sformatf("level %0d item with the context of level tag %0h", levels_out, kp_ctx.tag));
       end
       if (kp_level_end) begin
