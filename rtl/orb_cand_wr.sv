@@ -6,10 +6,13 @@
 // band (two after the first removal) when a low entry lies in a flagged cell,
 // and until the band's quota is ready, 18 cycles after its first candidate. A
 // full list compacts the band in the same way before it takes a candidate
-// while the band holds low entries in flagged cells.
+// while the band holds low entries in flagged cells. With one or two lanes
+// at most one candidate comes a cycle and only slot 0 is used.
 module orb_cand_wr
   import orb_pkg::*;
-(
+#(
+  parameter int NUM_LANES = 1
+) (
   input  logic clk,
   input  logic rst,
 
@@ -49,14 +52,16 @@ module orb_cand_wr
   // FIFO entry {is_cand, level_end, cand}
   localparam int ENTRY_W = 41;
   localparam int ALMOST_FULL = 5;
+  localparam int SLOTS = (NUM_LANES > 2) ? 2 : 1;
+
+  // The flag rises at an occupancy (count plus push) of ALMOST_FULL, from a
+  // count of at most ALMOST_FULL - 1, and the candidates taken in that cycle
+  // are pushed in the next.
+  localparam int FIFO_DEPTH = ALMOST_FULL - 1 + 2 * SLOTS;
 
   // input stage
   logic take_q;
-  logic [1:0] in_valid_q;
   logic in_end_q;
-  cand_t in_cand0_q;
-  cand_t in_cand1_q;
-  logic [1:0] taken;
   logic taken_end;
   logic [1:0] push_count;
   logic [ENTRY_W-1:0] push_data0;
@@ -131,53 +136,99 @@ module orb_cand_wr
   always_ff @(posedge clk) begin
     if (rst) begin
       take_q <= 1'b0;
-      in_valid_q <= '0;
       in_end_q <= 1'b0;
     end else begin
       take_q <= ~stall;
-      in_valid_q <= cand_valid;
       in_end_q <= cand_level_end;
     end
   end
 
-  always_ff @(posedge clk) begin
-    in_cand0_q <= cand0;
-    in_cand1_q <= cand1;
-  end
-
-  // form FIFO entries, level end on the last candidate or alone
-  assign taken = in_valid_q & {2{take_q}};
   assign taken_end = in_end_q & take_q;
 
-  always_comb begin
-    push_count = 2'd0;
-    push_data0 = '0;
-    push_data1 = '0;
-    unique case (taken)
-      2'b01: begin
-        push_count = 2'd1;
-        push_data0 = {1'b1, taken_end, in_cand0_q};
+  // form FIFO entries, level end on the last candidate or alone
+  if (SLOTS == 2) begin : g_two_slots
+    logic [1:0] in_valid_q;
+    cand_t in_cand0_q;
+    cand_t in_cand1_q;
+    logic [1:0] taken;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_valid_q <= '0;
+      end else begin
+        in_valid_q <= cand_valid;
       end
-      2'b10: begin
-        push_count = 2'd1;
-        push_data0 = {1'b1, taken_end, in_cand1_q};
-      end
-      2'b11: begin
-        push_count = 2'd2;
-        push_data0 = {1'b1, 1'b0, in_cand0_q};
-        push_data1 = {1'b1, taken_end, in_cand1_q};
-      end
-      default: begin
-        if (taken_end) begin
+    end
+
+    always_ff @(posedge clk) begin
+      in_cand0_q <= cand0;
+      in_cand1_q <= cand1;
+    end
+
+    assign taken = in_valid_q & {2{take_q}};
+
+    always_comb begin
+      push_count = 2'd0;
+      push_data0 = '0;
+      push_data1 = '0;
+      unique case (taken)
+        2'b01: begin
           push_count = 2'd1;
-          push_data0 = {1'b0, 1'b1, 39'd0};
+          push_data0 = {1'b1, taken_end, in_cand0_q};
         end
+        2'b10: begin
+          push_count = 2'd1;
+          push_data0 = {1'b1, taken_end, in_cand1_q};
+        end
+        2'b11: begin
+          push_count = 2'd2;
+          push_data0 = {1'b1, 1'b0, in_cand0_q};
+          push_data1 = {1'b1, taken_end, in_cand1_q};
+        end
+        default: begin
+          if (taken_end) begin
+            push_count = 2'd1;
+            push_data0 = {1'b0, 1'b1, 39'd0};
+          end
+        end
+      endcase
+    end
+  end else begin : g_one_slot
+    // the front end leaves slot 1 empty with one or two lanes
+    logic in_valid_q;
+    cand_t in_cand_q;
+    logic taken;
+    logic slot1_unused;
+
+    assign slot1_unused = cand_valid[1] | (|cand1);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_valid_q <= 1'b0;
+      end else begin
+        in_valid_q <= cand_valid[0];
       end
-    endcase
+    end
+
+    always_ff @(posedge clk) begin
+      in_cand_q <= cand0;
+    end
+
+    assign taken = in_valid_q & take_q;
+
+    // a level end alone carries the last register contents, which no
+    // state reads
+    always_comb begin
+      push_count = {1'b0, taken | taken_end};
+      push_data0 = {taken, taken_end, in_cand_q};
+      push_data1 = '0;
+    end
   end
 
   orb_cand_fifo #(
-    .WIDTH(ENTRY_W)
+    .WIDTH(ENTRY_W),
+    .DEPTH(FIFO_DEPTH),
+    .SLOTS(SLOTS)
   ) u_fifo (
     .clk(clk),
     .rst(rst),

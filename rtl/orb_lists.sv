@@ -5,7 +5,9 @@
 // survivors are in the node RAM.
 module orb_lists
   import orb_pkg::*;
-(
+#(
+  parameter int NUM_LANES = 1
+) (
   input  logic clk,
   input  logic rst,
 
@@ -70,7 +72,9 @@ module orb_lists
   logic [38:0] mem_wdata [2];
   logic [38:0] mem_rdata [2];
 
-  orb_cand_wr u_cand_wr (
+  orb_cand_wr #(
+    .NUM_LANES(NUM_LANES)
+  ) u_cand_wr (
     .clk(clk),
     .rst(rst),
     .stall(stall),

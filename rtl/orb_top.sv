@@ -409,7 +409,9 @@ module orb_top
   );
 
   // candidate lists and distribution
-  orb_lists u_lists (
+  orb_lists #(
+    .NUM_LANES(NUM_LANES)
+  ) u_lists (
     .clk(back_clk),
     .rst(rst),
     .stall(stall),

@@ -2,8 +2,16 @@
 
 `timescale 1ns / 1ps
 
-module tb_lists;
+module tb_lists
   import orb_pkg::*;
+#(
+  parameter int NUM_LANES = 4
+);
+
+  // two candidate slots with three or four lanes, one with one or two; the
+  // FIFO bound is the almost-full level 5 less one plus two cycles of pushes
+  localparam int SLOTS = (NUM_LANES > 2) ? 2 : 1;
+  localparam int FIFO_LIMIT = 4 + 2 * SLOTS;
 
   typedef struct {
     int width;
@@ -93,7 +101,9 @@ module tb_lists;
 
   assign stall = list_stall | ext_stall_q;
 
-  orb_lists u_dut (
+  orb_lists #(
+    .NUM_LANES(NUM_LANES)
+  ) u_dut (
     .clk(clk),
     .rst(rst),
     .stall(stall),
@@ -241,6 +251,9 @@ module tb_lists;
       if ($urandom_range(99) < group_pct) begin
         count = ($urandom_range(99) < pair_pct) ? 2 : 1;
       end
+      if (count > SLOTS) begin
+        count = SLOTS;
+      end
       if (count > last - next) begin
         count = last - next;
       end
@@ -249,7 +262,7 @@ module tb_lists;
         cand0 = cand_words[next];
         cand1 = cand_words[next + 1];
       end else if (count == 1) begin
-        if ($urandom_range(1) == 0) begin
+        if (SLOTS == 1 || $urandom_range(1) == 0) begin
           cand_valid = 2'b01;
           cand0 = cand_words[next];
           cand1 = $urandom();
@@ -291,13 +304,13 @@ module tb_lists;
     end
   end
 
-  // FIFO occupancy, which the almost-full flag must keep within 8
+  // FIFO occupancy, which the almost-full flag must keep within its depth
   always @(posedge clk) begin
     if (!rst) begin
       if (int'(u_dut.u_cand_wr.fifo_count) > fifo_peak) begin
         fifo_peak = int'(u_dut.u_cand_wr.fifo_count);
       end
-      if (u_dut.u_cand_wr.fifo_count > 4'd8) begin
+      if (int'(u_dut.u_cand_wr.fifo_count) > FIFO_LIMIT) begin
         fail($sformatf("candidate FIFO holds %0d entries", u_dut.u_cand_wr.fifo_count));
       end
       if (list_stall) begin
@@ -474,8 +487,8 @@ module tb_lists;
     void'($urandom(seed));
     path = {folder, "/", run_name, ".vec"};
     load_vectors(path);
-    $display("run %s: %0d levels, seed %0d, stall %0d%%, ready %0d%%", run_name, levels.size(), seed,
-             stall_pct, ready_pct);
+    $display("run %s: %0d levels, seed %0d, stall %0d%%, ready %0d%%, %0d lanes", run_name, levels.size(),
+             seed, stall_pct, ready_pct, NUM_LANES);
 
     // reset
     rst = 1'b1;
