@@ -119,8 +119,8 @@ module orb_cand_wr
   // compaction
   logic [11:0] read_idx_q;
   logic [11:0] read_idx_d;
-  logic [11:0] decide_idx_q;
-  logic [11:0] decide_idx_d;
+  logic reads_left;
+  logic compact_done;
   logic [11:0] keep_idx_q;
   logic [11:0] keep_idx_d;
   logic shifted_q;
@@ -266,7 +266,11 @@ module orb_cand_wr
 
   // compaction decision on the registered read word
   assign write_now = (state_q == COMPACT) & data_valid_q & keep_q & shifted_q;
-  assign read_now = (state_q == COMPACT) & ~write_now & (read_idx_q != wr_ptr_q);
+  assign reads_left = read_idx_q != wr_ptr_q;
+  assign read_now = (state_q == COMPACT) & ~write_now & reads_left;
+
+  // every read of the band decided: none left to issue and none in flight
+  assign compact_done = ~reads_left & ~read_pending_q & ~data_valid_q;
 
   // a low candidate in a flagged cell never takes a place
   assign head_rejected = ~head_cand.high & flag_high_q[head_cell];
@@ -291,7 +295,7 @@ module orb_cand_wr
     if (state_q == SETTLE) begin
       removable_d = 1'b0;
     end
-    if ((state_q == COMPACT) & (decide_idx_q == wr_ptr_q)) begin
+    if ((state_q == COMPACT) & compact_done) begin
       removable_d = 1'b0;
     end
   end
@@ -310,7 +314,6 @@ module orb_cand_wr
     early_d = early_q;
     over_d = over_q;
     read_idx_d = read_idx_q;
-    decide_idx_d = decide_idx_q;
     keep_idx_d = keep_idx_q;
     shifted_d = shifted_q;
     div_start = 1'b0;
@@ -364,21 +367,19 @@ module orb_cand_wr
 
       CHECK: begin
         read_idx_d = band_start_q;
-        decide_idx_d = band_start_q;
         keep_idx_d = band_start_q;
         shifted_d = 1'b0;
         state_d = |(flag_high_q & flag_low_q) ? COMPACT : QUOTA;
       end
 
       COMPACT: begin
-        if (decide_idx_q == wr_ptr_q) begin
+        if (compact_done) begin
           wr_ptr_d = keep_idx_q;
           flag_low_d = flag_low_q & ~flag_high_q;
           early_d = 1'b0;
           state_d = early_q ? RUN : QUOTA;
         end
         if (data_valid_q) begin
-          decide_idx_d = decide_idx_q + 12'd1;
           if (keep_q) begin
             keep_idx_d = keep_idx_q + 12'd1;
           end else begin
@@ -469,13 +470,11 @@ module orb_cand_wr
     band_start_q <= band_start_d;
     over_q <= over_d;
     read_idx_q <= read_idx_d;
-    decide_idx_q <= decide_idx_d;
     keep_idx_q <= keep_idx_d;
     shifted_q <= shifted_d;
-    if (read_pending_q) begin
-      data_q <= mem_rdata;
-      keep_q <= mem_rdata[38] | ~flag_high_q[mem_rdata[10:5]];
-    end
+    // the read word is used only in the cycle after its read returns
+    data_q <= mem_rdata;
+    keep_q <= mem_rdata[38] | ~flag_high_q[mem_rdata[10:5]];
   end
 
   // FIFO and input stage together, so the flag holds the front end before

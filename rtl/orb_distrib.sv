@@ -124,7 +124,6 @@ module orb_distrib
   logic [8:0] seg_row_d;
   logic boundary;
   logic inject;
-  logic [10:0] first_idx_q;
   cand_t first_entry_q;
   logic [8:0] first_cell_y_q;
   logic [7:0] first_third_q;
@@ -197,7 +196,6 @@ module orb_distrib
   // stage 3, node address
   logic e2_valid_q;
   mode_t e2_mode_q;
-  logic [10:0] e2_idx_q;
   cand_t e2_entry_q;
   logic [8:0] e2_cell_x_q;
   logic [8:0] e2_cell_y_q;
@@ -211,21 +209,18 @@ module orb_distrib
   // stages 4 to 6, node read-modify-write
   logic e3_valid_q;
   mode_t e3_mode_q;
-  logic [10:0] e3_idx_q;
   cand_t e3_entry_q;
   logic [8:0] e3_cell_y_q;
   logic [7:0] e3_node_addr_q;
   logic [4:0] e3_node_sel_q;
   logic e4_valid_q;
   mode_t e4_mode_q;
-  logic [10:0] e4_idx_q;
   cand_t e4_entry_q;
   logic [8:0] e4_cell_y_q;
   logic [7:0] e4_node_addr_q;
   logic [4:0] e4_node_sel_q;
   logic e5_valid_q;
   mode_t e5_mode_q;
-  logic [10:0] e5_idx_q;
   cand_t e5_entry_q;
   logic [8:0] e5_cell_y_q;
   logic [4:0] e5_node_sel_q;
@@ -251,6 +246,7 @@ module orb_distrib
 
   // stage 7, write back
   logic e6_valid_q;
+  logic [10:0] mark_idx_q;
   logic [61:0] write_row_data_q;
   logic [7:0] write_addr_q;
   logic list_write_q;
@@ -681,7 +677,6 @@ module orb_distrib
   // first entry of the current marking segment
   always_ff @(posedge clk) begin
     if (e1_max & seg_first_q) begin
-      first_idx_q <= e1_idx_q;
       first_entry_q <= e1_entry_q;
       first_cell_y_q <= e1_cell_y_q;
       first_third_q <= e1_third;
@@ -704,7 +699,8 @@ module orb_distrib
   end
 
   // stage 2, entry, its cell at the current depth and its response against
-  // the ranking thresholds
+  // the ranking thresholds; the stage registers load in every cycle and are
+  // read only under their valid flags
   assign read_order = {~list_rdata[37], list_rdata[36:22]};
   assign step_bit = 16'h8000 >> rank_step_q;
   assign prefix_mask = ~(16'hFFFF >> rank_step_q);
@@ -722,16 +718,14 @@ module orb_distrib
   always_ff @(posedge clk) begin
     e1_mode_q <= p1_mode_q;
     e1_idx_q <= p1_idx_q;
-    if (p1_valid_q) begin
-      e1_entry_q <= list_rdata;
-      e1_cell_x_q <= 9'(list_rdata[10:0] >> shift_q);
-      e1_cell_y_q <= read_cell_y;
-      e1_differs_q <= read_cell_y != seg_row_q;
-      e1_hit_q <= (read_match == 16'd0) & ((read_order & step_bit) != 16'd0);
-      for (int i = 0; i < 4; i++) begin
-        e1_above_q[i] <= read_order[4 * i +: 4] > low_q[4 * i +: 4];
-        e1_equal_q[i] <= read_order[4 * i +: 4] == low_q[4 * i +: 4];
-      end
+    e1_entry_q <= list_rdata;
+    e1_cell_x_q <= 9'(list_rdata[10:0] >> shift_q);
+    e1_cell_y_q <= read_cell_y;
+    e1_differs_q <= read_cell_y != seg_row_q;
+    e1_hit_q <= (read_match == 16'd0) & ((read_order & step_bit) != 16'd0);
+    for (int i = 0; i < 4; i++) begin
+      e1_above_q[i] <= read_order[4 * i +: 4] > low_q[4 * i +: 4];
+      e1_equal_q[i] <= read_order[4 * i +: 4] == low_q[4 * i +: 4];
     end
   end
 
@@ -748,14 +742,12 @@ module orb_distrib
   always_ff @(posedge clk) begin
     if (inject) begin
       e2_mode_q <= MARK2;
-      e2_idx_q <= first_idx_q;
       e2_entry_q <= first_entry_q;
       e2_cell_y_q <= first_cell_y_q;
       e2_third_q <= first_third_q;
       e2_rest_q <= first_rest_q;
     end else begin
       e2_mode_q <= e1_mode_q;
-      e2_idx_q <= e1_idx_q;
       e2_entry_q <= e1_entry_q;
       e2_cell_y_q <= e1_cell_y_q;
       e2_third_q <= e1_third;
@@ -793,20 +785,17 @@ module orb_distrib
 
   always_ff @(posedge clk) begin
     e3_mode_q <= e2_mode_q;
-    e3_idx_q <= e2_idx_q;
     e3_entry_q <= e2_entry_q;
     e3_cell_y_q <= e2_cell_y_q;
     e3_node_addr_q <= e2_node_addr;
     e3_node_sel_q <= e2_node_sel;
     e4_mode_q <= e3_mode_q;
-    e4_idx_q <= e3_idx_q;
     e4_entry_q <= e3_entry_q;
     e4_cell_y_q <= e3_cell_y_q;
     e4_node_addr_q <= e3_node_addr_q;
     e4_node_sel_q <= e3_node_sel_q;
     e4_bypass_q <= e5_valid_q & (e5_node_addr_q == e3_node_addr_q);
     e5_mode_q <= e4_mode_q;
-    e5_idx_q <= e4_idx_q;
     e5_entry_q <= e4_entry_q;
     e5_cell_y_q <= e4_cell_y_q;
     e5_node_addr_q <= e4_node_addr_q;
@@ -845,13 +834,11 @@ module orb_distrib
   end
 
   always_ff @(posedge clk) begin
-    if (e4_valid_q) begin
-      row_base_q <= row_base;
-      row_tag_ok_q <= row_tag_ok;
-      read_above_q <= $signed(e4_entry_q.resp) > $signed(slot_read[15:0]);
-      read_equal_q <= e4_entry_q.resp == slot_read[15:0];
-      read_taken_q <= slot_read[16];
-    end
+    row_base_q <= row_base;
+    row_tag_ok_q <= row_tag_ok;
+    read_above_q <= $signed(e4_entry_q.resp) > $signed(slot_read[15:0]);
+    read_equal_q <= e4_entry_q.resp == slot_read[15:0];
+    read_taken_q <= slot_read[16];
   end
 
   // stage 6, row update
@@ -898,6 +885,17 @@ module orb_distrib
 
   assign list_write_d = e5_valid_q & (e5_mode_q == MARK2) & (mark != e5_entry_q.high);
 
+  // Second passes reach stage 6 in list order, every entry once: a segment's
+  // first entry is injected ahead of the rest of its segment, and it follows
+  // the previous segment's last entry. A count of them gives the index.
+  always_ff @(posedge clk) begin
+    if (state_q == MCLEAR) begin
+      mark_idx_q <= '0;
+    end else if (e5_valid_q & (e5_mode_q == MARK2)) begin
+      mark_idx_q <= mark_idx_q + 11'd1;
+    end
+  end
+
   // stage 7, write back
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -908,15 +906,11 @@ module orb_distrib
   end
 
   always_ff @(posedge clk) begin
-    if (e5_valid_q) begin
-      write_row_data_q <= row_new;
-      write_addr_q <= e5_node_addr_q;
-      cell_new_q <= (e5_mode_q == BITMAP) & bit_new;
-    end
-    if (list_write_d) begin
-      list_write_addr_q <= e5_idx_q;
-      list_write_data_q <= {mark, e5_entry_q[37:0]};
-    end
+    write_row_data_q <= row_new;
+    write_addr_q <= e5_node_addr_q;
+    cell_new_q <= (e5_mode_q == BITMAP) & bit_new;
+    list_write_addr_q <= mark_idx_q;
+    list_write_data_q <= {mark, e5_entry_q[37:0]};
   end
 
   // list port, reads on even slots and writes on odd ones in the marking passes
