@@ -51,12 +51,12 @@ module orb_cand_wr
 
   // FIFO entry {is_cand, level_end, cand}
   localparam int ENTRY_W = 41;
-  localparam int ALMOST_FULL = 5;
   localparam int SLOTS = (NUM_LANES > 2) ? 2 : 1;
 
   // The flag rises at an occupancy (count plus push) of ALMOST_FULL, from a
   // count of at most ALMOST_FULL - 1, and the candidates taken in that cycle
-  // are pushed in the next.
+  // are pushed in the next: 8 entries for two slots, 4 for one.
+  localparam int ALMOST_FULL = 2 * SLOTS + 1;
   localparam int FIFO_DEPTH = ALMOST_FULL - 1 + 2 * SLOTS;
 
   // input stage
@@ -369,7 +369,7 @@ module orb_cand_wr
         read_idx_d = band_start_q;
         keep_idx_d = band_start_q;
         shifted_d = 1'b0;
-        state_d = |(flag_high_q & flag_low_q) ? COMPACT : QUOTA;
+        state_d = removable_q ? COMPACT : QUOTA;
       end
 
       COMPACT: begin

@@ -9,9 +9,10 @@ module tb_lists
 );
 
   // two candidate slots with three or four lanes, one with one or two; the
-  // FIFO bound is the almost-full level 5 less one plus two cycles of pushes
+  // FIFO bound is the almost-full level (5 or 3) less one plus two cycles of
+  // pushes
   localparam int SLOTS = (NUM_LANES > 2) ? 2 : 1;
-  localparam int FIFO_LIMIT = 4 + 2 * SLOTS;
+  localparam int FIFO_LIMIT = 4 * SLOTS;
 
   typedef struct {
     int width;
