@@ -94,8 +94,10 @@ module orb_distrib
   logic [3:0] shift_q;
   logic all_marked_q;
   logic all_marked_d;
-  logic [11:0] cells_q;
-  logic [11:0] cells_d;
+  // occupied cells in the depth search, then marked entries at or above the
+  // trial threshold in the ranking
+  logic [11:0] tally_q;
+  logic [11:0] tally_d;
   logic [7:0] clear_idx_q;
   logic [7:0] clear_idx_d;
   logic [7:0] clear_last_q;
@@ -134,8 +136,6 @@ module orb_distrib
   logic [15:0] low_d;
   logic [11:0] above_q;
   logic [11:0] above_d;
-  logic [11:0] ranked_q;
-  logic [11:0] ranked_d;
   logic gap_q;
   logic gap_d;
   logic decide_q;
@@ -331,7 +331,7 @@ module orb_distrib
     start_depth_d = start_depth_q;
     depth_d = depth_q;
     all_marked_d = all_marked_q;
-    cells_d = cells_q;
+    tally_d = tally_q;
     clear_idx_d = clear_idx_q;
     clear_last_d = clear_last_q;
     issue_idx_d = issue_idx_q;
@@ -344,7 +344,6 @@ module orb_distrib
     rank_step_d = rank_step_q;
     low_d = low_q;
     above_d = above_q;
-    ranked_d = ranked_q;
     decide_d = 1'b0;
     gap_d = gap_q;
     equal_left_d = equal_left_q;
@@ -374,18 +373,18 @@ module orb_distrib
     // matches the prefix with the step bit set
     if (e1_valid_q & (e1_mode_q == COUNT)) begin
       if (e1_marked & e1_hit_q) begin
-        ranked_d = ranked_q + 12'd1;
+        tally_d = tally_q + 12'd1;
       end
       decide_d = {1'b0, e1_idx_q} == count - 12'd1;
     end
 
     // ranking step, largest threshold with at least the budget at or above it
     if (decide_q) begin
-      if (ranked_q >= {3'd0, budget}) begin
+      if (tally_q >= {3'd0, budget}) begin
         low_d = low_q | step_bit;
-        ranked_d = above_q;
+        tally_d = above_q;
       end else begin
-        above_d = ranked_q;
+        above_d = tally_q;
       end
       rank_step_d = rank_step_q + 4'd1;
     end
@@ -411,7 +410,7 @@ module orb_distrib
 
     // stage 6, occupied cells of the depth search
     if (e6_valid_q & cell_new_q) begin
-      cells_d = cells_q + 12'd1;
+      tally_d = tally_q + 12'd1;
     end
 
     unique case (state_q)
@@ -435,7 +434,7 @@ module orb_distrib
         write_row_d = '0;
         low_d = '0;
         above_d = '0;
-        ranked_d = '0;
+        tally_d = '0;
         rank_step_d = '0;
         gap_d = 1'b0;
         issue_idx_d = '0;
@@ -458,7 +457,7 @@ module orb_distrib
       BCLEAR: begin
         clear_idx_d = clear_idx_q + 8'd1;
         if (clear_idx_q == clear_last_q) begin
-          cells_d = '0;
+          tally_d = '0;
           issue_idx_d = '0;
           state_d = BPASS;
         end
@@ -479,7 +478,7 @@ module orb_distrib
       BCHECK: begin
         clear_idx_d = '0;
         issue_idx_d = '0;
-        if (cells_q >= {3'd0, budget}) begin
+        if (tally_q >= {3'd0, budget}) begin
           clear_last_d = mark_last_row(depth_q);
           state_d = MCLEAR;
         end else begin
@@ -487,6 +486,7 @@ module orb_distrib
           clear_last_d = bitmap_last_row(depth_d);
           if (depth_d == size_log - 4'd1) begin
             all_marked_d = 1'b1;
+            tally_d = '0;
             state_d = RANK;
           end else begin
             state_d = BCLEAR;
@@ -563,7 +563,8 @@ module orb_distrib
 
       MCHECK: begin
         issue_idx_d = '0;
-        issue_step_d = (cells_q == {3'd0, budget}) ? PICK_STEP : 5'd0;
+        issue_step_d = (tally_q == {3'd0, budget}) ? PICK_STEP : 5'd0;
+        tally_d = '0;
         state_d = RANK;
       end
 
@@ -650,7 +651,7 @@ module orb_distrib
     depth_q <= depth_d;
     shift_q <= size_log - depth_d;
     all_marked_q <= all_marked_d;
-    cells_q <= cells_d;
+    tally_q <= tally_d;
     clear_idx_q <= clear_idx_d;
     clear_last_q <= clear_last_d;
     issue_idx_q <= issue_idx_d;
@@ -663,7 +664,6 @@ module orb_distrib
     rank_step_q <= rank_step_d;
     low_q <= low_d;
     above_q <= above_d;
-    ranked_q <= ranked_d;
     equal_left_q <= equal_left_d;
     write_row_q <= write_row_d;
     out_row_q <= out_row_d;
