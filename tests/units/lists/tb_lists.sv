@@ -340,6 +340,19 @@ module tb_lists
     end
   end
 
+  // A compaction moves an entry only after the band's first removal, so
+  // every write lands below the index of the entry it moves; a write in
+  // place would hold the front end for nothing.
+  always @(posedge clk) begin
+    if (!rst && u_dut.u_cand_wr.write_now) begin
+      int moved;
+      moved = int'(u_dut.u_cand_wr.read_idx_q) - int'(u_dut.u_cand_wr.read_pending_q) - 1;
+      if (int'(u_dut.u_cand_wr.keep_idx_q) >= moved) begin
+        fail($sformatf("compaction writes entry %0d to %0d", moved, u_dut.u_cand_wr.keep_idx_q));
+      end
+    end
+  end
+
   // back end
   always @(negedge clk) begin
     kp_ready = $urandom_range(99) < ready_pct;
