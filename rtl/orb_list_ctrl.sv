@@ -164,6 +164,7 @@ module orb_list_ctrl
     dist_ctx.stride = ctx_q[dist_sel_q].stride;
     dist_ctx.budget = ctx_q[dist_sel_q].budget;
   end
+
   assign dist_count = count_q[dist_sel_q];
   assign dist_dropped = dropped_q[dist_sel_q];
 
