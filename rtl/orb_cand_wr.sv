@@ -6,10 +6,13 @@
 // band (two after the first removal) when a low entry lies in a flagged cell,
 // and until the band's quota is ready, 18 cycles after its first candidate. A
 // full list compacts the band in the same way before it takes a candidate
-// while the band holds low entries in flagged cells.
+// while the band holds low entries in flagged cells. With one or two lanes
+// at most one candidate comes a cycle and only slot 0 is used.
 module orb_cand_wr
   import orb_pkg::*;
-(
+#(
+  parameter int NUM_LANES = 1
+) (
   input  logic clk,
   input  logic rst,
 
@@ -22,7 +25,7 @@ module orb_cand_wr
   output logic list_stall,
 
   // level of the list being filled
-  input  logic [SIZE_W-1:0] level_height,
+  input  logic [6:0] level_bands,
   output logic level_done,
   output logic [11:0] level_count,
   output logic [15:0] level_dropped,
@@ -48,15 +51,17 @@ module orb_cand_wr
 
   // FIFO entry {is_cand, level_end, cand}
   localparam int ENTRY_W = 41;
-  localparam int ALMOST_FULL = 5;
+  localparam int SLOTS = (NUM_LANES > 2) ? 2 : 1;
+
+  // The flag rises at an occupancy (count plus push) of ALMOST_FULL, from a
+  // count of at most ALMOST_FULL - 1, and the candidates taken in that cycle
+  // are pushed in the next: 8 entries for two slots, 4 for one.
+  localparam int ALMOST_FULL = 2 * SLOTS + 1;
+  localparam int FIFO_DEPTH = ALMOST_FULL - 1 + 2 * SLOTS;
 
   // input stage
   logic take_q;
-  logic [1:0] in_valid_q;
   logic in_end_q;
-  cand_t in_cand0_q;
-  cand_t in_cand1_q;
-  logic [1:0] taken;
   logic taken_end;
   logic [1:0] push_count;
   logic [ENTRY_W-1:0] push_data0;
@@ -103,12 +108,7 @@ module orb_cand_wr
   logic level_end_d;
   logic [12:0] over_q;
   logic [12:0] over_d;
-  logic [11:0] quota_q;
-  logic [11:0] excess_q;
-  logic [11:0] excess_d;
-  logic [8:0] drop_low_q;
-  logic [8:0] drop_low_d;
-  logic [8:0] drop_high;
+  logic [16:0] dropped_sum;
   logic [15:0] dropped_inc;
   logic list_stall_q;
   logic div_start;
@@ -119,8 +119,8 @@ module orb_cand_wr
   // compaction
   logic [11:0] read_idx_q;
   logic [11:0] read_idx_d;
-  logic [11:0] decide_idx_q;
-  logic [11:0] decide_idx_d;
+  logic reads_left;
+  logic compact_done;
   logic [11:0] keep_idx_q;
   logic [11:0] keep_idx_d;
   logic shifted_q;
@@ -136,53 +136,99 @@ module orb_cand_wr
   always_ff @(posedge clk) begin
     if (rst) begin
       take_q <= 1'b0;
-      in_valid_q <= '0;
       in_end_q <= 1'b0;
     end else begin
       take_q <= ~stall;
-      in_valid_q <= cand_valid;
       in_end_q <= cand_level_end;
     end
   end
 
-  always_ff @(posedge clk) begin
-    in_cand0_q <= cand0;
-    in_cand1_q <= cand1;
-  end
-
-  // form FIFO entries, level end on the last candidate or alone
-  assign taken = in_valid_q & {2{take_q}};
   assign taken_end = in_end_q & take_q;
 
-  always_comb begin
-    push_count = 2'd0;
-    push_data0 = '0;
-    push_data1 = '0;
-    unique case (taken)
-      2'b01: begin
-        push_count = 2'd1;
-        push_data0 = {1'b1, taken_end, in_cand0_q};
+  // form FIFO entries, level end on the last candidate or alone
+  if (SLOTS == 2) begin : g_two_slots
+    logic [1:0] in_valid_q;
+    cand_t in_cand0_q;
+    cand_t in_cand1_q;
+    logic [1:0] taken;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_valid_q <= '0;
+      end else begin
+        in_valid_q <= cand_valid;
       end
-      2'b10: begin
-        push_count = 2'd1;
-        push_data0 = {1'b1, taken_end, in_cand1_q};
-      end
-      2'b11: begin
-        push_count = 2'd2;
-        push_data0 = {1'b1, 1'b0, in_cand0_q};
-        push_data1 = {1'b1, taken_end, in_cand1_q};
-      end
-      default: begin
-        if (taken_end) begin
+    end
+
+    always_ff @(posedge clk) begin
+      in_cand0_q <= cand0;
+      in_cand1_q <= cand1;
+    end
+
+    assign taken = in_valid_q & {2{take_q}};
+
+    always_comb begin
+      push_count = 2'd0;
+      push_data0 = '0;
+      push_data1 = '0;
+      unique case (taken)
+        2'b01: begin
           push_count = 2'd1;
-          push_data0 = {1'b0, 1'b1, 39'd0};
+          push_data0 = {1'b1, taken_end, in_cand0_q};
         end
+        2'b10: begin
+          push_count = 2'd1;
+          push_data0 = {1'b1, taken_end, in_cand1_q};
+        end
+        2'b11: begin
+          push_count = 2'd2;
+          push_data0 = {1'b1, 1'b0, in_cand0_q};
+          push_data1 = {1'b1, taken_end, in_cand1_q};
+        end
+        default: begin
+          if (taken_end) begin
+            push_count = 2'd1;
+            push_data0 = {1'b0, 1'b1, 39'd0};
+          end
+        end
+      endcase
+    end
+  end else begin : g_one_slot
+    // the front end leaves slot 1 empty with one or two lanes
+    logic in_valid_q;
+    cand_t in_cand_q;
+    logic taken;
+    logic slot1_unused;
+
+    assign slot1_unused = cand_valid[1] | (|cand1);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_valid_q <= 1'b0;
+      end else begin
+        in_valid_q <= cand_valid[0];
       end
-    endcase
+    end
+
+    always_ff @(posedge clk) begin
+      in_cand_q <= cand0;
+    end
+
+    assign taken = in_valid_q & take_q;
+
+    // a level end alone carries the last register contents, which no
+    // state reads
+    always_comb begin
+      push_count = {1'b0, taken | taken_end};
+      push_data0 = {taken, taken_end, in_cand_q};
+      push_data1 = '0;
+    end
   end
 
   orb_cand_fifo #(
-    .WIDTH(ENTRY_W)
+    .WIDTH(ENTRY_W),
+    .DEPTH(FIFO_DEPTH),
+    .SLOTS(SLOTS)
   ) u_fifo (
     .clk(clk),
     .rst(rst),
@@ -201,8 +247,8 @@ module orb_cand_wr
   assign head_band = head_cand.y[10:5];
   assign head_cell = head_cand.x[10:5];
 
-  // high byte of the dropped count plus the excess
-  assign drop_high = {1'b0, dropped_q[15:8]} + {5'd0, excess_q[11:8]} + {8'd0, drop_low_q[8]};
+  // dropped count plus the excess
+  assign dropped_sum = {1'b0, dropped_q} + {5'd0, over_q[11:0]};
 
   // dropped count plus one, saturating
   assign dropped_inc = (&dropped_q) ? dropped_q : dropped_q + 16'd1;
@@ -213,14 +259,18 @@ module orb_cand_wr
     .rst(rst),
     .start(div_start),
     .band(band_d),
-    .height(level_height),
+    .bands(level_bands),
     .done(div_done),
     .quota(quota)
   );
 
   // compaction decision on the registered read word
   assign write_now = (state_q == COMPACT) & data_valid_q & keep_q & shifted_q;
-  assign read_now = (state_q == COMPACT) & ~write_now & (read_idx_q != wr_ptr_q);
+  assign reads_left = read_idx_q != wr_ptr_q;
+  assign read_now = (state_q == COMPACT) & ~write_now & reads_left;
+
+  // every read of the band decided: none left to issue and none in flight
+  assign compact_done = ~reads_left & ~read_pending_q & ~data_valid_q;
 
   // a low candidate in a flagged cell never takes a place
   assign head_rejected = ~head_cand.high & flag_high_q[head_cell];
@@ -245,7 +295,7 @@ module orb_cand_wr
     if (state_q == SETTLE) begin
       removable_d = 1'b0;
     end
-    if ((state_q == COMPACT) & (decide_idx_q == wr_ptr_q)) begin
+    if ((state_q == COMPACT) & compact_done) begin
       removable_d = 1'b0;
     end
   end
@@ -263,10 +313,7 @@ module orb_cand_wr
     level_end_d = level_end_q;
     early_d = early_q;
     over_d = over_q;
-    excess_d = excess_q;
-    drop_low_d = drop_low_q;
     read_idx_d = read_idx_q;
-    decide_idx_d = decide_idx_q;
     keep_idx_d = keep_idx_q;
     shifted_d = shifted_q;
     div_start = 1'b0;
@@ -320,21 +367,19 @@ module orb_cand_wr
 
       CHECK: begin
         read_idx_d = band_start_q;
-        decide_idx_d = band_start_q;
         keep_idx_d = band_start_q;
         shifted_d = 1'b0;
-        state_d = |(flag_high_q & flag_low_q) ? COMPACT : QUOTA;
+        state_d = removable_q ? COMPACT : QUOTA;
       end
 
       COMPACT: begin
-        if (decide_idx_q == wr_ptr_q) begin
+        if (compact_done) begin
           wr_ptr_d = keep_idx_q;
           flag_low_d = flag_low_q & ~flag_high_q;
           early_d = 1'b0;
           state_d = early_q ? RUN : QUOTA;
         end
         if (data_valid_q) begin
-          decide_idx_d = decide_idx_q + 12'd1;
           if (keep_q) begin
             keep_idx_d = keep_idx_q + 12'd1;
           end else begin
@@ -353,24 +398,24 @@ module orb_cand_wr
         end
       end
 
-      // entries beyond the quota are cut and counted
+      // entries beyond the quota are cut, and over_q keeps their number; the
+      // quotient holds until the next band opens
       TRIM: begin
-        excess_d = '0;
+        over_d = '0;
         if (!over_q[12] && (over_q != 13'd0)) begin
-          excess_d = over_q[11:0];
-          wr_ptr_d = quota_q;
+          over_d = over_q;
+          wr_ptr_d = quota;
         end
         state_d = DROP;
       end
 
-      // add the excess a byte at a time, saturating
+      // count them, saturating
       DROP: begin
-        drop_low_d = {1'b0, dropped_q[7:0]} + {1'b0, excess_q[7:0]};
+        dropped_d = dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
         state_d = SETTLE;
       end
 
       SETTLE: begin
-        dropped_d = drop_high[8] ? 16'hFFFF : {drop_high[7:0], drop_low_q[7:0]};
         flag_high_d = '0;
         flag_low_d = '0;
         band_valid_d = 1'b0;
@@ -424,17 +469,12 @@ module orb_cand_wr
     band_q <= band_d;
     band_start_q <= band_start_d;
     over_q <= over_d;
-    quota_q <= quota;
-    excess_q <= excess_d;
-    drop_low_q <= drop_low_d;
     read_idx_q <= read_idx_d;
-    decide_idx_q <= decide_idx_d;
     keep_idx_q <= keep_idx_d;
     shifted_q <= shifted_d;
-    if (read_pending_q) begin
-      data_q <= mem_rdata;
-      keep_q <= mem_rdata[38] | ~flag_high_q[mem_rdata[10:5]];
-    end
+    // the read word is used only in the cycle after its read returns
+    data_q <= mem_rdata;
+    keep_q <= mem_rdata[38] | ~flag_high_q[mem_rdata[10:5]];
   end
 
   // FIFO and input stage together, so the flag holds the front end before

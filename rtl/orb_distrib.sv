@@ -14,6 +14,7 @@ module orb_distrib
   // list hand-over
   input  logic dist_avail,
   input  level_ctx_t avail_ctx,
+  input  logic [3:0] avail_size_log,
   input  logic [11:0] avail_count,
   input  logic [15:0] avail_dropped,
   output logic dist_take,
@@ -69,15 +70,23 @@ module orb_distrib
   // ranking steps, then the selection pass
   localparam logic [4:0] PICK_STEP = 5'd16;
 
+  // context fields that the back end reads
+  typedef struct packed {
+    logic [2:0] level;
+    logic frame_last;
+    logic [TAG_W-1:0] tag;
+    logic [ADDR_W-1:0] base;
+    logic [STRIDE_W-1:0] stride;
+  } stream_ctx_t;
+
   // control
   state_t state_q;
   state_t state_d;
-  level_ctx_t ctx_q;
+  stream_ctx_t ctx_q;
   logic [15:0] dropped_q;
-  logic [11:0] count_q;
-  logic [8:0] budget_q;
-  logic [3:0] size_log_q;
-  logic [3:0] size_log_d;
+  logic [11:0] count;
+  logic [8:0] budget;
+  logic [3:0] size_log;
   logic [3:0] start_depth_q;
   logic [3:0] start_depth_d;
   logic [3:0] depth_q;
@@ -85,8 +94,10 @@ module orb_distrib
   logic [3:0] shift_q;
   logic all_marked_q;
   logic all_marked_d;
-  logic [11:0] cells_q;
-  logic [11:0] cells_d;
+  // occupied cells in the depth search, then marked entries at or above the
+  // trial threshold in the ranking
+  logic [11:0] tally_q;
+  logic [11:0] tally_d;
   logic [7:0] clear_idx_q;
   logic [7:0] clear_idx_d;
   logic [7:0] clear_last_q;
@@ -115,7 +126,6 @@ module orb_distrib
   logic [8:0] seg_row_d;
   logic boundary;
   logic inject;
-  logic [10:0] first_idx_q;
   cand_t first_entry_q;
   logic [8:0] first_cell_y_q;
   logic [7:0] first_third_q;
@@ -126,18 +136,16 @@ module orb_distrib
   logic [15:0] low_d;
   logic [11:0] above_q;
   logic [11:0] above_d;
-  logic [11:0] ranked_q;
-  logic [11:0] ranked_d;
   logic gap_q;
   logic gap_d;
   logic decide_q;
   logic decide_d;
   logic settle_q;
-  // bit tried by the ranking step, and the bits above it
-  logic [15:0] step_bit_q;
-  logic [15:0] step_bit_d;
-  logic [15:0] prefix_mask_q;
-  logic [15:0] prefix_mask_d;
+  // ranking step; the bit it tries, and the bits above it
+  logic [3:0] rank_step_q;
+  logic [3:0] rank_step_d;
+  logic [15:0] step_bit;
+  logic [15:0] prefix_mask;
   logic [8:0] equal_left_q;
   logic [8:0] equal_left_d;
   logic [8:0] write_row_q;
@@ -188,7 +196,6 @@ module orb_distrib
   // stage 3, node address
   logic e2_valid_q;
   mode_t e2_mode_q;
-  logic [10:0] e2_idx_q;
   cand_t e2_entry_q;
   logic [8:0] e2_cell_x_q;
   logic [8:0] e2_cell_y_q;
@@ -202,21 +209,18 @@ module orb_distrib
   // stages 4 to 6, node read-modify-write
   logic e3_valid_q;
   mode_t e3_mode_q;
-  logic [10:0] e3_idx_q;
   cand_t e3_entry_q;
   logic [8:0] e3_cell_y_q;
   logic [7:0] e3_node_addr_q;
   logic [4:0] e3_node_sel_q;
   logic e4_valid_q;
   mode_t e4_mode_q;
-  logic [10:0] e4_idx_q;
   cand_t e4_entry_q;
   logic [8:0] e4_cell_y_q;
   logic [7:0] e4_node_addr_q;
   logic [4:0] e4_node_sel_q;
   logic e5_valid_q;
   mode_t e5_mode_q;
-  logic [10:0] e5_idx_q;
   cand_t e5_entry_q;
   logic [8:0] e5_cell_y_q;
   logic [4:0] e5_node_sel_q;
@@ -242,6 +246,7 @@ module orb_distrib
 
   // stage 7, write back
   logic e6_valid_q;
+  logic [10:0] mark_idx_q;
   logic [61:0] write_row_data_q;
   logic [7:0] write_addr_q;
   logic list_write_q;
@@ -290,6 +295,17 @@ module orb_distrib
     return last;
   endfunction
 
+  // context fields that this unit does not keep
+  /* verilator lint_off UNUSEDSIGNAL */
+  level_ctx_t ctx_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign ctx_unused = avail_ctx;
+
+  // size, budget and length of the owned list, unchanged until the release
+  assign count = avail_count;
+  assign budget = avail_ctx.budget;
+  assign size_log = avail_size_log;
+
   // stage 2 decodes
   assign e1_max = e1_valid_q & (e1_mode_q == MAX);
   assign boundary = e1_max & ~seg_first_q & e1_differs_q;
@@ -312,11 +328,10 @@ module orb_distrib
 
   always_comb begin
     state_d = state_q;
-    size_log_d = size_log_q;
     start_depth_d = start_depth_q;
     depth_d = depth_q;
     all_marked_d = all_marked_q;
-    cells_d = cells_q;
+    tally_d = tally_q;
     clear_idx_d = clear_idx_q;
     clear_last_d = clear_last_q;
     issue_idx_d = issue_idx_q;
@@ -326,11 +341,9 @@ module orb_distrib
     seg_end_d = seg_end_q;
     seg_first_d = seg_first_q;
     seg_row_d = seg_row_q;
-    step_bit_d = step_bit_q;
-    prefix_mask_d = prefix_mask_q;
+    rank_step_d = rank_step_q;
     low_d = low_q;
     above_d = above_q;
-    ranked_d = ranked_q;
     decide_d = 1'b0;
     gap_d = gap_q;
     equal_left_d = equal_left_q;
@@ -360,24 +373,23 @@ module orb_distrib
     // matches the prefix with the step bit set
     if (e1_valid_q & (e1_mode_q == COUNT)) begin
       if (e1_marked & e1_hit_q) begin
-        ranked_d = ranked_q + 12'd1;
+        tally_d = tally_q + 12'd1;
       end
-      decide_d = {1'b0, e1_idx_q} == count_q - 12'd1;
+      decide_d = {1'b0, e1_idx_q} == count - 12'd1;
     end
 
     // ranking step, largest threshold with at least the budget at or above it
     if (decide_q) begin
-      if (ranked_q >= {3'd0, budget_q}) begin
-        low_d = low_q | step_bit_q;
-        ranked_d = above_q;
+      if (tally_q >= {3'd0, budget}) begin
+        low_d = low_q | step_bit;
+        tally_d = above_q;
       end else begin
-        above_d = ranked_q;
+        above_d = tally_q;
       end
-      step_bit_d = step_bit_q >> 1;
-      prefix_mask_d = {1'b1, prefix_mask_q[15:1]};
+      rank_step_d = rank_step_q + 4'd1;
     end
     if (settle_q) begin
-      equal_left_d = budget_q - above_q[8:0];
+      equal_left_d = budget - above_q[8:0];
     end
 
     // stage 2, survivor selection
@@ -398,7 +410,7 @@ module orb_distrib
 
     // stage 6, occupied cells of the depth search
     if (e6_valid_q & cell_new_q) begin
-      cells_d = cells_q + 12'd1;
+      tally_d = tally_q + 12'd1;
     end
 
     unique case (state_q)
@@ -410,37 +422,31 @@ module orb_distrib
       end
 
       SETUP: begin
-        if (ctx_q.width > ctx_q.height) begin
-          size_log_d = bit_length(ctx_q.width - 12'd1);
-        end else begin
-          size_log_d = bit_length(ctx_q.height - 12'd1);
-        end
-        start_depth_d = (bit_length({3'd0, budget_q} - 12'd1) + 4'd1) >> 1;
+        start_depth_d = (bit_length({3'd0, budget} - 12'd1) + 4'd1) >> 1;
         state_d = PLAN;
       end
 
       PLAN: begin
         all_marked_d = 1'b0;
-        depth_d = (start_depth_q < size_log_q - 4'd1) ? start_depth_q : size_log_q - 4'd1;
+        depth_d = (start_depth_q < size_log - 4'd1) ? start_depth_q : size_log - 4'd1;
         clear_idx_d = '0;
         clear_last_d = bitmap_last_row(depth_d);
         write_row_d = '0;
         low_d = '0;
         above_d = '0;
-        ranked_d = '0;
-        step_bit_d = 16'h8000;
-        prefix_mask_d = '0;
+        tally_d = '0;
+        rank_step_d = '0;
         gap_d = 1'b0;
         issue_idx_d = '0;
         issue_step_d = '0;
-        equal_left_d = budget_q;
-        if (budget_q == 9'd0) begin
+        equal_left_d = budget;
+        if (budget == 9'd0) begin
           state_d = RELEASE;
-        end else if (count_q <= {3'd0, budget_q}) begin
+        end else if (count <= {3'd0, budget}) begin
           all_marked_d = 1'b1;
           issue_step_d = PICK_STEP;
           state_d = RANK;
-        end else if (depth_d == size_log_q - 4'd1) begin
+        end else if (depth_d == size_log - 4'd1) begin
           all_marked_d = 1'b1;
           state_d = RANK;
         end else begin
@@ -451,14 +457,14 @@ module orb_distrib
       BCLEAR: begin
         clear_idx_d = clear_idx_q + 8'd1;
         if (clear_idx_q == clear_last_q) begin
-          cells_d = '0;
+          tally_d = '0;
           issue_idx_d = '0;
           state_d = BPASS;
         end
       end
 
       BPASS: begin
-        if (issue_idx_q != count_q) begin
+        if (issue_idx_q != count) begin
           if (!slot_q) begin
             issue = 1'b1;
             issue_mode = BITMAP;
@@ -472,14 +478,15 @@ module orb_distrib
       BCHECK: begin
         clear_idx_d = '0;
         issue_idx_d = '0;
-        if (cells_q >= {3'd0, budget_q}) begin
+        if (tally_q >= {3'd0, budget}) begin
           clear_last_d = mark_last_row(depth_q);
           state_d = MCLEAR;
         end else begin
           depth_d = depth_q + 4'd1;
           clear_last_d = bitmap_last_row(depth_d);
-          if (depth_d == size_log_q - 4'd1) begin
+          if (depth_d == size_log - 4'd1) begin
             all_marked_d = 1'b1;
+            tally_d = '0;
             state_d = RANK;
           end else begin
             state_d = BCLEAR;
@@ -521,15 +528,15 @@ module orb_distrib
                 issue_addr = e1_idx_q;
                 issue_idx_d = {1'b0, e1_idx_q} + 12'd1;
               end
-            end else if (issue_idx_q != count_q) begin
+            end else if (issue_idx_q != count) begin
               issue = 1'b1;
               issue_mode = MAX;
               issue_idx_d = issue_idx_q + 12'd1;
             end else if (!e1_max) begin
               inject = 1'b1;
-              seg_end_d = count_q;
+              seg_end_d = count;
               phase_max_d = 1'b0;
-              if (seg_second_q != count_q) begin
+              if (seg_second_q != count) begin
                 issue = 1'b1;
                 issue_mode = MARK2;
                 issue_addr = seg_second_q[10:0];
@@ -540,7 +547,7 @@ module orb_distrib
             issue = 1'b1;
             issue_mode = MARK2;
             issue_idx_d = issue_idx_q + 12'd1;
-          end else if (seg_end_q != count_q) begin
+          end else if (seg_end_q != count) begin
             phase_max_d = 1'b1;
             seg_second_d = seg_end_q + 12'd1;
             seg_first_d = 1'b1;
@@ -556,7 +563,8 @@ module orb_distrib
 
       MCHECK: begin
         issue_idx_d = '0;
-        issue_step_d = (cells_q == {3'd0, budget_q}) ? PICK_STEP : 5'd0;
+        issue_step_d = (tally_q == {3'd0, budget}) ? PICK_STEP : 5'd0;
+        tally_d = '0;
         state_d = RANK;
       end
 
@@ -564,7 +572,7 @@ module orb_distrib
         // sixteen counting passes and the selection pass, two bubbles between
         // passes, so that the step decision is made before the next pass's
         // entries are compared at the list output
-        if (issue_idx_q != count_q) begin
+        if (issue_idx_q != count) begin
           issue = 1'b1;
           issue_mode = (issue_step_q == PICK_STEP) ? PICK : COUNT;
           issue_idx_d = issue_idx_q + 12'd1;
@@ -632,17 +640,18 @@ module orb_distrib
 
   always_ff @(posedge clk) begin
     if (dist_take) begin
-      ctx_q <= avail_ctx;
+      ctx_q.level <= avail_ctx.level;
+      ctx_q.frame_last <= avail_ctx.frame_last;
+      ctx_q.tag <= avail_ctx.tag;
+      ctx_q.base <= avail_ctx.base;
+      ctx_q.stride <= avail_ctx.stride;
       dropped_q <= avail_dropped;
-      count_q <= avail_count;
-      budget_q <= avail_ctx.budget;
     end
-    size_log_q <= size_log_d;
     start_depth_q <= start_depth_d;
     depth_q <= depth_d;
-    shift_q <= size_log_q - depth_d;
+    shift_q <= size_log - depth_d;
     all_marked_q <= all_marked_d;
-    cells_q <= cells_d;
+    tally_q <= tally_d;
     clear_idx_q <= clear_idx_d;
     clear_last_q <= clear_last_d;
     issue_idx_q <= issue_idx_d;
@@ -652,11 +661,9 @@ module orb_distrib
     seg_end_q <= seg_end_d;
     seg_first_q <= seg_first_d;
     seg_row_q <= seg_row_d;
-    step_bit_q <= step_bit_d;
-    prefix_mask_q <= prefix_mask_d;
+    rank_step_q <= rank_step_d;
     low_q <= low_d;
     above_q <= above_d;
-    ranked_q <= ranked_d;
     equal_left_q <= equal_left_d;
     write_row_q <= write_row_d;
     out_row_q <= out_row_d;
@@ -670,7 +677,6 @@ module orb_distrib
   // first entry of the current marking segment
   always_ff @(posedge clk) begin
     if (e1_max & seg_first_q) begin
-      first_idx_q <= e1_idx_q;
       first_entry_q <= e1_entry_q;
       first_cell_y_q <= e1_cell_y_q;
       first_third_q <= e1_third;
@@ -693,9 +699,12 @@ module orb_distrib
   end
 
   // stage 2, entry, its cell at the current depth and its response against
-  // the ranking thresholds
+  // the ranking thresholds; the stage registers load in every cycle and are
+  // read only under their valid flags
   assign read_order = {~list_rdata[37], list_rdata[36:22]};
-  assign read_match = (read_order ^ low_q) & prefix_mask_q;
+  assign step_bit = 16'h8000 >> rank_step_q;
+  assign prefix_mask = ~(16'hFFFF >> rank_step_q);
+  assign read_match = (read_order ^ low_q) & prefix_mask;
   assign read_cell_y = 9'(list_rdata[21:11] >> shift_q);
 
   always_ff @(posedge clk) begin
@@ -709,16 +718,14 @@ module orb_distrib
   always_ff @(posedge clk) begin
     e1_mode_q <= p1_mode_q;
     e1_idx_q <= p1_idx_q;
-    if (p1_valid_q) begin
-      e1_entry_q <= list_rdata;
-      e1_cell_x_q <= 9'(list_rdata[10:0] >> shift_q);
-      e1_cell_y_q <= read_cell_y;
-      e1_differs_q <= read_cell_y != seg_row_q;
-      e1_hit_q <= (read_match == 16'd0) & ((read_order & step_bit_q) != 16'd0);
-      for (int i = 0; i < 4; i++) begin
-        e1_above_q[i] <= read_order[4 * i +: 4] > low_q[4 * i +: 4];
-        e1_equal_q[i] <= read_order[4 * i +: 4] == low_q[4 * i +: 4];
-      end
+    e1_entry_q <= list_rdata;
+    e1_cell_x_q <= 9'(list_rdata[10:0] >> shift_q);
+    e1_cell_y_q <= read_cell_y;
+    e1_differs_q <= read_cell_y != seg_row_q;
+    e1_hit_q <= (read_match == 16'd0) & ((read_order & step_bit) != 16'd0);
+    for (int i = 0; i < 4; i++) begin
+      e1_above_q[i] <= read_order[4 * i +: 4] > low_q[4 * i +: 4];
+      e1_equal_q[i] <= read_order[4 * i +: 4] == low_q[4 * i +: 4];
     end
   end
 
@@ -735,14 +742,12 @@ module orb_distrib
   always_ff @(posedge clk) begin
     if (inject) begin
       e2_mode_q <= MARK2;
-      e2_idx_q <= first_idx_q;
       e2_entry_q <= first_entry_q;
       e2_cell_y_q <= first_cell_y_q;
       e2_third_q <= first_third_q;
       e2_rest_q <= first_rest_q;
     end else begin
       e2_mode_q <= e1_mode_q;
-      e2_idx_q <= e1_idx_q;
       e2_entry_q <= e1_entry_q;
       e2_cell_y_q <= e1_cell_y_q;
       e2_third_q <= e1_third;
@@ -780,20 +785,17 @@ module orb_distrib
 
   always_ff @(posedge clk) begin
     e3_mode_q <= e2_mode_q;
-    e3_idx_q <= e2_idx_q;
     e3_entry_q <= e2_entry_q;
     e3_cell_y_q <= e2_cell_y_q;
     e3_node_addr_q <= e2_node_addr;
     e3_node_sel_q <= e2_node_sel;
     e4_mode_q <= e3_mode_q;
-    e4_idx_q <= e3_idx_q;
     e4_entry_q <= e3_entry_q;
     e4_cell_y_q <= e3_cell_y_q;
     e4_node_addr_q <= e3_node_addr_q;
     e4_node_sel_q <= e3_node_sel_q;
     e4_bypass_q <= e5_valid_q & (e5_node_addr_q == e3_node_addr_q);
     e5_mode_q <= e4_mode_q;
-    e5_idx_q <= e4_idx_q;
     e5_entry_q <= e4_entry_q;
     e5_cell_y_q <= e4_cell_y_q;
     e5_node_addr_q <= e4_node_addr_q;
@@ -832,13 +834,11 @@ module orb_distrib
   end
 
   always_ff @(posedge clk) begin
-    if (e4_valid_q) begin
-      row_base_q <= row_base;
-      row_tag_ok_q <= row_tag_ok;
-      read_above_q <= $signed(e4_entry_q.resp) > $signed(slot_read[15:0]);
-      read_equal_q <= e4_entry_q.resp == slot_read[15:0];
-      read_taken_q <= slot_read[16];
-    end
+    row_base_q <= row_base;
+    row_tag_ok_q <= row_tag_ok;
+    read_above_q <= $signed(e4_entry_q.resp) > $signed(slot_read[15:0]);
+    read_equal_q <= e4_entry_q.resp == slot_read[15:0];
+    read_taken_q <= slot_read[16];
   end
 
   // stage 6, row update
@@ -885,6 +885,17 @@ module orb_distrib
 
   assign list_write_d = e5_valid_q & (e5_mode_q == MARK2) & (mark != e5_entry_q.high);
 
+  // Second passes reach stage 6 in list order, every entry once: a segment's
+  // first entry is injected ahead of the rest of its segment, and it follows
+  // the previous segment's last entry. A count of them gives the index.
+  always_ff @(posedge clk) begin
+    if (state_q == MCLEAR) begin
+      mark_idx_q <= '0;
+    end else if (e5_valid_q & (e5_mode_q == MARK2)) begin
+      mark_idx_q <= mark_idx_q + 11'd1;
+    end
+  end
+
   // stage 7, write back
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -895,15 +906,11 @@ module orb_distrib
   end
 
   always_ff @(posedge clk) begin
-    if (e5_valid_q) begin
-      write_row_data_q <= row_new;
-      write_addr_q <= e5_node_addr_q;
-      cell_new_q <= (e5_mode_q == BITMAP) & bit_new;
-    end
-    if (list_write_d) begin
-      list_write_addr_q <= e5_idx_q;
-      list_write_data_q <= {mark, e5_entry_q[37:0]};
-    end
+    write_row_data_q <= row_new;
+    write_addr_q <= e5_node_addr_q;
+    cell_new_q <= (e5_mode_q == BITMAP) & bit_new;
+    list_write_addr_q <= mark_idx_q;
+    list_write_data_q <= {mark, e5_entry_q[37:0]};
   end
 
   // list port, reads on even slots and writes on odd ones in the marking passes
@@ -956,7 +963,14 @@ module orb_distrib
   assign kp_x = kp_data_q[10:0];
   assign kp_y = kp_data_q[21:11];
   assign kp_resp = kp_data_q[37:22];
-  assign kp_ctx = ctx_q;
+  always_comb begin
+    kp_ctx = '0;
+    kp_ctx.level = ctx_q.level;
+    kp_ctx.frame_last = ctx_q.frame_last;
+    kp_ctx.tag = ctx_q.tag;
+    kp_ctx.base = ctx_q.base;
+    kp_ctx.stride = ctx_q.stride;
+  end
   assign kp_dropped = dropped_q;
 
 endmodule

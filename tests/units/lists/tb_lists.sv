@@ -2,8 +2,17 @@
 
 `timescale 1ns / 1ps
 
-module tb_lists;
+module tb_lists
   import orb_pkg::*;
+#(
+  parameter int NUM_LANES = 4
+);
+
+  // two candidate slots with three or four lanes, one with one or two; the
+  // FIFO bound is the almost-full level (5 or 3) less one plus two cycles of
+  // pushes
+  localparam int SLOTS = (NUM_LANES > 2) ? 2 : 1;
+  localparam int FIFO_LIMIT = 4 * SLOTS;
 
   typedef struct {
     int width;
@@ -93,7 +102,9 @@ module tb_lists;
 
   assign stall = list_stall | ext_stall_q;
 
-  orb_lists u_dut (
+  orb_lists #(
+    .NUM_LANES(NUM_LANES)
+  ) u_dut (
     .clk(clk),
     .rst(rst),
     .stall(stall),
@@ -142,6 +153,12 @@ module tb_lists;
     c.next_base = ADDR_W'(lv.tag + 1) << 20;
     c.next_stride = STRIDE_W'(lv.width);
     return c;
+  endfunction
+
+  // the context fields that the back end reads
+  function automatic bit back_end_ctx_equal(level_ctx_t seen, level_ctx_t expected);
+    return seen.level == expected.level && seen.frame_last == expected.frame_last
+           && seen.tag == expected.tag && seen.base == expected.base && seen.stride == expected.stride;
   endfunction
 
   // read the vector file of the run
@@ -235,6 +252,9 @@ module tb_lists;
       if ($urandom_range(99) < group_pct) begin
         count = ($urandom_range(99) < pair_pct) ? 2 : 1;
       end
+      if (count > SLOTS) begin
+        count = SLOTS;
+      end
       if (count > last - next) begin
         count = last - next;
       end
@@ -243,7 +263,7 @@ module tb_lists;
         cand0 = cand_words[next];
         cand1 = cand_words[next + 1];
       end else if (count == 1) begin
-        if ($urandom_range(1) == 0) begin
+        if (SLOTS == 1 || $urandom_range(1) == 0) begin
           cand_valid = 2'b01;
           cand0 = cand_words[next];
           cand1 = $urandom();
@@ -285,13 +305,13 @@ module tb_lists;
     end
   end
 
-  // FIFO occupancy, which the almost-full flag must keep within 8
+  // FIFO occupancy, which the almost-full flag must keep within its depth
   always @(posedge clk) begin
     if (!rst) begin
       if (int'(u_dut.u_cand_wr.fifo_count) > fifo_peak) begin
         fifo_peak = int'(u_dut.u_cand_wr.fifo_count);
       end
-      if (u_dut.u_cand_wr.fifo_count > 4'd8) begin
+      if (int'(u_dut.u_cand_wr.fifo_count) > FIFO_LIMIT) begin
         fail($sformatf("candidate FIFO holds %0d entries", u_dut.u_cand_wr.fifo_count));
       end
       if (list_stall) begin
@@ -317,6 +337,19 @@ module tb_lists;
         early_compactions++;
       end
       early_seen = u_dut.u_cand_wr.early_q;
+    end
+  end
+
+  // A compaction moves an entry only after the band's first removal, so
+  // every write lands below the index of the entry it moves; a write in
+  // place would hold the front end for nothing.
+  always @(posedge clk) begin
+    if (!rst && u_dut.u_cand_wr.write_now) begin
+      int moved;
+      moved = int'(u_dut.u_cand_wr.read_idx_q) - int'(u_dut.u_cand_wr.read_pending_q) - 1;
+      if (int'(u_dut.u_cand_wr.keep_idx_q) >= moved) begin
+        fail($sformatf("compaction writes entry %0d to %0d", moved, u_dut.u_cand_wr.keep_idx_q));
+      end
     end
   end
 
@@ -399,7 +432,7 @@ module tb_lists;
     if (!rst && kp_valid && kp_ready) begin
       level_rec_t lv;
       lv = levels[levels_out];
-      if (kp_ctx != level_ctx(lv)) begin
+      if (!back_end_ctx_equal(kp_ctx, level_ctx(lv))) begin
         fail($sformatf("level %0d item with the context of level tag %0h", levels_out, kp_ctx.tag));
       end
       if (kp_level_end) begin
@@ -468,8 +501,8 @@ module tb_lists;
     void'($urandom(seed));
     path = {folder, "/", run_name, ".vec"};
     load_vectors(path);
-    $display("run %s: %0d levels, seed %0d, stall %0d%%, ready %0d%%", run_name, levels.size(), seed,
-             stall_pct, ready_pct);
+    $display("run %s: %0d levels, seed %0d, stall %0d%%, ready %0d%%, %0d lanes", run_name, levels.size(),
+             seed, stall_pct, ready_pct, NUM_LANES);
 
     // reset
     rst = 1'b1;
