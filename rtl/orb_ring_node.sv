@@ -57,6 +57,9 @@ module orb_ring_node
 
   localparam int PACKET_BYTES = 6;
 
+  // bases and stride are multiples of 16 in a pushed descriptor
+  localparam int ALIGN = 4;
+
   typedef enum logic [2:0] {
     EX_IDLE,
     EX_DECODE,
@@ -382,9 +385,22 @@ module orb_ring_node
   always_ff @(posedge clk) begin
     if (load_hold) begin
       push_q <= push_sel_q;
-      desc_q <= desc_now;
+      desc_q.frame_base[ADDR_W-1:ALIGN] <= desc_now.frame_base[ADDR_W-1:ALIGN];
+      desc_q.scratch_base[ADDR_W-1:ALIGN] <= desc_now.scratch_base[ADDR_W-1:ALIGN];
+      desc_q.width <= desc_now.width;
+      desc_q.height <= desc_now.height;
+      desc_q.stride[STRIDE_W-1:ALIGN] <= desc_now.stride[STRIDE_W-1:ALIGN];
+      desc_q.tag <= desc_now.tag;
+      desc_q.budget <= desc_now.budget;
+      desc_q.thr_high <= desc_now.thr_high;
+      desc_q.thr_low <= desc_now.thr_low;
     end
   end
+
+  // A PUSH passes the check only with these bits 0, so they are not held.
+  assign desc_q.frame_base[ALIGN-1:0] = '0;
+  assign desc_q.scratch_base[ALIGN-1:0] = '0;
+  assign desc_q.stride[ALIGN-1:0] = '0;
 
   // registered copy of the ring reset for the core
   always_ff @(posedge clk) begin

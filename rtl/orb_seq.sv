@@ -46,6 +46,17 @@ module orb_seq
   localparam int GEOM_STEPS = 12;
   localparam int MIN_SIZE = 16;
 
+  // Bases and strides are multiples of 16 and sizes 16 to 2,048 in every
+  // pushed descriptor, so the low 4 bits and size bit 11 are not stored.
+  // Levels 1 to 7 are at most 1,707 pixels wide, so their stride is 7 bits
+  // above bit 4.
+  localparam int ALIGN = 4;
+  localparam int BASE_W = ADDR_W - ALIGN;
+  localparam int PITCH_W = STRIDE_W - ALIGN;
+  localparam int NEXT_PITCH_W = 7;
+  localparam int SIDE_W = SIZE_W - 1;
+  localparam int PRODUCT_W = PITCH_W + SIZE_W;
+
   // answer codes, as the ring status field
   localparam logic [2:0] CODE_OK = 3'd0;
   localparam logic [2:0] CODE_QUEUE_FULL = 3'd3;
@@ -65,6 +76,18 @@ module orb_seq
     ST_END
   } state_t;
 
+  typedef struct packed {
+    logic [BASE_W-1:0] frame_base;
+    logic [BASE_W-1:0] scratch_base;
+    logic [SIDE_W-1:0] width;
+    logic [SIDE_W-1:0] height;
+    logic [PITCH_W-1:0] stride;
+    logic [TAG_W-1:0] tag;
+    logic [NUM_LEVELS-1:0][BUDGET_W-1:0] budget;
+    logic [7:0] thr_high;
+    logic [7:0] thr_low;
+  } entry_t;
+
   state_t state_q;
   state_t state_d;
 
@@ -77,58 +100,66 @@ module orb_seq
   logic [31:0] answer_data;
 
   // frame queue
-  frame_desc_t queue_q [QUEUE_DEPTH];
+  entry_t entry_d;
+
+  // descriptor bits that the ring node's check fixes
+  /* verilator lint_off UNUSEDSIGNAL */
+  frame_desc_t desc_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  entry_t queue_q [QUEUE_DEPTH];
   logic [1:0] wr_ptr_q;
   logic [QUEUE_DEPTH-1:0] rd_select_q;
   logic [2:0] count_q;
   logic [2:0] count_d;
   logic push;
   logic pop;
-  frame_desc_t head;
+  entry_t head;
+  logic [SIZE_W-1:0] head_width;
+  logic [SIZE_W-1:0] head_height;
 
   // frame in progress
   logic frame_active_q;
   logic frame_active_d;
   logic frame_seen_q;
-  logic [ADDR_W-1:0] scratch_q;
+  logic [BASE_W-1:0] scratch_q;
   logic [TAG_W-1:0] tag_q;
   logic [NUM_LEVELS-1:0][BUDGET_W-1:0] budget_q;
   logic [7:0] thr_high_q;
   logic [7:0] thr_low_q;
 
-  // level geometry
+  // running level, which is also the context of its pass
   logic [2:0] level_q;
   logic [SIZE_W-1:0] width_q;
   logic [SIZE_W-1:0] height_q;
-  logic [STRIDE_W-1:0] stride_q;
-  logic [ADDR_W-1:0] base_q;
+  logic [PITCH_W-1:0] stride_q;
+  logic [BASE_W-1:0] base_q;
+  logic level_advance;
+  logic [2*SIZE_W+PITCH_W+BASE_W-1:0] level_d;
+
+  // next level; the quotients shift into its width and height
   logic [SIZE_W-1:0] next_width_q;
   logic [SIZE_W-1:0] next_height_q;
-  logic [STRIDE_W-1:0] next_stride_q;
-  logic [ADDR_W-1:0] next_base_q;
-  logic next_processed;
+  logic [NEXT_PITCH_W-1:0] next_stride_q;
+  logic [BASE_W-1:0] next_base_q;
+  logic [BASE_W-1:0] next_base;
+  logic [NEXT_PITCH_W-1:0] next_beats;
+  logic next_processed_q;
 
   // geometry engine
   logic [3:0] step_q;
-  logic [20:0] rem_width_q;
-  logic [20:0] rem_height_q;
-  logic [SIZE_W-1:0] quo_width_q;
-  logic [SIZE_W-1:0] quo_height_q;
-  logic [27:0] product_q;
-  logic multiplier_bit;
-  logic [8:0] width_beats;
+  logic [9:0] rem_width_q;
+  logic [9:0] rem_height_q;
+  logic [PRODUCT_W-1:0] product_q;
   logic width_fits;
   logic height_fits;
+  logic width_bit;
+  logic height_bit;
+  logic multiplier_bit;
 
   // pass control
   logic pass_start_q;
   logic front_en_q;
   logic axi_en_q;
-  level_ctx_t ctx_q;
-  level_ctx_t ctx_d;
-  logic [ADDR_W-1:0] next_base;
-  logic level_advance;
-  logic [2*SIZE_W+STRIDE_W+ADDR_W-1:0] geometry_d;
 
   // status
   logic [3:0] error_q;
@@ -170,14 +201,30 @@ module orb_seq
   assign push = cmd_valid && ring_push && (count_q != 3'(QUEUE_DEPTH));
   assign pop = (state_q == ST_IDLE) && (count_q != 3'd0);
 
+  assign desc_unused = ring_desc;
+
+  assign entry_d.frame_base = ring_desc.frame_base[ADDR_W-1:ALIGN];
+  assign entry_d.scratch_base = ring_desc.scratch_base[ADDR_W-1:ALIGN];
+  assign entry_d.width = ring_desc.width[SIDE_W-1:0];
+  assign entry_d.height = ring_desc.height[SIDE_W-1:0];
+  assign entry_d.stride = ring_desc.stride[STRIDE_W-1:ALIGN];
+  assign entry_d.tag = ring_desc.tag;
+  assign entry_d.budget = ring_desc.budget;
+  assign entry_d.thr_high = ring_desc.thr_high;
+  assign entry_d.thr_low = ring_desc.thr_low;
+
   // head as an AND-OR of the entries under a one-hot read index
   always_comb begin
     head = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      head = head | (queue_q[i] & {$bits(frame_desc_t){rd_select_q[i]}});
+      head = head | (queue_q[i] & {$bits(entry_t){rd_select_q[i]}});
     end
   end
   assign count_d = count_q + 3'(push) - 3'(pop);
+
+  // restore size bit 11, set only for 2,048
+  assign head_width = {head.width == '0, head.width};
+  assign head_height = {head.height == '0, head.height};
 
   // The sequencer runs on clk, which no root gate holds, so its bank gates
   // have no group condition.
@@ -186,14 +233,14 @@ module orb_seq
   // descriptor entries, each loaded through its own clock gates
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     orb_bank_reg #(
-      .WIDTH($bits(frame_desc_t))
+      .WIDTH($bits(entry_t))
     ) u_entry (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
       .group_en(group_en),
       .stall(!(push && (wr_ptr_q == 2'(i)))),
-      .d_i(ring_desc),
+      .d_i(entry_d),
       .q_o(queue_q[i])
     );
   end
@@ -212,64 +259,79 @@ module orb_seq
     end
   end
 
-  // The remainders shift left against a fixed divisor at bits 20:11, so
-  // each step compares and subtracts 10 bits with a constant. The product
-  // takes the height from its top bit. Width, height and stride hold
+  // The remainders shift left against a fixed divisor, so each step
+  // compares and subtracts 10 bits with a constant. Below the 10-bit window
+  // the dividend holds size bits 2:0 and then zeros, taken by step number.
+  // The product takes the height from its top bit. The running level holds
   // through the steps.
-  assign width_fits = rem_width_q[20:11] >= DIVISOR;
-  assign height_fits = rem_height_q[20:11] >= DIVISOR;
+  assign width_fits = rem_width_q >= DIVISOR;
+  assign height_fits = rem_height_q >= DIVISOR;
+  assign width_bit = |(width_q[2:0] & (3'b100 >> step_q));
+  assign height_bit = |(height_q[2:0] & (3'b100 >> step_q));
   assign multiplier_bit = height_q[4'(SIZE_W - 1) - step_q];
 
   always_ff @(posedge clk) begin
     if (state_q == ST_INIT) begin
       step_q <= '0;
-      rem_width_q <= {1'b0, width_q, 8'd0};
-      rem_height_q <= {1'b0, height_q, 8'd0};
-      quo_width_q <= '0;
-      quo_height_q <= '0;
+      rem_width_q <= {1'b0, width_q[SIZE_W-1:3]};
+      rem_height_q <= {1'b0, height_q[SIZE_W-1:3]};
       product_q <= '0;
     end else if (state_q == ST_GEOM) begin
       step_q <= step_q + 4'd1;
       if (width_fits) begin
-        rem_width_q <= {rem_width_q[19:11] - DIVISOR[8:0], rem_width_q[10:0], 1'b0};
+        rem_width_q <= {rem_width_q[8:0] - DIVISOR[8:0], width_bit};
       end else begin
-        rem_width_q <= {rem_width_q[19:0], 1'b0};
+        rem_width_q <= {rem_width_q[8:0], width_bit};
       end
       if (height_fits) begin
-        rem_height_q <= {rem_height_q[19:11] - DIVISOR[8:0], rem_height_q[10:0], 1'b0};
+        rem_height_q <= {rem_height_q[8:0] - DIVISOR[8:0], height_bit};
       end else begin
-        rem_height_q <= {rem_height_q[19:0], 1'b0};
+        rem_height_q <= {rem_height_q[8:0], height_bit};
       end
-      quo_width_q <= {quo_width_q[SIZE_W-2:0], width_fits};
-      quo_height_q <= {quo_height_q[SIZE_W-2:0], height_fits};
-      product_q <= {product_q[26:0], 1'b0} + (multiplier_bit ? 28'(stride_q) : 28'd0);
+      product_q <= {product_q[PRODUCT_W-2:0], 1'b0} + (multiplier_bit ? PRODUCT_W'(stride_q) : PRODUCT_W'(0));
     end
   end
 
-  // next level size, stride and base
-  assign width_beats = 9'((13'(quo_width_q) + 13'd15) >> 4);
+  // next level size, one quotient bit a step
+  orb_bank_reg #(
+    .WIDTH(2 * SIZE_W)
+  ) u_next_size (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .group_en(group_en),
+    .stall(state_q != ST_GEOM),
+    .d_i({next_width_q[SIZE_W-2:0], width_fits, next_height_q[SIZE_W-2:0], height_fits}),
+    .q_o({next_width_q, next_height_q})
+  );
 
-  assign next_base = (level_q == 3'd0) ? scratch_q : base_q + ADDR_W'(product_q);
+  // next level stride and base
+  assign next_beats = NEXT_PITCH_W'((13'(next_width_q) + 13'd15) >> 4);
+  assign next_base = (level_q == 3'd0) ? scratch_q : base_q + BASE_W'(product_q);
 
   orb_bank_reg #(
-    .WIDTH(2 * SIZE_W + STRIDE_W + ADDR_W)
+    .WIDTH(NEXT_PITCH_W + BASE_W)
   ) u_next_reg (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(state_q != ST_FINISH),
-    .d_i({quo_width_q, quo_height_q, STRIDE_W'({width_beats, 4'd0}), next_base}),
-    .q_o({next_width_q, next_height_q, next_stride_q, next_base_q})
+    .d_i({next_beats, next_base}),
+    .q_o({next_stride_q, next_base_q})
   );
 
-  assign next_processed = (level_q != 3'(NUM_LEVELS - 1))
+  always_ff @(posedge clk) begin
+    if (state_q == ST_CONTEXT) begin
+      next_processed_q <= (level_q != 3'(NUM_LEVELS - 1))
                        && (next_width_q >= 12'(MIN_SIZE))
                        && (next_height_q >= 12'(MIN_SIZE));
+    end
+  end
 
   // frame fields, loaded at the pop
   orb_bank_reg #(
-    .WIDTH(ADDR_W + TAG_W + NUM_LEVELS * BUDGET_W + 16)
+    .WIDTH(BASE_W + TAG_W + NUM_LEVELS * BUDGET_W + 16)
   ) u_frame_reg (
     .clk(clk),
     .rst(rst),
@@ -280,59 +342,48 @@ module orb_seq
     .q_o({scratch_q, tag_q, budget_q, thr_high_q, thr_low_q})
   );
 
-  // level geometry, from the queue or the next level
+  // running level, from the queue or the next level
   assign level_advance = state_q == ST_RUN && pass_done;
 
   always_comb begin
     if (pop) begin
-      geometry_d = {head.width, head.height, head.stride, head.frame_base};
+      level_d = {head_width, head_height, head.stride, head.frame_base};
     end else begin
-      geometry_d = {next_width_q, next_height_q, next_stride_q, next_base_q};
+      level_d = {next_width_q, next_height_q, PITCH_W'(next_stride_q), next_base_q};
     end
   end
 
   orb_bank_reg #(
-    .WIDTH(2 * SIZE_W + STRIDE_W + ADDR_W)
-  ) u_geometry_reg (
+    .WIDTH(2 * SIZE_W + PITCH_W + BASE_W)
+  ) u_level_reg (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(!(pop || level_advance)),
-    .d_i(geometry_d),
+    .d_i(level_d),
     .q_o({width_q, height_q, stride_q, base_q})
   );
 
-  // level context, held for the whole pass
+  // Level context, straight from the registers above. It holds from the
+  // context state to the end of the pass; units read it only in a pass.
   always_comb begin
-    ctx_d.level = level_q;
-    ctx_d.width = width_q;
-    ctx_d.height = height_q;
-    ctx_d.base = base_q;
-    ctx_d.stride = stride_q;
-    ctx_d.budget = budget_q[level_q];
-    ctx_d.tag = tag_q;
-    ctx_d.thr_high = thr_high_q;
-    ctx_d.thr_low = thr_low_q;
-    ctx_d.frame_last = !next_processed;
-    ctx_d.next_write = next_processed;
-    ctx_d.next_width = next_width_q;
-    ctx_d.next_height = next_height_q;
-    ctx_d.next_base = next_base_q;
-    ctx_d.next_stride = next_stride_q;
+    ctx.level = level_q;
+    ctx.width = width_q;
+    ctx.height = height_q;
+    ctx.base = {base_q, ALIGN'(0)};
+    ctx.stride = {stride_q, ALIGN'(0)};
+    ctx.budget = budget_q[level_q];
+    ctx.tag = tag_q;
+    ctx.thr_high = thr_high_q;
+    ctx.thr_low = thr_low_q;
+    ctx.frame_last = !next_processed_q;
+    ctx.next_write = next_processed_q;
+    ctx.next_width = next_width_q;
+    ctx.next_height = next_height_q;
+    ctx.next_base = {next_base_q, ALIGN'(0)};
+    ctx.next_stride = STRIDE_W'({next_stride_q, ALIGN'(0)});
   end
-
-  orb_bank_reg #(
-    .WIDTH($bits(level_ctx_t))
-  ) u_ctx_reg (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .group_en(group_en),
-    .stall(state_q != ST_CONTEXT),
-    .d_i(ctx_d),
-    .q_o(ctx_q)
-  );
 
   // level loop
   always_comb begin
@@ -367,7 +418,7 @@ module orb_seq
       end
       ST_RUN: begin
         if (pass_done) begin
-          state_d = ctx_q.frame_last ? ST_END : ST_INIT;
+          state_d = next_processed_q ? ST_INIT : ST_END;
         end
       end
       ST_END: begin
@@ -412,7 +463,7 @@ module orb_seq
       // next level
       if (pop) begin
         level_q <= '0;
-      end else if (state_q == ST_RUN && pass_done) begin
+      end else if (level_advance) begin
         level_q <= level_q + 3'd1;
       end
 
@@ -426,7 +477,7 @@ module orb_seq
       // front end open from the cycle before pass_start to pass_done
       if (state_q == ST_WAIT && state_d == ST_START) begin
         front_en_q <= 1'b1;
-      end else if (state_q == ST_RUN && pass_done) begin
+      end else if (level_advance) begin
         front_en_q <= 1'b0;
       end
     end
@@ -452,7 +503,6 @@ module orb_seq
   end
 
   assign pass_start = pass_start_q;
-  assign ctx = ctx_q;
   assign front_en = front_en_q;
   assign back_en = frame_active_q;
   assign axi_en = axi_en_q;
