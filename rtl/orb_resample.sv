@@ -49,30 +49,40 @@ module orb_resample #(
   // source step 307/256 of a pixel
   localparam logic [19:0] STEP = 20'd307;
 
+  // level L+1 base and stride are multiples of 16
+  localparam int ALIGN = 4;
+  localparam int BASE_W = 40 - ALIGN;
+
   // columns run to 2,063 in the last block of a 2,048-pixel row with three lanes
   typedef struct packed {
     logic live;
     logic row_end;
     logic [11:0] source_row;
-    logic [2:0] column_low;
     logic [11:0] group_last;
   } position_t;
 
-  // next output column and row with their source positions; source[k] is
-  // the source position of output column out_column + k
+  // next output row with its source position, and the next output column as
+  // its byte in the beat and the columns left in the row; source[k] is the
+  // source position of output column out_column + k
   typedef struct packed {
     logic [10:0] out_row;
     logic [19:0] out_row_source;
-    logic [10:0] out_column;
+    logic [3:0] out_column;
     logic [11:0] columns_left;
-    logic [NUM_LANES:0][19:0] source;
+    logic [NUM_LANES-1:0][19:0] source;
   } walk_t;
+
+  // byte of an output pixel in its beat, and the row's last pixel
+  typedef struct packed {
+    logic last;
+    logic [3:0] offset;
+  } place_t;
 
   typedef struct packed {
     logic [NUM_LANES-1:0] valid;
     logic [NUM_LANES-1:0][2:0] select;
     logic [NUM_LANES-1:0][7:0] fraction;
-    logic [NUM_LANES-1:0][10:0] column;
+    place_t [NUM_LANES-1:0] place;
   } pick_t;
 
   typedef struct packed {
@@ -85,7 +95,7 @@ module orb_resample #(
     logic [NUM_LANES-1:0][15:0] left;
     logic [NUM_LANES-1:0][16:0] delta;
     logic [NUM_LANES-1:0][7:0] fraction;
-    logic [NUM_LANES-1:0][10:0] column;
+    place_t [NUM_LANES-1:0] place;
   } pair_t;
 
   typedef struct packed {
@@ -93,31 +103,31 @@ module orb_resample #(
     logic [NUM_LANES-1:0][15:0] left;
     logic [NUM_LANES-1:0][20:0] high;
     logic [NUM_LANES-1:0][20:0] low;
-    logic [NUM_LANES-1:0][10:0] column;
+    place_t [NUM_LANES-1:0] place;
   } partial_t;
 
   typedef struct packed {
     logic [NUM_LANES-1:0] valid;
     logic [NUM_LANES-1:0][7:0] pixel;
-    logic [NUM_LANES-1:0][10:0] column;
+    place_t [NUM_LANES-1:0] place;
   } pixel_t;
 
   // The address of the next beat is row_addr + 16 * beat. row_next follows
   // row_addr + stride a cycle late, which is in time because rows of level
   // L+1 end at least four groups apart.
   typedef struct packed {
-    logic [39:0] row_addr;
-    logic [39:0] row_next;
+    logic [BASE_W-1:0] row_addr;
+    logic [BASE_W-1:0] row_next;
     logic [6:0] beat;
     logic spill;
   } beat_state_t;
 
+  // the data of a beat is kept apart, since one lane needs no copy of it
   typedef struct packed {
     logic first;
     logic last;
-    logic [127:0] data;
-    logic [15:0] strb;
-    logic [39:0] addr;
+    logic row_last;
+    logic [BASE_W-1:0] addr;
     logic [3:0] len;
   } beat_t;
 
@@ -150,12 +160,25 @@ module orb_resample #(
   logic rs_valid_q;
   beat_t beat_d;
   beat_t beat_q;
+  logic [127:0] beat_data_d;
+  logic [127:0] beat_data_q;
 
   logic [10:0] width_last;
   logic [6:0] beat_last;
+  logic [15:0] row_last_strb;
+
+  // address bits below the beat
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ALIGN-1:0] base_unused;
+  logic [ALIGN-1:0] stride_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign base_unused = next_base_i[ALIGN-1:0];
+  assign stride_unused = next_stride_i[ALIGN-1:0];
 
   assign width_last = 11'(next_width_i - 12'd1);
   assign beat_last = width_last[10:4];
+  assign row_last_strb = 16'((17'd2 << width_last[3:0]) - 17'd1);
 
   // stage 1 position; row y passes for output rows with iy = y - 1
   always_comb begin
@@ -164,7 +187,6 @@ module orb_resample #(
     position_d.live = pix_live_i;
     position_d.row_end = (pix_phase_i == 4'(PHASES - 1)) & (pix_word_i == words_last_i);
     position_d.source_row = 12'(pix_row_i) - 12'd1;
-    position_d.column_low = column[2:0];
     position_d.group_last = column + 12'(NUM_LANES - 1);
   end
 
@@ -200,32 +222,34 @@ module orb_resample #(
     walk_init = walk_q;
     walk_init.out_column = '0;
     walk_init.columns_left = next_width_i;
-    for (int m = 0; m <= NUM_LANES; m++) begin
+    for (int m = 0; m < NUM_LANES; m++) begin
       walk_init.source[m] = STEP * 20'(m);
     end
   end
 
   // Output (x', y') is made when source column ix+1 of source row iy+1 passes,
   // ix = x'*307 >> 8 and iy = y'*307 >> 8. The sources of the next walk are
-  // formed beside the comparisons and picked by the count of outputs.
+  // formed beside the comparisons and picked by the count of outputs; the
+  // source of column out_column + m is source[0] + 307 m.
   always_comb begin
     logic row_active;
-    logic [2*NUM_LANES:0][19:0] source;
+    logic [2*NUM_LANES-1:0][19:0] source;
     int count;
     walk_d = walk_q;
     row_active = next_write_i & (12'(walk_q.out_row) < next_height_i)
                & (position_late_q.source_row == walk_q.out_row_source[19:8]);
-    for (int m = 0; m <= 2 * NUM_LANES; m++) begin
-      source[m] = (m <= NUM_LANES) ? walk_q.source[m] : walk_q.source[m - NUM_LANES] + STEP * 20'(NUM_LANES);
+    for (int m = 0; m < 2 * NUM_LANES; m++) begin
+      source[m] = (m < NUM_LANES) ? walk_q.source[m] : walk_q.source[m - NUM_LANES] + STEP * 20'(NUM_LANES);
     end
     count = 0;
     for (int k = 0; k < NUM_LANES; k++) begin
       pick_d.valid[k] = position_late_q.live & row_active
                       & (walk_q.source[k][19:8] < position_late_q.group_last)
                       & (12'(k) < walk_q.columns_left);
-      pick_d.select[k] = 3'(walk_q.source[k][10:8] - position_late_q.column_low + 3'd1);
+      pick_d.select[k] = 3'(walk_q.source[k][10:8] - position_late_q.group_last[2:0] + 3'(NUM_LANES));
       pick_d.fraction[k] = walk_q.source[k][7:0];
-      pick_d.column[k] = walk_q.out_column + 11'(k);
+      pick_d.place[k].offset = walk_q.out_column + 4'(k);
+      pick_d.place[k].last = walk_q.columns_left == 12'(k + 1);
       if (pick_d.valid[k]) begin
         count = k + 1;
       end
@@ -233,9 +257,9 @@ module orb_resample #(
     if (position_late_q.live) begin
       for (int c = 0; c <= NUM_LANES; c++) begin
         if (count == c) begin
-          walk_d.out_column = walk_q.out_column + 11'(c);
+          walk_d.out_column = walk_q.out_column + 4'(c);
           walk_d.columns_left = walk_q.columns_left - 12'(c);
-          for (int m = 0; m <= NUM_LANES; m++) begin
+          for (int m = 0; m < NUM_LANES; m++) begin
             walk_d.source[m] = source[c + m];
           end
         end
@@ -347,7 +371,7 @@ module orb_resample #(
     end
     pair_d.valid = pick_q.valid;
     pair_d.fraction = pick_q.fraction;
-    pair_d.column = pick_q.column;
+    pair_d.place = pick_q.place;
   end
 
   orb_bank_reg #(
@@ -371,7 +395,7 @@ module orb_resample #(
     end
     partial_d.valid = pair_q.valid;
     partial_d.left = pair_q.left;
-    partial_d.column = pair_q.column;
+    partial_d.place = pair_q.place;
   end
 
   orb_bank_reg #(
@@ -396,7 +420,7 @@ module orb_resample #(
       pixel_d.pixel[k] = 8'(sum >>> 16);
     end
     pixel_d.valid = partial_q.valid;
-    pixel_d.column = partial_q.column;
+    pixel_d.place = partial_q.place;
   end
 
   orb_bank_reg #(
@@ -427,7 +451,7 @@ module orb_resample #(
     logic [4:0] room;
 
     for (int k = 0; k < NUM_LANES; k++) begin
-      complete[k] = pixel_q.valid[k] & ((pixel_q.column[k][3:0] == 4'hf) | (pixel_q.column[k] == width_last));
+      complete[k] = pixel_q.valid[k] & ((pixel_q.place[k].offset == 4'hf) | pixel_q.place[k].last);
     end
     any_complete = |complete;
     first_complete = NUM_LANES;
@@ -447,21 +471,22 @@ module orb_resample #(
     merged = assembly_q;
     for (int k = 0; k < NUM_LANES; k++) begin
       if (pixel_q.valid[k] & (k <= first_complete)) begin
-        merged[pixel_q.column[k][3:0]] = pixel_q.pixel[k];
+        merged[pixel_q.place[k].offset] = pixel_q.pixel[k];
       end
     end
 
-    // bytes after it start the next beat, or fill the spill
-    assembly_d = any_complete ? assembly_q : merged;
+    // Bytes after it start the next beat, or fill the spill. With one lane
+    // the assembly takes the completing byte and is the beat's data.
+    assembly_d = (any_complete && NUM_LANES > 1) ? assembly_q : merged;
     spill_d = spill_q;
     for (int k = 0; k < NUM_LANES; k++) begin
       if (pixel_q.valid[k] & (k > first_complete)) begin
-        assembly_d[pixel_q.column[k][3:0]] = pixel_q.pixel[k];
+        assembly_d[pixel_q.place[k].offset] = pixel_q.pixel[k];
       end
     end
     for (int k = 1; k < NUM_LANES; k++) begin
       for (int b = 0; b < SPILL_BYTES; b++) begin
-        if (pixel_q.valid[k] & (k > first_complete) & (pixel_q.column[k][3:0] == 4'(b))) begin
+        if (pixel_q.valid[k] & (k > first_complete) & (pixel_q.place[k].offset == 4'(b))) begin
           spill_d[b] = pixel_q.pixel[k];
         end
       end
@@ -469,12 +494,12 @@ module orb_resample #(
 
     emit = beat_state_q.spill | any_complete;
     emit_last = beat_state_q.beat == beat_last;
-    beat_slot = beat_state_q.row_addr[7:4] + beat_state_q.beat[3:0];
+    beat_slot = beat_state_q.row_addr[3:0] + beat_state_q.beat[3:0];
     room = 5'd15 - 5'(beat_slot);
 
-    beat_d.data = beat_state_q.spill ? 128'(spill_q) : merged;
-    beat_d.strb = emit_last ? 16'((17'd2 << width_last[3:0]) - 17'd1) : 16'hffff;
-    beat_d.addr = beat_state_q.row_addr + {29'd0, beat_state_q.beat, 4'd0};
+    beat_data_d = beat_state_q.spill ? 128'(spill_q) : merged;
+    beat_d.row_last = emit_last;
+    beat_d.addr = beat_state_q.row_addr + BASE_W'(beat_state_q.beat);
     beat_d.first = (beat_state_q.beat == '0) | (beat_slot == 4'd0);
     beat_d.last = emit_last | (beat_slot == 4'hf);
     beat_d.len = ((7'(room) < beat_last - beat_state_q.beat)) ? 4'(room) : 4'(beat_last - beat_state_q.beat);
@@ -482,7 +507,7 @@ module orb_resample #(
 
     beat_state_d = beat_state_q;
     beat_state_d.spill = second_complete;
-    beat_state_d.row_next = beat_state_q.row_addr + 40'(next_stride_i);
+    beat_state_d.row_next = beat_state_q.row_addr + BASE_W'(next_stride_i[15:ALIGN]);
     if (emit) begin
       beat_state_d.beat = beat_state_q.beat + 7'd1;
       if (emit_last) begin
@@ -491,7 +516,7 @@ module orb_resample #(
       end
     end
     if (pass_init_i) begin
-      beat_state_d.row_addr = next_base_i;
+      beat_state_d.row_addr = next_base_i[39:ALIGN];
       beat_state_d.beat = '0;
       beat_state_d.spill = 1'b0;
     end
@@ -559,13 +584,36 @@ module orb_resample #(
     .q_o(beat_q)
   );
 
+  if (NUM_LANES > 1) begin : g_beat_data
+    orb_bank_reg #(
+      .WIDTH(128)
+    ) u_beat_data (
+      .clk(core_clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .group_en(group_en),
+      .stall(stall),
+      .d_i(beat_data_d),
+      .q_o(beat_data_q)
+    );
+  end else begin : g_assembly_data
+    // one lane never spills, and the beat's bytes stay in the assembly for
+    // the cycle after it completes
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [127:0] beat_data_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign beat_data_unused = beat_data_d;
+    assign beat_data_q = assembly_q;
+  end
+
   // outputs
   assign rs_valid = rs_valid_q;
   assign rs_first = beat_q.first;
   assign rs_last = beat_q.last;
-  assign rs_data = beat_q.data;
-  assign rs_strb = beat_q.strb;
-  assign rs_addr = beat_q.addr;
+  assign rs_data = beat_data_q;
+  assign rs_strb = beat_q.row_last ? row_last_strb : 16'hffff;
+  assign rs_addr = {beat_q.addr, ALIGN'(0)};
   assign rs_len = beat_q.len;
 
 endmodule
