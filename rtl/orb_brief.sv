@@ -122,18 +122,13 @@ module orb_brief
     '{  7,   3,  12,   4}, '{  9,  -7,  10,  -2}, '{  7,   0,  12,  -2}, '{ -1,  -6,   0, -11}
   };
 
-  // rotation by bin b: round(4096 * cos(b * 11.25 deg)), round(4096 * sin(b * 11.25 deg))
-  localparam logic signed [13:0] ROTATION_COS [32] = '{
-    14'sd4096, 14'sd4017, 14'sd3784, 14'sd3406, 14'sd2896, 14'sd2276, 14'sd1567, 14'sd799,
-    14'sd0, -14'sd799, -14'sd1567, -14'sd2276, -14'sd2896, -14'sd3406, -14'sd3784, -14'sd4017,
-    -14'sd4096, -14'sd4017, -14'sd3784, -14'sd3406, -14'sd2896, -14'sd2276, -14'sd1567, -14'sd799,
-    14'sd0, 14'sd799, 14'sd1567, 14'sd2276, 14'sd2896, 14'sd3406, 14'sd3784, 14'sd4017
+  // rotation by bin r of the first quadrant: round(4096 * cos(r * 11.25 deg)),
+  // round(4096 * sin(r * 11.25 deg))
+  localparam logic [12:0] ROTATION_COS [8] = '{
+    13'd4096, 13'd4017, 13'd3784, 13'd3406, 13'd2896, 13'd2276, 13'd1567, 13'd799
   };
-  localparam logic signed [13:0] ROTATION_SIN [32] = '{
-    14'sd0, 14'sd799, 14'sd1567, 14'sd2276, 14'sd2896, 14'sd3406, 14'sd3784, 14'sd4017,
-    14'sd4096, 14'sd4017, 14'sd3784, 14'sd3406, 14'sd2896, 14'sd2276, 14'sd1567, 14'sd799,
-    14'sd0, -14'sd799, -14'sd1567, -14'sd2276, -14'sd2896, -14'sd3406, -14'sd3784, -14'sd4017,
-    -14'sd4096, -14'sd4017, -14'sd3784, -14'sd3406, -14'sd2896, -14'sd2276, -14'sd1567, -14'sd799
+  localparam logic [11:0] ROTATION_SIN [8] = '{
+    12'd0, 12'd799, 12'd1567, 12'd2276, 12'd2896, 12'd3406, 12'd3784, 12'd4017
   };
 
   typedef struct packed {
@@ -141,6 +136,21 @@ module orb_brief
     logic [6:0] carry;
     logic low_carry;
   } split_t;
+
+  // radix-4 Booth digit: -2 to 2 as sign and magnitude
+  typedef struct packed {
+    logic negative;
+    logic one;
+    logic two;
+  } digit_t;
+
+  // rotation of the first quadrant and the quarter turns of bin 8q + r
+  typedef struct packed {
+    logic [12:0] cos;
+    logic [11:0] sin;
+    logic negate_x;
+    logic negate_y;
+  } rotation_t;
 
   logic [1:0] bin_held_q;
   logic [4:0] bin_q [2];
@@ -156,8 +166,10 @@ module orb_brief
   logic running_q;
   logic [7:0] index_q;
   logic slot_q;
-  logic signed [13:0] cos_q;
-  logic signed [13:0] sin_q;
+  logic swap_q;
+  pair_t pair;
+  rotation_t rotation_d;
+  rotation_t rotation_q;
 
   logic s1_valid_q;
   logic s1_last_q;
@@ -187,8 +199,10 @@ module orb_brief
 
   logic s4_valid_q;
   logic s4_beat_end_q;
-  logic [PATCH_SIZE-1:0] s4_column_first_q;
-  logic [PATCH_SIZE-1:0] s4_column_second_q;
+  logic [4:0] s4_column_first_q;
+  logic [4:0] s4_column_second_q;
+  logic [PATCH_SIZE-1:0] select_first;
+  logic [PATCH_SIZE-1:0] select_second;
   logic [7:0] pixel_first;
   logic [7:0] pixel_second;
 
@@ -204,41 +218,56 @@ module orb_brief
   logic record_valid_q;
   record_t record_q;
 
-  // x * c - y * s (subtract) or x * c + y * s, plus 2048, shifted down by 12. The products are
-  // ten rows of shifted constants, the sign-bit and subtracted rows inverted and the ones that
-  // complete their negation added to the constant row, compressed to two words. Bits 18:12 of
-  // the two words and the carry out of bits 11:0 are added in the next stage.
-  function automatic split_t rotate(input logic signed [4:0] x, input logic signed [13:0] c,
-                                               input logic signed [4:0] y, input logic signed [13:0] s,
-                                               input logic subtract);
-    logic [COMPRESS_W-1:0] row [11];
-    logic [COMPRESS_W-1:0] part;
-    logic negative;
-    compressed_t level [9];
+  // Booth digit of bits 2k+1, 2k and 2k-1, negated on request
+  function automatic digit_t booth_digit(input logic [2:0] bits, input logic negate);
+    digit_t digit;
+    digit.one = bits[1] ^ bits[0];
+    digit.two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    digit.negative = (bits[2] ^ negate) & (digit.one | digit.two);
+    return digit;
+  endfunction
+
+  // row of digit k times m; a negative row is inverted and its +1 goes elsewhere
+  function automatic logic [COMPRESS_W-1:0] booth_row(input digit_t digit, input logic [12:0] m, input int k);
+    logic [COMPRESS_W-1:0] magnitude;
+    magnitude = digit.two ? (COMPRESS_W'(m) << 1) : (digit.one ? COMPRESS_W'(m) : '0);
+    return (digit.negative ? ~magnitude : magnitude) << (2 * k);
+  endfunction
+
+  // +-x * c +- y * s + 2048, shifted down by 12, with x and y in -13..13 and c and s
+  // in 0..4096. Each product is three Booth rows; the +1 of a negative row sits in
+  // the free low bits of the row above, and of the top rows in the constant row.
+  // Bits 18:12 of the two words and the carry out of bits 11:0 are added in the next stage.
+  function automatic split_t rotate(input logic signed [4:0] x, input logic [12:0] c, input logic negate_x,
+                                    input logic signed [4:0] y, input logic [12:0] s, input logic negate_y);
+    logic [5:0] x_bits;
+    logic [5:0] y_bits;
+    digit_t x_digit [3];
+    digit_t y_digit [3];
+    logic [COMPRESS_W-1:0] row [7];
+    compressed_t level [5];
     split_t result;
-    row[10] = COMPRESS_W'(2048);
-    for (int i = 0; i < 5; i++) begin
-      part = x[i] ? (COMPRESS_W'(c) << i) : '0;
-      negative = (i == 4);
-      row[i] = negative ? ~part : part;
-      row[10] = row[10] + COMPRESS_W'(negative);
-      part = y[i] ? (COMPRESS_W'(s) << i) : '0;
-      negative = (i == 4) ^ subtract;
-      row[5+i] = negative ? ~part : part;
-      row[10] = row[10] + COMPRESS_W'(negative);
+    x_bits = {x[4], x};
+    y_bits = {y[4], y};
+    for (int k = 0; k < 3; k++) begin
+      x_digit[k] = booth_digit({x_bits[2*k+1 -: 2], (k == 0) ? 1'b0 : x_bits[2*k-1]}, negate_x);
+      y_digit[k] = booth_digit({y_bits[2*k+1 -: 2], (k == 0) ? 1'b0 : y_bits[2*k-1]}, negate_y);
+      row[k] = booth_row(x_digit[k], c, k);
+      row[3+k] = booth_row(y_digit[k], s, k);
     end
+    row[1][0] = x_digit[0].negative;
+    row[2][2] = x_digit[1].negative;
+    row[4][0] = y_digit[0].negative;
+    row[5][2] = y_digit[1].negative;
+    row[6] = COMPRESS_W'(2048) + (COMPRESS_W'(x_digit[2].negative) << 4) + (COMPRESS_W'(y_digit[2].negative) << 4);
     level[0] = compress(row[0], row[1], row[2]);
     level[1] = compress(row[3], row[4], row[5]);
-    level[2] = compress(row[6], row[7], row[8]);
-    level[3] = compress(row[9], row[10], level[0].sum);
-    level[4] = compress(level[0].carry, level[1].sum, level[1].carry);
-    level[5] = compress(level[2].sum, level[2].carry, level[3].sum);
-    level[6] = compress(level[3].carry, level[4].sum, level[4].carry);
-    level[7] = compress(level[5].sum, level[5].carry, level[6].sum);
-    level[8] = compress(level[7].sum, level[7].carry, level[6].carry);
-    result.sum = level[8].sum[18:12];
-    result.carry = level[8].carry[18:12];
-    result.low_carry = 1'((13'(level[8].sum[11:0]) + 13'(level[8].carry[11:0])) >> 12);
+    level[2] = compress(level[0].sum, level[0].carry, level[1].sum);
+    level[3] = compress(level[2].sum, level[2].carry, level[1].carry);
+    level[4] = compress(level[3].sum, level[3].carry, row[6]);
+    result.sum = level[4].sum[18:12];
+    result.carry = level[4].carry[18:12];
+    result.low_carry = 1'((13'(level[4].sum[11:0]) + 13'(level[4].carry[11:0])) >> 12);
     return result;
   endfunction
 
@@ -311,28 +340,47 @@ module orb_brief
     end
   end
 
+  // Bin 8q + r turns a point as bin r turns it after q quarter turns, and a quarter turn
+  // maps (x, y) to (-y, x). Odd q swap x and y as the pair is read, and the signs follow
+  // in the rotation. The swap holds for the keypoint's pairs.
   always_ff @(posedge clk) begin
     if (start) begin
       slot_q <= job_data.slot;
+      swap_q <= bin_q[job_data.slot][3];
     end
   end
 
   // The rotation changes as the first pair enters stage 1, so the previous keypoint's last pair,
   // which is then in stage 1, still sees its own. The request keeps the bin until the next start.
   // The wide pipeline registers below are held by clock gates.
+  assign rotation_d.cos = ROTATION_COS[record_q.bin[2:0]];
+  assign rotation_d.sin = ROTATION_SIN[record_q.bin[2:0]];
+  assign rotation_d.negate_x = record_q.bin[4] ^ record_q.bin[3];
+  assign rotation_d.negate_y = record_q.bin[4];
+
   orb_bank_reg #(
-    .WIDTH(28)
+    .WIDTH($bits(rotation_t))
   ) u_rotation (
     .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(~(step & (index_q == 8'd0))),
-    .d_i({ROTATION_COS[record_q.bin], ROTATION_SIN[record_q.bin]}),
-    .q_o({cos_q, sin_q})
+    .d_i(rotation_d),
+    .q_o(rotation_q)
   );
 
-  // stage 1: pattern pair
+  // stage 1: pattern pair, x and y swapped for odd quarter turns
+  always_comb begin
+    pair = PATTERN[index_q];
+    if (swap_q) begin
+      pair.x1 = PATTERN[index_q].y1;
+      pair.y1 = PATTERN[index_q].x1;
+      pair.x2 = PATTERN[index_q].y2;
+      pair.y2 = PATTERN[index_q].x2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid_q <= 1'b0;
@@ -349,11 +397,12 @@ module orb_brief
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(~advance),
-    .d_i({last_index, beat_end, slot_q, PATTERN[index_q]}),
+    .d_i({last_index, beat_end, slot_q, pair}),
     .q_o({s1_last_q, s1_beat_end_q, s1_slot_q, s1_pair_q})
   );
 
-  // stage 2: rotated points, x * C - y * S and x * S + y * C, in two parts
+  // stage 2: rotated points, x * C - y * S and x * S + y * C, in two parts, with the
+  // quarter turns' signs on x and y
   assign point_x = '{s1_pair_q.x1, s1_pair_q.x2};
   assign point_y = '{s1_pair_q.y1, s1_pair_q.y2};
 
@@ -367,8 +416,10 @@ module orb_brief
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      rotated_x[p] = rotate(point_x[p], cos_q, point_y[p], sin_q, 1'b1);
-      rotated_y[p] = rotate(point_x[p], sin_q, point_y[p], cos_q, 1'b0);
+      rotated_x[p] = rotate(point_x[p], rotation_q.cos, rotation_q.negate_x,
+                            point_y[p], 13'(rotation_q.sin), ~rotation_q.negate_y);
+      rotated_y[p] = rotate(point_x[p], 13'(rotation_q.sin), rotation_q.negate_x,
+                            point_y[p], rotation_q.cos, rotation_q.negate_y);
     end
   end
 
@@ -413,7 +464,7 @@ module orb_brief
   assign release_valid = s3_valid_q & s3_last_q & advance;
   assign release_slot = s3_slot_q;
 
-  // stage 4: read data arrives, with the columns one-hot so that each select drives one pixel
+  // stage 4: read data arrives
   always_ff @(posedge clk) begin
     if (rst) begin
       s4_valid_q <= 1'b0;
@@ -423,24 +474,28 @@ module orb_brief
   end
 
   orb_bank_reg #(
-    .WIDTH(1 + 2 * PATCH_SIZE)
+    .WIDTH(11)
   ) u_stage_4 (
     .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(~(s3_valid_q & advance)),
-    .d_i({s3_beat_end_q, PATCH_SIZE'(1) << s3_column_first_q, PATCH_SIZE'(1) << s3_column_second_q}),
+    .d_i({s3_beat_end_q, s3_column_first_q, s3_column_second_q}),
     .q_o({s4_beat_end_q, s4_column_first_q, s4_column_second_q})
   );
 
-  // stage 5: pick the two pixels
+  // Stage 5: pick the two pixels. The one-hot selects are decoded while the patch
+  // macros are read, so each select drives one pixel when the data arrives.
+  assign select_first = PATCH_SIZE'(1) << s4_column_first_q;
+  assign select_second = PATCH_SIZE'(1) << s4_column_second_q;
+
   always_comb begin
     pixel_first = '0;
     pixel_second = '0;
     for (int u = 0; u < PATCH_SIZE; u++) begin
-      pixel_first = pixel_first | ({8{s4_column_first_q[u]}} & read_data_first[8*u +: 8]);
-      pixel_second = pixel_second | ({8{s4_column_second_q[u]}} & read_data_second[8*u +: 8]);
+      pixel_first = pixel_first | ({8{select_first[u]}} & read_data_first[8*u +: 8]);
+      pixel_second = pixel_second | ({8{select_second[u]}} & read_data_second[8*u +: 8]);
     end
   end
 
