@@ -523,18 +523,6 @@ module orb_resample #(
   end
 
   orb_bank_reg #(
-    .WIDTH(128)
-  ) u_assembly (
-    .clk(core_clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .group_en(group_en),
-    .stall(stall),
-    .d_i(assembly_d),
-    .q_o(assembly_q)
-  );
-
-  orb_bank_reg #(
     .WIDTH($bits(spill_d))
   ) u_spill (
     .clk(core_clk),
@@ -587,6 +575,18 @@ module orb_resample #(
   if (NUM_LANES > 1) begin : g_beat_data
     orb_bank_reg #(
       .WIDTH(128)
+    ) u_assembly (
+      .clk(core_clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .group_en(group_en),
+      .stall(stall),
+      .d_i(assembly_d),
+      .q_o(assembly_q)
+    );
+
+    orb_bank_reg #(
+      .WIDTH(128)
     ) u_beat_data (
       .clk(core_clk),
       .rst(rst),
@@ -597,13 +597,29 @@ module orb_resample #(
       .q_o(beat_data_q)
     );
   end else begin : g_assembly_data
-    // one lane never spills, and the beat's bytes stay in the assembly for
-    // the cycle after it completes
+    // One lane never spills, and the beat's bytes stay in the assembly for
+    // the cycle after it completes. Each byte has its own gate, opened by
+    // the pixel written to it.
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [127:0] beat_data_unused;
+    logic [255:0] merge_unused;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign beat_data_unused = beat_data_d;
+    assign merge_unused = {assembly_d, beat_data_d};
+
+    for (genvar b = 0; b < 16; b++) begin : g_byte
+      orb_bank_reg #(
+        .WIDTH(8)
+      ) u_assembly (
+        .clk(core_clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .group_en(group_en & pixel_q.valid[0] & (pixel_q.place[0].offset == 4'(b))),
+        .stall(stall),
+        .d_i(pixel_q.pixel[0]),
+        .q_o(assembly_q[b])
+      );
+    end
+
     assign beat_data_q = assembly_q;
   end
 
