@@ -123,7 +123,7 @@ module orb_brief
   };
 
   // rotation by bin r of the first quadrant: round(4096 * cos(r * 11.25 deg)),
-  // round(4096 * sin(r * 11.25 deg))
+  // round(4096 * sin(r * 11.25 deg)), and three times each
   localparam logic [12:0] ROTATION_COS [8] = '{
     13'd4096, 13'd4017, 13'd3784, 13'd3406, 13'd2896, 13'd2276, 13'd1567, 13'd799
   };
@@ -137,17 +137,21 @@ module orb_brief
     logic low_carry;
   } split_t;
 
-  // radix-4 Booth digit: -2 to 2 as sign and magnitude
+  // radix-8 Booth digit: -4 to 4 as sign and one-hot magnitude
   typedef struct packed {
     logic negative;
     logic one;
     logic two;
+    logic three;
+    logic four;
   } digit_t;
 
   // rotation of the first quadrant and the quarter turns of bin 8q + r
   typedef struct packed {
     logic [12:0] cos;
+    logic [14:0] cos_three;
     logic [11:0] sin;
+    logic [13:0] sin_three;
     logic negate_x;
     logic negate_y;
   } rotation_t;
@@ -218,56 +222,62 @@ module orb_brief
   logic record_valid_q;
   record_t record_q;
 
-  // Booth digit of bits 2k+1, 2k and 2k-1, negated on request
-  function automatic digit_t booth_digit(input logic [2:0] bits, input logic negate);
+  // Booth digit of bits 3k+2 to 3k-1, negated on request
+  function automatic digit_t booth_digit(input logic [3:0] bits, input logic negate);
     digit_t digit;
-    digit.one = bits[1] ^ bits[0];
-    digit.two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    digit.negative = (bits[2] ^ negate) & (digit.one | digit.two);
+    logic [2:0] value;
+    logic [2:0] magnitude;
+    value = 3'({bits[2], 1'b0}) + 3'(bits[1]) + 3'(bits[0]);
+    magnitude = bits[3] ? 3'd4 - value : value;
+    digit.one = magnitude == 3'd1;
+    digit.two = magnitude == 3'd2;
+    digit.three = magnitude == 3'd3;
+    digit.four = magnitude == 3'd4;
+    digit.negative = (bits[3] ^ negate) & (magnitude != 3'd0);
     return digit;
   endfunction
 
   // row of digit k times m; a negative row is inverted and its +1 goes elsewhere
-  function automatic logic [COMPRESS_W-1:0] booth_row(input digit_t digit, input logic [12:0] m, input int k);
+  function automatic logic [COMPRESS_W-1:0] booth_row(input digit_t digit, input logic [12:0] m,
+                                                       input logic [14:0] m_three, input int k);
     logic [COMPRESS_W-1:0] magnitude;
-    magnitude = digit.two ? (COMPRESS_W'(m) << 1) : (digit.one ? COMPRESS_W'(m) : '0);
-    return (digit.negative ? ~magnitude : magnitude) << (2 * k);
+    magnitude = ({COMPRESS_W{digit.one}} & COMPRESS_W'(m))
+              | ({COMPRESS_W{digit.two}} & (COMPRESS_W'(m) << 1))
+              | ({COMPRESS_W{digit.three}} & COMPRESS_W'(m_three))
+              | ({COMPRESS_W{digit.four}} & (COMPRESS_W'(m) << 2));
+    return (digit.negative ? ~magnitude : magnitude) << (3 * k);
   endfunction
 
   // +-x * c +- y * s + 2048, shifted down by 12, with x and y in -13..13 and c and s
-  // in 0..4096. Each product is three Booth rows; the +1 of a negative row sits in
-  // the free low bits of the row above, and of the top rows in the constant row.
-  // Bits 18:12 of the two words and the carry out of bits 11:0 are added in the next stage.
-  function automatic split_t rotate(input logic signed [4:0] x, input logic [12:0] c, input logic negate_x,
-                                    input logic signed [4:0] y, input logic [12:0] s, input logic negate_y);
-    logic [5:0] x_bits;
-    logic [5:0] y_bits;
-    digit_t x_digit [3];
-    digit_t y_digit [3];
-    logic [COMPRESS_W-1:0] row [7];
-    compressed_t level [5];
+  // in 0..4096. Each product is two radix-8 Booth rows, on c, 2c, 3c and 4c; the +1 of
+  // a negative low row sits in the free low bits of the high row, and of the high rows
+  // in the constant row. Bits 18:12 of the two words and the carry out of bits 11:0 are
+  // added in the next stage.
+  function automatic split_t rotate(input logic signed [4:0] x, input logic [12:0] c, input logic [14:0] c_three,
+                                    input logic negate_x, input logic signed [4:0] y, input logic [12:0] s,
+                                    input logic [14:0] s_three, input logic negate_y);
+    digit_t x_digit [2];
+    digit_t y_digit [2];
+    logic [COMPRESS_W-1:0] row [5];
+    compressed_t level [3];
     split_t result;
-    x_bits = {x[4], x};
-    y_bits = {y[4], y};
-    for (int k = 0; k < 3; k++) begin
-      x_digit[k] = booth_digit({x_bits[2*k+1 -: 2], (k == 0) ? 1'b0 : x_bits[2*k-1]}, negate_x);
-      y_digit[k] = booth_digit({y_bits[2*k+1 -: 2], (k == 0) ? 1'b0 : y_bits[2*k-1]}, negate_y);
-      row[k] = booth_row(x_digit[k], c, k);
-      row[3+k] = booth_row(y_digit[k], s, k);
+    x_digit[0] = booth_digit({x[2:0], 1'b0}, negate_x);
+    x_digit[1] = booth_digit({x[4], x[4:2]}, negate_x);
+    y_digit[0] = booth_digit({y[2:0], 1'b0}, negate_y);
+    y_digit[1] = booth_digit({y[4], y[4:2]}, negate_y);
+    for (int k = 0; k < 2; k++) begin
+      row[k] = booth_row(x_digit[k], c, c_three, k);
+      row[2+k] = booth_row(y_digit[k], s, s_three, k);
     end
     row[1][0] = x_digit[0].negative;
-    row[2][2] = x_digit[1].negative;
-    row[4][0] = y_digit[0].negative;
-    row[5][2] = y_digit[1].negative;
-    row[6] = COMPRESS_W'(2048) + (COMPRESS_W'(x_digit[2].negative) << 4) + (COMPRESS_W'(y_digit[2].negative) << 4);
+    row[3][0] = y_digit[0].negative;
+    row[4] = COMPRESS_W'(2048) + (COMPRESS_W'(x_digit[1].negative) << 3) + (COMPRESS_W'(y_digit[1].negative) << 3);
     level[0] = compress(row[0], row[1], row[2]);
-    level[1] = compress(row[3], row[4], row[5]);
-    level[2] = compress(level[0].sum, level[0].carry, level[1].sum);
-    level[3] = compress(level[2].sum, level[2].carry, level[1].carry);
-    level[4] = compress(level[3].sum, level[3].carry, row[6]);
-    result.sum = level[4].sum[18:12];
-    result.carry = level[4].carry[18:12];
-    result.low_carry = 1'((13'(level[4].sum[11:0]) + 13'(level[4].carry[11:0])) >> 12);
+    level[1] = compress(level[0].sum, level[0].carry, row[3]);
+    level[2] = compress(level[1].sum, level[1].carry, row[4]);
+    result.sum = level[2].sum[18:12];
+    result.carry = level[2].carry[18:12];
+    result.low_carry = 1'((13'(level[2].sum[11:0]) + 13'(level[2].carry[11:0])) >> 12);
     return result;
   endfunction
 
@@ -354,7 +364,9 @@ module orb_brief
   // which is then in stage 1, still sees its own. The request keeps the bin until the next start.
   // The wide pipeline registers below are held by clock gates.
   assign rotation_d.cos = ROTATION_COS[record_q.bin[2:0]];
+  assign rotation_d.cos_three = 15'(3 * ROTATION_COS[record_q.bin[2:0]]);
   assign rotation_d.sin = ROTATION_SIN[record_q.bin[2:0]];
+  assign rotation_d.sin_three = 14'(3 * ROTATION_SIN[record_q.bin[2:0]]);
   assign rotation_d.negate_x = record_q.bin[4] ^ record_q.bin[3];
   assign rotation_d.negate_y = record_q.bin[4];
 
@@ -416,10 +428,10 @@ module orb_brief
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      rotated_x[p] = rotate(point_x[p], rotation_q.cos, rotation_q.negate_x,
-                            point_y[p], 13'(rotation_q.sin), ~rotation_q.negate_y);
-      rotated_y[p] = rotate(point_x[p], 13'(rotation_q.sin), rotation_q.negate_x,
-                            point_y[p], rotation_q.cos, rotation_q.negate_y);
+      rotated_x[p] = rotate(point_x[p], rotation_q.cos, rotation_q.cos_three, rotation_q.negate_x,
+                            point_y[p], 13'(rotation_q.sin), 15'(rotation_q.sin_three), ~rotation_q.negate_y);
+      rotated_y[p] = rotate(point_x[p], 13'(rotation_q.sin), 15'(rotation_q.sin_three), rotation_q.negate_x,
+                            point_y[p], rotation_q.cos, rotation_q.cos_three, rotation_q.negate_y);
     end
   end
 
