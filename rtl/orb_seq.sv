@@ -147,9 +147,13 @@ module orb_seq
 
   // geometry engine
   logic [3:0] step_q;
+  logic [3:0] step_d;
   logic [9:0] rem_width_q;
+  logic [9:0] rem_width_d;
   logic [9:0] rem_height_q;
+  logic [9:0] rem_height_d;
   logic [PRODUCT_W-1:0] product_q;
+  logic [PRODUCT_W-1:0] product_d;
   logic width_fits;
   logic height_fits;
   logic width_bit;
@@ -270,27 +274,39 @@ module orb_seq
   assign height_bit = |(height_q[2:0] & (3'b100 >> step_q));
   assign multiplier_bit = height_q[4'(SIZE_W - 1) - step_q];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (state_q == ST_INIT) begin
-      step_q <= '0;
-      rem_width_q <= {1'b0, width_q[SIZE_W-1:3]};
-      rem_height_q <= {1'b0, height_q[SIZE_W-1:3]};
-      product_q <= '0;
-    end else if (state_q == ST_GEOM) begin
-      step_q <= step_q + 4'd1;
+      step_d = '0;
+      rem_width_d = {1'b0, width_q[SIZE_W-1:3]};
+      rem_height_d = {1'b0, height_q[SIZE_W-1:3]};
+      product_d = '0;
+    end else begin
+      step_d = step_q + 4'd1;
       if (width_fits) begin
-        rem_width_q <= {rem_width_q[8:0] - DIVISOR[8:0], width_bit};
+        rem_width_d = {rem_width_q[8:0] - DIVISOR[8:0], width_bit};
       end else begin
-        rem_width_q <= {rem_width_q[8:0], width_bit};
+        rem_width_d = {rem_width_q[8:0], width_bit};
       end
       if (height_fits) begin
-        rem_height_q <= {rem_height_q[8:0] - DIVISOR[8:0], height_bit};
+        rem_height_d = {rem_height_q[8:0] - DIVISOR[8:0], height_bit};
       end else begin
-        rem_height_q <= {rem_height_q[8:0], height_bit};
+        rem_height_d = {rem_height_q[8:0], height_bit};
       end
-      product_q <= {product_q[PRODUCT_W-2:0], 1'b0} + (multiplier_bit ? PRODUCT_W'(stride_q) : PRODUCT_W'(0));
+      product_d = {product_q[PRODUCT_W-2:0], 1'b0} + (multiplier_bit ? PRODUCT_W'(stride_q) : PRODUCT_W'(0));
     end
   end
+
+  orb_bank_reg #(
+    .WIDTH(4 + 2 * 10 + PRODUCT_W)
+  ) u_divide (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .group_en(group_en),
+    .stall(!(state_q == ST_INIT || state_q == ST_GEOM)),
+    .d_i({step_d, rem_width_d, rem_height_d, product_d}),
+    .q_o({step_q, rem_width_q, rem_height_q, product_q})
+  );
 
   // next level size, one quotient bit a step
   orb_bank_reg #(
