@@ -137,14 +137,32 @@ module orb_brief
     logic low_carry;
   } split_t;
 
-  // radix-8 Booth digit: -4 to 4 as sign and one-hot magnitude
+  // radix-8 Booth digit: -4 to 4 as the sign bit of its bit group and a one-hot magnitude
   typedef struct packed {
-    logic negative;
     logic one;
     logic two;
     logic three;
     logic four;
+  } magnitude_t;
+
+  typedef struct packed {
+    logic sign;
+    magnitude_t magnitude;
   } digit_t;
+
+  // a pattern coordinate as its two digits
+  typedef struct packed {
+    digit_t high;
+    digit_t low;
+  } coordinate_t;
+
+  // a pair as digits, x and y swapped for odd quarter turns
+  typedef struct packed {
+    coordinate_t x1;
+    coordinate_t y1;
+    coordinate_t x2;
+    coordinate_t y2;
+  } pair_digits_t;
 
   // rotation of the first quadrant and the quarter turns of bin 8q + r
   typedef struct packed {
@@ -172,6 +190,7 @@ module orb_brief
   logic slot_q;
   logic swap_q;
   pair_t pair;
+  pair_digits_t pair_digits;
   rotation_t rotation_d;
   rotation_t rotation_q;
 
@@ -179,14 +198,14 @@ module orb_brief
   logic s1_last_q;
   logic s1_beat_end_q;
   logic s1_slot_q;
-  pair_t s1_pair_q;
+  pair_digits_t s1_pair_q;
 
   logic s2_valid_q;
   logic s2_last_q;
   logic s2_beat_end_q;
   logic s2_slot_q;
-  logic signed [4:0] point_x [2];
-  logic signed [4:0] point_y [2];
+  coordinate_t point_x [2];
+  coordinate_t point_y [2];
   split_t rotated_x [2];
   split_t rotated_y [2];
   split_t s2_x_q [2];
@@ -222,30 +241,43 @@ module orb_brief
   logic record_valid_q;
   record_t record_q;
 
-  // Booth digit of bits 3k+2 to 3k-1, negated on request
-  function automatic digit_t booth_digit(input logic [3:0] bits, input logic negate);
+  // Booth digit of bits 3k+2 to 3k-1
+  function automatic digit_t booth_digit(input logic [3:0] bits);
     digit_t digit;
     logic [2:0] value;
     logic [2:0] magnitude;
     value = 3'({bits[2], 1'b0}) + 3'(bits[1]) + 3'(bits[0]);
     magnitude = bits[3] ? 3'd4 - value : value;
-    digit.one = magnitude == 3'd1;
-    digit.two = magnitude == 3'd2;
-    digit.three = magnitude == 3'd3;
-    digit.four = magnitude == 3'd4;
-    digit.negative = (bits[3] ^ negate) & (magnitude != 3'd0);
+    digit.sign = bits[3];
+    digit.magnitude.one = magnitude == 3'd1;
+    digit.magnitude.two = magnitude == 3'd2;
+    digit.magnitude.three = magnitude == 3'd3;
+    digit.magnitude.four = magnitude == 3'd4;
     return digit;
   endfunction
 
+  // the two digits of a coordinate in -13..13
+  function automatic coordinate_t booth_digits(input logic signed [4:0] value);
+    coordinate_t digits;
+    digits.low = booth_digit({value[2:0], 1'b0});
+    digits.high = booth_digit({value[4], value[4:2]});
+    return digits;
+  endfunction
+
+  // a digit's sign after the negation that the quarter turn or subtraction asks for
+  function automatic logic digit_negative(input digit_t digit, input logic negate);
+    return (digit.sign ^ negate) & (|digit.magnitude);
+  endfunction
+
   // row of digit k times m; a negative row is inverted and its +1 goes elsewhere
-  function automatic logic [COMPRESS_W-1:0] booth_row(input digit_t digit, input logic [12:0] m,
+  function automatic logic [COMPRESS_W-1:0] booth_row(input magnitude_t select, input logic negative, input logic [12:0] m,
                                                        input logic [14:0] m_three, input int k);
     logic [COMPRESS_W-1:0] magnitude;
-    magnitude = ({COMPRESS_W{digit.one}} & COMPRESS_W'(m))
-              | ({COMPRESS_W{digit.two}} & (COMPRESS_W'(m) << 1))
-              | ({COMPRESS_W{digit.three}} & COMPRESS_W'(m_three))
-              | ({COMPRESS_W{digit.four}} & (COMPRESS_W'(m) << 2));
-    return (digit.negative ? ~magnitude : magnitude) << (3 * k);
+    magnitude = ({COMPRESS_W{select.one}} & COMPRESS_W'(m))
+              | ({COMPRESS_W{select.two}} & (COMPRESS_W'(m) << 1))
+              | ({COMPRESS_W{select.three}} & COMPRESS_W'(m_three))
+              | ({COMPRESS_W{select.four}} & (COMPRESS_W'(m) << 2));
+    return (negative ? ~magnitude : magnitude) << (3 * k);
   endfunction
 
   // +-x * c +- y * s + 2048, shifted down by 12, with x and y in -13..13 and c and s
@@ -253,25 +285,27 @@ module orb_brief
   // a negative low row sits in the free low bits of the high row, and of the high rows
   // in the constant row. Bits 18:12 of the two words and the carry out of bits 11:0 are
   // added in the next stage.
-  function automatic split_t rotate(input logic signed [4:0] x, input logic [12:0] c, input logic [14:0] c_three,
-                                    input logic negate_x, input logic signed [4:0] y, input logic [12:0] s,
+  function automatic split_t rotate(input coordinate_t x, input logic [12:0] c, input logic [14:0] c_three,
+                                    input logic negate_x, input coordinate_t y, input logic [12:0] s,
                                     input logic [14:0] s_three, input logic negate_y);
     digit_t x_digit [2];
     digit_t y_digit [2];
+    logic x_negative [2];
+    logic y_negative [2];
     logic [COMPRESS_W-1:0] row [5];
     compressed_t level [3];
     split_t result;
-    x_digit[0] = booth_digit({x[2:0], 1'b0}, negate_x);
-    x_digit[1] = booth_digit({x[4], x[4:2]}, negate_x);
-    y_digit[0] = booth_digit({y[2:0], 1'b0}, negate_y);
-    y_digit[1] = booth_digit({y[4], y[4:2]}, negate_y);
+    x_digit = '{x.low, x.high};
+    y_digit = '{y.low, y.high};
     for (int k = 0; k < 2; k++) begin
-      row[k] = booth_row(x_digit[k], c, c_three, k);
-      row[2+k] = booth_row(y_digit[k], s, s_three, k);
+      x_negative[k] = digit_negative(x_digit[k], negate_x);
+      y_negative[k] = digit_negative(y_digit[k], negate_y);
+      row[k] = booth_row(x_digit[k].magnitude, x_negative[k], c, c_three, k);
+      row[2+k] = booth_row(y_digit[k].magnitude, y_negative[k], s, s_three, k);
     end
-    row[1][0] = x_digit[0].negative;
-    row[3][0] = y_digit[0].negative;
-    row[4] = COMPRESS_W'(2048) + (COMPRESS_W'(x_digit[1].negative) << 3) + (COMPRESS_W'(y_digit[1].negative) << 3);
+    row[1][0] = x_negative[0];
+    row[3][0] = y_negative[0];
+    row[4] = COMPRESS_W'(2048) + (COMPRESS_W'(x_negative[1]) << 3) + (COMPRESS_W'(y_negative[1]) << 3);
     level[0] = compress(row[0], row[1], row[2]);
     level[1] = compress(level[0].sum, level[0].carry, row[3]);
     level[2] = compress(level[1].sum, level[1].carry, row[4]);
@@ -382,7 +416,7 @@ module orb_brief
     .q_o(rotation_q)
   );
 
-  // stage 1: pattern pair, x and y swapped for odd quarter turns
+  // stage 1: pattern pair, x and y swapped for odd quarter turns, as Booth digits
   always_comb begin
     pair = PATTERN[index_q];
     if (swap_q) begin
@@ -391,6 +425,10 @@ module orb_brief
       pair.x2 = PATTERN[index_q].y2;
       pair.y2 = PATTERN[index_q].x2;
     end
+    pair_digits.x1 = booth_digits(pair.x1);
+    pair_digits.y1 = booth_digits(pair.y1);
+    pair_digits.x2 = booth_digits(pair.x2);
+    pair_digits.y2 = booth_digits(pair.y2);
   end
 
   always_ff @(posedge clk) begin
@@ -402,14 +440,14 @@ module orb_brief
   end
 
   orb_bank_reg #(
-    .WIDTH(3 + $bits(pair_t))
+    .WIDTH(3 + $bits(pair_digits_t))
   ) u_stage_1 (
     .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(~advance),
-    .d_i({last_index, beat_end, slot_q, pair}),
+    .d_i({last_index, beat_end, slot_q, pair_digits}),
     .q_o({s1_last_q, s1_beat_end_q, s1_slot_q, s1_pair_q})
   );
 
