@@ -37,7 +37,7 @@ design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 SYNTH_KEY := $(call key,$(DESIGN_JSON) $(design_files) flow/config.mk,$(DONT_USE))
-FLOORPLAN_KEY := $(call key,flow/setup.tcl flow/floorplan.tcl,$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call key,flow/setup.tcl flow/floorplan.tcl signoff/orb.limits.toml,$(SYNTH_KEY))
 PDN_KEY := $(call key,flow/setup.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call key,flow/setup.tcl flow/place.tcl flow/orb_func.sdc,$(PDN_KEY))
 SCAN_KEY := $(call key,flow/setup.tcl flow/scan.tcl,$(PLACE_KEY))

@@ -62,6 +62,15 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d cells, %.1f um2 with %d flops as scan flops, macros %.1f um2" \
   $cell_count $cell_area $flop_count $macro_area]
 
+# ORB_CELL_AREA_SCALE sizes the outline for a smaller netlist, to check the
+# sizing before that netlist exists. No make target sets it, and the run
+# that uses it must write into a build folder of its own.
+if {[info exists ::env(ORB_CELL_AREA_SCALE)]} {
+  set cell_area [expr {$cell_area * $::env(ORB_CELL_AREA_SCALE)}]
+  puts [format "floorplan: CHECK ONLY standard-cell area scaled by %s to %.1f um2" \
+    $::env(ORB_CELL_AREA_SCALE) $cell_area]
+}
+
 # macros by their function (specification memories)
 set lists [macros_of fakeram7_2048x39]
 set node_ram [lindex [macros_of fakeram_256x64] 0]
@@ -81,25 +90,69 @@ proc on_grid {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
 
-# Compute each macro's place, in core coordinates, from the floorplan of the specification.
+# Strip under the north edge, over the line-buffer row, for the AXI read
+# port: its port registers, the tile data register and the level buffer
+# (4,096 flops). Without it the row takes the area under the read-data pins,
+# the port goes east of the row with the level reader's buffer, and the global
+# stall runs from the write port's flag in the north-east to its OR gate by
+# list B and back east to that buffer (25 ps slack at placement, 124 ps with
+# the strip). The strip holds the port's cells at 0.60 fill, about the
+# placement density, over the row's width.
+set read_fill 0.60
+set read_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match u_axi_rd* [$inst getName]]} {
+    set read_area [expr {$read_area + ([string match $scan_flop_masters [$master getName]] ? $scan_flop_area : [master_area $master])}]
+  }
+}
+if {[info exists ::env(ORB_CELL_AREA_SCALE)]} {
+  set read_area [expr {$read_area * $::env(ORB_CELL_AREA_SCALE)}]
+}
+set line_row_width [expr {5 * [width_of [lindex $lines 0]] + 2 * $pin_channel + 4 * $macro_halo}]
+set read_strip [expr {$read_area / $line_row_width / $read_fill}]
+puts [format "floorplan: read port %.1f um2, strip of %.3f um over the line buffers" $read_area $read_strip]
+
+# Return the core width and height for a core area at the aspect ratio, rounded
+# up to the row and site grid. The millionth of a pitch absorbs floating-point error.
+proc core_size {area} {
+  set height [expr {ceil(sqrt($area / $::aspect_ratio) / $::row_height - 1e-6) * $::row_height}]
+  set width [expr {ceil($height * $::aspect_ratio / $::site_width - 1e-6) * $::site_width}]
+  return [list $width $height]
+}
+
+# Compute each macro's place, in core coordinates, from the data flow of the
+# specification's floorplan. Release 1.0's placement (density 0.60) packed the
+# cells towards the north and the macros and left the south third of the core
+# to filler, so the places below give every unit its own area next to the
+# macros and pins that it reads and writes.
 proc macro_places {core_width core_height} {
-  global lists node_ram lines patches list_channel pin_channel record_strip macro_halo
+  global lists node_ram lines patches list_channel pin_channel record_strip macro_halo read_strip
   set places {}
 
-  # candidate lists at the west edge, pins facing the channel between them
+  # Candidate lists at the west edge from the south edge up, pins facing the
+  # channel between them. The channel holds the distribution unit and both list
+  # port multiplexers, so the distribution loop stays inside it. The strip north
+  # of the lists takes the ring node and the sequencer at the west pins and the
+  # tile fetch's requests under the AXI read-address pins.
   set list_width [width_of [lindex $lists 0]]
   lappend places [lindex $lists 0] 0 0 MY
   lappend places [lindex $lists 1] [expr {$list_width + $list_channel}] 0 R0
 
-  # node RAM in the middle of the channel, pins west towards list A
+  # Node RAM in the channel at the lists' mid-height, pins west towards list A.
+  # The list pins run the whole height of each list, so the middle is the
+  # shortest reach to all of them in the loop from list read to node write.
   set node_x [expr {$list_width + ($list_channel - [width_of $node_ram]) / 2}]
-  set node_y [expr {($core_height - [height_of $node_ram]) / 2}]
+  set node_y [expr {([height_of [lindex $lists 0]] - [height_of $node_ram]) / 2}]
   lappend places $node_ram $node_x $node_y R0
 
-  # Line buffers in a row along the north edge, in pairs whose pin faces share a
-  # channel. The last one faces a channel of its own.
+  # Line buffers in a row under the read port's strip, east of the list
+  # channel under the AXI read-data pins, in pairs whose pin faces share a
+  # channel. The last one faces a channel of its own. The lanes, NMS and
+  # Harris go south of the row, so that every rd_out reaches each lane's
+  # window within one cycle, and the candidate writer between them and list B.
   set line_width [width_of [lindex $lines 0]]
-  set line_y [expr {$core_height - [height_of [lindex $lines 0]]}]
+  set line_y [expr {$core_height - $read_strip - [height_of [lindex $lines 0]]}]
   set x [expr {2 * $list_width + $list_channel + $pin_channel}]
   foreach inst $lines orientation {MY R0 MY R0 MY} {
     lappend places $inst $x $line_y $orientation
@@ -110,16 +163,22 @@ proc macro_places {core_width core_height} {
     }
   }
 
-  # Patch copies near the east edge with BRIEF between their pin faces, centred
-  # in the height below the line-buffer row, the record FIFO east of them.
+  # Patch copies at the south edge in the east, BRIEF between their pin faces
+  # and the record FIFO in the strip east of them at the AXI4-Stream pins. In
+  # release 1.0 they stood at mid-height, which split the back end: the
+  # Gaussian sat north of them and BRIEF south-west of them, and the corner
+  # under them took stray lane cells. At the south edge the back end is one
+  # column, from the tile fetch under the AXI read-data pins down through the
+  # orientation unit and the Gaussian to the copies.
   set patch_width [width_of [lindex $patches 0]]
-  set patch_height [height_of [lindex $patches 0]]
-  set patch_y [expr {($line_y - $patch_height) / 2}]
   set east_x [expr {$core_width - $record_strip - $patch_width}]
-  lappend places [lindex $patches 0] [expr {$east_x - $pin_channel - $patch_width}] $patch_y MY
-  lappend places [lindex $patches 1] $east_x $patch_y R0
+  lappend places [lindex $patches 0] [expr {$east_x - $pin_channel - $patch_width}] 0 MY
+  lappend places [lindex $patches 1] $east_x 0 R0
   return $places
 }
+
+# eight rows, the furthest that place_on_grid moves a macro
+set grid_step [expr {8 * $row_height}]
 
 # Return 1 when every macro with its halo lies in the core and clear of the others.
 proc places_fit {places core_width core_height} {
@@ -127,7 +186,15 @@ proc places_fit {places core_width core_height} {
   foreach {inst x y orientation} $places {
     set box [list [expr {$x - $::macro_halo}] [expr {$y - $::macro_halo}] \
       [expr {$x + [width_of $inst] + $::macro_halo}] [expr {$y + [height_of $inst] + $::macro_halo}]]
-    if {$x < 0 || $y < 0 || $x + [width_of $inst] > $core_width || $y + [height_of $inst] > $core_height} {
+    # place_on_grid may move a macro up to eight rows towards the middle
+    if {$y > $core_height / 2} {
+      set low [expr {$y - $::grid_step}]
+      set high [expr {$y + [height_of $inst]}]
+    } else {
+      set low $y
+      set high [expr {$y + [height_of $inst] + $::grid_step}]
+    }
+    if {$x < 0 || $low < 0 || $x + [width_of $inst] > $core_width || $high > $core_height} {
       return 0
     }
     foreach other $boxes {
@@ -201,23 +268,61 @@ proc remove_floorplan {} {
   }
 }
 
-# The outline is fixed: the core of the frozen RTL's netlist at 54%
-# utilization, 3:2, on the site grid (die 311.202 x 208.170 um, 64,783 um2,
-# within the limits' 64,790 um2). Later netlists fit into it.
-set core_width 309.042
-set core_height 206.010
-if {![places_fit [macro_places $core_width $core_height] $core_width $core_height]} {
-  error "floorplan: the macros do not fit the fixed outline"
+# Return the maximum of a goal in the locked limits.
+proc goal_max {figure} {
+  set file [open signoff/orb.limits.toml]
+  set text [read $file]
+  close $file
+  foreach goal [regexp -all -inline {\[\[goal\]\][^\[]*} $text] {
+    if {[regexp "figure\\s*=\\s*\"$figure\"" $goal] && [regexp {\nmax\s*=\s*([0-9.]+)} $goal -> value]} {
+      return $value
+    }
+  }
+  error "floorplan: the limits give no maximum for $figure"
 }
-build_floorplan $core_width $core_height
+
+# Size the core from the netlist's area, and again with the taps of that
+# outline until the outline stays the same, by the second or third pass.
+set fixed_area [expr {$cell_area + $macro_area}]
+set taps 0.0
+set outline {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set core_area [expr {($fixed_area + $taps) / $utilization}]
+  lassign [core_size $core_area] core_width core_height
+  if {[list $core_width $core_height] eq $outline} {
+    break
+  }
+  if {$outline ne ""} {
+    remove_floorplan
+  }
+
+  # The 2048x39 lists stand upright, so the core must be at least their height
+  # and the grid step tall (below about 5,450 um2 of cells at scan-flop area).
+  # Below that, the specification turns the outline to 2:3.
+  if {![places_fit [macro_places $core_width $core_height] $core_width $core_height]} {
+    error [format "floorplan: the macros do not fit a %.3f x %.3f um core (3:2 at %.0f%%),\
+      the lists alone need %.3f um of height; below that the outline turns to 2:3" \
+      $core_width $core_height [expr {100 * $utilization}] \
+      [expr {[height_of [lindex $lists 0]] + $grid_step}]]
+  }
+  build_floorplan $core_width $core_height
+  set outline [list $core_width $core_height]
+  set taps [tap_area]
+  puts [format "floorplan: pass %d, core %.3f x %.3f um, taps %.1f um2" $pass $core_width $core_height $taps]
+}
 
 set core_area [expr {$core_width * $core_height}]
-set taps [tap_area]
 set achieved [expr {($cell_area + $macro_area + $taps) / $core_area}]
 puts [format "floorplan: core %.3f x %.3f um (%.1f um2), taps %.1f um2, utilization %.2f%% (target %.0f%%)" \
   $core_width $core_height $core_area $taps [expr {100 * $achieved}] [expr {100 * $utilization}]]
-if {abs($achieved - $utilization) > 0.005} {
-  puts "floorplan: WARNING utilization is more than 0.5% from the target in the fixed outline"
+
+# The locked die area is a ceiling for every netlist.
+set die_area [expr {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin)}]
+set die_ceiling [goal_max die_area_um2]
+puts [format "floorplan: die %.3f x %.3f um, %.1f um2 (ceiling %s um2)" \
+  [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}] $die_area $die_ceiling]
+if {$die_area > $die_ceiling} {
+  error "floorplan: the die exceeds the limits' die_area_um2 of $die_ceiling um2"
 }
 
 # Place the pins of one edge, evenly over a span, alternating the layers.
