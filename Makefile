@@ -395,18 +395,18 @@ early: place
 	$(SIGNOFF) run signoff/orb.toml -j $(THREADS) --early $(BUILD)/place/orb_top.odb --out $(BUILD)/signoff/early
 
 # floorplan targets of the placed database and the flow's settings
-CHECK_FLOORPLAN = openroad -python -exit tools/check_floorplan.py \
-  $(BUILD)/floorplan/orb_top.odb
+CHECK_FLOORPLAN = openroad -python -exit tools/check_floorplan.py
 
 floorplan-check: place
-	$(CHECK_FLOORPLAN) $(BUILD)/place/orb_top.odb flow/setup.tcl
+	$(CHECK_FLOORPLAN) $(BUILD)/floorplan/orb_top.odb $(BUILD)/place/orb_top.odb flow/setup.tcl signoff/orb.limits.toml
 
-# The check must fail on a database with known faults, and name each one.
+# The check must fail on databases with known faults, and name each one.
 floorplan-check-faults: place
 	mkdir -p $(BUILD)/check
 	ORB_BUILD=$(BUILD) openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl \
 	  | grep '^fault:' | cut -d' ' -f2 > $(BUILD)/check/faults.txt
-	! $(CHECK_FLOORPLAN) $(BUILD)/check/faults.odb flow/setup.tcl > $(BUILD)/check/faults.log
+	! $(CHECK_FLOORPLAN) $(BUILD)/check/faults_floorplan.odb $(BUILD)/check/faults.odb flow/setup.tcl signoff/orb.limits.toml \
+	  > $(BUILD)/check/faults.log
 	grep '^check_floorplan: FAIL' $(BUILD)/check/faults.log
 	while read -r item; do grep -qF "FAIL $$item" $(BUILD)/check/faults.log \
 	  || { echo "floorplan-check-faults: $$item not found"; exit 1; }; done < $(BUILD)/check/faults.txt

@@ -3,6 +3,7 @@
 import fnmatch
 import re
 import sys
+import tomllib
 
 import odb
 
@@ -55,8 +56,15 @@ def check_settings(settings):
     report(float(settings["aspect_ratio"][0]) == 1.5, "settings/aspect_ratio", settings["aspect_ratio"][0])
 
 
-def check_outline(block, settings):
-    """Starting utilization and 3:2 outline, on the floorplan database."""
+def die_ceiling(path):
+    """Return the die_area_um2 maximum of the locked limits."""
+    with open(path, "rb") as file:
+        limits = tomllib.load(file)
+    return next(goal["max"] for goal in limits["goal"] if goal["figure"] == "die_area_um2")
+
+
+def check_outline(block, settings, ceiling):
+    """Starting utilization, 3:2 outline and die ceiling, on the floorplan database."""
     print("check_floorplan: floorplan database")
     core = block.getCoreArea()
     width = microns(block, core.dx())
@@ -85,6 +93,11 @@ def check_outline(block, settings):
     target = float(settings["utilization"][0])
     report(abs(utilization - target) <= 0.005, "outline/utilization",
            f"{100 * utilization:.2f}% (cells {cells:.1f}, taps {taps:.1f}, macros {macros:.1f} um2, target {100 * target:.0f}%)")
+
+    die = block.getDieArea()
+    die_area = microns(block, die.dx()) * microns(block, die.dy())
+    report(die_area <= ceiling, "outline/die_area",
+           f"die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, {die_area:.1f} um2 (ceiling {ceiling} um2)")
 
 
 def check_macros(block, settings):
@@ -201,14 +214,14 @@ def report_placed_utilization(block):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: openroad -python -exit tools/check_floorplan.py FLOORPLAN.odb PLACED.odb SETUP.tcl")
+    if len(sys.argv) != 5:
+        print("usage: openroad -python -exit tools/check_floorplan.py FLOORPLAN.odb PLACED.odb SETUP.tcl LIMITS.toml")
         sys.exit(2)
-    floorplan_path, placed_path, settings_path = sys.argv[1:]
+    floorplan_path, placed_path, settings_path, limits_path = sys.argv[1:]
     settings = read_settings(settings_path)
     check_settings(settings)
     floorplan_db, floorplan = open_block(floorplan_path)
-    check_outline(floorplan, settings)
+    check_outline(floorplan, settings, die_ceiling(limits_path))
     placed_db, placed = open_block(placed_path)
     check_macros(placed, settings)
     check_pins(placed, settings)

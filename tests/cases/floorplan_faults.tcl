@@ -1,6 +1,21 @@
 # Floorplan faults for the floorplan check
 
-# The check must fail on this database with each fault named below.
+# The check must fail on these databases with each fault named below.
+
+# widen the floorplan's core and die by a tenth: off 3:2, under 54% and over the die ceiling
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(ORB_BUILD)/floorplan/orb_top.odb
+set floorplan [[$floorplan_db getChip] getBlock]
+set die [$floorplan getDieArea]
+set core [$floorplan getCoreArea]
+set widening [expr {[$core dx] / 10}]
+$floorplan setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $widening}] [$die yMax]]
+$floorplan setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] + $widening}] [$core yMax]]
+odb::write_db $floorplan_db $::env(ORB_BUILD)/check/faults_floorplan.odb
+puts "fault: outline/aspect"
+puts "fault: outline/utilization"
+puts "fault: outline/die_area"
+
 read_db $::env(ORB_BUILD)/place/orb_top.odb
 set block [ord::get_db_block]
 
