@@ -60,9 +60,9 @@ module orb_frontend
   localparam int CIRCLE_DY [16] = '{-3, -3, -2, -1, 0, 1, 2, 3, 3, 3, 2, 1, 0, -1, -2, -3};
 
   // Lane k scores the pixel FAST_LAG columns before its own, a whole number
-  // of groups so that score groups line up with pixel groups. Three lanes
-  // need the newest column only, c+2 = (c-3+2)+3.
-  localparam int FAST_LAG = (NUM_LANES == 3) ? 3 : 4;
+  // of groups so that score groups line up with pixel groups, and at least
+  // 3 so that the last lane's circle ends in the newest column.
+  localparam int FAST_LAG = (NUM_LANES + 2) / NUM_LANES * NUM_LANES;
 
   // Older columns kept for the FAST window of each row (row 5 is the centre
   // row y-3): the lane of the oldest centre c-FAST_LAG reaches column
@@ -92,12 +92,8 @@ module orb_frontend
   logic [NUM_LANES-1:0][7:0] score_top;
   logic [NUM_LANES-1:0][7:0] score_mid;
 
-  logic [NUM_LANES-1:0][6:0][9:0] smooth;
-  logic [NUM_LANES-1:0][6:0][8:0] diff;
-  logic [NUM_LANES+1:0][6:0][9:0] smooth_all;
-  logic [NUM_LANES+1:0][6:0][8:0] diff_all;
-  logic [1:0][6:0][9:0] smooth_history_q;
-  logic [1:0][6:0][8:0] diff_history_q;
+  logic [1:0][NUM_LANES+1:0][7:0] raw_all;
+  logic [1:0][1:0][7:0] raw_history_q;
 
   logic [NUM_LANES-1:0][16:0] column_xx;
   logic [NUM_LANES-1:0][16:0] column_yy;
@@ -214,20 +210,22 @@ module orb_frontend
     );
   end
 
-  // Sobel columns c-2 to c+NUM_LANES-1, stage 2
-  assign smooth_all = {smooth, smooth_history_q};
-  assign diff_all = {diff, diff_history_q};
+  // Rows 0 and 1 of columns c-2 to c+NUM_LANES-1 for the gradients; rows 2
+  // to 8 of the two older columns are in the FAST window history.
+  for (genvar r = 0; r < 2; r++) begin : g_raw_row
+    assign raw_all[r] = {column[r], raw_history_q[r]};
+  end
 
   orb_bank_reg #(
-    .WIDTH($bits(smooth_history_q) + $bits(diff_history_q))
-  ) u_sobel_history (
+    .WIDTH($bits(raw_history_q))
+  ) u_raw_history (
     .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(stall),
-    .d_i({smooth_all[NUM_LANES+1 -: 2], diff_all[NUM_LANES+1 -: 2]}),
-    .q_o({smooth_history_q, diff_history_q})
+    .d_i({raw_all[1][NUM_LANES+1 -: 2], raw_all[0][NUM_LANES+1 -: 2]}),
+    .q_o(raw_history_q)
   );
 
   // column sums of the columns before the lanes' own, stage 6
@@ -253,9 +251,20 @@ module orb_frontend
   // the Harris window of pixel c-FAST_LAG-1+k of row y-4
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
     logic [15:0][7:0] circle;
+    logic [1:0][8:0][7:0] column_left;
 
     for (genvar j = 0; j < 16; j++) begin : g_circle
       assign circle[j] = fast_all[5 + CIRCLE_DY[j]][FAST_DEPTH_MAX + k - FAST_LAG + CIRCLE_DX[j]];
+    end
+
+    // columns c+k-2 and c+k-1
+    for (genvar d = 0; d < 2; d++) begin : g_left
+      for (genvar r = 0; r < 2; r++) begin : g_raw
+        assign column_left[d][r] = raw_all[r][k + d];
+      end
+      for (genvar r = 2; r <= 8; r++) begin : g_window
+        assign column_left[d][r] = fast_all[r][FAST_DEPTH_MAX + k - 2 + d];
+      end
     end
 
     orb_lane u_lane (
@@ -268,10 +277,7 @@ module orb_frontend
       .centre_i(fast_all[5][FAST_DEPTH_MAX + k - FAST_LAG]),
       .column_i({column[8][k], column[7][k], column[6][k], column[5][k], column[4][k],
                  column[3][k], column[2][k], column[1][k], column[0][k]}),
-      .smooth_o(smooth[k]),
-      .diff_o(diff[k]),
-      .smooth_left_i(smooth_all[k]),
-      .diff_left_i(diff_all[k+1 -: 2]),
+      .column_left_i(column_left),
       .column_xx_o(column_xx[k]),
       .column_yy_o(column_yy[k]),
       .column_xy_o(column_xy[k]),

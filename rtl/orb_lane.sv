@@ -9,18 +9,12 @@ module orb_lane (
   input  logic core_clk,
   input  logic group_en,
 
-  // window, stage 1: circle and centre of the FAST pixel, and the newest column
-  // (rows y-8 to y) for the gradients
+  // window, stage 1: circle and centre of the FAST pixel, and this lane's
+  // column with the two before it (rows y-8 to y) for the gradients
   input  logic [15:0][7:0] circle_i,
   input  logic [7:0] centre_i,
   input  logic [8:0][7:0] column_i,
-
-  // smoothed and differenced column, stage 2: this lane's column, the
-  // smoothed column two before it and the differenced columns one and two before
-  output logic [6:0][9:0] smooth_o,
-  output logic [6:0][8:0] diff_o,
-  input  logic [6:0][9:0] smooth_left_i,
-  input  logic [1:0][6:0][8:0] diff_left_i,
+  input  logic [1:0][8:0][7:0] column_left_i,
 
   // column sums, stage 6: this lane's, and the seven of its window
   output logic [16:0] column_xx_o,
@@ -53,8 +47,8 @@ module orb_lane (
   } fast_best_t;
 
   typedef struct packed {
-    logic [6:0][9:0] smooth;
-    logic [6:0][8:0] diff;
+    logic [8:0][9:0] smooth;
+    logic [8:0][8:0] diff;
   } sobel_t;
 
   typedef struct packed {
@@ -62,9 +56,10 @@ module orb_lane (
     logic [6:0][7:0] iy;
   } gradient_t;
 
+  // squares without bit 1, which is 0 for every square
   typedef struct packed {
-    logic [6:0][14:0] xx;
-    logic [6:0][14:0] yy;
+    logic [6:0][13:0] xx;
+    logic [6:0][13:0] yy;
     logic [6:0][15:0] xy;
   } product_t;
 
@@ -339,11 +334,12 @@ module orb_lane (
 
   assign score_o = score_late_q;
 
-  // Sobel stage 1, vertical smoothing and difference of the newest column
+  // Sobel stage 1, horizontal smoothing and difference of every row over
+  // this lane's column and the two before it
   always_comb begin
-    for (int v = 0; v < 7; v++) begin
-      sobel_d.smooth[v] = 10'(column_i[v]) + 10'({column_i[v + 1], 1'b0}) + 10'(column_i[v + 2]);
-      sobel_d.diff[v] = 9'({1'b0, column_i[v + 2]} - {1'b0, column_i[v]});
+    for (int v = 0; v < 9; v++) begin
+      sobel_d.smooth[v] = 10'(column_left_i[0][v]) + 10'({column_left_i[1][v], 1'b0}) + 10'(column_i[v]);
+      sobel_d.diff[v] = 9'({1'b0, column_i[v]} - {1'b0, column_left_i[0][v]});
     end
   end
 
@@ -359,22 +355,19 @@ module orb_lane (
     .q_o(sobel_q)
   );
 
-  assign smooth_o = sobel_q.smooth;
-  assign diff_o = sobel_q.diff;
-
   // Sobel stage 2, gradients of the column before this lane's, shifted by 3
   always_comb begin
     for (int v = 0; v < 7; v++) begin
-      logic signed [8:0] diff_far;
-      logic signed [8:0] diff_near;
-      logic signed [8:0] diff_own;
+      logic signed [8:0] diff_above;
+      logic signed [8:0] diff_centre;
+      logic signed [8:0] diff_below;
       logic signed [10:0] gx;
       logic signed [10:0] gy;
-      diff_far = diff_left_i[0][v];
-      diff_near = diff_left_i[1][v];
-      diff_own = sobel_q.diff[v];
-      gx = $signed({1'b0, sobel_q.smooth[v]}) - $signed({1'b0, smooth_left_i[v]});
-      gy = 11'(diff_far) + (11'(diff_near) <<< 1) + 11'(diff_own);
+      diff_above = sobel_q.diff[v];
+      diff_centre = sobel_q.diff[v + 1];
+      diff_below = sobel_q.diff[v + 2];
+      gx = 11'(diff_above) + (11'(diff_centre) <<< 1) + 11'(diff_below);
+      gy = $signed({1'b0, sobel_q.smooth[v + 2]}) - $signed({1'b0, sobel_q.smooth[v]});
       gradient_d.ix[v] = 8'(gx >>> 3);
       gradient_d.iy[v] = 8'(gy >>> 3);
     end
@@ -395,8 +388,14 @@ module orb_lane (
   // products of each row; ix*iy lies in -16256..16384 and fits 16 bits
   always_comb begin
     for (int v = 0; v < 7; v++) begin
-      product_d.xx[v] = square(gradient_q.ix[v]);
-      product_d.yy[v] = square(gradient_q.iy[v]);
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [14:0] xx;
+      logic [14:0] yy;
+      /* verilator lint_on UNUSEDSIGNAL */
+      xx = square(gradient_q.ix[v]);
+      yy = square(gradient_q.iy[v]);
+      product_d.xx[v] = {xx[14:2], xx[0]};
+      product_d.yy[v] = {yy[14:2], yy[0]};
       product_d.xy[v] = product(gradient_q.ix[v], gradient_q.iy[v]);
     end
   end
@@ -422,8 +421,8 @@ module orb_lane (
     logic [1:0][20:0] yy_pair;
     logic [1:0][20:0] xy_pair;
     for (int v = 0; v < 7; v++) begin
-      xx[v] = 21'(product_q.xx[v]);
-      yy[v] = 21'(product_q.yy[v]);
+      xx[v] = 21'({product_q.xx[v][13:1], 1'b0, product_q.xx[v][0]});
+      yy[v] = 21'({product_q.yy[v][13:1], 1'b0, product_q.yy[v][0]});
       xy[v] = 21'($signed(product_q.xy[v]));
     end
     xx_pair = compress7(xx);

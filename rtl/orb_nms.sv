@@ -71,8 +71,6 @@ module orb_nms #(
     logic [SLOTS-1:0][15:0] c;
   } slot_t;
 
-  logic [2:0][1:0][7:0] history_d;
-  logic [2:0][1:0][7:0] history_q;
   window_t window_d;
   window_t window_q;
   flag_t flag_d;
@@ -82,7 +80,7 @@ module orb_nms #(
   slot_t slot_d;
   slot_t slot_q;
 
-  // window of three rows, two older columns kept from the last group
+  // window of three rows, the two older columns taken from the last group
   always_comb begin
     logic [11:0] column;
     logic row_inside;
@@ -90,17 +88,13 @@ module orb_nms #(
     row_inside = (score_row_i >= 12'(TILE_HALF + CENTRE_LAG))
                & (13'(score_row_i) + 13'(TILE_HALF + 1 - CENTRE_LAG) <= 13'(height_i));
     for (int r = 0; r < 3; r++) begin
-      window_d.score[r][0] = history_q[r][0];
-      window_d.score[r][1] = history_q[r][1];
+      window_d.score[r][0] = window_q.score[r][NUM_LANES];
+      window_d.score[r][1] = window_q.score[r][NUM_LANES + 1];
     end
     for (int k = 0; k < NUM_LANES; k++) begin
       window_d.score[0][k + 2] = score_top_i[k];
       window_d.score[1][k + 2] = score_mid_i[k];
       window_d.score[2][k + 2] = score_bottom_i[k];
-    end
-    for (int r = 0; r < 3; r++) begin
-      history_d[r][0] = window_d.score[r][NUM_LANES];
-      history_d[r][1] = window_d.score[r][NUM_LANES + 1];
     end
 
     // lane k's centre is column c-1+k
@@ -112,18 +106,6 @@ module orb_nms #(
     window_d.x = 11'(column - 12'd1);
     window_d.y = 11'(score_row_i - 12'(CENTRE_LAG));
   end
-
-  orb_bank_reg #(
-    .WIDTH($bits(history_d))
-  ) u_history (
-    .clk(core_clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .group_en(group_en),
-    .stall(stall),
-    .d_i(history_d),
-    .q_o(history_q)
-  );
 
   orb_bank_reg #(
     .WIDTH($bits(window_t))
