@@ -44,16 +44,19 @@ module orb_frontend
   output logic [3:0] rs_len
 );
 
+  // Two candidates a cycle only when four lanes can hold two. One lane never
+  // gives candidates in consecutive groups, since no two candidates are
+  // neighbours, so its Harris unit takes one every two cycles.
+  localparam int SLOTS = (NUM_LANES > 2) ? 2 : 1;
+  localparam int HARRIS_INTERVAL = (NUM_LANES == 1) ? 2 : 1;
+
   // Pipeline stages, counted in steps after the pixel group is taken (stage 0):
   // column group 1, column sums 6, FAST score 5, NMS window 6, flags and
-  // Harris sums 7, candidate slots 8, candidates 13, resampled beats 7 and a
-  // spill beat 8.
+  // Harris sums 7, candidate slots 8, candidates 12 + HARRIS_INTERVAL,
+  // resampled beats 7 and a spill beat 8.
   localparam int SCORE_STAGE = 5;
-  localparam int CAND_STAGE = 13;
+  localparam int CAND_STAGE = 12 + HARRIS_INTERVAL;
   localparam int FLUSH_STEPS = CAND_STAGE + 2;
-
-  // two candidates a cycle only when four lanes can hold two
-  localparam int SLOTS = (NUM_LANES > 2) ? 2 : 1;
 
   // FAST circle, (dx, dy) in the order of the specification
   localparam int CIRCLE_DX [16] = '{0, 1, 2, 3, 3, 3, 2, 1, 0, -1, -2, -3, -3, -3, -2, -1};
@@ -326,7 +329,9 @@ module orb_frontend
 
   // Harris response, one unit per slot
   for (genvar s = 0; s < SLOTS; s++) begin : g_harris
-    orb_harris u_harris (
+    orb_harris #(
+      .INTERVAL(HARRIS_INTERVAL)
+    ) u_harris (
       .rst(rst),
       .scan_en(scan_en),
       .stall(stall),

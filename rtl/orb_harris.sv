@@ -1,8 +1,12 @@
-// Harris response, 5 cycles, one candidate a cycle
+// Harris response, 4 + INTERVAL cycles, one candidate every INTERVAL cycles
 
 module orb_harris
   import orb_pkg::*;
-(
+#(
+  // least number of enabled cycles between two candidates: 2 shares the
+  // slice multipliers over two cycles, 1 takes a candidate every cycle
+  parameter int INTERVAL = 1
+) (
   input  logic rst,
   input  logic scan_en,
   input  logic stall,
@@ -20,12 +24,12 @@ module orb_harris
   input  logic [16:0] b_i,
   input  logic [15:0] c_i,
 
-  // candidate with its response, five cycles later
+  // candidate with its response, 4 + INTERVAL cycles later
   output logic valid_o,
   output cand_t cand_o
 );
 
-  localparam int STAGES = 5;
+  localparam int STAGES = 4 + INTERVAL;
 
   // r = a*c - b*b - ((5*tr*tr) >> 7), response = saturate(r >>> 12)
   localparam int RESPONSE_SHIFT = 12;
@@ -44,18 +48,22 @@ module orb_harris
     logic [16:0] trace;
   } term_t;
 
+  // slice products, in the two groups that can share the multipliers
   typedef struct packed {
     logic [15:0] ac_high;
     logic [15:0] ac_cross_high;
     logic [15:0] ac_cross_low;
     logic [15:0] ac_low;
+    logic [16:0] tt_mid;
+  } partial_first_t;
+
+  typedef struct packed {
     logic [15:0] bb_high;
     logic [15:0] bb_mid;
     logic [15:0] bb_low;
     logic [15:0] tt_high;
-    logic [16:0] tt_mid;
     logic [17:0] tt_low;
-  } partial_t;
+  } partial_second_t;
 
   typedef struct packed {
     logic [31:0] ac;
@@ -70,12 +78,17 @@ module orb_harris
 
   logic [STAGES-1:0] valid_d;
   logic [STAGES-1:0] valid_q;
-  place_t [STAGES-1:0] place_d;
-  place_t [STAGES-1:0] place_q;
+  logic hold_en;
+  logic first_en;
+  place_t place_first_q;
+  place_t [3:0] place_d;
+  place_t [3:0] place_q;
   term_t term_d;
   term_t term_q;
-  partial_t partial_d;
-  partial_t partial_q;
+  partial_first_t partial_first_d;
+  partial_first_t partial_first_q;
+  partial_second_t partial_second_d;
+  partial_second_t partial_second_q;
   product_t product_d;
   product_t product_q;
   difference_t difference_d;
@@ -89,9 +102,26 @@ module orb_harris
     compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  // position and valid travel with the terms
+  // Register enables. With INTERVAL 2 the terms and the position are held
+  // from one candidate to the next, and the first slice group loads in the
+  // cycle after the terms, the second in the cycle after that.
+  if (INTERVAL == 2) begin : g_hold
+    assign hold_en = group_en & valid_i;
+    assign first_en = group_en & valid_q[0];
+
+    // a candidate right after another would load the terms in use
+    always_ff @(posedge core_clk) begin
+      if (!rst && group_en && !stall && valid_i)
+        assert (!valid_q[0]) else $error("orb_harris: candidates in consecutive cycles");
+    end
+  end else begin : g_flow
+    assign hold_en = group_en;
+    assign first_en = group_en;
+  end
+
+  // valid and position travel with the terms
   assign valid_d = {valid_q[STAGES-2:0], valid_i};
-  assign place_d = {place_q[STAGES-2:0], {x_i, y_i, high_i}};
+  assign place_d = {place_q[2:0], place_first_q};
 
   orb_bank_reg #(
     .WIDTH(STAGES),
@@ -104,6 +134,18 @@ module orb_harris
     .stall(stall),
     .d_i(valid_d),
     .q_o(valid_q)
+  );
+
+  orb_bank_reg #(
+    .WIDTH($bits(place_t))
+  ) u_place_first (
+    .clk(core_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .group_en(hold_en),
+    .stall(stall),
+    .d_i({x_i, y_i, high_i}),
+    .q_o(place_first_q)
   );
 
   orb_bank_reg #(
@@ -132,36 +174,88 @@ module orb_harris
     .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
-    .group_en(group_en),
+    .group_en(hold_en),
     .stall(stall),
     .d_i(term_d),
     .q_o(term_q)
   );
 
   // partial products on 8-bit and 9-bit slices
-  always_comb begin
-    partial_d.ac_high = term_q.a[15:8] * term_q.c[15:8];
-    partial_d.ac_cross_high = term_q.a[15:8] * term_q.c[7:0];
-    partial_d.ac_cross_low = term_q.a[7:0] * term_q.c[15:8];
-    partial_d.ac_low = term_q.a[7:0] * term_q.c[7:0];
-    partial_d.bb_high = term_q.cross_mag[15:8] * term_q.cross_mag[15:8];
-    partial_d.bb_mid = term_q.cross_mag[15:8] * term_q.cross_mag[7:0];
-    partial_d.bb_low = term_q.cross_mag[7:0] * term_q.cross_mag[7:0];
-    partial_d.tt_high = term_q.trace[16:9] * term_q.trace[16:9];
-    partial_d.tt_mid = term_q.trace[16:9] * term_q.trace[8:0];
-    partial_d.tt_low = term_q.trace[8:0] * term_q.trace[8:0];
+  if (INTERVAL == 2) begin : g_shared
+    logic second;
+    logic [3:0][7:0] left;
+    logic [3:0][7:0] right;
+    logic [3:0][15:0] narrow;
+    logic [8:0] wide_left;
+    logic [17:0] wide;
+
+    // Five multipliers: the first group (a*c, tr*tr middle) in the cycle
+    // after the terms load, the second (b*b, tr*tr high and low) in the next.
+    assign second = valid_q[1];
+
+    always_comb begin
+      left[0] = second ? term_q.cross_mag[15:8] : term_q.a[15:8];
+      right[0] = second ? term_q.cross_mag[15:8] : term_q.c[15:8];
+      left[1] = second ? term_q.cross_mag[15:8] : term_q.a[15:8];
+      right[1] = second ? term_q.cross_mag[7:0] : term_q.c[7:0];
+      left[2] = second ? term_q.cross_mag[7:0] : term_q.a[7:0];
+      right[2] = second ? term_q.cross_mag[7:0] : term_q.c[15:8];
+      left[3] = second ? term_q.trace[16:9] : term_q.a[7:0];
+      right[3] = second ? term_q.trace[16:9] : term_q.c[7:0];
+      wide_left = second ? term_q.trace[8:0] : {1'b0, term_q.trace[16:9]};
+      for (int m = 0; m < 4; m++) begin
+        narrow[m] = left[m] * right[m];
+      end
+      wide = wide_left * term_q.trace[8:0];
+
+      partial_first_d.ac_high = narrow[0];
+      partial_first_d.ac_cross_high = narrow[1];
+      partial_first_d.ac_cross_low = narrow[2];
+      partial_first_d.ac_low = narrow[3];
+      partial_first_d.tt_mid = 17'(wide);
+      partial_second_d.bb_high = narrow[0];
+      partial_second_d.bb_mid = narrow[1];
+      partial_second_d.bb_low = narrow[2];
+      partial_second_d.tt_high = narrow[3];
+      partial_second_d.tt_low = wide;
+    end
+  end else begin : g_full
+    always_comb begin
+      partial_first_d.ac_high = term_q.a[15:8] * term_q.c[15:8];
+      partial_first_d.ac_cross_high = term_q.a[15:8] * term_q.c[7:0];
+      partial_first_d.ac_cross_low = term_q.a[7:0] * term_q.c[15:8];
+      partial_first_d.ac_low = term_q.a[7:0] * term_q.c[7:0];
+      partial_first_d.tt_mid = term_q.trace[16:9] * term_q.trace[8:0];
+      partial_second_d.bb_high = term_q.cross_mag[15:8] * term_q.cross_mag[15:8];
+      partial_second_d.bb_mid = term_q.cross_mag[15:8] * term_q.cross_mag[7:0];
+      partial_second_d.bb_low = term_q.cross_mag[7:0] * term_q.cross_mag[7:0];
+      partial_second_d.tt_high = term_q.trace[16:9] * term_q.trace[16:9];
+      partial_second_d.tt_low = term_q.trace[8:0] * term_q.trace[8:0];
+    end
   end
 
   orb_bank_reg #(
-    .WIDTH($bits(partial_t))
-  ) u_partial (
+    .WIDTH($bits(partial_first_t))
+  ) u_partial_first (
+    .clk(core_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .group_en(first_en),
+    .stall(stall),
+    .d_i(partial_first_d),
+    .q_o(partial_first_q)
+  );
+
+  orb_bank_reg #(
+    .WIDTH($bits(partial_second_t))
+  ) u_partial_second (
     .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(stall),
-    .d_i(partial_d),
-    .q_o(partial_q)
+    .d_i(partial_second_d),
+    .q_o(partial_second_q)
   );
 
   // full products a*c, b*b and tr*tr, each from one level of 3:2
@@ -170,10 +264,12 @@ module orb_harris
     logic [1:0][33:0] ac;
     logic [1:0][33:0] bb;
     logic [1:0][33:0] tt;
-    ac = compress(34'(partial_q.ac_cross_high) << 8, 34'(partial_q.ac_cross_low) << 8,
-                  (34'(partial_q.ac_high) << 16) | 34'(partial_q.ac_low));
-    bb = compress(34'(partial_q.bb_high) << 16, 34'(partial_q.bb_mid) << 9, 34'(partial_q.bb_low));
-    tt = compress(34'(partial_q.tt_high) << 18, 34'(partial_q.tt_mid) << 10, 34'(partial_q.tt_low));
+    ac = compress(34'(partial_first_q.ac_cross_high) << 8, 34'(partial_first_q.ac_cross_low) << 8,
+                  (34'(partial_first_q.ac_high) << 16) | 34'(partial_first_q.ac_low));
+    bb = compress(34'(partial_second_q.bb_high) << 16, 34'(partial_second_q.bb_mid) << 9,
+                  34'(partial_second_q.bb_low));
+    tt = compress(34'(partial_second_q.tt_high) << 18, 34'(partial_first_q.tt_mid) << 10,
+                  34'(partial_second_q.tt_low));
     product_d.ac = 32'(ac[0] + ac[1]);
     product_d.bb = 32'(bb[0] + bb[1]);
     product_d.tt = tt[0] + tt[1];
@@ -240,9 +336,9 @@ module orb_harris
 
   // outputs
   assign valid_o = valid_q[STAGES-1];
-  assign cand_o.high = place_q[STAGES-1].high;
+  assign cand_o.high = place_q[3].high;
   assign cand_o.resp = response_q;
-  assign cand_o.y = place_q[STAGES-1].y;
-  assign cand_o.x = place_q[STAGES-1].x;
+  assign cand_o.y = place_q[3].y;
+  assign cand_o.x = place_q[3].x;
 
 endmodule
