@@ -37,7 +37,6 @@ module orb_harris
 
   typedef struct packed {
     logic [10:0] x;
-    logic [10:0] y;
     logic high;
   } place_t;
 
@@ -80,6 +79,8 @@ module orb_harris
   logic [STAGES-1:0] valid_q;
   logic hold_en;
   logic first_en;
+  logic row_en;
+  logic [10:0] row_q;
   place_t place_first_q;
   place_t [3:0] place_d;
   place_t [3:0] place_q;
@@ -119,9 +120,31 @@ module orb_harris
     assign first_en = group_en;
   end
 
-  // valid and position travel with the terms
+  // valid and column travel with the terms
   assign valid_d = {valid_q[STAGES-2:0], valid_i};
   assign place_d = {place_q[2:0], place_first_q};
+
+  // Every candidate in the pipeline lies in the row of the newest one: the
+  // tile rule leaves at least 37 columns between candidates of two rows,
+  // more than the pipeline holds at any lane count.
+  assign row_en = group_en & valid_i;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst && group_en && !stall && valid_i && (|valid_q))
+      assert (y_i == row_q) else $error("orb_harris: candidates of two rows in the pipeline");
+  end
+
+  orb_bank_reg #(
+    .WIDTH(11)
+  ) u_row (
+    .clk(core_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .group_en(row_en),
+    .stall(stall),
+    .d_i(y_i),
+    .q_o(row_q)
+  );
 
   orb_bank_reg #(
     .WIDTH(STAGES),
@@ -144,7 +167,7 @@ module orb_harris
     .scan_en(scan_en),
     .group_en(hold_en),
     .stall(stall),
-    .d_i({x_i, y_i, high_i}),
+    .d_i({x_i, high_i}),
     .q_o(place_first_q)
   );
 
@@ -338,7 +361,7 @@ module orb_harris
   assign valid_o = valid_q[STAGES-1];
   assign cand_o.high = place_q[3].high;
   assign cand_o.resp = response_q;
-  assign cand_o.y = place_q[3].y;
+  assign cand_o.y = row_q;
   assign cand_o.x = place_q[3].x;
 
 endmodule

@@ -59,12 +59,10 @@ module orb_nms #(
     logic [NUM_LANES-1:0] cand;
     logic [NUM_LANES-1:0] high;
     logic [10:0] x;
-    logic [10:0] y;
   } flag_t;
 
   typedef struct packed {
     logic [SLOTS-1:0][10:0] x;
-    logic [SLOTS-1:0][10:0] y;
     logic [SLOTS-1:0] high;
     logic [SLOTS-1:0][15:0] a;
     logic [SLOTS-1:0][16:0] b;
@@ -134,7 +132,6 @@ module orb_nms #(
       flag_d.high[k] = centre >= thr_high_i;
     end
     flag_d.x = window_q.x;
-    flag_d.y = window_q.y;
   end
 
   orb_bank_reg #(
@@ -178,7 +175,6 @@ module orb_nms #(
       yy = 16'((window_yy_i[lane][0] + window_yy_i[lane][1]) >> 4);
       slot_valid_d[s] = (s == 0) ? (|flag_q.cand) : (|flag_q.cand) & (first != last);
       slot_d.x[s] = flag_q.x + 11'(lane);
-      slot_d.y[s] = flag_q.y;
       slot_d.high[s] = flag_q.high[lane];
       slot_d.a[s] = xx;
       slot_d.b[s] = xy;
@@ -213,7 +209,11 @@ module orb_nms #(
 
   assign slot_valid_o = slot_valid_q;
   assign slot_x_o = slot_q.x;
-  assign slot_y_o = slot_q.y;
+  // A candidate's row is that of the window two groups later, which the
+  // tile rule (x <= W-19) keeps in the same row.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_y
+    assign slot_y_o[s] = window_q.y;
+  end
   assign slot_high_o = slot_q.high;
   assign slot_a_o = slot_q.a;
   assign slot_b_o = slot_q.b;
