@@ -122,8 +122,8 @@ module orb_frontend
   logic [SLOTS-1:0] cand_slot_valid;
   cand_t [SLOTS-1:0] cand_slot;
 
-  // Columns c-7 to c+NUM_LANES-1 of rows 2 to 8; the entries older than a
-  // row's depth are constant and never read.
+  // Columns c-FAST_DEPTH_MAX to c+NUM_LANES-1 of rows 2 to 8; the entries
+  // older than a row's depth are constant and never read.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [8:2][FAST_DEPTH_MAX+NUM_LANES-1:0][7:0] fast_all;
   /* verilator lint_on UNUSEDSIGNAL */
