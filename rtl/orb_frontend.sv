@@ -70,8 +70,11 @@ module orb_frontend
   // Older columns kept for the FAST window of each row (row 5 is the centre
   // row y-3): the lane of the oldest centre c-FAST_LAG reaches column
   // c-FAST_LAG+dx, and |dx| is at most 1, 2, 3, 3, 3, 2, 1 in rows 2 to 8.
-  localparam int FAST_DEPTH_MAX = FAST_LAG + 3;
-  localparam int FAST_DEPTH [9] = '{0, 0, FAST_LAG + 1, FAST_LAG + 2, FAST_LAG + 3, FAST_LAG + 3,
+  // The lanes' score stage reads the centre from row 5 two groups later, at
+  // c-FAST_LAG-2*NUM_LANES.
+  localparam int CENTRE_DEPTH = FAST_LAG + 2 * NUM_LANES;
+  localparam int FAST_DEPTH_MAX = (CENTRE_DEPTH > FAST_LAG + 3) ? CENTRE_DEPTH : FAST_LAG + 3;
+  localparam int FAST_DEPTH [9] = '{0, 0, FAST_LAG + 1, FAST_LAG + 2, FAST_LAG + 3, FAST_DEPTH_MAX,
                                     FAST_LAG + 3, FAST_LAG + 2, FAST_LAG + 1};
 
   // Column sums kept for the Harris windows: lane k sums the seven columns
@@ -277,10 +280,10 @@ module orb_frontend
       .core_clk(core_clk),
       .group_en(group_en),
       .circle_i(circle),
-      .centre_i(fast_all[5][FAST_DEPTH_MAX + k - FAST_LAG]),
       .column_i({column[8][k], column[7][k], column[6][k], column[5][k], column[4][k],
                  column[3][k], column[2][k], column[1][k], column[0][k]}),
       .column_left_i(column_left),
+      .centre_i(fast_all[5][FAST_DEPTH_MAX + k - CENTRE_DEPTH]),
       .column_xx_o(column_xx[k]),
       .column_yy_o(column_yy[k]),
       .column_xy_o(column_xy[k]),

@@ -9,12 +9,14 @@ module orb_lane (
   input  logic core_clk,
   input  logic group_en,
 
-  // window, stage 1: circle and centre of the FAST pixel, and this lane's
-  // column with the two before it (rows y-8 to y) for the gradients
+  // window, stage 1: circle of the FAST pixel, and this lane's column with
+  // the two before it (rows y-8 to y) for the gradients
   input  logic [15:0][7:0] circle_i,
-  input  logic [7:0] centre_i,
   input  logic [8:0][7:0] column_i,
   input  logic [1:0][8:0][7:0] column_left_i,
+
+  // window, stage 3: centre of the FAST pixel, two groups on in the window
+  input  logic [7:0] centre_i,
 
   // column sums, stage 6: this lane's, and the seven of its window
   output logic [16:0] column_xx_o,
@@ -37,13 +39,11 @@ module orb_lane (
   typedef struct packed {
     logic [15:0][7:0] run_min;
     logic [15:0][7:0] run_max;
-    logic [7:0] centre;
   } fast_run_t;
 
   typedef struct packed {
     logic [3:0][7:0] bright;
     logic [3:0][7:0] dark;
-    logic [7:0] centre;
   } fast_best_t;
 
   typedef struct packed {
@@ -222,7 +222,6 @@ module orb_lane (
       fast_run_d.run_max[i] = max3(circle_i[i], circle_i[(i + 1) % 16], circle_i[(i + 2) % 16],
                                    less_next[i], less_second[i], less_next[(i + 1) % 16]);
     end
-    fast_run_d.centre = centre_i;
   end
 
   orb_bank_reg #(
@@ -264,7 +263,6 @@ module orb_lane (
       fast_best_d.bright[k] = extreme4(bright[4 * k +: 4], 1'b1);
       fast_best_d.dark[k] = extreme4(dark[4 * k +: 4], 1'b0);
     end
-    fast_best_d.centre = fast_run_q.centre;
   end
 
   orb_bank_reg #(
@@ -286,8 +284,8 @@ module orb_lane (
     logic [7:0][7:0] beats;
     logic [9:0] best;
     for (int k = 0; k < 4; k++) begin
-      margin[k] = {2'b00, fast_best_q.bright[k]} + {2'b11, ~fast_best_q.centre};
-      margin[k + 4] = {2'b00, fast_best_q.centre} + {2'b11, ~fast_best_q.dark[k]};
+      margin[k] = {2'b00, fast_best_q.bright[k]} + {2'b11, ~centre_i};
+      margin[k + 4] = {2'b00, centre_i} + {2'b11, ~fast_best_q.dark[k]};
     end
     for (int i = 0; i < 8; i++) begin
       for (int j = 0; j < 8; j++) begin
