@@ -59,20 +59,16 @@ module orb_nms #(
     logic [NUM_LANES-1:0] cand;
     logic [NUM_LANES-1:0] high;
     logic [10:0] x;
-    logic [10:0] y;
   } flag_t;
 
   typedef struct packed {
     logic [SLOTS-1:0][10:0] x;
-    logic [SLOTS-1:0][10:0] y;
     logic [SLOTS-1:0] high;
     logic [SLOTS-1:0][15:0] a;
     logic [SLOTS-1:0][16:0] b;
     logic [SLOTS-1:0][15:0] c;
   } slot_t;
 
-  logic [2:0][1:0][7:0] history_d;
-  logic [2:0][1:0][7:0] history_q;
   window_t window_d;
   window_t window_q;
   flag_t flag_d;
@@ -82,7 +78,7 @@ module orb_nms #(
   slot_t slot_d;
   slot_t slot_q;
 
-  // window of three rows, two older columns kept from the last group
+  // window of three rows, the two older columns taken from the last group
   always_comb begin
     logic [11:0] column;
     logic row_inside;
@@ -90,17 +86,13 @@ module orb_nms #(
     row_inside = (score_row_i >= 12'(TILE_HALF + CENTRE_LAG))
                & (13'(score_row_i) + 13'(TILE_HALF + 1 - CENTRE_LAG) <= 13'(height_i));
     for (int r = 0; r < 3; r++) begin
-      window_d.score[r][0] = history_q[r][0];
-      window_d.score[r][1] = history_q[r][1];
+      window_d.score[r][0] = window_q.score[r][NUM_LANES];
+      window_d.score[r][1] = window_q.score[r][NUM_LANES + 1];
     end
     for (int k = 0; k < NUM_LANES; k++) begin
       window_d.score[0][k + 2] = score_top_i[k];
       window_d.score[1][k + 2] = score_mid_i[k];
       window_d.score[2][k + 2] = score_bottom_i[k];
-    end
-    for (int r = 0; r < 3; r++) begin
-      history_d[r][0] = window_d.score[r][NUM_LANES];
-      history_d[r][1] = window_d.score[r][NUM_LANES + 1];
     end
 
     // lane k's centre is column c-1+k
@@ -112,18 +104,6 @@ module orb_nms #(
     window_d.x = 11'(column - 12'd1);
     window_d.y = 11'(score_row_i - 12'(CENTRE_LAG));
   end
-
-  orb_bank_reg #(
-    .WIDTH($bits(history_d))
-  ) u_history (
-    .clk(core_clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .group_en(group_en),
-    .stall(stall),
-    .d_i(history_d),
-    .q_o(history_q)
-  );
 
   orb_bank_reg #(
     .WIDTH($bits(window_t))
@@ -152,7 +132,6 @@ module orb_nms #(
       flag_d.high[k] = centre >= thr_high_i;
     end
     flag_d.x = window_q.x;
-    flag_d.y = window_q.y;
   end
 
   orb_bank_reg #(
@@ -196,7 +175,6 @@ module orb_nms #(
       yy = 16'((window_yy_i[lane][0] + window_yy_i[lane][1]) >> 4);
       slot_valid_d[s] = (s == 0) ? (|flag_q.cand) : (|flag_q.cand) & (first != last);
       slot_d.x[s] = flag_q.x + 11'(lane);
-      slot_d.y[s] = flag_q.y;
       slot_d.high[s] = flag_q.high[lane];
       slot_d.a[s] = xx;
       slot_d.b[s] = xy;
@@ -231,7 +209,11 @@ module orb_nms #(
 
   assign slot_valid_o = slot_valid_q;
   assign slot_x_o = slot_q.x;
-  assign slot_y_o = slot_q.y;
+  // A candidate's row is that of the window two groups later, which the
+  // tile rule (x <= W-19) keeps in the same row.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_y
+    assign slot_y_o[s] = window_q.y;
+  end
   assign slot_high_o = slot_q.high;
   assign slot_a_o = slot_q.a;
   assign slot_b_o = slot_q.b;
