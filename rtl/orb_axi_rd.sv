@@ -1,15 +1,17 @@
 // AXI4 read master, two clients
 
-// Client 0 (level reader, ARID 0) has 32 beats of buffer, and an AR of it is
-// granted only when the buffer has room for all its beats beyond those
-// reserved, so m_axi_rready stays high. Client 1 (tile fetch, ARID 1) takes
+// Client 0 (level reader, ARID 0) has a buffer sized for the NoC latency at
+// its rate, and an AR of it is granted only when the buffer has room for all
+// its beats beyond those reserved, so m_axi_rready stays high. Client 1 (tile fetch, ARID 1) takes
 // every beat as it arrives, so its beats go straight from the input register
 // and only their count is bounded. Round robin between the clients, one AR
 // every two cycles. A beat reaches its client two cycles after it is on the R
 // channel.
 module orb_axi_rd
   import orb_pkg::*;
-(
+#(
+  parameter int NUM_LANES = 2
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
@@ -26,7 +28,6 @@ module orb_axi_rd
   output logic              lvl_r_valid,
   input  logic              lvl_r_ready,
   output logic [BEAT_W-1:0] lvl_r_data,
-  output logic              lvl_r_last,
 
   // client 1, tile fetch
   input  logic              tile_ar_valid,
@@ -64,7 +65,13 @@ module orb_axi_rd
   output logic              m_axi_rready
 );
 
-  localparam int LVL_DEPTH = 32;
+  // The level reader takes NUM_LANES / 16 beats a cycle. An AR is granted
+  // when LVL_DEPTH - LVL_BURST_BEATS beats are reserved at most, and those
+  // and the reader's own beat must last the NoC latency plus the 8 cycles of
+  // the AR and R registers, the buffer, the reader and one tile AR ahead.
+  localparam int READ_LATENCY = 150;
+  localparam int LVL_DEPTH = LVL_BURST_BEATS + ((READ_LATENCY + 8) * NUM_LANES + 15) / 16;
+  localparam int LVL_COUNT_W = $clog2(LVL_DEPTH + 1);
   localparam int TILE_OUTSTANDING = 255;
 
   // only IDs 0 and 1 are issued, so bit 0 names the client
@@ -87,7 +94,7 @@ module orb_axi_rd
   logic lvl_grant;
   logic tile_grant;
   logic prefer_tile_q;
-  logic [5:0] lvl_reserved_q;
+  logic [LVL_COUNT_W-1:0] lvl_reserved_q;
   logic [7:0] tile_reserved_q;
   logic lvl_pop;
   logic tile_beat;
@@ -104,7 +111,8 @@ module orb_axi_rd
   logic error_q;
 
   // room for the whole burst beyond the reserved beats
-  assign lvl_room = (7'(lvl_reserved_q) + 7'(lvl_ar_len) + 7'd1) <= 7'(LVL_DEPTH);
+  assign lvl_room = ((LVL_COUNT_W + 1)'(lvl_reserved_q) + (LVL_COUNT_W + 1)'(lvl_ar_len) + (LVL_COUNT_W + 1)'(1))
+                  <= (LVL_COUNT_W + 1)'(LVL_DEPTH);
   assign tile_room = (9'(tile_reserved_q) + 9'(tile_ar_len) + 9'd1) <= 9'(TILE_OUTSTANDING);
   assign lvl_request = lvl_ar_valid && lvl_room && !arvalid_q;
   assign tile_request = tile_ar_valid && tile_room && !arvalid_q;
@@ -151,8 +159,8 @@ module orb_axi_rd
       tile_reserved_q <= '0;
     end else begin
       lvl_reserved_q <= lvl_reserved_q
-                      + (lvl_grant ? 6'(lvl_ar_len) + 6'd1 : 6'd0)
-                      - 6'(lvl_pop);
+                      + (lvl_grant ? LVL_COUNT_W'(lvl_ar_len) + LVL_COUNT_W'(1) : '0)
+                      - LVL_COUNT_W'(lvl_pop);
       tile_reserved_q <= tile_reserved_q
                        + (tile_grant ? 8'(tile_ar_len) + 8'd1 : 8'd0)
                        - 8'(tile_beat);
@@ -170,13 +178,13 @@ module orb_axi_rd
     end
   end
 
+  // The beat is read only in the cycle after rvalid, so the register loads in
+  // every cycle and needs no enable.
   always_ff @(posedge clk) begin
-    if (m_axi_rvalid) begin
-      rid_q <= m_axi_rid[0];
-      rdata_q <= m_axi_rdata;
-      rlast_q <= m_axi_rlast;
-      rerror_q <= (m_axi_rresp != 2'b00);
-    end
+    rid_q <= m_axi_rid[0];
+    rdata_q <= m_axi_rdata;
+    rlast_q <= m_axi_rlast;
+    rerror_q <= (m_axi_rresp != 2'b00);
   end
 
   // client buffers
@@ -190,11 +198,9 @@ module orb_axi_rd
     .group_en(group_en),
     .wr_valid(rvalid_q && !rid_q),
     .wr_data(rdata_q),
-    .wr_last(rlast_q),
     .rd_valid(lvl_r_valid),
     .rd_ready(lvl_r_ready),
-    .rd_data(lvl_r_data),
-    .rd_last(lvl_r_last)
+    .rd_data(lvl_r_data)
   );
 
   // the tile fetch claims its patch slot before its first AR and then takes
@@ -227,7 +233,7 @@ module orb_axi_rd
     end
   end
 
-  assign rd_idle = (lvl_reserved_q == 6'd0) && (tile_reserved_q == 8'd0);
+  assign rd_idle = (lvl_reserved_q == '0) && (tile_reserved_q == 8'd0);
   assign rd_error = error_q;
 
   // address channel from registers

@@ -1,7 +1,8 @@
 // Level reader
 
-// Reads the level row by row in bursts of at most 16 beats that never cross
-// 256 bytes, and hands NUM_LANES pixels a cycle to the front end. A row is
+// Reads the level row by row in bursts of at most LVL_BURST_BEATS beats that
+// never cross a boundary of that many beats, and hands NUM_LANES pixels a
+// cycle to the front end. A row is
 // given as Wp / NUM_LANES groups, Wp being the width rounded up to 16 pixels,
 // or to 48 with three lanes; the beats past the row's last read beat are
 // padding and read nothing. A beat in the read buffer is given as groups from
@@ -43,6 +44,9 @@ module orb_lvl_reader
   localparam int BUFFER_W = BUFFER_BYTES * 8;
   localparam int COUNT_W = $clog2(BUFFER_BYTES + 1);
 
+  // bursts end at each block of LVL_BURST_BEATS beats
+  localparam int BLOCK_W = $clog2(LVL_BURST_BEATS);
+
   // ctx fields that this unit does not use
   /* verilator lint_off UNUSEDSIGNAL */
   level_ctx_t ctx_unused;
@@ -57,16 +61,17 @@ module orb_lvl_reader
   // address side
   logic ar_active_q;
   logic ar_valid_q;
-  logic [ADDR_W-1:0] ar_addr_q;
   logic [3:0] ar_len_q;
+  logic ar_row_end_q;
   logic [ADDR_W-1:0] row_addr_q;
   logic [ADDR_W-1:0] next_addr_q;
   logic [7:0] ar_beats_left_q;
   logic [SIZE_W-1:0] ar_rows_left_q;
-  logic [4:0] boundary_room;
+  logic [BLOCK_W:0] boundary_room;
   logic [7:0] burst_beats;
   logic row_end;
   logic form_burst;
+  logic ar_taken;
 
   // data side
   logic data_active_q;
@@ -103,11 +108,12 @@ module orb_lvl_reader
 
   assign row_blocks_beats = row_beats + 8'(pad_beats);
 
-  // form the next burst of the row
-  assign boundary_room = 5'd16 - 5'(next_addr_q[7:4]);
+  // form the next burst of the row from the address on offer
+  assign boundary_room = (BLOCK_W + 1)'(LVL_BURST_BEATS) - (BLOCK_W + 1)'(next_addr_q[BLOCK_W+3:4]);
   assign burst_beats = (ar_beats_left_q < 8'(boundary_room)) ? ar_beats_left_q : 8'(boundary_room);
   assign row_end = (burst_beats == ar_beats_left_q);
   assign form_burst = ar_active_q && !ar_valid_q;
+  assign ar_taken = ar_valid_q && ar_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -138,21 +144,28 @@ module orb_lvl_reader
   end
 
   always_ff @(posedge clk) begin
+    if (form_burst) begin
+      ar_row_end_q <= row_end;
+    end
+  end
+
+  // move on to the next burst when the AR is taken; a burst that does not
+  // end the row ends at its block boundary
+  always_ff @(posedge clk) begin
     if (pass_start) begin
       row_addr_q <= ctx.base;
       next_addr_q <= ctx.base;
       ar_beats_left_q <= row_beats;
       ar_rows_left_q <= ctx.height;
-    end else if (form_burst) begin
-      ar_addr_q <= next_addr_q;
-      if (row_end) begin
+    end else if (ar_taken) begin
+      if (ar_row_end_q) begin
         row_addr_q <= row_addr_q + ADDR_W'(ctx.stride);
         next_addr_q <= row_addr_q + ADDR_W'(ctx.stride);
         ar_beats_left_q <= row_beats;
         ar_rows_left_q <= ar_rows_left_q - 12'd1;
       end else begin
-        next_addr_q <= next_addr_q + {28'd0, burst_beats, 4'd0};
-        ar_beats_left_q <= ar_beats_left_q - burst_beats;
+        next_addr_q <= {next_addr_q[ADDR_W-1:BLOCK_W+4] + (ADDR_W - BLOCK_W - 4)'(1), (BLOCK_W + 4)'(0)};
+        ar_beats_left_q <= ar_beats_left_q - 8'(ar_len_q) - 8'd1;
       end
     end
   end
@@ -231,7 +244,7 @@ module orb_lvl_reader
   end
 
   assign ar_valid = ar_valid_q;
-  assign ar_addr = ar_addr_q;
+  assign ar_addr = next_addr_q;
   assign ar_len = ar_len_q;
   assign r_ready = load && !pad_beat;
   assign pix_data = buffer_q[GROUP_W-1:0];

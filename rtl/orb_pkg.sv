@@ -16,6 +16,9 @@ package orb_pkg;
   localparam int LIST_DEPTH = 2048;
   localparam int SCAN_CHAINS = 8;
 
+  // level-reader bursts, at most this many beats within as many beats' bytes
+  localparam int LVL_BURST_BEATS = 4;
+
   // frame descriptor, as pushed through the register ring
   typedef struct packed {
     logic [ADDR_W-1:0] frame_base;

@@ -167,7 +167,6 @@ module orb_top
 
   // last flag, unused by the level reader
   /* verilator lint_off UNUSEDSIGNAL */
-  logic lvl_r_last;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // synchronise the resets
@@ -277,7 +276,9 @@ module orb_top
   );
 
   // AXI4 read master
-  orb_axi_rd u_axi_rd (
+  orb_axi_rd #(
+    .NUM_LANES(NUM_LANES)
+  ) u_axi_rd (
     .clk(axi_clk),
     .rst(rst),
     .scan_en(scan_en),
@@ -290,7 +291,6 @@ module orb_top
     .lvl_r_valid(lvl_r_valid),
     .lvl_r_ready(lvl_r_ready),
     .lvl_r_data(lvl_r_data),
-    .lvl_r_last(lvl_r_last),
     .tile_ar_valid(tile_ar_valid),
     .tile_ar_ready(tile_ar_ready),
     .tile_ar_addr(tile_ar_addr),

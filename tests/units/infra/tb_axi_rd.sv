@@ -66,7 +66,6 @@ module tb_axi_rd #(
   logic lvl_r_valid;
   logic lvl_r_ready;
   logic [127:0] lvl_r_data;
-  logic lvl_r_last;
   logic [NUM_LANES*8-1:0] pix_data;
   logic pix_take;
   logic rd_stall;
@@ -100,10 +99,10 @@ module tb_axi_rd #(
   logic rvalid = 1'b0;
   logic rready;
 
-  orb_axi_rd u_axi_rd (
+  orb_axi_rd #(.NUM_LANES(NUM_LANES)) u_axi_rd (
     .clk(clk), .rst(rst), .scan_en(1'b0), .core_clk(clk), .group_en(1'b1),
     .lvl_ar_valid(lvl_ar_valid), .lvl_ar_ready(lvl_ar_ready), .lvl_ar_addr(lvl_ar_addr), .lvl_ar_len(lvl_ar_len),
-    .lvl_r_valid(lvl_r_valid), .lvl_r_ready(lvl_r_ready), .lvl_r_data(lvl_r_data), .lvl_r_last(lvl_r_last),
+    .lvl_r_valid(lvl_r_valid), .lvl_r_ready(lvl_r_ready), .lvl_r_data(lvl_r_data),
     .tile_ar_valid(tile_ar_valid), .tile_ar_ready(tile_ar_ready), .tile_ar_addr(tile_ar_addr), .tile_ar_len(tile_ar_len),
     .tile_r_valid(tile_r_valid), .tile_r_ready(tile_r_ready), .tile_r_data(tile_r_data), .tile_r_last(tile_r_last),
     .rd_idle(rd_idle), .rd_error(rd_error),
@@ -161,6 +160,10 @@ module tb_axi_rd #(
         if (b.error) expected_errors++;
         check(arid == 4'd0 || arid == 4'd1, "ARID 0 or 1");
         check(arlen <= 8'd15 && (int'(araddr[7:4]) + int'(arlen)) <= 15, $sformatf("AR 0x%0x len %0d inside 256 bytes", araddr, arlen));
+        if (arid == 4'd0) begin
+          check((int'(araddr[7:4]) % LVL_BURST_BEATS) + int'(arlen) < LVL_BURST_BEATS,
+                $sformatf("level AR 0x%0x len %0d inside a block of %0d beats", araddr, arlen, LVL_BURST_BEATS));
+        end
         check(araddr[3:0] == 4'd0 && arsize == 3'd4 && arburst == 2'b01 && !arlock && arcache == 4'b0011
               && arprot == 3'd0 && arqos == 4'd0, "AR attributes");
         pending[arid[0]].push_back(b);
@@ -217,7 +220,8 @@ module tb_axi_rd #(
   // the buffers never hold more than their depth
   always @(posedge clk) begin
     if (!rst) begin
-      check(int'(u_axi_rd.lvl_reserved_q) <= 32 && int'(u_axi_rd.tile_reserved_q) <= 255, "reservation within the bounds");
+      check(int'(u_axi_rd.lvl_reserved_q) <= u_axi_rd.LVL_DEPTH && int'(u_axi_rd.tile_reserved_q) <= 255,
+            "reservation within the bounds");
     end
   end
 
@@ -281,6 +285,9 @@ module tb_axi_rd #(
   bit after_last = 1'b0;
   int row_groups;
   int last_pass_cycles;
+  int first_take_cycle;
+  int pass_groups;
+  int last_take_cycle;
 
   assign stall = rd_stall || other_stall;
   assign pix_take = pass_running && !stall && groups_left > 0;
@@ -292,6 +299,8 @@ module tb_axi_rd #(
         check(!rd_stall, "rd_stall low after the last group");
       end
       if (pix_take) begin
+        if (groups_left == pass_groups) first_take_cycle = cycle;
+        last_take_cycle = cycle;
         for (int lane = 0; lane < NUM_LANES; lane++) begin
           int x;
           logic [7:0] expect_pixel;
@@ -331,6 +340,7 @@ module tb_axi_rd #(
     pass_start = 1'b1;
     row_groups = ((width + BLOCK_PIXELS - 1) / BLOCK_PIXELS) * BLOCK_PIXELS / NUM_LANES;
     groups_left = height * row_groups;
+    pass_groups = groups_left;
     group_x = 0;
     group_y = 0;
     after_last = 1'b0;
@@ -394,12 +404,14 @@ module tb_axi_rd #(
     other_stall_percent = 0;
     error_percent = 0;
     run_pass(1280, 8, 40'h66_0000_0000, 1280);
-    // A 16-beat AR waits for 16 free beats, so 32 beats hold 16 of lookahead
-    // (128 cycles at two lanes) against 150 cycles of latency.
-    $display("  sustained group rate %0.3f of one a cycle", real'(row_groups * 8) / real'(last_pass_cycles));
-    if (NUM_LANES <= 2) begin
-      check(real'(row_groups * 8) / real'(last_pass_cycles) >= 0.85, $sformatf("sustained pass in %0d cycles", last_pass_cycles));
-    end
+    // The buffer covers the latency at the lanes' rate, so after the first
+    // group the reader gives one in every cycle.
+    $display("  sustained group rate %0.3f of one a cycle, first group after %0d cycles, %0d cycles without one after it",
+             real'(row_groups * 8) / real'(last_pass_cycles), last_pass_cycles - pass_groups,
+             last_take_cycle - first_take_cycle + 1 - pass_groups);
+    check(last_take_cycle - first_take_cycle + 1 == pass_groups,
+          $sformatf("%0d groups from the first take to the last in %0d cycles", pass_groups,
+                    last_take_cycle - first_take_cycle + 1));
 
     // The level reader's space is full and its next AR waits while the front
     // end is held; a whole tile of 37 bursts must still be issued and return.
