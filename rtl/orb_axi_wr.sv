@@ -1,9 +1,10 @@
 // AXI4 write master
 
-// Takes a resampled beat in every cycle in which the stall is low and sends
-// it on W three cycles later at the earliest, one beat every two cycles. AW
-// rises with the first W beat of its burst. wr_stall is a registered flag
-// that leaves room for the two beats that can arrive before it acts.
+// Writes a resampled beat into its FIFO in every cycle in which the stall is
+// low and sends it on W two cycles later at the earliest, one beat every two
+// cycles. AW rises with the first W beat of its burst. wr_stall is a
+// registered flag that leaves room for the beat that can arrive before it
+// acts.
 module orb_axi_wr
   import orb_pkg::*;
 (
@@ -57,7 +58,10 @@ module orb_axi_wr
   output logic              m_axi_bready
 );
 
-  localparam int DEPTH = 8;
+  // The resampler gives a beat in 19 cycles at one lane and about 5 at four,
+  // and W sends one every two, so the FIFO holds a beat that waits for the W
+  // or AW register and the one that can arrive while wr_stall acts.
+  localparam int DEPTH = 2;
   localparam int PTR_W = $clog2(DEPTH);
   localparam int OPEN_MAX = 32;
 
@@ -76,10 +80,11 @@ module orb_axi_wr
   /* verilator lint_on UNUSEDSIGNAL */
   assign bid_unused = m_axi_bid;
 
-  // input stage
-  logic input_clk;
+  // beats taken
+  beat_t in_beat;
+  logic push;
   logic in_valid_q;
-  beat_t in_q;
+  logic in_first_q;
 
   // beat FIFO
   beat_t fifo_q [DEPTH];
@@ -109,49 +114,56 @@ module orb_axi_wr
   logic [5:0] open_q;
   logic stall_q;
 
-  // hold the input stage with the stall
-  orb_icg u_gate_input (
-    .clk_i(core_clk),
-    .en_i((group_en && !stall) || rst),
-    .test_en_i(scan_en),
-    .gclk_o(input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    in_q.first <= rs_first;
-    in_q.last <= rs_last;
-    in_q.strb <= rs_strb;
-    in_q.data <= rs_data;
-    in_q.addr <= rs_addr;
-    in_q.len <= rs_len;
-  end
+  // take a beat when the stall is low
+  assign in_beat.first = rs_first;
+  assign in_beat.last = rs_last;
+  assign in_beat.strb = rs_strb;
+  assign in_beat.data = rs_data;
+  assign in_beat.addr = rs_addr;
+  assign in_beat.len = rs_len;
+  assign push = rs_valid && !stall;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid_q <= 1'b0;
     end else begin
-      in_valid_q <= rs_valid && !stall;
+      in_valid_q <= push;
     end
   end
 
-  // beat FIFO, each entry loaded through its own clock gates
+  always_ff @(posedge clk) begin
+    in_first_q <= rs_first;
+  end
+
+  // Write the beat straight into its entry. The entry's gate and the write
+  // pointer's gate open when the beat is there and the stall is low, as the
+  // front end's bank gates do, so the stall reaches only gate enables.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_hold;
-
-    assign entry_hold = !(in_valid_q && (wr_ptr_q[PTR_W-1:0] == PTR_W'(i)));
-
     orb_bank_reg #(
       .WIDTH($bits(beat_t))
     ) u_entry (
       .clk(core_clk),
       .rst(rst),
       .scan_en(scan_en),
-      .group_en(group_en),
-      .stall(entry_hold),
-      .d_i(in_q),
+      .group_en(group_en && rs_valid && (wr_ptr_q[PTR_W-1:0] == PTR_W'(i))),
+      .stall(stall),
+      .d_i(in_beat),
       .q_o(fifo_q[i])
     );
   end
+
+  orb_bank_reg #(
+    .WIDTH(PTR_W + 1),
+    .RESET(1'b1)
+  ) u_wr_ptr (
+    .clk(core_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .group_en(group_en && rs_valid),
+    .stall(stall),
+    .d_i(wr_ptr_q + (PTR_W + 1)'(1)),
+    .q_o(wr_ptr_q)
+  );
 
   assign count = wr_ptr_q - rd_ptr_q;
   assign fifo_valid = (count != '0);
@@ -169,10 +181,8 @@ module orb_axi_wr
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_ptr_q <= '0;
       rd_ptr_q <= '0;
     end else begin
-      wr_ptr_q <= wr_ptr_q + (PTR_W + 1)'(in_valid_q);
       rd_ptr_q <= rd_ptr_q + (PTR_W + 1)'(load_w);
     end
   end
@@ -264,17 +274,18 @@ module orb_axi_wr
     if (rst) begin
       open_q <= '0;
     end else begin
-      open_q <= open_q + 6'(in_valid_q && in_q.first) - 6'(bvalid_q);
+      open_q <= open_q + 6'(in_valid_q && in_first_q) - 6'(bvalid_q);
     end
   end
 
-  // The flag acts two cycles after the count it sees, and a beat can be
-  // taken in each of those cycles, so it rises two entries short of full.
+  // The flag acts in the cycle after the count it sees, and the beat on
+  // offer in that cycle can still be taken, so it counts that beat whether or
+  // not the stall takes it. Every beat then finds a free entry.
   always_ff @(posedge clk) begin
     if (rst) begin
       stall_q <= 1'b0;
     end else begin
-      stall_q <= (count + (PTR_W + 1)'(in_valid_q) >= (PTR_W + 1)'(DEPTH - 1))
+      stall_q <= ((PTR_W + 2)'(count) + (PTR_W + 2)'(rs_valid) >= (PTR_W + 2)'(DEPTH))
               || (open_q + 6'(in_valid_q) >= 6'(OPEN_MAX - 1));
     end
   end

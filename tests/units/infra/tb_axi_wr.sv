@@ -273,7 +273,8 @@ module tb_axi_wr;
       if (rs_valid && !stall && rs_first) monitor_bursts++;
       if (wr_stall) stall_cycles++;
       if (bvalid && bready) monitor_responses++;
-      check(int'(u_axi_wr.count) <= 8, "FIFO within its depth");
+      check(int'(u_axi_wr.count) <= u_axi_wr.DEPTH, "FIFO within its depth");
+      check(!(u_axi_wr.push && int'(u_axi_wr.count) >= u_axi_wr.DEPTH), "no beat written into a full FIFO");
     end
   end
 
