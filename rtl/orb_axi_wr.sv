@@ -1,10 +1,10 @@
 // AXI4 write master
 
-// Writes a resampled beat into its FIFO in every cycle in which the stall is
-// low and sends it on W two cycles later at the earliest, one beat every two
-// cycles. AW rises with the first W beat of its burst. wr_stall is a
-// registered flag that leaves room for the beat that can arrive before it
-// acts.
+// Writes a resampled beat into a waiting register in every cycle in which
+// the stall is low and sends it on W two cycles later at the earliest, one
+// beat every two cycles. AW rises with the first W beat of its burst.
+// wr_stall is a registered flag that holds the front end while the waiting
+// beat cannot be sent on in time for the next.
 module orb_axi_wr
   import orb_pkg::*;
 (
@@ -58,11 +58,6 @@ module orb_axi_wr
   output logic              m_axi_bready
 );
 
-  // The resampler gives a beat in 19 cycles at one lane and about 5 at four,
-  // and W sends one every two, so the FIFO holds a beat that waits for the W
-  // or AW register and the one that can arrive while wr_stall acts.
-  localparam int DEPTH = 2;
-  localparam int PTR_W = $clog2(DEPTH);
   localparam int OPEN_MAX = 32;
 
   typedef struct packed {
@@ -86,14 +81,13 @@ module orb_axi_wr
   logic in_valid_q;
   logic in_first_q;
 
-  // beat FIFO
-  beat_t fifo_q [DEPTH];
-  logic [PTR_W:0] wr_ptr_q;
-  logic [PTR_W:0] rd_ptr_q;
-  logic [DEPTH-1:0] rd_select_q;
-  logic [PTR_W:0] count;
-  logic fifo_valid;
-  beat_t head;
+  // beat waiting for the W register
+  beat_t waiting_q;
+  logic waiting_kept_q;
+  logic waiting_valid;
+  logic waiting_next;
+  logic first_next;
+  logic load_w_next;
   logic load_w;
   logic load_aw;
 
@@ -135,63 +129,36 @@ module orb_axi_wr
     in_first_q <= rs_first;
   end
 
-  // Write the beat straight into its entry. The entry's gate and the write
-  // pointer's gate open when the beat is there and the stall is low, as the
-  // front end's bank gates do, so the stall reaches only gate enables.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    orb_bank_reg #(
-      .WIDTH($bits(beat_t))
-    ) u_entry (
-      .clk(core_clk),
-      .rst(rst),
-      .scan_en(scan_en),
-      .group_en(group_en && rs_valid && (wr_ptr_q[PTR_W-1:0] == PTR_W'(i))),
-      .stall(stall),
-      .d_i(in_beat),
-      .q_o(fifo_q[i])
-    );
-  end
-
+  // Within a row the resampler gives a beat in 19 cycles at one lane and in
+  // about 5 at four, and W sends one every two, so one waiting register is
+  // enough; a row's short last beat can follow the one before it within two
+  // cycles and is then held by the flag. The beat is written in the cycle it
+  // is taken: the register's gates open when the beat is there and the stall
+  // is low, as the front end's bank gates do, so the stall reaches only gate
+  // enables.
   orb_bank_reg #(
-    .WIDTH(PTR_W + 1),
-    .RESET(1'b1)
-  ) u_wr_ptr (
+    .WIDTH($bits(beat_t))
+  ) u_waiting (
     .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
     .group_en(group_en && rs_valid),
     .stall(stall),
-    .d_i(wr_ptr_q + (PTR_W + 1)'(1)),
-    .q_o(wr_ptr_q)
+    .d_i(in_beat),
+    .q_o(waiting_q)
   );
 
-  assign count = wr_ptr_q - rd_ptr_q;
-  assign fifo_valid = (count != '0);
-
-  // head as an AND-OR of the entries under a one-hot read index
-  always_comb begin
-    head = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      head = head | (fifo_q[i] & {$bits(beat_t){rd_select_q[i]}});
-    end
-  end
+  // a beat waits when it was taken in the last cycle or not sent on
+  assign waiting_valid = in_valid_q || waiting_kept_q;
 
   // the first beat of a burst waits for a free AW register
-  assign load_w = fifo_valid && !wvalid_q && (!head.first || !awvalid_q);
+  assign load_w = waiting_valid && !wvalid_q && (!waiting_q.first || !awvalid_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rd_ptr_q <= '0;
+      waiting_kept_q <= 1'b0;
     end else begin
-      rd_ptr_q <= rd_ptr_q + (PTR_W + 1)'(load_w);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rd_select_q <= DEPTH'(1);
-    end else if (load_w) begin
-      rd_select_q <= {rd_select_q[DEPTH-2:0], rd_select_q[DEPTH-1]};
+      waiting_kept_q <= waiting_valid && !load_w;
     end
   end
 
@@ -201,7 +168,7 @@ module orb_axi_wr
       awvalid_q <= 1'b0;
       wvalid_q <= 1'b0;
     end else begin
-      if (load_w && head.first) begin
+      if (load_w && waiting_q.first) begin
         awvalid_q <= 1'b1;
       end else if (m_axi_awready) begin
         awvalid_q <= 1'b0;
@@ -215,7 +182,7 @@ module orb_axi_wr
   end
 
   // port registers loaded through clock gates
-  assign load_aw = load_w && head.first;
+  assign load_aw = load_w && waiting_q.first;
 
   orb_bank_reg #(
     .WIDTH(ADDR_W + 4)
@@ -225,7 +192,7 @@ module orb_axi_wr
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(!load_aw),
-    .d_i({head.addr, head.len}),
+    .d_i({waiting_q.addr, waiting_q.len}),
     .q_o({awaddr_q, awlen_q})
   );
 
@@ -237,7 +204,7 @@ module orb_axi_wr
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(!load_w),
-    .d_i({head.data, head.strb}),
+    .d_i({waiting_q.data, waiting_q.strb}),
     .q_o({wdata_q, wstrb_q})
   );
 
@@ -246,7 +213,7 @@ module orb_axi_wr
     if (rst) begin
       wlast_q <= 1'b0;
     end else if (load_w) begin
-      wlast_q <= head.last;
+      wlast_q <= waiting_q.last;
     end
   end
 
@@ -278,14 +245,21 @@ module orb_axi_wr
     end
   end
 
-  // The flag acts in the cycle after the count it sees, and the beat on
-  // offer in that cycle can still be taken, so it counts that beat whether or
-  // not the stall takes it. Every beat then finds a free entry.
+  // The flag holds the next cycle's take unless the register is then empty
+  // or sent on for certain: a beat waits in the next cycle if this one stays
+  // or one is on offer, and it is sent on if the W register is free and no
+  // beat enters it now and, for a first beat, the AW register is free. The
+  // beat on offer counts whether or not the stall takes it, and wready and
+  // awready are left out, so the flag depends on registers only.
+  assign waiting_next = (waiting_valid && !load_w) || rs_valid;
+  assign first_next = (waiting_valid && !load_w) ? waiting_q.first : rs_first;
+  assign load_w_next = !load_w && !wvalid_q && (!first_next || !awvalid_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stall_q <= 1'b0;
     end else begin
-      stall_q <= ((PTR_W + 2)'(count) + (PTR_W + 2)'(rs_valid) >= (PTR_W + 2)'(DEPTH))
+      stall_q <= (waiting_next && !load_w_next)
               || (open_q + 6'(in_valid_q) >= 6'(OPEN_MAX - 1));
     end
   end

@@ -273,8 +273,7 @@ module tb_axi_wr;
       if (rs_valid && !stall && rs_first) monitor_bursts++;
       if (wr_stall) stall_cycles++;
       if (bvalid && bready) monitor_responses++;
-      check(int'(u_axi_wr.count) <= u_axi_wr.DEPTH, "FIFO within its depth");
-      check(!(u_axi_wr.push && int'(u_axi_wr.count) >= u_axi_wr.DEPTH), "no beat written into a full FIFO");
+      check(!(u_axi_wr.push && u_axi_wr.waiting_valid && !u_axi_wr.load_w), "no beat written over a waiting one");
     end
   end
 
@@ -315,6 +314,12 @@ module tb_axi_wr;
     run_level(40'h30_0000_0000, 889, 4, 896);
     check(stall_cycles > 100, $sformatf("wr_stall high for %0d cycles", stall_cycles));
     $display("  wr_stall high for %0d cycles", stall_cycles);
+
+    $display("tb_axi_wr: one-beat bursts, each first beat held by a slow AW");
+    b_latency = 20;
+    awready_percent = 10;
+    wready_percent = 100;
+    run_level(40'h50_0000_0000, 16, 64, 16);
 
     $display("tb_axi_wr: ready always high");
     b_latency = 3;
