@@ -80,9 +80,15 @@ module orb_axi_rd
   /* verilator lint_on UNUSEDSIGNAL */
   assign rid_unused = m_axi_rid[3:1];
 
+  // both clients read whole beats, so the byte bits of an address are 0
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0] byte_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign byte_unused = {lvl_ar_addr[3:0], tile_ar_addr[3:0]};
+
   // address register
   logic arvalid_q;
-  logic [ADDR_W-1:0] araddr_q;
+  logic [ADDR_W-1:4] araddr_q;
   logic [3:0] arlen_q;
   logic arid_q;
 
@@ -139,11 +145,11 @@ module orb_axi_rd
 
   always_ff @(posedge clk) begin
     if (lvl_grant) begin
-      araddr_q <= lvl_ar_addr;
+      araddr_q <= lvl_ar_addr[ADDR_W-1:4];
       arlen_q <= lvl_ar_len;
       arid_q <= 1'b0;
     end else if (tile_grant) begin
-      araddr_q <= tile_ar_addr;
+      araddr_q <= tile_ar_addr[ADDR_W-1:4];
       arlen_q <= tile_ar_len;
       arid_q <= 1'b1;
     end
@@ -238,7 +244,7 @@ module orb_axi_rd
 
   // address channel from registers
   assign m_axi_arid = {3'd0, arid_q};
-  assign m_axi_araddr = araddr_q;
+  assign m_axi_araddr = {araddr_q, 4'd0};
   assign m_axi_arlen = {4'd0, arlen_q};
   assign m_axi_arsize = 3'd4;
   assign m_axi_arburst = 2'b01;

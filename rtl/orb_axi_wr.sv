@@ -65,7 +65,7 @@ module orb_axi_wr
     logic last;
     logic [15:0] strb;
     logic [BEAT_W-1:0] data;
-    logic [ADDR_W-1:0] addr;
+    logic [ADDR_W-1:4] addr;
     logic [3:0] len;
   } beat_t;
 
@@ -74,6 +74,13 @@ module orb_axi_wr
   logic [3:0] bid_unused;
   /* verilator lint_on UNUSEDSIGNAL */
   assign bid_unused = m_axi_bid;
+
+  // level L+1 rows start at multiples of 16, so the byte bits of a beat's
+  // address are 0
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] byte_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign byte_unused = rs_addr[3:0];
 
   // beats taken
   beat_t in_beat;
@@ -93,7 +100,7 @@ module orb_axi_wr
 
   // output registers
   logic awvalid_q;
-  logic [ADDR_W-1:0] awaddr_q;
+  logic [ADDR_W-1:4] awaddr_q;
   logic [3:0] awlen_q;
   logic wvalid_q;
   logic [BEAT_W-1:0] wdata_q;
@@ -113,7 +120,7 @@ module orb_axi_wr
   assign in_beat.last = rs_last;
   assign in_beat.strb = rs_strb;
   assign in_beat.data = rs_data;
-  assign in_beat.addr = rs_addr;
+  assign in_beat.addr = rs_addr[ADDR_W-1:4];
   assign in_beat.len = rs_len;
   assign push = rs_valid && !stall;
 
@@ -185,7 +192,7 @@ module orb_axi_wr
   assign load_aw = load_w && waiting_q.first;
 
   orb_bank_reg #(
-    .WIDTH(ADDR_W + 4)
+    .WIDTH($bits(awaddr_q) + $bits(awlen_q))
   ) u_aw_reg (
     .clk(core_clk),
     .rst(rst),
@@ -270,7 +277,7 @@ module orb_axi_wr
 
   // address channel from registers
   assign m_axi_awid = 4'd0;
-  assign m_axi_awaddr = awaddr_q;
+  assign m_axi_awaddr = {awaddr_q, 4'd0};
   assign m_axi_awlen = {4'd0, awlen_q};
   assign m_axi_awsize = 3'd4;
   assign m_axi_awburst = 2'b01;

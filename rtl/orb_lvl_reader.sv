@@ -63,8 +63,8 @@ module orb_lvl_reader
   logic ar_valid_q;
   logic [3:0] ar_len_q;
   logic ar_row_end_q;
-  logic [ADDR_W-1:0] row_addr_q;
-  logic [ADDR_W-1:0] next_addr_q;
+  logic [ADDR_W-1:4] row_addr_q;
+  logic [ADDR_W-1:4] next_addr_q;
   logic [7:0] ar_beats_left_q;
   logic [SIZE_W-1:0] ar_rows_left_q;
   logic [BLOCK_W:0] boundary_room;
@@ -149,22 +149,23 @@ module orb_lvl_reader
     end
   end
 
-  // move on to the next burst when the AR is taken; a burst that does not
-  // end the row ends at its block boundary
+  // Move on to the next burst when the AR is taken. A burst that does not
+  // end the row ends at its block boundary. Bases and strides are multiples
+  // of 16 (descriptor rule), so the addresses keep no byte bits.
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      row_addr_q <= ctx.base;
-      next_addr_q <= ctx.base;
+      row_addr_q <= ctx.base[ADDR_W-1:4];
+      next_addr_q <= ctx.base[ADDR_W-1:4];
       ar_beats_left_q <= row_beats;
       ar_rows_left_q <= ctx.height;
     end else if (ar_taken) begin
       if (ar_row_end_q) begin
-        row_addr_q <= row_addr_q + ADDR_W'(ctx.stride);
-        next_addr_q <= row_addr_q + ADDR_W'(ctx.stride);
+        row_addr_q <= row_addr_q + (ADDR_W - 4)'(ctx.stride[STRIDE_W-1:4]);
+        next_addr_q <= row_addr_q + (ADDR_W - 4)'(ctx.stride[STRIDE_W-1:4]);
         ar_beats_left_q <= row_beats;
         ar_rows_left_q <= ar_rows_left_q - 12'd1;
       end else begin
-        next_addr_q <= {next_addr_q[ADDR_W-1:BLOCK_W+4] + (ADDR_W - BLOCK_W - 4)'(1), (BLOCK_W + 4)'(0)};
+        next_addr_q <= {next_addr_q[ADDR_W-1:BLOCK_W+4] + (ADDR_W - BLOCK_W - 4)'(1), BLOCK_W'(0)};
         ar_beats_left_q <= ar_beats_left_q - 8'(ar_len_q) - 8'd1;
       end
     end
@@ -244,7 +245,7 @@ module orb_lvl_reader
   end
 
   assign ar_valid = ar_valid_q;
-  assign ar_addr = next_addr_q;
+  assign ar_addr = {next_addr_q, 4'd0};
   assign ar_len = ar_len_q;
   assign r_ready = load && !pad_beat;
   assign pix_data = buffer_q[GROUP_W-1:0];
