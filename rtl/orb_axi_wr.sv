@@ -141,8 +141,7 @@ module orb_axi_wr
   // enough; a row's short last beat can follow the one before it within two
   // cycles and is then held by the flag. The beat is written in the cycle it
   // is taken: the register's gates open when the beat is there and the stall
-  // is low, as the front end's bank gates do, so the stall reaches only gate
-  // enables.
+  // is low, as the front end's bank gates do.
   orb_bank_reg #(
     .WIDTH($bits(beat_t))
   ) u_waiting (

@@ -321,6 +321,13 @@ module tb_axi_wr;
     wready_percent = 100;
     run_level(40'h50_0000_0000, 16, 64, 16);
 
+    // W beats of a burst can all leave while its AW waits, so the next
+    // burst's first beat meets a busy AW register after a beat that was not
+    // a first one
+    $display("tb_axi_wr: two-beat bursts, each AW held after its W beats");
+    awready_percent = 5;
+    run_level(40'h60_0000_0000, 32, 48, 32);
+
     $display("tb_axi_wr: ready always high");
     b_latency = 3;
     awready_percent = 100;
