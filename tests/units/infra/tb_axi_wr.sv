@@ -263,6 +263,7 @@ module tb_axi_wr;
   int monitor_bursts = 0;
   int stall_cycles = 0;
   int monitor_responses = 0;
+  int open_peak = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -273,7 +274,9 @@ module tb_axi_wr;
       if (rs_valid && !stall && rs_first) monitor_bursts++;
       if (wr_stall) stall_cycles++;
       if (bvalid && bready) monitor_responses++;
+      if (int'(u_axi_wr.open_q) > open_peak) open_peak = int'(u_axi_wr.open_q);
       check(!(u_axi_wr.push && u_axi_wr.waiting_valid && !u_axi_wr.load_w), "no beat written over a waiting one");
+      check(int'(u_axi_wr.open_q) <= u_axi_wr.OPEN_MAX, "open bursts within the limit");
     end
   end
 
@@ -327,6 +330,18 @@ module tb_axi_wr;
     $display("tb_axi_wr: two-beat bursts, each AW held after its W beats");
     awready_percent = 5;
     run_level(40'h60_0000_0000, 32, 48, 32);
+
+    // responses held long enough that the open-burst limit stops the takes
+    $display("tb_axi_wr: responses held until the open-burst limit is reached");
+    b_latency = 4000;
+    awready_percent = 100;
+    wready_percent = 100;
+    open_peak = 0;
+    run_level(40'h70_0000_0000, 16, 40, 16);
+    run_level(40'h70_0001_0000, 32, 40, 32);
+    run_level(40'h70_0002_0000, 256, 8, 256);
+    check(open_peak >= u_axi_wr.OPEN_MAX - 1, $sformatf("%0d bursts open at most", open_peak));
+    $display("  %0d bursts open at most", open_peak);
 
     $display("tb_axi_wr: ready always high");
     b_latency = 3;
