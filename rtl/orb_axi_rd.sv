@@ -68,9 +68,12 @@ module orb_axi_rd
   // The level reader takes NUM_LANES / 16 beats a cycle. An AR is granted
   // when LVL_DEPTH - LVL_BURST_BEATS beats are reserved at most, and those
   // and the reader's own beat must last the NoC latency plus the 8 cycles of
-  // the AR and R registers, the buffer, the reader and one tile AR ahead.
+  // the AR and R registers, the buffer, the reader and one tile AR ahead,
+  // plus the R cycles of a whole tile, since AXI4 lets the slave return a
+  // tile's beats before the level burst issued after them.
   localparam int READ_LATENCY = 150;
-  localparam int LVL_DEPTH = LVL_BURST_BEATS + ((READ_LATENCY + 8) * NUM_LANES + 15) / 16;
+  localparam int TILE_BEATS_MAX = 148;
+  localparam int LVL_DEPTH = LVL_BURST_BEATS + ((READ_LATENCY + 8 + TILE_BEATS_MAX) * NUM_LANES + 15) / 16;
   localparam int LVL_COUNT_W = $clog2(LVL_DEPTH + 1);
   localparam int TILE_OUTSTANDING = 255;
 

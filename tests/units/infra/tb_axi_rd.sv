@@ -140,6 +140,8 @@ module tb_axi_rd #(
   int expected_errors = 0;
   int error_percent = 5;
   int cur_id = -1;
+  bit in_order = 0;
+  int order [$];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -167,6 +169,7 @@ module tb_axi_rd #(
         check(araddr[3:0] == 4'd0 && arsize == 3'd4 && arburst == 2'b01 && !arlock && arcache == 4'b0011
               && arprot == 3'd0 && arqos == 4'd0, "AR attributes");
         pending[arid[0]].push_back(b);
+        order.push_back(int'(arid[0]));
       end
       arready <= ($urandom_range(99) < ar_ready_percent);
 
@@ -177,6 +180,7 @@ module tb_axi_rd #(
           pending[cur_id][0].beat++;
           if (pending[cur_id][0].beat == pending[cur_id][0].len) begin
             void'(pending[cur_id].pop_front());
+            void'(order.pop_front());
           end
         end
       end
@@ -184,7 +188,8 @@ module tb_axi_rd #(
         int choices [$];
         choices.delete();
         for (int i = 0; i < 2; i++) begin
-          if (pending[i].size() != 0 && pending[i][0].ready_cycle <= cycle) begin
+          // in order: only the oldest burst of either ID may send
+          if (pending[i].size() != 0 && pending[i][0].ready_cycle <= cycle && (!in_order || order[0] == i)) begin
             choices.push_back(i);
           end
         end
@@ -247,14 +252,15 @@ module tb_axi_rd #(
         tile_ar_valid <= 1'b0;
         tile_bursts++;
       end
-      if ((!tile_ar_valid || tile_ar_ready) && tile_enable && $urandom_range(99) < 30) begin
+      if ((!tile_ar_valid || tile_ar_ready) && tile_enable && (in_order || $urandom_range(99) < 30)) begin
         logic [39:0] a;
         int room;
         a = {$urandom_range(255), $urandom} & 40'hff_ffff_fff0;
         room = 16 - int'(a[7:4]);
         tile_ar_valid <= 1'b1;
         tile_ar_addr <= a;
-        tile_ar_len <= 4'($urandom_range(room - 1));
+        tile_ar_len <= in_order ? 4'(3) : 4'($urandom_range(room - 1));
+        if (in_order) tile_ar_addr <= a & 40'hff_ffff_ffc0;
       end
       if (tile_r_valid && tile_r_ready) begin
         if (tile_expect.size() == 0) begin
@@ -413,6 +419,32 @@ module tb_axi_rd #(
           $sformatf("%0d groups from the first take to the last in %0d cycles", pass_groups,
                     last_take_cycle - first_take_cycle + 1));
 
+    // A slave that returns bursts in AR order across IDs puts a whole tile's
+    // beats ahead of a level burst issued after its ARs; tiles of 37 4-beat
+    // bursts come every 300 cycles, the back end's rate.
+    $display("tb_axi_rd: in-order read data, a 37-burst tile every 300 cycles");
+    in_order = 1;
+    fork
+      run_pass(1280, 8, 40'h66_1000_0000, 1280);
+      begin
+        int bursts_start;
+        wait (pass_running);
+        repeat (400) @(posedge clk);
+        while (pass_running && groups_left > 0) begin
+          bursts_start = tile_bursts;
+          tile_enable = 1'b1;
+          while (tile_bursts - bursts_start < 37) @(posedge clk);
+          tile_enable = 1'b0;
+          repeat (300 - 74) @(posedge clk);
+        end
+      end
+    join
+    check(last_take_cycle - first_take_cycle + 1 == pass_groups,
+          $sformatf("in order: %0d groups from the first take to the last in %0d cycles", pass_groups,
+                    last_take_cycle - first_take_cycle + 1));
+    in_order = 0;
+    repeat (3000) @(posedge clk);
+
     // The level reader's space is full and its next AR waits while the front
     // end is held; a whole tile of 37 bursts must still be issued and return.
     $display("tb_axi_rd: a tile of 37 bursts while the level buffer is full and the front end held");
@@ -429,7 +461,7 @@ module tb_axi_rd #(
         int full_cycles;
         int bursts_before;
         int groups_before;
-        logic [5:0] reserved_before;
+        int reserved_before;
         wait (pass_running);
         waited = 0;
         full_cycles = 0;
@@ -439,7 +471,7 @@ module tb_axi_rd #(
           full_cycles = (lvl_ar_valid && !u_axi_rd.lvl_room && stall) ? full_cycles + 1 : 0;
         end
         check(full_cycles == 400, "level reader's AR held for want of buffer space");
-        reserved_before = u_axi_rd.lvl_reserved_q;
+        reserved_before = int'(u_axi_rd.lvl_reserved_q);
         groups_before = groups_left;
         bursts_before = tile_bursts;
         tile_enable = 1'b1;
@@ -457,7 +489,7 @@ module tb_axi_rd #(
         check(tile_bursts - bursts_before >= 37 && !tile_ar_valid && tile_expect.size() == 0,
               $sformatf("%0d tile bursts issued, %0d still open, with the level buffer full",
                         tile_bursts - bursts_before, tile_expect.size()));
-        check(u_axi_rd.lvl_reserved_q == reserved_before && groups_left == groups_before && lvl_ar_valid,
+        check(int'(u_axi_rd.lvl_reserved_q) == reserved_before && groups_left == groups_before && lvl_ar_valid,
               "level reader held and its buffer full throughout");
         $display("  %0d tile bursts returned with %0d level beats reserved and the front end held",
                  tile_bursts - bursts_before, reserved_before);
