@@ -1,9 +1,10 @@
 // AXI4 write master
 
-// Takes a resampled beat in every cycle in which the stall is low and sends
-// it on W three cycles later at the earliest, one beat every two cycles. AW
-// rises with the first W beat of its burst. wr_stall is a registered flag
-// that leaves room for the two beats that can arrive before it acts.
+// Writes a resampled beat into a waiting register in every cycle in which
+// the stall is low and sends it on W two cycles later at the earliest, one
+// beat every two cycles. AW rises with the first W beat of its burst.
+// wr_stall is a registered flag that holds the front end while the waiting
+// beat cannot be sent on in time for the next.
 module orb_axi_wr
   import orb_pkg::*;
 (
@@ -57,8 +58,6 @@ module orb_axi_wr
   output logic              m_axi_bready
 );
 
-  localparam int DEPTH = 8;
-  localparam int PTR_W = $clog2(DEPTH);
   localparam int OPEN_MAX = 32;
 
   typedef struct packed {
@@ -66,7 +65,7 @@ module orb_axi_wr
     logic last;
     logic [15:0] strb;
     logic [BEAT_W-1:0] data;
-    logic [ADDR_W-1:0] addr;
+    logic [ADDR_W-1:4] addr;
     logic [3:0] len;
   } beat_t;
 
@@ -76,25 +75,32 @@ module orb_axi_wr
   /* verilator lint_on UNUSEDSIGNAL */
   assign bid_unused = m_axi_bid;
 
-  // input stage
-  logic input_clk;
-  logic in_valid_q;
-  beat_t in_q;
+  // level L+1 rows start at multiples of 16, so the byte bits of a beat's
+  // address are 0
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] byte_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign byte_unused = rs_addr[3:0];
 
-  // beat FIFO
-  beat_t fifo_q [DEPTH];
-  logic [PTR_W:0] wr_ptr_q;
-  logic [PTR_W:0] rd_ptr_q;
-  logic [DEPTH-1:0] rd_select_q;
-  logic [PTR_W:0] count;
-  logic fifo_valid;
-  beat_t head;
+  // beats taken
+  beat_t in_beat;
+  logic push;
+  logic in_valid_q;
+  logic in_first_q;
+
+  // beat waiting for the W register
+  beat_t waiting_q;
+  logic waiting_kept_q;
+  logic waiting_valid;
+  logic waiting_next;
+  logic first_next;
+  logic load_w_next;
   logic load_w;
   logic load_aw;
 
   // output registers
   logic awvalid_q;
-  logic [ADDR_W-1:0] awaddr_q;
+  logic [ADDR_W-1:4] awaddr_q;
   logic [3:0] awlen_q;
   logic wvalid_q;
   logic [BEAT_W-1:0] wdata_q;
@@ -109,79 +115,56 @@ module orb_axi_wr
   logic [5:0] open_q;
   logic stall_q;
 
-  // hold the input stage with the stall
-  orb_icg u_gate_input (
-    .clk_i(core_clk),
-    .en_i((group_en && !stall) || rst),
-    .test_en_i(scan_en),
-    .gclk_o(input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    in_q.first <= rs_first;
-    in_q.last <= rs_last;
-    in_q.strb <= rs_strb;
-    in_q.data <= rs_data;
-    in_q.addr <= rs_addr;
-    in_q.len <= rs_len;
-  end
+  // take a beat when the stall is low
+  assign in_beat.first = rs_first;
+  assign in_beat.last = rs_last;
+  assign in_beat.strb = rs_strb;
+  assign in_beat.data = rs_data;
+  assign in_beat.addr = rs_addr[ADDR_W-1:4];
+  assign in_beat.len = rs_len;
+  assign push = rs_valid && !stall;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid_q <= 1'b0;
     end else begin
-      in_valid_q <= rs_valid && !stall;
+      in_valid_q <= push;
     end
   end
 
-  // beat FIFO, each entry loaded through its own clock gates
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_hold;
-
-    assign entry_hold = !(in_valid_q && (wr_ptr_q[PTR_W-1:0] == PTR_W'(i)));
-
-    orb_bank_reg #(
-      .WIDTH($bits(beat_t))
-    ) u_entry (
-      .clk(core_clk),
-      .rst(rst),
-      .scan_en(scan_en),
-      .group_en(group_en),
-      .stall(entry_hold),
-      .d_i(in_q),
-      .q_o(fifo_q[i])
-    );
+  always_ff @(posedge clk) begin
+    in_first_q <= rs_first;
   end
 
-  assign count = wr_ptr_q - rd_ptr_q;
-  assign fifo_valid = (count != '0);
+  // Within a row the resampler gives a beat in 19 cycles at one lane and in
+  // about 5 at four, and W sends one every two, so one waiting register is
+  // enough; a row's short last beat can follow the one before it within two
+  // cycles and is then held by the flag. The beat is written in the cycle it
+  // is taken: the register's gates open when the beat is there and the stall
+  // is low, as the front end's bank gates do.
+  orb_bank_reg #(
+    .WIDTH($bits(beat_t))
+  ) u_waiting (
+    .clk(core_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .group_en(group_en && rs_valid),
+    .stall(stall),
+    .d_i(in_beat),
+    .q_o(waiting_q)
+  );
 
-  // head as an AND-OR of the entries under a one-hot read index
-  always_comb begin
-    head = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      head = head | (fifo_q[i] & {$bits(beat_t){rd_select_q[i]}});
-    end
-  end
+  // a beat waits when it was taken in the last cycle or not sent on
+  assign waiting_valid = in_valid_q || waiting_kept_q;
 
   // the first beat of a burst waits for a free AW register
-  assign load_w = fifo_valid && !wvalid_q && (!head.first || !awvalid_q);
+  assign load_w = waiting_valid && !wvalid_q && (!waiting_q.first || !awvalid_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_ptr_q <= '0;
-      rd_ptr_q <= '0;
+      waiting_kept_q <= 1'b0;
     end else begin
-      wr_ptr_q <= wr_ptr_q + (PTR_W + 1)'(in_valid_q);
-      rd_ptr_q <= rd_ptr_q + (PTR_W + 1)'(load_w);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rd_select_q <= DEPTH'(1);
-    end else if (load_w) begin
-      rd_select_q <= {rd_select_q[DEPTH-2:0], rd_select_q[DEPTH-1]};
+      waiting_kept_q <= waiting_valid && !load_w;
     end
   end
 
@@ -191,7 +174,7 @@ module orb_axi_wr
       awvalid_q <= 1'b0;
       wvalid_q <= 1'b0;
     end else begin
-      if (load_w && head.first) begin
+      if (load_w && waiting_q.first) begin
         awvalid_q <= 1'b1;
       end else if (m_axi_awready) begin
         awvalid_q <= 1'b0;
@@ -205,17 +188,17 @@ module orb_axi_wr
   end
 
   // port registers loaded through clock gates
-  assign load_aw = load_w && head.first;
+  assign load_aw = load_w && waiting_q.first;
 
   orb_bank_reg #(
-    .WIDTH(ADDR_W + 4)
+    .WIDTH($bits(awaddr_q) + $bits(awlen_q))
   ) u_aw_reg (
     .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(!load_aw),
-    .d_i({head.addr, head.len}),
+    .d_i({waiting_q.addr, waiting_q.len}),
     .q_o({awaddr_q, awlen_q})
   );
 
@@ -227,7 +210,7 @@ module orb_axi_wr
     .scan_en(scan_en),
     .group_en(group_en),
     .stall(!load_w),
-    .d_i({head.data, head.strb}),
+    .d_i({waiting_q.data, waiting_q.strb}),
     .q_o({wdata_q, wstrb_q})
   );
 
@@ -236,7 +219,7 @@ module orb_axi_wr
     if (rst) begin
       wlast_q <= 1'b0;
     end else if (load_w) begin
-      wlast_q <= head.last;
+      wlast_q <= waiting_q.last;
     end
   end
 
@@ -264,17 +247,25 @@ module orb_axi_wr
     if (rst) begin
       open_q <= '0;
     end else begin
-      open_q <= open_q + 6'(in_valid_q && in_q.first) - 6'(bvalid_q);
+      open_q <= open_q + 6'(in_valid_q && in_first_q) - 6'(bvalid_q);
     end
   end
 
-  // The flag acts two cycles after the count it sees, and a beat can be
-  // taken in each of those cycles, so it rises two entries short of full.
+  // The flag holds the next cycle's take unless the register is then empty
+  // or sent on for certain: a beat waits in the next cycle if this one stays
+  // or one is on offer, and it is sent on if the W register is free and no
+  // beat enters it now and, for a first beat, the AW register is free. The
+  // beat on offer counts whether or not the stall takes it, and wready and
+  // awready are left out, so the flag depends on registers only.
+  assign waiting_next = (waiting_valid && !load_w) || rs_valid;
+  assign first_next = (waiting_valid && !load_w) ? waiting_q.first : rs_first;
+  assign load_w_next = !load_w && !wvalid_q && (!first_next || !awvalid_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stall_q <= 1'b0;
     end else begin
-      stall_q <= (count + (PTR_W + 1)'(in_valid_q) >= (PTR_W + 1)'(DEPTH - 1))
+      stall_q <= (waiting_next && !load_w_next)
               || (open_q + 6'(in_valid_q) >= 6'(OPEN_MAX - 1));
     end
   end
@@ -285,7 +276,7 @@ module orb_axi_wr
 
   // address channel from registers
   assign m_axi_awid = 4'd0;
-  assign m_axi_awaddr = awaddr_q;
+  assign m_axi_awaddr = {awaddr_q, 4'd0};
   assign m_axi_awlen = {4'd0, awlen_q};
   assign m_axi_awsize = 3'd4;
   assign m_axi_awburst = 2'b01;

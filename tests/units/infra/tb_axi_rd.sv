@@ -66,7 +66,6 @@ module tb_axi_rd #(
   logic lvl_r_valid;
   logic lvl_r_ready;
   logic [127:0] lvl_r_data;
-  logic lvl_r_last;
   logic [NUM_LANES*8-1:0] pix_data;
   logic pix_take;
   logic rd_stall;
@@ -100,10 +99,10 @@ module tb_axi_rd #(
   logic rvalid = 1'b0;
   logic rready;
 
-  orb_axi_rd u_axi_rd (
+  orb_axi_rd #(.NUM_LANES(NUM_LANES)) u_axi_rd (
     .clk(clk), .rst(rst), .scan_en(1'b0), .core_clk(clk), .group_en(1'b1),
     .lvl_ar_valid(lvl_ar_valid), .lvl_ar_ready(lvl_ar_ready), .lvl_ar_addr(lvl_ar_addr), .lvl_ar_len(lvl_ar_len),
-    .lvl_r_valid(lvl_r_valid), .lvl_r_ready(lvl_r_ready), .lvl_r_data(lvl_r_data), .lvl_r_last(lvl_r_last),
+    .lvl_r_valid(lvl_r_valid), .lvl_r_ready(lvl_r_ready), .lvl_r_data(lvl_r_data),
     .tile_ar_valid(tile_ar_valid), .tile_ar_ready(tile_ar_ready), .tile_ar_addr(tile_ar_addr), .tile_ar_len(tile_ar_len),
     .tile_r_valid(tile_r_valid), .tile_r_ready(tile_r_ready), .tile_r_data(tile_r_data), .tile_r_last(tile_r_last),
     .rd_idle(rd_idle), .rd_error(rd_error),
@@ -141,6 +140,8 @@ module tb_axi_rd #(
   int expected_errors = 0;
   int error_percent = 5;
   int cur_id = -1;
+  bit in_order = 0;
+  int order [$];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -161,9 +162,14 @@ module tb_axi_rd #(
         if (b.error) expected_errors++;
         check(arid == 4'd0 || arid == 4'd1, "ARID 0 or 1");
         check(arlen <= 8'd15 && (int'(araddr[7:4]) + int'(arlen)) <= 15, $sformatf("AR 0x%0x len %0d inside 256 bytes", araddr, arlen));
+        if (arid == 4'd0) begin
+          check((int'(araddr[7:4]) % LVL_BURST_BEATS) + int'(arlen) < LVL_BURST_BEATS,
+                $sformatf("level AR 0x%0x len %0d inside a block of %0d beats", araddr, arlen, LVL_BURST_BEATS));
+        end
         check(araddr[3:0] == 4'd0 && arsize == 3'd4 && arburst == 2'b01 && !arlock && arcache == 4'b0011
               && arprot == 3'd0 && arqos == 4'd0, "AR attributes");
         pending[arid[0]].push_back(b);
+        order.push_back(int'(arid[0]));
       end
       arready <= ($urandom_range(99) < ar_ready_percent);
 
@@ -174,6 +180,7 @@ module tb_axi_rd #(
           pending[cur_id][0].beat++;
           if (pending[cur_id][0].beat == pending[cur_id][0].len) begin
             void'(pending[cur_id].pop_front());
+            void'(order.pop_front());
           end
         end
       end
@@ -181,7 +188,8 @@ module tb_axi_rd #(
         int choices [$];
         choices.delete();
         for (int i = 0; i < 2; i++) begin
-          if (pending[i].size() != 0 && pending[i][0].ready_cycle <= cycle) begin
+          // in order: only the oldest burst of either ID may send
+          if (pending[i].size() != 0 && pending[i][0].ready_cycle <= cycle && (!in_order || order[0] == i)) begin
             choices.push_back(i);
           end
         end
@@ -217,7 +225,8 @@ module tb_axi_rd #(
   // the buffers never hold more than their depth
   always @(posedge clk) begin
     if (!rst) begin
-      check(int'(u_axi_rd.lvl_reserved_q) <= 32 && int'(u_axi_rd.tile_reserved_q) <= 255, "reservation within the bounds");
+      check(int'(u_axi_rd.lvl_reserved_q) <= u_axi_rd.LVL_DEPTH && int'(u_axi_rd.tile_reserved_q) <= 255,
+            "reservation within the bounds");
     end
   end
 
@@ -243,14 +252,15 @@ module tb_axi_rd #(
         tile_ar_valid <= 1'b0;
         tile_bursts++;
       end
-      if ((!tile_ar_valid || tile_ar_ready) && tile_enable && $urandom_range(99) < 30) begin
+      if ((!tile_ar_valid || tile_ar_ready) && tile_enable && (in_order || $urandom_range(99) < 30)) begin
         logic [39:0] a;
         int room;
         a = {$urandom_range(255), $urandom} & 40'hff_ffff_fff0;
         room = 16 - int'(a[7:4]);
         tile_ar_valid <= 1'b1;
         tile_ar_addr <= a;
-        tile_ar_len <= 4'($urandom_range(room - 1));
+        tile_ar_len <= in_order ? 4'(3) : 4'($urandom_range(room - 1));
+        if (in_order) tile_ar_addr <= a & 40'hff_ffff_ffc0;
       end
       if (tile_r_valid && tile_r_ready) begin
         if (tile_expect.size() == 0) begin
@@ -281,6 +291,9 @@ module tb_axi_rd #(
   bit after_last = 1'b0;
   int row_groups;
   int last_pass_cycles;
+  int first_take_cycle;
+  int pass_groups;
+  int last_take_cycle;
 
   assign stall = rd_stall || other_stall;
   assign pix_take = pass_running && !stall && groups_left > 0;
@@ -292,6 +305,8 @@ module tb_axi_rd #(
         check(!rd_stall, "rd_stall low after the last group");
       end
       if (pix_take) begin
+        if (groups_left == pass_groups) first_take_cycle = cycle;
+        last_take_cycle = cycle;
         for (int lane = 0; lane < NUM_LANES; lane++) begin
           int x;
           logic [7:0] expect_pixel;
@@ -331,6 +346,7 @@ module tb_axi_rd #(
     pass_start = 1'b1;
     row_groups = ((width + BLOCK_PIXELS - 1) / BLOCK_PIXELS) * BLOCK_PIXELS / NUM_LANES;
     groups_left = height * row_groups;
+    pass_groups = groups_left;
     group_x = 0;
     group_y = 0;
     after_last = 1'b0;
@@ -394,12 +410,40 @@ module tb_axi_rd #(
     other_stall_percent = 0;
     error_percent = 0;
     run_pass(1280, 8, 40'h66_0000_0000, 1280);
-    // A 16-beat AR waits for 16 free beats, so 32 beats hold 16 of lookahead
-    // (128 cycles at two lanes) against 150 cycles of latency.
-    $display("  sustained group rate %0.3f of one a cycle", real'(row_groups * 8) / real'(last_pass_cycles));
-    if (NUM_LANES <= 2) begin
-      check(real'(row_groups * 8) / real'(last_pass_cycles) >= 0.85, $sformatf("sustained pass in %0d cycles", last_pass_cycles));
-    end
+    // The buffer covers the latency at the lanes' rate, so after the first
+    // group the reader gives one in every cycle.
+    $display("  sustained group rate %0.3f of one a cycle, first group after %0d cycles, %0d cycles without one after it",
+             real'(row_groups * 8) / real'(last_pass_cycles), last_pass_cycles - pass_groups,
+             last_take_cycle - first_take_cycle + 1 - pass_groups);
+    check(last_take_cycle - first_take_cycle + 1 == pass_groups,
+          $sformatf("%0d groups from the first take to the last in %0d cycles", pass_groups,
+                    last_take_cycle - first_take_cycle + 1));
+
+    // A slave that returns bursts in AR order across IDs puts a whole tile's
+    // beats ahead of a level burst issued after its ARs; tiles of 37 4-beat
+    // bursts come every 300 cycles, the back end's rate.
+    $display("tb_axi_rd: in-order read data, a 37-burst tile every 300 cycles");
+    in_order = 1;
+    fork
+      run_pass(1280, 8, 40'h66_1000_0000, 1280);
+      begin
+        int bursts_start;
+        wait (pass_running);
+        repeat (400) @(posedge clk);
+        while (pass_running && groups_left > 0) begin
+          bursts_start = tile_bursts;
+          tile_enable = 1'b1;
+          while (tile_bursts - bursts_start < 37) @(posedge clk);
+          tile_enable = 1'b0;
+          repeat (300 - 74) @(posedge clk);
+        end
+      end
+    join
+    check(last_take_cycle - first_take_cycle + 1 == pass_groups,
+          $sformatf("in order: %0d groups from the first take to the last in %0d cycles", pass_groups,
+                    last_take_cycle - first_take_cycle + 1));
+    in_order = 0;
+    repeat (3000) @(posedge clk);
 
     // The level reader's space is full and its next AR waits while the front
     // end is held; a whole tile of 37 bursts must still be issued and return.
@@ -417,7 +461,7 @@ module tb_axi_rd #(
         int full_cycles;
         int bursts_before;
         int groups_before;
-        logic [5:0] reserved_before;
+        int reserved_before;
         wait (pass_running);
         waited = 0;
         full_cycles = 0;
@@ -427,7 +471,7 @@ module tb_axi_rd #(
           full_cycles = (lvl_ar_valid && !u_axi_rd.lvl_room && stall) ? full_cycles + 1 : 0;
         end
         check(full_cycles == 400, "level reader's AR held for want of buffer space");
-        reserved_before = u_axi_rd.lvl_reserved_q;
+        reserved_before = int'(u_axi_rd.lvl_reserved_q);
         groups_before = groups_left;
         bursts_before = tile_bursts;
         tile_enable = 1'b1;
@@ -445,7 +489,7 @@ module tb_axi_rd #(
         check(tile_bursts - bursts_before >= 37 && !tile_ar_valid && tile_expect.size() == 0,
               $sformatf("%0d tile bursts issued, %0d still open, with the level buffer full",
                         tile_bursts - bursts_before, tile_expect.size()));
-        check(u_axi_rd.lvl_reserved_q == reserved_before && groups_left == groups_before && lvl_ar_valid,
+        check(int'(u_axi_rd.lvl_reserved_q) == reserved_before && groups_left == groups_before && lvl_ar_valid,
               "level reader held and its buffer full throughout");
         $display("  %0d tile bursts returned with %0d level beats reserved and the front end held",
                  tile_bursts - bursts_before, reserved_before);
