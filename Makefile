@@ -23,7 +23,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place scan cts grt drt eco via-repair final gds views port-sdc handoff handoff-check handoff-faults pin-map signoff signoff-run scan-test scan-test-faults measure measure-faults early floorplan-check floorplan-check-faults clean \
+.PHONY: all synth floorplan pdn place scan cts grt drt eco via-repair final gds views port-sdc handoff handoff-check handoff-faults pin-map signoff signoff-run scan-test scan-test-faults scan-test-cts measure measure-faults early floorplan-check floorplan-check-faults clean \
   ci test model-test cases-check units function paths picture
 
 all: handoff
@@ -40,8 +40,8 @@ SYNTH_KEY := $(call key,$(DESIGN_JSON) $(design_files) flow/config.mk,$(DONT_USE
 FLOORPLAN_KEY := $(call key,flow/setup.tcl flow/floorplan.tcl,$(SYNTH_KEY))
 PDN_KEY := $(call key,flow/setup.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call key,flow/setup.tcl flow/place.tcl flow/orb_func.sdc,$(PDN_KEY))
-SCAN_KEY := $(call key,flow/setup.tcl flow/scan.tcl,$(PLACE_KEY))
-CTS_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/orb_func.sdc,$(SCAN_KEY))
+SCAN_KEY := $(call key,flow/setup.tcl flow/scan_order.tcl flow/scan.tcl,$(PLACE_KEY))
+CTS_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/scan_order.tcl flow/cts.tcl flow/orb_func.sdc,$(SCAN_KEY))
 GRT_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/grt.tcl flow/orb_func.sdc,$(CTS_KEY))
 DRT_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/drt.tcl,$(GRT_KEY))
 ECO_KEY := $(call key,flow/setup.tcl flow/corners.tcl flow/eco.tcl flow/orb_func.sdc,$(DRT_KEY))
@@ -340,12 +340,20 @@ pin-map: views
 
 # Shift test of every scan chain on the final netlist, and the same test seen
 # to fail on a netlist with broken chains (Icarus, about 40 minutes each in
-# runs 19 and 20).
+# runs 19 and 20). The clock tree stage stitches the chains again, so its
+# chain list is the one of every later stage.
 scan-test: final
-	$(MAKE) -C tests/scan run NETLIST=$(BUILD)/final/orb_top.v CHAINS=$(BUILD)/scan/chains.json BUILD=$(BUILD)/scan-test
+	$(MAKE) -C tests/scan run NETLIST=$(BUILD)/final/orb_top.v CHAINS=$(BUILD)/cts/chains.json BUILD=$(BUILD)/scan-test
 
 scan-test-faults: final
-	$(MAKE) -C tests/scan faults NETLIST=$(BUILD)/final/orb_top.v CHAINS=$(BUILD)/scan/chains.json BUILD=$(BUILD)/scan-test
+	$(MAKE) -C tests/scan faults NETLIST=$(BUILD)/final/orb_top.v CHAINS=$(BUILD)/cts/chains.json BUILD=$(BUILD)/scan-test
+
+# The same test on the clock tree stage's netlist.
+scan-test-cts: $(BUILD)/cts/orb_top.v
+	$(MAKE) -C tests/scan run NETLIST=$(BUILD)/cts/orb_top.v CHAINS=$(BUILD)/cts/chains.json BUILD=$(BUILD)/scan-test-cts
+
+$(BUILD)/cts/orb_top.v: $(BUILD)/cts/key-$(CTS_KEY)
+	ORB_STAGE=cts $(OPENROAD_STAGE) flow/netlist.tcl
 
 # Four-state reset test (Icarus) of the RTL and the final netlist: no control
 # output unknown after either reset; and the test seen to fail on copies of

@@ -8,6 +8,7 @@
 # section Clock distribution).
 
 source flow/corners.tcl
+source flow/scan_order.tcl
 read_stage_corners scan
 
 set block [ord::get_db_block]
@@ -1010,6 +1011,125 @@ proc report_register_clock_slew {} {
     $worst $worst_pin $over [llength $pins]]
 }
 
+# Scan chains (specification, section Scan). The scan stage ordered each
+# chain by bank gate, but the root gate copies, split gates and leaf buffers
+# built here put links between flops under different clock nets, where hold
+# repair adds buffers on the scan inputs: 1,674 of the 3,254 hold buffers of
+# release 1.0's clock tree stage drove only scan inputs. The chains are
+# stitched again by the nets that now clock their flops, with the same
+# domains, balanced lengths and ports.
+
+# Where groups meet, the link should launch from the later clock. Within each
+# band of 20 um of a chain's strip, the groups run from the latest early
+# arrival to the earliest in steps of 5 ps. On release 1.0's tree, 209 scan
+# inputs were under the 10 ps hold margin with the groups in a serpentine
+# alone and 170 with these bands, for 1.3 mm more link length; arrival order
+# alone in 40 um bands gave 110 for 9.8 mm more.
+set order_by_arrival 1
+set group_band_height 20.0
+set arrival_step 5.0
+
+proc scan_flops_by_clock {} {
+  set domains [dict create]
+  foreach inst [$::block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      dict lappend domains [clock_source_of [[$inst findITerm CLK] getNet]] $inst
+    }
+  }
+  return $domains
+}
+
+proc scan_port_buffer {port index} {
+  set buffer [$::block findInst "scan_port_${port}_$index"]
+  if {$buffer eq "NULL"} {
+    error "cts: no port buffer for $port\[$index\]"
+  }
+  return $buffer
+}
+
+# Buffers that the scan stage's repair put on a link drive nothing once
+# the link is gone: remove them, back to the flop or port buffer.
+proc remove_idle_buffers {names} {
+  set removed 0
+  while {[llength $names]} {
+    set names [lassign $names name]
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [llength [loads_of $net]] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match scan_port_* [$inst getName]]} {
+      continue
+    }
+    lappend names [[[$inst findITerm A] getNet] getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
+proc unlink_chains {domains} {
+  set names {}
+  dict for {clock flops} $domains {
+    foreach inst $flops {
+      set iterm [$inst findITerm SI]
+      lappend names [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+  dict for {clock indices} $::chain_plan {
+    foreach index $indices {
+      set iterm [[scan_port_buffer scan_out $index] findITerm A]
+      lappend names [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+  puts "cts: [remove_idle_buffers [lsort -unique $names]] buffers of the scan stage's links removed"
+}
+
+# mean early clock arrival of each clock net's flops, by net name (the
+# fast corner's, where hold is timed)
+proc clock_net_arrivals {flops} {
+  set arrivals [dict create]
+  foreach inst $flops {
+    set pin [get_pins [$inst getName]/CLK]
+    dict lappend arrivals [[[$inst findITerm CLK] getNet] getName] [get_property $pin arrival_min_rise]
+  }
+  dict for {name values} $arrivals {
+    dict set arrivals $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $arrivals
+}
+
+proc restitch_chains {} {
+  estimate_parasitics -placement
+  set domains [scan_flops_by_clock]
+  unlink_chains $domains
+  set chains_by_index [dict create]
+  dict for {clock indices} $::chain_plan {
+    set flops [dict get $domains $clock]
+    set arrivals [expr {$::order_by_arrival ? [clock_net_arrivals $flops] : {}}]
+    foreach index $indices flops [order_chains $flops [llength $indices] $arrivals] {
+      set in_net [[[scan_port_buffer scan_in $index] findITerm Y] getNet]
+      set last [link_chain $in_net $flops ""]
+      [[scan_port_buffer scan_out $index] findITerm A] connect $last
+      dict set chains_by_index $index [list $clock $flops]
+      puts "cts: chain $index on $clock, [llength $flops] flops, [count_group_changes $flops] links between clock nets"
+    }
+  }
+  dict for {clock flops} $domains {
+    if {![dict exists $::chain_plan $clock]} {
+      error "cts: flops clocked from $clock have no chain"
+    }
+  }
+  return $chains_by_index
+}
+
 # gates beside their loads, then sized
 set keepouts [macro_keepouts]
 copy_root_gates
@@ -1041,6 +1161,7 @@ estimate_parasitics -placement
 report_register_arrivals
 pad_ungated_tree
 balance_port_banks
+set chains_by_index [restitch_chains]
 write_db $::env(ORB_BUILD)/cts/tree.odb
 
 # repair against the constraints as built, scan controls free
@@ -1060,6 +1181,7 @@ check_placement -verbose
 global_connect
 
 write_stage cts
+write_chains $chains_by_index $::env(ORB_BUILD)/cts/chains.json
 
 # report in functional mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]

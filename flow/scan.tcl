@@ -1,19 +1,19 @@
 # Scan insertion
 
 # Every DFFHQN becomes the SDFH of the same drive and threshold voltage, and
-# the scan flops are stitched by location into chains, one set of chains per
-# clock domain: chains 0 to 6 on clk, chain 7 on ring_clk (specification,
-# section Scan). SDFH has QN only and its QN follows the selected input
-# inverted, as DFFHQN's follows D, so each link inverts.
+# the scan flops are stitched by location and bank gate into chains, one set
+# of chains per clock domain: chains 0 to 6 on clk, chain 7 on ring_clk
+# (specification, section Scan). SDFH has QN only and its QN follows the
+# selected input inverted, as DFFHQN's follows D, so each link inverts. The
+# clock tree stage orders the same chains again by the gates and buffers
+# that finally clock their flops.
 
 source flow/setup.tcl
+source flow/scan_order.tcl
 read_stage place
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# chains per clock, from the eight scan ports
-set chain_plan {clk {0 1 2 3 4 5 6} ring_clk {7}}
 
 # Synchronisers (orb_sync) and reset synchronisers (orb_rst_sync) stay out of
 # every chain, so that no chain ends on a synchroniser's first stage.
@@ -21,9 +21,6 @@ set excluded_patterns {*u_sync_* *u_rst_sync.* *u_ring_rst_sync.*}
 
 # buffer of each added scan port, as the flow's port buffers
 set port_buffer BUFx2_ASAP7_75t_R
-
-# Band height for the serpentine order within a chain's strip: 8 rows of 0.27 um.
-set band_height 2.16
 
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
@@ -139,70 +136,6 @@ proc swap_flops {} {
   return $domains
 }
 
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Serpentine key of a point: bands of rows, alternate bands run west.
-proc serpentine_key {x y} {
-  set band [expr {int(floor($y / $::band_height))}]
-  return [list $band [expr {$band % 2 ? -$x : $x}]]
-}
-
-# Split flops into strips of equal count by x. Within a strip, the flops of
-# one clock net (one bank gate) follow each other, so that a link between
-# registers on different branches of the tree, where hold needs buffers, is
-# the exception. Groups and the flops within them run in a serpentine.
-proc order_chains {flops count} {
-  set located [lmap inst $flops {concat [list $inst] [centre_of $inst]}]
-  set located [lsort -real -index 1 $located]
-  set total [llength $located]
-  set chains {}
-  for {set index 0} {$index < $count} {incr index} {
-    set first [expr {$index * $total / $count}]
-    set last [expr {($index + 1) * $total / $count - 1}]
-    lappend chains [order_strip [lrange $located $first $last]]
-  }
-  return $chains
-}
-
-proc order_strip {strip} {
-  set groups [dict create]
-  foreach item $strip {
-    lassign $item inst x y
-    set net [[$inst findITerm CLK] getNet]
-    dict lappend groups $net $item
-  }
-  set keyed {}
-  foreach net [dict keys $groups] {
-    set members [dict get $groups $net]
-    set sx 0.0
-    set sy 0.0
-    foreach item $members {
-      set sx [expr {$sx + [lindex $item 1]}]
-      set sy [expr {$sy + [lindex $item 2]}]
-    }
-    set count [llength $members]
-    lassign [serpentine_key [expr {$sx / $count}] [expr {$sy / $count}]] band key
-    lappend keyed [list $members $band $key]
-  }
-  set keyed [lsort -real -index 2 $keyed]
-  set keyed [lsort -integer -index 1 $keyed]
-  set order {}
-  foreach group $keyed {
-    set members [lmap item [lindex $group 0] {
-      lassign $item inst x y
-      concat [list $inst] [serpentine_key $x $y]
-    }]
-    set members [lsort -real -index 2 $members]
-    set members [lsort -integer -index 1 $members]
-    lappend order {*}[lmap item $members {lindex $item 0}]
-  }
-  return $order
-}
-
 proc port_centre {bterm} {
   set box [$bterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -243,13 +176,9 @@ proc stitch_chain {index flops} {
   }
   set in_buffer [add_port_buffer $in_port]
   [$in_buffer findITerm A] connect [$in_port getNet]
-  set previous [odb::dbNet_create $::block "[$in_buffer getName]_net"]
-  [$in_buffer findITerm Y] connect $previous
-  foreach inst $flops {
-    [$inst findITerm SI] connect $previous
-    [$inst findITerm SE] connect $::scan_enable_net
-    set previous [[$inst findITerm QN] getNet]
-  }
+  set input_net [odb::dbNet_create $::block "[$in_buffer getName]_net"]
+  [$in_buffer findITerm Y] connect $input_net
+  set previous [link_chain $input_net $flops $::scan_enable_net]
   free_output_port $out_port
   set out_buffer [add_port_buffer $out_port]
   [$out_buffer findITerm A] connect $previous
@@ -302,17 +231,6 @@ proc split_by_location {items limit} {
     [split_by_location [lrange $sorted $half end] $limit]]
 }
 
-proc centre_of_items {items} {
-  set sx 0.0
-  set sy 0.0
-  foreach item $items {
-    set sx [expr {$sx + [lindex $item 1]}]
-    set sy [expr {$sy + [lindex $item 2]}]
-  }
-  set count [llength $items]
-  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
-}
-
 # One buffer on the scan-enable net driving a group, placed at its centre.
 proc add_scan_enable_buffer {name items root_net} {
   set buffer [odb::dbInst_create $::block [find_master $::scan_enable_buffer] $name]
@@ -351,19 +269,6 @@ proc build_scan_enable_tree {root_net} {
   }
 }
 
-proc write_chains {chains_by_index path} {
-  set entries {}
-  foreach index [lsort -integer [dict keys $chains_by_index]] {
-    lassign [dict get $chains_by_index $index] clock flops
-    set names [lmap inst $flops {format "\"%s\"" [string map {\\ \\\\ \" \\\"} [$inst getName]]}]
-    lappend entries [format {{"index": %d, "clock": "%s", "scan_in": "scan_in[%d]", "scan_out": "scan_out[%d]", "length": %d, "flops": [%s]}} \
-      $index $clock $index $index [llength $flops] [join $names ", "]]
-  }
-  set file [open $path w]
-  puts $file "{\"chains\": \[\n[join $entries ",\n"]\n\]}"
-  close $file
-}
-
 # swap and stitch
 set scan_enable_net [scan_enable_net]
 set domains [swap_flops]
@@ -376,7 +281,7 @@ foreach {clock indices} $chain_plan {
   foreach index $indices flops $chains {
     stitch_chain $index $flops
     dict set chains_by_index $index [list $clock $flops]
-    puts "scan: chain $index on $clock, [llength $flops] flops"
+    puts "scan: chain $index on $clock, [llength $flops] flops, [count_group_changes $flops] links between clock nets"
   }
 }
 foreach clock [dict keys $domains] {

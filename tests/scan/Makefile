@@ -4,7 +4,7 @@ ROOT := $(abspath ../..)
 SHELL := /bin/bash
 
 NETLIST ?= build/orb/final/orb_top.v
-CHAINS ?= build/orb/scan/chains.json
+CHAINS ?= build/orb/cts/chains.json
 BUILD ?= build/scan
 SIM ?= icarus
 THREADS ?= 2
