@@ -3,10 +3,12 @@
 # Reads the databases of the stages in HOLD_STAGES (default: cts grt eco)
 # under ORB_BUILD and counts the hold buffers in each, by the names that
 # repair_timing gives them (hold1, or u_backend/hold2 inside a module of the
-# netlist's hierarchy): those present, those new
-# since the stage before, and of each the ones whose loads are only scan
-# inputs (the SI pin of an SDFH flop, directly or through further hold
-# buffers). Stages without a database are reported as missing.
+# netlist's hierarchy): those present, those new since the stage before, and
+# of each the ones whose loads are only scan inputs (the SI pin of an SDFH
+# flop, directly or through further hold buffers). Stages without a
+# database are reported as missing.
+#
+#   ORB_BUILD=build/orb openroad -no_init -no_splash -exit tools/count_hold_buffers.tcl
 
 set hold_name {(^|/)hold[0-9]+$}
 
