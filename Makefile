@@ -117,7 +117,8 @@ cts: $(BUILD)/cts/key-$(CTS_KEY)
 $(BUILD)/cts/key-$(CTS_KEY): $(BUILD)/scan/key-$(SCAN_KEY)
 	rm -rf $(BUILD)/cts
 	mkdir -p $(BUILD)/cts
-	$(OPENROAD_STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log; test $${PIPESTATUS[0]} -eq 0
+	ORB_CTS_PHASE=tree $(OPENROAD_STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts_tree.log; test $${PIPESTATUS[0]} -eq 0
+	ORB_CTS_PHASE=repair $(OPENROAD_STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
 grt: $(BUILD)/grt/key-$(GRT_KEY)

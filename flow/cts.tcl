@@ -9,7 +9,26 @@
 
 source flow/corners.tcl
 source flow/scan_order.tcl
-read_stage_corners scan
+
+# The stage runs in two sessions (ORB_CTS_PHASE). The first builds the tree,
+# stitches the chains again and writes cts/tree/orb_top.odb; the second reads
+# that database afresh and repairs timing. repair_design in the session of
+# the re-stitch stopped with signal 11 on the release 1.1 netlist
+# (dbITerm::getInst under RepairDesign::repairDriver), whether the scan
+# stage's link buffers were removed by odb or by the timer's delete_instance;
+# the same database read in a new session repaired cleanly.
+set cts_phase $::env(ORB_CTS_PHASE)
+switch -- $cts_phase {
+  tree {
+    read_stage_corners scan
+  }
+  repair {
+    read_stage_corners cts/tree
+  }
+  default {
+    error "cts: ORB_CTS_PHASE is '$cts_phase', not tree or repair"
+  }
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -1130,39 +1149,49 @@ proc restitch_chains {} {
   return $chains_by_index
 }
 
-# gates beside their loads, then sized
-set keepouts [macro_keepouts]
-copy_root_gates
-detailed_placement
-# Split in rounds, since a split gate's groups are estimated again with
-# their own wires.
-for {set round 1} {$round <= 3} {incr round} {
-  if {![split_heavy_gates $round]} {
-    break
-  }
+if {$cts_phase eq "tree"} {
+  # gates beside their loads, then sized
+  set keepouts [macro_keepouts]
+  copy_root_gates
   detailed_placement
-}
-size_gates
+  # Split in rounds, since a split gate's groups are estimated again with
+  # their own wires. Three rounds left four gates of the release 1.1 netlist
+  # still too spread, each with a local tree of two buffer levels; the worst,
+  # a resampler bank of two registers far apart, put its registers 45 ps late
+  # (369.8 ps at the stage). Up to five rounds split such a gate down to one
+  # register a copy.
+  set split_rounds 5
+  for {set round 1} {$round <= $split_rounds} {incr round} {
+    if {![split_heavy_gates $round]} {
+      break
+    }
+    detailed_placement
+  }
+  size_gates
 
-# Distribution. No non-default rule: the tree builder makes one rule for each
-# tree, and the 410 trees of run 7 gave 820 root nets under 410 rules, with
-# which detailed routing ran twice as long as run 6's.
-buffer_ungated_registers clk
-set taps [build_distribution clk]
-detailed_placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -dont_use_dummy_load \
-  -apply_ndr none -clk_nets [tree_nets]
-repair_clock_nets
-detailed_placement
-read_built_constraints
-estimate_parasitics -placement
-report_register_arrivals
-pad_ungated_tree
-balance_port_banks
-set chains_by_index [restitch_chains]
-write_db $::env(ORB_BUILD)/cts/tree.odb
+  # Distribution. No non-default rule: the tree builder makes one rule for each
+  # tree, and the 410 trees of run 7 gave 820 root nets under 410 rules, with
+  # which detailed routing ran twice as long as run 6's.
+  buffer_ungated_registers clk
+  set taps [build_distribution clk]
+  detailed_placement
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -dont_use_dummy_load \
+    -apply_ndr none -clk_nets [tree_nets]
+  repair_clock_nets
+  detailed_placement
+  read_built_constraints
+  estimate_parasitics -placement
+  report_register_arrivals
+  pad_ungated_tree
+  balance_port_banks
+  set chains_by_index [restitch_chains]
+  file mkdir $::env(ORB_BUILD)/cts/tree
+  write_db $::env(ORB_BUILD)/cts/tree/orb_top.odb
+  write_chains $chains_by_index $::env(ORB_BUILD)/cts/chains.json
+  exit
+}
 
 # repair against the constraints as built, scan controls free
 read_built_constraints
@@ -1181,7 +1210,6 @@ check_placement -verbose
 global_connect
 
 write_stage cts
-write_chains $chains_by_index $::env(ORB_BUILD)/cts/chains.json
 
 # report in functional mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]
