@@ -48,9 +48,21 @@ AXI4 master
 * Bursts are INCR, size 16 bytes (``size`` = 4), at most 16 beats, and never
   cross a 256-byte boundary (so never a 4 KB one). ``lock``, ``cache``,
   ``prot`` and ``qos`` are 0, 0011, 000 and 0.
+* The level reader's bursts (ID 0) are at most 4 beats and never cross a
+  64-byte boundary: a row of a level is read as bursts that end at each
+  64-byte boundary and at the row's last beat, rows top to bottom and
+  addresses ascending. The tile fetch's bursts (ID 1) and the writes follow
+  the 16-beat, 256-byte rule above. At 1280x800 and the workload's budgets a
+  frame takes about 1.55 times as many ARs as with 16-beat level bursts
+  (7,451 against 4,801 in the bench's workload run).
 * Reads use ID 0 for the level reader and ID 1 for the tile fetch. Read data of
-  the two IDs may be interleaved. Space for every beat is reserved when the AR
-  is issued, so ``m_axi_rready`` is high whenever the core is out of reset.
+  the two IDs may be interleaved, and the NoC may also return them in the
+  order of their ARs. Space for every beat is reserved when the AR is issued,
+  so ``m_axi_rready`` is high whenever the core is out of reset. The level
+  reader's buffer holds 4 + ceil(306 x ``NUM_LANES`` / 16) beats (24 at one
+  lane): it covers the 150 cycles of read latency that the specification
+  assumes, 8 cycles inside the block and a whole tile of ID 1 data (148 beats)
+  returned ahead of a level burst, without a gap in the pixel stream.
 * Writes use ID 0. AW is issued with or before the first W beat of its burst.
   ``m_axi_bready`` is high whenever the core is out of reset. A response other
   than OKAY is counted in ``STATUS`` and otherwise ignored, as is a read

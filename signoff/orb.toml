@@ -114,24 +114,20 @@ from = ["u_seq.u_port.core_code", "u_seq.u_port.core_data"]
 reason = "response holding registers, loaded only while the acknowledge is low and read by the ring node only after the synchronised acknowledge edge"
 
 # Register bits that synthesis removed, merged with others or recoded, so
-# that the final netlist has no flip-flop of their name (run 14's synthesised
-# netlist, commit f9b1290): core_code[1] always equals core_code[0] (answer
+# that the final netlist has no flip-flop of their name (release 1.1's
+# synthesised netlist): core_code[1] always equals core_code[0] (answer
 # codes 0 and 3) and is merged with it; cross_q[33:31] leave the word at the
-# next 4-bit left shift and nothing else reads them; the low bits of the
-# resampler's group_last (position_q and position_late_q [2:0]), two bits of
-# its pick register and the distributor's segment row have no flip-flop of
-# their name, their logic rebuilt by Yosys and ABC. Yosys also recodes the
-# state machines of the candidate writer and the sequencer to one-hot
-# registers and keeps a copy of the old 3-bit state without a name
-# ($fsm$oldstate), and turns the distributor's clear_last_q, loaded from a
-# case table, into the read register of a ROM without a name (proc_rom),
-# both seen in a Yosys run of the synthesis steps on run 14's canonical
-# RTLIL. What they feed is compared by the random runs from reset.
+# next 4-bit left shift and nothing else reads them; two bits of the
+# resampler's pick register (pick_q[15:14]) and the distributor's segment
+# row have no flip-flop of their name, their logic rebuilt by Yosys and ABC.
+# Yosys also recodes the state machines of the candidate writer and the
+# sequencer to one-hot registers and keeps a copy of the old state without a
+# name ($fsm$oldstate), and turns the distributor's clear_last_q, loaded
+# from a case table, into the read register of a ROM without a name
+# (proc_rom), as seen in a Yosys run of the synthesis steps on release 1.0's
+# canonical RTLIL. What they feed is compared by the random runs from reset.
 [[retimed]]
 registers = ["core_code[1]", "u_backend.u_orient.cross_q[33]", "u_backend.u_orient.cross_q[32]",
-  "u_backend.u_orient.cross_q[31]", "u_frontend.u_resample.position_q[0]", "u_frontend.u_resample.position_q[1]",
-  "u_frontend.u_resample.position_q[2]", "u_frontend.u_resample.position_late_q[0]",
-  "u_frontend.u_resample.position_late_q[1]", "u_frontend.u_resample.position_late_q[2]",
-  "u_frontend.u_resample.pick_q[20]", "u_frontend.u_resample.pick_q[21]", "u_lists.u_distrib.seg_row_q",
-  "u_lists.u_cand_wr.state_q", "u_seq.state_q", "u_lists.u_distrib.clear_last_q"]
+  "u_backend.u_orient.cross_q[31]", "u_frontend.u_resample.pick_q[14]", "u_frontend.u_resample.pick_q[15]",
+  "u_lists.u_distrib.seg_row_q", "u_lists.u_cand_wr.state_q", "u_seq.state_q", "u_lists.u_distrib.clear_last_q"]
 reason = "synthesis removed these register bits, merged them with others, recoded the state machines or turned a register into a ROM read register; the synthesised netlist has none of their names"
