@@ -452,3 +452,125 @@ C16:
        a register reset to 0 and raised after reset).
      - four-state test
      - pass
+
+Review of the release 1.1 unit plans
+====================================
+
+Release 1.1 changed the storage and schedule of twelve units to take out area
+that served no function (specification, section Unit storage and rate). The
+changed plans of the lane, Harris and NMS, the line buffer, the read buffer
+and the two AXI4 masters, the Gaussian, orientation and tile fetch, the lists
+and the distribution, and BRIEF, the sequencer, the resampler and the ring
+node were reviewed before they were built, by reading the requirements and
+those plans only, with five cases worked through each plan: a keypoint on a
+level's first and last rows and columns, two survivors back to back in the
+double-buffered patch, the stall rising in the first and last cycle of a
+row, a core reset in mid-tile, and read data interleaved by ID at the
+slowest and fastest rates. The lists plan had no finding. U8 was found while
+building, not by the review.
+
+The results are on the RTL of commit 97093ed: the unit benches, the model
+tests, the four-state test and the sign-off command's function checks (lock,
+design, bench, coverage).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - U1
+     - Three lanes, a level 2,017 to 2,048 pixels wide: a row is 43 blocks,
+       129 words, and a write of the padding word 128 would land on word 0
+       of a line still in use, so the scores at x = 18 would read padding.
+     - high
+     - None needed in the RTL: a write of a word with bit 7 of its index set
+       is dropped, as in release 1.0. The plan states it.
+     - front-end unit bench, run ``widest`` at three lanes; it fails with
+       173 errors on a copy without the guard
+     - pass
+   * - U2
+     - Write master: with write responses withheld and 31 bursts open, a
+       first beat that waits is held by the open-burst limit and the next
+       beat overwrites it, or more than 31 bursts open.
+     - high
+     - None needed in the RTL: the open-burst term acts where a beat is
+       taken, so a waiting beat is never held by it, and at most 32 bursts
+       are open in a 6-bit count. The plan states it.
+     - ``tb_axi_wr`` run with responses withheld up to 4,000 cycles and a
+       check that ``open_q`` never exceeds 32; it fails when the term is
+       removed
+     - pass
+   * - U3
+     - One lane: a NoC that returns read data in AR order puts up to a
+       whole tile (148 beats of ID 1) ahead of a level burst, which then
+       arrives 43 to 47 cycles late against 20 cycles of margin in a
+       14-entry buffer, holding the front end about 23 cycles per survivor.
+     - medium
+     - The depth covers a tile returned ahead:
+       ``4 + ceil((150 + 8 + 148) x NUM_LANES / 16)``, 24 entries at one
+       lane (about 2,400 cells more than the plan's 14).
+     - ``tb_axi_rd`` run with a slave that returns bursts in AR order across
+       IDs and a 37-burst tile every 300 cycles; at 14 entries the reader
+       went without a group in 1,751 of 11,991 cycles
+     - pass
+   * - U4
+     - Two to four lanes: "the flag looks at a first beat" does not say which
+       beat; read as the beat on offer, a first beat that waits behind a
+       full AW register is overwritten by the row-end beat of the next cycle.
+     - low
+     - The flag tests the beat that will wait next (the present beat if it
+       is not sent, else the beat on offer), as the RTL already did. The
+       plan states it.
+     - ``tb_axi_wr`` run of two-beat bursts whose AW waits after its W beats
+     - pass
+   * - U5
+     - One lane: the shorter FAST lag brings the score stream to the score
+       stage at phase 7 of a word instead of 8; a line buffer that kept the
+       old fixed offset would read and write the score rows one column off.
+     - low
+     - The line buffer takes the score schedule from the score stream's own
+       phase, word and row (from the pass control), as in release 1.0; both
+       plans state the offset (``FAST_LAG + 4 NUM_LANES``, 7 at one lane).
+     - front-end unit bench at one lane; it fails with 132 errors when the
+       stored score rows are shifted by a column. A white-box check of the
+       score rows read back was not written
+     - pass
+   * - U6
+     - Back-to-back survivors of two levels with different strides: with the
+       stride register gone, a multiply for the next tile started before the
+       last row address of the current tile would use the wrong stride.
+     - low
+     - None needed in the RTL: the tile fetch takes the next item only when
+       idle, after the last row burst is issued, as in release 1.0, so the
+       multiply starts when it did and adds no cycle. The plan states it.
+     - back-end unit bench, run ``frames_fast`` (five levels, different
+       strides, items and beats back to back); it fails on a copy that takes
+       the next item while rows are still issued
+     - pass
+   * - U7
+     - BRIEF: if pair 0 of a keypoint read the quadrant swap flop in the
+       cycle it loads, a keypoint of bin 0 after one of bin 8 would get a
+       wrong descriptor bit 0.
+     - low
+     - None needed in the RTL: the swap flop loads at the edge that accepts
+       the job, the same edge that clears the pair counter. The plan states
+       it.
+     - back-end unit bench, run ``bins``; it fails at descriptor bit 0 on a
+       copy where pair 0 uses the previous keypoint's bit
+     - pass
+   * - U8
+     - One, two or four lanes, a level exactly 16 pixels wide: the row's only
+       word is read for the next row before it is written, so the next row
+       sees row y-8 (release 1.0 has the same schedule).
+     - low
+     - None: no record can differ, since a level under 37 pixels wide has
+       no candidate and a level 16 wide has no next level. Left open.
+     - a copy of the front-end unit bench's ``one_word`` run on a noise image
+       with the next level written (not committed) shows 150 wrong
+       next-level pixels on release 1.0 and 92 on release 1.1
+     - open
