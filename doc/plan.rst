@@ -118,8 +118,184 @@ The block is built with one lane. The requirements estimate about 50,000
 placed cells; the first synthesis gave 184,424 cells with two lanes, of which
 a lane was about 19,700, and 157,471 with one. Every lane count is therefore
 far above the estimate, and one lane comes nearest to it. One lane sustains
-0.91 pixel a cycle in the workload run (0.97 Gpixel/s), against 1.375 with two,
-so it still meets the 0.76 Gpixel/s target, with 27% to spare.
+0.92 pixel a cycle in the workload run (0.98 Gpixel/s), against 1.375 with two,
+so it still meets the 0.76 Gpixel/s target, with 29% to spare.
+
+Release 1.0 synthesized to 105,742 cells. Release 1.1 keeps the function bit
+for bit and takes out storage and arithmetic that the data flow and the rates
+do not need (section `Unit storage and rate`_): 85,790 cells in run 21's
+synthesis.
+
+Unit storage and rate
+=====================
+
+Each unit holds the bits its data flow needs live at once and the arithmetic
+its rate needs, at one lane unless stated. The table gives the synthesized
+cells and standard-cell area by unit of release 1.0 (synthesis of its RTL)
+and release 1.1 (run 21). Per-unit counts move by up to about 150 cells when
+other units change, so smaller differences are not results.
+
+===================  ========  =======  ========  =======
+Unit                 1.0       1.0 um2  1.1       1.1 um2
+===================  ========  =======  ========  =======
+``orb_lane``         17,148    2,114.8  17,047    2,105.9
+``orb_gauss``        14,047    2,111.4  13,713    2,019.1
+``orb_linebuf``      8,891     1,142.5  4,098     620.8
+``orb_read_buffer``  7,766     1,699.7  5,763     1,262.9
+``orb_distrib``      6,026     775.7    4,869     628.8
+``orb_brief``        5,985     730.9    4,892     608.0
+``orb_harris``       5,157     658.8    4,065     544.1
+``orb_orient``       5,059     613.0    5,074     606.4
+``orb_cand_wr``      4,830     609.7    3,032     390.8
+``orb_resample``     4,791     632.8    3,860     505.5
+``orb_seq``          4,444     744.7    3,551     607.1
+``orb_tile_fetch``   4,175     478.1    3,369     400.9
+``orb_ring_node``    3,016     384.0    3,003     375.1
+``orb_lists``        2,525     326.3    1,803     211.0
+``orb_lvl_reader``   1,917     243.8    1,693     212.0
+``orb_top`` and the  6,875     1,236    2,932     468
+units flattened
+into it
+all others           3,090     420      3,026     403
+block                105,742   14,922   85,790    11,969
+===================  ========  =======  ========  =======
+
+In 1.1, ``orb_frontend`` and ``orb_axi_wr`` are below synthesis's keep size
+of 1,000 NAND2 equivalents and are flattened into ``orb_top`` (in 1.0:
+2,027 and 3,683 cells). The eight largest units are near their minimum for
+their rates: the lane recomputes every pixel's products for each of the 7
+rows of its window because no memory holds running column sums, and the
+Gaussian must filter 37 columns in 3 cycles because tile rows arrive as the
+NoC returns them.
+
+Detector lane, Harris and NMS
+-----------------------------
+
+* FAST lag (the columns by which lane k's scored pixel trails its newest
+  column) is the least multiple of ``NUM_LANES`` that is at least 3: 3 at one
+  lane. The front end's FAST window history is 288 bits and its column-sum
+  history 312 bits; the score stream lags the pixel stream by 3 groups, so
+  the score column at the score stage is ``FAST_LAG + 4 NUM_LANES`` (7)
+  columns behind the stage-1 column. The line buffer takes the score
+  schedule from the score stream's own phase, word and row.
+* Sobel: stage 1 holds, for the 9 rows of the lane's column c, the
+  horizontal difference ``p(c) - p(c-2)`` (9 bits) and smoothing
+  ``p(c-2) + 2 p(c-1) + p(c)`` (10 bits); stage 2 forms ``gx`` and ``gy`` of
+  column c-1 from them. Columns c-1 and c-2 come from the FAST window history
+  (rows 2 to 8) and a 32-bit raw history of rows 0 and 1.
+* Squares are held without bit 1, which is 0 for every square.
+* The score stage reads the centre pixel from row 5 of the front end's FAST
+  window.
+* NMS keeps ``NUM_LANES + 2`` columns of three score rows in its window
+  register only.
+* Harris at one lane: two candidates are at least two enabled cycles apart
+  (NMS never gives neighbours; the tile rule leaves at least 37 columns
+  between rows), so five multipliers serve the ten slice products over two
+  cycles and the latency is 6 cycles (5 with two or more lanes, which keep
+  release 1.0's unit). A candidate leaves in the same cycle relative to its
+  pixel as in release 1.0. Every candidate in the pipeline is in the row of
+  the newest one, so NMS and Harris keep one row register. Bench assertions
+  stop simulation if two candidates come in consecutive enabled cycles or a
+  candidate of another row enters.
+
+Every changed register is an ``orb_bank_reg`` under the front end's group
+enable and the stall.
+
+Line buffer
+-----------
+
+For each word of ``P = 16 / NUM_LANES`` phases, each macro reads its even
+line's next word at phase P-1, writes the completed word at phase 0 (the
+pixel macro of the incoming row and the score macro), and reads its odd line
+at phase 1 (next word) and phase 2 (current word). Each macro's clock gate
+opens only for its own access with the group enabled and the stall low, or
+in reset, so ``rd_out`` keeps the last word read. A byte is taken from
+``rd_out`` when it shows the needed word, otherwise from a capture register
+of its line loaded in its one load phase through its own bank gate: bytes 1
+to 15 of the even line and bytes 0 to 2 of the odd line at one lane, 720
+bits for the five macros. The write words are built in a 16-byte shift
+register a stream. The schedule and captures are computed at elaboration
+for the lane count, and elaboration stops if a byte would be missing. A write
+of a word with bit 7 of its index set is dropped (three lanes, rows of 2,017
+to 2,048 pixels). 1,070 flops (1,670 in release 1.0).
+
+Read buffer and AXI4 masters
+----------------------------
+
+The level reader's bursts are at most 4 beats and never cross 64 bytes. The
+read buffer holds ``4 + ceil((150 + 8 + 148) x NUM_LANES / 16)`` beats of
+128 bits (24, 43, 62 and 81 for one to four lanes): an AR of B beats is
+granted when at most ``depth - B`` beats are reserved, which must last for
+150 cycles of NoC latency, 8 cycles inside the block and a whole tile of ID 1
+data (148 beats) that a NoC returning data in AR order can put ahead of a
+level burst. The beat's ``last`` bit is not stored. The write master keeps
+one waiting register behind the port registers; ``wr_stall`` is registered,
+looks a cycle ahead at the beat that will wait next, and the open-burst
+limit acts where a beat is taken, so a waiting beat is never held by it and
+at most 32 bursts are open. Address bits 3:0 of the reader, AR and AW are 0,
+as bases and strides are multiples of 16.
+
+Back end
+--------
+
+* Tile fetch: the row register's 37 bytes each have a clock gate that opens
+  in the cycle of the beat that carries the byte; one 40-bit adder forms the
+  three row address sums; the 26-bit multiplicand ends a tile's multiply
+  holding the stride, so no stride register is kept. The next item is taken
+  only when idle, after the last row burst of the current tile.
+* Gaussian: the row register is the newest row of the window, which keeps
+  the six earlier rows (1,776 bits) in three chunks of columns 0 to 12,
+  13 to 25 and 26 to 36. The phases run in the cycle of a row's last beat
+  (columns 0 to 12) and the two after it, each reading only columns that the
+  next row's beats cannot have overwritten yet, and each shifting its chunk
+  one row down. Patch row r - 6 is written 5 cycles after tile row r.
+* Orientation: the phases run one cycle earlier, each disc pixel read from
+  the row register or the newest window row at a fixed place. The lower
+  half-plane is searched on the moments as they are, counting boundaries
+  with ``cross <= 0``.
+* BRIEF: ``C[b+8] = -S[b]`` and ``S[b+8] = C[b]`` hold exactly for the
+  table, so bin ``8q + r`` is bin r on the pattern point turned by q quarter
+  turns: an 8-entry table, a swap of x and y in stage 0 for odd q, and the
+  sign in the Booth digits. The products use radix-8 Booth rows on C, 2C, 3C
+  and 4C (3C and 3S held in the rotation register). The swap flop loads at
+  the edge that accepts a job, with the pair counter.
+
+The back end still takes 287 patch cycles a keypoint.
+
+Lists and distribution
+----------------------
+
+* Each list context keeps 96 bits: level, frame_last, tag, base and stride
+  for the back end, the budget, the band count ``ceil(H/32)`` and the tree
+  size ``k``. The distribution keeps the 76 back-end bits and the dropped
+  count and reads count, budget and size from the list control while it owns
+  the list; a 4-bit step number gives the ranking bit and mask; the
+  write-back address of the second passes is a counter.
+* Candidate writer: with one or two lanes the input stage holds one
+  candidate and the FIFO 4 entries with the almost-full flag at 3 (two slots,
+  8 entries and 5 with three or four lanes); the depth is
+  ``almost-full - 1 + 2 x slots``. The quota divider keeps ``b + 1`` (7 bits)
+  and shifts in the eleven zero bits of 2,048, with the same 18 steps. The
+  band-end decision reads a registered ``removable`` flag.
+
+The distribution's bound of ``(2N + 32) P + 21N + 256`` cycles a level is
+unchanged.
+
+Sequencer, ring node and resampler
+----------------------------------
+
+* The sequencer's running-level and next-level registers are the pass
+  context (no copy): nothing reads the context between ``pass_done`` and the
+  next ``pass_start``, and it holds during a pass. Bases and strides are
+  kept without their low 4 bits, widths and heights in 11 bits in the queue
+  (bit 11 is set only for 2,048). The divisions shift their quotients into
+  the next level's width and height through 10-bit remainder windows.
+* The ring node's holding copy does not store the low 4 bits of the two
+  bases and the stride, which a pushed descriptor has at 0.
+* Resampler at one lane: the 128-bit assembly register is the write data,
+  each byte loaded through its own bank gate; the walk stores N source
+  positions; a 5-bit byte place rides the pipeline in place of the 11-bit
+  column; a beat keeps a last-beat flag in place of 16 strobes.
 
 Pyramid levels
 ==============
@@ -438,10 +614,11 @@ replicated, each copy a register with the same next-state logic.
 
 The stall drives the enables of explicit clock gates (``orb_icg``), one per
 bank of registers, so the net reaches a few hundred gate enables and not
-thousands of flops. It also gates the clocks of the five line-buffer macros:
-a single-port macro's ``rd_out`` changes at every clock with chip enable and
-is undefined after a clock without, so a macro that kept its clock would lose
-the word in flight. The patch copies are gated in the same way by the back
+thousands of flops. It also gates the clocks of the five line-buffer macros,
+each of which gets a clock only in the cycles of its own accesses: a
+single-port macro's ``rd_out`` changes at every clock with chip enable and is
+undefined after a clock without, so a macro that kept its clock would lose
+the word it holds, which the lanes read in place. The patch copies are gated in the same way by the back
 end's hold.
 
 Every gate enable includes the synchronised reset, so a register behind a
@@ -556,8 +733,10 @@ database, finding every object by query:
    for an SRAM keeps the root gate's own test-enable net.
 #. Split every gate but the core gate whose clock net, wires included, exceeds 17.8 fF at the
    slow corner, or whose loads span more than 35 um of half-perimeter, into
-   copies beside groups of its loads (up to three rounds), with the same
-   enable and a test enable as above. Run 10 drove 8 flops over 38.8 x 5.1 um
+   copies beside groups of its loads (up to five rounds: three left four
+   gates of release 1.1's netlist too spread, each then needing a local tree
+   of two buffer levels, 45 ps late at the worst), with the same enable and a
+   test enable as above. Run 10 drove 8 flops over 38.8 x 5.1 um
    (44 um) from one ``ICGx4``: within its load, but the wire added about
    39 ps to the gate's 25 ps and gave the farthest flops 64.2 ps of slew at
    the typical corner. Scaled with the square of the span, 35 um adds about
@@ -584,7 +763,12 @@ database, finding every object by query:
    their cluster buffer.
 #. Build trees with the tree builder only for ``ring_clk``, for the
    ungated registers' buffers and for a gate still too heavy after splitting
-   (none in the trials).
+   (none in run 21).
+#. Stitch the scan chains again by the tree's clock nets (section Scan) and
+   write the database; a second session reads it afresh and repairs timing.
+   Repair in the session of the re-stitch stopped with signal 11 on release
+   1.1's netlist (inside ``repair_design``), and ran cleanly on the same
+   database read again.
 
 The trunk, H-tree, cluster and tap nets, which drive buffers and gates, are
 routed on M6 and M7 (11.9 and 12.5 ohm/um, against 20.3 and 19.3 on M4 and
@@ -616,10 +800,9 @@ sink instead. The stage figures of each trial and run, and the runs that
 the budget was set from, are kept in the run record *Clock budget: stage
 figures by trial and run*.
 
-Scan chains are stitched before the tree, by clock net, and the copies and
-splits of the tree then put neighbouring chain flops behind different gates;
-the hold repair after the tree buffers those links in shift mode at the fast
-corner. The stall and the group enables reach every copy of a gate, about
+The scan chains are stitched again by the clock nets of the built tree
+before repair (section Scan), so that few chain links join flops behind
+different gates or leaf buffers. The stall and the group enables reach every copy of a gate, about
 1,400 gate enables after the tree against about 615 in the RTL; the stall
 budget below counts them.
 
@@ -677,8 +860,9 @@ Scan
 ----
 
 Every flop but the synchronisers' is scanned, in separate chains per clock
-domain, stitched by location after placement: seven chains on ``clk`` and one
-on ``ring_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``). The ports are declared
+domain, stitched by location after placement and stitched again by the
+clock nets of the built tree: seven chains on ``clk`` and one on ``ring_clk``
+(``scan_in[7:0]``, ``scan_out[7:0]``). The ports are declared
 in the RTL, with the outputs tied low until the chains are stitched.
 
 The flow's ``scan`` stage (``flow/scan.tcl``) does this on the placed
@@ -703,8 +887,20 @@ database:
   ``SE`` pins over up to 34 x 19 um, and the routed nets read 410 to 441
   ps of slew against the 320 ps limit (runs 8a and 8b). Each scan port
   gets a buffer.
-* The stage writes the chains in ``chains.json`` for the shift test
-  (``tests/scan``).
+* The clock tree stage (``flow/cts.tcl``) copies root gates, splits heavy
+  gates and builds leaf buffers, which put chain neighbours behind different
+  clock nets, where hold needs buffers on the scan inputs. Once the tree is
+  built and before repair, it therefore unlinks every chain, removes the
+  buffers that the scan stage's repair put on links, and stitches each chain
+  again between the same port buffers, with the same domains and lengths,
+  grouping the flops by the clock net that finally clocks them. Within bands
+  of 20 um of a chain's strip the groups run from the latest early arrival to
+  the earliest in steps of 5 ps, so that a link between groups launches from
+  the later clock. On release 1.0's netlist this cut the clock tree stage's
+  hold buffers from 3,254 to 1,742, and those that drive only scan inputs
+  from 1,674 to 185, with setup unchanged.
+* The clock tree stage writes the chains in ``chains.json`` for the shift
+  test (``tests/scan``).
 
 On the RTL of commit 3f9f6ec this gave 20,984 scan flops: chains 0 to 6 of
 2,918 or 2,919 flops on ``clk`` and chain 7 of 553 flops on ``ring_clk``;
@@ -724,10 +920,11 @@ fakeram7_64x256        2      smoothed patch, two copies, double-buffered  33.25
 
 The macros cover 17,610 um2. A line-buffer macro holds two lines of 2,048
 pixels, 16 pixels a word (word address = line x 128 + column / 16). A row is
-stored in line ``y mod 8``. In every 16 columns each pixel macro is read once
-for each of its two lines and written once for the line that takes the
-incoming row; the score macro is read twice and written once. With two lanes
-that is three accesses in eight cycles.
+stored in line ``y mod 8``. In every word each macro reads its even line
+once and its odd line twice (next word, then current word) and, for the
+pixel macro of the incoming row and the score macro, writes once: at most
+four accesses in the 16 cycles of a word at one lane (section `Line
+buffer`_).
 
 Each patch copy holds two patches of 32 rows (address = patch x 32 + row). The
 Gaussian writes its 31 rows into both copies; BRIEF reads point 1 of a pair
@@ -806,40 +1003,62 @@ Floorplan
 =========
 
 The outline is a 3:2 rectangle (width to height) sized at 54% utilization
-(cells, taps and macros over the core) from the frozen RTL's synthesis, with
-scan flops counted at the SDFHx1 area (0.3645 um2): a core of 309.042 x
-206.010 um, a die of 311.202 x 208.170 um (64,783 um2). The outline is fixed
-from then on, and later netlists fit into it (the RTL of the clock-gating
-change fills it to 53.8%). The 2048x39 macros are 166.6 um tall, stand
-upright and need a core at least 172 um tall, so the landscape outline
-stands. All macros are placed in R0 or MY, since their pins
-are M4 squares on one edge.
+(cells, taps and macros over the core), computed by the floorplan stage
+from the netlist it reads: standard cells count with flops at the SDFHx1
+area (0.3645 um2), the taps are those of the outline itself (two passes
+settle it), and the core is rounded up to the site and row grid. The stage
+fails if the die would exceed the limits' 64,790 um2. On release 1.1's
+netlist (run 21: 85,790 cells, 13,116.3 um2 with scan flops, macros
+17,610.8 um2) the core is 293.220 x 195.480 um and the die 295.380 x
+197.640 um (58,378.9 um2; release 1.0: 311.202 x 208.170 um, 64,782.9 um2),
+at 53.98%. The 2048x39 macros are 166.6 um tall, stand upright and need a
+core of at least 168.75 um on the 2.16 um grid, so the landscape outline
+holds down to about 5,450 um2 of standard cells (a third of release 1.0's);
+below that the stage stops and the outline turns to 2:3. All macros are
+placed in R0 or MY, since their pins are M4 squares on one edge.
 
 .. code-block:: text
 
                north: AXI4 (AR/R west of centre, AW/W/B east of centre)
      +----+------+----+------------------------------+-------------------+
-     |CL0 | dist.|CL1 | LB0 LB1 | LB2 LB3 | LBS       | tile fetch,       |
-     |MY  | unit |R0  |  (pins face the channels)    | orientation,      |
-   W |pins| node |pins|------------------------------| Gaussian          | E
-     |east| RAM  |west| lanes, windows, NMS, Harris  | PT0  BRIEF  PT1   | AXI4-Stream
-     |    | ring |    | candidate writer, resampler  | records           |
-     |    | node |    | clock trunk, H-tree root     |                   |
+     |CL0 | dist.|CL1 | read port strip (AXI4 read)  | tile fetch,       |
+     |MY  | unit |R0  |------------------------------| Gaussian,         |
+   W |pins| node |pins| LB0 LB1 | LB2 LB3 | LBS       | orientation       | E
+     |east| RAM  |west|  (pins face the channels)    |                   | AXI4-Stream
+     |    | ring |    | lanes, windows, NMS, Harris  | BRIEF, records    |
+     |    | node |    | candidate writer, resampler  | PT0         PT1   |
      +----+------+----+------------------------------+-------------------+
      west: clk, ring_clk, resets, ring_*, scan_* on M6, over CL0
 
-* The two candidate lists stand at the west edge with their pins facing one
-  channel of about 25 um, which holds the distribution unit, the node RAM and
-  both list port multiplexers, so the distribution loop stays inside it.
-* The line buffers stand in a row under the AXI read-data pins, paired pin to
-  pin, with the lanes directly south of them, within one cycle of every
-  ``rd_out``.
-* The patch copies stand beside BRIEF near the east edge, the record unit at
-  the AXI4-Stream pins.
+* The two candidate lists stand at the west edge from the south, with their
+  pins facing one channel of about 25 um, which holds the distribution unit,
+  the node RAM (at the lists' mid-height) and both list port multiplexers, so
+  the distribution loop stays inside it.
+* The line buffers stand in a row below a strip for the AXI4 read port
+  (read master, level buffer, level reader), sized from the port's cell area
+  at 0.60 fill (23.3 um in run 21). Without the strip the read port sat east
+  of the line-buffer row, and the stall path from the write port's flag to
+  the level reader's buffer enables crossed the row twice (-38.9 ps at
+  placement on release 1.0's floorplan; +123.9 ps with the strip, release
+  1.0's netlist). The lanes stand directly south of the row, within one
+  cycle of every ``rd_out``.
+* The patch copies stand at the south edge in the east, with the AXI4-Stream
+  pins beside them, so the back end forms one column from the tile fetch
+  under the north pins down to BRIEF and the copies. At mid-height (release
+  1.0) they split the back end, with the Gaussian north of them and BRIEF
+  south-west.
 * North pins are on M5 and M7, east and west pins on M4 and M6, grouped and
   ordered by interface and placed by script from the port names.
 * Power: M8/M9 mesh, M1/M2 rails, M5 straps over each macro to its M4 supply
   pins.
+
+Placement density is the free-area utilization (standard cells over the
+core less macros and halos) plus 0.20: 0.56 in run 21 (free utilization
+0.36). On release 1.0's netlist, where the rule gives 0.585, the rule and the
+platform's 0.60 placed within noise of each other, while 0.48 (cells on 80%
+of the free area) lengthened the wire by 10 to 13% and cost 32 ps on the AXI
+read-valid fanout, with no routing gain: global route had no overflow at
+0.60 either. The trials are in the run record *Release 1.1 flow trials*.
 
 Timing budgets
 ==============

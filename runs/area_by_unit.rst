@@ -7,8 +7,8 @@ the bits each unit holds against the bits its data flow needs live at once,
 and for its arithmetic against the rate the specification gives it. It then
 gives the changes of release 1.1 and their figures. The report is ``make
 synth`` of commit e1749a3, whose RTL is release 1.0's: 105,742 standard
-cells (105,752 with the ten macros in the hierarchy's total), 32,231.9 um2
-with the macros' 17,330 um2, 20,992 flops (every one a ``DFFHQNx1``) and
+cells (105,752 with the ten macros in the hierarchy's total), 14,921.7 um2
+of standard cells beside the macros' 17,310.2 um2, 20,992 flops (every one a ``DFFHQNx1``) and
 615 clock gates. The 1.1 figures are run 21's synthesis (commit 97093ed,
 ``build/orb/synth/synth_stat.txt``).
 
@@ -156,14 +156,14 @@ Summary
      - 142.1
      - 197
      - 2,932
-     -
+     - 468.5
      - in 1.1 holds orb_frontend, orb_axi_wr and orb_axi_rd
    * - **Block**
      - **105,742**
-     - **14,902**
+     - **14,922**
      - **20,992**
      - **85,790**
-     - **11,950**
+     - **11,969**
      -
 
 orb_backend (1,362), orb_nms (1,125 to 1,035), orb_pass_ctrl (603 to 629) and
@@ -377,7 +377,7 @@ Against the target
 
 The target of this release is at most 80,000 synthesized cells. Run 21's
 synthesis of the 1.1 RTL gives 85,790 standard cells (-18.9%) and
-11,950 um2 of standard cells (-19.8%). The eight largest units above are at
+11,969.4 um2 of standard cells (-19.8%). The eight largest units above are at
 or near their minimum for the rates they must hold, apart from what the
 changes took out; the read buffer gave back about 2,400 cells of its first
 plan to cover a tile returned ahead of a level burst. The target is missed
