@@ -470,8 +470,8 @@ slowest and fastest rates. The lists plan had no finding. U8 was found while
 building, not by the review.
 
 The results are on the RTL of commit 97093ed: the unit benches, the model
-tests, the four-state test and the sign-off command's function checks (lock,
-design, bench, coverage).
+tests (91 passed), the four-state test and the sign-off command's function
+checks (lock, design, bench, coverage and mutants all passed).
 
 .. list-table::
    :header-rows: 1

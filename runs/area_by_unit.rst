@@ -367,6 +367,13 @@ Two settings were tried on the same RTL, in scratch builds outside the flow
      - 25 flops merged; not adopted in this release so far, since the flow's
        stages and the unit reports find cells by module, and flat synthesis
        names combinational cells by number only
+   * - flat synthesis, then placement with the 1.1 flow
+     - 1.1 (commit 97093ed)
+     - 79,235
+     - placement worst slack -142.7 ps, TNS -1,524.9 ps (hierarchical,
+       run 21: +27.6 ps, 0): ABC's mapping across the units made the tile
+       fetch's row address path (state register, the three-way operand
+       select and the 40-bit adder) 24 cells deep; not adopted
    * - keep size 8,000 NAND2 equivalents (``SYNTH_MINIMUM_KEEP_SIZE``)
      - 1.0
      - 105,618
@@ -381,6 +388,6 @@ synthesis of the 1.1 RTL gives 85,790 standard cells (-18.9%) and
 or near their minimum for the rates they must hold, apart from what the
 changes took out; the read buffer gave back about 2,400 cells of its first
 plan to cover a tile returned ahead of a level burst. The target is missed
-by 5,790 cells after the unit changes, the flop map and the keep size; flat
-synthesis of the same RTL is the one setting measured below it, and is the
-next trial, at placement.
+by 5,790 cells after three attempts: the unit changes, the flop map, and
+flat synthesis, which reaches 79,235 cells but misses setup at placement by
+142.7 ps where the hierarchical netlist has 27.6 ps to spare.
