@@ -123,8 +123,9 @@ so it still meets the 0.76 Gpixel/s target, with 29% to spare.
 
 Release 1.0 synthesized to 105,742 cells. Release 1.1 keeps the function bit
 for bit and takes out storage and arithmetic that the data flow and the rates
-do not need (section `Unit storage and rate`_): 85,790 cells in run 21's
-synthesis.
+do not need (section `Unit storage and rate`_). Its target is at most
+80,000 synthesized standard cells, which ``tools/measure_synth.py`` checks;
+run 21's synthesis gives 85,790, so the target is open.
 
 Unit storage and rate
 =====================

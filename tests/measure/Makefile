@@ -18,17 +18,19 @@ POWER_CORNER ?= typical
 # extra options of tools/measure_power.py, such as --workload-window START END
 POWER_ARGS ?=
 VARS ?= $(BUILD)/synth/orfs_vars.tcl
+SYNTH_STAT ?= $(BUILD)/synth/synth_stat.txt
 
 export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD = openroad -no_init -no_splash -exit
 MEASURE_CLOCK = ORB_BUILD=$(BUILD) ORB_THREADS=$(THREADS) MEASURE_SPEF=$(SPEF) $(OPENROAD) tools/measure_clock.tcl
 MEASURE_AREA = openroad -python -exit tools/measure_area.py
+MEASURE_SYNTH = python3 tools/measure_synth.py
 CLOCK_BUDGET = ORB_BUILD=$(BUILD) ORB_THREADS=$(THREADS) MEASURE_SPEF=$(SPEF) $(OPENROAD) tools/clock_budget.tcl
 MEASURE_POWER = python3 tools/measure_power.py --vars $(VARS) --corner $(POWER_CORNER) --threads $(THREADS)
 
-.PHONY: check check-clock check-budget check-area check-power faults fault-clock fault-budget fault-area fault-power
+.PHONY: check check-clock check-budget check-area check-synth check-power faults fault-clock fault-budget fault-area fault-synth fault-power
 
-check: check-clock check-budget check-area check-power
+check: check-clock check-budget check-area check-synth check-power
 
 check-clock:
 	mkdir -p $(WORK)
@@ -42,6 +44,10 @@ check-budget:
 check-area:
 	mkdir -p $(WORK)
 	$(MEASURE_AREA) $(ODB) 2>&1 | tee $(WORK)/area.log; test $${PIPESTATUS[0]} -eq 0
+
+check-synth:
+	mkdir -p $(WORK)
+	$(MEASURE_SYNTH) $(SYNTH_STAT) 2>&1 | tee $(WORK)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 check-power:
 	mkdir -p $(WORK)/power
@@ -59,7 +65,7 @@ endef
 
 FAULTS = $(WORK)/faults
 
-faults: fault-clock fault-budget fault-area fault-power
+faults: fault-clock fault-budget fault-area fault-synth fault-power
 	echo "faults: every script failed on its bad inputs"
 
 fault-clock:
@@ -81,6 +87,17 @@ fault-area:
 	openroad -python -exit tests/cases/measure/area_slvt.py $(ODB) $(FAULTS)/area_slvt.odb > $(FAULTS)/area_slvt_build.log 2>&1
 	$(call expect_fail,$(FAULTS)/area_slvt.log,SLVT share [0-9.]+% of cells is over the limit,$(MEASURE_AREA) $(FAULTS)/area_slvt.odb)
 	$(call expect_fail,$(FAULTS)/area_missing.log,missing file,$(MEASURE_AREA) $(FAULTS)/missing.odb)
+
+# The report with 99,999 more inverters, without its whole-design section,
+# and missing.
+fault-synth:
+	mkdir -p $(FAULTS)
+	test -f $(SYNTH_STAT)
+	sed '/=== design hierarchy ===/a\    99999   1.0   INVx1_ASAP7_75t_R' $(SYNTH_STAT) > $(FAULTS)/synth_stat_large.txt
+	$(call expect_fail,$(FAULTS)/synth_large.log,[0-9]+ synthesized cells are over the limit,$(MEASURE_SYNTH) $(FAULTS)/synth_stat_large.txt)
+	sed '/=== design hierarchy ===/,$$d' $(SYNTH_STAT) > $(FAULTS)/synth_stat_cut.txt
+	$(call expect_fail,$(FAULTS)/synth_cut.log,no design hierarchy section,$(MEASURE_SYNTH) $(FAULTS)/synth_stat_cut.txt)
+	$(call expect_fail,$(FAULTS)/synth_missing.log,missing file,$(MEASURE_SYNTH) $(FAULTS)/missing.txt)
 
 # The idle window's activity given as full load too makes the ratio 100%.
 fault-power:
