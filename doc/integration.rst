@@ -20,6 +20,42 @@ you can tell which ones a later release run has replaced.
 Release 1.0 is signed off: see `What is not signed off`_ for what rests on
 estimates.
 
+Changes in release 1.1
+======================
+
+Release 1.1 takes out area that serves no function and keeps the block's
+function bit for bit; it is in progress and not signed off, and the views
+described below this section remain those of release 1.0 until a release 1.1
+run replaces them. What changes for you, from run 21 (commit 97093ed) so far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.0 (run 20)
+     - Release 1.1 (run 21)
+   * - Outline
+     - die 311.202 x 208.170 um (64,782.9 um2), fixed
+     - die 295.380 x 197.640 um (58,378.9 um2), computed from the netlist at
+       54% starting utilization
+   * - Pins
+     - AXI4 north, AXI4-Stream east, ring, clocks and scan west
+     - the same edges and layers; positions follow the smaller outline and
+       the new macro places (the pin map is regenerated from release 1.1's
+       LEF once its views are written)
+   * - AXI4 read bursts
+     - level reads of at most 16 beats within 256 bytes
+     - level reads (ID 0) of at most 4 beats within 64 bytes, about 1.55
+       times the ARs; tile reads (ID 1) and writes unchanged (interface
+       description, AXI4 master)
+   * - Synthesized cells
+     - 105,742
+     - 85,790
+   * - Liberty arcs, power, IR drop
+     - below
+     - not yet measured on release 1.1's views
+
 Hand-off views
 ==============
 
