@@ -107,7 +107,28 @@ Density is the free utilization plus 0.20 (the headroom 0.60 gave over
 release 1.0's free utilization of 0.385), so it falls with a smaller
 netlist's free utilization: 0.585 on release 1.0's netlist, 0.56 on 1.1's
 (run 21). At 1.0's netlist the rule and 0.60 place within noise (trials 4
-and 5). The rule was not judged against 0.60 on the 1.1 netlist.
+and 5). On the 1.1 netlist (run 21's floorplan and power grid, placement
+alone with the density set to 0.60 in a scratch copy of ``flow/place.tcl``):
+
+.. list-table:: Placement on the 1.1 netlist
+   :header-rows: 1
+
+   * - Density
+     - HPWL after placement (um)
+     - Congestion (GPL-1005)
+     - WNS / TNS (ps)
+   * - 0.56 (rule, run 21)
+     - 401,590
+     - 0.9247
+     - +27.6 / 0
+   * - 0.60
+     - 395,009
+     - 0.9175
+     - -11.4 / -19.5
+
+The platform's density packs the cells 1.6% tighter by wire length and
+misses setup by 11.4 ps at placement where the rule has 27.6 ps to spare,
+so the rule stays.
 
 Trial 4 at the clock tree stage (release 1.0's netlist): latest clock pin
 354.1 ps (run 20: 351.5), 2,662 hold buffers (3,254), setup +8.8 ps, hold
