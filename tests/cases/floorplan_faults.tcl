@@ -2,13 +2,18 @@
 
 # The check must fail on these databases with each fault named below.
 
-# widen the floorplan's core and die by a tenth: off 3:2, under 54% and over the die ceiling
+# Widen the floorplan's core and die by a tenth, or further until the die is
+# 1% over the limits' ceiling of 64,790 um2: off 3:2, under 54% and over the
+# ceiling. A tenth was enough on release 1.0's netlist, not on 1.1's.
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(ORB_BUILD)/floorplan/orb_top.odb
 set floorplan [[$floorplan_db getChip] getBlock]
 set die [$floorplan getDieArea]
 set core [$floorplan getCoreArea]
-set widening [expr {[$core dx] / 10}]
+set dbu [$floorplan getDbUnitsPerMicron]
+set ceiling_um2 64790.0
+set over_ceiling_dx [expr {int(ceil(1.01 * $ceiling_um2 / ([$die dy] / double($dbu)) * $dbu))}]
+set widening [expr {max([$core dx] / 10, $over_ceiling_dx - [$die dx])}]
 $floorplan setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $widening}] [$die yMax]]
 $floorplan setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] + $widening}] [$core yMax]]
 odb::write_db $floorplan_db $::env(ORB_BUILD)/check/faults_floorplan.odb
