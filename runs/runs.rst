@@ -367,3 +367,54 @@ are given once the run reaches the stage that measures them.
        pass
      - 35,091 (final stage, 55% of the core)
      - Run 19: release build; trial 20 and run 20: clock nets on M6 and M7
+   * - trial 21a
+     - h/floorplan branch (computed outline, re-planned macros, density
+       rule) on release 1.0's netlist, five placements
+     - 1
+     - placement (trial 4 also clock tree and global route)
+     - -38.9 (trial 0, release 1.0's scripts) to +27.8; taken trial 4:
+       +24.4 (placement)
+     - -1,690.8 (trial 0); 0 (trial 4)
+     - +6.0 ps (trial 4, clock tree stage)
+     - 0 (global route of every trial)
+     - not reached
+     - 32,529 to 32,573 (placement, 51% of the core)
+     - Release 1.1 flow trials
+   * - trial 21b
+     - h/scan branch (chains stitched again at the clock tree stage) on
+       release 1.0's placement
+     - 1
+     - clock tree stage (trial B also global route and the scan shift test)
+     - +10.5 (clock tree stage)
+     - 0
+     - +8.6 ps; 1,742 hold buffers (185 scan-only) against 3,254 (1,674)
+     - 0 (trial B, global route)
+     - not reached
+     - 34,912 (clock tree stage)
+     - Release 1.1 flow trials
+   * - trial 21c
+     - 1.1 preview merge (read buffer of 14 entries), release 1.0's scan
+       and clock scripts, then five split rounds and the two-session stage
+     - 1
+     - clock tree stage (signal 11 in repair after the chain re-stitch in
+       one session; clean in two)
+     - +25.6 (placement)
+     - 0 (placement)
+     - 1,624 hold buffers (two sessions)
+     - not reached
+     - not reached
+     - not read
+     - Release 1.1 flow trials
+   * - 21
+     - 97093ed (release 1.1 RTL and flow), build folder emptied first
+     - 1
+     - detailed route and later stages running at this record's commit
+     - +27.6 (placement); +10.9 (clock tree stage); +0.3 (global route,
+       estimated)
+     - 0 (placement to global route)
+     - +8.3 ps (clock tree stage), +9.6 ps (global route); 1,572 and 242
+       hold buffers (138 and 37 scan-only)
+     - 0 (global route, after 3 extra iterations)
+     - not reached
+     - 29,623 (placement, 52% of the core)
+     - Release 1.1 flow trials; Area by unit
