@@ -83,7 +83,7 @@ Module                Function                                     Memory       
 ``orb_axi_rd``        AXI4 read master, two clients (level         flop buffers          1 beat/cycle
                       reader, tile fetch); read space reserved
                       at AR issue, ``m_axi_rready`` always high
-``orb_axi_wr``        AXI4 write master for the resampler          flop FIFO             1 beat/cycle
+``orb_axi_wr``        AXI4 write master for the resampler          waiting register      1 beat/cycle
 ``orb_lvl_reader``    row bursts of one level, 16 pixels a beat    in ``orb_axi_rd``     ``NUM_LANES`` px/cycle
                       to ``NUM_LANES`` pixels a cycle
 ``orb_linebuf``       8 pixel lines, 2 score lines, 2,048 wide     5 x fakeram_256x128   one word per line per
