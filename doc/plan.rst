@@ -778,28 +778,44 @@ platform's 51 ohm/um for clock nets. The nets from gates and buffers into
 register and SRAM clock pins keep the signal layers, M2 to M7. The SRAMs
 are loads of gates like the registers, at the same depth.
 
-=====================================  ======
-Stage (slow corner, 5% late derate)    Budget
-=====================================  ======
-port driving cell, 69 um of wire       55
-trunk head buffer                      30
-H-tree root, the core gate             45
-level 1, quadrants of 154 x 103 um     43
-level 2, 16 regions of 77 x 51 um      40
-cluster buffer, up to 8 taps           40
-tap buffer, up to 12 gates             40
-clock gate and wire to its registers   40
-total (ps)                             333
-=====================================  ======
+The budget below is redone for release 1.1's outline (core 293.2 x
+195.5 um). Each line holds the delay of a stage's cell and of the wire into
+it, at the slow corner with the 5% late derate, for every cell of its kind,
+not only on the path to the latest sink; an SRAM's gate hangs one level
+higher, so its line spans the tap's and the gate's. ``tools/clock_budget.tcl``
+(in ``make measure``) reads each line's worst cell, and
+``tools/clock_stages.tcl`` the path to the latest sink. The figures are run
+21's detailed route with its extracted parasitics (commit 97093ed).
 
-Each figure is the delay of the stage's cell and of the wire into it, in
-ps, on the path to the latest register, as ``tools/clock_stages.tcl``
-measures it at the clock tree stage on placement estimates before timing
-repair. The budget leaves 17 ps for what routing adds over those
-estimates; in the routed runs so far routing took 20 ps off the latest
-sink instead. The stage figures of each trial and run, and the runs that
-the budget was set from, are kept in the run record *Clock budget: stage
-figures by trial and run*.
+=========================================  ======  ==========  ==========================
+Line                                       Budget  Worst cell  On the latest sink's path
+=========================================  ======  ==========  ==========================
+port driving cell, 69 um of wire           45      41.7        41.7
+trunk head buffer                          32      31.3        31.3
+H-tree root, the core gate                 40      38.7        38.7
+level 1, quadrants of 147 x 98 um          37      34.9        33.8
+level 2, 16 regions of 73 x 49 um          37      35.1        35.1
+cluster buffer, up to 8 taps               42      41.2        41.2
+tap buffer, up to 12 gates                 62      62.1        59.8
+clock gate and wire to its registers       40      64.1        40.2
+total (ps)                                 335                 321.8
+clock gate and wire to its SRAM, from the  102     66.2        (latest SRAM pin 288.0)
+cluster buffer (tap and gate lines)
+=========================================  ======  ==========  ==========================
+
+The tap line is raised from release 1.0's 40 ps to 62 ps: every run since run
+14 measured 55 to 65 ps there, about 22 ps of it the wire from the cluster
+buffer. The other lines are set a little above run 21's worst cells and
+leave 15 ps to the 350 ps limit. Two lines have a cell over its budget in run
+21: a tap buffer (62.1 ps, 0.1 ps over) and the gate of the sequencer's
+frame register bank 0 (64.1 ps), whose registers spread further than the
+split limit's 35 um. Every sink, those included, arrives by 321.8 ps (28.2 ps
+under the limit), since the stages ahead of those two are early. The insertion
+at run 21's detailed route is 248.9 / 286.2 / 321.8 ps (min / mean / max),
+register skew 69.3 ps, SRAM clock pins 248.9 to 288.0 ps; at its clock tree
+stage, on placement estimates, the latest sink was 338.8 ps, so routing took
+17 ps off, as in release 1.0. Release 1.0's stage figures by trial and run
+are kept in the run record *Clock budget: stage figures by trial and run*.
 
 The scan chains are stitched again by the clock nets of the built tree
 before repair (section Scan), so that few chain links join flops behind
@@ -1069,10 +1085,10 @@ Slow corner, 5% OCV, 30 ps setup uncertainty.
 ===================================  ===========================================
 Path                                 Budget
 ===================================  ===========================================
-clock insertion, 350 ps              port and trunk head 85 ps, three H-tree
-                                     levels 128 ps, cluster and tap buffers
-                                     80 ps, clock gate and its registers 40 ps
-                                     (section Clock distribution)
+clock insertion, 350 ps              port and trunk head 77 ps, three H-tree
+                                     levels 114 ps, cluster and tap buffers
+                                     104 ps, clock gate and its registers
+                                     40 ps (section Clock distribution)
 stall flags to gate enables          flag clock-to-Q, OR3, AND with the group
                                      enable, buffer tree to about 1,400 gate
                                      enables after the clock tree's copies,

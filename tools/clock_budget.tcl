@@ -113,8 +113,8 @@ proc line_of {cell} {
 # its line spans the tap's and the gate's budgets.
 set budget_lines {port head root {level 1} {level 2} cluster tap {gate and sink}}
 set budget [dict create \
-  port 55.0 head 30.0 root 45.0 {level 1} 43.0 {level 2} 40.0 \
-  cluster 40.0 tap 40.0 {gate and sink} 40.0 {gate and SRAM} 80.0]
+  port 45.0 head 32.0 root 40.0 {level 1} 37.0 {level 2} 37.0 \
+  cluster 42.0 tap 62.0 {gate and sink} 40.0 {gate and SRAM} 102.0]
 
 proc note_worst {line value where} {
   if {![dict exists $::worst $line] || $value > [lindex [dict get $::worst $line] 0]} {
