@@ -1,0 +1,102 @@
+===========================================
+Run 21: first build of release 1.1 (97093ed)
+===========================================
+
+Run 21 builds commit 97093ed (release 1.1's RTL, the computed outline, the
+density rule, the chains stitched again at the clock tree stage and the
+stage's two sessions) with an emptied build folder, in one command, ``make
+-k -j4 signoff THREADS=8 SIGNOFF_THREADS=8``, started at 05:31 UTC on
+23 December 2026. The documents and measurements committed after 97093ed do
+not change any stage's input except ``tools/clock_budget.tcl``'s budget
+lines, ``tools/measure_synth.py`` and the floorplan check's planted faults,
+which only the project's own checks read.
+
+Stage ends: synthesis 05:34, floorplan 05:34, power grid 05:36, placement
+05:39, scan 05:40, clock tree 05:49, global route 06:12, detailed route 06:47
+(36 minutes on 8 threads).
+
+Figures by stage
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - synthesis
+     - 85,790 standard cells, 11,969.4 um2, 15,737 flops, 506 clock gates
+       (release 1.0: 105,742, 14,921.7 um2, 20,996, 615)
+   * - floorplan
+     - core 293.220 x 195.480 um, die 295.380 x 197.640 um (58,378.9 um2),
+       utilization 53.98% with 13,116.3 um2 of cells at scan-flop area, taps
+       211.6 um2, macros 17,610.8 um2; read-port strip 23.3 um
+   * - placement
+     - density 0.560 (free utilization 0.360); HPWL 401,590 um; congestion
+       0.9247; worst slack +27.6 ps, TNS 0; design area 29,623 um2 (52%)
+   * - clock tree
+     - split rounds of 383, 85, 46, 25 and 13 gates, no local tree; latest
+       clock pin 339.9 ps (placement estimates); 1,149 hold endpoints, 1,572
+       hold buffers (138 of them driving only scan inputs); setup +10.9 ps,
+       hold +8.3 ps
+   * - global route
+     - 0 overflow after 3 extra iterations, 750,927 um; 242 hold buffers (37
+       scan-only); setup +0.3 ps at a Gaussian window gate's enable, hold
+       +9.6 ps
+   * - detailed route
+     - 0 violations (25,450 after the first pass, 3,206 after the second),
+       591,674 um of wire, 963,627 vias
+   * - ECO (on the detailed route's extracted parasitics)
+     - before repair setup +11.2 ps, hold -0.3 ps; 6 repair and 19 hold
+       buffers; after repair setup +11.2 ps, hold +6.0 ps; 89,422 signal nets
+       routed again
+
+The worst setup path at global route ends at the enable of a Gaussian window
+bank's gate (``u_backend/u_gauss/g_window[5].g_chunk[2]...split2_1_split3_1/ENA``,
++0.3 ps): the row's last-beat strobe of the tile fetch, combinational from
+registers, now reaches the window's chunk gates in the same cycle (about 150
+loads), where release 1.0 used a registered strobe. Extracted after detailed
+route the worst setup slack is +11.2 ps.
+
+Clock on the detailed route
+===========================
+
+``tools/measure_clock.tcl`` and ``tools/clock_budget.tcl`` on the detailed
+route's database with its SPEF::
+
+  MEASURE clk_insertion_min 248.9 ps
+  MEASURE clk_insertion_mean 286.2 ps
+  MEASURE clk_insertion_max 321.8 ps
+  MEASURE clk_register_skew 69.3 ps
+  MEASURE clk_macro_insertion_max 288.0 ps
+
+  line               budget    worst   margin  where
+  port                 45.0     41.7      3.3  clk_head_buffer
+  head                 32.0     31.3      0.7  clk_head_buffer
+  root                 40.0     38.7      1.3  u_gate_core.u_icg
+  level 1              37.0     34.9      2.1  clk_htree_0_buffer
+  level 2              37.0     35.1      1.9  clk_htree_1_1_buffer
+  cluster              42.0     41.2      0.8  clk_htree_1_1_2_cluster_0_buffer
+  tap                  62.0     62.1     -0.1  clk_htree_1_1_2_cluster_0_tap_0_buffer
+  gate and sink        40.0     64.1    -24.1  u_seq/u_frame_reg.g_bank[0].bank_q[0]$_DFF_P_/CLK
+  gate and SRAM       102.0     66.2     35.8  u_frontend.u_linebuf/g_macro[3].u_sram/u_macro/clk
+  clock_budget: budget 335.0 ps; latest sink 321.8 ps at u_frontend.u_resample/u_beat.g_bank[1].bank_q[10]$_DFF_P_/CLK; margin 28.2 ps to the 350 ps limit
+
+The budget lines are the specification's redone budget, set from these
+figures; the tool was run again with them on the same database, and the
+lines above are that run's. The latest sink is a resampler beat register at 321.8 ps, 28.2 ps
+under the limit; on its path the tap stage is 59.8 ps and the gate 40.2 ps.
+
+Scan shift test
+===============
+
+``make scan-test-cts`` on the clock tree stage's netlist (Icarus, 06:25 to
+06:52): chains 0 to 6 of 2,169 or 2,170 flops and chain 7 of 541 flops,
+0 mismatches each, ``BENCH PASS``.
+
+Not run, or not finished at this record's commit
+================================================
+
+The V1 repair, final, hand-off and sign-off stages, the project's
+measurements on the final database (power and idle ratio among them) and
+the scan shift test on the final netlist were still running; the record of
+their results follows in the runs table.
