@@ -13,7 +13,7 @@ which only the project's own checks read.
 
 Stage ends: synthesis 05:34, floorplan 05:34, power grid 05:36, placement
 05:39, scan 05:40, clock tree 05:49, global route 06:12, detailed route 06:47
-(36 minutes on 8 threads).
+(36 minutes on 8 threads), ECO 07:23, V1 repair 07:24, final 07:27.
 
 Figures by stage
 ================
@@ -48,7 +48,25 @@ Figures by stage
    * - ECO (on the detailed route's extracted parasitics)
      - before repair setup +11.2 ps, hold -0.3 ps; 6 repair and 19 hold
        buffers; after repair setup +11.2 ps, hold +6.0 ps; 89,422 signal nets
-       routed again
+       routed again, 0 router markers
+   * - V1 repair
+     - 0 router V1 pairs under 23 nm of a cell's V1 before repair
+   * - final
+     - setup +3.4 ps (level reader beat register), hold +4.0 ps, TNS 0;
+       ``make measure``: die 295.380 x 197.640 um, utilization 54.90%,
+       87,958 cells (fill and taps aside), SLVT 19.91% of cells; clk
+       insertion 249.2 / 286.3 / 321.2 ps, register skew 69.2 ps, SRAM pins
+       249.2 to 287.9 ps, every budget line as on the detailed route within
+       0.2 ps (latest sink 28.8 ps under 350 ps); synthesized cells 85,790
+       over the 80,000 target (``MEASURE FAIL``, pending)
+
+Hold buffers by stage, with those whose loads are only scan inputs
+(``tools/count_hold_buffers.tcl``)::
+
+  stage     present    scan_only      new     new_scan
+  cts          1572          138     1572          138
+  grt          1814          175      242           37
+  eco          1833          179       19            4
 
 The worst setup path at global route ends at the enable of a Gaussian window
 bank's gate (``u_backend/u_gauss/g_window[5].g_chunk[2]...split2_1_split3_1/ENA``,
