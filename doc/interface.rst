@@ -46,7 +46,9 @@ AXI4 master
 ===========
 
 * Bursts are INCR, size 16 bytes (``size`` = 4), at most 16 beats, and never
-  cross a 256-byte boundary (so never a 4 KB one). ``lock``, ``cache``,
+  cross a 256-byte boundary (so never a 4 KB one). Every burst starts on a
+  16-byte boundary, since frame and scratch bases and strides are multiples
+  of 16, so ``araddr[3:0]`` and ``awaddr[3:0]`` are always 0. ``lock``, ``cache``,
   ``prot`` and ``qos`` are 0, 0011, 000 and 0.
 * The level reader's bursts (ID 0) are at most 4 beats and never cross a
   64-byte boundary: a row of a level is read as bursts that end at each

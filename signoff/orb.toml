@@ -61,16 +61,20 @@ from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
 # AXI4 fields that the block holds constant (interface description, AXI4 use):
-# INCR bursts of 16 bytes a beat, at most 16 beats, read IDs 0 and 1, write ID 0,
-# and fixed lock, cache, protection and QoS values.
+# INCR bursts of 16 bytes a beat starting on 16-byte boundaries (address bits
+# 3:0 always 0, since bases and strides are multiples of 16), at most 16
+# beats, read IDs 0 and 1, write ID 0, and fixed lock, cache, protection and
+# QoS values.
 [[allow]]
 what = "constant_output"
-names = ["m_axi_arburst", "m_axi_arcache", "m_axi_arid[1]", "m_axi_arid[2]", "m_axi_arid[3]",
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+  "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+  "m_axi_arburst", "m_axi_arcache", "m_axi_arid[1]", "m_axi_arid[2]", "m_axi_arid[3]",
   "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_arlock",
   "m_axi_arprot", "m_axi_arqos", "m_axi_arsize", "m_axi_awburst", "m_axi_awcache", "m_axi_awid",
   "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "m_axi_awlock",
   "m_axi_awprot", "m_axi_awqos", "m_axi_awsize"]
-reason = "AXI4 fields held constant by the interface description: INCR bursts of 16-byte beats, at most 16 beats, read IDs 0 and 1 only, one write ID"
+reason = "AXI4 fields held constant by the interface description: INCR bursts of 16-byte beats on 16-byte boundaries, at most 16 beats, read IDs 0 and 1 only, one write ID"
 
 # Response IDs that carry no information: one write ID, and read IDs 0 and 1.
 [[allow]]
