@@ -52,9 +52,23 @@ run replaces them. What changes for you, from run 21 (commit 97093ed) so far:
    * - Synthesized cells
      - 105,742
      - 85,790
-   * - Liberty arcs, power, IR drop
+   * - Clock insertion ``clk`` (final, slow corner)
+     - 254.3 / 305.5 / 339.8 ps (min / mean / max)
+     - 249.2 / 286.3 / 321.2 ps
+   * - Liberty arcs, slow corner (model, from the clock pin)
+     - ``m_axi_arvalid`` clock-to-output 417.2 ps; ``m_axi_rdata[0]`` setup
+       -55.9 ps, hold 118.2 ps
+     - ``m_axi_arvalid`` 428.6 ps; ``m_axi_rdata[0]`` setup -116.9 ps, hold
+       157.9 ps (the read-data port registers have no enable in 1.1 and
+       clock later than the mean: run 21 misses hold on these port paths at
+       the typical and fast corners, listed in ``signoff/pending``)
+   * - Power, IR drop
      - below
      - not yet measured on release 1.1's views
+
+The release 1.1 figures are from run 21's views (``make handoff``: every
+view check passed; the Liberty models agree with the block within 6.4, 7.0
+and 8.0 ps at the slow, typical and fast corners). They are not signed off.
 
 Hand-off views
 ==============
