@@ -111,10 +111,45 @@ Scan shift test
 06:52): chains 0 to 6 of 2,169 or 2,170 flops and chain 7 of 541 flops,
 0 mismatches each, ``BENCH PASS``.
 
-Not run, or not finished at this record's commit
-================================================
+Sign-off and the project's checks
+=================================
 
-The V1 repair, final, hand-off and sign-off stages, the project's
-measurements on the final database (power and idle ratio among them) and
-the scan shift test on the final netlist were still running; the record of
-their results follows in the runs table.
+``make signoff`` went on with the hand-off views (every view check passed;
+Liberty models within 6.4, 7.0 and 8.0 ps of the block), the four-state test
+(``FOURSTATE PASS`` on the RTL and the final netlist), the scan shift test on
+the final netlist (all eight chains, 0 mismatches, 24 minutes), the
+measurements and the floorplan check, and ended at 08:07 UTC with the
+sign-off run's verdict::
+
+  FAIL  structure    6 of 7 items passed, 57 s
+        fail constant_output: 8 constant outputs not listed under [[allow]] what = "constant_output": m_axi_araddr[0], m_axi_araddr[1], m_axi_araddr[2], m_axi_araddr[3], m_axi_awaddr[0] and 3 more
+  FAIL  slack        38 of 42 items passed, 303 s
+        fail hold/func/TT: -0.008748 ns (at least 0), m_axi_rdata[2] to u_axi_rd.tile_r_data[2]$_DFF_P_/D; 2 of 33372 endpoints miss, by 0.01311 ns in all
+        fail hold/func/FF: -0.017473 ns (at least 0), m_axi_rdata[2] to u_axi_rd.tile_r_data[2]$_DFF_P_/D; 106 of 33372 endpoints miss, by 0.6701 ns in all
+  FAIL  rtl          3 of 6 items passed, 1712 s
+        fail outputs: 1 of 363 outputs differ from the RTL: m_axi_rready
+        fail registers: 1793 of 15693 registers' next states differ from the RTL: ...
+  FAIL  record       15 of 24 items passed, 0 s
+  SIGNOFF FAIL orb (not signed off): 25 passed; failed: rtl, structure, slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other 25 checks pass, among them equiv, crossings, bench, gatesim (22 of
+22), coverage, mutants, clocks (port skew 28.9 ps, clock-pin slew 52.4 ps at
+TT), electrical, power (61.8 mW at TT), ir (0.96%), routing, drc and lvs.
+Setup slack in ``func``: +3.4 / +213.3 / +288.0 ps (SS / TT / FF); hold
++5.0 / -8.7 / -17.5 ps. ``make measure``: clk insertion 249.2 / 286.3 /
+321.2 ps; standard-cell power 23.33 mW at full load and 1.326 mW idle (TT),
+ratio 5.68%; SLVT 19.91% of cells; utilization 54.90%; synthesized cells
+85,790, over the 80,000 target (``MEASURE FAIL``).
+
+The structure failure is the address bits 3:0 that release 1.1 ties to 0;
+they are listed as constant outputs after the run (every burst starts on a
+16-byte boundary). The hold misses sit on the read-data port registers,
+which lost their enable multiplexer in release 1.1 and hang on a tap 49 ps
+after the input delay's reference register at FF; the flow's own final
+report gave +4.0 ps with both corners in one session, and the difference is
+not yet traced. The RTL check leaves 53 RTL and 74 netlist registers of the
+changed units without a partner, and the differences come through them; the
+equivalence check, gatesim and the benches pass on the same netlists, so the
+[[retimed]] list is the first suspect, not yet traced. The record check
+compares with release 1.0's ``runs/signoff.csv``. All four are in
+``signoff/pending``.

@@ -408,13 +408,15 @@ are given once the run reaches the stage that measures them.
    * - 21
      - 97093ed (release 1.1 RTL and flow), build folder emptied first
      - 1
-     - detailed route and later stages running at this record's commit
-     - +27.6 (placement); +10.9 (clock tree stage); +0.3 (global route,
-       estimated)
-     - 0 (placement to global route)
-     - +8.3 ps (clock tree stage), +9.6 ps (global route); 1,572 and 242
-       hold buffers (138 and 37 scan-only)
+     - sign-off run: ``SIGNOFF FAIL``, 25 checks passing (rtl, structure,
+       slack and record fail, each pending)
+     - +27.6 (placement); +0.3 (global route, estimated); +3.4 (final stage
+       and sign-off)
+     - 0
+     - sign-off -17.5 ps (FF), -8.7 ps (TT), +5.0 ps (SS) on the read-data
+       port paths; 1,572, 242 and 19 hold buffers (138, 37 and 4 scan-only)
      - 0 (global route, after 3 extra iterations)
-     - not reached
-     - 29,623 (placement, 52% of the core)
-     - Release 1.1 flow trials; Area by unit
+     - 0 router violations after detailed route and ECO; 0 V1 pairs under
+       23 nm; sign-off DRC and LVS pass
+     - 31,257 (final stage: cells 13,646, macros 17,611; 54.90% of the core)
+     - Run 21: first build of release 1.1
