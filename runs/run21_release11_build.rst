@@ -142,8 +142,8 @@ ratio 5.68%; SLVT 19.91% of cells; utilization 54.90%; synthesized cells
 85,790, over the 80,000 target (``MEASURE FAIL``).
 
 The structure failure is the address bits 3:0 that release 1.1 ties to 0;
-they are listed as constant outputs after the run (every burst starts on a
-16-byte boundary). The hold misses sit on the read-data port registers,
+commit 04c5135 lists them as constant outputs after the run (every burst
+starts on a 16-byte boundary), and no sign-off run has read it yet. The hold misses sit on the read-data port registers,
 which lost their enable multiplexer in release 1.1 and hang on a tap 49 ps
 after the input delay's reference register at FF; the flow's own final
 report gave +4.0 ps with both corners in one session, and the difference is
@@ -151,5 +151,5 @@ not yet traced. The RTL check leaves 53 RTL and 74 netlist registers of the
 changed units without a partner, and the differences come through them; the
 equivalence check, gatesim and the benches pass on the same netlists, so the
 [[retimed]] list is the first suspect, not yet traced. The record check
-compares with release 1.0's ``runs/signoff.csv``. All four are in
-``signoff/pending``.
+compares with release 1.0's ``runs/signoff.csv``. The rtl, slack and record
+failures are in ``signoff/pending``.
