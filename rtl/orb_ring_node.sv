@@ -94,6 +94,7 @@ module orb_ring_node
   // handshake
   logic ack_sync;
   logic ready_sync;
+  logic [1:0] wait_q;
   logic req_q;
   logic req_d;
   logic push_sel_q;
@@ -275,7 +276,7 @@ module orb_ring_node
           resp_data_d = (core_code == 3'd0) ? core_data : 32'd0;
           req_d = 1'b0;
           exec_d = EX_SEND;
-        end else if (!ready_sync) begin
+        end else if (wait_q == 2'd2 && !ready_sync) begin
           resp_status_d = STATUS_CORE_RESET;
           req_d = 1'b0;
           exec_d = EX_SEND;
@@ -292,14 +293,24 @@ module orb_ring_node
     endcase
   end
 
+  // The ready flag counts from the third cycle after the request rises. Its
+  // synchroniser then holds a sample taken a cycle after the rise, so a low
+  // flag shows a core reset that the core sees the request after, and the
+  // core refuses the request instead of taking it.
   always_ff @(posedge clk) begin
     if (rst) begin
       exec_q <= EX_IDLE;
       req_q <= 1'b0;
+      wait_q <= '0;
       tx_count_q <= '0;
     end else begin
       exec_q <= exec_d;
       req_q <= req_d;
+      if (exec_q != EX_WAIT) begin
+        wait_q <= '0;
+      end else if (wait_q != 2'd2) begin
+        wait_q <= wait_q + 2'd1;
+      end
       if (exec_q != EX_SEND) begin
         tx_count_q <= '0;
       end else if (send) begin

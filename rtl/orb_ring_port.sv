@@ -1,7 +1,8 @@
 // Ring handshake, core side
 
-// Four-phase handshake, one command per request. A command is taken two to
-// three cycles after the request edge and answered in the same cycle.
+// Four-phase handshake, one command per request. A command is taken, or a
+// request that was already high when the core left reset is refused, three
+// to four cycles after the request edge, and answered in the same cycle.
 module orb_ring_port (
   input  logic        clk,
   input  logic        rst,
@@ -22,12 +23,15 @@ module orb_ring_port (
   input  logic [31:0] answer_data
 );
 
+  localparam logic [2:0] CODE_CORE_RESET = 3'd4;
+
   logic req_sync;
   logic ring_reset_sync;
-  logic [1:0] settle_q;
-  logic [1:0] settle_d;
+  logic [2:0] settle_q;
+  logic [2:0] settle_d;
   logic armed_q;
   logic armed_d;
+  logic refuse;
   logic ack_q;
   logic ack_d;
   logic [2:0] code_q;
@@ -48,19 +52,24 @@ module orb_ring_port (
     .q_o(ring_reset_sync)
   );
 
-  // The synchronisers read low for two cycles after the core reset whatever
-  // the ring side drives, so the request is trusted only after they refill.
-  assign settle_d = {settle_q[0], 1'b1};
+  // The ready flag rises in the first cycle out of reset, and the request is
+  // read from a sample taken one cycle later. A ring side that saw the flag
+  // low therefore knows that the core reads its request only after then.
+  assign settle_d = {settle_q[1:0], 1'b1};
 
   // arm once the request has been seen low
   always_comb begin
     armed_d = armed_q;
     if (ring_reset_sync) begin
       armed_d = 1'b0;
-    end else if (settle_q[1] && !req_sync) begin
+    end else if (settle_q[2] && !req_sync) begin
       armed_d = 1'b1;
     end
   end
+
+  // A request already high when the core settles may have been raised before
+  // the reset, so it is refused with CORE_RESET and never taken.
+  assign refuse = settle_q[2] && !armed_q && req_sync && !ack_q && !ring_reset_sync;
 
   // take a command on a new request
   assign cmd_valid = armed_q && req_sync && !ack_q && !ring_reset_sync;
@@ -70,7 +79,7 @@ module orb_ring_port (
     ack_d = ack_q;
     if (ring_reset_sync) begin
       ack_d = 1'b0;
-    end else if (cmd_valid) begin
+    end else if (cmd_valid || refuse) begin
       ack_d = 1'b1;
     end else if (!req_sync) begin
       ack_d = 1'b0;
@@ -80,7 +89,7 @@ module orb_ring_port (
   // control registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      settle_q <= 2'b00;
+      settle_q <= '0;
       armed_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
@@ -95,11 +104,14 @@ module orb_ring_port (
     if (cmd_valid) begin
       code_q <= answer_code;
       data_q <= answer_data;
+    end else if (refuse) begin
+      code_q <= CODE_CORE_RESET;
+      data_q <= '0;
     end
   end
 
   assign core_ack = ack_q;
-  assign core_ready = armed_q;
+  assign core_ready = settle_q[0];
   assign core_code = code_q;
   assign core_data = data_q;
 

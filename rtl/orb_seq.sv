@@ -121,6 +121,7 @@ module orb_seq
   logic frame_active_q;
   logic frame_active_d;
   logic frame_seen_q;
+  logic frame_in_progress;
   logic [BASE_W-1:0] scratch_q;
   logic [TAG_W-1:0] tag_q;
   logic [NUM_LEVELS-1:0][BUDGET_W-1:0] budget_q;
@@ -197,13 +198,21 @@ module orb_seq
         answer_code = CODE_QUEUE_FULL;
       end
     end else begin
-      answer_data = {dropped_q, completed_q, error_q, frame_active_q, count_q};
+      answer_data = {dropped_q, completed_q, error_q, frame_in_progress, count_q};
     end
   end
 
+  // A frame counts as completed from the edge that takes its frame-end
+  // record, one cycle before it leaves the in-progress flag.
+  assign frame_in_progress = frame_active_q && !frame_seen_q;
+
   // queue a pushed descriptor
   assign push = cmd_valid && ring_push && (count_q != 3'(QUEUE_DEPTH));
-  assign pop = (state_q == ST_IDLE) && (count_q != 3'd0);
+
+  // A frame starts only once the handshake that may have queued it has
+  // ended. A core reset before the ring side sees the acknowledge, which the
+  // ring side answers with CORE_RESET, then leaves no record of the frame.
+  assign pop = (state_q == ST_IDLE) && (count_q != 3'd0) && !core_ack;
 
   assign desc_unused = ring_desc;
 
