@@ -50,7 +50,10 @@ proc set_parasitics_model {} {
 }
 
 # Propagated clocks and port budgets from the mean arrival at the registers,
-# as the constraints give them once the tree is built.
+# as the constraints give them once the tree is built. The port budgets count
+# from the register that at_mean_arrival picks from the clock arrivals of the
+# moment, so a stage reads them after its parasitics, as the sign-off reads
+# its SPEF before the constraints.
 proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_constraints flow/orb_func.sdc

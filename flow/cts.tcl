@@ -1181,8 +1181,8 @@ if {$cts_phase eq "tree"} {
     -apply_ndr none -clk_nets [tree_nets]
   repair_clock_nets
   detailed_placement
-  read_built_constraints
   estimate_parasitics -placement
+  read_built_constraints
   report_register_arrivals
   pad_ungated_tree
   balance_port_banks
@@ -1194,9 +1194,9 @@ if {$cts_phase eq "tree"} {
 }
 
 # repair against the constraints as built, scan controls free
+estimate_parasitics -placement
 read_built_constraints
 unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_register_arrivals

@@ -5,7 +5,6 @@
 
 source flow/corners.tcl
 read_stage_corners grt
-read_built_constraints
 
 set drc_report $::env(ORB_BUILD)/drt/route_drc.rpt
 

@@ -12,7 +12,6 @@
 
 source flow/corners.tcl
 read_stage_corners drt
-read_built_constraints
 
 set block [ord::get_db_block]
 set drc_report $::env(ORB_BUILD)/eco/route_drc.rpt
@@ -183,11 +182,12 @@ proc route_globally_again {} {
 
 # repair on the extracted routed database, scan controls free, inside an
 # incremental global route
-unset_case_analysis [get_ports {scan_en test_mode}]
 set locations [instance_locations]
 remove_fillers
 route_globally_again
 read_routed_parasitics
+read_built_constraints
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_repair_state "before repair"
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin

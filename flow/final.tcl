@@ -16,7 +16,6 @@ if {$source_stage ni {via_repair eco drt}} {
   error "final: no stage '$source_stage' to read"
 }
 read_stage_corners $source_stage
-read_built_constraints
 
 # An instance named as a net cannot be written as Verilog, where both share
 # one name space: such instances get a suffix.
@@ -48,6 +47,26 @@ write_spef $::env(ORB_BUILD)/final/orb_top.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ORB_BUILD)/final/orb_top.spef
 }
+read_built_constraints
+
+# Reference register of each clock's port budgets and its arrival against the
+# mean at each corner. The sign-off picks its register in one session a
+# corner, so it may take another one within this offset.
+proc report_reference_registers {} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    set pin $::clock_arrival::chosen($key)
+    lassign [::clock_arrival::measure $clock] name pins means
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict for {corner time} [dict get $rising $clock] {
+      set mean [dict get $means $corner]
+      puts [format "final: %s reference %s at %s: %.1f ps, mean %.1f ps" $clock $label $corner \
+        [expr {$time * 1e12}] [expr {$mean * 1e12}]]
+    }
+  }
+}
+
+report_reference_registers
 
 # report in functional mode
 report_design_area

@@ -6,7 +6,6 @@
 
 source flow/corners.tcl
 read_stage_corners cts
-read_built_constraints
 
 set congestion_report $::env(ORB_BUILD)/grt/congestion.rpt
 
@@ -49,8 +48,7 @@ proc reroute_after_repair {report} {
   global_route -end_incremental -congestion_report_file $report -allow_congestion
 }
 
-# global route, scan controls free for repair
-unset_case_analysis [get_ports {scan_en test_mode}]
+# global route
 set_global_routing_layer_adjustment $::signal_layers $layer_adjustment
 foreach {layer adjustment} $low_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -58,8 +56,10 @@ foreach {layer adjustment} $low_layer_adjustments {
 pin_access
 route_globally $congestion_report
 
-# electrical and timing repair on the global routes
+# electrical and timing repair on the global routes, scan controls free
 estimate_parasitics -global_routing
+read_built_constraints
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 reroute_after_repair $congestion_report
 estimate_parasitics -global_routing
