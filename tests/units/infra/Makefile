@@ -17,13 +17,13 @@ WR_SRC := $(ROOT)/rtl/orb_axi_wr.sv
 
 TESTS := tb_ring tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes3 tb_axi_rd_lanes4 tb_axi_wr tb_bank_reg
 
-.PHONY: all check lint elab gate_depth bank_fault $(TESTS)
+.PHONY: all check lint elab gate_depth bank_fault seq_fault $(TESTS)
 
 all: $(TESTS)
 
-# every bench, the lint, the elaboration, the clock gate depth and the bank
-# register bench's planted fault
-check: lint all elab gate_depth bank_fault
+# every bench, the lint, the elaboration, the clock gate depth and the planted
+# faults of the bank register and sequencer benches
+check: lint all elab gate_depth bank_fault seq_fault
 
 # build and run one bench (name, bench top, sources, extra flags);
 # the bench exits non-zero on failure
@@ -68,6 +68,29 @@ bank_fault:
 	    echo "PASS bank_fault: the bench fails on the planted fault"; \
 	  else \
 	    tail -5 run.log; echo "FAIL bank_fault: the bench passed a gate without reset"; exit 1; \
+	  fi
+
+# The sequencer bench must fail on a copy whose STATUS bit 3 is the frame
+# flag alone, which counts a frame as completed and in progress for one cycle
+# after its frame-end record.
+SEQ_FAULT_SRC := $(ROOT)/rtl/orb_ring_port.sv $(BUILD)/seq_fault/orb_seq.sv
+
+seq_fault:
+	@mkdir -p $(BUILD)/seq_fault
+	@echo "build tb_seq on a sequencer whose STATUS bit 3 ignores the frame-end record"
+	@sed 's/assign frame_in_progress = frame_active_q \&\& !frame_seen_q;/assign frame_in_progress = frame_active_q;/' \
+	  $(ROOT)/rtl/orb_seq.sv > $(BUILD)/seq_fault/orb_seq.sv
+	@! cmp -s $(ROOT)/rtl/orb_seq.sv $(BUILD)/seq_fault/orb_seq.sv \
+	  || (echo "FAIL seq_fault: the STATUS bit 3 assignment was not found"; exit 1)
+	@$(VERILATOR) $(VFLAGS) --top-module tb_seq -Mdir $(BUILD)/seq_fault -o Vtb_seq \
+	  $(PKG) $(WRAP) $(SEQ_FAULT_SRC) tb_seq.sv > $(BUILD)/seq_fault/build.log 2>&1 \
+	  || (tail -30 $(BUILD)/seq_fault/build.log; exit 1)
+	@cd $(BUILD)/seq_fault && ./Vtb_seq > run.log 2>&1; \
+	  if grep -q "BENCH FAIL" run.log && ! grep -q "BENCH PASS" run.log; then \
+	    grep -m 3 "FAIL STATUS" run.log; \
+	    echo "PASS seq_fault: the bench fails on the planted fault"; \
+	  else \
+	    tail -5 run.log; echo "FAIL seq_fault: the bench passed a STATUS that counts a frame twice"; exit 1; \
 	  fi
 
 # lint of the infrastructure RTL with every warning on

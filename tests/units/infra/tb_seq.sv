@@ -95,7 +95,37 @@ module tb_seq;
     end
   endfunction
 
+  // Cycle c is the clock period that begins at the edge setting cycle to c,
+  // so a process at an edge reads the number of the period that just ended.
+  int cycle = 0;
+  int take_cycle = -1;
+  int pop_cycle = -1;
+  int done_cycle = -1;
+  bit ack_prev = 1'b0;
+  bit back_prev = 1'b0;
+
+  // The core takes a command in the cycle before its acknowledge rises, and
+  // a frame leaves the queue in the cycle before back_en rises.
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    ack_prev <= core_ack;
+    back_prev <= back_en;
+    if (!rst) begin
+      if (core_ack && !ack_prev) begin
+        take_cycle <= cycle - 1;
+      end
+      if (back_en && !back_prev) begin
+        pop_cycle <= cycle - 1;
+      end
+      if (frame_done) begin
+        done_cycle <= cycle;
+      end
+    end
+  end
+
   // ring side of the handshake
+  int pushed = 0;
+
   task automatic send_command(input bit push, input frame_desc_t d, output logic [2:0] code, output logic [31:0] data);
     @(posedge clk);
     #1;
@@ -105,6 +135,9 @@ module tb_seq;
     while (!core_ack) @(posedge clk);
     code = core_code;
     data = core_data;
+    if (push && code == 3'd0) begin
+      pushed++;
+    end
     #1;
     ring_req = 1'b0;
     while (core_ack) @(posedge clk);
@@ -121,6 +154,12 @@ module tb_seq;
   bit fe_prev;
   int frames_done = 0;
   level_ctx_t held;
+
+  // With manual_end set, the frame-end record of a frame whose last pass has
+  // ended (end_pending) comes in cycle end_cycle, which the test chooses.
+  bit manual_end = 1'b0;
+  bit end_pending = 1'b0;
+  int end_cycle = -1;
 
   always @(posedge clk) begin
     pass_done <= 1'b0;
@@ -150,7 +189,9 @@ module tb_seq;
           // writes of the level just written stay outstanding for a while
           wr_idle <= !ctx.next_write;
           idle_cycles <= $urandom_range(30, 1);
-          if (ctx.frame_last) begin
+          if (ctx.frame_last && manual_end) begin
+            end_pending <= 1'b1;
+          end else if (ctx.frame_last) begin
             frame_cycles <= $urandom_range(60, 1);
           end
         end
@@ -169,6 +210,12 @@ module tb_seq;
       end
       if (frame_cycles > 0) begin
         frame_cycles <= frame_cycles - 1;
+      end
+      if (end_pending && cycle == end_cycle - 1) begin
+        frame_done <= 1'b1;
+        frame_dropped <= 16'd3;
+        frames_done <= frames_done + 1;
+        end_pending <= 1'b0;
       end
       list_free <= ($urandom_range(99) < 80);
     end
@@ -245,6 +292,190 @@ module tb_seq;
     return d;
   endfunction
 
+  // wait until the given cycle, one step after its edge
+  task automatic wait_cycle(input int target);
+    while (cycle < target) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  // STATUS raised in a given cycle, with the cycle the core takes it
+  task automatic status_at(input int raise, output logic [2:0] code, output logic [31:0] data, output int take);
+    logic [31:0] answer;
+    check(cycle < raise, $sformatf("STATUS raise in cycle %0d planned in the past (cycle %0d)", raise, cycle));
+    wait_cycle(raise);
+    ring_push = 1'b0;
+    ring_desc = '0;
+    ring_req = 1'b1;
+    while (!core_ack) @(posedge clk);
+    code = core_code;
+    answer = core_data;
+    #1;
+    ring_req = 1'b0;
+    while (core_ack) @(posedge clk);
+    #1;
+    data = answer;
+    take = take_cycle;
+  endtask
+
+  // Every frame pushed is waiting, in progress or completed in one answer.
+  function automatic int status_sum(input logic [31:0] data);
+    return int'(data[2:0]) + int'(data[3]) + int'(data[15:8]);
+  endfunction
+
+  // end the frame in progress once its last pass is over
+  task automatic end_frame();
+    int done_before;
+    done_before = frames_done;
+    while (!end_pending) begin
+      @(posedge clk);
+      #1;
+    end
+    end_cycle = cycle + 2;
+    while (frames_done == done_before) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  // one frame in progress at its last pass, and a number waiting
+  task automatic set_queue(input int waiting);
+    logic [2:0] code;
+    logic [31:0] data;
+    while (pushed - frames_done > waiting + 1) begin
+      end_frame();
+    end
+    while (pushed - frames_done < waiting + 1) begin
+      send_command(1'b1, make_desc(16, 16, 0), code, data);
+      check(code == 3'd0, "PUSH accepted");
+    end
+    while (!end_pending) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  // The frame-end record of the frame in progress comes in cycle F, and a
+  // STATUS is taken in cycle F + offset, from 6 cycles before the record to
+  // 12 after, with 0 to 4 frames waiting. The frame leaves bit 3 at F + 1,
+  // and the next frame leaves the queue from F + 2.
+  localparam int FIRST_OFFSET = -6;
+  localparam int LAST_OFFSET = 12;
+  localparam int LEAD = 12;
+
+  task automatic status_sweep();
+    logic [2:0] code;
+    logic [31:0] data;
+    int latency;
+    int take;
+    int raise;
+    int end_at;
+    int done_before;
+    int sum;
+    int offset;
+    int pop_offset;
+    int pop_takes;
+    int after_pop_takes;
+    int covered [FIRST_OFFSET:LAST_OFFSET];
+    string pop_note;
+
+    manual_end = 1'b1;
+    pop_takes = 0;
+    after_pop_takes = 0;
+    for (int k = FIRST_OFFSET; k <= LAST_OFFSET; k++) begin
+      covered[k] = 0;
+    end
+
+    // latency from the request to the take, idle
+    raise = cycle + 2;
+    status_at(raise, code, data, take);
+    latency = take - raise;
+    sum = status_sum(data);
+    $display("  idle STATUS 0x%08x, taken %0d cycles after the request rises, sum %0d, pushed %0d", data, latency, sum, pushed);
+    check(code == 3'd0 && sum == pushed && data[3:0] == 4'd0, $sformatf("idle STATUS 0x%08x, pushed %0d", data, pushed));
+    check(latency >= 1 && latency < LEAD + FIRST_OFFSET, $sformatf("STATUS taken %0d cycles after the request", latency));
+
+    $display("    offset  waiting  STATUS      waiting + busy + completed = sum  pushed  next pop");
+    for (int k = FIRST_OFFSET; k <= LAST_OFFSET; k++) begin
+      for (int w = 0; w <= 4; w++) begin
+        set_queue(w);
+        done_before = frames_done;
+        end_at = cycle + LEAD;
+        end_cycle = end_at;
+        status_at(end_at + k - latency, code, data, take);
+
+        // the frame end, then the next frame's pop
+        wait_cycle(end_at + 3);
+        check(frames_done == done_before + 1 && done_cycle == end_at,
+              $sformatf("frame-end record in cycle %0d, planned %0d", done_cycle, end_at));
+        pop_note = "-";
+        if (w > 0) begin
+          while (pop_cycle <= end_at) begin
+            @(posedge clk);
+            #1;
+          end
+          pop_offset = pop_cycle - end_at;
+          pop_note = $sformatf("%0d", pop_offset);
+        end
+
+        // the sum, at the planned offset
+        offset = take - end_at;
+        sum = status_sum(data);
+        $display("    %6d  %7d  0x%08x  %7d + %4d + %9d = %3d  %6d  %8s", offset, w, data,
+                 data[2:0], data[3], data[15:8], sum, pushed, pop_note);
+        check(code == 3'd0, $sformatf("STATUS code %0d at offset %0d", code, offset));
+        check(offset == k, $sformatf("STATUS taken at offset %0d, planned %0d", offset, k));
+        check(sum % 256 == pushed % 256,
+              $sformatf("STATUS at offset %0d with %0d waiting: %0d + %0d + %0d = %0d, pushed %0d",
+                        offset, w, data[2:0], data[3], data[15:8], sum, pushed));
+        if (offset >= FIRST_OFFSET && offset <= LAST_OFFSET) begin
+          covered[offset]++;
+        end
+
+        // the frame is in progress before its record, and well after it the
+        // next frame is
+        if (offset < 0) begin
+          check(data[2:0] == 3'(w) && data[3] && data[15:8] == 8'(done_before),
+                $sformatf("STATUS 0x%08x before the frame end, %0d waiting", data, w));
+        end
+        if (offset >= 8) begin
+          check(data[2:0] == 3'((w > 0) ? w - 1 : 0) && data[3] == (w > 0) && data[15:8] == 8'(done_before + 1),
+                $sformatf("STATUS 0x%08x after the frame end, %0d waiting", data, w));
+        end
+
+        // taken in the cycle of the pop and the cycle after
+        if (w > 0 && take == pop_cycle) begin
+          pop_takes++;
+        end
+        if (w > 0 && take == pop_cycle + 1) begin
+          after_pop_takes++;
+        end
+      end
+    end
+
+    // every offset, and the pop cycle, seen
+    for (int k = FIRST_OFFSET; k <= LAST_OFFSET; k++) begin
+      check(covered[k] == 5, $sformatf("offset %0d taken %0d times, planned 5", k, covered[k]));
+    end
+    $display("  STATUS taken in the pop cycle %0d times, in the cycle after %0d times", pop_takes, after_pop_takes);
+    check(pop_takes > 0, "a STATUS taken in the cycle the next frame leaves the queue");
+    check(after_pop_takes > 0, "a STATUS taken in the cycle after the next frame leaves the queue");
+
+    // finish the queued frames
+    while (pushed != frames_done) begin
+      end_frame();
+    end
+    manual_end = 1'b0;
+    repeat (3) @(posedge clk);
+    raise = cycle + 2;
+    status_at(raise, code, data, take);
+    sum = status_sum(data);
+    $display("  idle STATUS 0x%08x after %0d frames, sum %0d", data, pushed, sum);
+    check(code == 3'd0 && sum == pushed && data[3:0] == 4'd0 && data[15:8] == 8'(frames_done),
+          $sformatf("idle STATUS 0x%08x after %0d frames", data, pushed));
+  endtask
+
   initial begin
     logic [2:0] code;
     logic [31:0] data;
@@ -273,6 +504,9 @@ module tb_seq;
     run_frame(d, 1'b1);
     d = make_desc(40, 40, 3);
     run_frame(d, 1'b1);
+
+    $display("tb_seq: STATUS sum around the frame end, offsets %0d to %0d", FIRST_OFFSET, LAST_OFFSET);
+    status_sweep();
 
     $display("tb_seq: 300 random sizes");
     for (int i = 0; i < 300; i++) begin
