@@ -17,13 +17,13 @@ WR_SRC := $(ROOT)/rtl/orb_axi_wr.sv
 
 TESTS := tb_ring tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes3 tb_axi_rd_lanes4 tb_axi_wr tb_bank_reg
 
-.PHONY: all check lint elab gate_depth bank_fault seq_fault $(TESTS)
+.PHONY: all check lint elab gate_depth bank_fault seq_fault pop_fault $(TESTS)
 
 all: $(TESTS)
 
 # every bench, the lint, the elaboration, the clock gate depth and the planted
 # faults of the bank register and sequencer benches
-check: lint all elab gate_depth bank_fault seq_fault
+check: lint all elab gate_depth bank_fault seq_fault pop_fault
 
 # build and run one bench (name, bench top, sources, extra flags);
 # the bench exits non-zero on failure
@@ -91,6 +91,34 @@ seq_fault:
 	    echo "PASS seq_fault: the bench fails on the planted fault"; \
 	  else \
 	    tail -5 run.log; echo "FAIL seq_fault: the bench passed a STATUS that counts a frame twice"; exit 1; \
+	  fi
+
+# The sequencer bench must fail on a copy that pops a frame while the ring
+# acknowledge is high, where a core reset before the ring side sees the
+# acknowledge would leave a frame answered CORE_RESET running.
+POP_FAULT_SRC := $(ROOT)/rtl/orb_ring_port.sv $(BUILD)/pop_fault/orb_seq.sv
+
+pop_fault:
+	@mkdir -p $(BUILD)/pop_fault
+	@echo "build tb_seq on a sequencer that pops while the acknowledge is high"
+	@sed '/^ *assign pop = /s/ && !core_ack;$$/;/' \
+	  $(ROOT)/rtl/orb_seq.sv > $(BUILD)/pop_fault/orb_seq.sv
+	@! cmp -s $(ROOT)/rtl/orb_seq.sv $(BUILD)/pop_fault/orb_seq.sv \
+	  || (echo "FAIL pop_fault: the acknowledge term of the pop was not found"; exit 1)
+	@$(VERILATOR) $(VFLAGS) --top-module tb_seq -Mdir $(BUILD)/pop_fault -o Vtb_seq \
+	  $(PKG) $(WRAP) $(POP_FAULT_SRC) tb_seq.sv > $(BUILD)/pop_fault/build.log 2>&1 \
+	  || (tail -30 $(BUILD)/pop_fault/build.log; exit 1)
+	@cd $(BUILD)/pop_fault && ./Vtb_seq > run.log 2>&1; \
+	  cases=$$(grep -c "acknowledge high in cycles" run.log); \
+	  failed=$$(grep -c "FAIL .*of its checks failed" run.log); \
+	  grep -m 2 "FAIL frame left the queue" run.log; \
+	  grep "FAIL .*of its checks failed" run.log; \
+	  grep "frames left the queue" run.log; \
+	  if grep -q "BENCH FAIL" run.log && ! grep -q "BENCH PASS" run.log \
+	    && grep -q "FAIL frame left the queue" run.log && [ "$$cases" -gt 0 ] && [ "$$failed" -eq "$$cases" ]; then \
+	    echo "PASS pop_fault: the bench fails on the planted fault, in the pop check and in $$failed of $$cases held acknowledge cases"; \
+	  else \
+	    tail -5 run.log; echo "FAIL pop_fault: the bench passed a pop under the acknowledge ($$failed of $$cases held acknowledge cases failed)"; exit 1; \
 	  fi
 
 # lint of the infrastructure RTL with every warning on

@@ -104,8 +104,14 @@ module tb_seq;
   bit ack_prev = 1'b0;
   bit back_prev = 1'b0;
 
+  int pops = 0;
+  int ack_pops = 0;
+
   // The core takes a command in the cycle before its acknowledge rises, and
-  // a frame leaves the queue in the cycle before back_en rises.
+  // a frame leaves the queue in the cycle before back_en rises. A frame must
+  // not leave the queue in a cycle in which the acknowledge is high, so that
+  // a core reset before the ring side sees the acknowledge leaves no record
+  // of the frame.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     ack_prev <= core_ack;
@@ -116,6 +122,9 @@ module tb_seq;
       end
       if (back_en && !back_prev) begin
         pop_cycle <= cycle - 1;
+        pops <= pops + 1;
+        ack_pops <= ack_pops + int'(ack_prev);
+        check(!ack_prev, $sformatf("frame left the queue in cycle %0d with the acknowledge high", cycle - 1));
       end
       if (frame_done) begin
         done_cycle <= cycle;
@@ -476,6 +485,113 @@ module tb_seq;
           $sformatf("idle STATUS 0x%08x after %0d frames", data, pushed));
   endtask
 
+  // The ring side holds its request for a number of cycles after the
+  // acknowledge rises. With end_after at 0 or more, the frame in progress
+  // ends that many cycles after the acknowledge rises, so the core is idle
+  // with a frame waiting while the acknowledge is high.
+  localparam int HOLD = 20;
+
+  task automatic hold_command(input string name, input bit push, input int end_after);
+    frame_desc_t d;
+    logic [2:0] code;
+    logic [31:0] data;
+    int pop_before;
+    int rise;
+    int fall;
+    int idle_waiting;
+    int wait_cycles;
+    int errors_before;
+
+    d = make_desc(16, 16, 0);
+    pop_before = pop_cycle;
+    idle_waiting = 0;
+
+    // request, then the acknowledge
+    @(posedge clk);
+    #1;
+    ring_push = push;
+    ring_desc = d;
+    ring_req = 1'b1;
+    while (!core_ack) begin
+      @(posedge clk);
+      #1;
+    end
+    rise = cycle;
+    code = core_code;
+    data = core_data;
+    if (push && code == 3'd0) begin
+      pushed++;
+    end
+    if (end_after >= 0) begin
+      end_cycle = rise + end_after;
+    end
+
+    // hold the request, counting idle cycles with a frame waiting
+    for (int i = 0; i < HOLD; i++) begin
+      if (core_ack && !back_en) begin
+        idle_waiting++;
+      end
+      @(posedge clk);
+      #1;
+    end
+    ring_req = 1'b0;
+    while (core_ack) begin
+      if (!back_en) begin
+        idle_waiting++;
+      end
+      @(posedge clk);
+      #1;
+    end
+    fall = cycle;
+
+    // the waiting frame leaves the queue once the acknowledge is low
+    wait_cycles = 0;
+    while (pop_cycle == pop_before && wait_cycles < 50) begin
+      @(posedge clk);
+      #1;
+      wait_cycles++;
+    end
+    $display("  %s: code %0d, data 0x%08x", name, code, data);
+    $display("    acknowledge high in cycles %0d to %0d, core idle with a frame waiting %0d of them, frame left the queue in cycle %0d",
+             rise, fall - 1, idle_waiting, pop_cycle);
+    errors_before = errors;
+    check(code == 3'd0, $sformatf("%s: code %0d", name, code));
+    if (!push) begin
+      check(data[2:0] == 3'd1 && data[3], $sformatf("%s: STATUS 0x%08x, planned one frame waiting and one in progress", name, data));
+    end
+    check(idle_waiting >= HOLD / 2,
+          $sformatf("%s: core idle with a frame waiting under the acknowledge for %0d cycles, planned at least %0d", name, idle_waiting, HOLD / 2));
+    check(pop_cycle != pop_before, $sformatf("%s: waiting frame not popped within 50 cycles after the acknowledge fell", name));
+    check(pop_cycle >= fall && pop_cycle <= fall + 2,
+          $sformatf("%s: frame popped in cycle %0d, acknowledge high in cycles %0d to %0d", name, pop_cycle, rise, fall - 1));
+    if (errors != errors_before) begin
+      $display("    FAIL %s, %0d of its checks failed", name, errors - errors_before);
+    end
+  endtask
+
+  // a PUSH and a STATUS whose acknowledge covers the only chance to pop
+  task automatic ack_hold_cases();
+    manual_end = 1'b1;
+
+    // PUSH into an idle sequencer with an empty queue
+    check(pushed == frames_done && !back_en, $sformatf("idle and empty before the PUSH, %0d pushed, %0d done", pushed, frames_done));
+    hold_command("PUSH, idle and empty", 1'b1, -1);
+    end_frame();
+
+    // PUSH while the last frame ends under the acknowledge
+    set_queue(0);
+    hold_command("PUSH, frame ends under acknowledge", 1'b1, 4);
+    end_frame();
+
+    // STATUS while the last frame ends, one frame waiting
+    set_queue(1);
+    hold_command("STATUS, frame ends under acknowledge", 1'b0, 4);
+    end_frame();
+
+    manual_end = 1'b0;
+    check(pushed == frames_done, $sformatf("%0d pushed, %0d done after the cases", pushed, frames_done));
+  endtask
+
   initial begin
     logic [2:0] code;
     logic [31:0] data;
@@ -508,6 +624,9 @@ module tb_seq;
     $display("tb_seq: STATUS sum around the frame end, offsets %0d to %0d", FIRST_OFFSET, LAST_OFFSET);
     status_sweep();
 
+    $display("tb_seq: frames waiting while the acknowledge is held %0d cycles", HOLD);
+    ack_hold_cases();
+
     $display("tb_seq: 300 random sizes");
     for (int i = 0; i < 300; i++) begin
       d = make_desc($urandom_range(2048, 16), $urandom_range(2048, 16), $urandom_range(4));
@@ -518,6 +637,9 @@ module tb_seq;
     send_command(1'b0, d, code, data);
     check(code == 3'd0 && data[15:8] == 8'(frames_done) && data[31:16] == 16'(3 * frames_done) && data[3:0] == 4'd0,
           $sformatf("STATUS 0x%08x after %0d frames", data, frames_done));
+
+    $display("tb_seq: %0d frames left the queue, %0d of them with the acknowledge high", pops, ack_pops);
+    check(pops == frames_done, $sformatf("%0d frames left the queue, %0d ended", pops, frames_done));
 
     if (errors == 0) begin
       $display("BENCH PASS tb_seq: %0d checks", checks);
