@@ -95,7 +95,46 @@ module tb_seq;
     end
   endfunction
 
+  // Cycle c is the clock period that begins at the edge setting cycle to c,
+  // so a process at an edge reads the number of the period that just ended.
+  int cycle = 0;
+  int take_cycle = -1;
+  int pop_cycle = -1;
+  int done_cycle = -1;
+  bit ack_prev = 1'b0;
+  bit back_prev = 1'b0;
+
+  int pops = 0;
+  int ack_pops = 0;
+
+  // The core takes a command in the cycle before its acknowledge rises, and
+  // a frame leaves the queue in the cycle before back_en rises. A frame must
+  // not leave the queue in a cycle in which the acknowledge is high, so that
+  // a core reset before the ring side sees the acknowledge leaves no record
+  // of the frame.
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    ack_prev <= core_ack;
+    back_prev <= back_en;
+    if (!rst) begin
+      if (core_ack && !ack_prev) begin
+        take_cycle <= cycle - 1;
+      end
+      if (back_en && !back_prev) begin
+        pop_cycle <= cycle - 1;
+        pops <= pops + 1;
+        ack_pops <= ack_pops + int'(ack_prev);
+        check(!ack_prev, $sformatf("frame left the queue in cycle %0d with the acknowledge high", cycle - 1));
+      end
+      if (frame_done) begin
+        done_cycle <= cycle;
+      end
+    end
+  end
+
   // ring side of the handshake
+  int pushed = 0;
+
   task automatic send_command(input bit push, input frame_desc_t d, output logic [2:0] code, output logic [31:0] data);
     @(posedge clk);
     #1;
@@ -105,6 +144,9 @@ module tb_seq;
     while (!core_ack) @(posedge clk);
     code = core_code;
     data = core_data;
+    if (push && code == 3'd0) begin
+      pushed++;
+    end
     #1;
     ring_req = 1'b0;
     while (core_ack) @(posedge clk);
@@ -121,6 +163,12 @@ module tb_seq;
   bit fe_prev;
   int frames_done = 0;
   level_ctx_t held;
+
+  // With manual_end set, the frame-end record of a frame whose last pass has
+  // ended (end_pending) comes in cycle end_cycle, which the test chooses.
+  bit manual_end = 1'b0;
+  bit end_pending = 1'b0;
+  int end_cycle = -1;
 
   always @(posedge clk) begin
     pass_done <= 1'b0;
@@ -150,7 +198,9 @@ module tb_seq;
           // writes of the level just written stay outstanding for a while
           wr_idle <= !ctx.next_write;
           idle_cycles <= $urandom_range(30, 1);
-          if (ctx.frame_last) begin
+          if (ctx.frame_last && manual_end) begin
+            end_pending <= 1'b1;
+          end else if (ctx.frame_last) begin
             frame_cycles <= $urandom_range(60, 1);
           end
         end
@@ -169,6 +219,12 @@ module tb_seq;
       end
       if (frame_cycles > 0) begin
         frame_cycles <= frame_cycles - 1;
+      end
+      if (end_pending && cycle == end_cycle - 1) begin
+        frame_done <= 1'b1;
+        frame_dropped <= 16'd3;
+        frames_done <= frames_done + 1;
+        end_pending <= 1'b0;
       end
       list_free <= ($urandom_range(99) < 80);
     end
@@ -245,6 +301,297 @@ module tb_seq;
     return d;
   endfunction
 
+  // wait until the given cycle, one step after its edge
+  task automatic wait_cycle(input int target);
+    while (cycle < target) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  // STATUS raised in a given cycle, with the cycle the core takes it
+  task automatic status_at(input int raise, output logic [2:0] code, output logic [31:0] data, output int take);
+    logic [31:0] answer;
+    check(cycle < raise, $sformatf("STATUS raise in cycle %0d planned in the past (cycle %0d)", raise, cycle));
+    wait_cycle(raise);
+    ring_push = 1'b0;
+    ring_desc = '0;
+    ring_req = 1'b1;
+    while (!core_ack) @(posedge clk);
+    code = core_code;
+    answer = core_data;
+    #1;
+    ring_req = 1'b0;
+    while (core_ack) @(posedge clk);
+    #1;
+    data = answer;
+    take = take_cycle;
+  endtask
+
+  // Every frame pushed is waiting, in progress or completed in one answer.
+  function automatic int status_sum(input logic [31:0] data);
+    return int'(data[2:0]) + int'(data[3]) + int'(data[15:8]);
+  endfunction
+
+  // end the frame in progress once its last pass is over
+  task automatic end_frame();
+    int done_before;
+    done_before = frames_done;
+    while (!end_pending) begin
+      @(posedge clk);
+      #1;
+    end
+    end_cycle = cycle + 2;
+    while (frames_done == done_before) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  // one frame in progress at its last pass, and a number waiting
+  task automatic set_queue(input int waiting);
+    logic [2:0] code;
+    logic [31:0] data;
+    while (pushed - frames_done > waiting + 1) begin
+      end_frame();
+    end
+    while (pushed - frames_done < waiting + 1) begin
+      send_command(1'b1, make_desc(16, 16, 0), code, data);
+      check(code == 3'd0, "PUSH accepted");
+    end
+    while (!end_pending) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  // The frame-end record of the frame in progress comes in cycle F, and a
+  // STATUS is taken in cycle F + offset, from 6 cycles before the record to
+  // 12 after, with 0 to 4 frames waiting. The frame leaves bit 3 at F + 1,
+  // and the next frame leaves the queue from F + 2.
+  localparam int FIRST_OFFSET = -6;
+  localparam int LAST_OFFSET = 12;
+  localparam int LEAD = 12;
+
+  task automatic status_sweep();
+    logic [2:0] code;
+    logic [31:0] data;
+    int latency;
+    int take;
+    int raise;
+    int end_at;
+    int done_before;
+    int sum;
+    int offset;
+    int pop_offset;
+    int pop_takes;
+    int after_pop_takes;
+    int covered [FIRST_OFFSET:LAST_OFFSET];
+    string pop_note;
+
+    manual_end = 1'b1;
+    pop_takes = 0;
+    after_pop_takes = 0;
+    for (int k = FIRST_OFFSET; k <= LAST_OFFSET; k++) begin
+      covered[k] = 0;
+    end
+
+    // latency from the request to the take, idle
+    raise = cycle + 2;
+    status_at(raise, code, data, take);
+    latency = take - raise;
+    sum = status_sum(data);
+    $display("  idle STATUS 0x%08x, taken %0d cycles after the request rises, sum %0d, pushed %0d", data, latency, sum, pushed);
+    check(code == 3'd0 && sum == pushed && data[3:0] == 4'd0, $sformatf("idle STATUS 0x%08x, pushed %0d", data, pushed));
+    check(latency >= 1 && latency < LEAD + FIRST_OFFSET, $sformatf("STATUS taken %0d cycles after the request", latency));
+
+    $display("    offset  waiting  STATUS      waiting + busy + completed = sum  pushed  next pop");
+    for (int k = FIRST_OFFSET; k <= LAST_OFFSET; k++) begin
+      for (int w = 0; w <= 4; w++) begin
+        set_queue(w);
+        done_before = frames_done;
+        end_at = cycle + LEAD;
+        end_cycle = end_at;
+        status_at(end_at + k - latency, code, data, take);
+
+        // the frame end, then the next frame's pop
+        wait_cycle(end_at + 3);
+        check(frames_done == done_before + 1 && done_cycle == end_at,
+              $sformatf("frame-end record in cycle %0d, planned %0d", done_cycle, end_at));
+        pop_note = "-";
+        if (w > 0) begin
+          while (pop_cycle <= end_at) begin
+            @(posedge clk);
+            #1;
+          end
+          pop_offset = pop_cycle - end_at;
+          pop_note = $sformatf("%0d", pop_offset);
+        end
+
+        // the sum, at the planned offset
+        offset = take - end_at;
+        sum = status_sum(data);
+        $display("    %6d  %7d  0x%08x  %7d + %4d + %9d = %3d  %6d  %8s", offset, w, data,
+                 data[2:0], data[3], data[15:8], sum, pushed, pop_note);
+        check(code == 3'd0, $sformatf("STATUS code %0d at offset %0d", code, offset));
+        check(offset == k, $sformatf("STATUS taken at offset %0d, planned %0d", offset, k));
+        check(sum % 256 == pushed % 256,
+              $sformatf("STATUS at offset %0d with %0d waiting: %0d + %0d + %0d = %0d, pushed %0d",
+                        offset, w, data[2:0], data[3], data[15:8], sum, pushed));
+        if (offset >= FIRST_OFFSET && offset <= LAST_OFFSET) begin
+          covered[offset]++;
+        end
+
+        // the frame is in progress before its record, and well after it the
+        // next frame is
+        if (offset < 0) begin
+          check(data[2:0] == 3'(w) && data[3] && data[15:8] == 8'(done_before),
+                $sformatf("STATUS 0x%08x before the frame end, %0d waiting", data, w));
+        end
+        if (offset >= 8) begin
+          check(data[2:0] == 3'((w > 0) ? w - 1 : 0) && data[3] == (w > 0) && data[15:8] == 8'(done_before + 1),
+                $sformatf("STATUS 0x%08x after the frame end, %0d waiting", data, w));
+        end
+
+        // taken in the cycle of the pop and the cycle after
+        if (w > 0 && take == pop_cycle) begin
+          pop_takes++;
+        end
+        if (w > 0 && take == pop_cycle + 1) begin
+          after_pop_takes++;
+        end
+      end
+    end
+
+    // every offset, and the pop cycle, seen
+    for (int k = FIRST_OFFSET; k <= LAST_OFFSET; k++) begin
+      check(covered[k] == 5, $sformatf("offset %0d taken %0d times, planned 5", k, covered[k]));
+    end
+    $display("  STATUS taken in the pop cycle %0d times, in the cycle after %0d times", pop_takes, after_pop_takes);
+    check(pop_takes > 0, "a STATUS taken in the cycle the next frame leaves the queue");
+    check(after_pop_takes > 0, "a STATUS taken in the cycle after the next frame leaves the queue");
+
+    // finish the queued frames
+    while (pushed != frames_done) begin
+      end_frame();
+    end
+    manual_end = 1'b0;
+    repeat (3) @(posedge clk);
+    raise = cycle + 2;
+    status_at(raise, code, data, take);
+    sum = status_sum(data);
+    $display("  idle STATUS 0x%08x after %0d frames, sum %0d", data, pushed, sum);
+    check(code == 3'd0 && sum == pushed && data[3:0] == 4'd0 && data[15:8] == 8'(frames_done),
+          $sformatf("idle STATUS 0x%08x after %0d frames", data, pushed));
+  endtask
+
+  // The ring side holds its request for a number of cycles after the
+  // acknowledge rises. With end_after at 0 or more, the frame in progress
+  // ends that many cycles after the acknowledge rises, so the core is idle
+  // with a frame waiting while the acknowledge is high.
+  localparam int HOLD = 20;
+
+  task automatic hold_command(input string name, input bit push, input int end_after);
+    frame_desc_t d;
+    logic [2:0] code;
+    logic [31:0] data;
+    int pop_before;
+    int rise;
+    int fall;
+    int idle_waiting;
+    int wait_cycles;
+    int errors_before;
+
+    d = make_desc(16, 16, 0);
+    pop_before = pop_cycle;
+    idle_waiting = 0;
+
+    // request, then the acknowledge
+    @(posedge clk);
+    #1;
+    ring_push = push;
+    ring_desc = d;
+    ring_req = 1'b1;
+    while (!core_ack) begin
+      @(posedge clk);
+      #1;
+    end
+    rise = cycle;
+    code = core_code;
+    data = core_data;
+    if (push && code == 3'd0) begin
+      pushed++;
+    end
+    if (end_after >= 0) begin
+      end_cycle = rise + end_after;
+    end
+
+    // hold the request, counting idle cycles with a frame waiting
+    for (int i = 0; i < HOLD; i++) begin
+      if (core_ack && !back_en) begin
+        idle_waiting++;
+      end
+      @(posedge clk);
+      #1;
+    end
+    ring_req = 1'b0;
+    while (core_ack) begin
+      if (!back_en) begin
+        idle_waiting++;
+      end
+      @(posedge clk);
+      #1;
+    end
+    fall = cycle;
+
+    // the waiting frame leaves the queue once the acknowledge is low
+    wait_cycles = 0;
+    while (pop_cycle == pop_before && wait_cycles < 50) begin
+      @(posedge clk);
+      #1;
+      wait_cycles++;
+    end
+    $display("  %s: code %0d, data 0x%08x", name, code, data);
+    $display("    acknowledge high in cycles %0d to %0d, core idle with a frame waiting %0d of them, frame left the queue in cycle %0d",
+             rise, fall - 1, idle_waiting, pop_cycle);
+    errors_before = errors;
+    check(code == 3'd0, $sformatf("%s: code %0d", name, code));
+    if (!push) begin
+      check(data[2:0] == 3'd1 && data[3], $sformatf("%s: STATUS 0x%08x, planned one frame waiting and one in progress", name, data));
+    end
+    check(idle_waiting >= HOLD / 2,
+          $sformatf("%s: core idle with a frame waiting under the acknowledge for %0d cycles, planned at least %0d", name, idle_waiting, HOLD / 2));
+    check(pop_cycle != pop_before, $sformatf("%s: waiting frame not popped within 50 cycles after the acknowledge fell", name));
+    check(pop_cycle >= fall && pop_cycle <= fall + 2,
+          $sformatf("%s: frame popped in cycle %0d, acknowledge high in cycles %0d to %0d", name, pop_cycle, rise, fall - 1));
+    if (errors != errors_before) begin
+      $display("    FAIL %s, %0d of its checks failed", name, errors - errors_before);
+    end
+  endtask
+
+  // a PUSH and a STATUS whose acknowledge covers the only chance to pop
+  task automatic ack_hold_cases();
+    manual_end = 1'b1;
+
+    // PUSH into an idle sequencer with an empty queue
+    check(pushed == frames_done && !back_en, $sformatf("idle and empty before the PUSH, %0d pushed, %0d done", pushed, frames_done));
+    hold_command("PUSH, idle and empty", 1'b1, -1);
+    end_frame();
+
+    // PUSH while the last frame ends under the acknowledge
+    set_queue(0);
+    hold_command("PUSH, frame ends under acknowledge", 1'b1, 4);
+    end_frame();
+
+    // STATUS while the last frame ends, one frame waiting
+    set_queue(1);
+    hold_command("STATUS, frame ends under acknowledge", 1'b0, 4);
+    end_frame();
+
+    manual_end = 1'b0;
+    check(pushed == frames_done, $sformatf("%0d pushed, %0d done after the cases", pushed, frames_done));
+  endtask
+
   initial begin
     logic [2:0] code;
     logic [31:0] data;
@@ -274,6 +621,12 @@ module tb_seq;
     d = make_desc(40, 40, 3);
     run_frame(d, 1'b1);
 
+    $display("tb_seq: STATUS sum around the frame end, offsets %0d to %0d", FIRST_OFFSET, LAST_OFFSET);
+    status_sweep();
+
+    $display("tb_seq: frames waiting while the acknowledge is held %0d cycles", HOLD);
+    ack_hold_cases();
+
     $display("tb_seq: 300 random sizes");
     for (int i = 0; i < 300; i++) begin
       d = make_desc($urandom_range(2048, 16), $urandom_range(2048, 16), $urandom_range(4));
@@ -284,6 +637,9 @@ module tb_seq;
     send_command(1'b0, d, code, data);
     check(code == 3'd0 && data[15:8] == 8'(frames_done) && data[31:16] == 16'(3 * frames_done) && data[3:0] == 4'd0,
           $sformatf("STATUS 0x%08x after %0d frames", data, frames_done));
+
+    $display("tb_seq: %0d frames left the queue, %0d of them with the acknowledge high", pops, ack_pops);
+    check(pops == frames_done, $sformatf("%0d frames left the queue, %0d ended", pops, frames_done));
 
     if (errors == 0) begin
       $display("BENCH PASS tb_seq: %0d checks", checks);
