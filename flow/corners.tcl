@@ -49,6 +49,17 @@ proc set_parasitics_model {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Estimated parasitics with the clocks propagated. The estimate leaves the nets
+# of an ideal clock without parasitics, and the stage reads its functional
+# constraints with ideal clocks, so constraints read after such an estimate
+# timed the tree without wires: on run 22's clock tree database the worst hold
+# slack read +6.0 ps that way and -34.8 ps with the clock nets estimated, which
+# is what the sign-off-ordered session with the same parasitics as a SPEF read.
+proc estimate_stage_parasitics {kind} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -$kind
+}
+
 # Propagated clocks and port budgets from the mean arrival at the registers,
 # as the constraints give them once the tree is built. The port budgets count
 # from the register that at_mean_arrival picks from the clock arrivals of the

@@ -1181,7 +1181,7 @@ if {$cts_phase eq "tree"} {
     -apply_ndr none -clk_nets [tree_nets]
   repair_clock_nets
   detailed_placement
-  estimate_parasitics -placement
+  estimate_stage_parasitics placement
   read_built_constraints
   report_register_arrivals
   pad_ungated_tree
@@ -1194,7 +1194,7 @@ if {$cts_phase eq "tree"} {
 }
 
 # repair against the constraints as built, scan controls free
-estimate_parasitics -placement
+estimate_stage_parasitics placement
 read_built_constraints
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_clock_skew -setup

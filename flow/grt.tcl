@@ -57,7 +57,7 @@ pin_access
 route_globally $congestion_report
 
 # electrical and timing repair on the global routes, scan controls free
-estimate_parasitics -global_routing
+estimate_stage_parasitics global_routing
 read_built_constraints
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
