@@ -1,7 +1,7 @@
 // Register ring node
 
 // Forwards a byte one ring_clk cycle after it arrives. A request addressed
-// to this node is answered six cycles after its last byte for a register,
+// to this node is answered three cycles after its last byte for a register,
 // and after the core handshake for PUSH and STATUS.
 module orb_ring_node
   import orb_pkg::*;
@@ -21,6 +21,7 @@ module orb_ring_node
   output logic        ring_push,
   output frame_desc_t ring_desc,
   input  logic        core_ack,
+  input  logic        core_refuse,
   input  logic        core_ready,
   input  logic [2:0]  core_code,
   input  logic [31:0] core_data
@@ -93,6 +94,7 @@ module orb_ring_node
 
   // handshake
   logic ack_sync;
+  logic refuse_sync;
   logic ready_sync;
   logic [1:0] wait_q;
   logic req_q;
@@ -264,7 +266,7 @@ module orb_ring_node
         if (!ready_sync) begin
           resp_status_d = STATUS_CORE_RESET;
           exec_d = EX_SEND;
-        end else if (!ack_sync) begin
+        end else if (!ack_sync && !refuse_sync) begin
           load_hold = 1'b1;
           req_d = 1'b1;
           exec_d = EX_WAIT;
@@ -276,7 +278,7 @@ module orb_ring_node
           resp_data_d = (core_code == 3'd0) ? core_data : 32'd0;
           req_d = 1'b0;
           exec_d = EX_SEND;
-        end else if (wait_q == 2'd2 && !ready_sync) begin
+        end else if (refuse_sync || (wait_q == 2'd2 && !ready_sync)) begin
           resp_status_d = STATUS_CORE_RESET;
           req_d = 1'b0;
           exec_d = EX_SEND;
@@ -382,6 +384,13 @@ module orb_ring_node
     .rst_i(rst),
     .d_i(core_ack),
     .q_o(ack_sync)
+  );
+
+  orb_sync u_sync_refuse (
+    .clk_i(clk),
+    .rst_i(rst),
+    .d_i(core_refuse),
+    .q_o(refuse_sync)
   );
 
   orb_sync u_sync_ready (

@@ -2,7 +2,8 @@
 
 // Four-phase handshake, one command per request. A command is taken, or a
 // request that was already high when the core left reset is refused, three
-// to four cycles after the request edge, and answered in the same cycle.
+// to four cycles after the request edge. A taken command is answered by the
+// acknowledge in the same cycle, a refused one by the refusal flag.
 module orb_ring_port (
   input  logic        clk,
   input  logic        rst,
@@ -13,6 +14,7 @@ module orb_ring_port (
 
   // core side answer, held for the ring side
   output logic        core_ack,
+  output logic        core_refuse,
   output logic        core_ready,
   output logic [2:0]  core_code,
   output logic [31:0] core_data,
@@ -23,8 +25,6 @@ module orb_ring_port (
   input  logic [31:0] answer_data
 );
 
-  localparam logic [2:0] CODE_CORE_RESET = 3'd4;
-
   logic req_sync;
   logic ring_reset_sync;
   logic [2:0] settle_q;
@@ -32,6 +32,8 @@ module orb_ring_port (
   logic armed_q;
   logic armed_d;
   logic refuse;
+  logic refuse_q;
+  logic refuse_d;
   logic ack_q;
   logic ack_d;
   logic [2:0] code_q;
@@ -68,8 +70,10 @@ module orb_ring_port (
   end
 
   // A request already high when the core settles may have been raised before
-  // the reset, so it is refused with CORE_RESET and never taken.
-  assign refuse = settle_q[2] && !armed_q && req_sync && !ack_q && !ring_reset_sync;
+  // the reset, so it is refused and never taken. The refusal has a flag of
+  // its own: the answer registers may still be read for a command taken just
+  // before the reset, and they keep that answer through the reset.
+  assign refuse = settle_q[2] && !armed_q && req_sync && !refuse_q && !ring_reset_sync;
 
   // take a command on a new request
   assign cmd_valid = armed_q && req_sync && !ack_q && !ring_reset_sync;
@@ -79,10 +83,22 @@ module orb_ring_port (
     ack_d = ack_q;
     if (ring_reset_sync) begin
       ack_d = 1'b0;
-    end else if (cmd_valid || refuse) begin
+    end else if (cmd_valid) begin
       ack_d = 1'b1;
     end else if (!req_sync) begin
       ack_d = 1'b0;
+    end
+  end
+
+  // refuse until the request falls
+  always_comb begin
+    refuse_d = refuse_q;
+    if (ring_reset_sync) begin
+      refuse_d = 1'b0;
+    end else if (refuse) begin
+      refuse_d = 1'b1;
+    end else if (!req_sync) begin
+      refuse_d = 1'b0;
     end
   end
 
@@ -92,10 +108,12 @@ module orb_ring_port (
       settle_q <= '0;
       armed_q <= 1'b0;
       ack_q <= 1'b0;
+      refuse_q <= 1'b0;
     end else begin
       settle_q <= settle_d;
       armed_q <= armed_d;
       ack_q <= ack_d;
+      refuse_q <= refuse_d;
     end
   end
 
@@ -104,13 +122,11 @@ module orb_ring_port (
     if (cmd_valid) begin
       code_q <= answer_code;
       data_q <= answer_data;
-    end else if (refuse) begin
-      code_q <= CODE_CORE_RESET;
-      data_q <= '0;
     end
   end
 
   assign core_ack = ack_q;
+  assign core_refuse = refuse_q;
   assign core_ready = settle_q[0];
   assign core_code = code_q;
   assign core_data = data_q;

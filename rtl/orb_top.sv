@@ -115,6 +115,7 @@ module orb_top
   logic ring_push;
   frame_desc_t ring_desc;
   logic core_ack;
+  logic core_refuse;
   logic core_ready;
   logic [2:0] core_code;
   logic [31:0] core_data;
@@ -242,6 +243,7 @@ module orb_top
     .ring_push(ring_push),
     .ring_desc(ring_desc),
     .core_ack(core_ack),
+    .core_refuse(core_refuse),
     .core_ready(core_ready),
     .core_code(core_code),
     .core_data(core_data)
@@ -257,6 +259,7 @@ module orb_top
     .ring_push(ring_push),
     .ring_desc(ring_desc),
     .core_ack(core_ack),
+    .core_refuse(core_refuse),
     .core_ready(core_ready),
     .core_code(core_code),
     .core_data(core_data),

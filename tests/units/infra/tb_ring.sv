@@ -54,6 +54,7 @@ module tb_ring;
   logic ring_push;
   frame_desc_t ring_desc;
   logic core_ack;
+  logic core_refuse;
   logic core_ready;
   logic [2:0] core_code;
   logic [31:0] core_data;
@@ -75,13 +76,13 @@ module tb_ring;
     .ring_in_data(in_data), .ring_in_valid(in_valid),
     .ring_out_data(out_data), .ring_out_valid(out_valid),
     .ring_req(ring_req), .ring_reset(ring_reset), .ring_push(ring_push), .ring_desc(ring_desc),
-    .core_ack(core_ack), .core_ready(core_ready), .core_code(core_code), .core_data(core_data)
+    .core_ack(core_ack), .core_refuse(core_refuse), .core_ready(core_ready), .core_code(core_code), .core_data(core_data)
   );
 
   orb_seq u_seq (
     .clk(clk), .rst(rst), .scan_en(1'b0),
     .ring_req(ring_req), .ring_reset(ring_reset), .ring_push(ring_push), .ring_desc(ring_desc),
-    .core_ack(core_ack), .core_ready(core_ready), .core_code(core_code), .core_data(core_data),
+    .core_ack(core_ack), .core_refuse(core_refuse), .core_ready(core_ready), .core_code(core_code), .core_data(core_data),
     .pass_start(pass_start), .ctx(ctx), .pass_done(pass_done), .list_free(list_free),
     .wr_idle(1'b1), .rd_idle(1'b1),
     .frame_done(frame_done), .frame_dropped(frame_dropped),
