@@ -15,15 +15,15 @@ SEQ_SRC := $(ROOT)/rtl/orb_ring_port.sv $(ROOT)/rtl/orb_seq.sv
 RD_SRC := $(ROOT)/rtl/orb_read_buffer.sv $(ROOT)/rtl/orb_axi_rd.sv $(ROOT)/rtl/orb_lvl_reader.sv
 WR_SRC := $(ROOT)/rtl/orb_axi_wr.sv
 
-TESTS := tb_ring tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes3 tb_axi_rd_lanes4 tb_axi_wr tb_bank_reg
+TESTS := tb_ring tb_ring_slow tb_ring_slower tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes3 tb_axi_rd_lanes4 tb_axi_wr tb_bank_reg
 
-.PHONY: all check lint elab gate_depth bank_fault $(TESTS)
+.PHONY: all check lint elab gate_depth bank_fault ring_fault $(TESTS)
 
 all: $(TESTS)
 
-# every bench, the lint, the elaboration, the clock gate depth and the bank
-# register bench's planted fault
-check: lint all elab gate_depth bank_fault
+# every bench, the lint, the elaboration, the clock gate depth and the
+# planted faults of the bank register and ring benches
+check: lint all elab gate_depth bank_fault ring_fault
 
 # build and run one bench (name, bench top, sources, extra flags);
 # the bench exits non-zero on failure
@@ -40,6 +40,8 @@ $$(BUILD)/$(1)/V$(1): $(2).sv $(3) $$(PKG) $$(WRAP)
 endef
 
 $(eval $(call bench,tb_ring,tb_ring,$(RING_SRC),))
+$(eval $(call bench,tb_ring_slow,tb_ring,$(RING_SRC),-GCLK_PERIOD_PS=13700))
+$(eval $(call bench,tb_ring_slower,tb_ring,$(RING_SRC),-GCLK_PERIOD_PS=37000))
 $(eval $(call bench,tb_seq,tb_seq,$(SEQ_SRC),))
 $(eval $(call bench,tb_axi_rd,tb_axi_rd,$(RD_SRC),))
 $(eval $(call bench,tb_axi_rd_lanes1,tb_axi_rd,$(RD_SRC),-GNUM_LANES=1))
@@ -68,6 +70,29 @@ bank_fault:
 	    echo "PASS bank_fault: the bench fails on the planted fault"; \
 	  else \
 	    tail -5 run.log; echo "FAIL bank_fault: the bench passed a gate without reset"; exit 1; \
+	  fi
+
+# The ring bench's reset sweep must fail on a copy of the ring node that
+# withdraws a request on a low ready flag in any cycle of the wait, which
+# answers CORE_RESET for a PUSH that the core queues after its reset.
+RING_FAULT_SRC := $(BUILD)/ring_fault/orb_ring_node.sv $(ROOT)/rtl/orb_ring_port.sv $(ROOT)/rtl/orb_seq.sv
+
+ring_fault:
+	@mkdir -p $(BUILD)/ring_fault
+	@echo "build tb_ring on a ring node without the wait before the ready flag counts"
+	@sed 's/wait_q == 2'"'"'d2 && !ready_sync/!ready_sync/' \
+	  $(ROOT)/rtl/orb_ring_node.sv > $(BUILD)/ring_fault/orb_ring_node.sv
+	@! cmp -s $(ROOT)/rtl/orb_ring_node.sv $(BUILD)/ring_fault/orb_ring_node.sv \
+	  || (echo "FAIL ring_fault: the ready qualification was not found"; exit 1)
+	@$(VERILATOR) $(VFLAGS) --top-module tb_ring -Mdir $(BUILD)/ring_fault -o Vtb_ring \
+	  $(PKG) $(WRAP) $(RING_FAULT_SRC) tb_ring.sv > $(BUILD)/ring_fault/build.log 2>&1 \
+	  || (tail -30 $(BUILD)/ring_fault/build.log; exit 1)
+	@cd $(BUILD)/ring_fault && ./Vtb_ring > run.log 2>&1; \
+	  grep -E "^  clk " run.log; \
+	  if grep -q "BENCH FAIL" run.log && grep -q "FAIL sweep" run.log && ! grep -q "BENCH PASS" run.log; then \
+	    echo "PASS ring_fault: the reset sweep fails on the planted fault"; \
+	  else \
+	    tail -5 run.log; echo "FAIL ring_fault: the reset sweep passed a node without the wait"; exit 1; \
 	  fi
 
 # lint of the infrastructure RTL with every warning on

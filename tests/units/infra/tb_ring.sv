@@ -2,7 +2,9 @@
 
 `timescale 1ps / 1ps
 
-module tb_ring;
+module tb_ring #(
+  parameter int CLK_PERIOD_PS = 941
+);
   import orb_pkg::*;
 
   localparam logic [5:0] ST_OK = 6'd0;
@@ -18,16 +20,20 @@ module tb_ring;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
+  localparam int CLK_HIGH_PS = CLK_PERIOD_PS / 2;
+  localparam int CLK_LOW_PS = CLK_PERIOD_PS - CLK_HIGH_PS;
+  localparam int RING_PERIOD_PS = 10000;
+
   always begin
-    #470 clk = 1'b1;
-    #471 clk = 1'b0;
+    #(CLK_HIGH_PS) clk = 1'b1;
+    #(CLK_LOW_PS) clk = 1'b0;
   end
 
   initial begin
     #1234;
     forever begin
-      #5000 ring_clk = 1'b1;
-      #5000 ring_clk = 1'b0;
+      #(RING_PERIOD_PS / 2) ring_clk = 1'b1;
+      #(RING_PERIOD_PS / 2) ring_clk = 1'b0;
     end
   end
 
@@ -381,6 +387,14 @@ module tb_ring;
     repeat (n) @(posedge ring_clk);
   endtask
 
+  // The core reset of a test may outlast its request at a slow clk, so a
+  // STATUS read that expects the core out of reset waits for it.
+  task automatic wait_core_settled();
+    wait (rst_n && reset_on_request == RESET_NONE);
+    repeat (4) @(posedge clk);
+    ring_wait(3);
+  endtask
+
   // the first cycle in which the master may drive a byte
   int first_cycle = 0;
 
@@ -390,6 +404,227 @@ module tb_ring;
       #1;
     end while (!master_rst_n);
     first_cycle = ring_cycle;
+  endtask
+
+  // Core reset swept around a PUSH. The first offset lets the reset and
+  // its synchroniser end two ring_clk periods before the last byte, and the
+  // last one comes after the acknowledge has reached the ring node.
+  localparam int SWEEP_STEP_PS = RING_PERIOD_PS / 40;
+  localparam int SWEEP_LAST_PS = 5 * RING_PERIOD_PS + 6 * CLK_PERIOD_PS;
+
+  typedef enum {
+    SWEEP_QUEUED,
+    SWEEP_TAKEN_BEFORE,
+    SWEEP_REFUSED,
+    SWEEP_FAILED
+  } sweep_outcome_t;
+
+  // record the case, the queue only at clk edges out of reset, since the
+  // reset discards a push or pop in its first cycle
+  bit sweep_on = 1'b0;
+  bit sweep_reset_done = 1'b0;
+  longint push_ps [$];
+  longint pop_ps [$];
+  longint rst_n_fall_ps;
+  longint rst_n_rise_ps;
+  longint rst_rise_ps;
+  longint rst_fall_ps;
+  longint last_byte_ps;
+  longint req_rise_ps;
+  longint req_fall_ps;
+  longint ack_rise_ps;
+  longint answer_ps;
+
+  always @(posedge clk) begin
+    if (sweep_on && !rst) begin
+      if (u_seq.push) begin
+        push_ps.push_back($time);
+      end
+      if (u_seq.pop) begin
+        pop_ps.push_back($time);
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (sweep_on && u_node.packet_end && u_node.rx_local_q) begin
+      last_byte_ps = $time;
+    end
+    if (sweep_on && out_valid && answer_ps < 0) begin
+      answer_ps = $time;
+    end
+  end
+
+  always @(posedge rst) begin
+    if (sweep_on) rst_rise_ps = $time;
+  end
+
+  always @(negedge rst) begin
+    if (sweep_on) rst_fall_ps = $time;
+  end
+
+  always @(posedge ring_req) begin
+    if (sweep_on && req_rise_ps < 0) req_rise_ps = $time;
+  end
+
+  always @(negedge ring_req) begin
+    if (sweep_on && req_fall_ps < 0) req_fall_ps = $time;
+  end
+
+  always @(posedge core_ack) begin
+    if (sweep_on && ack_rise_ps < 0) ack_rise_ps = $time;
+  end
+
+  function automatic string outcome_text(input sweep_outcome_t outcome);
+    case (outcome)
+      SWEEP_QUEUED: return "OK, queued after the reset";
+      SWEEP_TAKEN_BEFORE: return "OK, taken before the reset";
+      SWEEP_REFUSED: return "CORE_RESET, nothing queued";
+      default: return "failed";
+    endcase
+  endfunction
+
+  function automatic string ns(input longint ps);
+    if (ps < 0) begin
+      return "-";
+    end
+    return $sformatf("%0.3f", real'(ps) / 1000.0);
+  endfunction
+
+  function automatic string ns_list(input longint times [$]);
+    string text;
+    text = "";
+    foreach (times[i]) begin
+      text = {text, (i == 0) ? "" : " ", ns(times[i])};
+    end
+    return (times.size() == 0) ? "none" : text;
+  endfunction
+
+  // Leave the core and the ring node idle with nothing queued: wait for any
+  // handshake to end, then reset the core with no request pending.
+  task automatic sweep_clean();
+    int waited;
+    waited = 0;
+    while ((core_ack || ring_req || out_valid || u_node.ack_sync) && waited < RESPONSE_TIMEOUT) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    check(waited < RESPONSE_TIMEOUT, "sweep: handshake idle before the clean-up reset");
+    rst_n = 1'b0;
+    #(8 * CLK_PERIOD_PS);
+    rst_n = 1'b1;
+    wait (!rst);
+    waited = 0;
+    while (!(u_seq.u_port.armed_q && u_node.ready_sync) && waited < RESPONSE_TIMEOUT) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    check(waited < RESPONSE_TIMEOUT, "sweep: core armed and ready seen after the clean-up reset");
+    check(u_seq.count_q == 3'd0 && !u_seq.frame_active_q && out_bytes.size() == 0,
+          "sweep: nothing queued or running after the clean-up reset");
+    out_bytes.delete();
+  endtask
+
+  // One PUSH with rst_n asserted offset_ps after the ring_clk edge that
+  // takes its last byte, held low for reset_cycles clk periods.
+  task automatic sweep_case(input int offset_ps, input int reset_cycles, input logic [15:0] tag,
+                            output sweep_outcome_t outcome, output bit answered);
+    logic [5:0] status;
+    logic [31:0] rdata;
+    longint edge_ps;
+    longint reset_delay_ps;
+    int lead;
+    int pushes_before;
+    int pushes_after;
+    int pops_before;
+    int pops_after;
+    bit ok;
+
+    // The first byte goes out just after an edge, so the last byte is taken
+    // six edges later. An early reset starts that many edges before it.
+    lead = (offset_ps < -5 * RING_PERIOD_PS) ? (-offset_ps / RING_PERIOD_PS) - 4 : 0;
+    @(posedge ring_clk);
+    edge_ps = $time + longint'(lead + 6) * RING_PERIOD_PS;
+    #1;
+    push_ps.delete();
+    pop_ps.delete();
+    rst_n_fall_ps = -1;
+    rst_n_rise_ps = -1;
+    rst_rise_ps = -1;
+    rst_fall_ps = -1;
+    last_byte_ps = -1;
+    req_rise_ps = -1;
+    req_fall_ps = -1;
+    ack_rise_ps = -1;
+    answer_ps = -1;
+    sweep_reset_done = 1'b0;
+    sweep_on = 1'b1;
+    reset_delay_ps = edge_ps + longint'(offset_ps) - longint'($time);
+    fork
+      begin
+        #(reset_delay_ps);
+        rst_n = 1'b0;
+        rst_n_fall_ps = $time;
+        #(reset_cycles * CLK_PERIOD_PS);
+        rst_n = 1'b1;
+        rst_n_rise_ps = $time;
+        sweep_reset_done = 1'b1;
+      end
+    join_none
+    if (lead > 0) begin
+      ring_wait(lead);
+      #1;
+    end
+    gap_percent = 0;
+    drive_now = 1'b1;
+    transact(1'b1, 8'h10, 32'h0, status, rdata);
+    gap_percent = 30;
+
+    // let the reset end and any late push or pop show
+    wait (sweep_reset_done);
+    wait (!rst);
+    repeat (8) @(posedge clk);
+    ring_wait(4);
+    sweep_on = 1'b0;
+
+    pushes_before = 0;
+    pushes_after = 0;
+    foreach (push_ps[i]) begin
+      if (push_ps[i] < rst_rise_ps) pushes_before++;
+      else pushes_after++;
+    end
+    pops_before = 0;
+    pops_after = 0;
+    foreach (pop_ps[i]) begin
+      if (pop_ps[i] < rst_rise_ps) pops_before++;
+      else pops_after++;
+    end
+
+    // OK queued the frame, after the reset or before it (then dropped);
+    // CORE_RESET left nothing queued and started nothing
+    outcome = SWEEP_FAILED;
+    if (status == ST_OK && pushes_before == 0 && pushes_after == 1 && pops_before == 0 && pops_after == 1
+        && u_seq.count_q == 3'd0 && u_seq.frame_active_q && u_seq.tag_q == tag) begin
+      outcome = SWEEP_QUEUED;
+    end else if (status == ST_OK && pushes_before == 1 && pushes_after == 0 && pops_after == 0
+                 && u_seq.count_q == 3'd0 && !u_seq.frame_active_q) begin
+      outcome = SWEEP_TAKEN_BEFORE;
+    end else if (status == ST_CORE_RESET && pushes_after == 0 && pops_before == 0 && pops_after == 0
+                 && u_seq.count_q == 3'd0 && !u_seq.frame_active_q) begin
+      outcome = SWEEP_REFUSED;
+    end
+    ok = (outcome != SWEEP_FAILED) && (last_byte_ps == edge_ps);
+    check(ok, {$sformatf("sweep clk %0d ps, %0d-cycle reset, offset %0d ps: status %0d, last byte %s ns (expected %s), ",
+                         CLK_PERIOD_PS, reset_cycles, offset_ps, status, ns(last_byte_ps), ns(edge_ps)),
+               $sformatf("rst_n low %s to %s ns, core reset %s to %s ns, ring_req %s to %s ns, core_ack rise %s ns, ",
+                         ns(rst_n_fall_ps), ns(rst_n_rise_ps), ns(rst_rise_ps), ns(rst_fall_ps),
+                         ns(req_rise_ps), ns(req_fall_ps), ns(ack_rise_ps)),
+               $sformatf("answer %s ns, pushes at %s, pops at %s ns, count %0d, frame active %0d",
+                         ns(answer_ps), ns_list(push_ps), ns_list(pop_ps), u_seq.count_q, u_seq.frame_active_q)});
+    answered = (status != 6'h3f);
+    if (answered) begin
+      sweep_clean();
+    end
   endtask
 
   // tests
@@ -402,6 +637,8 @@ module tb_ring;
   int waiting_before;
   int n;
   logic [7:0] unmapped [7] = '{8'h0D, 8'h0E, 8'h0F, 8'h12, 8'h20, 8'h7F, 8'hFF};
+  int sweep_cycles [2] = '{8, 12};
+  bit sweep_stuck = 1'b0;
 
   initial begin
     $display("tb_ring: reset both domains");
@@ -602,6 +839,7 @@ module tb_ring;
     write_desc(d);
     reset_on_request = RESET_CORE_LONG;
     write_reg(8'h10, 32'h0, ST_CORE_RESET);
+    wait_core_settled();
     read_status(status_word, st);
     check(st == ST_OK && status_word == 32'd0, $sformatf("STATUS 0x%08x after core reset", status_word));
     read_reg(8'h08, {16'd0, d.tag}, ST_OK);
@@ -610,6 +848,7 @@ module tb_ring;
     $display("tb_ring: core reset of 8 cycles during a pending PUSH");
     reset_on_request = RESET_CORE_SHORT;
     write_reg(8'h10, 32'h0, ST_CORE_RESET);
+    wait_core_settled();
     read_status(status_word, st);
     check(st == ST_OK && status_word == 32'd0, $sformatf("STATUS 0x%08x after the short core reset", status_word));
 
@@ -625,6 +864,7 @@ module tb_ring;
       transact(1'b1, 8'h10, 32'h0, st, unused_data);
       check(st == ST_OK || st == ST_CORE_RESET,
             $sformatf("PUSH with a core reset %0d ps after the request: status %0d", reset_phase_ps, st));
+      wait_core_settled();
       read_status(status_word, st);
       check(st == ST_OK && status_word == 32'd0,
             $sformatf("STATUS 0x%08x after the core reset at %0d ps", status_word, reset_phase_ps));
@@ -650,6 +890,10 @@ module tb_ring;
     list_free = 1'b0;
     @(posedge ring_clk);
     rst_n = 1'b1;
+
+    // The core leaves reset two clk edges after rst_n rises. At 941 ps that
+    // is within the ring_clk cycle, and at a slow clk it is later.
+    repeat (2) @(posedge clk);
     write_reg(8'h10, 32'h0, ST_OK);
     expected_frames.push_back(d);
     read_status(status_word, st);
@@ -738,6 +982,7 @@ module tb_ring;
     ring_wait(2);
     rst_n = 1'b1;
     ring_wait(3);
+    wait_core_settled();
     read_status(status_word, st);
     check(st == ST_OK && status_word == 32'd0, $sformatf("STATUS 0x%08x after the core reset", status_word));
     read_reg(8'h01, 32'h0000_0928, ST_OK);
@@ -768,6 +1013,41 @@ module tb_ring;
     end while (status_word[3:0] != 4'd0 && n < 200);
     check(expected_frames.size() == 0, "every accepted frame started");
     check(status_word[15:8] == 8'd2, $sformatf("STATUS 0x%08x at the end", status_word));
+
+    // rst_n asserted around the last byte of a PUSH, in steps of a fortieth
+    // of a ring_clk period, with a valid descriptor and an empty queue
+    $display("tb_ring: core reset swept around the last byte of a PUSH in %0d ps steps", SWEEP_STEP_PS);
+    list_free = 1'b0;
+    d = good_desc(15);
+    write_desc(d);
+    sweep_clean();
+    begin
+      sweep_outcome_t outcome;
+      bit answered;
+      sweep_case(300, 12, d.tag, outcome, answered);
+      sweep_stuck = !answered;
+      $display("  rst_n low 300 ps after the last byte for 12 cycles: %s", outcome_text(outcome));
+    end
+    foreach (sweep_cycles[r]) begin
+      int outcomes [4];
+      int offsets;
+      int first_ps;
+      sweep_outcome_t outcome;
+      bit answered;
+      outcomes = '{0, 0, 0, 0};
+      offsets = 0;
+      first_ps = -(((sweep_cycles[r] + 4) * CLK_PERIOD_PS + 2 * RING_PERIOD_PS) / SWEEP_STEP_PS + 1) * SWEEP_STEP_PS;
+      for (int offset = first_ps; offset <= SWEEP_LAST_PS && !sweep_stuck; offset += SWEEP_STEP_PS) begin
+        sweep_case(offset, sweep_cycles[r], d.tag, outcome, answered);
+        outcomes[outcome]++;
+        offsets++;
+        sweep_stuck = !answered;
+      end
+      $display("  clk %0d ps, %0d-cycle reset, offsets %0d to %0d ps: %0d offsets, %0d OK (%0d queued after the reset, %0d taken before it), %0d CORE_RESET, %0d failed",
+               CLK_PERIOD_PS, sweep_cycles[r], first_ps, SWEEP_LAST_PS, offsets, outcomes[SWEEP_QUEUED] + outcomes[SWEEP_TAKEN_BEFORE],
+               outcomes[SWEEP_QUEUED], outcomes[SWEEP_TAKEN_BEFORE], outcomes[SWEEP_REFUSED], outcomes[SWEEP_FAILED]);
+    end
+    check(!sweep_stuck, "sweep: every PUSH answered");
 
     if (errors == 0) begin
       $display("BENCH PASS tb_ring: %0d checks", checks);
