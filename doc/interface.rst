@@ -60,13 +60,13 @@ AXI4 master
 * Reads use ID 0 for the level reader and ID 1 for the tile fetch. Read data of
   the two IDs may be interleaved, and the NoC may also return them in the
   order of their ARs. Space for every beat is reserved when the AR is issued,
-  so ``m_axi_rready`` is high whenever the core is out of reset. The level
+  so ``m_axi_rready`` stays high once it has risen after reset. The level
   reader's buffer holds 4 + ceil(306 x ``NUM_LANES`` / 16) beats (24 at one
   lane): it covers the 150 cycles of read latency that the specification
   assumes, 8 cycles inside the block and a whole tile of ID 1 data (148 beats)
   returned ahead of a level burst, without a gap in the pixel stream.
 * Writes use ID 0. AW is issued with or before the first W beat of its burst.
-  ``m_axi_bready`` is high whenever the core is out of reset. A response other
+  ``m_axi_bready`` stays high once it has risen after reset. A response other
   than OKAY is counted in ``STATUS`` and otherwise ignored, as is a read
   response other than OKAY (its data is used as given).
 * A level is read only after every write response of that level has returned,
@@ -74,7 +74,10 @@ AXI4 master
   the frame and writes of the scratch area never overlap if the two areas do
   not overlap; that is the user's part. The scratch area must hold about 2.12
   times the frame (specification, section "Pyramid levels").
-* While ``rst_n`` is low, every valid and ready output is low.
+* From the first ``clk`` edge at which ``rst_n`` is low until the core leaves
+  reset, every valid and ready output is low. ``m_axi_rready`` and
+  ``m_axi_bready`` rise at the first ``clk`` edge after the core leaves reset
+  (the third after ``rst_n`` rises).
 
 Register ring
 =============
@@ -93,16 +96,20 @@ forwarded byte leaves one ``ring_clk`` cycle after it arrives.
 
 Response: ``header, address, data[7:0] .. data[31:24]``. Header bit 7 is 0,
 bit 6 echoes the write bit, bits 5:0 give the status. A read returns the data;
-a write returns zero data.
+a write returns zero data. A response with a non-zero status carries zero
+data.
 
 ======  ==============  ===================================================
 Status  Name            Meaning
 ======  ==============  ===================================================
 0       OK
-1       BAD_ADDRESS     unmapped address, or a write to a read-only register
+1       BAD_ADDRESS     unmapped address, a write to a read-only register, or a
+                        read of ``PUSH``
 2       BAD_DESCRIPTOR  ``PUSH`` with a field out of range (see below)
 3       QUEUE_FULL      ``PUSH`` with four frames waiting
-4       CORE_RESET      the core was in reset, or was reset before it answered
+4       CORE_RESET      a core reset came before the core's answer reached the
+                        ring node, and nothing of the request remains (see
+                        `Resets`_)
 ======  ==============  ===================================================
 
 Registers
@@ -126,7 +133,7 @@ Address   Name                 Access  Reset         Fields
 0x0C      ``BUDGET67``         RW      0x01000100    [8:0] level 6, [24:16] level 7
 0x10      ``PUSH``             WO      -             any write queues a frame (see below)
 0x11      ``STATUS``           RO      -             [2:0] frames waiting, [3] frame in
-                                                     progress, [7:4] AXI error responses
+                                                     progress, [7:4] AXI error count
                                                      (saturating), [15:8] frames completed
                                                      (modulo 256), [31:16] dropped candidates
                                                      (saturating)
@@ -141,8 +148,68 @@ queues it. It is answered BAD_DESCRIPTOR, and nothing is queued, unless:
 width and height are 16 to 2048; the frame base, scratch base and stride are
 multiples of 16; the stride is at least the width; every budget is at most
 256; ``1 <= thr_low <= thr_high``. It is answered QUEUE_FULL when four frames
-are waiting, and CORE_RESET when the core is in reset. ``STATUS`` counts
-since the core's reset; its counters reset with ``rst_n``.
+are waiting, and CORE_RESET when it meets a core reset (see `Resets`_).
+BAD_DESCRIPTOR takes precedence over QUEUE_FULL and CORE_RESET, since the ring
+node checks the descriptor before the request crosses.
+
+``STATUS`` counts since the core's reset; its counters reset with ``rst_n``.
+Its answer gives the fields as they are at the ``clk`` edge at which the core
+takes the request. A frame is waiting from the edge at which the core takes
+its ``PUSH`` until the sequencer takes it from the queue, and in progress from
+then until the ``clk`` edge after the one at which its frame-end record is
+taken at the port (``m_axis_tvalid`` and ``m_axis_tready`` high). From that
+edge on it is completed: bit 3 falls and [15:8] counts it at the same edge.
+Bits [7:4] count one for each read burst with a response other than OKAY on
+any beat, and one for each write response other than OKAY.
+
+Response time
+-------------
+
+Response times count ``ring_clk`` cycles from the cycle in which the
+request's last byte is on ``ring_in_data`` to the cycle in which the
+response's header is on ``ring_out_data``, as for a forwarded byte, which
+takes one. The other five bytes of the response follow in the next five
+cycles, and each node on the way back to the ring master adds one cycle.
+
+==================================================  ==========================
+Request                                             Header after the last byte
+                                                    (941 ps and 10 ns)
+==================================================  ==========================
+register access, BAD_ADDRESS or BAD_DESCRIPTOR      3 cycles
+``PUSH`` or ``STATUS``, core out of reset           7 cycles
+``PUSH`` or ``STATUS``, core in reset               4 cycles
+``PUSH`` or ``STATUS`` withdrawn by a core reset    7 cycles
+==================================================  ==========================
+
+For a ``PUSH`` or ``STATUS`` with the core out of reset, the ring node raises
+its request two ``ring_clk`` cycles after the last byte. The core takes it at
+the third ``clk`` edge after that and answers at once, and the header leaves
+four ``ring_clk`` cycles after the first ``ring_clk`` edge that follows. The
+time is therefore 7 cycles plus the number of ``ring_clk`` edges that fall in
+the 2 to 3 ``clk`` cycles from the request's rise to the core's take, at most
+7 ``ring_clk`` cycles plus 3 ``clk`` cycles.
+
+The core's ready flag is low from the first ``clk`` edge at which ``rst_n``
+is low to the third ``clk`` edge after ``rst_n`` rises, and the ring node sees
+it through a two-flop synchroniser. When the flag is low at the ``ring_clk``
+edge that takes the last byte, the ring node answers CORE_RESET without
+raising the request. If the ring node raised the request before its copy
+showed the flag's fall, and the core has not taken the request, the ring node
+withdraws it with CORE_RESET, but not before the third ``ring_clk`` cycle
+after the request rose. The header then leaves 7 cycles after the last byte,
+or 4 cycles after the first ``ring_clk`` edge that follows the flag's fall,
+whichever is later, and never later than the core would have answered. A core
+that leaves reset with the request already raised refuses it with CORE_RESET,
+unless the ring node has withdrawn it first, and the header then leaves at
+most 5 ``ring_clk`` cycles plus 6 ``clk`` cycles after ``rst_n`` rises. A
+request raised after the core has left reset is taken as usual.
+
+A synchroniser whose input changes at its sampling edge can take one more
+cycle of its own clock, so allow one more ``ring_clk`` cycle and one more
+``clk`` cycle in a time-out. The times above also assume that the acknowledge
+of the previous ``PUSH`` or ``STATUS`` has fallen when the ring node is about
+to raise the request. It always has while the ``clk`` period is at most three
+``ring_clk`` periods; with a slower ``clk`` the request can wait for it.
 
 Records
 =======
@@ -191,12 +258,34 @@ Resets
 ``rst_n`` alone
    The core returns to idle within one cycle of the synchronised reset. The
    frame in progress and the queued frames are dropped, and no record of them
-   follows. While the core is in reset every AXI4 and AXI4-Stream valid and
-   ready output is low, so no port accepts a transfer. The NoC port and the
-   record sink must be reset with ``rst_n``, since AXI4 and AXI4-Stream share
-   the reset with their peer; a record cut by the reset is not finished. A
-   ``PUSH`` or ``STATUS`` request pending in the core is answered CORE_RESET.
-   The ring registers keep their values.
+   follows. No AXI4 or AXI4-Stream port accepts a transfer from the first
+   ``clk`` edge at which ``rst_n`` is low until the core leaves reset, since
+   every valid and ready output is low over those edges (see `AXI4 master`_;
+   ``m_axis_tvalid`` is low over the same edges). The NoC port and the record
+   sink must be reset with ``rst_n``, since AXI4 and AXI4-Stream share the
+   reset with their peer; a record cut by the reset is not finished. The ring
+   registers keep their values.
+
+   A ``PUSH`` or ``STATUS`` that meets a core reset is answered CORE_RESET or
+   by the core, and the answer agrees with what the core did. After
+   CORE_RESET nothing of the request remains, so no record of a pushed frame
+   follows. After OK a pushed frame was queued, although a later core reset
+   may still drop it. The handshake is described in the specification,
+   section Crossings.
+
+   A ``PUSH`` or ``STATUS`` whose last byte is taken at a ``ring_clk`` edge at
+   which the core's ready flag is low is answered CORE_RESET (see `Response
+   time`_). After ``rst_n`` rises, that holds up to the ``clk`` edge at which
+   the flag rises, the third after ``rst_n`` rises, and a request whose last
+   byte is taken later is answered by the core. If the ``clk`` period is more
+   than two ``ring_clk`` periods, the core also refuses a request whose last
+   byte is taken less than two ``ring_clk`` periods before the fourth ``clk``
+   edge after ``rst_n`` rises. Counted from the rise of ``rst_n``, a request is
+   therefore answered CORE_RESET when its last byte comes within 2 ``clk``
+   cycles, and by the core when it comes more than 3 ``clk`` cycles later (4
+   ``clk`` cycles less 2 ``ring_clk`` cycles, if that is longer). A
+   synchroniser that resolves late can move these times by one ``clk`` cycle
+   and one ``ring_clk`` cycle.
 
 ``ring_rst_n`` alone
    ``ring_rst_n`` must reset every node of the ring and the ring master
@@ -210,8 +299,8 @@ Resets
    queued.
 
 Each domain leaves reset two edges of its own clock after its reset input
-rises, when its reset synchroniser releases. The first ring byte, or the first
-AXI transfer, may come at the next edge.
+rises, when its reset synchroniser releases. The first ring byte may come at
+the next edge.
 
 Conflicts
 =========
@@ -225,8 +314,9 @@ Case                                          Outcome
 Register write during a frame                 affects only frames pushed afterwards
 AXI read and write to one address             the write of level L+1 is complete (all B) before
                                               level L+1 is read; other orders are free
-Two frames sharing a scratch area             the first pass of a frame waits for the previous
-                                              frame-end record
+Two frames sharing a scratch area             the first pass of a frame waits until the
+                                              previous frame-end record has been taken at
+                                              the port
 Level reader and tile fetch on one cycle      AR arbitration alternates between the two IDs
 Candidate writer and distribution, one list   never: a list is either filling or distributing
 Distribution and back end, node RAM           the next distribution waits until the back end has
