@@ -239,8 +239,12 @@ Clocks
 
 ``clk`` runs at up to 1.0625 GHz (941 ps) and ``ring_clk`` at up to 100 MHz.
 The two are asynchronous. Inside the block, requests and acknowledges cross
-through two-flop synchronisers, so you need no relation between them. In scan
-shift both run at 100 MHz.
+through two-flop synchronisers, so you need no relation between them. The
+specification describes the handshake (section Crossings). A ``PUSH`` or
+``STATUS`` is answered after cycles of both clocks, with the response header 7
+``ring_clk`` cycles after the request's last byte at 941 ps and 10 ns. Set
+your ring master's time-out from the interface description, section Response
+time. In scan shift both run at 100 MHz.
 
 Insertion delay is the late arrival of the active clock edge at every
 register and SRAM clock pin, from the clock port driven by a ``BUFx4`` with
@@ -382,12 +386,18 @@ either one.
 * Hold ``rst_n`` low for at least 8 ``clk`` cycles, so that every register
   behind a closed clock gate sees the reset.
 * Reset the NoC port (the AXI4 slave) and the record sink (the AXI4-Stream
-  slave) with ``rst_n``. While the core is in reset every AXI4 and
-  AXI4-Stream valid and ready output is low, so no port accepts a transfer. A
-  record cut by ``rst_n`` is not finished.
+  slave) with ``rst_n``. From the first ``clk`` edge at which ``rst_n`` is low
+  until the core leaves reset, every AXI4 and AXI4-Stream valid and ready
+  output is low, so no port accepts a transfer. ``m_axi_rready`` and
+  ``m_axi_bready`` rise at the first ``clk`` edge after the core leaves reset
+  (the third after ``rst_n`` rises). A record cut by ``rst_n`` is not
+  finished.
 * ``rst_n`` alone drops the frame in progress and the queued frames. The ring
-  registers keep their values, and a ring request that needs the core is
-  answered CORE_RESET.
+  registers keep their values. A ``PUSH`` or ``STATUS`` whose last byte
+  reaches the block while the core's ready flag is low, from the first
+  ``clk`` edge at which ``rst_n`` is low to the third after it rises, is
+  answered CORE_RESET. A CORE_RESET answer leaves no record of its frame. The
+  interface description gives the exact window (section Resets).
 * Reset every node of the register ring and the ring master together with
   ``ring_rst_n``, since ring packets carry no delimiter. ``ring_rst_n`` alone
   keeps the core's queue: every queued frame is finished with the settings
@@ -399,11 +409,12 @@ Memory
 * The scratch area holds pyramid levels 1 to 7 and needs about 2.12 times the
   frame (2,168,768 bytes at 1280x800). It must not overlap a frame that is
   queued or in progress.
-* A frame must stay in memory until its frame-end record has left, since the
-  back end reads the tiles of level 0 from it.
+* A frame must stay in memory until its frame-end record has been taken at
+  the AXI4-Stream port, since the back end reads the tiles of level 0 from it.
 * The block issues INCR bursts of 16-byte beats that never cross a 256-byte
-  boundary, with IDs 0 and 1 on reads and ID 0 on writes, and keeps
-  ``m_axi_rready`` and ``m_axi_bready`` high out of reset.
+  boundary, with IDs 0 and 1 on reads and ID 0 on writes. It keeps
+  ``m_axi_rready`` and ``m_axi_bready`` high from the third ``clk`` edge after
+  ``rst_n`` rises until the next reset.
 
 Scan and test mode
 ==================

@@ -82,7 +82,8 @@ Module                Function                                     Memory       
                       core side of the ring handshake
 ``orb_axi_rd``        AXI4 read master, two clients (level         flop buffers          1 beat/cycle
                       reader, tile fetch); read space reserved
-                      at AR issue, ``m_axi_rready`` always high
+                      at AR issue, ``m_axi_rready`` high from
+                      the third edge after ``rst_n`` rises
 ``orb_axi_wr``        AXI4 write master for the resampler          waiting register      1 beat/cycle
 ``orb_lvl_reader``    row bursts of one level, 16 pixels a beat    in ``orb_axi_rd``     ``NUM_LANES`` px/cycle
                       to ``NUM_LANES`` pixels a cycle
@@ -318,8 +319,9 @@ level is the frame's last level. The scratch area must hold
 Two frames in a row may share a scratch area. Since the back end of a frame
 still reads its upper levels while the next frame's first passes would write
 their lower levels, the sequencer holds the first pass of a frame until the
-frame before it has sent its frame-end record. It also waits for every write
-response of the previous pass, not only of the level it reads.
+frame-end record of the frame before it has been taken at the AXI4-Stream
+port. It also waits for every write response of the previous pass, not only
+of the level it reads.
 
 Resampling
 ----------
@@ -846,13 +848,13 @@ asynchronous reset.
 
 * ``rst_n`` alone returns the whole core to idle. The frame in progress and the
   queue are dropped, and the AXI and AXI4-Stream valid and ready outputs are
-  held low while the core is in reset. The NoC port and the stream sink must
-  be reset with it.
+  low from the first ``clk`` edge at which ``rst_n`` is low until the core
+  leaves reset. The NoC port and the stream sink must be reset with it.
 * ``ring_rst_n`` alone resets the ring node and its registers. The core keeps
   the frames already queued, each with its own copy of the thresholds and
   budgets, and finishes them.
 * A ring request that needs the core while the core is in reset is answered
-  with an error status.
+  CORE_RESET (see `Crossings`_).
 
 Crossings
 ---------
@@ -864,14 +866,39 @@ holding registers that are not reset. The request and acknowledge go through
 request or acknowledge is low and read only after the synchronised edge.
 
 A core reset of 8 ``clk`` cycles (7.5 ns) is shorter than one ``ring_clk``
-period, so the ring side does not watch the core reset itself. The core keeps
-an *armed* flag, cleared by its reset and set once it has seen the request low.
-The ring side watches the synchronised armed flag: a request pending while it
-is low is answered with CORE_RESET and withdrawn, and the core, which ignores a
-request until it has seen it low, then arms again. The core watches the
-ring side's synchronised reset and drops its acknowledge while the ring is in
-reset. A request held in the ring node when the ring is reset is dropped with
-it.
+period, so the ring side does not watch the core reset itself but a *ready*
+flag from the core side (``orb_ring_port``). The flag shows that the core is
+out of reset: it is cleared by the core reset and rises at the first ``clk``
+edge after the synchronised reset releases. The core reads the request from a
+synchroniser sample taken one cycle after the flag rises. A request that is
+already high in that sample may have been raised before the reset, so the core
+refuses it: it acknowledges with CORE_RESET and zero data and queues nothing.
+Once it has seen the request low, the core arms, takes each new request and
+acknowledges it until the request falls.
+
+The ring node answers CORE_RESET at once, without raising the request, while
+its synchronised ready flag is low. In the wait for the acknowledge, a low
+flag withdraws the request with CORE_RESET only from the third ``ring_clk``
+cycle after the request rose. The synchroniser then holds a sample taken at
+least one cycle after the rise, so a low flag shows a core that was in reset,
+or not yet settled, after the request rose. Such a core reads the request only
+from a later sample and therefore refuses it or finds it withdrawn, and never
+takes it. This orders the two flags: a low flag sampled before the rise could
+show a reset that ended before the core read the request, and the core would
+take and queue a frame that the ring node answers CORE_RESET.
+
+The sequencer takes a frame from the queue only while the acknowledge is low,
+so a frame starts only after the handshake that queued it has ended. A core
+reset before the ring node sees the acknowledge drops the queue with the frame
+in it. A CORE_RESET answer therefore never leaves a record of its frame, and
+an OK answer means that the frame was queued (a later core reset may still
+drop it). The response times and the window after a core reset in which
+CORE_RESET is answered are given in the interface description, sections
+Register ring and Resets.
+
+The core watches the ring side's synchronised reset and drops its acknowledge
+while the ring is in reset. A request held in the ring node when the ring is
+reset is dropped with it.
 
 Scan
 ----
