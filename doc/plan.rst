@@ -872,9 +872,14 @@ out of reset: it is cleared by the core reset and rises at the first ``clk``
 edge after the synchronised reset releases. The core reads the request from a
 synchroniser sample taken one cycle after the flag rises. A request that is
 already high in that sample may have been raised before the reset, so the core
-refuses it: it acknowledges with CORE_RESET and zero data and queues nothing.
-Once it has seen the request low, the core arms, takes each new request and
-acknowledges it until the request falls.
+refuses it: it queues nothing and raises a *refusal* flag until the request
+falls, which reaches the ring node through a synchroniser of its own and which
+the ring node answers with CORE_RESET. The refusal leaves the answer holding
+registers alone, since the ring node may still read them for a command taken
+just before the reset, and they keep that answer through the reset. Once it
+has seen the request low, the core arms, takes each new request and
+acknowledges it until the request falls. The ring node raises a request only
+while both the acknowledge and the refusal flag are low.
 
 The ring node answers CORE_RESET at once, without raising the request, while
 its synchronised ready flag is low. In the wait for the acknowledge, a low
