@@ -118,20 +118,30 @@ from = ["u_seq.u_port.core_code", "u_seq.u_port.core_data"]
 reason = "response holding registers, loaded only while the acknowledge is low and read by the ring node only after the synchronised acknowledge edge"
 
 # Register bits that synthesis removed, merged with others or recoded, so
-# that the final netlist has no flip-flop of their name (release 1.1's
-# synthesised netlist): core_code[1] always equals core_code[0] (answer
-# codes 0 and 3) and is merged with it; cross_q[33:31] leave the word at the
-# next 4-bit left shift and nothing else reads them; two bits of the
-# resampler's pick register (pick_q[15:14]) and the distributor's segment
-# row have no flip-flop of their name, their logic rebuilt by Yosys and ABC.
-# Yosys also recodes the state machines of the candidate writer and the
-# sequencer to one-hot registers and keeps a copy of the old state without a
-# name ($fsm$oldstate), and turns the distributor's clear_last_q, loaded
-# from a case table, into the read register of a ROM without a name
-# (proc_rom), as seen in a Yosys run of the synthesis steps on release 1.0's
-# canonical RTLIL. What they feed is compared by the random runs from reset.
+# that the final netlist has no flip-flop of their name or one whose bits
+# are coded otherwise: core_code[1] always equals core_code[0] (answer codes
+# 0 and 3) and is merged with it; m_axi_rready has the next state of
+# m_axi_bready and is merged with it (the port is driven from that
+# register); cross_q[33:31] leave the word at the next 4-bit left shift and
+# nothing else reads them; two bits of the BRIEF rotation register
+# (rotation_q[2], rotation_q[28]), two bits of the resampler's pick register
+# (pick_q[15:14]) and the distributor's segment row have no flip-flop of
+# their name, their logic rebuilt by Yosys and ABC. Yosys recodes the state
+# machines of the candidate writer, its quota divider's step counter, the
+# list controller, the distributor and the sequencer, and the sequencer's
+# queue count and read index, and keeps the sequencer's level as the level
+# field of its context output (ctx[205:203]); the netlist holds registers of
+# those names with other codes or widths. It turns the distributor's
+# clear_last_q, loaded from a case table, into the read register of a ROM
+# without a name (proc_rom). The list is the RTL check's registers without a
+# partner on a scan-stage database of commit 01b6355; with it the check
+# passed on the scan-stage database of commit 909ee9e. What they feed is
+# compared by the random runs from reset.
 [[retimed]]
-registers = ["core_code[1]", "u_backend.u_orient.cross_q[33]", "u_backend.u_orient.cross_q[32]",
-  "u_backend.u_orient.cross_q[31]", "u_frontend.u_resample.pick_q[14]", "u_frontend.u_resample.pick_q[15]",
-  "u_lists.u_distrib.seg_row_q", "u_lists.u_cand_wr.state_q", "u_seq.state_q", "u_lists.u_distrib.clear_last_q"]
-reason = "synthesis removed these register bits, merged them with others, recoded the state machines or turned a register into a ROM read register; the synthesised netlist has none of their names"
+registers = ["core_code[1]", "m_axi_rready", "u_backend.u_orient.cross_q[33]", "u_backend.u_orient.cross_q[32]",
+  "u_backend.u_orient.cross_q[31]", "u_backend.u_brief.rotation_q[2]", "u_backend.u_brief.rotation_q[28]",
+  "u_frontend.u_resample.pick_q[14]", "u_frontend.u_resample.pick_q[15]",
+  "u_lists.u_distrib.seg_row_q*", "u_lists.u_distrib.state_q*", "u_lists.u_distrib.clear_last_q*",
+  "u_lists.u_cand_wr.state_q*", "u_lists.u_cand_wr.u_quota.step_q*", "u_lists.u_ctrl.state_q*",
+  "u_seq.state_q*", "u_seq.count_q*", "u_seq.rd_select_q*", "ctx[203]", "ctx[204]", "ctx[205]"]
+reason = "synthesis removed these register bits, merged them with others, recoded the state machines and counters or turned a register into a ROM read register; the synthesised netlist has none of their names, or registers of the same name with another code"
