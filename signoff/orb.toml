@@ -85,8 +85,8 @@ reason = "the block issues one write ID and read IDs 0 and 1, so only rid[0] tel
 # clock domain crossings (specification, section Crossings)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.ring_req", "u_seq.u_port.core_ack", "u_seq.u_port.core_refuse", "u_seq.u_port.core_ready"]
-reason = "four-phase handshake: request, acknowledge, the core's refusal flag and its ready flag, each through a two-flop orb_sync"
+from = ["u_ring_node.ring_req", "u_seq.u_port.core_ack", "u_seq.u_port.core_refuse", "u_seq.u_port.settle_q[0]"]
+reason = "four-phase handshake: request, acknowledge, the core's refusal flag and its ready flag (the first settle register, core_ready), each through a two-flop orb_sync"
 
 [[crossing]]
 scheme = "reset"
