@@ -24,9 +24,10 @@ Changes in release 1.1
 ======================
 
 Release 1.1 takes out area that serves no function and keeps the block's
-function bit for bit; it is in progress and not signed off, and the views
-described below this section remain those of release 1.0 until a release 1.1
-run replaces them. What changes for you, from run 21 (commit 97093ed) so far:
+function bit for bit, and mends the register ring's handshake and
+``STATUS``; it is in progress and not signed off, and the views described
+below this section remain those of release 1.0 until a release 1.1 run
+replaces them. What changes for you, from run 22 (RTL of commit 909ee9e):
 
 .. list-table::
    :header-rows: 1
@@ -34,41 +35,47 @@ run replaces them. What changes for you, from run 21 (commit 97093ed) so far:
 
    * - Item
      - Release 1.0 (run 20)
-     - Release 1.1 (run 21)
+     - Release 1.1 (run 22)
    * - Outline
      - die 311.202 x 208.170 um (64,782.9 um2), fixed
-     - die 295.380 x 197.640 um (58,378.9 um2), computed from the netlist at
+     - die 295.812 x 197.910 um (58,544.2 um2), computed from the netlist at
        54% starting utilization
    * - Pins
      - AXI4 north, AXI4-Stream east, ring, clocks and scan west
      - the same edges and layers; positions follow the smaller outline and
        the new macro places (the pin map is regenerated from release 1.1's
-       LEF once its views are written)
+       LEF once its views are released)
    * - AXI4 read bursts
      - level reads of at most 16 beats within 256 bytes
      - level reads (ID 0) of at most 4 beats within 64 bytes, about 1.55
        times the ARs; tile reads (ID 1) and writes unchanged (interface
        description, AXI4 master)
+   * - Register ring
+     - a ``PUSH`` or ``STATUS`` that meets a core reset could be answered
+       CORE_RESET although the core queued the frame; ``STATUS`` could count
+       an ending frame twice
+     - the answer agrees with what the core did, and ``STATUS`` counts each
+       frame once (interface description, Register ring and Resets;
+       specification, Crossings)
    * - Synthesized cells
      - 105,742
-     - 85,790
+     - 85,709
    * - Clock insertion ``clk`` (final, slow corner)
      - 254.3 / 305.5 / 339.8 ps (min / mean / max)
-     - 249.2 / 286.3 / 321.2 ps
-   * - Liberty arcs, slow corner (model, from the clock pin)
+     - 245.8 / 287.8 / 328.8 ps
+   * - Port timing, slow corner (block, nominal, from the clock port)
      - ``m_axi_arvalid`` clock-to-output 417.2 ps; ``m_axi_rdata[0]`` setup
        -55.9 ps, hold 118.2 ps
-     - ``m_axi_arvalid`` 428.6 ps; ``m_axi_rdata[0]`` setup -116.9 ps, hold
-       157.9 ps (the read-data port registers have no enable in 1.1 and
-       clock later than the mean: run 21 misses hold on these port paths at
-       the typical and fast corners, listed in ``signoff/pending``)
+     - ``m_axi_arvalid`` 430.4 ps; ``m_axi_rdata[0]`` setup -36.8 ps, hold
+       84.0 ps
    * - Power, IR drop
      - below
-     - not yet measured on release 1.1's views
+     - 61.7 mW at full load at TT (sign-off, an estimate); IR drop VDD
+       1.02%, VSS 0.97%
 
-The release 1.1 figures are from run 21's views (``make handoff``: every
-view check passed; the Liberty models agree with the block within 6.4, 7.0
-and 8.0 ps at the slow, typical and fast corners). They are not signed off.
+The release 1.1 figures are from run 22's views (``make handoff``: every
+view check passed; the Liberty models agree with the block within 5.4, 6.6
+and 8.1 ps at the slow, typical and fast corners). They are not signed off.
 
 Hand-off views
 ==============

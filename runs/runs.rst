@@ -420,3 +420,20 @@ are given once the run reaches the stage that measures them.
        23 nm; sign-off DRC and LVS pass
      - 31,257 (final stage: cells 13,646, macros 17,611; 54.90% of the core)
      - Run 21: first build of release 1.1
+   * - 22
+     - 909ee9e (ring handshake and ``STATUS`` mends, constraints after the
+       parasitics); sign-off configuration of 4a4e016, then of d13e817
+     - 1
+     - sign-off run in ``make signoff``: ``SIGNOFF FAIL`` on crossings,
+       slack and record (configuration only); sign-off run of d13e817 on the same
+       database: ``SIGNOFF PASS`` (28 checks passing)
+     - +10.0 (placement); +10.7 (global route, estimated); +28.2 (final stage
+       and sign-off)
+     - 0
+     - sign-off +4.1 ps (FF), +14.9 ps (TT), +27.4 ps (SS); 1,763, 251 and 7
+       hold buffers (137, 47 and 2 scan-only)
+     - 0 (global route)
+     - 0 router violations after detailed route and ECO; 1 V1 pair repaired;
+       sign-off DRC and LVS pass
+     - 31,465 (final stage, 55% of the core)
+     - Run 22: ring handshake, STATUS and the port budgets' reference register
