@@ -199,10 +199,11 @@ withdraws it with CORE_RESET, but not before the third ``ring_clk`` cycle
 after the request rose. The header then leaves 7 cycles after the last byte,
 or 4 cycles after the first ``ring_clk`` edge that follows the flag's fall,
 whichever is later, and never later than the core would have answered. A core
-that leaves reset with the request already raised refuses it with CORE_RESET,
-unless the ring node has withdrawn it first, and the header then leaves at
-most 5 ``ring_clk`` cycles plus 6 ``clk`` cycles after ``rst_n`` rises. A
-request raised after the core has left reset is taken as usual.
+refuses with CORE_RESET a request that is high in its sample at the fourth
+``clk`` edge after ``rst_n`` rises, unless the ring node has withdrawn it
+first, and the header then leaves at most 5 ``ring_clk`` cycles plus 6 ``clk``
+cycles after ``rst_n`` rises. A request that is low in that sample, as is any
+request raised after that edge, is taken as usual.
 
 A synchroniser whose input changes at its sampling edge can take one more
 cycle of its own clock, so allow one more ``ring_clk`` cycle and one more
