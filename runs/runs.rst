@@ -437,3 +437,18 @@ are given once the run reaches the stage that measures them.
        sign-off DRC and LVS pass
      - 31,465 (final stage, 55% of the core)
      - Run 22: ring handshake, STATUS and the port budgets' reference register
+   * - 23
+     - b25985c (release 1.1 build; RTL and flow as 909ee9e)
+     - 1
+     - ``make signoff`` from an empty build folder: ``SIGNOFF PASS`` (28
+       checks passing); ``make`` exit 2 on the synthesized-cell target alone
+     - +10.0 (placement); +10.7 (global route, estimated); +28.2 (final stage
+       and sign-off)
+     - 0
+     - sign-off +4.1 ps (FF), +14.9 ps (TT), +27.4 ps (SS); 1,763, 251 and 7
+       hold buffers (137, 47 and 2 scan-only)
+     - 0 (global route)
+     - 0 router violations after detailed route and ECO; 1 V1 pair repaired;
+       sign-off DRC and LVS pass
+     - 31,465 (final stage, 55% of the core)
+     - Run 23: release 1.1 build from an empty build folder
