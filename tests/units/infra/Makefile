@@ -17,13 +17,13 @@ WR_SRC := $(ROOT)/rtl/orb_axi_wr.sv
 
 TESTS := tb_ring tb_ring_slow tb_ring_slower tb_seq tb_axi_rd tb_axi_rd_lanes1 tb_axi_rd_lanes3 tb_axi_rd_lanes4 tb_axi_wr tb_bank_reg
 
-.PHONY: all check lint elab gate_depth bank_fault seq_fault pop_fault ring_fault $(TESTS)
+.PHONY: all check lint elab gate_depth bank_fault seq_fault pop_fault ring_fault window_fault $(TESTS)
 
 all: $(TESTS)
 
 # every bench, the lint, the elaboration, the clock gate depth and the
 # planted faults of the bank register, sequencer and ring benches
-check: lint all elab gate_depth bank_fault seq_fault pop_fault ring_fault
+check: lint all elab gate_depth bank_fault seq_fault pop_fault ring_fault window_fault
 
 # build and run one bench (name, bench top, sources, extra flags);
 # the bench exits non-zero on failure
@@ -144,6 +144,30 @@ ring_fault:
 	    echo "PASS ring_fault: the reset sweep fails on the planted fault"; \
 	  else \
 	    tail -5 run.log; echo "FAIL ring_fault: the reset sweep passed a node without the wait"; exit 1; \
+	  fi
+
+# The ring bench's reset window checks must fail on a copy of the core's
+# port that samples the request at the third clk edge after rst_n rises, not
+# the fourth; at clk 37 ns a request raised between the two edges is then
+# taken where the interface description has it refused.
+WINDOW_FAULT_SRC := $(ROOT)/rtl/orb_ring_node.sv $(BUILD)/window_fault/orb_ring_port.sv $(ROOT)/rtl/orb_seq.sv
+
+window_fault:
+	@mkdir -p $(BUILD)/window_fault
+	@echo "build tb_ring at clk 37 ns on a core port that samples the request one edge early"
+	@sed 's/settle_q\[2\] && !req_sync/settle_q[1] \&\& !req_sync/; s/assign refuse = settle_q\[2\]/assign refuse = settle_q[1]/' \
+	  $(ROOT)/rtl/orb_ring_port.sv > $(BUILD)/window_fault/orb_ring_port.sv
+	@test $$(diff $(ROOT)/rtl/orb_ring_port.sv $(BUILD)/window_fault/orb_ring_port.sv | grep -c '^>') -eq 2 \
+	  || (echo "FAIL window_fault: the two sample terms were not found"; exit 1)
+	@$(VERILATOR) $(VFLAGS) -GCLK_PERIOD_PS=37000 --top-module tb_ring -Mdir $(BUILD)/window_fault -o Vtb_ring \
+	  $(PKG) $(WRAP) $(WINDOW_FAULT_SRC) tb_ring.sv > $(BUILD)/window_fault/build.log 2>&1 \
+	  || (tail -30 $(BUILD)/window_fault/build.log; exit 1)
+	@cd $(BUILD)/window_fault && ./Vtb_ring > run.log 2>&1; \
+	  grep -m 2 "FAIL sweep window" run.log; \
+	  if grep -q "BENCH FAIL" run.log && grep -q "FAIL sweep window" run.log && ! grep -q "BENCH PASS" run.log; then \
+	    echo "PASS window_fault: the reset window checks fail on the planted fault"; \
+	  else \
+	    tail -5 run.log; echo "FAIL window_fault: the reset window checks passed a port that samples one edge early"; exit 1; \
 	  fi
 
 # lint of the infrastructure RTL with every warning on

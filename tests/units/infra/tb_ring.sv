@@ -434,7 +434,27 @@ module tb_ring #(
   longint req_rise_ps;
   longint req_fall_ps;
   longint ack_rise_ps;
+  longint refuse_rise_ps;
   longint answer_ps;
+
+  // Times of the interface description, sections Resets and Response time,
+  // counted from the rise of rst_n. The core leaves reset at the second clk
+  // edge after it and samples the request at the fourth. Events within
+  // WINDOW_MARGIN_PS of a bound are not judged, since the order of equal
+  // times in simulation is not a property of the design.
+  localparam int WINDOW_MARGIN_PS = 2;
+  localparam longint REFUSED_BY_PS = 2 * CLK_PERIOD_PS;
+  localparam longint TAKEN_AFTER_PS = (3 * CLK_PERIOD_PS > 4 * CLK_PERIOD_PS - 2 * RING_PERIOD_PS)
+                                      ? 3 * CLK_PERIOD_PS : 4 * CLK_PERIOD_PS - 2 * RING_PERIOD_PS;
+  localparam longint REFUSAL_HEADER_PS = 5 * RING_PERIOD_PS + 6 * CLK_PERIOD_PS;
+
+  // cases judged by each statement, over one sweep
+  int window_refused_early = 0;
+  int window_taken_late = 0;
+  int window_high_at_sample = 0;
+  int window_low_at_sample = 0;
+  int window_high_after_leave = 0;
+  longint window_latest_refusal_ps = -1;
 
   always @(posedge clk) begin
     if (sweep_on && !rst) begin
@@ -474,6 +494,10 @@ module tb_ring #(
 
   always @(posedge core_ack) begin
     if (sweep_on && ack_rise_ps < 0) ack_rise_ps = $time;
+  end
+
+  always @(posedge core_refuse) begin
+    if (sweep_on && refuse_rise_ps < 0) refuse_rise_ps = $time;
   end
 
   function automatic string outcome_text(input sweep_outcome_t outcome);
@@ -557,6 +581,7 @@ module tb_ring #(
     req_rise_ps = -1;
     req_fall_ps = -1;
     ack_rise_ps = -1;
+    refuse_rise_ps = -1;
     answer_ps = -1;
     sweep_reset_done = 1'b0;
     sweep_on = 1'b1;
@@ -622,9 +647,67 @@ module tb_ring #(
                          ns(req_rise_ps), ns(req_fall_ps), ns(ack_rise_ps)),
                $sformatf("answer %s ns, pushes at %s, pops at %s ns, count %0d, frame active %0d",
                          ns(answer_ps), ns_list(push_ps), ns_list(pop_ps), u_seq.count_q, u_seq.frame_active_q)});
+    check_reset_window(offset_ps, reset_cycles, status, outcome);
     answered = (status != 6'h3f);
     if (answered) begin
       sweep_clean();
+    end
+  endtask
+
+  // The case against the interface description: a last byte within 2 clk
+  // cycles of the rise of rst_n is answered CORE_RESET, and one more than
+  // max(3 clk, 4 clk - 2 ring_clk) cycles after it is queued after the
+  // reset; the core refuses exactly the requests that are high in its sample
+  // at the fourth clk edge, and the header of a refused request leaves at
+  // most 5 ring_clk plus 6 clk cycles after the rise of rst_n.
+  task automatic check_reset_window(input int offset_ps, input int reset_cycles, input logic [5:0] status,
+                                    input sweep_outcome_t outcome);
+    longint after_rise;
+    longint sample_ps;
+    bit high_at_sample;
+    string where;
+    where = $sformatf("sweep window clk %0d ps, %0d-cycle reset, offset %0d ps", CLK_PERIOD_PS, reset_cycles, offset_ps);
+    if (rst_n_rise_ps < 0 || rst_fall_ps < 0 || last_byte_ps < 0) begin
+      check(1'b0, {where, ": reset or last byte not seen"});
+      return;
+    end
+    after_rise = last_byte_ps - rst_n_rise_ps;
+    if (after_rise >= 0 && after_rise <= REFUSED_BY_PS - WINDOW_MARGIN_PS) begin
+      window_refused_early++;
+      check(status == ST_CORE_RESET,
+            $sformatf("%s: last byte %0d ps after rst_n rose, status %0d, expected CORE_RESET", where, after_rise, status));
+    end
+    if (after_rise > TAKEN_AFTER_PS + WINDOW_MARGIN_PS) begin
+      window_taken_late++;
+      check(outcome == SWEEP_QUEUED,
+            $sformatf("%s: last byte %0d ps after rst_n rose, %s, expected OK and queued after the reset",
+                      where, after_rise, outcome_text(outcome)));
+    end
+    sample_ps = rst_fall_ps + 2 * CLK_PERIOD_PS;
+    if (req_rise_ps >= 0
+        && (req_rise_ps < sample_ps - WINDOW_MARGIN_PS || req_rise_ps > sample_ps + WINDOW_MARGIN_PS)
+        && (req_fall_ps < 0 || req_fall_ps < sample_ps - WINDOW_MARGIN_PS || req_fall_ps > sample_ps + WINDOW_MARGIN_PS)) begin
+      high_at_sample = (req_rise_ps < sample_ps) && (req_fall_ps < 0 || req_fall_ps > sample_ps);
+      if (high_at_sample) begin
+        window_high_at_sample++;
+        if (req_rise_ps > rst_fall_ps) begin
+          window_high_after_leave++;
+        end
+      end else begin
+        window_low_at_sample++;
+      end
+      check(high_at_sample == (refuse_rise_ps >= 0),
+            $sformatf("%s: ring_req %s to %s ns, %s at the sample at %s ns, but the core %s",
+                      where, ns(req_rise_ps), ns(req_fall_ps), high_at_sample ? "high" : "low", ns(sample_ps),
+                      (refuse_rise_ps >= 0) ? "refused it" : "did not refuse it"));
+    end
+    if (refuse_rise_ps >= 0 && status == ST_CORE_RESET) begin
+      if (answer_ps - rst_n_rise_ps > window_latest_refusal_ps) begin
+        window_latest_refusal_ps = answer_ps - rst_n_rise_ps;
+      end
+      check(answer_ps - rst_n_rise_ps <= REFUSAL_HEADER_PS,
+            $sformatf("%s: refused header %0d ps after rst_n rose, bound %0d ps", where,
+                      answer_ps - rst_n_rise_ps, REFUSAL_HEADER_PS));
     end
   endtask
 
@@ -1037,6 +1120,12 @@ module tb_ring #(
       bit answered;
       outcomes = '{0, 0, 0, 0};
       offsets = 0;
+      window_refused_early = 0;
+      window_taken_late = 0;
+      window_high_at_sample = 0;
+      window_low_at_sample = 0;
+      window_high_after_leave = 0;
+      window_latest_refusal_ps = -1;
       first_ps = -(((sweep_cycles[r] + 4) * CLK_PERIOD_PS + 2 * RING_PERIOD_PS) / SWEEP_STEP_PS + 1) * SWEEP_STEP_PS;
       for (int offset = first_ps; offset <= SWEEP_LAST_PS && !sweep_stuck; offset += SWEEP_STEP_PS) begin
         sweep_case(offset, sweep_cycles[r], d.tag, outcome, answered);
@@ -1047,6 +1136,9 @@ module tb_ring #(
       $display("  clk %0d ps, %0d-cycle reset, offsets %0d to %0d ps: %0d offsets, %0d OK (%0d queued after the reset, %0d taken before it), %0d CORE_RESET, %0d failed",
                CLK_PERIOD_PS, sweep_cycles[r], first_ps, SWEEP_LAST_PS, offsets, outcomes[SWEEP_QUEUED] + outcomes[SWEEP_TAKEN_BEFORE],
                outcomes[SWEEP_QUEUED], outcomes[SWEEP_TAKEN_BEFORE], outcomes[SWEEP_REFUSED], outcomes[SWEEP_FAILED]);
+      $display("  window: %0d last bytes within %0d ps of the rise of rst_n, %0d more than %0d ps after it; %0d requests high (%0d raised after the core left reset) and %0d low at the core's sample; latest refused header %0d ps after the rise (bound %0d ps)",
+               window_refused_early, REFUSED_BY_PS, window_taken_late, TAKEN_AFTER_PS, window_high_at_sample,
+               window_high_after_leave, window_low_at_sample, window_latest_refusal_ps, REFUSAL_HEADER_PS);
     end
     check(!sweep_stuck, "sweep: every PUSH answered");
 
