@@ -2,32 +2,30 @@
 Integration notes
 =================
 
-.. |rtl commit| replace:: 3a83a8a
-.. |views run| replace:: run 20
+.. |rtl commit| replace:: 909ee9e
+.. |views run| replace:: run 23
 
 ``orb_top`` is the ORB keypoint extractor block: one flat ASAP7 block of
-about 110,000 cells (fill and taps aside) and ten SRAM macros, with an AXI4 master to the NoC, an
+about 88,000 cells (fill and taps aside) and ten SRAM macros, with an AXI4 master to the NoC, an
 AXI4-Stream output of keypoint records and an 8-bit register ring. What
 happens at the ports and in the registers is given in the interface
 description, and the functions in the specification.
 
-The views match the RTL of commit |rtl commit|, the RTL as changed for the
-clock structure and the four-state test. The figures below come from
-|views run|, the release run of release 1.0 (commit bcc771d), unless a
-figure names another source. Each figure names its run, so
-you can tell which ones a later release run has replaced.
+The views match the RTL of release 1.1, last changed in commit
+|rtl commit|. The figures below come from |views run|, the release run of
+release 1.1 (commit b25985c), unless a figure names another source. Each
+figure names its run, so you can tell which ones a later release run has
+replaced.
 
-Release 1.0 is signed off: see `What is not signed off`_ for what rests on
+Release 1.1 is signed off: see `What is not signed off`_ for what rests on
 estimates.
 
-Changes in release 1.1
-======================
+Changes from release 1.0
+========================
 
 Release 1.1 takes out area that serves no function and keeps the block's
 function bit for bit, and mends the register ring's handshake and
-``STATUS``; it is in progress and not signed off, and the views described
-below this section remain those of release 1.0 until a release 1.1 run
-replaces them. What changes for you, from run 22 (RTL of commit 909ee9e):
+``STATUS``. What changes for you from release 1.0 (commit bcc771d, run 20):
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +33,7 @@ replaces them. What changes for you, from run 22 (RTL of commit 909ee9e):
 
    * - Item
      - Release 1.0 (run 20)
-     - Release 1.1 (run 22)
+     - Release 1.1 (|views run|)
    * - Outline
      - die 311.202 x 208.170 um (64,782.9 um2), fixed
      - die 295.812 x 197.910 um (58,544.2 um2), computed from the netlist at
@@ -43,8 +41,7 @@ replaces them. What changes for you, from run 22 (RTL of commit 909ee9e):
    * - Pins
      - AXI4 north, AXI4-Stream east, ring, clocks and scan west
      - the same edges and layers; positions follow the smaller outline and
-       the new macro places (the pin map is regenerated from release 1.1's
-       LEF once its views are released)
+       the new macro places (`Pin map`_, from release 1.1's LEF)
    * - AXI4 read bursts
      - level reads of at most 16 beats within 256 bytes
      - level reads (ID 0) of at most 4 beats within 64 bytes, about 1.55
@@ -69,13 +66,14 @@ replaces them. What changes for you, from run 22 (RTL of commit 909ee9e):
      - ``m_axi_arvalid`` 430.4 ps; ``m_axi_rdata[0]`` setup -36.8 ps, hold
        84.0 ps
    * - Power, IR drop
-     - below
-     - 61.7 mW at full load at TT (sign-off, an estimate); IR drop VDD
-       1.02%, VSS 0.97%
+     - 81.8 mW at full load at TT (sign-off, an estimate); IR drop VDD
+       0.94%, VSS 0.86%
+     - 61.7 mW; IR drop VDD 1.02%, VSS 0.97% (`Power and IR drop`_)
 
-The release 1.1 figures are from run 22's views (``make handoff``: every
+The release 1.1 figures are from |views run|'s views (``make handoff``: every
 view check passed; the Liberty models agree with the block within 5.4, 6.6
-and 8.1 ps at the slow, typical and fast corners). They are not signed off.
+and 8.1 ps at the slow, typical and fast corners). Run 23 rebuilt run 22's
+database exactly (the same final DEF and netlist).
 
 Hand-off views
 ==============
@@ -148,11 +146,12 @@ and passes only when each check fails and names its fault. The scripts are in
 ``check_sdc.tcl``); the bad copies are made by
 ``tests/cases/handoff/break_views.py``.
 
-On |views run|'s final database with three threads (``make -j3 handoff
-THREADS=1``), the three view sessions take about 8.5 minutes together and the
-checks about 7 minutes more; the longest checks are the three block timing
-sessions of about 3 minutes each. ``make handoff-faults`` takes about 4
-minutes after the checks.
+On run 20's final database (release 1.0) with three threads (``make -j3
+handoff THREADS=1``), the three view sessions took about 8.5 minutes together and the
+checks about 7 minutes more; the longest checks were the three block timing
+sessions of about 3 minutes each. ``make handoff-faults`` took about 4
+minutes after the checks. In |views run| (``make -j4 signoff THREADS=8``) the
+three view sessions ended two minutes after the final stage.
 
 Pin map
 =======
@@ -163,9 +162,9 @@ and the register ring, clocks, resets and scan on the west edge on M6. The
 table is generated from the LEF by ``tools/pin_map.py`` (``make pin-map
 PIN_MAP_SOURCE="run N's LEF"`` rewrites it); do not edit it by hand.
 
-.. pin map: begin (generated by tools/pin_map.py from run 20's LEF; do not edit)
+.. pin map: begin (generated by tools/pin_map.py from run 23's LEF; do not edit)
 
-Outline 311.202 x 208.170 um. Positions are pin centres along the edge, from the
+Outline 295.812 x 197.910 um. Positions are pin centres along the edge, from the
 west end of the north edge and from the south end of the east and west edges;
 for the supply straps, which run south to north over the block, from its west edge.
 
@@ -189,44 +188,44 @@ Port                    Edge    Layers  Shapes  From (um)  To (um)
 ``m_axi_rready``        north   M7      1       185.488    185.488
 ``m_axi_rresp[1:0]``    north   M5/M7   2       186.300    187.088
 ``m_axi_rvalid``        north   M5      1       187.932    187.932
-``m_axi_awaddr[39:0]``  north   M5/M7   40      198.540    215.248
-``m_axi_awburst[1:0]``  north   M5/M7   2       215.676    216.080
-``m_axi_awcache[3:0]``  north   M5/M7   4       216.540    217.808
-``m_axi_awid[3:0]``     north   M5/M7   4       218.268    219.536
-``m_axi_awlen[7:0]``    north   M5/M7   8       219.948    222.928
-``m_axi_awlock``        north   M5      1       223.404    223.404
-``m_axi_awprot[2:0]``   north   M5/M7   3       223.824    224.656
-``m_axi_awqos[3:0]``    north   M5/M7   4       225.084    226.384
-``m_axi_awready``       north   M5      1       226.812    226.812
-``m_axi_awsize[2:0]``   north   M5/M7   3       227.216    228.112
-``m_axi_awvalid``       north   M5      1       228.540    228.540
-``m_axi_wdata[127:0]``  north   M5/M7   128     228.944    283.356
-``m_axi_wlast``         north   M7      1       283.792    283.792
-``m_axi_wready``        north   M5      1       284.220    284.220
-``m_axi_wstrb[15:0]``   north   M5/M7   16      284.624    291.036
-``m_axi_wvalid``        north   M7      1       291.472    291.472
-``m_axi_bid[3:0]``      north   M5/M7   4       291.900    293.200
-``m_axi_bready``        north   M5      1       293.628    293.628
-``m_axi_bresp[1:0]``    north   M5/M7   2       294.032    294.492
-``m_axi_bvalid``        north   M7      1       294.928    294.928
-``m_axis_tdata[63:0]``  east    M4/M6   64      39.228     83.216
-``m_axis_tlast``        east    M4      1       83.916     83.916
-``m_axis_tready``       east    M6      1       84.624     84.624
-``m_axis_tvalid``       east    M4      1       85.308     85.308
-``ring_clk``            west    M6      1       53.840     53.840
-``ring_rst_n``          west    M6      1       56.464     56.464
-``ring_in_data[7:0]``   west    M6      8       59.024     77.072
-``ring_in_valid``       west    M6      1       79.632     79.632
-``ring_out_data[7:0]``  west    M6      8       82.192     100.240
-``ring_out_valid``      west    M6      1       102.800    102.800
-``clk``                 west    M6      1       105.360    105.360
-``rst_n``               west    M6      1       107.920    107.920
-``scan_en``             west    M6      1       110.544    110.544
-``test_mode``           west    M6      1       113.104    113.104
-``scan_in[7:0]``        west    M6      8       115.664    133.712
-``scan_out[7:0]``       west    M6      8       136.272    154.320
-``VSS``                 straps  M9      15      3.080      305.480
-``VDD``                 straps  M9      15      5.080      307.480
+``m_axi_awaddr[39:0]``  north   M5/M7   40      198.492    212.560
+``m_axi_awburst[1:0]``  north   M5/M7   2       212.940    213.264
+``m_axi_awcache[3:0]``  north   M5/M7   4       213.660    214.736
+``m_axi_awid[3:0]``     north   M5/M7   4       215.100    216.144
+``m_axi_awlen[7:0]``    north   M5/M7   8       216.540    219.024
+``m_axi_awlock``        north   M5      1       219.420    219.420
+``m_axi_awprot[2:0]``   north   M5/M7   3       219.792    220.496
+``m_axi_awqos[3:0]``    north   M5/M7   4       220.860    221.904
+``m_axi_awready``       north   M5      1       222.300    222.300
+``m_axi_awsize[2:0]``   north   M5/M7   3       222.672    223.376
+``m_axi_awvalid``       north   M5      1       223.740    223.740
+``m_axi_wdata[127:0]``  north   M5/M7   128     224.080    269.820
+``m_axi_wlast``         north   M7      1       270.160    270.160
+``m_axi_wready``        north   M5      1       270.540    270.540
+``m_axi_wstrb[15:0]``   north   M5/M7   16      270.928    276.300
+``m_axi_wvalid``        north   M7      1       276.688    276.688
+``m_axi_bid[3:0]``      north   M5/M7   4       277.020    278.096
+``m_axi_bready``        north   M5      1       278.460    278.460
+``m_axi_bresp[1:0]``    north   M5/M7   2       278.864    279.180
+``m_axi_bvalid``        north   M7      1       279.568    279.568
+``m_axis_tdata[63:0]``  east    M4/M6   64      2.508      46.544
+``m_axis_tlast``        east    M4      1       47.196     47.196
+``m_axis_tready``       east    M6      1       47.888     47.888
+``m_axis_tvalid``       east    M4      1       48.588     48.588
+``ring_clk``            west    M6      1       51.216     51.216
+``ring_rst_n``          west    M6      1       53.712     53.712
+``ring_in_data[7:0]``   west    M6      8       56.144     73.232
+``ring_in_valid``       west    M6      1       75.728     75.728
+``ring_out_data[7:0]``  west    M6      8       78.160     95.312
+``ring_out_valid``      west    M6      1       97.744     97.744
+``clk``                 west    M6      1       100.176    100.176
+``rst_n``               west    M6      1       102.608    102.608
+``scan_en``             west    M6      1       105.104    105.104
+``test_mode``           west    M6      1       107.536    107.536
+``scan_in[7:0]``        west    M6      8       109.968    127.120
+``scan_out[7:0]``       west    M6      8       129.552    146.640
+``VSS``                 straps  M9      14      3.080      283.880
+``VDD``                 straps  M9      14      5.080      285.880
 ======================  ======  ======  ======  =========  =======
 
 .. pin map: end
@@ -236,7 +235,7 @@ Layers and supplies
 
 Signals inside the block use M1 to M7. The abstract obstructs M1 to M9 over
 the whole outline, so you cannot route over the block; reach each pin from
-outside its edge on the pin's own layer. ``VDD`` and ``VSS`` are 15 straps
+outside its edge on the pin's own layer. ``VDD`` and ``VSS`` are 14 straps
 each on M9, 1.6 um wide at a 21.6 um pitch, running the height of the block
 (the last rows of the table). Connect your supply to these straps. M8 carries
 the block's own mesh under them.
@@ -264,26 +263,26 @@ early and late arrival, over the registers alone (sign-off's
 Corner  ``clk`` insertion     ``clk``       ``ring_clk``          ``ring_clk``
         min, mean, max        mean arrival  insertion             mean arrival
 ======  ====================  ============  ====================  ============
-slow    254.3, 305.5, 339.8   282.3         148.0, 159.8, 168.9   148.6
-typ     192.3, 233.9, 265.0   216.0         110.2, 120.0, 129.0   111.5
-fast    160.8, 197.9, 226.8   182.6         90.7, 99.6, 108.8     92.6
+slow    245.8, 287.8, 328.8   266.1         162.4, 168.3, 173.3   157.0
+typ     185.5, 219.2, 252.0   202.6         118.6, 123.8, 128.5   115.6
+fast    154.8, 184.7, 216.1   170.6         96.5, 101.5, 106.3    94.8
 ======  ====================  ============  ====================  ============
 
 Times are in ps. Source: the views of |views run|'s final database
 (``orb_top_CORNER_clocks.txt``, written by ``flow/views.tcl``); at the slow
 corner ``tools/measure_clock.tcl`` (``make measure``) reads the same
 insertion figures. The 350 ps insertion target of the specification is
-met with 10.2 ps to spare at the latest register.
+met with 21.2 ps to spare at the latest register.
 
 Port budgets count from the mean arrival at the block's registers: an input
 has its budget after the clock edge reaches the block's registers on
 average, and an output must arrive within its budget before the next such
 edge. The budgets assume that the registers on the other side (the NoC port,
 the matching engine, the ring neighbours) are clocked at that same time. Your
-clock tree must therefore reach the block's ``clk`` pin about 282 ps (slow
+clock tree must therefore reach the block's ``clk`` pin about 266 ps (slow
 corner) ahead of those registers' clock pins, or you must take the
 difference out of the outside budget. The same holds for ``ring_clk`` with
-149 ps, although the ring's 4 ns budget leaves ample room.
+157 ps, although the ring's 4 ns budget leaves ample room.
 
 Port budgets
 ------------
@@ -342,7 +341,7 @@ Use the models as follows:
   derates and uncertainty apply to them as to any cell. The block's 10%
   derate on its typical-only SRAMs is not in the model either.
 * Each output has one clock-to-output arc, the late one. At the top the
-  model therefore gives each output's early arrival 5 to 25 ps later than the
+  model therefore gives each output's early arrival 3 to 26 ps later than the
   block's own earliest path (table below), which is optimistic for hold on
   paths that start at the block's outputs: keep that margin in your hold
   repair.
@@ -356,28 +355,28 @@ constraints) for eight ports. In |views run|'s views:
 ======  =====================  ================  =====================
 Corner  Late clock-to-output   Setup and hold    Early clock-to-output
 ======  =====================  ================  =====================
-slow    -5.4 to -0.8 ps        within 0.1 ps     +9.3 to +24.2 ps
-typ     -6.1 to -0.7 ps        within 0.1 ps     +6.3 to +18.0 ps
-fast    -6.9 to -0.8 ps        within 0.1 ps     +4.4 to +14.3 ps
+slow    -5.4 to -0.5 ps        within 0.1 ps     +8.1 to +26.0 ps
+typ     -6.6 to -0.4 ps        within 0.1 ps     +5.2 to +20.7 ps
+fast    -8.1 to -0.5 ps        within 0.1 ps     +3.1 to +17.4 ps
 ======  =====================  ================  =====================
 
 Each figure is the model less the block, over the eight ports. The check
 passes when the late clock-to-output, setup and hold arcs agree within
 10 ps. ``orb_top_CORNER_arcs.rst`` gives the figures port by port,
 with the block's figures under its 5% derates and clock uncertainty beside
-them. For example, at the slow corner ``m_axi_arvalid`` leaves 417.2 ps after
-the clock edge at the ``clk`` pin in the model (block 418.2 ps, 439.1 ps with
-derates), and ``m_axi_rdata[0]`` has a setup of -55.9 ps and a hold of
-118.2 ps after the edge at the pin.
+them. For example, at the slow corner ``m_axi_arvalid`` leaves 429.3 ps after
+the clock edge at the ``clk`` pin in the model (block 430.4 ps, 452.0 ps with
+derates), and ``m_axi_rdata[0]`` has a setup of -36.8 ps and a hold of
+84.0 ps after the edge at the pin.
 
 SPEF
 ----
 
 The platform's extraction rules hold one RC corner, so the three SPEF files
-are the same extraction; the corners differ by their cells alone. 126
-drivers have no D_NET in |views run|'s views, among them the unread inputs
-``m_axi_bid`` and ``m_axi_rid[3:1]``, SRAM read-data bits that nothing
-reads and cell outputs whose nets nothing reads. None of these nets has a
+are the same extraction; the corners differ by their cells alone. 27
+drivers have no D_NET in |views run|'s views: the unread inputs
+``m_axi_bid`` and ``m_axi_rid[3:1]``, 18 SRAM read-data bits that nothing
+reads and two cell outputs whose nets nothing reads. None of these nets has a
 load or a wire, and every net with a load is annotated
 (``tools/check_spef.tcl`` in ``make handoff``).
 
@@ -433,18 +432,18 @@ clock domain. From |views run|'s scan stage (``scan/chains.json``):
 =====  ============  ===============  ================  ======  ==========
 Chain  Clock         Input            Output            Flops   Output
 =====  ============  ===============  ================  ======  ==========
-0      ``clk``       ``scan_in[0]``   ``scan_out[0]``   2,918   as shifted
-1      ``clk``       ``scan_in[1]``   ``scan_out[1]``   2,919   inverted
-2      ``clk``       ``scan_in[2]``   ``scan_out[2]``   2,919   inverted
-3      ``clk``       ``scan_in[3]``   ``scan_out[3]``   2,918   as shifted
-4      ``clk``       ``scan_in[4]``   ``scan_out[4]``   2,919   inverted
-5      ``clk``       ``scan_in[5]``   ``scan_out[5]``   2,919   inverted
-6      ``clk``       ``scan_in[6]``   ``scan_out[6]``   2,919   inverted
-7      ``ring_clk``  ``scan_in[7]``   ``scan_out[7]``   553     inverted
+0      ``clk``       ``scan_in[0]``   ``scan_out[0]``   2,169   inverted
+1      ``clk``       ``scan_in[1]``   ``scan_out[1]``   2,169   inverted
+2      ``clk``       ``scan_in[2]``   ``scan_out[2]``   2,170   as shifted
+3      ``clk``       ``scan_in[3]``   ``scan_out[3]``   2,169   inverted
+4      ``clk``       ``scan_in[4]``   ``scan_out[4]``   2,170   as shifted
+5      ``clk``       ``scan_in[5]``   ``scan_out[5]``   2,169   inverted
+6      ``clk``       ``scan_in[6]``   ``scan_out[6]``   2,170   as shifted
+7      ``ring_clk``  ``scan_in[7]``   ``scan_out[7]``   540     as shifted
 =====  ============  ===============  ================  ======  ==========
 
 The scan flop (``SDFH``) has an inverting output only, so every link inverts:
-a chain of odd length returns its input inverted. The 8 synchroniser flops
+a chain of odd length returns its input inverted. The 10 synchroniser flops
 and the 4 reset synchroniser flops are not scanned.
 
 In use, tie ``scan_en`` and ``test_mode`` low. To shift:
@@ -476,30 +475,30 @@ Power and IR drop
      - Value
      - Source
    * - Full load
-     - 81.79 mW at the typical corner over the workload's sustained
-       window (4,053.8 to 258,532 ns of the bench's ``workload`` run), SRAMs
+     - 61.68 mW at the typical corner over the workload's sustained
+       window (4,053.8 to 258,793 ns of the bench's ``workload`` run), SRAMs
        at the requirements' 2 mW a macro and 3 mW a 2048x39 macro
      - |views run|, sign-off power check
    * - Idle, standard cells
-     - 1.324 mW at the typical corner over the bench's ``idle`` run (6,806.7
+     - 1.345 mW at the typical corner over the bench's ``idle`` run (6,806.7
        to 25,626.7 ns: clock running, no frame queued)
      - |views run|, ``tools/measure_power.py``
    * - Full load, standard cells
-     - 31.00 mW at the typical corner over the same sustained window
+     - 23.17 mW at the typical corner over the same sustained window
      - |views run|, ``tools/measure_power.py``
    * - Static IR drop
-     - VDD 0.94%, VSS 0.86% (limit 3% per rail), fed at the block's M9 straps
+     - VDD 1.02%, VSS 0.97% (limit 3% per rail), fed at the block's M9 straps
      - |views run|, sign-off ir check
 
 The figures are from the final netlist with its routed SPEF. The sign-off
 figure and the two standard-cell figures come from different scripts and
 are not meant to be added up: use the first for your supply budget at full
-load and the other two for the ratio of idle to full load (4.27%). Power has
+load and the other two for the ratio of idle to full load (5.81%). Power has
 not been read at the slow corner, where leakage is several times higher.
 
 The IR drop is the block's own, with every point of its M9 straps held at
 the supply. Your drop up to those straps adds to it, so with the
-specification's 3% per rail you have 2.06% on VDD and 2.14% on VSS left for
+specification's 3% per rail you have 1.98% on VDD and 2.03% on VSS left for
 the levels above the block.
 
 SRAM models
@@ -518,12 +517,14 @@ What is not signed off
 
 |views run|'s sign-off run ended with ``SIGNOFF PASS`` (28 checks passed), and
 the project's own checks of the same database passed: clock insertion
-(339.8 ps at the latest sink against 350 ps), area and SLVT share, the
+(328.8 ps at the latest sink against 350 ps), area and SLVT share, the
 idle-to-full-load power ratio, the four-state test, the scan shift test and
-the floorplan check. No item of the specification's targets is open. What
+the floorplan check. One target of the specification is open, release
+1.1's synthesized-cell count (85,709 against at most 80,000); it bears on
+the block's size, not on the views. What
 rests on estimates is listed under `SRAM models`_: the SRAMs' timing at the
 slow and fast corners, their part of the power, and the block's DRC and LVS
-inside their outlines. The sign-off DRC draws 135 of the block's 672
+inside their outlines. The sign-off DRC draws 120 of the block's 600
 windows.
 
 The hand-off checks do not prove the views equivalent to the RTL; that is
