@@ -80,6 +80,44 @@ Own checks in the same command
 * Four-state test: ``FOURSTATE PASS`` on the RTL and on the final netlist.
 * Floorplan check: ``PASS``. Every hand-off view check passes.
 
+Trial after the run: ECO hold margin of 8 ps
+============================================
+
+To see whether the ECO stage can leave 6 ps of hold at FF after routing, a
+scratch build (a second checkout, its build folder holding copies of run
+23's stages up to detailed route, ``make final THREADS=8``, 03:55 to 04:50
+UTC) ran the ECO, V1 repair and final stages with the ECO's hold margin at
+8 ps instead of 6 (run 23's loss of 2.0 ps between the ECO's estimate and
+the final extraction, added). Not committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO hold margin
+     - Hold buffers in the ECO
+     - ECO, after repair (new wires estimated)
+     - Final stage
+     - Worst hold endpoint at the final stage
+   * - 6 ps (run 23)
+     - 7
+     - setup +36.2 ps, hold +6.1 ps
+     - setup +28.2 ps, hold +4.1 ps
+     - ``u_seq/u_level_reg.g_bank[2].bank_q[2]`` D
+   * - 8 ps (trial)
+     - 42
+     - setup +36.2 ps, hold +8.1 ps
+     - setup +35.9 ps, hold +3.7 ps
+     - ``u_seq/u_next_reg.g_bank[1].bank_q[16]`` SI (+4.7 ps in run 23)
+
+The larger margin added 35 buffers and left the final hold 0.4 ps lower:
+the loss between the ECO's view and the final extraction (4.4 ps in the
+trial) is not bounded by the margin. The ECO stage routes every signal net
+again in detail, so the final wires differ from the
+extracted ones that its repair timed; which nets moved these endpoints was
+not examined. Not adopted. A hold repair on the final extraction, or
+earlier clock arrival at the sequencer's queue gates (the budget line
+below), are the next candidates; neither was tried.
+
 Not checked
 ===========
 
