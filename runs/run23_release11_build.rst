@@ -114,9 +114,10 @@ the loss between the ECO's view and the final extraction (4.4 ps in the
 trial) is not bounded by the margin. The ECO stage routes every signal net
 again in detail, so the final wires differ from the
 extracted ones that its repair timed; which nets moved these endpoints was
-not examined. Not adopted. A hold repair on the final extraction, or
-earlier clock arrival at the sequencer's queue gates (the budget line
-below), are the next candidates; neither was tried.
+not examined. Not adopted. A hold repair on the final extraction, or an
+earlier clock at the gates of the sequencer's ``u_level_reg`` and
+``u_next_reg`` banks (43.3 ps through the ``u_level_reg`` bank 2 gate at
+FF in run 23's sign-off path), are the next candidates; neither was tried.
 
 Not checked
 ===========
