@@ -280,13 +280,13 @@ Resets
    the flag rises, the third after ``rst_n`` rises, and a request whose last
    byte is taken later is answered by the core. If the ``clk`` period is more
    than two ``ring_clk`` periods, the core also refuses a request whose last
-   byte is taken less than two ``ring_clk`` periods before the fourth ``clk``
-   edge after ``rst_n`` rises. Counted from the rise of ``rst_n``, a request is
-   therefore answered CORE_RESET when its last byte comes within 2 ``clk``
-   cycles, and by the core when it comes more than 3 ``clk`` cycles later (4
-   ``clk`` cycles less 2 ``ring_clk`` cycles, if that is longer). A
-   synchroniser that resolves late can move these times by one ``clk`` cycle
-   and one ``ring_clk`` cycle.
+   byte is taken after the flag rises but more than two ``ring_clk`` periods
+   before the fourth ``clk`` edge after ``rst_n`` rises. Counted from the
+   rise of ``rst_n``, a request is therefore answered CORE_RESET when its
+   last byte comes within 2 ``clk`` cycles, and by the core when it comes
+   more than 3 ``clk`` cycles later (4 ``clk`` cycles less 2 ``ring_clk``
+   cycles, if that is longer). A synchroniser that resolves late can move
+   these times by one ``clk`` cycle and one ``ring_clk`` cycle.
 
 ``ring_rst_n`` alone
    ``ring_rst_n`` must reset every node of the ring and the ring master
