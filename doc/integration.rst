@@ -17,8 +17,9 @@ release 1.1 (commit b25985c), unless a figure names another source. Each
 figure names its run, so you can tell which ones a later release run has
 replaced.
 
-Release 1.1 is signed off: see `What is not signed off`_ for what rests on
-estimates.
+Release 1.1 is not signed off, because its synthesized-cell target is
+missed (see `What is not signed off`_, which also lists what rests on
+estimates).
 
 Changes from release 1.0
 ========================
